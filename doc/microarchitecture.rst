@@ -1,0 +1,255 @@
+Lidar BEV front end: units and their interfaces
+===============================================
+
+This page fixes the module boundaries, so that every unit can be written and
+tested on its own. The formats and rules behind the signals are in the
+specification.
+
+Conventions
+-----------
+
+RTL is Verilog-2005 with ``default_nettype none``, one module per file, and
+the file named after the module. Every module has one clock per domain it
+touches, named ``clk`` (or ``<domain>_clk``), and an active-high reset per
+domain, ``rst`` (or ``<domain>_rst``). Resets reach the units already
+synchronized: asserted asynchronously, released on a clock edge, and held for
+at least 16 cycles. Logic uses them synchronously.
+
+A stream is ``*_valid``, ``*_ready`` and a payload. A beat moves when both
+are high. ``*_last`` marks the final beat of a packet. A source never lowers
+valid or changes the payload before the beat moves. Words are 32 bits, with
+the first byte of the packet in bits 7:0.
+
+Block RAM is inferred from plain Verilog (a registered read, one port per
+clock). Multipliers are inferred from ``*`` on operands of at most 18 bits.
+
+Directory layout: ``rtl/common`` (crossings, reset synchronizer, RAMs),
+``rtl/shell`` (ports, SDRAM controller, register bus, clocks and resets),
+``rtl/core`` (everything that depends on the variant), ``rtl/top`` (the
+device top level per variant). Unit testbenches live in ``tb/unit/<unit>``.
+
+Common library
+--------------
+
+``cdc_sync #(WIDTH)``: two-flop synchronizer of a quasi-static level.
+Ports: ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``. Multi-bit use is only for
+Gray-coded or quasi-static values.
+
+``reset_sync``: ``clk``, ``arst`` (asynchronous, active high), ``rst``
+(asserted at once, released after three edges of ``clk``).
+
+``cdc_fifo #(WIDTH, DEPTH_LOG2)``: asynchronous FIFO with Gray-coded
+pointers. Ports: ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_ready``,
+``wr_data``, ``rd_clk``, ``rd_rst``, ``rd_valid``, ``rd_ready``, ``rd_data``.
+A reset on either side empties it, and both sides refuse transfers
+(``wr_ready`` and ``rd_valid`` low) until both sides are out of reset and
+have seen each other's release.
+
+``cdc_handshake #(WIDTH)``: four-phase handshake carrying a wide word that is
+held stable from request to acknowledge. Ports: ``src_clk``, ``src_rst``,
+``src_valid``, ``src_ready``, ``src_data``, ``dst_clk``, ``dst_rst``,
+``dst_valid``, ``dst_ready``, ``dst_data``. Same reset rule as the FIFO.
+
+``cdc_pulse``: carries single-cycle events by toggle. Ports ``src_clk``,
+``src_rst``, ``src_pulse``, ``dst_clk``, ``dst_rst``, ``dst_pulse``. Events
+closer than 8 destination cycles apart are not allowed (asserted in
+simulation).
+
+Device top level
+----------------
+
+``lidar_top #(VARIANT)`` (0 highway, 1 surround, 2 highway+) holds only the
+``shell`` and the ``core``. Its ports are the pins.
+
+================== ===== =====================================================
+Pin group          Dir   Signals
+================== ===== =====================================================
+Board              in    ``clk25``, ``rst_n``
+                   out   ``led[3:0]``
+RGMII k (k = 0..2) in    ``rgmiiK_rxc``, ``rgmiiK_rx_ctl``, ``rgmiiK_rxd[3:0]``
+                   out   ``rgmiiK_txc``, ``rgmiiK_tx_ctl``, ``rgmiiK_txd[3:0]``
+PHY management     out   ``mdc``, ``phy_rst_n[2:0]``
+                   inout ``mdio``
+SDRAM (two x16)    out   ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
+                         ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
+                         ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[3:0]``
+                   inout ``sdram_dq[31:0]``
+================== ===== =====================================================
+
+Shell
+-----
+
+``shell`` contains the two PLLs, the reset controller, the three gigabit
+ports, the register bus and the SDRAM controller with its six port adapters.
+Its core-side signals follow.
+
+Clocks and resets (outputs): ``sys_clk``, ``sys_rst``, ``pillar_clk``,
+``pillar_rst``, ``conv_clk``, ``conv_rst``. A reset of sys asserts every
+domain's reset.
+
+Head streams (sys, outputs unless noted), for h = 0 and 1: ``headH_valid``,
+``headH_ready`` (in), ``headH_data[31:0]``, ``headH_last``. Each packet is
+the UDP payload of one good datagram to port 7400 on port h, padded with
+zero bytes to whole words, and ``headH_len[10:0]`` gives its length in bytes,
+held for the whole packet. ``head_drop[1:0]`` (in) is a one-cycle event per
+datagram that the core dropped, counted in ``RX_DROPPED``.
+
+Output stream (sys, inputs unless noted): ``out_valid``, ``out_ready`` (out),
+``out_data[31:0]``, ``out_last``, ``out_len[10:0]`` (UDP payload bytes, a
+multiple of 4, held for the whole packet). While output is disabled the shell
+accepts and discards output packets.
+
+Register slave per domain, D = ``preg`` (pillar) and ``creg`` (conv), in the
+domain's clock:
+
+========= ===== ==============================================================
+Signal    Dir   Meaning
+========= ===== ==============================================================
+D_stb     out   one-cycle access strobe
+D_we      out   write (1) or read (0), valid with the strobe
+D_addr    out   [15:0] word address
+D_wdata   out   [31:0]
+D_bank    out   the write bank, for banked tables
+D_ack     in    one-cycle answer, 1 to 16 cycles after the strobe
+D_rdata   in    [31:0], valid with ack
+D_err     in    bad address, valid with ack
+========= ===== ==============================================================
+
+The shell checks bank locks before it sends a banked write, and answers an
+access into a domain in reset with status 2 without sending it.
+
+Sweep bank handshake (pillar domain): ``open_req`` (in) is raised to open a
+system sweep and held until ``open_ack`` (out) rises. ``open_bank`` and
+``open_commit[7:0]`` are valid while ``open_ack`` is high. Then ``open_req``
+falls, and ``open_ack`` falls after it. The shell counts the sweep against the
+bank when it raises ``open_ack``.
+
+``conv_accept`` and ``conv_accept_bank`` (conv domain, in): one-cycle event
+when the convolution takes a sweep. ``sweep_done`` and ``sweep_done_bank``
+(sys, in): one-cycle event when the packetizer has sent a sweep's trailer.
+
+SDRAM client port N (N = 0 to 5), in the client's domain:
+
+================ ===== ========================================================
+Signal           Dir   Meaning
+================ ===== ========================================================
+pN_req_valid     in    request
+pN_req_ready     out
+pN_req_write     in    1 write, 0 read
+pN_req_addr      in    [23:0] word address
+pN_req_len       in    [8:0] words, 1 to 256, never crossing a 512-word page
+pN_wdata_valid   in    write data, ``len`` words per write, in request order
+pN_wdata_ready   out
+pN_wdata         in    [31:0]
+pN_rdata_valid   out   read data, in request order
+pN_rdata_ready   in
+pN_rdata         out   [31:0]
+pN_wack          out   one-cycle pulse per write request, when its last word
+                       has been issued to the SDRAM
+================ ===== ========================================================
+
+Write data may arrive before, with or after its request. The adapter tags
+requests with the port's epoch, which advances on every reset of the client's
+domain, and the controller drops requests and read data of an old epoch.
+
+Core
+----
+
+``core #(VARIANT)`` connects to the shell's core-side signals only. Its
+units and their domains:
+
+============== ====== ============================================================
+Module         Domain Job
+============== ====== ============================================================
+staging        sys    head streams to ring slots (port 0), descriptors to pillar
+assembler      pillar head sweeps, system sweeps, timeouts, builder work
+pillar_params  pillar extrinsics and ROI, both banks
+frontend       pillar rigid transform, ROI test, grid index (one per head)
+builder        pillar cell bitmap, pillar IDs, counts, slot writes (one per
+                      head, ports 1 and 2)
+encoder        pillar join, linear layer, max, centroid, requantizer, scatter
+                      (port 3), map clears
+grid_ctrl      pillar row bitmaps, grid buffer states, clears (port 5)
+conv           conv   line buffers, 64 multipliers, requantizer (port 4)
+packetizer     sys    sweep header, data packets, trailer
+regdec         any    register decoder of one domain
+============== ====== ============================================================
+
+Staging to assembler (crossing sys to pillar inside ``staging``), per head h,
+in the pillar domain: ``descH_valid``, ``descH_ready``, ``descH_data[63:0]``
+with bits 15:0 sweep number, 25:16 packet index, 33:26 point count (1 to
+128), 34 last flag, 63:35 reserved, and ``descH_ts[31:0]`` the sweep
+timestamp. Descriptors are sent after the ring write is acknowledged, in ring
+order, so the n-th descriptor of head h is ring slot n mod 1,024. The slot is
+freed by ``slot_freeH`` (pillar, one-cycle event per slot, in ring order).
+
+Assembler to builder h (pillar): ``workH_valid``, ``workH_ready``,
+``workH_kind[1:0]`` (0 packet, 1 discard packet, 2 head sweep start, 3 head
+sweep end), ``workH_slot[9:0]``, ``workH_count[7:0]``, ``workH_bank`` (valid
+with kind 2). The builder frees the slot of every packet and discarded packet
+once it has read it.
+
+Builder h to encoder (pillar): ``doneH_valid``, ``doneH_ready``, and
+``doneH_data[127:0]``: bits 0 set, 14:1 pillars (0 to 8,192), 46:15 points
+received, 78:47 points inside the ROI, 110:79 dropped outside the grid, and
+a second word ``doneH_drop[63:0]``: bits 31:0 dropped pillar full, 63:32
+dropped pillar limit. One done record per head sweep, in order.
+
+Builder read ports for the encoder, latency two cycles: ``cntH_rd_set``,
+``cntH_rd_addr[12:0]``, ``cntH_rd_data[5:0]`` (the pillar's point count), and
+``bmH_rd_set``, ``bmH_rd_addr[12:0]``, ``bmH_rd_data[31:0]`` (bit b of word w
+is cell 32w + b, cell = row x columns + col).
+
+Encoder to builder h: ``releaseH`` (one-cycle event) with ``releaseH_set``
+after the encoder has finished with that set and every map clear of it is
+acknowledged. A builder starts a head sweep only in a released set. After a
+reset of pillar both sets are released once ``maps_clean`` from grid_ctrl is
+high.
+
+Assembler to encoder (pillar): ``sweep_valid``, ``sweep_ready``,
+``sweep_data[255:0]``, one record per closed system sweep, in open order:
+bits 15:0 sequence, 16 bank, 24:17 commit number, 25 head 0 present, 26 head
+1 present, 27 head 0 lost, 28 head 1 lost, 29 short sweep, 45:30 head 0
+sweep number, 61:46 head 1 sweep number, 93:62 head 0 timestamp, 125:94 head
+1 timestamp, 141:126 head 0 missing packets, 157:142 head 1 missing packets,
+173:158 head 0 discarded, 189:174 head 1 discarded, 205:190 restart (1 in
+the first record after a reset).
+
+Encoder and grid_ctrl (pillar): ``grid_take`` (event, encoder asks for the
+next grid buffer), ``grid_ready`` (level, a clean buffer is available, with
+``grid_buf``), ``row_mark`` with ``row_mark_buf`` and ``row_mark_row[9:0]``
+(event per scatter write). ``maps_clean`` (level, grid_ctrl to builders and
+encoder).
+
+Encoder to conv: ``cdc_handshake`` from pillar to conv carrying 1,058 bits:
+bits 511:0 the 64-byte sweep header exactly as it will be sent (byte 0 in
+bits 7:0), bit 512 the bank, bit 513 the grid buffer, and bits 1057:514 the
+row bitmap of the buffer (bit 514 + r is input row r, rows beyond the
+variant's grid are 0). The encoder sends it once the last grid write of the
+sweep is acknowledged. Conv to grid_ctrl: a
+``cdc_pulse`` when conv has finished reading a grid buffer, with the buffer
+number held quasi-static. A reset of conv counts as finished for the buffer
+it was reading.
+
+Conv to packetizer (the crossings sit inside ``packetizer``, whose conv-side
+ports are in the conv domain): ``hdr_valid``, ``hdr_ready``,
+``hdr_data[512:0]`` (the sweep header and, in bit 512, the bank) when the
+convolution takes a sweep, then ``px_valid``, ``px_ready``, ``px_data[31:0]``
+with the output bytes in output order (row, position, channel), and a final
+beat with ``px_end`` set whose data is ignored. The packetizer cuts the bytes
+into data packets, sends the trailer after ``px_end``, and sends an aborted
+trailer by itself when conv is reset in mid-sweep.
+
+Register ranges in the core: ``assembler`` 0x1000 to 0x10FF,
+``pillar_params`` 0x1100 to 0x11FF, ``encoder`` 0x1200 to 0x14FF, ``conv``
+0x4000 to 0x7FFF. Each unit has a register slave as above (``reg_stb``,
+``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_bank``, ``reg_ack``,
+``reg_rdata``, ``reg_err``).
+
+Clock targets
+-------------
+
+Each unit is timed alone with nextpnr-ecp5 ``--out-of-context`` on the
+LFE5U-85F, CABGA554, speed grade 7, and must reach about a third above its
+clock before it joins the top level: 166 MHz for sys and the rx domains,
+93 MHz for pillar and 120 MHz for conv.

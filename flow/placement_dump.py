@@ -1,0 +1,13 @@
+# nextpnr post-route hook: write every placed cell's tile and type for the placement picture
+import json
+import os
+
+cells = {}
+for name, cell in ctx.cells:
+    if cell.bel is None:
+        continue
+    location = ctx.getBelLocation(cell.bel)
+    cells[name] = [location.x, location.y, cell.type]
+
+with open(os.environ.get("PLACEMENT_OUT", "placement.json"), "w") as handle:
+    json.dump({"width": ctx.getGridDimX(), "height": ctx.getGridDimY(), "cells": cells}, handle)
