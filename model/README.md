@@ -1,0 +1,72 @@
+# Reference model
+
+`lidarbev` is the bit-exact model of the front end that the top-level testbench is checked against. It takes
+the frames that go into the three ports, each with the time its last byte reaches the pin, and gives the
+register replies, ARP replies and output payloads that must come out of the FPGA. Everything that decides an
+output bit is integer arithmetic (NumPy and `zlib.crc32`), written to follow the specification rule by rule.
+
+## Running
+
+From the repository root:
+
+```
+PYTHONPATH=model python3 -m lidarbev.case tests/cases/sparse_highway.json build/cases/sparse_highway
+PYTHONPATH=model python3 -m lidarbev.batch tests/cases build/cases --ci
+PYTHONPATH=model python3 -m lidarbev.selfcheck tests/cases/sparse_highway.json tests/cases/full_highway.json
+```
+
+The first writes `stimulus.txt` and `expected.txt` for one case, the second does it for every case (only the
+CI ones with `--ci`), and the third runs the model's own checks. A case file holds the variant, the scene, a
+seed and a few settings, and `"ci": true` marks the cases that are cheap enough for CI. The full-sweep cases
+take about a second each.
+
+## Modules
+
+| Module | Contents |
+|---|---|
+| `variants.py` | grid sizes of highway, surround and highway+ |
+| `ethernet.py` | Ethernet, IPv4 and UDP framing with FCS, frame parsing and filtering, ARP |
+| `packets.py` | head point packets, register commands and replies, sweep header, data packets, trailer |
+| `params.py` | the banked tables and their register layout, random legal parameter sets |
+| `registers.py` | register file, banks, commit, status codes |
+| `arith.py` | rigid transform, ROI, grid index, builders, join, features, encoder, requantizer, convolution |
+| `device.py` | the FPGA over time: frame filter, sweep assembly, timeouts, bank locks, resets, output order |
+| `scenes.py` | scene generator and the catalogue of scenes that the case files name |
+| `case.py`, `batch.py` | case runner writing the testbench files |
+| `selfcheck.py` | framing checks and the direct against the decomposed encoder on real scenes |
+
+## Timing in the model
+
+The model takes a frame's arrival as the end of its FCS at the pin and measures the lost-head timeout, the
+join window and the close gap from those times, scaled by the board oscillator's offset. Whatever the RTL
+adds (descriptor latency, SDRAM load) is a few microseconds, so a scene must keep every such decision at least
+100 us from its threshold. The model checks this and stops with `TimingHazard` when a scene breaks it, and it
+does the same when a banked register access, a commit or a reset lands where the outcome depends on how long
+the hardware takes (for example a write between a sweep's close and the latest time its trailer can leave).
+
+Register commands are paced at 4 us plus 0.5 us a word (`register_ns_per_word` in a case's settings), so the
+command path never has to queue. Every case starts with a read of ID and GRID, the DEST_* registers, the
+scaled timers, NET_CONTROL, every table of the write bank, a commit and a read of COMMIT, from 300 us on.
+
+## Rules the specification leaves open
+
+The model settles these as follows, and the specification is to be read the same way.
+
+- A discarded packet counts in the head sweep that is active or most recently ended, while that sweep's system
+  sweep is still open. Otherwise it counts in the head's next head sweep.
+- A head sweep's timestamp in the header is the one carried by its first received packet.
+- A sweep number refused by rule 2 stays refused, even while a later head sweep is active, until another
+  number is refused or the pillar domain is reset. Its packets never end an active sweep.
+- When a third system sweep forces the oldest one closed, that sweep's unfinished head sweeps end there
+  without the lost flag, and later packets of them are discarded by rule 5.
+- A short sweep keeps its received, inside-ROI and outside-grid counts. All its in-grid points count as
+  dropped (pillar limit), its pillar-full count is 0, and its dropped pillars are all its occupied cells.
+- "Sweeps aborted since the previous header" counts sweeps that opened and were aborted before their header
+  was sent. A sweep cut short after its header ends with an abort trailer and is not counted again. The count
+  lives in sys and restarts at 0 on a reset of sys.
+- A register word is checked in this order: address at or above 0x8000 (status 3), domain in reset (2), bank
+  lock for a banked table (1), unlisted address (3).
+- A read of the wrong length returns status 4 with `count` zero words, any other bad command returns no data.
+- DEST_MAC_HI holds the first MAC byte in bits 15:8, DEST_MAC_LO the third byte in bits 31:24, as DEST_IP.
+- The timer registers (0x1000 to 0x1002) are not tables, so a reset of pillar or sys returns them to their
+  reset values.
