@@ -50,6 +50,10 @@ module cdc_fifo #(
     reg [WIDTH-1:0] mem [0:DEPTH-1];
     reg [WIDTH-1:0] read_word;
 
+    // pointers of both sides
+    reg  [PW-1:0] wr_gray;
+    reg  [PW-1:0] rd_gray;
+
     // write side, with the next pointer values kept ready so that the full
     // flag and the RAM enable never wait for an adder
     // the binary pointers' top bit is only used through the Gray copies
@@ -57,7 +61,6 @@ module cdc_fifo #(
     reg  [PW-1:0] wr_bin;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [PW-1:0] wr_bin_plus1;
-    reg  [PW-1:0] wr_gray;
     reg  [PW-1:0] wr_gray_plus1;
     reg           full;
     reg  [PW-1:0] rd_gray_meta;
@@ -99,7 +102,6 @@ module cdc_fifo #(
     // read side, same scheme
     reg  [PW-1:0] rd_bin;
     reg  [PW-1:0] rd_bin_plus1;
-    reg  [PW-1:0] rd_gray;
     reg  [PW-1:0] rd_gray_plus1;
     reg           empty;
     reg  [PW-1:0] wr_gray_meta;

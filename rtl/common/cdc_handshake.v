@@ -35,6 +35,9 @@ module cdc_handshake #(
             dst_alive_sync <= {dst_alive_sync[0], ~dst_side_rst};
     end
 
+    reg             acknowledge;
+    reg [1:0]       request_sync;
+
     // source side
     reg             request;
     reg [WIDTH-1:0] held;
@@ -62,8 +65,6 @@ module cdc_handshake #(
     end
 
     // destination side
-    reg       acknowledge;
-    reg [1:0] request_sync;
     wire      request_seen = request_sync[1];
 
     assign dst_valid = ~dst_side_rst & request_seen & ~acknowledge;

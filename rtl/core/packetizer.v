@@ -1,0 +1,339 @@
+// Output packetizer: turns the convolution's byte stream into the sweep's
+// header packet, 1,032-byte data packets and a trailer. Each data packet is
+// collected whole in one half of a block RAM before it is sent, so a reset
+// of conv can never leave a packet half sent. When conv is reset in mid-sweep
+// the partial packet is dropped and the sweep ends with an aborted trailer.
+`default_nettype none
+
+module packetizer (
+    input  wire         sys_clk,
+    input  wire         sys_rst,
+    input  wire         conv_clk,
+    input  wire         conv_rst,
+
+    // from the convolution (conv)
+    input  wire         hdr_valid,
+    output wire         hdr_ready,
+    input  wire [512:0] hdr_data,
+    input  wire         px_valid,
+    output wire         px_ready,
+    input  wire [31:0]  px_data,
+    input  wire         px_end,
+
+    // to the shell (sys)
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [31:0]  out_data,
+    output wire         out_last,
+    output wire [10:0]  out_len,
+    output reg          sweep_done,
+    output reg          sweep_done_bank
+);
+
+    localparam [2:0] ST_IDLE    = 3'd0;
+    localparam [2:0] ST_HEADER  = 3'd1;
+    localparam [2:0] ST_WAIT    = 3'd2;
+    localparam [2:0] ST_DATA    = 3'd3;
+    localparam [2:0] ST_TRAILER = 3'd4;
+    localparam [2:0] ST_START   = 3'd5;
+
+    // crossings
+    wire         header_valid;
+    wire [512:0] header_word;
+    wire         pixel_valid;
+    wire [32:0]  pixel_word;
+    wire         pixel_take;
+    wire         conv_down;
+    reg  [2:0]   state;
+
+    cdc_handshake #(.WIDTH(513)) header_cross (
+        .src_clk(conv_clk),
+        .src_rst(conv_rst),
+        .src_valid(hdr_valid),
+        .src_ready(hdr_ready),
+        .src_data(hdr_data),
+        .dst_clk(sys_clk),
+        .dst_rst(sys_rst),
+        .dst_valid(header_valid),
+        .dst_ready((state == ST_IDLE) & ~conv_down),
+        .dst_data(header_word)
+    );
+
+    cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) pixel_cross (
+        .wr_clk(conv_clk),
+        .wr_rst(conv_rst),
+        .wr_valid(px_valid),
+        .wr_ready(px_ready),
+        .wr_data({px_end, px_data}),
+        .rd_clk(sys_clk),
+        .rd_rst(sys_rst),
+        .rd_valid(pixel_valid),
+        .rd_ready(pixel_take),
+        .rd_data(pixel_word)
+    );
+
+    cdc_sync #(.WIDTH(1)) conv_reset_sync (.clk(sys_clk), .d(conv_rst), .q(conv_down));
+
+    // sweep state
+    reg [511:0] header;
+    reg         bank;
+    reg         header_load;
+    reg         end_seen;
+    reg         abort;
+    reg         conv_reset_seen;
+    reg [31:0]  packets_sent;
+    reg [15:0]  row;
+    reg [15:0]  position;
+    reg         row_end;
+
+    wire [15:0] sweep_sequence = header[31:16];
+    wire [15:0] positions = header[79:64];
+
+    // packet buffers
+    // The filler and the sender never work on the same half, so the RAM
+    // needs no read-during-write bypass.
+    (* no_rw_check *)
+    reg [31:0] buffer_ram [0:511];
+    reg        fill_buffer;
+    reg [7:0]  fill_count;
+    reg [1:0]  full;
+    reg        send_buffer;
+    wire [8:0] buffer_read_address;
+    reg [31:0] buffer_read_data;
+
+    // The fill enable is a cycle late on the state, an abort and a conv
+    // reset, which costs at most one word that is dropped anyway. The end
+    // mark and a full buffer stop the fill at once.
+    reg  fill_enable;
+    wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA);
+    assign pixel_take = fill_enable & ~end_seen & ~full[fill_buffer];
+
+    always @(posedge sys_clk)
+        fill_enable <= filling & ~abort & ~conv_down & ~sys_rst;
+
+    always @(posedge sys_clk)
+        if (pixel_take & pixel_valid & ~pixel_word[32])
+            buffer_ram[{fill_buffer, fill_count}] <= pixel_word[31:0];
+
+    always @(posedge sys_clk)
+        buffer_read_data <= buffer_ram[buffer_read_address];
+
+    // Words are fetched ahead into a small queue, so the RAM address never
+    // depends on the ready input. RAM data is registered once more before
+    // the queue because the block RAM output alone takes most of a cycle.
+    reg [43:0] queue [0:3];
+    reg [1:0]  write_pointer;
+    reg [1:0]  read_pointer;
+    reg [2:0]  queue_count;
+
+    reg        pending;
+    reg        pending_from_ram;
+    reg        pending_from_header;
+    reg [3:0]  pending_header_index;
+    reg [31:0] pending_word;
+    reg        pending_last;
+    reg [10:0] pending_len;
+    reg [8:0]  issue_index;
+    reg        final_word;
+    reg        staged;
+    reg        staged_from_ram;
+    reg [31:0] staged_word;
+    reg        staged_last;
+    reg [10:0] staged_len;
+    reg [31:0] staged_ram;
+    reg        trailer_status;
+
+    wire issue = ((state == ST_HEADER) | (state == ST_DATA) | (state == ST_TRAILER)) &
+                 ({1'b0, queue_count} + {3'd0, pending} + {3'd0, staged} <= 4'd3);
+    wire pop = out_valid & out_ready;
+
+    assign buffer_read_address = {send_buffer, issue_index[7:0] - 8'd2};
+    assign out_valid = queue_count != 3'd0;
+    assign out_data = queue[read_pointer][31:0];
+    assign out_last = queue[read_pointer][32];
+    assign out_len = queue[read_pointer][43:33];
+
+    // The header is copied a cycle after it is taken, so the copy enable
+    // comes straight from a flop. The handshake holds its word that long.
+    always @(posedge sys_clk) begin
+        if (header_load) begin
+            header <= header_word[511:0];
+            bank <= header_word[512];
+        end
+    end
+
+    // position moves once a packet, so the row end is settled long before use
+    always @(posedge sys_clk)
+        row_end <= position + 16'd32 >= positions;
+
+    always @(posedge sys_clk) begin
+        sweep_done <= 1'b0;
+
+        if (sys_rst) begin
+            state <= ST_IDLE;
+            pending <= 1'b0;
+            staged <= 1'b0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            queue_count <= 3'd0;
+            full <= 2'b00;
+            fill_buffer <= 1'b0;
+            fill_count <= 8'd0;
+            send_buffer <= 1'b0;
+            end_seen <= 1'b0;
+            abort <= 1'b0;
+            conv_reset_seen <= 1'b0;
+            sweep_done_bank <= 1'b0;
+            header_load <= 1'b0;
+        end else begin
+            // fill
+            if (pixel_take & pixel_valid) begin
+                if (pixel_word[32]) begin
+                    end_seen <= 1'b1;
+                    fill_count <= 8'd0;
+                end else begin
+                    fill_count <= fill_count + 8'd1;
+                    if (fill_count == 8'd255) begin
+                        full[fill_buffer] <= 1'b1;
+                        fill_buffer <= ~fill_buffer;
+                    end
+                end
+            end
+
+            // conv reset in mid-sweep
+            if (conv_down & (state != ST_IDLE)) begin
+                conv_reset_seen <= 1'b1;
+                if (filling & ~end_seen)
+                    abort <= 1'b1;
+            end
+
+            pending <= issue;
+            pending_from_header <= 1'b0;
+            header_load <= 1'b0;
+
+            case (state)
+                ST_IDLE: begin
+                    if (header_valid & ~conv_down) begin
+                        header_load <= 1'b1;
+                        state <= ST_START;
+                    end
+                end
+
+                ST_START: begin
+                    full <= 2'b00;
+                    fill_buffer <= 1'b0;
+                    fill_count <= 8'd0;
+                    send_buffer <= 1'b0;
+                    end_seen <= 1'b0;
+                    abort <= 1'b0;
+                    conv_reset_seen <= 1'b0;
+                    packets_sent <= 32'd0;
+                    row <= 16'd0;
+                    position <= 16'd0;
+                    issue_index <= 9'd0;
+                    final_word <= 1'b0;
+                    state <= ST_HEADER;
+                end
+
+                ST_HEADER: begin
+                    if (issue) begin
+                        pending_from_ram <= 1'b0;
+                        pending_from_header <= 1'b1;
+                        pending_header_index <= issue_index[3:0];
+                        pending_last <= final_word;
+                        pending_len <= 11'd64;
+                        issue_index <= issue_index + 9'd1;
+                        final_word <= issue_index[3:0] == 4'd14;
+                        if (final_word)
+                            state <= ST_WAIT;
+                    end
+                end
+
+                // Once the sweep's bytes have all arrived the remaining
+                // packets are still sent, even if conv is reset meanwhile.
+                ST_WAIT: begin
+                    issue_index <= 9'd0;
+                    final_word <= 1'b0;
+                    if (full[send_buffer] & ~abort) begin
+                        state <= ST_DATA;
+                    end else if (end_seen & ~full[send_buffer]) begin
+                        trailer_status <= 1'b0;
+                        state <= ST_TRAILER;
+                    end else if (abort) begin
+                        trailer_status <= 1'b1;
+                        full <= 2'b00;
+                        state <= ST_TRAILER;
+                    end
+                end
+
+                ST_DATA: begin
+                    if (issue) begin
+                        pending_from_ram <= issue_index >= 9'd2;
+                        pending_last <= final_word;
+                        final_word <= issue_index == 9'd256;
+                        pending_len <= 11'd1032;
+                        case (issue_index)
+                            9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
+                            9'd1: pending_word <= {position, row};
+                            default: pending_word <= 32'd0;
+                        endcase
+                        issue_index <= issue_index + 9'd1;
+                        if (final_word) begin
+                            full[send_buffer] <= 1'b0;
+                            send_buffer <= ~send_buffer;
+                            packets_sent <= packets_sent + 32'd1;
+                            if (row_end) begin
+                                position <= 16'd0;
+                                row <= row + 16'd1;
+                            end else begin
+                                position <= position + 16'd32;
+                            end
+                            state <= ST_WAIT;
+                        end
+                    end
+                end
+
+                // A sweep that conv lost is no longer counted in sys, so it
+                // raises no sweep_done.
+                ST_TRAILER: begin
+                    if (issue) begin
+                        pending_from_ram <= 1'b0;
+                        pending_last <= final_word;
+                        final_word <= 1'b1;
+                        pending_len <= 11'd8;
+                        pending_word <= final_word ? packets_sent :
+                                        {sweep_sequence, 7'd0, trailer_status, 8'h03};
+                        issue_index <= issue_index + 9'd1;
+                        if (final_word) begin
+                            sweep_done <= ~trailer_status & ~conv_reset_seen & ~conv_down;
+                            sweep_done_bank <= bank;
+                            state <= ST_IDLE;
+                        end
+                    end
+                end
+
+                default: state <= ST_IDLE;
+            endcase
+
+            staged <= pending;
+            staged_from_ram <= pending_from_ram;
+            staged_word <= pending_from_header ? header[{pending_header_index, 5'd0} +: 32] : pending_word;
+            staged_last <= pending_last;
+            staged_len <= pending_len;
+            staged_ram <= buffer_read_data;
+
+            // queue
+            if (staged) begin
+                queue[write_pointer] <= {staged_len, staged_last,
+                    staged_from_ram ? staged_ram : staged_word};
+                write_pointer <= write_pointer + 2'd1;
+            end
+            if (pop)
+                read_pointer <= read_pointer + 2'd1;
+            queue_count <= queue_count + {2'd0, staged} - {2'd0, pop};
+        end
+    end
+
+endmodule
+
+`default_nettype wire
