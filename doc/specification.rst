@@ -452,8 +452,8 @@ Port Client          Domain Traffic
 ==== =============== ====== ===================================================
 
 A write is acknowledged to its client when its last word is issued to the
-SDRAM. A read on a port returns data written by every earlier write on the
-same port. Between ports, order is kept only by waiting for
+SDRAM. A read on a port is executed after every earlier write on the same port,
+so it returns that data or data that another port wrote later. Between ports, order is kept only by waiting for
 acknowledgements.
 
 The controller is written for a 166 MHz grade x16 part run at 125 MHz
