@@ -1,0 +1,38 @@
+#!/bin/sh
+# Unit test of conv: ./run.sh [variant] [plant|full]
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+variant=${1:-0}
+plant=${2:-}
+work=$root/build/conv/tb_v$variant$plant
+mkdir -p "$work"
+
+# "full" is one fully occupied grid, used to measure the multiplier fill
+if [ "$plant" = full ]; then
+    python3 "$here/gen_case.py" --variant "$variant" --seed $((31 + variant)) --styles full --out "$work/case"
+else
+    python3 "$here/gen_case.py" --variant "$variant" --seed $((17 + variant)) \
+        --styles sparse_a,sparse_b,random,sparse_a,sparse_b --abort 3 --out "$work/case"
+fi
+
+rtl="$root/rtl/common/reset_sync.v $root/rtl/common/cdc_handshake.v $root/rtl/common/cdc_pulse.v"
+for file in conv conv_params conv_seq conv_loader conv_array conv_lanes conv_lane conv_requant conv_output; do
+    rtl="$rtl $root/rtl/core/$file.v"
+done
+
+# A planted error: empty input rows are no longer held as zero in the line buffers.
+if [ "$plant" = plant ]; then
+    mkdir -p "$work/rtl"
+    sed 's/wire blank = sel_zero | (sel_pad \& (PAD != 0));/wire blank = sel_pad \& (PAD != 0);/' \
+        "$root/rtl/core/conv_lane.v" > "$work/rtl/conv_lane.v"
+    cmp -s "$root/rtl/core/conv_lane.v" "$work/rtl/conv_lane.v" && { echo "plant did not apply"; exit 2; }
+    rtl=$(echo "$rtl" | sed "s#$root/rtl/core/conv_lane.v#$work/rtl/conv_lane.v#")
+fi
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -GVARIANT="$variant" \
+    --top-module tb_conv -Mdir "$work/obj" "$here/tb_conv.sv" $rtl > "$work/build.log" 2>&1 \
+    || { tail -20 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
+
+"$work/obj/Vtb_conv" +case="$work/case" | tee "$work/run.log"
+tail -1 "$work/run.log" | grep -q " 0 failed$"
