@@ -81,7 +81,8 @@ def synth_shell():
     if up_to_date(stamp, key, [netlist]):
         return netlist
     script = yosys_script("synth_shell.ys", out_dir, "run.ys",
-                          {"SHELL_FILES": " ".join(shell_files()), "OUT": netlist})
+                          {"COMMON_FILES": " ".join(common_files()),
+                           "SHELL_FILES": " ".join(shell_files()), "OUT": netlist})
     print("synth shell", flush=True)
     run(["yosys", "-q", "-l", os.path.join(out_dir, "yosys.log"), "-s", script],
         os.path.join(out_dir, "yosys.out"))
@@ -104,7 +105,8 @@ def synth(variant):
         return netlist
     core_netlist = os.path.join(out_dir, "core.json")
     script = yosys_script("synth_top.ys", out_dir, "top.ys",
-                          {"SHELL_FILES": " ".join(shell_files()),
+                          {"COMMON_FILES": " ".join(common_files()),
+                           "SHELL_FILES": " ".join(shell_files()),
                            "CORE_FILES": " ".join(core_files()),
                            "VARIANT": str(VARIANTS[variant]), "OUT": core_netlist})
     print("synth %s" % variant, flush=True)

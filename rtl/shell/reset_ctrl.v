@@ -38,7 +38,11 @@ module reset_ctrl #(
     wire [3:0] domain_clk = {conv_clk, conv_clk, pillar_clk, sys_clk};
     wire [3:0] domain_arst = {conv_hard_arst, conv_arst, pillar_arst, sys_arst};
     wire [3:0] released;
+    // The sys reset also asserts the other domains' resets asynchronously,
+    // so it is both a synchronous reset and an asynchronous one by design.
+    /* verilator lint_off SYNCASYNCNET */
     reg  [3:0] holding;
+    /* verilator lint_on SYNCASYNCNET */
 
     genvar d;
     generate
