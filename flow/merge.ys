@@ -1,6 +1,6 @@
 # Insert the shell's own netlist into the top level
 read_json {TOP}
-delete shell
+delete =shell
 read_json {SHELL}
 hierarchy -top lidar_top
 flatten

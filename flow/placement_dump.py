@@ -1,4 +1,4 @@
-# nextpnr post-route hook: write every placed cell's tile and type for the placement picture
+# nextpnr post-route hook: write every placed cell's BEL, tile and type
 import json
 import os
 
@@ -7,7 +7,7 @@ for name, cell in ctx.cells:
     if cell.bel is None:
         continue
     location = ctx.getBelLocation(cell.bel)
-    cells[name] = [location.x, location.y, cell.type]
+    cells[name] = [location.x, location.y, cell.type, str(ctx.getBelName(cell.bel))]
 
 with open(os.environ.get("PLACEMENT_OUT", "placement.json"), "w") as handle:
     json.dump({"width": ctx.getGridDimX(), "height": ctx.getGridDimY(), "cells": cells}, handle)

@@ -64,7 +64,7 @@ def main():
     pixels = bytearray([24, 24, 24] * width * height)
     # several cells share a tile: give each a slot inside the tile's square
     fill = {}
-    for name, (x, y, kind) in sorted(placement["cells"].items()):
+    for name, (x, y, kind, *rest) in sorted(placement["cells"].items()):
         if kind in ("TRELLIS_IO", "DCCA", "EHXPLLL"):
             colour = (255, 255, 255)
         else:

@@ -326,6 +326,9 @@ module assembler #(
                                   oldest_age >= join_window ||
                                   (entry_has[0][0] ? head_lost[1] : head_lost[0]))) begin
                         state <= S_CLOSE;
+                    end else if (take) begin
+                        // the last descriptor's beat moves in this cycle
+                        state <= S_IDLE;
                     end else if (desc0_valid && work_room[0] && (!desc1_valid || head)) begin
                         head <= 1'b0;
                         state <= S_PACKET;
@@ -437,7 +440,6 @@ module assembler #(
                         head_lost[head] <= 1'b0;
                         received[head] <= 16'd0;
                         highest_index[head] <= 10'd0;
-                        skip_valid[head] <= 1'b0;
                         state <= S_PACKET;
                     end
                 end
