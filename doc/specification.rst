@@ -250,6 +250,12 @@ the pillar domain and 0x4000 to 0x7FFF to the conv domain. Any other address
 at or above 0x1000, and unlisted addresses inside a table range, give status
 3.
 
+Network addresses are held with their first byte highest. ``DEST_MAC_HI``
+holds the first byte of the MAC in bits 15:8 and the second in bits 7:0, and
+``DEST_MAC_LO`` holds the third byte in bits 31:24 down to the sixth in bits
+7:0. ``DEST_IP`` and ``LOCAL_IP`` hold the first byte of the address in
+bits 31:24.
+
 Table fields are stored as the low bits of the written word and read back
 sign- or zero-extended:
 
@@ -302,7 +308,8 @@ Sweep assembly
 All times below are taken in the pillar domain when a packet's descriptor
 arrives there, which is a few microseconds after the packet's last byte on
 the wire. Tests keep every timing case at least 100 us away from a
-threshold.
+threshold. The timers count the board oscillator, so they scale with its
+frequency offset.
 
 A head sweep is the set of one head's packets with one sweep number.
 
@@ -316,6 +323,11 @@ A head sweep is the set of one head's packets with one sweep number.
    The sweep ends and its set of packets is frozen.
 5. A packet with the sweep number of the head's most recently ended sweep is
    discarded and counted, whatever its index.
+
+A sweep number refused by rule 2 stays refused, even while a later head
+sweep is active, until another number is refused or pillar is reset. Its
+packets never end an active sweep. A head sweep's timestamp is the one
+carried by its first received packet.
 
 A head's discarded packets are counted in the next system sweep to close
 that holds a sweep of that head. A head sweep's missing packets are its highest
@@ -334,7 +346,10 @@ two head sweeps or its join window has expired or the other head is lost.
 System sweeps close, encode and are sent in the order in which they opened.
 A sweep that can close waits for every older one. If a third system sweep
 would have to open while two are open, the older one is closed at once and
-its missing head is reported absent.
+its missing head is reported absent. That forced close ends the sweep's
+unfinished head sweeps without the lost flag, and their later packets are
+discarded by rule 5. Sequence numbers count closed system sweeps, so a sweep
+aborted while open takes none.
 
 A head is lost from the moment it is declared lost until it starts a new head
 sweep. A head sweep that ended through rule 4 sets the lost flag for its
@@ -343,8 +358,12 @@ head. A head with no sweep in a system sweep is absent.
 A system sweep whose close comes less than ``MIN_CLOSE_GAP`` after the
 previous close, and in which every head sweep ended through rule 4, is a
 short sweep. Its points are counted as received and dropped (pillar limit),
-no pillar is encoded, and every output row is the bias-only row. This keeps
-two closes a few milliseconds apart inside the latency limit.
+no pillar is encoded, and every output row is the bias-only row. In detail,
+a short sweep keeps its counts of points received, inside the ROI and
+outside the grid, all of its in-grid points count as pillar-limit drops, its
+pillar-full count is 0, and its dropped pillars are all of its occupied
+cells. This keeps two closes a few milliseconds apart inside the latency
+limit (see Latency).
 
 Arithmetic
 ----------
@@ -373,7 +392,8 @@ than 32 points, otherwise it is dropped (pillar full).
 Join. The sweep's pillars are head 0's pillars in ID order, then head 1's
 pillars whose cell has no head 0 pillar, in ID order, up to 8,192 pillars in
 all. Head 1's pillars beyond that are dropped with their points (pillar
-limit). A pillar's points are head 0's kept points followed by head 1's kept
+limit). A cell where head 0 has in-grid points but no pillar ID has no head
+0 pillar. A pillar's points are head 0's kept points followed by head 1's kept
 points of the same cell, up to 32. Head 1's points beyond 32 are dropped
 (pillar full). Dropped pillars are the number of distinct cells that hold an
 in-grid point of either head, less the pillars encoded.
@@ -452,29 +472,569 @@ Port Client          Domain Traffic
 ==== =============== ====== ===================================================
 
 A write is acknowledged to its client when its last word is issued to the
-SDRAM. A read on a port is executed after every earlier write on the same port,
-so it returns that data or data that another port wrote later. Between ports, order is kept only by waiting for
-acknowledgements.
+SDRAM. A read on a port is executed after every earlier write on the same
+port, so it returns that data or data that another port wrote later. Between
+ports, order is kept only by waiting for acknowledgements.
 
 The controller is written for a 166 MHz grade x16 part run at 125 MHz
 (8 ns). These device figures are assumed until the board's parts are named,
 and the testbench's SDRAM model checks every one of them.
 
-============================ ============ =================
-Parameter                    Assumed      Cycles at 125 MHz
-============================ ============ =================
-CAS latency                  3            3
-tRCD, ACTIVE to READ/WRITE   18 ns        3
-tRP, PRECHARGE period        18 ns        3
-tRAS, ACTIVE to PRECHARGE    42 ns        6 (at most 100 us)
-tRC, ACTIVE to ACTIVE        60 ns        8
-tRRD, ACTIVE bank to bank    12 ns        2
-tWR, write recovery          12 ns        2
-tRFC, REFRESH period         66 ns        9
-tMRD, mode register          2 cycles     2
+============================ ============================================ ==================
+Parameter                    Assumed                                      Cycles at 125 MHz
+============================ ============================================ ==================
+CAS latency                  3                                            3
+tRCD, ACTIVE to READ/WRITE   18 ns                                        3
+tRP, PRECHARGE period        18 ns                                        3
+tRAS, ACTIVE to PRECHARGE    42 ns                                        6 (at most 100 us)
+tRC, ACTIVE to ACTIVE        60 ns                                        8
+tRRD, ACTIVE bank to bank    12 ns                                        2
+tWR, write recovery          12 ns                                        2
+tRFC, REFRESH period         66 ns                                        9
+tMRD, mode register          2 cycles                                     2
 Refresh                      8,192 in 64 ms, one every 7.8 us on average
 Power-up wait                200 us, then PRECHARGE ALL, 2 REFRESH, MODE
 tAC, clock to data out (CL3) 5.4 ns
 tOH, data out hold           2.7 ns
 tIS, tIH, input setup, hold  1.5 ns, 0.8 ns
-============================ ============ =================
+============================ ============================================ ==================
+
+Clocks
+------
+
+The design has six clock domains. The three receive domains run on the
+PHYs' own clocks, and the other three come from two PLLs fed by the 25 MHz
+board oscillator.
+
+======== ========= ============================ ===============================
+Domain   Frequency Source                       Contents
+======== ========= ============================ ===============================
+rx0..rx2 125 MHz   RXC of port k on a PCLK pin  RGMII input cells, receive MAC,
+                   (the PHY's clock, about      frame filter, write side of the
+                   100 ppm off nominal)         receive crossing
+sys      125 MHz   PLL A, CLKOP                 transmit MACs, register bus,
+                                                SDRAM controller, staging
+                                                writer, packetizer
+pillar   70 MHz    PLL B, CLKOP                 assembler, front ends,
+                                                builders, encoder, grid control
+conv     90 MHz    PLL B, CLKOS                 convolution
+======== ========= ============================ ===============================
+
+PLL A multiplies the oscillator by 5 (VCO 625 MHz) and divides every output
+by 5. Besides sys it has two more 125 MHz outputs, which only clock output
+DDR cells. CLKOS lags sys by 90 degrees (2 ns) and drives the three TXC
+pins. CLKOS2 lags sys by 180 degrees (4 ns) and drives the SDRAM clock pin.
+PLL B divides the oscillator by 5 and multiplies by 14 (VCO 630 MHz), then
+divides by 9 for pillar and by 7 for conv. A receive clock stops when its
+link drops, so nothing that must make progress, such as a timeout, lives in
+an rx domain.
+
+Gigabit RGMII moves one byte every 8 ns, so the rx domains run at 125 MHz,
+and sys runs at the same rate so that the transmit MAC sends one byte a
+cycle. The SDRAM controller also runs on sys. Its 32-bit bus carries
+500 MB/s at 125 MHz, or 350 MB/s at 70% efficiency. Averaged over a sweep,
+highway+ needs about 117 MB/s (25.6 MB/s of head staging, 44.6 MB/s of row
+reads, 44.6 MB/s of grid clearing and 2.6 MB/s of scatter). The average
+hides the windows in which the load gathers, which are worked out under
+SDRAM load.
+
+The pillar domain carries the builders and the encoder. A builder takes one
+point a cycle, and the two heads together send 1.6 million points a second,
+which is 2.3% of the domain's cycles. The encoder sets the rate. Sized as
+288 MACs a point on 16 lanes, which is 18 cycles a point, a full sweep of
+160,000 points would need 41 ms of encoding after its close, and together
+with the 55.7 ms of the convolution it would miss the 80 ms latency limit.
+We keep the external limit and change the arithmetic instead. In the
+decomposed form of the encoder (see Arithmetic), a point needs only W'p, which
+is 4 x 32 = 128 MACs, and a pillar needs its term d, which is 5 x 32 = 160
+MACs. On 32 lanes that is 4 cycles a point and 6 cycles a pillar, so a full
+highway+ sweep takes::
+
+    (160,000 x 4 + 8,192 x 6) / 70 MHz = 9.85 ms
+
+With 20% added for SDRAM stalls, the encoder time E is 12 ms.
+
+The conv domain is set by the convolution. Highway needs
+256 x 128 x 32 x 32 x 9 = 302 million MACs a sweep, which keeps 64
+multipliers at 90 MHz busy for 66% of 80 ms. The array computes 64 output
+positions of one row at a time with one weight a cycle, so a block of 64
+positions takes 32 x 32 x 9 = 9,216 cycles. The convolution time C below
+assumes that every output row is computed and that the array never waits.
+Skipped rows only shorten it.
+
+========== ========== ============ =========== ========== ============
+Variant    Output     Blocks a row Cycles      C at 90    Lanes used
+           rows                                MHz
+========== ========== ============ =========== ========== ============
+highway    256        2            4,718,592   52.4 ms    100%
+highway+   272        2            5,013,504   55.7 ms    100%
+surround   160        3            4,423,680   49.2 ms    83%
+========== ========== ============ =========== ========== ============
+
+SDRAM load
+----------
+
+Random accesses cost far more than their bytes, so we count SDRAM cycles,
+of which there are 125,000 a millisecond. A streamed word costs 1/0.7 = 1.43
+cycles, which is the 350 MB/s above. A random access costs 10 cycles for its
+first word and one cycle for each further word. The figures are for
+highway+ with full sweeps of 160,000 points, 8,192 pillars a head and
+139,264 cells.
+
+=================================== ==== ============================ ==========
+Traffic                             Port Amount a sweep               k cycles
+=================================== ==== ============================ ==========
+Ring writes                         0    320,000 words, streamed      457
+Ring reads                          1, 2 320,000 words, streamed      457
+Map reads of known cells            1, 2 at most 160,000 random words 1,600
+Slot writes                         1, 2 160,000 random 2-word writes 1,760
+Map and record writes of new cells  1, 2 32,768 random words          328
+Record reads                        3    16,384 words, streamed       23
+Slot reads                          3    320,000 words, streamed      457
+Map reads of head 1                 3    8,192 random words           82
+Scatter                             3    8,192 random 8-word writes   139
+Map clears                          3    16,384 random words          164
+Row reads                           4    at most 1,114,112 words,     1,592
+                                         streamed
+Clearing                            5    at most 1,114,112 words,     1,592
+                                         streamed
+=================================== ==== ============================ ==========
+
+The first five rows come with the points. They are spread over the 100 ms
+in which a sweep arrives, and because the next sweep keeps arriving while
+the last one is encoded and convolved, they take 46,000 cycles a millisecond
+(37%) in every window. The encoder's own traffic adds up to 865,000 cycles
+a sweep. The convolution reads at 28,600 cycles a millisecond (23%) for
+55.7 ms. The scheduler serves the convolution first and clearing last, and
+the clear of a grid buffer is started after the convolution of its sweep.
+
+============================ ============================== ==================
+Window                       Clients sharing the SDRAM      Result
+============================ ============================== ==================
+Encoder                      points, encoder                11.0 ms of SDRAM
+                                                            time, inside
+                                                            E = 12 ms (94.5%
+                                                            of the cycles)
+Encoder while the previous   points, convolution, encoder   17.2 ms
+sweep is convolved
+Convolution                  points, convolution            60% of the cycles
+Clear                        points, clear                  20.2 ms
+Clear while the next sweep   points, convolution, clear     31.6 ms
+is convolved
+============================ ============================== ==================
+
+The encoder gets 125,000 - 46,000 = 79,000 cycles a millisecond, so its
+865,000 cycles take 11.0 ms. With the convolution running as well it gets
+50,400, and it needs 17.2 ms. That only happens when two closes come close
+together (see Latency). The second encoder then runs from 49 ms to at most
+66.2 ms after the first close, and the first convolution ends at 67.7 ms, so
+the stretch costs no latency. Clearing a whole buffer takes 1,592,000
+cycles, which is 20.2 ms after its convolution, or 31.6 ms while the next
+convolution runs. A buffer is therefore clean again 88 ms after its sweep's
+close, or 99 ms after it when the next sweep was convolved meanwhile. The
+sweep after next needs the buffer at its own close, usually 100 ms later.
+Clearing in the encoder window instead would take the encoder past the
+SDRAM's cycles.
+
+Latency
+-------
+
+A sweep's last output packet must leave within 80 ms of its final point
+packet. The worst single sweep is a full highway+ sweep whose second head
+is lost at the close.
+
+===================================================== =====
+Step                                                  ms
+===================================================== =====
+Lost-head timeout                                     2.0
+Drain of the last packets through staging and         0.1
+builders
+Encoder, E                                            12.0
+Convolution, C                                        55.7
+Last row through packetizer and port                  0.1
+Total                                                 69.9
+===================================================== =====
+
+Two closes can follow each other closely. With the 51 ms join window they
+are at least 49 ms apart (see Sweep assembly), and the second sweep then waits for
+the convolution of the first. Its last packet leaves E + 2C - 49 = 74.4 ms
+after its own close. When that close came from the lost-head timeout, the
+2.0 ms of timeout before the close and the 0.2 ms of drain and packetizer
+count as well, and the last packet leaves 76.6 ms after the final point
+packet. The 80 ms limit then leaves the two convolutions 3.4 ms
+between them, so C may grow to (80 - 2.2 - 12 + 49) / 2 = 57.4 ms, and the
+convolution must keep at least 97% of its multiplier cycles busy on
+highway+. Counted from the close alone the same limit allows 58.5 ms, which
+is 95% busy.
+
+================================== ======== ========= ========
+Case, in ms                        highway  highway+  surround
+================================== ======== ========= ========
+C                                  52.4     55.7      49.2
+Single sweep, 2.2 + E + C          66.6     69.9      63.4
+Two closes 49 ms apart,            70.1     76.6      63.5
+2.2 + E + 2C - 49
+Least busy fraction of the         91%      97%       86%
+convolution (C / 57.4)
+================================== ======== ========= ========
+
+Closes only a few milliseconds apart happen when both heads are lost early
+in their next sweep. A full sweep closing g ms after the previous close
+would leave its last packet 2.2 + E + 2C - g after its final point packet,
+which is 120.6 ms for g = 5 ms on highway+. This is what the short-sweep
+rule of Sweep assembly is for. A short sweep is not encoded, and its output
+is the bias-only row everywhere. The convolution sends rows over empty input
+without computing them, so the sweep takes only the time of the port. A data
+packet occupies 1,098 byte times on the wire (payload, UDP, IPv4 and
+Ethernet headers, FCS, preamble and gap), so 272 rows of 4 packets take
+9.6 ms on highway+, and 160 rows of 5 packets take 7.0 ms on surround. On
+highway+ a short sweep therefore leaves its last packet
+2.2 + E + C + 9.6 - g = 79.5 - g ms after its final point packet. This
+holds when the previous sweep did not itself wait for an earlier one. When
+it did, as the second of two closes 49 ms apart, the short sweep leaves its
+last packet 86.2 - g ms after its final point packet, which keeps the limit
+only for g of at least 6.2 ms.
+
+A sweep that closes g >= ``MIN_CLOSE_GAP`` after the previous close is
+processed in full and needs 2.2 + E + 2C - g <= 80 ms, that is g >= 45.6 ms on
+highway+ with a fully busy convolution. The default of 45 ms is 0.6 ms short
+of that when the close came from the lost-head timeout, and 1.4 ms inside it
+when the sweep ended by its last flags.
+
+Resets
+------
+
+Every domain has its own reset. It is asserted asynchronously and released
+on the domain's own clock, and every domain except the rx ones is held in
+reset for at least 16 cycles after the cause ends.
+
+======== ==================================================================
+Domain   Reset asserted by
+======== ==================================================================
+sys      ``rst_n`` low, PLL A out of lock, ``SOFT_RESET`` bit 8
+rx k     a sys reset, ``SOFT_RESET`` bit k
+pillar   a sys reset, PLL B out of lock, ``SOFT_RESET`` bit 3
+conv     a sys reset, PLL B out of lock, ``SOFT_RESET`` bit 4
+======== ==================================================================
+
+Some rules hold for every domain. A crossing refuses transfers while either
+of its sides is in reset and until both sides have seen the other's release.
+No port accepts a transfer while the logic behind it is in reset. A reset of
+an SDRAM client's domain advances that port's epoch, and the controller
+drops the port's queued requests and every read word and acknowledgement of
+the old epoch, so nothing reaches a client that it did not ask for since the
+reset. Parameter tables keep their contents through every reset. A register
+access into a domain in reset gets status 2 at once (see the interface
+document).
+
+A reset of rx k holds port k's receive side in reset. Frames that arrive
+meanwhile are lost without being counted, and a frame cut by either reset
+edge is dropped. No sweep is aborted. A head's lost packets show up as
+missing packets of its sweep, or the head is declared lost if the reset
+lasts longer than ``LOST_TIMEOUT``. The transmit side of the port runs in
+sys and keeps working. Holding rx2 in reset stops the register bus from
+receiving commands, and because only a command can clear the bit, the bus
+stays locked out until a sys reset from ``rst_n`` or from PLL A. The STATUS
+bits of rx0 to rx2 show the requested reset rather than the port's release,
+which happens on RXC and needs that clock running.
+
+A reset of pillar aborts every system sweep that the convolution has not
+yet taken, and nothing is sent for them. The head sweep state is forgotten,
+so each head rejoins by rule 2 of Sweep assembly. The staging writer empties
+both rings and drops head datagrams while pillar is in reset, counting them
+in ``RX_DROPPED``. Both grid buffers and all four cell maps are cleared whole
+before they are used again. The timer registers (0x1000 to 0x1002) return to
+their reset values. The aborted sweeps no longer lock their parameter bank.
+The next sweep header has sequence 0 and restart 1. A sweep that the
+convolution has already taken is sent as usual.
+
+A reset of conv cuts off the sweep that the convolution is working on. The
+packetizer stops after the last complete data packet and sends a trailer
+with status 1. If all of the sweep's output bytes had already reached the
+packetizer, its remaining packets and a trailer with status 0 are sent
+instead. Either way the sweep no longer locks its bank, and its grid buffer
+is released for clearing. A sweep that the encoder has handed over but that
+the convolution has not yet taken is not in conv, so it is convolved after
+the reset. The event that tells sys that the convolution has taken a sweep
+crosses on a link that only a sys reset or a loss of PLL B resets, so an
+accept just before a conv reset is not lost.
+
+A sys reset asserts every other domain's reset, so it does all of the above
+at once. It also resets the SDRAM controller, the register file and the
+packetizer. The controller initializes the SDRAM again, without the 200 us
+power-up wait after the first time, and precharges at once so that no row
+stays open for more than 100 us. The register file returns to its reset
+values, which leaves output disabled and ``DEST_*`` at 0, so the controller
+must write them again. A sweep whose header went out before the reset gets
+no trailer. The first header after the reset has sequence 0 and restart 1.
+A loss of PLL B resets pillar and conv together.
+
+Clock crossings
+---------------
+
+Every signal that moves between two domains passes through one of the
+crossings of the common library, except one buffer number that is held
+steady and read when a pulse crossing arrives. The table lists each
+crossing. Port 0 of the
+SDRAM controller is on sys at both ends and crosses nothing. The 90 degree
+and SDRAM clock outputs of PLL A only clock output DDR cells whose inputs
+come from sys registers or are constant, and they are timed with sys.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 12 10 16
+
+   * - Unit
+     - Signals
+     - From
+     - To
+     - Kind
+   * - gige_port, each port k
+     - receive records (35 bits)
+     - rx k
+     - sys
+     - cdc_fifo
+   * - gige_port, each port k
+     - own MAC and ``LOCAL_IP`` k (80 bits, quasi-static)
+     - sys
+     - rx k
+     - cdc_sync
+   * - gige_port, each port k
+     - link status, RXC heartbeat and frame activity toggles
+     - rx k
+     - sys
+     - cdc_sync
+   * - gige_port, each port k
+     - rx k reset
+     - sys
+     - rx k
+     - reset_sync
+   * - reset_ctrl
+     - sys, pillar and conv resets and the conv link reset
+     - its causes
+     - own domain
+     - reset_sync
+   * - reset_ctrl
+     - reset state of the six domains for STATUS
+     - sys, pillar, conv
+     - sys
+     - cdc_sync
+   * - regbus_banks
+     - ``open_req``
+     - pillar
+     - sys
+     - cdc_sync
+   * - regbus_banks
+     - ``open_ack``
+     - sys
+     - pillar
+     - cdc_sync
+   * - regbus_banks
+     - ``open_bank``, ``open_commit``, set a cycle before ``open_ack``
+     - sys
+     - pillar
+     - cdc_sync
+   * - regbus_banks
+     - ``conv_accept`` with its bank
+     - conv
+     - sys
+     - cdc_handshake
+   * - regbus_bridge, pillar
+     - register request (50 bits)
+     - sys
+     - pillar
+     - cdc_handshake
+   * - regbus_bridge, pillar
+     - register answer (33 bits)
+     - pillar
+     - sys
+     - cdc_handshake
+   * - regbus_bridge, conv
+     - register request (50 bits)
+     - sys
+     - conv
+     - cdc_handshake
+   * - regbus_bridge, conv
+     - register answer (33 bits)
+     - conv
+     - sys
+     - cdc_handshake
+   * - sdram_port, ports 1 to 5
+     - requests (34 bits)
+     - client
+     - sys
+     - cdc_fifo
+   * - sdram_port, ports 1 to 5
+     - write data (32 bits)
+     - client
+     - sys
+     - cdc_fifo
+   * - sdram_port, ports 1 to 5
+     - read data (32 bits)
+     - sys
+     - client
+     - cdc_fifo
+   * - sdram_port, ports 1 to 5
+     - read words taken, Gray count
+     - client
+     - sys
+     - cdc_sync
+   * - sdram_port, ports 1 to 5
+     - write acknowledgements, Gray count
+     - sys
+     - client
+     - cdc_sync
+   * - sdram_port, ports 1 to 5
+     - client reset
+     - client
+     - sys
+     - cdc_sync
+   * - sdram_port, ports 1 to 5
+     - sys reset
+     - sys
+     - client
+     - cdc_sync
+   * - staging
+     - descriptors of head 0 and of head 1 (67 bits each)
+     - sys
+     - pillar
+     - cdc_fifo
+   * - staging
+     - freed ring slots (2 bits)
+     - pillar
+     - sys
+     - cdc_fifo
+   * - staging
+     - pillar reset
+     - pillar
+     - sys
+     - cdc_sync
+   * - conv
+     - sweep from the encoder (1,058 bits)
+     - pillar
+     - conv
+     - cdc_handshake
+   * - conv
+     - grid buffer finished
+     - conv
+     - pillar
+     - cdc_pulse
+   * - conv
+     - number of that buffer, held from the take to the release
+     - conv
+     - pillar
+     - read with the cdc_pulse
+   * - packetizer
+     - sweep header and bank (513 bits)
+     - conv
+     - sys
+     - cdc_handshake
+   * - packetizer
+     - output bytes and end mark (33 bits)
+     - conv
+     - sys
+     - cdc_fifo
+   * - packetizer
+     - conv reset
+     - conv
+     - sys
+     - cdc_sync
+
+The client of ports 1, 2, 3 and 5 is pillar and the client of port 4 is
+conv. Every crossing is bounded by its routed delay, checked after place and
+route in the cross-clock section of the nextpnr report. From the launching
+flop in one domain to the first flop in the other, the delay must stay below
+the shorter of the two clock periods. That is 8.0 ns for every pair that
+includes sys or an rx domain and 11.1 ns between pillar and conv. The
+report gives one maximum for each ordered pair of clocks, which is compared
+with the bound of the pair. The bound covers what each kind relies on: the
+Gray pointers and the memory read of a FIFO, the held word of a handshake,
+which must settle before the request has passed the destination's two
+synchronizer flops, and the buffer number read with the grid pulse. Only the
+asynchronous assertion of a reset is not timed. Its release is a path inside
+the domain and is timed with it.
+
+Pins and banks
+--------------
+
+The shell keeps the same pins, I/O standards and placement in every
+variant. The PHYs and the oscillator are on the left side at 2.5 V and the
+SDRAM on the right side at 3.3 V.
+
+====== ====== ====== ========== ===========================================
+Bank   Side   VCCIO  Standard   Signals
+====== ====== ====== ========== ===========================================
+7      left   2.5 V  LVCMOS25   ``clk25``, ports 0 and 1 (24 pins)
+6      left   2.5 V  LVCMOS25   port 2 (12 pins), ``mdc``, ``mdio``,
+                                ``phy_rst_n[2:0]``
+2      right  3.3 V  LVCMOS33   SDRAM clock, CKE, command, bank and address
+                                (21 pins)
+3      right  3.3 V  LVCMOS33   SDRAM DQ and DQM (36 pins)
+0      top    3.3 V  LVCMOS33   ``rst_n``, ``led[2:0]``
+1      top    3.3 V  LVCMOS33   ``led[3]``
+====== ====== ====== ========== ===========================================
+
+The receive clocks use the left side's primary clock pins (K4, N6 and H3 for
+ports 0, 1 and 2). RGMII transmit and every SDRAM output are set to fast slew
+and 8 mA. ``mdio`` and ``rst_n`` have the internal pull-up enabled. SDRAM
+commands, addresses, DQM and write data leave from output registers in the
+I/O cells, read data is captured in input registers there, and the SDRAM
+clock and all RGMII signals go through DDR cells. The LEDs show the link
+state of ports 0 to 2 (``led[2:0]``) and sys out of reset (``led[3]``).
+
+The pin table and the constraint file are both generated from the device's
+package database, and the table below is included from the generator's
+output.
+
+.. include:: pins_table.rst
+
+Protocol models
+---------------
+
+Two Rumur models check the memory ordering of the SDRAM ports and the
+builder pipeline. ``make model`` runs both, then runs each again with a
+planted fault and requires the fault to be found. A model that runs longer
+than five minutes counts as failed.
+
+The port model has two client ports, two addresses, crossing FIFOs and
+controller queues two entries deep, two operations a client between resets,
+one reset of a client domain and three epochs. A request crosses a FIFO into
+the controller's queue of its port, the controller executes the head of any
+port's queue, and acknowledgements and read data cross back. A reset empties
+the port's crossing FIFOs and advances its epoch, but leaves the
+controller's queue. The model checks that no read word or acknowledgement of
+an old epoch reaches a client, that a read is executed after every earlier
+write of its own port, that a read never returns data older than a write
+that was acknowledged to any client before the read was issued, that no
+acknowledgement or read word arrives with nothing open, that no queue
+overflows, that every open request sits in some queue, and that no state
+with traffic left is stuck. It leaves out refresh, bank and row timing,
+burst length and the write data stream. It also leaves out the liveness
+property that every request completes, which we dropped to keep the run
+under five minutes. It explores 38.1 million states in about 100 s. With
+the epoch check removed it reports a read word of an old epoch reaching its
+client.
+
+The first run of the port model broke the earlier rule that a read on a port
+returns the data of every earlier write on the same port. When port B writes
+an address between port A's write and port A's read of it, A reads B's data.
+The rule in SDRAM now says that a read is executed after every earlier write
+of its own port, so it returns that data or data that another port wrote
+later. The design never lets two ports use one address without an
+acknowledgement in between, so only the wording changed.
+
+The builder model follows one builder cycle by cycle with exactly the
+bypasses stated in this document. The bitmap RAM is read, and its bit is
+tested and set one stage later with a bypass from the bit set in the cycle
+before. A new cell takes the next pillar ID and queues a map write, and a
+known cell queues a map read. The map port completes its oldest request
+whenever the SDRAM lets it, and the test stage stalls while three requests
+are in flight. The count RAM is read one stage before it is written, with a
+one-stage bypass. The model has 3 cells, 5 points, an ID limit of 2 (for
+8,192) and a cap of 2 (for 32). Every point that leaves is checked in order
+against a sequential golden model for its pillar ID, whether it is kept and
+its slot. The model also checks that no two cells share a pillar, that every
+point that enters leaves, and that no state is stuck. It leaves out refresh,
+bank timing, the data of slot and record writes, the front end and the other
+head. It explores 41,986 states in under a second, and with the bypasses
+removed it reports two pillars for one cell.

@@ -1,0 +1,202 @@
+Lidar BEV front end: design review
+==================================
+
+The plan was reviewed before design work began and again after its later
+changes. Each fault below was shown with a concrete failing case. The table gives the fix, the case, testbench, model or run that covers
+it, and how far that check has got. Case names refer to the case files of
+the top-level testbench. The last row is the fault that the SDRAM port model
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - Head 1 lags by 90 ms and dies 1 ms into its next sweep. Pairing the
+       oldest pending sweeps puts the next close 10 ms after the previous
+       one, head 0's backlog of 73,600 points is merged, and the second
+       sweep leaves after 113 ms.
+     - high
+     - Join-window pairing keeps closes at least 49 ms apart, and each head
+       has its own front end and builder, so nothing backs up. The
+       back-to-back latency is derived in the specification (Latency).
+     - ``late_head_lost_highway`` at small size, and a full-length
+       back-to-back run with latency measured
+     - Case exists, not yet run on the full design. The full-length
+       back-to-back case is not written yet.
+   * - DR-2
+     - Clearing driven by the row bitmap clears nothing after power-up, so
+       power-up SDRAM contents reach output rows next to written rows. A
+       pillar reset during scatter loses the written-row record the same way.
+     - high
+     - Row bitmaps come out of reset all dirty, so both grid buffers are
+       cleared whole before their first use and after a reset of pillar or
+       sys.
+     - Every case (the SDRAM model powers up with random contents),
+       ``reset_pillar_surround``
+     - Cases exist, not yet run on the full design. No case resets pillar
+       during scatter yet.
+   * - DR-3
+     - Two points of one new cell on consecutive cycles both read bitmap bit
+       0 and get two pillar IDs. Pillars X, Y, X on three cycles give both X
+       points the same count.
+     - high
+     - Every read-modify-write in the builder (bitmap, ID, count) forwards
+       from each stage between its read and its write.
+     - Builder model, builder unit testbench (X, Y, X at distances 1 to 5),
+       ``runs_surround``, ``runs_full_packets_highway``
+     - Model and testbench exist. Cases not yet run on the full design.
+   * - DR-4
+     - Packet 0 of head 1 fails its FCS, the sweep is discarded as partial
+       and pairing slips by a whole sweep.
+     - medium
+     - Head sweeps are identified by sweep number, missing packets are
+       counted, and only a sweep first seen above packet index 16 is
+       discarded.
+     - ``packet_loss_highway``
+     - Case exists, not yet run on the full design.
+   * - DR-5
+     - A 16-byte header and 128 points make 1,040 bytes and overrun a 1 KB
+       slot.
+     - medium
+     - The header goes to the assembler's packet table on chip and the slot
+       holds points only.
+     - ``runs_full_packets_highway``, ``full_highway``, staging unit
+       testbench
+     - Cases and testbench exist. Cases not yet run on the full design.
+   * - DR-6
+     - A commit 20 us before a sweep open reaches the next sweep or the one
+       after, depending on SDRAM load, and the header does not say which. A
+       write in the cycles before the lock crosses back changes a bank in
+       use.
+     - medium
+     - The commit switches and locks the bank in sys at once, the bank is
+       handed to the next sweep open by handshake, and the header carries
+       the commit number.
+     - ``commit_race_highway``, register bus unit testbench (locks, commit,
+       locked write refused)
+     - Case and testbench exist. Case not yet run on the full design.
+   * - DR-7
+     - The SDRAM budget as a 100 ms average hides the encoder window.
+     - medium
+     - The load is derived per window, and clearing starts after the
+       convolution of the buffer's sweep (specification, SDRAM load).
+     - Full-length run reporting SDRAM busy cycles per window and client
+     - Not yet built. The testbench does not report SDRAM busy cycles yet.
+   * - DR-8
+     - A pillar reset in mid-sweep leaves staging reads and builder
+       acknowledgements queued in sys, and they reach the next sweep. A conv
+       reset leaves the packetizer sending the next sweep under the old
+       header.
+     - high
+     - Per-port epochs drop old requests and returns, crossings reset from
+       both sides, slots of aborted sweeps are released, and the packetizer
+       ends a cut sweep with an abort trailer.
+     - ``reset_rx_highway``, ``reset_pillar_surround``,
+       ``reset_conv_highway``, ``reset_sys_surround``, and an access in the
+       first cycle after a reset in the unit testbenches of staging, the
+       SDRAM controller, the register bus, the encoder and conv
+     - Cases and testbenches exist. Cases not yet run on the full design.
+   * - DR-9
+     - A sys reset loses the controller's queues while conv and the builders
+       wait for returns, and output stops for good.
+     - high
+     - A sys reset resets every domain and aborts every sweep in flight.
+     - ``reset_sys_surround``
+     - Case exists, not yet run on the full design.
+   * - DR-10
+     - Setting the conv reset, writing conv weights and clearing the reset
+       hangs the register bus, because the bridge waits for a domain in
+       reset.
+     - medium
+     - An access into a domain in reset completes at once with status 2.
+     - ``conv_reset_weights_surround``, register bus unit testbench
+     - Case and testbench exist. Case not yet run on the full design.
+   * - DR-11
+     - Head 1 is silent for 2.4 ms, is declared lost and resumes the same
+       sweep. Whether its later packets are built depends on drain timing.
+     - medium
+     - A lost head's sweep is frozen, and its later packets are discarded
+       and counted.
+     - ``silence_resume_surround``
+     - Case exists, not yet run on the full design.
+   * - DR-12
+     - Input rows 0 to 9 are empty and row 10 is not. Output row 4 is
+       skipped, so row 9 is never loaded and output row 5 uses line-buffer
+       data of the previous sweep.
+     - medium
+     - Every input row marked empty is held as zero in the line buffers,
+       including the rows of skipped output rows.
+     - ``empty_rows_highway``, ``empty_rows_surround`` (two sweeps), conv
+       unit testbench
+     - Cases and testbench exist. Cases not yet run on the full design.
+   * - PR-1
+     - Drift unpairs the heads, and head 0's next sweep starts while the
+       encoder still reads head 0's pillars of the previous sweep. The
+       builder overwrites them.
+     - high
+     - Each head has two buffer sets that alternate on its own sweeps, and a
+       builder starts a head sweep only in a set that the encoder has
+       released.
+     - ``drift_join_highway``, builder and encoder unit testbenches
+     - Case and testbenches exist. Case not yet run on the full design.
+   * - PR-2
+     - Two heads 200 ppm slow run in antiphase. The second head's sweep
+       starts 50.01 ms after the first head's open, outside a 50 ms window,
+       so they never pair.
+     - high
+     - The join window is 51 ms, longer than half the slowest head period.
+     - ``antiphase_surround``
+     - Case exists, not yet run on the full design.
+   * - PR-3
+     - A head is lost before its partner's sweep starts. The system sweep
+       closes at once, and the partner's sweep then goes out alone soon
+       after.
+     - medium
+     - A system sweep with one head sweep closes only when its join window
+       has expired or the other head is lost.
+     - ``lost_before_join_surround``
+     - Case exists, not yet run on the full design.
+   * - PR-4
+     - Both heads are lost early in their next sweep, two closes come a few
+       milliseconds apart, and the second sweep leaves after about 120 ms.
+     - high
+     - Short sweeps. Such a sweep is not encoded and its output is the
+       bias-only row everywhere.
+     - ``short_sweep_highway``
+     - Case exists, not yet run on the full design.
+   * - PR-5
+     - After a pillar reset the cell maps keep entries of the aborted sweep,
+       and the encoder joins pillars that no longer exist.
+     - high
+     - Maps are cleared after use, and cleared whole after a reset of pillar
+       or sys before a builder uses them.
+     - ``reset_pillar_surround``
+     - Case exists, not yet run on the full design.
+   * - PR-6
+     - Both heads have more than 8,192 cells. The dropped-pillar count then
+       counts cells that both heads hold twice, or misses cells that no head
+       could give an ID.
+     - medium
+     - Dropped pillars are the distinct cells holding an in-grid point of
+       either head, from double-buffered cell bitmaps, less the pillars
+       encoded.
+     - ``pillar_limit_highway`` (outside CI), encoder unit testbench
+     - Case and testbench exist. Case not yet run on the full design.
+   * - PM-1
+     - Port A writes an address, port B writes it, and port A reads it and
+       gets B's data, which broke the rule that a read returns the data of
+       every earlier write on its own port.
+     - low
+     - The rule now says a read is executed after every earlier write of its
+       port. No two ports share an address without an acknowledgement in
+       between, so the RTL did not change.
+     - Port model (``make model``)
+     - Model exists. No testbench case for the counterexample yet, because
+       the SDRAM unit testbench keeps its ports on separate words.

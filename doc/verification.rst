@@ -1,0 +1,325 @@
+Top-level verification
+======================
+
+The top-level testbench (``tb/top/tb_top.sv``) puts ``lidar_top`` on a model
+board and checks it against the reference model. The board has a 25 MHz
+oscillator, three RGMII PHYs, two x16 SDRAM parts forming the 32-bit bus, a
+pull-up and a small responder on MDIO, and the reset pin. Everything the
+design does is judged at the pins, so the same testbench can run on the RTL
+and on a synthesized netlist.
+
+A case starts as a small JSON file in ``tests/cases``. The reference model
+turns it into two text files, ``stimulus.txt`` (what the board does) and
+``expected.txt`` (what must come out of port 2). The testbench plays the
+first and checks against the second, payload by payload, and ends with one
+line ``N passed, M failed``.
+
+Running
+-------
+
+The makefile fragment ``tb/sim.mk`` is included from the top ``Makefile`` and
+builds one Verilator binary per variant into ``build/sim/variant<n>/tb_top``.
+``RTL_FILES`` lists the design sources and ``BUILD`` the output directory.
+To run every CI case, every case including the full-length ones, or a few
+named ones::
+
+    python3 scripts/run_cases.py --ci
+    python3 scripts/run_cases.py --all
+    python3 scripts/run_cases.py sparse_highway bad_frames_highway --jobs 4
+
+For each case the runner calls the model
+(``PYTHONPATH=model python3 -m lidarbev.case tests/cases/<name>.json
+build/cases/<name>``), picks the binary from the ``variant`` line of the
+stimulus, and runs the simulation with its log in
+``build/cases/<name>/sim.log``. Cases run side by side up to ``--jobs``. A
+missing binary, model or file counts as a failed case, as does a time-out.
+Every JSON case is a CI case unless it sets ``"ci": false``.
+
+One case can also be run by hand, once its files exist::
+
+    make -f tb/sim.mk tb-run VARIANT=1 CASE=short_surround
+
+The binary takes three plusargs: ``+stimulus=<file>``, ``+expected=<file>``
+and ``+latency=<file>``. ``+progress`` prints the counts every simulated
+millisecond, and ``+run_to_end`` is described under What is checked.
+
+For the four-state check we build the same testbench with Icarus
+(``make -f tb/sim.mk tb-icarus VARIANT=0``, then ``vvp -n`` on
+``build/sim/icarus/variant0/tb_top.vvp`` with the same plusargs). Icarus runs
+about 20 times slower than Verilator, so it only gets short cases. Under Icarus
+the models also fail on an unknown level of TX_CTL, CKE or CS_n, on an
+unknown command, on an unknown bank or address where the command uses it, and
+on an unknown DQM during a burst. They start checking 2 us after the first
+edge of TXC or of the SDRAM clock. Verilog registers start unknown where the
+device's start at zero, so the design needs those first cycles to come out of
+reset.
+
+Case files
+----------
+
+Both files hold one item per line. A ``#`` starts a comment, times are in
+nanoseconds and hex strings are lowercase without spaces.
+
+``stimulus.txt``:
+
+======================== ==================================================
+Line                     Meaning
+======================== ==================================================
+``variant <name>``       ``highway``, ``surround`` or ``highway+``; the
+                         binary must be built for the same variant
+``osc_ppm <n>``          frequency offset of the 25 MHz oscillator
+``rx_ppm <k> <n>``       offset of PHY k's receive clock (k = 0 to 2)
+``sdram_seed <n>``       seed of the SDRAM power-up contents
+``reset <t> <length>``   ``rst_n`` held low from t for length
+``frame <t> <k> <hex>``  a frame into port k, from destination MAC to FCS
+``end <t>``              time limit of the run
+======================== ==================================================
+
+A frame starts at its time or, if port k is still busy, 12 byte times after
+the previous frame on that port. The PHY adds the preamble and SFD. Frame
+lines are sorted by time.
+
+``expected.txt``:
+
+===================== =====================================================
+Line                  Meaning
+===================== =====================================================
+``out <hex>``         the next output payload (UDP source port 7401)
+``reply <hex>``       the next register reply payload (UDP source port 7500)
+``arp <k> <hex>``     the next 28-byte ARP reply payload on port k
+``resync``            skip output payloads until one equals the next
+                      ``out`` line
+===================== =====================================================
+
+``resync`` is only used after a reset in mid-traffic, where the point at
+which output stops depends on timing. Here is a short pair. The register
+write sets DEST_MAC, DEST_IP and DEST_PORT, and its reply is expected before
+the first output payload::
+
+    variant highway
+    osc_ppm -50
+    rx_ppm 2 80
+    sdram_seed 7
+    reset 0 2000
+    frame 300000 2 024c42000002020000000200080045...
+    end 1000000
+
+    reply 822104001000000000000000
+    out 0100000000010100...
+
+What is checked
+---------------
+
+Every frame that leaves port 2 is decoded. It must have seven preamble bytes,
+the SFD, a correct FCS, no TX_ER, a length from 64 to 1,522 bytes and a gap of
+at least 12 bytes before it. Its source MAC must be the port's own, and its
+IPv4 header must have IHL 5, TOS 0, ID 0, DF set, TTL 64, protocol 17, the
+port's IP address as source and a correct header checksum. The UDP length must
+match the IPv4 length and the UDP checksum must be 0.
+
+Output datagrams (source port 7401) must go to DEST_MAC, DEST_IP and
+DEST_PORT. The testbench learns these from the register writes in the
+stimulus, taking effect at each write frame's time. Replies (source port 7500)
+must go to the MAC, IP address and UDP port of a station that has sent a
+register command. ARP replies are accepted on every port and must be
+addressed to the target hardware address in their payload. Ports 0 and 1 must
+send nothing but ARP replies.
+
+Each payload is compared byte for byte with the next line of its stream. A
+matching payload counts as passed. A mismatch, a wrong header, a payload with
+none expected, and every expected line left over at the end count as failed.
+So do the model checks below, one for each error they report. The first
+twenty failures are printed with the byte offset and both values.
+
+The run ends 50 us after the last expected line has been matched and every
+stimulus frame has gone out, or at the ``end`` time. Reaching the end time
+with lines left is a failure. The binary exits non-zero on any failure. Output
+that would come later than 50 us after the last expected payload is only
+caught with ``+run_to_end``, which keeps the run going to the ``end`` time.
+
+Latency record
+--------------
+
+Each output trailer (an 8-byte payload of type 3) is noted with its sweep
+sequence, status and arrival time. At the end of the run these go into the
+``+latency`` file with two latencies. The first is measured from the end of
+the case's final head frame (the last frame on port 0 or 1). The second is
+measured from the sweep's own final point packet, which is the last head frame
+sent with a sweep number that the sweep header names for a head not flagged
+absent. It reads ``-`` when no such frame was sent::
+
+    # final head frame of the case ends at 39012345 ns
+    # sweep status trailer_ns from_final_head_frame_ns from_own_final_point_ns
+    3 0 41250112 2237767 2237767
+
+Board models
+------------
+
+The oscillator and every PHY receive clock are generated from their nominal
+period scaled by their ppm offset. The time of each edge is kept as a real
+number and rounded to the 1 ps grid, so the error never accumulates.
+
+``EHXPLLL`` measures its input over 256 rising edges after ``RST`` falls,
+asserts ``LOCK``, and starts its enabled outputs. The VCO period is the input
+period times CLKI_DIV / (CLKFB_DIV x CLKOP_DIV), each output divides it by its
+own CLKx_DIV, and an output is shifted by CPHASE - (DIV - 1) + FPHASE / 8 VCO
+periods relative to CLKOP. Dynamic phase stepping and the ENCLK inputs are not
+modelled. The DDR and I/O register models clear to 0 at time zero, as the
+device's registers do after configuration.
+
+Each PHY sends frames with RX_CTL carrying RX_DV on the rising edge and
+RX_DV xor RX_ER on the falling edge, and with RXC centred in the data (a PHY
+with internal receive delay). Between frames it sends the in-band status for
+link up, 1000 Mb/s, full duplex. On the transmit side it samples TXD and
+TX_CTL on both TXC edges and requires 1 ns of setup and hold, so TXC must lag
+the data by about a quarter period. While ``phy_rst_n`` is low the PHY stops
+RXC and drops frames that fall due, with a note in the log.
+
+The MDIO responder answers clause 22 reads and writes at every PHY address.
+Register 1 reads 0x796d (link up, autonegotiation complete) and every other
+register reads what was last written, or 0.
+
+SDRAM model
+-----------
+
+``tb/models/sdram_x16.sv`` is one 256 Mbit x16 part (4 banks, 8,192 rows,
+512 columns), so the board carries two sharing every pin except DQ and DQM.
+It supports burst lengths 1, 2, 4, 8 and full page, CAS latency 2 and 3,
+sequential bursts, single-location write bursts, auto precharge, burst
+interruption by READ, WRITE, PRECHARGE and BURST TERMINATE, and DQM with
+latency 0 on writes and 2 on reads.
+
+Read data leaves tAC (5.4 ns) after the clock edge before the one at which it
+is sampled and holds until tOH (2.7 ns) after that edge. Between the two it is
+random (unknown under Icarus), so a controller that samples at the wrong
+moment reads garbage. Contents at power-up are a hash of the seed, the part
+and the address, which needs no storage, and only written words are stored.
+
+The model reports a violation, with the time and a message, for each of the
+following:
+
+======================== =====================================================
+Check                    Rule
+======================== =====================================================
+Power-up                 no command but NOP for 200 us after the first clock
+                         edge, then PRECHARGE ALL, at least two REFRESH
+                         commands and LOAD MODE
+Bank state               ACTIVE only to an idle bank, READ and WRITE only to
+                         an open one, REFRESH and LOAD MODE only with all
+                         banks idle, no command to a bank whose auto
+                         precharge is pending
+tRCD, tRP, tRAS, tRC     18, 18, 42 and 60 ns
+tRRD, tWR, tRFC          12, 12 and 66 ns
+tMRD                     2 clock cycles
+tRAS maximum             no bank open longer than 100 us
+Refresh                  8,192 REFRESH commands within every 64 ms
+Setup and hold           1.5 ns and 0.8 ns on commands, addresses, DQM and
+                         write data
+Bus contention           a WRITE while read data is on DQ, or another driver
+                         on DQ while the part drives it
+Mode register            no reserved burst length, interleaved burst, CAS
+                         latency other than 2 or 3, or reserved mode
+======================== =====================================================
+
+Verilator resolves a shared bus as the OR of its drivers, so there a second
+driver is only seen where it sets a bit that the part leaves low. Icarus sees
+every difference.
+
+Setup and hold are checked with zero board and pad delays, so they confirm the
+choice of SDRAM clock phase rather than the board timing. The same holds for
+read data, whose valid window must contain the edge on which the controller
+captures it. Clock suspend and power-down are not modelled, and CKE low during
+a burst is a violation.
+
+Self-test
+---------
+
+Until the real top level is complete the testbench proves itself on a
+stand-in in ``tb/selftest/lidar_top.v`` with the same pins. It echoes every
+UDP datagram received on port 2 back to its sender, through the same PLL, DDR
+and I/O cell models, and it initializes and refreshes the SDRAM. Its case in
+``tests/cases/selftest_loopback`` is written by
+``scripts/tb_selftest_case.py`` and covers a register reply, padded, short,
+full-size and trailer payloads, a resync, ppm offsets on every clock and
+queued head frames. ::
+
+    python3 scripts/run_cases.py --selftest
+
+The first four runs must pass: the loopback case under Verilator, the same
+case under Icarus, a directed run of the SDRAM model and one of the PLL model.
+The SDRAM run covers init, a masked write burst read back, a power-up word
+read twice, a READ cut short by another READ, a full-page burst at CAS latency
+2 that wraps at the page end and is ended by BURST TERMINATE, and refreshes.
+The PLL run makes 70 MHz from a 25 MHz oscillator that is 100 ppm fast and
+checks the output offset to 0.5 ppm, a 2.5 VCO period shift (100 degrees) on
+CLKOS2 and the lock time. Every other run checks a checker. It plants
+one fault and must fail with the message given, so a check that stopped
+working shows up as a failed self-test.
+
+========================== ============================================= ========================================
+Run                        Planted fault                                 Message that must appear
+========================== ============================================= ========================================
+``planted_byte``           first byte of the first ``out`` line changed  ``FAIL out payload 0 differs at byte 0``
+``planted_missing``        an extra ``out`` line                         ``missing: 1 out``
+``planted_variant``        stimulus for another variant                  ``stimulus is for variant surround``
+``planted_fault_fcs``      wrong FCS from the stand-in                   ``bad FCS``
+``planted_fault_checksum`` wrong IPv4 checksum from the stand-in         ``IPv4 header checksum wrong``
+``planted_fault_unknown``  unknown CKE from the stand-in, under Icarus   ``unknown level on CKE or CS_n``
+``pll_wrong_ppm``          PLL run told to expect 0 ppm                  ``FAIL CLKOP offset in ppm``
+``sdram_trcd``             READ two cycles after ACTIVE                  ``tRCD ...``
+``sdram_trp``              ACTIVE two cycles after PRECHARGE             ``tRP ...``
+``sdram_tras``             PRECHARGE four cycles after ACTIVE            ``tRAS ...``
+``sdram_twr``              PRECHARGE one cycle after the last write data ``tWR ...``
+``sdram_trfc``             ACTIVE five cycles after REFRESH              ``tRFC ...``
+``sdram_state``            READ to a closed bank                         ``... bank that is not open``
+``sdram_contention``       WRITE while read data is on DQ                ``bus contention ...``
+``sdram_bus``              all ones driven onto DQ during read data      ``bus contention on DQ ...``
+``sdram_setup``            command changed 1 ns before the edge          ``tIS ...``
+``sdram_init``             PRECHARGE 100 us after power-up               ``init, command before ...``
+``sdram_refresh``          no REFRESH for 65 ms                          ``refresh interval ...``
+========================== ============================================= ========================================
+
+The stand-in plants its faults when given ``+fault_fcs``, ``+fault_checksum``
+or ``+fault_unknown``. The SDRAM runs come from
+``tb/selftest/sdram_directed.sv`` with ``+violate=<check>``, and the PLL runs
+from ``tb/selftest/pll_directed.sv``. With
+``+sdram_trace`` the SDRAM model also prints every command and every data word
+it moves, which helps when a controller and the model disagree.
+
+Simulation speed
+----------------
+
+A CI case covers up to about 40 ms. We measured the testbench on its own
+first, with the loopback stand-in, and then with the real shell and an empty
+core:
+
+=============================== ===================== =================
+Top level                       Simulated ms per s    Simulator
+=============================== ===================== =================
+Loopback stand-in               1.2 to 1.7            Verilator
+Loopback stand-in               0.06                  Icarus
+Shell, empty core               0.3 to 0.5            Verilator
+=============================== ===================== =================
+
+The machine was shared with other jobs, which explains the spread. Most of
+the time goes into Verilator's scheduling of the many unrelated clock edges
+(the sys, pillar and conv clocks and three PHY clocks with their own
+offsets), not into the models. The PHY models skip the data time step when the
+data does not change, and the SDRAM model takes no extra time step on cycles
+without read data. The generated C++ is compiled with ``-O2``, which gained
+about a third over Verilator's default. Two threads made the same run slower
+(3.1 s against 1.8 s), so each case runs on one thread and the runner runs
+cases side by side.
+
+What has been run
+-----------------
+
+The self-test passes under Verilator and Icarus. The real top level has not
+been run yet, because the core is still being written. With the real shell
+and an empty core, the ``sparse_highway`` case ran for its first 6.5 ms, and
+all 55 register replies and 3 ARP replies matched the model byte for byte,
+with no PHY or SDRAM model error. Under Icarus the common library does not
+compile yet, because two of its files use a signal before declaring it. With
+those declarations moved, the same shell showed no unknown control output
+after reset. Full-length cases, the ``+latency``
+figures of real sweeps and the netlist run are still to come.
