@@ -1,0 +1,447 @@
+// Head packet staging into the SDRAM rings.
+// Each datagram from a head is checked on its 16-byte header, given the next
+// free slot of that head's ring and written there with one request on port 0.
+// Its descriptor waits in a small queue until the write is acknowledged and
+// then crosses into the pillar domain. Freed slots come back the same way, and
+// a pillar reset seen here empties both rings and discards what is in flight.
+`default_nettype none
+
+module staging (
+    input  wire        sys_clk,
+    input  wire        sys_rst,
+    input  wire        pillar_clk,
+    input  wire        pillar_rst,
+
+    input  wire        head0_valid,
+    output wire        head0_ready,
+    input  wire [31:0] head0_data,
+    input  wire        head0_last,
+    input  wire [10:0] head0_len,
+    input  wire        head1_valid,
+    output wire        head1_ready,
+    input  wire [31:0] head1_data,
+    input  wire        head1_last,
+    input  wire [10:0] head1_len,
+    output reg  [1:0]  head_drop,
+
+    output wire        p0_req_valid,
+    input  wire        p0_req_ready,
+    output wire        p0_req_write,
+    output reg  [23:0] p0_req_addr,
+    output reg  [8:0]  p0_req_len,
+    output wire        p0_wdata_valid,
+    input  wire        p0_wdata_ready,
+    output wire [31:0] p0_wdata,
+    input  wire        p0_wack,
+
+    output wire        desc0_valid,
+    input  wire        desc0_ready,
+    output wire [63:0] desc0_data,
+    output wire [31:0] desc0_ts,
+    output wire        desc1_valid,
+    input  wire        desc1_ready,
+    output wire [63:0] desc1_data,
+    output wire [31:0] desc1_ts,
+    input  wire        slot_free0,
+    input  wire        slot_free1
+);
+
+    localparam [2:0] STATE_IDLE   = 3'd0;
+    localparam [2:0] STATE_HEADER = 3'd1;
+    localparam [2:0] STATE_CHECK  = 3'd2;
+    localparam [2:0] STATE_DATA   = 3'd3;
+    localparam [2:0] STATE_SKIP   = 3'd4;
+    localparam [2:0] STATE_DECIDE = 3'd5;
+
+    // pillar reset as seen from sys
+    wire pillar_held;
+
+    cdc_sync #(.WIDTH(1)) pillar_reset_sync (.clk(sys_clk), .d(pillar_rst), .q(pillar_held));
+
+    // selected head stream
+    reg  [2:0]  state;
+    reg         head;
+    reg         prefer;
+    reg  [1:0]  header_word;
+    reg         saw_last;
+
+    wire        in_valid = head ? head1_valid : head0_valid;
+    wire [31:0] in_data = head ? head1_data : head0_data;
+    wire        in_last = head ? head1_last : head0_last;
+    wire [10:0] in_len = head ? head1_len : head0_len;
+
+    reg  [8:0]  words_left;
+    reg         words_more;
+    reg         zero_fill;
+
+    wire in_ready = !sys_rst && (
+        (state == STATE_HEADER) || (state == STATE_SKIP) ||
+        (state == STATE_DATA && words_more && !zero_fill && p0_wdata_ready));
+    wire beat = in_valid & in_ready;
+
+    assign head0_ready = in_ready & !head;
+    assign head1_ready = in_ready & head;
+
+    // SDRAM port 0
+    reg request_valid;
+
+    assign p0_req_valid = request_valid && !sys_rst;
+    assign p0_req_write = 1'b1;
+    assign p0_wdata_valid = !sys_rst && (state == STATE_DATA) && words_more && (zero_fill || in_valid);
+    assign p0_wdata = zero_fill ? 32'd0 : in_data;
+
+    // header fields
+    reg [15:0] magic_version;
+    reg        last_flag;
+    reg [15:0] sweep;
+    reg [15:0] index;
+    reg [15:0] count;
+    reg [10:0] length;
+    reg [31:0] timestamp;
+
+    // rings: slot counters with a wrap bit
+    reg  [10:0] ring_head [0:1];
+    reg  [10:0] ring_tail [0:1];
+    reg  [1:0]  ring_full;
+
+    // descriptor queues, one per head, in request order
+    reg  [66:0] queue0 [0:7];
+    reg  [66:0] queue1 [0:7];
+    reg  [3:0]  queue_write [0:1];
+    reg  [3:0]  queue_ack [0:1];
+    reg  [3:0]  queue_read [0:1];
+    reg  [7:0]  stale [0:1];
+    wire [3:0]  queued0 = queue_write[0] - queue_read[0];
+    wire [3:0]  queued1 = queue_write[1] - queue_read[1];
+    reg  [1:0]  queue_full;
+
+    // Fill flags are registered. Each lags by a cycle, which is safe because
+    // the intake takes at least four cycles from one allocation to the next.
+    always @(posedge sys_clk) begin
+        ring_full[0] <= (ring_head[0] == {~ring_tail[0][10], ring_tail[0][9:0]});
+        ring_full[1] <= (ring_head[1] == {~ring_tail[1][10], ring_tail[1][9:0]});
+        queue_full <= {queued1 == 4'd8, queued0 == 4'd8};
+    end
+
+    // head of each write acknowledgement, in request order
+    reg  [15:0] ack_order;
+    reg  [4:0]  order_write;
+    reg  [4:0]  order_read;
+
+    // header checks
+    reg  fields_ok;
+    reg  length_ok;
+
+    // The timestamp word always comes between the last checked field and the check.
+    always @(posedge sys_clk) begin
+        fields_ok <= (magic_version == 16'h014C) && (index[15:10] == 6'd0) &&
+                     (count != 16'd0) && (count <= 16'd128);
+        length_ok <= (length == {count[7:0], 3'd0} + 11'd16);
+    end
+
+    wire       well_formed = fields_ok && length_ok;
+    wire [9:0] slot = head ? ring_head[1][9:0] : ring_head[0][9:0];
+    reg        refuse;
+    reg        accept;
+    reg  [1:0] intake_drop;
+
+    // intake
+    always @(posedge sys_clk) begin
+        intake_drop <= 2'b00;
+
+        if (sys_rst) begin
+            state <= STATE_IDLE;
+            head <= 1'b0;
+            prefer <= 1'b0;
+            request_valid <= 1'b0;
+            words_left <= 9'd0;
+            words_more <= 1'b0;
+            zero_fill <= 1'b0;
+        end else begin
+            if (request_valid && p0_req_ready)
+                request_valid <= 1'b0;
+
+            case (state)
+                STATE_IDLE: begin
+                    header_word <= 2'd0;
+                    saw_last <= 1'b0;
+                    zero_fill <= 1'b0;
+                    if (head0_valid && (!head1_valid || !prefer)) begin
+                        head <= 1'b0;
+                        prefer <= 1'b1;
+                        state <= STATE_HEADER;
+                    end else if (head1_valid) begin
+                        head <= 1'b1;
+                        prefer <= 1'b0;
+                        state <= STATE_HEADER;
+                    end
+                end
+
+                STATE_HEADER: begin
+                    if (beat) begin
+                        case (header_word)
+                            2'd0: {last_flag, magic_version} <= {in_data[24], in_data[15:0]};
+                            2'd1: {index, sweep} <= in_data;
+                            2'd2: {length, count} <= {in_len, in_data[15:0]};
+                            default: timestamp <= in_data;
+                        endcase
+                        header_word <= header_word + 2'd1;
+                        saw_last <= in_last;
+                        if (in_last && header_word != 2'd3) begin
+                            intake_drop[head] <= 1'b1;
+                            state <= STATE_IDLE;
+                        end else if (header_word == 2'd3) begin
+                            state <= STATE_CHECK;
+                        end
+                    end
+                end
+
+                // The verdict is registered and acted on in the next cycle. A full
+                // descriptor queue holds the packet back rather than dropping it.
+                STATE_CHECK: begin
+                    refuse <= !well_formed || ring_full[head] || pillar_held;
+                    accept <= well_formed && !ring_full[head] && !pillar_held && !queue_full[head];
+                    state <= STATE_DECIDE;
+                end
+
+                STATE_DECIDE: begin
+                    if (accept) begin
+                        request_valid <= 1'b1;
+                        p0_req_addr <= {5'd0, head, slot, 8'd0};
+                        p0_req_len <= {count[7:0], 1'b0};
+                        words_left <= {count[7:0], 1'b0};
+                        words_more <= 1'b1;
+                        state <= STATE_DATA;
+                    end else if (refuse) begin
+                        intake_drop[head] <= 1'b1;
+                        state <= saw_last ? STATE_IDLE : STATE_SKIP;
+                    end else begin
+                        state <= STATE_CHECK;
+                    end
+                end
+
+                // A stream that ends early is padded with zeros, so the request
+                // still gets every word it asked for.
+                STATE_DATA: begin
+                    if (p0_wdata_valid && p0_wdata_ready) begin
+                        words_left <= words_left - 9'd1;
+                        words_more <= (words_left != 9'd1);
+                        if (beat && in_last)
+                            saw_last <= 1'b1;
+                        if (beat && in_last && words_left != 9'd1)
+                            zero_fill <= 1'b1;
+                    end
+                    if (!words_more && (!request_valid || p0_req_ready))
+                        state <= saw_last ? STATE_IDLE : STATE_SKIP;
+                end
+
+                default: begin
+                    if (beat && in_last)
+                        state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // descriptor queues and acknowledgements
+    wire        push_entry = (state == STATE_DECIDE) && accept;
+    wire [66:0] new_entry = {timestamp, last_flag, count[7:0], index[9:0], sweep};
+    reg         pushed;
+    reg         pushed_head;
+    reg  [2:0]  pushed_index;
+
+    // Acknowledgements are matched to their head one cycle after they arrive.
+    reg         acked;
+    reg         ack_head;
+
+    wire        fifo0_ready;
+    wire        fifo1_ready;
+    wire [66:0] entry0 = queue0[queue_read[0][2:0]];
+    wire [66:0] entry1 = queue1[queue_read[1][2:0]];
+    wire        ready0 = (queue_read[0] != queue_ack[0]);
+    wire        ready1 = (queue_read[1] != queue_ack[1]);
+    wire        stale0 = stale[0][queue_read[0][2:0]];
+    wire        stale1 = stale[1][queue_read[1][2:0]];
+
+    // Each head looks at its queue head in one cycle and acts on it in the
+    // next, with the output register filled only while empty. The peak rate
+    // is one descriptor per three cycles, far above one per packet.
+    reg  [1:0]  look;
+    reg  [1:0]  seen_ready;
+    reg  [1:0]  seen_stale;
+    reg  [66:0] out_entry0;
+    reg  [66:0] out_entry1;
+    reg  [1:0]  out_valid;
+
+    // A stale entry is dropped only when intake is not dropping on the same
+    // head in this cycle, so every drop keeps its own pulse.
+    wire discard0 = look[0] && seen_ready[0] && seen_stale[0] && !intake_drop[0];
+    wire discard1 = look[1] && seen_ready[1] && seen_stale[1] && !intake_drop[1];
+    wire load0 = look[0] && seen_ready[0] && !seen_stale[0];
+    wire load1 = look[1] && seen_ready[1] && !seen_stale[1];
+
+    always @(posedge sys_clk) begin
+        if (!look[0] && !out_valid[0]) begin
+            seen_ready[0] <= ready0;
+            seen_stale[0] <= stale0;
+            out_entry0 <= entry0;
+        end
+        if (!look[1] && !out_valid[1]) begin
+            seen_ready[1] <= ready1;
+            seen_stale[1] <= stale1;
+            out_entry1 <= entry1;
+        end
+
+        // a descriptor not yet across when pillar resets is lost with the crossing
+        if (sys_rst) begin
+            look <= 2'b00;
+            out_valid <= 2'b00;
+        end else begin
+            look[0] <= !look[0] && !out_valid[0];
+            look[1] <= !look[1] && !out_valid[1];
+            if (pillar_held)
+                out_valid <= 2'b00;
+            else begin
+                if (load0)
+                    out_valid[0] <= 1'b1;
+                else if (fifo0_ready)
+                    out_valid[0] <= 1'b0;
+                if (load1)
+                    out_valid[1] <= 1'b1;
+                else if (fifo1_ready)
+                    out_valid[1] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge sys_clk) begin
+        if (push_entry && !head)
+            queue0[queue_write[0][2:0]] <= new_entry;
+        if (push_entry && head)
+            queue1[queue_write[1][2:0]] <= new_entry;
+    end
+
+    always @(posedge sys_clk) begin
+        head_drop <= intake_drop | {discard1, discard0};
+
+        if (sys_rst) begin
+            queue_write[0] <= 4'd0;
+            queue_write[1] <= 4'd0;
+            queue_ack[0] <= 4'd0;
+            queue_ack[1] <= 4'd0;
+            queue_read[0] <= 4'd0;
+            queue_read[1] <= 4'd0;
+            stale[0] <= 8'd0;
+            stale[1] <= 8'd0;
+            order_write <= 5'd0;
+            order_read <= 5'd0;
+            acked <= 1'b0;
+            head_drop <= 2'b00;
+            pushed <= 1'b0;
+        end else begin
+            // The stale bit of a new entry is cleared a cycle late, which is
+            // harmless because its acknowledgement cannot come that soon.
+            pushed <= push_entry;
+            pushed_head <= head;
+            pushed_index <= queue_write[head][2:0];
+            if (pushed)
+                stale[pushed_head][pushed_index] <= 1'b0;
+
+            if (push_entry) begin
+                queue_write[head] <= queue_write[head] + 4'd1;
+                ack_order[order_write[3:0]] <= head;
+                order_write <= order_write + 5'd1;
+            end
+
+            acked <= p0_wack && order_read != order_write;
+            ack_head <= ack_order[order_read[3:0]];
+            if (p0_wack && order_read != order_write)
+                order_read <= order_read + 5'd1;
+            if (acked)
+                queue_ack[ack_head] <= queue_ack[ack_head] + 4'd1;
+
+            if (load0 || discard0)
+                queue_read[0] <= queue_read[0] + 4'd1;
+            if (load1 || discard1)
+                queue_read[1] <= queue_read[1] + 4'd1;
+
+            // everything queued before a pillar reset is discarded
+            if (pillar_held) begin
+                stale[0] <= 8'hFF;
+                stale[1] <= 8'hFF;
+            end
+        end
+    end
+
+    // freed slots from the pillar domain
+    wire       free_valid;
+    wire [1:0] free_bits;
+
+    always @(posedge sys_clk) begin
+        if (sys_rst || pillar_held) begin
+            ring_head[0] <= 11'd0;
+            ring_head[1] <= 11'd0;
+            ring_tail[0] <= 11'd0;
+            ring_tail[1] <= 11'd0;
+        end else begin
+            if (push_entry)
+                ring_head[head] <= ring_head[head] + 11'd1;
+            if (free_valid && free_bits[0] && ring_tail[0] != ring_head[0])
+                ring_tail[0] <= ring_tail[0] + 11'd1;
+            if (free_valid && free_bits[1] && ring_tail[1] != ring_head[1])
+                ring_tail[1] <= ring_tail[1] + 11'd1;
+        end
+    end
+
+    // Slot frees are counted in the pillar domain and sent over one per head
+    // per FIFO entry, so none is lost while the FIFO is briefly busy.
+    reg  [10:0] free_count0;
+    reg  [10:0] free_count1;
+    wire        free_push_ready;
+    wire        free_push = (free_count0 != 11'd0) || (free_count1 != 11'd0);
+    wire [1:0]  free_push_bits = {free_count1 != 11'd0, free_count0 != 11'd0};
+    wire        free_taken = free_push & free_push_ready;
+
+    always @(posedge pillar_clk) begin
+        if (pillar_rst) begin
+            free_count0 <= 11'd0;
+            free_count1 <= 11'd0;
+        end else begin
+            free_count0 <= free_count0 + {10'd0, slot_free0} - {10'd0, free_taken & free_push_bits[0]};
+            free_count1 <= free_count1 + {10'd0, slot_free1} - {10'd0, free_taken & free_push_bits[1]};
+        end
+    end
+
+    cdc_fifo #(.WIDTH(2), .DEPTH_LOG2(3)) free_crossing (
+        .wr_clk(pillar_clk), .wr_rst(pillar_rst),
+        .wr_valid(free_push), .wr_ready(free_push_ready), .wr_data(free_push_bits),
+        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_valid(free_valid), .rd_ready(1'b1), .rd_data(free_bits)
+    );
+
+    // descriptors into the pillar domain
+    wire [66:0] out0;
+    wire [66:0] out1;
+
+    cdc_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) desc0_crossing (
+        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_valid(out_valid[0]), .wr_ready(fifo0_ready), .wr_data(out_entry0),
+        .rd_clk(pillar_clk), .rd_rst(pillar_rst),
+        .rd_valid(desc0_valid), .rd_ready(desc0_ready), .rd_data(out0)
+    );
+
+    cdc_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) desc1_crossing (
+        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_valid(out_valid[1]), .wr_ready(fifo1_ready), .wr_data(out_entry1),
+        .rd_clk(pillar_clk), .rd_rst(pillar_rst),
+        .rd_valid(desc1_valid), .rd_ready(desc1_ready), .rd_data(out1)
+    );
+
+    assign desc0_data = {29'd0, out0[34:0]};
+    assign desc0_ts = out0[66:35];
+    assign desc1_data = {29'd0, out1[34:0]};
+    assign desc1_ts = out1[66:35];
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,280 @@
+// Transmit framer in the sys domain, one byte per cycle.
+// It takes either the oldest stored datagram or a pending ARP reply, builds
+// the Ethernet, IPv4 and UDP (or ARP) headers around it, pads to 60 bytes,
+// appends the FCS and keeps a 12-byte gap. Preamble, SFD and FCS are added in
+// a second stage that also runs the CRC.
+`default_nettype none
+
+module mac_tx (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire [47:0] local_mac,
+    input  wire [31:0] local_ip,
+
+    input  wire        q_valid,
+    output wire        q_ready,
+    input  wire [35:0] q_data,
+
+    input  wire        arp_seen,
+    input  wire [47:0] arp_mac,
+    input  wire [31:0] arp_ip,
+
+    output reg  [7:0]  tx_byte,
+    output reg         tx_en
+);
+
+    localparam [3:0] STATE_IDLE     = 4'd0;
+    localparam [3:0] STATE_LOAD0    = 4'd1;
+    localparam [3:0] STATE_LOAD1    = 4'd2;
+    localparam [3:0] STATE_LOAD2    = 4'd3;
+    localparam [3:0] STATE_LOAD3    = 4'd4;
+    localparam [3:0] STATE_PREAMBLE = 4'd5;
+    localparam [3:0] STATE_FRAME    = 4'd6;
+    localparam [3:0] STATE_FCS      = 4'd7;
+    localparam [3:0] STATE_GAP      = 4'd8;
+    localparam [3:0] STATE_ARP      = 4'd9;
+
+    // pending ARP reply
+    reg        arp_pending;
+    reg [47:0] arp_pending_mac;
+    reg [31:0] arp_pending_ip;
+    reg        last_was_arp;
+
+    // current frame
+    reg [3:0]   state;
+    reg         is_arp;
+    reg [47:0]  dst_mac;
+    reg [31:0]  dst_ip;
+    reg [15:0]  dst_port;
+    reg [15:0]  src_port;
+    reg [10:0]  length;
+    reg [8:0]   beats_left;
+    reg         beats_more;
+    reg [11:0]  frame_left;
+    reg         frame_final;
+    reg [10:0]  payload_left;
+    reg         payload_more;
+    reg [5:0]   header_left;
+    reg         in_header;
+    reg [335:0] header;
+    reg [1:0]   lane;
+    reg [23:0]  word;
+    reg [3:0]   count;
+
+    // IPv4 lengths and header checksum, settled long before the header is loaded
+    reg [15:0] ip_total;
+    reg [15:0] udp_total;
+    reg [17:0] csum_fixed;
+    reg [16:0] csum_local;
+    reg [16:0] csum_dest;
+    reg [18:0] csum_sum;
+    reg [16:0] csum_fold;
+    reg [15:0] csum;
+
+    always @(posedge clk) begin
+        ip_total <= {5'd0, length} + 16'd28;
+        udp_total <= {5'd0, length} + 16'd8;
+        csum_fixed <= 18'h4500 + 18'h4000 + 18'h4011 + {2'd0, ip_total};
+        csum_local <= {1'b0, local_ip[31:16]} + {1'b0, local_ip[15:0]};
+        csum_dest <= {1'b0, dst_ip[31:16]} + {1'b0, dst_ip[15:0]};
+        csum_sum <= {1'b0, csum_fixed} + {2'd0, csum_local} + {2'd0, csum_dest};
+        csum_fold <= {1'b0, csum_sum[15:0]} + {14'd0, csum_sum[18:16]};
+        csum <= ~(csum_fold[15:0] + {15'd0, csum_fold[16]});
+    end
+
+    // headers, first byte in the top bits
+    wire [335:0] udp_header = {
+        dst_mac, local_mac, 16'h0800,
+        8'h45, 8'h00, ip_total, 16'h0000, 16'h4000, 8'd64, 8'd17, csum, local_ip, dst_ip,
+        src_port, dst_port, udp_total, 16'h0000
+    };
+    wire [335:0] arp_header = {
+        dst_mac, local_mac, 16'h0806,
+        16'h0001, 16'h0800, 8'h06, 8'h04, 16'h0002, local_mac, local_ip, dst_mac, dst_ip
+    };
+
+    // first stage: byte selection
+    reg       s1_en;
+    reg       s1_data;
+    reg       s1_fcs;
+    reg [7:0] s1_byte;
+
+    wire take_word = !in_header && payload_more && lane == 2'd0 && beats_more;
+
+    always @(posedge clk) begin
+        s1_en <= 1'b0;
+        s1_data <= 1'b0;
+        s1_fcs <= 1'b0;
+        s1_byte <= 8'h00;
+
+        if (rst) begin
+            state <= STATE_IDLE;
+            arp_pending <= 1'b0;
+            last_was_arp <= 1'b0;
+        end else begin
+            if (arp_seen && !arp_pending) begin
+                arp_pending <= 1'b1;
+                arp_pending_mac <= arp_mac;
+                arp_pending_ip <= arp_ip;
+            end
+
+            case (state)
+                STATE_IDLE: begin
+                    count <= 4'd0;
+                    lane <= 2'd0;
+                    // alternate when both wait, so neither starves
+                    if (arp_pending && (!q_valid || !last_was_arp))
+                        state <= STATE_ARP;
+                    else if (q_valid)
+                        state <= STATE_LOAD0;
+                end
+
+                STATE_ARP: begin
+                    is_arp <= 1'b1;
+                    dst_mac <= arp_pending_mac;
+                    dst_ip <= arp_pending_ip;
+                    length <= 11'd0;
+                    payload_left <= 11'd0;
+                    payload_more <= 1'b0;
+                    beats_left <= 9'd0;
+                    beats_more <= 1'b0;
+                    arp_pending <= 1'b0;
+                    last_was_arp <= 1'b1;
+                    state <= STATE_PREAMBLE;
+                end
+
+                // header words from the store
+                STATE_LOAD0: begin
+                    is_arp <= 1'b0;
+                    last_was_arp <= 1'b0;
+                    if (q_valid) begin
+                        dst_ip <= q_data[31:0];
+                        state <= STATE_LOAD1;
+                    end
+                end
+                STATE_LOAD1: begin
+                    if (q_valid) begin
+                        dst_mac[31:0] <= q_data[31:0];
+                        state <= STATE_LOAD2;
+                    end
+                end
+                STATE_LOAD2: begin
+                    if (q_valid) begin
+                        {dst_port, dst_mac[47:32]} <= q_data[31:0];
+                        state <= STATE_LOAD3;
+                    end
+                end
+                STATE_LOAD3: begin
+                    if (q_valid) begin
+                        beats_left <= q_data[35:27];
+                        beats_more <= (q_data[35:27] != 9'd0);
+                        src_port <= q_data[26:11];
+                        length <= q_data[10:0];
+                        payload_left <= q_data[10:0];
+                        payload_more <= (q_data[10:0] != 11'd0);
+                        state <= STATE_PREAMBLE;
+                    end
+                end
+
+                // The header is loaded with the SFD, six or more cycles after
+                // the fields, once the checksum pipeline has settled.
+                STATE_PREAMBLE: begin
+                    s1_en <= 1'b1;
+                    s1_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
+                    count <= count + 4'd1;
+                    header <= is_arp ? arp_header : udp_header;
+                    header_left <= 6'd41;
+                    frame_left <= (length < 11'd18) ? 12'd59 : {1'b0, length} + 12'd41;
+                    in_header <= 1'b1;
+                    frame_final <= 1'b0;
+                    if (count == 4'd7)
+                        state <= STATE_FRAME;
+                end
+
+                STATE_FRAME: begin
+                    s1_en <= 1'b1;
+                    s1_data <= 1'b1;
+                    frame_left <= frame_left - 12'd1;
+                    frame_final <= (frame_left == 12'd1);
+                    header <= {header[327:0], 8'h00};
+                    if (in_header) begin
+                        s1_byte <= header[335:328];
+                        header_left <= header_left - 6'd1;
+                        in_header <= (header_left != 6'd0);
+                    end else if (payload_more) begin
+                        payload_left <= payload_left - 11'd1;
+                        payload_more <= (payload_left != 11'd1);
+                        lane <= lane + 2'd1;
+                        if (take_word) begin
+                            s1_byte <= q_data[7:0];
+                            word <= q_data[31:8];
+                            beats_left <= beats_left - 9'd1;
+                            beats_more <= (beats_left != 9'd1);
+                        end else begin
+                            s1_byte <= word[7:0];
+                            word <= {8'd0, word[23:8]};
+                        end
+                    end
+                    count <= 4'd0;
+                    if (frame_final)
+                        state <= STATE_FCS;
+                end
+
+                STATE_FCS: begin
+                    s1_en <= 1'b1;
+                    s1_fcs <= 1'b1;
+                    count <= count + 4'd1;
+                    if (count == 4'd3) begin
+                        count <= 4'd0;
+                        state <= STATE_GAP;
+                    end
+                end
+
+                // gap, and words of the packet beyond its length are dropped
+                default: begin
+                    if (count != 4'd11)
+                        count <= count + 4'd1;
+                    if (beats_more) begin
+                        if (q_valid) begin
+                            beats_left <= beats_left - 9'd1;
+                            beats_more <= (beats_left != 9'd1);
+                        end
+                    end else if (count == 4'd11) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign q_ready = (state == STATE_LOAD0) || (state == STATE_LOAD1) || (state == STATE_LOAD2) ||
+                     (state == STATE_LOAD3) || (state == STATE_FRAME && take_word) ||
+                     (state == STATE_GAP && beats_more);
+
+    // second stage: CRC, FCS and output
+    reg  [31:0] crc;
+    wire [31:0] crc_next;
+
+    mac_crc32 crc_step (.crc_in(crc), .data(s1_byte), .crc_out(crc_next));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tx_en <= 1'b0;
+            tx_byte <= 8'h00;
+            crc <= 32'hFFFF_FFFF;
+        end else begin
+            tx_en <= s1_en;
+            if (s1_fcs) begin
+                tx_byte <= ~crc[7:0];
+                crc <= {8'hFF, crc[31:8]};
+            end else begin
+                tx_byte <= s1_byte;
+                crc <= s1_data ? crc_next : 32'hFFFF_FFFF;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
