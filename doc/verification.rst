@@ -290,8 +290,8 @@ Simulation speed
 ----------------
 
 A CI case covers up to about 40 ms. We measured the testbench on its own
-first, with the loopback stand-in, and then with the real shell and an empty
-core:
+first, with the loopback stand-in, then with the real shell and an empty
+core, and then with the full design:
 
 =============================== ===================== =================
 Top level                       Simulated ms per s    Simulator
@@ -299,9 +299,12 @@ Top level                       Simulated ms per s    Simulator
 Loopback stand-in               1.2 to 1.7            Verilator
 Loopback stand-in               0.06                  Icarus
 Shell, empty core               0.3 to 0.5            Verilator
+Full design, highway            about 0.2             Verilator
+Full design, surround           about 0.3             Verilator
 =============================== ===================== =================
 
-The machine was shared with other jobs, which explains the spread. Most of
+The machine was shared with other jobs, which explains the spread. A
+47.5 ms highway case takes about four minutes. Most of
 the time goes into Verilator's scheduling of the many unrelated clock edges
 (the sys, pillar and conv clocks and three PHY clocks with their own
 offsets), not into the models. The PHY models skip the data time step when the
@@ -314,12 +317,18 @@ cases side by side.
 What has been run
 -----------------
 
-The self-test passes under Verilator and Icarus. The real top level has not
-been run yet, because the core is still being written. With the real shell
-and an empty core, the ``sparse_highway`` case ran for its first 6.5 ms, and
-all 55 register replies and 3 ARP replies matched the model byte for byte,
-with no PHY or SDRAM model error. Under Icarus the common library does not
-compile yet, because two of its files use a signal before declaring it. With
-those declarations moved, the same shell showed no unknown control output
-after reset. Full-length cases, the ``+latency``
-figures of real sweeps and the netlist run are still to come.
+The self-test passes under Verilator and Icarus. With the real shell and an
+empty core, the ``sparse_highway`` case ran for its first 6.5 ms, and all 55
+register replies and 3 ARP replies matched the model byte for byte. Under
+Icarus the common library does not compile yet, because two of its files use
+a signal before declaring it. With those declarations moved, the same shell
+showed no unknown control output after reset.
+
+The full design then ran ``sparse_highway`` (47.5 ms) and ``sparse_surround``
+(37.1 ms) with no PHY or SDRAM model error. With the shell's 180 degree SDRAM
+clock, read data falls between two sys clock edges, and 24 highway payloads
+(61 on surround) differed from the model while the bias-only rows matched.
+With the SDRAM clock at 90 degrees and the read captured one cycle earlier
+(``READ_CAPTURE`` 3), all 2,081 highway payloads that arrived matched, and
+the last 29 were still on their way at the end time. Full-length cases and
+the netlist run have not been done.

@@ -46,7 +46,8 @@ def write_case(case, name, out_dir):
     last_input = max(i.end for i in items)
     stream = device.run(items, last_input + 100 * MS)
     closes = [s.close_time for s in device.sweeps if s.close_time is not None]
-    end = max(finish_time(device, case), last_input + 1 * MS, 45 * MS)
+    # every sweep must be out within the specification's 80 ms of its last packet
+    end = max(finish_time(device, case), last_input + 82 * MS, 45 * MS)
     late = [t for t in closes if t > end]
     if late:
         raise ValueError(f"a sweep closes at {late[0] / MS:.3f} ms, after the end of the case")

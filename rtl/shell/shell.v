@@ -211,7 +211,11 @@ module shell (
     wire [4:0] soft_reset;
     wire soft_sys_reset;
 
-    clocks clocks (
+    // The SDRAM clock runs 90 degrees behind sys, and read data is taken at
+    // the third sys edge after its READ command's edge reaches the part.
+    clocks #(
+        .SDRAM_PHASE(90)
+    ) clocks (
         .clk25(clk25),
         .sys_clk(sys_clk),
         .sys_clk90(sys_clk90),
@@ -522,7 +526,9 @@ module shell (
     assign led = {~sys_rst, link_up};
 
     // SDRAM controller
-    sdram_ctrl sdram_ctrl (
+    sdram_ctrl #(
+        .READ_CAPTURE(3)
+    ) sdram_ctrl (
         .sys_clk(sys_clk),
         .sys_rst(sys_rst),
         .sdram_clk_phase(sdram_clk_phase),

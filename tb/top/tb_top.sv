@@ -1,0 +1,888 @@
+// Top-level testbench: plays a case into lidar_top and checks port 2
+`timescale 1ps/1ps
+`default_nettype none
+
+module tb_top;
+
+    parameter integer VARIANT = 0;
+
+    localparam integer MAX_FRAME = 2048;
+    localparam real GRACE = 50.0e6;
+    localparam integer DETAIL_LIMIT = 20;
+
+    // pins
+    reg         clk25;
+    reg         rst_n;
+    wire [3:0]  led;
+    wire        rgmii0_rxc, rgmii0_rx_ctl, rgmii0_txc, rgmii0_tx_ctl;
+    wire [3:0]  rgmii0_rxd, rgmii0_txd;
+    wire        rgmii1_rxc, rgmii1_rx_ctl, rgmii1_txc, rgmii1_tx_ctl;
+    wire [3:0]  rgmii1_rxd, rgmii1_txd;
+    wire        rgmii2_rxc, rgmii2_rx_ctl, rgmii2_txc, rgmii2_tx_ctl;
+    wire [3:0]  rgmii2_rxd, rgmii2_txd;
+    wire        mdc;
+    wire        mdio;
+    wire [2:0]  phy_rst_n;
+    wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [3:0]  sdram_dqm;
+    wire [31:0] sdram_dq;
+
+    pullup (mdio);
+
+    lidar_top #(.VARIANT(VARIANT)) dut (
+        .clk25(clk25), .rst_n(rst_n), .led(led),
+        .rgmii0_rxc(rgmii0_rxc), .rgmii0_rx_ctl(rgmii0_rx_ctl), .rgmii0_rxd(rgmii0_rxd),
+        .rgmii0_txc(rgmii0_txc), .rgmii0_tx_ctl(rgmii0_tx_ctl), .rgmii0_txd(rgmii0_txd),
+        .rgmii1_rxc(rgmii1_rxc), .rgmii1_rx_ctl(rgmii1_rx_ctl), .rgmii1_rxd(rgmii1_rxd),
+        .rgmii1_txc(rgmii1_txc), .rgmii1_tx_ctl(rgmii1_tx_ctl), .rgmii1_txd(rgmii1_txd),
+        .rgmii2_rxc(rgmii2_rxc), .rgmii2_rx_ctl(rgmii2_rx_ctl), .rgmii2_rxd(rgmii2_rxd),
+        .rgmii2_txc(rgmii2_txc), .rgmii2_tx_ctl(rgmii2_tx_ctl), .rgmii2_txd(rgmii2_txd),
+        .mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n),
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
+    );
+
+    rgmii_phy #(.PORT(0)) phy0 (
+        .phy_rst_n(phy_rst_n[0]), .rxc(rgmii0_rxc), .rx_ctl(rgmii0_rx_ctl), .rxd(rgmii0_rxd),
+        .txc(rgmii0_txc), .tx_ctl(rgmii0_tx_ctl), .txd(rgmii0_txd)
+    );
+
+    rgmii_phy #(.PORT(1)) phy1 (
+        .phy_rst_n(phy_rst_n[1]), .rxc(rgmii1_rxc), .rx_ctl(rgmii1_rx_ctl), .rxd(rgmii1_rxd),
+        .txc(rgmii1_txc), .tx_ctl(rgmii1_tx_ctl), .txd(rgmii1_txd)
+    );
+
+    rgmii_phy #(.PORT(2)) phy2 (
+        .phy_rst_n(phy_rst_n[2]), .rxc(rgmii2_rxc), .rx_ctl(rgmii2_rx_ctl), .rxd(rgmii2_rxd),
+        .txc(rgmii2_txc), .tx_ctl(rgmii2_tx_ctl), .txd(rgmii2_txd)
+    );
+
+    sdram_x16 #(.PART(0)) sdram_low (
+        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+        .dqm(sdram_dqm[1:0]), .dq(sdram_dq[15:0])
+    );
+
+    sdram_x16 #(.PART(1)) sdram_high (
+        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+        .dqm(sdram_dqm[3:2]), .dq(sdram_dq[31:16])
+    );
+
+    mdio_responder mdio_slave (.mdc(mdc), .mdio(mdio));
+
+    // case contents
+    string        stimulus_path;
+    string        expected_path;
+    string        latency_path;
+    integer       osc_ppm;
+    real          end_time;
+    reg           loaded;
+    integer       setup_errors;
+
+    longint       reset_start [$];
+    longint       reset_length [$];
+
+    byte unsigned expected_bytes [$];
+    int           out_offset [$];
+    int           out_length [$];
+    int           reply_offset [$];
+    int           reply_length [$];
+    int           arp_port [$];
+    int           arp_offset [$];
+    int           out_next;
+    int           reply_next;
+    int           arp_next [0:2];
+    integer       head_frames;
+    int           head0_sweep [$];
+    int           head1_sweep [$];
+    reg [15:0]    header_sweep [0:1];
+    reg [7:0]     header_flags;
+
+    // DEST_* as written by the case's register commands, by send time
+    longint       dest_time [$];
+    int           dest_address [$];
+    int unsigned  dest_value [$];
+    int           dest_next;
+    reg [47:0]    dest_mac;
+    reg [31:0]    dest_ip;
+    reg [15:0]    dest_port;
+
+    // sources of register commands
+    reg [47:0]    source_mac [0:7];
+    reg [31:0]    source_ip [0:7];
+    reg [15:0]    source_port [0:7];
+    integer       sources;
+
+    // results
+    integer       passed;
+    integer       failed;
+    integer       skipped;
+    integer       details;
+    real          last_activity;
+    longint       trailer_sequence [$];
+    int           trailer_status [$];
+    real          trailer_time [$];
+    real          trailer_final_point [$];
+
+    reg [7:0]     frame [0:MAX_FRAME - 1];
+    integer       frame_length;
+    reg           frame_good;
+
+    function integer hex_digit(input byte c);
+        if (c >= "0" && c <= "9")
+            hex_digit = c - "0";
+        else if (c >= "a" && c <= "f")
+            hex_digit = c - "a" + 10;
+        else
+            hex_digit = -1;
+    endfunction
+
+    task setup_error(input string message);
+        begin
+            setup_errors = setup_errors + 1;
+            $display("error: %0s", message);
+        end
+    endtask
+
+    // line without comment and trailing blanks
+    function string clean_line(input string line);
+        integer k;
+        integer stop;
+        begin
+            stop = line.len();
+            for (k = 0; k < line.len(); k = k + 1)
+                if (line[k] == "#" && stop == line.len())
+                    stop = k;
+            while (stop > 0 && (line[stop - 1] == " " || line[stop - 1] == "\n" ||
+                                line[stop - 1] == "\r" || line[stop - 1] == "\t"))
+                stop = stop - 1;
+            if (stop == 0)
+                clean_line = "";
+            else
+                clean_line = line.substr(0, stop - 1);
+        end
+    endfunction
+
+    // hex field into the byte store, returns its length or -1
+    function integer store_hex(input string text);
+        integer k;
+        integer high;
+        integer low;
+        begin
+            store_hex = text.len() / 2;
+            if (text.len() == 0 || text.len() % 2 != 0)
+                store_hex = -1;
+            for (k = 0; k + 1 < text.len() && store_hex >= 0; k = k + 2) begin
+                high = hex_digit(text[k]);
+                low = hex_digit(text[k + 1]);
+                if (high < 0 || low < 0)
+                    store_hex = -1;
+                else
+                    expected_bytes.push_back(high * 16 + low);
+            end
+        end
+    endfunction
+
+    task phy_byte(input integer port, input [7:0] value);
+        case (port)
+            0: phy0.push_byte(value);
+            1: phy1.push_byte(value);
+            default: phy2.push_byte(value);
+        endcase
+    endtask
+
+    task phy_frame(input integer port, input longint time_ps, input integer length);
+        case (port)
+            0: phy0.queue_frame(time_ps, length);
+            1: phy1.queue_frame(time_ps, length);
+            default: phy2.queue_frame(time_ps, length);
+        endcase
+    endtask
+
+    // register commands towards port 2: sources and DEST_* writes
+    task note_command(input longint time_ps, input integer start);
+        integer ip;
+        integer udp;
+        integer payload;
+        integer count;
+        integer k;
+        reg [31:0] address;
+        reg [31:0] value;
+        integer source;
+        reg [47:0] mac;
+        reg [31:0] ip_address;
+        reg [15:0] port;
+        begin
+            ip = start + 14;
+            if (expected_bytes[start + 12] == 8'h08 && expected_bytes[start + 13] == 8'h00 &&
+                expected_bytes[ip + 9] == 8'd17) begin
+                udp = ip + 4 * (expected_bytes[ip] & 15);
+                payload = udp + 8;
+                if ({expected_bytes[udp + 2], expected_bytes[udp + 3]} == 16'd7500) begin
+                    for (k = 0; k < 6; k = k + 1)
+                        mac[47 - 8 * k -: 8] = expected_bytes[start + 6 + k];
+                    for (k = 0; k < 4; k = k + 1)
+                        ip_address[31 - 8 * k -: 8] = expected_bytes[ip + 12 + k];
+                    port = {expected_bytes[udp], expected_bytes[udp + 1]};
+                    source = -1;
+                    for (k = 0; k < sources; k = k + 1)
+                        if (source_mac[k] == mac && source_ip[k] == ip_address && source_port[k] == port)
+                            source = k;
+                    if (source < 0 && sources < 8) begin
+                        source_mac[sources] = mac;
+                        source_ip[sources] = ip_address;
+                        source_port[sources] = port;
+                        sources = sources + 1;
+                    end
+
+                    if (expected_bytes[payload] == 8'h02) begin
+                        count = {expected_bytes[payload + 3], expected_bytes[payload + 2]};
+                        address = {expected_bytes[payload + 7], expected_bytes[payload + 6],
+                                   expected_bytes[payload + 5], expected_bytes[payload + 4]};
+                        for (k = 0; k < count; k = k + 1) begin
+                            value = {expected_bytes[payload + 11 + 4 * k], expected_bytes[payload + 10 + 4 * k],
+                                     expected_bytes[payload + 9 + 4 * k], expected_bytes[payload + 8 + 4 * k]};
+                            if (address + k >= 32'h10 && address + k <= 32'h13) begin
+                                dest_time.push_back(time_ps);
+                                dest_address.push_back(address + k);
+                                dest_value.push_back(value);
+                            end
+                        end
+                    end
+                end
+            end
+        end
+    endtask
+
+    // sweep number of a head point packet, -1 for any other frame
+    task note_head_frame(input integer port, input integer start);
+        integer udp;
+        integer sweep;
+        begin
+            head_frames = head_frames + 1;
+            sweep = -1;
+            udp = start + 14 + 4 * (expected_bytes[start + 14] & 15);
+            if (expected_bytes[start + 12] == 8'h08 && expected_bytes[start + 13] == 8'h00 &&
+                expected_bytes[start + 23] == 8'd17 &&
+                {expected_bytes[udp + 2], expected_bytes[udp + 3]} == 16'd7400 &&
+                expected_bytes[udp + 8] == 8'h4c)
+                sweep = {expected_bytes[udp + 13], expected_bytes[udp + 12]};
+            if (port == 0)
+                head0_sweep.push_back(sweep);
+            else
+                head1_sweep.push_back(sweep);
+        end
+    endtask
+
+    task load_stimulus;
+        integer fd;
+        integer fields;
+        integer start;
+        integer length;
+        integer k;
+        integer value;
+        integer port;
+        longint time_ns;
+        longint length_ns;
+        string line;
+        string keyword;
+        string text;
+        begin
+            fd = $fopen(stimulus_path, "r");
+            if (fd == 0)
+                setup_error({"cannot open stimulus ", stimulus_path});
+            else begin
+                while ($fgets(line, fd)) begin
+                    line = clean_line(line);
+                    if (line.len() != 0) begin
+                        fields = $sscanf(line, "%s", keyword);
+                        if (keyword == "variant") begin
+                            fields = $sscanf(line, "%s %s", keyword, text);
+                            value = text == "highway" ? 0 : text == "surround" ? 1 : text == "highway+" ? 2 : -1;
+                            if (value != VARIANT)
+                                setup_error({"stimulus is for variant ", text, ", not this binary's"});
+                        end else if (keyword == "osc_ppm") begin
+                            fields = $sscanf(line, "%s %d", keyword, osc_ppm);
+                        end else if (keyword == "rx_ppm") begin
+                            fields = $sscanf(line, "%s %d %d", keyword, port, value);
+                            case (port)
+                                0: phy0.set_ppm(value);
+                                1: phy1.set_ppm(value);
+                                2: phy2.set_ppm(value);
+                                default: setup_error({"bad line: ", line});
+                            endcase
+                        end else if (keyword == "sdram_seed") begin
+                            fields = $sscanf(line, "%s %d", keyword, value);
+                            sdram_low.set_seed(value);
+                            sdram_high.set_seed(value);
+                        end else if (keyword == "reset") begin
+                            fields = $sscanf(line, "%s %d %d", keyword, time_ns, length_ns);
+                            reset_start.push_back(time_ns * 1000);
+                            reset_length.push_back(length_ns * 1000);
+                        end else if (keyword == "frame") begin
+                            fields = $sscanf(line, "%s %d %d %s", keyword, time_ns, port, text);
+                            start = expected_bytes.size();
+                            length = store_hex(text);
+                            if (fields != 4 || length < 18 || port < 0 || port > 2)
+                                setup_error({"bad line: ", line.substr(0, line.len() > 60 ? 59 : line.len() - 1)});
+                            else begin
+                                if (port == 2)
+                                    note_command(time_ns * 1000, start);
+                                else
+                                    note_head_frame(port, start);
+                                for (k = 0; k < length; k = k + 1)
+                                    phy_byte(port, expected_bytes[start + k]);
+                                phy_frame(port, time_ns * 1000, length);
+                            end
+                            while (expected_bytes.size() > start)
+                                void'(expected_bytes.pop_back());
+                        end else if (keyword == "end") begin
+                            fields = $sscanf(line, "%s %d", keyword, time_ns);
+                            end_time = time_ns * 1000.0;
+                        end else
+                            setup_error({"bad line: ", line.substr(0, line.len() > 60 ? 59 : line.len() - 1)});
+                    end
+                end
+                $fclose(fd);
+                if (end_time <= 0.0)
+                    setup_error("stimulus has no end line");
+            end
+        end
+    endtask
+
+    task load_expected;
+        integer fd;
+        integer fields;
+        integer port;
+        integer start;
+        integer length;
+        string line;
+        string keyword;
+        string text;
+        begin
+            fd = $fopen(expected_path, "r");
+            if (fd == 0)
+                setup_error({"cannot open expected ", expected_path});
+            else begin
+                while ($fgets(line, fd)) begin
+                    line = clean_line(line);
+                    if (line.len() != 0) begin
+                        fields = $sscanf(line, "%s", keyword);
+                        start = expected_bytes.size();
+                        length = 0;
+                        if (keyword == "out") begin
+                            fields = $sscanf(line, "%s %s", keyword, text);
+                            length = store_hex(text);
+                            out_offset.push_back(start);
+                            out_length.push_back(length);
+                        end else if (keyword == "resync") begin
+                            out_offset.push_back(start);
+                            out_length.push_back(-1);
+                        end else if (keyword == "reply") begin
+                            fields = $sscanf(line, "%s %s", keyword, text);
+                            length = store_hex(text);
+                            reply_offset.push_back(start);
+                            reply_length.push_back(length);
+                        end else if (keyword == "arp") begin
+                            fields = $sscanf(line, "%s %d %s", keyword, port, text);
+                            length = store_hex(text);
+                            if (fields != 3 || port < 0 || port > 2 || length != 28)
+                                length = -1;
+                            arp_port.push_back(port);
+                            arp_offset.push_back(start);
+                        end else
+                            length = -1;
+                        if (length < 0)
+                            setup_error({"bad line: ", line.substr(0, line.len() > 60 ? 59 : line.len() - 1)});
+                    end
+                end
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    // case loading and clocks
+    initial begin : startup
+        real half;
+        real next_edge;
+
+        clk25 = 1'b0;
+        rst_n = 1'b1;
+        loaded = 1'b0;
+        setup_errors = 0;
+        osc_ppm = 0;
+        end_time = 0.0;
+        out_next = 0;
+        reply_next = 0;
+        arp_next[0] = 0;
+        arp_next[1] = 0;
+        arp_next[2] = 0;
+        head_frames = 0;
+        dest_next = 0;
+        dest_mac = 48'd0;
+        dest_ip = 32'd0;
+        dest_port = 16'd0;
+        sources = 0;
+        header_sweep[0] = 16'd0;
+        header_sweep[1] = 16'd0;
+        header_flags = 8'h0c;
+        passed = 0;
+        failed = 0;
+        skipped = 0;
+        details = 0;
+        last_activity = 0.0;
+
+        if (!$value$plusargs("stimulus=%s", stimulus_path))
+            setup_error("no +stimulus=<file>");
+        if (!$value$plusargs("expected=%s", expected_path))
+            setup_error("no +expected=<file>");
+        if (!$value$plusargs("latency=%s", latency_path))
+            latency_path = "";
+        if (setup_errors == 0) begin
+            load_stimulus();
+            load_expected();
+        end
+        if (setup_errors != 0)
+            finish_run();
+        $display("case: %0d head frames, %0d out, %0d reply, %0d arp expected",
+                 head_frames, out_offset.size(), reply_offset.size(), arp_port.size());
+        $display("clock periods: oscillator %0.4f ns, PHY receive %0.4f %0.4f %0.4f ns",
+                 40.0 / (1.0 + osc_ppm * 1.0e-6), phy0.quarter * 0.004, phy1.quarter * 0.004, phy2.quarter * 0.004);
+        loaded = 1'b1;
+        phy0.start();
+        phy1.start();
+        phy2.start();
+
+        half = 20000.0 / (1.0 + osc_ppm * 1.0e-6);
+        next_edge = 0.0;
+        forever begin
+            next_edge = next_edge + half;
+            #(next_edge - $realtime);
+            clk25 = ~clk25;
+        end
+    end
+
+    initial begin : board_reset
+        wait (loaded);
+        while (reset_start.size() > 0) begin
+            if (reset_start[0] > $time)
+                #(reset_start[0] - $time);
+            rst_n = 1'b0;
+            #(reset_length[0]);
+            rst_n = 1'b1;
+            void'(reset_start.pop_front());
+            void'(reset_length.pop_front());
+        end
+    end
+
+    // end of run
+    initial begin : supervisor
+        integer pending;
+        wait (loaded);
+        forever begin
+            #(1000000);
+            pending = phy0.frames_pending() + phy1.frames_pending() + phy2.frames_pending();
+            if (out_remaining() == 0 && reply_next == reply_offset.size() && arp_remaining() == 0 &&
+                pending == 0 && $realtime - last_activity >= GRACE && !$test$plusargs("run_to_end"))
+                finish_run();
+            if ($realtime >= end_time) begin
+                $display("end time %0.0f ns reached", end_time / 1000.0);
+                finish_run();
+            end
+            if ($test$plusargs("progress") && $time % 64'd1000000000 == 0) begin
+                $display("[%0.3f ms] %0d passed, %0d failed so far", $realtime / 1.0e9, passed, failed);
+                $fflush();
+            end
+        end
+    end
+
+    function integer out_remaining;
+        integer k;
+        begin
+            out_remaining = 0;
+            for (k = out_next; k < out_offset.size(); k = k + 1)
+                if (out_length[k] >= 0)
+                    out_remaining = out_remaining + 1;
+        end
+    endfunction
+
+    function integer arp_remaining;
+        integer k;
+        begin
+            arp_remaining = 0;
+            for (k = 0; k < arp_port.size(); k = k + 1)
+                if (k >= arp_next[arp_port[k]])
+                    arp_remaining = arp_remaining + 1;
+        end
+    endfunction
+
+    task fail(input string message);
+        begin
+            failed = failed + 1;
+            details = details + 1;
+            if (details <= DETAIL_LIMIT) begin
+                $display("[%0.3f ns] FAIL %0s", $realtime / 1000.0, message);
+                $fflush();
+            end
+            else if (details == DETAIL_LIMIT + 1)
+                $display("further failures not shown");
+        end
+    endtask
+
+    task fetch_frame(input integer port);
+        integer k;
+        begin
+            case (port)
+                0: begin
+                    frame_length = phy0.rx_length;
+                    frame_good = phy0.rx_good;
+                    for (k = 0; k < frame_length; k = k + 1)
+                        frame[k] = phy0.rx_frame[k];
+                end
+                1: begin
+                    frame_length = phy1.rx_length;
+                    frame_good = phy1.rx_good;
+                    for (k = 0; k < frame_length; k = k + 1)
+                        frame[k] = phy1.rx_frame[k];
+                end
+                default: begin
+                    frame_length = phy2.rx_length;
+                    frame_good = phy2.rx_good;
+                    for (k = 0; k < frame_length; k = k + 1)
+                        frame[k] = phy2.rx_frame[k];
+                end
+            endcase
+            last_activity = $realtime;
+        end
+    endtask
+
+    function [47:0] frame_mac(input integer start);
+        integer k;
+        for (k = 0; k < 6; k = k + 1)
+            frame_mac[47 - 8 * k -: 8] = frame[start + k];
+    endfunction
+
+    function [31:0] frame_word(input integer start);
+        frame_word = {frame[start], frame[start + 1], frame[start + 2], frame[start + 3]};
+    endfunction
+
+    // first differing byte of a payload against an expected entry, -1 when equal
+    function integer compare_payload(input integer start, input integer length,
+                                     input integer offset, input integer expected_length);
+        integer k;
+        begin
+            compare_payload = -1;
+            if (length != expected_length)
+                compare_payload = length < expected_length ? length : expected_length;
+            for (k = 0; k < length && k < expected_length && compare_payload < 0; k = k + 1)
+                if (frame[start + k] != expected_bytes[offset + k])
+                    compare_payload = k;
+        end
+    endfunction
+
+    task report_mismatch(input string stream, input integer index, input integer start,
+                         input integer length, input integer offset, input integer expected_length,
+                         input integer position);
+        string message;
+        begin
+            if (position < length && position < expected_length)
+                $sformat(message, "%0s payload %0d differs at byte %0d: got %02x, expected %02x (length %0d, expected %0d)",
+                         stream, index, position, frame[start + position], expected_bytes[offset + position],
+                         length, expected_length);
+            else
+                $sformat(message, "%0s payload %0d has length %0d, expected %0d",
+                         stream, index, length, expected_length);
+            fail(message);
+        end
+    endtask
+
+    task apply_dest_writes;
+        reg [31:0] value;
+        while (dest_next < dest_time.size() && dest_time[dest_next] <= $time) begin
+            value = dest_value[dest_next];
+            case (dest_address[dest_next])
+                32'h10: dest_mac[47:32] = value[15:0];
+                32'h11: dest_mac[31:0] = value;
+                32'h12: dest_ip = value;
+                default: dest_port = value[15:0];
+            endcase
+            dest_next = dest_next + 1;
+        end
+    endtask
+
+    task check_arp(input integer port);
+        integer index;
+        integer position;
+        begin
+            index = arp_next[port];
+            while (index < arp_port.size() && arp_port[index] != port)
+                index = index + 1;
+            if (frame_mac(6) != {40'h024c420000, port[7:0]})
+                fail($sformatf("port %0d ARP reply from source MAC %012x", port, frame_mac(6)));
+            else if (frame_mac(0) != frame_mac(14 + 18))
+                fail($sformatf("port %0d ARP reply to %012x, target hardware address %012x",
+                               port, frame_mac(0), frame_mac(14 + 18)));
+            else if (index >= arp_port.size())
+                fail($sformatf("port %0d ARP reply with none expected", port));
+            else begin
+                position = compare_payload(14, 28, arp_offset[index], 28);
+                if (position >= 0)
+                    report_mismatch($sformatf("port %0d arp", port), index, 14, 28, arp_offset[index], 28, position);
+                else
+                    passed = passed + 1;
+            end
+            if (index < arp_port.size())
+                arp_next[port] = index + 1;
+        end
+    endtask
+
+    task check_udp(input integer port);
+        integer total;
+        integer udp_length;
+        integer payload_length;
+        integer k;
+        integer position;
+        integer index;
+        integer source;
+        reg [31:0] sum;
+        reg [15:0] source_udp;
+        reg [15:0] dest_udp;
+        reg        header_ok;
+        begin
+            header_ok = 1'b1;
+            total = {frame[16], frame[17]};
+            sum = 0;
+            for (k = 14; k < 34; k = k + 2)
+                sum = sum + {frame[k], frame[k + 1]};
+            sum = sum[15:0] + sum[31:16];
+            sum = sum[15:0] + sum[31:16];
+            udp_length = {frame[38], frame[39]};
+            source_udp = {frame[34], frame[35]};
+            dest_udp = {frame[36], frame[37]};
+            payload_length = udp_length - 8;
+            apply_dest_writes();
+
+            if (frame[14] != 8'h45 || frame[15] != 8'h00 || {frame[18], frame[19]} != 16'h0000 ||
+                {frame[20], frame[21]} != 16'h4000 || frame[22] != 8'd64 || frame[23] != 8'd17) begin
+                fail($sformatf("port %0d IPv4 header fields %02x %02x id %02x%02x flags %02x%02x ttl %0d protocol %0d",
+                               port, frame[14], frame[15], frame[18], frame[19], frame[20], frame[21],
+                               frame[22], frame[23]));
+                header_ok = 1'b0;
+            end else if (sum[15:0] != 16'hffff) begin
+                fail($sformatf("port %0d IPv4 header checksum wrong", port));
+                header_ok = 1'b0;
+            end else if (frame_word(26) != {8'd192, 8'd168, 8'd10, 8'd10 + port[7:0]}) begin
+                fail($sformatf("port %0d source IP %08x", port, frame_word(26)));
+                header_ok = 1'b0;
+            end else if (total < 28 || 14 + total > frame_length || udp_length != total - 20) begin
+                fail($sformatf("port %0d lengths: frame %0d, IPv4 %0d, UDP %0d", port, frame_length, total, udp_length));
+                header_ok = 1'b0;
+            end else if ({frame[40], frame[41]} != 16'h0000) begin
+                fail($sformatf("port %0d UDP checksum is not 0", port));
+                header_ok = 1'b0;
+            end
+
+            if (!header_ok) begin
+                // the payload still takes its place in the stream
+                if (source_udp == 16'd7401 && out_next < out_offset.size() && out_length[out_next] >= 0)
+                    out_next = out_next + 1;
+                else if (source_udp == 16'd7500 && reply_next < reply_offset.size())
+                    reply_next = reply_next + 1;
+            end else if (port != 2) begin
+                fail($sformatf("port %0d sent a UDP datagram", port));
+            end else if (source_udp == 16'd7401) begin
+                if (frame_mac(0) != dest_mac || frame_word(30) != dest_ip || dest_udp != dest_port)
+                    fail($sformatf("output sent to %012x %08x:%0d, DEST is %012x %08x:%0d",
+                                   frame_mac(0), frame_word(30), dest_udp, dest_mac, dest_ip, dest_port));
+                else
+                    check_out(payload_length);
+            end else if (source_udp == 16'd7500) begin
+                source = -1;
+                for (k = 0; k < sources; k = k + 1)
+                    if (frame_mac(0) == source_mac[k] && frame_word(30) == source_ip[k] && dest_udp == source_port[k])
+                        source = k;
+                index = reply_next;
+                if (source < 0)
+                    fail($sformatf("reply sent to %012x %08x:%0d, which sent no command",
+                                   frame_mac(0), frame_word(30), dest_udp));
+                else if (index >= reply_offset.size())
+                    fail("reply with none expected");
+                else begin
+                    position = compare_payload(42, payload_length, reply_offset[index], reply_length[index]);
+                    if (position >= 0)
+                        report_mismatch("reply", index, 42, payload_length, reply_offset[index],
+                                        reply_length[index], position);
+                    else
+                        passed = passed + 1;
+                end
+                if (index < reply_offset.size())
+                    reply_next = index + 1;
+            end else begin
+                fail($sformatf("port 2 datagram from UDP port %0d", source_udp));
+            end
+        end
+    endtask
+
+    task check_out(input integer payload_length);
+        integer position;
+        integer index;
+        begin
+            index = out_next;
+            if (index < out_offset.size() && out_length[index] < 0) begin
+                // resync: skip payloads until one equals the line after it
+                if (index + 1 >= out_offset.size()) begin
+                    skipped = skipped + 1;
+                end else if (compare_payload(42, payload_length, out_offset[index + 1], out_length[index + 1]) < 0) begin
+                    passed = passed + 1;
+                    out_next = index + 2;
+                    note_sweep(payload_length);
+                end else
+                    skipped = skipped + 1;
+            end else if (index >= out_offset.size()) begin
+                fail($sformatf("output payload of %0d bytes with none expected", payload_length));
+            end else begin
+                position = compare_payload(42, payload_length, out_offset[index], out_length[index]);
+                if (position >= 0)
+                    report_mismatch("out", index, 42, payload_length, out_offset[index], out_length[index], position);
+                else
+                    passed = passed + 1;
+                out_next = index + 1;
+                note_sweep(payload_length);
+            end
+        end
+    endtask
+
+    // end of the last frame sent so far on a head port with this sweep number
+    function real final_point(input integer port, input integer sweep);
+        integer k;
+        begin
+            final_point = -1.0;
+            if (port == 0) begin
+                for (k = 0; k < phy0.frame_end.size() && k < head0_sweep.size(); k = k + 1)
+                    if (head0_sweep[k] == sweep && phy0.frame_end[k] > final_point)
+                        final_point = phy0.frame_end[k];
+            end else begin
+                for (k = 0; k < phy1.frame_end.size() && k < head1_sweep.size(); k = k + 1)
+                    if (head1_sweep[k] == sweep && phy1.frame_end[k] > final_point)
+                        final_point = phy1.frame_end[k];
+            end
+        end
+    endfunction
+
+    task note_sweep(input integer payload_length);
+        real point;
+        real latest;
+        begin
+            if (payload_length >= 64 && frame[42] == 8'h01) begin
+                header_flags = frame[46];
+                header_sweep[0] = {frame[53], frame[52]};
+                header_sweep[1] = {frame[55], frame[54]};
+            end
+            if (payload_length == 8 && frame[42] == 8'h03) begin
+                latest = -1.0;
+                if (!header_flags[2]) begin
+                    point = final_point(0, header_sweep[0]);
+                    if (point > latest)
+                        latest = point;
+                end
+                if (!header_flags[3]) begin
+                    point = final_point(1, header_sweep[1]);
+                    if (point > latest)
+                        latest = point;
+                end
+                trailer_sequence.push_back({frame[45], frame[44]});
+                trailer_status.push_back(frame[43]);
+                trailer_time.push_back($realtime);
+                trailer_final_point.push_back(latest);
+            end
+        end
+    endtask
+
+    task check_frame(input integer port);
+        begin
+            fetch_frame(port);
+            if (!frame_good)
+                fail($sformatf("port %0d frame damaged on the wire", port));
+            else if (frame_length < 14)
+                fail($sformatf("port %0d runt frame", port));
+            else if (frame_mac(6) != {40'h024c420000, port[7:0]})
+                fail($sformatf("port %0d frame from source MAC %012x", port, frame_mac(6)));
+            else if (frame[12] == 8'h08 && frame[13] == 8'h06 && frame_length >= 42)
+                check_arp(port);
+            else if (frame[12] == 8'h08 && frame[13] == 8'h00 && frame_length >= 42)
+                check_udp(port);
+            else
+                fail($sformatf("port %0d frame of type %02x%02x", port, frame[12], frame[13]));
+        end
+    endtask
+
+    always @(phy0.frame_done) check_frame(0);
+    always @(phy1.frame_done) check_frame(1);
+    always @(phy2.frame_done) check_frame(2);
+
+    task write_latency;
+        integer fd;
+        integer k;
+        real final_head;
+        begin
+            final_head = phy0.last_frame_end > phy1.last_frame_end ? phy0.last_frame_end : phy1.last_frame_end;
+            if (latency_path != "") begin
+                fd = $fopen(latency_path, "w");
+                if (fd == 0)
+                    setup_error({"cannot write ", latency_path});
+                else begin
+                    $fdisplay(fd, "# final head frame of the case ends at %0.0f ns", final_head / 1000.0);
+                    $fdisplay(fd, "# sweep status trailer_ns from_final_head_frame_ns from_own_final_point_ns");
+                    for (k = 0; k < trailer_time.size(); k = k + 1)
+                        if (trailer_final_point[k] < 0.0)
+                            $fdisplay(fd, "%0d %0d %0.0f %0.0f -", trailer_sequence[k], trailer_status[k],
+                                      trailer_time[k] / 1000.0, (trailer_time[k] - final_head) / 1000.0);
+                        else
+                            $fdisplay(fd, "%0d %0d %0.0f %0.0f %0.0f", trailer_sequence[k], trailer_status[k],
+                                      trailer_time[k] / 1000.0, (trailer_time[k] - final_head) / 1000.0,
+                                      (trailer_time[k] - trailer_final_point[k]) / 1000.0);
+                    $fclose(fd);
+                end
+            end
+        end
+    endtask
+
+    task finish_run;
+        integer missing;
+        integer model_errors;
+        begin
+            write_latency();
+            missing = out_remaining() + reply_offset.size() - reply_next + arp_remaining();
+            if (missing > 0)
+                $display("missing: %0d out, %0d reply, %0d arp", out_remaining(),
+                         reply_offset.size() - reply_next, arp_remaining());
+            if (skipped > 0)
+                $display("skipped %0d output payloads while resynchronizing", skipped);
+            $display("frames into ports 0 to 2: %0d %0d %0d, out of ports 0 to 2: %0d %0d %0d",
+                     phy0.frames_sent, phy1.frames_sent, phy2.frames_sent,
+                     phy0.frames_received, phy1.frames_received, phy2.frames_received);
+            $display("sdram: %0s, %0d refreshes", sdram_low.initialized() ? "initialized" : "never initialized",
+                     sdram_low.refreshes);
+            model_errors = phy0.errors + phy1.errors + phy2.errors +
+                           sdram_low.violations + sdram_high.violations;
+            if (model_errors > 0)
+                $display("model checks: %0d PHY errors, %0d SDRAM violations",
+                         phy0.errors + phy1.errors + phy2.errors, sdram_low.violations + sdram_high.violations);
+            if (setup_errors > 0)
+                $display("%0d errors in the case files", setup_errors);
+            failed = failed + missing + model_errors + setup_errors;
+            $display("simulated %0.3f ms", $realtime / 1.0e9);
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0)
+                $fatal(1, "testbench failed");
+            $finish;
+        end
+    endtask
+
+endmodule
+
+`default_nettype wire
