@@ -1,0 +1,866 @@
+// SDRAM controller with six client ports.
+// Requests cross from each client's domain in an sdram_port adapter and wait
+// there as the port's head. The scheduler holds two of them: the current one
+// issues one column command a cycle into its open row, while the next one,
+// picked by port priority, has its bank precharged and activated in idle
+// command slots or in one taken from a long burst. A request that runs out
+// of write data or read room goes back to its port and is picked again
+// later, so no client can hold the scheduler, and rows stay open until
+// another request or a refresh needs the bank.
+`default_nettype none
+
+module sdram_ctrl #(
+    parameter INIT_WAIT = 25000,
+    parameter REFRESH_INTERVAL = 950,
+    parameter READ_CAPTURE = 4
+) (
+    input  wire        sys_clk,
+    input  wire        sys_rst,
+    input  wire        sdram_clk_phase,
+
+    // port 0, staging writer
+    input  wire        p0_clk,
+    input  wire        p0_rst,
+    input  wire        p0_req_valid,
+    output wire        p0_req_ready,
+    input  wire        p0_req_write,
+    input  wire [23:0] p0_req_addr,
+    input  wire [8:0]  p0_req_len,
+    input  wire        p0_wdata_valid,
+    output wire        p0_wdata_ready,
+    input  wire [31:0] p0_wdata,
+    output wire        p0_rdata_valid,
+    input  wire        p0_rdata_ready,
+    output wire [31:0] p0_rdata,
+    output wire        p0_wack,
+
+    // port 1, head 0 builder
+    input  wire        p1_clk,
+    input  wire        p1_rst,
+    input  wire        p1_req_valid,
+    output wire        p1_req_ready,
+    input  wire        p1_req_write,
+    input  wire [23:0] p1_req_addr,
+    input  wire [8:0]  p1_req_len,
+    input  wire        p1_wdata_valid,
+    output wire        p1_wdata_ready,
+    input  wire [31:0] p1_wdata,
+    output wire        p1_rdata_valid,
+    input  wire        p1_rdata_ready,
+    output wire [31:0] p1_rdata,
+    output wire        p1_wack,
+
+    // port 2, head 1 builder
+    input  wire        p2_clk,
+    input  wire        p2_rst,
+    input  wire        p2_req_valid,
+    output wire        p2_req_ready,
+    input  wire        p2_req_write,
+    input  wire [23:0] p2_req_addr,
+    input  wire [8:0]  p2_req_len,
+    input  wire        p2_wdata_valid,
+    output wire        p2_wdata_ready,
+    input  wire [31:0] p2_wdata,
+    output wire        p2_rdata_valid,
+    input  wire        p2_rdata_ready,
+    output wire [31:0] p2_rdata,
+    output wire        p2_wack,
+
+    // port 3, encoder
+    input  wire        p3_clk,
+    input  wire        p3_rst,
+    input  wire        p3_req_valid,
+    output wire        p3_req_ready,
+    input  wire        p3_req_write,
+    input  wire [23:0] p3_req_addr,
+    input  wire [8:0]  p3_req_len,
+    input  wire        p3_wdata_valid,
+    output wire        p3_wdata_ready,
+    input  wire [31:0] p3_wdata,
+    output wire        p3_rdata_valid,
+    input  wire        p3_rdata_ready,
+    output wire [31:0] p3_rdata,
+    output wire        p3_wack,
+
+    // port 4, convolution
+    input  wire        p4_clk,
+    input  wire        p4_rst,
+    input  wire        p4_req_valid,
+    output wire        p4_req_ready,
+    input  wire        p4_req_write,
+    input  wire [23:0] p4_req_addr,
+    input  wire [8:0]  p4_req_len,
+    input  wire        p4_wdata_valid,
+    output wire        p4_wdata_ready,
+    input  wire [31:0] p4_wdata,
+    output wire        p4_rdata_valid,
+    input  wire        p4_rdata_ready,
+    output wire [31:0] p4_rdata,
+    output wire        p4_wack,
+
+    // port 5, clear
+    input  wire        p5_clk,
+    input  wire        p5_rst,
+    input  wire        p5_req_valid,
+    output wire        p5_req_ready,
+    input  wire        p5_req_write,
+    input  wire [23:0] p5_req_addr,
+    input  wire [8:0]  p5_req_len,
+    input  wire        p5_wdata_valid,
+    output wire        p5_wdata_ready,
+    input  wire [31:0] p5_wdata,
+    output wire        p5_rdata_valid,
+    input  wire        p5_rdata_ready,
+    output wire [31:0] p5_rdata,
+    output wire        p5_wack,
+
+    // pins
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_a,
+    output wire [3:0]  sdram_dqm,
+    output wire [31:0] sdram_dq_o,
+    output wire        sdram_dq_oe,
+    input  wire [31:0] sdram_dq_i
+);
+
+    // commands as {cs_n, ras_n, cas_n, we_n}
+    localparam [3:0] CMD_NOP   = 4'b0111;
+    localparam [3:0] CMD_ACT   = 4'b0011;
+    localparam [3:0] CMD_READ  = 4'b0101;
+    localparam [3:0] CMD_WRITE = 4'b0100;
+    localparam [3:0] CMD_PRE   = 4'b0010;
+    localparam [3:0] CMD_REF   = 4'b0001;
+    localparam [3:0] CMD_MRS   = 4'b0000;
+
+    // device timing in cycles of 8 ns
+    localparam [3:0] T_RCD = 4'd3;
+    localparam [3:0] T_RP  = 4'd3;
+    localparam [3:0] T_RAS = 4'd6;
+    localparam [3:0] T_RC  = 4'd8;
+    localparam [3:0] T_WR  = 4'd2;
+    localparam [3:0] T_RFC = 4'd9;
+    localparam [3:0] T_MRD = 4'd2;
+
+    // A write must leave the data bus idle for one cycle after the last
+    // read word, which arrives three cycles after its READ.
+    localparam [2:0] T_READ_TO_WRITE = 3'd5;
+
+    // burst length 1, sequential, CAS latency 3
+    localparam [12:0] MODE_WORD = 13'h030;
+
+    localparam STARVE_LIMIT = 4'd4;
+
+    // client side, packed by port
+    wire [5:0]   client_clk = {p5_clk, p4_clk, p3_clk, p2_clk, p1_clk, p0_clk};
+    wire [5:0]   client_rst = {p5_rst, p4_rst, p3_rst, p2_rst, p1_rst, p0_rst};
+    wire [5:0]   client_req_valid = {p5_req_valid, p4_req_valid, p3_req_valid,
+                                     p2_req_valid, p1_req_valid, p0_req_valid};
+    wire [5:0]   client_req_write = {p5_req_write, p4_req_write, p3_req_write,
+                                     p2_req_write, p1_req_write, p0_req_write};
+    wire [143:0] client_req_addr = {p5_req_addr, p4_req_addr, p3_req_addr,
+                                    p2_req_addr, p1_req_addr, p0_req_addr};
+    wire [53:0]  client_req_len = {p5_req_len, p4_req_len, p3_req_len,
+                                   p2_req_len, p1_req_len, p0_req_len};
+    wire [5:0]   client_wdata_valid = {p5_wdata_valid, p4_wdata_valid, p3_wdata_valid,
+                                       p2_wdata_valid, p1_wdata_valid, p0_wdata_valid};
+    wire [191:0] client_wdata = {p5_wdata, p4_wdata, p3_wdata, p2_wdata, p1_wdata, p0_wdata};
+    wire [5:0]   client_rdata_ready = {p5_rdata_ready, p4_rdata_ready, p3_rdata_ready,
+                                       p2_rdata_ready, p1_rdata_ready, p0_rdata_ready};
+    wire [5:0]   client_req_ready;
+    wire [5:0]   client_wdata_ready;
+    wire [5:0]   client_rdata_valid;
+    wire [191:0] client_rdata;
+    wire [5:0]   client_wack;
+
+    assign {p5_req_ready, p4_req_ready, p3_req_ready,
+            p2_req_ready, p1_req_ready, p0_req_ready} = client_req_ready;
+    assign {p5_wdata_ready, p4_wdata_ready, p3_wdata_ready,
+            p2_wdata_ready, p1_wdata_ready, p0_wdata_ready} = client_wdata_ready;
+    assign {p5_rdata_valid, p4_rdata_valid, p3_rdata_valid,
+            p2_rdata_valid, p1_rdata_valid, p0_rdata_valid} = client_rdata_valid;
+    assign {p5_rdata, p4_rdata, p3_rdata, p2_rdata, p1_rdata, p0_rdata} = client_rdata;
+    assign {p5_wack, p4_wack, p3_wack, p2_wack, p1_wack, p0_wack} = client_wack;
+
+    // FIFO sizes per port, as log2 of the depth: request, write data, read data
+    localparam [23:0] REQ_LOG2_OF   = {4'd4, 4'd4, 4'd4, 4'd4, 4'd4, 4'd4};
+    localparam [23:0] WDATA_LOG2_OF = {4'd9, 4'd4, 4'd5, 4'd5, 4'd5, 4'd9};
+    localparam [23:0] RDATA_LOG2_OF = {4'd4, 4'd9, 4'd9, 4'd9, 4'd9, 4'd5};
+
+    // port adapters
+    wire [5:0]   port_kill;
+    wire [11:0]  port_epoch;
+    wire [5:0]   head_valid;
+    wire [5:0]   head_write;
+    wire [11:0]  head_bank;
+    wire [77:0]  head_row;
+    wire [53:0]  head_col;
+    wire [53:0]  head_len;
+    wire [5:0]   port_eligible;
+    wire [5:0]   port_word_ok;
+    wire [191:0] port_write_word;
+    wire [5:0]   port_taken;
+    wire [5:0]   port_issue;
+    wire [5:0]   port_return;
+
+    reg          cur_write;
+    reg          cur_last;
+    reg  [31:0]  read_word;
+    reg  [1:0]   return_epoch;
+
+    genvar n;
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : port
+            sdram_port #(
+                .REQ_LOG2(REQ_LOG2_OF[4*n +: 4]),
+                .WDATA_LOG2(WDATA_LOG2_OF[4*n +: 4]),
+                .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4])
+            ) adapter (
+                .clk(client_clk[n]),
+                .rst(client_rst[n]),
+                .req_valid(client_req_valid[n]),
+                .req_ready(client_req_ready[n]),
+                .req_write(client_req_write[n]),
+                .req_addr(client_req_addr[24*n +: 24]),
+                .req_len(client_req_len[9*n +: 9]),
+                .wdata_valid(client_wdata_valid[n]),
+                .wdata_ready(client_wdata_ready[n]),
+                .wdata(client_wdata[32*n +: 32]),
+                .rdata_valid(client_rdata_valid[n]),
+                .rdata_ready(client_rdata_ready[n]),
+                .rdata(client_rdata[32*n +: 32]),
+                .wack(client_wack[n]),
+                .sys_clk(sys_clk),
+                .sys_rst(sys_rst),
+                .kill(port_kill[n]),
+                .epoch(port_epoch[2*n +: 2]),
+                .head_valid(head_valid[n]),
+                .head_write(head_write[n]),
+                .head_bank(head_bank[2*n +: 2]),
+                .head_row(head_row[13*n +: 13]),
+                .head_col(head_col[9*n +: 9]),
+                .head_len(head_len[9*n +: 9]),
+                .eligible(port_eligible[n]),
+                .word_ok(port_word_ok[n]),
+                .write_word(port_write_word[32*n +: 32]),
+                .taken(port_taken[n]),
+                .issue(port_issue[n]),
+                .issue_write(cur_write),
+                .issue_last(cur_last),
+                .return_valid(port_return[n]),
+                .return_epoch(return_epoch),
+                .return_data(read_word)
+            );
+        end
+    endgenerate
+
+    // bank state
+    reg  [3:0]  bank_open;
+    reg  [12:0] bank_row [0:3];
+    reg  [3:0]  wait_act [0:3];
+    reg  [3:0]  wait_pre [0:3];
+    reg  [1:0]  wait_col [0:3];
+    reg  [2:0]  wait_write;
+
+    reg  [3:0] act_free;
+    reg  [3:0] pre_free;
+    wire [3:0] act_free_d;
+    wire [3:0] pre_free_d;
+
+    genvar b;
+
+    // row status of each port's head, one cycle old
+    reg [5:0] col_ready;
+    reg [5:0] head_other;
+    reg [5:0] head_closed;
+
+    // slots
+    reg         cur_valid;
+    reg  [2:0]  cur_port;
+    reg  [1:0]  cur_bank;
+    reg  [12:0] cur_row;
+    reg  [8:0]  cur_col;
+    reg  [8:0]  cur_len;
+    reg  [1:0]  cur_stall;
+
+    reg  [5:0]  cur_onehot;
+    reg  [5:0]  kill_seen;
+    reg         go;
+    reg         prep;
+    reg         nxt_wanted;
+    reg         prep_for_cur;
+    reg         prep_cur_act;
+    reg         prep_nxt_act;
+    reg  [1:0]  prep_cur_bank;
+    reg  [1:0]  prep_nxt_bank;
+    reg  [3:0]  prep_cur_onehot;
+    reg  [3:0]  prep_nxt_onehot;
+    reg  [12:0] prep_cur_row;
+    reg  [12:0] prep_nxt_row;
+    reg  [3:0]  cur_bank_onehot;
+    reg  [3:0]  nxt_bank_onehot;
+
+    reg         nxt_valid;
+    reg  [5:0]  nxt_onehot;
+    reg  [2:0]  nxt_port;
+    reg         nxt_write;
+    reg  [1:0]  nxt_bank;
+    reg  [12:0] nxt_row;
+    reg  [8:0]  nxt_col;
+    reg  [8:0]  nxt_len;
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : taken_flags
+            assign port_taken[n] = (cur_valid & cur_onehot[n]) | (nxt_valid & nxt_onehot[n]);
+        end
+    endgenerate
+
+    // sequencer states
+    localparam [2:0] S_WAIT = 3'd0;
+    localparam [2:0] S_PRECHARGE = 3'd1;
+    localparam [2:0] S_REFRESH_1 = 3'd2;
+    localparam [2:0] S_REFRESH_2 = 3'd3;
+    localparam [2:0] S_MODE = 3'd4;
+    localparam [2:0] S_RUN = 3'd5;
+
+    reg [2:0]  state;
+    reg [14:0] init_count;
+    reg        powered;
+    reg        cke;
+
+    initial begin
+        powered = 1'b0;
+        cke = 1'b0;
+    end
+    reg [9:0]  refresh_count;
+    reg        refresh_due;
+
+    wire all_act_free = &act_free;
+    wire all_pre_free = &pre_free;
+    wire any_open = |bank_open;
+
+    // current slot. A killed port is dropped from its slot a cycle late,
+    // which keeps the reset out of the command decision. The port ignores
+    // that cycle's issue itself.
+    wire cur_live = cur_valid;
+    wire cur_dead = cur_valid & |(cur_onehot & kill_seen);
+    wire cur_row_ready = |(cur_onehot & col_ready);
+    wire cur_word_ready = |(cur_onehot & port_word_ok);
+    wire cur_blocked = cur_live & cur_row_ready & ~cur_word_ready;
+    wire nxt_live = nxt_valid;
+    wire nxt_dead = nxt_valid & |(nxt_onehot & kill_seen);
+
+    // Every command is chosen a cycle ahead and held in a register, so no
+    // decision feeds the bank state or the ports in the cycle it is made.
+    wire do_column = go;
+    wire do_prep = prep;
+
+    // Both slots' prep fields are kept and the choice between them is made
+    // after the registers, off the decision path.
+    wire prep_act = prep_for_cur ? prep_cur_act : prep_nxt_act;
+    wire [1:0] prep_bank = prep_for_cur ? prep_cur_bank : prep_nxt_bank;
+    wire [3:0] prep_bank_onehot = prep_for_cur ? prep_cur_onehot : prep_nxt_onehot;
+    wire [12:0] prep_row = prep_for_cur ? prep_cur_row : prep_nxt_row;
+
+    // Each refresh or init command is barred in the cycle after it, when its
+    // effect on the free flags is not yet seen.
+    reg  do_pre_all;
+    reg  do_ref;
+    reg  do_mode;
+    wire idle = ~do_pre_all & ~do_ref & ~do_mode;
+    wire pre_all_next = idle & (((state == S_RUN) & refresh_due & any_open & all_pre_free) |
+                                (state == S_PRECHARGE));
+    wire ref_next = idle & all_act_free & (((state == S_RUN) & refresh_due & ~any_open) |
+                                           (state == S_REFRESH_1) | (state == S_REFRESH_2));
+    wire mode_next = idle & all_act_free & (state == S_MODE);
+    wire do_refresh = do_ref & (state == S_RUN);
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : issue_flags
+            assign port_issue[n] = do_column & cur_onehot[n];
+        end
+    endgenerate
+
+    // slot movement
+    wire cur_finish = do_column & cur_last;
+    wire cur_suspend = cur_stall == 2'd3;
+    wire cur_free = ~cur_live | cur_dead | cur_finish | cur_suspend;
+    wire promote = cur_free & nxt_live & ~nxt_dead;
+    wire nxt_free = ~nxt_live | nxt_dead;
+
+    // Choice for the next cycle, for the slots as they will be then. A row
+    // found ready stays ready for its request, because only that request's
+    // slot may close the bank, and a row that has just become ready is used
+    // a cycle late. Row status is one cycle old, so a bank touched by the
+    // command now leaving is left alone for a cycle. Refresh and init
+    // commands are left out here, because none of them is issued in a cycle
+    // where normal_next can be high.
+    wire [3:0] bank_busy = {4{prep}} & prep_bank_onehot;
+    wire [3:0] cur_bank_write = {4{go & cur_write}} & cur_bank_onehot;
+    wire [3:0] act_free_next;
+    wire [3:0] pre_free_next;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : next_free
+            assign act_free_next[b] = (wait_act[b] <= 4'd1) & ~bank_busy[b];
+            assign pre_free_next[b] = (wait_pre[b] <= 4'd1) & ~bank_busy[b] & ~cur_bank_write[b];
+        end
+    endgenerate
+
+    wire rrd_next = prep & prep_act;
+    wire write_ok = ~(go & ~cur_write) & (wait_write <= 3'd1);
+    wire normal_next = (state == S_RUN) & ~refresh_due & (refresh_count != 10'd0);
+
+    wire cur_stays = cur_live & ~cur_free;
+    wire cur_pre_next = cur_stays & |(cur_onehot & head_other) & |(cur_bank_onehot & pre_free_next);
+    wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next) & ~rrd_next;
+    wire go_cur = cur_stays & cur_row_ready & cur_word_ready & (~cur_write | write_ok);
+
+    wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | (nxt_bank_onehot != cur_bank_onehot));
+    wire nxt_pre_next = nxt_ok & |(nxt_onehot & head_other) & |(nxt_bank_onehot & pre_free_next);
+    wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next) & ~rrd_next;
+    wire go_nxt = ~nxt_dead & |(nxt_onehot & col_ready) & |(nxt_onehot & port_word_ok) &
+                  (~nxt_write | write_ok);
+
+    // The next slot may take one cycle out of a long burst for its own
+    // precharge or activate. The claim rests on row readiness and on the
+    // next slot's wish of a cycle before, which keeps the port word checks
+    // and the bank timers off the path to go. A claim whose wish has gone
+    // meanwhile leaves one slot empty.
+    wire go_any = promote ? go_nxt : go_cur;
+    wire row_any = promote ? |(nxt_onehot & col_ready) : cur_stays & cur_row_ready;
+    wire cur_wants = cur_pre_next | cur_act_next;
+    wire nxt_wants = nxt_pre_next | nxt_act_next;
+    wire steal_next = row_any & ~promote & nxt_wanted & ~prep & (cur_len[8:2] != 7'd0);
+    wire go_next = normal_next & go_any & ~steal_next;
+    wire prep_next = normal_next & (cur_wants | (nxt_wants & (~row_any | steal_next)));
+
+    // pick: starving ports first, then convolution, the builders, staging
+    // and encoder in rotation, and clear last. The choice is made from
+    // registered candidates and loaded a cycle later. That is safe because
+    // a port outside the slots only gains eligibility, only the pick puts a
+    // port into a slot, and a port killed in between leaves its slot again
+    // a cycle after the load.
+    reg  [3:0] wait_count [0:5];
+    reg  [1:0] rotation;
+    reg  [5:0] candidate;
+    reg  [5:0] starving;
+    reg  [2:0] choice;
+    reg  [5:0] choice_onehot;
+    reg        choice_valid;
+    reg  [5:0] choice_rivals;
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : starve_flags
+            always @(posedge sys_clk) begin
+                kill_seen[n] <= port_kill[n];
+                candidate[n] <= port_eligible[n] & ~port_taken[n] & ~port_kill[n] &
+                                ~(do_pick & choice_onehot[n]);
+                starving[n] <= wait_count[n] >= STARVE_LIMIT;
+            end
+        end
+    endgenerate
+
+    wire [5:0] urgent = candidate & starving;
+    wire [3:0] middle = candidate[3:0];
+    wire [3:0] middle_rotated = (middle >> rotation) | (middle << (3'd4 - {1'b0, rotation}));
+    reg  [1:0] middle_offset;
+    reg  [2:0] best;
+    reg        best_valid;
+
+    always @(*) begin
+        casez (middle_rotated)
+            4'b???1: middle_offset = 2'd0;
+            4'b??10: middle_offset = 2'd1;
+            4'b?100: middle_offset = 2'd2;
+            default: middle_offset = 2'd3;
+        endcase
+
+        best_valid = 1'b1;
+        casez (urgent)
+            6'b?????1: best = 3'd0;
+            6'b????10: best = 3'd1;
+            6'b???100: best = 3'd2;
+            6'b??1000: best = 3'd3;
+            6'b?10000: best = 3'd4;
+            6'b100000: best = 3'd5;
+            default: begin
+                if (candidate[4])
+                    best = 3'd4;
+                else if (middle != 4'd0)
+                    best = {1'b0, rotation + middle_offset};
+                else if (candidate[5])
+                    best = 3'd5;
+                else begin
+                    best = 3'd0;
+                    best_valid = 1'b0;
+                end
+            end
+        endcase
+    end
+
+    wire do_pick = nxt_free & choice_valid;
+
+    always @(posedge sys_clk) begin
+        if (sys_rst | do_pick) begin
+            choice_valid <= 1'b0;
+        end else begin
+            choice_valid <= best_valid;
+            choice <= best;
+            choice_onehot <= 6'd1 << best;
+            choice_rivals <= candidate;
+        end
+    end
+
+    always @(posedge sys_clk) begin
+        if (sys_rst) begin
+            rotation <= 2'd0;
+        end else if (do_pick & ~choice[2]) begin
+            rotation <= choice[1:0] + 2'd1;
+        end
+    end
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : waits
+            always @(posedge sys_clk) begin
+                if (sys_rst | kill_seen[n] | (do_pick & choice_onehot[n]))
+                    wait_count[n] <= 4'd0;
+                else if (do_pick & choice_rivals[n] & (wait_count[n] != 4'd15))
+                    wait_count[n] <= wait_count[n] + 4'd1;
+            end
+        end
+    endgenerate
+
+    // slot registers
+    always @(posedge sys_clk) begin
+        if (sys_rst) begin
+            cur_valid <= 1'b0;
+            nxt_valid <= 1'b0;
+            cur_stall <= 2'd0;
+        end else begin
+            if (promote) begin
+                cur_valid <= 1'b1;
+                cur_onehot <= nxt_onehot;
+                cur_port <= nxt_port;
+                cur_write <= nxt_write;
+                cur_bank <= nxt_bank;
+                cur_bank_onehot <= nxt_bank_onehot;
+                cur_row <= nxt_row;
+                cur_col <= nxt_col;
+                cur_len <= nxt_len;
+                cur_last <= nxt_len == 9'd1;
+            end else if (cur_free) begin
+                cur_valid <= 1'b0;
+            end else if (do_column) begin
+                cur_col <= cur_col + 9'd1;
+                cur_len <= cur_len - 9'd1;
+                cur_last <= cur_len == 9'd2;
+            end
+
+            if (promote | ~cur_blocked)
+                cur_stall <= 2'd0;
+            else
+                cur_stall <= cur_stall + 2'd1;
+
+            if (do_pick) begin
+                nxt_valid <= 1'b1;
+                nxt_onehot <= choice_onehot;
+                nxt_port <= choice;
+                nxt_write <= head_write[choice];
+                nxt_bank <= head_bank[2*choice +: 2];
+                nxt_bank_onehot <= 4'd1 << head_bank[2*choice +: 2];
+                nxt_row <= head_row[13*choice +: 13];
+                nxt_col <= head_col[9*choice +: 9];
+                nxt_len <= head_len[9*choice +: 9];
+            end else if (promote | nxt_dead) begin
+                nxt_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Head row status. The row compare is registered first, so a bank
+    // touched or a head changed in the cycle before also counts as unknown.
+    wire [3:0] bank_touched;
+    reg  [3:0] bank_touched_before;
+
+    always @(posedge sys_clk)
+        bank_touched_before <= bank_touched;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : touch_flags
+            assign bank_touched[b] = do_pre_all | do_ref | (do_prep & prep_bank_onehot[b]);
+        end
+        for (n = 0; n < 6; n = n + 1) begin : status
+            wire [1:0] bank = head_bank[2*n +: 2];
+            wire       head_changing = ~head_valid[n] | (port_issue[n] & cur_last);
+            reg  [3:0] row_equal;
+            reg        head_changed;
+            wire       fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];
+            wire       row_match = row_equal[bank];
+
+            always @(posedge sys_clk) begin
+                row_equal[0] <= bank_row[0] == head_row[13*n +: 13];
+                row_equal[1] <= bank_row[1] == head_row[13*n +: 13];
+                row_equal[2] <= bank_row[2] == head_row[13*n +: 13];
+                row_equal[3] <= bank_row[3] == head_row[13*n +: 13];
+                head_changed <= head_changing;
+                col_ready[n] <= fresh & bank_open[bank] & row_match & (wait_col[bank] <= 2'd1);
+                head_other[n] <= fresh & bank_open[bank] & ~row_match;
+                head_closed[n] <= fresh & ~bank_open[bank];
+            end
+        end
+    endgenerate
+
+    // bank timers
+    function [3:0] at_least(input [3:0] count, input [3:0] floor);
+        at_least = (count > floor) ? count : floor;
+    endfunction
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : timers
+            // free flags speak for the next cycle
+            assign act_free_d[b] = (wait_act[b] <= 4'd1) & ~bank_touched[b] & ~do_mode;
+            assign pre_free_d[b] = (wait_pre[b] <= 4'd1) & ~(do_prep & prep_act & (prep_bank == b)) &
+                                   ~(do_column & cur_write & (cur_bank == b));
+
+            always @(posedge sys_clk) begin
+                if (sys_rst) begin
+                    act_free[b] <= 1'b1;
+                    pre_free[b] <= 1'b1;
+                end else begin
+                    act_free[b] <= act_free_d[b];
+                    pre_free[b] <= pre_free_d[b];
+                end
+            end
+
+            always @(posedge sys_clk) begin
+                if (sys_rst) begin
+                    bank_open[b] <= 1'b0;
+                    wait_act[b] <= 4'd0;
+                    wait_pre[b] <= 4'd0;
+                    wait_col[b] <= 2'd0;
+                end else if (do_ref) begin
+                    wait_act[b] <= T_RFC - 4'd1;
+                end else if (do_mode) begin
+                    wait_act[b] <= T_MRD - 4'd1;
+                end else if (do_pre_all | (do_prep & ~prep_act & (prep_bank == b))) begin
+                    bank_open[b] <= 1'b0;
+                    wait_act[b] <= at_least(wait_act[b] - {3'd0, wait_act[b] != 4'd0}, T_RP - 4'd1);
+                end else if (do_prep & prep_act & (prep_bank == b)) begin
+                    bank_open[b] <= 1'b1;
+                    bank_row[b] <= prep_row;
+                    wait_act[b] <= T_RC - 4'd1;
+                    wait_pre[b] <= T_RAS - 4'd1;
+                    wait_col[b] <= T_RCD[1:0] - 2'd1;
+                end else begin
+                    if (wait_act[b] != 4'd0)
+                        wait_act[b] <= wait_act[b] - 4'd1;
+                    if (do_column & cur_write & (cur_bank == b))
+                        wait_pre[b] <= at_least(wait_pre[b] - {3'd0, wait_pre[b] != 4'd0}, T_WR - 4'd1);
+                    else if (wait_pre[b] != 4'd0)
+                        wait_pre[b] <= wait_pre[b] - 4'd1;
+                    if (wait_col[b] != 2'd0)
+                        wait_col[b] <= wait_col[b] - 2'd1;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge sys_clk) begin
+        if (sys_rst) begin
+            wait_write <= 3'd0;
+            go <= 1'b0;
+            prep <= 1'b0;
+            nxt_wanted <= 1'b0;
+            do_pre_all <= 1'b0;
+            do_ref <= 1'b0;
+            do_mode <= 1'b0;
+        end else begin
+            nxt_wanted <= nxt_wants;
+            do_pre_all <= pre_all_next;
+            do_ref <= ref_next;
+            do_mode <= mode_next;
+            go <= go_next;
+            prep <= prep_next;
+            if (do_column & ~cur_write)
+                wait_write <= T_READ_TO_WRITE - 3'd1;
+            else if (wait_write != 3'd0)
+                wait_write <= wait_write - 3'd1;
+        end
+    end
+
+    always @(posedge sys_clk) begin
+        prep_for_cur <= cur_wants;
+        prep_cur_act <= cur_act_next;
+        prep_nxt_act <= nxt_act_next;
+        prep_cur_bank <= cur_bank;
+        prep_nxt_bank <= nxt_bank;
+        prep_cur_onehot <= cur_bank_onehot;
+        prep_nxt_onehot <= nxt_bank_onehot;
+        prep_cur_row <= cur_row;
+        prep_nxt_row <= nxt_row;
+    end
+
+    // init and refresh
+    always @(posedge sys_clk) begin
+        if (sys_rst) begin
+            state <= S_WAIT;
+            init_count <= INIT_WAIT[14:0];
+            refresh_count <= REFRESH_INTERVAL[9:0];
+            refresh_due <= 1'b0;
+        end else begin
+            case (state)
+                S_WAIT: begin
+                    init_count <= init_count - 15'd1;
+                    if (init_count == 15'd0 | powered)
+                        state <= S_PRECHARGE;
+                end
+                S_PRECHARGE: if (do_pre_all) state <= S_REFRESH_1;
+                S_REFRESH_1: if (do_ref) state <= S_REFRESH_2;
+                S_REFRESH_2: if (do_ref) state <= S_MODE;
+                S_MODE: if (do_mode) state <= S_RUN;
+                default: ;
+            endcase
+
+            if (state != S_RUN | do_refresh)
+                refresh_count <= REFRESH_INTERVAL[9:0];
+            else if (refresh_count != 10'd0)
+                refresh_count <= refresh_count - 10'd1;
+
+            if (do_refresh)
+                refresh_due <= 1'b0;
+            else if (state == S_RUN & refresh_count == 10'd0)
+                refresh_due <= 1'b1;
+        end
+    end
+
+    // The power-up wait is only needed once. After a later reset of sys the
+    // banks may be open, so the restart precharges at once to stay inside
+    // the 100 us limit on an open row.
+    always @(posedge sys_clk) begin
+        if (do_mode)
+            powered <= 1'b1;
+    end
+
+    // CKE rises only once the command register holds NOP, because every
+    // register powers up at 0, which on the pins reads as LOAD MODE.
+    always @(posedge sys_clk) begin
+        if (sys_rst)
+            cke <= 1'b1;
+    end
+
+    // command register
+    reg  [3:0]  cmd;
+    reg  [1:0]  cmd_ba;
+    reg  [12:0] cmd_a;
+    reg  [31:0] cmd_dq;
+    reg         cmd_dq_oe;
+    reg         cmd_dqm;
+    wire [31:0] cur_write_word = port_write_word[32*cur_port +: 32];
+
+    always @(posedge sys_clk) begin
+        if (sys_rst) begin
+            cmd <= CMD_NOP;
+            cmd_dq_oe <= 1'b0;
+            cmd_dqm <= 1'b1;
+        end else begin
+            cmd_dq_oe <= do_column & cur_write;
+            if (do_mode)
+                cmd_dqm <= 1'b0;
+
+            if (do_pre_all) begin
+                cmd <= CMD_PRE;
+                cmd_a <= 13'h0400;
+            end else if (do_ref) begin
+                cmd <= CMD_REF;
+            end else if (do_mode) begin
+                cmd <= CMD_MRS;
+                cmd_ba <= 2'd0;
+                cmd_a <= MODE_WORD;
+            end else if (do_prep) begin
+                cmd <= prep_act ? CMD_ACT : CMD_PRE;
+                cmd_ba <= prep_bank;
+                cmd_a <= prep_act ? prep_row : 13'h0000;
+            end else if (do_column) begin
+                cmd <= cur_write ? CMD_WRITE : CMD_READ;
+                cmd_ba <= cur_bank;
+                cmd_a <= {4'd0, cur_col};
+            end else begin
+                cmd <= CMD_NOP;
+            end
+        end
+
+        if (do_column & cur_write)
+            cmd_dq <= cur_write_word;
+    end
+
+    // Read returns. A word reaches the input registers READ_CAPTURE edges
+    // after its READ leaves the output registers, which is four with the
+    // SDRAM clock lagging sys by 135 degrees.
+    localparam TAG_DEPTH = READ_CAPTURE + 2;
+
+    integer             stage;
+    reg [TAG_DEPTH-1:0] tag_valid;
+    reg [2:0]           tag_port [0:TAG_DEPTH-1];
+    reg [1:0]           tag_epoch [0:TAG_DEPTH-1];
+    wire [31:0]         captured_word;
+
+    always @(posedge sys_clk) begin
+        if (sys_rst)
+            tag_valid <= {TAG_DEPTH{1'b0}};
+        else
+            tag_valid <= {tag_valid[TAG_DEPTH-2:0], do_column & ~cur_write};
+        tag_port[0] <= cur_port;
+        tag_epoch[0] <= port_epoch[2*cur_port +: 2];
+        for (stage = 1; stage < TAG_DEPTH; stage = stage + 1) begin
+            tag_port[stage] <= tag_port[stage - 1];
+            tag_epoch[stage] <= tag_epoch[stage - 1];
+        end
+        read_word <= captured_word;
+        return_epoch <= tag_epoch[TAG_DEPTH-1];
+    end
+
+    reg [5:0] return_hit;
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : returns
+            always @(posedge sys_clk)
+                return_hit[n] <= tag_valid[TAG_DEPTH-1] & (tag_port[TAG_DEPTH-1] == n);
+        end
+    endgenerate
+
+    assign port_return = return_hit;
+
+    // I/O registers
+    wire [56:0] pin_d = {cke, cmd, cmd_ba, cmd_a, {4{cmd_dqm}}, cmd_dq, cmd_dq_oe};
+    wire [56:0] pin_q;
+
+    generate
+        for (n = 1; n < 57; n = n + 1) begin : out_reg
+            OFS1P3DX out_ff (.D(pin_d[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(pin_q[n]));
+        end
+        for (n = 0; n < 32; n = n + 1) begin : in_reg
+            IFS1P3DX in_ff (.D(sdram_dq_i[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(captured_word[n]));
+        end
+    endgenerate
+
+    // The data output enable fans out to 32 pads, so it cannot sit in one
+    // pad's I/O register and is a fabric flip-flop instead.
+    reg dq_oe_q;
+    always @(posedge sys_clk)
+        dq_oe_q <= pin_d[0];
+    assign pin_q[0] = dq_oe_q;
+
+    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+            sdram_ba, sdram_a, sdram_dqm, sdram_dq_o, sdram_dq_oe} = pin_q;
+
+    ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_phase), .RST(1'b0), .Q(sdram_clk));
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,338 @@
+// SDRAM client port adapter, client domain to sys and back
+`default_nettype none
+
+module sdram_port #(
+    parameter REQ_LOG2 = 4,
+    parameter WDATA_LOG2 = 6,
+    parameter RDATA_LOG2 = 6
+) (
+    // client domain
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        req_valid,
+    output wire        req_ready,
+    input  wire        req_write,
+    input  wire [23:0] req_addr,
+    input  wire [8:0]  req_len,
+    input  wire        wdata_valid,
+    output wire        wdata_ready,
+    input  wire [31:0] wdata,
+    output wire        rdata_valid,
+    input  wire        rdata_ready,
+    output wire [31:0] rdata,
+    output reg         wack,
+
+    // sys domain, towards the scheduler
+    input  wire        sys_clk,
+    input  wire        sys_rst,
+    output wire        kill,
+    output reg  [1:0]  epoch,
+    output reg         head_valid,
+    output reg         head_write,
+    output reg  [1:0]  head_bank,
+    output reg  [12:0] head_row,
+    output reg  [8:0]  head_col,
+    output reg  [8:0]  head_len,
+    output reg         eligible,
+    output wire        word_ok,
+    output wire [31:0] write_word,
+    input  wire        taken,
+    input  wire        issue,
+    input  wire        issue_write,
+    input  wire        issue_last,
+    input  wire        return_valid,
+    input  wire [1:0]  return_epoch,
+    input  wire [31:0] return_data
+);
+
+    localparam RDATA_DEPTH = 1 << RDATA_LOG2;
+    localparam CW = RDATA_LOG2 + 1;
+
+    // The return FIFO is never allowed to fill. Four entries are held back
+    // because the client's read count reaches sys through its own
+    // synchronizer and can run a cycle ahead of the FIFO's pointer.
+    localparam [11:0] CREDITS = RDATA_DEPTH - 4;
+
+    function [CW-1:0] gray_to_bin(input [CW-1:0] value);
+        integer i;
+        begin
+            gray_to_bin[CW-1] = value[CW-1];
+            for (i = CW - 2; i >= 0; i = i - 1)
+                gray_to_bin[i] = gray_to_bin[i + 1] ^ value[i];
+        end
+    endfunction
+
+    function [5:0] gray6_to_bin(input [5:0] value);
+        integer i;
+        begin
+            gray6_to_bin[5] = value[5];
+            for (i = 4; i >= 0; i = i - 1)
+                gray6_to_bin[i] = gray6_to_bin[i + 1] ^ value[i];
+        end
+    endfunction
+
+    // resets seen across
+    wire client_rst_at_sys;
+    wire sys_rst_at_client;
+
+    cdc_sync #(.WIDTH(1)) client_rst_crossing (
+        .clk(sys_clk), .d(rst), .q(client_rst_at_sys)
+    );
+
+    cdc_sync #(.WIDTH(1)) sys_rst_crossing (
+        .clk(clk), .d(sys_rst), .q(sys_rst_at_client)
+    );
+
+    assign kill = sys_rst | client_rst_at_sys;
+    wire client_clear = rst | sys_rst_at_client;
+
+    // epoch
+    reg client_rst_seen;
+
+    always @(posedge sys_clk) begin
+        client_rst_seen <= client_rst_at_sys;
+        if (sys_rst)
+            epoch <= 2'd0;
+        else if (client_rst_at_sys & ~client_rst_seen)
+            epoch <= epoch + 2'd1;
+    end
+
+    // request crossing
+    wire        fifo_req_valid;
+    wire        fifo_req_ready;
+    wire [33:0] fifo_req;
+
+    cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(REQ_LOG2)) request_fifo (
+        .wr_clk(clk), .wr_rst(rst),
+        .wr_valid(req_valid), .wr_ready(req_ready),
+        .wr_data({req_write, req_len, req_addr}),
+        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_valid(fifo_req_valid), .rd_ready(fifo_req_ready),
+        .rd_data(fifo_req)
+    );
+
+    // write data crossing
+    wire        fifo_wdata_valid;
+    wire        fifo_wdata_ready;
+    wire [31:0] fifo_wdata;
+
+    cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
+        .wr_clk(clk), .wr_rst(rst),
+        .wr_valid(wdata_valid), .wr_ready(wdata_ready),
+        .wr_data(wdata),
+        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
+        .rd_data(fifo_wdata)
+    );
+
+    // Read data crossing. The kill is taken a cycle late here, which the
+    // epoch and the FIFO's own reset cover.
+    reg  kill_before;
+    wire return_push = return_valid & (return_epoch == epoch) & ~kill_before;
+
+    always @(posedge sys_clk)
+        kill_before <= kill;
+
+    wire return_ready;
+
+    cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
+        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_valid(return_push), .wr_ready(return_ready),
+        .wr_data(return_data),
+        .rd_clk(clk), .rd_rst(rst),
+        .rd_valid(rdata_valid), .rd_ready(rdata_ready),
+        .rd_data(rdata)
+    );
+
+`ifndef SYNTHESIS
+    // A word refused while the client's reset is still on its way to sys
+    // belongs to the old epoch and is meant to go.
+    integer lost_words;
+
+    initial lost_words = 0;
+
+    always @(posedge sys_clk) begin
+        if (return_push & ~return_ready & ~rst) begin
+            lost_words <= lost_words + 1;
+            $display("%t sdram_port %m: read word lost, return FIFO full", $time);
+        end
+    end
+`endif
+
+    // words taken by the client, counted back into sys
+    reg  [CW-1:0] taken_count;
+    reg  [CW-1:0] taken_gray;
+    wire [CW-1:0] taken_gray_at_sys;
+
+    always @(posedge clk) begin
+        if (client_clear) begin
+            taken_count <= {CW{1'b0}};
+            taken_gray <= {CW{1'b0}};
+        end else if (rdata_valid & rdata_ready) begin
+            taken_count <= taken_count + 1'b1;
+            taken_gray <= (taken_count + 1'b1) ^ ((taken_count + 1'b1) >> 1);
+        end
+    end
+
+    cdc_sync #(.WIDTH(CW)) taken_crossing (
+        .clk(sys_clk), .d(taken_gray), .q(taken_gray_at_sys)
+    );
+
+    // write acknowledgements, counted into the client
+    reg  [5:0] ack_count;
+    reg  [5:0] ack_gray;
+    wire [5:0] ack_gray_at_client;
+    reg  [5:0] ack_done;
+
+    always @(posedge sys_clk) begin
+        if (kill) begin
+            ack_count <= 6'd0;
+            ack_gray <= 6'd0;
+        end else if (issue & issue_write & issue_last & taken) begin
+            ack_count <= ack_count + 6'd1;
+            ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
+        end
+    end
+
+    cdc_sync #(.WIDTH(6)) ack_crossing (
+        .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
+    );
+
+    wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
+
+    always @(posedge clk) begin
+        if (client_clear) begin
+            ack_done <= 6'd0;
+            wack <= 1'b0;
+        end else begin
+            wack <= ack_seen != ack_done;
+            if (ack_seen != ack_done)
+                ack_done <= ack_done + 6'd1;
+        end
+    end
+
+    // head request, with the following one held ready so that the FIFO
+    // read never waits on the scheduler's decision
+    reg        next_valid;
+    reg        next_write;
+    reg [8:0]  next_len;
+    reg [12:0] next_row;
+    reg [1:0]  next_bank;
+    reg [8:0]  next_col;
+
+    wire head_done = issue & issue_last & taken;
+    wire head_load = ~head_valid | head_done;
+    // Both crossings may be popped during a kill. What comes out is dropped,
+    // and the FIFOs are held empty by the same reset anyway.
+    assign fifo_req_ready = ~next_valid;
+
+    always @(posedge sys_clk) begin
+        if (kill) begin
+            next_valid <= 1'b0;
+        end else if (fifo_req_ready) begin
+            next_valid <= fifo_req_valid;
+            next_write <= fifo_req[33];
+            next_len <= fifo_req[32:24];
+            next_row <= fifo_req[23:11];
+            next_bank <= fifo_req[10:9];
+            next_col <= fifo_req[8:0];
+        end else if (head_load) begin
+            next_valid <= 1'b0;
+        end
+
+        if (kill) begin
+            head_valid <= 1'b0;
+        end else if (head_load) begin
+            head_valid <= next_valid;
+            head_write <= next_write;
+            head_len <= next_len;
+            head_row <= next_row;
+            head_bank <= next_bank;
+            head_col <= next_col;
+        end else if (issue & taken) begin
+            head_len <= head_len - 9'd1;
+            head_col <= head_col + 9'd1;
+        end
+    end
+
+    // write prefetch
+    reg [31:0] prefetch [0:15];
+    reg [3:0]  prefetch_wr;
+    reg [3:0]  prefetch_rd;
+    reg [4:0]  prefetch_count;
+
+    wire prefetch_push = fifo_wdata_valid & ~prefetch_count[4];
+    wire prefetch_pop = issue & issue_write & taken;
+    wire [4:0] prefetch_count_up = prefetch_count + 5'd1;
+    wire [4:0] prefetch_count_down = prefetch_count - 5'd1;
+    assign fifo_wdata_ready = prefetch_push;
+
+    always @(posedge sys_clk) begin
+        if (prefetch_push & ~kill)
+            prefetch[prefetch_wr] <= fifo_wdata;
+    end
+
+    always @(posedge sys_clk) begin
+        if (kill) begin
+            prefetch_wr <= 4'd0;
+            prefetch_rd <= 4'd0;
+            prefetch_count <= 5'd0;
+        end else begin
+            if (prefetch_push)
+                prefetch_wr <= prefetch_wr + 4'd1;
+            if (prefetch_pop)
+                prefetch_rd <= prefetch_rd + 4'd1;
+            if (prefetch_push & ~prefetch_pop)
+                prefetch_count <= prefetch_count_up;
+            else if (prefetch_pop & ~prefetch_push)
+                prefetch_count <= prefetch_count_down;
+        end
+    end
+
+    assign write_word = prefetch[prefetch_rd];
+
+    // read credits
+    reg  [CW-1:0] issued_reads;
+    reg  [11:0]   room;
+    reg           room_ok;
+    reg  [CW-1:0] taken_at_sys;
+    wire [CW-1:0] outstanding = issued_reads - taken_at_sys;
+
+    always @(posedge sys_clk) begin
+        if (kill) begin
+            issued_reads <= {CW{1'b0}};
+            taken_at_sys <= {CW{1'b0}};
+            room <= 12'd0;
+            room_ok <= 1'b0;
+        end else begin
+            if (issue & ~issue_write & taken)
+                issued_reads <= issued_reads + 1'b1;
+            taken_at_sys <= gray_to_bin(taken_gray_at_sys);
+            room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
+            room_ok <= {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
+        end
+    end
+
+    // Room lags the reads issued by two cycles and both flags below speak
+    // for the cycle after next, so each keeps three or four words in hand.
+    localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
+    wire oversized = {3'd0, head_len} + 12'd3 > CREDITS;
+
+    assign word_ok = head_write ? (prefetch_count >= 5'd2) | ((prefetch_count == 5'd1) & ~issue) : room_ok;
+
+    always @(posedge sys_clk) begin
+        if (kill) begin
+            eligible <= 1'b0;
+        end else begin
+            if (head_write)
+                eligible <= head_valid & ~taken & ~head_done &
+                            ({4'd0, prefetch_count} >= head_len || prefetch_count >= 5'd8);
+            else
+                eligible <= head_valid & ~taken & ~head_done &
+                            (room >= {3'd0, head_len} + 12'd3 || (oversized && room >= BURST + 12'd3));
+        end
+    end
+
+endmodule
+
+`default_nettype wire
