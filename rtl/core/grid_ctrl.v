@@ -1,0 +1,230 @@
+`default_nettype none
+
+// Grid buffer control. Each of the two grid buffers keeps a bitmap of rows that may
+// hold non-zero data and moves through free, encoding, in conv and clearing. A buffer
+// that conv has finished with is cleared on port 5, only in its marked rows, with
+// 256-word zero writes. After reset every row is marked, so both buffers and the four
+// cell maps are cleared whole before they are used.
+module grid_ctrl #(
+    parameter VARIANT = 0
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         grid_take,
+    output wire         grid_ready,
+    output wire         grid_buf,
+    input  wire         row_mark,
+    input  wire         row_mark_buf,
+    input  wire [9:0]   row_mark_row,
+    input  wire         handoff,
+    input  wire         handoff_buf,
+    input  wire         conv_done,
+    input  wire         conv_done_buf,
+    output reg          maps_clean,
+    output wire [543:0] grid_rows0,
+    output wire [543:0] grid_rows1,
+    output wire [1:0]   grid_state0,
+    output wire [1:0]   grid_state1,
+
+    output reg          p5_req_valid,
+    input  wire         p5_req_ready,
+    output reg          p5_req_write,
+    output reg  [23:0]  p5_req_addr,
+    output reg  [8:0]   p5_req_len,
+    output wire         p5_wdata_valid,
+    input  wire         p5_wdata_ready,
+    output wire [31:0]  p5_wdata,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         p5_rdata_valid,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire         p5_rdata_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Reads are never issued on this port
+    input  wire [31:0]  p5_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         p5_wack
+);
+
+    localparam ROWS = (VARIANT == 1) ? 320 : (VARIANT == 2) ? 544 : 512;
+    localparam COLS = (VARIANT == 1) ? 320 : 256;
+    localparam integer LAST_ROW_REQUEST = COLS * 8 / 256 - 1;
+    localparam integer LAST_MAP_REQUEST = ROWS * COLS / 256 - 1;
+
+    localparam [23:0] MAP_BASE = 24'h280000;
+    localparam [23:0] GRID_BASE = 24'h400000;
+    localparam [23:0] GRID_STRIDE = 24'h140000;
+    localparam [23:0] MAP_STRIDE = 24'h040000;
+
+    localparam FREE = 2'd0;
+    localparam ENCODING = 2'd1;
+    localparam IN_CONV = 2'd2;
+    localparam CLEARING = 2'd3;
+
+    localparam [543:0] ALL_ROWS = {{(544 - ROWS){1'b0}}, {ROWS{1'b1}}};
+
+    reg [543:0] rows [0:1];
+    reg [1:0]   state [0:1];
+
+    assign grid_rows0 = rows[0];
+    assign grid_rows1 = rows[1];
+    assign grid_state0 = state[0];
+    assign grid_state1 = state[1];
+    assign grid_ready = (state[0] == FREE) | (state[1] == FREE);
+    assign grid_buf = (state[0] != FREE);
+
+    assign p5_rdata_ready = 1'b1;
+
+    // Clearing engine
+    localparam C_IDLE = 3'd0;
+    localparam C_SCAN = 3'd1;
+    localparam C_ROW = 3'd2;
+    localparam C_MAP = 3'd3;
+    localparam C_DRAIN = 3'd4;
+    localparam C_TEST = 3'd5;
+
+    reg [2:0]  clear_state;
+    reg        clear_buffer;
+    reg        maps_pending;
+    reg [1:0]  map_index;
+    reg [9:0]  map_request;
+    reg [9:0]  scan_row;
+    reg [3:0]  row_request;
+    reg [23:0] row_base;
+    reg [8:0]  words_left;
+    reg [31:0] writes_issued, writes_acked;
+
+    wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
+    reg  [31:0] row_word;
+    wire row_marked = row_word[scan_row[4:0]];
+    wire [23:0] buffer_base = GRID_BASE + (clear_buffer ? GRID_STRIDE : 24'd0);
+    wire [23:0] row_offset = (COLS == 320) ? {3'd0, scan_row, 11'd0} + {5'd0, scan_row, 9'd0}
+                                           : {3'd0, scan_row, 11'd0};
+    wire issue_row = (clear_state == C_ROW) & request_free;
+    wire issue_map = (clear_state == C_MAP) & request_free;
+
+    assign p5_wdata_valid = (words_left != 9'd0);
+    assign p5_wdata = 32'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clear_state <= C_IDLE;
+            clear_buffer <= 1'b0;
+            maps_pending <= 1'b1;
+            maps_clean <= 1'b0;
+            map_index <= 2'd0;
+            map_request <= 10'd0;
+            scan_row <= 10'd0;
+            row_request <= 4'd0;
+            row_base <= 24'd0;
+            words_left <= 9'd0;
+            writes_issued <= 32'd0;
+            writes_acked <= 32'd0;
+            p5_req_valid <= 1'b0;
+            p5_req_write <= 1'b1;
+            p5_req_addr <= 24'd0;
+            p5_req_len <= 9'd0;
+            rows[0] <= ALL_ROWS;
+            rows[1] <= ALL_ROWS;
+            state[0] <= CLEARING;
+            state[1] <= CLEARING;
+        end else begin
+            if (p5_req_valid && p5_req_ready)
+                p5_req_valid <= 1'b0;
+            if (p5_wdata_valid && p5_wdata_ready)
+                words_left <= words_left - 9'd1;
+            if (p5_wack)
+                writes_acked <= writes_acked + 32'd1;
+
+            if (issue_row || issue_map) begin
+                p5_req_valid <= 1'b1;
+                p5_req_write <= 1'b1;
+                p5_req_len <= 9'd256;
+                words_left <= 9'd256;
+                writes_issued <= writes_issued + 32'd1;
+            end
+
+            // Buffer hand-over
+            if (grid_take && grid_ready)
+                state[grid_buf] <= ENCODING;
+            if (handoff && state[handoff_buf] == ENCODING)
+                state[handoff_buf] <= IN_CONV;
+            if (conv_done && state[conv_done_buf] == IN_CONV)
+                state[conv_done_buf] <= CLEARING;
+            if (row_mark)
+                rows[row_mark_buf][row_mark_row] <= 1'b1;
+
+            case (clear_state)
+                C_IDLE: begin
+                    scan_row <= 10'd0;
+                    if (maps_pending) begin
+                        map_index <= 2'd0;
+                        map_request <= 10'd0;
+                        clear_state <= C_MAP;
+                    end else if (state[0] == CLEARING) begin
+                        clear_buffer <= 1'b0;
+                        clear_state <= C_SCAN;
+                    end else if (state[1] == CLEARING) begin
+                        clear_buffer <= 1'b1;
+                        clear_state <= C_SCAN;
+                    end
+                end
+                // The 32 rows around the scanned one are registered first, so the wide mux has its own cycle
+                C_SCAN: begin
+                    row_word <= rows[clear_buffer][{scan_row[9:5], 5'd0} +: 32];
+                    row_base <= buffer_base + row_offset;
+                    row_request <= 4'd0;
+                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_TEST;
+                end
+                C_TEST: begin
+                    if (row_marked) begin
+                        clear_state <= C_ROW;
+                    end else begin
+                        scan_row <= scan_row + 10'd1;
+                        clear_state <= C_SCAN;
+                    end
+                end
+                C_ROW: begin
+                    if (issue_row) begin
+                        p5_req_addr <= row_base + {12'd0, row_request, 8'd0};
+                        row_request <= row_request + 4'd1;
+                        if ({28'd0, row_request} == LAST_ROW_REQUEST) begin
+                            scan_row <= scan_row + 10'd1;
+                            clear_state <= C_SCAN;
+                        end
+                    end
+                end
+                C_MAP: begin
+                    if (issue_map) begin
+                        p5_req_addr <= MAP_BASE + (MAP_STRIDE * map_index) + {6'd0, map_request, 8'd0};
+                        if ({22'd0, map_request} == LAST_MAP_REQUEST) begin
+                            map_request <= 10'd0;
+                            map_index <= map_index + 2'd1;
+                            if (map_index == 2'd3)
+                                clear_state <= C_DRAIN;
+                        end else begin
+                            map_request <= map_request + 10'd1;
+                        end
+                    end
+                end
+                default: begin
+                    if (words_left == 9'd0 && !p5_req_valid && writes_issued == writes_acked &&
+                        !p5_wack) begin
+                        clear_state <= C_IDLE;
+                        if (maps_pending) begin
+                            maps_pending <= 1'b0;
+                            maps_clean <= 1'b1;
+                        end else begin
+                            // The scan only moves forward, so the bitmap is zeroed once at the end
+                            state[clear_buffer] <= FREE;
+                            rows[clear_buffer] <= {544{1'b0}};
+                        end
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
