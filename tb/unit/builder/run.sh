@@ -1,0 +1,88 @@
+#!/bin/sh
+# Pillar builder in several variants, heads and port speeds. With --plant,
+# each mutant in mutants.txt is built from a copy of the RTL and must fail.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${WORK:-$root/build/builder/builder}
+mkdir -p "$work"
+
+# variant head seed read-latency-min read-latency-max ready-percent
+configs="0 0 1 20 40 70
+1 1 2 20 40 70
+2 0 3 20 40 70
+0 1 4 1 3 100
+2 1 5 30 60 30"
+
+run_configs() {
+    rtl=$1
+    tag=$2
+    stop_on_fail=$3
+    status=0
+    n=0
+    echo "$configs" | while read -r variant head seed lat_min lat_max ready; do
+        n=$((n + 1))
+        obj="$work/obj_${tag}_$n"
+        if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+                --top-module builder_tb -GVARIANT=$variant -GHEAD=$head -GSEED=$seed \
+                -GLAT_MIN=$lat_min -GLAT_MAX=$lat_max -GREADY_PC=$ready -Mdir "$obj" \
+                "$rtl"/builder*.v "$rtl/frontend.v" \
+                "$root/tb/unit/builder/builder_tb.sv" > "$obj.build.log" 2>&1; then
+            echo "config $n: build failed, see $obj.build.log"
+            [ "$stop_on_fail" = yes ] && exit 1
+            continue
+        fi
+        timeout 900 "$obj/Vbuilder_tb" > "$obj.log" 2>&1
+        result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$obj.log" | tail -n 1)
+        rate=$(grep '^throughput' "$obj.log")
+        echo "config $n (variant $variant, head $head, latency $lat_min-$lat_max, ready $ready%): ${result:-no result line}"
+        echo "  $rate"
+        if ! echo "$result" | grep -q ' 0 failed$'; then
+            [ "$stop_on_fail" = yes ] && exit 1
+        fi
+    done
+}
+
+if [ "${1:-}" = "--plant" ]; then
+    caught=0
+    missed=0
+    while read -r line; do
+        [ -z "$line" ] && continue
+        copy="$work/mutant"
+        rm -rf "$copy"
+        cp -r "$root/rtl/core" "$copy"
+        if ! python3 - "$copy" "$line" <<'PY'
+import sys
+copy, line = sys.argv[1:]
+name, change = line.split(' :: ', 1)
+old, new = change.split(' => ', 1)
+old = old.replace('\\n', '\n')
+new = new.replace('\\n', '\n')
+path = copy + '/' + name
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(1)
+open(path, 'w').write(text.replace(old, new))
+PY
+        then
+            echo "NOT APPLIED: $line"
+            missed=$((missed + 1))
+            continue
+        fi
+        if run_configs "$copy" mutant yes > "$work/mutant.out" 2>&1 || grep -q 'build failed' "$work/mutant.out"; then
+            echo "MISSED: $line"
+            missed=$((missed + 1))
+        else
+            echo "caught: $line"
+            caught=$((caught + 1))
+        fi
+    done < "$root/tb/unit/builder/mutants.txt"
+    echo "$caught passed, $missed failed"
+    [ $missed -eq 0 ]
+    exit $?
+fi
+
+run_configs "$root/rtl/core" rtl no | tee "$work/summary.log"
+total=$(echo "$configs" | wc -l)
+passed=$(grep -c ': [0-9]* passed, 0 failed$' "$work/summary.log")
+echo "$passed passed, $((total - passed)) failed"
+[ "$passed" -eq "$total" ]
