@@ -226,7 +226,7 @@ Address  Access Name                Meaning
                                     full, FIFO full)
 0x1000   RW     LOST_TIMEOUT        lost-head timeout in us, reset 2,000
 0x1001   RW     JOIN_WINDOW         join window in us, reset 51,000
-0x1002   RW     MIN_CLOSE_GAP       short-sweep gap in us, reset 45,000
+0x1002   RW     MIN_CLOSE_GAP       short-sweep gap in us, reset 46,000
 0x1100   RWB    EXTRINSICS 0        head 0: R00 R01 R02 R10 R11 R12 R20 R21
                                     R22 T0 T1 T2 (12 words)
 0x1110   RWB    EXTRINSICS 1        head 1, as head 0
@@ -697,9 +697,7 @@ only for g of at least 6.2 ms.
 
 A sweep that closes g >= ``MIN_CLOSE_GAP`` after the previous close is
 processed in full and needs 2.2 + E + 2C - g <= 80 ms, that is g >= 45.6 ms on
-highway+ with a fully busy convolution. The default of 45 ms is 0.6 ms short
-of that when the close came from the lost-head timeout, and 1.4 ms inside it
-when the sweep ended by its last flags.
+highway+ with a fully busy convolution, so the default is 46 ms.
 
 Resets
 ------

@@ -75,7 +75,7 @@ module assembler #(
         if (rst) begin
             lost_timeout <= 32'd2000;
             join_window <= 32'd51000;
-            min_close_gap <= 32'd45000;
+            min_close_gap <= 32'd46000;
         end else if (reg_stb) begin
             reg_ack <= 1'b1;
             case (reg_addr)

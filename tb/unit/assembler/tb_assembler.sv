@@ -461,7 +461,7 @@ module tb_assembler;
         reg_access(1'b0, 16'h1001, 0, rdata, err, latency);
         if (rdata != 32'd51000) fail($sformatf("JOIN_WINDOW reset value %0d", rdata));
         reg_access(1'b0, 16'h1002, 0, rdata, err, latency);
-        if (rdata != 32'd45000) fail($sformatf("MIN_CLOSE_GAP reset value %0d", rdata));
+        if (rdata != 32'd46000) fail($sformatf("MIN_CLOSE_GAP reset value %0d", rdata));
         end_case(0, 0);
     endtask
 
