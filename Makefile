@@ -10,9 +10,9 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections unit sim pytest synth pack-check pnr full bit model mutants clean
+.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit model mutants clean
 
-ci: lint connections unit pytest sim synth pack-check mutants
+ci: lint connections constraints unit pytest sim synth pack-check mutants
 
 # lint every variant's top level; primitive models stand in for the device cells
 lint:
@@ -24,6 +24,9 @@ lint:
 
 connections:
 	$(PYTHON) flow/gen_shell_core.py --check
+
+constraints:
+	$(PYTHON) flow/check_constraints.py
 
 unit:
 	$(PYTHON) scripts/run_units.py --jobs $(JOBS)
@@ -54,7 +57,7 @@ model:
 	$(PYTHON) scripts/run_models.py
 
 mutants:
-	$(PYTHON) scripts/mutants.py --check
+	$(PYTHON) scripts/mutants.py check --jobs $(JOBS)
 
 clean:
 	rm -rf build/synth build/pnr build/pack build/sim build/cases

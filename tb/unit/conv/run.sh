@@ -35,4 +35,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -GVARIANT="$vari
     || { tail -20 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 "$work/obj/Vtb_conv" +case="$work/case" | tee "$work/run.log"
-tail -1 "$work/run.log" | grep -q " 0 failed$"
+grep -Eq '^[0-9]+ passed, 0 failed$' "$work/run.log"
