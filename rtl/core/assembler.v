@@ -120,17 +120,19 @@ module assembler #(
     wire [1:0]  work_room;
     wire [19:0] work_out0;
     wire [19:0] work_out1;
-    wire [4:0]  work_level0;
-    wire [4:0]  work_level1;
+    wire [11:0] work_level0;
+    wire [11:0] work_level1;
 
-    sync_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) queue0 (
+    // Each queue holds more items than the ring has slots, so a builder that
+    // waits never holds the assembler up and arrival times stay exact.
+    fifo_bram #(.WIDTH(20), .DEPTH_LOG2(11)) queue0 (
         .clk(clk), .rst(rst),
         .push(work_push[0]), .push_data(work_word),
         .out_valid(work0_valid), .out_ready(work0_ready), .out_data(work_out0),
         .level(work_level0)
     );
 
-    sync_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) queue1 (
+    fifo_bram #(.WIDTH(20), .DEPTH_LOG2(11)) queue1 (
         .clk(clk), .rst(rst),
         .push(work_push[1]), .push_data(work_word),
         .out_valid(work1_valid), .out_ready(work1_ready), .out_data(work_out1),
@@ -138,8 +140,8 @@ module assembler #(
     );
 
     // a descriptor may need three items, and pushes land a cycle late
-    assign work_room[0] = (work_level0 <= 5'd10);
-    assign work_room[1] = (work_level1 <= 5'd10);
+    assign work_room[0] = (work_level0 <= 12'd2040);
+    assign work_room[1] = (work_level1 <= 12'd2040);
 
     assign work0_kind = work_out0[19:18];
     assign work0_bank = work_out0[17];

@@ -324,12 +324,19 @@ module core #(
         .conv_valid(enc_valid), .conv_ready(enc_ready), .conv_data(enc_data)
     );
 
+    // the buffer number is held from the convolution's take until its done pulse
+    wire grid_done_buf_pillar;
+
+    cdc_sync #(.WIDTH(1)) grid_done_buf_sync (
+        .clk(pillar_clk), .d(grid_done_buf), .q(grid_done_buf_pillar)
+    );
+
     grid_ctrl #(.VARIANT(VARIANT)) grid_ctrl_inst (
         .clk(pillar_clk), .rst(pillar_rst),
         .grid_take(grid_take), .grid_ready(grid_ready), .grid_buf(grid_buf),
         .row_mark(row_mark), .row_mark_buf(row_mark_buf), .row_mark_row(row_mark_row),
         .handoff(grid_handoff), .handoff_buf(grid_handoff_buf),
-        .conv_done(grid_done), .conv_done_buf(grid_done_buf),
+        .conv_done(grid_done), .conv_done_buf(grid_done_buf_pillar),
         .maps_clean(maps_clean),
         .grid_rows0(grid_rows0), .grid_rows1(grid_rows1),
         .grid_state0(grid_state0), .grid_state1(grid_state1),

@@ -7,7 +7,7 @@ cd "$ROOT" || exit 1
 
 verilator --binary --timing --build-jobs 8 -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
     --top-module tb_assembler -Mdir "$OUT" -o tb \
-    rtl/common/sync_fifo.v rtl/core/assembler.v tb/unit/assembler/tb_assembler.sv > "$OUT/build.log" 2>&1 || {
+    rtl/common/sync_fifo.v rtl/common/fifo_bram.v rtl/core/assembler.v tb/unit/assembler/tb_assembler.sv > "$OUT/build.log" 2>&1 || {
     cat "$OUT/build.log"
     echo "0 passed, 1 failed"
     exit 1
