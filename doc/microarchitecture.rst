@@ -52,8 +52,8 @@ held stable from request to acknowledge. Ports: ``src_clk``, ``src_rst``,
 
 ``cdc_pulse``: carries single-cycle events by toggle. Ports ``src_clk``,
 ``src_rst``, ``src_pulse``, ``dst_clk``, ``dst_rst``, ``dst_pulse``. Events
-closer than 8 destination cycles apart are not allowed (asserted in
-simulation).
+closer than 8 destination cycles apart are not allowed. Simulation asserts
+below 7 destination periods, which leaves room for the phase of the edges.
 
 Device top level
 ----------------

@@ -177,6 +177,27 @@ def place_and_route(variant, seed):
     return out_dir
 
 
+def shell_placement(variant="highway", seed=1):
+    """Place one variant without the lock and keep its shell placement as the committed file."""
+    netlist = synth(variant)
+    out_dir = os.path.join(BUILD, "shell_place")
+    os.makedirs(out_dir, exist_ok=True)
+    command = (["nextpnr-ecp5"] + DEVICE_ARGS +
+               ["--json", netlist, "--placer", "static", "--seed", str(seed), "--no-route",
+                "--pre-route", os.path.join(ROOT, "flow", "placement_dump.py"),
+                "--log", os.path.join(out_dir, "nextpnr.log")])
+    for lpf in constraint_files():
+        command += ["--lpf", lpf]
+    print("shell placement from %s seed %d" % (variant, seed), flush=True)
+    env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"))
+    with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
+        result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, env=env)
+    if result.returncode != 0 or not os.path.exists(os.path.join(out_dir, "placement.json")):
+        raise SystemExit("placement for the shell lock failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
+    subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"), "--extract", out_dir],
+                   cwd=ROOT, check=True)
+
+
 def bitstream(variant, seed):
     out_dir = place_and_route(variant, seed)
     config = os.path.join(out_dir, "lidar_top.config")
@@ -190,7 +211,7 @@ def bitstream(variant, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["synth-shell", "synth", "pack-check", "pnr", "bit", "full"])
+    parser.add_argument("stage", choices=["synth-shell", "synth", "pack-check", "shell-place", "pnr", "bit", "full"])
     parser.add_argument("--variant", action="append", choices=sorted(VARIANTS))
     parser.add_argument("--seed", type=int, action="append")
     parser.add_argument("--jobs", type=int, default=8)
@@ -200,6 +221,9 @@ def main():
 
     if args.stage == "synth-shell":
         synth_shell()
+        return
+    if args.stage == "shell-place":
+        shell_placement()
         return
     if args.stage in ("synth", "pack-check"):
         synth_shell()
@@ -222,10 +246,28 @@ def main():
                     print("done", futures[future], future.result(), flush=True)
                 except SystemExit as error:
                     failures.append((futures[future], str(error)))
-        subprocess.run([sys.executable, os.path.join(ROOT, "flow", "report.py")] +
-                       ["--variant=%s" % v for v in variants] + ["--seed=%d" % s for s in seeds])
-        if failures:
-            raise SystemExit("failed: %s" % failures)
+        summary = os.path.join(BUILD, "pnr", "summary.md")
+        report = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "report.py"), "--out", summary] +
+                                ["--variant=%s" % v for v in variants] + ["--seed=%d" % s for s in seeds])
+        checks = [report.returncode]
+        for variant in variants:
+            first = os.path.join(BUILD, "pnr", variant, "seed%d" % seeds[0])
+            if os.path.exists(os.path.join(first, "placement.json")):
+                subprocess.run([sys.executable, os.path.join(ROOT, "flow", "placement_png.py"),
+                                os.path.join(first, "placement.json"),
+                                os.path.join(BUILD, "pnr", variant, "placement.png")])
+            crossings = os.path.join(ROOT, "flow", "check_crossings.py")
+            if os.path.exists(crossings):
+                for seed in seeds:
+                    log = os.path.join(BUILD, "pnr", variant, "seed%d" % seed, "nextpnr.log")
+                    checks.append(subprocess.run([sys.executable, crossings, log]).returncode)
+        if len(variants) > 1:
+            runs = [os.path.join(BUILD, "pnr", variant, "seed%d" % seeds[0]) for variant in variants]
+            for other in runs[1:]:
+                checks.append(subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"),
+                                              "--compare", runs[0], other]).returncode)
+        if failures or any(checks):
+            raise SystemExit("failed: %s, checks %s" % (failures, checks))
 
 
 if __name__ == "__main__":

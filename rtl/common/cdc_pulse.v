@@ -36,18 +36,36 @@ module cdc_pulse (
     assign dst_pulse = ~dst_side_rst & (toggle_sync[2] ^ toggle_sync[1]);
 
 `ifndef SYNTHESIS
-    // events closer than the synchronizer can resolve would merge
-    integer since_last;
-    initial since_last = 1000;
+    // Events closer than 8 destination cycles can merge in the synchronizer.
+    // The check works in real time because the two clocks are unrelated, and
+    // fires below 7 periods so that the phase of the counted edges is allowed.
+    realtime destination_period;
+    realtime last_destination_edge;
+    realtime last_event;
+
+    initial begin
+        destination_period = 0.0;
+        last_destination_edge = 0.0;
+        last_event = -1.0e12;
+    end
+
+    /* verilator lint_off BLKSEQ */
+    always @(posedge dst_clk) begin
+        if (last_destination_edge > 0.0)
+            destination_period = $realtime - last_destination_edge;
+        last_destination_edge = $realtime;
+    end
+
     always @(posedge src_clk) begin
         if (src_pulse & ~src_side_rst) begin
-            if (since_last < 8)
-                $error("cdc_pulse: events %0d source cycles apart", since_last);
-            since_last <= 0;
-        end else if (since_last < 1000) begin
-            since_last <= since_last + 1;
+            if (destination_period > 0.0 &&
+                $realtime - last_event < 7.0 * destination_period)
+                $error("cdc_pulse: events %0.1f destination cycles apart",
+                       ($realtime - last_event) / destination_period);
+            last_event = $realtime;
         end
     end
+    /* verilator lint_on BLKSEQ */
 `endif
 
 endmodule
