@@ -268,20 +268,42 @@ def main():
                 print("build of variant %d failed, see %s" % (variant, build / "sim" / ("variant%d.log" % variant)))
                 binaries[variant] = None
 
+    # cases that fail for a reason written in the known-issues list still run
+    misses = {}
+    listing = ROOT / "tests" / "cases" / "known_misses.txt"
+    if listing.is_file():
+        for line in listing.read_text().splitlines():
+            fields = line.split("#")[0].split(None, 1)
+            if fields:
+                misses[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+
     passed = 0
     failed = len(problems)
+    listed = 0
     for problem in problems:
         print("FAIL", problem)
     with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         jobs = [pool.submit(run_case, case, options.timeout, binaries) for case in cases]
         for job in jobs:
             case, good, detail, elapsed = job.result()
+            if case.name in misses and not good:
+                print("MISS %s (listed: %s): %s (%.1f s)" % (case.name, misses[case.name], detail, elapsed),
+                      flush=True)
+                listed += 1
+                continue
+            if case.name in misses:
+                print("FAIL %s: passes but is still listed as a known miss (%.1f s)" % (case.name, elapsed),
+                      flush=True)
+                failed += 1
+                continue
             print("%s %s: %s (%.1f s)" % ("PASS" if good else "FAIL", case.name, detail, elapsed), flush=True)
             if good:
                 passed += 1
             else:
                 failed += 1
 
+    if listed:
+        print("%d listed misses (tests/cases/known_misses.txt)" % listed)
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 and passed > 0 else 1
 

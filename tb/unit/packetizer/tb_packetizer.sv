@@ -78,8 +78,10 @@ module tb_packetizer;
                 hdr_valid <= 1'b1;
                 hdr_data <= {bank, header};
             end
+            // once the header has moved, its payload is free to change
             if (hdr_valid && hdr_ready) begin
                 hdr_valid <= 1'b0;
+                hdr_data <= ~hdr_data;
                 source_header_done = 1'b1;
             end
 
