@@ -392,7 +392,7 @@ SDRAM
 
 Commands, addresses, DQM and write data leave output registers (OFS1P3DX)
 clocked by sys. The SDRAM clock leaves an ODDRX1F cell clocked by the CLKOS2
-output of PLL A, which lags sys by 180 degrees (4.0 ns, the ``SDRAM_PHASE``
+output of PLL A, which lags sys by 135 degrees (3.0 ns, the ``SDRAM_PHASE``
 parameter of the clock unit). Read data is captured in input registers
 (IFS1P3DX) on sys, at the fourth sys edge after the READ left its output
 register. The device figures are the assumed ones of the SDRAM section of
@@ -405,14 +405,14 @@ FPGA launched it.
 Item                                           Value        Source
 ============================================== ============ ==========
 Clock period T                                 8.0 ns       design
-Clock lag p                                    4.0 ns       design
+Clock lag p                                    3.0 ns       design
 Skew between the clock pin and the command     0.3 ns       assumed
 and data pins at the FPGA
 PLL phase error between CLKOS2 and CLKOP       0.1 ns       assumed
 Board skew between clock and command or data   0.2 ns       assumed
 tIS and tIH                                    1.5, 0.8 ns  assumed
-Setup margin, p - 0.6 - 1.5                    1.9 ns       derived
-Hold margin, T - p - 0.6 - 0.8                 2.6 ns       derived
+Setup margin, p - 0.6 - 1.5                    0.9 ns       derived
+Hold margin, T - p - 0.6 - 0.8                 3.6 ns       derived
 ============================================== ============ ==========
 
 On the read side, d is the round trip: the FPGA's output delay of the SDRAM
@@ -426,13 +426,13 @@ window opens at p + d - 10.6 ns and closes at p + d - 5.3 ns.
 Item                                           Value        Source
 ============================================== ============ ==========
 tAC and tOH                                    5.4, 2.7 ns  assumed
-Round trip d                                   5.0 ns       assumed
+Round trip d                                   5.5 ns       assumed
 IFS1P3DX setup and hold                        0.5 ns each  assumed
-Setup margin, 10.6 - p - d - 0.5               1.1 ns       derived
-Hold margin, p + d - 5.3 - 0.5                 3.2 ns       derived
+Setup margin, 10.6 - p - d - 0.5               1.6 ns       derived
+Hold margin, p + d - 5.3 - 0.5                 2.7 ns       derived
 ============================================== ============ ==========
 
-Capture at the fourth edge works for a round trip d from 1.8 ns to 6.1 ns
+Capture at the fourth edge works for a round trip d from 2.8 ns to 7.1 ns
 at this phase. A board or model without pad and board delays (d = 0) lies
 outside that range. After a READ the controller waits five cycles before it
 drives DQ for a WRITE, which leaves the parts time to release the bus.

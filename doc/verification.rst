@@ -225,11 +225,47 @@ Verilator resolves a shared bus as the OR of its drivers, so there a second
 driver is only seen where it sets a bit that the part leaves low. Icarus sees
 every difference.
 
-Setup and hold are checked with zero board and pad delays, so they confirm the
-choice of SDRAM clock phase rather than the board timing. The same holds for
-read data, whose valid window must contain the edge on which the controller
-captures it. Clock suspend and power-down are not modelled, and CKE low during
-a burst is a violation.
+Clock suspend and power-down are not modelled, and CKE low during a burst is
+a violation.
+
+SDRAM board delays
+~~~~~~~~~~~~~~~~~~
+
+Between the design's SDRAM pins and the two parts the testbench models the
+pads and the board. Every output, the SDRAM clock included, reaches the parts
+``PIN_DELAY`` + ``BOARD_DELAY`` after it leaves its register, and read data
+reaches the design's pins ``BOARD_DELAY`` after the parts drive it. Both are
+parameters of ``tb_top`` in ps:
+
+=============== ======= =============================================
+Parameter       Default Meaning
+=============== ======= =============================================
+``PIN_DELAY``   4500    clock-to-pad delay of every FPGA output
+``BOARD_DELAY`` 500     trace delay, in each direction
+=============== ======= =============================================
+
+Clock and commands are delayed alike, so setup and hold at the parts still
+judge the SDRAM clock phase. Read data comes back 5.5 ns later than it would
+without the board, which decides the sys edge that can capture it. With the
+defaults the shell's 135 degree clock and capture at the fourth edge are
+needed, and a run without delays (``TB_PARAMS="PIN_DELAY=0 BOARD_DELAY=0"``
+with its own ``BUILD``) needs the shell's older 90 degrees and third edge.
+
+DQ is split into one bus at each end. The design's end carries the design's
+own drive and the returning read data. The parts' end carries the parts'
+drive and the delayed write data, which the testbench takes from
+``sdram_dq_o`` and ``sdram_dq_oe`` inside ``lidar_top``. The stand-in top
+level has no such wires and is built with ``TB_STAND_IN``, which ties them
+off. The parts see a second driver only at their end, so the testbench also
+counts read data that arrives at the design's pins while the design drives
+them, and each such event is a failed check.
+
+Under Verilator a delayed assignment goes wrong when its source changes again
+before it lands. The SDRAM clock therefore takes two steps, and the testbench
+stops at time zero if the output delay reaches 7.5 ns or the return delay
+2.5 ns. The delayed edges add time steps, and ``sparse_highway`` took 336 s
+of CPU time with the default delays against 255 s without them, in two runs
+side by side.
 
 Self-test
 ---------
@@ -332,3 +368,181 @@ With the SDRAM clock at 90 degrees and the read captured one cycle earlier
 (``READ_CAPTURE`` 3), all 2,081 highway payloads that arrived matched, and
 the last 29 were still on their way at the end time. Full-length cases and
 the netlist run have not been done.
+
+With the board delays in the testbench, ``sparse_highway`` passes all 2,110
+checks with the shell at 135 degrees and the fourth edge, and with no model
+error. The older 90 degrees and third edge then fail from the first output
+payload, as do 135 degrees with the third or fifth edge. The phase works from
+72 to 225 degrees, where a command misses tIS at 63 degrees and read data
+misses the capture edge at 234 degrees.
+
+Line coverage
+-------------
+
+The release bar is 90% of the RTL's lines reached by the top-level testbench.
+``scripts/coverage.py`` builds the testbench for one variant with Verilator's
+``--coverage-line`` into its own folder, runs a few cases side by side, merges
+their counts with ``verilator_coverage`` and prints one row per file under
+``rtl/`` and a total. The testbench, the board models and the primitive models
+are left out of the figure. ::
+
+    python3 scripts/coverage.py --variant 0 --uncovered
+    python3 scripts/coverage.py --variant 1 sparse_surround reset_sys_surround
+
+Without case names it runs ``sparse_highway``, ``bad_frames_highway`` and
+``reset_conv_highway`` for highway, and three surround cases for surround.
+``--uncovered`` lists the lines never reached, by file. The script exits
+non-zero below the bar, when the build fails, or when a case leaves no
+coverage file (a crash or a time-out). A case whose payloads differ from the
+model still counts towards coverage and is shown as failed in the table.
+
+The instrumented binary uses its own ``main`` instead of Verilator's, because
+Verilator's aborts on ``$fatal`` before it writes the coverage file, and the
+testbench ends every failing case with ``$fatal``. Verilator places line
+points in procedural blocks only, so a file that holds nothing but instances
+and continuous assignments (``shell.v``, ``clocks.v``, ``rgmii_tx.v``) has no
+row and is named in a note below the table.
+
+Four-state run
+--------------
+
+The release needs a short run under Icarus in which no output pin is unknown
+after reset. ``scripts/xcheck.py`` compiles the testbench and the RTL with
+``iverilog -g2012`` together with a second root module,
+``tb/netlist/unknown_monitor.sv``, which watches every output pin of
+``tb_top``. The stimulus is cut from the model's ``sparse_highway`` case: the
+reset and the register traffic of its first 600 us, then the first eight head
+frames moved up to 600 us, 20 us apart. Pins are checked from 20 us after the
+reset pin rises to the end of the run, about 0.74 ms of simulated time. ::
+
+    python3 scripts/xcheck.py --variant 0
+    python3 scripts/xcheck.py --variant 0 --plant
+
+``SDRAM_DQ`` and ``MDIO`` are only judged while the design drives them,
+because the SDRAM model puts unknown data on DQ around every read. Their
+output enables are judged all the time. The run fails on any unknown or
+floating level, on an unknown-level report from the PHY and SDRAM models, when
+the run stops before the last head frame, and when Icarus cannot compile the
+design. The testbench's own pass and fail counts are printed but not judged,
+since the cut case expects nothing at port 2.
+
+``--plant`` runs a copy of the RTL in which the command register's WE_n bit
+is XORed with a register that is never written, so the check must fail and
+name ``sdram_we_n``. ``--rtl <folder>`` runs another RTL tree, which is how a
+fix can be tried before it lands.
+
+Netlist smoke test
+------------------
+
+The synthesized netlist must give the same outcome as the RTL on one case.
+``scripts/netlist_smoke.py`` runs ``flow/build.py synth`` for the variant,
+writes the Yosys JSON netlist out as Verilog and adds the ``VARIANT``
+parameter that ``tb_top`` sets, which the netlist no longer has. The gate-level
+testbench is built with Verilator from Yosys's own ECP5 simulation models
+(``ecp5/common_sim.vh``, ``ecp5/ccu2c_sim.vh`` and ``simcells.v``, read from
+``yosys-config --datdir`` at run time), the testbench's models of
+``EHXPLLL``, ``IDDRX1F`` and ``ODDRX1F``, and two models of our own in
+``tb/netlist``. ``NO_INCLUDES`` is defined so that the library's Diamond I/O
+register wrappers do not clash with the testbench's models of the same cells.
+
+Yosys 0.69 has no simulation model of ``MULT18X18D`` and declares ``DP16KD``
+as a black box, which a simulator reads as a RAM that always returns 0, so
+``cells_sim.v`` itself is not read. ``mult18x18d.v`` models the unregistered
+mode that ``synth_ecp5`` uses. ``dp16kd.v`` models the unregistered RAM at 1
+to 36 bits with the same width on both ports, NORMAL and READBEFOREWRITE
+writes, and the 36-bit mode in which port A writes ``{DIB, DIA}`` and port B
+reads ``{DOB, DOA}``. A read on one port at the same edge as a write on the
+other returns the old word. Either model stops the run on a mode it does not
+cover, and the script refuses a netlist whose block RAMs have initial
+contents, since ``INITVAL`` is not loaded. Before the netlist is built, the script checks
+both models on ``tb/netlist/cell_models_design.v``, which holds RAMs of 36,
+18, 9 and 4 bits and signed, unsigned and mixed products. It is synthesized
+with ``synth_ecp5`` and its netlist must follow its RTL for 400,000 random
+cycles (``cell_models_tb.sv``). A copy of the RAM model with the two halves of
+a 36-bit read swapped failed this check at its 13th cycle. ::
+
+    python3 scripts/netlist_smoke.py --variant highway
+    python3 scripts/netlist_smoke.py --variant highway --until-us 8000
+
+The same case runs on the RTL testbench at the same time. If the RTL passes
+the case, the netlist must pass it too. If the RTL does not pass, the netlist
+must reach the same passed and failed counts and print the same failure lines,
+and the script says that only the outcomes were compared. ``--until-us`` cuts
+the stimulus short for a quicker run, and the comparison with the RTL stays
+the same.
+
+Clock crossing check
+--------------------
+
+Every crossing must be bounded in the routed delays, as the specification's
+clock crossing list states. ``flow/check_crossings.py`` reads the timing
+summary that nextpnr prints after routing, takes each ``Max delay`` line (one
+per ordered pair of clocks) and compares it with the shorter of the two
+periods from ``constraints/clocks.lpf``. ::
+
+    python3 flow/check_crossings.py build/pnr/highway/seed1/nextpnr.log
+
+Clock names are matched to the constraint file with nextpnr's ``$glbnet$``
+prefix removed. The check fails when a pair is at or over its bound, when the
+log has no routed section or no clock summary, when several clocks were timed
+but no cross-clock line was printed, when a clock has no constraint, when the
+log was routed at another frequency than the constraint file gives, and on any
+summary line that it cannot read. Paths from or to an unclocked port
+(``<async>``) are listed but not judged. For each pair the table also names
+the launch and capture cells of the worst path, from the cross-domain critical
+path reports.
+
+Note that nextpnr treats ``shell_inst.sys_clk90`` and ``sys_clk`` as unrelated
+clocks. A path from a sys register to a DDR cell on the 90 degree clock would
+be held to 8.0 ns by this check, although its capture edge comes a quarter
+period after the launch and only 2 ns are available. Such a pair in the table
+needs a separate look, until the flow times the PLL outputs as related clocks.
+
+Sign-off runs so far
+--------------------
+
+Line coverage was measured on highway with the RTL as it stood at the time.
+``sparse_highway`` (2,110 passed) and ``reset_conv_highway`` (1,085 passed)
+passed, and ``bad_frames_highway`` ended with 18 failures. Together they reach
+95.5% of 3,866 lines, above the bar. Each case took about 5 to 6 minutes
+with coverage on, on a shared machine.
+
+============================== ========= ==============================================================
+File                           Coverage  Lines not reached
+============================== ========= ==============================================================
+``rtl/shell/mdio_master.v``    40.0%     the whole MDIO transaction, none is started
+``rtl/shell/regbus_bridge.v``  77.8%     answers for an access into a domain in reset
+``rtl/core/assembler.v``       86.5%     lost-head timeout, forced close of a third sweep
+``rtl/shell/regbus.v``         87.4%     error statuses, soft and PHY resets, MDIO and ``LOCAL_IP`` writes
+``rtl/shell/tx_mux.v``         88.6%     output dropped while output is disabled
+``rtl/core/encoder.v``         93.9%     parameter read-back, sweeps with a head absent, join counts
+============================== ========= ==============================================================
+
+Every other file is at 94% or more. The cases with lost heads and resets of
+pillar would reach most of the missing lines of the assembler and the bridge.
+
+The four-state run cannot yet run on the RTL, because Icarus does not accept
+a signal used before its declaration: ``do_pick`` in ``sdram_ctrl.v``,
+``grid_state0`` and ``grid_state1`` in ``core.v``, ``join_mark_pending`` and
+``l_advance_ok`` in ``encoder.v``. On a copy with those declarations moved up,
+``sdram_a`` and ``sdram_ba`` were unknown from the start of the check until
+the controller's first command, because the command register's bank and
+address bits have neither a reset nor an initial value. With those two
+registers also set to 0 at time zero, the run passed, and the planted copy
+failed on ``sdram_we_n`` with the SDRAM model reporting unknown commands.
+Each run took about 190 s of Icarus time for 0.74 ms.
+
+============================== ================================================
+Run                            Result
+============================== ================================================
+RTL as committed               fails, Icarus cannot compile it
+Declarations moved             fails, ``sdram_a`` and ``sdram_ba`` unknown at 21 us
+Also command register cleared  passes
+Same, planted WE_n             fails on ``sdram_we_n``, as it must
+============================== ================================================
+
+The crossing check was tried on a routed out-of-context ``cdc_fifo`` with its
+write clock at 125 MHz and its read clock at 70 MHz. Both pairs passed at
+1.42 ns and 1.23 ns against 8.0 ns. Routed again with the clocks at 1,000 and
+900 MHz, both pairs failed against the 1.0 ns bound, and a log cut before
+routing and a log with an unreadable ``Max delay`` line failed too.

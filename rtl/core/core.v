@@ -147,6 +147,9 @@ module core #(
     wire        slot_free1;
 
     // staging only writes
+    wire [1:0] grid_state0;
+    wire [1:0] grid_state1;
+
     assign p0_rdata_ready = 1'b1;
     wire unused_staging_reads = p0_rdata_valid | (|p0_rdata) | (|grid_state0) | (|grid_state1);
 
@@ -283,8 +286,6 @@ module core #(
     // encoder and grid buffers
     wire         grid_take;
     wire         grid_ready;
-    wire [1:0]   grid_state0;
-    wire [1:0]   grid_state1;
     wire         grid_buf;
     wire         row_mark;
     wire         row_mark_buf;

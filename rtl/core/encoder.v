@@ -868,11 +868,11 @@ module encoder #(
     // Joined marks of head 1 pillars, one write port shared by the three users
     reg        joined_mem [0:8191];
     reg        joined_out;
-    wire       joined_set = (join_mark_pending);
     reg        join_mark_pending;
+    wire       joined_set = (join_mark_pending);
     reg [12:0] join_mark_id;
-    wire       joined_clear = (lookup_state == L_MAP) & lookup_phase & lookup_joined & l_advance_ok;
     wire       l_advance_ok;
+    wire       joined_clear = (lookup_state == L_MAP) & lookup_phase & lookup_joined & l_advance_ok;
     wire       joined_write = (main_state == M_INIT) | joined_set | joined_clear;
     wire [12:0] joined_write_addr = (main_state == M_INIT) ? init_index :
                                     joined_set ? join_mark_id : lookup_id[12:0];

@@ -455,6 +455,8 @@ module sdram_ctrl #(
     reg        choice_valid;
     reg  [5:0] choice_rivals;
 
+    wire do_pick;
+
     generate
         for (n = 0; n < 6; n = n + 1) begin : starve_flags
             always @(posedge sys_clk) begin
@@ -504,7 +506,7 @@ module sdram_ctrl #(
         endcase
     end
 
-    wire do_pick = nxt_free & choice_valid;
+    assign do_pick = nxt_free & choice_valid;
 
     always @(posedge sys_clk) begin
         if (sys_rst | do_pick) begin

@@ -211,10 +211,9 @@ module shell (
     wire [4:0] soft_reset;
     wire soft_sys_reset;
 
-    // The SDRAM clock runs 90 degrees behind sys, and read data is taken at
-    // the third sys edge after its READ command's edge reaches the part.
+    // SDRAM clock at 135 degrees and capture at the fourth edge suit the assumed 4.5 ns pad and 0.5 ns board delays.
     clocks #(
-        .SDRAM_PHASE(90)
+        .SDRAM_PHASE(135)
     ) clocks (
         .clk25(clk25),
         .sys_clk(sys_clk),
@@ -527,7 +526,7 @@ module shell (
 
     // SDRAM controller
     sdram_ctrl #(
-        .READ_CAPTURE(3)
+        .READ_CAPTURE(4)
     ) sdram_ctrl (
         .sys_clk(sys_clk),
         .sys_rst(sys_rst),

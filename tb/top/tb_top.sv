@@ -5,6 +5,8 @@
 module tb_top;
 
     parameter integer VARIANT = 0;
+    parameter integer PIN_DELAY = 4500;
+    parameter integer BOARD_DELAY = 500;
 
     localparam integer MAX_FRAME = 2048;
     localparam real GRACE = 50.0e6;
@@ -60,17 +62,90 @@ module tb_top;
         .txc(rgmii2_txc), .tx_ctl(rgmii2_tx_ctl), .txd(rgmii2_txd)
     );
 
+    // SDRAM board
+    localparam integer OUT_DELAY = PIN_DELAY + BOARD_DELAY;
+
+    wire        memory_clk;
+    reg         memory_clk_midway;
+    reg         memory_clk_late;
+    reg         memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n;
+    reg  [1:0]  memory_ba;
+    reg  [12:0] memory_a;
+    reg  [3:0]  memory_dqm;
+    wire [31:0] memory_dq;
+    reg  [31:0] launch_dq;
+    reg         launch_oe;
+    reg  [31:0] return_dq;
+    reg  [3:0]  return_enable;
+
+    // The design's own DQ drive, tapped before its pad buffer. The stand-in top
+    // level never drives DQ and has no such wires.
+`ifdef TB_STAND_IN
+    wire [31:0] fpga_dq_o = 32'd0;
+    wire        fpga_dq_oe = 1'b0;
+`else
+    wire [31:0] fpga_dq_o = dut.sdram_dq_o;
+    wire        fpga_dq_oe = dut.sdram_dq_oe;
+`endif
+
+    initial begin
+        memory_clk_midway = 1'b0;
+        memory_clk_late = 1'b0;
+        launch_oe = 1'b0;
+        return_enable = 4'd0;
+        if (PIN_DELAY < 0 || BOARD_DELAY < 0 || OUT_DELAY >= 7500 || BOARD_DELAY >= 2500)
+            $fatal(1, "SDRAM board delays %0d ps and %0d ps are outside the range the board model handles",
+                   PIN_DELAY, BOARD_DELAY);
+    end
+
+    // Under Verilator a delayed assignment goes wrong when its source changes
+    // again before it lands, so the clock takes two steps shorter than its half
+    // period, and the limits above keep the other paths below their shortest pulse.
+    always @(sdram_clk) memory_clk_midway <= #(OUT_DELAY / 2) sdram_clk;
+    always @(memory_clk_midway) memory_clk_late <= #(OUT_DELAY - OUT_DELAY / 2) memory_clk_midway;
+    assign memory_clk = OUT_DELAY == 0 ? sdram_clk : memory_clk_late;
+
+    always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm)
+        {memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n, memory_ba, memory_a, memory_dqm} <=
+            #(OUT_DELAY) {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
+
+    // DQ, one bus at each end
+    always @(fpga_dq_o, fpga_dq_oe)
+        {launch_oe, launch_dq} <= #(OUT_DELAY) {fpga_dq_oe, fpga_dq_o};
+
+    assign memory_dq = launch_oe ? launch_dq : 32'bz;
+
+    always @(memory_dq, sdram_low.drive_enable, sdram_high.drive_enable)
+        {return_enable, return_dq} <= #(BOARD_DELAY) {sdram_high.drive_enable, sdram_low.drive_enable, memory_dq};
+
+    assign sdram_dq[7:0] = return_enable[0] ? return_dq[7:0] : 8'bz;
+    assign sdram_dq[15:8] = return_enable[1] ? return_dq[15:8] : 8'bz;
+    assign sdram_dq[23:16] = return_enable[2] ? return_dq[23:16] : 8'bz;
+    assign sdram_dq[31:24] = return_enable[3] ? return_dq[31:24] : 8'bz;
+
     sdram_x16 #(.PART(0)) sdram_low (
-        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
-        .dqm(sdram_dqm[1:0]), .dq(sdram_dq[15:0])
+        .clk(memory_clk), .cke(memory_cke), .cs_n(memory_cs_n), .ras_n(memory_ras_n),
+        .cas_n(memory_cas_n), .we_n(memory_we_n), .ba(memory_ba), .a(memory_a),
+        .dqm(memory_dqm[1:0]), .dq(memory_dq[15:0])
     );
 
     sdram_x16 #(.PART(1)) sdram_high (
-        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
-        .dqm(sdram_dqm[3:2]), .dq(sdram_dq[31:16])
+        .clk(memory_clk), .cke(memory_cke), .cs_n(memory_cs_n), .ras_n(memory_ras_n),
+        .cas_n(memory_cas_n), .we_n(memory_we_n), .ba(memory_ba), .a(memory_a),
+        .dqm(memory_dqm[3:2]), .dq(memory_dq[31:16])
     );
+
+    // The parts see a second driver only at their own end, so read data that
+    // comes back while the design already drives its pins is counted here.
+    integer pin_contention;
+    initial pin_contention = 0;
+    always @(fpga_dq_oe, return_enable)
+        if (fpga_dq_oe === 1'b1 && return_enable != 4'd0) begin
+            pin_contention = pin_contention + 1;
+            if (pin_contention <= DETAIL_LIMIT)
+                $display("[%0.3f ns] DQ driven by the design and the SDRAM at the design's pins",
+                         $realtime / 1000.0);
+        end
 
     mdio_responder mdio_slave (.mdc(mdc), .mdio(mdio));
 
@@ -868,10 +943,11 @@ module tb_top;
             $display("sdram: %0s, %0d refreshes", sdram_low.initialized() ? "initialized" : "never initialized",
                      sdram_low.refreshes);
             model_errors = phy0.errors + phy1.errors + phy2.errors +
-                           sdram_low.violations + sdram_high.violations;
+                           sdram_low.violations + sdram_high.violations + pin_contention;
             if (model_errors > 0)
-                $display("model checks: %0d PHY errors, %0d SDRAM violations",
-                         phy0.errors + phy1.errors + phy2.errors, sdram_low.violations + sdram_high.violations);
+                $display("model checks: %0d PHY errors, %0d SDRAM violations, %0d DQ contentions at the design's pins",
+                         phy0.errors + phy1.errors + phy2.errors, sdram_low.violations + sdram_high.violations,
+                         pin_contention);
             if (setup_errors > 0)
                 $display("%0d errors in the case files", setup_errors);
             failed = failed + missing + model_errors + setup_errors;
