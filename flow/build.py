@@ -154,7 +154,7 @@ def place_and_route(variant, seed):
     if up_to_date(stamp, key, [config, report]):
         return out_dir
     command = (["nextpnr-ecp5"] + DEVICE_ARGS +
-               ["--json", netlist, "--placer", "static", "--seed", str(seed),
+               ["--json", netlist, "--placer", "static", "--router", "router2", "--seed", str(seed),
                 "--textcfg", config, "--report", report, "--detailed-timing-report",
                 "--log", os.path.join(out_dir, "nextpnr.log")])
     for lpf in constraint_files():
@@ -183,13 +183,13 @@ def shell_placement(variant="highway", seed=1):
     out_dir = os.path.join(BUILD, "shell_place")
     os.makedirs(out_dir, exist_ok=True)
     command = (["nextpnr-ecp5"] + DEVICE_ARGS +
-               ["--json", netlist, "--placer", "static", "--seed", str(seed), "--no-route",
+               ["--json", netlist, "--placer", "static", "--seed", str(seed),
                 "--pre-route", os.path.join(ROOT, "flow", "placement_dump.py"),
                 "--log", os.path.join(out_dir, "nextpnr.log")])
     for lpf in constraint_files():
         command += ["--lpf", lpf]
     print("shell placement from %s seed %d" % (variant, seed), flush=True)
-    env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"))
+    env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"), PLACEMENT_ONLY="1")
     with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
         result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, env=env)
     if result.returncode != 0 or not os.path.exists(os.path.join(out_dir, "placement.json")):

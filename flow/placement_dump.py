@@ -11,3 +11,7 @@ for name, cell in ctx.cells:
 
 with open(os.environ.get("PLACEMENT_OUT", "placement.json"), "w") as handle:
     json.dump({"width": ctx.getGridDimX(), "height": ctx.getGridDimY(), "cells": cells}, handle)
+
+# a placement-only run (the shell lock) stops here, before routing
+if os.environ.get("PLACEMENT_ONLY") == "1":
+    os._exit(0)

@@ -24,3 +24,24 @@ Both came from the assembler's 16-entry work queues. While a builder waited for 
 clear after reset, the queue filled, the assembler stopped taking descriptors, and its lost-head timer and its
 order of events no longer followed the packets' arrival. The work queues now hold 2,048 items each, more than
 a head's ring has slots, so the assembler never waits on a builder.
+
+## Second full CI run (commit 7ebd2f0)
+
+With the deeper work queues, the SDRAM clock at 135 degrees and the testbench's 5.0 ns out and 0.5 ns back on
+the SDRAM pins, every CI case passes bit-exact against the model (`scripts/run_cases.py --ci --jobs 8`, about
+20 minutes on the loaded machine, 3.5 to 8 minutes per case).
+
+| Variant | Cases | Checks |
+|---|---|---|
+| highway | 14 | 37,602 |
+| surround | 10 | 17,001 |
+| highway+ | 1 | 2,238 |
+
+    25 passed, 0 failed
+
+The cases cover the sparse scene, overfull pillars, boundary points, empty rows before occupied ones over two
+sweeps, runs of one cell and X, Y, X patterns, full 128-point packets, random SDRAM power-up contents (every
+case), packet 0 lost, a silence past the lost-head timeout with the head resuming, the later head lost early,
+drift across the join window, antiphase heads, a head lost before its partner joins, a short sweep, bad
+frames, a commit racing a close and a write to a locked bank, the conv reset and weight-write sequence, and a
+reset of rx, pillar, conv and sys in mid-traffic each followed by a clean sweep.
