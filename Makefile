@@ -40,7 +40,7 @@ sim:
 synth:
 	$(PYTHON) flow/build.py synth $(foreach v,$(VARIANTS),--variant $(v))
 
-pack-check:
+pack-check: synth
 	$(PYTHON) flow/build.py pack-check $(foreach v,$(VARIANTS),--variant $(v))
 
 # full-size place and route, four seeds per variant, outside CI
