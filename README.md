@@ -67,11 +67,52 @@ file and starts empty.
 
 ## Status
 
-Figures below name the run that made them. Open items are in the known
-issues list.
+What is met and what is open, with the run that gave each figure. Run
+records are in `runs/`.
+
+| Item | State | Run |
+|---|---|---|
+| All units of shell and core at full size and full width | built | |
+| Top-level testbench, 25 CI cases on highway, surround and highway+ | 25 of 25 bit-exact against the model | commit 7ebd2f0, `runs/top-level-cases.md` |
+| Full 160,000-point highway sweep, every grid row occupied | bit-exact, last packet 62.5 ms after the final point packet (limit 80 ms) | commit 66b7a54, `runs/full-highway-sweep.md` |
+| Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit` |
+| Reference model tests | 122 pass | `make pytest` |
+| Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
+| Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants` |
+| Synthesis, both variants | packs for the device: highway 51,497 LUT4, 118 DP16KD, 124 MULT18X18D | `make pack-check` at commit fb201ed |
+| Place and route at full size | see below | |
+| Timing closure | not met | |
 
 Known issues:
 
-- The top-level testbench has not yet run the CI cases bit-exact on either
-  variant.
-- Full-size place and route has not yet met timing.
+- Full-chip timing is not met. Placement estimates give sys 57 MHz,
+  pillar 44 MHz and conv 62 MHz against 125, 70 and 90 MHz, although every
+  unit alone reaches or nearly reaches a third above its clock. Routing of
+  the first full-size runs did not converge with either router within the
+  session (router1 stalled near 140,000 unrouted arcs, router2 near 13,500
+  overused wires).
+- Units alone: the SDRAM controller's sys clock reaches 140-145 MHz and the
+  gigabit port's and register bus's sys paths from block RAM 163-166 MHz,
+  against the 166 MHz target (a third above 125 MHz). Yosys maps ECP5 block
+  RAM without its output register, which puts 5.05 ns of clock-to-out on
+  every block-RAM read.
+- The encoder uses about 13,000 LUT4 against 6,000 in the requirements'
+  table, and the SDRAM controller about 5,000 against 2,600.
+- A reset of conv while a closed sweep waits in the encoder-to-conv
+  handshake loses that sweep: its grid buffer is not released and its
+  parameter bank stays locked until a reset of pillar or sys.
+- After a reset of pillar, grid control clears both grid buffers even if
+  the convolution is still reading one.
+- A sys reset leaves a sweep that is being sent without its trailer; the
+  next header carries sequence 0 and the restart flag.
+- Writing SOFT_RESET bit 2 holds port 2's receiver in reset, which locks out
+  the register bus until a board reset or loss of PLL A lock.
+- The SDRAM and RGMII timing budgets use assumed pad and board delays
+  (4.5 ns pad, 0.5 ns board for the SDRAM); they must be redone once the
+  board is known.
+- Not yet run: the full highway+ sweep with a head lost at the close, the
+  back-to-back latency case (two closes 49 ms apart), per-window SDRAM busy
+  cycles, line coverage, the four-state run, the netlist smoke test, and the
+  crossing-delay check on a routed design.
+- CI takes about 45 minutes, over the 20 minutes it aims at, mostly in the
+  top-level cases (3.5 to 8 minutes each under Verilator).
