@@ -28,8 +28,10 @@ found.
        back-to-back latency is derived in the specification (Latency).
      - ``late_head_lost_highway`` at small size, and a full-length
        back-to-back run with latency measured
-     - Case exists, not yet run on the full design. The full-length
-       back-to-back case is not written yet.
+     - ``late_head_lost_highway`` passed bit-exact on the full design at
+       commit 7ebd2f0. The full-length back-to-back case is not written
+       yet, so the back-to-back latency has not been measured on the
+       design.
    * - DR-2
      - Clearing driven by the row bitmap clears nothing after power-up, so
        power-up SDRAM contents reach output rows next to written rows. A
@@ -40,8 +42,12 @@ found.
        sys.
      - Every case (the SDRAM model powers up with random contents),
        ``reset_pillar_surround``
-     - Cases exist, not yet run on the full design. No case resets pillar
-       during scatter yet.
+     - All 25 CI cases passed bit-exact on the full design at commit
+       7ebd2f0, each with random SDRAM power-up contents, and
+       ``reset_pillar_surround`` is one of them. No case resets pillar
+       during scatter yet. Note that after a reset of pillar, ``grid_ctrl``
+       clears both grid buffers even if conv is still reading one of
+       them.
    * - DR-3
      - Two points of one new cell on consecutive cycles both read bitmap bit
        0 and get two pillar IDs. Pillars X, Y, X on three cycles give both X
@@ -51,7 +57,11 @@ found.
        from each stage between its read and its write.
      - Builder model, builder unit testbench (X, Y, X at distances 1 to 5),
        ``runs_surround``, ``runs_full_packets_highway``
-     - Model and testbench exist. Cases not yet run on the full design.
+     - The builder model passes, and with the bypasses removed it finds
+       two pillars for one cell. The builder unit testbench passes in
+       five configurations. ``runs_surround`` and
+       ``runs_full_packets_highway`` passed bit-exact on the full design
+       at commit 7ebd2f0.
    * - DR-4
      - Packet 0 of head 1 fails its FCS, the sweep is discarded as partial
        and pairing slips by a whole sweep.
@@ -60,7 +70,8 @@ found.
        counted, and only a sweep first seen above packet index 16 is
        discarded.
      - ``packet_loss_highway``
-     - Case exists, not yet run on the full design.
+     - ``packet_loss_highway`` passed bit-exact on the full design at
+       commit 7ebd2f0.
    * - DR-5
      - A 16-byte header and 128 points make 1,040 bytes and overrun a 1 KB
        slot.
@@ -69,7 +80,11 @@ found.
        holds points only.
      - ``runs_full_packets_highway``, ``full_highway``, staging unit
        testbench
-     - Cases and testbench exist. Cases not yet run on the full design.
+     - ``runs_full_packets_highway`` passed bit-exact on the full design
+       at commit 7ebd2f0. ``full_highway`` (160,000 points) passed
+       bit-exact on the full design at commit 66b7a54, with the SDRAM
+       clock at 90 degrees and no board delays. The staging unit
+       testbench passes.
    * - DR-6
      - A commit 20 us before a sweep open reaches the next sweep or the one
        after, depending on SDRAM load, and the header does not say which. A
@@ -81,14 +96,16 @@ found.
        the commit number.
      - ``commit_race_highway``, register bus unit testbench (locks, commit,
        locked write refused)
-     - Case and testbench exist. Case not yet run on the full design.
+     - ``commit_race_highway`` passed bit-exact on the full design at
+       commit 7ebd2f0. The register bus unit testbench passes.
    * - DR-7
      - The SDRAM budget as a 100 ms average hides the encoder window.
      - medium
      - The load is derived per window, and clearing starts after the
        convolution of the buffer's sweep (specification, SDRAM load).
      - Full-length run reporting SDRAM busy cycles per window and client
-     - Not yet built. The testbench does not report SDRAM busy cycles yet.
+     - Not run. The testbench does not report SDRAM busy cycles yet, so
+       the load per window has not been measured.
    * - DR-8
      - A pillar reset in mid-sweep leaves staging reads and builder
        acknowledgements queued in sys, and they reach the next sweep. A conv
@@ -102,14 +119,22 @@ found.
        ``reset_conv_highway``, ``reset_sys_surround``, and an access in the
        first cycle after a reset in the unit testbenches of staging, the
        SDRAM controller, the register bus, the encoder and conv
-     - Cases and testbenches exist. Cases not yet run on the full design.
+     - ``reset_rx_highway``, ``reset_pillar_surround``,
+       ``reset_conv_highway`` and ``reset_sys_surround`` passed bit-exact
+       on the full design at commit 7ebd2f0, and the five unit
+       testbenches pass. Note that a reset of conv while a closed sweep
+       waits in the handshake from the encoder to conv loses that sweep.
+       Its grid buffer is not released and its bank stays locked until a
+       reset of pillar or sys.
    * - DR-9
      - A sys reset loses the controller's queues while conv and the builders
        wait for returns, and output stops for good.
      - high
      - A sys reset resets every domain and aborts every sweep in flight.
      - ``reset_sys_surround``
-     - Case exists, not yet run on the full design.
+     - ``reset_sys_surround`` passed bit-exact on the full design at
+       commit 7ebd2f0. Note that a sys reset leaves a sweep that is
+       already being sent without its trailer.
    * - DR-10
      - Setting the conv reset, writing conv weights and clearing the reset
        hangs the register bus, because the bridge waits for a domain in
@@ -117,7 +142,8 @@ found.
      - medium
      - An access into a domain in reset completes at once with status 2.
      - ``conv_reset_weights_surround``, register bus unit testbench
-     - Case and testbench exist. Case not yet run on the full design.
+     - ``conv_reset_weights_surround`` passed bit-exact on the full
+       design at commit 7ebd2f0. The register bus unit testbench passes.
    * - DR-11
      - Head 1 is silent for 2.4 ms, is declared lost and resumes the same
        sweep. Whether its later packets are built depends on drain timing.
@@ -125,7 +151,8 @@ found.
      - A lost head's sweep is frozen, and its later packets are discarded
        and counted.
      - ``silence_resume_surround``
-     - Case exists, not yet run on the full design.
+     - ``silence_resume_surround`` passed bit-exact on the full design at
+       commit 7ebd2f0.
    * - DR-12
      - Input rows 0 to 9 are empty and row 10 is not. Output row 4 is
        skipped, so row 9 is never loaded and output row 5 uses line-buffer
@@ -135,7 +162,9 @@ found.
        including the rows of skipped output rows.
      - ``empty_rows_highway``, ``empty_rows_surround`` (two sweeps), conv
        unit testbench
-     - Cases and testbench exist. Cases not yet run on the full design.
+     - ``empty_rows_highway`` and ``empty_rows_surround`` passed
+       bit-exact on the full design at commit 7ebd2f0. The conv unit
+       testbench passes for each variant.
    * - PR-1
      - Drift unpairs the heads, and head 0's next sweep starts while the
        encoder still reads head 0's pillars of the previous sweep. The
@@ -145,7 +174,8 @@ found.
        builder starts a head sweep only in a set that the encoder has
        released.
      - ``drift_join_highway``, builder and encoder unit testbenches
-     - Case and testbenches exist. Case not yet run on the full design.
+     - ``drift_join_highway`` passed bit-exact on the full design at
+       commit 7ebd2f0. The builder and encoder unit testbenches pass.
    * - PR-2
      - Two heads 200 ppm slow run in antiphase. The second head's sweep
        starts 50.01 ms after the first head's open, outside a 50 ms window,
@@ -153,7 +183,8 @@ found.
      - high
      - The join window is 51 ms, longer than half the slowest head period.
      - ``antiphase_surround``
-     - Case exists, not yet run on the full design.
+     - ``antiphase_surround`` passed bit-exact on the full design at
+       commit 7ebd2f0.
    * - PR-3
      - A head is lost before its partner's sweep starts. The system sweep
        closes at once, and the partner's sweep then goes out alone soon
@@ -162,7 +193,8 @@ found.
      - A system sweep with one head sweep closes only when its join window
        has expired or the other head is lost.
      - ``lost_before_join_surround``
-     - Case exists, not yet run on the full design.
+     - ``lost_before_join_surround`` passed bit-exact on the full design
+       at commit 7ebd2f0.
    * - PR-4
      - Both heads are lost early in their next sweep, two closes come a few
        milliseconds apart, and the second sweep leaves after about 120 ms.
@@ -170,7 +202,8 @@ found.
      - Short sweeps. Such a sweep is not encoded and its output is the
        bias-only row everywhere.
      - ``short_sweep_highway``
-     - Case exists, not yet run on the full design.
+     - ``short_sweep_highway`` passed bit-exact on the full design at
+       commit 7ebd2f0.
    * - PR-5
      - After a pillar reset the cell maps keep entries of the aborted sweep,
        and the encoder joins pillars that no longer exist.
@@ -178,7 +211,8 @@ found.
      - Maps are cleared after use, and cleared whole after a reset of pillar
        or sys before a builder uses them.
      - ``reset_pillar_surround``
-     - Case exists, not yet run on the full design.
+     - ``reset_pillar_surround`` passed bit-exact on the full design at
+       commit 7ebd2f0.
    * - PR-6
      - Both heads have more than 8,192 cells. The dropped-pillar count then
        counts cells that both heads hold twice, or misses cells that no head
@@ -188,7 +222,8 @@ found.
        either head, from double-buffered cell bitmaps, less the pillars
        encoded.
      - ``pillar_limit_highway`` (outside CI), encoder unit testbench
-     - Case and testbench exist. Case not yet run on the full design.
+     - ``pillar_limit_highway`` has not been run on the full design. The
+       encoder unit testbench passes.
    * - PM-1
      - Port A writes an address, port B writes it, and port A reads it and
        gets B's data, which broke the rule that a read returns the data of
@@ -198,5 +233,7 @@ found.
        port. No two ports share an address without an acknowledgement in
        between, so the RTL did not change.
      - Port model (``make model``)
-     - Model exists. No testbench case for the counterexample yet, because
-       the SDRAM unit testbench keeps its ports on separate words.
+     - The port model passes with the order rule, and with the epoch
+       filter removed it finds a return of an old epoch reaching the
+       client. There is no testbench case for the counterexample yet,
+       because the SDRAM unit testbench keeps its ports on separate words.
