@@ -167,10 +167,18 @@ def place_and_route(variant, seed):
         command += ["--post-route", dump]
     print("pnr %s seed %d" % (variant, seed), flush=True)
     env_dir = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"))
+    # a run past the limit is recorded as failed (exit code 124), never as done
+    limit = int(os.environ.get("PNR_TIME_LIMIT", "10800"))
     with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
-        result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, env=env_dir)
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, env=env_dir,
+                                    timeout=limit)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = 124
     with open(os.path.join(out_dir, "exit_code"), "w") as handle:
-        handle.write("%d\n" % result.returncode)
+        handle.write("%d\n" % code)
+    result = subprocess.CompletedProcess(command, code)
     if result.returncode == 0:
         with open(stamp, "w") as handle:
             handle.write(key)

@@ -75,6 +75,7 @@ records are in `runs/`.
 | All units of shell and core at full size and full width | built | |
 | Top-level testbench, 25 CI cases on highway, surround and highway+ | 25 of 25 bit-exact against the model | commit 7ebd2f0, `runs/top-level-cases.md` |
 | Full 160,000-point highway sweep, every grid row occupied | bit-exact, last packet 62.5 ms after the final point packet (limit 80 ms) | commit 66b7a54, `runs/full-highway-sweep.md` |
+| Full highway+ sweep, head lost at the close | bit-exact, last packet 67.7 ms after the final point packet | commit 71ea998, `runs/full-highway-sweep.md` |
 | Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit` |
 | Reference model tests | 122 pass | `make pytest` |
 | Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
@@ -110,7 +111,7 @@ Known issues:
 - The SDRAM and RGMII timing budgets use assumed pad and board delays
   (4.5 ns pad, 0.5 ns board for the SDRAM); they must be redone once the
   board is known.
-- Not yet run: the full highway+ sweep with a head lost at the close, the
+- Not yet run: the
   back-to-back latency case (two closes 49 ms apart), per-window SDRAM busy
   cycles, line coverage, the four-state run, the netlist smoke test, and the
   crossing-delay check on a routed design.

@@ -21,3 +21,19 @@ model on every payload:
 The sweep was the first after reset, so its latency includes the wait for both grid buffers and all four cell
 maps to be cleared. Not yet run: the same case on highway+ with the later head lost at the close, and the
 back-to-back case of two closes 49 ms apart.
+
+## Highway+ with the later head lost at the close
+
+Case `full_highway_plus_lost` (544 x 256 grid, 160,000 points, every row occupied, head 1 silent before its
+last packet so the sweep closes on the lost-head timeout), commit 71ea998 with the SDRAM clock at 135 degrees
+and the testbench's 5.0 ns out and 0.5 ns back on the SDRAM pins:
+
+    sdram: initialized, 24541 refreshes
+    simulated 187.876 ms
+    1145 passed, 0 failed
+
+| Measure | Value | Architecture's budget | Limit |
+|---|---|---|---|
+| Trailer after the sweep's final point packet | 67.7 ms | 69.9 ms | 80 ms |
+
+Still not run: the back-to-back case of two such sweeps closing 49 ms apart, whose budget is 74.4 ms.
