@@ -111,9 +111,8 @@ Known issues:
 - The SDRAM and RGMII timing budgets use assumed pad and board delays
   (4.5 ns pad, 0.5 ns board for the SDRAM); they must be redone once the
   board is known.
-- Not yet run: the
-  back-to-back latency case (two closes 49 ms apart), per-window SDRAM busy
-  cycles, line coverage, the four-state run, the netlist smoke test, and the
+- Not yet run: the back-to-back latency case (two closes 49 ms apart),
+  per-window SDRAM busy cycles, line coverage, the four-state run, the netlist smoke test, and the
   crossing-delay check on a routed design.
 - CI takes about 45 minutes, over the 20 minutes it aims at, mostly in the
   top-level cases (3.5 to 8 minutes each under Verilator).
