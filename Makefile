@@ -10,9 +10,9 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit model mutants clean
+.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit model mutants coverage xcheck netlist-smoke crossings clean
 
-ci: lint connections constraints unit pytest sim synth pack-check mutants
+ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
 # lint every variant's top level; primitive models stand in for the device cells
 lint:
@@ -58,6 +58,25 @@ model:
 
 mutants:
 	$(PYTHON) scripts/mutants.py check --jobs $(JOBS)
+
+# line coverage of the RTL over three top-level cases, bar 90%
+coverage:
+	$(PYTHON) scripts/coverage.py --variant 0 --uncovered
+
+# four-state run under Icarus, then the same run with a planted unknown that must fail
+xcheck:
+	$(PYTHON) scripts/xcheck.py --variant 0
+	mkdir -p build/xcheck
+	$(PYTHON) scripts/xcheck.py --variant 0 --plant > build/xcheck/plant.out 2>&1; status=$$?; \
+	  cat build/xcheck/plant.out; test $$status -ne 0 && grep -q "FAIL sdram_we_n" build/xcheck/plant.out
+
+# outside CI: the gate-level build alone takes about 20 minutes
+netlist-smoke:
+	$(PYTHON) scripts/netlist_smoke.py --variant highway --until-us 4000
+
+crossings:
+	@status=0; for v in $(VARIANTS); do for s in 1 2 3 4; do echo "$$v seed $$s"; \
+	  $(PYTHON) flow/check_crossings.py build/pnr/$$v/seed$$s/nextpnr.log || status=1; done; done; exit $$status
 
 clean:
 	rm -rf build/synth build/pnr build/pack build/sim build/cases

@@ -366,8 +366,8 @@ clock, read data falls between two sys clock edges, and 24 highway payloads
 (61 on surround) differed from the model while the bias-only rows matched.
 With the SDRAM clock at 90 degrees and the read captured one cycle earlier
 (``READ_CAPTURE`` 3), all 2,081 highway payloads that arrived matched, and
-the last 29 were still on their way at the end time. Full-length cases and
-the netlist run have not been done.
+the last 29 were still on their way at the end time. Neither the full-length
+cases nor the netlist run had been done at that point.
 
 With the board delays in the testbench, ``sparse_highway`` passes all 2,110
 checks with the shell at 135 degrees and the fourth edge, and with no model
@@ -375,6 +375,25 @@ error. The older 90 degrees and third edge then fail from the first output
 payload, as do 135 degrees with the third or fifth edge. The phase works from
 72 to 225 degrees, where a command misses tIS at 63 degrees and read data
 misses the capture edge at 234 degrees.
+
+Every CI case then passed bit-exact on the full design at commit 7ebd2f0,
+with the board delays and with random SDRAM power-up contents in each case.
+The full 160,000-point sweep passed bit-exact at commit 66b7a54, which still
+had the SDRAM clock at 90 degrees and no board delays. Its trailer came
+62.5 ms after its final point packet. The table gives the state of each
+full-length run.
+
+============================= ======= =====================================
+Run                           Commit  Result
+============================= ======= =====================================
+25 CI cases                   7ebd2f0 all passed bit-exact
+``full_highway``              66b7a54 passed bit-exact, trailer 62.5 ms
+                                      after the final point packet
+``full_highway_plus_lost``            running, no result yet
+``pillar_limit_highway``              not run on the full design
+``long_sweep_highway``                not run on the full design
+Back-to-back latency                  case not written yet
+============================= ======= =====================================
 
 Line coverage
 -------------
@@ -397,7 +416,7 @@ coverage file (a crash or a time-out). A case whose payloads differ from the
 model still counts towards coverage and is shown as failed in the table.
 
 The instrumented binary uses its own ``main`` instead of Verilator's, because
-Verilator's aborts on ``$fatal`` before it writes the coverage file, and the
+Verilator's own ``main`` aborts on ``$fatal`` before it writes the coverage file, and the
 testbench ends every failing case with ``$fatal``. Verilator places line
 points in procedural blocks only, so a file that holds nothing but instances
 and continuous assignments (``shell.v``, ``clocks.v``, ``rgmii_tx.v``) has no
@@ -418,7 +437,7 @@ reset pin rises to the end of the run, about 0.74 ms of simulated time. ::
     python3 scripts/xcheck.py --variant 0
     python3 scripts/xcheck.py --variant 0 --plant
 
-``SDRAM_DQ`` and ``MDIO`` are only judged while the design drives them,
+``sdram_dq`` and ``mdio`` are only judged while the design drives them,
 because the SDRAM model puts unknown data on DQ around every read. Their
 output enables are judged all the time. The run fails on any unknown or
 floating level, on an unknown-level report from the PHY and SDRAM models, when
@@ -454,9 +473,11 @@ writes, and the 36-bit mode in which port A writes ``{DIB, DIA}`` and port B
 reads ``{DOB, DOA}``. A read on one port at the same edge as a write on the
 other returns the old word. Either model stops the run on a mode it does not
 cover, and the script refuses a netlist whose block RAMs have initial
-contents, since ``INITVAL`` is not loaded. Before the netlist is built, the script checks
-both models on ``tb/netlist/cell_models_design.v``, which holds RAMs of 36,
-18, 9 and 4 bits and signed, unsigned and mixed products. It is synthesized
+contents, since ``INITVAL`` is not loaded.
+
+Before the netlist is built, the script checks both models on
+``tb/netlist/cell_models_design.v``, which holds RAMs of 36, 18, 9 and 4 bits
+and signed, unsigned and mixed products. It is synthesized
 with ``synth_ecp5`` and its netlist must follow its RTL for 400,000 random
 cycles (``cell_models_tb.sv``). A copy of the RAM model with the two halves of
 a 36-bit read swapped failed this check at its 13th cycle. ::
@@ -469,7 +490,9 @@ the case, the netlist must pass it too. If the RTL does not pass, the netlist
 must reach the same passed and failed counts and print the same failure lines,
 and the script says that only the outcomes were compared. ``--until-us`` cuts
 the stimulus short for a quicker run, and the comparison with the RTL stays
-the same.
+the same. Synthesis and the RTL testbench both read the working tree, so the
+script fails if the RTL changes between the two. A release runs it from a
+clean checkout.
 
 Clock crossing check
 --------------------
@@ -482,8 +505,8 @@ periods from ``constraints/clocks.lpf``. ::
 
     python3 flow/check_crossings.py build/pnr/highway/seed1/nextpnr.log
 
-Clock names are matched to the constraint file with nextpnr's ``$glbnet$``
-prefix removed. The check fails when a pair is at or over its bound, when the
+Clock names are matched to the constraint file without nextpnr's ``$glbnet$``
+prefix and ``$TRELLIS_IO_IN`` suffix. The check fails when a pair is at or over its bound, when the
 log has no routed section or no clock summary, when several clocks were timed
 but no cross-clock line was printed, when a clock has no constraint, when the
 log was routed at another frequency than the constraint file gives, and on any
@@ -521,25 +544,31 @@ File                           Coverage  Lines not reached
 Every other file is at 94% or more. The cases with lost heads and resets of
 pillar would reach most of the missing lines of the assembler and the bridge.
 
-The four-state run cannot yet run on the RTL, because Icarus does not accept
-a signal used before its declaration: ``do_pick`` in ``sdram_ctrl.v``,
-``grid_state0`` and ``grid_state1`` in ``core.v``, ``join_mark_pending`` and
-``l_advance_ok`` in ``encoder.v``. On a copy with those declarations moved up,
-``sdram_a`` and ``sdram_ba`` were unknown from the start of the check until
-the controller's first command, because the command register's bank and
-address bits have neither a reset nor an initial value. With those two
-registers also set to 0 at time zero, the run passed, and the planted copy
-failed on ``sdram_we_n`` with the SDRAM model reporting unknown commands.
-Each run took about 190 s of Icarus time for 0.74 ms.
+The four-state run fails on the RTL. ``sdram_a`` and ``sdram_ba`` are
+unknown from the start of the check until the controller's first commands
+after the 200 us power-up wait, because the command register's bank and
+address bits have neither a reset nor an initial value. Every other pin stays
+known. With those two registers set to 0 at time zero in a copy of the RTL,
+the run passed, and the planted copy then failed on ``sdram_we_n`` with the
+SDRAM model reporting unknown commands. An earlier RTL could not be compiled
+by Icarus at all, because it used signals before their declarations. Each
+run takes about 150 to 200 s of Icarus time for 0.74 ms.
 
 ============================== ================================================
 Run                            Result
 ============================== ================================================
-RTL as committed               fails, Icarus cannot compile it
-Declarations moved             fails, ``sdram_a`` and ``sdram_ba`` unknown at 21 us
-Also command register cleared  passes
+RTL                            fails, ``sdram_a`` and ``sdram_ba`` unknown at 21 us
+Command register cleared       passes
 Same, planted WE_n             fails on ``sdram_we_n``, as it must
 ============================== ================================================
+
+The netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
+Both the RTL and the netlist matched 39 register replies and reached the cut
+with the same 2,071 lines outstanding, so the outcomes agree. The cut case
+covers reset, SDRAM initialization and refresh and the register bus, but no
+head data, ARP or output. The netlist simulates at about 0.01 ms per second,
+so its 4 ms took 403 s and the full 47.5 ms case would take over an hour.
+Building the gate-level testbench takes about 20 minutes.
 
 The crossing check was tried on a routed out-of-context ``cdc_fifo`` with its
 write clock at 125 MHz and its read clock at 70 MHz. Both pairs passed at

@@ -40,7 +40,7 @@ def parse_run(run_dir):
         result["problems"].append("log has no routing section")
     hold = re.findall(r"(\d+) Hold/min time violations", routed)
     result["hold_violations"] = int(hold[-1]) if hold else 0
-    result["crossings"] = re.findall(r"Max delay (posedge \S+) -> (posedge \S+)\s*: ([\d.]+) ns", routed)
+    result["crossings"] = re.findall(r"Max delay (\S+(?: \S+)?)\s+-> (\S+(?: \S+)?)\s*: ([\d.]+) ns", routed)
     errors = re.findall(r"ERROR: (.*)", log)
     result["errors"] = errors[-3:]
     return result

@@ -768,6 +768,8 @@ module sdram_ctrl #(
     always @(posedge sys_clk) begin
         if (sys_rst) begin
             cmd <= CMD_NOP;
+            cmd_ba <= 2'd0;
+            cmd_a <= 13'h0000;
             cmd_dq_oe <= 1'b0;
             cmd_dqm <= 1'b1;
         end else begin
