@@ -28,7 +28,7 @@ def lock_in_nextpnr():
         if bel_name is None:
             missing += 1
             continue
-        bel = ctx.getBelByNameStr(bel_name)
+        bel = bel_name
         if cell.bel is not None:
             ctx.unbindBel(cell.bel)
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
