@@ -178,8 +178,9 @@ def main():
     print("stimulus: reset ends at %.1f us, last head frame at %.1f us, pins checked from %.1f us to %s ms"
           % (reset_end / 1000.0, last_frame / 1000.0, start_ns / 1000.0,
              simulated.group(1) if simulated else "?"))
-    print("testbench: %s (payloads are not judged here)" %
-          ("%s passed, %s failed" % bench[-1] if bench else "no summary line"))
+    # worded apart from a test summary, because payloads are not judged here
+    print("payload comparison, not judged here: %s" %
+          ("%s equal, %s different or missing" % bench[-1] if bench else "no summary line"))
     print("time: compile %.0f s, simulation %.0f s" % (compiled - started, finished - compiled))
     for problem in problems:
         print("FAIL %s" % problem)
