@@ -76,6 +76,7 @@ records are in `runs/`.
 | Top-level testbench, 25 CI cases on highway, surround and highway+ | 25 of 25 bit-exact against the model | commit 7ebd2f0, `runs/top-level-cases.md` |
 | Full 160,000-point highway sweep, every grid row occupied | bit-exact, last packet 62.5 ms after the final point packet (limit 80 ms) | commit 66b7a54, `runs/full-highway-sweep.md` |
 | Full highway+ sweep, head lost at the close | bit-exact, last packet 67.7 ms after the final point packet | commit 71ea998, `runs/full-highway-sweep.md` |
+| Non-CI cases: more than 8,192 cells, forced close of a third sweep | bit-exact | commit 7ebd2f0, `runs/top-level-cases.md` |
 | Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit` |
 | Reference model tests | 122 pass | `make pytest` |
 | Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |

@@ -45,3 +45,10 @@ case), packet 0 lost, a silence past the lost-head timeout with the head resumin
 drift across the join window, antiphase heads, a head lost before its partner joins, a short sweep, bad
 frames, a commit racing a close and a write to a locked bank, the conv reset and weight-write sequence, and a
 reset of rx, pillar, conv and sys in mid-traffic each followed by a clean sweep.
+
+## Non-CI cases (binaries of commit 7ebd2f0)
+
+| Case | What it checks | Result |
+|---|---|---|
+| pillar_limit_highway | more than 8,192 occupied cells: pillar limit drops and the exact dropped-pillar count from both heads' bitmaps | 1,081 passed, 0 failed |
+| long_sweep_highway | a third system sweep forcing the oldest closed, two closes coinciding | 4,159 passed, 0 failed |
