@@ -81,6 +81,9 @@ records are in `runs/`.
 | Reference model tests | 122 pass | `make pytest` |
 | Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
 | Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants` |
+| Line coverage of the RTL, three highway cases | 95.5% (bar 90%) | `make coverage`, RTL of about commit 7100a79 |
+| Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
+| Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
 | Synthesis, both variants | packs for the device: highway 51,497 LUT4, 118 DP16KD, 124 MULT18X18D | `make pack-check` at commit fb201ed |
 | Place and route at full size | see below | |
 | Timing closure | not met | |
@@ -113,7 +116,8 @@ Known issues:
   (4.5 ns pad, 0.5 ns board for the SDRAM); they must be redone once the
   board is known.
 - Not yet run: the back-to-back latency case (two closes 49 ms apart),
-  per-window SDRAM busy cycles, line coverage, the four-state run, the netlist smoke test, and the
+  per-window SDRAM busy cycles, the netlist smoke test over a whole case
+  (the gate-level simulation runs at about 0.01 ms a second), and the
   crossing-delay check on a routed design.
 - CI takes about 45 minutes, over the 20 minutes it aims at, mostly in the
   top-level cases (3.5 to 8 minutes each under Verilator).
