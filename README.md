@@ -81,7 +81,7 @@ records are in `runs/`.
 | Reference model tests | 122 pass | `make pytest` |
 | Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
 | Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants` |
-| Line coverage of the RTL, three highway cases | 95.5% (bar 90%) | `make coverage`, RTL of about commit 7100a79 |
+| Line coverage of the RTL, three highway cases | 95.2% (bar 90%) | `make coverage` in a clean clone of commit 3b6089b |
 | Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
 | Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
 | Synthesis, both variants | packs for the device: highway 51,497 LUT4, 118 DP16KD, 124 MULT18X18D | `make pack-check` at commit fb201ed |
