@@ -9,7 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 FREQUENCY = re.compile(r'^\s*FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;', re.IGNORECASE)
 ROUTED = "Info: Routing complete."
-FMAX = re.compile(r"^(?:Info|Warning): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
 DELAY = re.compile(r"^(?:Info|Warning): Max delay\s+(<async>|(?:posedge|negedge) \S+)\s+->\s+(<async>|(?:posedge|negedge) \S+)\s*:"
                    r"\s+(-?[\d.]+) ns$")
 PATH_HEAD = re.compile(r"^Info: Critical path report for cross-domain path '([^']+)' -> '([^']+)':$")

@@ -39,7 +39,8 @@ def parse_run(run_dir):
     if not routed:
         result["problems"].append("log has no routing section")
     hold = re.findall(r"(\d+) Hold/min time violations", routed)
-    result["hold_violations"] = int(hold[-1]) if hold else 0
+    # nextpnr prints a hold section only when it finds a violation
+    result["hold_violations"] = hold[-1] if hold else "none printed"
     result["crossings"] = re.findall(r"Max delay (\S+(?: \S+)?)\s+-> (\S+(?: \S+)?)\s*: ([\d.]+) ns", routed)
     errors = re.findall(r"ERROR: (.*)", log)
     result["errors"] = errors[-3:]
@@ -68,7 +69,7 @@ def main():
             clocks = ", ".join("%s %.1f / %.1f%s" % (name.split(".")[-1], achieved, constraint,
                                                      "" if achieved >= constraint else " FAIL")
                                for name, (achieved, constraint) in sorted(run["fmax"].items()))
-            lines.append("| %d | %d | %d | %d | %d | %d | %d | %s |" % (
+            lines.append("| %d | %d | %d | %d | %d | %d | %s | %s |" % (
                 seed, run["exit"], use["TRELLIS_COMB"]["used"], use["TRELLIS_FF"]["used"],
                 use["DP16KD"]["used"], use["MULT18X18D"]["used"], run["hold_violations"], clocks))
             if run["exit"] != 0 or run["problems"]:
