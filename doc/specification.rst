@@ -955,8 +955,10 @@ the domain and is timed with it.
 Pins and banks
 --------------
 
-The shell keeps the same pins, I/O standards and placement in every
-variant. The PHYs and the oscillator are on the left side at 2.5 V and the
+The shell keeps the same pins and I/O standards in every variant and is
+synthesized once for all of them. Its placement is not yet locked across
+variants, because nextpnr 0.11 aborts in placement refinement when the
+shell's cells are bound before the core is placed. The PHYs and the oscillator are on the left side at 2.5 V and the
 SDRAM on the right side at 3.3 V.
 
 ====== ====== ====== ========== ===========================================

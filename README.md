@@ -85,17 +85,23 @@ records are in `runs/`.
 | Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
 | Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
 | Synthesis, both variants | packs for the device: highway 51,497 LUT4, 118 DP16KD, 124 MULT18X18D | `make pack-check` at commit fb201ed |
-| Place and route at full size | see below | |
+| Place and route at full size, highway seed 1 | routed; sys 62.1, pillar 52.8, conv 73.0 MHz against 125, 70, 90 | `runs/pnr-full-size.md`, netlist of commit 3b6089b |
 | Timing closure | not met | |
 
 Known issues:
 
-- Full-chip timing is not met. Placement estimates give sys 57 MHz,
-  pillar 44 MHz and conv 62 MHz against 125, 70 and 90 MHz, although every
-  unit alone reaches or nearly reaches a third above its clock. Routing of
-  the first full-size runs did not converge with either router within the
-  session (router1 stalled near 140,000 unrouted arcs, router2 near 13,500
-  overused wires).
+- Full-chip timing is not met: sys 62.1 MHz, pillar 52.8 MHz, conv
+  73.0 MHz and port 2's receive clock 95.3 MHz against 125, 70, 90 and
+  125 MHz on highway seed 1, although every unit alone reaches or nearly
+  reaches a third above its clock. The worst paths are the domain resets
+  (one flip-flop driving 2,300 to 3,700 loads across the die, into the
+  crossings' shared asynchronous resets), the sweep assembler's one-cycle
+  timer comparisons, and the SDRAM port handshakes reaching the convolution
+  combinationally across the die. Four of twelve cross-clock delays exceed
+  the shorter clock period, all of them resets entering a crossing.
+- The shell's placement is not locked across variants: nextpnr 0.11 aborts
+  in placement refinement when the shell's cells are bound before placing
+  the core, so each run places the shell afresh.
 - Units alone: the SDRAM controller's sys clock reaches 140-145 MHz and the
   gigabit port's and register bus's sys paths from block RAM 163-166 MHz,
   against the 166 MHz target (a third above 125 MHz). Yosys maps ECP5 block
