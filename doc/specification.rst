@@ -948,9 +948,10 @@ report gives one maximum for each ordered pair of clocks, which is compared
 with the bound of the pair. The bound covers what each kind relies on: the
 Gray pointers and the memory read of a FIFO, the held word of a handshake,
 which must settle before the request has passed the destination's two
-synchronizer flops, and the buffer number read with the grid pulse. Only the
-asynchronous assertion of a reset is not timed. Its release is a path inside
-the domain and is timed with it.
+synchronizer flops, and the buffer number read with the grid pulse. Note
+that nextpnr also times a reset that enters a crossing's shared asynchronous
+reset from the other domain, as a path to the reset pin, so those paths fall
+under the same bound.
 
 Pins and banks
 --------------
