@@ -85,20 +85,24 @@ records are in `runs/`.
 | Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
 | Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
 | Synthesis, both variants | packs for the device: highway 51,497 LUT4, 118 DP16KD, 124 MULT18X18D | `make pack-check` at commit fb201ed |
-| Place and route at full size, highway seed 1 | routed; sys 62.1, pillar 52.8, conv 73.0 MHz against 125, 70, 90 | `runs/pnr-full-size.md`, netlist of commit 3b6089b |
+| Place and route at full size | highway seed 1 and surround seeds 1, 2, 4 routed; the other four runs and highway+ did not converge | `runs/pnr-full-size.md`, netlists of commit 3b6089b |
+| Best clocks after routing | sys 93.7, pillar 56.8, conv 79.2 MHz against 125, 70, 90 | surround seeds 1 and 4 |
 | Timing closure | not met | |
 
 Known issues:
 
-- Full-chip timing is not met: sys 62.1 MHz, pillar 52.8 MHz, conv
-  73.0 MHz and port 2's receive clock 95.3 MHz against 125, 70, 90 and
-  125 MHz on highway seed 1, although every unit alone reaches or nearly
+- Full-chip timing is not met on any routed run: sys 62-94 MHz, pillar
+  53-57 MHz, conv 73-79 MHz and the receive clocks 95-132 MHz against 125,
+  70, 90 and 125 MHz, so no bitstream was packed. Every unit alone reaches or nearly
   reaches a third above its clock. The worst paths are the domain resets
   (one flip-flop driving 2,300 to 3,700 loads across the die, into the
   crossings' shared asynchronous resets), the sweep assembler's one-cycle
   timer comparisons, and the SDRAM port handshakes reaching the convolution
   combinationally across the die. Four of twelve cross-clock delays exceed
   the shorter clock period, all of them resets entering a crossing.
+- Routing does not converge on every seed: of the first nine full-size runs,
+  router2 routed four and its overuse turned and rose on the other five
+  (including highway+ seed 1), which were stopped after 45 to 50 minutes.
 - The shell's placement is not locked across variants: nextpnr 0.11 aborts
   in placement refinement when the shell's cells are bound before placing
   the core, so each run places the shell afresh.
@@ -125,5 +129,6 @@ Known issues:
   per-window SDRAM busy cycles, the netlist smoke test over a whole case
   (the gate-level simulation runs at about 0.01 ms a second), and the
   crossing-delay check on a routed design.
-- CI takes about 45 minutes, over the 20 minutes it aims at, mostly in the
-  top-level cases (3.5 to 8 minutes each under Verilator).
+- CI takes about 30 minutes in a clean clone (commit 1ae179e, with place
+  and route running beside it), over the 20 minutes it aims at, mostly in
+  the top-level cases (3.5 to 8 minutes each under Verilator).

@@ -54,6 +54,32 @@ The next steps follow from these paths: a registered reset tree per domain with 
 registered boundaries on the SDRAM ports, the assembler's comparisons computed a cycle ahead, and placement
 regions for the port logic along the left edge.
 
+## All runs
+
+Eight runs went side by side, each on one core, with the machine also running the CI cases. Four routed.
+The other four, and highway+ seed 1, were stopped by hand after 45 to 50 minutes because router2's overuse had
+turned and was rising; none of them gives a timing figure.
+
+| Variant | Seed | Routed | sys | pillar | conv | rgmii0 | rgmii1 | rgmii2 | Crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| highway | 1 | yes | 62.1 | 52.8 | 73.0 | 132.4 | 128.3 | 95.3 | 4 of 12 |
+| highway | 2 | no: 730 overused wires at iteration 33, 2,694 at 63 | | | | | | | |
+| highway | 3 | no: 101 at iteration 54, 5,852 at 125 | | | | | | | |
+| highway | 4 | no: 3,104 at iteration 22, 10,965 at 36 | | | | | | | |
+| highway+ | 1 | no: 4,386 at iteration 17, 8,883 at 27 | | | | | | | |
+| surround | 1 | yes | 93.7 | 54.5 | 77.5 | 109.1 | 99.9 | 123.7 | 4 of 12 |
+| surround | 2 | yes | 81.2 | 53.5 | 76.2 | 120.4 | 116.6 | 110.1 | 4 of 12 |
+| surround | 3 | no: 344 at iteration 46, 4,287 at 76 | | | | | | | |
+| surround | 4 | yes | 76.3 | 56.8 | 79.2 | 101.7 | 104.5 | 122.9 | 4 of 12 |
+
+Frequencies in MHz against 125 (sys and receive clocks), 70 (pillar) and 90 (conv). Surround uses 53,977
+LUT4 and 45,606 FF with the same block RAMs and multipliers as highway. No run meets any of sys, pillar or
+conv, so no bitstream was packed. On every routed run the four crossings over bound are the same resets
+entering a crossing. That routing converges on some seeds and not on others suggests the static placer leaves
+congested spots; we have not located them yet.
+
+![Surround seed 1 placement](placement-surround.png)
+
 ## Shell placement across variants
 
 The plan locks the shell's placement from one committed file. Binding the shell's 25,392 cells to the BELs of
