@@ -68,7 +68,9 @@ file and starts empty.
 ## Status
 
 What is met and what is open, with the run that gave each figure. Run
-records are in `runs/`.
+records are in `runs/`. The last clean-clone CI run (`.ci/run` with an
+empty HOME, commit 1ae179e) passed all eleven checks; later commits change
+only documents and run records.
 
 | Item | State | Run |
 |---|---|---|
@@ -77,10 +79,10 @@ records are in `runs/`.
 | Full 160,000-point highway sweep, every grid row occupied | bit-exact, last packet 62.5 ms after the final point packet (limit 80 ms) | commit 66b7a54, `runs/full-highway-sweep.md` |
 | Full highway+ sweep, head lost at the close | bit-exact, last packet 67.7 ms after the final point packet | commit 71ea998, `runs/full-highway-sweep.md` |
 | Non-CI cases: more than 8,192 cells, forced close of a third sweep | bit-exact | commit 7ebd2f0, `runs/top-level-cases.md` |
-| Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit` |
-| Reference model tests | 122 pass | `make pytest` |
+| Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit`, clean-clone CI of commit 1ae179e |
+| Reference model tests | 122 pass | `make pytest`, same run |
 | Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
-| Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants` |
+| Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants`, same run |
 | Line coverage of the RTL, three highway cases | 95.2% (bar 90%) | `make coverage` in a clean clone of commit 3b6089b |
 | Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
 | Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
@@ -93,8 +95,8 @@ Known issues:
 
 - Full-chip timing is not met on any routed run: sys 62-94 MHz, pillar
   53-57 MHz, conv 73-79 MHz and the receive clocks 95-132 MHz against 125,
-  70, 90 and 125 MHz, so no bitstream was packed. Every unit alone reaches or nearly
-  reaches a third above its clock. The worst paths are the domain resets
+  70, 90 and 125 MHz, so no bitstream was packed. Every unit alone reaches
+  or nearly reaches a third above its clock. The worst paths are the domain resets
   (one flip-flop driving 2,300 to 3,700 loads across the die, into the
   crossings' shared asynchronous resets), the sweep assembler's one-cycle
   timer comparisons, and the SDRAM port handshakes reaching the convolution
@@ -128,7 +130,7 @@ Known issues:
 - Not yet run: the back-to-back latency case (two closes 49 ms apart),
   per-window SDRAM busy cycles, the netlist smoke test over a whole case
   (the gate-level simulation runs at about 0.01 ms a second), and the
-  crossing-delay check on a routed design.
+  back-to-back and full-length cases on surround.
 - CI takes about 30 minutes in a clean clone (commit 1ae179e, with place
   and route running beside it), over the 20 minutes it aims at, mostly in
   the top-level cases (3.5 to 8 minutes each under Verilator).
