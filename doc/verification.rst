@@ -389,9 +389,10 @@ Run                           Commit  Result
 25 CI cases                   7ebd2f0 all passed bit-exact
 ``full_highway``              66b7a54 passed bit-exact, trailer 62.5 ms
                                       after the final point packet
-``full_highway_plus_lost``            running, no result yet
-``pillar_limit_highway``              not run on the full design
-``long_sweep_highway``                not run on the full design
+``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
+                                      after the final point packet
+``pillar_limit_highway``      7ebd2f0 passed bit-exact
+``long_sweep_highway``        7ebd2f0 passed bit-exact
 Back-to-back latency                  case not written yet
 ============================= ======= =====================================
 
@@ -562,6 +563,10 @@ Command register cleared       passes
 Same, planted WE_n             fails on ``sdram_we_n``, as it must
 ============================== ================================================
 
+The command register's bank and address bits now reset to 0, and the
+four-state run passes on the RTL of commit 3b6089b (and in the clean-clone
+CI run of commit 1ae179e), with the planted copy failing as it must.
+
 The netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
 Both the RTL and the netlist matched 39 register replies and reached the cut
 with the same 2,071 lines outstanding, so the outcomes agree. The cut case
@@ -574,4 +579,7 @@ The crossing check was tried on a routed out-of-context ``cdc_fifo`` with its
 write clock at 125 MHz and its read clock at 70 MHz. Both pairs passed at
 1.42 ns and 1.23 ns against 8.0 ns. Routed again with the clocks at 1,000 and
 900 MHz, both pairs failed against the 1.0 ns bound, and a log cut before
-routing and a log with an unreadable ``Max delay`` line failed too.
+routing and a log with an unreadable ``Max delay`` line failed too. On the
+four routed full-size runs (highway seed 1, surround seeds 1, 2 and 4) it
+finds 8 of 12 cross-clock delays within bound and 4 over it, all of them
+domain resets entering a crossing's shared asynchronous reset.
