@@ -369,7 +369,11 @@ Arithmetic
 ----------
 
 All arithmetic is exact integer arithmetic. ``>>`` is an arithmetic shift
-(floor), ``//`` is floor division.
+(floor), ``//`` is floor division. The ROI test, the floor-based grid index
+from the ROI's lower corner and the per-pillar cap follow "Hardware-Accelerated
+3D LiDAR-Based Object Detection with BEV Spatial Mapping on Embedded FPGA
+Platforms" (sections 3.3.1 to 3.3.3), in integer vehicle units, and its INT8
+scheme (section 3.2) is the affine scale and zero point used here.
 
 Rigid transform. For a head point p = (px, py, pz) in 4 mm units, with R and
 T of the head in the sweep's bank::
