@@ -62,14 +62,15 @@ def main():
     log_path = os.path.join(out, "nextpnr.log")
     with open(log_path, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0:
+    # nextpnr exits 1 on a missed clock, which is a figure, not a failure
+    with open(log_path) as handle:
+        text = handle.read()
+    if result.returncode != 0 and not re.search(r"ERROR: Max frequency for clock", text):
         raise SystemExit("ooc: nextpnr failed (exit %d), see %s" % (result.returncode, log_path))
 
     # achieved figures, from the last timing summary
-    with open(log_path) as handle:
-        text = handle.read()
     found = {}
-    for match in re.finditer(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
+    for match in re.finditer(r"(?:Info|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
                              text):
         found[match.group(1)] = (float(match.group(2)), float(match.group(4)))
     utilization = re.findall(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):\s+(\d+)/", text)
@@ -78,7 +79,8 @@ def main():
         names = [name for name in found if name == port or name.endswith("$" + port) or
                  name.split("$")[0] == port]
         if not names:
-            print("%s: no timing figure for clock %s" % (args.top, port))
+            print("%s: no timing figure for clock %s (no register-to-register path, or a wrong port name)"
+                  % (args.top, port))
             status = 1
             continue
         achieved = found[names[0]][0]
