@@ -1,8 +1,11 @@
-// Asynchronous FIFO with Gray-coded pointers and a shared reset.
-// Either side's reset clears both sides at once through one asynchronous
-// reset, so the pointers never jump while the other side is watching them.
-// Each side then leaves reset on its own clock, and the write side waits
-// until it has seen the read side leave reset before it accepts data.
+// Asynchronous FIFO with Gray-coded pointers and a reset on each side.
+// Each side is reset only by its own domain. A side in reset raises a down
+// level that the other side sees through two flip-flops, and both sides set
+// their pointers to zero, so a reset of either side empties the FIFO. A side
+// takes part again only after it has seen the other side's acknowledge of
+// its down level come and go, and the other side stays closed until it has
+// seen the down level fall, so neither side ever reads a pointer that is
+// still on its way to zero.
 `default_nettype none
 
 module cdc_fifo #(
@@ -29,21 +32,72 @@ module cdc_fifo #(
         to_gray = value ^ (value >> 1);
     endfunction
 
-    // shared reset, released per side
-    wire fifo_arst = wr_rst | rd_rst;
-    wire wr_side_rst;
-    wire rd_side_rst;
+    // Power-up values let the reset handshake start from a known state in a
+    // four-state simulation, where it would otherwise wait on itself.
+    /* verilator lint_off PROCASSINIT */
 
-    reset_sync wr_reset_sync (.clk(wr_clk), .arst(fifo_arst), .rst(wr_side_rst));
-    reset_sync rd_reset_sync (.clk(rd_clk), .arst(fifo_arst), .rst(rd_side_rst));
+    // write side reset handshake
+    reg       wr_down = 1'b1;
+    reg       wr_again = 1'b0;
+    reg [1:0] rd_down_sync = 2'b11;
+    reg       wr_ack = 1'b1;
+    reg       wr_hold = 1'b1;
+    reg [1:0] rd_ack_sync = 2'b11;
 
-    // read side release seen by the write side
-    reg [1:0] rd_alive_sync;
-    always @(posedge wr_clk or posedge fifo_arst) begin
-        if (fifo_arst)
-            rd_alive_sync <= 2'b00;
-        else
-            rd_alive_sync <= {rd_alive_sync[0], ~rd_side_rst};
+    // read side reset handshake
+    reg       rd_down = 1'b1;
+    reg       rd_again = 1'b0;
+    reg [1:0] wr_down_sync = 2'b11;
+    reg       rd_ack = 1'b1;
+    reg       rd_hold = 1'b1;
+    reg [1:0] wr_ack_sync = 2'b11;
+
+    /* verilator lint_on PROCASSINIT */
+
+    wire wr_flush = wr_rst | wr_down | rd_down_sync[1];
+    wire wr_open = ~wr_rst & ~wr_down & ~wr_again & ~rd_ack_sync[1] &
+                   ~rd_down_sync[1] & ~wr_ack & ~wr_hold;
+
+    always @(posedge wr_clk) begin
+        rd_down_sync <= {rd_down_sync[0], rd_down};
+        wr_ack <= rd_down_sync[1];
+        wr_hold <= wr_ack;
+        rd_ack_sync <= {rd_ack_sync[0], rd_ack};
+
+        // A reset that comes while the last release is still on its way
+        // waits for it, so the read side sees every down level rise.
+        if (wr_down) begin
+            if (~wr_rst & rd_ack_sync[1])
+                wr_down <= 1'b0;
+        end else if (~rd_ack_sync[1]) begin
+            if (wr_rst | wr_again)
+                wr_down <= 1'b1;
+            wr_again <= 1'b0;
+        end else if (wr_rst) begin
+            wr_again <= 1'b1;
+        end
+    end
+
+    wire rd_flush = rd_rst | rd_down | wr_down_sync[1];
+    wire rd_open = ~rd_rst & ~rd_down & ~rd_again & ~wr_ack_sync[1] &
+                   ~wr_down_sync[1] & ~rd_ack & ~rd_hold;
+
+    always @(posedge rd_clk) begin
+        wr_down_sync <= {wr_down_sync[0], wr_down};
+        rd_ack <= wr_down_sync[1];
+        rd_hold <= rd_ack;
+        wr_ack_sync <= {wr_ack_sync[0], wr_ack};
+
+        if (rd_down) begin
+            if (~rd_rst & wr_ack_sync[1])
+                rd_down <= 1'b0;
+        end else if (~wr_ack_sync[1]) begin
+            if (rd_rst | rd_again)
+                rd_down <= 1'b1;
+            rd_again <= 1'b0;
+        end else if (rd_rst) begin
+            rd_again <= 1'b1;
+        end
     end
 
     // storage
@@ -66,7 +120,6 @@ module cdc_fifo #(
     reg  [PW-1:0] rd_gray_meta;
     reg  [PW-1:0] rd_gray_sync;
     wire [PW-1:0] full_pattern = {~rd_gray_sync[PW-1:PW-2], rd_gray_sync[PW-3:0]};
-    wire wr_open = ~wr_side_rst & rd_alive_sync[1];
     wire push = wr_valid & wr_ready;
 
     assign wr_ready = wr_open & ~full;
@@ -77,18 +130,16 @@ module cdc_fifo #(
     end
 
     // the read pointer seen here is a little old, so full is conservative
-    always @(posedge wr_clk or posedge fifo_arst) begin
-        if (fifo_arst) begin
+    always @(posedge wr_clk) begin
+        rd_gray_meta <= rd_gray;
+        rd_gray_sync <= rd_gray_meta;
+        if (wr_flush) begin
             wr_bin <= {PW{1'b0}};
             wr_bin_plus1 <= {{(PW-1){1'b0}}, 1'b1};
             wr_gray <= {PW{1'b0}};
             wr_gray_plus1 <= to_gray({{(PW-1){1'b0}}, 1'b1});
-            full <= 1'b0;
-            rd_gray_meta <= {PW{1'b0}};
-            rd_gray_sync <= {PW{1'b0}};
+            full <= 1'b1;
         end else begin
-            rd_gray_meta <= rd_gray;
-            rd_gray_sync <= rd_gray_meta;
             full <= push ? (wr_gray_plus1 == full_pattern) : (wr_gray == full_pattern);
             if (push) begin
                 wr_bin <= wr_bin_plus1;
@@ -111,7 +162,7 @@ module cdc_fifo #(
     wire [PW-1:0] rd_bin_next = pop ? rd_bin_plus1 : rd_bin;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign rd_valid = ~rd_side_rst & ~empty;
+    assign rd_valid = rd_open & ~empty;
     assign rd_data = read_word;
 
     // The read address runs one entry ahead so the word at the head is
@@ -120,18 +171,16 @@ module cdc_fifo #(
         read_word <= mem[rd_bin_next[DEPTH_LOG2-1:0]];
     end
 
-    always @(posedge rd_clk or posedge fifo_arst) begin
-        if (fifo_arst) begin
+    always @(posedge rd_clk) begin
+        wr_gray_meta <= wr_gray;
+        wr_gray_sync <= wr_gray_meta;
+        if (rd_flush) begin
             rd_bin <= {PW{1'b0}};
             rd_bin_plus1 <= {{(PW-1){1'b0}}, 1'b1};
             rd_gray <= {PW{1'b0}};
             rd_gray_plus1 <= to_gray({{(PW-1){1'b0}}, 1'b1});
             empty <= 1'b1;
-            wr_gray_meta <= {PW{1'b0}};
-            wr_gray_sync <= {PW{1'b0}};
         end else begin
-            wr_gray_meta <= wr_gray;
-            wr_gray_sync <= wr_gray_meta;
             empty <= pop ? (rd_gray_plus1 == wr_gray_sync) : (rd_gray == wr_gray_sync);
             if (pop) begin
                 rd_bin <= rd_bin_plus1;

@@ -1,7 +1,11 @@
 // Four-phase handshake carrying a wide word across clock domains.
 // The word is captured in the source domain and held until the destination
 // has taken it and the acknowledge has returned, so the destination may read
-// the held register directly. Reset works as in cdc_fifo.
+// the held register directly. Each side has its own reset and tells the other
+// through a down level, as in cdc_fifo. A source reset withdraws the request.
+// A destination reset leaves the request and the acknowledge alone, so a word
+// that was offered but not taken is delivered once after the reset, and a
+// word that was taken is never offered again.
 `default_nettype none
 
 module cdc_handshake #(
@@ -20,67 +24,112 @@ module cdc_handshake #(
     output wire [WIDTH-1:0] dst_data
 );
 
-    wire link_arst = src_rst | dst_rst;
-    wire src_side_rst;
-    wire dst_side_rst;
+    // Power-up values let the handshake start from a known state in a
+    // four-state simulation. The acknowledge is never cleared by its own
+    // side's reset, so it needs one.
+    /* verilator lint_off PROCASSINIT */
 
-    reset_sync src_reset_sync (.clk(src_clk), .arst(link_arst), .rst(src_side_rst));
-    reset_sync dst_reset_sync (.clk(dst_clk), .arst(link_arst), .rst(dst_side_rst));
+    // source side reset handshake
+    reg       src_down = 1'b1;
+    reg       src_again = 1'b0;
+    reg [1:0] dst_down_sync = 2'b11;
+    reg       src_ack = 1'b1;
+    reg       src_hold = 1'b1;
+    reg [1:0] dst_ack_sync = 2'b11;
 
-    reg [1:0] dst_alive_sync;
-    always @(posedge src_clk or posedge link_arst) begin
-        if (link_arst)
-            dst_alive_sync <= 2'b00;
-        else
-            dst_alive_sync <= {dst_alive_sync[0], ~dst_side_rst};
+    // destination side reset handshake
+    reg       dst_down = 1'b1;
+    reg       dst_again = 1'b0;
+    reg [1:0] src_down_sync = 2'b11;
+    reg       dst_ack = 1'b1;
+    reg       dst_hold = 1'b1;
+    reg [1:0] src_ack_sync = 2'b11;
+
+    // transfer
+    reg             request = 1'b0;
+    reg [1:0]       acknowledge_sync = 2'b00;
+    reg             acknowledge = 1'b0;
+    reg [1:0]       request_sync = 2'b00;
+
+    /* verilator lint_on PROCASSINIT */
+
+    wire src_flush = src_rst | src_down;
+    wire src_open = ~src_rst & ~src_down & ~src_again & ~dst_ack_sync[1] &
+                    ~dst_down_sync[1] & ~src_ack & ~src_hold;
+
+    always @(posedge src_clk) begin
+        dst_down_sync <= {dst_down_sync[0], dst_down};
+        src_ack <= dst_down_sync[1];
+        src_hold <= src_ack;
+        dst_ack_sync <= {dst_ack_sync[0], dst_ack};
+
+        // A reset during the last release waits for it to be seen.
+        if (src_down) begin
+            if (~src_rst & dst_ack_sync[1])
+                src_down <= 1'b0;
+        end else if (~dst_ack_sync[1]) begin
+            if (src_rst | src_again)
+                src_down <= 1'b1;
+            src_again <= 1'b0;
+        end else if (src_rst) begin
+            src_again <= 1'b1;
+        end
     end
 
-    reg             acknowledge;
-    reg [1:0]       request_sync;
+    wire dst_open = ~dst_rst & ~dst_down & ~dst_again & ~src_ack_sync[1] &
+                    ~src_down_sync[1] & ~dst_ack & ~dst_hold;
 
-    // source side
-    reg             request;
+    always @(posedge dst_clk) begin
+        src_down_sync <= {src_down_sync[0], src_down};
+        dst_ack <= src_down_sync[1];
+        dst_hold <= dst_ack;
+        src_ack_sync <= {src_ack_sync[0], src_ack};
+
+        if (dst_down) begin
+            if (~dst_rst & src_ack_sync[1])
+                dst_down <= 1'b0;
+        end else if (~src_ack_sync[1]) begin
+            if (dst_rst | dst_again)
+                dst_down <= 1'b1;
+            dst_again <= 1'b0;
+        end else if (dst_rst) begin
+            dst_again <= 1'b1;
+        end
+    end
+
+    // source
     reg [WIDTH-1:0] held;
-    reg [1:0]       ack_sync;
-    wire            ack_seen = ack_sync[1];
+    wire            acknowledge_seen = acknowledge_sync[1];
 
-    assign src_ready = ~src_side_rst & dst_alive_sync[1] & ~request & ~ack_seen;
+    assign src_ready = src_open & ~request & ~acknowledge_seen;
 
     always @(posedge src_clk) begin
         if (src_valid & src_ready)
             held <= src_data;
     end
 
-    always @(posedge src_clk or posedge link_arst) begin
-        if (link_arst) begin
+    always @(posedge src_clk) begin
+        acknowledge_sync <= {acknowledge_sync[0], acknowledge};
+        if (src_flush)
             request <= 1'b0;
-            ack_sync <= 2'b00;
-        end else begin
-            ack_sync <= {ack_sync[0], acknowledge};
-            if (src_valid & src_ready)
-                request <= 1'b1;
-            else if (ack_seen)
-                request <= 1'b0;
-        end
+        else if (src_valid & src_ready)
+            request <= 1'b1;
+        else if (acknowledge_seen)
+            request <= 1'b0;
     end
 
-    // destination side
-    wire      request_seen = request_sync[1];
+    // destination
+    wire request_seen = request_sync[1];
 
-    assign dst_valid = ~dst_side_rst & request_seen & ~acknowledge;
+    assign dst_valid = dst_open & request_seen & ~acknowledge;
     assign dst_data = held;
 
-    always @(posedge dst_clk or posedge link_arst) begin
-        if (link_arst) begin
+    always @(posedge dst_clk) begin
+        request_sync <= {request_sync[0], request};
+        if (dst_valid & dst_ready)
+            acknowledge <= 1'b1;
+        else if (~request_seen)
             acknowledge <= 1'b0;
-            request_sync <= 2'b00;
-        end else begin
-            request_sync <= {request_sync[0], request};
-            if (dst_valid & dst_ready)
-                acknowledge <= 1'b1;
-            else if (~request_seen)
-                acknowledge <= 1'b0;
-        end
     end
 
 endmodule

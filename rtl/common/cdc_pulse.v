@@ -1,4 +1,4 @@
-// Single-cycle event crossing by toggle. Reset works as in cdc_fifo.
+// Single-cycle event crossing by toggle, with a reset on each side as in cdc_fifo
 `default_nettype none
 
 module cdc_pulse (
@@ -10,30 +10,90 @@ module cdc_pulse (
     output wire dst_pulse
 );
 
-    wire link_arst = src_rst | dst_rst;
-    wire src_side_rst;
-    wire dst_side_rst;
+    // Power-up values let the reset handshake start from a known state in a
+    // four-state simulation, where it would otherwise wait on itself.
+    /* verilator lint_off PROCASSINIT */
 
-    reset_sync src_reset_sync (.clk(src_clk), .arst(link_arst), .rst(src_side_rst));
-    reset_sync dst_reset_sync (.clk(dst_clk), .arst(link_arst), .rst(dst_side_rst));
+    // source side reset handshake
+    reg       src_down = 1'b1;
+    reg       src_again = 1'b0;
+    reg [1:0] dst_down_sync = 2'b11;
+    reg       src_ack = 1'b1;
+    reg       src_hold = 1'b1;
+    reg [1:0] dst_ack_sync = 2'b11;
+
+    // destination side reset handshake
+    reg       dst_down = 1'b1;
+    reg       dst_again = 1'b0;
+    reg [1:0] src_down_sync = 2'b11;
+    reg       dst_ack = 1'b1;
+    reg       dst_hold = 1'b1;
+    reg [1:0] src_ack_sync = 2'b11;
+
+    /* verilator lint_on PROCASSINIT */
 
     reg toggle;
-    always @(posedge src_clk or posedge link_arst) begin
-        if (link_arst)
+
+    // The toggle is cleared only once the destination has seen the source
+    // go down, and the source is released a cycle later, so clearing it
+    // never reaches an open destination as an event.
+    wire src_open = ~src_rst & ~src_down & ~src_again & ~dst_ack_sync[1] &
+                    ~dst_down_sync[1] & ~src_ack & ~src_hold;
+
+    always @(posedge src_clk) begin
+        dst_down_sync <= {dst_down_sync[0], dst_down};
+        src_ack <= dst_down_sync[1];
+        src_hold <= src_ack;
+        dst_ack_sync <= {dst_ack_sync[0], dst_ack};
+
+        if (src_down) begin
+            if (~src_rst & dst_ack_sync[1] & ~toggle)
+                src_down <= 1'b0;
+        end else if (~dst_ack_sync[1]) begin
+            if (src_rst | src_again)
+                src_down <= 1'b1;
+            src_again <= 1'b0;
+        end else if (src_rst) begin
+            src_again <= 1'b1;
+        end
+
+        if (src_down & dst_ack_sync[1])
             toggle <= 1'b0;
-        else if (src_pulse & ~src_side_rst)
+        else if (src_pulse & src_open)
             toggle <= ~toggle;
     end
 
-    reg [2:0] toggle_sync;
-    always @(posedge dst_clk or posedge link_arst) begin
-        if (link_arst)
-            toggle_sync <= 3'b000;
-        else
-            toggle_sync <= {toggle_sync[1:0], toggle};
+    // The destination stays closed for two cycles after the source's down
+    // level falls, which covers the one cycle of skew between that level's
+    // synchronizer and the toggle's.
+    wire dst_open = ~dst_rst & ~dst_down & ~dst_again & ~src_ack_sync[1] &
+                    ~src_down_sync[1] & ~dst_ack & ~dst_hold;
+
+    always @(posedge dst_clk) begin
+        src_down_sync <= {src_down_sync[0], src_down};
+        dst_ack <= src_down_sync[1];
+        dst_hold <= dst_ack;
+        src_ack_sync <= {src_ack_sync[0], src_ack};
+
+        if (dst_down) begin
+            if (~dst_rst & src_ack_sync[1])
+                dst_down <= 1'b0;
+        end else if (~src_ack_sync[1]) begin
+            if (dst_rst | dst_again)
+                dst_down <= 1'b1;
+            dst_again <= 1'b0;
+        end else if (dst_rst) begin
+            dst_again <= 1'b1;
+        end
     end
 
-    assign dst_pulse = ~dst_side_rst & (toggle_sync[2] ^ toggle_sync[1]);
+    // an edge that arrives while closed is absorbed
+    reg [2:0] toggle_sync;
+
+    always @(posedge dst_clk)
+        toggle_sync <= {toggle_sync[1:0], toggle};
+
+    assign dst_pulse = dst_open & (toggle_sync[2] ^ toggle_sync[1]);
 
 `ifndef SYNTHESIS
     // Events closer than 8 destination cycles can merge in the synchronizer.
@@ -57,7 +117,7 @@ module cdc_pulse (
     end
 
     always @(posedge src_clk) begin
-        if (src_pulse & ~src_side_rst) begin
+        if (src_pulse & src_open) begin
             if (destination_period > 0.0 &&
                 $realtime - last_event < 7.0 * destination_period)
                 $error("cdc_pulse: events %0.1f destination cycles apart",

@@ -5,13 +5,19 @@ out=${BUILD_DIR:-$root/build/common}
 passed=0
 failed=0
 
+# build NAME [DIR [RTL...]]: one testbench, against the library or a planted copy
 build() {
-    mkdir -p "$out/$1"
-    rm -f "$out/$1/obj/sim"
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --top-module "$1" -Mdir "$out/$1/obj" -o sim \
-        "$root/tb/unit/common/$1.sv" "$root"/rtl/common/*.v > "$out/$1/build.log" 2>&1 && return 0
-    cat "$out/$1/build.log"
-    echo "$1: build failed"
+    name=$1
+    dir=$out/${2:-$1}
+    shift
+    [ $# -gt 0 ] && shift
+    [ $# -gt 0 ] || set -- "$root"/rtl/common/*.v
+    mkdir -p "$dir"
+    rm -f "$dir/obj/sim"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --top-module "$name" -Mdir "$dir/obj" -o sim \
+        "$root/tb/unit/common/$name.sv" "$@" > "$dir/build.log" 2>&1 && return 0
+    cat "$dir/build.log"
+    echo "$name: build failed"
     failed=$((failed + 1))
     return 1
 }
@@ -49,7 +55,9 @@ ratios="8.0,14.286 7.1,31.3 8.0,8.0 14.286,11.112 29.7,6.3 10.0,10.012"
 
 # FIFO
 if build tb_cdc_fifo; then
-    simulate tb_cdc_fifo default
+    for ratio in $ratios; do
+        simulate tb_cdc_fifo "${ratio%,*}_${ratio#*,}" +wr_period="${ratio%,*}" +rd_period="${ratio#*,}"
+    done
 fi
 
 # handshake
@@ -83,6 +91,46 @@ if build tb_cdc_pulse; then
         fi
     done
 fi
+
+# Planted faults, each of which its testbench must catch: the FIFO's read
+# side ignores a write side reset, the handshake's source drops its request
+# on a destination reset, and the pulse crossing keeps an edge that arrived
+# while it was closed.
+plant() {
+    name=$1
+    file=$2
+    pattern=$3
+    dir=$out/plant_$name
+    mkdir -p "$dir"
+    sed "$pattern" "$root/rtl/common/$file" > "$dir/$file"
+    if cmp -s "$root/rtl/common/$file" "$dir/$file"; then
+        echo "$name plant: did not apply to $file"
+        failed=$((failed + 1))
+        return
+    fi
+    rtl=""
+    for source in "$root"/rtl/common/*.v; do
+        [ "$(basename "$source")" = "$file" ] || rtl="$rtl $source"
+    done
+    build "$name" "plant_$name" "$dir/$file" $rtl || return
+    "$dir/obj/sim" +verilator+error+limit+1000000 > "$dir/run.log" 2>&1
+    result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/run.log" | tail -n 1)
+    set -- $result
+    if [ -n "$result" ] && [ "$3" -gt 0 ]; then
+        echo "$name plant: caught, $3 checks failed"
+        passed=$((passed + 1))
+    else
+        echo "$name plant: not caught (${result:-no result line})"
+        failed=$((failed + 1))
+    fi
+}
+
+plant tb_cdc_fifo cdc_fifo.v \
+    's/^    wire rd_flush = rd_rst | rd_down | wr_down_sync\[1\];$/    wire rd_flush = rd_rst | rd_down;/'
+plant tb_cdc_handshake cdc_handshake.v \
+    's/^    wire src_flush = src_rst | src_down;$/    wire src_flush = src_rst | src_down | dst_down_sync[1];/'
+plant tb_cdc_pulse cdc_pulse.v \
+    's/^        toggle_sync <= {toggle_sync\[1:0\], toggle};$/        toggle_sync <= {dst_open ? toggle_sync[1] : toggle_sync[2], toggle_sync[0], toggle};/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -1,4 +1,5 @@
-// Random traffic through cdc_handshake, with resets of each side in mid-traffic
+// Random traffic through cdc_handshake, with one-sided and two-sided resets at
+// random times against a scoreboard
 `timescale 1ns/1ps
 module tb_cdc_handshake;
     localparam WIDTH = 48;
@@ -41,99 +42,107 @@ module tb_cdc_handshake;
     bit traffic = 0;
     int offer_percent = 80, ready_percent = 80;
 
-    // words accepted by the source and not yet delivered
-    logic [WIDTH-1:0] outstanding[$];
-    int               delivered = 0;
+    // The link holds at most one word. It is withdrawn by a source reset, and
+    // a destination reset leaves it in place.
+    bit               held = 0;
+    bit               withdrawn = 0;
+    bit               over_dst_reset = 0;
+    logic [WIDTH-1:0] held_word;
+    realtime          withdraw_time;
+    realtime          window;
 
-    // word offered in the first cycle after a reset
-    logic [15:0] probe_sequence;
-    bit          probe_pending = 0;
+    int accepted = 0, delivered = 0;
+    int withdrawals = 0, late_deliveries = 0, kept = 0, kept_delivered = 0;
 
     // source
     // The low 16 bits of every word are its sequence number, the rest is random.
-    bit dst_reset_seen = 0;
-
     always @(posedge src_clk) begin
         if (src_valid && src_ready) begin
-            outstanding.push_back(src_data);
+            if (src_rst)
+                fail("word accepted during the source's reset");
+            if (held && !withdrawn)
+                fail($sformatf("word %h lost without a source reset", held_word));
+            held = 1;
+            withdrawn = 0;
+            over_dst_reset = 0;
+            held_word = src_data;
+            accepted++;
             src_data <= {$urandom(), src_data[15:0] + 16'd1};
         end
 
         src_rst <= src_reset_request;
-        dst_reset_seen <= dst_rst;
 
-        if (src_reset_request) begin
+        // a word is offered in the first cycle after every source reset
+        if (src_reset_request)
             src_valid <= 0;
-        end else if (src_rst) begin
+        else if (src_rst)
             src_valid <= 1;
-            probe_sequence = src_data[15:0];
-            probe_pending = 1;
-        end else if (dst_reset_seen && !dst_rst) begin
-            src_valid <= 1;
-            probe_sequence = src_data[15:0];
-            probe_pending = 1;
-        end else if (!src_valid || src_ready) begin
-            src_valid <= traffic && (dst_rst || $urandom_range(99) < offer_percent);
+        else if (!src_valid || src_ready)
+            src_valid <= traffic && ($urandom_range(99) < offer_percent);
+    end
+
+    always @(posedge src_rst) begin
+        if (held && !withdrawn) begin
+            withdrawn = 1;
+            withdraw_time = $realtime;
+            withdrawals++;
+        end
+    end
+
+    always @(posedge dst_rst) begin
+        if (held && !withdrawn && !over_dst_reset) begin
+            over_dst_reset = 1;
+            kept++;
         end
     end
 
     // destination and scoreboard
-    logic [WIDTH-1:0] expected;
-    bit               waiting = 0;
-    logic [WIDTH-1:0] waiting_word;
-    int               resets = 0;
-    int               waiting_resets;
+    logic [WIDTH-1:0] offered_word;
+    bit               offered = 0;
+    realtime          last_reset = 0.0;
 
     always @(posedge dst_clk) begin
         dst_rst <= dst_reset_request;
-        dst_ready <= $urandom_range(99) < ready_percent;
+        dst_ready <= dst_reset_request ? 1'b1 : ($urandom_range(99) < ready_percent);
 
         if (dst_valid && dst_ready) begin
             delivered++;
-            if (outstanding.size() == 0) begin
-                fail($sformatf("word %h delivered with nothing outstanding", dst_data));
+            if (dst_rst)
+                fail("word delivered during the destination's reset");
+            if (!held) begin
+                fail($sformatf("word %h delivered with nothing held", dst_data));
+            end else if (dst_data !== held_word) begin
+                fail($sformatf("word %h delivered, expected %h", dst_data, held_word));
+            end else if (withdrawn && $realtime > withdraw_time + window) begin
+                fail($sformatf("word %h delivered after its source reset", dst_data));
             end else begin
-                expected = outstanding.pop_front();
-                if (dst_data === expected)
-                    passed++;
-                else
-                    fail($sformatf("word %h delivered, expected %h", dst_data, expected));
-            end
-            if (probe_pending && dst_data[15:0] == probe_sequence) begin
-                probe_pending = 0;
                 passed++;
+                if (withdrawn)
+                    late_deliveries++;
+                if (over_dst_reset)
+                    kept_delivered++;
             end
+            held = 0;
+            withdrawn = 0;
         end
 
-        // an offered word stays until taken
-        if (waiting && resets == waiting_resets && !(dst_valid && dst_data === waiting_word))
-            fail($sformatf("word %h withdrawn before it was taken", waiting_word));
-        waiting = dst_valid && !dst_ready;
-        waiting_word = dst_data;
-        waiting_resets = resets;
+        // an offered word stays until taken or until a reset has crossed
+        if (offered && $realtime > last_reset + window && !(dst_valid && dst_data === offered_word))
+            fail($sformatf("word %h withdrawn before it was taken", offered_word));
+        offered = dst_valid && !dst_ready;
+        offered_word = dst_data;
     end
 
-    // A reset empties the link. Queue flushing waits for the reset to rise,
-    // which is after every clocked process of that edge has sampled.
-    int lost_to_src_reset = 0, lost_to_dst_reset = 0;
+    always @(posedge src_rst or posedge dst_rst)
+        last_reset = $realtime;
 
-    always @(posedge src_rst or posedge dst_rst) begin
-        if (outstanding.size() != 0) begin
-            if (src_rst)
-                lost_to_src_reset++;
-            else
-                lost_to_dst_reset++;
-        end
-        outstanding.delete();
-        resets++;
-    end
+    // the source must refuse soon after the destination went into reset
+    int dst_reset_age = 0;
 
-    // both outputs low during either reset
-    bit reset_leak = 0;
-
-    always @(src_clk or dst_clk) begin
-        if ((src_rst || dst_rst) && (src_ready || dst_valid))
-            reset_leak = 1;
+    always @(posedge src_clk) begin
+        dst_reset_age <= dst_rst ? dst_reset_age + 1 : 0;
+        if (dst_reset_age > 3 + int'(3.0 * dst_period / src_period) && src_ready)
+            fail("source ready while the destination has been in reset for a while");
     end
 
     // helpers
@@ -145,93 +154,135 @@ module tb_cdc_handshake;
         repeat (count) @(negedge dst_clk);
     endtask
 
-    task automatic run_words(int count, int offer, int ready);
+    task automatic run_words(int count);
         int target;
-        offer_percent = offer;
-        ready_percent = ready;
         target = delivered + count;
         for (int i = 0; i < 400 * count && delivered < target; i++)
             dst_cycles(1);
         if (delivered < target)
             fail($sformatf("only %0d of %0d words delivered at %0d%% offer, %0d%% ready",
-                           count - (target - delivered), count, offer, ready));
+                           count - (target - delivered), count, offer_percent, ready_percent));
     endtask
 
-    task automatic wait_probe;
-        for (int i = 0; i < 400 && probe_pending; i++)
-            dst_cycles(1);
-        if (probe_pending) begin
-            fail($sformatf("word %0d offered in the first cycle after reset never delivered", probe_sequence));
-            probe_pending = 0;
-        end
-    endtask
+    // One reset of either side, or of both. A second reset of the same side
+    // may follow shortly, while the first one's release is still crossing.
+    // Some resets come right after a transfer.
+    int resets_done = 0, double_resets = 0;
 
-    task automatic check_reset_window(string side);
-        if (reset_leak)
-            fail($sformatf("src_ready or dst_valid high during %s reset", side));
-        else
-            passed++;
-        reset_leak = 0;
+    task automatic reset_round(int kind);
+        int length;
+        length = $urandom_range(0, 3) == 0 ? 1 : $urandom_range(2, 30);
+        case (kind)
+            0: begin
+                @(negedge src_clk) src_reset_request = 1;
+                src_cycles(length);
+                @(negedge src_clk) src_reset_request = 0;
+                if ($urandom_range(0, 2) == 0) begin
+                    src_cycles($urandom_range(1, 8));
+                    @(negedge src_clk) src_reset_request = 1;
+                    src_cycles($urandom_range(1, 4));
+                    @(negedge src_clk) src_reset_request = 0;
+                    double_resets++;
+                end
+            end
+            1: begin
+                @(negedge dst_clk) dst_reset_request = 1;
+                dst_cycles(length);
+                @(negedge dst_clk) dst_reset_request = 0;
+                if ($urandom_range(0, 2) == 0) begin
+                    dst_cycles($urandom_range(1, 8));
+                    @(negedge dst_clk) dst_reset_request = 1;
+                    dst_cycles($urandom_range(1, 4));
+                    @(negedge dst_clk) dst_reset_request = 0;
+                    double_resets++;
+                end
+            end
+            // a destination reset in the cycle after a delivery
+            2: begin
+                @(posedge dst_clk iff (dst_valid && dst_ready));
+                @(negedge dst_clk) dst_reset_request = 1;
+                dst_cycles(length);
+                @(negedge dst_clk) dst_reset_request = 0;
+            end
+            // a source reset in the cycle after an accept
+            3: begin
+                @(posedge src_clk iff (src_valid && src_ready));
+                @(negedge src_clk) src_reset_request = 1;
+                src_cycles(length);
+                @(negedge src_clk) src_reset_request = 0;
+            end
+            default: begin
+                fork
+                    begin
+                        @(negedge src_clk) src_reset_request = 1;
+                        src_cycles(length);
+                        @(negedge src_clk) src_reset_request = 0;
+                    end
+                    begin
+                        dst_cycles($urandom_range(0, 3));
+                        @(negedge dst_clk) dst_reset_request = 1;
+                        dst_cycles(length);
+                        @(negedge dst_clk) dst_reset_request = 0;
+                    end
+                join
+            end
+        endcase
+        resets_done++;
     endtask
 
     initial begin
+        int rounds = 200;
+        void'($value$plusargs("rounds=%d", rounds));
+        // a source reset reaches the destination within one source and
+        // three destination cycles
+        window = src_period + 3.0 * dst_period + 0.1;
+
         // start-up reset
-        src_cycles(20);
-        dst_cycles(20);
+        src_cycles(10);
+        dst_cycles(10);
         @(negedge src_clk) src_reset_request = 0;
         @(negedge dst_clk) dst_reset_request = 0;
         traffic = 1;
-        wait_probe();
-        check_reset_window("start-up");
 
         // traffic mixes
-        run_words(400, 100, 100);
-        run_words(300, 90, 20);
-        run_words(300, 20, 90);
-        run_words(300, 50, 50);
-        run_words(100, 100, 5);
+        offer_percent = 100; ready_percent = 100; run_words(300);
+        offer_percent = 90;  ready_percent = 20;  run_words(200);
+        offer_percent = 20;  ready_percent = 90;  run_words(200);
 
-        // resets in mid-traffic
-        for (int round = 0; round < 40; round++) begin
-            offer_percent = 90;
-            ready_percent = $urandom_range(40, 100);
-            if (round % 2 == 0) begin
-                src_cycles($urandom_range(0, 40));
-                @(negedge src_clk) src_reset_request = 1;
-                src_cycles($urandom_range(16, 30));
-                @(negedge src_clk) src_reset_request = 0;
-                wait_probe();
-                check_reset_window("source");
-            end else begin
-                dst_cycles($urandom_range(0, 40));
-                @(negedge dst_clk) dst_reset_request = 1;
-                dst_cycles($urandom_range(16, 30));
-                @(negedge dst_clk) dst_reset_request = 0;
-                wait_probe();
-                check_reset_window("destination");
-            end
-            run_words(20, 90, ready_percent);
+        // Resets at random times in mid-traffic. A slow consumer leaves words
+        // waiting at the destination when its reset comes.
+        for (int round = 0; round < rounds; round++) begin
+            offer_percent = $urandom_range(30, 100);
+            ready_percent = $urandom_range(0, 1) == 0 ? $urandom_range(2, 10) : $urandom_range(30, 100);
+            if ($urandom_range(0, 1) == 0)
+                src_cycles($urandom_range(0, 60));
+            else
+                dst_cycles($urandom_range(0, 60));
+            reset_round(round % 5 == 4 ? 4 : $urandom_range(0, 3));
+            ready_percent = $urandom_range(30, 100);
+            run_words(10);
         end
 
         // drain
         traffic = 0;
-        for (int i = 0; i < 2000 && (src_valid || outstanding.size() != 0); i++)
-            dst_cycles(1);
-        if (src_valid || outstanding.size() != 0)
-            fail($sformatf("%0d words still outstanding at the end", outstanding.size() + src_valid));
-
-        // the resets must have caught words in flight
-        if (lost_to_src_reset == 0)
-            fail("no source reset hit a word in flight");
-        else
-            passed++;
-        if (lost_to_dst_reset == 0)
-            fail("no destination reset hit a word in flight");
+        ready_percent = 100;
+        dst_cycles(200);
+        if (held && !withdrawn)
+            fail($sformatf("word %h never delivered", held_word));
         else
             passed++;
 
-        $display("periods %0.3f/%0.3f ns: %0d words delivered, in flight at reset %0d source, %0d destination",
-                 src_period, dst_period, delivered, lost_to_src_reset, lost_to_dst_reset);
+        // the resets must have met words in flight
+        if (withdrawals == 0 || kept_delivered == 0)
+            fail($sformatf("%0d words withdrawn by source resets, %0d delivered after a destination reset",
+                           withdrawals, kept_delivered));
+        else
+            passed++;
+
+        $display("periods %0.3f/%0.3f ns: %0d words accepted, %0d delivered, %0d resets (%0d double)",
+                 src_period, dst_period, accepted, delivered, resets_done, double_resets);
+        $display("source resets withdrew %0d words (%0d delivered before the reset crossed), destination resets kept %0d (%0d delivered after)",
+                 withdrawals, late_deliveries, kept, kept_delivered);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

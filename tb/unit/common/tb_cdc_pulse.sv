@@ -1,4 +1,5 @@
-// Events through cdc_pulse across unrelated clocks
+// Events through cdc_pulse across unrelated clocks, with one-sided and
+// two-sided resets at random times against a scoreboard
 `timescale 1ns/1ps
 module tb_cdc_pulse;
     realtime src_period = 8.0;
@@ -38,92 +39,94 @@ module tb_cdc_pulse;
     bit      src_reset_request = 1, dst_reset_request = 1;
     bit      traffic = 0;
     bit      close_events = 0;
-    bit      probe_after_reset = 0;
     realtime minimum_gap;
+
+    // reset history, as intervals from rise to fall
+    realtime reset_rise[$];
+    realtime reset_fall[$];
+    int      src_resets = 0, dst_resets = 0;
+
+    always @(posedge src_rst or posedge dst_rst) begin
+        if (reset_rise.size() == 0 || reset_fall[reset_fall.size() - 1] < 1.0e17) begin
+            reset_rise.push_back($realtime);
+            reset_fall.push_back(1.0e18);
+        end
+    end
+
+    always @(negedge src_rst or negedge dst_rst) begin
+        if (!src_rst && !dst_rst && reset_rise.size() != 0)
+            reset_fall[reset_rise.size() - 1] = $realtime;
+    end
+
+    // An event may be lost when it comes during a reset, while the link is
+    // still closed after one, or when a reset comes before it arrives.
+    realtime reopen_slack;
+
+    function automatic bit excused(realtime event_time);
+        for (int i = reset_rise.size() - 1; i >= 0; i--) begin
+            if (reset_fall[i] + reopen_slack < event_time)
+                return 0;
+            if (reset_rise[i] <= event_time + latency_limit)
+                return 1;
+        end
+        return 0;
+    endfunction
 
     // event source
     // An event is taken at the edge after src_pulse rises, and its time is
-    // that edge. Events taken while either reset is high must never arrive.
+    // that edge.
     realtime outstanding[$];
     realtime last_event = -1.0e9;
-    realtime probe_time;
-    bit      probe_next = 0, probe_pending = 0;
-    bit      dst_reset_seen = 0;
-    int      sent = 0, sent_in_src_reset = 0, sent_in_dst_reset = 0;
-    int      probes = 0, probes_delivered = 0;
+    int      sent = 0, sent_in_reset = 0;
+    bit      probe = 0;
 
     always @(posedge src_clk) begin
         if (src_pulse) begin
             last_event = $realtime;
-            if (src_rst)
-                sent_in_src_reset++;
-            else if (dst_rst)
-                sent_in_dst_reset++;
-            else if (probe_next) begin
-                probe_time = $realtime;
-                probe_pending = 1;
-                probes++;
-            end else begin
-                sent++;
-                if (!close_events)
-                    outstanding.push_back($realtime);
-            end
-            probe_next = 0;
+            sent++;
+            if (src_rst || dst_rst)
+                sent_in_reset++;
+            if (!close_events)
+                outstanding.push_back($realtime);
         end
 
         src_rst <= src_reset_request;
-        dst_reset_seen <= dst_rst;
 
+        // an event in the first cycle after every source reset
         src_pulse <= 0;
-        if (probe_after_reset && !src_reset_request && (src_rst || (dst_reset_seen && !dst_rst))) begin
+        if (probe && src_rst && !src_reset_request)
             src_pulse <= 1;
-            probe_next = 1;
-        end else if (traffic && $realtime + src_period - last_event >= minimum_gap) begin
+        else if (traffic && $realtime + src_period - last_event >= minimum_gap)
             src_pulse <= close_events || $urandom_range(1) == 1;
-        end
     end
 
     // destination and scoreboard
     // Events are at least eight destination cycles apart, so each pulse
     // belongs to the oldest outstanding event.
-    realtime taken;
-    int      delivered = 0;
+    int delivered = 0, lost = 0;
 
     always @(posedge dst_clk) begin
         dst_rst <= dst_reset_request;
 
-        if (dst_pulse && !close_events) begin
-            if (probe_pending && $realtime - probe_time > dst_period) begin
-                probe_pending = 0;
-                probes_delivered++;
-            end else if (outstanding.size() == 0) begin
-                fail("pulse with no event outstanding");
-            end else begin
-                taken = outstanding.pop_front();
-                delivered++;
-                if ($realtime - taken <= latency_limit)
-                    passed++;
-                else
-                    fail($sformatf("event taken at %0.3f ns arrived late", taken));
-            end
-        end
-
         while (outstanding.size() != 0 && $realtime - outstanding[0] > latency_limit) begin
-            fail($sformatf("event taken at %0.3f ns lost", outstanding[0]));
+            if (excused(outstanding[0]))
+                lost++;
+            else
+                fail($sformatf("event taken at %0.3f ns lost", outstanding[0]));
             void'(outstanding.pop_front());
         end
-        if (probe_pending && $realtime - probe_time > latency_limit)
-            probe_pending = 0;
-    end
 
-    // A reset drops the events in flight. Flushing waits for the reset to
-    // rise, which is after every clocked process of that edge has sampled.
-    int flushed = 0;
-
-    always @(posedge src_rst or posedge dst_rst) begin
-        flushed += outstanding.size();
-        outstanding.delete();
-        probe_pending = 0;
+        if (dst_pulse && !close_events) begin
+            if (dst_rst)
+                fail("pulse during the destination's reset");
+            if (outstanding.size() == 0) begin
+                fail("pulse with no event outstanding");
+            end else begin
+                void'(outstanding.pop_front());
+                delivered++;
+                passed++;
+            end
+        end
     end
 
     // helpers
@@ -151,33 +154,55 @@ module tb_cdc_pulse;
         src_cycles(16);
     endtask
 
-    // Traffic stops nine destination cycles before a reset ends, so the probe
-    // after it keeps the legal spacing.
-    task automatic reset_side(bit source, bit probe);
-        if (source) begin
-            src_cycles($urandom_range(0, 40));
-            @(negedge src_clk) src_reset_request = 1;
-            src_cycles($urandom_range(16, 30));
-            traffic = 0;
-            dst_cycles(9);
-            probe_after_reset = probe;
-            @(negedge src_clk) src_reset_request = 0;
+    // One reset of either side, or of both, with events running throughout.
+    // A second reset of the same side may follow while the first one's
+    // release is still crossing.
+    int double_resets = 0;
+
+    task automatic reset_round(int kind);
+        int length;
+        length = $urandom_range(0, 3) == 0 ? 1 : $urandom_range(2, 30);
+        if (kind == 0 || kind == 2) begin
+            src_resets++;
+            fork
+                begin
+                    @(negedge src_clk) src_reset_request = 1;
+                    src_cycles(length);
+                    @(negedge src_clk) src_reset_request = 0;
+                end
+                if (kind == 2) begin
+                    dst_resets++;
+                    dst_cycles($urandom_range(0, 3));
+                    @(negedge dst_clk) dst_reset_request = 1;
+                    dst_cycles(length);
+                    @(negedge dst_clk) dst_reset_request = 0;
+                end
+            join
         end else begin
-            dst_cycles($urandom_range(0, 40));
+            dst_resets++;
             @(negedge dst_clk) dst_reset_request = 1;
-            dst_cycles($urandom_range(16, 30));
-            traffic = 0;
-            dst_cycles(9);
-            probe_after_reset = probe;
+            dst_cycles(length);
             @(negedge dst_clk) dst_reset_request = 0;
         end
-        dst_cycles(1);
-        src_cycles(2);
-        probe_after_reset = 0;
-        settle();
+        if (kind != 2 && $urandom_range(0, 2) == 0) begin
+            double_resets++;
+            if (kind == 0) begin
+                src_cycles($urandom_range(1, 8));
+                @(negedge src_clk) src_reset_request = 1;
+                src_cycles($urandom_range(1, 4));
+                @(negedge src_clk) src_reset_request = 0;
+            end else begin
+                dst_cycles($urandom_range(1, 8));
+                @(negedge dst_clk) dst_reset_request = 1;
+                dst_cycles($urandom_range(1, 4));
+                @(negedge dst_clk) dst_reset_request = 0;
+            end
+        end
     endtask
 
     initial begin
+        int rounds = 150;
+        void'($value$plusargs("rounds=%d", rounds));
         close_events = $test$plusargs("close");
 
         // start-up reset
@@ -202,31 +227,33 @@ module tb_cdc_pulse;
                      src_period, dst_period, sent, $ceil(minimum_gap / src_period) * src_period);
         end else begin
             minimum_gap = 8 * dst_period;
+            reopen_slack = 12.0 * (src_period + dst_period);
             run_events(600);
 
-            // resets with events in flight and during the reset
-            for (int round = 0; round < 24; round++) begin
+            // resets at random times with events in flight
+            for (int round = 0; round < rounds; round++) begin
                 traffic = 1;
-                reset_side(round % 2 == 0, round % 4 >= 2);
+                probe = $urandom_range(0, 1);
+                if ($urandom_range(0, 1) == 0)
+                    src_cycles($urandom_range(0, 60));
+                else
+                    dst_cycles($urandom_range(0, 60));
+                reset_round(round % 5 == 4 ? 2 : $urandom_range(0, 1));
                 run_events(10);
             end
             settle();
+            dst_cycles(10);
 
             if (outstanding.size() != 0)
                 fail($sformatf("%0d events outstanding at the end", outstanding.size()));
-            if (sent_in_src_reset == 0)
-                fail("no event sent during a source reset");
-            else
-                passed++;
-            if (sent_in_dst_reset == 0)
-                fail("no event sent during a destination reset");
+            if (sent_in_reset == 0 || lost == 0)
+                fail($sformatf("%0d events sent during resets, %0d lost", sent_in_reset, lost));
             else
                 passed++;
 
-            $display("periods %0.3f/%0.3f ns: %0d events delivered, %0d sent during resets, %0d in flight at reset",
-                     src_period, dst_period, delivered, sent_in_src_reset + sent_in_dst_reset, flushed);
-            $display("events in the first source cycle after a reset: %0d of %0d delivered",
-                     probes_delivered, probes);
+            $display("periods %0.3f/%0.3f ns: %0d events delivered, %0d sent during resets, %0d lost to resets",
+                     src_period, dst_period, delivered, sent_in_reset, lost);
+            $display("%0d source and %0d destination resets, %0d double", src_resets, dst_resets, double_resets);
         end
 
         $display("%0d passed, %0d failed", passed, failed);
