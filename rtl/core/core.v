@@ -153,8 +153,37 @@ module core #(
     assign p0_rdata_ready = 1'b1;
     wire unused_staging_reads = p0_rdata_valid | (|p0_rdata) | (|grid_state0) | (|grid_state1);
 
+    // local reset copies, one per unit and domain
+    wire staging_sys_rst;
+    wire staging_pillar_rst;
+    wire regdec_rst;
+    wire pillar_params_rst;
+    wire assembler_rst;
+    wire builder0_rst;
+    wire builder1_rst;
+    wire encoder_rst;
+    wire grid_ctrl_rst;
+    wire conv_conv_rst;
+    wire conv_pillar_rst;
+    wire packetizer_sys_rst;
+    wire packetizer_conv_rst;
+
+    reset_local staging_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(staging_sys_rst));
+    reset_local staging_pillar_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(staging_pillar_rst));
+    reset_local regdec_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(regdec_rst));
+    reset_local pillar_params_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(pillar_params_rst));
+    reset_local assembler_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(assembler_rst));
+    reset_local builder0_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(builder0_rst));
+    reset_local builder1_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(builder1_rst));
+    reset_local encoder_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(encoder_rst));
+    reset_local grid_ctrl_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(grid_ctrl_rst));
+    reset_local conv_conv_reset (.clk(conv_clk), .domain_rst(conv_rst), .rst(conv_conv_rst));
+    reset_local conv_pillar_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(conv_pillar_rst));
+    reset_local packetizer_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(packetizer_sys_rst));
+    reset_local packetizer_conv_reset (.clk(conv_clk), .domain_rst(conv_rst), .rst(packetizer_conv_rst));
+
     staging staging_inst (
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .pillar_clk(pillar_clk), .pillar_rst(pillar_rst),
+        .sys_clk(sys_clk), .sys_rst(staging_sys_rst), .pillar_clk(pillar_clk), .pillar_rst(staging_pillar_rst),
         .head0_valid(head0_valid), .head0_ready(head0_ready), .head0_data(head0_data),
         .head0_last(head0_last), .head0_len(head0_len),
         .head1_valid(head1_valid), .head1_ready(head1_ready), .head1_data(head1_data),
@@ -176,7 +205,7 @@ module core #(
     wire [2:0]  unit_err;
 
     regdec regdec_inst (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(regdec_rst),
         .reg_stb(preg_stb), .reg_addr(preg_addr[15:8]),
         .reg_ack(preg_ack), .reg_rdata(preg_rdata), .reg_err(preg_err),
         .unit_stb(unit_stb), .unit_ack(unit_ack), .unit_rdata(unit_rdata), .unit_err(unit_err)
@@ -187,7 +216,7 @@ module core #(
     wire [191:0] roi;
 
     pillar_params pillar_params_inst (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(pillar_params_rst),
         .reg_stb(unit_stb[1]), .reg_we(preg_we), .reg_addr(preg_addr), .reg_wdata(preg_wdata),
         .reg_bank(preg_bank), .reg_ack(unit_ack[1]), .reg_rdata(unit_rdata[63:32]), .reg_err(unit_err[1]),
         .extrinsics0(extrinsics0), .extrinsics1(extrinsics1), .roi(roi)
@@ -211,7 +240,7 @@ module core #(
     wire [255:0] sweep_data;
 
     assembler assembler_inst (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(assembler_rst),
         .desc0_valid(desc0_valid), .desc0_ready(desc0_ready), .desc0_data(desc0_data), .desc0_ts(desc0_ts),
         .desc1_valid(desc1_valid), .desc1_ready(desc1_ready), .desc1_data(desc1_data), .desc1_ts(desc1_ts),
         .work0_valid(work0_valid), .work0_ready(work0_ready), .work0_kind(work0_kind),
@@ -252,7 +281,7 @@ module core #(
     wire         maps_clean;
 
     builder #(.HEAD(0), .VARIANT(VARIANT)) builder0 (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(builder0_rst),
         .work_valid(work0_valid), .work_ready(work0_ready), .work_kind(work0_kind),
         .work_slot(work0_slot), .work_count(work0_count), .work_bank(work0_bank),
         .slot_free(slot_free0),
@@ -268,7 +297,7 @@ module core #(
     );
 
     builder #(.HEAD(1), .VARIANT(VARIANT)) builder1 (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(builder1_rst),
         .work_valid(work1_valid), .work_ready(work1_ready), .work_kind(work1_kind),
         .work_slot(work1_slot), .work_count(work1_count), .work_bank(work1_bank),
         .slot_free(slot_free1),
@@ -301,7 +330,7 @@ module core #(
     wire [1057:0] enc_data;
 
     encoder #(.VARIANT(VARIANT)) encoder_inst (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(encoder_rst),
         .reg_stb(unit_stb[2]), .reg_we(preg_we), .reg_addr(preg_addr), .reg_wdata(preg_wdata),
         .reg_bank(preg_bank), .reg_ack(unit_ack[2]), .reg_rdata(unit_rdata[95:64]), .reg_err(unit_err[2]),
         .roi_b0(roi[95:0]), .roi_b1(roi[191:96]),
@@ -333,7 +362,7 @@ module core #(
     );
 
     grid_ctrl #(.VARIANT(VARIANT)) grid_ctrl_inst (
-        .clk(pillar_clk), .rst(pillar_rst),
+        .clk(pillar_clk), .rst(grid_ctrl_rst),
         .grid_take(grid_take), .grid_ready(grid_ready), .grid_buf(grid_buf),
         .row_mark(row_mark), .row_mark_buf(row_mark_buf), .row_mark_row(row_mark_row),
         .handoff(grid_handoff), .handoff_buf(grid_handoff_buf),
@@ -358,7 +387,7 @@ module core #(
     wire         px_end;
 
     conv #(.VARIANT(VARIANT)) conv_inst (
-        .conv_clk(conv_clk), .conv_rst(conv_rst), .pillar_clk(pillar_clk), .pillar_rst(pillar_rst),
+        .conv_clk(conv_clk), .conv_rst(conv_conv_rst), .pillar_clk(pillar_clk), .pillar_rst(conv_pillar_rst),
         .enc_valid(enc_valid), .enc_ready(enc_ready), .enc_data(enc_data),
         .grid_done(grid_done), .grid_done_buf(grid_done_buf),
         .conv_accept(conv_accept), .conv_accept_bank(conv_accept_bank),
@@ -374,7 +403,7 @@ module core #(
     );
 
     packetizer packetizer_inst (
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .conv_clk(conv_clk), .conv_rst(conv_rst),
+        .sys_clk(sys_clk), .sys_rst(packetizer_sys_rst), .conv_clk(conv_clk), .conv_rst(packetizer_conv_rst),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data),
         .px_valid(px_valid), .px_ready(px_ready), .px_data(px_data), .px_end(px_end),
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data), .out_last(out_last),

@@ -62,6 +62,23 @@ module gige_port #(
 
     reset_sync rx_reset (.clk(rx_clk), .arst(rx_arst), .rst(rx_rst));
 
+    // local reset copies
+    wire receive_rst;
+    wire crossing_rx_rst;
+    wire crossing_sys_rst;
+    wire rx_store_rst;
+    wire tx_store_rst;
+    wire transmit_rst;
+    wire link_rst;
+
+    reset_local #(.ASYNC(1)) receive_reset (.clk(rx_clk), .domain_rst(rx_rst), .rst(receive_rst));
+    reset_local #(.ASYNC(1)) crossing_rx_reset (.clk(rx_clk), .domain_rst(rx_rst), .rst(crossing_rx_rst));
+    reset_local crossing_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(crossing_sys_rst));
+    reset_local rx_store_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(rx_store_rst));
+    reset_local tx_store_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(tx_store_rst));
+    reset_local transmit_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(transmit_rst));
+    reset_local link_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(link_rst));
+
     wire [79:0] rx_address;
 
     cdc_sync #(.WIDTH(80)) address_sync (.clk(rx_clk), .d({local_mac, local_ip}), .q(rx_address));
@@ -74,7 +91,7 @@ module gige_port #(
     wire        activity;
 
     mac_rx #(.UDP_PORT(RX_UDP_PORT)) receive (
-        .clk(rx_clk), .rst(rx_rst),
+        .clk(rx_clk), .rst(receive_rst),
         .rx_byte(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er),
         .local_mac(rx_address[79:32]), .local_ip(rx_address[31:0]),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
@@ -87,9 +104,9 @@ module gige_port #(
     wire [34:0] sys_rec_data;
 
     cdc_fifo #(.WIDTH(35), .DEPTH_LOG2(4)) rx_crossing (
-        .wr_clk(rx_clk), .wr_rst(rx_rst),
+        .wr_clk(rx_clk), .wr_rst(crossing_rx_rst),
         .wr_valid(rec_valid), .wr_ready(rec_ready), .wr_data(rec_data),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(crossing_sys_rst),
         .rd_valid(sys_rec_valid), .rd_ready(sys_rec_ready), .rd_data(sys_rec_data)
     );
 
@@ -99,7 +116,7 @@ module gige_port #(
     wire [31:0] arp_ip;
 
     udp_rx_buffer rx_store (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(rx_store_rst),
         .rec_valid(sys_rec_valid), .rec_ready(sys_rec_ready), .rec_data(sys_rec_data),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last),
         .rx_len(rx_len), .rx_src_mac(rx_src_mac), .rx_src_ip(rx_src_ip), .rx_src_port(rx_src_port),
@@ -115,7 +132,7 @@ module gige_port #(
     wire        tx_en;
 
     udp_tx_buffer tx_store (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(tx_store_rst),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last),
         .tx_len(tx_len), .tx_dst_mac(tx_dst_mac), .tx_dst_ip(tx_dst_ip),
         .tx_dst_port(tx_dst_port), .tx_src_port(tx_src_port),
@@ -123,7 +140,7 @@ module gige_port #(
     );
 
     mac_tx transmit (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(transmit_rst),
         .local_mac(local_mac), .local_ip(local_ip),
         .q_valid(tq_valid), .q_ready(tq_ready), .q_data(tq_data),
         .arp_seen(arp_seen), .arp_mac(arp_mac), .arp_ip(arp_ip),
@@ -148,7 +165,7 @@ module gige_port #(
     reg [25:0] activity_timer;
 
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
+        if (link_rst) begin
             edge_history <= 2'b00;
             alive_timer <= 11'h7FF;
             activity_timer <= 26'h3FF_FFFF;

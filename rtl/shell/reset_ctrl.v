@@ -24,21 +24,42 @@ module reset_ctrl #(
 );
 
     // Every domain reset is asserted from sys_rst, so a sys reset from the
-    // pin, PLL A or the soft pulse reaches every domain.
-    wire sys_arst = ~rst_n | ~pll_a_locked | soft_sys_reset;
-    wire pillar_arst = sys_rst | ~pll_b_locked | soft_reset[3];
-    wire conv_arst = sys_rst | ~pll_b_locked | soft_reset[4];
-    wire conv_hard_arst = sys_rst | ~pll_b_locked;
+    // pin, PLL A or the soft pulse reaches every domain. The sys requests for
+    // the other domains are registered, so that no gate sits in front of an
+    // asynchronous reset pin, and set at once by sys_rst.
+    reg [2:0] rx_request;
+    reg       pillar_request;
+    reg       conv_request;
+    reg       conv_hard_request;
 
-    assign rx0_arst = sys_rst | soft_reset[0];
-    assign rx1_arst = sys_rst | soft_reset[1];
-    assign rx2_arst = sys_rst | soft_reset[2];
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst) begin
+            rx_request <= 3'b111;
+            pillar_request <= 1'b1;
+            conv_request <= 1'b1;
+            conv_hard_request <= 1'b1;
+        end else begin
+            rx_request <= soft_reset[2:0];
+            pillar_request <= soft_reset[3];
+            conv_request <= soft_reset[4];
+            conv_hard_request <= 1'b0;
+        end
+    end
+
+    wire sys_arst = ~rst_n | ~pll_a_locked | soft_sys_reset;
+    wire pillar_arst = pillar_request | ~pll_b_locked;
+    wire conv_arst = conv_request | ~pll_b_locked;
+    wire conv_hard_arst = conv_hard_request | ~pll_b_locked;
+
+    assign rx0_arst = rx_request[0];
+    assign rx1_arst = rx_request[1];
+    assign rx2_arst = rx_request[2];
 
     // release per domain, then hold
     wire [3:0] domain_clk = {conv_clk, conv_clk, pillar_clk, sys_clk};
     wire [3:0] domain_arst = {conv_hard_arst, conv_arst, pillar_arst, sys_arst};
     wire [3:0] released;
-    // The sys reset also asserts the other domains' resets asynchronously,
+    // The sys reset also sets the other domains' requests asynchronously,
     // so it is both a synchronous reset and an asynchronous one by design.
     /* verilator lint_off SYNCASYNCNET */
     reg  [3:0] holding;

@@ -244,6 +244,27 @@ module shell (
         .in_reset(in_reset)
     );
 
+    // local reset copies for the shell's own units
+    wire tx_mux_rst;
+    wire mdio_rst;
+    wire sdram_sys_rst;
+    wire sdram_p0_rst;
+    wire sdram_p1_rst;
+    wire sdram_p2_rst;
+    wire sdram_p3_rst;
+    wire sdram_p4_rst;
+    wire sdram_p5_rst;
+
+    reset_local tx_mux_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(tx_mux_rst));
+    reset_local mdio_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(mdio_rst));
+    reset_local sdram_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(sdram_sys_rst));
+    reset_local sdram_p0_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(sdram_p0_rst));
+    reset_local sdram_p1_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(sdram_p1_rst));
+    reset_local sdram_p2_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(sdram_p2_rst));
+    reset_local sdram_p3_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(sdram_p3_rst));
+    reset_local sdram_p4_reset (.clk(conv_clk), .domain_rst(conv_rst), .rst(sdram_p4_rst));
+    reset_local sdram_p5_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(sdram_p5_rst));
+
     // gigabit ports
     wire [95:0] local_ip;
     wire [2:0]  rx_good;
@@ -476,7 +497,7 @@ module shell (
 
     tx_mux tx_mux (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(tx_mux_rst),
         .reply_valid(reply_valid),
         .reply_ready(reply_ready),
         .reply_data(reply_data),
@@ -507,7 +528,7 @@ module shell (
 
     mdio_master mdio_master (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(mdio_rst),
         .start(mdio_start),
         .read(mdio_read),
         .phy(mdio_phy),
@@ -529,10 +550,10 @@ module shell (
         .READ_CAPTURE(4)
     ) sdram_ctrl (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sdram_sys_rst),
         .sdram_clk_phase(sdram_clk_phase),
         .p0_clk(sys_clk),
-        .p0_rst(sys_rst),
+        .p0_rst(sdram_p0_rst),
         .p0_req_valid(p0_req_valid),
         .p0_req_ready(p0_req_ready),
         .p0_req_write(p0_req_write),
@@ -546,7 +567,7 @@ module shell (
         .p0_rdata(p0_rdata),
         .p0_wack(p0_wack),
         .p1_clk(pillar_clk),
-        .p1_rst(pillar_rst),
+        .p1_rst(sdram_p1_rst),
         .p1_req_valid(p1_req_valid),
         .p1_req_ready(p1_req_ready),
         .p1_req_write(p1_req_write),
@@ -560,7 +581,7 @@ module shell (
         .p1_rdata(p1_rdata),
         .p1_wack(p1_wack),
         .p2_clk(pillar_clk),
-        .p2_rst(pillar_rst),
+        .p2_rst(sdram_p2_rst),
         .p2_req_valid(p2_req_valid),
         .p2_req_ready(p2_req_ready),
         .p2_req_write(p2_req_write),
@@ -574,7 +595,7 @@ module shell (
         .p2_rdata(p2_rdata),
         .p2_wack(p2_wack),
         .p3_clk(pillar_clk),
-        .p3_rst(pillar_rst),
+        .p3_rst(sdram_p3_rst),
         .p3_req_valid(p3_req_valid),
         .p3_req_ready(p3_req_ready),
         .p3_req_write(p3_req_write),
@@ -588,7 +609,7 @@ module shell (
         .p3_rdata(p3_rdata),
         .p3_wack(p3_wack),
         .p4_clk(conv_clk),
-        .p4_rst(conv_rst),
+        .p4_rst(sdram_p4_rst),
         .p4_req_valid(p4_req_valid),
         .p4_req_ready(p4_req_ready),
         .p4_req_write(p4_req_write),
@@ -602,7 +623,7 @@ module shell (
         .p4_rdata(p4_rdata),
         .p4_wack(p4_wack),
         .p5_clk(pillar_clk),
-        .p5_rst(pillar_rst),
+        .p5_rst(sdram_p5_rst),
         .p5_req_valid(p5_req_valid),
         .p5_req_ready(p5_req_ready),
         .p5_req_write(p5_req_write),
