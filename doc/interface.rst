@@ -201,12 +201,14 @@ bank. Reads of a banked table read the write bank, locked or not.
 Soft resets
 ~~~~~~~~~~~
 
-A write to ``SOFT_RESET`` sets bits 4:0 at once, and each domain stays in
-reset while its bit is 1. The reply is sent only once STATUS bits 4:0 equal
-the written bits, which takes at most 255 sys cycles (2 us), so the next
-command never finds a domain halfway into or out of reset. A domain that
-cannot follow, such as one whose PLL has lost lock, gets its reply after the
-255 cycles all the same.
+A write to ``SOFT_RESET`` sets bits 4:0 at once. Each domain stays in reset
+while its bit is 1, except rx2, whose bit clears itself after 128 sys cycles
+(1.02 us). The reply is sent only once bit 2 has cleared and STATUS bits 4:0
+equal the register's bits, so the next command never finds a domain halfway
+into or out of reset. For example, writing 0x0000_000C holds pillar in reset
+and pulses rx2, and the reply comes about 131 sys cycles later, with pillar
+still held and rx2 out of reset again. A domain that cannot follow, such as one whose PLL has lost
+lock, gets its reply after 511 sys cycles (4.1 us) all the same.
 
 Bit 8 asks for a sys reset. Its write is answered with status 0 like any
 other. The reset follows once the register bus has been idle for 16,384 sys
@@ -216,9 +218,11 @@ postpones the reset, but one that arrives as the reset happens is lost with
 its reply. A sys reset resets every domain and the register file (see
 Resets in the specification).
 
-Writing bit 2 holds port 2's own receiver in reset. No further command can
-arrive to clear it, so the register bus stays locked out until ``rst_n`` is
-pulled or PLL A loses lock.
+Writing bit 2 resets port 2's own receiver for the 128 cycles only. A
+command that arrives on port 2 during that pulse is lost without a reply,
+and the controller should wait for the reply to the write before it sends
+the next command. No value written to ``SOFT_RESET`` locks out the register
+bus.
 
 STATUS bits 3 to 5 show whether pillar, conv and sys are in reset, two sys
 cycles late. Bits 0 to 2 show the reset requested for rx0 to rx2, not the
@@ -311,9 +315,11 @@ Where requests meet
        about 18 us.
    * - A register access and a reset of its domain.
      - An access into a domain in reset gets status 2 without being sent. An
-       access caught in flight by the reset also gets status 2. Because a
-       ``SOFT_RESET`` write completes only once STATUS shows the new state,
-       the first access after it is served normally.
+       access caught in flight by the reset also gets status 2, and a request
+       that the domain had not yet taken is withdrawn, so it is never
+       executed after the reset. Because a ``SOFT_RESET`` write completes
+       only once STATUS shows the new state, the first access after it is
+       served normally.
    * - An ``MDIO`` write while an access is running.
      - The write waits for the running access to end and then starts its
        own.

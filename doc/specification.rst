@@ -203,7 +203,9 @@ Address  Access Name                Meaning
 0x0001   R      GRID                rows in bits 15:0, columns in bits 31:16
 0x0002   RW     SOFT_RESET          bit 0 rx0, 1 rx1, 2 rx2, 3 pillar, 4 conv,
                                     8 sys; a domain is held in reset while its
-                                    bit is 1 (bit 8 is a pulse and reads 0)
+                                    bit is 1, except that bit 2 resets rx2
+                                    for 128 sys cycles and clears itself
+                                    (bits 2 and 8 read 0)
 0x0003   R      STATUS              bits 5:0 domain in reset (rx0, rx1, rx2,
                                     pillar, conv, sys), bit 8 bank 0 locked,
                                     bit 9 bank 1 locked, bits 18:16 link up of
@@ -706,9 +708,17 @@ highway+ with a fully busy convolution, so the default is 46 ms.
 Resets
 ------
 
-Every domain has its own reset. It is asserted asynchronously and released
-on the domain's own clock, and every domain except the rx ones is held in
-reset for at least 16 cycles after the cause ends.
+Every domain has its own reset, a single register in the reset controller.
+It is asserted asynchronously and released on the domain's own clock, and
+every domain except the rx ones is held in reset for at least 16 cycles after
+the cause ends. The domain reset drives no logic directly. Every unit takes
+its own local copy, two flip-flops on the unit's clock, so the copy follows
+the domain reset two cycles later and the domain reset has one load per unit
+instead of thousands. The copies carry keep attributes, so that synthesis
+does not merge the copies of one domain back into one net. In the rx domains
+a copy asserts at once and releases on RXC, because RXC can stop. Only
+control registers take a reset. Datapath registers and memory contents do
+not, and every valid flag in front of them does.
 
 ======== ==================================================================
 Domain   Reset asserted by
@@ -719,9 +729,10 @@ pillar   a sys reset, PLL B out of lock, ``SOFT_RESET`` bit 3
 conv     a sys reset, PLL B out of lock, ``SOFT_RESET`` bit 4
 ======== ==================================================================
 
-Some rules hold for every domain. A crossing refuses transfers while either
-of its sides is in reset and until both sides have seen the other's release.
-No port accepts a transfer while the logic behind it is in reset. A reset of
+Some rules hold for every domain. No port accepts a transfer while the logic
+behind it is in reset. Each side of a crossing is reset only by its own
+domain's local copy, and no two domains' resets meet in one gate (see Clock
+crossings for the handshake between the sides). A reset of
 an SDRAM client's domain advances that port's epoch, and the controller
 drops the port's queued requests and every read word and acknowledgement of
 the old epoch, so nothing reaches a client that it did not ask for since the
@@ -734,11 +745,14 @@ meanwhile are lost without being counted, and a frame cut by either reset
 edge is dropped. No sweep is aborted. A head's lost packets show up as
 missing packets of its sweep, or the head is declared lost if the reset
 lasts longer than ``LOST_TIMEOUT``. The transmit side of the port runs in
-sys and keeps working. Holding rx2 in reset stops the register bus from
-receiving commands, and because only a command can clear the bit, the bus
-stays locked out until a sys reset from ``rst_n`` or from PLL A. The STATUS
-bits of rx0 to rx2 show the requested reset rather than the port's release,
-which happens on RXC and needs that clock running.
+sys and keeps working. Ports 0 and 1 stay in reset while their
+``SOFT_RESET`` bit is 1. Port 2 carries the register bus, so holding it
+would leave no way to send the command that clears the bit. Its soft reset
+therefore lasts 128 sys cycles (1.02 us), after which bit 2 clears itself,
+and no value written to ``SOFT_RESET`` locks out the bus. The reply to the write is sent after the
+pulse has ended, so a command sent after that reply reaches a receiver out
+of reset. The STATUS bits of rx0 to rx2 show the requested reset rather
+than the port's release, which happens on RXC and needs that clock running.
 
 A reset of pillar aborts every system sweep that the convolution has not
 yet taken, and nothing is sent for them. The head sweep state is forgotten,
@@ -748,7 +762,9 @@ in ``RX_DROPPED``. Both grid buffers and all four cell maps are cleared whole
 before they are used again. The timer registers (0x1000 to 0x1002) return to
 their reset values. The aborted sweeps no longer lock their parameter bank.
 The next sweep header has sequence 0 and restart 1. A sweep that the
-convolution has already taken is sent as usual.
+convolution has already taken is sent as usual. The convolution learns of
+the pillar reset through the sweep handshake within one pillar and three
+conv cycles, and a sweep that it takes in that time counts as taken.
 
 A reset of conv cuts off the sweep that the convolution is working on. The
 packetizer stops after the last complete data packet and sends a trailer
@@ -777,7 +793,45 @@ Clock crossings
 Every signal that moves between two domains passes through one of the
 crossings of the common library, except one buffer number that is held
 steady and read when a pulse crossing arrives. The table lists each
-crossing. Port 0 of the
+crossing.
+
+Each side of a cdc_fifo, cdc_handshake or cdc_pulse is reset by its own
+domain alone, and the sides agree on a reset with a four-phase handshake of
+levels. A side in reset raises its down level, which the other side sees
+through two flip-flops and answers with an acknowledge that returns the same
+way. The side drops its down level once its reset is over and it has seen
+the acknowledge, and it takes part again once the acknowledge has fallen.
+The other side flushes its own state while it sees the down level and stays
+closed for two more cycles after the level falls. So a side refuses
+transfers (ready low at a source, valid low at a destination) while it is in
+reset and from the moment it sees the other side down until that side is out
+of reset with its flush done. A reset that comes while the side's previous
+release is still crossing waits for that release, so the other side sees
+every reset, however short. No further reset is needed afterwards.
+
+=============== ==========================================================
+Crossing        A reset of one side
+=============== ==========================================================
+cdc_fifo        Either side empties the FIFO, both pointers return to 0.
+                No word written before the reset is delivered after it,
+                and none is delivered twice or corrupted.
+cdc_handshake   A source reset withdraws a word that the destination has
+                not delivered, and it is never delivered. A destination
+                reset keeps a word that its consumer had not taken, which
+                is delivered exactly once after the reset. A word that was
+                taken before the destination reset is never offered again.
+cdc_pulse       An event may be lost while either side is in reset or
+                closed, but an event is never repeated or invented.
+=============== ==========================================================
+
+The other side learns of a reset two or three of its cycles after the down
+level rises, and until then it still works. A word that a destination
+delivers in that window, at most one source and three destination cycles
+after the source reset, counts as delivered before the reset. Words that a
+FIFO's write side accepts in its window are emptied with the rest. The
+conv-accept link is reset on the conv side only by ``conv_hard``, which
+follows a sys reset or a loss of PLL B and not a conv soft reset, so an
+accept taken just before a conv reset still reaches sys. Port 0 of the
 SDRAM controller is on sys at both ends and crosses nothing. The 90 degree
 and SDRAM clock outputs of PLL A only clock output DDR cells whose inputs
 come from sys registers or are constant, and they are timed with sys.
@@ -952,10 +1006,11 @@ report gives one maximum for each ordered pair of clocks, which is compared
 with the bound of the pair. The bound covers what each kind relies on: the
 Gray pointers and the memory read of a FIFO, the held word of a handshake,
 which must settle before the request has passed the destination's two
-synchronizer flops, and the buffer number read with the grid pulse. Note
-that nextpnr also times a reset that enters a crossing's shared asynchronous
-reset from the other domain, as a path to the reset pin, so those paths fall
-under the same bound.
+synchronizer flops, and the buffer number read with the grid pulse. The down
+levels and acknowledges of the crossings' reset handshakes are level
+crossings through two flip-flops like any other and fall under the same
+bound. No reset of one domain reaches a register of another domain except
+through these synchronizers.
 
 Pins and banks
 --------------

@@ -7,7 +7,8 @@
 `default_nettype none
 
 module regbus #(
-    parameter SYS_RESET_DELAY_LOG2 = 14
+    parameter SYS_RESET_DELAY_LOG2 = 14,
+    parameter RX2_RESET_CYCLES = 128
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
@@ -126,6 +127,25 @@ module regbus #(
     localparam [3:0] ST_SELECT   = 4'd12;
     localparam [3:0] ST_VERIFY   = 4'd13;
 
+    // local reset copies
+    wire command_rst;
+    wire reply_rst;
+    wire banks_sys_rst;
+    wire banks_conv_rst;
+    wire pillar_bridge_sys_rst;
+    wire pillar_bridge_dom_rst;
+    wire conv_bridge_sys_rst;
+    wire conv_bridge_dom_rst;
+
+    reset_local command_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(command_rst));
+    reset_local reply_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(reply_rst));
+    reset_local banks_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(banks_sys_rst));
+    reset_local banks_conv_reset (.clk(conv_clk), .domain_rst(conv_hard_rst), .rst(banks_conv_rst));
+    reset_local pillar_bridge_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(pillar_bridge_sys_rst));
+    reset_local pillar_bridge_dom_reset (.clk(pillar_clk), .domain_rst(pillar_rst), .rst(pillar_bridge_dom_rst));
+    reset_local conv_bridge_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(conv_bridge_sys_rst));
+    reset_local conv_bridge_dom_reset (.clk(conv_clk), .domain_rst(conv_rst), .rst(conv_bridge_dom_rst));
+
     // domains
     wire pillar_down = domain_in_reset[3] | soft_reset[3];
     wire conv_down = domain_in_reset[4] | soft_reset[4];
@@ -140,10 +160,10 @@ module regbus #(
 
     regbus_banks banks (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(banks_sys_rst),
         .pillar_clk(pillar_clk),
         .conv_clk(conv_clk),
-        .conv_hard_rst(conv_hard_rst),
+        .conv_hard_rst(banks_conv_rst),
         .pillar_down(pillar_down),
         .conv_down(conv_down),
         .commit(commit),
@@ -175,7 +195,7 @@ module regbus #(
     reg [7:0]  fail_index;
     reg [31:0] result_data;
     reg [7:0]  result_status;
-    reg [7:0]  settle_count;
+    reg [8:0]  settle_count;
 
     reg  is_read;
     reg  is_write;
@@ -219,7 +239,7 @@ module regbus #(
 
     regbus_bridge pillar_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(pillar_bridge_sys_rst),
         .start(pillar_start),
         .write(is_write),
         .bank(write_bank),
@@ -230,7 +250,7 @@ module regbus #(
         .result(pillar_result),
         .read_data(pillar_read),
         .dom_clk(pillar_clk),
-        .dom_rst(pillar_rst),
+        .dom_rst(pillar_bridge_dom_rst),
         .dom_stb(preg_stb),
         .dom_we(preg_we),
         .dom_addr(preg_addr),
@@ -243,7 +263,7 @@ module regbus #(
 
     regbus_bridge conv_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(conv_bridge_sys_rst),
         .start(conv_start),
         .write(is_write),
         .bank(write_bank),
@@ -254,7 +274,7 @@ module regbus #(
         .result(conv_result),
         .read_data(conv_read),
         .dom_clk(conv_clk),
-        .dom_rst(conv_rst),
+        .dom_rst(conv_bridge_dom_rst),
         .dom_stb(creg_stb),
         .dom_we(creg_we),
         .dom_addr(creg_addr),
@@ -324,7 +344,7 @@ module regbus #(
     integer k;
     always @(posedge sys_clk) begin
         for (k = 0; k < 3; k = k + 1) begin
-            if (sys_rst) begin
+            if (command_rst) begin
                 rx_frames[k] <= 32'd0;
                 rx_errors[k] <= 32'd0;
                 rx_dropped[k] <= 32'd0;
@@ -378,7 +398,7 @@ module regbus #(
         reply_start <= 1'b0;
         soft_sys_reset <= 1'b0;
 
-        if (sys_rst) begin
+        if (command_rst) begin
             state <= ST_HEAD0;
             soft_reset <= 5'd0;
             output_enable <= 1'b0;
@@ -527,7 +547,7 @@ module regbus #(
                         end
                         // An MDIO write waits for the previous access to end
                         // rather than being dropped.
-                        settle_count <= 8'd0;
+                        settle_count <= 9'd0;
                         if (register_page & (address[5:0] == 6'h02))
                             state <= ST_SETTLE;
                         else if (~(register_page & (address[5:0] == 6'h0A) & mdio_busy))
@@ -585,11 +605,15 @@ module regbus #(
 
                 // A SOFT_RESET write completes once the domains show the new
                 // state, so that the next command never meets a domain still
-                // on its way out of reset. A domain that cannot follow, such
-                // as one without its PLL, gives up after 255 cycles.
+                // on its way out of reset. The rx2 bit clears itself after
+                // RX2_RESET_CYCLES, because holding port 2's receiver in reset
+                // would lock out the bus for good. A domain that cannot follow,
+                // such as one without its PLL, gives up after 511 cycles.
                 ST_SETTLE: begin
-                    settle_count <= settle_count + 8'd1;
-                    if ((domain_in_reset[4:0] == soft_reset) | (settle_count == 8'd255))
+                    settle_count <= settle_count + 9'd1;
+                    if (settle_count == RX2_RESET_CYCLES - 1)
+                        soft_reset[2] <= 1'b0;
+                    if (((domain_in_reset[4:0] == soft_reset) & ~soft_reset[2]) | (settle_count == 9'd511))
                         state <= ST_DONE;
                 end
 
@@ -626,7 +650,7 @@ module regbus #(
     // reply sender
     regbus_reply reply (
         .clk(sys_clk),
-        .rst(sys_rst),
+        .rst(reply_rst),
         .start(reply_start),
         .busy(reply_busy),
         .opcode(opcode),

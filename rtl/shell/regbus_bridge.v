@@ -2,7 +2,8 @@
 // A request crosses on one handshake, the domain strobes its slave and the
 // answer returns on a second handshake. While the target domain is in reset
 // the access is not sent, and an access caught in flight by a reset of the
-// domain completes with the reset result instead of waiting for an answer.
+// domain completes with the reset result instead of waiting for an answer
+// and withdraws its request.
 `default_nettype none
 
 module regbus_bridge (
@@ -41,6 +42,7 @@ module regbus_bridge (
     // sys side
     reg [1:0]  sys_state;
     reg [49:0] request_word;
+    reg        withdraw;
 
     wire        request_ready;
     wire        response_valid;
@@ -48,6 +50,7 @@ module regbus_bridge (
 
     always @(posedge sys_clk) begin
         done <= 1'b0;
+        withdraw <= 1'b0;
         if (sys_rst) begin
             sys_state <= SYS_IDLE;
             result <= RESULT_OK;
@@ -84,6 +87,7 @@ module regbus_bridge (
                         result <= RESULT_RESET;
                         read_data <= 32'd0;
                         done <= 1'b1;
+                        withdraw <= 1'b1;
                         sys_state <= SYS_IDLE;
                     end
                 end
@@ -101,9 +105,12 @@ module regbus_bridge (
     reg  [32:0] response_hold;
     wire        response_ready_dom;
 
+    // A destination reset keeps an undelivered request, so an access given
+    // up on a domain reset withdraws its request with a source-side reset,
+    // or it would be executed late and answered into the next access.
     cdc_handshake #(.WIDTH(50)) request_cross (
         .src_clk(sys_clk),
-        .src_rst(sys_rst),
+        .src_rst(sys_rst | withdraw),
         .src_valid(sys_state == SYS_REQUEST),
         .src_ready(request_ready),
         .src_data(request_word),

@@ -168,6 +168,10 @@ module tb_regbus;
     reg [31:0] conv_table [0:32767];
     integer pillar_wait = 0, conv_wait = 0;
     integer pillar_strobes = 0, conv_strobes = 0;
+    integer rx2_high = 0;
+
+    always @(posedge sys_clk)
+        if (rx2_arst) rx2_high = rx2_high + 1;
     integer conv_latency_max = 16;
     reg conv_silent = 0;
 
@@ -677,6 +681,43 @@ module tb_regbus;
               "PLL B loss resets pillar and conv for 16 cycles or more, not sys");
         read_one(32'h4001, value, status);
         check(status == 0, "conv answers again after the PLL returns");
+
+        // conv enters reset after a request has crossed into the handshake but
+        // before conv took it: the request is withdrawn and never executed
+        strobes_before = conv_strobes;
+        fork
+            begin
+                words[0] = {16'd1, 8'h32, 8'h02}; words[1] = 32'h4003; words[2] = 32'h55;
+                send_datagram(3, 11'd12);
+                wait_reply;
+            end
+            begin
+                while (dut.conv_bridge.sys_state != 2'd1) @(posedge sys_clk);
+                pll_b_locked = 0;
+                repeat (30) @(posedge sys_clk);
+                pll_b_locked = 1;
+            end
+        join
+        expect_reply(8'h02, 8'h32, 16'd1, 32'h4003, 8'd2, 8'd0, 0);
+        while (conv_rst || pillar_rst) @(posedge sys_clk);
+        repeat (200) @(posedge sys_clk);
+        check(conv_strobes == strobes_before, "request caught by a conv reset is withdrawn");
+        read_one(32'h4003, value, status);
+        check(status == 0 && value != 32'h55, "withdrawn write never lands");
+
+        // the rx2 soft reset bit pulses and clears itself before the reply,
+        // while rx0 and rx1 stay held until written back
+        rx2_high = 0;
+        write_one(32'h2, 32'h7, status);
+        check(status == 0, "rx soft reset replied");
+        check(rx2_high >= 120 && rx2_high <= 140 && !rx2_arst, "rx2 reset pulsed about 128 cycles and ended before the reply");
+        check(rx0_arst && rx1_arst, "rx0 and rx1 held in reset");
+        read_one(32'h2, value, status);
+        check(value == 32'h3, "SOFT_RESET bit 2 reads 0 afterwards");
+        read_one(32'h3, value, status);
+        check(value[2:0] == 3'b011, "STATUS shows rx0 and rx1 in reset, rx2 out");
+        write_one(32'h2, 32'h0, status);
+        check(status == 0 && !rx0_arst && !rx1_arst, "rx0 and rx1 released");
 
         // silent slave times out as a bad address
         conv_silent = 1;
