@@ -43,6 +43,7 @@ module cdc_fifo #(
     reg       wr_ack = 1'b1;
     reg       wr_hold = 1'b1;
     reg [1:0] rd_ack_sync = 2'b11;
+    reg       wr_closed = 1'b1;
 
     // read side reset handshake
     reg       rd_down = 1'b1;
@@ -51,18 +52,24 @@ module cdc_fifo #(
     reg       rd_ack = 1'b1;
     reg       rd_hold = 1'b1;
     reg [1:0] wr_ack_sync = 2'b11;
+    reg       rd_closed = 1'b1;
 
     /* verilator lint_on PROCASSINIT */
 
+    // The closed flags are registered copies of the handshake state, a
+    // cycle late, so that ready and valid stay one gate deep. A side still
+    // closes in the cycle of its own reset, and a cycle late on the other
+    // side's down level, while its flush already empties the FIFO.
+
     wire wr_flush = wr_rst | wr_down | rd_down_sync[1];
-    wire wr_open = ~wr_rst & ~wr_down & ~wr_again & ~rd_ack_sync[1] &
-                   ~rd_down_sync[1] & ~wr_ack & ~wr_hold;
+    wire wr_open = ~wr_rst & ~wr_closed;
 
     always @(posedge wr_clk) begin
         rd_down_sync <= {rd_down_sync[0], rd_down};
         wr_ack <= rd_down_sync[1];
         wr_hold <= wr_ack;
         rd_ack_sync <= {rd_ack_sync[0], rd_ack};
+        wr_closed <= wr_rst | wr_down | wr_again | rd_ack_sync[1] | rd_down_sync[1] | wr_ack | wr_hold;
 
         // A reset that comes while the last release is still on its way
         // waits for it, so the read side sees every down level rise.
@@ -79,14 +86,14 @@ module cdc_fifo #(
     end
 
     wire rd_flush = rd_rst | rd_down | wr_down_sync[1];
-    wire rd_open = ~rd_rst & ~rd_down & ~rd_again & ~wr_ack_sync[1] &
-                   ~wr_down_sync[1] & ~rd_ack & ~rd_hold;
+    wire rd_open = ~rd_rst & ~rd_closed;
 
     always @(posedge rd_clk) begin
         wr_down_sync <= {wr_down_sync[0], wr_down};
         rd_ack <= wr_down_sync[1];
         rd_hold <= rd_ack;
         wr_ack_sync <= {wr_ack_sync[0], wr_ack};
+        rd_closed <= rd_rst | rd_down | rd_again | wr_ack_sync[1] | wr_down_sync[1] | rd_ack | rd_hold;
 
         if (rd_down) begin
             if (~rd_rst & wr_ack_sync[1])

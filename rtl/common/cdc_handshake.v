@@ -1,11 +1,10 @@
 // Four-phase handshake carrying a wide word across clock domains.
-// The word is captured in the source domain and held until the destination
-// has taken it and the acknowledge has returned, so the destination may read
-// the held register directly. Each side has its own reset and tells the other
-// through a down level, as in cdc_fifo. A source reset withdraws the request.
-// A destination reset leaves the request and the acknowledge alone, so a word
-// that was offered but not taken is delivered once after the reset, and a
-// word that was taken is never offered again.
+// The word is held in the source domain until the acknowledge returns, so
+// the destination reads the held register directly. Each side has its own
+// reset and tells the other through a down level, as in cdc_fifo. A source
+// reset withdraws the request, while a destination reset leaves request and
+// acknowledge alone, so a word offered but not taken is delivered once
+// afterwards and a word already taken is never offered again.
 `default_nettype none
 
 module cdc_handshake #(
@@ -36,6 +35,7 @@ module cdc_handshake #(
     reg       src_ack = 1'b1;
     reg       src_hold = 1'b1;
     reg [1:0] dst_ack_sync = 2'b11;
+    reg       src_closed = 1'b1;
 
     // destination side reset handshake
     reg       dst_down = 1'b1;
@@ -44,6 +44,7 @@ module cdc_handshake #(
     reg       dst_ack = 1'b1;
     reg       dst_hold = 1'b1;
     reg [1:0] src_ack_sync = 2'b11;
+    reg       dst_closed = 1'b1;
 
     // transfer
     reg             request = 1'b0;
@@ -53,15 +54,18 @@ module cdc_handshake #(
 
     /* verilator lint_on PROCASSINIT */
 
+    // The closed flags are registered copies of the handshake state, a
+    // cycle late, which keeps ready and valid one gate deep as in cdc_fifo.
+
     wire src_flush = src_rst | src_down;
-    wire src_open = ~src_rst & ~src_down & ~src_again & ~dst_ack_sync[1] &
-                    ~dst_down_sync[1] & ~src_ack & ~src_hold;
+    wire src_open = ~src_rst & ~src_closed;
 
     always @(posedge src_clk) begin
         dst_down_sync <= {dst_down_sync[0], dst_down};
         src_ack <= dst_down_sync[1];
         src_hold <= src_ack;
         dst_ack_sync <= {dst_ack_sync[0], dst_ack};
+        src_closed <= src_rst | src_down | src_again | dst_ack_sync[1] | dst_down_sync[1] | src_ack | src_hold;
 
         // A reset during the last release waits for it to be seen.
         if (src_down) begin
@@ -76,14 +80,14 @@ module cdc_handshake #(
         end
     end
 
-    wire dst_open = ~dst_rst & ~dst_down & ~dst_again & ~src_ack_sync[1] &
-                    ~src_down_sync[1] & ~dst_ack & ~dst_hold;
+    wire dst_open = ~dst_rst & ~dst_closed;
 
     always @(posedge dst_clk) begin
         src_down_sync <= {src_down_sync[0], src_down};
         dst_ack <= src_down_sync[1];
         dst_hold <= dst_ack;
         src_ack_sync <= {src_ack_sync[0], src_ack};
+        dst_closed <= dst_rst | dst_down | dst_again | src_ack_sync[1] | src_down_sync[1] | dst_ack | dst_hold;
 
         if (dst_down) begin
             if (~dst_rst & src_ack_sync[1])

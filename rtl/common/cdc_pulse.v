@@ -21,6 +21,7 @@ module cdc_pulse (
     reg       src_ack = 1'b1;
     reg       src_hold = 1'b1;
     reg [1:0] dst_ack_sync = 2'b11;
+    reg       src_closed = 1'b1;
 
     // destination side reset handshake
     reg       dst_down = 1'b1;
@@ -29,22 +30,26 @@ module cdc_pulse (
     reg       dst_ack = 1'b1;
     reg       dst_hold = 1'b1;
     reg [1:0] src_ack_sync = 2'b11;
+    reg       dst_closed = 1'b1;
 
     /* verilator lint_on PROCASSINIT */
+
+    // The closed flags are registered copies of the handshake state, a
+    // cycle late, which keeps ready and valid one gate deep as in cdc_fifo.
 
     reg toggle;
 
     // The toggle is cleared only once the destination has seen the source
     // go down, and the source is released a cycle later, so clearing it
     // never reaches an open destination as an event.
-    wire src_open = ~src_rst & ~src_down & ~src_again & ~dst_ack_sync[1] &
-                    ~dst_down_sync[1] & ~src_ack & ~src_hold;
+    wire src_open = ~src_rst & ~src_closed;
 
     always @(posedge src_clk) begin
         dst_down_sync <= {dst_down_sync[0], dst_down};
         src_ack <= dst_down_sync[1];
         src_hold <= src_ack;
         dst_ack_sync <= {dst_ack_sync[0], dst_ack};
+        src_closed <= src_rst | src_down | src_again | dst_ack_sync[1] | dst_down_sync[1] | src_ack | src_hold;
 
         if (src_down) begin
             if (~src_rst & dst_ack_sync[1] & ~toggle)
@@ -63,17 +68,17 @@ module cdc_pulse (
             toggle <= ~toggle;
     end
 
-    // The destination stays closed for two cycles after the source's down
-    // level falls, which covers the one cycle of skew between that level's
-    // synchronizer and the toggle's.
-    wire dst_open = ~dst_rst & ~dst_down & ~dst_again & ~src_ack_sync[1] &
-                    ~src_down_sync[1] & ~dst_ack & ~dst_hold;
+    // The destination stays closed for at least two cycles after the
+    // source's down level falls, which covers the one cycle of skew between
+    // that level's synchronizer and the toggle's.
+    wire dst_open = ~dst_rst & ~dst_closed;
 
     always @(posedge dst_clk) begin
         src_down_sync <= {src_down_sync[0], src_down};
         dst_ack <= src_down_sync[1];
         dst_hold <= dst_ack;
         src_ack_sync <= {src_ack_sync[0], src_ack};
+        dst_closed <= dst_rst | dst_down | dst_again | src_ack_sync[1] | src_down_sync[1] | dst_ack | dst_hold;
 
         if (dst_down) begin
             if (~dst_rst & src_ack_sync[1])
