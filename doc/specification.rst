@@ -731,12 +731,11 @@ conv     a sys reset, PLL B out of lock, ``SOFT_RESET`` bit 4
 
 Some rules hold for every domain. No port accepts a transfer while the logic
 behind it is in reset. Each side of a crossing is reset only by its own
-domain's local copy, and no two domains' resets meet in one gate (see Clock
-crossings for the handshake between the sides). A reset of
-an SDRAM client's domain advances that port's epoch, and the controller
-drops the port's queued requests and every read word and acknowledgement of
-the old epoch, so nothing reaches a client that it did not ask for since the
-reset. Parameter tables keep their contents through every reset. A register
+domain's local copy, and no two domains' resets meet in one gate (see
+Crossing resets). A reset of an SDRAM client's domain advances that port's
+epoch, and the controller drops the port's queued requests and every read
+word and acknowledgement of the old epoch, so nothing reaches a client that
+it did not ask for since the reset. Parameter tables keep their contents through every reset. A register
 access into a domain in reset gets status 2 at once (see the interface
 document).
 
@@ -749,10 +748,11 @@ sys and keeps working. Ports 0 and 1 stay in reset while their
 ``SOFT_RESET`` bit is 1. Port 2 carries the register bus, so holding it
 would leave no way to send the command that clears the bit. Its soft reset
 therefore lasts 128 sys cycles (1.02 us), after which bit 2 clears itself,
-and no value written to ``SOFT_RESET`` locks out the bus. The reply to the write is sent after the
-pulse has ended, so a command sent after that reply reaches a receiver out
-of reset. The STATUS bits of rx0 to rx2 show the requested reset rather
-than the port's release, which happens on RXC and needs that clock running.
+and no value written to ``SOFT_RESET`` locks out the bus. The reply to the
+write is sent after the pulse has ended, so a command sent after that reply
+reaches a receiver out of reset. The STATUS bits of rx0 to rx2 show the
+requested reset rather than the port's release, which happens on RXC and
+needs that clock running.
 
 A reset of pillar aborts every system sweep that the convolution has not
 yet taken, and nothing is sent for them. The head sweep state is forgotten,
@@ -793,45 +793,7 @@ Clock crossings
 Every signal that moves between two domains passes through one of the
 crossings of the common library, except one buffer number that is held
 steady and read when a pulse crossing arrives. The table lists each
-crossing.
-
-Each side of a cdc_fifo, cdc_handshake or cdc_pulse is reset by its own
-domain alone, and the sides agree on a reset with a four-phase handshake of
-levels. A side in reset raises its down level, which the other side sees
-through two flip-flops and answers with an acknowledge that returns the same
-way. The side drops its down level once its reset is over and it has seen
-the acknowledge, and it takes part again once the acknowledge has fallen.
-The other side flushes its own state while it sees the down level and stays
-closed for two more cycles after the level falls. So a side refuses
-transfers (ready low at a source, valid low at a destination) while it is in
-reset and from the moment it sees the other side down until that side is out
-of reset with its flush done. A reset that comes while the side's previous
-release is still crossing waits for that release, so the other side sees
-every reset, however short. No further reset is needed afterwards.
-
-=============== ==========================================================
-Crossing        A reset of one side
-=============== ==========================================================
-cdc_fifo        Either side empties the FIFO, both pointers return to 0.
-                No word written before the reset is delivered after it,
-                and none is delivered twice or corrupted.
-cdc_handshake   A source reset withdraws a word that the destination has
-                not delivered, and it is never delivered. A destination
-                reset keeps a word that its consumer had not taken, which
-                is delivered exactly once after the reset. A word that was
-                taken before the destination reset is never offered again.
-cdc_pulse       An event may be lost while either side is in reset or
-                closed, but an event is never repeated or invented.
-=============== ==========================================================
-
-The other side learns of a reset two or three of its cycles after the down
-level rises, and until then it still works. A word that a destination
-delivers in that window, at most one source and three destination cycles
-after the source reset, counts as delivered before the reset. Words that a
-FIFO's write side accepts in its window are emptied with the rest. The
-conv-accept link is reset on the conv side only by ``conv_hard``, which
-follows a sys reset or a loss of PLL B and not a conv soft reset, so an
-accept taken just before a conv reset still reaches sys. Port 0 of the
+crossing. Port 0 of the
 SDRAM controller is on sys at both ends and crosses nothing. The 90 degree
 and SDRAM clock outputs of PLL A only clock output DDR cells whose inputs
 come from sys registers or are constant, and they are timed with sys.
@@ -1009,8 +971,51 @@ which must settle before the request has passed the destination's two
 synchronizer flops, and the buffer number read with the grid pulse. The down
 levels and acknowledges of the crossings' reset handshakes are level
 crossings through two flip-flops like any other and fall under the same
-bound. No reset of one domain reaches a register of another domain except
-through these synchronizers.
+bound. Outside the reset controller, no reset of one domain reaches a
+register of another domain except through these synchronizers or a
+cdc_sync.
+
+Crossing resets
+~~~~~~~~~~~~~~~
+
+Each side of a cdc_fifo, cdc_handshake or cdc_pulse is reset by its own
+domain alone, and the sides agree on a reset with a four-phase handshake of
+levels. A side in reset raises its down level, which the other side sees
+through two flip-flops and answers with an acknowledge that returns the same
+way. The side drops its down level once its reset is over and it has seen
+the acknowledge, and it takes part again once the acknowledge has fallen.
+The other side flushes its own state while it sees the down level and stays
+closed for three more cycles after the level falls. So a side refuses
+transfers (ready low at a source, valid low at a destination) while it is in
+reset and from the moment it sees the other side down until that side is out
+of reset with its flush done. A reset that comes while the side's previous
+release is still crossing waits for that release, so the other side sees
+every reset, however short. No further reset is needed afterwards.
+
+=============== ==========================================================
+Crossing        A reset of one side
+=============== ==========================================================
+cdc_fifo        Either side empties the FIFO, both pointers return to 0.
+                No word written before the reset is delivered after it,
+                and none is delivered twice or corrupted.
+cdc_handshake   A source reset withdraws a word that the destination has
+                not delivered, and it is never delivered. A destination
+                reset keeps a word that its consumer had not taken, which
+                is delivered exactly once after the reset. A word that was
+                taken before the destination reset is never offered again.
+cdc_pulse       An event may be lost while either side is in reset or
+                closed, but an event is never repeated or invented.
+=============== ==========================================================
+
+The other side learns of a reset a few of its cycles after the down level
+rises, and until then it still works. A word that a destination delivers in
+that window, at most one source and three destination cycles after the
+source reset (one write and three read cycles for a FIFO), counts as
+delivered before the reset. Words that a FIFO's write side accepts in its
+window are emptied with the rest. The
+conv-accept link is reset on the conv side only by ``conv_hard``, which
+follows a sys reset or a loss of PLL B and not a conv soft reset, so an
+accept taken just before a conv reset still reaches sys.
 
 Pins and banks
 --------------
