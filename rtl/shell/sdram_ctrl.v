@@ -12,7 +12,8 @@
 module sdram_ctrl #(
     parameter INIT_WAIT = 25000,
     parameter REFRESH_INTERVAL = 950,
-    parameter READ_CAPTURE = 4
+    parameter READ_CAPTURE = 4,
+    parameter IO_CELLS = 1
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
@@ -203,6 +204,7 @@ module sdram_ctrl #(
     wire [53:0]  head_len;
     wire [5:0]   port_eligible;
     wire [5:0]   port_word_ok;
+    wire [5:0]   port_word_ok_issuing;
     wire [191:0] port_write_word;
     wire [5:0]   port_taken;
     wire [5:0]   port_issue;
@@ -247,6 +249,7 @@ module sdram_ctrl #(
                 .head_len(head_len[9*n +: 9]),
                 .eligible(port_eligible[n]),
                 .word_ok(port_word_ok[n]),
+                .word_ok_issuing(port_word_ok_issuing[n]),
                 .write_word(port_write_word[32*n +: 32]),
                 .taken(port_taken[n]),
                 .issue(port_issue[n]),
@@ -350,7 +353,7 @@ module sdram_ctrl #(
     wire cur_live = cur_valid;
     wire cur_dead = cur_valid & |(cur_onehot & kill_seen);
     wire cur_row_ready = |(cur_onehot & col_ready);
-    wire cur_word_ready = |(cur_onehot & port_word_ok);
+    wire cur_word_ready = go ? |(cur_onehot & port_word_ok_issuing) : |(cur_onehot & port_word_ok);
     wire cur_blocked = cur_live & cur_row_ready & ~cur_word_ready;
     wire nxt_live = nxt_valid;
     wire nxt_dead = nxt_valid & |(nxt_onehot & kill_seen);
@@ -844,12 +847,31 @@ module sdram_ctrl #(
     wire [56:0] pin_d = {cke, cmd, cmd_ba, cmd_a, {4{cmd_dqm}}, cmd_dq, cmd_dq_oe};
     wire [56:0] pin_q;
 
+    // The out-of-context build sets IO_CELLS to 0 and gets fabric
+    // flip-flops instead, because nextpnr packs I/O registers only next to a
+    // pad. The pin-side timing is then not measured.
     generate
-        for (n = 1; n < 57; n = n + 1) begin : out_reg
-            OFS1P3DX out_ff (.D(pin_d[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(pin_q[n]));
-        end
-        for (n = 0; n < 32; n = n + 1) begin : in_reg
-            IFS1P3DX in_ff (.D(sdram_dq_i[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(captured_word[n]));
+        if (IO_CELLS) begin : io_cells
+            for (n = 1; n < 57; n = n + 1) begin : out_reg
+                OFS1P3DX out_ff (.D(pin_d[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(pin_q[n]));
+            end
+            for (n = 0; n < 32; n = n + 1) begin : in_reg
+                IFS1P3DX in_ff (.D(sdram_dq_i[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(captured_word[n]));
+            end
+
+            ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_phase), .RST(1'b0), .Q(sdram_clk));
+        end else begin : fabric_cells
+            reg [56:1] out_q;
+            reg [31:0] in_q;
+
+            always @(posedge sys_clk) begin
+                out_q <= pin_d[56:1];
+                in_q <= sdram_dq_i;
+            end
+
+            assign pin_q[56:1] = out_q;
+            assign captured_word = in_q;
+            assign sdram_clk = sdram_clk_phase;
         end
     endgenerate
 
@@ -862,8 +884,6 @@ module sdram_ctrl #(
 
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
             sdram_ba, sdram_a, sdram_dqm, sdram_dq_o, sdram_dq_oe} = pin_q;
-
-    ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_phase), .RST(1'b0), .Q(sdram_clk));
 
 endmodule
 

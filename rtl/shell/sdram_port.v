@@ -34,7 +34,8 @@ module sdram_port #(
     output reg  [8:0]  head_col,
     output reg  [8:0]  head_len,
     output reg         eligible,
-    output wire        word_ok,
+    output reg         word_ok,
+    output reg         word_ok_issuing,
     output wire [31:0] write_word,
     input  wire        taken,
     input  wire        issue,
@@ -97,6 +98,47 @@ module sdram_port #(
             epoch <= epoch + 2'd1;
     end
 
+    // Client side registers. Every channel passes a skid buffer in the
+    // client's domain, so neither side sees the other's logic in the same
+    // cycle. The request and write buffers stay in reset until their FIFO has
+    // opened, which keeps a port from taking a transfer while its crossing is
+    // still in reset.
+    wire        fifo_req_in_ready;
+    wire        fifo_wdata_in_ready;
+    reg         req_open;
+    reg         wdata_open;
+
+    always @(posedge clk) begin
+        if (client_clear) begin
+            req_open <= 1'b0;
+            wdata_open <= 1'b0;
+        end else begin
+            req_open <= req_open | fifo_req_in_ready;
+            wdata_open <= wdata_open | fifo_wdata_in_ready;
+        end
+    end
+
+    wire        skid_req_valid;
+    wire [33:0] skid_req;
+    wire        skid_wdata_valid;
+    wire [31:0] skid_wdata;
+
+    sdram_skid #(.WIDTH(34)) request_skid (
+        .clk(clk), .rst(client_clear | ~req_open),
+        .in_valid(req_valid), .in_ready(req_ready),
+        .in_data({req_write, req_len, req_addr}),
+        .out_valid(skid_req_valid), .out_ready(fifo_req_in_ready),
+        .out_data(skid_req)
+    );
+
+    sdram_skid #(.WIDTH(32)) write_skid (
+        .clk(clk), .rst(client_clear | ~wdata_open),
+        .in_valid(wdata_valid), .in_ready(wdata_ready),
+        .in_data(wdata),
+        .out_valid(skid_wdata_valid), .out_ready(fifo_wdata_in_ready),
+        .out_data(skid_wdata)
+    );
+
     // request crossing
     wire        fifo_req_valid;
     wire        fifo_req_ready;
@@ -104,8 +146,8 @@ module sdram_port #(
 
     cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(REQ_LOG2)) request_fifo (
         .wr_clk(clk), .wr_rst(rst),
-        .wr_valid(req_valid), .wr_ready(req_ready),
-        .wr_data({req_write, req_len, req_addr}),
+        .wr_valid(skid_req_valid), .wr_ready(fifo_req_in_ready),
+        .wr_data(skid_req),
         .rd_clk(sys_clk), .rd_rst(sys_rst),
         .rd_valid(fifo_req_valid), .rd_ready(fifo_req_ready),
         .rd_data(fifo_req)
@@ -118,8 +160,8 @@ module sdram_port #(
 
     cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
         .wr_clk(clk), .wr_rst(rst),
-        .wr_valid(wdata_valid), .wr_ready(wdata_ready),
-        .wr_data(wdata),
+        .wr_valid(skid_wdata_valid), .wr_ready(fifo_wdata_in_ready),
+        .wr_data(skid_wdata),
         .rd_clk(sys_clk), .rd_rst(sys_rst),
         .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
         .rd_data(fifo_wdata)
@@ -133,15 +175,26 @@ module sdram_port #(
     always @(posedge sys_clk)
         kill_before <= kill;
 
-    wire return_ready;
+    wire        return_ready;
+    wire        fifo_rdata_valid;
+    wire        fifo_rdata_ready;
+    wire [31:0] fifo_rdata;
 
     cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
         .wr_valid(return_push), .wr_ready(return_ready),
         .wr_data(return_data),
         .rd_clk(clk), .rd_rst(rst),
-        .rd_valid(rdata_valid), .rd_ready(rdata_ready),
-        .rd_data(rdata)
+        .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
+        .rd_data(fifo_rdata)
+    );
+
+    sdram_skid #(.WIDTH(32)) read_skid (
+        .clk(clk), .rst(client_clear),
+        .in_valid(fifo_rdata_valid), .in_ready(fifo_rdata_ready),
+        .in_data(fifo_rdata),
+        .out_valid(rdata_valid), .out_ready(rdata_ready),
+        .out_data(rdata)
     );
 
 `ifndef SYNTHESIS
@@ -159,7 +212,7 @@ module sdram_port #(
     end
 `endif
 
-    // words taken by the client, counted back into sys
+    // words taken out of the read FIFO, counted back into sys
     reg  [CW-1:0] taken_count;
     reg  [CW-1:0] taken_gray;
     wire [CW-1:0] taken_gray_at_sys;
@@ -168,7 +221,7 @@ module sdram_port #(
         if (client_clear) begin
             taken_count <= {CW{1'b0}};
             taken_gray <= {CW{1'b0}};
-        end else if (rdata_valid & rdata_ready) begin
+        end else if (fifo_rdata_valid & fifo_rdata_ready) begin
             taken_count <= taken_count + 1'b1;
             taken_gray <= (taken_count + 1'b1) ^ ((taken_count + 1'b1) >> 1);
         end
@@ -272,20 +325,35 @@ module sdram_port #(
             prefetch[prefetch_wr] <= fifo_wdata;
     end
 
+    // Words in hand for the next cycle, registered. The second flag holds
+    // if that cycle also issues a word from here.
+    reg write_one;
+    reg write_two;
+
     always @(posedge sys_clk) begin
         if (kill) begin
             prefetch_wr <= 4'd0;
             prefetch_rd <= 4'd0;
             prefetch_count <= 5'd0;
+            write_one <= 1'b0;
+            write_two <= 1'b0;
         end else begin
             if (prefetch_push)
                 prefetch_wr <= prefetch_wr + 4'd1;
             if (prefetch_pop)
                 prefetch_rd <= prefetch_rd + 4'd1;
-            if (prefetch_push & ~prefetch_pop)
+            if (prefetch_push & ~prefetch_pop) begin
                 prefetch_count <= prefetch_count_up;
-            else if (prefetch_pop & ~prefetch_push)
+                write_one <= 1'b1;
+                write_two <= prefetch_count != 5'd0;
+            end else if (prefetch_pop & ~prefetch_push) begin
                 prefetch_count <= prefetch_count_down;
+                write_one <= prefetch_count >= 5'd2;
+                write_two <= prefetch_count >= 5'd3;
+            end else begin
+                write_one <= prefetch_count != 5'd0;
+                write_two <= prefetch_count >= 5'd2;
+            end
         end
     end
 
@@ -318,7 +386,10 @@ module sdram_port #(
     localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
     wire oversized = {3'd0, head_len} + 12'd3 > CREDITS;
 
-    assign word_ok = head_write ? (prefetch_count >= 5'd2) | ((prefetch_count == 5'd1) & ~issue) : room_ok;
+    always @(*) begin
+        word_ok = head_write ? write_one : room_ok;
+        word_ok_issuing = head_write ? write_two : room_ok;
+    end
 
     always @(posedge sys_clk) begin
         if (kill) begin

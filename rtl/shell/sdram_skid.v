@@ -1,0 +1,49 @@
+// Two-entry skid buffer with registered ready, valid and data
+`default_nettype none
+
+module sdram_skid #(
+    parameter WIDTH = 32
+) (
+    input  wire             clk,
+    input  wire             rst,
+    input  wire             in_valid,
+    output reg              in_ready,
+    input  wire [WIDTH-1:0] in_data,
+    output reg              out_valid,
+    input  wire             out_ready,
+    output reg  [WIDTH-1:0] out_data
+);
+
+    reg [WIDTH-1:0] spare_data;
+    reg             spare_valid;
+
+    wire accept = in_valid & in_ready;
+    wire advance = out_ready | ~out_valid;
+
+    // data
+    always @(posedge clk) begin
+        if (advance)
+            out_data <= spare_valid ? spare_data : in_data;
+        if (accept & ~advance)
+            spare_data <= in_data;
+    end
+
+    // flags
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            in_ready <= 1'b0;
+        end else if (advance) begin
+            out_valid <= spare_valid | accept;
+            spare_valid <= 1'b0;
+            in_ready <= 1'b1;
+        end else begin
+            spare_valid <= spare_valid | accept;
+            in_ready <= ~(spare_valid | accept);
+        end
+    end
+
+endmodule
+
+`default_nettype wire
