@@ -193,6 +193,11 @@ module sdram_ctrl #(
     localparam [23:0] WDATA_LOG2_OF = {4'd9, 4'd4, 4'd5, 4'd5, 4'd5, 4'd9};
     localparam [23:0] RDATA_LOG2_OF = {4'd4, 4'd9, 4'd9, 4'd9, 4'd9, 4'd5};
 
+    // Staging and clear only write and the convolution only reads, so those
+    // ports are built without the other direction.
+    localparam [5:0] READS_OF  = 6'b011110;
+    localparam [5:0] WRITES_OF = 6'b101111;
+
     // port adapters
     wire [5:0]   port_kill;
     wire [11:0]  port_epoch;
@@ -221,7 +226,9 @@ module sdram_ctrl #(
             sdram_port #(
                 .REQ_LOG2(REQ_LOG2_OF[4*n +: 4]),
                 .WDATA_LOG2(WDATA_LOG2_OF[4*n +: 4]),
-                .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4])
+                .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4]),
+                .READS(READS_OF[n]),
+                .WRITES(WRITES_OF[n])
             ) adapter (
                 .clk(client_clk[n]),
                 .rst(client_rst[n]),

@@ -4,7 +4,9 @@
 module sdram_port #(
     parameter REQ_LOG2 = 4,
     parameter WDATA_LOG2 = 6,
-    parameter RDATA_LOG2 = 6
+    parameter RDATA_LOG2 = 6,
+    parameter READS = 1,
+    parameter WRITES = 1
 ) (
     // client domain
     input  wire        clk,
@@ -20,7 +22,7 @@ module sdram_port #(
     output wire        rdata_valid,
     input  wire        rdata_ready,
     output wire [31:0] rdata,
-    output reg         wack,
+    output wire        wack,
 
     // sys domain, towards the scheduler
     input  wire        sys_clk,
@@ -100,28 +102,21 @@ module sdram_port #(
 
     // Client side registers. Every channel passes a skid buffer in the
     // client's domain, so neither side sees the other's logic in the same
-    // cycle. The request and write buffers stay in reset until their FIFO has
-    // opened, which keeps a port from taking a transfer while its crossing is
-    // still in reset.
+    // cycle. A buffer on the way in stays in reset until its FIFO has opened,
+    // which keeps a port from taking a transfer while its crossing is still
+    // in reset.
     wire        fifo_req_in_ready;
-    wire        fifo_wdata_in_ready;
     reg         req_open;
-    reg         wdata_open;
 
     always @(posedge clk) begin
-        if (client_clear) begin
+        if (client_clear)
             req_open <= 1'b0;
-            wdata_open <= 1'b0;
-        end else begin
+        else
             req_open <= req_open | fifo_req_in_ready;
-            wdata_open <= wdata_open | fifo_wdata_in_ready;
-        end
     end
 
     wire        skid_req_valid;
     wire [33:0] skid_req;
-    wire        skid_wdata_valid;
-    wire [31:0] skid_wdata;
 
     sdram_skid #(.WIDTH(34)) request_skid (
         .clk(clk), .rst(client_clear | ~req_open),
@@ -129,14 +124,6 @@ module sdram_port #(
         .in_data({req_write, req_len, req_addr}),
         .out_valid(skid_req_valid), .out_ready(fifo_req_in_ready),
         .out_data(skid_req)
-    );
-
-    sdram_skid #(.WIDTH(32)) write_skid (
-        .clk(clk), .rst(client_clear | ~wdata_open),
-        .in_valid(wdata_valid), .in_ready(wdata_ready),
-        .in_data(wdata),
-        .out_valid(skid_wdata_valid), .out_ready(fifo_wdata_in_ready),
-        .out_data(skid_wdata)
     );
 
     // request crossing
@@ -153,116 +140,264 @@ module sdram_port #(
         .rd_data(fifo_req)
     );
 
-    // write data crossing
-    wire        fifo_wdata_valid;
-    wire        fifo_wdata_ready;
-    wire [31:0] fifo_wdata;
+    // Write side, left out on a port that carries reads only
+    wire [4:0]  prefetch_count;
+    wire        write_one;
+    wire        write_two;
 
-    cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
-        .wr_clk(clk), .wr_rst(rst),
-        .wr_valid(skid_wdata_valid), .wr_ready(fifo_wdata_in_ready),
-        .wr_data(skid_wdata),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
-        .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
-        .rd_data(fifo_wdata)
-    );
+    generate
+        if (WRITES) begin : write_path
+            wire        fifo_wdata_in_ready;
+            reg         wdata_open;
 
-    // Read data crossing. The kill is taken a cycle late here, which the
-    // epoch and the FIFO's own reset cover.
-    reg  kill_before;
-    wire return_push = return_valid & (return_epoch == epoch) & ~kill_before;
+            always @(posedge clk) begin
+                if (client_clear)
+                    wdata_open <= 1'b0;
+                else
+                    wdata_open <= wdata_open | fifo_wdata_in_ready;
+            end
 
-    always @(posedge sys_clk)
-        kill_before <= kill;
+            wire        skid_wdata_valid;
+            wire [31:0] skid_wdata;
 
-    wire        return_ready;
-    wire        fifo_rdata_valid;
-    wire        fifo_rdata_ready;
-    wire [31:0] fifo_rdata;
+            sdram_skid #(.WIDTH(32)) write_skid (
+                .clk(clk), .rst(client_clear | ~wdata_open),
+                .in_valid(wdata_valid), .in_ready(wdata_ready),
+                .in_data(wdata),
+                .out_valid(skid_wdata_valid), .out_ready(fifo_wdata_in_ready),
+                .out_data(skid_wdata)
+            );
 
-    cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
-        .wr_valid(return_push), .wr_ready(return_ready),
-        .wr_data(return_data),
-        .rd_clk(clk), .rd_rst(rst),
-        .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
-        .rd_data(fifo_rdata)
-    );
+            // write data crossing
+            wire        fifo_wdata_valid;
+            wire        fifo_wdata_ready;
+            wire [31:0] fifo_wdata;
 
-    sdram_skid #(.WIDTH(32)) read_skid (
-        .clk(clk), .rst(client_clear),
-        .in_valid(fifo_rdata_valid), .in_ready(fifo_rdata_ready),
-        .in_data(fifo_rdata),
-        .out_valid(rdata_valid), .out_ready(rdata_ready),
-        .out_data(rdata)
-    );
+            cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
+                .wr_clk(clk), .wr_rst(rst),
+                .wr_valid(skid_wdata_valid), .wr_ready(fifo_wdata_in_ready),
+                .wr_data(skid_wdata),
+                .rd_clk(sys_clk), .rd_rst(sys_rst),
+                .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
+                .rd_data(fifo_wdata)
+            );
+
+            // write acknowledgements, counted into the client
+            reg  [5:0] ack_count;
+            reg  [5:0] ack_gray;
+            wire [5:0] ack_gray_at_client;
+            reg  [5:0] ack_done;
+            reg        ack_pulse;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    ack_count <= 6'd0;
+                    ack_gray <= 6'd0;
+                end else if (issue & issue_write & issue_last & taken) begin
+                    ack_count <= ack_count + 6'd1;
+                    ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
+                end
+            end
+
+            cdc_sync #(.WIDTH(6)) ack_crossing (
+                .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
+            );
+
+            wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
+
+            always @(posedge clk) begin
+                if (client_clear) begin
+                    ack_done <= 6'd0;
+                    ack_pulse <= 1'b0;
+                end else begin
+                    ack_pulse <= ack_seen != ack_done;
+                    if (ack_seen != ack_done)
+                        ack_done <= ack_done + 6'd1;
+                end
+            end
+
+            assign wack = ack_pulse;
+
+            // write prefetch
+            reg [31:0] prefetch [0:15];
+            reg [3:0]  prefetch_wr;
+            reg [3:0]  prefetch_rd;
+            reg [4:0]  prefetch_level;
+
+            wire prefetch_push = fifo_wdata_valid & ~prefetch_level[4];
+            wire prefetch_pop = issue & issue_write & taken;
+            wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
+            wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
+            assign fifo_wdata_ready = prefetch_push;
+
+            always @(posedge sys_clk) begin
+                if (prefetch_push & ~kill)
+                    prefetch[prefetch_wr] <= fifo_wdata;
+            end
+
+            // Words in hand for the next cycle, registered. The second flag
+            // holds if that cycle also issues a word from here.
+            reg one;
+            reg two;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    prefetch_wr <= 4'd0;
+                    prefetch_rd <= 4'd0;
+                    prefetch_level <= 5'd0;
+                    one <= 1'b0;
+                    two <= 1'b0;
+                end else begin
+                    if (prefetch_push)
+                        prefetch_wr <= prefetch_wr + 4'd1;
+                    if (prefetch_pop)
+                        prefetch_rd <= prefetch_rd + 4'd1;
+                    if (prefetch_push & ~prefetch_pop) begin
+                        prefetch_level <= prefetch_level_up;
+                        one <= 1'b1;
+                        two <= prefetch_level != 5'd0;
+                    end else if (prefetch_pop & ~prefetch_push) begin
+                        prefetch_level <= prefetch_level_down;
+                        one <= prefetch_level >= 5'd2;
+                        two <= prefetch_level >= 5'd3;
+                    end else begin
+                        one <= prefetch_level != 5'd0;
+                        two <= prefetch_level >= 5'd2;
+                    end
+                end
+            end
+
+            assign write_word = prefetch[prefetch_rd];
+            assign prefetch_count = prefetch_level;
+            assign write_one = one;
+            assign write_two = two;
+        end else begin : no_write_path
+            assign wdata_ready = 1'b0;
+            assign wack = 1'b0;
+            assign write_word = 32'd0;
+            assign prefetch_count = 5'd0;
+            assign write_one = 1'b0;
+            assign write_two = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_write_side = wdata_valid | (|wdata);
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
+
+    // Read side, left out on a port that carries writes only
+    wire [11:0] room;
+    wire        room_ok;
 
 `ifndef SYNTHESIS
-    // A word refused while the client's reset is still on its way to sys
-    // belongs to the old epoch and is meant to go.
+    /* verilator lint_off UNUSEDSIGNAL */
     integer lost_words;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     initial lost_words = 0;
-
-    always @(posedge sys_clk) begin
-        if (return_push & ~return_ready & ~rst) begin
-            lost_words <= lost_words + 1;
-            $display("%t sdram_port %m: read word lost, return FIFO full", $time);
-        end
-    end
 `endif
 
-    // words taken out of the read FIFO, counted back into sys
-    reg  [CW-1:0] taken_count;
-    reg  [CW-1:0] taken_gray;
-    wire [CW-1:0] taken_gray_at_sys;
+    generate
+        if (READS) begin : read_path
+            // Read data crossing. The kill is taken a cycle late here, which
+            // the epoch and the FIFO's own reset cover.
+            reg  kill_before;
+            wire return_push = return_valid & (return_epoch == epoch) & ~kill_before;
 
-    always @(posedge clk) begin
-        if (client_clear) begin
-            taken_count <= {CW{1'b0}};
-            taken_gray <= {CW{1'b0}};
-        end else if (fifo_rdata_valid & fifo_rdata_ready) begin
-            taken_count <= taken_count + 1'b1;
-            taken_gray <= (taken_count + 1'b1) ^ ((taken_count + 1'b1) >> 1);
+            always @(posedge sys_clk)
+                kill_before <= kill;
+
+            wire        return_ready;
+            wire        fifo_rdata_valid;
+            wire        fifo_rdata_ready;
+            wire [31:0] fifo_rdata;
+
+            cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
+                .wr_clk(sys_clk), .wr_rst(sys_rst),
+                .wr_valid(return_push), .wr_ready(return_ready),
+                .wr_data(return_data),
+                .rd_clk(clk), .rd_rst(rst),
+                .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
+                .rd_data(fifo_rdata)
+            );
+
+            sdram_skid #(.WIDTH(32)) read_skid (
+                .clk(clk), .rst(client_clear),
+                .in_valid(fifo_rdata_valid), .in_ready(fifo_rdata_ready),
+                .in_data(fifo_rdata),
+                .out_valid(rdata_valid), .out_ready(rdata_ready),
+                .out_data(rdata)
+            );
+
+`ifndef SYNTHESIS
+            // A word refused while the client's reset is still on its way
+            // to sys belongs to the old epoch and is meant to go.
+            always @(posedge sys_clk) begin
+                if (return_push & ~return_ready & ~rst) begin
+                    lost_words <= lost_words + 1;
+                    $display("%t sdram_port %m: read word lost, return FIFO full", $time);
+                end
+            end
+`else
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_return_ready = return_ready;
+            /* verilator lint_on UNUSEDSIGNAL */
+`endif
+
+            // words taken out of the read FIFO, counted back into sys
+            reg  [CW-1:0] taken_count;
+            reg  [CW-1:0] taken_gray;
+            wire [CW-1:0] taken_gray_at_sys;
+
+            always @(posedge clk) begin
+                if (client_clear) begin
+                    taken_count <= {CW{1'b0}};
+                    taken_gray <= {CW{1'b0}};
+                end else if (fifo_rdata_valid & fifo_rdata_ready) begin
+                    taken_count <= taken_count + 1'b1;
+                    taken_gray <= (taken_count + 1'b1) ^ ((taken_count + 1'b1) >> 1);
+                end
+            end
+
+            cdc_sync #(.WIDTH(CW)) taken_crossing (
+                .clk(sys_clk), .d(taken_gray), .q(taken_gray_at_sys)
+            );
+
+            // read credits
+            reg  [CW-1:0] issued_reads;
+            reg  [11:0]   credit_room;
+            reg           credit_ok;
+            reg  [CW-1:0] taken_at_sys;
+            wire [CW-1:0] outstanding = issued_reads - taken_at_sys;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    issued_reads <= {CW{1'b0}};
+                    taken_at_sys <= {CW{1'b0}};
+                    credit_room <= 12'd0;
+                    credit_ok <= 1'b0;
+                end else begin
+                    if (issue & ~issue_write & taken)
+                        issued_reads <= issued_reads + 1'b1;
+                    taken_at_sys <= gray_to_bin(taken_gray_at_sys);
+                    credit_room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
+                    credit_ok <= {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
+                end
+            end
+
+            assign room = credit_room;
+            assign room_ok = credit_ok;
+        end else begin : no_read_path
+            assign rdata_valid = 1'b0;
+            assign rdata = 32'd0;
+            assign room = 12'd0;
+            assign room_ok = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_read_side = rdata_ready | return_valid | (|return_epoch) | (|return_data);
+            /* verilator lint_on UNUSEDSIGNAL */
         end
-    end
-
-    cdc_sync #(.WIDTH(CW)) taken_crossing (
-        .clk(sys_clk), .d(taken_gray), .q(taken_gray_at_sys)
-    );
-
-    // write acknowledgements, counted into the client
-    reg  [5:0] ack_count;
-    reg  [5:0] ack_gray;
-    wire [5:0] ack_gray_at_client;
-    reg  [5:0] ack_done;
-
-    always @(posedge sys_clk) begin
-        if (kill) begin
-            ack_count <= 6'd0;
-            ack_gray <= 6'd0;
-        end else if (issue & issue_write & issue_last & taken) begin
-            ack_count <= ack_count + 6'd1;
-            ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
-        end
-    end
-
-    cdc_sync #(.WIDTH(6)) ack_crossing (
-        .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
-    );
-
-    wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
-
-    always @(posedge clk) begin
-        if (client_clear) begin
-            ack_done <= 6'd0;
-            wack <= 1'b0;
-        end else begin
-            wack <= ack_seen != ack_done;
-            if (ack_seen != ack_done)
-                ack_done <= ack_done + 6'd1;
-        end
-    end
+    endgenerate
 
     // head request, with the following one held ready so that the FIFO
     // read never waits on the scheduler's decision
@@ -308,78 +443,19 @@ module sdram_port #(
         end
     end
 
-    // write prefetch
-    reg [31:0] prefetch [0:15];
-    reg [3:0]  prefetch_wr;
-    reg [3:0]  prefetch_rd;
-    reg [4:0]  prefetch_count;
+`ifndef SYNTHESIS
+    // A request of a kind that the port does not carry would wait for ever.
+    integer wrong_kind;
 
-    wire prefetch_push = fifo_wdata_valid & ~prefetch_count[4];
-    wire prefetch_pop = issue & issue_write & taken;
-    wire [4:0] prefetch_count_up = prefetch_count + 5'd1;
-    wire [4:0] prefetch_count_down = prefetch_count - 5'd1;
-    assign fifo_wdata_ready = prefetch_push;
+    initial wrong_kind = 0;
 
     always @(posedge sys_clk) begin
-        if (prefetch_push & ~kill)
-            prefetch[prefetch_wr] <= fifo_wdata;
-    end
-
-    // Words in hand for the next cycle, registered. The second flag holds
-    // if that cycle also issues a word from here.
-    reg write_one;
-    reg write_two;
-
-    always @(posedge sys_clk) begin
-        if (kill) begin
-            prefetch_wr <= 4'd0;
-            prefetch_rd <= 4'd0;
-            prefetch_count <= 5'd0;
-            write_one <= 1'b0;
-            write_two <= 1'b0;
-        end else begin
-            if (prefetch_push)
-                prefetch_wr <= prefetch_wr + 4'd1;
-            if (prefetch_pop)
-                prefetch_rd <= prefetch_rd + 4'd1;
-            if (prefetch_push & ~prefetch_pop) begin
-                prefetch_count <= prefetch_count_up;
-                write_one <= 1'b1;
-                write_two <= prefetch_count != 5'd0;
-            end else if (prefetch_pop & ~prefetch_push) begin
-                prefetch_count <= prefetch_count_down;
-                write_one <= prefetch_count >= 5'd2;
-                write_two <= prefetch_count >= 5'd3;
-            end else begin
-                write_one <= prefetch_count != 5'd0;
-                write_two <= prefetch_count >= 5'd2;
-            end
+        if (~kill & fifo_req_valid & fifo_req_ready & (fifo_req[33] ? WRITES == 0 : READS == 0)) begin
+            wrong_kind <= wrong_kind + 1;
+            $display("%t sdram_port %m: request of a kind this port does not carry", $time);
         end
     end
-
-    assign write_word = prefetch[prefetch_rd];
-
-    // read credits
-    reg  [CW-1:0] issued_reads;
-    reg  [11:0]   room;
-    reg           room_ok;
-    reg  [CW-1:0] taken_at_sys;
-    wire [CW-1:0] outstanding = issued_reads - taken_at_sys;
-
-    always @(posedge sys_clk) begin
-        if (kill) begin
-            issued_reads <= {CW{1'b0}};
-            taken_at_sys <= {CW{1'b0}};
-            room <= 12'd0;
-            room_ok <= 1'b0;
-        end else begin
-            if (issue & ~issue_write & taken)
-                issued_reads <= issued_reads + 1'b1;
-            taken_at_sys <= gray_to_bin(taken_gray_at_sys);
-            room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
-            room_ok <= {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
-        end
-    end
+`endif
 
     // Room lags the reads issued by two cycles and both flags below speak
     // for the cycle after next, so each keeps three or four words in hand.
@@ -396,10 +472,10 @@ module sdram_port #(
             eligible <= 1'b0;
         end else begin
             if (head_write)
-                eligible <= head_valid & ~taken & ~head_done &
+                eligible <= WRITES != 0 && head_valid & ~taken & ~head_done &
                             ({4'd0, prefetch_count} >= head_len || prefetch_count >= 5'd8);
             else
-                eligible <= head_valid & ~taken & ~head_done &
+                eligible <= READS != 0 && head_valid & ~taken & ~head_done &
                             (room >= {3'd0, head_len} + 12'd3 || (oversized && room >= BURST + 12'd3));
         end
     end

@@ -2,7 +2,9 @@
 `timescale 1ps/1ps
 
 module sdram_client #(
-    parameter int PORT = 0
+    parameter int PORT = 0,
+    parameter bit READS = 1'b1,
+    parameter bit WRITES = 1'b1
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -50,6 +52,7 @@ module sdram_client #(
     int after_reset_pending = 0;
     int probe_left = 0;
 
+    int          probe_ack_wait = 0;
     logic [23:0] row_cursor = 24'h400000 + 24'(PORT) * 24'h008000;
     logic        in_reset_before = 1'b0;
     int          first_after_reset = 0;
@@ -77,6 +80,14 @@ module sdram_client #(
         return {row, bank, col};
     endfunction
 
+    // What the SDRAM model holds at a port address, for words that this
+    // port cannot read back or never wrote.
+    function automatic logic [31:0] stored_word(logic [23:0] addr);
+        logic [23:0] model_addr;
+        model_addr = {addr[10:9], addr[23:11], addr[8:0]};
+        return {tb_sdram.memory_high.read_word(model_addr), tb_sdram.memory_low.read_word(model_addr)};
+    endfunction
+
     task automatic make_request(input logic write, input logic [23:0] addr, input int len);
         req_write <= write;
         req_addr <= addr;
@@ -95,6 +106,8 @@ module sdram_client #(
             for (int k = 0; k < len; k++) begin
                 if (shadow.exists(32'(addr) + k))
                     expected.push_back({1'b1, addr + 24'(k), shadow[32'(addr) + k]});
+                else if (!WRITES)
+                    expected.push_back({1'b1, addr + 24'(k), stored_word(addr + 24'(k))});
                 else
                     expected.push_back({1'b0, addr + 24'(k), 32'd0});
             end
@@ -104,6 +117,8 @@ module sdram_client #(
     task automatic new_request;
         int len;
         logic write;
+        if (!READS && mode == MODE_ROWS)
+            return;
         case (mode)
             MODE_ROWS: begin
                 make_request(1'b0, row_cursor, 256);
@@ -113,14 +128,14 @@ module sdram_client #(
             end
             MODE_SHORT: begin
                 len = $urandom_range(1, 2);
-                write = $urandom_range(0, 1);
+                write = WRITES && (!READS || $urandom_range(0, 1) == 1);
                 make_request(write, random_addr(len), len);
             end
             MODE_OCTETS: begin
-                make_request(1'b1, random_addr(8), 8);
+                make_request(WRITES, random_addr(8), 8);
             end
             MODE_PACKETS: begin
-                make_request(1'b1, random_addr(256) & 24'hffff00, 256);
+                make_request(WRITES, random_addr(256) & 24'hffff00, 256);
             end
             default: begin
                 case ($urandom_range(0, 3))
@@ -128,7 +143,7 @@ module sdram_client #(
                     1: len = $urandom_range(1, 16);
                     default: len = $urandom_range(1, 2);
                 endcase
-                write = $urandom_range(0, 1);
+                write = WRITES && (!READS || $urandom_range(0, 1) == 1);
                 make_request(write, random_addr(len), len);
             end
         endcase
@@ -142,6 +157,7 @@ module sdram_client #(
         unacked.delete();
         expected.delete();
         probe_left = 0;
+        probe_ack_wait = 0;
         first_after_reset = 0;
         send.delete();
     endtask
@@ -167,9 +183,16 @@ module sdram_client #(
             if (in_reset_before & enable & (resets_seen > 0)) begin
                 // first cycle after the reset: write then read back
                 probe_addr = random_addr(4);
-                make_request(1'b1, probe_addr, 4);
-                first_after_reset = 2;
                 after_reset_pending++;
+                if (!WRITES) begin
+                    make_request(1'b0, probe_addr, 4);
+                    probe_left = 4;
+                    first_after_reset = 1;
+                end else begin
+                    make_request(1'b1, probe_addr, 4);
+                    first_after_reset = READS ? 2 : 1;
+                    probe_ack_wait = !READS;
+                end
             end else if (first_after_reset == 2 && req_valid & req_ready) begin
                 make_request(1'b0, probe_addr, 4);
                 probe_left = 4;
@@ -228,12 +251,30 @@ module sdram_client #(
                     $display("%t port %0d: acknowledgement with no write pending", $time, PORT);
                     unexpected++;
                 end else begin
+                    if (probe_ack_wait != 0 && unacked[0].addr == probe_addr) begin
+                        after_reset_ok++;
+                        probe_ack_wait = 0;
+                    end
                     void'(unacked.pop_front());
                     writes_acked++;
                 end
             end
         end
     end
+
+    // A port that cannot read back has its words checked in the model
+    task automatic check_memory;
+        foreach (shadow[a]) begin
+            logic [31:0] found;
+            found = stored_word(a[23:0]);
+            reads_checked++;
+            if (found !== shadow[a]) begin
+                read_errors++;
+                if (read_errors <= 10)
+                    $display("port %0d: memory holds %h at %h, expected %h", PORT, found, a[23:0], shadow[a]);
+            end
+        end
+    endtask
 
     function automatic int busy();
         return (expected.size() != 0 || unacked.size() != 0 || req_valid) ? 1 : 0;

@@ -61,7 +61,7 @@ module tb_sdram #(
     genvar n;
     generate
         for (n = 0; n < 6; n = n + 1) begin : client
-            sdram_client #(.PORT(n)) bfm (
+            sdram_client #(.PORT(n), .READS(n != 0 && n != 5), .WRITES(n != 4)) bfm (
                 .clk(port_clk[n]), .rst(port_rst[n]), .mode(mode[n]), .enable(enable[n]),
                 .req_valid(req_valid[n]), .req_ready(req_ready[n]), .req_write(req_write[n]),
                 .req_addr(req_addr[n]), .req_len(req_len[n]),
@@ -311,6 +311,8 @@ module tb_sdram #(
         drain("traffic after sys reset");
 
         // checks
+        client[0].bfm.check_memory();
+        client[5].bfm.check_memory();
         for (int p = 0; p < 6; p++) begin
             case (p)
                 0: report_port(p, client[0].bfm.reads_checked, client[0].bfm.read_errors, client[0].bfm.unexpected,
@@ -334,6 +336,9 @@ module tb_sdram #(
         check(dut.port[0].adapter.lost_words + dut.port[1].adapter.lost_words + dut.port[2].adapter.lost_words +
               dut.port[3].adapter.lost_words + dut.port[4].adapter.lost_words + dut.port[5].adapter.lost_words == 0,
               "no read word refused by a return FIFO");
+        check(dut.port[0].adapter.wrong_kind + dut.port[1].adapter.wrong_kind + dut.port[2].adapter.wrong_kind +
+              dut.port[3].adapter.wrong_kind + dut.port[4].adapter.wrong_kind + dut.port[5].adapter.wrong_kind == 0,
+              "every request of a kind its port carries");
         check(refreshes > 100 && worst_refresh <= REFRESH_LIMIT,
               $sformatf("refresh interval, worst %0d cycles over %0d refreshes", worst_refresh, refreshes));
         check(mix_rows >= 70.0, $sformatf("row-heavy mix efficiency %0.1f%% of busy cycles", mix_rows));
@@ -347,7 +352,7 @@ module tb_sdram #(
                  p, checked, errors, stray, acked, probes, started);
         check(errors == 0, $sformatf("port %0d read data", p));
         check(stray == 0, $sformatf("port %0d nothing stray or stale", p));
-        check(checked > 0 && acked > 0, $sformatf("port %0d carried traffic", p));
+        check(checked > 0 && (acked > 0 || p == 4), $sformatf("port %0d carried traffic", p));
         check(started > 0 && probes == started, $sformatf("port %0d access in the first cycle after each reset", p));
     endtask
 
