@@ -190,7 +190,7 @@ module sdram_ctrl #(
 
     // FIFO sizes per port, as log2 of the depth: request, write data, read data
     localparam [23:0] REQ_LOG2_OF   = {4'd4, 4'd4, 4'd4, 4'd4, 4'd4, 4'd4};
-    localparam [23:0] WDATA_LOG2_OF = {4'd9, 4'd4, 4'd5, 4'd5, 4'd5, 4'd9};
+    localparam [23:0] WDATA_LOG2_OF = {4'd9, 4'd4, 4'd4, 4'd4, 4'd4, 4'd9};
     localparam [23:0] RDATA_LOG2_OF = {4'd4, 4'd9, 4'd9, 4'd9, 4'd9, 4'd5};
 
     // Staging and clear only write and the convolution only reads, so those
@@ -279,6 +279,8 @@ module sdram_ctrl #(
 
     reg  [3:0] act_free;
     reg  [3:0] pre_free;
+    reg  [3:0] act_soon;
+    reg  [3:0] pre_soon;
     wire [3:0] act_free_d;
     wire [3:0] pre_free_d;
 
@@ -300,6 +302,8 @@ module sdram_ctrl #(
 
     reg  [5:0]  cur_onehot;
     reg  [5:0]  kill_seen;
+    reg         cur_killed;
+    reg         nxt_killed;
     reg         go;
     reg         prep;
     reg         nxt_wanted;
@@ -348,6 +352,7 @@ module sdram_ctrl #(
         cke = 1'b0;
     end
     reg [9:0]  refresh_count;
+    reg        normal;
     reg        refresh_due;
 
     wire all_act_free = &act_free;
@@ -358,12 +363,12 @@ module sdram_ctrl #(
     // which keeps the reset out of the command decision. The port ignores
     // that cycle's issue itself.
     wire cur_live = cur_valid;
-    wire cur_dead = cur_valid & |(cur_onehot & kill_seen);
+    wire cur_dead = cur_valid & cur_killed;
     wire cur_row_ready = |(cur_onehot & col_ready);
     wire cur_word_ready = go ? |(cur_onehot & port_word_ok_issuing) : |(cur_onehot & port_word_ok);
     wire cur_blocked = cur_live & cur_row_ready & ~cur_word_ready;
     wire nxt_live = nxt_valid;
-    wire nxt_dead = nxt_valid & |(nxt_onehot & kill_seen);
+    wire nxt_dead = nxt_valid & nxt_killed;
 
     // Every command is chosen a cycle ahead and held in a register, so no
     // decision feeds the bank state or the ports in the cycle it is made.
@@ -410,30 +415,24 @@ module sdram_ctrl #(
     // command now leaving is left alone for a cycle. Refresh and init
     // commands are left out here, because none of them is issued in a cycle
     // where normal_next can be high.
-    wire [3:0] bank_busy = {4{prep}} & prep_bank_onehot;
+    //
+    // A precharge or activate is never chosen in the cycle after another,
+    // so the bank that the command now leaving touches needs no check here.
+    // That also covers tRRD.
     wire [3:0] cur_bank_write = {4{go & cur_write}} & cur_bank_onehot;
-    wire [3:0] act_free_next;
-    wire [3:0] pre_free_next;
-
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : next_free
-            assign act_free_next[b] = (wait_act[b] <= 4'd1) & ~bank_busy[b];
-            assign pre_free_next[b] = (wait_pre[b] <= 4'd1) & ~bank_busy[b] & ~cur_bank_write[b];
-        end
-    endgenerate
-
-    wire rrd_next = prep & prep_act;
+    wire [3:0] act_free_next = act_soon;
+    wire [3:0] pre_free_next = pre_soon & ~cur_bank_write;
     wire write_ok = ~(go & ~cur_write) & (wait_write <= 3'd1);
-    wire normal_next = (state == S_RUN) & ~refresh_due & (refresh_count != 10'd0);
+    wire normal_next = normal;
 
     wire cur_stays = cur_live & ~cur_free;
     wire cur_pre_next = cur_stays & |(cur_onehot & head_other) & |(cur_bank_onehot & pre_free_next);
-    wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next) & ~rrd_next;
+    wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next);
     wire go_cur = cur_stays & cur_row_ready & cur_word_ready & (~cur_write | write_ok);
 
     wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | (nxt_bank_onehot != cur_bank_onehot));
     wire nxt_pre_next = nxt_ok & |(nxt_onehot & head_other) & |(nxt_bank_onehot & pre_free_next);
-    wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next) & ~rrd_next;
+    wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next);
     wire go_nxt = ~nxt_dead & |(nxt_onehot & col_ready) & |(nxt_onehot & port_word_ok) &
                   (~nxt_write | write_ok);
 
@@ -448,7 +447,7 @@ module sdram_ctrl #(
     wire nxt_wants = nxt_pre_next | nxt_act_next;
     wire steal_next = row_any & ~promote & nxt_wanted & ~prep & (cur_len[8:2] != 7'd0);
     wire go_next = normal_next & go_any & ~steal_next;
-    wire prep_next = normal_next & (cur_wants | (nxt_wants & (~row_any | steal_next)));
+    wire prep_next = normal_next & ~prep & (cur_wants | (nxt_wants & (~row_any | steal_next)));
 
     // pick: starving ports first, then convolution, the builders, staging
     // and encoder in rotation, and clear last. The choice is made from
@@ -595,6 +594,12 @@ module sdram_ctrl #(
         end
     end
 
+    // Kill flags of the slots, registered against the ports they will hold
+    always @(posedge sys_clk) begin
+        cur_killed <= promote ? |(nxt_onehot & port_kill) : |(cur_onehot & port_kill);
+        nxt_killed <= do_pick ? |(choice_onehot & port_kill) : |(nxt_onehot & port_kill);
+    end
+
     // Head row status. The row compare is registered first, so a bank
     // touched or a head changed in the cycle before also counts as unknown.
     wire [3:0] bank_touched;
@@ -633,6 +638,12 @@ module sdram_ctrl #(
         at_least = (count > floor) ? count : floor;
     endfunction
 
+`ifndef SYNTHESIS
+    integer flag_errors;
+
+    initial flag_errors = 0;
+`endif
+
     generate
         for (b = 0; b < 4; b = b + 1) begin : timers
             // free flags speak for the next cycle
@@ -650,25 +661,37 @@ module sdram_ctrl #(
                 end
             end
 
+            // The soon flags hold when the timer will be at most 1 in the
+            // next cycle, which the scheduler reads instead of the timer.
             always @(posedge sys_clk) begin
                 if (sys_rst) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= 4'd0;
                     wait_pre[b] <= 4'd0;
                     wait_col[b] <= 2'd0;
+                    act_soon[b] <= 1'b1;
+                    pre_soon[b] <= 1'b1;
                 end else if (do_ref) begin
                     wait_act[b] <= T_RFC - 4'd1;
+                    act_soon[b] <= T_RFC <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (do_mode) begin
                     wait_act[b] <= T_MRD - 4'd1;
+                    act_soon[b] <= T_MRD <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (do_pre_all | (do_prep & ~prep_act & (prep_bank == b))) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= at_least(wait_act[b] - {3'd0, wait_act[b] != 4'd0}, T_RP - 4'd1);
+                    act_soon[b] <= T_RP <= 4'd2 && wait_act[b] <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (do_prep & prep_act & (prep_bank == b)) begin
                     bank_open[b] <= 1'b1;
                     bank_row[b] <= prep_row;
                     wait_act[b] <= T_RC - 4'd1;
                     wait_pre[b] <= T_RAS - 4'd1;
                     wait_col[b] <= T_RCD[1:0] - 2'd1;
+                    act_soon[b] <= T_RC <= 4'd2;
+                    pre_soon[b] <= T_RAS <= 4'd2;
                 end else begin
                     if (wait_act[b] != 4'd0)
                         wait_act[b] <= wait_act[b] - 4'd1;
@@ -678,8 +701,19 @@ module sdram_ctrl #(
                         wait_pre[b] <= wait_pre[b] - 4'd1;
                     if (wait_col[b] != 2'd0)
                         wait_col[b] <= wait_col[b] - 2'd1;
+                    act_soon[b] <= wait_act[b] <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~(do_column & cur_write & (cur_bank == b)));
                 end
             end
+
+`ifndef SYNTHESIS
+            always @(posedge sys_clk) begin
+                if (~sys_rst & (act_soon[b] != (wait_act[b] <= 4'd1) || pre_soon[b] != (wait_pre[b] <= 4'd1))) begin
+                    flag_errors <= flag_errors + 1;
+                    $display("%t sdram_ctrl: bank %0d soon flags out of step with the timers", $time, b);
+                end
+            end
+`endif
         end
     endgenerate
 
@@ -750,6 +784,28 @@ module sdram_ctrl #(
                 refresh_due <= 1'b1;
         end
     end
+
+    // Normal commands may be chosen: running, no refresh due or about to
+    // fall due. Registered from the next values of the three.
+    wire run_next = (state == S_RUN) | ((state == S_MODE) & do_mode);
+    wire due_next = ~do_refresh & (refresh_due | ((state == S_RUN) & (refresh_count == 10'd0)));
+    wire count_left_next = (state != S_RUN) | do_refresh | (refresh_count >= 10'd2);
+
+    always @(posedge sys_clk) begin
+        if (sys_rst)
+            normal <= 1'b0;
+        else
+            normal <= run_next & ~due_next & count_left_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk) begin
+        if (~sys_rst & (normal != ((state == S_RUN) & ~refresh_due & (refresh_count != 10'd0)))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: normal flag out of step", $time);
+        end
+    end
+`endif
 
     // The power-up wait is only needed once. After a later reset of sys the
     // banks may be open, so the restart precharges at once to stay inside

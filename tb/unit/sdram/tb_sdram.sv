@@ -333,6 +333,7 @@ module tb_sdram #(
               $sformatf("SDRAM model timing and protocol (%0d, %0d violations)",
                         memory_low.violations, memory_high.violations));
         check(contention == 0, "no DQ contention");
+        check(dut.flag_errors == 0, "bank timer flags in step with the timers");
         check(dut.port[0].adapter.lost_words + dut.port[1].adapter.lost_words + dut.port[2].adapter.lost_words +
               dut.port[3].adapter.lost_words + dut.port[4].adapter.lost_words + dut.port[5].adapter.lost_words == 0,
               "no read word refused by a return FIFO");
