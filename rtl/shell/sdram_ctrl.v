@@ -395,11 +395,11 @@ module sdram_ctrl #(
     wire mode_next = idle & all_act_free & (state == S_MODE);
     wire do_refresh = do_ref & (state == S_RUN);
 
-    generate
-        for (n = 0; n < 6; n = n + 1) begin : issue_flags
-            assign port_issue[n] = do_column & cur_onehot[n];
-        end
-    endgenerate
+    // Column issue per port, registered on its own so that the ports do not
+    // hang off the one go flip-flop. It always equals go & cur_onehot.
+    reg [5:0] issue_vector;
+
+    assign port_issue = issue_vector;
 
     // slot movement
     wire cur_finish = do_column & cur_last;
@@ -593,6 +593,22 @@ module sdram_ctrl #(
             end
         end
     end
+
+    always @(posedge sys_clk) begin
+        if (sys_rst)
+            issue_vector <= 6'd0;
+        else
+            issue_vector <= {6{go_next}} & (promote ? nxt_onehot : cur_onehot);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk) begin
+        if (~sys_rst & (issue_vector != ({6{go}} & cur_onehot))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: issue vector out of step", $time);
+        end
+    end
+`endif
 
     // Kill flags of the slots, registered against the ports they will hold
     always @(posedge sys_clk) begin

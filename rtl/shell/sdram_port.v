@@ -408,6 +408,11 @@ module sdram_port #(
     reg [1:0]  next_bank;
     reg [8:0]  next_col;
 
+    // Length plus the three words of slack that the read room check wants,
+    // kept beside the length so that the check needs no adder.
+    reg [11:0] next_need;
+    reg [11:0] head_need;
+
     wire head_done = issue & issue_last & taken;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
@@ -424,6 +429,7 @@ module sdram_port #(
             next_row <= fifo_req[23:11];
             next_bank <= fifo_req[10:9];
             next_col <= fifo_req[8:0];
+            next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
         end else if (head_load) begin
             next_valid <= 1'b0;
         end
@@ -437,9 +443,11 @@ module sdram_port #(
             head_row <= next_row;
             head_bank <= next_bank;
             head_col <= next_col;
+            head_need <= next_need;
         end else if (issue & taken) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
+            head_need <= head_need - 12'd1;
         end
     end
 
@@ -460,7 +468,7 @@ module sdram_port #(
     // Room lags the reads issued by two cycles and both flags below speak
     // for the cycle after next, so each keeps three or four words in hand.
     localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
-    wire oversized = {3'd0, head_len} + 12'd3 > CREDITS;
+    wire oversized = head_need > CREDITS;
 
     always @(*) begin
         word_ok = head_write ? write_one : room_ok;
@@ -476,7 +484,7 @@ module sdram_port #(
                             ({4'd0, prefetch_count} >= head_len || prefetch_count >= 5'd8);
             else
                 eligible <= READS != 0 && head_valid & ~taken & ~head_done &
-                            (room >= {3'd0, head_len} + 12'd3 || (oversized && room >= BURST + 12'd3));
+                            (room >= head_need || (oversized && room >= BURST + 12'd3));
         end
     end
 
