@@ -209,7 +209,6 @@ module sdram_ctrl #(
     wire [53:0]  head_len;
     wire [5:0]   port_eligible;
     wire [5:0]   port_word_ok;
-    wire [5:0]   port_word_ok_issuing;
     wire [191:0] port_write_word;
     wire [5:0]   port_taken;
     wire [5:0]   port_issue;
@@ -256,7 +255,6 @@ module sdram_ctrl #(
                 .head_len(head_len[9*n +: 9]),
                 .eligible(port_eligible[n]),
                 .word_ok(port_word_ok[n]),
-                .word_ok_issuing(port_word_ok_issuing[n]),
                 .write_word(port_write_word[32*n +: 32]),
                 .taken(port_taken[n]),
                 .issue(port_issue[n]),
@@ -365,7 +363,7 @@ module sdram_ctrl #(
     wire cur_live = cur_valid;
     wire cur_dead = cur_valid & cur_killed;
     wire cur_row_ready = |(cur_onehot & col_ready);
-    wire cur_word_ready = go ? |(cur_onehot & port_word_ok_issuing) : |(cur_onehot & port_word_ok);
+    wire cur_word_ready = |(cur_onehot & port_word_ok);
     wire cur_blocked = cur_live & cur_row_ready & ~cur_word_ready;
     wire nxt_live = nxt_valid;
     wire nxt_dead = nxt_valid & nxt_killed;
@@ -458,7 +456,8 @@ module sdram_ctrl #(
     reg  [3:0] wait_count [0:5];
     reg  [1:0] rotation;
     reg  [5:0] candidate;
-    reg  [5:0] starving;
+    reg  [5:0] urgent;
+    reg  [3:0] upper;
     reg  [2:0] choice;
     reg  [5:0] choice_onehot;
     reg        choice_valid;
@@ -466,54 +465,57 @@ module sdram_ctrl #(
 
     wire do_pick;
 
+    function [5:0] lowest(input [5:0] bits);
+        integer i;
+        reg seen;
+        begin
+            seen = 1'b0;
+            for (i = 0; i < 6; i = i + 1) begin
+                lowest[i] = bits[i] & ~seen;
+                seen = seen | bits[i];
+            end
+        end
+    endfunction
+
+    // Candidates are registered together with the starving ones among them
+    // and with those of ports 0 to 3 at or above the rotation, so the pick
+    // below is a priority choice between registers.
+    wire [5:0] candidate_next;
+    wire [1:0] rotation_next = sys_rst ? 2'd0 : (do_pick & ~choice[2]) ? choice[1:0] + 2'd1 : rotation;
+    wire [3:0] above_next = 4'b1111 << rotation_next;
+
     generate
         for (n = 0; n < 6; n = n + 1) begin : starve_flags
+            assign candidate_next[n] = port_eligible[n] & ~port_taken[n] & ~port_kill[n] &
+                                       ~(do_pick & choice_onehot[n]);
+
             always @(posedge sys_clk) begin
                 kill_seen[n] <= port_kill[n];
-                candidate[n] <= port_eligible[n] & ~port_taken[n] & ~port_kill[n] &
-                                ~(do_pick & choice_onehot[n]);
-                starving[n] <= wait_count[n] >= STARVE_LIMIT;
+                candidate[n] <= candidate_next[n];
+                urgent[n] <= candidate_next[n] & (wait_count[n] >= STARVE_LIMIT);
             end
         end
     endgenerate
 
-    wire [5:0] urgent = candidate & starving;
-    wire [3:0] middle = candidate[3:0];
-    wire [3:0] middle_rotated = (middle >> rotation) | (middle << (3'd4 - {1'b0, rotation}));
-    reg  [1:0] middle_offset;
-    reg  [2:0] best;
-    reg        best_valid;
+    always @(posedge sys_clk)
+        upper <= candidate_next[3:0] & above_next;
+
+    wire [5:0] middle_pick = lowest({2'b00, |upper ? upper : candidate[3:0]});
+    reg  [5:0] best_onehot;
 
     always @(*) begin
-        casez (middle_rotated)
-            4'b???1: middle_offset = 2'd0;
-            4'b??10: middle_offset = 2'd1;
-            4'b?100: middle_offset = 2'd2;
-            default: middle_offset = 2'd3;
-        endcase
-
-        best_valid = 1'b1;
-        casez (urgent)
-            6'b?????1: best = 3'd0;
-            6'b????10: best = 3'd1;
-            6'b???100: best = 3'd2;
-            6'b??1000: best = 3'd3;
-            6'b?10000: best = 3'd4;
-            6'b100000: best = 3'd5;
-            default: begin
-                if (candidate[4])
-                    best = 3'd4;
-                else if (middle != 4'd0)
-                    best = {1'b0, rotation + middle_offset};
-                else if (candidate[5])
-                    best = 3'd5;
-                else begin
-                    best = 3'd0;
-                    best_valid = 1'b0;
-                end
-            end
-        endcase
+        if (|urgent)
+            best_onehot = lowest(urgent);
+        else if (candidate[4])
+            best_onehot = 6'b010000;
+        else if (|candidate[3:0])
+            best_onehot = middle_pick;
+        else
+            best_onehot = {candidate[5], 5'd0};
     end
+
+    wire [2:0] best = {best_onehot[4] | best_onehot[5], best_onehot[2] | best_onehot[3],
+                       best_onehot[1] | best_onehot[3] | best_onehot[5]};
 
     assign do_pick = nxt_free & choice_valid;
 
@@ -521,20 +523,26 @@ module sdram_ctrl #(
         if (sys_rst | do_pick) begin
             choice_valid <= 1'b0;
         end else begin
-            choice_valid <= best_valid;
+            choice_valid <= |candidate;
             choice <= best;
-            choice_onehot <= 6'd1 << best;
+            choice_onehot <= best_onehot;
             choice_rivals <= candidate;
         end
     end
 
+    always @(posedge sys_clk)
+        rotation <= rotation_next;
+
+`ifndef SYNTHESIS
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
-            rotation <= 2'd0;
-        end else if (do_pick & ~choice[2]) begin
-            rotation <= choice[1:0] + 2'd1;
+        if (~sys_rst & ((best_onehot & (best_onehot - 6'd1)) != 6'd0 || (best_onehot & ~candidate) != 6'd0 ||
+                        (urgent != 6'd0 && (best_onehot & urgent) == 6'd0) ||
+                        (candidate != 6'd0 && best_onehot == 6'd0))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: pick %b from candidates %b", $time, best_onehot, candidate);
         end
     end
+`endif
 
     generate
         for (n = 0; n < 6; n = n + 1) begin : waits

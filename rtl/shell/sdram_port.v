@@ -37,7 +37,6 @@ module sdram_port #(
     output reg  [8:0]  head_len,
     output reg         eligible,
     output reg         word_ok,
-    output reg         word_ok_issuing,
     output wire [31:0] write_word,
     input  wire        taken,
     input  wire        issue,
@@ -142,8 +141,9 @@ module sdram_port #(
 
     // Write side, left out on a port that carries reads only
     wire [4:0]  prefetch_count;
-    wire        write_one;
-    wire        write_two;
+    wire        write_ready_next;
+    wire        head_write_next;
+    wire        head_last_next;
 
     generate
         if (WRITES) begin : write_path
@@ -235,59 +235,50 @@ module sdram_port #(
                     prefetch[prefetch_wr] <= fifo_wdata;
             end
 
-            // Words in hand for the next cycle, registered. The second flag
-            // holds if that cycle also issues a word from here.
-            reg one;
-            reg two;
-
             always @(posedge sys_clk) begin
                 if (kill) begin
                     prefetch_wr <= 4'd0;
                     prefetch_rd <= 4'd0;
                     prefetch_level <= 5'd0;
-                    one <= 1'b0;
-                    two <= 1'b0;
                 end else begin
                     if (prefetch_push)
                         prefetch_wr <= prefetch_wr + 4'd1;
                     if (prefetch_pop)
                         prefetch_rd <= prefetch_rd + 4'd1;
-                    if (prefetch_push & ~prefetch_pop) begin
+                    if (prefetch_push & ~prefetch_pop)
                         prefetch_level <= prefetch_level_up;
-                        one <= 1'b1;
-                        two <= prefetch_level != 5'd0;
-                    end else if (prefetch_pop & ~prefetch_push) begin
+                    else if (prefetch_pop & ~prefetch_push)
                         prefetch_level <= prefetch_level_down;
-                        one <= prefetch_level >= 5'd2;
-                        two <= prefetch_level >= 5'd3;
-                    end else begin
-                        one <= prefetch_level != 5'd0;
-                        two <= prefetch_level >= 5'd2;
-                    end
                 end
             end
 
+            // Words in hand next cycle: one, and two in case that cycle
+            // issues from here too. Two are needed unless the request has
+            // one word left, which keeps the scheduler's column decision
+            // free of its own issue.
+            wire one_next = (prefetch_push & ~prefetch_pop) | (prefetch_level >= (prefetch_pop & ~prefetch_push ? 5'd2 : 5'd1));
+            wire two_next = prefetch_level >= (prefetch_push & ~prefetch_pop ? 5'd1 :
+                                               prefetch_pop & ~prefetch_push ? 5'd3 : 5'd2);
+
+            assign write_ready_next = two_next | (one_next & head_last_next);
             assign write_word = prefetch[prefetch_rd];
             assign prefetch_count = prefetch_level;
-            assign write_one = one;
-            assign write_two = two;
         end else begin : no_write_path
             assign wdata_ready = 1'b0;
             assign wack = 1'b0;
             assign write_word = 32'd0;
             assign prefetch_count = 5'd0;
-            assign write_one = 1'b0;
-            assign write_two = 1'b0;
+            assign write_ready_next = 1'b0;
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_write_side = wdata_valid | (|wdata);
+            wire unused_write_side = wdata_valid | (|wdata) | head_last_next;
             /* verilator lint_on UNUSEDSIGNAL */
         end
     endgenerate
 
     // Read side, left out on a port that carries writes only
     wire [11:0] room;
-    wire        room_ok;
+    wire        room_ok_next;
 
 `ifndef SYNTHESIS
     /* verilator lint_off UNUSEDSIGNAL */
@@ -366,7 +357,6 @@ module sdram_port #(
             // read credits
             reg  [CW-1:0] issued_reads;
             reg  [11:0]   credit_room;
-            reg           credit_ok;
             reg  [CW-1:0] taken_at_sys;
             wire [CW-1:0] outstanding = issued_reads - taken_at_sys;
 
@@ -375,23 +365,21 @@ module sdram_port #(
                     issued_reads <= {CW{1'b0}};
                     taken_at_sys <= {CW{1'b0}};
                     credit_room <= 12'd0;
-                    credit_ok <= 1'b0;
                 end else begin
                     if (issue & ~issue_write & taken)
                         issued_reads <= issued_reads + 1'b1;
                     taken_at_sys <= gray_to_bin(taken_gray_at_sys);
                     credit_room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
-                    credit_ok <= {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
                 end
             end
 
             assign room = credit_room;
-            assign room_ok = credit_ok;
+            assign room_ok_next = {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
         end else begin : no_read_path
             assign rdata_valid = 1'b0;
             assign rdata = 32'd0;
             assign room = 12'd0;
-            assign room_ok = 1'b0;
+            assign room_ok_next = 1'b0;
 
             /* verilator lint_off UNUSEDSIGNAL */
             wire unused_read_side = rdata_ready | return_valid | (|return_epoch) | (|return_data);
@@ -412,6 +400,7 @@ module sdram_port #(
     // kept beside the length so that the check needs no adder.
     reg [11:0] next_need;
     reg [11:0] head_need;
+    reg        head_last;
 
     wire head_done = issue & issue_last & taken;
     wire head_load = ~head_valid | head_done;
@@ -444,10 +433,12 @@ module sdram_port #(
             head_bank <= next_bank;
             head_col <= next_col;
             head_need <= next_need;
+            head_last <= next_len <= 9'd1;
         end else if (issue & taken) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
             head_need <= head_need - 12'd1;
+            head_last <= head_len <= 9'd2;
         end
     end
 
@@ -470,9 +461,15 @@ module sdram_port #(
     localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
     wire oversized = head_need > CREDITS;
 
-    always @(*) begin
-        word_ok = head_write ? write_one : room_ok;
-        word_ok_issuing = head_write ? write_two : room_ok;
+    assign head_write_next = head_load ? next_write : head_write;
+    assign head_last_next = head_load ? next_len <= 9'd1 : (issue & taken) ? head_len <= 9'd2 : head_last;
+
+    // Word readiness for the scheduler, registered from the next values
+    always @(posedge sys_clk) begin
+        if (kill)
+            word_ok <= 1'b0;
+        else
+            word_ok <= head_write_next ? write_ready_next : room_ok_next;
     end
 
     always @(posedge sys_clk) begin
