@@ -305,15 +305,10 @@ module sdram_ctrl #(
     reg         go;
     reg         prep;
     reg         nxt_wanted;
-    reg         prep_for_cur;
-    reg         prep_cur_act;
-    reg         prep_nxt_act;
-    reg  [1:0]  prep_cur_bank;
-    reg  [1:0]  prep_nxt_bank;
-    reg  [3:0]  prep_cur_onehot;
-    reg  [3:0]  prep_nxt_onehot;
-    reg  [12:0] prep_cur_row;
-    reg  [12:0] prep_nxt_row;
+    reg         prep_act;
+    reg  [1:0]  prep_bank;
+    reg  [3:0]  prep_bank_onehot;
+    reg  [12:0] prep_row;
     reg  [3:0]  cur_bank_onehot;
     reg  [3:0]  nxt_bank_onehot;
 
@@ -372,13 +367,6 @@ module sdram_ctrl #(
     // decision feeds the bank state or the ports in the cycle it is made.
     wire do_column = go;
     wire do_prep = prep;
-
-    // Both slots' prep fields are kept and the choice between them is made
-    // after the registers, off the decision path.
-    wire prep_act = prep_for_cur ? prep_cur_act : prep_nxt_act;
-    wire [1:0] prep_bank = prep_for_cur ? prep_cur_bank : prep_nxt_bank;
-    wire [3:0] prep_bank_onehot = prep_for_cur ? prep_cur_onehot : prep_nxt_onehot;
-    wire [12:0] prep_row = prep_for_cur ? prep_cur_row : prep_nxt_row;
 
     // Each refresh or init command is barred in the cycle after it, when its
     // effect on the free flags is not yet seen.
@@ -765,15 +753,10 @@ module sdram_ctrl #(
     end
 
     always @(posedge sys_clk) begin
-        prep_for_cur <= cur_wants;
-        prep_cur_act <= cur_act_next;
-        prep_nxt_act <= nxt_act_next;
-        prep_cur_bank <= cur_bank;
-        prep_nxt_bank <= nxt_bank;
-        prep_cur_onehot <= cur_bank_onehot;
-        prep_nxt_onehot <= nxt_bank_onehot;
-        prep_cur_row <= cur_row;
-        prep_nxt_row <= nxt_row;
+        prep_act <= cur_wants ? cur_act_next : nxt_act_next;
+        prep_bank <= cur_wants ? cur_bank : nxt_bank;
+        prep_bank_onehot <= cur_wants ? cur_bank_onehot : nxt_bank_onehot;
+        prep_row <= cur_wants ? cur_row : nxt_row;
     end
 
     // init and refresh

@@ -193,7 +193,7 @@ module sdram_port #(
                 if (kill) begin
                     ack_count <= 6'd0;
                     ack_gray <= 6'd0;
-                end else if (issue & issue_write & issue_last & taken) begin
+                end else if (issue & issue_write & issue_last) begin
                     ack_count <= ack_count + 6'd1;
                     ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
                 end
@@ -225,7 +225,7 @@ module sdram_port #(
             reg [4:0]  prefetch_level;
 
             wire prefetch_push = fifo_wdata_valid & ~prefetch_level[4];
-            wire prefetch_pop = issue & issue_write & taken;
+            wire prefetch_pop = issue & issue_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
             assign fifo_wdata_ready = prefetch_push;
@@ -234,6 +234,9 @@ module sdram_port #(
                 if (prefetch_push & ~kill)
                     prefetch[prefetch_wr] <= fifo_wdata;
             end
+
+            wire level_up = prefetch_push & ~prefetch_pop;
+            wire level_down = prefetch_pop & ~prefetch_push;
 
             always @(posedge sys_clk) begin
                 if (kill) begin
@@ -245,9 +248,9 @@ module sdram_port #(
                         prefetch_wr <= prefetch_wr + 4'd1;
                     if (prefetch_pop)
                         prefetch_rd <= prefetch_rd + 4'd1;
-                    if (prefetch_push & ~prefetch_pop)
+                    if (level_up)
                         prefetch_level <= prefetch_level_up;
-                    else if (prefetch_pop & ~prefetch_push)
+                    else if (level_down)
                         prefetch_level <= prefetch_level_down;
                 end
             end
@@ -256,9 +259,9 @@ module sdram_port #(
             // issues from here too. Two are needed unless the request has
             // one word left, which keeps the scheduler's column decision
             // free of its own issue.
-            wire one_next = (prefetch_push & ~prefetch_pop) | (prefetch_level >= (prefetch_pop & ~prefetch_push ? 5'd2 : 5'd1));
-            wire two_next = prefetch_level >= (prefetch_push & ~prefetch_pop ? 5'd1 :
-                                               prefetch_pop & ~prefetch_push ? 5'd3 : 5'd2);
+            wire one_next = level_up | (level_down ? prefetch_level >= 5'd2 : prefetch_level != 5'd0);
+            wire two_next = level_up ? prefetch_level != 5'd0 : level_down ? prefetch_level >= 5'd3 :
+                            prefetch_level >= 5'd2;
 
             assign write_ready_next = two_next | (one_next & head_last_next);
             assign write_word = prefetch[prefetch_rd];
@@ -366,7 +369,7 @@ module sdram_port #(
                     taken_at_sys <= {CW{1'b0}};
                     credit_room <= 12'd0;
                 end else begin
-                    if (issue & ~issue_write & taken)
+                    if (issue & ~issue_write)
                         issued_reads <= issued_reads + 1'b1;
                     taken_at_sys <= gray_to_bin(taken_gray_at_sys);
                     credit_room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
@@ -402,7 +405,9 @@ module sdram_port #(
     reg [11:0] head_need;
     reg        head_last;
 
-    wire head_done = issue & issue_last & taken;
+    // An issue always comes from the slot that holds this port, so it
+    // implies taken.
+    wire head_done = issue & issue_last;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
     // and the FIFOs are held empty by the same reset anyway.
@@ -434,7 +439,7 @@ module sdram_port #(
             head_col <= next_col;
             head_need <= next_need;
             head_last <= next_len <= 9'd1;
-        end else if (issue & taken) begin
+        end else if (issue) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
             head_need <= head_need - 12'd1;
@@ -462,7 +467,7 @@ module sdram_port #(
     wire oversized = head_need > CREDITS;
 
     assign head_write_next = head_load ? next_write : head_write;
-    assign head_last_next = head_load ? next_len <= 9'd1 : (issue & taken) ? head_len <= 9'd2 : head_last;
+    assign head_last_next = head_load ? next_len <= 9'd1 : issue ? head_len <= 9'd2 : head_last;
 
     // Word readiness for the scheduler, registered from the next values
     always @(posedge sys_clk) begin
