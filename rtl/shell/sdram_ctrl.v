@@ -382,7 +382,8 @@ module sdram_ctrl #(
     wire do_refresh = do_ref & (state == S_RUN);
 
     // Column issue per port, registered on its own so that the ports do not
-    // hang off the one go flip-flop. It always equals go & cur_onehot.
+    // hang off the one go flip-flop. It always equals go & cur_onehot, and
+    // only the port reads it, so it can be placed there.
     reg [5:0] issue_vector;
 
     assign port_issue = issue_vector;
@@ -626,7 +627,7 @@ module sdram_ctrl #(
         end
         for (n = 0; n < 6; n = n + 1) begin : status
             wire [1:0] bank = head_bank[2*n +: 2];
-            wire       head_changing = ~head_valid[n] | (port_issue[n] & cur_last);
+            wire       head_changing = ~head_valid[n] | (go & cur_onehot[n] & cur_last);
             reg  [3:0] row_equal;
             reg        head_changed;
             wire       fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];

@@ -293,13 +293,19 @@ module sdram_port #(
 
     generate
         if (READS) begin : read_path
-            // Read data crossing. The kill is taken a cycle late here, which
-            // the epoch and the FIFO's own reset cover.
-            reg  kill_before;
-            wire return_push = return_valid & (return_epoch == epoch) & ~kill_before;
+            // Read data crossing. Returns are registered here first, so the
+            // controller's return registers drive nothing but these. A word
+            // is kept only if no kill was seen in the cycle before it or in
+            // its own, and the epoch and the FIFO's own reset cover the rest.
+            reg        kill_before;
+            reg        return_push;
+            reg [31:0] return_word;
 
-            always @(posedge sys_clk)
+            always @(posedge sys_clk) begin
                 kill_before <= kill;
+                return_push <= return_valid & (return_epoch == epoch) & ~kill_before & ~kill;
+                return_word <= return_data;
+            end
 
             wire        return_ready;
             wire        fifo_rdata_valid;
@@ -309,7 +315,7 @@ module sdram_port #(
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
                 .wr_clk(sys_clk), .wr_rst(sys_rst),
                 .wr_valid(return_push), .wr_ready(return_ready),
-                .wr_data(return_data),
+                .wr_data(return_word),
                 .rd_clk(clk), .rd_rst(rst),
                 .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
                 .rd_data(fifo_rdata)
@@ -403,6 +409,7 @@ module sdram_port #(
     // kept beside the length so that the check needs no adder.
     reg [11:0] next_need;
     reg [11:0] head_need;
+    reg        next_last;
     reg        head_last;
 
     // An issue always comes from the slot that holds this port, so it
@@ -424,6 +431,7 @@ module sdram_port #(
             next_bank <= fifo_req[10:9];
             next_col <= fifo_req[8:0];
             next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
+            next_last <= fifo_req[32:24] <= 9'd1;
         end else if (head_load) begin
             next_valid <= 1'b0;
         end
@@ -438,7 +446,7 @@ module sdram_port #(
             head_bank <= next_bank;
             head_col <= next_col;
             head_need <= next_need;
-            head_last <= next_len <= 9'd1;
+            head_last <= next_last;
         end else if (issue) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
@@ -467,7 +475,7 @@ module sdram_port #(
     wire oversized = head_need > CREDITS;
 
     assign head_write_next = head_load ? next_write : head_write;
-    assign head_last_next = head_load ? next_len <= 9'd1 : issue ? head_len <= 9'd2 : head_last;
+    assign head_last_next = head_load ? next_last : issue ? head_len <= 9'd2 : head_last;
 
     // Word readiness for the scheduler, registered from the next values
     always @(posedge sys_clk) begin
