@@ -363,27 +363,31 @@ module sdram_port #(
                 .clk(sys_clk), .d(taken_gray), .q(taken_gray_at_sys)
             );
 
-            // read credits
+            // Read credits. The count of words in flight is registered before
+            // it is compared, so it can be one read short, and both checks
+            // keep one more word in hand for it.
             reg  [CW-1:0] issued_reads;
-            reg  [11:0]   credit_room;
             reg  [CW-1:0] taken_at_sys;
-            wire [CW-1:0] outstanding = issued_reads - taken_at_sys;
+            reg  [CW-1:0] outstanding;
+            reg  [11:0]   credit_room;
 
             always @(posedge sys_clk) begin
                 if (kill) begin
                     issued_reads <= {CW{1'b0}};
                     taken_at_sys <= {CW{1'b0}};
+                    outstanding <= {CW{1'b0}};
                     credit_room <= 12'd0;
                 end else begin
                     if (issue & ~issue_write)
                         issued_reads <= issued_reads + 1'b1;
                     taken_at_sys <= gray_to_bin(taken_gray_at_sys);
-                    credit_room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
+                    outstanding <= issued_reads - taken_at_sys;
+                    credit_room <= CREDITS - 12'd1 - {{(12-CW){1'b0}}, outstanding};
                 end
             end
 
             assign room = credit_room;
-            assign room_ok_next = {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
+            assign room_ok_next = {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd5;
         end else begin : no_read_path
             assign rdata_valid = 1'b0;
             assign rdata = 32'd0;
