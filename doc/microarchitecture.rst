@@ -152,6 +152,47 @@ Write data may arrive before, with or after its request. The adapter tags
 requests with the port's epoch, which advances on every reset of the client's
 domain, and the controller drops requests and read data of an old epoch.
 
+Every channel passes a two-entry skid buffer in the client's domain, so each
+output above comes straight from a flip-flop and each input goes only into
+flip-flops. A client may therefore be placed far from the controller without
+its own logic and the adapter's sharing a clock period. The buffers add one
+client cycle to the request, to each write word and to each read word, and
+the crossing adds a few cycles more, so a client must follow valid and ready
+and count acknowledgements, never assume a latency. The current clients all
+do. After a reset of the client's domain the request and write buffers stay
+closed until their crossing FIFO has opened, so no transfer is taken while
+the crossing is still in reset.
+
+Each adapter is built only with the directions its client uses:
+
+==== ============== ==========================================================
+Port Directions     Outputs held low
+==== ============== ==========================================================
+0    writes         ``p0_rdata_valid``, ``p0_rdata``
+1-3  reads, writes
+4    reads          ``p4_wdata_ready``, ``p4_wack``
+5    writes         ``p5_rdata_valid``, ``p5_rdata``
+==== ============== ==========================================================
+
+A request of the other kind on one of these ports is never served, and the
+adapter reports it in simulation.
+
+Inside sys, the scheduler decides every command a cycle ahead from
+registered state. Each port presents a registered eligibility flag and a
+registered word-ready flag, and each port's column issue comes from its own
+flip-flop. A write port counts as word-ready with two words in hand, or one
+when the request has a single word left, so the column decision never waits
+on its own issue. Each bank keeps flags that say its activate and precharge
+timers will have run out by the next cycle, and a precharge or activate is
+never chosen in the cycle right after another, which keeps the bank it is
+touching out of the decision and also covers tRRD. Every figure in the
+specification's SDRAM timing table holds, and the testbench's
+SDRAM model checks each one.
+
+For an out-of-context build, ``sdram_ctrl`` takes ``IO_CELLS = 0``, which
+puts fabric flip-flops where the I/O registers and the clock output cell
+normally go, because nextpnr places I/O registers only beside a pad.
+
 Core
 ----
 
