@@ -157,6 +157,13 @@ module sdram_ctrl #(
 
     localparam STARVE_LIMIT = 4'd4;
 
+`ifndef SYNTHESIS
+    // Scheduler flags found out of step with what they stand for
+    integer flag_errors;
+
+    initial flag_errors = 0;
+`endif
+
     // client side, packed by port
     wire [5:0]   client_clk = {p5_clk, p4_clk, p3_clk, p2_clk, p1_clk, p0_clk};
     wire [5:0]   client_rst = {p5_rst, p4_rst, p3_rst, p2_rst, p1_rst, p0_rst};
@@ -650,12 +657,6 @@ module sdram_ctrl #(
     function [3:0] at_least(input [3:0] count, input [3:0] floor);
         at_least = (count > floor) ? count : floor;
     endfunction
-
-`ifndef SYNTHESIS
-    integer flag_errors;
-
-    initial flag_errors = 0;
-`endif
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : timers
