@@ -1,0 +1,92 @@
+# SDRAM controller alone
+
+The controller with its six port adapters, placed and routed out of context with sys a third above its
+125 MHz, the pillar ports a third above 70 MHz and the convolution port a third above 90 MHz:
+
+    flow/ooc.py sdram_ctrl --clock sys_clk=166 --clock p0_clk=166 --clock p1_clk=93 --clock p2_clk=93 \
+        --clock p3_clk=93 --clock p5_clk=93 --clock p4_clk=120 --param IO_CELLS=0 --seed N
+
+The first attempt without `IO_CELLS=0` stopped in packing (`Failed to pack flipflop 'out_reg[9].out_ff' with
+'syn_useioff' set into IOLOGIC`), because nextpnr places I/O registers only beside a pad. With the parameter
+the pin registers and the clock output cell become fabric flip-flops, so the pin side is not timed here. Its
+budget is the one in the interface document's SDRAM section. Sizes below come from
+`synth_ecp5 -nowidelut -noflatten` and `stat` on the same files, counting a carry cell as two LUT4 and a
+16x4 LUT RAM as six, as nextpnr does.
+
+## Before
+
+The controller as it stood (commit 9605122 plus the `IO_CELLS` option) reached 115.1 MHz on sys. Its worst
+path ran from the column-issue flip-flop through a port's word check, which itself depended on that issue,
+back into the column decision and the stall counter:
+
+    clk-to-q  0.46  0.46 Source go_TRELLIS_FF_Q.Q
+    routing   2.01  5.10 Net port[1].adapter.room_ok_LUT4_C_Z[2] (65,67) -> (83,66)
+    setup     0.36  8.69 Source cur_stall_TRELLIS_FF_Q.LSR
+    2.27 ns logic, 6.41 ns routing
+
+About 420 endpoints had negative slack. Behind the first path came the bank timers compared inside the
+precharge and activate decision, the pick's rotate, encode and decode, the eligibility adders, and the one
+`go` flip-flop that every port's issue hung off.
+
+## Changes
+
+Every fix keeps the decision a cycle ahead of the command and reads only registers where it can.
+
+* Each port registers one word-ready flag, which asks for two words in hand unless the request has one left,
+  so the column decision no longer depends on its own issue.
+* Each bank keeps registered flags that its activate and precharge timers will be out next cycle, and a
+  precharge or activate is never chosen right after another, which drops the busy-bank check.
+* Slot kill flags, the run flag and a per-port issue flag are registered, and the pick is one-hot from
+  registered candidate sets.
+* The precharge or activate fields are chosen before their registers, and the read-room check compares
+  registered counts against a length-plus-slack register.
+* Returns pass a register in the port before the read FIFO, and the write FIFOs of ports 1 to 3 went from
+  32 to 16 words, which halves the fanout of their read address.
+
+The client side of every channel got a two-entry skid buffer, and ports 0, 4 and 5 lost the direction their
+client never uses. The sdram bench passed every check after each step (37 at the end), and its efficiency
+figures moved by under a point (row-heavy mix 82.4% before, 82.0% after).
+
+## Results
+
+| Run | sys | p0 | p1 | p2 | p3 | p4 | p5 | Endpoints below zero |
+|---|---|---|---|---|---|---|---|---|
+| before, seed 1 | 115.1 | 162.3 | 161.7 | 173.6 | 167.2 | 167.1 | 168.7 | about 420 |
+| before, seed 2 | 111.6 | 152.1 | 132.8 | 185.8 | 161.0 | 173.0 | 176.7 | about 320 |
+| after, seed 1 | 137.0 | 174.6 | 150.9 | 155.9 | 142.5 | 152.3 | 202.7 | about 70 |
+| after, seed 2 | 137.5 | 194.7 | 147.2 | 147.5 | 149.4 | 147.4 | 196.4 | about 140 |
+
+Frequencies in MHz against 166 (sys, p0), 93 (p1, p2, p3, p5) and 120 (p4). The endpoint counts are read off
+nextpnr's slack histogram and are rough. The "after" runs are of commit 293e56f's netlist, which the last
+commit (a simulation-only declaration moved for Icarus) does not change. The seed 2 worst path runs from a
+crossing FIFO's reset synchronizer through the prefetch push into the prefetch RAM's write enable, two LUT
+levels with 6.1 ns of routing.
+
+| Part | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|
+| Crossing FIFOs (cdc_fifo) | 2,126 | 1,488 | 1,884 | 1,560 |
+| Port adapters (sdram_port) | 1,728 | 1,677 | 921 | 1,110 |
+| Scheduler and sequencer (sdram_ctrl) | 1,215 | 1,237 | 612 | 611 |
+| Skid buffers (sdram_skid) | | 567 | | 1,029 |
+| Synchronizers | | | 306 | 254 |
+| Total | 5,069 | 4,969 | 3,723 | 4,564 |
+
+The LUT RAMs of the crossing FIFOs and the write prefetch buffers take 708 of the 4,969, the carry chains of
+the counters, credit checks and pointer compares 1,042, and the 24 registered row compares (six ports by four
+banks) an estimated 200 of the scheduler's share. Registering every channel first raised the total from 5,069
+to 5,802 (commit 87f2b5c). The unused directions of ports 0, 4 and 5, with their crossings, skid buffers and
+credit logic, were the one clear waste, and leaving them out brought it to 4,987 (commit 1f01e0a).
+
+The top-level cases sparse_highway, commit_race_highway and reset_sys_surround pass on the same RTL
+(`scripts/run_cases.py --no-make --jobs 2`, binaries built with two build jobs) with 2,110, 3,186 and 862
+checks and no failure.
+
+## Open
+
+sys does not reach 166 MHz on either seed (137.0 and 137.5 MHz). The worst paths left are the precharge
+and activate decision (slot status selected by one-hot, then the timer flags, then the choice of fields,
+five levels with 5.8 ns of routing), the crossing FIFOs' own push and pop logic behind a widely loaded reset
+synchronizer, and the word-ready flag's next-state logic. Between two nearly identical netlists on one seed the figure moved from
+145.0 to 119.2 MHz, so a single run says little below about 10%. The next step would be per-slot row status
+registered ahead of the decision instead of per-port status selected in it. Neither the full chip nor the
+pin-side timing was run here.
