@@ -218,21 +218,42 @@ module sdram_port #(
 
             assign wack = ack_pulse;
 
-            // write prefetch
+            // Write prefetch. A word taken from the crossing passes a
+            // register before it is written, so the crossing's pop logic does
+            // not reach the buffer's write enable. Room is counted with the
+            // word on its way in.
             reg [31:0] prefetch [0:15];
             reg [3:0]  prefetch_wr;
             reg [3:0]  prefetch_rd;
             reg [4:0]  prefetch_level;
+            reg [4:0]  prefetch_reserved;
+            reg        incoming;
+            reg [31:0] incoming_word;
 
-            wire prefetch_push = fifo_wdata_valid & ~prefetch_level[4];
+            wire prefetch_take = fifo_wdata_valid & ~prefetch_reserved[4];
+            wire prefetch_push = incoming;
             wire prefetch_pop = issue & issue_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
-            assign fifo_wdata_ready = prefetch_push;
+            assign fifo_wdata_ready = prefetch_take;
 
             always @(posedge sys_clk) begin
-                if (prefetch_push & ~kill)
-                    prefetch[prefetch_wr] <= fifo_wdata;
+                incoming_word <= fifo_wdata;
+                if (prefetch_push)
+                    prefetch[prefetch_wr] <= incoming_word;
+            end
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    incoming <= 1'b0;
+                    prefetch_reserved <= 5'd0;
+                end else begin
+                    incoming <= prefetch_take;
+                    if (prefetch_take & ~prefetch_pop)
+                        prefetch_reserved <= prefetch_reserved + 5'd1;
+                    else if (prefetch_pop & ~prefetch_take)
+                        prefetch_reserved <= prefetch_reserved - 5'd1;
+                end
             end
 
             wire level_up = prefetch_push & ~prefetch_pop;
