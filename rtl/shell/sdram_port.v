@@ -494,8 +494,8 @@ module sdram_port #(
     end
 `endif
 
-    // Room lags the reads issued by two cycles and both flags below speak
-    // for the cycle after next, so each keeps three or four words in hand.
+    // Room lags the reads issued by three cycles and both flags below speak
+    // for the cycle after next, so each keeps four or five words in hand.
     localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
     wire oversized = head_need > CREDITS;
 
