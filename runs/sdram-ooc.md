@@ -42,6 +42,8 @@ Every fix keeps the decision a cycle ahead of the command and reads only registe
   registered counts against a length-plus-slack register.
 * Returns pass a register in the port before the read FIFO, and the write FIFOs of ports 1 to 3 went from
   32 to 16 words, which halves the fanout of their read address.
+* Write words pass a register between the crossing and the prefetch buffer, so the crossing's pop logic no
+  longer reaches the buffer's write enable.
 
 The client side of every channel got a two-entry skid buffer, and ports 0, 4 and 5 lost the direction their
 client never uses. The sdram bench passed every check after each step (37 at the end), and its efficiency
@@ -53,40 +55,44 @@ figures moved by under a point (row-heavy mix 82.4% before, 82.0% after).
 |---|---|---|---|---|---|---|---|---|
 | before, seed 1 | 115.1 | 162.3 | 161.7 | 173.6 | 167.2 | 167.1 | 168.7 | about 420 |
 | before, seed 2 | 111.6 | 152.1 | 132.8 | 185.8 | 161.0 | 173.0 | 176.7 | about 320 |
-| after, seed 1 | 137.0 | 174.6 | 150.9 | 155.9 | 142.5 | 152.3 | 202.7 | about 70 |
-| after, seed 2 | 137.5 | 194.7 | 147.2 | 147.5 | 149.4 | 147.4 | 196.4 | about 140 |
+| 293e56f, seed 1 | 137.0 | 174.6 | 150.9 | 155.9 | 142.5 | 152.3 | 202.7 | about 70 |
+| 293e56f, seed 2 | 137.5 | 194.7 | 147.2 | 147.5 | 149.4 | 147.4 | 196.4 | about 140 |
+| after, seed 1 | 144.5 | 200.0 | 139.3 | 141.9 | 141.2 | 149.3 | 215.6 | about 45 |
+| after, seed 2 | 130.6 | 188.3 | 149.7 | 147.6 | 140.4 | 143.3 | 194.9 | about 20 |
 
 Frequencies in MHz against 166 (sys, p0), 93 (p1, p2, p3, p5) and 120 (p4). The endpoint counts are read off
-nextpnr's slack histogram and are rough. The "after" runs are of commit 293e56f's netlist, which the last
-commit (a simulation-only declaration moved for Icarus) does not change. The seed 2 worst path runs from a
-crossing FIFO's reset synchronizer through the prefetch push into the prefetch RAM's write enable, two LUT
-levels with 6.1 ns of routing.
+nextpnr's slack histogram and are rough. The "after" runs are of commit 2c28113. On 293e56f the seed 2
+worst path ran from a crossing FIFO's reset synchronizer through the prefetch push into the prefetch RAM's
+write enable, two LUT levels with 6.1 ns of routing, which the last change removed. The worst paths after it
+are a port's row status (seed 1, 1.7 ns of logic and 5.2 ns of routing from the refresh command flag through
+the bank-touched flags) and a registered row compare (seed 2, one 4.2 ns net from a bank's row register).
 
 | Part | LUT4 before | LUT4 after | FF before | FF after |
 |---|---|---|---|---|
 | Crossing FIFOs (cdc_fifo) | 2,126 | 1,488 | 1,884 | 1,560 |
-| Port adapters (sdram_port) | 1,728 | 1,677 | 921 | 1,110 |
+| Port adapters (sdram_port) | 1,728 | 1,769 | 921 | 1,300 |
 | Scheduler and sequencer (sdram_ctrl) | 1,215 | 1,237 | 612 | 611 |
 | Skid buffers (sdram_skid) | | 567 | | 1,029 |
 | Synchronizers | | | 306 | 254 |
-| Total | 5,069 | 4,969 | 3,723 | 4,564 |
+| Total | 5,069 | 5,061 | 3,723 | 4,754 |
 
-The LUT RAMs of the crossing FIFOs and the write prefetch buffers take 708 of the 4,969, the carry chains of
-the counters, credit checks and pointer compares 1,042, and the 24 registered row compares (six ports by four
+The LUT RAMs of the crossing FIFOs and the write prefetch buffers take 708 of the 5,061, the carry chains of
+the counters, credit checks and pointer compares 1,102, and the 24 registered row compares (six ports by four
 banks) an estimated 200 of the scheduler's share. Registering every channel first raised the total from 5,069
 to 5,802 (commit 87f2b5c). The unused directions of ports 0, 4 and 5, with their crossings, skid buffers and
-credit logic, were the one clear waste, and leaving them out brought it to 4,987 (commit 1f01e0a).
+credit logic, were the one clear waste, and leaving them out brought it to 4,987 (commit 1f01e0a). The
+write-word register and its room counter at 2c28113 added 92 back.
 
-The top-level cases sparse_highway, commit_race_highway and reset_sys_surround pass on the same RTL
-(`scripts/run_cases.py --no-make --jobs 2`, binaries built with two build jobs) with 2,110, 3,186 and 862
-checks and no failure.
+The top-level cases sparse_highway, commit_race_highway and reset_sys_surround pass on the RTL of 293e56f
+and again on 2c28113 (`scripts/run_cases.py --no-make --jobs 2`, binaries built with two build jobs), with
+2,110, 3,186 and 862 checks and no failure each time.
 
 ## Open
 
-sys does not reach 166 MHz on either seed (137.0 and 137.5 MHz). The worst paths left are the precharge
-and activate decision (slot status selected by one-hot, then the timer flags, then the choice of fields,
-five levels with 5.8 ns of routing), the crossing FIFOs' own push and pop logic behind a widely loaded reset
-synchronizer, and the word-ready flag's next-state logic. Between two nearly identical netlists on one seed the figure moved from
-145.0 to 119.2 MHz, so a single run says little below about 10%. The next step would be per-slot row status
-registered ahead of the decision instead of per-port status selected in it. Neither the full chip nor the
-pin-side timing was run here.
+sys does not reach 166 MHz on either seed (144.5 and 130.6 MHz). Besides the two paths above, the
+precharge and activate decision (slot status selected by one-hot, then the timer flags, then the choice of
+fields, five levels with 5.8 ns of routing on 293e56f) and the crossing FIFOs' own push and pop logic behind
+a widely loaded reset synchronizer are near the limit. Between two nearly identical netlists on one seed the
+figure moved from 145.0 to 119.2 MHz, so a single run says little below about 10%. The next step would be
+per-slot row status registered ahead of the decision instead of per-port status selected in it. Neither the
+full chip nor the pin-side timing was run here.
