@@ -12,7 +12,8 @@
 module sdram_ctrl #(
     parameter INIT_WAIT = 25000,
     parameter REFRESH_INTERVAL = 950,
-    parameter READ_CAPTURE = 4
+    parameter READ_CAPTURE = 4,
+    parameter IO_CELLS = 1
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
@@ -156,6 +157,13 @@ module sdram_ctrl #(
 
     localparam STARVE_LIMIT = 4'd4;
 
+`ifndef SYNTHESIS
+    // Scheduler flags found out of step with what they stand for
+    integer flag_errors;
+
+    initial flag_errors = 0;
+`endif
+
     // client side, packed by port
     wire [5:0]   client_clk = {p5_clk, p4_clk, p3_clk, p2_clk, p1_clk, p0_clk};
     wire [5:0]   client_rst = {p5_rst, p4_rst, p3_rst, p2_rst, p1_rst, p0_rst};
@@ -189,8 +197,13 @@ module sdram_ctrl #(
 
     // FIFO sizes per port, as log2 of the depth: request, write data, read data
     localparam [23:0] REQ_LOG2_OF   = {4'd4, 4'd4, 4'd4, 4'd4, 4'd4, 4'd4};
-    localparam [23:0] WDATA_LOG2_OF = {4'd9, 4'd4, 4'd5, 4'd5, 4'd5, 4'd9};
+    localparam [23:0] WDATA_LOG2_OF = {4'd9, 4'd4, 4'd4, 4'd4, 4'd4, 4'd9};
     localparam [23:0] RDATA_LOG2_OF = {4'd4, 4'd9, 4'd9, 4'd9, 4'd9, 4'd5};
+
+    // Staging and clear only write and the convolution only reads, so those
+    // ports are built without the other direction.
+    localparam [5:0] READS_OF  = 6'b011110;
+    localparam [5:0] WRITES_OF = 6'b101111;
 
     // port adapters
     wire [5:0]   port_kill;
@@ -219,7 +232,9 @@ module sdram_ctrl #(
             sdram_port #(
                 .REQ_LOG2(REQ_LOG2_OF[4*n +: 4]),
                 .WDATA_LOG2(WDATA_LOG2_OF[4*n +: 4]),
-                .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4])
+                .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4]),
+                .READS(READS_OF[n]),
+                .WRITES(WRITES_OF[n])
             ) adapter (
                 .clk(client_clk[n]),
                 .rst(client_rst[n]),
@@ -269,6 +284,8 @@ module sdram_ctrl #(
 
     reg  [3:0] act_free;
     reg  [3:0] pre_free;
+    reg  [3:0] act_soon;
+    reg  [3:0] pre_soon;
     wire [3:0] act_free_d;
     wire [3:0] pre_free_d;
 
@@ -290,18 +307,15 @@ module sdram_ctrl #(
 
     reg  [5:0]  cur_onehot;
     reg  [5:0]  kill_seen;
+    reg         cur_killed;
+    reg         nxt_killed;
     reg         go;
     reg         prep;
     reg         nxt_wanted;
-    reg         prep_for_cur;
-    reg         prep_cur_act;
-    reg         prep_nxt_act;
-    reg  [1:0]  prep_cur_bank;
-    reg  [1:0]  prep_nxt_bank;
-    reg  [3:0]  prep_cur_onehot;
-    reg  [3:0]  prep_nxt_onehot;
-    reg  [12:0] prep_cur_row;
-    reg  [12:0] prep_nxt_row;
+    reg         prep_act;
+    reg  [1:0]  prep_bank;
+    reg  [3:0]  prep_bank_onehot;
+    reg  [12:0] prep_row;
     reg  [3:0]  cur_bank_onehot;
     reg  [3:0]  nxt_bank_onehot;
 
@@ -338,6 +352,7 @@ module sdram_ctrl #(
         cke = 1'b0;
     end
     reg [9:0]  refresh_count;
+    reg        normal;
     reg        refresh_due;
 
     wire all_act_free = &act_free;
@@ -348,24 +363,17 @@ module sdram_ctrl #(
     // which keeps the reset out of the command decision. The port ignores
     // that cycle's issue itself.
     wire cur_live = cur_valid;
-    wire cur_dead = cur_valid & |(cur_onehot & kill_seen);
+    wire cur_dead = cur_valid & cur_killed;
     wire cur_row_ready = |(cur_onehot & col_ready);
     wire cur_word_ready = |(cur_onehot & port_word_ok);
     wire cur_blocked = cur_live & cur_row_ready & ~cur_word_ready;
     wire nxt_live = nxt_valid;
-    wire nxt_dead = nxt_valid & |(nxt_onehot & kill_seen);
+    wire nxt_dead = nxt_valid & nxt_killed;
 
     // Every command is chosen a cycle ahead and held in a register, so no
     // decision feeds the bank state or the ports in the cycle it is made.
     wire do_column = go;
     wire do_prep = prep;
-
-    // Both slots' prep fields are kept and the choice between them is made
-    // after the registers, off the decision path.
-    wire prep_act = prep_for_cur ? prep_cur_act : prep_nxt_act;
-    wire [1:0] prep_bank = prep_for_cur ? prep_cur_bank : prep_nxt_bank;
-    wire [3:0] prep_bank_onehot = prep_for_cur ? prep_cur_onehot : prep_nxt_onehot;
-    wire [12:0] prep_row = prep_for_cur ? prep_cur_row : prep_nxt_row;
 
     // Each refresh or init command is barred in the cycle after it, when its
     // effect on the free flags is not yet seen.
@@ -380,11 +388,12 @@ module sdram_ctrl #(
     wire mode_next = idle & all_act_free & (state == S_MODE);
     wire do_refresh = do_ref & (state == S_RUN);
 
-    generate
-        for (n = 0; n < 6; n = n + 1) begin : issue_flags
-            assign port_issue[n] = do_column & cur_onehot[n];
-        end
-    endgenerate
+    // Column issue per port, registered on its own so that the ports do not
+    // hang off the one go flip-flop. It always equals go & cur_onehot, and
+    // only the port reads it, so it can be placed there.
+    reg [5:0] issue_vector;
+
+    assign port_issue = issue_vector;
 
     // slot movement
     wire cur_finish = do_column & cur_last;
@@ -400,30 +409,24 @@ module sdram_ctrl #(
     // command now leaving is left alone for a cycle. Refresh and init
     // commands are left out here, because none of them is issued in a cycle
     // where normal_next can be high.
-    wire [3:0] bank_busy = {4{prep}} & prep_bank_onehot;
+    //
+    // A precharge or activate is never chosen in the cycle after another,
+    // so the bank that the command now leaving touches needs no check here.
+    // That also covers tRRD.
     wire [3:0] cur_bank_write = {4{go & cur_write}} & cur_bank_onehot;
-    wire [3:0] act_free_next;
-    wire [3:0] pre_free_next;
-
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : next_free
-            assign act_free_next[b] = (wait_act[b] <= 4'd1) & ~bank_busy[b];
-            assign pre_free_next[b] = (wait_pre[b] <= 4'd1) & ~bank_busy[b] & ~cur_bank_write[b];
-        end
-    endgenerate
-
-    wire rrd_next = prep & prep_act;
+    wire [3:0] act_free_next = act_soon;
+    wire [3:0] pre_free_next = pre_soon & ~cur_bank_write;
     wire write_ok = ~(go & ~cur_write) & (wait_write <= 3'd1);
-    wire normal_next = (state == S_RUN) & ~refresh_due & (refresh_count != 10'd0);
+    wire normal_next = normal;
 
     wire cur_stays = cur_live & ~cur_free;
     wire cur_pre_next = cur_stays & |(cur_onehot & head_other) & |(cur_bank_onehot & pre_free_next);
-    wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next) & ~rrd_next;
+    wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next);
     wire go_cur = cur_stays & cur_row_ready & cur_word_ready & (~cur_write | write_ok);
 
     wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | (nxt_bank_onehot != cur_bank_onehot));
     wire nxt_pre_next = nxt_ok & |(nxt_onehot & head_other) & |(nxt_bank_onehot & pre_free_next);
-    wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next) & ~rrd_next;
+    wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next);
     wire go_nxt = ~nxt_dead & |(nxt_onehot & col_ready) & |(nxt_onehot & port_word_ok) &
                   (~nxt_write | write_ok);
 
@@ -438,7 +441,7 @@ module sdram_ctrl #(
     wire nxt_wants = nxt_pre_next | nxt_act_next;
     wire steal_next = row_any & ~promote & nxt_wanted & ~prep & (cur_len[8:2] != 7'd0);
     wire go_next = normal_next & go_any & ~steal_next;
-    wire prep_next = normal_next & (cur_wants | (nxt_wants & (~row_any | steal_next)));
+    wire prep_next = normal_next & ~prep & (cur_wants | (nxt_wants & (~row_any | steal_next)));
 
     // pick: starving ports first, then convolution, the builders, staging
     // and encoder in rotation, and clear last. The choice is made from
@@ -449,7 +452,8 @@ module sdram_ctrl #(
     reg  [3:0] wait_count [0:5];
     reg  [1:0] rotation;
     reg  [5:0] candidate;
-    reg  [5:0] starving;
+    reg  [5:0] urgent;
+    reg  [3:0] upper;
     reg  [2:0] choice;
     reg  [5:0] choice_onehot;
     reg        choice_valid;
@@ -457,54 +461,57 @@ module sdram_ctrl #(
 
     wire do_pick;
 
+    function [5:0] lowest(input [5:0] bits);
+        integer i;
+        reg seen;
+        begin
+            seen = 1'b0;
+            for (i = 0; i < 6; i = i + 1) begin
+                lowest[i] = bits[i] & ~seen;
+                seen = seen | bits[i];
+            end
+        end
+    endfunction
+
+    // Candidates are registered together with the starving ones among them
+    // and with those of ports 0 to 3 at or above the rotation, so the pick
+    // below is a priority choice between registers.
+    wire [5:0] candidate_next;
+    wire [1:0] rotation_next = sys_rst ? 2'd0 : (do_pick & ~choice[2]) ? choice[1:0] + 2'd1 : rotation;
+    wire [3:0] above_next = 4'b1111 << rotation_next;
+
     generate
         for (n = 0; n < 6; n = n + 1) begin : starve_flags
+            assign candidate_next[n] = port_eligible[n] & ~port_taken[n] & ~port_kill[n] &
+                                       ~(do_pick & choice_onehot[n]);
+
             always @(posedge sys_clk) begin
                 kill_seen[n] <= port_kill[n];
-                candidate[n] <= port_eligible[n] & ~port_taken[n] & ~port_kill[n] &
-                                ~(do_pick & choice_onehot[n]);
-                starving[n] <= wait_count[n] >= STARVE_LIMIT;
+                candidate[n] <= candidate_next[n];
+                urgent[n] <= candidate_next[n] & (wait_count[n] >= STARVE_LIMIT);
             end
         end
     endgenerate
 
-    wire [5:0] urgent = candidate & starving;
-    wire [3:0] middle = candidate[3:0];
-    wire [3:0] middle_rotated = (middle >> rotation) | (middle << (3'd4 - {1'b0, rotation}));
-    reg  [1:0] middle_offset;
-    reg  [2:0] best;
-    reg        best_valid;
+    always @(posedge sys_clk)
+        upper <= candidate_next[3:0] & above_next;
+
+    wire [5:0] middle_pick = lowest({2'b00, |upper ? upper : candidate[3:0]});
+    reg  [5:0] best_onehot;
 
     always @(*) begin
-        casez (middle_rotated)
-            4'b???1: middle_offset = 2'd0;
-            4'b??10: middle_offset = 2'd1;
-            4'b?100: middle_offset = 2'd2;
-            default: middle_offset = 2'd3;
-        endcase
-
-        best_valid = 1'b1;
-        casez (urgent)
-            6'b?????1: best = 3'd0;
-            6'b????10: best = 3'd1;
-            6'b???100: best = 3'd2;
-            6'b??1000: best = 3'd3;
-            6'b?10000: best = 3'd4;
-            6'b100000: best = 3'd5;
-            default: begin
-                if (candidate[4])
-                    best = 3'd4;
-                else if (middle != 4'd0)
-                    best = {1'b0, rotation + middle_offset};
-                else if (candidate[5])
-                    best = 3'd5;
-                else begin
-                    best = 3'd0;
-                    best_valid = 1'b0;
-                end
-            end
-        endcase
+        if (|urgent)
+            best_onehot = lowest(urgent);
+        else if (candidate[4])
+            best_onehot = 6'b010000;
+        else if (|candidate[3:0])
+            best_onehot = middle_pick;
+        else
+            best_onehot = {candidate[5], 5'd0};
     end
+
+    wire [2:0] best = {best_onehot[4] | best_onehot[5], best_onehot[2] | best_onehot[3],
+                       best_onehot[1] | best_onehot[3] | best_onehot[5]};
 
     assign do_pick = nxt_free & choice_valid;
 
@@ -512,20 +519,26 @@ module sdram_ctrl #(
         if (sys_rst | do_pick) begin
             choice_valid <= 1'b0;
         end else begin
-            choice_valid <= best_valid;
+            choice_valid <= |candidate;
             choice <= best;
-            choice_onehot <= 6'd1 << best;
+            choice_onehot <= best_onehot;
             choice_rivals <= candidate;
         end
     end
 
+    always @(posedge sys_clk)
+        rotation <= rotation_next;
+
+`ifndef SYNTHESIS
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
-            rotation <= 2'd0;
-        end else if (do_pick & ~choice[2]) begin
-            rotation <= choice[1:0] + 2'd1;
+        if (~sys_rst & ((best_onehot & (best_onehot - 6'd1)) != 6'd0 || (best_onehot & ~candidate) != 6'd0 ||
+                        (urgent != 6'd0 && (best_onehot & urgent) == 6'd0) ||
+                        (candidate != 6'd0 && best_onehot == 6'd0))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: pick %b from candidates %b", $time, best_onehot, candidate);
         end
     end
+`endif
 
     generate
         for (n = 0; n < 6; n = n + 1) begin : waits
@@ -585,6 +598,28 @@ module sdram_ctrl #(
         end
     end
 
+    always @(posedge sys_clk) begin
+        if (sys_rst)
+            issue_vector <= 6'd0;
+        else
+            issue_vector <= {6{go_next}} & (promote ? nxt_onehot : cur_onehot);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk) begin
+        if (~sys_rst & (issue_vector != ({6{go}} & cur_onehot))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: issue vector out of step", $time);
+        end
+    end
+`endif
+
+    // Kill flags of the slots, registered against the ports they will hold
+    always @(posedge sys_clk) begin
+        cur_killed <= promote ? |(nxt_onehot & port_kill) : |(cur_onehot & port_kill);
+        nxt_killed <= do_pick ? |(choice_onehot & port_kill) : |(nxt_onehot & port_kill);
+    end
+
     // Head row status. The row compare is registered first, so a bank
     // touched or a head changed in the cycle before also counts as unknown.
     wire [3:0] bank_touched;
@@ -599,7 +634,7 @@ module sdram_ctrl #(
         end
         for (n = 0; n < 6; n = n + 1) begin : status
             wire [1:0] bank = head_bank[2*n +: 2];
-            wire       head_changing = ~head_valid[n] | (port_issue[n] & cur_last);
+            wire       head_changing = ~head_valid[n] | (go & cur_onehot[n] & cur_last);
             reg  [3:0] row_equal;
             reg        head_changed;
             wire       fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];
@@ -640,25 +675,37 @@ module sdram_ctrl #(
                 end
             end
 
+            // The soon flags hold when the timer will be at most 1 in the
+            // next cycle, which the scheduler reads instead of the timer.
             always @(posedge sys_clk) begin
                 if (sys_rst) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= 4'd0;
                     wait_pre[b] <= 4'd0;
                     wait_col[b] <= 2'd0;
+                    act_soon[b] <= 1'b1;
+                    pre_soon[b] <= 1'b1;
                 end else if (do_ref) begin
                     wait_act[b] <= T_RFC - 4'd1;
+                    act_soon[b] <= T_RFC <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (do_mode) begin
                     wait_act[b] <= T_MRD - 4'd1;
+                    act_soon[b] <= T_MRD <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (do_pre_all | (do_prep & ~prep_act & (prep_bank == b))) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= at_least(wait_act[b] - {3'd0, wait_act[b] != 4'd0}, T_RP - 4'd1);
+                    act_soon[b] <= T_RP <= 4'd2 && wait_act[b] <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (do_prep & prep_act & (prep_bank == b)) begin
                     bank_open[b] <= 1'b1;
                     bank_row[b] <= prep_row;
                     wait_act[b] <= T_RC - 4'd1;
                     wait_pre[b] <= T_RAS - 4'd1;
                     wait_col[b] <= T_RCD[1:0] - 2'd1;
+                    act_soon[b] <= T_RC <= 4'd2;
+                    pre_soon[b] <= T_RAS <= 4'd2;
                 end else begin
                     if (wait_act[b] != 4'd0)
                         wait_act[b] <= wait_act[b] - 4'd1;
@@ -668,8 +715,19 @@ module sdram_ctrl #(
                         wait_pre[b] <= wait_pre[b] - 4'd1;
                     if (wait_col[b] != 2'd0)
                         wait_col[b] <= wait_col[b] - 2'd1;
+                    act_soon[b] <= wait_act[b] <= 4'd2;
+                    pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~(do_column & cur_write & (cur_bank == b)));
                 end
             end
+
+`ifndef SYNTHESIS
+            always @(posedge sys_clk) begin
+                if (~sys_rst & (act_soon[b] != (wait_act[b] <= 4'd1) || pre_soon[b] != (wait_pre[b] <= 4'd1))) begin
+                    flag_errors <= flag_errors + 1;
+                    $display("%t sdram_ctrl: bank %0d soon flags out of step with the timers", $time, b);
+                end
+            end
+`endif
         end
     endgenerate
 
@@ -697,15 +755,10 @@ module sdram_ctrl #(
     end
 
     always @(posedge sys_clk) begin
-        prep_for_cur <= cur_wants;
-        prep_cur_act <= cur_act_next;
-        prep_nxt_act <= nxt_act_next;
-        prep_cur_bank <= cur_bank;
-        prep_nxt_bank <= nxt_bank;
-        prep_cur_onehot <= cur_bank_onehot;
-        prep_nxt_onehot <= nxt_bank_onehot;
-        prep_cur_row <= cur_row;
-        prep_nxt_row <= nxt_row;
+        prep_act <= cur_wants ? cur_act_next : nxt_act_next;
+        prep_bank <= cur_wants ? cur_bank : nxt_bank;
+        prep_bank_onehot <= cur_wants ? cur_bank_onehot : nxt_bank_onehot;
+        prep_row <= cur_wants ? cur_row : nxt_row;
     end
 
     // init and refresh
@@ -740,6 +793,28 @@ module sdram_ctrl #(
                 refresh_due <= 1'b1;
         end
     end
+
+    // Normal commands may be chosen: running, no refresh due or about to
+    // fall due. Registered from the next values of the three.
+    wire run_next = (state == S_RUN) | ((state == S_MODE) & do_mode);
+    wire due_next = ~do_refresh & (refresh_due | ((state == S_RUN) & (refresh_count == 10'd0)));
+    wire count_left_next = (state != S_RUN) | do_refresh | (refresh_count >= 10'd2);
+
+    always @(posedge sys_clk) begin
+        if (sys_rst)
+            normal <= 1'b0;
+        else
+            normal <= run_next & ~due_next & count_left_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk) begin
+        if (~sys_rst & (normal != ((state == S_RUN) & ~refresh_due & (refresh_count != 10'd0)))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: normal flag out of step", $time);
+        end
+    end
+`endif
 
     // The power-up wait is only needed once. After a later reset of sys the
     // banks may be open, so the restart precharges at once to stay inside
@@ -844,12 +919,31 @@ module sdram_ctrl #(
     wire [56:0] pin_d = {cke, cmd, cmd_ba, cmd_a, {4{cmd_dqm}}, cmd_dq, cmd_dq_oe};
     wire [56:0] pin_q;
 
+    // The out-of-context build sets IO_CELLS to 0 and gets fabric
+    // flip-flops instead, because nextpnr packs I/O registers only next to a
+    // pad. The pin-side timing is then not measured.
     generate
-        for (n = 1; n < 57; n = n + 1) begin : out_reg
-            OFS1P3DX out_ff (.D(pin_d[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(pin_q[n]));
-        end
-        for (n = 0; n < 32; n = n + 1) begin : in_reg
-            IFS1P3DX in_ff (.D(sdram_dq_i[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(captured_word[n]));
+        if (IO_CELLS) begin : io_cells
+            for (n = 1; n < 57; n = n + 1) begin : out_reg
+                OFS1P3DX out_ff (.D(pin_d[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(pin_q[n]));
+            end
+            for (n = 0; n < 32; n = n + 1) begin : in_reg
+                IFS1P3DX in_ff (.D(sdram_dq_i[n]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(captured_word[n]));
+            end
+
+            ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_phase), .RST(1'b0), .Q(sdram_clk));
+        end else begin : fabric_cells
+            reg [56:1] out_q;
+            reg [31:0] in_q;
+
+            always @(posedge sys_clk) begin
+                out_q <= pin_d[56:1];
+                in_q <= sdram_dq_i;
+            end
+
+            assign pin_q[56:1] = out_q;
+            assign captured_word = in_q;
+            assign sdram_clk = sdram_clk_phase;
         end
     endgenerate
 
@@ -862,8 +956,6 @@ module sdram_ctrl #(
 
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
             sdram_ba, sdram_a, sdram_dqm, sdram_dq_o, sdram_dq_oe} = pin_q;
-
-    ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_phase), .RST(1'b0), .Q(sdram_clk));
 
 endmodule
 

@@ -4,7 +4,9 @@
 module sdram_port #(
     parameter REQ_LOG2 = 4,
     parameter WDATA_LOG2 = 6,
-    parameter RDATA_LOG2 = 6
+    parameter RDATA_LOG2 = 6,
+    parameter READS = 1,
+    parameter WRITES = 1
 ) (
     // client domain
     input  wire        clk,
@@ -20,7 +22,7 @@ module sdram_port #(
     output wire        rdata_valid,
     input  wire        rdata_ready,
     output wire [31:0] rdata,
-    output reg         wack,
+    output wire        wack,
 
     // sys domain, towards the scheduler
     input  wire        sys_clk,
@@ -34,7 +36,7 @@ module sdram_port #(
     output reg  [8:0]  head_col,
     output reg  [8:0]  head_len,
     output reg         eligible,
-    output wire        word_ok,
+    output reg         word_ok,
     output wire [31:0] write_word,
     input  wire        taken,
     input  wire        issue,
@@ -97,6 +99,32 @@ module sdram_port #(
             epoch <= epoch + 2'd1;
     end
 
+    // Client side registers. Every channel passes a skid buffer in the
+    // client's domain, so neither side sees the other's logic in the same
+    // cycle. A buffer on the way in stays in reset until its FIFO has opened,
+    // which keeps a port from taking a transfer while its crossing is still
+    // in reset.
+    wire        fifo_req_in_ready;
+    reg         req_open;
+
+    always @(posedge clk) begin
+        if (client_clear)
+            req_open <= 1'b0;
+        else
+            req_open <= req_open | fifo_req_in_ready;
+    end
+
+    wire        skid_req_valid;
+    wire [33:0] skid_req;
+
+    sdram_skid #(.WIDTH(34)) request_skid (
+        .clk(clk), .rst(client_clear | ~req_open),
+        .in_valid(req_valid), .in_ready(req_ready),
+        .in_data({req_write, req_len, req_addr}),
+        .out_valid(skid_req_valid), .out_ready(fifo_req_in_ready),
+        .out_data(skid_req)
+    );
+
     // request crossing
     wire        fifo_req_valid;
     wire        fifo_req_ready;
@@ -104,112 +132,294 @@ module sdram_port #(
 
     cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(REQ_LOG2)) request_fifo (
         .wr_clk(clk), .wr_rst(rst),
-        .wr_valid(req_valid), .wr_ready(req_ready),
-        .wr_data({req_write, req_len, req_addr}),
+        .wr_valid(skid_req_valid), .wr_ready(fifo_req_in_ready),
+        .wr_data(skid_req),
         .rd_clk(sys_clk), .rd_rst(sys_rst),
         .rd_valid(fifo_req_valid), .rd_ready(fifo_req_ready),
         .rd_data(fifo_req)
     );
 
-    // write data crossing
-    wire        fifo_wdata_valid;
-    wire        fifo_wdata_ready;
-    wire [31:0] fifo_wdata;
+    // Write side, left out on a port that carries reads only
+    wire [4:0]  prefetch_count;
+    wire        write_ready_next;
+    wire        head_write_next;
+    wire        head_last_next;
 
-    cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
-        .wr_clk(clk), .wr_rst(rst),
-        .wr_valid(wdata_valid), .wr_ready(wdata_ready),
-        .wr_data(wdata),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
-        .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
-        .rd_data(fifo_wdata)
-    );
+    generate
+        if (WRITES) begin : write_path
+            wire        fifo_wdata_in_ready;
+            reg         wdata_open;
 
-    // Read data crossing. The kill is taken a cycle late here, which the
-    // epoch and the FIFO's own reset cover.
-    reg  kill_before;
-    wire return_push = return_valid & (return_epoch == epoch) & ~kill_before;
+            always @(posedge clk) begin
+                if (client_clear)
+                    wdata_open <= 1'b0;
+                else
+                    wdata_open <= wdata_open | fifo_wdata_in_ready;
+            end
 
-    always @(posedge sys_clk)
-        kill_before <= kill;
+            wire        skid_wdata_valid;
+            wire [31:0] skid_wdata;
 
-    wire return_ready;
+            sdram_skid #(.WIDTH(32)) write_skid (
+                .clk(clk), .rst(client_clear | ~wdata_open),
+                .in_valid(wdata_valid), .in_ready(wdata_ready),
+                .in_data(wdata),
+                .out_valid(skid_wdata_valid), .out_ready(fifo_wdata_in_ready),
+                .out_data(skid_wdata)
+            );
 
-    cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
-        .wr_valid(return_push), .wr_ready(return_ready),
-        .wr_data(return_data),
-        .rd_clk(clk), .rd_rst(rst),
-        .rd_valid(rdata_valid), .rd_ready(rdata_ready),
-        .rd_data(rdata)
-    );
+            // write data crossing
+            wire        fifo_wdata_valid;
+            wire        fifo_wdata_ready;
+            wire [31:0] fifo_wdata;
+
+            cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
+                .wr_clk(clk), .wr_rst(rst),
+                .wr_valid(skid_wdata_valid), .wr_ready(fifo_wdata_in_ready),
+                .wr_data(skid_wdata),
+                .rd_clk(sys_clk), .rd_rst(sys_rst),
+                .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
+                .rd_data(fifo_wdata)
+            );
+
+            // write acknowledgements, counted into the client
+            reg  [5:0] ack_count;
+            reg  [5:0] ack_gray;
+            wire [5:0] ack_gray_at_client;
+            reg  [5:0] ack_done;
+            reg        ack_pulse;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    ack_count <= 6'd0;
+                    ack_gray <= 6'd0;
+                end else if (issue & issue_write & issue_last) begin
+                    ack_count <= ack_count + 6'd1;
+                    ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
+                end
+            end
+
+            cdc_sync #(.WIDTH(6)) ack_crossing (
+                .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
+            );
+
+            wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
+
+            always @(posedge clk) begin
+                if (client_clear) begin
+                    ack_done <= 6'd0;
+                    ack_pulse <= 1'b0;
+                end else begin
+                    ack_pulse <= ack_seen != ack_done;
+                    if (ack_seen != ack_done)
+                        ack_done <= ack_done + 6'd1;
+                end
+            end
+
+            assign wack = ack_pulse;
+
+            // Write prefetch. A word taken from the crossing passes a
+            // register before it is written, so the crossing's pop logic does
+            // not reach the buffer's write enable. Room is counted with the
+            // word on its way in.
+            reg [31:0] prefetch [0:15];
+            reg [3:0]  prefetch_wr;
+            reg [3:0]  prefetch_rd;
+            reg [4:0]  prefetch_level;
+            reg [4:0]  prefetch_reserved;
+            reg        incoming;
+            reg [31:0] incoming_word;
+
+            wire prefetch_take = fifo_wdata_valid & ~prefetch_reserved[4];
+            wire prefetch_push = incoming;
+            wire prefetch_pop = issue & issue_write;
+            wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
+            wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
+            assign fifo_wdata_ready = prefetch_take;
+
+            always @(posedge sys_clk) begin
+                incoming_word <= fifo_wdata;
+                if (prefetch_push)
+                    prefetch[prefetch_wr] <= incoming_word;
+            end
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    incoming <= 1'b0;
+                    prefetch_reserved <= 5'd0;
+                end else begin
+                    incoming <= prefetch_take;
+                    if (prefetch_take & ~prefetch_pop)
+                        prefetch_reserved <= prefetch_reserved + 5'd1;
+                    else if (prefetch_pop & ~prefetch_take)
+                        prefetch_reserved <= prefetch_reserved - 5'd1;
+                end
+            end
+
+            wire level_up = prefetch_push & ~prefetch_pop;
+            wire level_down = prefetch_pop & ~prefetch_push;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    prefetch_wr <= 4'd0;
+                    prefetch_rd <= 4'd0;
+                    prefetch_level <= 5'd0;
+                end else begin
+                    if (prefetch_push)
+                        prefetch_wr <= prefetch_wr + 4'd1;
+                    if (prefetch_pop)
+                        prefetch_rd <= prefetch_rd + 4'd1;
+                    if (level_up)
+                        prefetch_level <= prefetch_level_up;
+                    else if (level_down)
+                        prefetch_level <= prefetch_level_down;
+                end
+            end
+
+            // Words in hand next cycle: one, and two in case that cycle
+            // issues from here too. Two are needed unless the request has
+            // one word left, which keeps the scheduler's column decision
+            // free of its own issue.
+            wire one_next = level_up | (level_down ? prefetch_level >= 5'd2 : prefetch_level != 5'd0);
+            wire two_next = level_up ? prefetch_level != 5'd0 : level_down ? prefetch_level >= 5'd3 :
+                            prefetch_level >= 5'd2;
+
+            assign write_ready_next = two_next | (one_next & head_last_next);
+            assign write_word = prefetch[prefetch_rd];
+            assign prefetch_count = prefetch_level;
+        end else begin : no_write_path
+            assign wdata_ready = 1'b0;
+            assign wack = 1'b0;
+            assign write_word = 32'd0;
+            assign prefetch_count = 5'd0;
+            assign write_ready_next = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_write_side = wdata_valid | (|wdata) | head_last_next;
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
+
+    // Read side, left out on a port that carries writes only
+    wire [11:0] room;
+    wire        room_ok_next;
 
 `ifndef SYNTHESIS
-    // A word refused while the client's reset is still on its way to sys
-    // belongs to the old epoch and is meant to go.
+    /* verilator lint_off UNUSEDSIGNAL */
     integer lost_words;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     initial lost_words = 0;
-
-    always @(posedge sys_clk) begin
-        if (return_push & ~return_ready & ~rst) begin
-            lost_words <= lost_words + 1;
-            $display("%t sdram_port %m: read word lost, return FIFO full", $time);
-        end
-    end
 `endif
 
-    // words taken by the client, counted back into sys
-    reg  [CW-1:0] taken_count;
-    reg  [CW-1:0] taken_gray;
-    wire [CW-1:0] taken_gray_at_sys;
+    generate
+        if (READS) begin : read_path
+            // Read data crossing. Returns are registered here first, so the
+            // controller's return registers drive nothing but these. A word
+            // is kept only if no kill was seen in the cycle before it or in
+            // its own, and the epoch and the FIFO's own reset cover the rest.
+            reg        kill_before;
+            reg        return_push;
+            reg [31:0] return_word;
 
-    always @(posedge clk) begin
-        if (client_clear) begin
-            taken_count <= {CW{1'b0}};
-            taken_gray <= {CW{1'b0}};
-        end else if (rdata_valid & rdata_ready) begin
-            taken_count <= taken_count + 1'b1;
-            taken_gray <= (taken_count + 1'b1) ^ ((taken_count + 1'b1) >> 1);
+            always @(posedge sys_clk) begin
+                kill_before <= kill;
+                return_push <= return_valid & (return_epoch == epoch) & ~kill_before & ~kill;
+                return_word <= return_data;
+            end
+
+            wire        return_ready;
+            wire        fifo_rdata_valid;
+            wire        fifo_rdata_ready;
+            wire [31:0] fifo_rdata;
+
+            cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
+                .wr_clk(sys_clk), .wr_rst(sys_rst),
+                .wr_valid(return_push), .wr_ready(return_ready),
+                .wr_data(return_word),
+                .rd_clk(clk), .rd_rst(rst),
+                .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
+                .rd_data(fifo_rdata)
+            );
+
+            sdram_skid #(.WIDTH(32)) read_skid (
+                .clk(clk), .rst(client_clear),
+                .in_valid(fifo_rdata_valid), .in_ready(fifo_rdata_ready),
+                .in_data(fifo_rdata),
+                .out_valid(rdata_valid), .out_ready(rdata_ready),
+                .out_data(rdata)
+            );
+
+`ifndef SYNTHESIS
+            // A word refused while the client's reset is still on its way
+            // to sys belongs to the old epoch and is meant to go.
+            always @(posedge sys_clk) begin
+                if (return_push & ~return_ready & ~rst) begin
+                    lost_words <= lost_words + 1;
+                    $display("%t sdram_port %m: read word lost, return FIFO full", $time);
+                end
+            end
+`else
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_return_ready = return_ready;
+            /* verilator lint_on UNUSEDSIGNAL */
+`endif
+
+            // words taken out of the read FIFO, counted back into sys
+            reg  [CW-1:0] taken_count;
+            reg  [CW-1:0] taken_gray;
+            wire [CW-1:0] taken_gray_at_sys;
+
+            always @(posedge clk) begin
+                if (client_clear) begin
+                    taken_count <= {CW{1'b0}};
+                    taken_gray <= {CW{1'b0}};
+                end else if (fifo_rdata_valid & fifo_rdata_ready) begin
+                    taken_count <= taken_count + 1'b1;
+                    taken_gray <= (taken_count + 1'b1) ^ ((taken_count + 1'b1) >> 1);
+                end
+            end
+
+            cdc_sync #(.WIDTH(CW)) taken_crossing (
+                .clk(sys_clk), .d(taken_gray), .q(taken_gray_at_sys)
+            );
+
+            // Read credits. The count of words in flight is registered before
+            // it is compared, so it can be one read short, and both checks
+            // keep one more word in hand for it.
+            reg  [CW-1:0] issued_reads;
+            reg  [CW-1:0] taken_at_sys;
+            reg  [CW-1:0] outstanding;
+            reg  [11:0]   credit_room;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    issued_reads <= {CW{1'b0}};
+                    taken_at_sys <= {CW{1'b0}};
+                    outstanding <= {CW{1'b0}};
+                    credit_room <= 12'd0;
+                end else begin
+                    if (issue & ~issue_write)
+                        issued_reads <= issued_reads + 1'b1;
+                    taken_at_sys <= gray_to_bin(taken_gray_at_sys);
+                    outstanding <= issued_reads - taken_at_sys;
+                    credit_room <= CREDITS - 12'd1 - {{(12-CW){1'b0}}, outstanding};
+                end
+            end
+
+            assign room = credit_room;
+            assign room_ok_next = {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd5;
+        end else begin : no_read_path
+            assign rdata_valid = 1'b0;
+            assign rdata = 32'd0;
+            assign room = 12'd0;
+            assign room_ok_next = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_read_side = rdata_ready | return_valid | (|return_epoch) | (|return_data);
+            /* verilator lint_on UNUSEDSIGNAL */
         end
-    end
-
-    cdc_sync #(.WIDTH(CW)) taken_crossing (
-        .clk(sys_clk), .d(taken_gray), .q(taken_gray_at_sys)
-    );
-
-    // write acknowledgements, counted into the client
-    reg  [5:0] ack_count;
-    reg  [5:0] ack_gray;
-    wire [5:0] ack_gray_at_client;
-    reg  [5:0] ack_done;
-
-    always @(posedge sys_clk) begin
-        if (kill) begin
-            ack_count <= 6'd0;
-            ack_gray <= 6'd0;
-        end else if (issue & issue_write & issue_last & taken) begin
-            ack_count <= ack_count + 6'd1;
-            ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
-        end
-    end
-
-    cdc_sync #(.WIDTH(6)) ack_crossing (
-        .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
-    );
-
-    wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
-
-    always @(posedge clk) begin
-        if (client_clear) begin
-            ack_done <= 6'd0;
-            wack <= 1'b0;
-        end else begin
-            wack <= ack_seen != ack_done;
-            if (ack_seen != ack_done)
-                ack_done <= ack_done + 6'd1;
-        end
-    end
+    endgenerate
 
     // head request, with the following one held ready so that the FIFO
     // read never waits on the scheduler's decision
@@ -220,7 +430,16 @@ module sdram_port #(
     reg [1:0]  next_bank;
     reg [8:0]  next_col;
 
-    wire head_done = issue & issue_last & taken;
+    // Length plus the three words of slack that the read room check wants,
+    // kept beside the length so that the check needs no adder.
+    reg [11:0] next_need;
+    reg [11:0] head_need;
+    reg        next_last;
+    reg        head_last;
+
+    // An issue always comes from the slot that holds this port, so it
+    // implies taken.
+    wire head_done = issue & issue_last;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
     // and the FIFOs are held empty by the same reset anyway.
@@ -236,6 +455,8 @@ module sdram_port #(
             next_row <= fifo_req[23:11];
             next_bank <= fifo_req[10:9];
             next_col <= fifo_req[8:0];
+            next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
+            next_last <= fifo_req[32:24] <= 9'd1;
         end else if (head_load) begin
             next_valid <= 1'b0;
         end
@@ -249,87 +470,56 @@ module sdram_port #(
             head_row <= next_row;
             head_bank <= next_bank;
             head_col <= next_col;
-        end else if (issue & taken) begin
+            head_need <= next_need;
+            head_last <= next_last;
+        end else if (issue) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
+            head_need <= head_need - 12'd1;
+            head_last <= head_len <= 9'd2;
         end
     end
 
-    // write prefetch
-    reg [31:0] prefetch [0:15];
-    reg [3:0]  prefetch_wr;
-    reg [3:0]  prefetch_rd;
-    reg [4:0]  prefetch_count;
+`ifndef SYNTHESIS
+    // A request of a kind that the port does not carry would wait for ever.
+    integer wrong_kind;
 
-    wire prefetch_push = fifo_wdata_valid & ~prefetch_count[4];
-    wire prefetch_pop = issue & issue_write & taken;
-    wire [4:0] prefetch_count_up = prefetch_count + 5'd1;
-    wire [4:0] prefetch_count_down = prefetch_count - 5'd1;
-    assign fifo_wdata_ready = prefetch_push;
+    initial wrong_kind = 0;
 
     always @(posedge sys_clk) begin
-        if (prefetch_push & ~kill)
-            prefetch[prefetch_wr] <= fifo_wdata;
-    end
-
-    always @(posedge sys_clk) begin
-        if (kill) begin
-            prefetch_wr <= 4'd0;
-            prefetch_rd <= 4'd0;
-            prefetch_count <= 5'd0;
-        end else begin
-            if (prefetch_push)
-                prefetch_wr <= prefetch_wr + 4'd1;
-            if (prefetch_pop)
-                prefetch_rd <= prefetch_rd + 4'd1;
-            if (prefetch_push & ~prefetch_pop)
-                prefetch_count <= prefetch_count_up;
-            else if (prefetch_pop & ~prefetch_push)
-                prefetch_count <= prefetch_count_down;
+        if (~kill & fifo_req_valid & fifo_req_ready & (fifo_req[33] ? WRITES == 0 : READS == 0)) begin
+            wrong_kind <= wrong_kind + 1;
+            $display("%t sdram_port %m: request of a kind this port does not carry", $time);
         end
     end
+`endif
 
-    assign write_word = prefetch[prefetch_rd];
-
-    // read credits
-    reg  [CW-1:0] issued_reads;
-    reg  [11:0]   room;
-    reg           room_ok;
-    reg  [CW-1:0] taken_at_sys;
-    wire [CW-1:0] outstanding = issued_reads - taken_at_sys;
-
-    always @(posedge sys_clk) begin
-        if (kill) begin
-            issued_reads <= {CW{1'b0}};
-            taken_at_sys <= {CW{1'b0}};
-            room <= 12'd0;
-            room_ok <= 1'b0;
-        end else begin
-            if (issue & ~issue_write & taken)
-                issued_reads <= issued_reads + 1'b1;
-            taken_at_sys <= gray_to_bin(taken_gray_at_sys);
-            room <= CREDITS - {{(12-CW){1'b0}}, outstanding};
-            room_ok <= {{(12-CW){1'b0}}, outstanding} <= CREDITS - 12'd4;
-        end
-    end
-
-    // Room lags the reads issued by two cycles and both flags below speak
-    // for the cycle after next, so each keeps three or four words in hand.
+    // Room lags the reads issued by three cycles and both flags below speak
+    // for the cycle after next, so each keeps four or five words in hand.
     localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
-    wire oversized = {3'd0, head_len} + 12'd3 > CREDITS;
+    wire oversized = head_need > CREDITS;
 
-    assign word_ok = head_write ? (prefetch_count >= 5'd2) | ((prefetch_count == 5'd1) & ~issue) : room_ok;
+    assign head_write_next = head_load ? next_write : head_write;
+    assign head_last_next = head_load ? next_last : issue ? head_len <= 9'd2 : head_last;
+
+    // Word readiness for the scheduler, registered from the next values
+    always @(posedge sys_clk) begin
+        if (kill)
+            word_ok <= 1'b0;
+        else
+            word_ok <= head_write_next ? write_ready_next : room_ok_next;
+    end
 
     always @(posedge sys_clk) begin
         if (kill) begin
             eligible <= 1'b0;
         end else begin
             if (head_write)
-                eligible <= head_valid & ~taken & ~head_done &
+                eligible <= WRITES != 0 && head_valid & ~taken & ~head_done &
                             ({4'd0, prefetch_count} >= head_len || prefetch_count >= 5'd8);
             else
-                eligible <= head_valid & ~taken & ~head_done &
-                            (room >= {3'd0, head_len} + 12'd3 || (oversized && room >= BURST + 12'd3));
+                eligible <= READS != 0 && head_valid & ~taken & ~head_done &
+                            (room >= head_need || (oversized && room >= BURST + 12'd3));
         end
     end
 
