@@ -124,14 +124,9 @@ module builder #(
     always @(posedge clk) begin
         if (rst) begin
             state        <= ST_IDLE;
-            item_discard <= 1'b0;
-            item_slot    <= 10'd0;
-            item_count   <= 8'd0;
             sweep_set    <= 1'b1;
-            sweep_bank   <= 1'b0;
             sweep_active <= 1'b0;
             set_released <= 2'b11;
-            clear_addr   <= 13'd0;
             done_valid   <= 1'b0;
         end else begin
             if (release_pulse)
@@ -139,19 +134,12 @@ module builder #(
 
             case (state)
                 ST_IDLE:
-                    if (work_valid) begin
-                        item_discard <= work_kind == 2'd1;
-                        item_slot    <= work_slot;
-                        item_count   <= work_count;
+                    if (work_valid)
                         case (work_kind)
                             2'd0, 2'd1: state <= ST_RING;
-                            2'd2: begin
-                                sweep_bank <= work_bank;
-                                state      <= ST_DRAIN;
-                            end
-                            default: state <= ST_FINISH;
+                            2'd2:       state <= ST_DRAIN;
+                            default:    state <= ST_FINISH;
                         endcase
-                    end
 
                 ST_RING:
                     if (ring_grant)
@@ -166,15 +154,12 @@ module builder #(
                         sweep_set    <= next_set;
                         sweep_active <= 1'b1;
                         set_released[next_set] <= 1'b0;
-                        clear_addr   <= 13'd0;
                         state        <= ST_CLEAR;
                     end
 
-                ST_CLEAR: begin
-                    clear_addr <= clear_addr + 1'b1;
+                ST_CLEAR:
                     if (clear_addr == WORDS - 1)
                         state <= ST_IDLE;
-                end
 
                 ST_FINISH:
                     if (pipe_idle && writes_idle) begin
@@ -190,6 +175,18 @@ module builder #(
                     end
             endcase
         end
+    end
+
+    // work item and clear address
+    always @(posedge clk) begin
+        if (state == ST_IDLE && work_valid) begin
+            item_discard <= work_kind == 2'd1;
+            item_slot    <= work_slot;
+            item_count   <= work_count;
+            if (work_kind == 2'd2)
+                sweep_bank <= work_bank;
+        end
+        clear_addr <= state == ST_CLEAR ? clear_addr + 1'b1 : 13'd0;
     end
 
     // ------------------------------------------------------------------
@@ -340,14 +337,14 @@ module builder #(
 
     always @(posedge clk) begin
         b0_valid <= fe_valid && !rst;
-        b0_hit   <= fe_valid && fe_in_grid;
+        b0_hit   <= fe_valid && fe_in_grid && !rst;
         b0_cell  <= row_offset + {9'd0, fe_col};
         b0_row   <= fe_row;
         b0_col   <= fe_col;
         b0_point <= {fe_r, fe_vz, fe_vy, fe_vx};
     end
 
-    // b1: bit mask and forwarding matches
+    // b1: bit mask and word sources
     reg         b1_valid;
     reg         b1_hit;
     reg  [17:0] b1_cell;
@@ -355,20 +352,6 @@ module builder #(
     reg  [8:0]  b1_col;
     reg  [55:0] b1_point;
     reg  [31:0] b1_mask;
-
-    // writes in flight, newest first
-    reg         bw_valid [0:2];
-    reg  [12:0] bw_word  [0:2];
-    reg  [31:0] bw_data  [0:2];
-
-    reg         b2_valid;
-    reg         b2_hit;
-    reg  [17:0] b2_cell;
-    reg  [9:0]  b2_row;
-    reg  [8:0]  b2_col;
-    reg  [55:0] b2_point;
-    reg  [31:0] b2_mask;
-    reg  [2:0]  b2_match;
 
     always @(posedge clk) begin
         b1_valid <= b0_valid && !rst;
@@ -380,9 +363,43 @@ module builder #(
         b1_mask  <= 32'd1 << b0_cell[4:0];
     end
 
-    // The RAM read of a point misses the writes of the three points before
-    // it, which are then in b2, bw 0 and bw 1. Matches are taken one cycle
-    // early against those, so in b2 they refer to bw 0, 1 and 2.
+    // writes in flight, newest first
+    reg         bw_valid;
+    reg         bw_point [0:1];
+    reg  [12:0] bw_word  [0:1];
+    reg  [4:0]  bw_bit;
+    reg  [31:0] bw_mask;
+    reg  [31:0] bw_data  [0:1];
+
+    reg         b2_valid;
+    reg         b2_hit;
+    reg  [17:0] b2_cell;
+    reg  [9:0]  b2_row;
+    reg  [8:0]  b2_col;
+    reg  [55:0] b2_point;
+    reg  [31:0] b2_mask;
+
+    // The RAM read of a point misses the writes of the three points ahead of
+    // it, and the third of those lands on the edge of the read, so a read of
+    // the same word then returns nothing usable. Bits are only ever set, so
+    // the word is the RAM word, or the third point's written word when they
+    // collide, with the masks of the two nearer points ORed in. Every choice
+    // is made in b1, and b2 is left with an AND-OR of registers.
+    wire [12:0] b1_word = b1_cell[17:5];
+    wire        near_one   = b2_hit      && b2_cell[17:5] == b1_word;
+    wire        near_two   = bw_point[0] && bw_word[0]    == b1_word;
+    wire        collide    = bw_point[1] && bw_word[1]    == b1_word;
+    wire        b1_high    = WORDS > 4096 && b1_cell[17];
+
+    reg  [31:0] b2_pending;
+    reg         b2_pending_seen;
+    reg  [31:0] b2_forward;
+    reg         b2_forward_seen;
+    reg  [3:0]  b2_source;
+    reg  [31:0] b2_test [0:3];
+
+    integer source;
+
     always @(posedge clk) begin
         b2_valid <= b1_valid && !rst;
         b2_hit   <= b1_hit && !rst;
@@ -391,42 +408,62 @@ module builder #(
         b2_col   <= b1_col;
         b2_point <= b1_point;
         b2_mask  <= b1_mask;
-        b2_match <= {bw_valid[1] && bw_word[1] == b1_cell[17:5],
-                     bw_valid[0] && bw_word[0] == b1_cell[17:5],
-                     b2_hit      && b2_cell[17:5] == b1_cell[17:5]};
+
+        b2_pending      <= !b1_hit ? 32'd0 :
+                           b1_mask | (near_one ? b2_mask : 32'd0) | (near_two ? bw_mask : 32'd0);
+        b2_pending_seen <= (near_one && b2_cell[4:0] == b1_cell[4:0]) ||
+                           (near_two && bw_bit == b1_cell[4:0]);
+        b2_forward      <= b1_hit && collide ? bw_data[1] : 32'd0;
+        b2_forward_seen <= collide && |(bw_data[1] & b1_mask);
+
+        // sources: set 0 low, set 1 low, set 0 high, set 1 high
+        for (source = 0; source < 4; source = source + 1) begin
+            b2_source[source] <= b1_hit && !collide && sweep_set == source[0] &&
+                                 b1_high == source[1];
+            b2_test[source]   <= b1_hit && !collide && sweep_set == source[0] &&
+                                 b1_high == source[1] ? b1_mask : 32'd0;
+        end
     end
 
-    wire [31:0] bitmap_read_data;
-    wire [31:0] bitmap_word = b2_match[0] ? bw_data[0] :
-                              b2_match[1] ? bw_data[1] :
-                              b2_match[2] ? bw_data[2] : bitmap_read_data;
-    wire        cell_seen   = |(bitmap_word & b2_mask);
+    wire [31:0] bitmap_low  [0:1];
+    wire [31:0] bitmap_high [0:1];
+
+    wire [31:0] bitmap_word = (bitmap_low[0]  & {32{b2_source[0]}}) |
+                              (bitmap_low[1]  & {32{b2_source[1]}}) |
+                              (bitmap_high[0] & {32{b2_source[2]}}) |
+                              (bitmap_high[1] & {32{b2_source[3]}}) |
+                              b2_forward | b2_pending;
+    wire        cell_seen   = |((bitmap_low[0]  & b2_test[0]) | (bitmap_low[1]  & b2_test[1]) |
+                                (bitmap_high[0] & b2_test[2]) | (bitmap_high[1] & b2_test[3])) ||
+                              b2_forward_seen || b2_pending_seen;
     wire        clearing    = state == ST_CLEAR;
 
+    // A word with no hit in b2 is all zeros, which is what clearing writes.
     always @(posedge clk) begin
         if (rst) begin
-            bw_valid[0] <= 1'b0;
-            bw_valid[1] <= 1'b0;
-            bw_valid[2] <= 1'b0;
+            bw_valid    <= 1'b0;
+            bw_point[0] <= 1'b0;
+            bw_point[1] <= 1'b0;
         end else begin
-            bw_valid[0] <= b2_hit || clearing;
-            bw_valid[1] <= bw_valid[0];
-            bw_valid[2] <= bw_valid[1];
+            bw_valid    <= b2_hit || clearing;
+            bw_point[0] <= b2_hit;
+            bw_point[1] <= bw_point[0];
         end
         bw_word[0] <= clearing ? clear_addr : b2_cell[17:5];
-        bw_data[0] <= clearing ? 32'd0 : bitmap_word | b2_mask;
+        bw_bit     <= b2_cell[4:0];
+        bw_mask    <= b2_mask;
+        bw_data[0] <= bitmap_word;
         bw_word[1] <= bw_word[0];
         bw_data[1] <= bw_data[0];
-        bw_word[2] <= bw_word[1];
-        bw_data[2] <= bw_data[1];
     end
 
     // b3: pillar ID for a new cell
+    // The ID is taken here rather than in b2, which keeps next_id out of the
+    // bitmap test. Points pass b3 in order, so next_id already counts every
+    // new cell ahead of this one.
     reg         b3_point_valid;
-    reg         b3_old;
-    reg         b3_new;
-    reg         b3_limit;
-    reg  [12:0] b3_id;
+    reg         b3_hit;
+    reg         b3_seen;
     reg  [17:0] b3_cell;
     reg  [9:0]  b3_row;
     reg  [8:0]  b3_col;
@@ -436,15 +473,18 @@ module builder #(
 
     always @(posedge clk) begin
         b3_point_valid <= b2_valid && !rst;
-        b3_old   <= b2_hit && cell_seen;
-        b3_new   <= b2_hit && !cell_seen && id_free;
-        b3_limit <= b2_hit && !cell_seen && !id_free;
-        b3_id    <= next_id[12:0];
+        b3_hit   <= b2_hit && !rst;
+        b3_seen  <= cell_seen;
         b3_cell  <= b2_cell;
         b3_row   <= b2_row;
         b3_col   <= b2_col;
         b3_point <= b2_point;
     end
+
+    wire        b3_old   = b3_hit && b3_seen;
+    wire        b3_new   = b3_hit && !b3_seen && id_free;
+    wire        b3_limit = b3_hit && !b3_seen && !id_free;
+    wire [12:0] b3_id    = next_id[12:0];
 
     wire b3_drop = b3_point_valid && !b3_old && !b3_new;
 
@@ -519,14 +559,12 @@ module builder #(
     reg  [55:0] k1_point;
 
     reg         k2_valid;
-    reg         k2_new;
     reg  [12:0] k2_id;
     reg  [55:0] k2_point;
-    reg  [2:0]  k2_match;
 
-    reg         kw_valid [0:2];
-    reg  [12:0] kw_id    [0:2];
-    reg  [5:0]  kw_count [0:2];
+    reg         kw_valid [0:1];
+    reg  [12:0] kw_id    [0:1];
+    reg  [5:0]  kw_count [0:1];
 
     always @(posedge clk) begin
         k0_valid <= queue_join && !rst;
@@ -540,44 +578,51 @@ module builder #(
         k1_point <= k0_point;
 
         k2_valid <= k1_valid && !rst;
-        k2_new   <= k1_new;
         k2_id    <= k1_id;
         k2_point <= k1_point;
     end
 
-    // Same forwarding as the bitmap. A point in k2 may still find its
-    // pillar full and not write, so its match is qualified in the next cycle.
+    // Same timing as the bitmap: the count read misses the writes of the
+    // three points ahead, and the third lands on the edge of the read. The
+    // source of the count is chosen in k1. The nearest point is forwarded
+    // whether or not it wrote, because its count saturates at 32, and the
+    // two further ones only if they wrote. A new pillar takes no source and
+    // starts from zero, so the counts never need clearing at a sweep start.
+    wire        far_two   = kw_valid[0] && kw_id[0] == k1_id;
+    wire        far_three = kw_valid[1] && kw_id[1] == k1_id;
+
+    reg         k2_near;
+    reg  [5:0]  k2_forward;
+    reg  [1:0]  k2_source;
+
     always @(posedge clk) begin
-        k2_match <= {kw_valid[1] && kw_id[1] == k1_id,
-                     kw_valid[0] && kw_id[0] == k1_id,
-                     k2_valid    && k2_id    == k1_id};
+        k2_near    <= !k1_new && k2_valid && k2_id == k1_id;
+        k2_forward <= k1_new || (k2_valid && k2_id == k1_id) ? 6'd0 :
+                      far_two   ? kw_count[0] :
+                      far_three ? kw_count[1] : 6'd0;
+        k2_source  <= {2{!k1_new && !(k2_valid && k2_id == k1_id) && !far_two && !far_three}} &
+                      {sweep_set, !sweep_set};
     end
 
-    // The first point of a new pillar starts from zero instead of the RAM,
-    // so the counts never need clearing at a sweep start.
-    wire [5:0] count_read_data;
-    wire [5:0] pillar_count = k2_new                     ? 6'd0        :
-                              k2_match[0] && kw_valid[0] ? kw_count[0] :
-                              k2_match[1]                ? kw_count[1] :
-                              k2_match[2]                ? kw_count[2] : count_read_data;
+    wire [5:0] count_set_data [0:1];
+    wire [5:0] pillar_count = (kw_count[0] & {6{k2_near}}) | k2_forward |
+                              (count_set_data[0] & {6{k2_source[0]}}) |
+                              (count_set_data[1] & {6{k2_source[1]}});
     wire       pillar_open  = !pillar_count[5];
+    wire [5:0] next_count   = pillar_open ? pillar_count + 1'b1 : pillar_count;
 
     always @(posedge clk) begin
         if (rst) begin
             kw_valid[0] <= 1'b0;
             kw_valid[1] <= 1'b0;
-            kw_valid[2] <= 1'b0;
         end else begin
             kw_valid[0] <= k2_valid && pillar_open;
             kw_valid[1] <= kw_valid[0];
-            kw_valid[2] <= kw_valid[1];
         end
         kw_id[0]    <= k2_id;
-        kw_count[0] <= pillar_count + 1'b1;
+        kw_count[0] <= next_count;
         kw_id[1]    <= kw_id[0];
         kw_count[1] <= kw_count[0];
-        kw_id[2]    <= kw_id[1];
-        kw_count[2] <= kw_count[1];
     end
 
     // k3: slot write
@@ -751,7 +796,7 @@ module builder #(
             dropped_full    <= 32'd0;
             dropped_limit   <= 32'd0;
         end else begin
-            if (b2_hit && !cell_seen && id_free)
+            if (b3_new)
                 next_id <= next_id + 1'b1;
             if (state == ST_IDLE && work_valid && work_kind == 2'd0)
                 points_received <= points_received + {24'd0, work_count};
@@ -770,9 +815,8 @@ module builder #(
     // A set that the current sweep does not use belongs to the encoder's
     // read ports.
 
-    wire [31:0] bitmap_set_data [0:1];
-    wire [5:0]  count_set_data  [0:1];
     reg  [1:0]  bm_rd_set_delay;
+    reg  [1:0]  bm_rd_high_delay;
     reg  [1:0]  cnt_rd_set_delay;
 
     generate
@@ -781,14 +825,15 @@ module builder #(
 
             builder_bitmap_ram #(.DEPTH(WORDS), .ADDR_WIDTH(WORD_BITS)) bitmap_ram (
                 .clk          (clk),
-                .write_enable (ours && bw_valid[0]),
+                .write_enable (ours && bw_valid),
                 .write_addr   (bw_word[0][WORD_BITS-1:0]),
                 .write_data   (bw_data[0]),
                 .read_addr    (ours ? b0_cell[WORD_BITS+4:5] : bm_rd_addr[WORD_BITS-1:0]),
-                .read_data    (bitmap_set_data[g])
+                .read_low     (bitmap_low[g]),
+                .read_high    (bitmap_high[g])
             );
 
-            builder_ram #(.WIDTH(6), .DEPTH(8192), .ADDR_WIDTH(13)) count_ram (
+            builder_ram #(.WIDTH(6)) count_ram (
                 .clk          (clk),
                 .write_enable (ours && kw_valid[0]),
                 .write_addr   (kw_id[0]),
@@ -801,13 +846,13 @@ module builder #(
 
     always @(posedge clk) begin
         bm_rd_set_delay  <= {bm_rd_set_delay[0], bm_rd_set};
+        bm_rd_high_delay <= {bm_rd_high_delay[0], WORDS > 4096 && bm_rd_addr[12]};
         cnt_rd_set_delay <= {cnt_rd_set_delay[0], cnt_rd_set};
     end
 
-    assign bitmap_read_data = bitmap_set_data[sweep_set];
-    assign count_read_data  = count_set_data[sweep_set];
-    assign bm_rd_data       = bitmap_set_data[bm_rd_set_delay[1]];
-    assign cnt_rd_data      = count_set_data[cnt_rd_set_delay[1]];
+    assign bm_rd_data  = bm_rd_high_delay[1] ? bitmap_high[bm_rd_set_delay[1]]
+                                             : bitmap_low[bm_rd_set_delay[1]];
+    assign cnt_rd_data = count_set_data[cnt_rd_set_delay[1]];
 
 endmodule
 

@@ -1,9 +1,9 @@
 `default_nettype none
 
 // Cell bitmap of one set with a two-cycle registered read. The first 4,096
-// words are kept in 4-bit slices, one block RAM each, so that no read mux
-// over blocks sits behind the slow unregistered RAM output. Words above
-// 4,096 (highway+ only) go to one extra full-width block.
+// words are kept in 4-bit slices, one block RAM each. Words above 4,096
+// (highway+ only) go to a pair of 16-bit blocks, and the two halves come out
+// separately so that the caller can fold the choice into its own select.
 module builder_bitmap_ram #(
     parameter DEPTH      = 4096,
     parameter ADDR_WIDTH = 12
@@ -14,50 +14,49 @@ module builder_bitmap_ram #(
     input  wire [ADDR_WIDTH-1:0] write_addr,
     input  wire [31:0]           write_data,
 
+    /* verilator lint_off UNUSEDSIGNAL */ // the caller picks low or high
     input  wire [ADDR_WIDTH-1:0] read_addr,
-    output reg  [31:0]           read_data
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [31:0]           read_low,
+    output wire [31:0]           read_high
 );
 
-    localparam LOW_DEPTH  = (DEPTH > 4096) ? 4096 : DEPTH;
-    localparam HIGH_DEPTH = DEPTH - LOW_DEPTH;
+    localparam HIGH_DEPTH = (DEPTH > 4096) ? DEPTH - 4096 : 0;
 
-    wire [31:0] low_word;
-    wire        write_high;
+    wire write_high = HIGH_DEPTH > 0 && write_addr[ADDR_WIDTH-1];
 
     genvar s;
     generate
         for (s = 0; s < 8; s = s + 1) begin : slice
-            reg [3:0] mem [0:LOW_DEPTH-1];
-            reg [3:0] word;
-
-            always @(posedge clk) begin
-                if (write_enable && !write_high)
-                    mem[write_addr[11:0]] <= write_data[4 * s +: 4];
-                word <= mem[read_addr[11:0]];
-            end
-
-            assign low_word[4 * s +: 4] = word;
+            builder_block_ram #(.WIDTH(4)) block (
+                .clk          (clk),
+                .write_enable (write_enable && !write_high),
+                .write_addr   (write_addr[11:0]),
+                .write_data   (write_data[4 * s +: 4]),
+                .read_addr    (read_addr[11:0]),
+                .read_data    (read_low[4 * s +: 4])
+            );
         end
 
         if (HIGH_DEPTH > 0) begin : high
-            reg [31:0] mem [0:HIGH_DEPTH-1];
-            reg [31:0] word;
-            reg        selected;
+            for (s = 0; s < 2; s = s + 1) begin : half
+                /* verilator lint_off UNUSEDSIGNAL */ // parity bits
+                wire [17:0] word;
+                /* verilator lint_on UNUSEDSIGNAL */
 
-            assign write_high = write_addr[ADDR_WIDTH-1];
+                builder_block_ram #(.WIDTH(18)) block (
+                    .clk          (clk),
+                    .write_enable (write_enable && write_high),
+                    .write_addr   ({2'b00, write_addr[7:0]}),
+                    .write_data   ({2'b00, write_data[16 * s +: 16]}),
+                    .read_addr    ({2'b00, read_addr[7:0]}),
+                    .read_data    (word)
+                );
 
-            always @(posedge clk) begin
-                if (write_enable && write_high)
-                    mem[write_addr[7:0]] <= write_data;
-                word     <= mem[read_addr[7:0]];
-                selected <= read_addr[ADDR_WIDTH-1];
-                read_data <= selected ? word : low_word;
+                assign read_high[16 * s +: 16] = word[15:0];
             end
         end else begin : low_only
-            assign write_high = 1'b0;
-
-            always @(posedge clk)
-                read_data <= low_word;
+            assign read_high = 32'd0;
         end
     endgenerate
 

@@ -1,7 +1,7 @@
-// Behavioural models of the ECP5 primitives used in rtl/shell
+// Behavioural models of the ECP5 primitives used in the RTL
 `timescale 1ps/1ps
 `default_nettype none
-/* verilator lint_off DECLFILENAME */ // the five primitives share one file, as in the device library
+/* verilator lint_off DECLFILENAME */ // the primitives share one file, as in the device library
 
 module IDDRX1F (
     input  wire D,
@@ -107,6 +107,159 @@ module IFS1P3DX (
             Q <= 1'b0;
         else if (SP)
             Q <= D;
+    end
+
+endmodule
+
+// Block RAM with two ports of their own width. Only the modes the RTL uses
+// are modelled: widths 1, 2, 4, 9 and 18, REGMODE NOREG or OUTREG, sync
+// reset of the output, and no chip selects or initial values. A read that
+// meets a write of the other port on the same bits in the same cycle returns
+// the inverse of the old data, because the device does not define it and a
+// design must never use it.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */ // chip selects and the port B clock are not modelled
+module DP16KD #(
+    parameter integer DATA_WIDTH_A = 18,
+    parameter integer DATA_WIDTH_B = 18,
+    parameter REGMODE_A           = "NOREG",
+    parameter REGMODE_B           = "NOREG",
+    parameter RESETMODE           = "SYNC",
+    parameter ASYNC_RESET_RELEASE = "SYNC",
+    parameter CSDECODE_A          = "0b000",
+    parameter CSDECODE_B          = "0b000",
+    parameter WRITEMODE_A         = "NORMAL",
+    parameter WRITEMODE_B         = "NORMAL",
+    parameter GSR                 = "DISABLED"
+) (
+    input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+    input  wire DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+    input  wire ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7,
+    input  wire ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+    input  wire CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+    output wire DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+    output wire DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+    input  wire DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+    input  wire DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+    input  wire ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7,
+    input  wire ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+    input  wire CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+    output wire DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+    output wire DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+    /* verilator lint_on UNUSEDPARAM */
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // x1 to x4 address 16,384 bits, x9 and x18 address 18,432 with parity
+    localparam integer BITS = (DATA_WIDTH_A >= 9) ? 18432 : 16384;
+
+    reg mem [0:BITS-1];
+
+    wire [17:0] data_in_a  = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+                              DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+    wire [17:0] data_in_b  = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                              DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+    wire [13:0] address_a  = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7,
+                              ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+    wire [13:0] address_b  = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7,
+                              ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+
+    // mode strings compare at their own lengths
+    /* verilator lint_off WIDTHEXPAND */
+    localparam OUTPUT_A  = REGMODE_A == "OUTREG";
+    localparam OUTPUT_B  = REGMODE_B == "OUTREG";
+    localparam THROUGH_A = WRITEMODE_A == "WRITETHROUGH";
+    localparam THROUGH_B = WRITEMODE_B == "WRITETHROUGH";
+    localparam NORMAL_A  = WRITEMODE_A == "NORMAL";
+    localparam NORMAL_B  = WRITEMODE_B == "NORMAL";
+    /* verilator lint_on WIDTHEXPAND */
+
+    reg  [17:0] latch_a;
+    reg  [17:0] latch_b;
+    reg  [17:0] output_a;
+    reg  [17:0] output_b;
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = OUTPUT_A ? output_a : latch_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = OUTPUT_B ? output_b : latch_b;
+
+    // first bit of a word; x18 word addresses start at bit 4, x9 at bit 3
+    function integer first_bit(input integer width, input integer address);
+        case (width)
+            1:       first_bit = address;
+            2:       first_bit = 2 * (address >> 1);
+            4:       first_bit = 4 * (address >> 2);
+            9:       first_bit = 9 * (address >> 3);
+            default: first_bit = 18 * (address >> 4);
+        endcase
+    endfunction
+
+    function [17:0] read_word(input integer width, input integer first);
+        integer k;
+        read_word = 18'd0;
+        for (k = 0; k < width; k = k + 1)
+            read_word[k] = mem[first + k];
+    endfunction
+
+    integer k;
+
+    initial begin
+        if ((DATA_WIDTH_A >= 9) != (DATA_WIDTH_B >= 9) || RESETMODE != "SYNC")
+            $error("DP16KD model: mode not modelled");
+        for (k = 0; k < BITS; k = k + 1)
+            mem[k] = 1'b0;
+        latch_a = 18'd0;
+        latch_b = 18'd0;
+        output_a = 18'd0;
+        output_b = 18'd0;
+    end
+
+    // Both ports run from CLKA, which is how the RTL uses the block, so a
+    // collision is two accesses on the same edge.
+    wire [31:0]  first_a = first_bit(DATA_WIDTH_A, {18'd0, address_a});
+    wire [31:0]  first_b = first_bit(DATA_WIDTH_B, {18'd0, address_b});
+    wire         overlap = first_a < first_b + DATA_WIDTH_B && first_b < first_a + DATA_WIDTH_A;
+
+    always @(posedge CLKA) begin
+
+        // port reads, old data unless the port writes through
+        if (CEA) begin
+            if (RSTA)
+                latch_a <= 18'd0;
+            else if (WEA && THROUGH_A)
+                latch_a <= data_in_a;
+            else if (!(WEA && NORMAL_A))
+                latch_a <= (CEB && WEB && overlap) ? ~read_word(DATA_WIDTH_A, first_a)
+                                                   : read_word(DATA_WIDTH_A, first_a);
+        end
+        if (CEB) begin
+            if (RSTB)
+                latch_b <= 18'd0;
+            else if (WEB && THROUGH_B)
+                latch_b <= data_in_b;
+            else if (!(WEB && NORMAL_B))
+                latch_b <= (CEA && WEA && overlap) ? ~read_word(DATA_WIDTH_B, first_b)
+                                                   : read_word(DATA_WIDTH_B, first_b);
+        end
+
+        // output registers
+        if (RSTA)
+            output_a <= 18'd0;
+        else if (OCEA)
+            output_a <= latch_a;
+        if (RSTB)
+            output_b <= 18'd0;
+        else if (OCEB)
+            output_b <= latch_b;
+
+        // writes, port B last where both write the same bits
+        if (CEA && WEA)
+            for (k = 0; k < DATA_WIDTH_A; k = k + 1)
+                mem[first_a + k] <= data_in_a[k];
+        if (CEB && WEB)
+            for (k = 0; k < DATA_WIDTH_B; k = k + 1)
+                mem[first_b + k] <= data_in_b[k];
     end
 
 endmodule

@@ -4,7 +4,8 @@
 
 // Yosys's ECP5 library declares this cell as a black box, which a simulator
 // reads as a RAM that always returns 0. The model covers what synth_ecp5
-// produces: unregistered outputs, chip selects tied low, rising clocks, the
+// produces and the instances in the RTL: unregistered outputs or the output
+// register (OUTREG, sync reset only), chip selects tied low, rising clocks, the
 // same width on both ports, no write-through, and the 36-bit mode with port A writing {DIB, DIA}
 // and port B reading {DOB, DOA}. The initial contents are not loaded, so
 // netlist_smoke.py refuses a netlist with nonzero INITVAL parameters.
@@ -71,10 +72,12 @@ module DP16KD #(
     reg [17:0] doa_narrow;
     reg [17:0] doa_wide;
     reg [17:0] dob;
+    reg [17:0] doa_register;
+    reg [17:0] dob_register;
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? doa_register : doa;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? dob_register : dob;
 
     // 9, 18 and 36 bits wide use 18-bit words, narrower modes 4-bit nibbles
     reg [17:0] words [0:1023];
@@ -89,7 +92,11 @@ module DP16KD #(
         doa_narrow = 18'd0;
         doa_wide = 18'd0;
         dob = 18'd0;
-        if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" ||
+        doa_register = 18'd0;
+        dob_register = 18'd0;
+        if (DATA_WIDTH_A != DATA_WIDTH_B ||
+            (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") ||
+            ((REGMODE_A == "OUTREG" || REGMODE_B == "OUTREG") && RESETMODE != "SYNC") ||
             CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
             WRITEMODE_A == "WRITETHROUGH" || WRITEMODE_B == "WRITETHROUGH")
             $fatal(1, "DP16KD %m uses a mode that this model does not cover");
@@ -204,6 +211,19 @@ module DP16KD #(
 
     always @(*)
         doa = DATA_WIDTH_B == 36 ? doa_wide : doa_narrow;
+
+    // output registers
+    always @(posedge CLKA)
+        if (RSTA)
+            doa_register <= 18'd0;
+        else if (OCEA)
+            doa_register <= doa;
+
+    always @(posedge CLKB)
+        if (RSTB)
+            dob_register <= 18'd0;
+        else if (OCEB)
+            dob_register <= dob;
 
 endmodule
 

@@ -452,26 +452,31 @@ module builder_tb;
         end
     endfunction
 
-    // X, Y, X at distances 1 to 5, cells of one bitmap word, pillars
-    // filling past 32 while alternating
+    // X, Y, X at distances 1 to 6: the forwarding covers three points, so
+    // distance 4 is the first to read the RAM alone. Each distance runs once
+    // with all its cells in one bitmap word and once with cells anywhere,
+    // and 80 points fill every pillar past 32 while they alternate.
     function automatic void scene_alternating(ref point_t s [$]);
-        int rows [6], cols [6];
+        int rows [12], cols [12];
+        int word_row = $urandom_range(0, ROWS - 1);
+        int word_col = 32 * $urandom_range(0, COLS / 32 - 1);
         s.delete();
         for (int k = 0; k < 6; k++) begin
-            rows[k] = $urandom_range(0, ROWS - 1);
-            cols[k] = $urandom_range(0, COLS - 1);
+            rows[k] = word_row;
+            cols[k] = word_col + 5 * k + $urandom_range(0, 4);
+            rows[6 + k] = $urandom_range(0, ROWS - 1);
+            cols[6 + k] = $urandom_range(0, COLS - 1);
         end
-        cols[1] = cols[0] ^ 1;
-        rows[1] = rows[0];
-        for (int d = 1; d <= 5; d++)
-            for (int n = 0; n < 80; n++)
-                s.push_back(random_at_cell(rows[n % d], cols[n % d]));
+        for (int d = 1; d <= 6; d++)
+            for (int group = 0; group < 2; group++)
+                for (int n = 0; n < 80; n++)
+                    s.push_back(random_at_cell(rows[6 * group + n % d], cols[6 * group + n % d]));
         for (int n = 0; n < 200; n++) begin
             int k = $urandom_range(0, 2);
             s.push_back(random_at_cell(rows[k], cols[k]));
         end
         for (int n = 0; n < 100; n++)
-            s.push_back(random_at_cell(rows[0], (cols[0] & ~31) + $urandom_range(0, 31) % COLS));
+            s.push_back(random_at_cell(word_row, word_col + $urandom_range(0, 31)));
     endfunction
 
     // more than 8,192 cells, then revisits of early and refused cells
