@@ -1029,17 +1029,24 @@ later. The design never lets two ports use one address without an
 acknowledgement in between, so only the wording changed.
 
 The builder model follows one builder cycle by cycle with exactly the
-bypasses stated in this document. The bitmap RAM is read, and its bit is
-tested and set one stage later with a bypass from the bit set in the cycle
-before. A new cell takes the next pillar ID and queues a map write, and a
-known cell queues a map read. The map port completes its oldest request
-whenever the SDRAM lets it, and the test stage stalls while three requests
-are in flight. The count RAM is read one stage before it is written, with a
-one-stage bypass. The model has 3 cells, 5 points, an ID limit of 2 (for
-8,192) and a cap of 2 (for 32). Every point that leaves is checked in order
-against a sequential golden model for its pillar ID, whether it is kept and
-its slot. The model also checks that no two cells share a pillar, that every
-point that enters leaves, and that no state is stuck. It leaves out refresh,
-bank timing, the data of slot and record writes, the front end and the other
-head. It explores 41,986 states in under a second, and with the bypasses
-removed it reports two pillars for one cell.
+bypasses stated in this document. Both block RAMs are read in two cycles
+through the output register, and a point's write lands one cycle after its
+test. A read therefore misses the writes of the three points ahead of it and
+meets the third one on the same edge, where the device does not define the
+data, so the model returns the wrong data there. In the bitmap stage the two
+nearer points add their own bits when they share the word, and the third
+point's written word replaces the RAM word when it collides. The pillar ID is
+taken one stage after the test. A new cell queues a map write and a known
+cell a map read, and the map port completes its oldest request whenever the
+SDRAM lets it. The count stage forwards the nearest point's count, which
+saturates at the cap, and the counts of the next two points if they wrote. A
+new pillar starts from zero. The model has 3 cells in two bitmap words, 5
+points, an ID limit of 2 (for 8,192) and a cap of 2 (for 32). Every point
+that leaves is checked in order against a sequential golden model for its
+pillar ID, whether it is kept and its slot. The model also checks that no two
+cells share a pillar, that every point that enters leaves, and that no state
+is stuck. It leaves out refresh, bank timing, the data of slot and record
+writes, the front end, the other head and the reservations that keep the
+queues from overflowing (its map queue holds all five points). It explores
+416,755 states in 17 s (``make model`` on two cores), and with the bypasses
+removed it reports a wrong slot.
