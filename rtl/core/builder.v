@@ -663,9 +663,26 @@ module builder #(
     reg  [19:0] writes_unacked;
 
     wire [4:0]  write_data_count;
-    wire        tag_room   = tag_count < 5'd15;
-    wire        write_room = write_data_count < 5'd15;
     wire        load_ok    = !req_valid || req_ready;
+
+    // Room is taken one cycle late against one entry less. Each of these
+    // queues gains at most one entry a cycle, so the bounds are unchanged
+    // and the count compares leave the grant path.
+    reg         tag_room;
+    reg         write_room;
+    reg         map_room;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tag_room   <= 1'b0;
+            write_room <= 1'b0;
+            map_room   <= 1'b0;
+        end else begin
+            tag_room   <= tag_count < 5'd14;
+            write_room <= write_data_count < 5'd14;
+            map_room   <= map_reads < 5'd15;
+        end
+    end
 
     wire        cell_new   = cell_head[50];
     wire [12:0] cell_id    = cell_head[49:37];
@@ -674,7 +691,7 @@ module builder #(
     wire [9:0]  cell_row   = cell_head[9:0];
 
     wire cell_ok = cell_valid && (cell_new ? write_room
-                                           : tag_room && map_reads < 5'd16);
+                                           : tag_room && map_room);
     wire slot_ok = slot_valid && write_room;
     // The ring fit is taken one cycle late. Room only grows in between,
     // except through a ring grant, which leaves ST_RING.

@@ -20,5 +20,7 @@ left is still reported as a deadlock.
 | sdram_ports, epoch filter removed | same | | 0.0 s | caught: return of an old epoch reached the client |
 | builder_pipeline | 3 cells, 5 points, ID limit 2, cap 2 | 41,986 | 0.7 s | no error |
 | builder_pipeline, bypasses removed | same | | 0.1 s | caught: two pillars for one cell |
+| builder_pipeline, two-cycle reads (commit 3916462, two cores) | 3 cells in 2 bitmap words, 5 points, ID limit 2, cap 2 | 416,755 | 16.7 s | no error |
+| builder_pipeline, bypasses removed (commit 3916462) | same | | 0.0 s | caught: wrong slot |
 
 Not covered by the models: refresh, bank timing, the crossing FIFOs' depth, and more than one reset per run.
