@@ -477,6 +477,10 @@ module builder_tb;
         end
         for (int n = 0; n < 100; n++)
             s.push_back(random_at_cell(word_row, word_col + $urandom_range(0, 31)));
+
+        // A count that did not saturate would wrap after 32 points past the cap.
+        for (int n = 0; n < 160; n++)
+            s.push_back(random_at_cell(rows[6], cols[6] ^ 2));
     endfunction
 
     // more than 8,192 cells, then revisits of early and refused cells

@@ -54,4 +54,7 @@ chip since, so its share of the pillar domain's 52.8 to 56.8 MHz in the last ful
 | `tb/unit/builder/run.sh`, five configurations | 5 passed, 0 failed, at a31c232 and with the room flags |
 | `make model` | builder_pipeline 416,755 states in 16.7 s, bypasses removed: wrong slot |
 | `make lint` | no warnings in any variant |
-| `scripts/run_cases.py --jobs 2 sparse_surround drift_join_highway` | both pass bit-exact: 1,662 and 3,133 checks, 368 s and 540 s |
+| `scripts/run_cases.py --jobs 2 sparse_surround drift_join_highway`, at a31c232 | both pass bit-exact, 1,662 and 3,133 checks, 368 s and 540 s |
+| `scripts/run_cases.py --no-make --jobs 1 overfull_highway pillar_limit_highway`, at f5abbff | both pass bit-exact, 2,107 and 1,081 checks, 480 s and 588 s |
+| `tb/unit/builder/run.sh --plant`, 24 mutants, at f5abbff | 23 caught. The count that no longer saturates was missed, because no pillar got 32 points past the cap in a row. |
+| Builder bench, configuration 3, with the netlist model of DP16KD in place of the testbench model | 203,495 passed, 0 failed |
