@@ -200,7 +200,7 @@ Builder read ports for the encoder, latency two cycles: ``cntH_rd_set``,
 ``bmH_rd_set``, ``bmH_rd_addr[12:0]``, ``bmH_rd_data[31:0]`` (bit b of word w
 is cell 32w + b, cell = row x columns + col).
 
-The builder's bitmap and count RAMs are DP16KD primitives placed by hand
+The builder's bitmap and count RAMs are DP16KD primitives instantiated directly
 (``builder_block_ram``) with the output register on, because Yosys 0.69
 infers block RAM without it and leaves 5.05 ns of clock-to-out on the read.
 Both the builder's own reads and these encoder ports take their second

@@ -18,7 +18,7 @@ module builder_block_ram #(
     localparam SHIFT = 14 - ADDR_WIDTH;
 
     // Yosys infers this block without its output register, which leaves 5 ns
-    // of clock to out on the read, so we place the primitive ourselves.
+    // of clock to out on the read, so we instantiate the primitive ourselves.
     wire [13:0] address_a;
     wire [13:0] address_b = {read_addr, {SHIFT{1'b0}}};
 
