@@ -57,4 +57,9 @@ chip since, so its share of the pillar domain's 52.8 to 56.8 MHz in the last ful
 | `scripts/run_cases.py --jobs 2 sparse_surround drift_join_highway`, at a31c232 | both pass bit-exact, 1,662 and 3,133 checks, 368 s and 540 s |
 | `scripts/run_cases.py --no-make --jobs 1 overfull_highway pillar_limit_highway`, at f5abbff | both pass bit-exact, 2,107 and 1,081 checks, 480 s and 588 s |
 | `tb/unit/builder/run.sh --plant`, 24 mutants, at f5abbff | 23 caught. The count that no longer saturates was missed, because no pillar got 32 points past the cap in a row. |
+| `tb/unit/builder/run.sh --plant`, 24 mutants, at d3f71bc with the 160-point run | 24 caught |
 | Builder bench, configuration 3, with the netlist model of DP16KD in place of the testbench model | 203,495 passed, 0 failed |
+| `scripts/xcheck.py --variant 0` (the planted run not repeated) | no unknown level on any output pin after reset |
+
+Not run: place and route of the full chip with these changes, the netlist smoke test and the other top-level
+cases.
