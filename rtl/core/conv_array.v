@@ -82,6 +82,12 @@ module conv_array (
     wire dump_load = c7_valid & c7_last;
     wire dump_shift = (dump_count != 7'd0);
 
+    // weight tree, one copy per half of the array
+    wire [15:0] weight_half;
+
+    conv_fanout #(.WIDTH(8)) lower (.clk(clk), .in(weight_data), .copy(weight_half[7:0]));
+    conv_fanout #(.WIDTH(8)) upper (.clk(clk), .in(weight_data), .copy(weight_half[15:8]));
+
     // eight groups of eight lanes
     /* verilator lint_off UNUSEDSIGNAL */
     // the last group's right-hand bank has no neighbour to feed
@@ -106,7 +112,7 @@ module conv_array (
                 .select({c2_left, c2_pad, c2_zero}),
                 .accumulate({c6_valid, c6_first, c6_last}),
                 .shift_next(dump_load | (dump_count > 7'd1)),
-                .weight(weight_data),
+                .weight(weight_half[8*(g/4) +: 8]),
                 .left_in(right[8*g +: 8]),
                 .right_out(right[8*(g+1) +: 8]),
                 .chain_in(chain[25*(g+1) +: 25]),

@@ -58,20 +58,21 @@ module conv_lanes #(
     genvar m;
     generate
         for (m = 0; m < 4; m = m + 1) begin : pair
-            reg [15:0] mem [0:1023];
-            reg [15:0] ram_q;
-            reg [15:0] held;
-
-            always @(posedge clk) begin
-                if (wr_en_copy && wr_pair_copy == m)
-                    mem[wr_addr_copy] <= wr_data_copy;
-                ram_q <= mem[rd_addr_copy];
-            end
-
-            always @(posedge clk)
-                held <= ram_q;
-
-            assign bank_q[16*m +: 16] = held;
+            /* verilator lint_off PINCONNECTEMPTY */
+            // port A only writes here
+            conv_ram #(.WIDTH(16), .DEPTH_LOG2(10)) line (
+                .clk(clk),
+                .a_en(wr_en_copy && wr_pair_copy == m),
+                .a_bytes(2'b11),
+                .a_addr(wr_addr_copy),
+                .a_wdata(wr_data_copy),
+                .a_rdata(),
+                .b_read(1'b1),
+                .b_hold(1'b1),
+                .b_addr(rd_addr_copy),
+                .b_rdata(bank_q[16*m +: 16])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
 

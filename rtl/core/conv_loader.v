@@ -79,17 +79,28 @@ module conv_loader #(
         end
     endfunction
 
-    // Receive FIFO, never full because requests reserve their space. The RAM
-    // output goes through one register (fifo_q) before any logic uses it.
-    reg [31:0] fifo_mem [0:511];
-    reg [9:0]  fifo_wr_ptr;
-    reg [9:0]  fifo_rd_ptr;
-    reg [31:0] ram_q;
-    reg        ram_valid;
-    reg [31:0] fifo_q;
-    reg        fifo_q_valid;
-    reg [9:0]  fifo_reserved;
-    wire       fifo_pop;
+    // read data registered at the port
+    reg        read_valid;
+    reg [31:0] read_data;
+
+    always @(posedge clk) begin
+        read_data <= p4_rdata;
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= p4_rdata_valid;
+    end
+
+    // Receive FIFO, never full because requests reserve their space. Its RAM
+    // reads through both registers of the block RAM (ram_valid, fifo_q)
+    // before any logic uses the word.
+    reg  [9:0]  fifo_wr_ptr;
+    reg  [9:0]  fifo_rd_ptr;
+    reg         ram_valid;
+    wire [31:0] fifo_q;
+    reg         fifo_q_valid;
+    reg  [9:0]  fifo_reserved;
+    wire        fifo_pop;
 
     wire fifo_empty = (fifo_wr_ptr == fifo_rd_ptr);
     wire fifo_move = ram_valid && (!fifo_q_valid || fifo_pop);
@@ -97,14 +108,21 @@ module conv_loader #(
 
     assign p4_rdata_ready = 1'b1;
 
-    always @(posedge clk) begin
-        if (p4_rdata_valid)
-            fifo_mem[fifo_wr_ptr[8:0]] <= p4_rdata;
-        if (fifo_fetch)
-            ram_q <= fifo_mem[fifo_rd_ptr[8:0]];
-        if (fifo_move)
-            fifo_q <= ram_q;
-    end
+    /* verilator lint_off PINCONNECTEMPTY */
+    // the 36-bit mode has no read on port A
+    conv_ram #(.WIDTH(32), .DEPTH_LOG2(9)) fifo_ram (
+        .clk(clk),
+        .a_en(read_valid),
+        .a_bytes(4'b1111),
+        .a_addr(fifo_wr_ptr[8:0]),
+        .a_wdata(read_data),
+        .a_rdata(),
+        .b_read(fifo_fetch),
+        .b_hold(fifo_move),
+        .b_addr(fifo_rd_ptr[8:0]),
+        .b_rdata(fifo_q)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always @(posedge clk) begin
         if (rst) begin
@@ -113,7 +131,7 @@ module conv_loader #(
             ram_valid <= 1'b0;
             fifo_q_valid <= 1'b0;
         end else begin
-            if (p4_rdata_valid)
+            if (read_valid)
                 fifo_wr_ptr <= fifo_wr_ptr + 10'd1;
             if (fifo_fetch)
                 fifo_rd_ptr <= fifo_rd_ptr + 10'd1;
@@ -146,9 +164,8 @@ module conv_loader #(
     reg  issue_slot_free;
     wire issue_raise = issue_active && !issue_shift && issue_bits[0] && issue_slot_free &&
                        !p4_req_valid && (fifo_reserved <= 10'd256);
-    wire request_taken = p4_req_valid && p4_req_ready;
     wire issue_row_end = issue_active && !issue_shift &&
-                         (!issue_bits[0] || (request_taken && issue_count == ROW_REQUESTS - 4'd1));
+                         (!issue_bits[0] || (issue_raise && issue_count == ROW_REQUESTS - 4'd1));
 
     always @(posedge clk)
         issue_slot_free <= !start && !issue_row_end && ({1'b0, issue_row} <= row_limit);
@@ -162,16 +179,11 @@ module conv_loader #(
         end else begin
             fifo_reserved <= fifo_reserved + (issue_raise ? 10'd256 : 10'd0) - (fifo_pop ? 10'd1 : 10'd0);
 
-            // The bitmap shifts a cycle after the row ends, so that its wide
-            // enable comes straight from a register.
             issue_shift <= issue_row_end;
-            if (issue_shift)
-                issue_bits <= issue_bits >> 1;
 
             if (start) begin
                 issue_active <= 1'b1;
                 issue_row <= 10'd0;
-                issue_bits <= row_bits;
                 issue_count <= 4'd0;
                 issue_row_addr <= grid_buf ? 24'h540000 : 24'h400000;
             end else if (issue_row_end) begin
@@ -179,15 +191,26 @@ module conv_loader #(
                 issue_row <= issue_row + 10'd1;
                 issue_count <= 4'd0;
                 issue_row_addr <= issue_row_addr + ROW_WORDS;
-            end else if (request_taken) begin
+            end else if (issue_raise) begin
                 issue_count <= issue_count + 4'd1;
             end
 
+            // The port's ready only ends the request. Everything else counts
+            // from the raise, so ready reaches no further than this flop.
             if (issue_raise)
                 p4_req_valid <= 1'b1;
-            else if (request_taken)
+            else if (p4_req_ready)
                 p4_req_valid <= 1'b0;
         end
+    end
+
+    // The bitmap shifts a cycle after the row ends, so that its wide enable
+    // comes straight from a register.
+    always @(posedge clk) begin
+        if (start)
+            issue_bits <= row_bits;
+        else if (issue_shift)
+            issue_bits <= issue_bits >> 1;
     end
 
     always @(posedge clk)
@@ -224,6 +247,13 @@ module conv_loader #(
         write_slot_free <= !start && !row_words_done && !empty_row_done && ({1'b0, write_row} <= row_limit);
 
     always @(posedge clk) begin
+        if (start)
+            write_bits <= row_bits;
+        else if (write_shift)
+            write_bits <= write_bits >> 1;
+    end
+
+    always @(posedge clk) begin
         if (write_in_row && fifo_q_valid && !pair_word)
             stage[{column[0], word_in_cell}] <= fifo_q;
     end
@@ -256,8 +286,6 @@ module conv_loader #(
             // that write has passed the array's input registers.
             loaded_delay <= {loaded_delay[2:0], row_words_done | empty_row_done};
             write_shift <= row_words_done | empty_row_done;
-            if (write_shift)
-                write_bits <= write_bits >> 1;
             if (loaded_delay[3])
                 rows_loaded <= rows_loaded + 10'd1;
             finished <= write_active ? 1'b0 : (rows_loaded == ROWS[9:0]);
@@ -266,7 +294,6 @@ module conv_loader #(
                 write_active <= 1'b1;
                 write_in_row <= 1'b0;
                 write_row <= 10'd0;
-                write_bits <= row_bits;
                 write_slot <= 3'd1;
                 write_base <= ROW_SPAN;
                 rows_loaded <= 10'd0;

@@ -39,23 +39,11 @@ module conv_output #(
     reg [9:0]  blocks_written;
     reg [5:0]  bias_count;
     reg [7:0]  bias_value [0:31];
-    reg [15:0] order_low [0:1023];
-    reg [15:0] order_high [0:1023];
-    reg [15:0] low_q;
-    reg [15:0] high_q;
 
     wire       result_to_order = result_valid & ~result_bias;
     wire [9:0] result_addr = {result_half, result_position, result_channel[4:2]};
 
     always @(posedge clk) begin
-        if (result_to_order && result_channel[1:0] == 2'd0)
-            order_low[result_addr][7:0] <= result_data;
-        if (result_to_order && result_channel[1:0] == 2'd1)
-            order_low[result_addr][15:8] <= result_data;
-        if (result_to_order && result_channel[1:0] == 2'd2)
-            order_high[result_addr][7:0] <= result_data;
-        if (result_to_order && result_channel[1:0] == 2'd3)
-            order_high[result_addr][15:8] <= result_data;
         if (result_valid && result_bias)
             bias_value[result_channel] <= result_data;
     end
@@ -94,7 +82,7 @@ module conv_output #(
     reg        issue_bias, ready_bias;
     reg        issue_end, ready_end;
     reg [2:0]  issue_word, ready_word;
-    reg [31:0] ready_block;
+    wire [31:0] ready_block;
 
     reg [32:0] fifo [0:3];
     reg [2:0]  fifo_count;
@@ -109,9 +97,44 @@ module conv_output #(
     wire [7:0] block_base = {block, 6'd0};
     wire [7:0] block_last = (block_base > LAST_POS - 8'd63) ? LAST_POS : block_base + 8'd63;
 
+    // reorder buffer, channels 4k and 4k+1 in the low RAM
+    wire [1:0] result_byte = {result_channel[0], ~result_channel[0]};
+    wire [9:0] order_addr = {blocks_emitted[0], block_position, word};
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    // port A only writes here
+    conv_ram #(.WIDTH(16), .DEPTH_LOG2(10)) order_low (
+        .clk(clk),
+        .a_en(result_to_order && !result_channel[1]),
+        .a_bytes(result_byte),
+        .a_addr(result_addr),
+        .a_wdata({result_data, result_data}),
+        .a_rdata(),
+        .b_read(1'b1),
+        .b_hold(1'b1),
+        .b_addr(order_addr),
+        .b_rdata(ready_block[15:0])
+    );
+
+    conv_ram #(.WIDTH(16), .DEPTH_LOG2(10)) order_high (
+        .clk(clk),
+        .a_en(result_to_order && result_channel[1]),
+        .a_bytes(result_byte),
+        .a_addr(result_addr),
+        .a_wdata({result_data, result_data}),
+        .a_rdata(),
+        .b_read(1'b1),
+        .b_hold(1'b1),
+        .b_addr(order_addr),
+        .b_rdata(ready_block[31:16])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     always @(posedge clk) begin
-        low_q <= order_low[{blocks_emitted[0], block_position, word}];
-        high_q <= order_high[{blocks_emitted[0], block_position, word}];
+        if (start)
+            skip_left <= skip_rows;
+        else if (skip_shift)
+            skip_left <= skip_left >> 1;
     end
 
     always @(posedge clk) begin
@@ -127,8 +150,6 @@ module conv_output #(
             issue_valid <= 1'b0;
             issue_end <= 1'b0;
             skip_shift <= 1'b0;
-            if (skip_shift)
-                skip_left <= skip_left >> 1;
             issue_bias <= from_bias;
             issue_word <= word;
 
@@ -137,7 +158,6 @@ module conv_output #(
                     if (start) begin
                         active <= 1'b1;
                         finished <= 1'b0;
-                        skip_left <= skip_rows;
                         row <= 9'd0;
                         block <= 2'd0;
                         blocks_emitted <= 10'd0;
@@ -204,12 +224,11 @@ module conv_output #(
         end
     end
 
-    // Reorder RAM data is registered before the bias-word mux.
+    // Reorder RAM data comes from the RAM's output register.
     always @(posedge clk) begin
         ready_bias <= issue_bias;
         ready_end <= issue_end;
         ready_word <= issue_word;
-        ready_block <= {high_q, low_q};
         if (rst)
             ready_valid <= 1'b0;
         else

@@ -84,30 +84,19 @@ module conv_params (
     generate
         for (n = 0; n < 9; n = n + 1) begin : chunk
             // Register writes only reach the bank that no sweep holds, so
-            // they never meet an array read of the same address, and the
-            // collision check that would double the RAM is left out.
-            (* no_rw_check *) reg [7:0] mem [0:2047];
-            reg [7:0] reg_q;
-            reg [7:0] array_q;
-            reg [7:0] reg_held;
-            reg [7:0] array_held;
-
-            always @(posedge clk) begin
-                if (weight_we && access_weight_addr[14:11] == n)
-                    mem[access_weight_addr[10:0]] <= access_wdata[7:0];
-                reg_q <= mem[access_weight_addr[10:0]];
-            end
-
-            always @(posedge clk)
-                array_q <= mem[weight_addr[10:0]];
-
-            always @(posedge clk) begin
-                reg_held <= reg_q;
-                array_held <= array_q;
-            end
-
-            assign reg_chunk_q[8*n +: 8] = reg_held;
-            assign array_chunk_q[8*n +: 8] = array_held;
+            // they never meet an array read of the same address.
+            conv_ram #(.WIDTH(8), .DEPTH_LOG2(11)) weights (
+                .clk(clk),
+                .a_en(weight_we && access_weight_addr[14:11] == n),
+                .a_bytes(1'b1),
+                .a_addr(access_weight_addr[10:0]),
+                .a_wdata(access_wdata[7:0]),
+                .a_rdata(reg_chunk_q[8*n +: 8]),
+                .b_read(1'b1),
+                .b_hold(1'b1),
+                .b_addr(weight_addr[10:0]),
+                .b_rdata(array_chunk_q[8*n +: 8])
+            );
         end
     endgenerate
 

@@ -90,9 +90,17 @@ module conv_seq #(
     wire [9:0]  rows_needed = {row, 1'b0} + 10'd2;
     wire [9:0]  blocks_pending = blocks_started - blocks_emitted;
     reg         block_ready;
-    wire        step_end = (kx == 2'd2) && (ky == 2'd2) && (in_channel == 5'd31);
-    wire        block_end = step_end && (out_channel == 5'd31);
+    reg         step_end;
+    reg         block_end;
     wire        row_end = block_end && (block == BLOCKS - 1);
+
+    // The last step of an input channel loop is flagged a cycle early, from
+    // the step before it. Nothing but kx moves between the two.
+    always @(posedge clk) begin
+        step_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31);
+        block_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31) &&
+                     (out_channel == 5'd31);
+    end
 
     // Registered a cycle early. Row and block count only change outside
     // the wait state, and the loaded and emitted counts only grow.
@@ -111,8 +119,11 @@ module conv_seq #(
 
     wire       block_before = ~block[0];
 
-    // The weight RAM is addressed a cycle ahead of the step registers, to make
-    // up for the extra weight register in every lane of the array.
+    // The weight RAM is addressed two cycles ahead of the step registers, to
+    // make up for the weight tree in the array. The address of a block's
+    // first step is held while we wait for the block.
+    wire [14:0] weight_base = bank ? 15'd9216 : 15'd0;
+
     assign weight_addr = weight_ptr;
 
     // step issue
@@ -135,9 +146,21 @@ module conv_seq #(
     // Row and block walk. The skip bits shift a cycle after the row advances,
     // to keep their wide enable registered, and the pick state waits it out.
     always @(posedge clk) begin
-        skip_shift <= 1'b0;
-        if (skip_shift)
+        if (start)
+            skip_left <= skip_rows;
+        else if (skip_shift)
             skip_left <= skip_left >> 1;
+    end
+
+    always @(posedge clk) begin
+        skip_shift <= 1'b0;
+
+        if (state == S_RUN && !block_end)
+            weight_ptr <= weight_ptr + 15'd1;
+        else if (state == S_WAIT && block_ready)
+            weight_ptr <= weight_base + 15'd1;
+        else
+            weight_ptr <= weight_base;
 
         if (rst) begin
             state <= S_IDLE;
@@ -149,7 +172,6 @@ module conv_seq #(
                 S_IDLE, S_DONE: begin
                     if (start) begin
                         state <= S_PICK;
-                        skip_left <= skip_rows;
                         row <= 9'd0;
                         block <= 2'd0;
                         rows_done <= 10'd0;
@@ -194,12 +216,10 @@ module conv_seq #(
                         ky <= 2'd0;
                         in_channel <= 5'd0;
                         out_channel <= 5'd0;
-                        weight_ptr <= bank ? 15'd9216 : 15'd0;
                     end
                 end
 
                 S_RUN: begin
-                    weight_ptr <= weight_ptr + 15'd1;
                     if (kx != 2'd2) begin
                         kx <= kx + 2'd1;
                     end else begin
