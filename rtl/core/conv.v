@@ -17,8 +17,7 @@ module conv #(
     output wire          enc_ready,
     input  wire [1057:0] enc_data,
 
-    output wire          grid_done,
-    output reg           grid_done_buf,
+    output reg  [1:0]    grid_held,
 
     output reg           conv_accept,
     output reg           conv_accept_bank,
@@ -111,15 +110,17 @@ module conv #(
     reg [5:0]  prime_count;
     reg [4:0]  settle_count;
 
-    // Reading and grid_done_buf survive a reset of conv, so that a sweep cut
-    // off by the reset still releases its grid buffer once the reset is over.
+    // Reading survives a reset of conv, so that a sweep cut off by the reset
+    // still releases its grid buffer once the reset is over.
     /* verilator lint_off PROCASSINIT */
     // power-up value only, deliberately not cleared by the reset
     reg        reading = 1'b0;
     /* verilator lint_on PROCASSINIT */
+    reg        reading_buf;
 
     wire load_finished;
     wire out_finished;
+    // take and release wait out a reset
     wire settled = (settle_count == 5'd31);
     wire take = sweep_valid && !busy && settled && !reading && !conv_rst;
     // The units' finished flags still show the last sweep until start clears them.
@@ -134,9 +135,13 @@ module conv #(
             reading <= 1'b0;
     end
 
-    always @(posedge conv_clk)
+    // Grid control follows this level in pillar, so a release that falls
+    // in a reset of either side is still seen once the reset is over.
+    always @(posedge conv_clk) begin
         if (take)
-            grid_done_buf <= sweep_data[513];
+            reading_buf <= sweep_data[513];
+        grid_held <= {reading & reading_buf, reading & ~reading_buf};
+    end
 
     // The units latch the sweep a cycle after it is taken, each from its own
     // copy of start, because the row bitmaps make the load about 2,000 bits
@@ -190,17 +195,6 @@ module conv #(
             end
         end
     end
-
-    // A release after a reset waits until the pulse crossing is out of reset
-    // on both sides, which the settle counter covers.
-    cdc_pulse grid_done_pulse (
-        .src_clk(conv_clk),
-        .src_rst(conv_rst),
-        .src_pulse(release_buffer),
-        .dst_clk(pillar_clk),
-        .dst_rst(pillar_rst),
-        .dst_pulse(grid_done)
-    );
 
     // parameters
     wire [14:0] weight_addr;

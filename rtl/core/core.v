@@ -294,8 +294,7 @@ module core #(
     wire [543:0] grid_rows1;
     wire         grid_handoff;
     wire         grid_handoff_buf;
-    wire         grid_done;
-    wire         grid_done_buf;
+    wire [1:0]   grid_held;
     wire         enc_valid;
     wire         enc_ready;
     wire [1057:0] enc_data;
@@ -325,11 +324,11 @@ module core #(
         .conv_valid(enc_valid), .conv_ready(enc_ready), .conv_data(enc_data)
     );
 
-    // the buffer number is held from the convolution's take until its done pulse
-    wire grid_done_buf_pillar;
+    // one level per grid buffer, high while the convolution holds it
+    wire [1:0] grid_held_pillar;
 
-    cdc_sync #(.WIDTH(1)) grid_done_buf_sync (
-        .clk(pillar_clk), .d(grid_done_buf), .q(grid_done_buf_pillar)
+    cdc_sync #(.WIDTH(2)) grid_held_sync (
+        .clk(pillar_clk), .d(grid_held), .q(grid_held_pillar)
     );
 
     grid_ctrl #(.VARIANT(VARIANT)) grid_ctrl_inst (
@@ -337,7 +336,7 @@ module core #(
         .grid_take(grid_take), .grid_ready(grid_ready), .grid_buf(grid_buf),
         .row_mark(row_mark), .row_mark_buf(row_mark_buf), .row_mark_row(row_mark_row),
         .handoff(grid_handoff), .handoff_buf(grid_handoff_buf),
-        .conv_done(grid_done), .conv_done_buf(grid_done_buf_pillar),
+        .conv_held(grid_held_pillar),
         .maps_clean(maps_clean),
         .grid_rows0(grid_rows0), .grid_rows1(grid_rows1),
         .grid_state0(grid_state0), .grid_state1(grid_state1),
@@ -360,7 +359,7 @@ module core #(
     conv #(.VARIANT(VARIANT)) conv_inst (
         .conv_clk(conv_clk), .conv_rst(conv_rst), .pillar_clk(pillar_clk), .pillar_rst(pillar_rst),
         .enc_valid(enc_valid), .enc_ready(enc_ready), .enc_data(enc_data),
-        .grid_done(grid_done), .grid_done_buf(grid_done_buf),
+        .grid_held(grid_held),
         .conv_accept(conv_accept), .conv_accept_bank(conv_accept_bank),
         .reg_stb(creg_stb), .reg_we(creg_we), .reg_addr(creg_addr), .reg_wdata(creg_wdata),
         .reg_bank(creg_bank), .reg_ack(creg_ack), .reg_rdata(creg_rdata), .reg_err(creg_err),

@@ -4,7 +4,8 @@
 // hold non-zero data and moves through free, encoding, in conv and clearing. A buffer
 // that conv has finished with is cleared on port 5, only in its marked rows, with
 // 256-word zero writes. After reset every row is marked, so both buffers and the four
-// cell maps are cleared whole before they are used.
+// cell maps are cleared whole before they are used, except that a buffer conv still
+// holds waits until conv lets it go.
 module grid_ctrl #(
     parameter VARIANT = 0
 ) (
@@ -19,8 +20,7 @@ module grid_ctrl #(
     input  wire [9:0]   row_mark_row,
     input  wire         handoff,
     input  wire         handoff_buf,
-    input  wire         conv_done,
-    input  wire         conv_done_buf,
+    input  wire [1:0]   conv_held,
     output reg          maps_clean,
     output wire [543:0] grid_rows0,
     output wire [543:0] grid_rows1,
@@ -65,6 +65,7 @@ module grid_ctrl #(
 
     reg [543:0] rows [0:1];
     reg [1:0]   state [0:1];
+    reg [1:0]   conv_seen;
 
     assign grid_rows0 = rows[0];
     assign grid_rows1 = rows[1];
@@ -126,8 +127,13 @@ module grid_ctrl #(
             p5_req_len <= 9'd0;
             rows[0] <= ALL_ROWS;
             rows[1] <= ALL_ROWS;
-            state[0] <= CLEARING;
-            state[1] <= CLEARING;
+
+            // Conv is not reset with pillar and may still be reading a buffer.
+            // Its take can come up to a few cycles into our reset, and the
+            // level is sampled until the reset ends.
+            state[0] <= conv_held[0] ? IN_CONV : CLEARING;
+            state[1] <= conv_held[1] ? IN_CONV : CLEARING;
+            conv_seen <= conv_held;
         end else begin
             if (p5_req_valid && p5_req_ready)
                 p5_req_valid <= 1'b0;
@@ -147,10 +153,21 @@ module grid_ctrl #(
             // Buffer hand-over
             if (grid_take && grid_ready)
                 state[grid_buf] <= ENCODING;
-            if (handoff && state[handoff_buf] == ENCODING)
+            // The hand-off always comes before conv can take the sweep, so
+            // the buffer is released on the first fall of conv's level after it.
+            conv_seen <= conv_seen | conv_held;
+            if (handoff && state[handoff_buf] == ENCODING) begin
                 state[handoff_buf] <= IN_CONV;
-            if (conv_done && state[conv_done_buf] == IN_CONV)
-                state[conv_done_buf] <= CLEARING;
+                conv_seen[handoff_buf] <= 1'b0;
+            end
+            if (state[0] == IN_CONV && conv_seen[0] && !conv_held[0]) begin
+                state[0] <= CLEARING;
+                conv_seen[0] <= 1'b0;
+            end
+            if (state[1] == IN_CONV && conv_seen[1] && !conv_held[1]) begin
+                state[1] <= CLEARING;
+                conv_seen[1] <= 1'b0;
+            end
             if (row_mark)
                 rows[row_mark_buf][row_mark_row] <= 1'b1;
 

@@ -28,8 +28,7 @@ module tb_conv;
     logic          enc_valid = 1'b0;
     wire           enc_ready;
     logic [1057:0] enc_data = '0;
-    wire           grid_done;
-    wire           grid_done_buf;
+    wire [1:0]     grid_held;
     wire           conv_accept;
     wire           conv_accept_bank;
     logic          reg_stb = 1'b0;
@@ -66,8 +65,7 @@ module tb_conv;
         .enc_valid(enc_valid),
         .enc_ready(enc_ready),
         .enc_data(enc_data),
-        .grid_done(grid_done),
-        .grid_done_buf(grid_done_buf),
+        .grid_held(grid_held),
         .conv_accept(conv_accept),
         .conv_accept_bank(conv_accept_bank),
         .reg_stb(reg_stb),
@@ -243,11 +241,16 @@ module tb_conv;
         end
     end
 
+    // a release is a fall of the buffer's held level
+    logic [1:0] held_before = 2'b00;
+
     always @(posedge pillar_clk) begin
-        if (grid_done) begin
-            done_seen++;
-            done_buf_seen = grid_done_buf;
-        end
+        held_before <= grid_held;
+        for (int b = 0; b < 2; b++)
+            if (held_before[b] && !grid_held[b]) begin
+                done_seen++;
+                done_buf_seen = b;
+            end
     end
 
     // Register access, one at a time as the shell sends them. The testbench

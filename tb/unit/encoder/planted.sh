@@ -52,7 +52,7 @@ plant "2:basic" encoder encoder.v "localparam ROWS = (VARIANT == 1) ? 320 : (VAR
 plant "0:perf" encoder encoder.v "wire issue_can_start = centroid_valid & (results_reserved < RESULT_CREDITS);" "wire issue_can_start = centroid_valid & (results_reserved == 6'd0);"
 plant "0:requant" encoder encoder.v "wire reg_in_zp = reg_addr == 16'h1460;" "wire reg_in_zp = reg_addr == 16'h1461;"
 plant "0" grid_ctrl grid_ctrl.v "localparam [543:0] ALL_ROWS = {{(544 - ROWS){1'b0}}, {ROWS{1'b1}}};" "localparam [543:0] ALL_ROWS = {{(545 - ROWS){1'b0}}, {(ROWS - 1){1'b1}}};"
-plant "0" grid_ctrl grid_ctrl.v "if (conv_done && state[conv_done_buf] == IN_CONV)" "if (conv_done)"
+plant "0" grid_ctrl grid_ctrl.v "if (state[0] == IN_CONV && conv_seen[0] && !conv_held[0]) begin" "if (state[0] == IN_CONV && !conv_held[0]) begin"
 plant "0" grid_ctrl grid_ctrl.v "                    if (row_marked) begin" "                    if (row_marked || scan_row == 10'd0) begin"
 plant "1" grid_ctrl grid_ctrl.v "{3'd0, scan_row, 11'd0} + {5'd0, scan_row, 9'd0}" "{3'd0, scan_row, 11'd0} + {6'd0, scan_row, 8'd0}"
 

@@ -1,4 +1,4 @@
-// grid_ctrl unit testbench: clears after reset, buffer cycle, marked-row clears
+// grid_ctrl unit testbench: clears after reset, buffer cycle, marked-row clears, conv holding a buffer
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -16,7 +16,7 @@ module tb_grid_ctrl;
     bit rst = 1;
 
     logic       grid_take = 0, row_mark = 0, row_mark_buf = 0, handoff = 0, handoff_buf = 0;
-    logic       conv_done = 0, conv_done_buf = 0;
+    logic [1:0] conv_held = 0;
     logic [9:0] row_mark_row = 0;
     wire        grid_ready, grid_buf, maps_clean;
     wire [543:0] grid_rows0, grid_rows1;
@@ -33,7 +33,7 @@ module tb_grid_ctrl;
         .grid_take(grid_take), .grid_ready(grid_ready), .grid_buf(grid_buf),
         .row_mark(row_mark), .row_mark_buf(row_mark_buf), .row_mark_row(row_mark_row),
         .handoff(handoff), .handoff_buf(handoff_buf),
-        .conv_done(conv_done), .conv_done_buf(conv_done_buf),
+        .conv_held(conv_held),
         .maps_clean(maps_clean), .grid_rows0(grid_rows0), .grid_rows1(grid_rows1),
         .grid_state0(grid_state0), .grid_state1(grid_state1),
         .p5_req_valid(p5_req_valid), .p5_req_ready(p5_req_ready), .p5_req_write(p5_req_write),
@@ -177,11 +177,10 @@ module tb_grid_ctrl;
             for (int a = 0; a < COLS * 8; a += 256)
                 expected[row_address(b, rr) + a] = 1;
         if (stale_done) begin
-            // A finished pulse for a buffer still being encoded must not start its clear
-            conv_done = 1;
-            conv_done_buf = b[0];
-            @(negedge clk);
-            conv_done = 0;
+            // A release seen while the buffer is still being encoded must not start its clear
+            conv_held[b] = 1;
+            repeat (3) @(negedge clk);
+            conv_held[b] = 0;
             repeat (20) @(negedge clk);
             if ((b == 0 ? grid_state0 : grid_state1) != 1) begin
                 $display("ERROR: %s: stale conv done changed buffer %0d", name, b);
@@ -201,10 +200,13 @@ module tb_grid_ctrl;
             $display("ERROR: %s: buffer %0d not held for conv", name, b);
             errors++;
         end
-        conv_done = 1;
-        conv_done_buf = b[0];
-        @(negedge clk);
-        conv_done = 0;
+        conv_held[b] = 1;
+        repeat (40) @(negedge clk);
+        if ((b == 0 ? grid_state0 : grid_state1) != 2 || requested.size() != 0) begin
+            $display("ERROR: %s: buffer %0d not held while conv reads it", name, b);
+            errors++;
+        end
+        conv_held[b] = 0;
         limit = cycle + 4 * (marks + 1) * COLS * 8 + 1000;
         while ((b == 0 ? grid_state0 : grid_state1) != 0 && cycle < limit)
             @(negedge clk);
@@ -213,6 +215,62 @@ module tb_grid_ctrl;
             errors++;
         end
         expect_requests(name, expected);
+        finish_test(name, start);
+    endtask
+
+    // A reset of pillar while conv reads buffer b: the other buffer and the
+    // maps are cleared at once, and b only once conv lets it go.
+    task automatic reset_while_conv_holds(string name);
+        int expected [int];
+        int start = errors;
+        int b;
+        longint limit;
+        b = grid_buf;
+        grid_take = 1;
+        @(negedge clk);
+        grid_take = 0;
+        handoff = 1;
+        handoff_buf = b[0];
+        @(negedge clk);
+        handoff = 0;
+        repeat (5) @(negedge clk);
+        conv_held[b] = 1;
+        repeat (20) @(negedge clk);
+
+        rst = 1;
+        repeat (20) @(negedge clk);
+        rst = 0;
+        requested.delete();
+        for (int m = 0; m < 4; m++)
+            for (int a = 0; a < ROWS * COLS; a += 256)
+                expected[MAP_BASE + 'h40000 * m + a] = 1;
+        for (int r = 0; r < ROWS; r++)
+            for (int a = 0; a < COLS * 8; a += 256)
+                expected[row_address(1 - b, r) + a] = 1;
+        limit = cycle + 8 * ROWS * COLS * 8;
+        while ((b == 0 ? grid_state1 : grid_state0) != 0 && cycle < limit)
+            @(negedge clk);
+        repeat (200) @(negedge clk);
+        if ((b == 0 ? grid_state0 : grid_state1) != 2) begin
+            $display("ERROR: %s: buffer %0d left conv's hold while conv reads it", name, b);
+            errors++;
+        end
+        expect_requests({name, ", other buffer"}, expected);
+
+        requested.delete();
+        expected.delete();
+        for (int r = 0; r < ROWS; r++)
+            for (int a = 0; a < COLS * 8; a += 256)
+                expected[row_address(b, r) + a] = 1;
+        conv_held[b] = 0;
+        limit = cycle + 8 * ROWS * COLS * 8;
+        while ((b == 0 ? grid_state0 : grid_state1) != 0 && cycle < limit)
+            @(negedge clk);
+        if ((b == 0 ? grid_state0 : grid_state1) != 0 || (b == 0 ? grid_rows0 : grid_rows1) != 0) begin
+            $display("ERROR: %s: buffer %0d not cleared after conv let it go", name, b);
+            errors++;
+        end
+        expect_requests({name, ", released buffer"}, expected);
         finish_test(name, start);
     endtask
 
@@ -240,10 +298,10 @@ module tb_grid_ctrl;
             handoff_buf = b[0];
             @(negedge clk);
             handoff = 0;
-            conv_done = 1;
-            conv_done_buf = b[0];
-            @(negedge clk);
-            conv_done = 0;
+            repeat (5) @(negedge clk);
+            conv_held[b] = 1;
+            repeat (5) @(negedge clk);
+            conv_held[b] = 0;
             repeat (300) @(negedge clk);
         end
         rst = 1;
@@ -260,6 +318,7 @@ module tb_grid_ctrl;
             failed++;
         end
         reset_and_clear_all("clear after reset in mid-clear");
+        reset_while_conv_holds("reset while conv reads a buffer");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
