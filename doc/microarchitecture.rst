@@ -226,10 +226,18 @@ bits 511:0 the 64-byte sweep header exactly as it will be sent (byte 0 in
 bits 7:0), bit 512 the bank, bit 513 the grid buffer, and bits 1057:514 the
 row bitmap of the buffer (bit 514 + r is input row r, rows beyond the
 variant's grid are 0). The encoder sends it once the last grid write of the
-sweep is acknowledged. Conv to grid_ctrl: a
-``cdc_pulse`` when conv has finished reading a grid buffer, with the buffer
-number held quasi-static. A reset of conv counts as finished for the buffer
-it was reading.
+sweep is acknowledged. Conv takes a sweep only when it is out of reset, idle
+and no longer holds a buffer, and it reads the word in the cycle after the
+take, which the handshake holds until its acknowledge returns.
+
+Conv to grid_ctrl: ``grid_held[1:0]``, a registered level per grid buffer,
+high from conv's take of the sweep until conv has finished reading the
+buffer, and crossed to pillar by a ``cdc_sync``. Grid control releases a
+buffer for clearing on the first fall of its level after the hand-off, and
+after a reset of pillar it keeps a buffer whose level is high out of
+clearing. A reset of conv counts as finished for the buffer it was reading,
+and the level falls about 32 cycles after the reset ends. Each take gives
+exactly one ``conv_accept`` and one fall of the level.
 
 Conv to packetizer (the crossings sit inside ``packetizer``, whose conv-side
 ports are in the conv domain): ``hdr_valid``, ``hdr_ready``,
@@ -239,6 +247,20 @@ with the output bytes in output order (row, position, channel), and a final
 beat with ``px_end`` set whose data is ignored. The packetizer cuts the bytes
 into data packets, sends the trailer after ``px_end``, and sends an aborted
 trailer by itself when conv is reset in mid-sweep.
+
+The convolution instantiates every block RAM that it reads in a timed path
+(``conv_ram``), with the cell's output register in use, because Yosys infers
+the cell without it. A read then takes two cycles, the same as the inferred
+RAM followed by a register. The weight broadcast is a tree of registered
+copies, one for each half of the array, one for each group of eight lanes and
+one in every lane. The weight RAM is addressed two cycles ahead of the step
+that uses the weight to pay for it. The row loader registers port 4's read
+data at the port, and port 4's ready only ends the pending request.
+
+Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
+If the FCS has begun it is finished, and otherwise the frame ends with the
+complement of the FCS of the bytes sent so far, so no cut frame can pass a
+receiver's check.
 
 Register ranges in the core: ``assembler`` 0x1000 to 0x10FF,
 ``pillar_params`` 0x1100 to 0x11FF, ``encoder`` 0x1200 to 0x14FF, ``conv``

@@ -140,9 +140,11 @@ Offset Type  Field
 4      u32   data packets sent for this sweep
 ====== ===== ==================================================================
 
-A sweep whose header has been sent always ends with a trailer. When the
-convolution or the packetizer is reset in mid-sweep, the trailer has status 1
-and the data packets stop where they were.
+A sweep whose header has been sent ends with a trailer, with one exception.
+When the convolution is reset in mid-sweep, the trailer has status 1 and the
+data packets stop where they were. A sys reset also resets the packetizer and
+the register file, so the sweep that is being sent then gets no trailer at
+all. Resets describes what a receiver sees in that case.
 
 Register protocol
 -----------------
@@ -745,7 +747,11 @@ yet taken, and nothing is sent for them. The head sweep state is forgotten,
 so each head rejoins by rule 2 of Sweep assembly. The staging writer empties
 both rings and drops head datagrams while pillar is in reset, counting them
 in ``RX_DROPPED``. Both grid buffers and all four cell maps are cleared whole
-before they are used again. The timer registers (0x1000 to 0x1002) return to
+before they are used again. The convolution is not reset, so a grid buffer
+that it is still reading is cleared only once it has finished with it. Grid
+control follows a level per buffer that the convolution holds from its take
+of the sweep to its release, and a release that falls inside the reset is
+therefore not lost. The timer registers (0x1000 to 0x1002) return to
 their reset values. The aborted sweeps no longer lock their parameter bank.
 The next sweep header has sequence 0 and restart 1. A sweep that the
 convolution has already taken is sent as usual.
@@ -767,17 +773,38 @@ packetizer. The controller initializes the SDRAM again, without the 200 us
 power-up wait after the first time, and precharges at once so that no row
 stays open for more than 100 us. The register file returns to its reset
 values, which leaves output disabled and ``DEST_*`` at 0, so the controller
-must write them again. A sweep whose header went out before the reset gets
-no trailer. The first header after the reset has sequence 0 and restart 1.
-A loss of PLL B resets pillar and conv together.
+must write them again. A loss of PLL B resets pillar and conv together.
+
+A sys reset cuts the sweep that is being sent, and that sweep gets no
+trailer. The frame that is on the wire when the reset comes is not simply
+dropped. If its FCS has begun, port 2 finishes the FCS and the frame is whole.
+Otherwise port 2 ends the frame at once with the complement of the FCS of the
+bytes sent so far, so every receiver's FCS check fails on it by construction
+and not by chance. The tail takes at most 4 cycles and the gap after it
+fits inside the 16 cycles of the reset. A receiver can rely on the following:
+
+- every frame that passes its FCS check is a whole packet, sent either before
+  the reset or after output has been enabled again;
+- a sweep cut by the reset has a header and possibly some data packets, but
+  no trailer, and nothing else leaves a sweep without its trailer;
+- the first sweep header after the reset has sequence 0 and restart 1.
+
+The last point holds for the receiver only if the controller enables output
+again before that header is sent, because a sweep that finishes while output
+is disabled is discarded whole by the port. The first sweep cannot close
+before each head has rejoined by rule 2 of Sweep assembly and a grid buffer
+has been cleared whole, so there is time for the register writes. A sweep
+that is missing its trailer, followed by a header, still marks the cut. All of
+this needs ``sys_clk`` to run through the reset, which it does for ``rst_n``
+and ``SOFT_RESET`` bit 8. A loss of PLL A lock can stop the clock itself, and
+the frame then stops where it was, so a receiver drops it only by its FCS
+check failing by chance (all but 1 in 2^32 cases).
 
 Clock crossings
 ---------------
 
 Every signal that moves between two domains passes through one of the
-crossings of the common library, except one buffer number that is held
-steady and read when a pulse crossing arrives. The table lists each
-crossing. Port 0 of the
+crossings of the common library. The table lists each crossing. Port 0 of the
 SDRAM controller is on sys at both ends and crosses nothing. The 90 degree
 and SDRAM clock outputs of PLL A only clock output DDR cells whose inputs
 come from sys registers or are constant, and they are timed with sys.
@@ -917,15 +944,10 @@ come from sys registers or are constant, and they are timed with sys.
      - conv
      - cdc_handshake
    * - conv
-     - grid buffer finished
+     - grid buffers held, one level each (2 bits)
      - conv
      - pillar
-     - cdc_pulse
-   * - conv
-     - number of that buffer, held from the take to the release
-     - conv
-     - pillar
-     - read with the cdc_pulse
+     - cdc_sync
    * - packetizer
      - sweep header and bank (513 bits)
      - conv

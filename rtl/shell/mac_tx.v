@@ -255,16 +255,48 @@ module mac_tx (
     // second stage: CRC, FCS and output
     reg  [31:0] crc;
     wire [31:0] crc_next;
+    reg  [2:0]  fcs_sent;
+    reg         tail_good;
+    /* verilator lint_off PROCASSINIT */
+    // power-up value, so that no tail is sent before the first reset
+    reg  [1:0]  tail_left = 2'd0;
+    reg         tail_on = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     mac_crc32 crc_step (.crc_in(crc), .data(s1_byte), .crc_out(crc_next));
 
+    // A reset that cuts a frame ends it here instead of dropping TX_EN at
+    // once, because a frame cut anywhere can end in four bytes that pass as
+    // its FCS. Before the FCS we send the complement of the FCS so far, and an
+    // FCS that has begun is finished. The reset lasts 16 cycles or more, so
+    // the tail and a full gap fit inside it.
+    wire frame_open = tx_en && (fcs_sent != 3'd4);
+
     always @(posedge clk) begin
-        if (rst) begin
+        if (tail_on) begin
+            tx_en <= 1'b1;
+            tx_byte <= tail_good ? ~crc[7:0] : crc[7:0];
+            crc <= {8'hFF, crc[31:8]};
+            tail_left <= tail_left - 2'd1;
+            tail_on <= (tail_left != 2'd0);
+        end else if (rst && frame_open) begin
+            tx_en <= 1'b1;
+            tx_byte <= (fcs_sent != 3'd0) ? ~crc[7:0] : crc[7:0];
+            crc <= {8'hFF, crc[31:8]};
+            fcs_sent <= 3'd4;
+            tail_good <= (fcs_sent != 3'd0);
+            tail_left <= (fcs_sent != 3'd0) ? 2'd2 - fcs_sent[1:0] : 2'd2;
+            tail_on <= (fcs_sent != 3'd3);
+        end else if (rst) begin
             tx_en <= 1'b0;
             tx_byte <= 8'h00;
             crc <= 32'hFFFF_FFFF;
+            fcs_sent <= 3'd4;
+            tail_left <= 2'd0;
+            tail_on <= 1'b0;
         end else begin
             tx_en <= s1_en;
+            fcs_sent <= s1_fcs ? fcs_sent + 3'd1 : 3'd0;
             if (s1_fcs) begin
                 tx_byte <= ~crc[7:0];
                 crc <= {8'hFF, crc[31:8]};
