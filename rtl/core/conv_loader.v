@@ -108,21 +108,28 @@ module conv_loader #(
 
     assign p4_rdata_ready = 1'b1;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    // the 36-bit mode has no read on port A
-    conv_ram #(.WIDTH(32), .DEPTH_LOG2(9)) fifo_ram (
-        .clk(clk),
-        .a_en(read_valid),
-        .a_bytes(4'b1111),
-        .a_addr(fifo_wr_ptr[8:0]),
-        .a_wdata(read_data),
-        .a_rdata(),
-        .b_read(fifo_fetch),
-        .b_hold(fifo_move),
-        .b_addr(fifo_rd_ptr[8:0]),
-        .b_rdata(fifo_q)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    // Two 16-bit halves, because we could not confirm which port's enables
+    // drive the output registers in the cell's 36-bit mode.
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : fifo_half
+            /* verilator lint_off PINCONNECTEMPTY */
+            // port A only writes here
+            conv_ram #(.WIDTH(16), .DEPTH_LOG2(10)) fifo_ram (
+                .clk(clk),
+                .a_en(read_valid),
+                .a_bytes(2'b11),
+                .a_addr({1'b0, fifo_wr_ptr[8:0]}),
+                .a_wdata(read_data[16*h +: 16]),
+                .a_rdata(),
+                .b_read(fifo_fetch),
+                .b_hold(fifo_move),
+                .b_addr({1'b0, fifo_rd_ptr[8:0]}),
+                .b_rdata(fifo_q[16*h +: 16])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin

@@ -1,8 +1,8 @@
 `default_nettype none
 
-// One DP16KD of the convolution with its output registers in use. Port A
-// writes and, below 32 bits, reads back. Port B reads. Both reads take two
-// cycles. Synthesis gets the cell itself because Yosys infers block RAM
+// One DP16KD of the convolution, 8 or 16 bits wide, with its output
+// registers in use. Port A writes and reads back, port B reads. Both reads
+// take two cycles. Synthesis gets the cell itself because Yosys infers block RAM
 // without the output register, which leaves 5 ns of clock-to-out on the read.
 module conv_ram #(
     parameter WIDTH = 16,
@@ -24,51 +24,35 @@ module conv_ram #(
 
 `ifdef SYNTHESIS
 
-    localparam CELL_WIDTH = (WIDTH == 8) ? 9 : (WIDTH == 16) ? 18 : 36;
-    localparam A_MODE = (WIDTH == 32) ? "NOREG" : "OUTREG";
+    localparam CELL_WIDTH = (WIDTH == 8) ? 9 : 18;
 
     wire [17:0] a_in;
-    wire [17:0] b_in;
     wire [13:0] a_pins;
     wire [13:0] b_pins;
     wire [17:0] a_out;
     wire [17:0] b_out;
-    wire        a_write;
 
-    // pin use of each width
+    // pin use of each width, with the byte enables in the low address pins
     generate
         if (WIDTH == 8) begin : narrow
             assign a_in = {10'd0, a_wdata};
-            assign b_in = 18'd0;
             assign a_pins = {a_addr, 3'b000};
             assign b_pins = {b_addr, 3'b000};
-            assign a_write = a_en & a_bytes[0];
             assign a_rdata = a_out[7:0];
             assign b_rdata = b_out[7:0];
-        end else if (WIDTH == 16) begin : middle
+        end else begin : wide
             assign a_in = {1'b0, a_wdata[15:8], 1'b0, a_wdata[7:0]};
-            assign b_in = 18'd0;
-            assign a_pins = {a_addr, 2'b00, a_bytes & {2{a_en}}};
+            assign a_pins = {a_addr, 2'b00, a_bytes};
             assign b_pins = {b_addr, 4'b0000};
-            assign a_write = a_en;
             assign a_rdata = {a_out[16:9], a_out[7:0]};
             assign b_rdata = {b_out[16:9], b_out[7:0]};
-        end else begin : wide
-            // In the 36-bit mode port A writes {DIB, DIA} and port B reads {DOB, DOA}.
-            assign a_in = {1'b0, a_wdata[15:8], 1'b0, a_wdata[7:0]};
-            assign b_in = {1'b0, a_wdata[31:24], 1'b0, a_wdata[23:16]};
-            assign a_pins = {a_addr, 1'b0, a_bytes & {4{a_en}}};
-            assign b_pins = {b_addr, 5'b00000};
-            assign a_write = 1'b1;
-            assign a_rdata = {WIDTH{1'b0}};
-            assign b_rdata = {b_out[16:9], b_out[7:0], a_out[16:9], a_out[7:0]};
         end
     endgenerate
 
     DP16KD #(
         .DATA_WIDTH_A(CELL_WIDTH),
         .DATA_WIDTH_B(CELL_WIDTH),
-        .REGMODE_A(A_MODE),
+        .REGMODE_A("OUTREG"),
         .REGMODE_B("OUTREG"),
         .RESETMODE("SYNC"),
         .ASYNC_RESET_RELEASE("SYNC"),
@@ -77,8 +61,8 @@ module conv_ram #(
         .WRITEMODE_A("READBEFOREWRITE"),
         .WRITEMODE_B("READBEFOREWRITE"),
         .GSR("DISABLED")
-    ) cell (
-        .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(a_write), .RSTA(1'b0),
+    ) block (
+        .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(a_en & (|a_bytes)), .RSTA(1'b0),
         .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
         .ADA13(a_pins[13]), .ADA12(a_pins[12]), .ADA11(a_pins[11]), .ADA10(a_pins[10]),
         .ADA9(a_pins[9]), .ADA8(a_pins[8]), .ADA7(a_pins[7]), .ADA6(a_pins[6]), .ADA5(a_pins[5]),
@@ -97,10 +81,9 @@ module conv_ram #(
         .ADB13(b_pins[13]), .ADB12(b_pins[12]), .ADB11(b_pins[11]), .ADB10(b_pins[10]),
         .ADB9(b_pins[9]), .ADB8(b_pins[8]), .ADB7(b_pins[7]), .ADB6(b_pins[6]), .ADB5(b_pins[5]),
         .ADB4(b_pins[4]), .ADB3(b_pins[3]), .ADB2(b_pins[2]), .ADB1(b_pins[1]), .ADB0(b_pins[0]),
-        .DIB17(b_in[17]), .DIB16(b_in[16]), .DIB15(b_in[15]), .DIB14(b_in[14]), .DIB13(b_in[13]),
-        .DIB12(b_in[12]), .DIB11(b_in[11]), .DIB10(b_in[10]), .DIB9(b_in[9]), .DIB8(b_in[8]),
-        .DIB7(b_in[7]), .DIB6(b_in[6]), .DIB5(b_in[5]), .DIB4(b_in[4]), .DIB3(b_in[3]),
-        .DIB2(b_in[2]), .DIB1(b_in[1]), .DIB0(b_in[0]),
+        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+        .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+        .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
         .DOB17(b_out[17]), .DOB16(b_out[16]), .DOB15(b_out[15]), .DOB14(b_out[14]), .DOB13(b_out[13]),
         .DOB12(b_out[12]), .DOB11(b_out[11]), .DOB10(b_out[10]), .DOB9(b_out[9]), .DOB8(b_out[8]),
         .DOB7(b_out[7]), .DOB6(b_out[6]), .DOB5(b_out[5]), .DOB4(b_out[4]), .DOB3(b_out[3]),
@@ -126,7 +109,7 @@ module conv_ram #(
             b_out <= b_latch;
     end
 
-    assign a_rdata = (WIDTH == 32) ? {WIDTH{1'b0}} : a_out;
+    assign a_rdata = a_out;
     assign b_rdata = b_out;
 
 `endif

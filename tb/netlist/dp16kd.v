@@ -4,10 +4,12 @@
 
 // Yosys's ECP5 library declares this cell as a black box, which a simulator
 // reads as a RAM that always returns 0. The model covers what synth_ecp5
-// produces: unregistered outputs, chip selects tied low, rising clocks, the
-// same width on both ports, no write-through, and the 36-bit mode with port A writing {DIB, DIA}
-// and port B reading {DOB, DOA}. The initial contents are not loaded, so
-// netlist_smoke.py refuses a netlist with nonzero INITVAL parameters.
+// produces and the output registers that the convolution instantiates:
+// chip selects tied low, rising clocks, the same width on both ports, no
+// write-through, output registers below 36 bits, and the 36-bit mode with
+// port A writing {DIB, DIA} and port B reading {DOB, DOA}. The initial
+// contents are not loaded, so netlist_smoke.py refuses a netlist with
+// nonzero INITVAL parameters.
 /* verilator lint_off DECLFILENAME */ // module name fixed by the device library
 /* verilator lint_off UNUSEDSIGNAL */ // pins that synth_ecp5 ties off
 /* verilator lint_off UNUSEDPARAM */
@@ -71,10 +73,25 @@ module DP16KD #(
     reg [17:0] doa_narrow;
     reg [17:0] doa_wide;
     reg [17:0] dob;
+    reg [17:0] doa_held;
+    reg [17:0] dob_held;
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (REGMODE_A == "OUTREG") ? doa_held : doa;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (REGMODE_B == "OUTREG") ? dob_held : dob;
+
+    // output registers, loaded on their own enables
+    always @(posedge CLKA)
+        if (RSTA)
+            doa_held <= 18'd0;
+        else if (OCEA)
+            doa_held <= doa;
+
+    always @(posedge CLKB)
+        if (RSTB)
+            dob_held <= 18'd0;
+        else if (OCEB)
+            dob_held <= dob;
 
     // 9, 18 and 36 bits wide use 18-bit words, narrower modes 4-bit nibbles
     reg [17:0] words [0:1023];
@@ -89,7 +106,11 @@ module DP16KD #(
         doa_narrow = 18'd0;
         doa_wide = 18'd0;
         dob = 18'd0;
-        if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" ||
+        doa_held = 18'd0;
+        dob_held = 18'd0;
+        if (DATA_WIDTH_A != DATA_WIDTH_B || (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") ||
+            (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") ||
+            (DATA_WIDTH_A == 36 && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")) ||
             CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
             WRITEMODE_A == "WRITETHROUGH" || WRITEMODE_B == "WRITETHROUGH")
             $fatal(1, "DP16KD %m uses a mode that this model does not cover");
