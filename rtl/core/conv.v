@@ -144,16 +144,8 @@ module conv #(
     end
 
     // The units latch the sweep a cycle after it is taken, each from its own
-    // copy of start, because the row bitmaps make the load about 2,000 bits
+    // copies of start, because the row bitmaps make the load about 2,000 bits
     // wide. The handshake holds its word for many cycles after the take.
-    wire start_loader;
-    wire start_seq;
-    wire start_output;
-
-    conv_fanout #(.WIDTH(1)) loader_start (.clk(conv_clk), .in(take), .copy(start_loader));
-    conv_fanout #(.WIDTH(1)) seq_start (.clk(conv_clk), .in(take), .copy(start_seq));
-    conv_fanout #(.WIDTH(1)) output_start (.clk(conv_clk), .in(take), .copy(start_output));
-
     always @(posedge conv_clk) begin
         conv_accept <= take;
         start <= take;
@@ -241,7 +233,7 @@ module conv #(
     conv_loader #(.ROWS(ROWS), .COLS(COLS), .BLOCKS(BLOCKS)) loader (
         .clk(conv_clk),
         .rst(conv_rst),
-        .start(start_loader),
+        .take(take),
         .grid_buf(sweep_data[513]),
         .row_bits(row_bits),
         .rows_done(rows_done),
@@ -287,7 +279,7 @@ module conv #(
     conv_seq #(.OUT_ROWS(OUT_ROWS), .BLOCKS(BLOCKS)) seq (
         .clk(conv_clk),
         .rst(conv_rst),
-        .start(start_seq),
+        .take(take),
         .skip_rows(skip_rows),
         .bank(bank),
         .rows_loaded(rows_loaded),
@@ -376,7 +368,7 @@ module conv #(
     conv_output #(.OUT_ROWS(OUT_ROWS), .OUT_POS(OUT_POS), .BLOCKS(BLOCKS)) out (
         .clk(conv_clk),
         .rst(conv_rst),
-        .start(start_output),
+        .take(take),
         .skip_rows(skip_rows),
         .enable(header_sent),
         .result_valid(result_valid),

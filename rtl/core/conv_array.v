@@ -121,15 +121,31 @@ module conv_array (
         end
     endgenerate
 
-    // column 128b - 1 for lane 0 of block b
-    (* ram_style = "distributed" *) reg [7:0] edge_mem [0:319];
-    reg [7:0] edge_q;
+    // Column 128b - 1 for lane 0 of block b, in one small memory per row
+    // slot. Each is read into its own register and the slot is picked a
+    // cycle later, because one 320-entry read mux did not fit in a cycle.
+    wire [39:0] edge_parts;
+    reg  [2:0]  edge_slot;
+
+    genvar e;
+    generate
+        for (e = 0; e < 5; e = e + 1) begin : edge_slot_memory
+            (* ram_style = "distributed" *) reg [7:0] memory [0:63];
+            reg [7:0] part;
+
+            always @(posedge clk) begin
+                if (edge_wr_en && edge_wr_addr[8:6] == e)
+                    memory[edge_wr_addr[5:0]] <= edge_wr_data;
+                part <= memory[edge_rd_addr[5:0]];
+            end
+
+            assign edge_parts[8*e +: 8] = part;
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        if (edge_wr_en)
-            edge_mem[edge_wr_addr] <= edge_wr_data;
-        edge_q <= edge_mem[edge_rd_addr];
-        edge_held <= edge_q;
+        edge_slot <= edge_rd_addr[8:6];
+        edge_held <= edge_parts[8*edge_slot +: 8];
     end
 
     // dump sequence

@@ -13,7 +13,7 @@ module conv_loader #(
     input  wire            clk,
     input  wire            rst,
 
-    input  wire            start,
+    input  wire            take,
     input  wire            grid_buf,
     input  wire [ROWS-1:0] row_bits,
     input  wire [9:0]      rows_done,
@@ -42,6 +42,10 @@ module conv_loader #(
     output reg  [8:0]      edge_wr_addr,
     output reg  [7:0]      edge_wr_data
 );
+
+    wire start;
+
+    conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
 
     localparam [23:0] ROW_WORDS = COLS * 8;
     localparam [3:0]  ROW_REQUESTS = COLS[8:5];
@@ -163,16 +167,16 @@ module conv_loader #(
     // request issue
     reg            issue_active;
     reg [9:0]      issue_row;
-    reg [ROWS-1:0] issue_bits;
+    wire           issue_marked;
     reg [3:0]      issue_count;
     reg [23:0]     issue_row_addr;
     reg            issue_shift;
 
     reg  issue_slot_free;
-    wire issue_raise = issue_active && !issue_shift && issue_bits[0] && issue_slot_free &&
+    wire issue_raise = issue_active && !issue_shift && issue_marked && issue_slot_free &&
                        !p4_req_valid && (fifo_reserved <= 10'd256);
     wire issue_row_end = issue_active && !issue_shift &&
-                         (!issue_bits[0] || (issue_raise && issue_count == ROW_REQUESTS - 4'd1));
+                         (!issue_marked || (issue_raise && issue_count == ROW_REQUESTS - 4'd1));
 
     always @(posedge clk)
         issue_slot_free <= !start && !issue_row_end && ({1'b0, issue_row} <= row_limit);
@@ -212,13 +216,14 @@ module conv_loader #(
     end
 
     // The bitmap shifts a cycle after the row ends, so that its wide enable
-    // comes straight from a register.
-    always @(posedge clk) begin
-        if (start)
-            issue_bits <= row_bits;
-        else if (issue_shift)
-            issue_bits <= issue_bits >> 1;
-    end
+    // comes straight from registers.
+    conv_bitmap #(.WIDTH(ROWS)) issue_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(!rst && issue_row_end),
+        .bits_in(row_bits),
+        .current(issue_marked)
+    );
 
     always @(posedge clk)
         if (issue_raise)
@@ -228,14 +233,13 @@ module conv_loader #(
     reg            write_active;
     reg            write_in_row;
     reg [9:0]      write_row;
-    reg [ROWS-1:0] write_bits;
+    wire           write_marked;
     reg [2:0]      write_slot;
     reg [9:0]      write_base;
     reg [11:0]     write_word;
     reg [1:0]      write_byte;
     reg [31:0]     stage [0:15];
     reg [3:0]      loaded_delay;
-    reg            write_shift;
 
     reg        write_slot_free;
     wire [8:0] column = write_word[11:3];
@@ -248,17 +252,18 @@ module conv_loader #(
     assign fifo_pop = write_in_row && fifo_q_valid && (!pair_word || write_byte == 2'd3);
 
     wire row_words_done = fifo_pop && (write_word == LAST_WORD);
-    wire empty_row_done = write_active && !write_in_row && write_slot_free && !write_bits[0];
+    wire empty_row_done = write_active && !write_in_row && write_slot_free && !write_marked;
 
     always @(posedge clk)
         write_slot_free <= !start && !row_words_done && !empty_row_done && ({1'b0, write_row} <= row_limit);
 
-    always @(posedge clk) begin
-        if (start)
-            write_bits <= row_bits;
-        else if (write_shift)
-            write_bits <= write_bits >> 1;
-    end
+    conv_bitmap #(.WIDTH(ROWS)) write_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(!rst && (row_words_done || empty_row_done)),
+        .bits_in(row_bits),
+        .current(write_marked)
+    );
 
     always @(posedge clk) begin
         if (write_in_row && fifo_q_valid && !pair_word)
@@ -285,14 +290,12 @@ module conv_loader #(
             write_in_row <= 1'b0;
             rows_loaded <= 10'd0;
             loaded_delay <= 4'd0;
-            write_shift <= 1'b0;
             finished <= 1'b0;
             slot_zero <= 5'b11111;
         end else begin
             // A row counts as loaded a few cycles after its last write, once
             // that write has passed the array's input registers.
             loaded_delay <= {loaded_delay[2:0], row_words_done | empty_row_done};
-            write_shift <= row_words_done | empty_row_done;
             if (loaded_delay[3])
                 rows_loaded <= rows_loaded + 10'd1;
             finished <= write_active ? 1'b0 : (rows_loaded == ROWS[9:0]);
@@ -309,8 +312,8 @@ module conv_loader #(
                 slot_zero <= 5'b11111;
             end else if (write_active && !write_in_row) begin
                 if (write_slot_free) begin
-                    slot_zero[write_slot] <= !write_bits[0];
-                    if (write_bits[0]) begin
+                    slot_zero[write_slot] <= !write_marked;
+                    if (write_marked) begin
                         write_in_row <= 1'b1;
                         write_word <= 12'd0;
                         write_byte <= 2'd0;

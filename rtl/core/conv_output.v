@@ -12,7 +12,7 @@ module conv_output #(
     input  wire                clk,
     input  wire                rst,
 
-    input  wire                start,
+    input  wire                take,
     input  wire [OUT_ROWS-1:0] skip_rows,
     input  wire                enable,
 
@@ -34,6 +34,10 @@ module conv_output #(
 
     localparam [8:0] LAST_ROW = OUT_ROWS[8:0] - 9'd1;
     localparam [7:0] LAST_POS = OUT_POS[7:0] - 8'd1;
+
+    wire start;
+
+    conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
 
     // results
     reg [9:0]  blocks_written;
@@ -68,7 +72,7 @@ module conv_output #(
 
     reg [1:0]          state;
     reg                active;
-    reg [OUT_ROWS-1:0] skip_left;
+    wire               skip_current;
     reg [8:0]          row;
     reg [1:0]          block;
     reg                from_bias;
@@ -130,12 +134,15 @@ module conv_output #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    always @(posedge clk) begin
-        if (start)
-            skip_left <= skip_rows;
-        else if (skip_shift)
-            skip_left <= skip_left >> 1;
-    end
+    wire skip_next = !rst && send_last && (from_bias || block == BLOCKS - 1);
+
+    conv_bitmap #(.WIDTH(OUT_ROWS)) skip_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(skip_next),
+        .bits_in(skip_rows),
+        .current(skip_current)
+    );
 
     always @(posedge clk) begin
         if (rst) begin
@@ -149,7 +156,7 @@ module conv_output #(
         end else begin
             issue_valid <= 1'b0;
             issue_end <= 1'b0;
-            skip_shift <= 1'b0;
+            skip_shift <= skip_next;
             issue_bias <= from_bias;
             issue_word <= word;
 
@@ -170,7 +177,7 @@ module conv_output #(
                     word <= 3'd0;
                     if (skip_shift) begin
                         state <= E_ROW;
-                    end else if (skip_left[0]) begin
+                    end else if (skip_current) begin
                         state <= E_SEND;
                         from_bias <= 1'b1;
                         position <= 8'd0;
@@ -200,7 +207,6 @@ module conv_output #(
                         if (from_bias || block == BLOCKS - 1) begin
                             block <= 2'd0;
                             row <= row + 9'd1;
-                            skip_shift <= 1'b1;
                             state <= (row == LAST_ROW) ? E_END : E_ROW;
                         end else begin
                             block <= block + 2'd1;

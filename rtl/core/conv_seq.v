@@ -12,7 +12,7 @@ module conv_seq #(
     input  wire                clk,
     input  wire                rst,
 
-    input  wire                start,
+    input  wire                take,
     input  wire [OUT_ROWS-1:0] skip_rows,
     input  wire                bank,
     input  wire [9:0]          rows_loaded,
@@ -43,7 +43,7 @@ module conv_seq #(
     localparam [2:0] S_DONE = 3'd4;
 
     reg [2:0]          state;
-    reg [OUT_ROWS-1:0] skip_left;
+    wire               skip_current;
     reg [8:0]          row;
     reg [1:0]          block;
     reg [9:0]          blocks_started;
@@ -145,15 +145,22 @@ module conv_seq #(
 
     // Row and block walk. The skip bits shift a cycle after the row advances,
     // to keep their wide enable registered, and the pick state waits it out.
-    always @(posedge clk) begin
-        if (start)
-            skip_left <= skip_rows;
-        else if (skip_shift)
-            skip_left <= skip_left >> 1;
-    end
+    wire start;
+    wire skip_next = !rst && ((state == S_PICK && !skip_shift && row != OUT_ROWS[8:0] && skip_current) ||
+                              (state == S_RUN && row_end));
+
+    conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
+
+    conv_bitmap #(.WIDTH(OUT_ROWS)) skip_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(skip_next),
+        .bits_in(skip_rows),
+        .current(skip_current)
+    );
 
     always @(posedge clk) begin
-        skip_shift <= 1'b0;
+        skip_shift <= skip_next;
 
         if (state == S_RUN && !block_end)
             weight_ptr <= weight_ptr + 15'd1;
@@ -192,8 +199,7 @@ module conv_seq #(
                     end else if (row == OUT_ROWS[8:0]) begin
                         state <= S_DONE;
                         finished <= 1'b1;
-                    end else if (skip_left[0]) begin
-                        skip_shift <= 1'b1;
+                    end else if (skip_current) begin
                         row <= row + 9'd1;
                         rows_done <= rows_done + 10'd1;
                         slot0 <= next_slot0;
@@ -237,7 +243,6 @@ module conv_seq #(
                     if (row_end) begin
                         state <= S_PICK;
                         block <= 2'd0;
-                        skip_shift <= 1'b1;
                         row <= row + 9'd1;
                         rows_done <= rows_done + 10'd1;
                         slot0 <= next_slot0;

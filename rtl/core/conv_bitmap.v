@@ -1,0 +1,48 @@
+`default_nettype none
+
+// Row bitmap that is loaded once a sweep and then shifts down one row at a
+// time, showing the current row's bit. The load and the shift reach its bits through one registered copy per
+// 64 bits, because one flop driving several hundred bits did not fit in a
+// cycle. Both inputs come a cycle ahead, as the inputs of those copies.
+module conv_bitmap #(
+    parameter WIDTH = 256
+) (
+    input  wire             clk,
+    input  wire             load_next,
+    input  wire             shift_next,
+    input  wire [WIDTH-1:0] bits_in,
+    output wire             current
+);
+
+    reg [WIDTH-1:0] bits;
+
+    assign current = bits[0];
+
+    localparam CHUNKS = (WIDTH + 63) / 64;
+
+    wire [WIDTH-1:0] shifted = bits >> 1;
+
+    genvar c;
+    generate
+        for (c = 0; c < CHUNKS; c = c + 1) begin : chunk
+            localparam LOW = c * 64;
+            localparam SIZE = (LOW + 64 > WIDTH) ? WIDTH - LOW : 64;
+
+            wire load;
+            wire shift;
+
+            conv_fanout #(.WIDTH(1)) load_copy (.clk(clk), .in(load_next), .copy(load));
+            conv_fanout #(.WIDTH(1)) shift_copy (.clk(clk), .in(shift_next), .copy(shift));
+
+            always @(posedge clk) begin
+                if (load)
+                    bits[LOW +: SIZE] <= bits_in[LOW +: SIZE];
+                else if (shift)
+                    bits[LOW +: SIZE] <= shifted[LOW +: SIZE];
+            end
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire
