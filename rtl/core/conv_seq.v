@@ -143,10 +143,15 @@ module conv_seq #(
             step_valid <= (state == S_RUN);
     end
 
-    // Row and block walk. The skip bits shift a cycle after the row advances,
-    // to keep their wide enable registered, and the pick state waits it out.
+    // The row changes only on the way into a pick state that waits a cycle
+    // for the skip bits, so the end test can be a cycle old.
     wire start;
-    wire skip_next = !rst && ((state == S_PICK && !skip_shift && row != OUT_ROWS[8:0] && skip_current) ||
+    reg  row_at_end;
+
+    always @(posedge clk)
+        row_at_end <= !start && (row == OUT_ROWS[8:0]);
+
+    wire skip_next = !rst && ((state == S_PICK && !skip_shift && !row_at_end && skip_current) ||
                               (state == S_RUN && row_end));
 
     conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
@@ -159,6 +164,8 @@ module conv_seq #(
         .current(skip_current)
     );
 
+    // Row and block walk. The skip bits shift a cycle after the row advances,
+    // to keep their wide enable registered, and the pick state waits it out.
     always @(posedge clk) begin
         skip_shift <= skip_next;
 
@@ -196,7 +203,7 @@ module conv_seq #(
                 S_PICK: begin
                     if (skip_shift) begin
                         state <= S_PICK;
-                    end else if (row == OUT_ROWS[8:0]) begin
+                    end else if (row_at_end) begin
                         state <= S_DONE;
                         finished <= 1'b1;
                     end else if (skip_current) begin
