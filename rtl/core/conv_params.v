@@ -149,14 +149,25 @@ module conv_params (
     // read data and answer
     reg        answer_stb;
     reg [2:0]  answer_kind;
-    reg [31:0] answer_table;
+    reg [23:0] answer_bias;
+    reg [15:0] answer_mult;
+    reg [5:0]  answer_shift;
+    reg [7:0]  answer_zp;
     reg        middle_stb, final_stb;
     reg [2:0]  middle_kind, final_kind;
     reg [31:0] middle_table, final_table;
 
+    // The answer waits for the weight RAM anyway, so the table reads and
+    // the choice between them take a cycle each.
     always @(posedge clk) begin
         middle_kind <= answer_kind;
-        middle_table <= answer_table;
+        case (answer_kind)
+            KIND_BIAS:  middle_table <= {{8{answer_bias[23]}}, answer_bias};
+            KIND_MULT:  middle_table <= {16'd0, answer_mult};
+            KIND_SHIFT: middle_table <= {26'd0, answer_shift};
+            KIND_ZP:    middle_table <= {24'd0, answer_zp};
+            default:    middle_table <= 32'd0;
+        endcase
         final_kind <= middle_kind;
         final_table <= middle_table;
         if (rst) begin
@@ -170,13 +181,10 @@ module conv_params (
 
     always @(posedge clk) begin
         answer_kind <= access_kind;
-        case (access_kind)
-            KIND_BIAS:  answer_table <= {{8{bias_mem[access_index][23]}}, bias_mem[access_index]};
-            KIND_MULT:  answer_table <= {16'd0, mult_mem[access_index]};
-            KIND_SHIFT: answer_table <= {26'd0, shift_mem[access_index]};
-            KIND_ZP:    answer_table <= {24'd0, access_bank ? zp_bank1 : zp_bank0};
-            default:    answer_table <= 32'd0;
-        endcase
+        answer_bias <= bias_mem[access_index];
+        answer_mult <= mult_mem[access_index];
+        answer_shift <= shift_mem[access_index];
+        answer_zp <= access_bank ? zp_bank1 : zp_bank0;
         if (rst)
             answer_stb <= 1'b0;
         else
