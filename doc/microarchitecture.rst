@@ -255,7 +255,9 @@ RAM followed by a register. The weight broadcast is a tree of registered
 copies, one for each half of the array, one for each group of eight lanes and
 one in every lane. The weight RAM is addressed two cycles ahead of the step
 that uses the weight to pay for it. The row loader registers port 4's read
-data at the port, and port 4's ready only ends the pending request.
+data at the port, and port 4's ready only ends the pending request. The four
+row bitmaps (``conv_bitmap``), about 2,000 flops loaded at every take, get
+their load and shift through one registered copy for every 64 bits.
 
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
