@@ -1,0 +1,66 @@
+# Convolution alone, out of context
+
+Command: `flow/ooc.py conv --clock conv_clk=120 --clock pillar_clk=93` (seed 1 unless noted), which runs
+`synth_ecp5 -nowidelut` and nextpnr-ecp5 0.11 `--out-of-context --placer static --router router2` on the
+LFE5U-85F, CABGA554, speed grade 7. The unit is the highway variant (VARIANT 0). The target is 120 MHz, a
+third above the conv clock.
+
+## Cause
+
+Before the changes the unit reached 107.4 MHz. Its worst path loaded the sequencer's 256-bit skip bitmap
+from a decode of the state and start, and the same start flop loaded about 2,000 bitmap bits in the loader,
+sequencer and output stage:
+
+    routing  2.59  4.03 Net seq.block_ready_LUT4_C_1_D[2] (73,45) -> (102,63)
+    routing  4.74  8.98 Net out.skip_shift_LUT4_D_Z_LUT4_C_D[2] (102,63) -> (109,65)
+    setup    0.00  9.31 Source seq.skip_left_TRELLIS_FF_Q_204.DI
+    1.08 ns logic, 8.23 ns routing
+
+The full-chip runs had also named the weight fan-out to the 64 multipliers, port 4's read-valid and
+request-ready reaching the loader combinationally, and the 5.05 ns clock-to-out of block RAM that Yosys maps
+without its output register.
+
+## Fix
+
+Every block RAM read in the convolution now goes through a DP16KD instance with `REGMODE "OUTREG"`
+(`conv_ram`), at the same two-cycle latency. The weight broadcast gained a registered level of two kept
+copies, paid for by addressing the weight RAM one step earlier. The loader registers port 4's read data, and
+port 4's ready only clears the request flop. Each row bitmap (`conv_bitmap`) gets its load and shift through
+one flop copy per 64 bits. The edge-column memory is split per row slot, and the sequencer's loop-end and
+last-row tests are registered a cycle ahead. Each step came from the worst path of the run before it, and
+the placement moves a lot from one netlist to the next, so runs 3 and 4 fell back before run 5 recovered.
+
+| Run | RTL | conv_clk, MHz | pillar_clk, MHz | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| 1, before | 9605122 | 107.4 | 178.6 | 11,737 | 13,683 | 44 | 66 |
+| 2 | working tree before d275098 (36-bit FIFO) | 122.4 | 145.3 | 10,514 | 12,504 | 44 | 66 |
+| 3 | 5a3d7a4 | 120.3 | 133.4 | 10,506 | 12,506 | 45 | 66 |
+| 4 | 5a3d7a4 with the edge memory split | 108.1 | 102.2 | 10,518 | 12,541 | 45 | 66 |
+| 5 | 842fa2e | 113.5 | 133.4 | 10,535 | 12,588 | 45 | 66 |
+| 6 | b6fcdea | 122.1 | 131.0 | 10,541 | 12,589 | 45 | 66 |
+| 7 | b6fcdea, seed 2 | 114.3 | 119.8 | 10,541 | 12,589 | 45 | 66 |
+| 8 | 9365d98 | 110.2 | 159.1 | 10,591 | 12,619 | 45 | 66 |
+| 9 | 9365d98, seed 2 | 131.2 | 142.2 | 10,591 | 12,619 | 45 | 66 |
+
+Run 4 failed on the start flop that loaded the skip bitmap (8.46 ns of routing), which led to
+`conv_bitmap`. Run 5 failed on the sequencer's pick state (8.81 ns). The worst path of run 6 runs from the
+loader's FIFO output through the end-of-row test into the shift copies of its write bitmap (8.19 ns, 6.69 ns
+of it routing). Seed 2 of the same netlist missed on the register readback of the parameter tables, from
+their index through the distributed RAMs and the choice of table in one cycle (8.75 ns, 4.84 ns on the
+index), so the read and the choice now take a cycle each. With that change seed 2 reached 131.2 MHz, but
+seed 1 fell to 110.2 MHz on the loader's request issue, from the first bit of its issue bitmap through the
+row-end test to the bitmap's shift copies (9.07 ns, 7.57 ns of it routing between bits placed up to 37
+columns apart). The extra DP16KD is the loader's FIFO, now two 1,024 x 16 RAMs instead of one in the 36-bit
+mode, whose output-register enables we could not confirm.
+
+## Open
+
+The target is met on four of the nine runs and on one of the two seeds of the last netlist, so it is not
+yet met reliably. The remaining worst paths are control decisions that read the first bit of a wide row
+bitmap and drive that bitmap's shift copies in the same cycle. We think the bitmap bits are placed near
+the handshake register that loads them, which would spread them across the die. Shifting a cycle later, with one
+more wait cycle per row in the loader, is the next step and has not been tried.
+
+The full chip was not placed and routed again, so the conv figure there (73 to 79 MHz) is still open.
+Only the highway variant was run alone. The output-register timing is nextpnr's model of the cell. The
+netlist smoke test, which now needs the output registers of the netlist RAM model, was not run.
