@@ -82,6 +82,12 @@ module conv_array (
     wire dump_load = c7_valid & c7_last;
     wire dump_shift = (dump_count != 7'd0);
 
+    // weight tree, one copy per half of the array
+    wire [15:0] weight_half;
+
+    conv_fanout #(.WIDTH(8)) lower (.clk(clk), .in(weight_data), .copy(weight_half[7:0]));
+    conv_fanout #(.WIDTH(8)) upper (.clk(clk), .in(weight_data), .copy(weight_half[15:8]));
+
     // eight groups of eight lanes
     /* verilator lint_off UNUSEDSIGNAL */
     // the last group's right-hand bank has no neighbour to feed
@@ -106,7 +112,7 @@ module conv_array (
                 .select({c2_left, c2_pad, c2_zero}),
                 .accumulate({c6_valid, c6_first, c6_last}),
                 .shift_next(dump_load | (dump_count > 7'd1)),
-                .weight(weight_data),
+                .weight(weight_half[8*(g/4) +: 8]),
                 .left_in(right[8*g +: 8]),
                 .right_out(right[8*(g+1) +: 8]),
                 .chain_in(chain[25*(g+1) +: 25]),
@@ -115,15 +121,31 @@ module conv_array (
         end
     endgenerate
 
-    // column 128b - 1 for lane 0 of block b
-    (* ram_style = "distributed" *) reg [7:0] edge_mem [0:319];
-    reg [7:0] edge_q;
+    // Column 128b - 1 for lane 0 of block b, in one small memory per row
+    // slot. Each is read into its own register and the slot is picked a
+    // cycle later, because one 320-entry read mux did not fit in a cycle.
+    wire [39:0] edge_parts;
+    reg  [2:0]  edge_slot;
+
+    genvar e;
+    generate
+        for (e = 0; e < 5; e = e + 1) begin : edge_slot_memory
+            (* ram_style = "distributed" *) reg [7:0] memory [0:63];
+            reg [7:0] part;
+
+            always @(posedge clk) begin
+                if (edge_wr_en && edge_wr_addr[8:6] == e)
+                    memory[edge_wr_addr[5:0]] <= edge_wr_data;
+                part <= memory[edge_rd_addr[5:0]];
+            end
+
+            assign edge_parts[8*e +: 8] = part;
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        if (edge_wr_en)
-            edge_mem[edge_wr_addr] <= edge_wr_data;
-        edge_q <= edge_mem[edge_rd_addr];
-        edge_held <= edge_q;
+        edge_slot <= edge_rd_addr[8:6];
+        edge_held <= edge_parts[8*edge_slot +: 8];
     end
 
     // dump sequence

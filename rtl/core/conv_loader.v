@@ -13,7 +13,7 @@ module conv_loader #(
     input  wire            clk,
     input  wire            rst,
 
-    input  wire            start,
+    input  wire            take,
     input  wire            grid_buf,
     input  wire [ROWS-1:0] row_bits,
     input  wire [9:0]      rows_done,
@@ -42,6 +42,10 @@ module conv_loader #(
     output reg  [8:0]      edge_wr_addr,
     output reg  [7:0]      edge_wr_data
 );
+
+    wire start;
+
+    conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
 
     localparam [23:0] ROW_WORDS = COLS * 8;
     localparam [3:0]  ROW_REQUESTS = COLS[8:5];
@@ -79,17 +83,28 @@ module conv_loader #(
         end
     endfunction
 
-    // Receive FIFO, never full because requests reserve their space. The RAM
-    // output goes through one register (fifo_q) before any logic uses it.
-    reg [31:0] fifo_mem [0:511];
-    reg [9:0]  fifo_wr_ptr;
-    reg [9:0]  fifo_rd_ptr;
-    reg [31:0] ram_q;
-    reg        ram_valid;
-    reg [31:0] fifo_q;
-    reg        fifo_q_valid;
-    reg [9:0]  fifo_reserved;
-    wire       fifo_pop;
+    // read data registered at the port
+    reg        read_valid;
+    reg [31:0] read_data;
+
+    always @(posedge clk) begin
+        read_data <= p4_rdata;
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= p4_rdata_valid;
+    end
+
+    // Receive FIFO, never full because requests reserve their space. Its RAM
+    // reads through both registers of the block RAM (ram_valid, fifo_q)
+    // before any logic uses the word.
+    reg  [9:0]  fifo_wr_ptr;
+    reg  [9:0]  fifo_rd_ptr;
+    reg         ram_valid;
+    wire [31:0] fifo_q;
+    reg         fifo_q_valid;
+    reg  [9:0]  fifo_reserved;
+    wire        fifo_pop;
 
     wire fifo_empty = (fifo_wr_ptr == fifo_rd_ptr);
     wire fifo_move = ram_valid && (!fifo_q_valid || fifo_pop);
@@ -97,14 +112,28 @@ module conv_loader #(
 
     assign p4_rdata_ready = 1'b1;
 
-    always @(posedge clk) begin
-        if (p4_rdata_valid)
-            fifo_mem[fifo_wr_ptr[8:0]] <= p4_rdata;
-        if (fifo_fetch)
-            ram_q <= fifo_mem[fifo_rd_ptr[8:0]];
-        if (fifo_move)
-            fifo_q <= ram_q;
-    end
+    // Two 16-bit halves, because we could not confirm which port's enables
+    // drive the output registers in the cell's 36-bit mode.
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : fifo_half
+            /* verilator lint_off PINCONNECTEMPTY */
+            // port A only writes here
+            conv_ram #(.WIDTH(16), .DEPTH_LOG2(10)) fifo_ram (
+                .clk(clk),
+                .a_en(read_valid),
+                .a_bytes(2'b11),
+                .a_addr({1'b0, fifo_wr_ptr[8:0]}),
+                .a_wdata(read_data[16*h +: 16]),
+                .a_rdata(),
+                .b_read(fifo_fetch),
+                .b_hold(fifo_move),
+                .b_addr({1'b0, fifo_rd_ptr[8:0]}),
+                .b_rdata(fifo_q[16*h +: 16])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -113,7 +142,7 @@ module conv_loader #(
             ram_valid <= 1'b0;
             fifo_q_valid <= 1'b0;
         end else begin
-            if (p4_rdata_valid)
+            if (read_valid)
                 fifo_wr_ptr <= fifo_wr_ptr + 10'd1;
             if (fifo_fetch)
                 fifo_rd_ptr <= fifo_rd_ptr + 10'd1;
@@ -138,17 +167,16 @@ module conv_loader #(
     // request issue
     reg            issue_active;
     reg [9:0]      issue_row;
-    reg [ROWS-1:0] issue_bits;
+    wire           issue_marked;
     reg [3:0]      issue_count;
     reg [23:0]     issue_row_addr;
     reg            issue_shift;
 
     reg  issue_slot_free;
-    wire issue_raise = issue_active && !issue_shift && issue_bits[0] && issue_slot_free &&
+    wire issue_raise = issue_active && !issue_shift && issue_marked && issue_slot_free &&
                        !p4_req_valid && (fifo_reserved <= 10'd256);
-    wire request_taken = p4_req_valid && p4_req_ready;
     wire issue_row_end = issue_active && !issue_shift &&
-                         (!issue_bits[0] || (request_taken && issue_count == ROW_REQUESTS - 4'd1));
+                         (!issue_marked || (issue_raise && issue_count == ROW_REQUESTS - 4'd1));
 
     always @(posedge clk)
         issue_slot_free <= !start && !issue_row_end && ({1'b0, issue_row} <= row_limit);
@@ -162,16 +190,11 @@ module conv_loader #(
         end else begin
             fifo_reserved <= fifo_reserved + (issue_raise ? 10'd256 : 10'd0) - (fifo_pop ? 10'd1 : 10'd0);
 
-            // The bitmap shifts a cycle after the row ends, so that its wide
-            // enable comes straight from a register.
             issue_shift <= issue_row_end;
-            if (issue_shift)
-                issue_bits <= issue_bits >> 1;
 
             if (start) begin
                 issue_active <= 1'b1;
                 issue_row <= 10'd0;
-                issue_bits <= row_bits;
                 issue_count <= 4'd0;
                 issue_row_addr <= grid_buf ? 24'h540000 : 24'h400000;
             end else if (issue_row_end) begin
@@ -179,16 +202,28 @@ module conv_loader #(
                 issue_row <= issue_row + 10'd1;
                 issue_count <= 4'd0;
                 issue_row_addr <= issue_row_addr + ROW_WORDS;
-            end else if (request_taken) begin
+            end else if (issue_raise) begin
                 issue_count <= issue_count + 4'd1;
             end
 
+            // The port's ready only ends the request. Everything else counts
+            // from the raise, so ready reaches no further than this flop.
             if (issue_raise)
                 p4_req_valid <= 1'b1;
-            else if (request_taken)
+            else if (p4_req_ready)
                 p4_req_valid <= 1'b0;
         end
     end
+
+    // The bitmap shifts a cycle after the row ends, so that its wide enable
+    // comes straight from registers.
+    conv_bitmap #(.WIDTH(ROWS)) issue_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(!rst && issue_row_end),
+        .bits_in(row_bits),
+        .current(issue_marked)
+    );
 
     always @(posedge clk)
         if (issue_raise)
@@ -198,14 +233,13 @@ module conv_loader #(
     reg            write_active;
     reg            write_in_row;
     reg [9:0]      write_row;
-    reg [ROWS-1:0] write_bits;
+    wire           write_marked;
     reg [2:0]      write_slot;
     reg [9:0]      write_base;
     reg [11:0]     write_word;
     reg [1:0]      write_byte;
     reg [31:0]     stage [0:15];
     reg [3:0]      loaded_delay;
-    reg            write_shift;
 
     reg        write_slot_free;
     wire [8:0] column = write_word[11:3];
@@ -218,10 +252,18 @@ module conv_loader #(
     assign fifo_pop = write_in_row && fifo_q_valid && (!pair_word || write_byte == 2'd3);
 
     wire row_words_done = fifo_pop && (write_word == LAST_WORD);
-    wire empty_row_done = write_active && !write_in_row && write_slot_free && !write_bits[0];
+    wire empty_row_done = write_active && !write_in_row && write_slot_free && !write_marked;
 
     always @(posedge clk)
         write_slot_free <= !start && !row_words_done && !empty_row_done && ({1'b0, write_row} <= row_limit);
+
+    conv_bitmap #(.WIDTH(ROWS)) write_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(!rst && (row_words_done || empty_row_done)),
+        .bits_in(row_bits),
+        .current(write_marked)
+    );
 
     always @(posedge clk) begin
         if (write_in_row && fifo_q_valid && !pair_word)
@@ -248,16 +290,12 @@ module conv_loader #(
             write_in_row <= 1'b0;
             rows_loaded <= 10'd0;
             loaded_delay <= 4'd0;
-            write_shift <= 1'b0;
             finished <= 1'b0;
             slot_zero <= 5'b11111;
         end else begin
             // A row counts as loaded a few cycles after its last write, once
             // that write has passed the array's input registers.
             loaded_delay <= {loaded_delay[2:0], row_words_done | empty_row_done};
-            write_shift <= row_words_done | empty_row_done;
-            if (write_shift)
-                write_bits <= write_bits >> 1;
             if (loaded_delay[3])
                 rows_loaded <= rows_loaded + 10'd1;
             finished <= write_active ? 1'b0 : (rows_loaded == ROWS[9:0]);
@@ -266,7 +304,6 @@ module conv_loader #(
                 write_active <= 1'b1;
                 write_in_row <= 1'b0;
                 write_row <= 10'd0;
-                write_bits <= row_bits;
                 write_slot <= 3'd1;
                 write_base <= ROW_SPAN;
                 rows_loaded <= 10'd0;
@@ -275,8 +312,8 @@ module conv_loader #(
                 slot_zero <= 5'b11111;
             end else if (write_active && !write_in_row) begin
                 if (write_slot_free) begin
-                    slot_zero[write_slot] <= !write_bits[0];
-                    if (write_bits[0]) begin
+                    slot_zero[write_slot] <= !write_marked;
+                    if (write_marked) begin
                         write_in_row <= 1'b1;
                         write_word <= 12'd0;
                         write_byte <= 2'd0;

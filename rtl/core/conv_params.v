@@ -84,30 +84,19 @@ module conv_params (
     generate
         for (n = 0; n < 9; n = n + 1) begin : chunk
             // Register writes only reach the bank that no sweep holds, so
-            // they never meet an array read of the same address, and the
-            // collision check that would double the RAM is left out.
-            (* no_rw_check *) reg [7:0] mem [0:2047];
-            reg [7:0] reg_q;
-            reg [7:0] array_q;
-            reg [7:0] reg_held;
-            reg [7:0] array_held;
-
-            always @(posedge clk) begin
-                if (weight_we && access_weight_addr[14:11] == n)
-                    mem[access_weight_addr[10:0]] <= access_wdata[7:0];
-                reg_q <= mem[access_weight_addr[10:0]];
-            end
-
-            always @(posedge clk)
-                array_q <= mem[weight_addr[10:0]];
-
-            always @(posedge clk) begin
-                reg_held <= reg_q;
-                array_held <= array_q;
-            end
-
-            assign reg_chunk_q[8*n +: 8] = reg_held;
-            assign array_chunk_q[8*n +: 8] = array_held;
+            // they never meet an array read of the same address.
+            conv_ram #(.WIDTH(8), .DEPTH_LOG2(11)) weights (
+                .clk(clk),
+                .a_en(weight_we && access_weight_addr[14:11] == n),
+                .a_bytes(1'b1),
+                .a_addr(access_weight_addr[10:0]),
+                .a_wdata(access_wdata[7:0]),
+                .a_rdata(reg_chunk_q[8*n +: 8]),
+                .b_read(1'b1),
+                .b_hold(1'b1),
+                .b_addr(weight_addr[10:0]),
+                .b_rdata(array_chunk_q[8*n +: 8])
+            );
         end
     endgenerate
 
@@ -160,14 +149,25 @@ module conv_params (
     // read data and answer
     reg        answer_stb;
     reg [2:0]  answer_kind;
-    reg [31:0] answer_table;
+    reg [23:0] answer_bias;
+    reg [15:0] answer_mult;
+    reg [5:0]  answer_shift;
+    reg [7:0]  answer_zp;
     reg        middle_stb, final_stb;
     reg [2:0]  middle_kind, final_kind;
     reg [31:0] middle_table, final_table;
 
+    // The answer waits for the weight RAM anyway, so the table reads and
+    // the choice between them take a cycle each.
     always @(posedge clk) begin
         middle_kind <= answer_kind;
-        middle_table <= answer_table;
+        case (answer_kind)
+            KIND_BIAS:  middle_table <= {{8{answer_bias[23]}}, answer_bias};
+            KIND_MULT:  middle_table <= {16'd0, answer_mult};
+            KIND_SHIFT: middle_table <= {26'd0, answer_shift};
+            KIND_ZP:    middle_table <= {24'd0, answer_zp};
+            default:    middle_table <= 32'd0;
+        endcase
         final_kind <= middle_kind;
         final_table <= middle_table;
         if (rst) begin
@@ -181,13 +181,10 @@ module conv_params (
 
     always @(posedge clk) begin
         answer_kind <= access_kind;
-        case (access_kind)
-            KIND_BIAS:  answer_table <= {{8{bias_mem[access_index][23]}}, bias_mem[access_index]};
-            KIND_MULT:  answer_table <= {16'd0, mult_mem[access_index]};
-            KIND_SHIFT: answer_table <= {26'd0, shift_mem[access_index]};
-            KIND_ZP:    answer_table <= {24'd0, access_bank ? zp_bank1 : zp_bank0};
-            default:    answer_table <= 32'd0;
-        endcase
+        answer_bias <= bias_mem[access_index];
+        answer_mult <= mult_mem[access_index];
+        answer_shift <= shift_mem[access_index];
+        answer_zp <= access_bank ? zp_bank1 : zp_bank0;
         if (rst)
             answer_stb <= 1'b0;
         else

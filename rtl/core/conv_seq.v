@@ -12,7 +12,7 @@ module conv_seq #(
     input  wire                clk,
     input  wire                rst,
 
-    input  wire                start,
+    input  wire                take,
     input  wire [OUT_ROWS-1:0] skip_rows,
     input  wire                bank,
     input  wire [9:0]          rows_loaded,
@@ -43,7 +43,7 @@ module conv_seq #(
     localparam [2:0] S_DONE = 3'd4;
 
     reg [2:0]          state;
-    reg [OUT_ROWS-1:0] skip_left;
+    wire               skip_current;
     reg [8:0]          row;
     reg [1:0]          block;
     reg [9:0]          blocks_started;
@@ -90,9 +90,17 @@ module conv_seq #(
     wire [9:0]  rows_needed = {row, 1'b0} + 10'd2;
     wire [9:0]  blocks_pending = blocks_started - blocks_emitted;
     reg         block_ready;
-    wire        step_end = (kx == 2'd2) && (ky == 2'd2) && (in_channel == 5'd31);
-    wire        block_end = step_end && (out_channel == 5'd31);
+    reg         step_end;
+    reg         block_end;
     wire        row_end = block_end && (block == BLOCKS - 1);
+
+    // The last step of an input channel loop is flagged a cycle early, from
+    // the step before it. Nothing but kx moves between the two.
+    always @(posedge clk) begin
+        step_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31);
+        block_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31) &&
+                     (out_channel == 5'd31);
+    end
 
     // Registered a cycle early. Row and block count only change outside
     // the wait state, and the loaded and emitted counts only grow.
@@ -111,8 +119,11 @@ module conv_seq #(
 
     wire       block_before = ~block[0];
 
-    // The weight RAM is addressed a cycle ahead of the step registers, to make
-    // up for the extra weight register in every lane of the array.
+    // The weight RAM is addressed two cycles ahead of the step registers, to
+    // make up for the weight tree in the array. The address of a block's
+    // first step is held while we wait for the block.
+    wire [14:0] weight_base = bank ? 15'd9216 : 15'd0;
+
     assign weight_addr = weight_ptr;
 
     // step issue
@@ -132,12 +143,38 @@ module conv_seq #(
             step_valid <= (state == S_RUN);
     end
 
+    // The row changes only on the way into a pick state that waits a cycle
+    // for the skip bits, so the end test can be a cycle old.
+    wire start;
+    reg  row_at_end;
+
+    always @(posedge clk)
+        row_at_end <= !start && (row == OUT_ROWS[8:0]);
+
+    wire skip_next = !rst && ((state == S_PICK && !skip_shift && !row_at_end && skip_current) ||
+                              (state == S_RUN && row_end));
+
+    conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
+
+    conv_bitmap #(.WIDTH(OUT_ROWS)) skip_bitmap (
+        .clk(clk),
+        .load_next(take),
+        .shift_next(skip_next),
+        .bits_in(skip_rows),
+        .current(skip_current)
+    );
+
     // Row and block walk. The skip bits shift a cycle after the row advances,
     // to keep their wide enable registered, and the pick state waits it out.
     always @(posedge clk) begin
-        skip_shift <= 1'b0;
-        if (skip_shift)
-            skip_left <= skip_left >> 1;
+        skip_shift <= skip_next;
+
+        if (state == S_RUN && !block_end)
+            weight_ptr <= weight_ptr + 15'd1;
+        else if (state == S_WAIT && block_ready)
+            weight_ptr <= weight_base + 15'd1;
+        else
+            weight_ptr <= weight_base;
 
         if (rst) begin
             state <= S_IDLE;
@@ -149,7 +186,6 @@ module conv_seq #(
                 S_IDLE, S_DONE: begin
                     if (start) begin
                         state <= S_PICK;
-                        skip_left <= skip_rows;
                         row <= 9'd0;
                         block <= 2'd0;
                         rows_done <= 10'd0;
@@ -167,11 +203,10 @@ module conv_seq #(
                 S_PICK: begin
                     if (skip_shift) begin
                         state <= S_PICK;
-                    end else if (row == OUT_ROWS[8:0]) begin
+                    end else if (row_at_end) begin
                         state <= S_DONE;
                         finished <= 1'b1;
-                    end else if (skip_left[0]) begin
-                        skip_shift <= 1'b1;
+                    end else if (skip_current) begin
                         row <= row + 9'd1;
                         rows_done <= rows_done + 10'd1;
                         slot0 <= next_slot0;
@@ -194,12 +229,10 @@ module conv_seq #(
                         ky <= 2'd0;
                         in_channel <= 5'd0;
                         out_channel <= 5'd0;
-                        weight_ptr <= bank ? 15'd9216 : 15'd0;
                     end
                 end
 
                 S_RUN: begin
-                    weight_ptr <= weight_ptr + 15'd1;
                     if (kx != 2'd2) begin
                         kx <= kx + 2'd1;
                     end else begin
@@ -217,7 +250,6 @@ module conv_seq #(
                     if (row_end) begin
                         state <= S_PICK;
                         block <= 2'd0;
-                        skip_shift <= 1'b1;
                         row <= row + 9'd1;
                         rows_done <= rows_done + 10'd1;
                         slot0 <= next_slot0;

@@ -16,8 +16,9 @@ else
         --styles sparse_a,sparse_b,random,sparse_a,sparse_b --abort 3 --out "$work/case"
 fi
 
-rtl="$root/rtl/common/reset_sync.v $root/rtl/common/cdc_handshake.v $root/rtl/common/cdc_pulse.v"
-for file in conv conv_params conv_seq conv_loader conv_array conv_lanes conv_lane conv_requant conv_output; do
+rtl="$root/rtl/common/reset_sync.v $root/rtl/common/cdc_handshake.v"
+for file in conv conv_params conv_seq conv_loader conv_array conv_lanes conv_lane conv_requant conv_output \
+    conv_ram conv_fanout conv_bitmap; do
     rtl="$rtl $root/rtl/core/$file.v"
 done
 
