@@ -204,21 +204,56 @@ module assembler #(
     // bits 63:35 are reserved
     wire [63:0] desc_data = head ? desc1_data : desc0_data;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0] desc_ts = head ? desc1_ts : desc0_ts;
-    wire [15:0] desc_number = desc_data[15:0];
-    wire [9:0]  desc_index = desc_data[25:16];
-    wire [7:0]  desc_count = desc_data[33:26];
-    wire        desc_last = desc_data[34];
+    wire [31:0] desc_ts_in = head ? desc1_ts : desc0_ts;
+
+    // The descriptor stays on its port until it is taken, so we copy its
+    // fields in S_MATCH and compare them there, a cycle before S_PACKET.
+    reg  [31:0] desc_ts;
+    reg  [15:0] desc_number;
+    reg  [9:0]  desc_index;
+    reg  [7:0]  desc_count;
+    reg         desc_last;
+    reg         match_active;
+    reg         match_ended;
+    reg         index_higher;
 
     reg take;
     assign desc0_ready = take & ~head;
     assign desc1_ready = take & head;
 
-    // time since an entry opened or the last close
-    wire [31:0] oldest_age = now - entry_opened[0];
-    wire [31:0] gap_since_close = now - last_close;
-    wire [31:0] silence0 = now - last_arrival[0];
-    wire [31:0] silence1 = now - last_arrival[1];
+    // Timer comparisons are pipelined over two cycles, so they lag their
+    // inputs. Every write to a time stamp or timer register restarts the
+    // settle count, and no decision that reads a comparison is taken until
+    // it runs out; the count also covers the lag of the comparisons on now.
+    reg [31:0] entry_age [0:1];
+    reg [31:0] gap_since_close;
+    reg [31:0] silence [0:1];
+    reg        in_window [0:1];
+    reg        gap_short;
+    reg        silent [0:1];
+    reg [1:0]  settle;
+    wire       settled = (settle == 2'd0);
+    reg        timer_write;
+
+    always @(posedge clk) begin
+        entry_age[0] <= now - entry_opened[0];
+        entry_age[1] <= now - entry_opened[1];
+        gap_since_close <= now - last_close;
+        silence[0] <= now - last_arrival[0];
+        silence[1] <= now - last_arrival[1];
+        in_window[0] <= entry_age[0] < join_window;
+        in_window[1] <= entry_age[1] < join_window;
+        gap_short <= gap_since_close < min_close_gap;
+        silent[0] <= silence[0] >= lost_timeout;
+        silent[1] <= silence[1] >= lost_timeout;
+    end
+
+    always @(posedge clk) begin
+        if (rst || timer_write || (reg_stb && reg_we))
+            settle <= 2'd2;
+        else if (!settled)
+            settle <= settle - 2'd1;
+    end
 
     // head sweep join target for a start on head h
     function join_target_ok;
@@ -226,8 +261,7 @@ module assembler #(
         input for_head;
         begin
             join_target_ok = entry_valid[target] && !entry_has[target][for_head] &&
-                             entry_opener[target] != for_head &&
-                             (now - entry_opened[target]) < join_window;
+                             entry_opener[target] != for_head && in_window[target];
         end
     endfunction
 
@@ -239,6 +273,7 @@ module assembler #(
     localparam [3:0] S_JOINED = 4'd5;
     localparam [3:0] S_CLOSE = 4'd6;
     localparam [3:0] S_FORCE = 4'd7;
+    localparam [3:0] S_MATCH = 4'd8;
 
     reg [3:0] state;
     reg       start_pending;
@@ -268,6 +303,7 @@ module assembler #(
 
     always @(posedge clk) begin
         take <= 1'b0;
+        timer_write <= 1'b0;
         work_push[0] <= 1'b0;
         work_push[1] <= 1'b0;
         record_push <= 1'b0;
@@ -313,11 +349,13 @@ module assembler #(
             case (state)
                 S_IDLE: begin
                     // lost heads first, then closes, then descriptors
-                    if (active[0] && silence0 >= lost_timeout && work_room[0]) begin
+                    if (!settled || timer_write) begin
+                        state <= S_IDLE;
+                    end else if (active[0] && silent[0] && work_room[0]) begin
                         end_head_sweep(0, 1'b1);
                         work_word <= {WORK_END, 18'd0};
                         work_push[0] <= 1'b1;
-                    end else if (active[1] && silence1 >= lost_timeout && work_room[1]) begin
+                    end else if (active[1] && silent[1] && work_room[1]) begin
                         end_head_sweep(1, 1'b1);
                         work_word <= {WORK_END, 18'd0};
                         work_push[1] <= 1'b1;
@@ -325,7 +363,7 @@ module assembler #(
                                  (!entry_has[0][0] || entry_ended[0][0]) &&
                                  (!entry_has[0][1] || entry_ended[0][1]) &&
                                  ((entry_has[0][0] && entry_has[0][1]) ||
-                                  oldest_age >= join_window ||
+                                  !in_window[0] ||
                                   (entry_has[0][0] ? head_lost[1] : head_lost[0]))) begin
                         state <= S_CLOSE;
                     end else if (take) begin
@@ -333,28 +371,41 @@ module assembler #(
                         state <= S_IDLE;
                     end else if (desc0_valid && work_room[0] && (!desc1_valid || head)) begin
                         head <= 1'b0;
-                        state <= S_PACKET;
+                        state <= S_MATCH;
                     end else if (desc1_valid && work_room[1]) begin
                         head <= 1'b1;
-                        state <= S_PACKET;
+                        state <= S_MATCH;
                     end else if (desc0_valid && work_room[0]) begin
                         head <= 1'b0;
-                        state <= S_PACKET;
+                        state <= S_MATCH;
                     end
+                end
+
+                S_MATCH: begin
+                    desc_ts <= desc_ts_in;
+                    desc_number <= desc_data[15:0];
+                    desc_index <= desc_data[25:16];
+                    desc_count <= desc_data[33:26];
+                    desc_last <= desc_data[34];
+                    match_active <= active[head] && desc_data[15:0] == active_number[head];
+                    match_ended <= (ended_valid[head] && desc_data[15:0] == ended_number[head]) ||
+                                   (skip_valid[head] && desc_data[15:0] == skip_number[head]);
+                    index_higher <= desc_data[25:16] > highest_index[head];
+                    state <= S_PACKET;
                 end
 
                 S_PACKET: begin
                     last_arrival[head] <= now;
-                    if (active[head] && desc_number == active_number[head]) begin
+                    timer_write <= 1'b1;
+                    if (match_active) begin
                         received[head] <= received[head] + 1'b1;
-                        if (desc_index > highest_index[head]) highest_index[head] <= desc_index;
+                        if (index_higher) highest_index[head] <= desc_index;
                         work_word <= {WORK_PACKET, desc_count, slot[head]};
                         work_push[head] <= 1'b1;
                         slot[head] <= slot[head] + 1'b1;
                         take <= 1'b1;
                         state <= desc_last ? S_JOINED : S_IDLE;
-                    end else if ((ended_valid[head] && desc_number == ended_number[head]) ||
-                                 (skip_valid[head] && desc_number == skip_number[head])) begin
+                    end else if (match_ended) begin
                         discarded[head] <= discarded[head] + 1'b1;
                         work_word <= {WORK_DISCARD, desc_count, slot[head]};
                         work_push[head] <= 1'b1;
@@ -373,14 +424,16 @@ module assembler #(
                         end else begin
                             skip_valid[head] <= 1'b1;
                             skip_number[head] <= desc_number;
-                            state <= S_PACKET;
+                            state <= S_MATCH;
                         end
                     end
                 end
 
                 S_START: begin
                     // join the oldest open sweep of the other head inside the window
-                    if (join_target_ok(0, head)) begin
+                    if (!settled || timer_write) begin
+                        state <= S_START;
+                    end else if (join_target_ok(0, head)) begin
                         entry_has[0][head] <= 1'b1;
                         entry_number[0][head] <= desc_number;
                         entry_stamp[0][head] <= desc_ts;
@@ -413,6 +466,7 @@ module assembler #(
                         entry_bank[e] <= open_bank;
                         entry_commit[e] <= open_commit;
                         entry_opened[e] <= now;
+                        timer_write <= 1'b1;
                         entry_opener[e] <= head;
                         entry_has[e][head] <= 1'b1;
                         entry_has[e][~head] <= 1'b0;
@@ -442,7 +496,7 @@ module assembler #(
                         head_lost[head] <= 1'b0;
                         received[head] <= 16'd0;
                         highest_index[head] <= 10'd0;
-                        state <= S_PACKET;
+                        state <= S_MATCH;
                     end
                 end
 
@@ -470,7 +524,8 @@ module assembler #(
                     if (record_level < 3'd3) state <= S_CLOSE;
                 end
 
-                S_CLOSE: begin
+                S_CLOSE: if (settled && !timer_write) begin
+                    timer_write <= 1'b1;
                     record_word <= 256'd0;
                     record_word[15:0] <= entry_sequence[0];
                     record_word[16] <= entry_bank[0];
@@ -479,7 +534,7 @@ module assembler #(
                     record_word[26] <= entry_has[0][1];
                     record_word[27] <= entry_has[0][0] & entry_lost[0][0];
                     record_word[28] <= entry_has[0][1] & entry_lost[0][1];
-                    record_word[29] <= closed_before && gap_since_close < min_close_gap &&
+                    record_word[29] <= closed_before && gap_short &&
                                        (!entry_has[0][0] || entry_lost[0][0]) &&
                                        (!entry_has[0][1] || entry_lost[0][1]);
                     record_word[45:30] <= entry_number[0][0];
