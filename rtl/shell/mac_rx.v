@@ -120,11 +120,8 @@ module mac_rx #(
     wire payload_byte = frame_byte && beyond && payload_more;
     wire udp_len_usable = (udp_len >= 16'd8) && (udp_len < 16'd2056);
 
-    // byte parser
+    // frame state, the only part of the parser that takes the reset
     always @(posedge clk) begin
-        push_word <= 1'b0;
-        start_due <= frame_byte && at[41] && candidate && !rst;
-
         if (rst) begin
             in_frame <= 1'b0;
             skipping <= 1'b0;
@@ -136,21 +133,32 @@ module mac_rx #(
                 in_frame <= 1'b1;
             else if (rx_byte != 8'h55)
                 skipping <= 1'b1;
+            started <= 1'b0;
+        end else if (frame_end) begin
+            in_frame <= 1'b0;
+        end else if (at[41] && candidate) begin
+            started <= 1'b1;
+        end
+    end
+
+    // byte parser; outside a frame it holds its start values
+    always @(posedge clk) begin
+        push_word <= 1'b0;
+        start_due <= frame_byte && at[41] && candidate && !rst;
+
+        if (!in_frame) begin
             pos <= 11'd0;
             crc <= 32'hFFFF_FFFF;
             er_seen <= 1'b0;
             csum_acc <= 20'd0;
             ip_fixed_ok <= 1'b1;
             arp_fixed_ok <= 1'b1;
-            started <= 1'b0;
             lane <= 2'd0;
             payload_left <= 11'd0;
             payload_more <= 1'b0;
             at <= 42'd1;
             beyond <= 1'b0;
-        end else if (frame_end) begin
-            in_frame <= 1'b0;
-        end else begin
+        end else if (!frame_end) begin
             if (pos != 11'h7FF)
                 pos <= pos + 11'd1;
             at <= {at[40:0], 1'b0};
@@ -213,9 +221,6 @@ module mac_rx #(
                 payload_left <= udp_len_usable ? udp_len[10:0] - 11'd8 : 11'd0;
                 payload_more <= udp_len_usable && udp_len != 16'd8;
             end
-
-            if (at[41] && candidate)
-                started <= 1'b1;
 
             // pack payload, byte 0 in bits 7:0
             if (payload_byte) begin
