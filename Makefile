@@ -10,7 +10,7 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit model mutants coverage xcheck netlist-smoke crossings clean
+.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit model mutants coverage xcheck netlist-smoke crossings rates clean
 
 ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
@@ -73,6 +73,10 @@ xcheck:
 # outside CI: the gate-level build alone takes about 20 minutes
 netlist-smoke:
 	$(PYTHON) scripts/netlist_smoke.py --variant highway --until-us 4000
+
+# outside CI: full-length sweeps at the heads' rate and two closes 49 ms apart, with latency and SDRAM load
+rates:
+	$(PYTHON) scripts/run_rates.py --jobs $(JOBS)
 
 crossings:
 	@status=0; for v in $(VARIANTS); do for s in 1 2 3 4; do echo "$$v seed $$s"; \
