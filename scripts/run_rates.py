@@ -188,42 +188,41 @@ def active_bins(bins, port):
     return active
 
 
-def windows(bins):
-    """Runs of bins with one set of window clients active, as (label, first, last)."""
-    flags = {port: active_bins(bins, port) for port in WINDOW_PORTS}
-    labels = []
-    for i in range(len(bins)):
-        names = [WINDOW_PORTS[port] for port in sorted(WINDOW_PORTS) if flags[port][i]]
-        labels.append(" + ".join(names) if names else "points only")
+def intervals(flags):
+    """First and last bin of every run of active bins."""
     runs = []
-    start = 0
-    for i in range(1, len(bins) + 1):
-        if i == len(bins) or labels[i] != labels[start]:
-            runs.append((labels[start], start, i - 1))
+    start = None
+    for i, flag in enumerate(flags + [False]):
+        if flag and start is None:
             start = i
+        elif not flag and start is not None:
+            runs.append((start, i - 1))
+            start = None
     return runs
 
 
-def load_table(bins, first_ms):
-    lines = []
-    header = "%-28s %8s %8s %6s %7s %7s %7s %7s %7s %7s" % (
-        "window", "from ms", "ms", "busy", "points", "enc", "conv", "clear", "enc kc", "clr kc")
-    lines.append(header)
-    for label, first, last in windows(bins):
-        chunk = bins[first:last + 1]
-        cycles = sum(b["cycles"] for b in chunk)
-        if cycles == 0:
-            continue
-        busy = [sum(b["busy"][p] for b in chunk) for p in range(6)]
-        start_ms = (chunk[0]["end_ns"] - 100_000) / 1e6
-        length_ms = cycles / 125_000
-        if start_ms + length_ms < first_ms:
-            continue
-        total = 1 - sum(b["idle"] for b in chunk) / cycles
-        per_ms = [b / length_ms / 1000 for b in busy]
-        lines.append("%-28s %8.1f %8.1f %5.1f%% %7.1f %7.1f %7.1f %7.1f %7.0f %7.0f" % (
-            label, start_ms, length_ms, 100 * total, sum(per_ms[:3]), per_ms[3], per_ms[4], per_ms[5],
-            busy[3] / 1000, busy[5] / 1000))
+def load_table(bins):
+    """One row per window: a run of activity of the encoder, the convolution or the clear."""
+    flags = {port: active_bins(bins, port) for port in WINDOW_PORTS}
+    rows = []
+    for port, name in WINDOW_PORTS.items():
+        for first, last in intervals(flags[port]):
+            chunk = bins[first:last + 1]
+            cycles = sum(b["cycles"] for b in chunk)
+            length_ms = cycles / 125_000
+            own = sum(b["busy"][port] for b in chunk)
+            words = sum(b["words"][port] for b in chunk)
+            points = sum(sum(b["busy"][:3]) for b in chunk)
+            total = cycles - sum(b["idle"] for b in chunk)
+            others = [WINDOW_PORTS[p] for p in WINDOW_PORTS
+                      if p != port and any(flags[p][first:last + 1])]
+            rows.append((chunk[0]["end_ns"] / 1e6 - 0.1, name, length_ms, own, words, points, total, cycles, others))
+    lines = ["%-12s %8s %7s %9s %9s %6s %9s %6s  %s" % (
+        "window", "from ms", "ms", "own kc", "k words", "c/word", "points/ms", "busy", "sharing with")]
+    for start, name, length_ms, own, words, points, total, cycles, others in sorted(rows):
+        lines.append("%-12s %8.1f %7.1f %9.0f %9.0f %6.2f %9.0f %5.1f%%  %s" % (
+            name, start, length_ms, own / 1000, words / 1000, own / words if words else 0.0,
+            points / length_ms, 100 * total / cycles, ", ".join(others) or "points only"))
     return lines
 
 
@@ -290,8 +289,7 @@ def judge(name, settings, summary, folder, code, elapsed, limit_ms):
     try:
         bins = read_load(folder)
         report += port_table(bins)
-        first_close = min(summary["closes_ms"]) if summary["closes_ms"] else 0.0
-        report += load_table(bins, first_close - 20)
+        report += load_table(bins)
     except (OSError, ValueError) as error:
         problems.append(str(error))
     for problem in problems:
