@@ -201,12 +201,28 @@ def intervals(flags):
     return runs
 
 
-def load_table(bins):
+def split(runs, bins, cuts_ms):
+    """Runs cut at the given times, so that back-to-back convolutions get a row each."""
+    pieces = []
+    for first, last in runs:
+        for cut in sorted(cuts_ms):
+            index = next((i for i in range(first, last + 1) if bins[i]["end_ns"] / 1e6 > cut), None)
+            if index is not None and first < index <= last:
+                pieces.append((first, index - 1))
+                first = index
+        pieces.append((first, last))
+    return pieces
+
+
+def load_table(bins, trailers_ms):
     """One row per window: a run of activity of the encoder, the convolution or the clear."""
     flags = {port: active_bins(bins, port) for port in WINDOW_PORTS}
     rows = []
     for port, name in WINDOW_PORTS.items():
-        for first, last in intervals(flags[port]):
+        runs = intervals(flags[port])
+        if port == 4:
+            runs = split(runs, bins, trailers_ms)
+        for first, last in runs:
             chunk = bins[first:last + 1]
             cycles = sum(b["cycles"] for b in chunk)
             length_ms = cycles / 125_000
@@ -289,7 +305,7 @@ def judge(name, settings, summary, folder, code, elapsed, limit_ms):
     try:
         bins = read_load(folder)
         report += port_table(bins)
-        report += load_table(bins)
+        report += load_table(bins, [trailer for _, _, trailer, _ in rows])
     except (OSError, ValueError) as error:
         problems.append(str(error))
     for problem in problems:
