@@ -350,6 +350,194 @@ about a third over Verilator's default. Two threads made the same run slower
 (3.1 s against 1.8 s), so each case runs on one thread and the runner runs
 cases side by side.
 
+Full-length runs
+----------------
+
+The CI cases are short, so the rates and the latency limit are shown by
+full-length runs outside CI::
+
+    make rates
+    python3 scripts/run_rates.py back_to_back_surround --jobs 1
+
+``scripts/run_rates.py`` reads its cases from ``tests/cases/rates``. Their two
+scenes live in the script, which adds them to the reference model's scene list
+before it writes the case files. The testbench is built into ``build/rates``
+with the SDRAM load monitor bound in, each run goes into
+``build/rates/cases/<name>``, and the report into ``build/rates/report.txt``.
+
+========================= ======== ===============================================
+Case                      Variant  Scene
+========================= ======== ===============================================
+``rates_highway``         highway  three sweeps a head at 10 Hz, head 1 starting
+                                   10 ms after head 0
+``rates_surround``        surround the same
+``back_to_back_highway``  highway  one full sweep pair, then head 0's next sweep,
+                                   which head 1 joins and leaves after three
+                                   packets
+``back_to_back_surround`` surround the same
+========================= ======== ===============================================
+
+Every head sweep holds 80,000 points in 625 packets of 128 points, sent
+evenly over 99 ms. A head starts a sweep every 100 ms of its own clock, so the
+two heads drift apart with their own offsets, and the oscillator and PHY
+clocks drift as in every case. Every grid row is occupied in every sweep (16
+cells a row on highway and 25 on surround, with a tenth of them moved for head
+1), and 200 cells of each head get 40 points, above the pillar cap. The timers
+keep their reset values of 2 ms, 51 ms and 46 ms.
+
+In the back-to-back case head 1 starts 50.8 ms after head 0, which is 0.2 ms
+inside the join window. The first pair closes with head 1's last packet.
+Head 0's next sweep opens the second system sweep 100 ms after its first one,
+and head 1 joins it 50.8 ms later and falls silent after three packets. The
+second sweep then closes with head 0's last packet, 49.2 ms after the first
+close, while the first sweep is still in the convolution. This is the
+specification's case of two closes 49 ms apart.
+
+A run passes when every payload matches the model, every sweep of the model
+ends with a trailer of status 0, and every trailer leaves within 80 ms of its
+sweep's final point packet, as written to the ``+latency`` file. The report
+puts each latency beside the specification's budget for the case (2.2 + E + C
+for a single sweep, 2.2 + E + 2C - 49 for the second of two closes), which is
+shown but not judged. A sweep that took points, pillars or rows from the next
+one would fail the comparison, because its header carries both head sweep
+numbers and its point, pillar and drop counts, and its data packets carry
+every feature. ``--judge-only`` judges the files already in the build folder
+again, and ``--limit-ms`` sets another limit. With ``--limit-ms 40`` every run
+below fails, and so does a run whose SDRAM load file has lost its end line.
+
+SDRAM load monitor
+~~~~~~~~~~~~~~~~~~
+
+``tb/top/sdram_monitor.sv`` ends in a ``bind`` into ``tb_top``, so the monitor
+is present only where the file is compiled, and the CI binaries do without it.
+It charges every sys cycle to the client port that holds the controller's
+current slot. A port's cycles therefore include its row openings and the
+cycles in which it waits for its own write data, and a cycle with the slot
+empty is idle. It also counts column commands per port (words) and, at the
+parts' pins, ACTIVE, PRECHARGE, REFRESH and column commands. With
+``+sdram_load=<file>`` it writes one line every 100 us and an end line when
+the run ends.
+
+The script turns the bins into windows. A window is a run of activity of the
+encoder (port 3), the convolution (port 4) or the clear (port 5), where a bin
+with a busy cycle or a request of that port is active. Gaps under 1 ms are
+bridged, so the convolution's pauses between rows do not split its window.
+For each window the report gives the client's own busy cycles and words, its
+cycles per word, the point traffic of ports 0 to 2 in cycles a millisecond,
+the busy fraction of all cycles and the windows it overlaps. In the
+specification's cost model a streamed word takes 1.43 cycles and a random
+access 10.
+
+The monitor reads ``cur_valid``, ``cur_port`` and ``port_issue`` inside the
+controller. If they are renamed, the build of ``make rates`` fails until the
+monitor follows.
+
+CI cases and their time
+-----------------------
+
+The top-level cases set the length of a clean-clone CI run. In the run of
+commit 1ae179e (``.ci/run``, ``make -j3 ci`` with ``JOBS=6``) the whole of
+``make ci`` took 23.7 minutes, and every target but ``make sim`` had ended
+11.6 minutes in.
+
+=================== ========== =========================================
+Target              Minutes    Note
+=================== ========== =========================================
+``make sim``        22.9       1.9 to build three binaries, 21.0 for 25
+                               cases six at a time
+``make coverage``   7.2        three highway cases with coverage on
+``make synth``      4.9        shell, highway and surround
+``make pack-check`` 4.1
+``make unit``       4.1        13 units, the builder's 247 s the longest
+``make pytest``     0.3
+=================== ========== =========================================
+
+A case costs its simulated time at 0.15 to 0.2 ms a second on the shared
+machine. Most of that time is fixed by the design rather than by the case.
+After the board reset grid control clears the four cell maps and then both
+grid buffers whole, on port 5 at one word a pillar cycle (6,973 words in
+every 100 us, measured by the SDRAM load monitor). On highway the first
+sweep can take buffer 0 only 22.6 ms after the reset and the second sweep
+buffer 1 only 37.6 ms after it. Each sweep then leaves port 2 at line rate,
+256 rows of four packets in 9.0 ms on highway and 160 rows of five in 7.0 ms
+on surround. So a one-sweep highway case ends near 33 ms, and a second and
+third sweep add about 15 and 10 ms whatever their contents. Fewer points or
+shorter head sweeps gain nothing, and only a case's number of sweeps, or
+dropping it, changes its time.
+
+The table gives what each case is there to show, its sweeps now and its
+simulated time in that run and now. Three surround cases left CI because a
+highway case shows the same logic, and each can still be run by name or with
+``--all``.
+
+=============================== ============================================ ====== ========= =========
+Case                            Shows                                        Sweeps ms before ms now
+=============================== ============================================ ====== ========= =========
+``sparse_highway``              setup, ARP on every port, an unknown ARP     1      47.8      33.2
+                                target ignored, points outside the ROI
+``sparse_highway_plus``         the same on the grown grid, with both grid   2      50.7      50.7
+                                buffers
+``bad_frames_highway``          bad FCS, checksum and UDP port, malformed    2      47.8      47.8
+                                head packets and register commands
+``boundary_highway``            points on every ROI face and grid edge       2      48.0      48.0
+``boundary_surround``           the same on the surround grid                2      38.5      38.5
+``overfull_highway``            the 32-point cap, cells shared by both       2      47.6      47.6
+                                heads, grouped and shuffled order
+``runs_full_packets_highway``   runs of one cell and X, Y, X patterns in     2      47.6      47.6
+                                128-point packets
+``empty_rows_highway``          empty rows just before the rows occupied in  2      57.1      47.7
+                                the next sweep
+``empty_rows_surround``         the same with three blocks a row             2      37.9      37.9
+``packet_loss_highway``         packet 0 lost, a head first seen at index 17 3      57.5      57.5
+``silence_resume_surround``     a head silent past the lost-head timeout,    2      38.4      38.4
+                                its late packets discarded
+``late_head_lost_highway``      the later head lost early in its next sweep  3      57.5      57.5
+``drift_join_highway``          heads 200 ppm apart, starting just inside    3      57.5      57.5
+                                and just outside the join window
+``antiphase_surround``          heads half a period apart                    3      46.3      46.3
+``lost_before_join_surround``   a head lost before its partner joins         3      46.2      46.2
+``short_sweep_highway``         two closes 2 ms apart and the short-sweep    3      56.7      56.7
+                                rule
+``commit_race_highway``         a commit racing a close, a write to a locked 3      57.5      57.5
+                                bank refused
+``conv_reset_weights_surround`` weight writes into conv while it is in reset 2      38.1      38.1
+``reset_rx_highway``            port 0 held in reset over three packets      3      57.5      57.5
+``reset_pillar_surround``       a pillar reset in mid-sweep, then a clean    1      33.9      33.9
+                                sweep
+``reset_conv_highway``          a conv reset while the first sweep is        2      47.8      47.8
+                                processed
+``reset_sys_surround``          a board reset in mid-traffic, output         1      33.8      33.8
+                                resuming
+``sparse_surround``             as sparse_highway, outside CI                2      38.1      outside
+``overfull_surround``           as overfull_highway, outside CI              2      37.8      outside
+``runs_surround``               as runs_full_packets_highway, outside CI     2      37.8      outside
+=============================== ============================================ ====== ========= =========
+
+``sparse_highway`` keeps every check of its one sweep, and the second grid
+buffer on highway is used by every other two-sweep highway case.
+``empty_rows_highway`` keeps the sweep pair that empties the rows just above
+an occupied band, which is the failing case of the design review, and
+``empty_rows_surround`` had only that pair already. ``sparse_surround`` left
+CI because every surround case runs the same path and ARP is answered by the
+shell, which both variants share. The cap and the builder's forwarding have no
+variant-dependent logic beyond the cell address, which every surround case
+uses, so ``overfull_surround`` and ``runs_surround`` left as well.
+``sparse_highway_plus`` keeps its two sweeps, because it is the only CI case
+on the grown grid and its second sweep is the only use of that grid's second
+buffer.
+
+Only the two shortened cases were run again, on the RTL of commit 9605122
+(``sparse_highway`` 1,084 passed, ``empty_rows_highway`` 2,107 passed). The
+others are unchanged and their runs are deterministic. Summed at the speeds
+of the 1ae179e run, the cases took 6,965 s of simulation, and the CI cases now
+take about 6,130 s, which with six side by side brings ``make sim`` from 22.9
+to about 19 minutes. Every further case of about 35 ms adds about 40 s.
+
+The power-up clear is the largest cost left. If grid control wrote a word in
+every sys cycle, we estimate that buffer 0 would be free 13 ms after the reset
+and buffer 1 after 22 ms, so a two-sweep highway case would end about 15 ms
+earlier and the CI cases would take about a quarter less.
+
 What has been run
 -----------------
 
@@ -393,8 +581,63 @@ Run                           Commit  Result
                                       after the final point packet
 ``pillar_limit_highway``      7ebd2f0 passed bit-exact
 ``long_sweep_highway``        7ebd2f0 passed bit-exact
-Back-to-back latency                  case not written yet
+``rates_highway``             8974e31 passed bit-exact, three sweeps, trailers
+                                      63.9, 63.9 and 62.5 ms after their
+                                      final point packets
+``rates_surround``            8974e31 passed bit-exact, three sweeps, trailers
+                                      60.5, 60.5 and 59.2 ms
+``back_to_back_highway``      8974e31 passed bit-exact, second sweep 67.2 ms
+``back_to_back_surround``     8974e31 passed bit-exact, second sweep 60.6 ms
 ============================= ======= =====================================
+
+The rate runs used the RTL of commit 9605122, and each sweep's latency is
+counted from its own final point packet. The budget is the specification's.
+
+========================= ======= ======= ======= ====== =====
+Run, in ms                Sweep 1 Sweep 2 Sweep 3 Budget Limit
+========================= ======= ======= ======= ====== =====
+``rates_highway``         63.9    63.9    62.5    66.6   80
+``rates_surround``        60.5    60.5    59.2    63.4   80
+``back_to_back_highway``  63.8    67.2            70.1   80
+``back_to_back_surround`` 60.5    60.6            63.5   80
+========================= ======= ======= ======= ====== =====
+
+In the back-to-back runs the budget applies to the second sweep, which closes
+49.2 ms after the first and waits for its convolution. It holds only head 0's
+80,000 points, because head 1 falls silent after three packets, so its
+encoder window is shorter than the specification's E.
+
+The SDRAM load of the middle sweep of each rate run is given below, beside
+the specification's figures, which are for highway+ (544 rows, 6% more grid
+words than highway). A client's own cycles include its row openings and its
+waits for write data.
+
+================================ ================= ========= =========
+Window and measure               Specification     highway   surround
+================================ ================= ========= =========
+Encoder, own cycles              865,000           762,000   761,000
+Encoder, length                  E = 12 ms         11.3 ms   11.2 ms
+Encoder, busy cycles             94.5%             88.9%     89.4%
+Points in the encoder window     46,000 a ms       43,400    43,400
+Convolution, own cycles a ms     28,600            20,800    17,400
+Convolution, length              C, 52.4 or 49.2   52.3 ms   48.9 ms
+Convolution, busy cycles         60%               45.5%     43.6%
+Points in the convolution window 46,000 a ms       36,100    36,900
+Clear, own cycles                1,592,000         1,709,000 1,335,000
+Clear, length with a convolution 31.6 ms           15.2 ms   11.8 ms
+Clear, busy cycles                                 99.4%     99.7%
+Points in the clear window       46,000 a ms       11,700    11,400
+================================ ================= ========= =========
+
+The encoder and the convolution keep their times. The convolution reads a
+word in 1.04 cycles against the 1.43 of the cost model, and with every row
+occupied it takes C to within 0.1 ms, so its array never waits. The clear
+behaves differently from the model. It writes one word a pillar cycle, because
+its write data comes from the pillar domain, so a grid buffer takes 15.1 ms
+on highway whatever else runs. It holds the controller's current slot for
+99% of that time, and the point traffic of ports 0 to 2 gets between a
+quarter and a third of the cycles it takes elsewhere. The builders fall behind during the clear and
+catch up in the next window, and in these runs no sweep was late or wrong.
 
 Line coverage
 -------------
