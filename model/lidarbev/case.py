@@ -40,7 +40,7 @@ def write_case(case, name, out_dir):
     osc_ppm = case.get("osc_ppm", int(seeds.integers(-100, 101)))
     rx_ppm = case.get("rx_ppm", [scene.head_ppm[0], scene.head_ppm[1], int(seeds.integers(-100, 101))])
     sdram_seed = case.get("sdram_seed", int(seeds.integers(1, 1 << 31)))
-    items = scenes.schedule(scene.frames, scene.resets, rx_ppm)
+    items = scenes.schedule(scene.frames, scene.resets, rx_ppm, scene.held)
 
     device = Device(scene.variant, osc_ppm, latency_ns=case.get("latency_ms", 80) * MS)
     last_input = max(i.end for i in items)
@@ -61,7 +61,12 @@ def write_case(case, name, out_dir):
             f.write(f"rx_ppm {port} {ppm}\n")
         f.write(f"sdram_seed {sdram_seed}\n")
         lines = [(t, 0, f"reset {t} {length}") for t, length in scene.resets]
-        lines += [(t, 1, f"frame {t} {port} {hexline(data)}") for t, port, data in scene.frames]
+        for t, port, data in scene.frames:
+            if (t, port) in scene.held:
+                domain, armed = scene.held[(t, port)]
+                lines.append((t, 1, f"frame_at_release {armed} {domain} {port} {hexline(data)}"))
+            else:
+                lines.append((t, 1, f"frame {t} {port} {hexline(data)}"))
         for _, _, line in sorted(lines, key=lambda x: (x[0], x[1])):
             f.write(line + "\n")
         f.write(f"end {end}\n")

@@ -9,6 +9,9 @@ from .registers import RegisterFile
 MS = 1_000_000
 US = 1_000
 
+# The longest the rx2 reset may last after a write of SOFT_RESET bit 2, which must not lock out the bus.
+RX2_PULSE_NS = 1 * MS
+
 
 class TimingHazard(Exception):
     """An input lands so close to a threshold that the outcome depends on the RTL's own delays."""
@@ -20,6 +23,7 @@ class Frame:
     end: int        # last FCS byte at the pin, ns
     port: int
     data: bytes
+    release: str = None     # sent by the testbench as this domain leaves reset
 
 
 @dataclass
@@ -104,6 +108,7 @@ class Device:
         self.enable_changes = []
         self.reset_events = []          # (time, bits before, bits after) of SOFT_RESET writes
         self.soft_reset_bits = 0
+        self.rx2_pulses = []            # times of SOFT_RESET writes with bit 2 set
         self.board_reset = []           # (start, end)
         self.replies = []
         self.arps = []
@@ -124,12 +129,17 @@ class Device:
     def in_reset(self, domain, time):
         if any(start <= time <= end for start, end in self.board_reset):
             return True
-        bit = {"rx0": 0, "rx1": 1, "rx2": 2, "pillar": 3, "conv": 4}[domain]
+        if domain == "rx2":
+            return any(p <= time < p + RX2_PULSE_NS for p in self.rx2_pulses)
+        bit = {"rx0": 0, "rx1": 1, "pillar": 3, "conv": 4}[domain]
         return bool(self.soft_reset_bits >> bit & 1)
 
     def soft_reset(self, word, time):
         before = self.soft_reset_bits
-        after = word & 0x1F
+        # bit 2 resets rx2 for a while and never holds it, so a command can still reach the bus
+        after = word & 0x1B
+        if word & 0x04:
+            self.rx2_pulses.append(time)
         if word & 0x100:
             raise ValueError("SOFT_RESET bit 8 is not used by the cases, the board reset pin is")
         self.soft_reset_bits = after
@@ -142,19 +152,31 @@ class Device:
 
     def rx_window_hazard(self, port, frame):
         """Drop a frame whose port was in reset, and refuse one that touches a reset edge."""
+        if frame.release is not None:
+            return False
         edges = [t for t, before, after in self.reset_events if (before ^ after) >> port & 1]
         for start, end in self.board_reset:
             edges += [start, end]
         for t in edges:
             if frame.start - self.edge_margin < t < frame.end + self.edge_margin:
                 self.hazard(f"frame on port {port} overlaps a reset edge", frame.end)
+        if port == 2:
+            for p in self.rx2_pulses:
+                if p - self.edge_margin < frame.end < p + RX2_PULSE_NS + self.edge_margin:
+                    self.hazard("frame on port 2 while the rx2 reset may last", frame.end)
         return self.in_reset(f"rx{port}", frame.end)
 
     def reset_pillar(self, time):
         for sweep in self.sweeps:
             if sweep.close_time is not None and sweep.aborted_time is None \
                     and time - sweep.close_time < self.latency:
-                self.hazard("pillar reset while a closed sweep may still wait for the convolution", time)
+                # a sweep that the convolution has taken is sent, one that it has not is aborted
+                if self.latest_take(sweep) + self.margin < time:
+                    continue
+                if self.conv_busy_before(sweep, time):
+                    sweep.aborted_time = time
+                    continue
+                self.hazard("pillar reset while the convolution may or may not have taken a closed sweep", time)
             if sweep.close_time is None and sweep.aborted_time is None:
                 sweep.aborted_time = time
         self.restart = True
@@ -164,11 +186,61 @@ class Device:
         self.registers.reset_pillar()
 
     def reset_conv(self, time):
-        for sweep in self.sweeps:
-            if sweep.close_time is not None and sweep.aborted_time is None \
-                    and time - sweep.close_time < self.latency:
-                sweep.uncertain = True
-                sweep.conv_reset_after_close = time
+        # a sweep queued behind one that the convolution cannot have finished is not in conv yet
+        cut = [sweep for sweep in self.sweeps
+               if sweep.close_time is not None and sweep.aborted_time is None
+               and time - sweep.close_time < self.latency and not self.conv_busy_before(sweep, time)]
+        for sweep in cut:
+            sweep.uncertain = True
+            sweep.conv_reset_after_close = time
+
+    # bounds on when the convolution takes and finishes a sweep
+
+    def output_on(self, system):
+        enabled = False
+        for time, value in self.enable_changes:
+            if time <= system.close_time:
+                enabled = value
+        return enabled
+
+    def earliest_done(self, system):
+        """The convolution sends at line rate, so it cannot finish a sweep sooner than the port allows."""
+        return system.close_time + (self.min_output_ns if self.output_on(system) else 0)
+
+    def conv_busy_before(self, system, time):
+        """True when an older sweep certainly still holds the convolution at this time."""
+        for older in self.sweeps:
+            if older is system:
+                return False
+            if older.close_time is None or older.aborted_time is not None or older.uncertain:
+                continue
+            if self.earliest_done(older) > time + self.margin:
+                return True
+        return False
+
+    def latest_take(self, system):
+        """A generous bound on when the convolution has taken a closed sweep."""
+        points = sum(len(hs.points()) for hs in system.heads if hs is not None)
+        encoded = system.close_time + 2 * MS + points * 4 * 1.2 / 70e6 * 1e9
+        # both grid buffers are cleared whole after a reset, about 20 ms each on highway+
+        resets = [0] + [t for t, before, after in self.reset_events if (after & ~before) & 0x08]
+        resets += [start for start, end in self.board_reset]
+        reset = max(t for t in resets if t <= system.close_time)
+        before = [s for s in self.sweeps if s is not system and s.close_time is not None
+                  and reset <= s.close_time <= system.close_time and s.aborted_time is None]
+        cleared = reset + 25 * MS * min(2, 1 + len(before))
+        take = max(encoded, cleared)
+        for older in self.sweeps:
+            if older is system:
+                break
+            if older.close_time is None or older.aborted_time is not None:
+                continue
+            if not older.short and older.busy_rows == 0:
+                self.compute(older)
+            blocks = -(-self.variant.out_cols // 64)
+            busy = older.busy_rows * blocks * 9216 / 90e6 * 1e9
+            take = max(take, self.latest_take(older) + busy + self.min_output_ns + 1 * MS)
+        return take
 
     def reset_board(self, start, end):
         self.board_reset.append((start, end))
@@ -226,8 +298,8 @@ class Device:
 
     # sweep assembly
 
-    def head_packet(self, head, packet, time):
-        if self.in_reset("pillar", time) or any(
+    def head_packet(self, head, packet, time, at_release=False):
+        if self.in_reset("pillar", time) or not at_release and any(
                 self.near(time, t, self.edge_margin) for t, b, a in self.reset_events if (b ^ a) & 0x08):
             self.hazard("head packet while the pillar domain is in reset", time)
         state = self.heads[head]
@@ -402,7 +474,7 @@ class Device:
         if port < 2 and parsed.dst_port == packets.HEAD_PORT:
             packet = packets.parse_head_packet(parsed.payload)
             if packet is not None:
-                self.head_packet(port, packet, frame.end)
+                self.head_packet(port, packet, frame.end, frame.release is not None)
         elif port == 2 and parsed.dst_port == packets.REGISTER_PORT:
             enabled = self.registers.output_enabled
             reply = self.registers.execute(parsed.payload, self, frame.end)

@@ -109,7 +109,7 @@ class RegisterFile:
             return status
         if address < 0x1000:
             if address == 0x0002:
-                self.soft_reset = word & 0x1F
+                self.soft_reset = word & 0x1B
                 device.soft_reset(word, time)
             elif address in SYS_WRITABLE:
                 self.sys_words[address] = word

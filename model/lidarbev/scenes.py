@@ -33,6 +33,7 @@ class Scene:
         self.head_clock_offset = [int(self.rng.integers(0, 1 << 31)) for _ in range(2)]
         self.sweep_number = [int(self.rng.integers(1, 60000)) for _ in range(2)]
         self.frames = []            # (time_ns, port, bytes)
+        self.held = {}              # (time_ns, port) of a frame sent as a domain leaves reset: (domain, armed_ns)
         self.resets = []
         self.planned = []           # head sweeps: (head, number, start, points, packets)
         self.tag = 0
@@ -167,21 +168,29 @@ class Scene:
 
     # register traffic
 
-    def command(self, time_ns, opcode, address, data=(), count=None):
+    def command(self, time_ns, opcode, address, data=(), count=None, release=None):
         count = count if count is not None else max(len(data), 1)
         payload = packets.build_command(opcode, self.tag, address, count, data)
         self.tag = (self.tag + 1) & 0xFF
         frame = ethernet.udp_frame(ethernet.port_mac(2), CONTROLLER_MAC, CONTROLLER_IP, ethernet.port_ip(2),
                                    CONTROLLER_PORT, packets.REGISTER_PORT, payload)
         self.frames.append((int(time_ns), 2, frame))
+        if release is not None:
+            self.hold(time_ns, 2, *release)
         words = len(data) if opcode == packets.OP_WRITE else count if opcode == packets.OP_READ else 1
         return int(time_ns + 4 * US + self.ns_per_word * words)
 
     def write(self, time_ns, address, data):
         return self.command(time_ns, packets.OP_WRITE, address, data)
 
-    def read(self, time_ns, address, count=1):
-        return self.command(time_ns, packets.OP_READ, address, count=count)
+    def read(self, time_ns, address, count=1, release=None):
+        return self.command(time_ns, packets.OP_READ, address, count=count, release=release)
+
+    def hold(self, time_ns, port, domain, armed_ns):
+        """The frame at time_ns on port goes out as soon as the domain leaves a reset asserted after armed_ns.
+
+        The model takes it at time_ns, which must lie shortly after the release it waits for."""
+        self.held[(int(time_ns), port)] = (domain, int(armed_ns))
 
     def commit(self, time_ns):
         return self.command(time_ns, packets.OP_COMMIT, 0)
@@ -246,8 +255,9 @@ def corrupt_frame(frame, kind):
     return bytes(frame[:-4]) + ethernet.fcs(bytes(frame[:-4]))
 
 
-def schedule(frames, resets, rx_ppm):
+def schedule(frames, resets, rx_ppm, held=None):
     """Start and end of every frame at the pins, each port sending one frame at a time."""
+    held = held or {}
     port_free = [0, 0, 0]
     items = []
     for time, port, data in sorted(frames, key=lambda f: f[0]):
@@ -255,7 +265,8 @@ def schedule(frames, resets, rx_ppm):
         start = max(time, port_free[port])
         end = start + (8 + len(data)) * byte_ns
         port_free[port] = end + 12 * byte_ns
-        items.append(Frame(int(start), int(end), port, data))
+        release = held.get((time, port))
+        items.append(Frame(int(start), int(end), port, data, release[0] if release else None))
     items += [BoardReset(t, t + length) for t, length in resets]
     return items
 
@@ -590,6 +601,91 @@ def reset_sys(scene):
     pair(scene, t0 + 12 * MS, [scene.objects(h, row, 8, 30) for h in range(2)])
 
 
+def reset_conv_queued(scene):
+    # both grid buffers must be clean after power-up, so the second sweep waits only for the convolution
+    t0 = first_start(scene) + 28 * MS
+    row = band_start(scene)
+    pair(scene, t0, [scene.objects(h, row, 8, 30) for h in range(2)])
+
+    # the second sweep is encoded and waits while the first one is still being sent
+    pair(scene, t0 + 3600 * US, [scene.objects(h, row, 8, 30) for h in range(2)])
+    pair(scene, t0 + 6600 * US, [scene.objects(h, row, 8, 30) for h in range(2)])
+    reset = t0 + 7600 * US
+    time = scene.write(reset, 0x0002, [0x10])
+    release = scene.write(time + 100 * US, 0x0002, [0x00])
+    time = scene.command(release, packets.OP_WRITE, 0x6420, [0x1234], release=("conv", reset))
+    scene.read(time + 20 * US, 0x6420)
+
+
+def reset_pillar_taken(scene):
+    t0 = first_start(scene) + 16 * MS
+    row = band_start(scene)
+    scene.head_sweep(0, t0, scene.objects(0, row, 8, 30))
+    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, row, 8, 30)).values())
+
+    # a second sweep is still arriving when pillar is reset while the first one is being sent
+    for h in range(2):
+        scene.head_sweep(h, close + 1 * MS + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
+                         duration_ns=5 * MS, stop_after=17)
+    reset = close + 4500 * US
+    time = scene.write(reset, 0x0002, [0x08])
+    release = scene.write(time + 100 * US, 0x0002, [0x00])
+    scene.read(release, 0x1000, 3, release=("pillar", reset))
+    first = scene.head_sweep(0, release + 10 * US, scene.objects(0, row, 8, 30))
+    scene.hold(first[0], 0, "pillar", reset)
+    scene.head_sweep(1, release + 400 * US, scene.objects(1, row, 8, 30))
+
+
+def reset_sys_sending(scene):
+    t0 = first_start(scene) + 16 * MS
+    row = band_start(scene)
+    scene.head_sweep(0, t0, scene.objects(0, row, 8, 30))
+    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, row, 8, 30)).values())
+    for h in range(2):
+        scene.head_sweep(h, close + 1 * MS + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
+                         duration_ns=5 * MS, stop_after=20)
+
+    # the board reset lands while the first sweep's data packets leave port 2
+    reset = close + 5 * MS
+    scene.board_reset(reset, 2 * US)
+    time = scene.read(reset + 4 * US, 0x0000, release=("sys", reset))
+    time = scene.commit(max(time, reset + 300 * US))
+    scene.write_network(time)
+    pair(scene, reset + 2 * MS, [scene.objects(h, row, 8, 30) for h in range(2)])
+
+
+def reset_rx2_bus(scene):
+    t0 = first_start(scene)
+    row = band_start(scene)
+    pair(scene, t0, [scene.objects(h, row, 8, 30) for h in range(2)])
+
+    # the bus must answer again once the rx2 reset has passed, whatever the bit was left at
+    reset = t0 + 1 * MS
+    time = scene.write(reset, 0x0002, [0x04])
+    scene.read(time + 20 * US, 0x0000, release=("rx2", reset))
+    scene.read(reset + 1100 * US, 0x0001)
+
+
+def reset_rx_release(scene):
+    t0 = first_start(scene)
+    row = band_start(scene)
+    for k, head in enumerate((0, 1)):
+        start = t0 + k * 12 * MS
+        points = [scene.objects(h, row, 8, 30) for h in range(2)]
+
+        # the head's port is reset between packets 5 and 6, and packet 6 arrives at the release
+        times = scene.head_sweep(head, start + head * 400 * US, points[head], packet_points=16,
+                                 resume=(120 * US, 6))
+        reset = times[5] + 40 * US
+        time = scene.write(reset, 0x0002, [1 << head])
+        release = scene.write(time + 60 * US, 0x0002, [0x00])
+        scene.hold(times[6], head, f"rx{head}", reset)
+        other = 1 - head
+        scene.head_sweep(other, start + other * 400 * US, points[other], packet_points=16)
+        if times[6] < release + 4 * US:
+            raise ValueError("packet 6 is placed before the release")
+
+
 def long_sweep(scene):
     t0 = first_start(scene)
     row = band_start(scene)
@@ -634,6 +730,8 @@ SCENES = {
     "lost_before_join": lost_before_join, "short_sweep": short_sweep, "bad_frames": bad_frames,
     "commit_race": commit_race, "conv_reset_weights": conv_reset_weights, "reset_rx": reset_rx,
     "reset_pillar": reset_pillar, "reset_conv": reset_conv, "reset_sys": reset_sys, "long_sweep": long_sweep,
+    "reset_conv_queued": reset_conv_queued, "reset_pillar_taken": reset_pillar_taken,
+    "reset_sys_sending": reset_sys_sending, "reset_rx2_bus": reset_rx2_bus, "reset_rx_release": reset_rx_release,
     "full_sweep": full_sweep,
 }
 
