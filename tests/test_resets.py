@@ -133,3 +133,16 @@ def test_rx0_reset_holds_until_its_bit_is_cleared(bench):
     assert bench.device.in_reset("rx0", int(50 * MS))
     command_frame(bench, 50.0, packets.OP_WRITE, 0x0002, [0x00])
     assert not bench.device.in_reset("rx0", int(51 * MS))
+
+
+def test_cut_sweep_payloads_follow_the_resync(bench):
+    enable_output(bench)
+    one_pair(bench, 25.0, 1)
+    one_pair(bench, 28.0, 2)
+    soft_reset(bench, 31.0, 0x10)
+    one_pair(bench, 60.0, 3)
+    bench.run_until(200)
+    kinds = [item[0] for item in bench.device.output_stream()]
+    assert kinds[0] == "resync"
+    assert kinds[1:kinds.index("out")] == ["maybe"] * (kinds.index("out") - 1)
+    assert kinds.count("out") == 2 * kinds.count("maybe")

@@ -78,7 +78,7 @@ def write_case(case, name, out_dir):
         for port, payload in device.arps:
             f.write(f"arp {port} {hexline(payload)}\n")
         for item in stream:
-            f.write("resync\n" if item[0] == "resync" else f"out {hexline(item[1])}\n")
+            f.write("resync\n" if item[0] == "resync" else f"{item[0]} {hexline(item[1])}\n")
 
     sweeps = [s for s in device.sweeps if s.close_time is not None and s.aborted_time is None]
     return {

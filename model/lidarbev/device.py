@@ -508,18 +508,21 @@ class Device:
     def output_stream(self):
         """Lines of the out stream: ('out', payload) and ('resync',)."""
         stream = []
-        pending_resync = False
+        resync = False
         for system in self.sweeps:
             if system.close_time is None or system.aborted_time is not None:
                 continue
             if system.uncertain:
-                pending_resync = True
+                # a cut sweep may send any prefix of its payloads before the next header
+                if not resync:
+                    stream.append(("resync",))
+                    resync = True
+                header, output = self.compute(system)
+                stream += [("maybe", p) for p in packets.sweep_payloads(header, output)]
                 continue
             if not self.output_enabled_for(system):
                 continue
-            if pending_resync:
-                stream.append(("resync",))
-                pending_resync = False
+            resync = False
             header, output = self.compute(system)
             stream += [("out", p) for p in packets.sweep_payloads(header, output)]
         return stream

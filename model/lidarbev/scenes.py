@@ -620,8 +620,11 @@ def reset_conv_queued(scene):
 def reset_pillar_taken(scene):
     t0 = first_start(scene) + 16 * MS
     row = band_start(scene)
-    scene.head_sweep(0, t0, scene.objects(0, row, 8, 30))
-    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, row, 8, 30)).values())
+
+    # the first sweep's points lie in the last rows, which the convolution reads after the reset
+    last = scene.variant.rows - 10
+    scene.head_sweep(0, t0, scene.objects(0, last, 8, 30))
+    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, last, 8, 30)).values())
 
     # a second sweep is still arriving when pillar is reset while the first one is being sent
     for h in range(2):
