@@ -139,6 +139,10 @@ def planted_copy(source_dir, target_dir, fault):
         lines.append("out 00")
     elif fault == "variant":
         stimulus = re.sub(r"^variant \S+", "variant surround", stimulus, flags=re.MULTILINE)
+    elif fault == "held":
+        # the stand-in has no domain resets to watch, so a held frame is never sent
+        frame = re.search(r"^frame (\d+) 2 (\S+)$", stimulus, flags=re.MULTILINE)
+        stimulus = stimulus.replace("\nend ", "\nframe_at_release %s sys 2 %s\nend " % frame.groups(), 1)
     (target_dir / "stimulus.txt").write_text(stimulus)
     (target_dir / "expected.txt").write_text("\n".join(lines) + "\n")
 
@@ -148,6 +152,7 @@ PLANTED_FILES = [
     ("byte", "FAIL out payload 0 differs at byte 0"),
     ("missing", "missing: 1 out"),
     ("variant", "stimulus is for variant surround"),
+    ("held", "frames held for a reset release never sent"),
 ]
 PLANTED_DESIGN = [
     ("fault_fcs", "bad FCS"),

@@ -149,6 +149,37 @@ module tb_top;
 
     mdio_responder mdio_slave (.mdc(mdc), .mdio(mdio));
 
+    // Domain resets as the units see them, in STATUS order (rx0, rx1, rx2,
+    // pillar, conv, sys). A netlist has lost these names, so there they read 0
+    // and frames held for a release are never sent.
+`ifdef TB_STAND_IN
+    wire [5:0] domain_resets = 6'd0;
+`elsif NO_INCLUDES
+    wire [5:0] domain_resets = 6'd0;
+`else
+    wire [5:0] domain_resets = {dut.shell_inst.sys_rst, dut.shell_inst.conv_rst, dut.shell_inst.pillar_rst,
+                                dut.shell_inst.port2.rx_rst, dut.shell_inst.port1.rx_rst,
+                                dut.shell_inst.port0.rx_rst};
+`endif
+
+    reg  [5:0]    resets_before;
+    longint       release_time [0:5];
+
+    initial begin : release_times
+        integer d;
+        resets_before = 6'd0;
+        for (d = 0; d < 6; d = d + 1)
+            release_time[d] = -1;
+    end
+
+    always @(domain_resets) begin : note_release
+        integer d;
+        for (d = 0; d < 6; d = d + 1)
+            if (resets_before[d] && !domain_resets[d])
+                release_time[d] = $time;
+        resets_before = domain_resets;
+    end
+
     // case contents
     string        stimulus_path;
     string        expected_path;
@@ -169,6 +200,12 @@ module tb_top;
     int           arp_port [$];
     int           arp_offset [$];
     int           out_next;
+    int           maybe_offset [$];
+    int           maybe_length [$];
+    int           maybe_group [$];
+    int           maybe_next;
+    int           maybe_data;
+    reg [15:0]    maybe_sequence;
     int           reply_next;
     int           arp_next [0:2];
     integer       head_frames;
@@ -185,6 +222,21 @@ module tb_top;
     reg [47:0]    dest_mac;
     reg [31:0]    dest_ip;
     reg [15:0]    dest_port;
+
+    // frames held back until a domain leaves reset
+    longint       held_armed [$];
+    int           held_domain [$];
+    int           held_port [$];
+    int           held_offset [$];
+    int           held_length [$];
+    byte unsigned held_bytes [$];
+    integer       held_sent;
+
+    // frames on port 2 cut short by a sys reset
+    reg           cut_pending;
+    integer       cut_frames;
+    integer       excused_errors;
+    integer       phy2_errors_seen;
 
     // sources of register commands
     reg [47:0]    source_mac [0:7];
@@ -353,6 +405,11 @@ module tb_top;
         end
     endtask
 
+    function integer domain_index(input string name);
+        domain_index = name == "rx0" ? 0 : name == "rx1" ? 1 : name == "rx2" ? 2 :
+                       name == "pillar" ? 3 : name == "conv" ? 4 : name == "sys" ? 5 : -1;
+    endfunction
+
     task load_stimulus;
         integer fd;
         integer fields;
@@ -366,6 +423,7 @@ module tb_top;
         string line;
         string keyword;
         string text;
+        string domain;
         begin
             fd = $fopen(stimulus_path, "r");
             if (fd == 0)
@@ -415,6 +473,28 @@ module tb_top;
                             end
                             while (expected_bytes.size() > start)
                                 void'(expected_bytes.pop_back());
+                        end else if (keyword == "frame_at_release") begin
+                            fields = $sscanf(line, "%s %d %s %d %s", keyword, time_ns, domain, port, text);
+                            start = expected_bytes.size();
+                            length = store_hex(text);
+                            value = domain_index(domain);
+                            if (fields != 5 || length < 18 || port < 0 || port > 2 || value < 0)
+                                setup_error({"bad line: ", line.substr(0, line.len() > 60 ? 59 : line.len() - 1)});
+                            else begin
+                                if (port == 2)
+                                    note_command(time_ns * 1000, start);
+                                else
+                                    note_head_frame(port, start);
+                                held_armed.push_back(time_ns * 1000);
+                                held_domain.push_back(value);
+                                held_port.push_back(port);
+                                held_offset.push_back(held_bytes.size());
+                                held_length.push_back(length);
+                                for (k = 0; k < length; k = k + 1)
+                                    held_bytes.push_back(expected_bytes[start + k]);
+                            end
+                            while (expected_bytes.size() > start)
+                                void'(expected_bytes.pop_back());
                         end else if (keyword == "end") begin
                             fields = $sscanf(line, "%s %d", keyword, time_ns);
                             end_time = time_ns * 1000.0;
@@ -457,6 +537,14 @@ module tb_top;
                         end else if (keyword == "resync") begin
                             out_offset.push_back(start);
                             out_length.push_back(-1);
+                        end else if (keyword == "maybe") begin
+                            fields = $sscanf(line, "%s %s", keyword, text);
+                            length = store_hex(text);
+                            maybe_offset.push_back(start);
+                            maybe_length.push_back(length);
+                            maybe_group.push_back(out_offset.size() - 1);
+                            if (out_offset.size() == 0 || out_length[out_offset.size() - 1] >= 0)
+                                length = -1;
                         end else if (keyword == "reply") begin
                             fields = $sscanf(line, "%s %s", keyword, text);
                             length = store_hex(text);
@@ -492,6 +580,9 @@ module tb_top;
         osc_ppm = 0;
         end_time = 0.0;
         out_next = 0;
+        maybe_next = 0;
+        maybe_data = 0;
+        maybe_sequence = 16'd0;
         reply_next = 0;
         arp_next[0] = 0;
         arp_next[1] = 0;
@@ -505,6 +596,11 @@ module tb_top;
         header_sweep[0] = 16'd0;
         header_sweep[1] = 16'd0;
         header_flags = 8'h0c;
+        held_sent = 0;
+        cut_pending = 1'b0;
+        cut_frames = 0;
+        excused_errors = 0;
+        phy2_errors_seen = 0;
         passed = 0;
         failed = 0;
         skipped = 0;
@@ -554,13 +650,104 @@ module tb_top;
         end
     end
 
+    // A held frame goes out in the first receive cycle after its domain, and
+    // the port's own receive side, have left a reset asserted after its time.
+    function integer phy_busy(input integer port);
+        integer k;
+        integer queued;
+        begin
+            queued = 0;
+            case (port)
+                0: begin
+                    for (k = 0; k < phy0.frame_length.size(); k = k + 1)
+                        queued = queued + phy0.frame_length[k];
+                    phy_busy = phy0.frame_bytes.size() != queued;
+                end
+                1: begin
+                    for (k = 0; k < phy1.frame_length.size(); k = k + 1)
+                        queued = queued + phy1.frame_length[k];
+                    phy_busy = phy1.frame_bytes.size() != queued;
+                end
+                default: begin
+                    for (k = 0; k < phy2.frame_length.size(); k = k + 1)
+                        queued = queued + phy2.frame_length[k];
+                    phy_busy = phy2.frame_bytes.size() != queued;
+                end
+            endcase
+        end
+    endfunction
+
+    task send_held(input integer index);
+        integer k;
+        integer first;
+        begin
+            first = held_offset[index];
+            case (held_port[index])
+                0: begin
+                    for (k = held_length[index] - 1; k >= 0; k = k - 1)
+                        phy0.frame_bytes.push_front(held_bytes[first + k]);
+                    phy0.frame_length.push_front(held_length[index]);
+                    phy0.frame_time.push_front($time);
+                end
+                1: begin
+                    for (k = held_length[index] - 1; k >= 0; k = k - 1)
+                        phy1.frame_bytes.push_front(held_bytes[first + k]);
+                    phy1.frame_length.push_front(held_length[index]);
+                    phy1.frame_time.push_front($time);
+                end
+                default: begin
+                    for (k = held_length[index] - 1; k >= 0; k = k - 1)
+                        phy2.frame_bytes.push_front(held_bytes[first + k]);
+                    phy2.frame_length.push_front(held_length[index]);
+                    phy2.frame_time.push_front($time);
+                end
+            endcase
+            held_sent = held_sent + 1;
+            $display("[%0.3f ns] frame held for the release of domain %0d sent on port %0d",
+                     $realtime / 1000.0, held_domain[index], held_port[index]);
+        end
+    endtask
+
+    initial begin : release_sender
+        integer index;
+        integer domain;
+        integer port;
+        reg     asserted;
+        wait (loaded);
+        for (index = 0; index < held_armed.size(); index = index + 1) begin
+            domain = held_domain[index];
+            port = held_port[index];
+            if (held_armed[index] > $time)
+                #(held_armed[index] - $time);
+            asserted = domain_resets[domain] || release_time[domain] >= held_armed[index];
+            while (!asserted || domain_resets[domain] || domain_resets[port]) begin
+                @(domain_resets);
+                if (domain_resets[domain])
+                    asserted = 1'b1;
+            end
+
+            // A frame held for the same release may follow in this time step,
+            // before note_release has run.
+            if (release_time[domain] < held_armed[index])
+                release_time[domain] = $time;
+            while (phy_busy(port))
+                #(1000);
+            send_held(index);
+        end
+    end
+
+    always @(negedge rst_n or posedge domain_resets[5])
+        if (phy2.in_frame)
+            cut_pending = 1'b1;
+
     // end of run
     initial begin : supervisor
         integer pending;
         wait (loaded);
         forever begin
             #(1000000);
-            pending = phy0.frames_pending() + phy1.frames_pending() + phy2.frames_pending();
+            pending = phy0.frames_pending() + phy1.frames_pending() + phy2.frames_pending() +
+                      held_armed.size() - held_sent;
             if (out_remaining() == 0 && reply_next == reply_offset.size() && arp_remaining() == 0 &&
                 pending == 0 && $realtime - last_activity >= GRACE && !$test$plusargs("run_to_end"))
                 finish_run();
@@ -808,15 +995,17 @@ module tb_top;
         begin
             index = out_next;
             if (index < out_offset.size() && out_length[index] < 0) begin
-                // resync: skip payloads until one equals the line after it
-                if (index + 1 >= out_offset.size()) begin
-                    skipped = skipped + 1;
-                end else if (compare_payload(42, payload_length, out_offset[index + 1], out_length[index + 1]) < 0) begin
+                // resync: take payloads of the cut sweeps until one equals the line after it
+                if (index + 1 < out_offset.size() &&
+                    compare_payload(42, payload_length, out_offset[index + 1], out_length[index + 1]) < 0) begin
                     passed = passed + 1;
                     out_next = index + 2;
                     note_sweep(payload_length);
-                end else
+                end else if (cut_sweep_payload(index, payload_length))
                     skipped = skipped + 1;
+                else
+                    fail($sformatf("output payload of %0d bytes, type %0d, while resynchronizing is no part of a cut sweep",
+                                   payload_length, frame[42]));
             end else if (index >= out_offset.size()) begin
                 fail($sformatf("output payload of %0d bytes with none expected", payload_length));
             end else begin
@@ -830,6 +1019,43 @@ module tb_top;
             end
         end
     endtask
+
+    // A sweep cut by a reset may send any prefix of its payloads, then an abort
+    // trailer or nothing, and the sweeps after it start with their headers.
+    function reg cut_sweep_payload(input integer group, input integer length);
+        integer k;
+        integer j;
+        begin
+            cut_sweep_payload = 1'b0;
+            k = maybe_next;
+            while (k < maybe_offset.size() && maybe_group[k] < group)
+                k = k + 1;
+            if (k < maybe_offset.size() && maybe_group[k] == group &&
+                compare_payload(42, length, maybe_offset[k], maybe_length[k]) < 0) begin
+                cut_sweep_payload = 1'b1;
+                maybe_next = k + 1;
+            end else if (length == 8 && frame[42] == 8'h03 && frame[43] == 8'h01 &&
+                         {frame[45], frame[44]} == maybe_sequence &&
+                         {frame[49], frame[48], frame[47], frame[46]} == maybe_data) begin
+                cut_sweep_payload = 1'b1;
+                while (k < maybe_offset.size() && maybe_group[k] == group && expected_bytes[maybe_offset[k]] != 8'h01)
+                    k = k + 1;
+                maybe_next = k;
+            end else begin
+                for (j = k; j < maybe_offset.size() && maybe_group[j] == group && !cut_sweep_payload; j = j + 1)
+                    if (expected_bytes[maybe_offset[j]] == 8'h01 &&
+                        compare_payload(42, length, maybe_offset[j], maybe_length[j]) < 0) begin
+                        cut_sweep_payload = 1'b1;
+                        maybe_next = j + 1;
+                    end
+            end
+            if (cut_sweep_payload && frame[42] == 8'h01) begin
+                maybe_sequence = {frame[45], frame[44]};
+                maybe_data = 0;
+            end else if (cut_sweep_payload && frame[42] == 8'h02)
+                maybe_data = maybe_data + 1;
+        end
+    endfunction
 
     // end of the last frame sent so far on a head port with this sweep number
     function real final_point(input integer port, input integer sweep);
@@ -880,7 +1106,11 @@ module tb_top;
     task check_frame(input integer port);
         begin
             fetch_frame(port);
-            if (!frame_good)
+            if (port == 2 && cut_pending && !frame_good) begin
+                cut_frames = cut_frames + 1;
+                excused_errors = excused_errors + phy2.errors - phy2_errors_seen;
+                $display("[%0.3f ns] port 2 frame cut by a sys reset, %0d bytes", $realtime / 1000.0, frame_length);
+            end else if (!frame_good)
                 fail($sformatf("port %0d frame damaged on the wire", port));
             else if (frame_length < 14)
                 fail($sformatf("port %0d runt frame", port));
@@ -892,6 +1122,10 @@ module tb_top;
                 check_udp(port);
             else
                 fail($sformatf("port %0d frame of type %02x%02x", port, frame[12], frame[13]));
+            if (port == 2) begin
+                cut_pending = 1'b0;
+                phy2_errors_seen = phy2.errors;
+            end
         end
     endtask
 
@@ -936,17 +1170,24 @@ module tb_top;
                 $display("missing: %0d out, %0d reply, %0d arp", out_remaining(),
                          reply_offset.size() - reply_next, arp_remaining());
             if (skipped > 0)
-                $display("skipped %0d output payloads while resynchronizing", skipped);
+                $display("took %0d output payloads of cut sweeps while resynchronizing", skipped);
             $display("frames into ports 0 to 2: %0d %0d %0d, out of ports 0 to 2: %0d %0d %0d",
                      phy0.frames_sent, phy1.frames_sent, phy2.frames_sent,
                      phy0.frames_received, phy1.frames_received, phy2.frames_received);
             $display("sdram: %0s, %0d refreshes", sdram_low.initialized() ? "initialized" : "never initialized",
                      sdram_low.refreshes);
-            model_errors = phy0.errors + phy1.errors + phy2.errors +
+            model_errors = phy0.errors + phy1.errors + phy2.errors - excused_errors +
                            sdram_low.violations + sdram_high.violations + pin_contention;
+            if (cut_frames > 0)
+                $display("%0d frames on port 2 cut by a sys reset", cut_frames);
+            if (held_sent < held_armed.size()) begin
+                $display("FAIL %0d frames held for a reset release never sent", held_armed.size() - held_sent);
+                missing = missing + held_armed.size() - held_sent;
+            end
             if (model_errors > 0)
                 $display("model checks: %0d PHY errors, %0d SDRAM violations, %0d DQ contentions at the design's pins",
-                         phy0.errors + phy1.errors + phy2.errors, sdram_low.violations + sdram_high.violations,
+                         phy0.errors + phy1.errors + phy2.errors - excused_errors,
+                         sdram_low.violations + sdram_high.violations,
                          pin_contention);
             if (setup_errors > 0)
                 $display("%0d errors in the case files", setup_errors);
