@@ -146,3 +146,18 @@ def test_cut_sweep_payloads_follow_the_resync(bench):
     assert kinds[0] == "resync"
     assert kinds[1:kinds.index("out")] == ["maybe"] * (kinds.index("out") - 1)
     assert kinds.count("out") == 2 * kinds.count("maybe")
+
+
+def test_case_files_carry_held_frames_and_reset_in_frame(tmp_path):
+    from lidarbev.case import write_case
+
+    case = {"variant": "surround", "scene": "reset_sys_sending", "seed": 321,
+            "settings": {"timers_us": [2000, 5000, 4000]}}
+    write_case(case, "reset_sys_sending", str(tmp_path))
+    lines = (tmp_path / "stimulus.txt").read_text().splitlines()
+    resets = [line.split() for line in lines if line.startswith("reset")]
+    assert [fields[0] for fields in resets] == ["reset", "reset_in_frame"]
+    held = [line.split() for line in lines if line.startswith("frame_at_release")]
+    assert len(held) == 1
+    assert held[0][1:4] == [resets[1][1], "sys", "2"]
+    assert "resync" in (tmp_path / "expected.txt").read_text().splitlines()

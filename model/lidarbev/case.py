@@ -60,7 +60,8 @@ def write_case(case, name, out_dir):
         for port, ppm in enumerate(rx_ppm):
             f.write(f"rx_ppm {port} {ppm}\n")
         f.write(f"sdram_seed {sdram_seed}\n")
-        lines = [(t, 0, f"reset {t} {length}") for t, length in scene.resets]
+        lines = [(t, 0, f"{'reset_in_frame' if t in scene.resets_in_frame else 'reset'} {t} {length}")
+                 for t, length in scene.resets]
         for t, port, data in scene.frames:
             if (t, port) in scene.held:
                 domain, armed = scene.held[(t, port)]

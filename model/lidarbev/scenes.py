@@ -35,6 +35,7 @@ class Scene:
         self.frames = []            # (time_ns, port, bytes)
         self.held = {}              # (time_ns, port) of a frame sent as a domain leaves reset: (domain, armed_ns)
         self.resets = []
+        self.resets_in_frame = set()    # start times of resets that wait for a frame on port 2
         self.planned = []           # head sweeps: (head, number, start, points, packets)
         self.tag = 0
         self.ns_per_word = self.settings.get("register_ns_per_word", 500)
@@ -618,19 +619,19 @@ def reset_conv_queued(scene):
 
 
 def reset_pillar_taken(scene):
-    t0 = first_start(scene) + 16 * MS
+    t0 = first_start(scene) + 20 * MS
     row = band_start(scene)
 
-    # the first sweep's points lie in the last rows, which the convolution reads after the reset
-    last = scene.variant.rows - 10
-    scene.head_sweep(0, t0, scene.objects(0, last, 8, 30))
-    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, last, 8, 30)).values())
+    # The first sweep fills the first 180 rows, so the convolution computes
+    # them slowly and the whole clear after the reset would overtake it there.
+    scene.head_sweep(0, t0, scene.objects(0, 0, 180, 300, 4))
+    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, 0, 180, 300, 4)).values())
 
     # a second sweep is still arriving when pillar is reset while the first one is being sent
     for h in range(2):
-        scene.head_sweep(h, close + 1 * MS + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
-                         duration_ns=5 * MS, stop_after=17)
-    reset = close + 4500 * US
+        scene.head_sweep(h, close + 300 * US + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
+                         duration_ns=5 * MS, stop_after=10)
+    reset = close + 2300 * US
     time = scene.write(reset, 0x0002, [0x08])
     release = scene.write(time + 100 * US, 0x0002, [0x00])
     scene.read(release, 0x1000, 3, release=("pillar", reset))
@@ -646,13 +647,15 @@ def reset_sys_sending(scene):
     close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, row, 8, 30)).values())
     for h in range(2):
         scene.head_sweep(h, close + 1 * MS + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
-                         duration_ns=5 * MS, stop_after=20)
+                         duration_ns=5 * MS, stop_after=19)
 
-    # the board reset lands while the first sweep's data packets leave port 2
+    # The testbench pulls the reset pin once a frame is leaving port 2, up to
+    # a few hundred microseconds after this time, so nothing else lands near it.
     reset = close + 5 * MS
     scene.board_reset(reset, 2 * US)
+    scene.resets_in_frame.add(reset)
     time = scene.read(reset + 4 * US, 0x0000, release=("sys", reset))
-    time = scene.commit(max(time, reset + 300 * US))
+    time = scene.commit(max(time, reset + 1 * MS))
     scene.write_network(time)
     pair(scene, reset + 2 * MS, [scene.objects(h, row, 8, 30) for h in range(2)])
 

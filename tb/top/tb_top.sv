@@ -191,6 +191,7 @@ module tb_top;
 
     longint       reset_start [$];
     longint       reset_length [$];
+    reg           reset_in_frame [$];
 
     byte unsigned expected_bytes [$];
     int           out_offset [$];
@@ -452,10 +453,11 @@ module tb_top;
                             fields = $sscanf(line, "%s %d", keyword, value);
                             sdram_low.set_seed(value);
                             sdram_high.set_seed(value);
-                        end else if (keyword == "reset") begin
+                        end else if (keyword == "reset" || keyword == "reset_in_frame") begin
                             fields = $sscanf(line, "%s %d %d", keyword, time_ns, length_ns);
                             reset_start.push_back(time_ns * 1000);
                             reset_length.push_back(length_ns * 1000);
+                            reset_in_frame.push_back(keyword == "reset_in_frame");
                         end else if (keyword == "frame") begin
                             fields = $sscanf(line, "%s %d %d %s", keyword, time_ns, port, text);
                             start = expected_bytes.size();
@@ -642,11 +644,20 @@ module tb_top;
         while (reset_start.size() > 0) begin
             if (reset_start[0] > $time)
                 #(reset_start[0] - $time);
+
+            // land in the middle of a frame that is leaving port 2
+            if (reset_in_frame[0]) begin
+                wait (phy2.in_frame === 1'b1);
+                #(200000);
+                $display("[%0.3f ns] reset pin pulled while port 2 sends a frame", $realtime / 1000.0);
+            end
+
             rst_n = 1'b0;
             #(reset_length[0]);
             rst_n = 1'b1;
             void'(reset_start.pop_front());
             void'(reset_length.pop_front());
+            void'(reset_in_frame.pop_front());
         end
     end
 
