@@ -62,22 +62,35 @@ nanoseconds and hex strings are lowercase without spaces.
 
 ``stimulus.txt``:
 
-======================== ==================================================
-Line                     Meaning
-======================== ==================================================
-``variant <name>``       ``highway``, ``surround`` or ``highway+``; the
-                         binary must be built for the same variant
-``osc_ppm <n>``          frequency offset of the 25 MHz oscillator
-``rx_ppm <k> <n>``       offset of PHY k's receive clock (k = 0 to 2)
-``sdram_seed <n>``       seed of the SDRAM power-up contents
-``reset <t> <length>``   ``rst_n`` held low from t for length
-``frame <t> <k> <hex>``  a frame into port k, from destination MAC to FCS
-``end <t>``              time limit of the run
-======================== ==================================================
+====================================== ==================================================
+Line                                   Meaning
+====================================== ==================================================
+``variant <name>``                     ``highway``, ``surround`` or ``highway+``; the
+                                       binary must be built for the same variant
+``osc_ppm <n>``                        frequency offset of the 25 MHz oscillator
+``rx_ppm <k> <n>``                     offset of PHY k's receive clock (k = 0 to 2)
+``sdram_seed <n>``                     seed of the SDRAM power-up contents
+``reset <t> <length>``                 ``rst_n`` held low from t for length
+``reset_in_frame <t> <length>``        the same, from 200 ns into the first frame that
+                                       is leaving port 2 at or after t
+``frame <t> <k> <hex>``                a frame into port k, from destination MAC to FCS
+``frame_at_release <t> <d> <k> <hex>`` a frame held back until a reset ends (see below)
+``end <t>``                            time limit of the run
+====================================== ==================================================
 
 A frame starts at its time or, if port k is still busy, 12 byte times after
 the previous frame on that port. The PHY adds the preamble and SFD. Frame
 lines are sorted by time.
+
+A held frame (``frame_at_release``) waits for domain d (``rx0`` to ``rx2``,
+``pillar``, ``conv`` or ``sys``) to enter reset after time t and leave it
+again. It then starts in the first receive cycle in which both d and port
+k's own receive side are out of reset, ahead of the frames still waiting
+on that port. The testbench reads the resets inside the shell (``sys_rst``,
+``pillar_rst``, ``conv_rst`` and each port's ``rx_rst``), so held frames are
+only sent on the RTL. A held frame that is never sent is a failure. The
+model places it a few microseconds after the release and waives its
+reset-edge checks for it.
 
 ``expected.txt``:
 
@@ -87,12 +100,20 @@ Line                  Meaning
 ``out <hex>``         the next output payload (UDP source port 7401)
 ``reply <hex>``       the next register reply payload (UDP source port 7500)
 ``arp <k> <hex>``     the next 28-byte ARP reply payload on port k
-``resync``            skip output payloads until one equals the next
+``resync``            take payloads of cut sweeps until one equals the next
                       ``out`` line
+``maybe <hex>``       a payload of a sweep that a reset may have cut, after
+                      ``resync``
 ===================== =====================================================
 
 ``resync`` is only used after a reset in mid-traffic, where the point at
-which output stops depends on timing. Here is a short pair. The register
+which output stops depends on timing. The ``maybe`` lines after it hold every
+payload of each sweep that the reset may have cut, as if it had been sent
+whole. While resynchronizing, each output payload must be the next ``maybe``
+line, an abort trailer (status 1) whose sequence and packet count fit the
+payloads taken so far, or the header of a later cut sweep. Anything else is a
+failure, so a cut sweep may stop anywhere but never send a damaged packet.
+Here is a short pair. The register
 write sets DEST_MAC, DEST_IP and DEST_PORT, and its reply is expected before
 the first output payload::
 
@@ -125,6 +146,11 @@ register command. ARP replies are accepted on every port and must be
 addressed to the target hardware address in their payload. Ports 0 and 1 must
 send nothing but ARP replies.
 
+A sys reset cuts short the frame that is leaving port 2 at that moment. If
+the cut frame arrives with a wrong FCS, a receiver drops it, so the testbench
+counts it as cut and waives the PHY model's errors for that frame. A cut
+frame with a correct FCS is checked like every other frame.
+
 Each payload is compared byte for byte with the next line of its stream. A
 matching payload counts as passed. A mismatch, a wrong header, a payload with
 none expected, and every expected line left over at the end count as failed.
@@ -151,6 +177,117 @@ absent. It reads ``-`` when no such frame was sent::
     # final head frame of the case ends at 39012345 ns
     # sweep status trailer_ns from_final_head_frame_ns from_own_final_point_ns
     3 0 41250112 2237767 2237767
+
+Reset matrix
+------------
+
+Every domain's reset is tested alone while traffic flows, and each case then
+checks an access that arrives as soon as that reset ends. For an rx domain
+the access is a head or register frame on that port, held back until the
+port's receive side leaves reset. For pillar, conv and sys it is a register
+command held back the same way, and for pillar also the first datagram of
+the next head sweep. The sweep after the reset is compared with the model
+byte for byte in every case.
+
+====== ================================== ==================================
+Domain Reset in mid-traffic               Access as the reset ends
+====== ================================== ==================================
+rx0    ``reset_rx_highway`` (port 0 held  ``reset_rx_release_surround``
+       over packets 6 to 8 of a head      (packet 6 of a head 0 sweep)
+       sweep)
+rx1    ``reset_rx_release_surround``      the same case (packet 6 of a
+       (port 1 reset between two packets  head 1 sweep)
+       of a head 1 sweep)
+rx2    ``reset_rx2_bus_highway``          the same case (a read of ID, and
+       (``SOFT_RESET`` bit 2 written in   a read of GRID 1.1 ms after the
+       mid-sweep)                         write)
+pillar ``reset_pillar_surround`` (two     ``reset_pillar_taken_highway``
+       open sweeps aborted),              (a read of the timer registers,
+       ``reset_pillar_taken_highway``     and packet 0 of the next head 0
+       (the convolution computes a sweep  sweep)
+       with a cell in every other row
+       up to row 258, a second sweep
+       arrives)
+conv   ``reset_conv_highway`` (a sweep    ``reset_conv_queued_highway``
+       being convolved),                  (a write of ``CONV_MULT`` 0)
+       ``reset_conv_queued_highway`` (a
+       second sweep waits for the
+       convolution, a third arrives)
+sys    ``reset_sys_surround`` (two open   ``reset_sys_sending_surround``
+       sweeps aborted),                   (a read of ID)
+       ``reset_sys_sending_surround``
+       (the reset pin is pulled 200 ns
+       into an output frame, a second
+       sweep arrives)
+====== ================================== ==================================
+
+Register accesses into a domain while it is held in reset are covered by
+``conv_reset_weights_surround`` (conv) and ``reset_pillar_surround``
+(pillar), which expect status 2.
+
+Where the outcome of a reset depends on how far the hardware has got, the
+model decides from bounds and refuses a case that lands between them. A
+conv reset cuts the sweep that the convolution may hold, and the testbench
+resynchronizes on the next header. A closed sweep queued behind a sweep
+that the convolution cannot have finished is not in conv, so it must come
+out whole after the reset. The convolution sends at line rate, so it cannot
+finish a sweep sooner than 8.8 ms after its close on highway and 6.9 ms on
+surround. A pillar reset lets a sweep that the convolution has certainly
+taken go out as usual. We take that as 4 ms plus 4.8 cycles a point at
+70 MHz after its close, no earlier than 20 ms after the last pillar or sys
+reset, and after the sweep before it has been sent. A sweep queued behind
+a busy convolution is aborted, and a pillar reset between the two bounds is
+a timing hazard. ``SOFT_RESET`` bit 2 resets rx2 for at most 1 ms, so a
+command inside that window is a hazard and a command after it must be
+answered. Bits 0 and 1 hold their port in reset until they are cleared, as
+the specification's register map says.
+
+The pillar case puts the convolution in its slow part when the reset comes.
+Rows with data take 205 us an output row on highway, while the whole clear
+after a pillar reset first clears the four cell maps and then runs through
+grid buffer 0 at roughly 27 us a row. A clear that ignores the convolution
+therefore reaches rows that it has not yet read. With the points in the last
+rows instead, the convolution passes them at line rate before the clear
+arrives, and an earlier version of the case passed on the faulty RTL.
+
+The new cases ran on the RTL of this branch, two at a time on the shared
+machine, with ``scripts/run_cases.py --no-make --jobs 2`` and the names
+below. The time is the wall time of one case. A case that fails runs to its
+``end`` time, which is why the listed misses take longest.
+
+RESULTS_TABLE
+
+Specification against the cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's table of reset causes (``rst_n``, PLL A and
+``SOFT_RESET`` bit 8 for sys, a sys reset and bit k for rx k, a sys reset,
+PLL B and bits 3 and 4 for pillar and conv) and its 16-cycle hold agree with
+``reset_ctrl``. The following do not agree with what these cases test, or
+leave it open.
+
+- The register map says that every ``SOFT_RESET`` bit holds its domain in
+  reset while it is 1, and the Resets section and the interface document's
+  Soft resets both conclude that bit 2 locks out the register bus until a
+  sys reset. The requirement is that no write locks out the bus, which
+  ``reset_rx2_bus_highway`` tests, so for bit 2 the model follows the
+  requirement. Both documents, and STATUS bit 2, must change with the fix.
+- If bits 0 and 1 are made to pulse as well, ``reset_rx_highway`` loses its
+  meaning, because it expects packets 6 to 8 to be lost while port 0 is held.
+  ``reset_rx_release_surround`` sends nothing on the port while its bit is
+  set, so it holds either way.
+- The pillar paragraph of Resets says that both grid buffers are cleared
+  whole before they are used again and that a sweep the convolution has
+  taken is sent as usual. It does not say that the clear of the buffer being
+  read waits for the convolution, which the interface document's Where
+  requests meet does.
+- For a sys reset the specification says only that a sweep whose header went
+  out gets no trailer. It does not say what becomes of the frame on the wire.
+  The testbench accepts a cut frame with a wrong FCS and nothing else.
+- Soft resets in the interface document promise that the first access after
+  a ``SOFT_RESET`` write is served normally. The held commands of the pillar
+  and conv cases come later than that, at the first receive cycle after the
+  domain's own release, and are served normally.
 
 Board models
 ------------

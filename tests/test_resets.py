@@ -71,8 +71,8 @@ def test_conv_reset_cuts_queued_sweep_when_output_is_off(bench):
 def test_pillar_reset_sends_sweep_that_convolution_took(bench):
     enable_output(bench)
     one_pair(bench, 25.0, 1)
-    soft_reset(bench, 30.0, 0x08)
-    soft_reset(bench, 30.1, 0x00)
+    soft_reset(bench, 31.0, 0x08)
+    soft_reset(bench, 31.1, 0x00)
     one_pair(bench, 40.0, 2)
     bench.run_until(300)
     headers = [bench.header(s) for s in bench.closed()]

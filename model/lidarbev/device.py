@@ -221,7 +221,7 @@ class Device:
     def latest_take(self, system):
         """A generous bound on when the convolution has taken a closed sweep."""
         points = sum(len(hs.points()) for hs in system.heads if hs is not None)
-        encoded = system.close_time + 2 * MS + points * 4 * 1.2 / 70e6 * 1e9
+        encoded = system.close_time + 4 * MS + points * 4 * 1.2 / 70e6 * 1e9
         # both grid buffers are cleared whole after a reset, about 20 ms each on highway+
         resets = [0] + [t for t, before, after in self.reset_events if (after & ~before) & 0x08]
         resets += [start for start, end in self.board_reset]

@@ -622,16 +622,19 @@ def reset_pillar_taken(scene):
     t0 = first_start(scene) + 20 * MS
     row = band_start(scene)
 
-    # The first sweep fills the first 180 rows, so the convolution computes
-    # them slowly and the whole clear after the reset would overtake it there.
-    scene.head_sweep(0, t0, scene.objects(0, 0, 180, 300, 4))
-    close = max(scene.head_sweep(1, t0 + 400 * US, scene.objects(1, 0, 180, 300, 4)).values())
+    # The first sweep has a cell in every other row up to row 258, so the
+    # convolution computes those rows slowly and the whole clear after the
+    # reset would overtake it there. Both heads share the cells to keep the
+    # pillar count, and the encoding time, low.
+    cells = [(2 * k, int(scene.rng.integers(0, scene.variant.cols))) for k in range(130)]
+    scene.head_sweep(0, t0, scene.cell_points(0, cells, [2] * len(cells)))
+    close = max(scene.head_sweep(1, t0 + 400 * US, scene.cell_points(1, cells, [1] * len(cells))).values())
 
     # a second sweep is still arriving when pillar is reset while the first one is being sent
     for h in range(2):
-        scene.head_sweep(h, close + 300 * US + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
-                         duration_ns=5 * MS, stop_after=10)
-    reset = close + 2300 * US
+        scene.head_sweep(h, close + 1 * MS + h * 40 * US, scene.objects(h, row, 8, 30), packet_points=16,
+                         duration_ns=5 * MS, stop_after=18)
+    reset = close + 4700 * US
     time = scene.write(reset, 0x0002, [0x08])
     release = scene.write(time + 100 * US, 0x0002, [0x00])
     scene.read(release, 0x1000, 3, release=("pillar", reset))

@@ -75,7 +75,7 @@ The model settles these as follows, and the specification is to be read the same
   is not in conv, and it is sent whole after the reset.
 - A pillar reset lets a closed sweep go out as usual when the convolution has certainly taken it, and aborts one
   queued behind a convolution that is certainly busy. Anything in between is a `TimingHazard`. The bound on the
-  take is 2 ms plus 4.8 cycles a point at 70 MHz after the close, at least 25 ms after the last reset for the
+  take is 4 ms plus 4.8 cycles a point at 70 MHz after the close, at least 25 ms after the last reset for the
   first sweep after it and 50 ms for later ones, and after the sweep before it has been sent.
 - A write of `SOFT_RESET` bit 2 resets rx2 for at most 1 ms and the bit reads back 0, so the bus answers again.
   A frame on port 2 inside that window is a `TimingHazard`. Bits 0 and 1 hold their port until cleared.
