@@ -435,6 +435,9 @@ Run                        Planted fault                                 Message
 ``planted_byte``           first byte of the first ``out`` line changed  ``FAIL out payload 0 differs at byte 0``
 ``planted_missing``        an extra ``out`` line                         ``missing: 1 out``
 ``planted_variant``        stimulus for another variant                  ``stimulus is for variant surround``
+``planted_held``           a frame held for a sys release, which the     ``frames held for a reset release never sent``
+                           stand-in never has
+``planted_resync``         the ``maybe`` line after the resync removed   ``... is no part of a cut sweep``
 ``planted_fault_fcs``      wrong FCS from the stand-in                   ``bad FCS``
 ``planted_fault_checksum`` wrong IPv4 checksum from the stand-in         ``IPv4 header checksum wrong``
 ``planted_fault_unknown``  unknown CKE from the stand-in, under Icarus   ``unknown level on CKE or CS_n``

@@ -139,6 +139,8 @@ def planted_copy(source_dir, target_dir, fault):
         lines.append("out 00")
     elif fault == "variant":
         stimulus = re.sub(r"^variant \S+", "variant surround", stimulus, flags=re.MULTILINE)
+    elif fault == "resync":
+        lines = [line for line in lines if not line.startswith("maybe ")]
     elif fault == "held":
         # the stand-in has no domain resets to watch, so a held frame is never sent
         frame = re.search(r"^frame (\d+) 2 (\S+)$", stimulus, flags=re.MULTILINE)
@@ -153,6 +155,7 @@ PLANTED_FILES = [
     ("missing", "missing: 1 out"),
     ("variant", "stimulus is for variant surround"),
     ("held", "frames held for a reset release never sent"),
+    ("resync", "while resynchronizing is no part of a cut sweep"),
 ]
 PLANTED_DESIGN = [
     ("fault_fcs", "bad FCS"),

@@ -89,9 +89,10 @@ def main():
     for n, payload in enumerate(payloads):
         stimulus.append("frame %d 2 %s" % (time_ns, to_fpga(2, 7401, payload).hex()))
         time_ns += 20000
-        # the payload after the first full-size one is skipped by a resync
+        # the payload after the first full-size one is taken by a resync as part of a cut sweep
         if n == 5:
             expected.append("resync")
+            expected.append("maybe %s" % payload.hex())
         else:
             expected.append("out %s" % payload.hex())
 
