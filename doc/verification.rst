@@ -208,9 +208,9 @@ pillar ``reset_pillar_surround`` (two     ``reset_pillar_taken_highway``
        with a cell in every other row
        up to row 258, a second sweep
        arrives)
-conv   ``reset_conv_highway`` (a sweep    ``reset_conv_queued_highway``
+conv   ``reset_conv_highway`` (a sweep    ``reset_conv_queued_surround``
        being convolved),                  (a write of ``CONV_MULT`` 0)
-       ``reset_conv_queued_highway`` (a
+       ``reset_conv_queued_surround`` (a
        second sweep waits for the
        convolution, a third arrives)
 sys    ``reset_sys_surround`` (two open   ``reset_sys_sending_surround``
@@ -234,8 +234,10 @@ out whole after the reset. The convolution sends at line rate, so it cannot
 finish a sweep sooner than 8.8 ms after its close on highway and 6.9 ms on
 surround. A pillar reset lets a sweep that the convolution has certainly
 taken go out as usual. We take that as 4 ms plus 4.8 cycles a point at
-70 MHz after its close, no earlier than 20 ms after the last pillar or sys
-reset, and after the sweep before it has been sent. A sweep queued behind
+70 MHz after its close, no earlier than 25 ms after the last pillar or sys
+reset for the first sweep after it (50 ms for later ones, since both grid
+buffers are cleared whole first), and after the sweep before it has been
+sent. A sweep queued behind
 a busy convolution is aborted, and a pillar reset between the two bounds is
 a timing hazard. ``SOFT_RESET`` bit 2 resets rx2 for at most 1 ms, so a
 command inside that window is a hazard and a command after it must be
@@ -255,7 +257,33 @@ machine, with ``scripts/run_cases.py --no-make --jobs 2`` and the names
 below. The time is the wall time of one case. A case that fails runs to its
 ``end`` time, which is why the listed misses take longest.
 
-RESULTS_TABLE
+============================== ======================================== ======
+Case                           Result                                   Time
+============================== ======================================== ======
+``reset_rx_release_surround``  passes, 1,663 checks                     256 s
+``reset_sys_sending_surround`` passes, 862 checks, one frame cut with a 512 s
+                               wrong FCS and 421 payloads of the cut
+                               sweep taken while resynchronizing
+``reset_conv_highway``         passes, 1,085 checks, its first sweep    319 s
+                               taken whole as a cut sweep
+``reset_pillar_taken_highway`` fails from output payload 274 on (row    492 s
+                               68), where the cleared input comes out
+                               as the bias-only value (0x19 in channel
+                               0)
+``reset_conv_queued_surround`` fails, the queued sweep never comes      874 s
+                               out (``missing: 1604 out``)
+``reset_rx2_bus_highway``      fails, ``missing: 0 out, 2 reply`` and   767 s
+                               ``1 frames held for a reset release
+                               never sent``
+============================== ======================================== ======
+
+The three failing cases are listed in ``tests/cases/known_misses.txt``.
+``reset_sys_sending_surround`` passes on this RTL. The sweep that the reset
+cuts stops without a trailer, as the specification allows, the cut frame
+carries a wrong FCS, and the next header has sequence 0 and restart 1 with
+the sweep bit-exact. A fault that only shows at another phase of the reset
+within the frame, or in the packetizer's own buffers, is not excluded by
+this one run.
 
 Specification against the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
