@@ -252,9 +252,10 @@ therefore reaches rows that it has not yet read. With the points in the last
 rows instead, the convolution passes them at line rate before the clear
 arrives, and an earlier version of the case passed on the faulty RTL.
 
-The new cases ran on the RTL of this branch, two at a time on the shared
-machine, with ``scripts/run_cases.py --no-make --jobs 2`` and the names
-below. The time is the wall time of one case. A case that fails runs to its
+The new cases ran on the RTL of this branch, one or two at a time on the
+shared machine, with ``scripts/run_cases.py --no-make --jobs 2`` and the
+names below, and ``reset_conv_highway`` ran again with the stricter
+resynchronization. The time is the wall time of one case. A case that fails runs to its
 ``end`` time, which is why the listed misses take longest.
 
 ============================== ======================================== ======
@@ -270,9 +271,11 @@ Case                           Result                                   Time
                                68), where the cleared input comes out
                                as the bias-only value (0x19 in channel
                                0)
-``reset_conv_queued_surround`` fails, the queued sweep never comes      874 s
-                               out (``missing: 1604 out``)
-``reset_rx2_bus_highway``      fails, ``missing: 0 out, 2 reply`` and   767 s
+``reset_conv_queued_surround`` fails, the queued sweep never comes      778 s
+                               out, and the third sweep's header
+                               follows the cut one (``missing: 1604
+                               out``)
+``reset_rx2_bus_highway``      fails, ``missing: 0 out, 2 reply`` and   617 s
                                ``1 frames held for a reset release
                                never sent``
 ============================== ======================================== ======
