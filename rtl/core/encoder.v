@@ -262,11 +262,6 @@ module encoder #(
             walk_start <= 1'b0;
             sweep_bank <= 1'b0;
             grid_index <= 1'b0;
-            sweep <= 256'd0;
-            done0 <= 128'd0;
-            done1 <= 128'd0;
-            drop0 <= 64'd0;
-            drop1 <= 64'd0;
         end else begin
             grid_take <= 1'b0;
             release0 <= 1'b0;
@@ -282,33 +277,17 @@ module encoder #(
                     have_done0 <= 1'b0;
                     have_done1 <= 1'b0;
                     if (sweep_valid) begin
-                        sweep <= sweep_data;
                         sweep_bank <= sweep_data[16];
                         main_state <= M_DONE;
                     end
                 end
                 M_DONE: begin
-                    if (done0_valid && done0_ready) begin
-                        done0 <= done0_data;
-                        drop0 <= done0_drop;
+                    if (done0_valid && done0_ready)
                         have_done0 <= 1'b1;
-                    end
-                    if (done1_valid && done1_ready) begin
-                        done1 <= done1_data;
-                        drop1 <= done1_drop;
+                    if (done1_valid && done1_ready)
                         have_done1 <= 1'b1;
-                    end
-                    if ((have_done0 || !present0) && (have_done1 || !present1)) begin
-                        if (!present0) begin
-                            done0 <= 128'd0;
-                            drop0 <= 64'd0;
-                        end
-                        if (!present1) begin
-                            done1 <= 128'd0;
-                            drop1 <= 64'd0;
-                        end
+                    if ((have_done0 || !present0) && (have_done1 || !present1))
                         main_state <= M_GRID;
-                    end
                 end
                 M_GRID: begin
                     if (grid_ready && !grid_take) begin
@@ -337,6 +316,57 @@ module encoder #(
                         main_state <= M_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Sweep and done records
+    // An absent head's record is cleared when the sweep is taken, so that the
+    // header sums need no gating. Clears come before loads to fit the flip-flops'
+    // own reset and enable.
+    wire take_sweep = (main_state == M_IDLE) & sweep_valid;
+
+    localparam [255:0] HEAD0_FIELDS = (256'hffff << 30) | (256'hffffffff << 62) |
+                                      (256'hffff << 126) | (256'hffff << 158);
+    localparam [255:0] HEAD1_FIELDS = (256'hffff << 46) | (256'hffffffff << 94) |
+                                      (256'hffff << 142) | (256'hffff << 174);
+    localparam [255:0] COMMON_FIELDS = ~(HEAD0_FIELDS | HEAD1_FIELDS);
+
+    // A head's own header fields are zeroed through the flip-flops' reset when it is absent
+    integer bit_index;
+    always @(posedge clk) begin
+        for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
+            if (COMMON_FIELDS[bit_index]) begin
+                if (rst)
+                    sweep[bit_index] <= 1'b0;
+                else if (take_sweep)
+                    sweep[bit_index] <= sweep_data[bit_index];
+            end else if (HEAD0_FIELDS[bit_index]) begin
+                if (rst || (take_sweep && !sweep_data[25]))
+                    sweep[bit_index] <= 1'b0;
+                else if (take_sweep)
+                    sweep[bit_index] <= sweep_data[bit_index];
+            end else begin
+                if (rst || (take_sweep && !sweep_data[26]))
+                    sweep[bit_index] <= 1'b0;
+                else if (take_sweep)
+                    sweep[bit_index] <= sweep_data[bit_index];
+            end
+        end
+
+        if (rst || take_sweep) begin
+            done0 <= 128'd0;
+            drop0 <= 64'd0;
+        end else if (done0_valid && done0_ready) begin
+            done0 <= done0_data;
+            drop0 <= done0_drop;
+        end
+
+        if (rst || take_sweep) begin
+            done1 <= 128'd0;
+            drop1 <= 64'd0;
+        end else if (done1_valid && done1_ready) begin
+            done1 <= done1_data;
+            drop1 <= done1_drop;
         end
     end
 
@@ -551,7 +581,7 @@ module encoder #(
         end
     end
 
-    reg [31:0] writes_issued, writes_acked;
+    reg [9:0]  writes_open;
     wire       request_taken = p3_req_valid & p3_req_ready;
 
     always @(posedge clk) begin
@@ -563,8 +593,7 @@ module encoder #(
             queued_valid <= 1'b0;
             write_words_left <= 5'd0;
             write_from_result <= 1'b0;
-            writes_issued <= 32'd0;
-            writes_acked <= 32'd0;
+            writes_open <= 10'd0;
         end else begin
             if (request_taken) begin
                 p3_req_valid <= queued_valid | grant_any;
@@ -607,10 +636,8 @@ module encoder #(
                 write_words_left <= write_words_left - 5'd1;
             end
 
-            if (grant_scatter || grant_clear)
-                writes_issued <= writes_issued + 32'd1;
-            if (p3_wack)
-                writes_acked <= writes_acked + 32'd1;
+            // Open writes are bounded by the port's request queue, far below 1,024
+            writes_open <= writes_open + {9'd0, grant_scatter | grant_clear} - {9'd0, p3_wack};
         end
     end
 
@@ -1328,7 +1355,7 @@ module encoder #(
     assign walk_done = walking & lookup_finished & join_idle &
                        (pillars_scattered == pillars_encoded) & writer_free &
                        (clear_level == 8'd0) & ~clear_push & ~p3_req_valid & ~queued_valid &
-                       (writes_issued == writes_acked);
+                       (writes_open == 10'd0);
 
     //------------------------------------------------------------------
     // Sweep header and hand-off
@@ -1351,21 +1378,21 @@ module encoder #(
     wire [511:0] header = {
         64'd0,
         sweep[205:190],
-        present1 ? sweep[189:174] : 16'd0,
-        present0 ? sweep[173:158] : 16'd0,
-        present1 ? sweep[157:142] : 16'd0,
-        present0 ? sweep[141:126] : 16'd0,
+        sweep[189:174],
+        sweep[173:158],
+        sweep[157:142],
+        sweep[141:126],
         dropped_pillars,
         dropped_limit,
         dropped_full,
         outside_grid,
         inside_roi,
         received,
-        present1 ? sweep[125:94] : 32'd0,
-        present0 ? sweep[93:62] : 32'd0,
+        sweep[125:94],
+        sweep[93:62],
         {2'd0, encoded},
-        present1 ? sweep[61:46] : 16'd0,
-        present0 ? sweep[45:30] : 16'd0,
+        sweep[61:46],
+        sweep[45:30],
         OUT_POSITIONS[15:0],
         OUT_ROWS[15:0],
         sweep[24:17],

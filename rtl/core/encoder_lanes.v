@@ -1,11 +1,10 @@
 `default_nettype none
 
 // Thirty-two channel lanes of the pillar encoder with the requantizer behind them.
-// Each lane has one multiplier and takes one operation a cycle: five pillar-term
-// products (D0 to D4) accumulate d, then four products per point (P0 to P3) give
-// W'p + d, and the last product of a point updates the channel's running maximum.
-// At a pillar's last point the maxima are copied aside and requantized four
-// channels a cycle, giving eight grid words while the lanes go on with the next pillar.
+// Each lane has one multiplier and one accumulator. Five pillar-term products (D0 to D4)
+// give the term d without the bias, and four products per point (P0 to P3), started from
+// d, give W'p + d, whose maximum the lane keeps. At a pillar's last point the requantizer
+// adds the bias and reads the maxima four channels a cycle, giving eight grid words.
 module encoder_lanes (
     input  wire        clk,
     input  wire        rst,
@@ -32,28 +31,17 @@ module encoder_lanes (
     output wire        busy
 );
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Bits above the byte are tested separately
-    function [7:0] low_byte;
-        input [45:0] t;
-        input [5:0]  s;
-        reg   [45:0] shifted;
-        begin
-            shifted = t >> s;
-            low_byte = shifted[7:0];
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
     localparam OP_P0 = 4'd0;
     localparam OP_P3 = 4'd3;
-    localparam OP_D0 = 4'd4;
+    localparam OP_D4 = 4'd8;
 
     // Operation pipeline tags
-    reg        valid_s1, valid_s2, valid_s3, valid_s4;
-    reg [3:0]  code_s1, code_s2, code_s3;
+    reg        valid_s1, valid_s2, valid_s3;
+    reg        point_end_s1, point_end_s2, point_end_s3;
+    reg        term_end_s1;
     reg        first_s1, first_s2, first_s3;
     reg        last_s1, last_s2, last_s3;
+    reg        start_s1;
     reg signed [17:0] operand_s1;
 
     always @(posedge clk) begin
@@ -61,16 +49,16 @@ module encoder_lanes (
             valid_s1 <= 1'b0;
             valid_s2 <= 1'b0;
             valid_s3 <= 1'b0;
-            valid_s4 <= 1'b0;
         end else begin
             valid_s1 <= op_valid;
             valid_s2 <= valid_s1;
             valid_s3 <= valid_s2;
-            valid_s4 <= valid_s3 & (code_s3 == OP_P3) & last_s3;
         end
-        code_s1 <= op_code;
-        code_s2 <= code_s1;
-        code_s3 <= code_s2;
+        point_end_s1 <= op_valid & (op_code == OP_P3);
+        point_end_s2 <= point_end_s1;
+        point_end_s3 <= point_end_s2;
+        term_end_s1 <= op_valid & (op_code == OP_D4);
+        start_s1 <= op_valid & (op_code == OP_P0);
         first_s1 <= op_first;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
@@ -80,88 +68,83 @@ module encoder_lanes (
         operand_s1 <= op_operand;
     end
 
+    wire pillar_end_s3 = valid_s3 & point_end_s3 & last_s3;
+
     wire [27:0] lane_max [0:31];
-    reg  [15:0] channel_mult [0:31];
-    reg  [5:0]  channel_shift [0:31];
 
     genvar c;
     generate
         for (c = 0; c < 32; c = c + 1) begin : lane
             // Factors sit in distributed RAM, indexed by the operation code
             reg        [9:0]  factor [0:15];
-            reg signed [23:0] bias;
-            reg signed [17:0] multiplicand;
+            reg signed [9:0]  multiplicand;
             reg signed [27:0] product;
+            reg signed [27:0] accumulator;
             reg signed [27:0] term;
             reg signed [27:0] value;
             reg signed [27:0] running_max;
-            wire       [9:0]  selected = factor[op_code];
 
-            always @(posedge clk) begin
+            // Each lane keeps its own copy of the stage controls, so that no
+            // single flip-flop fans out to every accumulator bit of the array.
+            (* keep *) reg from_term;
+            (* keep *) reg group_end;
+            (* keep *) reg take_term;
+            (* keep *) reg take_value;
+            (* keep *) reg take_max;
+
+            always @(posedge clk)
                 if (load_factor && load_channel == c)
                     factor[load_index] <= load_factor_value;
-                if (load_param && load_param_channel == c)
-                    bias <= load_bias;
-            end
 
             // Stage 1: factor select
             always @(posedge clk)
-                multiplicand <= {{8{selected[9]}}, selected};
+                multiplicand <= factor[op_code];
 
             // Stage 2: product
-            always @(posedge clk)
+            always @(posedge clk) begin
                 product <= multiplicand * operand_s1;
+                from_term <= start_s1;
+                group_end <= rst | point_end_s1 | term_end_s1;
+                take_term <= valid_s1 & term_end_s1;
+                take_value <= valid_s1 & point_end_s1;
+            end
 
-            // Stage 3: d, then W'p + d per point, on one adder
-            wire signed [27:0] addend = (code_s2 == OP_D0) ? {{4{bias[23]}}, bias} :
-                                        (code_s2 > OP_D0 || code_s2 == OP_P0) ? term : value;
-            wire signed [27:0] sum = addend + product;
+            // Stage 3: accumulate, restarting after D4 and after every P3
+            wire signed [27:0] sum = (from_term ? term : accumulator) + product;
 
             always @(posedge clk) begin
-                if (valid_s2) begin
-                    if (code_s2 >= OP_D0)
-                        term <= sum;
-                    else
-                        value <= sum;
-                end
+                if (group_end)
+                    accumulator <= 28'd0;
+                else if (valid_s2)
+                    accumulator <= sum;
+                if (take_term)
+                    term <= sum;
+                if (take_value)
+                    value <= sum;
+                take_max <= valid_s2 & point_end_s2;
             end
 
             // Stage 4: max reduce
-            always @(posedge clk) begin
-                if (valid_s3 && code_s3 == OP_P3) begin
-                    if (first_s3 || value > running_max)
-                        running_max <= value;
-                end
-            end
+            always @(posedge clk)
+                if (take_max && (first_s3 || value >= running_max))
+                    running_max <= value;
 
             assign lane_max[c] = running_max;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (load_param) begin
-            channel_mult[load_param_channel] <= load_mult;
-            channel_shift[load_param_channel] <= load_shift;
-        end
-    end
-
-    // Snapshot of a finished pillar
-    reg [27:0] held_max [0:31];
+    // Requantizer, four channels a cycle
+    // The maxima are read in place: the next pillar's first point reaches the
+    // max stage at least nine cycles after this pillar's last, one after the
+    // requantizer's eighth read.
     reg        requant_busy;
     reg [2:0]  group;
-    integer k;
-
-    always @(posedge clk) begin
-        if (valid_s4)
-            for (k = 0; k < 32; k = k + 1)
-                held_max[k] <= lane_max[k];
-    end
 
     always @(posedge clk) begin
         if (rst) begin
             requant_busy <= 1'b0;
             group <= 3'd0;
-        end else if (valid_s4) begin
+        end else if (pillar_end_s3) begin
             requant_busy <= 1'b1;
             group <= 3'd0;
         end else if (requant_busy) begin
@@ -172,28 +155,22 @@ module encoder_lanes (
     end
 
 `ifndef SYNTHESIS
+    reg [3:0] since_pillar_end;
     always @(posedge clk) begin
-        if (!rst && valid_s4 && requant_busy)
+        if (rst || pillar_end_s3)
+            since_pillar_end <= 4'd0;
+        else if (since_pillar_end != 4'd15)
+            since_pillar_end <= since_pillar_end + 4'd1;
+        if (!rst && pillar_end_s3 && requant_busy)
             $error("encoder_lanes: pillars closer than the requantizer allows");
+        if (!rst && valid_s3 && point_end_s3 && first_s3 && since_pillar_end < 4'd8)
+            $error("encoder_lanes: a maximum was overwritten before the requantizer read it");
     end
 `endif
 
-    // Requantizer, four channels a cycle
+    // Channel parameters, one table per position in the word
     reg        valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6;
-    reg [7:0]  limit_q;
-    reg signed [27:0] z_q1 [0:3];
-    reg        [15:0] m_q1 [0:3];
-    reg        [5:0]  s_q1 [0:3], s_q2 [0:3], s_q3 [0:3], s_q4 [0:3];
-    reg signed [43:0] zm_q2 [0:3];
-    reg signed [45:0] zm_q3 [0:3];
-    reg        [45:0] round_q3 [0:3];
-    reg signed [45:0] t_q4 [0:3];
-    reg        [45:0] high_mask_q4 [0:3];
-    reg        [7:0]  low_q5 [0:3];
-    reg               high_q5 [0:3];
-    reg               neg_q5 [0:3];
-    reg        [7:0]  byte_q6 [0:3];
-    integer i;
+    reg [7:0]  limit;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -211,42 +188,121 @@ module encoder_lanes (
             valid_q5 <= valid_q4;
             valid_q6 <= valid_q5;
         end
-
-        limit_q <= 8'd255 - zero_point;
-
-        for (i = 0; i < 4; i = i + 1) begin
-            z_q1[i] <= held_max[{group, i[1:0]}];
-            m_q1[i] <= channel_mult[{group, i[1:0]}];
-            s_q1[i] <= channel_shift[{group, i[1:0]}];
-
-            zm_q2[i] <= z_q1[i] * $signed({1'b0, m_q1[i]});
-            s_q2[i] <= s_q1[i];
-
-            zm_q3[i] <= {{2{zm_q2[i][43]}}, zm_q2[i]};
-            round_q3[i] <= (s_q2[i] == 6'd0) ? 46'd0 : (46'd1 << (s_q2[i] - 6'd1));
-            s_q3[i] <= s_q2[i];
-
-            t_q4[i] <= zm_q3[i] + $signed(round_q3[i]);
-            high_mask_q4[i] <= ~((round_q3[i] << 9) - 46'd1);
-            s_q4[i] <= s_q3[i];
-
-            // Only the low byte, the sign and any bit above the byte matter after the shift
-            low_q5[i] <= low_byte(t_q4[i], s_q4[i]);
-            high_q5[i] <= |(t_q4[i][45:0] & high_mask_q4[i]);
-            neg_q5[i] <= t_q4[i][45];
-
-            if (neg_q5[i])
-                byte_q6[i] <= 8'd0;
-            else if (high_q5[i] || low_q5[i] > limit_q)
-                byte_q6[i] <= limit_q;
-            else
-                byte_q6[i] <= low_q5[i];
-        end
+        limit <= 8'd255 - zero_point;
     end
 
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : position
+            reg [23:0] bias_table [0:7];
+            reg [15:0] mult_table [0:7];
+            reg [5:0]  shift_table [0:7];
+
+            always @(posedge clk)
+                if (load_param && load_param_channel[1:0] == p) begin
+                    bias_table[load_param_channel[4:2]] <= load_bias;
+                    mult_table[load_param_channel[4:2]] <= load_mult;
+                    shift_table[load_param_channel[4:2]] <= load_shift;
+                end
+
+            reg signed [27:0] z_q1;
+            reg signed [23:0] bias_q1;
+            reg        [15:0] mult_q1, mult_q2;
+            reg        [5:0]  shift_q1, shift_q2, shift_q3;
+            reg        [2:0]  shift_q4;
+            reg signed [27:0] z_q2;
+            reg signed [43:0] product_q3;
+            reg        [16:0] window_q4;
+            reg               negative_q4, negative_q5;
+            reg               over_q4, over_q5;
+            reg        [9:0]  rounded_q5;
+            reg        [7:0]  byte_q6;
+
+            // Stage 1: read the maximum and the channel's parameters
+            always @(posedge clk) begin
+                z_q1 <= lane_max[{group, p[1:0]}];
+                bias_q1 <= bias_table[group];
+                mult_q1 <= mult_table[group];
+                shift_q1 <= shift_table[group];
+            end
+
+            // Stage 2: bias
+            always @(posedge clk) begin
+                z_q2 <= z_q1 + {{4{bias_q1[23]}}, bias_q1};
+                mult_q2 <= mult_q1;
+                shift_q2 <= shift_q1;
+            end
+
+            // Stage 3: scale
+            always @(posedge clk) begin
+                product_q3 <= z_q2 * $signed({1'b0, mult_q2});
+                shift_q3 <= shift_q2 - 6'd1;
+            end
+
+            // Stages 4 and 5: y = t >> (s - 1) kept as a ten-bit window with a
+            // sticky flag for anything above it, then (y + 1) >> 1 rounds half up.
+            // A negative t always gives a result of zero or below.
+            reg [42:0] coarse;
+            reg [16:0] fine;
+            reg        coarse_over, fine_over;
+
+            always @(*) begin
+                coarse = product_q3[42:0];
+                coarse_over = 1'b0;
+                if (shift_q3[5])
+                    coarse = coarse >> 32;
+                coarse_over = |coarse[42:41];
+                coarse = {2'd0, coarse[40:0]};
+                if (shift_q3[4])
+                    coarse = coarse >> 16;
+                coarse_over = coarse_over | (|coarse[40:25]);
+                coarse = {18'd0, coarse[24:0]};
+                if (shift_q3[3])
+                    coarse = coarse >> 8;
+                coarse_over = coarse_over | (|coarse[24:17]);
+
+                fine = window_q4;
+                fine_over = over_q4;
+                if (shift_q4[2])
+                    fine = fine >> 4;
+                fine_over = fine_over | (|fine[16:13]);
+                fine = {4'd0, fine[12:0]};
+                if (shift_q4[1])
+                    fine = fine >> 2;
+                fine_over = fine_over | (|fine[12:11]);
+                fine = {6'd0, fine[10:0]};
+                if (shift_q4[0])
+                    fine = fine >> 1;
+                fine_over = fine_over | fine[10];
+            end
+
+            always @(posedge clk) begin
+                window_q4 <= coarse[16:0];
+                over_q4 <= coarse_over;
+                negative_q4 <= product_q3[43];
+                shift_q4 <= shift_q3[2:0];
+
+                rounded_q5 <= {1'b0, fine[9:1]} + {9'd0, fine[0]};
+                over_q5 <= fine_over;
+                negative_q5 <= negative_q4;
+            end
+
+            // Stage 6: clamp
+            always @(posedge clk) begin
+                if (negative_q5)
+                    byte_q6 <= 8'd0;
+                else if (over_q5 || rounded_q5 > {2'd0, limit})
+                    byte_q6 <= limit;
+                else
+                    byte_q6 <= rounded_q5[7:0];
+            end
+
+            assign result_word[8 * p +: 8] = byte_q6;
+        end
+    endgenerate
+
     assign result_valid = valid_q6;
-    assign result_word = {byte_q6[3], byte_q6[2], byte_q6[1], byte_q6[0]};
-    assign busy = valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
+    assign busy = valid_s1 | valid_s2 | valid_s3 | requant_busy |
                   valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6;
 
 endmodule

@@ -302,10 +302,10 @@ module tb_encoder;
     // Progress trace for debugging a stuck sweep
     always @(posedge clk) begin
         if (trace && cycle % 2000 == 0)
-            $display("%0d: sv %0d sr %0d main %0d lookup %0d/%0d items %0d join %0d enc %0d scat %0d issue %0d req %0d wr %0d/%0d clr %0d",
+            $display("%0d: sv %0d sr %0d main %0d lookup %0d/%0d items %0d join %0d enc %0d scat %0d issue %0d req %0d wr %0d clr %0d",
                      cycle, sweep_valid, sweep_ready, dut.main_state, dut.lookup_state, dut.lookup_phase, dut.lookup_items,
                      dut.join_state, dut.pillars_encoded, dut.pillars_scattered, dut.issue_state,
-                     requests.size(), dut.writes_issued, dut.writes_acked, dut.clear_level);
+                     requests.size(), dut.writes_open, dut.clear_level);
     end
 
     task automatic register_test();
