@@ -1085,8 +1085,11 @@ module encoder #(
     assign cnt1_rd_addr = (join_state == J_COUNT || join_state == J_COUNT2 || join_state == J_WAIT)
                           ? join_id1 : lookup_id[12:0];
 
-    wire [6:0] join_points = {1'b0, join_count0} + {1'b0, join_take1};
-    wire       join_space = ({1'b0, points_reserved} + {3'd0, join_points} <= POINT_CREDITS) &&
+    // The pillar's point count and the credit room it leaves are registered ahead of the decision
+    reg  [6:0] join_points;
+    reg  [7:0] join_room;
+    wire [6:0] join_sum1 = {1'b0, join_count0} + {1'b0, cnt1_rd_data};
+    wire       join_space = (points_reserved <= {1'b0, join_room}) &&
                             (pillars_reserved < PILLARS_IN_FLIGHT);
     wire       encode_room = (pillars_encoded < MAX_PILLARS);
     wire       join_encode = (join_state == J_DECIDE) & (join_points != 7'd0) & encode_room;
@@ -1124,6 +1127,8 @@ module encoder #(
                         join_col <= join_head[31:23];
                         join_row <= join_head[22:13];
                         join_id <= join_head[12:0];
+                        join_points <= {1'b0, join_head[37:32]};
+                        join_room <= POINT_CREDITS[7:0] - {2'd0, join_head[37:32]};
                         if (join_head[39]) begin
                             join_count0 <= 6'd0;
                             join_take1 <= join_head[37:32];
@@ -1148,9 +1153,13 @@ module encoder #(
                     join_mark_id <= join_id1;
                     if (cnt1_rd_data > room_after0) begin
                         join_take1 <= room_after0;
+                        join_points <= 7'd32;
+                        join_room <= POINT_CREDITS[7:0] - 8'd32;
                         join_full_drops <= join_full_drops + {26'd0, cnt1_rd_data - room_after0};
                     end else begin
                         join_take1 <= cnt1_rd_data;
+                        join_points <= join_sum1;
+                        join_room <= POINT_CREDITS[7:0] - {1'b0, join_sum1};
                     end
                 end
                 J_DECIDE: begin

@@ -42,7 +42,7 @@ module encoder_lanes (
     reg        first_s1, first_s2, first_s3;
     reg        last_s1, last_s2, last_s3;
     reg        start_s1;
-    reg signed [17:0] operand_s1;
+    reg signed [17:0] operand_s1 [0:7];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -65,10 +65,40 @@ module encoder_lanes (
         last_s1 <= op_last;
         last_s2 <= last_s1;
         last_s3 <= last_s2;
-        operand_s1 <= op_operand;
     end
 
     wire pillar_end_s3 = valid_s3 & point_end_s3 & last_s3;
+
+    // One operand copy per four lanes keeps the multiplier inputs local
+    integer g;
+    (* keep *)
+    always @(posedge clk)
+        for (g = 0; g < 8; g = g + 1)
+            operand_s1[g] <= op_operand;
+
+    // Table writes, registered once before they fan out across the array
+    reg [31:0] factor_write;
+    reg [3:0]  factor_index;
+    reg [9:0]  factor_value;
+    reg [3:0]  param_write;
+    reg [2:0]  param_row;
+    reg [23:0] param_bias;
+    reg [15:0] param_mult;
+    reg [5:0]  param_shift;
+    integer n;
+
+    always @(posedge clk) begin
+        for (n = 0; n < 32; n = n + 1)
+            factor_write[n] <= load_factor && load_channel == n[4:0];
+        factor_index <= load_index;
+        factor_value <= load_factor_value;
+        for (n = 0; n < 4; n = n + 1)
+            param_write[n] <= load_param && load_param_channel[1:0] == n[1:0];
+        param_row <= load_param_channel[4:2];
+        param_bias <= load_bias;
+        param_mult <= load_mult;
+        param_shift <= load_shift;
+    end
 
     wire [27:0] lane_max [0:31];
 
@@ -84,29 +114,36 @@ module encoder_lanes (
             reg signed [27:0] value;
             reg signed [27:0] running_max;
 
-            // Each lane keeps its own copy of the stage controls, so that no
-            // single flip-flop fans out to every accumulator bit of the array.
-            (* keep *) reg from_term;
-            (* keep *) reg group_end;
-            (* keep *) reg take_term;
-            (* keep *) reg take_value;
-            (* keep *) reg take_max;
+            reg               take_sum;
+            reg               from_term;
+            reg               group_end;
+            reg               take_term;
+            reg               take_value;
+            reg               take_max;
 
             always @(posedge clk)
-                if (load_factor && load_channel == c)
-                    factor[load_index] <= load_factor_value;
+                if (factor_write[c])
+                    factor[factor_index] <= factor_value;
 
             // Stage 1: factor select
             always @(posedge clk)
                 multiplicand <= factor[op_code];
 
             // Stage 2: product
+            always @(posedge clk)
+                product <= multiplicand * operand_s1[c / 4];
+
+            // Each lane keeps its own copy of the stage controls, so that no single
+            // flip-flop fans out to every accumulator bit of the array. The keep
+            // stops synthesis from merging the copies back into one.
+            (* keep *)
             always @(posedge clk) begin
-                product <= multiplicand * operand_s1;
+                take_sum <= valid_s1;
                 from_term <= start_s1;
                 group_end <= rst | point_end_s1 | term_end_s1;
                 take_term <= valid_s1 & term_end_s1;
                 take_value <= valid_s1 & point_end_s1;
+                take_max <= valid_s2 & point_end_s2;
             end
 
             // Stage 3: accumulate, restarting after D4 and after every P3
@@ -115,13 +152,12 @@ module encoder_lanes (
             always @(posedge clk) begin
                 if (group_end)
                     accumulator <= 28'd0;
-                else if (valid_s2)
+                else if (take_sum)
                     accumulator <= sum;
                 if (take_term)
                     term <= sum;
                 if (take_value)
                     value <= sum;
-                take_max <= valid_s2 & point_end_s2;
             end
 
             // Stage 4: max reduce
@@ -199,10 +235,10 @@ module encoder_lanes (
             reg [5:0]  shift_table [0:7];
 
             always @(posedge clk)
-                if (load_param && load_param_channel[1:0] == p) begin
-                    bias_table[load_param_channel[4:2]] <= load_bias;
-                    mult_table[load_param_channel[4:2]] <= load_mult;
-                    shift_table[load_param_channel[4:2]] <= load_shift;
+                if (param_write[p]) begin
+                    bias_table[param_row] <= param_bias;
+                    mult_table[param_row] <= param_mult;
+                    shift_table[param_row] <= param_shift;
                 end
 
             reg signed [27:0] z_q1;
