@@ -246,6 +246,52 @@ Register ranges in the core: ``assembler`` 0x1000 to 0x10FF,
 ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_bank``, ``reg_ack``,
 ``reg_rdata``, ``reg_err``).
 
+Pillar encoder
+--------------
+
+The encoder walks a closed sweep's pillars in join order and turns each one
+into 32 grid bytes. A record prefetcher and a lookup stage read the pillar
+records, the counts, head 1's bitmap and the map words, the join stage
+applies the 32-point cap and issues the slot reads on port 3, and the
+returning points are summed per pillar and divided to give the centroid. The
+lane issue then sends five pillar-term operations and four operations per
+point to 32 channel lanes, and the requantizer turns each pillar's maxima into
+eight grid words for the scatter.
+
+Each lane holds one channel's folded factors in distributed RAM, indexed by
+the operation code, and has one multiplier and one accumulator.
+
+=========== ================ ==================================================
+Operation   Operand          Effect in the lane
+=========== ================ ==================================================
+D0 to D4    cx, cy, cz,      the term d without the bias, held after D4
+            px, py
+P0          x                d + W'x x
+P1, P2      y, z             adds W'y y and W'z z
+P3          r                adds W'r r, and the sum updates the maximum
+=========== ================ ==================================================
+
+The accumulator restarts through its flip-flops' synchronous reset after D4
+and after every P3, so the only mux in front of the adder picks d at P0. The
+stage controls are copied into every lane inside a block that synthesis
+keeps, because one shared control flip-flop would drive about 900
+accumulator bits spread across the array. The operand is copied once per
+four lanes for the same reason.
+
+The requantizer reads the lanes' maxima in place, four channels a cycle for
+eight cycles, adds the bias, multiplies by M in two registered halves and
+rounds. We use the identity
+floor((t + 2^(s-1)) / 2^s) = floor((floor(t / 2^(s-1)) + 1) / 2), so the
+shifter only moves t right by s - 1 into a ten-bit window and keeps a sticky
+flag for any bit above it. A negative t always gives 0, and a set flag
+saturates to 255 - ZP. For example, with t = 1,000 and s = 3, the window
+holds 250 and (250 + 1) >> 1 gives 125, which is 1,004 >> 3.
+
+Reading the maxima in place relies on pillar spacing. A pillar takes at
+least nine issue cycles (five term operations and four for its one point),
+so the next pillar's first maximum is written one cycle after the
+requantizer's eighth read. The lanes assert this spacing in simulation.
+
 Clock targets
 -------------
 

@@ -39,7 +39,7 @@ module encoder_lanes (
     reg        valid_s1, valid_s2, valid_s3;
     reg        point_end_s1, point_end_s2, point_end_s3;
     reg        term_end_s1;
-    reg        first_s1, first_s2, first_s3;
+    reg        first_s1, first_s2, first_s3, first_s4;
     reg        last_s1, last_s2, last_s3;
     reg        start_s1;
     reg signed [17:0] operand_s1 [0:7];
@@ -62,12 +62,19 @@ module encoder_lanes (
         first_s1 <= op_first;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
+        first_s4 <= first_s3;
         last_s1 <= op_last;
         last_s2 <= last_s1;
         last_s3 <= last_s2;
     end
 
-    wire pillar_end_s3 = valid_s3 & point_end_s3 & last_s3;
+    reg  pillar_end_s4;
+    reg  first_write_s4;
+
+    always @(posedge clk) begin
+        pillar_end_s4 <= ~rst & valid_s3 & point_end_s3 & last_s3;
+        first_write_s4 <= ~rst & valid_s3 & point_end_s3 & first_s3;
+    end
 
     // One operand copy per four lanes keeps the multiplier inputs local
     integer g;
@@ -120,6 +127,8 @@ module encoder_lanes (
             reg               take_term;
             reg               take_value;
             reg               take_max;
+            reg               take_update;
+            reg               greater;
 
             always @(posedge clk)
                 if (factor_write[c])
@@ -144,6 +153,7 @@ module encoder_lanes (
                 take_term <= valid_s1 & term_end_s1;
                 take_value <= valid_s1 & point_end_s1;
                 take_max <= valid_s2 & point_end_s2;
+                take_update <= take_max;
             end
 
             // Stage 3: accumulate, restarting after D4 and after every P3
@@ -160,10 +170,14 @@ module encoder_lanes (
                     value <= sum;
             end
 
-            // Stage 4: max reduce
-            always @(posedge clk)
-                if (take_max && (first_s3 || value >= running_max))
+            // Stages 4 and 5: max reduce, compare then update
+            // Points are at least four cycles apart, so the value is still held and
+            // the maximum is current by the next compare.
+            always @(posedge clk) begin
+                greater <= (value >= running_max);
+                if (take_update && (first_s4 || greater))
                     running_max <= value;
+            end
 
             assign lane_max[c] = running_max;
         end
@@ -180,7 +194,7 @@ module encoder_lanes (
         if (rst) begin
             requant_busy <= 1'b0;
             group <= 3'd0;
-        end else if (pillar_end_s3) begin
+        end else if (pillar_end_s4) begin
             requant_busy <= 1'b1;
             group <= 3'd0;
         end else if (requant_busy) begin
@@ -193,19 +207,19 @@ module encoder_lanes (
 `ifndef SYNTHESIS
     reg [3:0] since_pillar_end;
     always @(posedge clk) begin
-        if (rst || pillar_end_s3)
+        if (rst || pillar_end_s4)
             since_pillar_end <= 4'd0;
         else if (since_pillar_end != 4'd15)
             since_pillar_end <= since_pillar_end + 4'd1;
-        if (!rst && pillar_end_s3 && requant_busy)
+        if (!rst && pillar_end_s4 && requant_busy)
             $error("encoder_lanes: pillars closer than the requantizer allows");
-        if (!rst && valid_s3 && point_end_s3 && first_s3 && since_pillar_end < 4'd8)
+        if (!rst && first_write_s4 && since_pillar_end < 4'd8)
             $error("encoder_lanes: a maximum was overwritten before the requantizer read it");
     end
 `endif
 
     // Channel parameters, one table per position in the word
-    reg        valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6;
+    reg        valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6, valid_q7;
     reg [7:0]  limit;
 
     always @(posedge clk) begin
@@ -216,6 +230,7 @@ module encoder_lanes (
             valid_q4 <= 1'b0;
             valid_q5 <= 1'b0;
             valid_q6 <= 1'b0;
+            valid_q7 <= 1'b0;
         end else begin
             valid_q1 <= requant_busy;
             valid_q2 <= valid_q1;
@@ -223,6 +238,7 @@ module encoder_lanes (
             valid_q4 <= valid_q3;
             valid_q5 <= valid_q4;
             valid_q6 <= valid_q5;
+            valid_q7 <= valid_q6;
         end
         limit <= 8'd255 - zero_point;
     end
@@ -244,15 +260,17 @@ module encoder_lanes (
             reg signed [27:0] z_q1;
             reg signed [23:0] bias_q1;
             reg        [15:0] mult_q1, mult_q2;
-            reg        [5:0]  shift_q1, shift_q2, shift_q3;
-            reg        [2:0]  shift_q4;
+            reg        [5:0]  shift_q1, shift_q2, shift_q3, shift_q4;
+            reg        [2:0]  shift_q5;
             reg signed [27:0] z_q2;
-            reg signed [43:0] product_q3;
-            reg        [16:0] window_q4;
-            reg               negative_q4, negative_q5;
-            reg               over_q4, over_q5;
-            reg        [9:0]  rounded_q5;
-            reg        [7:0]  byte_q6;
+            reg        [32:0] low_q3;
+            reg signed [26:0] high_q3;
+            reg signed [43:0] product_q4;
+            reg        [16:0] window_q5;
+            reg               negative_q5, negative_q6;
+            reg               over_q5, over_q6;
+            reg        [9:0]  rounded_q6;
+            reg        [7:0]  byte_q7;
 
             // Stage 1: read the maximum and the channel's parameters
             always @(posedge clk) begin
@@ -269,13 +287,19 @@ module encoder_lanes (
                 shift_q2 <= shift_q1;
             end
 
-            // Stage 3: scale
+            // Stages 3 and 4: scale
+            // The two partial products are registered next to their multipliers, so that
+            // the sum of the halves does not share a cycle with the multiplier delay.
             always @(posedge clk) begin
-                product_q3 <= z_q2 * $signed({1'b0, mult_q2});
+                low_q3 <= {16'd0, z_q2[16:0]} * {17'd0, mult_q2};
+                high_q3 <= $signed(z_q2[27:17]) * $signed({1'b0, mult_q2});
                 shift_q3 <= shift_q2 - 6'd1;
+
+                product_q4 <= {high_q3, 17'd0} + {11'd0, low_q3};
+                shift_q4 <= shift_q3;
             end
 
-            // Stages 4 and 5: y = t >> (s - 1) kept as a ten-bit window with a
+            // Stages 5 and 6: y = t >> (s - 1) kept as a ten-bit window with a
             // sticky flag for anything above it, then (y + 1) >> 1 rounds half up.
             // A negative t always gives a result of zero or below.
             reg [42:0] coarse;
@@ -283,63 +307,63 @@ module encoder_lanes (
             reg        coarse_over, fine_over;
 
             always @(*) begin
-                coarse = product_q3[42:0];
+                coarse = product_q4[42:0];
                 coarse_over = 1'b0;
-                if (shift_q3[5])
+                if (shift_q4[5])
                     coarse = coarse >> 32;
                 coarse_over = |coarse[42:41];
                 coarse = {2'd0, coarse[40:0]};
-                if (shift_q3[4])
+                if (shift_q4[4])
                     coarse = coarse >> 16;
                 coarse_over = coarse_over | (|coarse[40:25]);
                 coarse = {18'd0, coarse[24:0]};
-                if (shift_q3[3])
+                if (shift_q4[3])
                     coarse = coarse >> 8;
                 coarse_over = coarse_over | (|coarse[24:17]);
 
-                fine = window_q4;
-                fine_over = over_q4;
-                if (shift_q4[2])
+                fine = window_q5;
+                fine_over = over_q5;
+                if (shift_q5[2])
                     fine = fine >> 4;
                 fine_over = fine_over | (|fine[16:13]);
                 fine = {4'd0, fine[12:0]};
-                if (shift_q4[1])
+                if (shift_q5[1])
                     fine = fine >> 2;
                 fine_over = fine_over | (|fine[12:11]);
                 fine = {6'd0, fine[10:0]};
-                if (shift_q4[0])
+                if (shift_q5[0])
                     fine = fine >> 1;
                 fine_over = fine_over | fine[10];
             end
 
             always @(posedge clk) begin
-                window_q4 <= coarse[16:0];
-                over_q4 <= coarse_over;
-                negative_q4 <= product_q3[43];
-                shift_q4 <= shift_q3[2:0];
+                window_q5 <= coarse[16:0];
+                over_q5 <= coarse_over;
+                negative_q5 <= product_q4[43];
+                shift_q5 <= shift_q4[2:0];
 
-                rounded_q5 <= {1'b0, fine[9:1]} + {9'd0, fine[0]};
-                over_q5 <= fine_over;
-                negative_q5 <= negative_q4;
+                rounded_q6 <= {1'b0, fine[9:1]} + {9'd0, fine[0]};
+                over_q6 <= fine_over;
+                negative_q6 <= negative_q5;
             end
 
-            // Stage 6: clamp
+            // Stage 7: clamp
             always @(posedge clk) begin
-                if (negative_q5)
-                    byte_q6 <= 8'd0;
-                else if (over_q5 || rounded_q5 > {2'd0, limit})
-                    byte_q6 <= limit;
+                if (negative_q6)
+                    byte_q7 <= 8'd0;
+                else if (over_q6 || rounded_q6 > {2'd0, limit})
+                    byte_q7 <= limit;
                 else
-                    byte_q6 <= rounded_q5[7:0];
+                    byte_q7 <= rounded_q6[7:0];
             end
 
-            assign result_word[8 * p +: 8] = byte_q6;
+            assign result_word[8 * p +: 8] = byte_q7;
         end
     endgenerate
 
-    assign result_valid = valid_q6;
+    assign result_valid = valid_q7;
     assign busy = valid_s1 | valid_s2 | valid_s3 | requant_busy |
-                  valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6;
+                  valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
 
 endmodule
 
