@@ -26,9 +26,9 @@ module encoder_divider #(
     reg [3:0]  step;
     reg [5:0]  divisor;
     reg [2:0]  negative;
-    reg [21:0] dividend [0:2];
+    reg [15:0] dividend [0:2];
     reg [5:0]  remainder [0:2];
-    reg [20:0] quotient [0:2];
+    reg [15:0] quotient [0:2];
 
     assign in_ready = ~busy & (~out_valid | out_ready);
 
@@ -44,30 +44,21 @@ module encoder_divider #(
         end
     endfunction
 
-    // Two restoring steps a cycle
-    function [7:0] divide_step;
+    // One restoring step a cycle
+    function [6:0] divide_step;
         input [5:0] remainder_in;
-        input [1:0] bits;
+        input       next_bit;
         input [5:0] count;
-        reg [6:0] partial;
-        reg [1:0] q;
-        integer i;
+        reg   [6:0] partial;
         begin
-            partial = {1'b0, remainder_in};
-            for (i = 1; i >= 0; i = i - 1) begin
-                partial = {partial[5:0], bits[i]};
-                if (partial >= {1'b0, count}) begin
-                    partial = partial - {1'b0, count};
-                    q[i] = 1'b1;
-                end else begin
-                    q[i] = 1'b0;
-                end
-            end
-            divide_step = {q, partial[5:0]};
+            partial = {remainder_in, next_bit};
+            if (partial >= {1'b0, count})
+                divide_step = {1'b1, partial[5:0] - count};
+            else
+                divide_step = {1'b0, partial[5:0]};
         end
     endfunction
 
-    // The mean of int16 values fits 16 bits, so the upper quotient bits are zero.
     function [15:0] signed_result;
         input        neg;
         input [15:0] q;
@@ -76,14 +67,20 @@ module encoder_divider #(
         end
     endfunction
 
-    reg [7:0] step_result [0:2];
-    integer n;
+    reg [20:0] start_magnitude [0:2];
+    reg [6:0]  step_result [0:2];
+    integer n, k;
 
     always @(*) begin
+        start_magnitude[0] = magnitude(in_sum_x, in_count);
+        start_magnitude[1] = magnitude(in_sum_y, in_count);
+        start_magnitude[2] = magnitude(in_sum_z, in_count);
         for (n = 0; n < 3; n = n + 1)
-            step_result[n] = divide_step(remainder[n], dividend[n][21:20], divisor);
+            step_result[n] = divide_step(remainder[n], dividend[n][15], divisor);
     end
 
+    // The mean of int16 values fits 16 bits, so the magnitude's top five bits are
+    // already below the count and the division starts at bit 15.
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
@@ -98,32 +95,39 @@ module encoder_divider #(
                 step <= 4'd0;
                 divisor <= in_count;
                 negative <= {in_sum_z[20], in_sum_y[20], in_sum_x[20]};
-                dividend[0] <= {1'b0, magnitude(in_sum_x, in_count)};
-                dividend[1] <= {1'b0, magnitude(in_sum_y, in_count)};
-                dividend[2] <= {1'b0, magnitude(in_sum_z, in_count)};
-                for (n = 0; n < 3; n = n + 1) begin
-                    remainder[n] <= 6'd0;
-                    quotient[n] <= 21'd0;
+                for (k = 0; k < 3; k = k + 1) begin
+                    remainder[k] <= {1'b0, start_magnitude[k][20:16]};
+                    dividend[k] <= start_magnitude[k][15:0];
                 end
                 out_count <= in_count;
                 out_tag <= in_tag;
             end else if (busy) begin
-                for (n = 0; n < 3; n = n + 1) begin
-                    remainder[n] <= step_result[n][5:0];
-                    quotient[n] <= {quotient[n][18:0], step_result[n][7:6]};
-                    dividend[n] <= {dividend[n][19:0], 2'd0};
+                for (k = 0; k < 3; k = k + 1) begin
+                    remainder[k] <= step_result[k][5:0];
+                    quotient[k] <= {quotient[k][14:0], step_result[k][6]};
+                    dividend[k] <= {dividend[k][14:0], 1'b0};
                 end
                 step <= step + 4'd1;
-                if (step == 4'd10) begin
+                if (step == 4'd15) begin
                     busy <= 1'b0;
                     out_valid <= 1'b1;
-                    out_x <= signed_result(negative[0], {quotient[0][13:0], step_result[0][7:6]});
-                    out_y <= signed_result(negative[1], {quotient[1][13:0], step_result[1][7:6]});
-                    out_z <= signed_result(negative[2], {quotient[2][13:0], step_result[2][7:6]});
+                    out_x <= signed_result(negative[0], {quotient[0][14:0], step_result[0][6]});
+                    out_y <= signed_result(negative[1], {quotient[1][14:0], step_result[1][6]});
+                    out_z <= signed_result(negative[2], {quotient[2][14:0], step_result[2][6]});
                 end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    integer check;
+    always @(posedge clk) begin
+        if (!rst && in_valid && in_ready)
+            for (check = 0; check < 3; check = check + 1)
+                if ({1'b0, start_magnitude[check][20:16]} >= in_count)
+                    $error("encoder_divider: mean outside 16 bits");
+    end
+`endif
 
 endmodule
 
