@@ -275,8 +275,10 @@ The accumulator restarts through its flip-flops' synchronous reset after D4
 and after every P3, so the only mux in front of the adder picks d at P0. The
 stage controls are copied into every lane inside a block that synthesis
 keeps, because one shared control flip-flop would drive about 900
-accumulator bits spread across the array. The operand is copied once per
-four lanes for the same reason.
+accumulator bits spread across the array. Each lane also keeps its own copy
+of the operand, and the product is registered twice, so that the multiplier
+delay never shares a cycle with a route between the multiplier row and the
+lane's adder.
 
 The requantizer reads the lanes' maxima in place, four channels a cycle for
 eight cycles, adds the bias, multiplies by M in two registered halves and

@@ -546,40 +546,35 @@ module encoder #(
     reg  [23:0] queued_addr;
     reg  [8:0]  queued_len;
     wire        request_slot_free = ~(p3_req_valid & queued_valid);
-    wire        writer_free = (write_words_left == 5'd0);
+    reg         writer_idle;
 
-    wire grant_scatter = request_slot_free & writer_free & scatter_request;
-    wire grant_clear_urgent = request_slot_free & writer_free & clear_request & clear_urgent & ~scatter_request;
-    wire any_write_first = grant_scatter | grant_clear_urgent;
-    wire grant_slot = request_slot_free & ~any_write_first & slot_request;
-    wire grant_map = request_slot_free & ~any_write_first & ~slot_request & map_request;
-    wire grant_record = request_slot_free & ~any_write_first & ~slot_request & ~map_request & record_request;
-    wire grant_clear = grant_clear_urgent |
-                       (request_slot_free & writer_free & ~scatter_request & ~slot_request &
-                        ~map_request & ~record_request & clear_request);
+    // Choices are made on the requests alone and qualified by the free request
+    // slot afterwards, which keeps the slot logic out of the address select.
+    wire pick_scatter = writer_idle & scatter_request;
+    wire pick_clear_urgent = writer_idle & clear_request & clear_urgent & ~scatter_request;
+    wire write_first = pick_scatter | pick_clear_urgent;
+    wire pick_slot = ~write_first & slot_request;
+    wire pick_map = ~write_first & ~slot_request & map_request;
+    wire pick_record = ~write_first & ~slot_request & ~map_request & record_request;
+    wire pick_clear = pick_clear_urgent |
+                      (writer_idle & ~scatter_request & ~slot_request & ~map_request &
+                       ~record_request & clear_request);
+
+    wire grant_scatter = request_slot_free & pick_scatter;
+    wire grant_slot = request_slot_free & pick_slot;
+    wire grant_map = request_slot_free & pick_map;
+    wire grant_record = request_slot_free & pick_record;
+    wire grant_clear = request_slot_free & pick_clear;
     wire grant_read = grant_slot | grant_map | grant_record;
     wire grant_any = grant_read | grant_scatter | grant_clear;
 
-    reg         grant_write;
-    reg  [23:0] grant_addr;
-    reg  [8:0]  grant_len;
-
-    always @(*) begin
-        grant_write = grant_scatter | grant_clear;
-        grant_len = 9'd1;
-        grant_addr = record_request_addr;
-        if (grant_scatter) begin
-            grant_addr = scatter_request_addr;
-            grant_len = 9'd8;
-        end else if (grant_clear) begin
-            grant_addr = clear_request_addr;
-        end else if (grant_slot) begin
-            grant_addr = slot_request_addr;
-            grant_len = {2'd0, slot_request_len};
-        end else if (grant_map) begin
-            grant_addr = map_request_addr;
-        end
-    end
+    wire        grant_write = pick_scatter | pick_clear;
+    wire [23:0] grant_addr = ({24{pick_scatter}} & scatter_request_addr) |
+                             ({24{pick_clear}} & clear_request_addr) |
+                             ({24{pick_slot}} & slot_request_addr) |
+                             ({24{pick_map}} & map_request_addr) |
+                             ({24{pick_record}} & record_request_addr);
+    wire [8:0]  grant_len = pick_scatter ? 9'd8 : pick_slot ? {2'd0, slot_request_len} : 9'd1;
 
     reg [9:0]  writes_open;
     wire       request_taken = p3_req_valid & p3_req_ready;
@@ -592,6 +587,7 @@ module encoder #(
             p3_req_len <= 9'd0;
             queued_valid <= 1'b0;
             write_words_left <= 5'd0;
+            writer_idle <= 1'b1;
             write_from_result <= 1'b0;
             writes_open <= 10'd0;
         end else begin
@@ -628,12 +624,16 @@ module encoder #(
 
             if (grant_scatter) begin
                 write_words_left <= 5'd8;
+                writer_idle <= 1'b0;
                 write_from_result <= 1'b1;
             end else if (grant_clear) begin
                 write_words_left <= 5'd1;
+                writer_idle <= 1'b0;
                 write_from_result <= 1'b0;
             end else if (p3_wdata_valid && p3_wdata_ready) begin
                 write_words_left <= write_words_left - 5'd1;
+                if (write_words_left == 5'd1)
+                    writer_idle <= 1'b1;
             end
 
             // Open writes are bounded by the port's request queue, far below 1,024
@@ -643,7 +643,7 @@ module encoder #(
 
     wire        result_head_valid;
     wire [31:0] result_head;
-    assign p3_wdata_valid = ~writer_free & (~write_from_result | result_head_valid);
+    assign p3_wdata_valid = ~writer_idle & (~write_from_result | result_head_valid);
     assign p3_wdata = write_from_result ? result_head : 32'd0;
     wire result_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
 
@@ -1362,7 +1362,7 @@ module encoder #(
     end
 
     assign walk_done = walking & lookup_finished & join_idle &
-                       (pillars_scattered == pillars_encoded) & writer_free &
+                       (pillars_scattered == pillars_encoded) & writer_idle &
                        (clear_level == 8'd0) & ~clear_push & ~p3_req_valid & ~queued_valid &
                        (writes_open == 10'd0);
 

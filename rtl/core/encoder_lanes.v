@@ -36,52 +36,51 @@ module encoder_lanes (
     localparam OP_D4 = 4'd8;
 
     // Operation pipeline tags
-    reg        valid_s1, valid_s2, valid_s3;
-    reg        point_end_s1, point_end_s2, point_end_s3;
-    reg        term_end_s1;
-    reg        first_s1, first_s2, first_s3, first_s4;
-    reg        last_s1, last_s2, last_s3;
-    reg        start_s1;
-    reg signed [17:0] operand_s1 [0:7];
+    reg        valid_s1, valid_s2, valid_s3, valid_s4;
+    reg        point_end_s1, point_end_s2, point_end_s3, point_end_s4;
+    reg        term_end_s1, term_end_s2;
+    reg        start_s1, start_s2;
+    reg        first_s1, first_s2, first_s3, first_s4, first_s5;
+    reg        last_s1, last_s2, last_s3, last_s4;
 
     always @(posedge clk) begin
         if (rst) begin
             valid_s1 <= 1'b0;
             valid_s2 <= 1'b0;
             valid_s3 <= 1'b0;
+            valid_s4 <= 1'b0;
         end else begin
             valid_s1 <= op_valid;
             valid_s2 <= valid_s1;
             valid_s3 <= valid_s2;
+            valid_s4 <= valid_s3;
         end
         point_end_s1 <= op_valid & (op_code == OP_P3);
         point_end_s2 <= point_end_s1;
         point_end_s3 <= point_end_s2;
+        point_end_s4 <= point_end_s3;
         term_end_s1 <= op_valid & (op_code == OP_D4);
+        term_end_s2 <= term_end_s1;
         start_s1 <= op_valid & (op_code == OP_P0);
+        start_s2 <= start_s1;
         first_s1 <= op_first;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
         first_s4 <= first_s3;
+        first_s5 <= first_s4;
         last_s1 <= op_last;
         last_s2 <= last_s1;
         last_s3 <= last_s2;
+        last_s4 <= last_s3;
     end
 
-    reg  pillar_end_s4;
-    reg  first_write_s4;
+    reg  pillar_end_s5;
+    reg  first_write_s5;
 
     always @(posedge clk) begin
-        pillar_end_s4 <= ~rst & valid_s3 & point_end_s3 & last_s3;
-        first_write_s4 <= ~rst & valid_s3 & point_end_s3 & first_s3;
+        pillar_end_s5 <= ~rst & valid_s4 & point_end_s4 & last_s4;
+        first_write_s5 <= ~rst & valid_s4 & point_end_s4 & first_s4;
     end
-
-    // One operand copy per four lanes keeps the multiplier inputs local
-    integer g;
-    (* keep *)
-    always @(posedge clk)
-        for (g = 0; g < 8; g = g + 1)
-            operand_s1[g] <= op_operand;
 
     // Table writes, registered once before they fan out across the array
     reg [31:0] factor_write;
@@ -121,6 +120,8 @@ module encoder_lanes (
             reg signed [27:0] value;
             reg signed [27:0] running_max;
 
+            reg signed [17:0] operand;
+            reg signed [27:0] product_raw;
             reg               take_sum;
             reg               from_term;
             reg               group_end;
@@ -138,25 +139,30 @@ module encoder_lanes (
             always @(posedge clk)
                 multiplicand <= factor[op_code];
 
-            // Stage 2: product
-            always @(posedge clk)
-                product <= multiplicand * operand_s1[c / 4];
+            // Stages 2 and 3: product, registered twice
+            // Both multiplier ports and its output get a register of their own, so that
+            // the multiplier delay never shares a cycle with a route across the array.
+            always @(posedge clk) begin
+                product_raw <= multiplicand * operand;
+                product <= product_raw;
+            end
 
-            // Each lane keeps its own copy of the stage controls, so that no single
-            // flip-flop fans out to every accumulator bit of the array. The keep
-            // stops synthesis from merging the copies back into one.
+            // Each lane keeps its own copy of the operand and the stage controls, so
+            // that no single flip-flop fans out across the array. The keep stops
+            // synthesis from merging the copies back into one.
             (* keep *)
             always @(posedge clk) begin
-                take_sum <= valid_s1;
-                from_term <= start_s1;
-                group_end <= rst | point_end_s1 | term_end_s1;
-                take_term <= valid_s1 & term_end_s1;
-                take_value <= valid_s1 & point_end_s1;
-                take_max <= valid_s2 & point_end_s2;
+                operand <= op_operand;
+                take_sum <= valid_s2;
+                from_term <= start_s2;
+                group_end <= rst | point_end_s2 | term_end_s2;
+                take_term <= valid_s2 & term_end_s2;
+                take_value <= valid_s2 & point_end_s2;
+                take_max <= valid_s3 & point_end_s3;
                 take_update <= take_max;
             end
 
-            // Stage 3: accumulate, restarting after D4 and after every P3
+            // Stage 4: accumulate, restarting after D4 and after every P3
             wire signed [27:0] sum = (from_term ? term : accumulator) + product;
 
             always @(posedge clk) begin
@@ -170,12 +176,12 @@ module encoder_lanes (
                     value <= sum;
             end
 
-            // Stages 4 and 5: max reduce, compare then update
+            // Stages 5 and 6: max reduce, compare then update
             // Points are at least four cycles apart, so the value is still held and
             // the maximum is current by the next compare.
             always @(posedge clk) begin
                 greater <= (value >= running_max);
-                if (take_update && (first_s4 || greater))
+                if (take_update && (first_s5 || greater))
                     running_max <= value;
             end
 
@@ -194,7 +200,7 @@ module encoder_lanes (
         if (rst) begin
             requant_busy <= 1'b0;
             group <= 3'd0;
-        end else if (pillar_end_s4) begin
+        end else if (pillar_end_s5) begin
             requant_busy <= 1'b1;
             group <= 3'd0;
         end else if (requant_busy) begin
@@ -207,23 +213,24 @@ module encoder_lanes (
 `ifndef SYNTHESIS
     reg [3:0] since_pillar_end;
     always @(posedge clk) begin
-        if (rst || pillar_end_s4)
+        if (rst || pillar_end_s5)
             since_pillar_end <= 4'd0;
         else if (since_pillar_end != 4'd15)
             since_pillar_end <= since_pillar_end + 4'd1;
-        if (!rst && pillar_end_s4 && requant_busy)
+        if (!rst && pillar_end_s5 && requant_busy)
             $error("encoder_lanes: pillars closer than the requantizer allows");
-        if (!rst && first_write_s4 && since_pillar_end < 4'd8)
+        if (!rst && first_write_s5 && since_pillar_end < 4'd8)
             $error("encoder_lanes: a maximum was overwritten before the requantizer read it");
     end
 `endif
 
     // Channel parameters, one table per position in the word
-    reg        valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6, valid_q7;
+    reg        valid_q0, valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6, valid_q7;
     reg [7:0]  limit;
 
     always @(posedge clk) begin
         if (rst) begin
+            valid_q0 <= 1'b0;
             valid_q1 <= 1'b0;
             valid_q2 <= 1'b0;
             valid_q3 <= 1'b0;
@@ -232,7 +239,8 @@ module encoder_lanes (
             valid_q6 <= 1'b0;
             valid_q7 <= 1'b0;
         end else begin
-            valid_q1 <= requant_busy;
+            valid_q0 <= requant_busy;
+            valid_q1 <= valid_q0;
             valid_q2 <= valid_q1;
             valid_q3 <= valid_q2;
             valid_q4 <= valid_q3;
@@ -257,6 +265,10 @@ module encoder_lanes (
                     shift_table[param_row] <= param_shift;
                 end
 
+            reg        [2:0]  read_group;
+            reg        [2:0]  row_q0;
+            reg               upper_q0;
+            reg signed [27:0] lower_half_q0, upper_half_q0;
             reg signed [27:0] z_q1;
             reg signed [23:0] bias_q1;
             reg        [15:0] mult_q1, mult_q2;
@@ -272,12 +284,28 @@ module encoder_lanes (
             reg        [9:0]  rounded_q6;
             reg        [7:0]  byte_q7;
 
-            // Stage 1: read the maximum and the channel's parameters
+            // Each position counts the groups itself, and the eight-way read of the
+            // maxima is split over two cycles, because the lanes are spread across
+            // the array.
+            (* keep *)
             always @(posedge clk) begin
-                z_q1 <= lane_max[{group, p[1:0]}];
-                bias_q1 <= bias_table[group];
-                mult_q1 <= mult_table[group];
-                shift_q1 <= shift_table[group];
+                if (rst || pillar_end_s5)
+                    read_group <= 3'd0;
+                else if (requant_busy)
+                    read_group <= read_group + 3'd1;
+            end
+
+            // Stages 0 and 1: read the maximum and the channel's parameters
+            always @(posedge clk) begin
+                lower_half_q0 <= lane_max[{1'b0, read_group[1:0], p[1:0]}];
+                upper_half_q0 <= lane_max[{1'b1, read_group[1:0], p[1:0]}];
+                upper_q0 <= read_group[2];
+                row_q0 <= read_group;
+
+                z_q1 <= upper_q0 ? upper_half_q0 : lower_half_q0;
+                bias_q1 <= bias_table[row_q0];
+                mult_q1 <= mult_table[row_q0];
+                shift_q1 <= shift_table[row_q0];
             end
 
             // Stage 2: bias
@@ -362,8 +390,8 @@ module encoder_lanes (
     endgenerate
 
     assign result_valid = valid_q7;
-    assign busy = valid_s1 | valid_s2 | valid_s3 | requant_busy |
-                  valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
+    assign busy = valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
+                  valid_q0 | valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
 
 endmodule
 
