@@ -825,7 +825,8 @@ module encoder #(
     // Room flags are registered and keep one spare entry, because each may be a cycle late.
     reg         record_room;
     reg [14:0]  records_left;
-    assign record_request = walking & record_room & (records_left != 15'd0);
+    reg         records_pending;
+    assign record_request = walking & record_room & records_pending;
     assign record_request_addr = RECORD_BASE + {9'd0, fetch_phase, fetch_set, 13'd0} +
                                  {11'd0, fetch_id[12:0]};
 
@@ -837,6 +838,7 @@ module encoder #(
             records_reserved <= 5'd0;
             record_room <= 1'b0;
             records_left <= 15'd0;
+            records_pending <= 1'b0;
         end else begin
             record_room <= (records_reserved < RECORD_CREDITS - 1);
             if (walk_start) begin
@@ -844,11 +846,13 @@ module encoder #(
                 fetch_phase <= (pillars0 == 14'd0);
                 fetch_id <= 14'd0;
                 records_left <= {1'b0, pillars0} + {1'b0, pillars1};
+                records_pending <= (pillars0 != 14'd0) || (pillars1 != 14'd0);
             end else if (walk_done) begin
                 walking <= 1'b0;
             end
             if (grant_record) begin
                 records_left <= records_left - 15'd1;
+                records_pending <= (records_left != 15'd1);
                 if (!fetch_phase && fetch_id == pillars0 - 14'd1) begin
                     fetch_phase <= 1'b1;
                     fetch_id <= 14'd0;
@@ -880,7 +884,8 @@ module encoder #(
     reg [8:0]  lookup_col;
     reg [17:0] lookup_cell;
     reg [5:0]  lookup_count;
-    reg        lookup_head1_there;
+    reg        need_map;
+    reg        clear_other;
     reg        lookup_joined;
     reg [13:0] joins_pushed;
     reg        join_push;
@@ -923,8 +928,6 @@ module encoder #(
     assign bm1_rd_set = set1;
     assign bm1_rd_addr = scan_active ? scan_index : lookup_cell[17:5];
 
-    wire need_map = ~lookup_phase & present1 & ~short_sweep & lookup_head1_there;
-    wire clear_other = ~lookup_phase & present1 & lookup_head1_there;
     reg  lookup_room;
     reg  map_room;
     assign map_request = (lookup_state == L_MAP) & need_map & lookup_room & map_room;
@@ -978,7 +981,9 @@ module encoder #(
                     L_WAIT: lookup_state <= L_DATA;
                     L_DATA: begin
                         lookup_count <= lookup_phase ? cnt1_rd_data : cnt0_rd_data;
-                        lookup_head1_there <= bm1_rd_data[lookup_cell[4:0]];
+                        need_map <= ~lookup_phase & present1 & ~short_sweep &
+                                    bm1_rd_data[lookup_cell[4:0]];
+                        clear_other <= ~lookup_phase & present1 & bm1_rd_data[lookup_cell[4:0]];
                         lookup_joined <= joined_out;
                         lookup_state <= L_MAP;
                     end
