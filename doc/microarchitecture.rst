@@ -294,6 +294,70 @@ least nine issue cycles (five term operations and four for its one point),
 so the next pillar's first maximum is written one cycle after the
 requantizer's eighth read. The lanes assert this spacing in simulation.
 
+The centroid divider takes one restoring step a cycle for the three
+coordinates at once. The mean of int16 values fits 16 bits, so the top five
+bits of the dividend are already below the count and a pillar takes 17
+cycles. That is slower than the lanes only for pillars of three points or
+fewer, and the sums and centroid queues (16 pillars each) absorb it. The timed
+unit case of 160,000 points in 8,192 pillars takes 691,883 cycles against
+840,000 (12 ms at 70 MHz).
+
+Port 3 serves, in order of priority, scatter writes, urgent map clears, slot
+reads, map reads, record reads and other map clears. The choice is made on
+the requests alone, and the free request slot only qualifies the grant, so
+the address select does not wait for it.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The figures below come from Yosys ``synth_ecp5 -nowidelut -noflatten`` of the
+four encoder files and from ``flow/ooc.py encoder --clock clk=93`` (seed 1),
+before this rework (at 9605122) and after it. A CCU2C holds two LUT4, which
+is why nextpnr's LUT count is well above the LUT4 column.
+
+=================== ========= ========= ========= ========= ========= =========
+Module              LUT4      LUT4      CCU2C     CCU2C     FF        FF
+                    before    after     before    after     before    after
+=================== ========= ========= ========= ========= ========= =========
+encoder (control)   2,784     2,283     483       464       1,786     1,794
+encoder_lanes       4,372     2,321     1,144     1,060     6,838     8,045
+encoder_divider     326       311       75        66        208       193
+encoder_fifo (10)   431       431       112       112       727       727
+Total               7,913     5,346     1,814     1,702     9,559     10,759
+=================== ========= ========= ========= ========= ========= =========
+
+================================ ============ ============
+Out of context, seed 1           Before       After
+================================ ============ ============
+Fmax (target 93 MHz)             80.7 MHz     92.4 MHz
+LUT (TRELLIS_COMB)               13,856       11,276
+FF                               9,527        10,728
+DP16KD                           5            5
+MULT18X18D                       40           40
+================================ ============ ============
+
+The lanes shrink because the bias and the rounding shift moved to the four
+requantizer channels, the three-way accumulator input became a two-way one,
+and the lanes no longer hold a copy of every maximum. The flip-flops grow
+because the lanes copy their operand and controls and register the product
+twice.
+
+The unit does not hold 93 MHz reliably yet. The step before the last one
+reached 93.3 MHz, with the weight table's block-RAM read (5.05 ns clock to
+out) into the register read mux as its critical path and 35 ps to spare.
+Registering that read moved the critical path to port 3's choice, which
+feeds the request registers' enable through about eight levels, and seed 1
+then placed it at 92.4 MHz. The intermediate runs reached between 73.3 and
+93.3 MHz, each limited by a different long route (a multiplier placed far
+from its adder, the requantizer's read across the lanes, the port 3 choice),
+so the remaining paths are short of margin rather than of logic levels alone.
+
+The block RAMs are the weight table, the head 1 joined marks and the point
+and result FIFOs. The weight table's read is registered in the fabric before
+any logic. The other three were never on the unit's critical path in these
+runs and still feed logic straight from the block RAM. The result FIFO drives
+port 3's write data, which is not timed out of context.
+
 Clock targets
 -------------
 

@@ -172,10 +172,20 @@ module encoder #(
         shift_read_data <= shift_mem[param_read_addr];
     end
 
-    // Register answers: writes in one cycle, reads in two
-    reg       read_pending;
-    reg [2:0] read_field;
-    reg [7:0] read_zp;
+    // The weight table's block RAM has no output register in this flow, so its
+    // data is registered once before any logic sees it.
+    reg [7:0] weight_out;
+
+    always @(posedge clk)
+        weight_out <= weight_read_data;
+
+    // Register answers: writes in one cycle, reads in three
+    reg        read_pending;
+    reg        read_answer;
+    reg        read_is_weight;
+    reg [2:0]  read_field;
+    reg [7:0]  read_zp;
+    reg [31:0] read_value;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -183,10 +193,12 @@ module encoder #(
             reg_err <= 1'b0;
             reg_rdata <= 32'd0;
             read_pending <= 1'b0;
+            read_answer <= 1'b0;
         end else begin
             reg_ack <= 1'b0;
             reg_err <= 1'b0;
             read_pending <= 1'b0;
+            read_answer <= read_pending;
             if (reg_stb && (reg_we || !reg_legal)) begin
                 reg_ack <= 1'b1;
                 reg_err <= ~reg_legal;
@@ -196,15 +208,19 @@ module encoder #(
                 read_field <= {reg_in_zp, reg_in_shift | reg_in_mult, reg_in_bias | reg_in_mult};
                 read_zp <= zero_point[reg_bank];
             end
+            // The parameter tables' read data changes after one cycle, so it is held here
             if (read_pending) begin
-                reg_ack <= 1'b1;
+                read_is_weight <= (read_field == 3'b000);
                 case (read_field)
-                    3'b000: reg_rdata <= {{24{weight_read_data[7]}}, weight_read_data};
-                    3'b001: reg_rdata <= {{8{bias_read_data[23]}}, bias_read_data};
-                    3'b011: reg_rdata <= {16'd0, mult_read_data};
-                    3'b010: reg_rdata <= {26'd0, shift_read_data};
-                    default: reg_rdata <= {24'd0, read_zp};
+                    3'b001: read_value <= {{8{bias_read_data[23]}}, bias_read_data};
+                    3'b011: read_value <= {16'd0, mult_read_data};
+                    3'b010: read_value <= {26'd0, shift_read_data};
+                    default: read_value <= {24'd0, read_zp};
                 endcase
+            end
+            if (read_answer) begin
+                reg_ack <= 1'b1;
+                reg_rdata <= read_is_weight ? {{24{weight_out[7]}}, weight_out} : read_value;
             end
         end
     end
@@ -377,6 +393,9 @@ module encoder #(
     reg        weight_issued, param_issued;
     reg [4:0]  weight_issued_channel, param_load_channel;
     reg [3:0]  weight_issued_k;
+    reg        weight_taken;
+    reg [4:0]  weight_taken_channel;
+    reg [3:0]  weight_taken_k;
     reg [4:0]  setup_channel;
     reg [3:0]  setup_k;
     reg [7:0]  sweep_zero_point;
@@ -397,8 +416,10 @@ module encoder #(
     endfunction
 
     always @(posedge clk) begin
-        if (weight_issued)
-            raw_weight[weight_issued_k] <= weight_read_data;
+        weight_taken_k <= weight_issued_k;
+        weight_taken_channel <= weight_issued_channel;
+        if (weight_taken)
+            raw_weight[weight_taken_k] <= weight_out;
         factors_load <= factors_ready;
         if (rst) begin
             factor_busy <= 1'b0;
@@ -412,8 +433,8 @@ module encoder #(
             if (factor_step == 4'd8)
                 factor_busy <= 1'b0;
         end
-        if (weight_issued && weight_issued_k == 4'd8)
-            factors_channel <= weight_issued_channel;
+        if (weight_taken && weight_taken_k == 4'd8)
+            factors_channel <= weight_taken_channel;
         if (factors_ready) begin
             factors <= {
                 -widen(raw_weight[8]), -widen(raw_weight[7]), -widen(raw_weight[6]),
@@ -429,12 +450,14 @@ module encoder #(
             setup_active <= 1'b0;
             setup_done <= 1'b0;
             weight_issued <= 1'b0;
+            weight_taken <= 1'b0;
             param_issued <= 1'b0;
             factors_ready <= 1'b0;
         end else begin
             weight_issued <= 1'b0;
+            weight_taken <= weight_issued;
             param_issued <= 1'b0;
-            factors_ready <= weight_issued & (weight_issued_k == 4'd8);
+            factors_ready <= weight_taken & (weight_taken_k == 4'd8);
             if (main_state == M_GRID && grid_ready && !grid_take) begin
                 setup_active <= 1'b1;
                 setup_done <= 1'b0;
@@ -463,7 +486,8 @@ module encoder #(
                     setup_param_index <= setup_param_index + 6'd1;
                 end
                 if (setup_weight_index == 9'd288 && setup_param_index == 6'd32 &&
-                    !weight_issued && !factors_ready && !factors_load && !factor_busy) begin
+                    !weight_issued && !weight_taken && !factors_ready && !factors_load &&
+                    !factor_busy) begin
                     setup_active <= 1'b0;
                     setup_done <= 1'b1;
                 end
