@@ -347,7 +347,7 @@ reached 93.3 MHz, with the weight table's block-RAM read (5.05 ns clock to
 out) into the register read mux as its critical path and 35 ps to spare.
 Registering that read moved the critical path to port 3's choice, which
 feeds the request registers' enable through about eight levels, and seed 1
-then placed it at 92.4 MHz. The intermediate runs reached between 73.3 and
+then placed it at 92.4 MHz. Seed 2 of the same netlist reached 99.7 MHz. The intermediate runs reached between 73.3 and
 93.3 MHz, each limited by a different long route (a multiplier placed far
 from its adder, the requantizer's read across the lanes, the port 3 choice),
 so the remaining paths are short of margin rather than of logic levels alone.
