@@ -34,7 +34,7 @@ def requant_edge_params(rng):
     limit = 255 - zp
     # (target y, rounding offset) pairs: y is the shifted value before the zero point
     targets = [-1, 0, 1, limit - 1, limit, limit + 1, -zp - 1, -zp, 300, -300,
-               2, limit // 2, 255, 256, -255, -256]
+               2, limit // 2, 255, 256, -255, -256, 600, 1000]
     for c in range(32):
         s = rng.randint(1, 24)
         m = rng.randint(1024, 65535)
