@@ -172,10 +172,20 @@ module encoder #(
         shift_read_data <= shift_mem[param_read_addr];
     end
 
-    // Register answers: writes in one cycle, reads in two
-    reg       read_pending;
-    reg [2:0] read_field;
-    reg [7:0] read_zp;
+    // The weight table's block RAM has no output register in this flow, so its
+    // data is registered once before any logic sees it.
+    reg [7:0] weight_out;
+
+    always @(posedge clk)
+        weight_out <= weight_read_data;
+
+    // Register answers: writes in one cycle, reads in three
+    reg        read_pending;
+    reg        read_answer;
+    reg        read_is_weight;
+    reg [2:0]  read_field;
+    reg [7:0]  read_zp;
+    reg [31:0] read_value;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -183,10 +193,12 @@ module encoder #(
             reg_err <= 1'b0;
             reg_rdata <= 32'd0;
             read_pending <= 1'b0;
+            read_answer <= 1'b0;
         end else begin
             reg_ack <= 1'b0;
             reg_err <= 1'b0;
             read_pending <= 1'b0;
+            read_answer <= read_pending;
             if (reg_stb && (reg_we || !reg_legal)) begin
                 reg_ack <= 1'b1;
                 reg_err <= ~reg_legal;
@@ -196,15 +208,19 @@ module encoder #(
                 read_field <= {reg_in_zp, reg_in_shift | reg_in_mult, reg_in_bias | reg_in_mult};
                 read_zp <= zero_point[reg_bank];
             end
+            // The parameter tables' read data changes after one cycle, so it is held here
             if (read_pending) begin
-                reg_ack <= 1'b1;
+                read_is_weight <= (read_field == 3'b000);
                 case (read_field)
-                    3'b000: reg_rdata <= {{24{weight_read_data[7]}}, weight_read_data};
-                    3'b001: reg_rdata <= {{8{bias_read_data[23]}}, bias_read_data};
-                    3'b011: reg_rdata <= {16'd0, mult_read_data};
-                    3'b010: reg_rdata <= {26'd0, shift_read_data};
-                    default: reg_rdata <= {24'd0, read_zp};
+                    3'b001: read_value <= {{8{bias_read_data[23]}}, bias_read_data};
+                    3'b011: read_value <= {16'd0, mult_read_data};
+                    3'b010: read_value <= {26'd0, shift_read_data};
+                    default: read_value <= {24'd0, read_zp};
                 endcase
+            end
+            if (read_answer) begin
+                reg_ack <= 1'b1;
+                reg_rdata <= read_is_weight ? {{24{weight_out[7]}}, weight_out} : read_value;
             end
         end
     end
@@ -262,11 +278,6 @@ module encoder #(
             walk_start <= 1'b0;
             sweep_bank <= 1'b0;
             grid_index <= 1'b0;
-            sweep <= 256'd0;
-            done0 <= 128'd0;
-            done1 <= 128'd0;
-            drop0 <= 64'd0;
-            drop1 <= 64'd0;
         end else begin
             grid_take <= 1'b0;
             release0 <= 1'b0;
@@ -282,33 +293,17 @@ module encoder #(
                     have_done0 <= 1'b0;
                     have_done1 <= 1'b0;
                     if (sweep_valid) begin
-                        sweep <= sweep_data;
                         sweep_bank <= sweep_data[16];
                         main_state <= M_DONE;
                     end
                 end
                 M_DONE: begin
-                    if (done0_valid && done0_ready) begin
-                        done0 <= done0_data;
-                        drop0 <= done0_drop;
+                    if (done0_valid && done0_ready)
                         have_done0 <= 1'b1;
-                    end
-                    if (done1_valid && done1_ready) begin
-                        done1 <= done1_data;
-                        drop1 <= done1_drop;
+                    if (done1_valid && done1_ready)
                         have_done1 <= 1'b1;
-                    end
-                    if ((have_done0 || !present0) && (have_done1 || !present1)) begin
-                        if (!present0) begin
-                            done0 <= 128'd0;
-                            drop0 <= 64'd0;
-                        end
-                        if (!present1) begin
-                            done1 <= 128'd0;
-                            drop1 <= 64'd0;
-                        end
+                    if ((have_done0 || !present0) && (have_done1 || !present1))
                         main_state <= M_GRID;
-                    end
                 end
                 M_GRID: begin
                     if (grid_ready && !grid_take) begin
@@ -340,6 +335,57 @@ module encoder #(
         end
     end
 
+    // Sweep and done records
+    // An absent head's record is cleared when the sweep is taken, so that the
+    // header sums need no gating. Clears come before loads to fit the flip-flops'
+    // own reset and enable.
+    wire take_sweep = (main_state == M_IDLE) & sweep_valid;
+
+    localparam [255:0] HEAD0_FIELDS = (256'hffff << 30) | (256'hffffffff << 62) |
+                                      (256'hffff << 126) | (256'hffff << 158);
+    localparam [255:0] HEAD1_FIELDS = (256'hffff << 46) | (256'hffffffff << 94) |
+                                      (256'hffff << 142) | (256'hffff << 174);
+    localparam [255:0] COMMON_FIELDS = ~(HEAD0_FIELDS | HEAD1_FIELDS);
+
+    // A head's own header fields are zeroed through the flip-flops' reset when it is absent
+    integer bit_index;
+    always @(posedge clk) begin
+        for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
+            if (COMMON_FIELDS[bit_index]) begin
+                if (rst)
+                    sweep[bit_index] <= 1'b0;
+                else if (take_sweep)
+                    sweep[bit_index] <= sweep_data[bit_index];
+            end else if (HEAD0_FIELDS[bit_index]) begin
+                if (rst || (take_sweep && !sweep_data[25]))
+                    sweep[bit_index] <= 1'b0;
+                else if (take_sweep)
+                    sweep[bit_index] <= sweep_data[bit_index];
+            end else begin
+                if (rst || (take_sweep && !sweep_data[26]))
+                    sweep[bit_index] <= 1'b0;
+                else if (take_sweep)
+                    sweep[bit_index] <= sweep_data[bit_index];
+            end
+        end
+
+        if (rst || take_sweep) begin
+            done0 <= 128'd0;
+            drop0 <= 64'd0;
+        end else if (done0_valid && done0_ready) begin
+            done0 <= done0_data;
+            drop0 <= done0_drop;
+        end
+
+        if (rst || take_sweep) begin
+            done1 <= 128'd0;
+            drop1 <= 64'd0;
+        end else if (done1_valid && done1_ready) begin
+            done1 <= done1_data;
+            drop1 <= done1_drop;
+        end
+    end
+
     //------------------------------------------------------------------
     // Setup: lane weights and the occupied-cell count
     //------------------------------------------------------------------
@@ -347,6 +393,9 @@ module encoder #(
     reg        weight_issued, param_issued;
     reg [4:0]  weight_issued_channel, param_load_channel;
     reg [3:0]  weight_issued_k;
+    reg        weight_taken;
+    reg [4:0]  weight_taken_channel;
+    reg [3:0]  weight_taken_k;
     reg [4:0]  setup_channel;
     reg [3:0]  setup_k;
     reg [7:0]  sweep_zero_point;
@@ -367,8 +416,10 @@ module encoder #(
     endfunction
 
     always @(posedge clk) begin
-        if (weight_issued)
-            raw_weight[weight_issued_k] <= weight_read_data;
+        weight_taken_k <= weight_issued_k;
+        weight_taken_channel <= weight_issued_channel;
+        if (weight_taken)
+            raw_weight[weight_taken_k] <= weight_out;
         factors_load <= factors_ready;
         if (rst) begin
             factor_busy <= 1'b0;
@@ -382,8 +433,8 @@ module encoder #(
             if (factor_step == 4'd8)
                 factor_busy <= 1'b0;
         end
-        if (weight_issued && weight_issued_k == 4'd8)
-            factors_channel <= weight_issued_channel;
+        if (weight_taken && weight_taken_k == 4'd8)
+            factors_channel <= weight_taken_channel;
         if (factors_ready) begin
             factors <= {
                 -widen(raw_weight[8]), -widen(raw_weight[7]), -widen(raw_weight[6]),
@@ -399,12 +450,14 @@ module encoder #(
             setup_active <= 1'b0;
             setup_done <= 1'b0;
             weight_issued <= 1'b0;
+            weight_taken <= 1'b0;
             param_issued <= 1'b0;
             factors_ready <= 1'b0;
         end else begin
             weight_issued <= 1'b0;
+            weight_taken <= weight_issued;
             param_issued <= 1'b0;
-            factors_ready <= weight_issued & (weight_issued_k == 4'd8);
+            factors_ready <= weight_taken & (weight_taken_k == 4'd8);
             if (main_state == M_GRID && grid_ready && !grid_take) begin
                 setup_active <= 1'b1;
                 setup_done <= 1'b0;
@@ -433,7 +486,8 @@ module encoder #(
                     setup_param_index <= setup_param_index + 6'd1;
                 end
                 if (setup_weight_index == 9'd288 && setup_param_index == 6'd32 &&
-                    !weight_issued && !factors_ready && !factors_load && !factor_busy) begin
+                    !weight_issued && !weight_taken && !factors_ready && !factors_load &&
+                    !factor_busy) begin
                     setup_active <= 1'b0;
                     setup_done <= 1'b1;
                 end
@@ -516,42 +570,37 @@ module encoder #(
     reg  [23:0] queued_addr;
     reg  [8:0]  queued_len;
     wire        request_slot_free = ~(p3_req_valid & queued_valid);
-    wire        writer_free = (write_words_left == 5'd0);
+    reg         writer_idle;
 
-    wire grant_scatter = request_slot_free & writer_free & scatter_request;
-    wire grant_clear_urgent = request_slot_free & writer_free & clear_request & clear_urgent & ~scatter_request;
-    wire any_write_first = grant_scatter | grant_clear_urgent;
-    wire grant_slot = request_slot_free & ~any_write_first & slot_request;
-    wire grant_map = request_slot_free & ~any_write_first & ~slot_request & map_request;
-    wire grant_record = request_slot_free & ~any_write_first & ~slot_request & ~map_request & record_request;
-    wire grant_clear = grant_clear_urgent |
-                       (request_slot_free & writer_free & ~scatter_request & ~slot_request &
-                        ~map_request & ~record_request & clear_request);
+    // Choices are made on the requests alone and qualified by the free request
+    // slot afterwards, which keeps the slot logic out of the address select.
+    wire pick_scatter = writer_idle & scatter_request;
+    wire pick_clear_urgent = writer_idle & clear_request & clear_urgent & ~scatter_request;
+    wire write_first = pick_scatter | pick_clear_urgent;
+    wire pick_slot = ~write_first & slot_request;
+    wire pick_map = ~write_first & ~slot_request & map_request;
+    wire pick_record = ~write_first & ~slot_request & ~map_request & record_request;
+    wire pick_clear = pick_clear_urgent |
+                      (writer_idle & ~scatter_request & ~slot_request & ~map_request &
+                       ~record_request & clear_request);
+
+    wire grant_scatter = request_slot_free & pick_scatter;
+    wire grant_slot = request_slot_free & pick_slot;
+    wire grant_map = request_slot_free & pick_map;
+    wire grant_record = request_slot_free & pick_record;
+    wire grant_clear = request_slot_free & pick_clear;
     wire grant_read = grant_slot | grant_map | grant_record;
     wire grant_any = grant_read | grant_scatter | grant_clear;
 
-    reg         grant_write;
-    reg  [23:0] grant_addr;
-    reg  [8:0]  grant_len;
+    wire        grant_write = pick_scatter | pick_clear;
+    wire [23:0] grant_addr = ({24{pick_scatter}} & scatter_request_addr) |
+                             ({24{pick_clear}} & clear_request_addr) |
+                             ({24{pick_slot}} & slot_request_addr) |
+                             ({24{pick_map}} & map_request_addr) |
+                             ({24{pick_record}} & record_request_addr);
+    wire [8:0]  grant_len = pick_scatter ? 9'd8 : pick_slot ? {2'd0, slot_request_len} : 9'd1;
 
-    always @(*) begin
-        grant_write = grant_scatter | grant_clear;
-        grant_len = 9'd1;
-        grant_addr = record_request_addr;
-        if (grant_scatter) begin
-            grant_addr = scatter_request_addr;
-            grant_len = 9'd8;
-        end else if (grant_clear) begin
-            grant_addr = clear_request_addr;
-        end else if (grant_slot) begin
-            grant_addr = slot_request_addr;
-            grant_len = {2'd0, slot_request_len};
-        end else if (grant_map) begin
-            grant_addr = map_request_addr;
-        end
-    end
-
-    reg [31:0] writes_issued, writes_acked;
+    reg [9:0]  writes_open;
     wire       request_taken = p3_req_valid & p3_req_ready;
 
     always @(posedge clk) begin
@@ -562,9 +611,9 @@ module encoder #(
             p3_req_len <= 9'd0;
             queued_valid <= 1'b0;
             write_words_left <= 5'd0;
+            writer_idle <= 1'b1;
             write_from_result <= 1'b0;
-            writes_issued <= 32'd0;
-            writes_acked <= 32'd0;
+            writes_open <= 10'd0;
         end else begin
             if (request_taken) begin
                 p3_req_valid <= queued_valid | grant_any;
@@ -599,24 +648,26 @@ module encoder #(
 
             if (grant_scatter) begin
                 write_words_left <= 5'd8;
+                writer_idle <= 1'b0;
                 write_from_result <= 1'b1;
             end else if (grant_clear) begin
                 write_words_left <= 5'd1;
+                writer_idle <= 1'b0;
                 write_from_result <= 1'b0;
             end else if (p3_wdata_valid && p3_wdata_ready) begin
                 write_words_left <= write_words_left - 5'd1;
+                if (write_words_left == 5'd1)
+                    writer_idle <= 1'b1;
             end
 
-            if (grant_scatter || grant_clear)
-                writes_issued <= writes_issued + 32'd1;
-            if (p3_wack)
-                writes_acked <= writes_acked + 32'd1;
+            // Open writes are bounded by the port's request queue, far below 1,024
+            writes_open <= writes_open + {9'd0, grant_scatter | grant_clear} - {9'd0, p3_wack};
         end
     end
 
     wire        result_head_valid;
     wire [31:0] result_head;
-    assign p3_wdata_valid = ~writer_free & (~write_from_result | result_head_valid);
+    assign p3_wdata_valid = ~writer_idle & (~write_from_result | result_head_valid);
     assign p3_wdata = write_from_result ? result_head : 32'd0;
     wire result_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
 
@@ -798,7 +849,8 @@ module encoder #(
     // Room flags are registered and keep one spare entry, because each may be a cycle late.
     reg         record_room;
     reg [14:0]  records_left;
-    assign record_request = walking & record_room & (records_left != 15'd0);
+    reg         records_pending;
+    assign record_request = walking & record_room & records_pending;
     assign record_request_addr = RECORD_BASE + {9'd0, fetch_phase, fetch_set, 13'd0} +
                                  {11'd0, fetch_id[12:0]};
 
@@ -810,6 +862,7 @@ module encoder #(
             records_reserved <= 5'd0;
             record_room <= 1'b0;
             records_left <= 15'd0;
+            records_pending <= 1'b0;
         end else begin
             record_room <= (records_reserved < RECORD_CREDITS - 1);
             if (walk_start) begin
@@ -817,11 +870,13 @@ module encoder #(
                 fetch_phase <= (pillars0 == 14'd0);
                 fetch_id <= 14'd0;
                 records_left <= {1'b0, pillars0} + {1'b0, pillars1};
+                records_pending <= (pillars0 != 14'd0) || (pillars1 != 14'd0);
             end else if (walk_done) begin
                 walking <= 1'b0;
             end
             if (grant_record) begin
                 records_left <= records_left - 15'd1;
+                records_pending <= (records_left != 15'd1);
                 if (!fetch_phase && fetch_id == pillars0 - 14'd1) begin
                     fetch_phase <= 1'b1;
                     fetch_id <= 14'd0;
@@ -853,7 +908,8 @@ module encoder #(
     reg [8:0]  lookup_col;
     reg [17:0] lookup_cell;
     reg [5:0]  lookup_count;
-    reg        lookup_head1_there;
+    reg        need_map;
+    reg        clear_other;
     reg        lookup_joined;
     reg [13:0] joins_pushed;
     reg        join_push;
@@ -896,8 +952,6 @@ module encoder #(
     assign bm1_rd_set = set1;
     assign bm1_rd_addr = scan_active ? scan_index : lookup_cell[17:5];
 
-    wire need_map = ~lookup_phase & present1 & ~short_sweep & lookup_head1_there;
-    wire clear_other = ~lookup_phase & present1 & lookup_head1_there;
     reg  lookup_room;
     reg  map_room;
     assign map_request = (lookup_state == L_MAP) & need_map & lookup_room & map_room;
@@ -951,7 +1005,9 @@ module encoder #(
                     L_WAIT: lookup_state <= L_DATA;
                     L_DATA: begin
                         lookup_count <= lookup_phase ? cnt1_rd_data : cnt0_rd_data;
-                        lookup_head1_there <= bm1_rd_data[lookup_cell[4:0]];
+                        need_map <= ~lookup_phase & present1 & ~short_sweep &
+                                    bm1_rd_data[lookup_cell[4:0]];
+                        clear_other <= ~lookup_phase & present1 & bm1_rd_data[lookup_cell[4:0]];
                         lookup_joined <= joined_out;
                         lookup_state <= L_MAP;
                     end
@@ -1058,8 +1114,11 @@ module encoder #(
     assign cnt1_rd_addr = (join_state == J_COUNT || join_state == J_COUNT2 || join_state == J_WAIT)
                           ? join_id1 : lookup_id[12:0];
 
-    wire [6:0] join_points = {1'b0, join_count0} + {1'b0, join_take1};
-    wire       join_space = ({1'b0, points_reserved} + {3'd0, join_points} <= POINT_CREDITS) &&
+    // The pillar's point count and the credit room it leaves are registered ahead of the decision
+    reg  [6:0] join_points;
+    reg  [7:0] join_room;
+    wire [6:0] join_sum1 = {1'b0, join_count0} + {1'b0, cnt1_rd_data};
+    wire       join_space = (points_reserved <= {1'b0, join_room}) &&
                             (pillars_reserved < PILLARS_IN_FLIGHT);
     wire       encode_room = (pillars_encoded < MAX_PILLARS);
     wire       join_encode = (join_state == J_DECIDE) & (join_points != 7'd0) & encode_room;
@@ -1097,6 +1156,8 @@ module encoder #(
                         join_col <= join_head[31:23];
                         join_row <= join_head[22:13];
                         join_id <= join_head[12:0];
+                        join_points <= {1'b0, join_head[37:32]};
+                        join_room <= POINT_CREDITS[7:0] - {2'd0, join_head[37:32]};
                         if (join_head[39]) begin
                             join_count0 <= 6'd0;
                             join_take1 <= join_head[37:32];
@@ -1121,9 +1182,13 @@ module encoder #(
                     join_mark_id <= join_id1;
                     if (cnt1_rd_data > room_after0) begin
                         join_take1 <= room_after0;
+                        join_points <= 7'd32;
+                        join_room <= POINT_CREDITS[7:0] - 8'd32;
                         join_full_drops <= join_full_drops + {26'd0, cnt1_rd_data - room_after0};
                     end else begin
                         join_take1 <= cnt1_rd_data;
+                        join_points <= join_sum1;
+                        join_room <= POINT_CREDITS[7:0] - {1'b0, join_sum1};
                     end
                 end
                 J_DECIDE: begin
@@ -1326,9 +1391,9 @@ module encoder #(
     end
 
     assign walk_done = walking & lookup_finished & join_idle &
-                       (pillars_scattered == pillars_encoded) & writer_free &
+                       (pillars_scattered == pillars_encoded) & writer_idle &
                        (clear_level == 8'd0) & ~clear_push & ~p3_req_valid & ~queued_valid &
-                       (writes_issued == writes_acked);
+                       (writes_open == 10'd0);
 
     //------------------------------------------------------------------
     // Sweep header and hand-off
@@ -1351,21 +1416,21 @@ module encoder #(
     wire [511:0] header = {
         64'd0,
         sweep[205:190],
-        present1 ? sweep[189:174] : 16'd0,
-        present0 ? sweep[173:158] : 16'd0,
-        present1 ? sweep[157:142] : 16'd0,
-        present0 ? sweep[141:126] : 16'd0,
+        sweep[189:174],
+        sweep[173:158],
+        sweep[157:142],
+        sweep[141:126],
         dropped_pillars,
         dropped_limit,
         dropped_full,
         outside_grid,
         inside_roi,
         received,
-        present1 ? sweep[125:94] : 32'd0,
-        present0 ? sweep[93:62] : 32'd0,
+        sweep[125:94],
+        sweep[93:62],
         {2'd0, encoded},
-        present1 ? sweep[61:46] : 16'd0,
-        present0 ? sweep[45:30] : 16'd0,
+        sweep[61:46],
+        sweep[45:30],
         OUT_POSITIONS[15:0],
         OUT_ROWS[15:0],
         sweep[24:17],

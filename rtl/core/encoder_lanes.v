@@ -1,11 +1,10 @@
 `default_nettype none
 
 // Thirty-two channel lanes of the pillar encoder with the requantizer behind them.
-// Each lane has one multiplier and takes one operation a cycle: five pillar-term
-// products (D0 to D4) accumulate d, then four products per point (P0 to P3) give
-// W'p + d, and the last product of a point updates the channel's running maximum.
-// At a pillar's last point the maxima are copied aside and requantized four
-// channels a cycle, giving eight grid words while the lanes go on with the next pillar.
+// Each lane has one multiplier and one accumulator. Five pillar-term products (D0 to D4)
+// give the term d without the bias, and four products per point (P0 to P3), started from
+// d, give W'p + d, whose maximum the lane keeps. At a pillar's last point the requantizer
+// adds the bias and reads the maxima four channels a cycle, giving eight grid words.
 module encoder_lanes (
     input  wire        clk,
     input  wire        rst,
@@ -32,29 +31,17 @@ module encoder_lanes (
     output wire        busy
 );
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Bits above the byte are tested separately
-    function [7:0] low_byte;
-        input [45:0] t;
-        input [5:0]  s;
-        reg   [45:0] shifted;
-        begin
-            shifted = t >> s;
-            low_byte = shifted[7:0];
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
     localparam OP_P0 = 4'd0;
     localparam OP_P3 = 4'd3;
-    localparam OP_D0 = 4'd4;
+    localparam OP_D4 = 4'd8;
 
     // Operation pipeline tags
     reg        valid_s1, valid_s2, valid_s3, valid_s4;
-    reg [3:0]  code_s1, code_s2, code_s3;
-    reg        first_s1, first_s2, first_s3;
-    reg        last_s1, last_s2, last_s3;
-    reg signed [17:0] operand_s1;
+    reg        point_end_s1, point_end_s2, point_end_s3, point_end_s4;
+    reg        term_end_s1, term_end_s2;
+    reg        start_s1, start_s2;
+    reg        first_s1, first_s2, first_s3, first_s4, first_s5;
+    reg        last_s1, last_s2, last_s3, last_s4;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -66,102 +53,154 @@ module encoder_lanes (
             valid_s1 <= op_valid;
             valid_s2 <= valid_s1;
             valid_s3 <= valid_s2;
-            valid_s4 <= valid_s3 & (code_s3 == OP_P3) & last_s3;
+            valid_s4 <= valid_s3;
         end
-        code_s1 <= op_code;
-        code_s2 <= code_s1;
-        code_s3 <= code_s2;
+        point_end_s1 <= op_valid & (op_code == OP_P3);
+        point_end_s2 <= point_end_s1;
+        point_end_s3 <= point_end_s2;
+        point_end_s4 <= point_end_s3;
+        term_end_s1 <= op_valid & (op_code == OP_D4);
+        term_end_s2 <= term_end_s1;
+        start_s1 <= op_valid & (op_code == OP_P0);
+        start_s2 <= start_s1;
         first_s1 <= op_first;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
+        first_s4 <= first_s3;
+        first_s5 <= first_s4;
         last_s1 <= op_last;
         last_s2 <= last_s1;
         last_s3 <= last_s2;
-        operand_s1 <= op_operand;
+        last_s4 <= last_s3;
+    end
+
+    reg  pillar_end_s5;
+    reg  first_write_s5;
+
+    always @(posedge clk) begin
+        pillar_end_s5 <= ~rst & valid_s4 & point_end_s4 & last_s4;
+        first_write_s5 <= ~rst & valid_s4 & point_end_s4 & first_s4;
+    end
+
+    // Table writes, registered once before they fan out across the array
+    reg [31:0] factor_write;
+    reg [3:0]  factor_index;
+    reg [9:0]  factor_value;
+    reg [3:0]  param_write;
+    reg [2:0]  param_row;
+    reg [23:0] param_bias;
+    reg [15:0] param_mult;
+    reg [5:0]  param_shift;
+    integer n;
+
+    always @(posedge clk) begin
+        for (n = 0; n < 32; n = n + 1)
+            factor_write[n] <= load_factor && load_channel == n[4:0];
+        factor_index <= load_index;
+        factor_value <= load_factor_value;
+        for (n = 0; n < 4; n = n + 1)
+            param_write[n] <= load_param && load_param_channel[1:0] == n[1:0];
+        param_row <= load_param_channel[4:2];
+        param_bias <= load_bias;
+        param_mult <= load_mult;
+        param_shift <= load_shift;
     end
 
     wire [27:0] lane_max [0:31];
-    reg  [15:0] channel_mult [0:31];
-    reg  [5:0]  channel_shift [0:31];
 
     genvar c;
     generate
         for (c = 0; c < 32; c = c + 1) begin : lane
             // Factors sit in distributed RAM, indexed by the operation code
             reg        [9:0]  factor [0:15];
-            reg signed [23:0] bias;
-            reg signed [17:0] multiplicand;
+            reg signed [9:0]  multiplicand;
             reg signed [27:0] product;
+            reg signed [27:0] accumulator;
             reg signed [27:0] term;
             reg signed [27:0] value;
             reg signed [27:0] running_max;
-            wire       [9:0]  selected = factor[op_code];
 
-            always @(posedge clk) begin
-                if (load_factor && load_channel == c)
-                    factor[load_index] <= load_factor_value;
-                if (load_param && load_param_channel == c)
-                    bias <= load_bias;
-            end
+            reg signed [17:0] operand;
+            reg signed [27:0] product_raw;
+            reg               take_sum;
+            reg               from_term;
+            reg               group_end;
+            reg               take_term;
+            reg               take_value;
+            reg               take_max;
+            reg               take_update;
+            reg               greater;
+
+            always @(posedge clk)
+                if (factor_write[c])
+                    factor[factor_index] <= factor_value;
 
             // Stage 1: factor select
             always @(posedge clk)
-                multiplicand <= {{8{selected[9]}}, selected};
+                multiplicand <= factor[op_code];
 
-            // Stage 2: product
-            always @(posedge clk)
-                product <= multiplicand * operand_s1;
-
-            // Stage 3: d, then W'p + d per point, on one adder
-            wire signed [27:0] addend = (code_s2 == OP_D0) ? {{4{bias[23]}}, bias} :
-                                        (code_s2 > OP_D0 || code_s2 == OP_P0) ? term : value;
-            wire signed [27:0] sum = addend + product;
-
+            // Stages 2 and 3: product, registered twice
+            // Both multiplier ports and its output get a register of their own, so that
+            // the multiplier delay never shares a cycle with a route across the array.
             always @(posedge clk) begin
-                if (valid_s2) begin
-                    if (code_s2 >= OP_D0)
-                        term <= sum;
-                    else
-                        value <= sum;
-                end
+                product_raw <= multiplicand * operand;
+                product <= product_raw;
             end
 
-            // Stage 4: max reduce
+            // Each lane keeps its own copy of the operand and the stage controls, so
+            // that no single flip-flop fans out across the array. The keep stops
+            // synthesis from merging the copies back into one.
+            (* keep *)
             always @(posedge clk) begin
-                if (valid_s3 && code_s3 == OP_P3) begin
-                    if (first_s3 || value > running_max)
-                        running_max <= value;
-                end
+                operand <= op_operand;
+                take_sum <= valid_s2;
+                from_term <= start_s2;
+                group_end <= rst | point_end_s2 | term_end_s2;
+                take_term <= valid_s2 & term_end_s2;
+                take_value <= valid_s2 & point_end_s2;
+                take_max <= valid_s3 & point_end_s3;
+                take_update <= take_max;
+            end
+
+            // Stage 4: accumulate, restarting after D4 and after every P3
+            wire signed [27:0] sum = (from_term ? term : accumulator) + product;
+
+            always @(posedge clk) begin
+                if (group_end)
+                    accumulator <= 28'd0;
+                else if (take_sum)
+                    accumulator <= sum;
+                if (take_term)
+                    term <= sum;
+                if (take_value)
+                    value <= sum;
+            end
+
+            // Stages 5 and 6: max reduce, compare then update
+            // Points are at least four cycles apart, so the value is still held and
+            // the maximum is current by the next compare.
+            always @(posedge clk) begin
+                greater <= (value >= running_max);
+                if (take_update && (first_s5 || greater))
+                    running_max <= value;
             end
 
             assign lane_max[c] = running_max;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (load_param) begin
-            channel_mult[load_param_channel] <= load_mult;
-            channel_shift[load_param_channel] <= load_shift;
-        end
-    end
-
-    // Snapshot of a finished pillar
-    reg [27:0] held_max [0:31];
+    // Requantizer, four channels a cycle
+    // The maxima are read in place: the next pillar's first point reaches the
+    // max stage at least nine cycles after this pillar's last, one after the
+    // requantizer's eighth read.
     reg        requant_busy;
     reg [2:0]  group;
-    integer k;
-
-    always @(posedge clk) begin
-        if (valid_s4)
-            for (k = 0; k < 32; k = k + 1)
-                held_max[k] <= lane_max[k];
-    end
 
     always @(posedge clk) begin
         if (rst) begin
             requant_busy <= 1'b0;
             group <= 3'd0;
-        end else if (valid_s4) begin
+        end else if (pillar_end_s5) begin
             requant_busy <= 1'b1;
             group <= 3'd0;
         end else if (requant_busy) begin
@@ -172,82 +211,187 @@ module encoder_lanes (
     end
 
 `ifndef SYNTHESIS
+    reg [3:0] since_pillar_end;
     always @(posedge clk) begin
-        if (!rst && valid_s4 && requant_busy)
+        if (rst || pillar_end_s5)
+            since_pillar_end <= 4'd0;
+        else if (since_pillar_end != 4'd15)
+            since_pillar_end <= since_pillar_end + 4'd1;
+        if (!rst && pillar_end_s5 && requant_busy)
             $error("encoder_lanes: pillars closer than the requantizer allows");
+        if (!rst && first_write_s5 && since_pillar_end < 4'd8)
+            $error("encoder_lanes: a maximum was overwritten before the requantizer read it");
     end
 `endif
 
-    // Requantizer, four channels a cycle
-    reg        valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6;
-    reg [7:0]  limit_q;
-    reg signed [27:0] z_q1 [0:3];
-    reg        [15:0] m_q1 [0:3];
-    reg        [5:0]  s_q1 [0:3], s_q2 [0:3], s_q3 [0:3], s_q4 [0:3];
-    reg signed [43:0] zm_q2 [0:3];
-    reg signed [45:0] zm_q3 [0:3];
-    reg        [45:0] round_q3 [0:3];
-    reg signed [45:0] t_q4 [0:3];
-    reg        [45:0] high_mask_q4 [0:3];
-    reg        [7:0]  low_q5 [0:3];
-    reg               high_q5 [0:3];
-    reg               neg_q5 [0:3];
-    reg        [7:0]  byte_q6 [0:3];
-    integer i;
+    // Channel parameters, one table per position in the word
+    reg        valid_q0, valid_q1, valid_q2, valid_q3, valid_q4, valid_q5, valid_q6, valid_q7;
+    reg [7:0]  limit;
 
     always @(posedge clk) begin
         if (rst) begin
+            valid_q0 <= 1'b0;
             valid_q1 <= 1'b0;
             valid_q2 <= 1'b0;
             valid_q3 <= 1'b0;
             valid_q4 <= 1'b0;
             valid_q5 <= 1'b0;
             valid_q6 <= 1'b0;
+            valid_q7 <= 1'b0;
         end else begin
-            valid_q1 <= requant_busy;
+            valid_q0 <= requant_busy;
+            valid_q1 <= valid_q0;
             valid_q2 <= valid_q1;
             valid_q3 <= valid_q2;
             valid_q4 <= valid_q3;
             valid_q5 <= valid_q4;
             valid_q6 <= valid_q5;
+            valid_q7 <= valid_q6;
         end
-
-        limit_q <= 8'd255 - zero_point;
-
-        for (i = 0; i < 4; i = i + 1) begin
-            z_q1[i] <= held_max[{group, i[1:0]}];
-            m_q1[i] <= channel_mult[{group, i[1:0]}];
-            s_q1[i] <= channel_shift[{group, i[1:0]}];
-
-            zm_q2[i] <= z_q1[i] * $signed({1'b0, m_q1[i]});
-            s_q2[i] <= s_q1[i];
-
-            zm_q3[i] <= {{2{zm_q2[i][43]}}, zm_q2[i]};
-            round_q3[i] <= (s_q2[i] == 6'd0) ? 46'd0 : (46'd1 << (s_q2[i] - 6'd1));
-            s_q3[i] <= s_q2[i];
-
-            t_q4[i] <= zm_q3[i] + $signed(round_q3[i]);
-            high_mask_q4[i] <= ~((round_q3[i] << 9) - 46'd1);
-            s_q4[i] <= s_q3[i];
-
-            // Only the low byte, the sign and any bit above the byte matter after the shift
-            low_q5[i] <= low_byte(t_q4[i], s_q4[i]);
-            high_q5[i] <= |(t_q4[i][45:0] & high_mask_q4[i]);
-            neg_q5[i] <= t_q4[i][45];
-
-            if (neg_q5[i])
-                byte_q6[i] <= 8'd0;
-            else if (high_q5[i] || low_q5[i] > limit_q)
-                byte_q6[i] <= limit_q;
-            else
-                byte_q6[i] <= low_q5[i];
-        end
+        limit <= 8'd255 - zero_point;
     end
 
-    assign result_valid = valid_q6;
-    assign result_word = {byte_q6[3], byte_q6[2], byte_q6[1], byte_q6[0]};
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : position
+            reg [23:0] bias_table [0:7];
+            reg [15:0] mult_table [0:7];
+            reg [5:0]  shift_table [0:7];
+
+            always @(posedge clk)
+                if (param_write[p]) begin
+                    bias_table[param_row] <= param_bias;
+                    mult_table[param_row] <= param_mult;
+                    shift_table[param_row] <= param_shift;
+                end
+
+            reg        [2:0]  read_group;
+            reg        [2:0]  row_q0;
+            reg               upper_q0;
+            reg signed [27:0] lower_half_q0, upper_half_q0;
+            reg signed [27:0] z_q1;
+            reg signed [23:0] bias_q1;
+            reg        [15:0] mult_q1, mult_q2;
+            reg        [5:0]  shift_q1, shift_q2, shift_q3, shift_q4;
+            reg        [2:0]  shift_q5;
+            reg signed [27:0] z_q2;
+            reg        [32:0] low_q3;
+            reg signed [26:0] high_q3;
+            reg signed [43:0] product_q4;
+            reg        [16:0] window_q5;
+            reg               negative_q5, negative_q6;
+            reg               over_q5, over_q6;
+            reg        [9:0]  rounded_q6;
+            reg        [7:0]  byte_q7;
+
+            // Each position counts the groups itself, and the eight-way read of the
+            // maxima is split over two cycles, because the lanes are spread across
+            // the array.
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst || pillar_end_s5)
+                    read_group <= 3'd0;
+                else if (requant_busy)
+                    read_group <= read_group + 3'd1;
+            end
+
+            // Stages 0 and 1: read the maximum and the channel's parameters
+            always @(posedge clk) begin
+                lower_half_q0 <= lane_max[{1'b0, read_group[1:0], p[1:0]}];
+                upper_half_q0 <= lane_max[{1'b1, read_group[1:0], p[1:0]}];
+                upper_q0 <= read_group[2];
+                row_q0 <= read_group;
+
+                z_q1 <= upper_q0 ? upper_half_q0 : lower_half_q0;
+                bias_q1 <= bias_table[row_q0];
+                mult_q1 <= mult_table[row_q0];
+                shift_q1 <= shift_table[row_q0];
+            end
+
+            // Stage 2: bias
+            always @(posedge clk) begin
+                z_q2 <= z_q1 + {{4{bias_q1[23]}}, bias_q1};
+                mult_q2 <= mult_q1;
+                shift_q2 <= shift_q1;
+            end
+
+            // Stages 3 and 4: scale
+            // The two partial products are registered next to their multipliers, so that
+            // the sum of the halves does not share a cycle with the multiplier delay.
+            always @(posedge clk) begin
+                low_q3 <= {16'd0, z_q2[16:0]} * {17'd0, mult_q2};
+                high_q3 <= $signed(z_q2[27:17]) * $signed({1'b0, mult_q2});
+                shift_q3 <= shift_q2 - 6'd1;
+
+                product_q4 <= {high_q3, 17'd0} + {11'd0, low_q3};
+                shift_q4 <= shift_q3;
+            end
+
+            // Stages 5 and 6: y = t >> (s - 1) kept as a ten-bit window with a
+            // sticky flag for anything above it, then (y + 1) >> 1 rounds half up.
+            // A negative t always gives a result of zero or below.
+            reg [42:0] coarse;
+            reg [16:0] fine;
+            reg        coarse_over, fine_over;
+
+            always @(*) begin
+                coarse = product_q4[42:0];
+                coarse_over = 1'b0;
+                if (shift_q4[5])
+                    coarse = coarse >> 32;
+                coarse_over = |coarse[42:41];
+                coarse = {2'd0, coarse[40:0]};
+                if (shift_q4[4])
+                    coarse = coarse >> 16;
+                coarse_over = coarse_over | (|coarse[40:25]);
+                coarse = {18'd0, coarse[24:0]};
+                if (shift_q4[3])
+                    coarse = coarse >> 8;
+                coarse_over = coarse_over | (|coarse[24:17]);
+
+                fine = window_q5;
+                fine_over = over_q5;
+                if (shift_q5[2])
+                    fine = fine >> 4;
+                fine_over = fine_over | (|fine[16:13]);
+                fine = {4'd0, fine[12:0]};
+                if (shift_q5[1])
+                    fine = fine >> 2;
+                fine_over = fine_over | (|fine[12:11]);
+                fine = {6'd0, fine[10:0]};
+                if (shift_q5[0])
+                    fine = fine >> 1;
+                fine_over = fine_over | fine[10];
+            end
+
+            always @(posedge clk) begin
+                window_q5 <= coarse[16:0];
+                over_q5 <= coarse_over;
+                negative_q5 <= product_q4[43];
+                shift_q5 <= shift_q4[2:0];
+
+                rounded_q6 <= {1'b0, fine[9:1]} + {9'd0, fine[0]};
+                over_q6 <= fine_over;
+                negative_q6 <= negative_q5;
+            end
+
+            // Stage 7: clamp
+            always @(posedge clk) begin
+                if (negative_q6)
+                    byte_q7 <= 8'd0;
+                else if (over_q6 || rounded_q6 > {2'd0, limit})
+                    byte_q7 <= limit;
+                else
+                    byte_q7 <= rounded_q6[7:0];
+            end
+
+            assign result_word[8 * p +: 8] = byte_q7;
+        end
+    endgenerate
+
+    assign result_valid = valid_q7;
     assign busy = valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
-                  valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6;
+                  valid_q0 | valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
 
 endmodule
 

@@ -44,13 +44,16 @@ PY
 }
 
 plant "0:basic" encoder encoder_divider.v "(~sum + 21'd1) + {15'd0, count} - 21'd1" "(~sum + 21'd1)"
-plant "0:requant" encoder encoder_lanes.v "limit_q <= 8'd255 - zero_point;" "limit_q <= 8'd254 - zero_point;"
+plant "0:requant" encoder encoder_lanes.v "limit <= 8'd255 - zero_point;" "limit <= 8'd254 - zero_point;"
 plant "0:cap" encoder encoder.v "localparam MAX_PILLARS = 8192;" "localparam MAX_PILLARS = 8191;"
 plant "0:full" encoder encoder.v "wire [17:0] dropped_pillars_full = occupied_cells - {4'd0, encoded};" "wire [17:0] dropped_pillars_full = occupied_cells - {4'd0, encoded} - 18'd1;"
 plant "1:basic" encoder encoder.v "cell_index = {row, 8'd0} + {2'd0, row, 6'd0} + {9'd0, col};" "cell_index = {row, 8'd0} + {3'd0, row, 5'd0} + {9'd0, col};"
 plant "2:basic" encoder encoder.v "localparam ROWS = (VARIANT == 1) ? 320 : (VARIANT == 2) ? 544 : 512;" "localparam ROWS = (VARIANT == 1) ? 320 : 512;"
 plant "0:perf" encoder encoder.v "wire issue_can_start = centroid_valid & (results_reserved < RESULT_CREDITS);" "wire issue_can_start = centroid_valid & (results_reserved == 6'd0);"
 plant "0:requant" encoder encoder.v "wire reg_in_zp = reg_addr == 16'h1460;" "wire reg_in_zp = reg_addr == 16'h1461;"
+plant "0:basic" encoder encoder_lanes.v "product_q4 <= {high_q3, 17'd0}" "product_q4 <= {high_q3[25:0], 18'd0}"
+plant "0:requant" encoder encoder_lanes.v "fine_over = fine_over | fine[10];" "fine_over = fine_over;"
+plant "0:basic" encoder encoder_lanes.v "if (take_update && (first_s5 || greater))" "if (take_update && greater)"
 plant "0" grid_ctrl grid_ctrl.v "localparam [543:0] ALL_ROWS = {{(544 - ROWS){1'b0}}, {ROWS{1'b1}}};" "localparam [543:0] ALL_ROWS = {{(545 - ROWS){1'b0}}, {(ROWS - 1){1'b1}}};"
 plant "0" grid_ctrl grid_ctrl.v "if (state[0] == IN_CONV && conv_seen[0] && !conv_held[0]) begin" "if (state[0] == IN_CONV && !conv_held[0]) begin"
 plant "0" grid_ctrl grid_ctrl.v "                    if (row_marked) begin" "                    if (row_marked || scan_row == 10'd0) begin"
