@@ -33,7 +33,7 @@ CLOCKS = [
 REQUIRED_CLOCKS = ("clk25", "rgmii0_rxc", "rgmii1_rxc", "rgmii2_rxc", "sys_clk", "pillar_clk", "conv_clk")
 
 UNITS = {"HZ": 1e-6, "KHZ": 1e-3, "MHZ": 1.0}
-KEYWORDS = ("LOCATE", "IOBUF", "FREQUENCY", "BLOCK", "SYSCONFIG")
+KEYWORDS = ("LOCATE", "IOBUF", "FREQUENCY", "SYSCONFIG")
 
 errors = []
 
@@ -134,6 +134,10 @@ for path in (PINS_LPF, CLOCKS_LPF):
     for number, statement in statements(path):
         where = "%s:%d" % (where_file, number)
         keyword = statement.split()[0].upper()
+        if keyword == "BLOCK":
+            fail("%s: nextpnr reads BLOCK and applies nothing, so the paths it names stay timed: %s"
+                 % (where, statement))
+            continue
         if keyword not in KEYWORDS:
             fail("%s: statement not understood: %s" % (where, statement))
             continue
