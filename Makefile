@@ -10,7 +10,7 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit model mutants coverage xcheck netlist-smoke crossings clean
+.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings clean
 
 ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
@@ -43,15 +43,28 @@ synth:
 pack-check: synth
 	$(PYTHON) flow/build.py pack-check $(foreach v,$(VARIANTS),--variant $(v))
 
-# full-size place and route, four seeds per variant, outside CI
+# Full-size place and route outside CI, four seeds per variant with the floorplan and the shell lock.
+# A run takes about 7 min synthesis, 10 min placement and 9 min routing on one core; PNR_JOBS=2 on a shared
+# machine. Add highway_plus with VARIANTS="highway surround highway_plus".
+PNR_JOBS ?= 8
 pnr:
-	$(PYTHON) flow/build.py pnr $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(JOBS)
+	$(PYTHON) flow/build.py pnr $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
 
-bit:
-	$(PYTHON) flow/build.py bit $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(JOBS)
+full bit:
+	$(PYTHON) flow/build.py full $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
 
-full:
-	$(PYTHON) flow/build.py full --variant highway --variant surround --variant highway_plus --jobs 12
+# the committed shell placement comes from one unlocked highway run
+shell-place:
+	$(PYTHON) flow/build.py shell-place --variant highway --seed 1
+
+hold-selftest:
+	$(PYTHON) flow/hold_selftest.py
+
+utilization: synth
+	@for v in $(VARIANTS); do echo "### $$v"; $(PYTHON) flow/utilization.py build/synth/$$v/lidar_top.json || exit 1; done
+
+ooc-units:
+	$(PYTHON) flow/ooc_all.py --jobs 2
 
 model:
 	$(PYTHON) scripts/run_models.py

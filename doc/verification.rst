@@ -522,6 +522,77 @@ be held to 8.0 ns by this check, although its capture edge comes a quarter
 period after the launch and only 2 ns are available. Such a pair in the table
 needs a separate look, until the flow times the PLL outputs as related clocks.
 
+Hold
+----
+
+nextpnr 0.11 times hold, but it prints a hold section only when it finds a
+violation (``N Hold/min time violations``, then one ``Hold/min time violation
+for clock`` report per path), so a clean run has no hold line at all.
+``flow/report.py`` reads the section into a violation count and worst slack
+per clock. A run without the section counts as meeting hold only after the
+self-test has shown, with the same nextpnr, that the section does appear::
+
+    make hold-selftest
+
+The self-test (``flow/hold_selftest.py``) places a 512-stage shift register
+on a divided clock that is kept off the global network, so the clock reaches
+neighbouring flip-flops through the fabric with up to 1.2 ns of skew. nextpnr
+reported 8 violations, worst -0.29 ns, and the parser read them. A path into a
+related clock (the same clock delayed through six LUTs) whose data arrived
+1.9 ns before the capture edge gave no hold section, so nextpnr does not check
+hold between clocks. Crossings are covered by the crossing check instead.
+
+I/O registers
+-------------
+
+Every RGMII and SDRAM signal must leave through its output register or DDR
+cell and be sampled by its input register or DDR cell, so that its timing at
+the pin does not depend on placement. ``flow/check_io.py`` reads the routed
+netlist that nextpnr writes (``--write``) and fails on any such pin whose
+output, output enable or input goes through the fabric instead of an IOLOGIC
+cell. The receive clocks are left out, as they feed the clock network. On a
+small design with registered and plain pins it passed the registered ones and
+failed the plain LED outputs and an unregistered input, as it must.
+
+Shell placement
+---------------
+
+The shell must be placed cell for cell alike in both variants.
+``flow/shell_lock.py --compare`` reads the placement dumps of a highway and a
+surround run with the same seed after routing and fails when a locked cell
+sits anywhere else than the lock file says in either run. A copy of a dump
+with one cell moved by one slice made it fail. How the lock is built is
+described in the floorplan document.
+
+Release run
+-----------
+
+One command builds both variants from the committed files::
+
+    make full                          # highway and surround, seeds 1 to 4
+    make full VARIANTS="highway surround highway_plus" PNR_JOBS=2
+
+It synthesizes, runs the hold self-test, places and routes every variant and
+seed with the floorplan and the shell lock (``PNR_JOBS`` at a time), and then
+checks every run:
+
+=========================== =================================================
+Check                       Fails when
+=========================== =================================================
+Timing and utilization      a clock misses its constraint, a hold section
+                            appears, a run ended without a routed report
+Crossings                   a cross-clock delay reaches its bound
+I/O registers               an RGMII or SDRAM pin bypasses its IOLOGIC
+Shell placement             a locked shell cell differs between the variants
+Bitstream                   no run met timing
+=========================== =================================================
+
+The summary goes to ``build/pnr/summary.md`` and each variant's per-unit
+utilization, beside the customer's estimates, to
+``build/pnr/<variant>/utilization.md``. ``ecppack`` packs a bitstream for
+every run that met every clock. ``make ooc-units`` runs every unit out of
+context into ``build/ooc/summary.md``.
+
 Sign-off runs so far
 --------------------
 

@@ -15,6 +15,9 @@ BUILD = os.path.join(ROOT, "build")
 VARIANTS = {"highway": 0, "surround": 1, "highway_plus": 2}
 DEVICE_ARGS = ["--85k", "--package", "CABGA554", "--speed", "7"]
 SEEDS = [1, 2, 3, 4]
+PLACER = os.environ.get("PNR_PLACER", "static")
+# regions of flow/floorplan.py to apply: "none", "all" or a list such as "port0,port1,port2"
+FLOORPLAN = os.environ.get("PNR_FLOORPLAN", "none")
 
 
 def rtl(pattern):
@@ -138,144 +141,167 @@ def pack_check(variant):
     return out_dir
 
 
-def place_and_route(variant, seed):
+def place_and_route(variant, seed, lock=True):
     netlist = synth(variant)
-    out_dir = os.path.join(BUILD, "pnr", variant, "seed%d" % seed)
+    out_dir = os.path.join(BUILD, "pnr" if lock else "shell_place", variant, "seed%d" % seed)
+    if PLACER != "static":
+        out_dir += "-" + PLACER
+    if FLOORPLAN != "none":
+        out_dir += "-floorplan"
     os.makedirs(out_dir, exist_ok=True)
-    extra = [os.path.join(ROOT, "flow", "placement_dump.py"),
-             os.path.join(ROOT, "flow", "shell_lock.py"),
-             os.path.join(ROOT, "constraints", "shell_placement.json")]
-    extra = [path for path in extra if os.path.exists(path)]
-    inputs = [netlist] + constraint_files() + extra
-    key = digest(inputs, "%s %d" % (variant, seed))
+    hooks = [os.path.join(ROOT, "flow", name) for name in ("floorplan.py", "shell_lock.py", "placement_dump.py")]
+    lock_file = os.path.join(ROOT, "constraints", "shell_placement.json")
+    if lock and not os.path.exists(lock_file):
+        raise SystemExit("pnr: %s is missing; run flow/build.py shell-place or pass --no-lock" % lock_file)
+    inputs = [netlist] + constraint_files() + hooks + ([lock_file] if lock else [])
+    key = digest(inputs, "%s %d %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN))
     stamp = os.path.join(out_dir, "stamp")
     config = os.path.join(out_dir, "lidar_top.config")
     report = os.path.join(out_dir, "report.json")
     if up_to_date(stamp, key, [config, report]):
         return out_dir
+    for name in ("exit_code", "stamp", "report.json", "placement.json", "lidar_top.config", "routed.json"):
+        if os.path.exists(os.path.join(out_dir, name)):
+            os.remove(os.path.join(out_dir, name))
     command = (["nextpnr-ecp5"] + DEVICE_ARGS +
-               ["--json", netlist, "--placer", "static", "--router", "router2", "--seed", str(seed),
+               ["--json", netlist, "--placer", PLACER, "--router", "router2", "--seed", str(seed),
                 "--textcfg", config, "--report", report, "--detailed-timing-report",
+                "--write", os.path.join(out_dir, "routed.json"),
                 "--log", os.path.join(out_dir, "nextpnr.log")])
     for lpf in constraint_files():
         command += ["--lpf", lpf]
-    lock = os.path.join(ROOT, "flow", "shell_lock.py")
-    if os.path.exists(lock) and os.path.exists(os.path.join(ROOT, "constraints", "shell_placement.json")):
-        command += ["--pre-place", lock]
-    dump = os.path.join(ROOT, "flow", "placement_dump.py")
-    if os.path.exists(dump):
-        command += ["--post-route", dump]
-    print("pnr %s seed %d" % (variant, seed), flush=True)
-    env_dir = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"))
+    if FLOORPLAN != "none":
+        command += ["--pre-place", hooks[0]]
+    if lock:
+        command += ["--pre-place", hooks[1]]
+    command += ["--pre-route", hooks[2]]
+    print("pnr %s seed %d%s" % (variant, seed, "" if lock else " without the shell lock"), flush=True)
+    env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"), SHELL_PLACEMENT=lock_file,
+               FLOORPLAN_REGIONS=FLOORPLAN)
     # a run past the limit is recorded as failed (exit code 124), never as done
-    limit = int(os.environ.get("PNR_TIME_LIMIT", "10800"))
+    limit = int(os.environ.get("PNR_TIME_LIMIT", "7200"))
     with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
         try:
-            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, env=env_dir,
-                                    timeout=limit)
-            code = result.returncode
+            code = subprocess.run(["nice", "-n", "5"] + command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                  env=env, timeout=limit).returncode
         except subprocess.TimeoutExpired:
             code = 124
     with open(os.path.join(out_dir, "exit_code"), "w") as handle:
         handle.write("%d\n" % code)
-    result = subprocess.CompletedProcess(command, code)
-    if result.returncode == 0:
+    if code == 0:
         with open(stamp, "w") as handle:
             handle.write(key)
     return out_dir
 
 
 def shell_placement(variant="highway", seed=1):
-    """Place one variant without the lock and keep its shell placement as the committed file."""
-    netlist = synth(variant)
-    out_dir = os.path.join(BUILD, "shell_place")
-    os.makedirs(out_dir, exist_ok=True)
-    command = (["nextpnr-ecp5"] + DEVICE_ARGS +
-               ["--json", netlist, "--placer", "static", "--seed", str(seed),
-                "--pre-route", os.path.join(ROOT, "flow", "placement_dump.py"),
-                "--log", os.path.join(out_dir, "nextpnr.log")])
-    for lpf in constraint_files():
-        command += ["--lpf", lpf]
-    print("shell placement from %s seed %d" % (variant, seed), flush=True)
-    env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"), PLACEMENT_ONLY="1")
-    with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
-        result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0 or not os.path.exists(os.path.join(out_dir, "placement.json")):
-        raise SystemExit("placement for the shell lock failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
+    """Place and route one variant without the lock and keep its shell placement as the committed file."""
+    out_dir = place_and_route(variant, seed, lock=False)
+    with open(os.path.join(out_dir, "exit_code")) as handle:
+        if handle.read().strip() != "0":
+            raise SystemExit("shell placement run failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
     subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"), "--extract", out_dir],
                    cwd=ROOT, check=True)
 
 
-def bitstream(variant, seed):
-    out_dir = place_and_route(variant, seed)
-    config = os.path.join(out_dir, "lidar_top.config")
-    with open(os.path.join(out_dir, "exit_code")) as handle:
-        if handle.read().strip() != "0":
-            raise SystemExit("pnr of %s seed %d failed; no bitstream" % (variant, seed))
+def bitstream(out_dir):
     bit = os.path.join(out_dir, "lidar_top.bit")
-    run(["ecppack", "--compress", config, bit], os.path.join(out_dir, "ecppack.out"))
+    run(["ecppack", "--compress", os.path.join(out_dir, "lidar_top.config"), bit],
+        os.path.join(out_dir, "ecppack.out"))
     return bit
+
+
+def check(label, command, failures):
+    print("== %s" % label, flush=True)
+    if subprocess.run(command, cwd=ROOT).returncode != 0:
+        failures.append(label)
+
+
+def exit_code(out_dir):
+    path = os.path.join(out_dir, "exit_code")
+    return int(open(path).read().strip()) if os.path.exists(path) else None
+
+
+def release(variants, seeds, jobs, lock, pack):
+    """Place and route every variant and seed side by side, check every run and pack what met timing."""
+    synth_shell()
+    with concurrent.futures.ThreadPoolExecutor(len(variants)) as pool:
+        list(pool.map(synth, variants))
+    failures = []
+    check("hold self-test", [sys.executable, os.path.join(ROOT, "flow", "hold_selftest.py")], failures)
+
+    runs = [(variant, seed) for variant in variants for seed in seeds]
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        list(pool.map(lambda job: place_and_route(job[0], job[1], lock), runs))
+    pnr = os.path.join(BUILD, "pnr") if lock else os.path.join(BUILD, "shell_place")
+
+    flow = os.path.join(ROOT, "flow")
+    check("timing and utilization", [sys.executable, os.path.join(flow, "report.py"), "--runs", pnr,
+                                     "--out", os.path.join(pnr, "summary.md")] +
+          ["--variant=%s" % v for v in variants] + ["--seed=%d" % s for s in seeds], failures)
+    for variant in variants:
+        with open(os.path.join(pnr, variant, "utilization.md"), "w") as out:
+            subprocess.run([sys.executable, os.path.join(flow, "utilization.py"),
+                            os.path.join(BUILD, "synth", variant, "lidar_top.json")], stdout=out, check=True)
+    for variant, seed in runs:
+        out_dir = os.path.join(pnr, variant, "seed%d" % seed)
+        name = "%s seed %d" % (variant, seed)
+        check("crossings, " + name, [sys.executable, os.path.join(flow, "check_crossings.py"),
+                                     os.path.join(out_dir, "nextpnr.log")], failures)
+        check("I/O registers, " + name, [sys.executable, os.path.join(flow, "check_io.py"),
+                                         os.path.join(out_dir, "routed.json")], failures)
+    if lock:
+        for seed in seeds:
+            for other in variants[1:]:
+                check("shell placement, %s and %s seed %d" % (variants[0], other, seed),
+                      [sys.executable, os.path.join(flow, "shell_lock.py"), "--compare",
+                       os.path.join(pnr, variants[0], "seed%d" % seed), os.path.join(pnr, other, "seed%d" % seed)],
+                      failures)
+    for variant in variants:
+        placement = os.path.join(pnr, variant, "seed%d" % seeds[0], "placement.json")
+        if os.path.exists(placement):
+            subprocess.run([sys.executable, os.path.join(flow, "placement_png.py"), placement,
+                            os.path.join(pnr, variant, "placement.png")])
+
+    # a bitstream only for a run that met every clock (nextpnr exits 0 only then)
+    if not pack:
+        if failures:
+            raise SystemExit("place and route: %d checks failed: %s" % (len(failures), "; ".join(failures)))
+        return
+    packed = []
+    for variant, seed in runs:
+        out_dir = os.path.join(pnr, variant, "seed%d" % seed)
+        if exit_code(out_dir) == 0:
+            packed.append(bitstream(out_dir))
+    print("== %d bitstreams: %s" % (len(packed), ", ".join(os.path.relpath(bit, ROOT) for bit in packed) or "none"))
+    if not packed:
+        failures.append("no run met timing")
+    if failures:
+        raise SystemExit("release run: %d checks failed: %s" % (len(failures), "; ".join(failures)))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["synth-shell", "synth", "pack-check", "shell-place", "pnr", "bit", "full"])
+    parser.add_argument("stage", choices=["synth-shell", "synth", "pack-check", "shell-place", "pnr", "full"])
     parser.add_argument("--variant", action="append", choices=sorted(VARIANTS))
     parser.add_argument("--seed", type=int, action="append")
-    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--no-lock", action="store_true", help="place the shell afresh instead of from the lock file")
     args = parser.parse_args()
     variants = args.variant or ["highway", "surround"]
     seeds = args.seed or SEEDS
 
     if args.stage == "synth-shell":
         synth_shell()
-        return
-    if args.stage == "shell-place":
-        shell_placement()
-        return
-    if args.stage in ("synth", "pack-check"):
+    elif args.stage == "shell-place":
+        shell_placement(variants[0], seeds[0])
+    elif args.stage in ("synth", "pack-check"):
         synth_shell()
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            work = synth if args.stage == "synth" else pack_check
-            for result in pool.map(work, variants):
+            for result in pool.map(synth if args.stage == "synth" else pack_check, variants):
                 print("done", result)
-        return
-    if args.stage in ("pnr", "bit", "full"):
-        synth_shell()
-        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            list(pool.map(synth, variants))
-        jobs = [(variant, seed) for variant in variants for seed in seeds]
-        work = place_and_route if args.stage == "pnr" else bitstream
-        failures = []
-        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            futures = {pool.submit(work, variant, seed): (variant, seed) for variant, seed in jobs}
-            for future in concurrent.futures.as_completed(futures):
-                try:
-                    print("done", futures[future], future.result(), flush=True)
-                except SystemExit as error:
-                    failures.append((futures[future], str(error)))
-        summary = os.path.join(BUILD, "pnr", "summary.md")
-        report = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "report.py"), "--out", summary] +
-                                ["--variant=%s" % v for v in variants] + ["--seed=%d" % s for s in seeds])
-        checks = [report.returncode]
-        for variant in variants:
-            first = os.path.join(BUILD, "pnr", variant, "seed%d" % seeds[0])
-            if os.path.exists(os.path.join(first, "placement.json")):
-                subprocess.run([sys.executable, os.path.join(ROOT, "flow", "placement_png.py"),
-                                os.path.join(first, "placement.json"),
-                                os.path.join(BUILD, "pnr", variant, "placement.png")])
-            crossings = os.path.join(ROOT, "flow", "check_crossings.py")
-            if os.path.exists(crossings):
-                for seed in seeds:
-                    log = os.path.join(BUILD, "pnr", variant, "seed%d" % seed, "nextpnr.log")
-                    checks.append(subprocess.run([sys.executable, crossings, log]).returncode)
-        if len(variants) > 1:
-            runs = [os.path.join(BUILD, "pnr", variant, "seed%d" % seeds[0]) for variant in variants]
-            for other in runs[1:]:
-                checks.append(subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"),
-                                              "--compare", runs[0], other]).returncode)
-        if failures or any(checks):
-            raise SystemExit("failed: %s, checks %s" % (failures, checks))
+    else:
+        release(variants, seeds, args.jobs, not args.no_lock, args.stage == "full")
 
 
 if __name__ == "__main__":

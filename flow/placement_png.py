@@ -2,6 +2,7 @@
 """Draw a small PNG of a placement, one colour per unit."""
 import argparse
 import json
+import re
 import struct
 import zlib
 
@@ -56,6 +57,7 @@ def main():
     parser.add_argument("placement")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
+    parser.add_argument("--regions", help="draw the rectangles of this floorplan hook")
     args = parser.parse_args()
     with open(args.placement) as handle:
         placement = json.load(handle)
@@ -76,6 +78,19 @@ def main():
         sub_y = y * scale + (index // scale) % scale
         offset = (sub_y * width + sub_x) * 3
         pixels[offset:offset + 3] = bytes(colour)
+    # region outlines in magenta
+    if args.regions:
+        with open(args.regions) as handle:
+            rectangles = re.findall(r"createRectangularRegion\(\"\w+\", (\d+), (\d+), (\d+), (\d+)\)", handle.read())
+        for x0, y0, x1, y1 in rectangles:
+            left, top = int(x0) * scale, int(y0) * scale
+            right, bottom = (int(x1) + 1) * scale - 1, (int(y1) + 1) * scale - 1
+            for x in range(left, right + 1):
+                for y in (top, bottom):
+                    pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes((255, 60, 255))
+            for y in range(top, bottom + 1):
+                for x in (left, right):
+                    pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes((255, 60, 255))
     write_png(args.png, width, height, pixels)
 
 

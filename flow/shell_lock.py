@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Lock the shell's placement from a committed file, extract it from a routed run, or compare two runs.
+"""Lock the shell's placement from a committed file, extract it from a run, or compare two runs.
 
-Inside nextpnr (--pre-place) it binds every shell cell listed in constraints/shell_placement.json to its BEL.
+Inside nextpnr (--pre-place) it binds the shell's cells to the BELs in constraints/shell_placement.json.
 """
 import json
 import os
@@ -9,51 +9,167 @@ import sys
 
 PREFIX = "shell_inst."
 PLACEMENT = os.environ.get("SHELL_PLACEMENT", "constraints/shell_placement.json")
+GENERATED = "$nextpnr_"
+# the packer's constant drivers feed every chain's carry-in and belong to no cluster
+CONSTANT = "$PACKER_"
 
 
-def shell_cells(placement_file):
-    with open(placement_file) as handle:
+def groups_of(links):
+    parent = {}
+
+    def find(name):
+        root = name
+        while parent.get(root, root) != root:
+            root = parent[root]
+        parent[name] = root
+        return root
+
+    for name, tied in links.items():
+        for other in tied:
+            if not other.startswith(CONSTANT) and not name.startswith(CONSTANT):
+                parent[find(other)] = find(name)
+    groups = {}
+    for name in links:
+        groups.setdefault(find(name), []).append(name)
+    return groups
+
+
+# The packer's own carry cells get a new number in every netlist, so they are keyed by the nearest shell
+# cell before them in the chain and their distance from it, or after them where the chain starts with one.
+def generated_key(name, links, named):
+    step, cursor = 0, name
+    while True:
+        before = [other for other in links.get(cursor, []) if not other.startswith(CONSTANT)]
+        if not before:
+            break
+        cursor, step = before[0], step + 1
+        if named(cursor):
+            return "after %s %d" % (cursor, step)
+    followers = {}
+    for other, tied in links.items():
+        for source in tied:
+            followers.setdefault(source, []).append(other)
+    step, cursor = 0, name
+    while followers.get(cursor):
+        cursor, step = followers[cursor][0], step + 1
+        if named(cursor):
+            return "before %s %d" % (cursor, step)
+    return None
+
+
+def extract(run_dir):
+    with open(os.path.join(run_dir, "placement.json")) as handle:
         cells = json.load(handle)["cells"]
-    return {name: entry[3] for name, entry in cells.items() if name.startswith(PREFIX)}
+    links = {name: entry[4] for name, entry in cells.items()}
+    locked, generated, released = {}, {}, []
+    for members in groups_of(links).values():
+        shell = [name for name in members if name.startswith(PREFIX)]
+        if not shell:
+            continue
+        others = [name for name in members if not name.startswith(PREFIX)]
+        keys = {name: generated_key(name, links, lambda other: other.startswith(PREFIX))
+                for name in others if name.startswith(GENERATED)}
+        if any(not name.startswith(GENERATED) for name in others) or None in keys.values():
+            released += shell
+            continue
+        for name in shell:
+            locked[name] = cells[name][3]
+        for name, key in keys.items():
+            generated[key] = cells[name][3]
+    with open(PLACEMENT, "w") as handle:
+        json.dump({"generated_by": "flow/shell_lock.py --extract %s" % os.path.relpath(run_dir),
+                   "cells": dict(sorted(locked.items())), "generated": dict(sorted(generated.items())),
+                   "released": sorted(released)}, handle, indent=0)
+    print("%d shell cells and %d carry cells locked, %d shell cells released (cluster shared with the core)"
+          % (len(locked), len(generated), len(released)))
+
+
+def live_links():
+    def driver(cell, port):
+        if port not in cell.ports or cell.ports[port].net is None:
+            return None
+        return cell.ports[port].net.driver.cell
+
+    links = {}
+    for name, cell in ctx.cells:
+        tied = []
+        if cell.type == "TRELLIS_COMB":
+            for port in ("FCI", "WAD0"):
+                source = driver(cell, port)
+                if source is not None and source.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                    tied.append(source.name)
+        links[name] = tied
+    return links
 
 
 def lock_in_nextpnr():
     with open(PLACEMENT) as handle:
-        wanted = json.load(handle)["cells"]
-    bound = missing = 0
-    for name, cell in ctx.cells:
-        if not name.startswith(PREFIX):
-            continue
-        bel_name = wanted.get(name)
-        if bel_name is None:
-            missing += 1
-            continue
-        bel = bel_name
+        wanted = json.load(handle)
+    cells, generated, released = wanted["cells"], wanted["generated"], set(wanted["released"])
+    links = live_links()
+    names = set()
+    for name, _ in ctx.cells:
+        names.add(name)
+    missing = [name for name in cells if name not in names]
+    unplanned = [name for name in names if name.startswith(PREFIX) and name not in cells and name not in released
+                 and ctx.cells[name].type not in ("TRELLIS_IO", "IOLOGIC", "DCCA")]
+
+    # carry cells the packer added, found through their chain neighbour
+    targets = dict((name, cells[name]) for name in cells if name in names)
+    for name in names:
+        if name.startswith(GENERATED):
+            key = generated_key(name, links, lambda other: other in cells)
+            if key is not None:
+                if key not in generated:
+                    missing.append(key)
+                else:
+                    targets[name] = generated[key]
+
+    # a chain must be bound whole or not at all
+    split = []
+    for members in groups_of(links).values():
+        bound = [name for name in members if name in targets]
+        if bound and len(bound) != len(members):
+            split += [name for name in members if name not in targets]
+
+    if missing or unplanned or split:
+        for label, items in (("not in the netlist", missing), ("not in the lock file", unplanned),
+                             ("would split a carry chain", split)):
+            for name in items[:5]:
+                print("shell_lock: %s: %s" % (label, name))
+        raise RuntimeError("shell_lock: %d missing, %d not in the lock file, %d would split a chain"
+                           % (len(missing), len(unplanned), len(split)))
+
+    for name, bel in targets.items():
+        cell = ctx.cells[name]
         if cell.bel is not None:
             ctx.unbindBel(cell.bel)
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-        bound += 1
-    print("shell_lock: %d shell cells locked, %d not in the placement file" % (bound, missing))
-    if missing:
-        raise RuntimeError("shell netlist differs from the committed placement")
+    print("shell_lock: %d cells locked, %d shell cells released to the placer" % (len(targets), len(released)))
+
+
+def load_cells(run_dir):
+    with open(os.path.join(run_dir, "placement.json")) as handle:
+        return {name: entry[3] for name, entry in json.load(handle)["cells"].items()}
+
+
+def compare(first_dir, second_dir):
+    with open(PLACEMENT) as handle:
+        locked = json.load(handle)["cells"]
+    first, second = load_cells(first_dir), load_cells(second_dir)
+    moved = [name for name in sorted(locked) if not (locked[name] == first.get(name) == second.get(name))]
+    print("%d locked shell cells, %d placed differently in %s and %s"
+          % (len(locked), len(moved), os.path.relpath(first_dir), os.path.relpath(second_dir)))
+    for name in moved[:10]:
+        print("  %s: lock %s, %s / %s" % (name, locked[name], first.get(name), second.get(name)))
+    return 1 if moved or not locked else 0
 
 
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--extract":
-        cells = shell_cells(os.path.join(sys.argv[2], "placement.json"))
-        with open(PLACEMENT, "w") as handle:
-            json.dump({"generated_by": "flow/shell_lock.py --extract from a routed highway run",
-                       "cells": dict(sorted(cells.items()))}, handle, indent=0)
-        print("%d shell cells written to %s" % (len(cells), PLACEMENT))
+        extract(sys.argv[2])
     elif len(sys.argv) == 4 and sys.argv[1] == "--compare":
-        first = shell_cells(os.path.join(sys.argv[2], "placement.json"))
-        second = shell_cells(os.path.join(sys.argv[3], "placement.json"))
-        differ = [name for name in first if first[name] != second.get(name)]
-        extra = [name for name in second if name not in first]
-        print("%d shell cells, %d placed differently, %d only in the second run" % (len(first), len(differ), len(extra)))
-        for name in (differ + extra)[:10]:
-            print("  %s: %s / %s" % (name, first.get(name), second.get(name)))
-        sys.exit(1 if differ or extra or not first else 0)
+        sys.exit(compare(sys.argv[2], sys.argv[3]))
     else:
         sys.exit("usage: shell_lock.py --extract RUN_DIR | --compare RUN_A RUN_B")
 

@@ -1,0 +1,77 @@
+# nextpnr pre-place hook: regions for the shell's units beside their pins
+import os
+
+# FLOORPLAN_REGIONS names the regions to apply, default all of them
+wanted = os.environ.get("FLOORPLAN_REGIONS", "all").split(",")
+
+# gigabit ports along the left edge, banks 6 and 7
+ctx.createRectangularRegion("port1", 1, 2, 26, 36)
+ctx.createRectangularRegion("port0", 1, 20, 26, 50)
+ctx.createRectangularRegion("port2", 1, 38, 26, 66)
+ctx.createRectangularRegion("port_common", 1, 2, 30, 70)
+
+# SDRAM controller along the right edge and the bottom, banks 2, 3 and 4
+ctx.createRectangularRegion("sdram", 96, 2, 125, 93)
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    if 60 <= location.x < 96 and 80 <= location.y <= 93:
+        ctx.addBelToRegion("sdram", bel)
+
+# register bus between the ports and the core
+ctx.createRectangularRegion("regbus", 24, 24, 72, 70)
+
+units = {
+    "shell_inst.port0.": "port0",
+    "shell_inst.port1.": "port1",
+    "shell_inst.port2.": "port2",
+    "shell_inst.tx_mux.": "port_common",
+    "shell_inst.mdio_master.": "port_common",
+    "shell_inst.sdram_ctrl.": "sdram",
+    "shell_inst.regbus.": "regbus",
+}
+
+
+def region_of(name):
+    for prefix, region in units.items():
+        if name.startswith(prefix):
+            return region
+    return None
+
+
+def driver(cell, port):
+    if port not in cell.ports or cell.ports[port].net is None:
+        return None
+    return cell.ports[port].net.driver.cell
+
+
+# The packer ties a flip-flop to the LUT that feeds it, and a carry chain to its neighbours, into
+# clusters. A cluster with cells of two regions has no legal site, and the static placer's legaliser
+# then searches without end, so a cell tied to another unit's cell is left out of its region.
+partners = {}
+for name, cell in ctx.cells:
+    source = None
+    if cell.type == "TRELLIS_FF":
+        source = driver(cell, "DI")
+    elif cell.type == "TRELLIS_COMB":
+        source = driver(cell, "FCI") or driver(cell, "WAD0")
+    if source is not None and source.type in ("TRELLIS_COMB", "TRELLIS_RAMW") and not source.name.startswith("$PACKER_"):
+        partners.setdefault(name, []).append(source.name)
+        partners.setdefault(source.name, []).append(name)
+
+logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+counts = dict.fromkeys([region for region in set(units.values()) if "all" in wanted or region in wanted], 0)
+left_out = 0
+for name, cell in ctx.cells:
+    region = region_of(name)
+    if region is None or cell.type not in logic or ("all" not in wanted and region not in wanted):
+        continue
+    if any(region_of(other) != region for other in partners.get(name, [])):
+        left_out += 1
+        continue
+    ctx.constrainCellToRegion(name, region)
+    counts[region] += 1
+
+print("floorplan: " + ", ".join("%s %d" % item for item in sorted(counts.items())) +
+      ", %d cells tied to another unit left free" % left_out)
+if not all(counts.values()):
+    raise RuntimeError("floorplan: a region has no cells, the shell's hierarchy names have changed")
