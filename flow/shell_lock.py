@@ -66,6 +66,12 @@ def extract(run_dir):
         shell = [name for name in members if name.startswith(PREFIX)]
         if not shell:
             continue
+        # a flip-flop fed by a constant shares a cluster with the packer's constant driver, which serves
+        # core and shell alike and cannot be locked
+        if any(other.startswith(CONSTANT) for name in members for other in links.get(name, [])
+               if cells[name][2] == "TRELLIS_FF"):
+            released += shell
+            continue
         others = [name for name in members if not name.startswith(PREFIX)]
         keys = {name: generated_key(name, links, lambda other: other.startswith(PREFIX))
                 for name in others if name.startswith(GENERATED)}
