@@ -43,9 +43,8 @@ synth:
 pack-check: synth
 	$(PYTHON) flow/build.py pack-check $(foreach v,$(VARIANTS),--variant $(v))
 
-# Full-size place and route outside CI, four seeds per variant with the floorplan and the shell lock.
-# A run takes about 7 min synthesis, 10 min placement and 9 min routing on one core; PNR_JOBS=2 on a shared
-# machine. Add highway_plus with VARIANTS="highway surround highway_plus".
+# full-size place and route, outside CI
+# Every variant and seed runs side by side, about 26 min each; use PNR_JOBS=2 on a shared machine.
 PNR_JOBS ?= 8
 pnr:
 	$(PYTHON) flow/build.py pnr $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)

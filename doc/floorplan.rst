@@ -114,7 +114,11 @@ Locked and user strength behave the same. The lock therefore binds whole
 clusters only. The placement dump records for every cell the cells it is tied
 to (its carry-in neighbour, and for a flip-flop the LUT that feeds it from the
 same slice), the extraction groups them, and a group that holds a core cell is
-left to the placer and listed as released in the lock file. Carry cells that
+left to the placer and listed as released in the lock file. A flip-flop fed by
+a constant is released too, because it shares a cluster with the packer's
+constant driver, which also serves the core. The committed lock binds 25,356
+shell cells and 1,212 of the packer's carry cells and releases 36 shell
+cells. Carry cells that
 the packer adds (``$nextpnr_CCU2C_<n>``) get a new number in every netlist, so
 the lock finds them through their shell neighbour in the chain.
 
@@ -122,3 +126,6 @@ The hook stops the run when a locked cell is missing from the netlist, when a
 shell cell is neither locked nor released, or when a lock would split a chain.
 After routing, ``shell_lock.py --compare`` checks the locked cells of both
 variants against the lock file.
+In the locked seed 1 runs of both variants every one of the 25,356 locked
+cells sat at its BEL from the lock, and only the 36 released cells differed
+(run record "Shell placement lock, floorplan and hold check").

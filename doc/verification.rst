@@ -561,8 +561,9 @@ The shell must be placed cell for cell alike in both variants.
 ``flow/shell_lock.py --compare`` reads the placement dumps of a highway and a
 surround run with the same seed after routing and fails when a locked cell
 sits anywhere else than the lock file says in either run. A copy of a dump
-with one cell moved by one slice made it fail. How the lock is built is
-described in the floorplan document.
+with one locked cell's BEL changed made it fail, and so did an unlocked
+highway and surround pair, with 25,354 of 25,357 locked cells elsewhere. How
+the lock is built is described in the floorplan document.
 
 Release run
 -----------
