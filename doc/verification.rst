@@ -536,7 +536,7 @@ self-test has shown, with the same nextpnr, that the section does appear::
 
 The self-test (``flow/hold_selftest.py``) places a 512-stage shift register
 on a divided clock that is kept off the global network, so the clock reaches
-neighbouring flip-flops through the fabric with up to 1.2 ns of skew. nextpnr
+neighbouring flip-flops through the fabric with up to 1.0 ns of skew. nextpnr
 reported 8 violations, worst -0.29 ns, and the parser read them. A path into a
 related clock (the same clock delayed through six LUTs) whose data arrived
 1.9 ns before the capture edge gave no hold section, so nextpnr does not check

@@ -10,7 +10,7 @@ ctx.createRectangularRegion("port0", 1, 20, 26, 50)
 ctx.createRectangularRegion("port2", 1, 38, 26, 66)
 ctx.createRectangularRegion("port_common", 1, 2, 30, 70)
 
-# SDRAM controller along the right edge and the bottom, banks 2, 3 and 4
+# SDRAM controller along the right edge by banks 2 and 3, with room in the bottom rows
 ctx.createRectangularRegion("sdram", 96, 2, 125, 93)
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
