@@ -138,6 +138,11 @@ up to 28% of a window) next to the convolution's row loader.
   source run put them.
 - 36 shell cells are released and differ between the variants.
 - The I/O check fails on the 32 SDRAM data output enables.
-- The out-of-context sweep (`make ooc-units`) was tried on tx_mux and mdio_master only.
+- The out-of-context sweep (`make ooc-units`, seed 1) ran on all 15 units. Nine gave figures and six missed
+  their unit target: assembler 71.1 MHz against 93, encoder 77.0 against 93, grid_ctrl 90.7 against 93, conv
+  81.5 against 120, packetizer and staging sys 116.0 and 147.4 against 166, regbus sys 148.4 against 166. The
+  gigabit port and the SDRAM controller cannot be packed alone, because their DDR and I/O register cells need
+  top-level pads, and pillar_params printed no figure for its clock. These need a wrapper or a fix before the
+  table goes into a run record.
 - The per-unit utilization table attributes a cell by the name Yosys gives it, which follows the net it drives,
   so cells at a unit boundary can land in the neighbouring row.
