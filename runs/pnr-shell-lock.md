@@ -138,7 +138,7 @@ up to 28% of a window) next to the convolution's row loader.
   source run put them.
 - 36 shell cells are released and differ between the variants.
 - The I/O check fails on the 32 SDRAM data output enables.
-- The out-of-context sweep (`make ooc-units`, seed 1) ran on all 15 units. Nine gave figures and six missed
+- The out-of-context sweep (`make ooc-units`, seed 1) ran on all 15 units. Twelve gave figures and seven missed
   their unit target: assembler 71.1 MHz against 93, encoder 77.0 against 93, grid_ctrl 90.7 against 93, conv
   81.5 against 120, packetizer and staging sys 116.0 and 147.4 against 166, regbus sys 148.4 against 166. The
   gigabit port and the SDRAM controller cannot be packed alone, because their DDR and I/O register cells need
