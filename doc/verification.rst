@@ -422,7 +422,7 @@ with its own ``BUILD``) needs the shell's older 90 degrees and third edge.
 DQ is split into one bus at each end. The design's end carries the design's
 own drive and the returning read data. The parts' end carries the parts'
 drive and the delayed write data, which the testbench takes from
-``sdram_dq_o`` and ``sdram_dq_oe`` inside ``lidar_top``. The stand-in top
+``sdram_dq_o`` and ``sdram_dq_oe_n`` inside ``lidar_top``. The stand-in top
 level has no such wires and is built with ``TB_STAND_IN``, which ties them
 off. The parts see a second driver only at their end, so the testbench also
 counts read data that arrives at the design's pins while the design drives

@@ -22,6 +22,14 @@ def main():
         sys.exit("check_io: expected one module in %s, found %d" % (args.routed, len(modules)))
     cells = modules[0]["cells"]
 
+    # A pad instantiated in the RTL keeps its instance name, so its pin is
+    # found by the net on its B port instead.
+    net_names = {}
+    for net, info in modules[0].get("netnames", {}).items():
+        bits = info.get("bits", [])
+        if len(bits) == 1:
+            net_names.setdefault(bits[0], []).append(net)
+
     # who drives and who reads every net bit
     drivers, readers = {}, {}
     for name, cell in cells.items():
@@ -48,9 +56,14 @@ def main():
 
     checked, misses = 0, []
     for name, cell in sorted(cells.items()):
-        if cell["type"] != "TRELLIS_IO" or not name.endswith("$tr_io"):
+        if cell["type"] != "TRELLIS_IO":
             continue
-        signal = name[:-len("$tr_io")]
+        if name.endswith("$tr_io"):
+            signal = name[:-len("$tr_io")]
+        else:
+            pad_bits = cell["connections"].get("B", [])
+            names = [net for bit in pad_bits for net in net_names.get(bit, []) if signals.match(net)]
+            signal = names[0] if names else name
         if not signals.match(signal):
             continue
         checked += 1

@@ -95,7 +95,7 @@ module grid_ctrl #(
     reg [8:0]  words_left;
     reg [31:0] writes_issued, writes_acked;
 
-    wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
+    wire request_free = ~p5_req_valid | p5_req_ready;
     reg  [31:0] row_word;
     wire row_marked = row_word[scan_row[4:0]];
     wire [23:0] buffer_base = GRID_BASE + (clear_buffer ? GRID_STRIDE : 24'd0);

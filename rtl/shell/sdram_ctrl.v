@@ -126,7 +126,7 @@ module sdram_ctrl #(
     output wire [12:0] sdram_a,
     output wire [3:0]  sdram_dqm,
     output wire [31:0] sdram_dq_o,
-    output wire        sdram_dq_oe,
+    output wire [31:0] sdram_dq_oe_n,
     input  wire [31:0] sdram_dq_i
 );
 
@@ -162,6 +162,34 @@ module sdram_ctrl #(
     integer flag_errors;
 
     initial flag_errors = 0;
+`endif
+
+    // Local copies of the sys reset, one for the scheduler and one for
+    // each port's sys side. A single copy spread over the whole controller
+    // and its FIFOs made the longest sys net of the chip.
+    wire       scheduler_rst;
+    wire [5:0] port_sys_rst;
+
+    reset_local scheduler_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(scheduler_rst));
+
+    genvar n;
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : port_reset
+            reset_local copy (.clk(sys_clk), .domain_rst(sys_rst), .rst(port_sys_rst[n]));
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // Flags are compared only after the first reset has reached the
+    // scheduler's copy.
+    reg  reset_seen;
+    wire checking = reset_seen & ~scheduler_rst;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge sys_clk)
+        if (scheduler_rst)
+            reset_seen <= 1'b1;
 `endif
 
     // client side, packed by port
@@ -205,6 +233,10 @@ module sdram_ctrl #(
     localparam [5:0] READS_OF  = 6'b011110;
     localparam [5:0] WRITES_OF = 6'b101111;
 
+    // Clear data is always zero, so the clear port makes its words here
+    // and its client's words never cross.
+    localparam [5:0] ZERO_WRITES_OF = 6'b100000;
+
     // port adapters
     wire [5:0]   port_kill;
     wire [11:0]  port_epoch;
@@ -226,7 +258,6 @@ module sdram_ctrl #(
     reg  [31:0]  read_word;
     reg  [1:0]   return_epoch;
 
-    genvar n;
     generate
         for (n = 0; n < 6; n = n + 1) begin : port
             sdram_port #(
@@ -234,7 +265,8 @@ module sdram_ctrl #(
                 .WDATA_LOG2(WDATA_LOG2_OF[4*n +: 4]),
                 .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4]),
                 .READS(READS_OF[n]),
-                .WRITES(WRITES_OF[n])
+                .WRITES(WRITES_OF[n]),
+                .ZERO_WRITES(ZERO_WRITES_OF[n])
             ) adapter (
                 .clk(client_clk[n]),
                 .rst(client_rst[n]),
@@ -251,7 +283,7 @@ module sdram_ctrl #(
                 .rdata(client_rdata[32*n +: 32]),
                 .wack(client_wack[n]),
                 .sys_clk(sys_clk),
-                .sys_rst(sys_rst),
+                .sys_rst(port_sys_rst[n]),
                 .kill(port_kill[n]),
                 .epoch(port_epoch[2*n +: 2]),
                 .head_valid(head_valid[n]),
@@ -477,7 +509,7 @@ module sdram_ctrl #(
     // and with those of ports 0 to 3 at or above the rotation, so the pick
     // below is a priority choice between registers.
     wire [5:0] candidate_next;
-    wire [1:0] rotation_next = sys_rst ? 2'd0 : (do_pick & ~choice[2]) ? choice[1:0] + 2'd1 : rotation;
+    wire [1:0] rotation_next = scheduler_rst ? 2'd0 : (do_pick & ~choice[2]) ? choice[1:0] + 2'd1 : rotation;
     wire [3:0] above_next = 4'b1111 << rotation_next;
 
     generate
@@ -516,7 +548,7 @@ module sdram_ctrl #(
     assign do_pick = nxt_free & choice_valid;
 
     always @(posedge sys_clk) begin
-        if (sys_rst | do_pick) begin
+        if (scheduler_rst | do_pick) begin
             choice_valid <= 1'b0;
         end else begin
             choice_valid <= |candidate;
@@ -531,7 +563,7 @@ module sdram_ctrl #(
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk) begin
-        if (~sys_rst & ((best_onehot & (best_onehot - 6'd1)) != 6'd0 || (best_onehot & ~candidate) != 6'd0 ||
+        if (checking & ((best_onehot & (best_onehot - 6'd1)) != 6'd0 || (best_onehot & ~candidate) != 6'd0 ||
                         (urgent != 6'd0 && (best_onehot & urgent) == 6'd0) ||
                         (candidate != 6'd0 && best_onehot == 6'd0))) begin
             flag_errors <= flag_errors + 1;
@@ -543,7 +575,7 @@ module sdram_ctrl #(
     generate
         for (n = 0; n < 6; n = n + 1) begin : waits
             always @(posedge sys_clk) begin
-                if (sys_rst | kill_seen[n] | (do_pick & choice_onehot[n]))
+                if (scheduler_rst | kill_seen[n] | (do_pick & choice_onehot[n]))
                     wait_count[n] <= 4'd0;
                 else if (do_pick & choice_rivals[n] & (wait_count[n] != 4'd15))
                     wait_count[n] <= wait_count[n] + 4'd1;
@@ -553,7 +585,7 @@ module sdram_ctrl #(
 
     // slot registers
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
+        if (scheduler_rst) begin
             cur_valid <= 1'b0;
             nxt_valid <= 1'b0;
             cur_stall <= 2'd0;
@@ -599,7 +631,7 @@ module sdram_ctrl #(
     end
 
     always @(posedge sys_clk) begin
-        if (sys_rst)
+        if (scheduler_rst)
             issue_vector <= 6'd0;
         else
             issue_vector <= {6{go_next}} & (promote ? nxt_onehot : cur_onehot);
@@ -607,7 +639,7 @@ module sdram_ctrl #(
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk) begin
-        if (~sys_rst & (issue_vector != ({6{go}} & cur_onehot))) begin
+        if (checking & (issue_vector != ({6{go}} & cur_onehot))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: issue vector out of step", $time);
         end
@@ -666,7 +698,7 @@ module sdram_ctrl #(
                                    ~(do_column & cur_write & (cur_bank == b));
 
             always @(posedge sys_clk) begin
-                if (sys_rst) begin
+                if (scheduler_rst) begin
                     act_free[b] <= 1'b1;
                     pre_free[b] <= 1'b1;
                 end else begin
@@ -678,7 +710,7 @@ module sdram_ctrl #(
             // The soon flags hold when the timer will be at most 1 in the
             // next cycle, which the scheduler reads instead of the timer.
             always @(posedge sys_clk) begin
-                if (sys_rst) begin
+                if (scheduler_rst) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= 4'd0;
                     wait_pre[b] <= 4'd0;
@@ -722,7 +754,7 @@ module sdram_ctrl #(
 
 `ifndef SYNTHESIS
             always @(posedge sys_clk) begin
-                if (~sys_rst & (act_soon[b] != (wait_act[b] <= 4'd1) || pre_soon[b] != (wait_pre[b] <= 4'd1))) begin
+                if (checking & (act_soon[b] != (wait_act[b] <= 4'd1) || pre_soon[b] != (wait_pre[b] <= 4'd1))) begin
                     flag_errors <= flag_errors + 1;
                     $display("%t sdram_ctrl: bank %0d soon flags out of step with the timers", $time, b);
                 end
@@ -732,7 +764,7 @@ module sdram_ctrl #(
     endgenerate
 
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
+        if (scheduler_rst) begin
             wait_write <= 3'd0;
             go <= 1'b0;
             prep <= 1'b0;
@@ -763,7 +795,7 @@ module sdram_ctrl #(
 
     // init and refresh
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
+        if (scheduler_rst) begin
             state <= S_WAIT;
             init_count <= INIT_WAIT[14:0];
             refresh_count <= REFRESH_INTERVAL[9:0];
@@ -801,7 +833,7 @@ module sdram_ctrl #(
     wire count_left_next = (state != S_RUN) | do_refresh | (refresh_count >= 10'd2);
 
     always @(posedge sys_clk) begin
-        if (sys_rst)
+        if (scheduler_rst)
             normal <= 1'b0;
         else
             normal <= run_next & ~due_next & count_left_next;
@@ -809,7 +841,7 @@ module sdram_ctrl #(
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk) begin
-        if (~sys_rst & (normal != ((state == S_RUN) & ~refresh_due & (refresh_count != 10'd0)))) begin
+        if (checking & (normal != ((state == S_RUN) & ~refresh_due & (refresh_count != 10'd0)))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: normal flag out of step", $time);
         end
@@ -827,7 +859,7 @@ module sdram_ctrl #(
     // CKE rises only once the command register holds NOP, because every
     // register powers up at 0, which on the pins reads as LOAD MODE.
     always @(posedge sys_clk) begin
-        if (sys_rst)
+        if (scheduler_rst)
             cke <= 1'b1;
     end
 
@@ -841,7 +873,7 @@ module sdram_ctrl #(
     wire [31:0] cur_write_word = port_write_word[32*cur_port +: 32];
 
     always @(posedge sys_clk) begin
-        if (sys_rst) begin
+        if (scheduler_rst) begin
             cmd <= CMD_NOP;
             cmd_ba <= 2'd0;
             cmd_a <= 13'h0000;
@@ -890,7 +922,7 @@ module sdram_ctrl #(
     wire [31:0]         captured_word;
 
     always @(posedge sys_clk) begin
-        if (sys_rst)
+        if (scheduler_rst)
             tag_valid <= {TAG_DEPTH{1'b0}};
         else
             tag_valid <= {tag_valid[TAG_DEPTH-2:0], do_column & ~cur_write};
@@ -917,7 +949,7 @@ module sdram_ctrl #(
 
     // I/O registers
     wire [56:0] pin_d = {cke, cmd, cmd_ba, cmd_a, {4{cmd_dqm}}, cmd_dq, cmd_dq_oe};
-    wire [56:0] pin_q;
+    wire [56:1] pin_q;
 
     // The out-of-context build sets IO_CELLS to 0 and gets fabric
     // flip-flops instead, because nextpnr packs I/O registers only next to a
@@ -947,15 +979,33 @@ module sdram_ctrl #(
         end
     endgenerate
 
-    // The data output enable fans out to 32 pads, so it cannot sit in one
-    // pad's I/O register and is a fabric flip-flop instead.
-    reg dq_oe_q;
-    always @(posedge sys_clk)
-        dq_oe_q <= pin_d[0];
-    assign pin_q[0] = dq_oe_q;
+    // One output enable register per DQ pad. Each holds the low-active
+    // enable, because nextpnr packs a register into the pad's IOLOGIC only
+    // when it drives the buffer's T input directly, and it powers up set so
+    // that no pad drives before the first write.
+    wire [31:0] dq_oe_n_q;
+
+    generate
+        if (IO_CELLS) begin : enable_cells
+            for (n = 0; n < 32; n = n + 1) begin : enable_reg
+                OFS1P3BX enable_ff (.D(~pin_d[0]), .SP(1'b1), .SCLK(sys_clk), .PD(1'b0), .Q(dq_oe_n_q[n]));
+            end
+        end else begin : enable_fabric
+            reg [31:0] enable_q;
+
+            initial enable_q = {32{1'b1}};
+
+            always @(posedge sys_clk)
+                enable_q <= {32{~pin_d[0]}};
+
+            assign dq_oe_n_q = enable_q;
+        end
+    endgenerate
+
+    assign sdram_dq_oe_n = dq_oe_n_q;
 
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-            sdram_ba, sdram_a, sdram_dqm, sdram_dq_o, sdram_dq_oe} = pin_q;
+            sdram_ba, sdram_a, sdram_dqm, sdram_dq_o} = pin_q[56:1];
 
 endmodule
 

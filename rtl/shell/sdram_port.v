@@ -6,7 +6,8 @@ module sdram_port #(
     parameter WDATA_LOG2 = 6,
     parameter RDATA_LOG2 = 6,
     parameter READS = 1,
-    parameter WRITES = 1
+    parameter WRITES = 1,
+    parameter ZERO_WRITES = 0
 ) (
     // client domain
     input  wire        clk,
@@ -140,13 +141,29 @@ module sdram_port #(
     );
 
     // Write side, left out on a port that carries reads only
-    wire [4:0]  prefetch_count;
+    wire        words_in_hand;
     wire        write_ready_next;
     wire        head_write_next;
     wire        head_last_next;
 
     generate
-        if (WRITES) begin : write_path
+        if (WRITES && ZERO_WRITES) begin : zero_write_path
+            // The client's words are taken and dropped. Every write issues
+            // zeros from here, one word a sys cycle.
+            reg client_open;
+
+            always @(posedge clk)
+                client_open <= ~client_clear;
+
+            assign wdata_ready = client_open;
+            assign write_word = 32'd0;
+            assign words_in_hand = 1'b1;
+            assign write_ready_next = 1'b1;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_zero_side = wdata_valid | (|wdata) | head_last_next;
+            /* verilator lint_on UNUSEDSIGNAL */
+        end else if (WRITES) begin : write_path
             wire        fifo_wdata_in_ready;
             reg         wdata_open;
 
@@ -181,42 +198,6 @@ module sdram_port #(
                 .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
                 .rd_data(fifo_wdata)
             );
-
-            // write acknowledgements, counted into the client
-            reg  [5:0] ack_count;
-            reg  [5:0] ack_gray;
-            wire [5:0] ack_gray_at_client;
-            reg  [5:0] ack_done;
-            reg        ack_pulse;
-
-            always @(posedge sys_clk) begin
-                if (kill) begin
-                    ack_count <= 6'd0;
-                    ack_gray <= 6'd0;
-                end else if (issue & issue_write & issue_last) begin
-                    ack_count <= ack_count + 6'd1;
-                    ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
-                end
-            end
-
-            cdc_sync #(.WIDTH(6)) ack_crossing (
-                .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
-            );
-
-            wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
-
-            always @(posedge clk) begin
-                if (client_clear) begin
-                    ack_done <= 6'd0;
-                    ack_pulse <= 1'b0;
-                end else begin
-                    ack_pulse <= ack_seen != ack_done;
-                    if (ack_seen != ack_done)
-                        ack_done <= ack_done + 6'd1;
-                end
-            end
-
-            assign wack = ack_pulse;
 
             // Write prefetch. A word taken from the crossing passes a
             // register before it is written, so the crossing's pop logic does
@@ -286,17 +267,58 @@ module sdram_port #(
 
             assign write_ready_next = two_next | (one_next & head_last_next);
             assign write_word = prefetch[prefetch_rd];
-            assign prefetch_count = prefetch_level;
+            assign words_in_hand = {4'd0, prefetch_level} >= head_len || prefetch_level >= 5'd8;
         end else begin : no_write_path
             assign wdata_ready = 1'b0;
-            assign wack = 1'b0;
             assign write_word = 32'd0;
-            assign prefetch_count = 5'd0;
+            assign words_in_hand = 1'b0;
             assign write_ready_next = 1'b0;
 
             /* verilator lint_off UNUSEDSIGNAL */
             wire unused_write_side = wdata_valid | (|wdata) | head_last_next;
             /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
+
+    generate
+        if (WRITES) begin : ack_path
+            // write acknowledgements, counted into the client
+            reg  [5:0] ack_count;
+            reg  [5:0] ack_gray;
+            wire [5:0] ack_gray_at_client;
+            reg  [5:0] ack_done;
+            reg        ack_pulse;
+
+            always @(posedge sys_clk) begin
+                if (kill) begin
+                    ack_count <= 6'd0;
+                    ack_gray <= 6'd0;
+                end else if (issue & issue_write & issue_last) begin
+                    ack_count <= ack_count + 6'd1;
+                    ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
+                end
+            end
+
+            cdc_sync #(.WIDTH(6)) ack_crossing (
+                .clk(clk), .d(ack_gray), .q(ack_gray_at_client)
+            );
+
+            wire [5:0] ack_seen = gray6_to_bin(ack_gray_at_client);
+
+            always @(posedge clk) begin
+                if (client_clear) begin
+                    ack_done <= 6'd0;
+                    ack_pulse <= 1'b0;
+                end else begin
+                    ack_pulse <= ack_seen != ack_done;
+                    if (ack_seen != ack_done)
+                        ack_done <= ack_done + 6'd1;
+                end
+            end
+
+            assign wack = ack_pulse;
+        end else begin : no_ack_path
+            assign wack = 1'b0;
         end
     endgenerate
 
@@ -515,8 +537,7 @@ module sdram_port #(
             eligible <= 1'b0;
         end else begin
             if (head_write)
-                eligible <= WRITES != 0 && head_valid & ~taken & ~head_done &
-                            ({4'd0, prefetch_count} >= head_len || prefetch_count >= 5'd8);
+                eligible <= WRITES != 0 && head_valid & ~taken & ~head_done & words_in_hand;
             else
                 eligible <= READS != 0 && head_valid & ~taken & ~head_done &
                             (room >= head_need || (oversized && room >= BURST + 12'd3));

@@ -44,7 +44,7 @@ module shell (
     output wire [12:0]  sdram_a,
     output wire [3:0]   sdram_dqm,
     output wire [31:0]  sdram_dq_o,
-    output wire         sdram_dq_oe,
+    output wire [31:0]  sdram_dq_oe_n,
     input  wire [31:0]  sdram_dq_i,
 
     // core clocks and resets
@@ -646,7 +646,7 @@ module shell (
         .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm),
         .sdram_dq_o(sdram_dq_o),
-        .sdram_dq_oe(sdram_dq_oe),
+        .sdram_dq_oe_n(sdram_dq_oe_n),
         .sdram_dq_i(sdram_dq_i)
     );
 

@@ -49,10 +49,26 @@ module lidar_top #(
     wire        mdio_o;
     wire        mdio_oe;
     wire [31:0] sdram_dq_o;
-    wire        sdram_dq_oe;
+    wire [31:0] sdram_dq_oe_n;
+    wire [31:0] sdram_dq_i;
 
     assign mdio = mdio_oe ? mdio_o : 1'bz;
-    assign sdram_dq = sdram_dq_oe ? sdram_dq_o : 32'bz;
+
+    // Synthesis gets one BB per DQ pad, because an inferred tristate puts an
+    // inverter before T and the shell's enable registers then stay out of
+    // the pads' IOLOGIC.
+    genvar pad;
+
+    generate
+        for (pad = 0; pad < 32; pad = pad + 1) begin : sdram_dq_pad
+`ifdef SYNTHESIS
+            BB buffer (.I(sdram_dq_o[pad]), .T(sdram_dq_oe_n[pad]), .O(sdram_dq_i[pad]), .B(sdram_dq[pad]));
+`else
+            assign sdram_dq[pad] = sdram_dq_oe_n[pad] ? 1'bz : sdram_dq_o[pad];
+            assign sdram_dq_i[pad] = sdram_dq[pad];
+`endif
+        end
+    endgenerate
 
     shell shell_inst (
         .clk25(clk25), .rst_n(rst_n), .led(led),
@@ -66,7 +82,7 @@ module lidar_top #(
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
-        .sdram_dq_o(sdram_dq_o), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_i(sdram_dq),
+        .sdram_dq_o(sdram_dq_o), .sdram_dq_oe_n(sdram_dq_oe_n), .sdram_dq_i(sdram_dq_i),
         `include "shell_core_ports.vh"
     );
 

@@ -92,6 +92,25 @@ module OFS1P3DX (
 
 endmodule
 
+module OFS1P3BX (
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    input  wire PD,
+    output reg  Q
+);
+
+    initial Q = 1'b1;
+
+    always @(posedge SCLK or posedge PD) begin
+        if (PD)
+            Q <= 1'b1;
+        else if (SP)
+            Q <= D;
+    end
+
+endmodule
+
 module IFS1P3DX (
     input  wire D,
     input  wire SP,

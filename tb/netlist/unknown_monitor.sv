@@ -70,7 +70,7 @@ module unknown_monitor;
 
     // bidirectional pins, their enables always and their levels while driven
     always @(tb_top.dut.mdio_oe or started) note("mdio output enable", 1, tb_top.dut.mdio_oe);
-    always @(tb_top.dut.sdram_dq_oe or started) note("sdram_dq output enable", 1, tb_top.dut.sdram_dq_oe);
+    always @(tb_top.dut.sdram_dq_oe_n or started) note("sdram_dq output enables", 32, tb_top.dut.sdram_dq_oe_n);
 
     // The pin follows its enable a delta later, so it is read 1 ps after the change.
     always @(tb_top.mdio or tb_top.dut.mdio_oe or started) begin
@@ -79,9 +79,9 @@ module unknown_monitor;
             note("mdio", 1, tb_top.mdio);
     end
 
-    always @(tb_top.sdram_dq or tb_top.dut.sdram_dq_oe or started) begin
+    always @(tb_top.sdram_dq or tb_top.dut.sdram_dq_oe_n or started) begin
         #1;
-        if (tb_top.dut.sdram_dq_oe === 1'b1)
+        if (tb_top.dut.sdram_dq_oe_n === 32'd0)
             note("sdram_dq", 32, tb_top.sdram_dq);
     end
 

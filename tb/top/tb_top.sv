@@ -85,7 +85,7 @@ module tb_top;
     wire        fpga_dq_oe = 1'b0;
 `else
     wire [31:0] fpga_dq_o = dut.sdram_dq_o;
-    wire        fpga_dq_oe = dut.sdram_dq_oe;
+    wire        fpga_dq_oe = ~&dut.sdram_dq_oe_n;
 `endif
 
     initial begin

@@ -4,7 +4,8 @@
 module sdram_client #(
     parameter int PORT = 0,
     parameter bit READS = 1'b1,
-    parameter bit WRITES = 1'b1
+    parameter bit WRITES = 1'b1,
+    parameter bit ZEROS = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -97,7 +98,7 @@ module sdram_client #(
         if (write) begin
             for (int k = 0; k < len; k++) begin
                 logic [31:0] word;
-                word = $urandom;
+                word = ZEROS ? 32'd0 : $urandom;
                 shadow[32'(addr) + k] = word;
                 send.push_back(word);
             end

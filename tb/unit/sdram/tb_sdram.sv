@@ -61,7 +61,7 @@ module tb_sdram #(
     genvar n;
     generate
         for (n = 0; n < 6; n = n + 1) begin : client
-            sdram_client #(.PORT(n), .READS(n != 0 && n != 5), .WRITES(n != 4)) bfm (
+            sdram_client #(.PORT(n), .READS(n != 0 && n != 5), .WRITES(n != 4), .ZEROS(n == 5)) bfm (
                 .clk(port_clk[n]), .rst(port_rst[n]), .mode(mode[n]), .enable(enable[n]),
                 .req_valid(req_valid[n]), .req_ready(req_ready[n]), .req_write(req_write[n]),
                 .req_addr(req_addr[n]), .req_len(req_len[n]),
@@ -78,7 +78,7 @@ module tb_sdram #(
     wire [12:0] sdram_a;
     wire [3:0]  sdram_dqm;
     wire [31:0] sdram_dq_o;
-    wire        sdram_dq_oe;
+    wire [31:0] sdram_dq_oe_n;
     logic [31:0] sdram_dq_i;
 
     sdram_ctrl #(.READ_CAPTURE(READ_CAPTURE), .REFRESH_INTERVAL(REFRESH_INTERVAL)) dut (
@@ -109,7 +109,7 @@ module tb_sdram #(
         .p5_rdata_valid(rdata_valid[5]), .p5_rdata_ready(rdata_ready[5]), .p5_rdata(rdata[5]), .p5_wack(wack[5]),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
-        .sdram_dqm(sdram_dqm), .sdram_dq_o(sdram_dq_o), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_i(sdram_dq_i)
+        .sdram_dqm(sdram_dqm), .sdram_dq_o(sdram_dq_o), .sdram_dq_oe_n(sdram_dq_oe_n), .sdram_dq_i(sdram_dq_i)
     );
 
     // board: equal output delays, transport so that the clock survives
@@ -119,7 +119,8 @@ module tb_sdram #(
     logic [12:0] pin_a = '0;
     logic [3:0]  pin_dqm = '1;
     logic [31:0] pin_dq_o = '0;
-    logic        pin_dq_oe = 1'b0;
+    logic [31:0] pin_dq_oe_n = '1;
+    wire         pin_dq_oe = ~&pin_dq_oe_n;
     wire  [31:0] dq;
 
     // The simulator samples the right-hand side of a delayed assignment late,
@@ -137,12 +138,22 @@ module tb_sdram #(
         pin_a <= #(PIN_DELAY) sdram_a;
         pin_dqm <= #(PIN_DELAY) sdram_dqm;
     end
-    always @(sdram_dq_o, sdram_dq_oe) begin
+    always @(sdram_dq_o, sdram_dq_oe_n) begin
         pin_dq_o <= #(PIN_DELAY) sdram_dq_o;
-        pin_dq_oe <= #(PIN_DELAY) sdram_dq_oe;
+        pin_dq_oe_n <= #(PIN_DELAY) sdram_dq_oe_n;
     end
 
-    assign dq = pin_dq_oe ? pin_dq_o : 32'bz;
+    generate
+        for (n = 0; n < 32; n = n + 1) begin : pad
+            assign dq[n] = pin_dq_oe_n[n] ? 1'bz : pin_dq_o[n];
+        end
+    endgenerate
+
+    // The 32 enable registers must switch together
+    int split_enables = 0;
+    always @(posedge sys_clk)
+        if (sdram_dq_oe_n != '0 && sdram_dq_oe_n != '1)
+            split_enables++;
     always @(dq) sdram_dq_i <= #(BOARD_DELAY) dq;
 
     sdram_x16 #(.PART(0)) memory_low (
@@ -333,6 +344,7 @@ module tb_sdram #(
               $sformatf("SDRAM model timing and protocol (%0d, %0d violations)",
                         memory_low.violations, memory_high.violations));
         check(contention == 0, "no DQ contention");
+        check(split_enables == 0, "DQ output enables switch together");
         check(dut.flag_errors == 0, "bank timer flags in step with the timers");
         check(dut.port[0].adapter.lost_words + dut.port[1].adapter.lost_words + dut.port[2].adapter.lost_words +
               dut.port[3].adapter.lost_words + dut.port[4].adapter.lost_words + dut.port[5].adapter.lost_words == 0,
