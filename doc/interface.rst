@@ -401,8 +401,10 @@ clocked by sys. The SDRAM clock leaves an ODDRX1F cell clocked by the CLKOS2
 output of PLL A, which lags sys by 135 degrees (3.0 ns, the ``SDRAM_PHASE``
 parameter of the clock unit). Read data is captured in input registers
 (IFS1P3DX) on sys, at the fourth sys edge after the READ left its output
-register. The device figures are the assumed ones of the SDRAM section of
-the specification.
+register. Each DQ pad's output enable comes from its own tristate register
+(OFS1P3BX) in the pad's I/O cell, clocked by sys like the data register
+beside it, so the bus turns on and off with the write data. The device
+figures are the assumed ones of the SDRAM section of the specification.
 
 On the command side the SDRAM samples each command half a period after the
 FPGA launched it.

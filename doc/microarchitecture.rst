@@ -171,11 +171,19 @@ Port Directions     Outputs held low
 0    writes         ``p0_rdata_valid``, ``p0_rdata``
 1-3  reads, writes
 4    reads          ``p4_wdata_ready``, ``p4_wack``
-5    writes         ``p5_rdata_valid``, ``p5_rdata``
+5    writes, zeros  ``p5_rdata_valid``, ``p5_rdata``
 ==== ============== ==========================================================
 
 A request of the other kind on one of these ports is never served, and the
 adapter reports it in simulation.
+
+Port 5 only clears, so its adapter has no write data crossing. It takes its
+client's words on ``p5_wdata`` whenever it is out of reset and drops them, and
+every write it issues carries zeros made in sys. A clear request therefore
+counts as word-ready as soon as it is at the head, and once its row is open
+it issues one word every sys cycle. Grid control sends its next request
+without waiting for the last one's words, so the clear is paced by the
+SDRAM, not by the pillar clock. The port keeps the lowest priority.
 
 Inside sys, the scheduler decides every command a cycle ahead from
 registered state. Each port presents a registered eligibility flag and a
@@ -185,13 +193,28 @@ when the request has a single word left, so the column decision never waits
 on its own issue. Each bank keeps flags that say its activate and precharge
 timers will have run out by the next cycle, and a precharge or activate is
 never chosen in the cycle right after another, which keeps the bank it is
-touching out of the decision and also covers tRRD. Every figure in the
+touching out of the decision and also covers tRRD. The row status of each
+port's head is registered a cycle ahead, and its row compare is registered
+as seven two-bit compares per bank that are combined after the register,
+because every bank row bit reaches all six ports. Every figure in the
 specification's SDRAM timing table holds, and the testbench's
 SDRAM model checks each one.
 
+The scheduler and the sys side of every adapter each take their own
+two-stage copy of ``sys_rst`` (``reset_local``). All seven copies have the
+same latency, so the scheduler and the ports leave reset in the same cycle.
+
+Every DQ pad has its own output enable register (OFS1P3BX). It holds the
+low-active enable ``sdram_dq_oe_n[n]`` and drives the T input of the pad's
+BB cell in ``lidar_top`` directly, which is what nextpnr needs to pack it
+into the pad's IOLOGIC. An inferred tristate would put an inverter in front
+of T and leave the register in the fabric. The registers power up set, so
+no pad drives DQ before the first write.
+
 For an out-of-context build, ``sdram_ctrl`` takes ``IO_CELLS = 0``, which
-puts fabric flip-flops where the I/O registers and the clock output cell
-normally go, because nextpnr places I/O registers only beside a pad.
+puts fabric flip-flops where the I/O registers, the enable registers and the
+clock output cell normally go, because nextpnr places I/O registers only
+beside a pad.
 
 Core
 ----

@@ -616,6 +616,16 @@ a sweep. The convolution reads at 28,600 cycles a millisecond (23%) for
 55.7 ms. The scheduler serves the convolution first and clearing last, and
 the clear of a grid buffer is started after the convolution of its sweep.
 
+Clear data is always zero, so port 5 makes its words in sys and its write
+data never crosses from pillar. A clear request issues one word every sys
+cycle once its row is open, and grid control queues the next request
+without waiting, so clearing is paced by the SDRAM alone. With no other
+client the clear port writes in 94.4% of the cycles (11,800 words in every
+100 us, sdram bench), against one word a pillar cycle (at most 56% of the
+cycles) when its words crossed. With the other clients present it takes the
+cycles they leave, so the clear windows below are set by the SDRAM's
+cycles, not by the pillar clock.
+
 ============================ ============================== ==================
 Window                       Clients sharing the SDRAM      Result
 ============================ ============================== ==================
@@ -909,22 +919,22 @@ come from sys registers or are constant, and they are timed with sys.
      - client
      - sys
      - cdc_fifo
-   * - sdram_port, ports 1 to 5
+   * - sdram_port, ports 1 to 3
      - write data (32 bits)
      - client
      - sys
      - cdc_fifo
-   * - sdram_port, ports 1 to 5
+   * - sdram_port, ports 1 to 4
      - read data (32 bits)
      - sys
      - client
      - cdc_fifo
-   * - sdram_port, ports 1 to 5
+   * - sdram_port, ports 1 to 4
      - read words taken, Gray count
      - client
      - sys
      - cdc_sync
-   * - sdram_port, ports 1 to 5
+   * - sdram_port, ports 1, 2, 3 and 5
      - write acknowledgements, Gray count
      - sys
      - client
@@ -1064,10 +1074,10 @@ Bank   Side   VCCIO  Standard   Signals
 The receive clocks use the left side's primary clock pins (K4, N6 and H3 for
 ports 0, 1 and 2). RGMII transmit and every SDRAM output are set to fast slew
 and 8 mA. ``mdio`` and ``rst_n`` have the internal pull-up enabled. SDRAM
-commands, addresses, DQM and write data leave from output registers in the
-I/O cells, read data is captured in input registers there, and the SDRAM
-clock and all RGMII signals go through DDR cells. The LEDs show the link
-state of ports 0 to 2 (``led[2:0]``) and sys out of reset (``led[3]``).
+commands, addresses, DQM, write data and every DQ output enable leave from
+registers in the I/O cells, read data is captured in input registers there,
+and the SDRAM clock and all RGMII signals go through DDR cells. The LEDs show
+the link state of ports 0 to 2 (``led[2:0]``) and sys out of reset (``led[3]``).
 
 The pin table and the constraint file are both generated from the device's
 package database, and the table below is included from the generator's

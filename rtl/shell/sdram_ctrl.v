@@ -243,6 +243,7 @@ module sdram_ctrl #(
     wire [5:0]   head_valid;
     wire [5:0]   head_write;
     wire [11:0]  head_bank;
+    wire [23:0]  head_bank_onehot;
     wire [77:0]  head_row;
     wire [53:0]  head_col;
     wire [53:0]  head_len;
@@ -289,6 +290,7 @@ module sdram_ctrl #(
                 .head_valid(head_valid[n]),
                 .head_write(head_write[n]),
                 .head_bank(head_bank[2*n +: 2]),
+                .head_bank_onehot(head_bank_onehot[4*n +: 4]),
                 .head_row(head_row[13*n +: 13]),
                 .head_col(head_col[9*n +: 9]),
                 .head_len(head_len[9*n +: 9]),
@@ -547,12 +549,34 @@ module sdram_ctrl #(
 
     assign do_pick = nxt_free & choice_valid;
 
+    // The chosen bank comes one-hot from the ports and is selected by the
+    // one-hot choice, which saves the decoder on the path from the heads.
+    reg [3:0] chosen_bank_onehot;
+    integer   port_index;
+
+    always @(*) begin
+        chosen_bank_onehot = 4'd0;
+        for (port_index = 0; port_index < 6; port_index = port_index + 1)
+            chosen_bank_onehot = chosen_bank_onehot |
+                                 ({4{choice_onehot[port_index]}} & head_bank_onehot[4*port_index +: 4]);
+    end
+
+    // The choice steers 34 bits of head fields into the next slot, so it
+    // is kept in three copies, one for the row, one for the column and one
+    // for the length, which synthesis must not merge.
+    (* keep *) reg [2:0] choice_for_row;
+    (* keep *) reg [2:0] choice_for_column;
+    (* keep *) reg [2:0] choice_for_length;
+
     always @(posedge sys_clk) begin
         if (scheduler_rst | do_pick) begin
             choice_valid <= 1'b0;
         end else begin
             choice_valid <= |candidate;
             choice <= best;
+            choice_for_row <= best;
+            choice_for_column <= best;
+            choice_for_length <= best;
             choice_onehot <= best_onehot;
             choice_rivals <= candidate;
         end
@@ -620,10 +644,10 @@ module sdram_ctrl #(
                 nxt_port <= choice;
                 nxt_write <= head_write[choice];
                 nxt_bank <= head_bank[2*choice +: 2];
-                nxt_bank_onehot <= 4'd1 << head_bank[2*choice +: 2];
-                nxt_row <= head_row[13*choice +: 13];
-                nxt_col <= head_col[9*choice +: 9];
-                nxt_len <= head_len[9*choice +: 9];
+                nxt_bank_onehot <= chosen_bank_onehot;
+                nxt_row <= head_row[13*choice_for_row +: 13];
+                nxt_col <= head_col[9*choice_for_column +: 9];
+                nxt_len <= head_len[9*choice_for_length +: 9];
             end else if (promote | nxt_dead) begin
                 nxt_valid <= 1'b0;
             end
@@ -643,6 +667,10 @@ module sdram_ctrl #(
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: issue vector out of step", $time);
         end
+        if (checking & nxt_valid & (nxt_bank_onehot != (4'd1 << nxt_bank))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: next slot's bank flags out of step", $time);
+        end
     end
 `endif
 
@@ -654,29 +682,39 @@ module sdram_ctrl #(
 
     // Head row status. The row compare is registered first, so a bank
     // touched or a head changed in the cycle before also counts as unknown.
+    // It is registered as seven two-bit compares per bank, one LUT each,
+    // and combined after the register, because every bank row bit reaches
+    // all six ports and leaves little time for logic.
     wire [3:0] bank_touched;
     reg  [3:0] bank_touched_before;
 
     always @(posedge sys_clk)
         bank_touched_before <= bank_touched;
 
+    function [6:0] pairs_equal(input [13:0] left, input [13:0] right);
+        integer k;
+        for (k = 0; k < 7; k = k + 1)
+            pairs_equal[k] = left[2*k +: 2] == right[2*k +: 2];
+    endfunction
+
     generate
         for (b = 0; b < 4; b = b + 1) begin : touch_flags
             assign bank_touched[b] = do_pre_all | do_ref | (do_prep & prep_bank_onehot[b]);
         end
         for (n = 0; n < 6; n = n + 1) begin : status
-            wire [1:0] bank = head_bank[2*n +: 2];
-            wire       head_changing = ~head_valid[n] | (go & cur_onehot[n] & cur_last);
-            reg  [3:0] row_equal;
-            reg        head_changed;
-            wire       fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];
-            wire       row_match = row_equal[bank];
+            wire [1:0]  bank = head_bank[2*n +: 2];
+            wire [13:0] row = {1'b0, head_row[13*n +: 13]};
+            wire        head_changing = ~head_valid[n] | (go & cur_onehot[n] & cur_last);
+            reg  [27:0] pair_equal;
+            reg         head_changed;
+            wire        fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];
+            wire        row_match = &pair_equal[7*bank +: 7];
 
             always @(posedge sys_clk) begin
-                row_equal[0] <= bank_row[0] == head_row[13*n +: 13];
-                row_equal[1] <= bank_row[1] == head_row[13*n +: 13];
-                row_equal[2] <= bank_row[2] == head_row[13*n +: 13];
-                row_equal[3] <= bank_row[3] == head_row[13*n +: 13];
+                pair_equal[6:0] <= pairs_equal({1'b0, bank_row[0]}, row);
+                pair_equal[13:7] <= pairs_equal({1'b0, bank_row[1]}, row);
+                pair_equal[20:14] <= pairs_equal({1'b0, bank_row[2]}, row);
+                pair_equal[27:21] <= pairs_equal({1'b0, bank_row[3]}, row);
                 head_changed <= head_changing;
                 col_ready[n] <= fresh & bank_open[bank] & row_match & (wait_col[bank] <= 2'd1);
                 head_other[n] <= fresh & bank_open[bank] & ~row_match;

@@ -33,6 +33,7 @@ module sdram_port #(
     output reg         head_valid,
     output reg         head_write,
     output reg  [1:0]  head_bank,
+    output reg  [3:0]  head_bank_onehot,
     output reg  [12:0] head_row,
     output reg  [8:0]  head_col,
     output reg  [8:0]  head_len,
@@ -450,6 +451,7 @@ module sdram_port #(
     reg [8:0]  next_len;
     reg [12:0] next_row;
     reg [1:0]  next_bank;
+    reg [3:0]  next_bank_onehot;
     reg [8:0]  next_col;
 
     // Length plus the three words of slack that the read room check wants,
@@ -476,6 +478,7 @@ module sdram_port #(
             next_len <= fifo_req[32:24];
             next_row <= fifo_req[23:11];
             next_bank <= fifo_req[10:9];
+            next_bank_onehot <= 4'd1 << fifo_req[10:9];
             next_col <= fifo_req[8:0];
             next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
             next_last <= fifo_req[32:24] <= 9'd1;
@@ -491,6 +494,7 @@ module sdram_port #(
             head_len <= next_len;
             head_row <= next_row;
             head_bank <= next_bank;
+            head_bank_onehot <= next_bank_onehot;
             head_col <= next_col;
             head_need <= next_need;
             head_last <= next_last;

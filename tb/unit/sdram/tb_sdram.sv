@@ -260,7 +260,7 @@ module tb_sdram #(
 
     localparam logic [2:0] RANDOM = 3'd0, ROWS = 3'd1, SHORT = 3'd2, OCTETS = 3'd3, PACKETS = 3'd4;
 
-    real mix_rows, mix_rows_only, mix_random, mix_all;
+    real mix_rows, mix_rows_only, mix_random, mix_all, clear_only;
     int  pillar_resets, conv_resets;
 
     initial begin
@@ -309,6 +309,11 @@ module tb_sdram #(
         measure("octets+short", 2000, 50000, mix_random);
         drain("random short traffic");
 
+        set_modes(RANDOM, RANDOM, RANDOM, RANDOM, RANDOM, PACKETS);
+        enable = 6'b100000;
+        measure("clears only", 2000, 50000, clear_only);
+        drain("clears");
+
         // sys reset in mid-traffic, then traffic again
         set_modes(RANDOM, RANDOM, RANDOM, RANDOM, RANDOM, RANDOM);
         enable = 6'h3f;
@@ -355,6 +360,7 @@ module tb_sdram #(
         check(refreshes > 100 && worst_refresh <= REFRESH_LIMIT,
               $sformatf("refresh interval, worst %0d cycles over %0d refreshes", worst_refresh, refreshes));
         check(mix_rows >= 70.0, $sformatf("row-heavy mix efficiency %0.1f%% of busy cycles", mix_rows));
+        check(clear_only >= 80.0, $sformatf("clear port alone writes in %0.1f%% of busy cycles", clear_only));
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
