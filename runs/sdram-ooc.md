@@ -96,3 +96,81 @@ a widely loaded reset synchronizer are near the limit. Between two nearly identi
 figure moved from 145.0 to 119.2 MHz, so a single run says little below about 10%. The next step would be
 per-slot row status registered ahead of the decision instead of per-port status selected in it. Neither the
 full chip nor the pin-side timing was run here.
+
+# Second round: reset copies, row compare, pick
+
+The full chip showed a different worst sys path than the unit alone. On surround seed 1 of the first merged
+netlist, sys ran from the controller's one copy of the sys reset into port 2's read FIFO `full` flag, 9.2 ns
+with 7.7 ns of routing. Yosys had named that flip-flop after port 0's synchronizer input, but the net was
+`sdram_sys_rst`, which reached every register of the scheduler, the six adapters and their FIFOs from (80,16):
+
+    clk-to-q  0.46  0.46 Source shell_inst.sdram_ctrl.port[0].adapter.sys_rst_crossing.d_TRELLIS_FF_Q.Q
+    routing   5.71  6.17 Net shell_inst.sdram_sys_rst (80,16) -> (105,83)
+    setup     0.00  9.22 Source shell_inst.sdram_ctrl.port[2].adapter.read_path.read_fifo.full_TRELLIS_FF_Q.DI
+
+## Changes
+
+* The scheduler and the sys side of each adapter take their own two-stage copy of `sys_rst`. All copies
+  have the same latency, so nothing changes in the order of events.
+* The row compare of every port against every bank is registered as seven two-bit compares, one LUT
+  each, and combined after the register. The status is still exactly one cycle old. Before, the 13-bit
+  compare was four LUTs behind a bank row net that reaches all six ports (seed 1 below, 4.0 ns on the
+  first net).
+* The pick takes the chosen bank one-hot from the ports, and the choice that steers the head fields is
+  kept in three copies.
+* Port 5 makes its zero words in sys, and each DQ pad has its own enable register (see the
+  microarchitecture document). Port 5 lost its write FIFO and prefetch buffer with that.
+
+The sdram bench gives the same efficiency figures to the cycle after each step (row-heavy mix 82.1%),
+and 40 checks pass. It now also checks that the clear port alone writes in at least 80% of the cycles
+(94.4% measured, 50.2% with the old crossing, which fails the check).
+
+## Results
+
+Same command as above. The first row is the sys reset copies and the new clear port alone (a974a49),
+the second adds the row compare, and the last is 1edc4f5.
+
+| Run | sys | p0 | p1 | p2 | p3 | p4 | p5 | TRELLIS_FF | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|---|
+| a974a49, seed 1 | 129.0 | 192.4 | 145.5 | 148.2 | 147.4 | 152.3 | 206.2 | 4,556 | 5,342 |
+| row compare, seed 1 | 140.2 | 172.7 | 148.8 | 142.5 | 149.3 | 153.0 | 213.1 | 4,700 | 5,322 |
+| row compare, seed 2 | 139.1 | 198.8 | 149.3 | 151.4 | 144.9 | 150.3 | 212.8 | 4,700 | 5,322 |
+| 1edc4f5, seed 1 | 131.9 | 219.7 | 135.0 | 148.8 | 151.3 | 154.6 | 203.3 | 4,748 | 5,356 |
+| 1edc4f5, seed 2 | 143.1 | 203.9 | 142.4 | 127.1 | 149.0 | 149.6 | 198.8 | 4,748 | 5,356 |
+
+The counts are nextpnr's. On 1edc4f5 the worst seed 1 path is the row status after the register, the
+pair results selected by the head's bank, four LUTs with 6.3 ns of routing from port 2's `head_bank`:
+
+    clk-to-q  0.46  0.46 Source port[2].adapter.head_bank_TRELLIS_FF_Q.Q
+    routing   2.62  3.08 Net head_bank[4] (52,29) -> (52,25)
+    setup     0.00  7.58 Source col_ready_TRELLIS_FF_Q_2.DI
+    1.29 ns logic, 6.29 ns routing
+
+On seed 2 it is the precharge and activate decision, from the stall counter through the slot's free
+flag and the wish of either slot into `prep_bank`, five LUTs with 5.5 ns of routing.
+
+## I/O check of the enables
+
+Before, all 32 DQ enables came from one fabric flip-flop, and `flow/check_io.py` failed on each of them.
+nextpnr 0.11 packs a register into a pad's tristate register only when it drives the pad's T input
+directly. An inferred tristate gets an inverter between the two (from `$_TBUF_`'s enable to T), so the
+packer stops with `Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`. On a four-pad test
+design, an OFS1P3BX per pad driving the T input of a BB instance was packed (`TSREG.REGSET` SET,
+`TSREG.OUTREGMODE` FF) and `check_io` passed, while the same design with one fabric enable register failed
+it on all four pads. On the highway netlist of 1edc4f5 (`flow/build.py synth --variant highway`, then
+`nextpnr-ecp5 --pack-only --write`), `check_io` reports 90 RGMII and SDRAM pins, none without an I/O
+register. That netlist was packed, not placed and routed.
+
+## Top-level cases
+
+sparse_highway, commit_race_highway and reset_sys_surround pass on a974a49 and again on 1edc4f5, with 1,084,
+3,186 and 862 checks each time (`scripts/run_cases.py --no-make --jobs 2`, binaries built with two build jobs). sparse_highway now ends at
+24.0 ms of simulated time instead of 33.2 ms, because the power-up clear is no longer paced by pillar.
+
+## Open
+
+sys reaches 131.9 and 143.1 MHz alone, against 166. Both worst paths are mostly routing. The row status
+would need its bank select moved before the register, which costs a cycle of status age, and the
+precharge and activate decision still reads the slot-free logic in the same cycle. Neither the full chip
+nor the pin-side timing was run on these changes. The shell placement lock must be made again for this
+netlist, because the shell's cells changed.
