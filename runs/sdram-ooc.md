@@ -123,7 +123,15 @@ with 7.7 ns of routing. Yosys had named that flip-flop after port 0's synchroniz
 
 The sdram bench gives the same efficiency figures to the cycle after each step (row-heavy mix 82.1%),
 and 40 checks pass. It now also checks that the clear port alone writes in at least 80% of the cycles
-(94.4% measured, 50.2% with the old crossing, which fails the check).
+(94.4% measured, 50.2% with the old crossing, which fails the check). Each new check was seen to fail on
+a planted copy of the RTL:
+
+| Planted fault | Checks that failed |
+|---|---|
+| port 5 writes ones instead of zeros | port 5 read data (memory holds 00000001) |
+| port 5 built with its old write crossing | clear port alone writes in 50.2% of busy cycles |
+| pad 5's enable register held off | DQ output enables switch together, read data of ports 0 to 3 |
+| ports deliver the wrong bank one-hot | bank flags in step, SDRAM model timing and protocol |
 
 ## Results
 
