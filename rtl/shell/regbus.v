@@ -225,6 +225,26 @@ module regbus #(
     reg  refuse_locked;
     reg  target_down;
     reg  register_page;
+
+    // Writable sys registers are decoded a state ahead, so each register's
+    // enable comes from one flip-flop.
+    reg  [11:0] write_select;
+
+    function [5:0] select_address(input integer which);
+        case (which)
+            0: select_address = 6'h02;
+            1: select_address = 6'h08;
+            2: select_address = 6'h09;
+            3: select_address = 6'h0A;
+            4: select_address = 6'h10;
+            5: select_address = 6'h11;
+            6: select_address = 6'h12;
+            7: select_address = 6'h13;
+            8: select_address = 6'h14;
+            9: select_address = 6'h15;
+            default: select_address = 6'h16;
+        endcase
+    endfunction
     reg  [31:0] sys_read_word;
 
     // bridges
@@ -309,6 +329,15 @@ module regbus #(
     reg  [31:0] sys_read_group [0:7];
     integer r;
     integer g;
+
+    // read data path, no reset
+    always @(posedge sys_clk) begin
+        if (state == ST_DECODE)
+            for (g = 0; g < 8; g = g + 1)
+                sys_read_group[g] <= sys_register[{g[2:0], address[2:0]}];
+        if (state == ST_SELECT)
+            sys_read_word <= (address[11:6] == 6'd0) ? sys_read_group[address[5:3]] : 32'd0;
+    end
 
     always @(*) begin
         for (r = 0; r < 64; r = r + 1)
@@ -501,14 +530,14 @@ module regbus #(
                     in_pillar <= decode_pillar;
                     in_conv <= decode_conv;
                     banked <= decode_banked;
-                    for (g = 0; g < 8; g = g + 1)
-                        sys_read_group[g] <= sys_register[{g[2:0], address[2:0]}];
                     state <= ST_SELECT;
                 end
 
                 ST_SELECT: begin
-                    sys_read_word <= (address[11:6] == 6'd0) ? sys_read_group[address[5:3]] : 32'd0;
                     register_page <= in_sys & is_write & (address[11:6] == 6'd0);
+                    for (g = 0; g < 12; g = g + 1)
+                        write_select[g] <= in_sys & is_write & (address[11:6] == 6'd0) &
+                                           (address[5:0] == select_address(g));
                     refuse_locked <= is_write & banked & write_bank_locked;
                     target_down <= in_pillar ? pillar_down : conv_down;
                     state <= ST_ACCESS;
@@ -519,32 +548,33 @@ module regbus #(
                     result_status <= STATUS_DONE;
                     if (in_sys) begin
                         result_data <= sys_read_word;
-                        if (register_page) begin
-                            case (address[5:0])
-                                6'h02: begin
-                                    soft_reset <= write_data[4:0];
-                                    if (write_data[8])
-                                        sys_reset_armed <= 1'b1;
-                                end
-                                6'h08: output_enable <= write_data[0];
-                                6'h09: phy_reset <= write_data[2:0];
-                                6'h0A: begin
-                                    mdio_write_data <= write_data[15:0];
-                                    mdio_register <= write_data[20:16];
-                                    mdio_phy <= write_data[25:21];
-                                    mdio_read <= write_data[26];
-                                    mdio_start <= ~mdio_busy;
-                                end
-                                6'h10: dest_mac_high <= write_data[15:0];
-                                6'h11: dest_mac_low <= write_data;
-                                6'h12: dest_ip <= write_data;
-                                6'h13: dest_port <= write_data[15:0];
-                                6'h14: local_ip_word[0] <= write_data;
-                                6'h15: local_ip_word[1] <= write_data;
-                                6'h16: local_ip_word[2] <= write_data;
-                                default: ;
-                            endcase
+                        if (write_select[0]) begin
+                            soft_reset <= write_data[4:0];
+                            if (write_data[8])
+                                sys_reset_armed <= 1'b1;
                         end
+                        if (write_select[1])
+                            output_enable <= write_data[0];
+                        if (write_select[2])
+                            phy_reset <= write_data[2:0];
+                        if (write_select[3]) begin
+                            mdio_write_data <= write_data[15:0];
+                            mdio_register <= write_data[20:16];
+                            mdio_phy <= write_data[25:21];
+                            mdio_read <= write_data[26];
+                            mdio_start <= ~mdio_busy;
+                        end
+                        if (write_select[4])
+                            dest_mac_high <= write_data[15:0];
+                        if (write_select[5])
+                            dest_mac_low <= write_data;
+                        if (write_select[6])
+                            dest_ip <= write_data;
+                        if (write_select[7])
+                            dest_port <= write_data[15:0];
+                        for (g = 0; g < 3; g = g + 1)
+                            if (write_select[8 + g])
+                                local_ip_word[g] <= write_data;
                         // An MDIO write waits for the previous access to end
                         // rather than being dropped.
                         settle_count <= 9'd0;
