@@ -68,69 +68,58 @@ file and starts empty.
 ## Status
 
 What is met and what is open, with the run that gave each figure. Run
-records are in `runs/`. The last clean-clone CI run (`.ci/run` with an
-empty HOME, commit 1ae179e) passed all eleven checks; later commits change
-only documents and run records.
+records are in `runs/`. Figures below come from the commits named in each
+row; the clean-clone CI figure is from commit 1ae179e, before the changes
+listed under "Since the first full-size runs".
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Top-level testbench, 25 CI cases on highway, surround and highway+ | 25 of 25 bit-exact against the model | commit 7ebd2f0, `runs/top-level-cases.md` |
-| Full 160,000-point highway sweep, every grid row occupied | bit-exact, last packet 62.5 ms after the final point packet (limit 80 ms) | commit 66b7a54, `runs/full-highway-sweep.md` |
-| Full highway+ sweep, head lost at the close | bit-exact, last packet 67.7 ms after the final point packet | commit 71ea998, `runs/full-highway-sweep.md` |
-| Non-CI cases: more than 8,192 cells, forced close of a third sweep | bit-exact | commit 7ebd2f0, `runs/top-level-cases.md` |
-| Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit`, clean-clone CI of commit 1ae179e |
-| Reference model tests | 122 pass | `make pytest`, same run |
-| Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
-| Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants`, same run |
-| Line coverage of the RTL, three highway cases | 95.2% (bar 90%) | `make coverage` in a clean clone of commit 3b6089b |
-| Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
-| Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
-| Synthesis, both variants | packs for the device: highway 51,497 LUT4, 118 DP16KD, 124 MULT18X18D | `make pack-check` at commit fb201ed |
-| Place and route at full size | highway seed 1 and surround seeds 1, 2, 4 routed; the other four runs and highway+ did not converge | `runs/pnr-full-size.md`, netlists of commit 3b6089b |
-| Best clocks after routing | sys 93.7, pillar 56.8, conv 79.2 MHz against 125, 70, 90 | surround seeds 1 and 4 |
+| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 bit-exact against the model at commit 7ebd2f0; five reset-matrix cases added since | `runs/top-level-cases.md` |
+| Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, SOFT_RESET bit 2) | fixed; the three cases that failed before the fixes pass | reset cases on the merged RTL of commit 0914976 |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact, latency 59.2 to 67.2 ms against 80 ms | `make rates` on the RTL of commit 9605122 (`doc/verification.rst`) |
+| SDRAM busy cycles per client and window | measured | same runs |
+| Unit testbenches | pass, each seen to fail on planted faults | `make unit` on the merged RTL |
+| Reference model tests | 135 pass | `make pytest` |
+| Protocol models (Rumur) | all pass, each planted fault found | `runs/protocol-models.md`, `make model` |
+| Line coverage of the RTL, three highway cases | 95.2% (bar 90%) | clean clone of commit 3b6089b |
+| Four-state run under Icarus | no unknown output after reset | `make xcheck` |
+| Shell placement lock | binds whole clusters in both variants; 36 shell cells shared with core clusters stay free | `runs/pnr-shell-lock.md` |
+| Place and route at full size | six of eight runs routed; no clock but conv (highway seed 1) and the receive clocks (surround seed 4) meets its target | `runs/pnr-round1.md`, netlists of commit 735ec78 |
+| Best clocks after routing | sys 103.1, pillar 66.8, conv 92.8, receive 126 to 157 MHz against 125, 70, 90, 125 | same |
 | Timing closure | not met | |
+
+Since the first full-size runs: per-side crossing resets and a registered
+reset tree with a local copy per unit, registered SDRAM client ports, block
+RAM output registers in the builder, encoder and convolution, the sweep
+assembler's timer comparisons pipelined, the clear port writing zeros at one
+word per sys cycle, one output-enable register per SDRAM data pad, and the
+shell placement lock.
 
 Known issues:
 
-- Full-chip timing is not met on any routed run: sys 62-94 MHz, pillar
-  53-57 MHz, conv 73-79 MHz and the receive clocks 95-132 MHz against 125,
-  70, 90 and 125 MHz, so no bitstream was packed. Every unit alone reaches
-  or nearly reaches a third above its clock. The worst paths are the domain resets
-  (one flip-flop driving 2,300 to 3,700 loads across the die, into the
-  crossings' shared asynchronous resets), the sweep assembler's one-cycle
-  timer comparisons, and the SDRAM port handshakes reaching the convolution
-  combinationally across the die. Four of twelve cross-clock delays exceed
-  the shorter clock period, all of them resets entering a crossing.
-- Routing does not converge on every seed: of the first nine full-size runs,
-  router2 routed four and its overuse turned and rose on the other five
-  (including highway+ seed 1), which were stopped after 45 to 50 minutes.
-- The shell's placement is not locked across variants: nextpnr 0.11 aborts
-  in placement refinement when the shell's cells are bound before placing
-  the core, so each run places the shell afresh.
-- Units alone: the SDRAM controller's sys clock reaches 140-145 MHz and the
-  gigabit port's and register bus's sys paths from block RAM 163-166 MHz,
-  against the 166 MHz target (a third above 125 MHz). Yosys maps ECP5 block
-  RAM without its output register, which puts 5.05 ns of clock-to-out on
-  every block-RAM read.
-- The encoder uses about 13,000 LUT4 against 6,000 in the requirements'
+- Full-chip timing is not met: the best routed runs give sys 103.1,
+  pillar 66.8 and conv 92.8 MHz against 125, 70 and 90 MHz, and no single run
+  meets every clock, so no bitstream was packed. The worst paths are the
+  grid control's row-bitmap clear (pillar), the SDRAM controller's single
+  reset flip-flop and the register bus's write decode (sys), and the
+  convolution's row loader (conv) (`runs/pnr-round1.md`).
+- Routing does not converge on every seed: highway seed 3 diverged and
+  surround seed 3 stalled in the latest set, the densest spot being the
+  multiplier row shared by the encoder and the builders.
+- Floorplan regions stall nextpnr 0.11's placers on the full design, so
+  the shell is kept together only through the placement lock, which copies
+  wherever an unlocked run put it. The committed lock file comes from the
+  netlist of commit 9605122 and must be taken again from the current
+  netlist before `make pnr` can run with it.
+- Units alone: the SDRAM controller's sys clock reaches 131.9 to 143.1 MHz
+  against 166 MHz (`runs/sdram-ooc.md`), the encoder 92.4 to 99.7 MHz
+  against 93 MHz and the convolution 110 to 131 MHz against 120 MHz,
+  depending on the seed.
+- The encoder uses about 11,300 LUT4 against 6,000 in the requirements'
   table, and the SDRAM controller about 5,000 against 2,600.
-- A reset of conv while a closed sweep waits in the encoder-to-conv
-  handshake loses that sweep: its grid buffer is not released and its
-  parameter bank stays locked until a reset of pillar or sys.
-- After a reset of pillar, grid control clears both grid buffers even if
-  the convolution is still reading one.
-- A sys reset leaves a sweep that is being sent without its trailer; the
-  next header carries sequence 0 and the restart flag.
-- Writing SOFT_RESET bit 2 holds port 2's receiver in reset, which locks out
-  the register bus until a board reset or loss of PLL A lock.
-- The SDRAM and RGMII timing budgets use assumed pad and board delays
-  (4.5 ns pad, 0.5 ns board for the SDRAM); they must be redone once the
-  board is known.
-- Not yet run: the back-to-back latency case (two closes 49 ms apart),
-  per-window SDRAM busy cycles, the netlist smoke test over a whole case
-  (the gate-level simulation runs at about 0.01 ms a second), and the
-  back-to-back and full-length cases on surround.
-- CI takes about 30 minutes in a clean clone (commit 1ae179e, with place
-  and route running beside it), over the 20 minutes it aims at, mostly in
-  the top-level cases (3.5 to 8 minutes each under Verilator).
+- The SDRAM and RGMII timing budgets use assumed pad and board delays;
+  they must be redone once the board is known.
+- CI took 23.7 minutes in the last clean clone, over the 20 minutes it aims
+  at, and five reset cases have been added since.
+- The planted-fault table draws Verilog lines only from `rtl/common` so far.
