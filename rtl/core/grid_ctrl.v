@@ -83,8 +83,10 @@ module grid_ctrl #(
     localparam C_MAP = 3'd3;
     localparam C_DRAIN = 3'd4;
     localparam C_TEST = 3'd5;
+    localparam C_RELEASE = 3'd6;
 
     reg [2:0]  clear_state;
+    integer    buffer, group;
     reg        clear_buffer;
     reg        maps_pending;
     reg [1:0]  map_index;
@@ -94,6 +96,7 @@ module grid_ctrl #(
     reg [23:0] row_base;
     reg [8:0]  words_left;
     reg [31:0] writes_issued, writes_acked;
+    reg        drained;
 
     wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
     reg  [31:0] row_word;
@@ -106,6 +109,34 @@ module grid_ctrl #(
 
     assign p5_wdata_valid = (words_left != 9'd0);
     assign p5_wdata = 32'd0;
+
+    // Drain test, a cycle old
+    // It is only taken in C_DRAIN, where nothing new is issued, so once true it stays true.
+    always @(posedge clk)
+        drained <= !rst && clear_state == C_DRAIN && words_left == 9'd0 && !p5_req_valid &&
+                   writes_issued == writes_acked && !p5_wack;
+
+    // Bitmap release strobes
+    // The zeroing of a buffer's 544 bits comes from one kept flop per 68 bits,
+    // set in the cycle before C_RELEASE, so the wide clear starts at a register.
+    localparam GROUPS = 8;
+    localparam GROUP_BITS = 544 / GROUPS;
+
+    wire release_next = clear_state == C_DRAIN && drained && !maps_pending;
+    wire [GROUPS-1:0] release_rows [0:1];
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : strobe
+            (* keep *) reg [1:0] release_flop;
+
+            always @(posedge clk)
+                release_flop <= (rst ? 2'b00 : {release_next & clear_buffer, release_next & ~clear_buffer});
+
+            assign release_rows[0][g] = release_flop[0];
+            assign release_rows[1][g] = release_flop[1];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -170,6 +201,10 @@ module grid_ctrl #(
             end
             if (row_mark)
                 rows[row_mark_buf][row_mark_row] <= 1'b1;
+            for (buffer = 0; buffer < 2; buffer = buffer + 1)
+                for (group = 0; group < GROUPS; group = group + 1)
+                    if (release_rows[buffer][group])
+                        rows[buffer][group * GROUP_BITS +: GROUP_BITS] <= {GROUP_BITS{1'b0}};
 
             case (clear_state)
                 C_IDLE: begin
@@ -224,17 +259,20 @@ module grid_ctrl #(
                         end
                     end
                 end
+                // The scan only moves forward, so the bitmap is zeroed once
+                // at the end, in C_RELEASE, as the buffer goes free.
+                C_RELEASE: begin
+                    clear_state <= C_IDLE;
+                    state[clear_buffer] <= FREE;
+                end
                 default: begin
-                    if (words_left == 9'd0 && !p5_req_valid && writes_issued == writes_acked &&
-                        !p5_wack) begin
-                        clear_state <= C_IDLE;
+                    if (drained) begin
                         if (maps_pending) begin
+                            clear_state <= C_IDLE;
                             maps_pending <= 1'b0;
                             maps_clean <= 1'b1;
                         end else begin
-                            // The scan only moves forward, so the bitmap is zeroed once at the end
-                            state[clear_buffer] <= FREE;
-                            rows[clear_buffer] <= {544{1'b0}};
+                            clear_state <= C_RELEASE;
                         end
                     end
                 end
