@@ -171,11 +171,12 @@ module conv_loader #(
     reg [3:0]      issue_count;
     reg [23:0]     issue_row_addr;
     reg            issue_shift;
+    reg            issue_wait;
 
     reg  issue_slot_free;
-    wire issue_raise = issue_active && !issue_shift && issue_marked && issue_slot_free &&
+    wire issue_raise = issue_active && !issue_wait && issue_marked && issue_slot_free &&
                        !p4_req_valid && (fifo_reserved <= 10'd256);
-    wire issue_row_end = issue_active && !issue_shift &&
+    wire issue_row_end = issue_active && !issue_wait &&
                          (!issue_marked || (issue_raise && issue_count == ROW_REQUESTS - 4'd1));
 
     always @(posedge clk)
@@ -185,12 +186,14 @@ module conv_loader #(
         if (rst) begin
             issue_active <= 1'b0;
             issue_shift <= 1'b0;
+            issue_wait <= 1'b0;
             p4_req_valid <= 1'b0;
             fifo_reserved <= 10'd0;
         end else begin
             fifo_reserved <= fifo_reserved + (issue_raise ? 10'd256 : 10'd0) - (fifo_pop ? 10'd1 : 10'd0);
 
             issue_shift <= issue_row_end;
+            issue_wait <= issue_row_end || issue_shift;
 
             if (start) begin
                 issue_active <= 1'b1;
@@ -215,12 +218,13 @@ module conv_loader #(
         end
     end
 
-    // The bitmap shifts a cycle after the row ends, so that its wide enable
-    // comes straight from registers.
+    // The bitmap shifts two cycles after the row ends, and the issue waits
+    // both out. Its first bit then reaches only the row-end test, and the shift
+    // copies load from issue_shift, which sits beside them.
     conv_bitmap #(.WIDTH(ROWS)) issue_bitmap (
         .clk(clk),
         .load_next(take),
-        .shift_next(!rst && issue_row_end),
+        .shift_next(!rst && issue_shift),
         .bits_in(row_bits),
         .current(issue_marked)
     );
@@ -242,6 +246,7 @@ module conv_loader #(
     reg [3:0]      loaded_delay;
 
     reg        write_slot_free;
+    reg        write_shift;
     wire [8:0] column = write_word[11:3];
     wire [2:0] word_in_cell = write_word[2:0];
     wire [1:0] column_block = column[8:7];
@@ -254,13 +259,18 @@ module conv_loader #(
     wire row_words_done = fifo_pop && (write_word == LAST_WORD);
     wire empty_row_done = write_active && !write_in_row && write_slot_free && !write_marked;
 
-    always @(posedge clk)
-        write_slot_free <= !start && !row_words_done && !empty_row_done && ({1'b0, write_row} <= row_limit);
+    // Same two-cycle shift as the issue bitmap, with the wait folded into the
+    // slot test
+    always @(posedge clk) begin
+        write_shift <= !rst && (row_words_done || empty_row_done);
+        write_slot_free <= !start && !row_words_done && !empty_row_done && !write_shift &&
+                           ({1'b0, write_row} <= row_limit);
+    end
 
     conv_bitmap #(.WIDTH(ROWS)) write_bitmap (
         .clk(clk),
         .load_next(take),
-        .shift_next(!rst && (row_words_done || empty_row_done)),
+        .shift_next(!rst && write_shift),
         .bits_in(row_bits),
         .current(write_marked)
     );
