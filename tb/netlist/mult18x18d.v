@@ -1,19 +1,31 @@
-// Behavioural model of the ECP5 MULT18X18D in its unregistered mode, for netlist runs
+// Behavioural model of the ECP5 MULT18X18D for netlist runs
 `timescale 1ps/1ps
 `default_nettype none
 
 // Yosys's ECP5 library has no simulation model for this cell. synth_ecp5 maps
-// products to it with every register bypassed, so only that mode is modelled
-// and any other setting stops the run instead of simulating it wrongly.
+// products to it with every register bypassed, and the convolution lanes use
+// the A, B and output registers on CLK0, CE0 and RST0 (sync reset). Only those
+// modes are modelled, and any other setting stops the run instead of
+// simulating it wrongly.
 /* verilator lint_off DECLFILENAME */ // module name fixed by the device library
 /* verilator lint_off UNUSEDSIGNAL */ // clocks, enables and C inputs of the registered modes
 /* verilator lint_off UNUSEDPARAM */
 module MULT18X18D #(
     parameter REG_INPUTA_CLK = "NONE",
+    parameter REG_INPUTA_CE = "CE0",
+    parameter REG_INPUTA_RST = "RST0",
     parameter REG_INPUTB_CLK = "NONE",
+    parameter REG_INPUTB_CE = "CE0",
+    parameter REG_INPUTB_RST = "RST0",
     parameter REG_INPUTC_CLK = "NONE",
+    parameter REG_INPUTC_CE = "CE0",
+    parameter REG_INPUTC_RST = "RST0",
     parameter REG_PIPELINE_CLK = "NONE",
+    parameter REG_PIPELINE_CE = "CE0",
+    parameter REG_PIPELINE_RST = "RST0",
     parameter REG_OUTPUT_CLK = "NONE",
+    parameter REG_OUTPUT_CE = "CE0",
+    parameter REG_OUTPUT_RST = "RST0",
     parameter SOURCEB_MODE = "B_SHIFT",
     parameter GSR = "ENABLED",
     parameter RESETMODE = "SYNC",
@@ -33,22 +45,52 @@ module MULT18X18D #(
     output wire SIGNEDP
 );
 
-    wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-    wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+    wire [17:0] a_pins = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+    wire [17:0] b_pins = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+    localparam A_REGISTERED = REG_INPUTA_CLK == "CLK0";
+    localparam B_REGISTERED = REG_INPUTB_CLK == "CLK0";
+    localparam P_REGISTERED = REG_OUTPUT_CLK == "CLK0";
+
+    // Input and output registers
+    reg  [18:0] a_reg, b_reg;
+    reg  [36:0] p_reg;
+
+    wire [18:0] a = A_REGISTERED ? a_reg : {SIGNEDA, a_pins};
+    wire [18:0] b = B_REGISTERED ? b_reg : {SIGNEDB, b_pins};
 
     // sign or zero extension per operand
-    wire signed [36:0] a_wide = {{19{SIGNEDA & a[17]}}, a};
-    wire signed [36:0] b_wide = {{19{SIGNEDB & b[17]}}, b};
+    wire signed [36:0] a_wide = {{19{a[18] & a[17]}}, a[17:0]};
+    wire signed [36:0] b_wide = {{19{b[18] & b[17]}}, b[17:0]};
     wire signed [73:0] product = a_wide * b_wide;
+    wire [36:0] p_comb = {a[18] | b[18], product[35:0]};
 
-    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
-            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
-    assign SIGNEDP = SIGNEDA | SIGNEDB;
+    always @(posedge CLK0) begin
+        if (RST0) begin
+            a_reg <= 19'd0;
+            b_reg <= 19'd0;
+            p_reg <= 37'd0;
+        end else if (CE0) begin
+            a_reg <= {SIGNEDA, a_pins};
+            b_reg <= {SIGNEDB, b_pins};
+            p_reg <= p_comb;
+        end
+    end
+
+    wire [36:0] p = P_REGISTERED ? p_reg : p_comb;
+
+    assign {SIGNEDP, P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19,
+            P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = p;
 
     initial begin
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-            REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE")
-            $fatal(1, "MULT18X18D %m uses registers, which this model does not cover");
+        if (REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" ||
+            (REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") ||
+            (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0") ||
+            (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") ||
+            REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_OUTPUT_CE != "CE0" ||
+            REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0" || REG_OUTPUT_RST != "RST0" ||
+            RESETMODE != "SYNC")
+            $fatal(1, "MULT18X18D %m uses a register setting that this model does not cover");
     end
 
 endmodule

@@ -31,6 +31,18 @@ if [ "$plant" = plant ]; then
     rtl=$(echo "$rtl" | sed "s#$root/rtl/core/conv_lane.v#$work/rtl/conv_lane.v#")
 fi
 
+# The lane's MULT18X18D instance, through the netlist model, against its behavioural multiply
+sed -e 's/^module conv_lane /module conv_lane_cell /' -e 's/^`ifdef SYNTHESIS/`ifndef LANE_BEHAVIOUR/' \
+    "$root/rtl/core/conv_lane.v" > "$work/conv_lane_cell.v"
+grep -q '^module conv_lane_cell ' "$work/conv_lane_cell.v" && grep -q '^`ifndef LANE_BEHAVIOUR' "$work/conv_lane_cell.v" \
+    || { echo "lane cell copy did not apply"; echo "0 passed, 1 failed"; exit 1; }
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_lane -Mdir "$work/lane_obj" \
+    "$here/tb_lane.sv" "$root/rtl/core/conv_lane.v" "$work/conv_lane_cell.v" "$root/tb/netlist/mult18x18d.v" \
+    > "$work/lane_build.log" 2>&1 || { tail -20 "$work/lane_build.log"; echo "0 passed, 1 failed"; exit 1; }
+"$work/lane_obj/Vtb_lane" > "$work/lane.log"
+grep -E '^(ERROR|lane)' "$work/lane.log"
+grep -Eq '^1 passed, 0 failed$' "$work/lane.log" || { echo "0 passed, 1 failed"; exit 1; }
+
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -GVARIANT="$variant" \
     --top-module tb_conv -Mdir "$work/obj" "$here/tb_conv.sv" $rtl > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
