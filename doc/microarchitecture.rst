@@ -21,7 +21,8 @@ valid or changes the payload before the beat moves. Words are 32 bits, with
 the first byte of the packet in bits 7:0.
 
 Block RAM is inferred from plain Verilog (a registered read, one port per
-clock). Multipliers are inferred from ``*`` on operands of at most 18 bits.
+clock). Multipliers are inferred from ``*`` on operands of at most 18 bits,
+except in the convolution lanes, which instantiate MULT18X18D.
 
 Directory layout: ``rtl/common`` (crossings, reset synchronizer, RAMs),
 ``rtl/shell`` (ports, SDRAM controller, register bus, clocks and resets),
@@ -305,6 +306,29 @@ that uses the weight to pay for it. The row loader registers port 4's read
 data at the port, and port 4's ready only ends the pending request. The four
 row bitmaps (``conv_bitmap``), about 2,000 flops loaded at every take, get
 their load and shift through one registered copy for every 64 bits.
+
+Each lane instantiates its MULT18X18D with the A, B and output registers in
+use, so the multiply runs from register to register inside the block. The
+fabric then only reaches the cell's input registers and leaves from its output
+register, which nextpnr models with 0.06 ns of setup and 0.66 ns of
+clock-to-out, where an unregistered product leaves 3.5 ns after its operands
+arrive. The latency is the same two cycles as the fabric registers it
+replaces. RTL simulation uses a behavioural pipeline, and the conv testbench
+checks the instance against it through the netlist model of the cell.
+
+The loader's issue and write bitmaps shift two cycles after a row ends, from
+a registered request, and the loader waits both cycles out before it reads
+the next row's bit. The first bit of each bitmap then reaches only the
+row-end test, and the shift copies load from a flop instead of from that test.
+This costs one cycle per input row.
+
+Grid control tests for the end of a clear (``drained``) a cycle late. That is
+safe because nothing is issued while it drains, so the test cannot turn false
+again. A finished clear goes through ``C_RELEASE``, where the buffer goes free
+and its row bitmap is zeroed in the same cycle, as before. The zeroing comes
+from eight kept strobe flops per buffer, one for every 68 bits, set in the
+cycle before, so no decision logic sits in front of the bitmap's 544 clears.
+A clear now ends two cycles later than it did.
 
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
