@@ -64,3 +64,62 @@ more wait cycle per row in the loader, is the next step and has not been tried.
 The full chip was not placed and routed again, so the conv figure there (73 to 79 MHz) is still open.
 Only the highway variant was run alone. The output-register timing is nextpnr's model of the cell. The
 netlist smoke test, which now needs the output registers of the netlist RAM model, was not run.
+
+## Registered multipliers, late loader shift and grid control's release
+
+The full-chip runs of 735ec78 named three paths in these units. In conv, on both variants (12.3 to
+13.2 ns), the lane's `data_hold` flop fed a MULT18X18D whose 3.5 ns product went straight to the
+`product` flop, and the placer put operand flops up to 40 rows from their multiplier. In pillar
+(highway, seed 1, 17.6 ns) the drain test of grid control's clearing engine reached the clear of
+the row bitmap `rows[0]` through `maps_pending` and `conv_seen`, ending in 5.5 ns of routing to
+the LSR of 544 flops spread across the die. Grid control alone showed the same path:
+
+    clk-to-q  0.46  0.46 Source writes_issued_TRELLIS_FF_Q_1.Q
+    routing  4.03 11.43 Net clear_buffer_LUT4_B_Z (62,52) -> (76,50)
+    setup    0.36 11.79 Source rows[1]_TRELLIS_FF_Q_366.LSR
+
+Each lane now instantiates its MULT18X18D with the A, B and output registers on CLK0, at the
+same two-cycle latency. We first checked on a small design that nextpnr 0.11 times these modes.
+With the output register the product leaves the cell 0.66 ns after the clock, with only the input
+registers it leaves after 3.45 ns, and an operand needs 0.06 ns of setup at the cell. The multiply
+between the cell's own registers is not a path that nextpnr reports, so these runs do not check
+it. The netlist model of the cell now covers these registers, and the conv testbench compares
+the instance with the behavioural multiply over 20,000 random cycles. That check failed as
+expected on a copy with the weight's sign extension removed and on one without the output
+register.
+
+Grid control registers its drain test (`drained`), which cannot turn false again while it
+drains, and goes through a release state in which the buffer goes free and its bitmap is
+zeroed. The zeroing comes from eight kept strobe flops per buffer, set the cycle before. The
+grid control testbench failed on a copy that skips one strobe group. The loader's issue and
+write bitmaps shift from a registered request two cycles after a row ends, and the loader
+waits both cycles out.
+
+| Run | RTL | Seed | conv_clk, MHz | pillar_clk, MHz | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| 8, before | 9365d98 (same conv RTL as 735ec78) | 1 | 110.2 | 159.1 | 10,591 | 12,619 | 45 | 66 |
+| 9, before | 9365d98 | 2 | 131.2 | 142.2 | 10,591 | 12,619 | 45 | 66 |
+| 10 | c628cbc | 1 | 131.7 | 112.4 | 10,583 | 10,519 | 45 | 66 |
+| 11 | c628cbc | 2 | 137.8 | 174.2 | 10,583 | 10,519 | 45 | 66 |
+
+The flops fall by about 2,100 because the lanes' operand and product registers moved into the
+multipliers. The worst conv path of run 10 runs from the loader's write byte counter to its
+slot registers (7.59 ns, 6.09 ns of it routing), and that of run 11 from the issue bitmap's
+first bit through the issue test to the FIFO reservation count (7.26 ns). The worst pillar path
+of run 10 is the enable of the sweep handshake's 1,058-bit held register (8.90 ns, 8.02 ns of
+it routing).
+
+Grid control alone (`flow/ooc.py grid_ctrl --clock clk=93`, seed 1, highway):
+
+| RTL | clk, MHz | LUT4 | FF |
+|---|---|---|---|
+| 735ec78, before | 84.8 | 3,046 | 1,285 |
+| c628cbc | 108.6 | 4,101 | 1,289 |
+
+The worst path is now the scan's 32-row window mux (9.21 ns, 7.71 ns of it routing). The LUTs
+grow by 1,055, about one for each of the 1,088 bitmap bits. We have not looked into why.
+
+The conv testbench (45 checks per variant, highway and surround), the grid control testbench
+(21 checks over three variants), `make lint`, and the top-level cases sparse_highway,
+empty_rows_surround, reset_pillar_taken_highway and reset_conv_queued_surround pass. The
+surround variant and the grown highway grid were not run alone.
