@@ -123,3 +123,25 @@ The conv testbench (45 checks per variant, highway and surround), the grid contr
 (21 checks over three variants), `make lint`, and the top-level cases sparse_highway,
 empty_rows_surround, reset_pillar_taken_highway and reset_conv_queued_surround pass. The
 surround variant and the grown highway grid were not run alone.
+
+## Full chip before these changes
+
+The unlocked full-chip runs of 735ec78 finished after the changes above were made. They confirm
+grid control's drain test as the pillar limit on every run that finished, and show three more
+conv paths that the changes above do not cover.
+
+| Variant, seed | conv_clk, MHz | Worst conv path | pillar_clk, MHz | Worst pillar path |
+|---|---|---|---|---|
+| highway 1 | 92.8 | `settle_count` to the issue bitmap's load copies, 10.78 ns | 52.5 | `writes_acked` to `rows[1]` LSR, 19.06 ns |
+| highway 2 | 71.1 | requantizer `high_3` through an unregistered MULT18X18D, 14.06 ns | 59.6 | `writes_acked` to `rows[1]` LSR, 16.77 ns |
+| highway 4 | 75.9 | loader `fifo_q_valid` to `write_slot` LSR, 13.18 ns | 62.5 | `words_left` to `rows[0]` LSR, 16.01 ns |
+| surround 1 | 76.0 | issue bitmap's first bit to its shift copies, 13.16 ns | 54.9 | `writes_acked` to `state[0]` LSR, 18.21 ns |
+| surround 2 | 82.0 | issue bitmap's first bit to its shift copies, 12.19 ns | 55.5 | port 5 `ack_pulse` to `rows[1]` LSR, 18.02 ns |
+| surround 4 | 82.8 | loader `fifo_q_valid` to `issue_row_addr` LSR, 12.07 ns | 66.8 | `writes_issued` to `state[0]` LSR, 14.98 ns |
+
+The requantizer's two multipliers have the lanes' old form, with the cell placed 60 rows from
+its operand and product flops (4.73 ns and 5.37 ns of routing around 3.50 ns in the cell), so
+the same use of the cell's registers is the next step there. The sweep's `settled` test reaches
+the bitmaps' load copies through 7.14 ns of routing and needs the same treatment as the shift.
+The loader's `fifo_q_valid` paths end on synchronous resets of its row registers and were not
+looked into.
