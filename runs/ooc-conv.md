@@ -145,3 +145,25 @@ the same use of the cell's registers is the next step there. The sweep's `settle
 the bitmaps' load copies through 7.14 ns of routing and needs the same treatment as the shift.
 The loader's `fifo_q_valid` paths end on synchronous resets of its row registers and were not
 looked into.
+
+## Full chip after these changes
+
+We ran highway, seed 1, without the shell lock on c628cbc (`place_and_route("highway", 1,
+lock=False)` of `flow/build.py`, the flow of the runs above). nextpnr finished normally, but its
+Python wrapper was stopped afterwards, so the run left no exit code file.
+
+| Clock | 735ec78, MHz | c628cbc, MHz | Target, MHz |
+|---|---|---|---|
+| sys_clk | 103.1 | 103.7 | 125 |
+| pillar_clk | 52.5 | 54.2 | 70 |
+| conv_clk | 92.8 | 87.7 | 90 |
+| rgmii0_rxc | 100.9 | 114.3 | 125 |
+
+Grid control no longer sets the pillar limit. The worst pillar path now runs from the
+encoder's finished-sweep counts through its dropped-pillar limit into the sweep handshake's
+held register in conv (18.45 ns, 14.47 ns of it routing), so the encoder's header word needs a
+register before the crossing. The worst conv path runs from the loader's `write_in_row`
+through the FIFO pop and the write side's slot test to a synchronous reset of the issue side's
+`issue_row_addr` (11.40 ns, 8.92 ns of it routing), where synthesis shares logic between the
+two sides. Neither is fixed. Only this one variant and seed was run, so conv's drop from 92.8
+to 87.7 MHz may be placement noise as much as a cause in the RTL.
