@@ -64,3 +64,106 @@ more wait cycle per row in the loader, is the next step and has not been tried.
 The full chip was not placed and routed again, so the conv figure there (73 to 79 MHz) is still open.
 Only the highway variant was run alone. The output-register timing is nextpnr's model of the cell. The
 netlist smoke test, which now needs the output registers of the netlist RAM model, was not run.
+
+## Registered multipliers, late loader shift and grid control's release
+
+The full-chip runs of 735ec78 named three paths in these units. In conv, on both variants (12.3 to
+13.2 ns), the lane's `data_hold` flop fed a MULT18X18D whose 3.5 ns product went straight to the
+`product` flop, and the placer put operand flops up to 40 rows from their multiplier. In pillar
+(highway, seed 1, 17.6 ns) the drain test of grid control's clearing engine reached the clear of
+the row bitmap `rows[0]` through `maps_pending` and `conv_seen`, ending in 5.5 ns of routing to
+the LSR of 544 flops spread across the die. Grid control alone showed the same path:
+
+    clk-to-q  0.46  0.46 Source writes_issued_TRELLIS_FF_Q_1.Q
+    routing  4.03 11.43 Net clear_buffer_LUT4_B_Z (62,52) -> (76,50)
+    setup    0.36 11.79 Source rows[1]_TRELLIS_FF_Q_366.LSR
+
+Each lane now instantiates its MULT18X18D with the A, B and output registers on CLK0, at the
+same two-cycle latency. We first checked on a small design that nextpnr 0.11 times these modes.
+With the output register the product leaves the cell 0.66 ns after the clock, with only the input
+registers it leaves after 3.45 ns, and an operand needs 0.06 ns of setup at the cell. The multiply
+between the cell's own registers is not a path that nextpnr reports, so these runs do not check
+it. The netlist model of the cell now covers these registers, and the conv testbench compares
+the instance with the behavioural multiply over 20,000 random cycles. That check failed as
+expected on a copy with the weight's sign extension removed and on one without the output
+register.
+
+Grid control registers its drain test (`drained`), which cannot turn false again while it
+drains, and goes through a release state in which the buffer goes free and its bitmap is
+zeroed. The zeroing comes from eight kept strobe flops per buffer, set the cycle before. The
+grid control testbench failed on a copy that skips one strobe group. The loader's issue and
+write bitmaps shift from a registered request two cycles after a row ends, and the loader
+waits both cycles out.
+
+| Run | RTL | Seed | conv_clk, MHz | pillar_clk, MHz | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| 8, before | 9365d98 (same conv RTL as 735ec78) | 1 | 110.2 | 159.1 | 10,591 | 12,619 | 45 | 66 |
+| 9, before | 9365d98 | 2 | 131.2 | 142.2 | 10,591 | 12,619 | 45 | 66 |
+| 10 | c628cbc | 1 | 131.7 | 112.4 | 10,583 | 10,519 | 45 | 66 |
+| 11 | c628cbc | 2 | 137.8 | 174.2 | 10,583 | 10,519 | 45 | 66 |
+
+The flops fall by about 2,100 because the lanes' operand and product registers moved into the
+multipliers. The worst conv path of run 10 runs from the loader's write byte counter to its
+slot registers (7.59 ns, 6.09 ns of it routing), and that of run 11 from the issue bitmap's
+first bit through the issue test to the FIFO reservation count (7.26 ns). The worst pillar path
+of run 10 is the enable of the sweep handshake's 1,058-bit held register (8.90 ns, 8.02 ns of
+it routing).
+
+Grid control alone (`flow/ooc.py grid_ctrl --clock clk=93`, seed 1, highway):
+
+| RTL | clk, MHz | LUT4 | FF |
+|---|---|---|---|
+| 735ec78, before | 84.8 | 3,046 | 1,285 |
+| c628cbc | 108.6 | 4,101 | 1,289 |
+
+The worst path is now the scan's 32-row window mux (9.21 ns, 7.71 ns of it routing). The LUTs
+grow by 1,055, about one for each of the 1,088 bitmap bits. We have not looked into why.
+
+The conv testbench (45 checks per variant, highway and surround), the grid control testbench
+(21 checks over three variants), `make lint`, and the top-level cases sparse_highway,
+empty_rows_surround, reset_pillar_taken_highway and reset_conv_queued_surround pass. The
+surround variant and the grown highway grid were not run alone.
+
+## Full chip before these changes
+
+The unlocked full-chip runs of 735ec78 finished after the changes above were made. They confirm
+grid control's drain test as the pillar limit on every run that finished, and show three more
+conv paths that the changes above do not cover.
+
+| Variant, seed | conv_clk, MHz | Worst conv path | pillar_clk, MHz | Worst pillar path |
+|---|---|---|---|---|
+| highway 1 | 92.8 | `settle_count` to the issue bitmap's load copies, 10.78 ns | 52.5 | `writes_acked` to `rows[1]` LSR, 19.06 ns |
+| highway 2 | 71.1 | requantizer `high_3` through an unregistered MULT18X18D, 14.06 ns | 59.6 | `writes_acked` to `rows[1]` LSR, 16.77 ns |
+| highway 4 | 75.9 | loader `fifo_q_valid` to `write_slot` LSR, 13.18 ns | 62.5 | `words_left` to `rows[0]` LSR, 16.01 ns |
+| surround 1 | 76.0 | issue bitmap's first bit to its shift copies, 13.16 ns | 54.9 | `writes_acked` to `state[0]` LSR, 18.21 ns |
+| surround 2 | 82.0 | issue bitmap's first bit to its shift copies, 12.19 ns | 55.5 | port 5 `ack_pulse` to `rows[1]` LSR, 18.02 ns |
+| surround 4 | 82.8 | loader `fifo_q_valid` to `issue_row_addr` LSR, 12.07 ns | 66.8 | `writes_issued` to `state[0]` LSR, 14.98 ns |
+
+The requantizer's two multipliers have the lanes' old form, with the cell placed 60 rows from
+its operand and product flops (4.73 ns and 5.37 ns of routing around 3.50 ns in the cell), so
+the same use of the cell's registers is the next step there. The sweep's `settled` test reaches
+the bitmaps' load copies through 7.14 ns of routing and needs the same treatment as the shift.
+The loader's `fifo_q_valid` paths end on synchronous resets of its row registers and were not
+looked into.
+
+## Full chip after these changes
+
+We ran highway, seed 1, without the shell lock on c628cbc (`place_and_route("highway", 1,
+lock=False)` of `flow/build.py`, the flow of the runs above). nextpnr finished normally, but its
+Python wrapper was stopped afterwards, so the run left no exit code file.
+
+| Clock | 735ec78, MHz | c628cbc, MHz | Target, MHz |
+|---|---|---|---|
+| sys_clk | 103.1 | 103.7 | 125 |
+| pillar_clk | 52.5 | 54.2 | 70 |
+| conv_clk | 92.8 | 87.7 | 90 |
+| rgmii0_rxc | 100.9 | 114.3 | 125 |
+
+Grid control no longer sets the pillar limit. The worst pillar path now runs from the
+encoder's finished-sweep counts through its dropped-pillar limit into the sweep handshake's
+held register in conv (18.45 ns, 14.47 ns of it routing), so the encoder's header word needs a
+register before the crossing. The worst conv path runs from the loader's `write_in_row`
+through the FIFO pop and the write side's slot test to a synchronous reset of the issue side's
+`issue_row_addr` (11.40 ns, 8.92 ns of it routing), where synthesis shares logic between the
+two sides. Neither is fixed. Only this one variant and seed was run, so conv's drop from 92.8
+to 87.7 MHz may be placement noise as much as a cause in the RTL.
