@@ -98,7 +98,7 @@ module grid_ctrl #(
     reg [31:0] writes_issued, writes_acked;
     reg        drained;
 
-    wire request_free = ~p5_req_valid | p5_req_ready;
+    wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
     reg  [31:0] row_word;
     wire row_marked = row_word[scan_row[4:0]];
     wire [23:0] buffer_base = GRID_BASE + (clear_buffer ? GRID_STRIDE : 24'd0);
