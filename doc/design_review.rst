@@ -29,9 +29,11 @@ found.
      - ``late_head_lost_highway`` at small size, and a full-length
        back-to-back run with latency measured
      - ``late_head_lost_highway`` passed bit-exact on the full design at
-       commit 7ebd2f0. The full-length back-to-back case is not written
-       yet, so the back-to-back latency has not been measured on the
-       design.
+       commit 7ebd2f0. The full-length back-to-back runs (``make rates``,
+       closes 49.2 ms apart with every row occupied) passed bit-exact on
+       the RTL of commit 9605122, with the second sweep's last packet
+       67.2 ms (highway) and 60.6 ms (surround) after its final point
+       packet, against a budget of 70.1 and 63.5 ms and the 80 ms limit.
    * - DR-2
      - Clearing driven by the row bitmap clears nothing after power-up, so
        power-up SDRAM contents reach output rows next to written rows. A
@@ -45,9 +47,9 @@ found.
      - All 25 CI cases passed bit-exact on the full design at commit
        7ebd2f0, each with random SDRAM power-up contents, and
        ``reset_pillar_surround`` is one of them. No case resets pillar
-       during scatter yet. Note that after a reset of pillar, ``grid_ctrl``
-       clears both grid buffers even if conv is still reading one of
-       them.
+       during scatter yet. A buffer that conv still reads is now cleared
+       only after conv releases it, and ``reset_pillar_taken_highway``,
+       which failed before that fix, passes.
    * - DR-3
      - Two points of one new cell on consecutive cycles both read bitmap bit
        0 and get two pillar IDs. Pillars X, Y, X on three cycles give both X
@@ -55,7 +57,7 @@ found.
      - high
      - Every read-modify-write in the builder (bitmap, ID, count) forwards
        from each stage between its read and its write.
-     - Builder model, builder unit testbench (X, Y, X at distances 1 to 5),
+     - Builder model, builder unit testbench (X, Y, X at distances 1 to 6),
        ``runs_surround``, ``runs_full_packets_highway``
      - The builder model passes, and with the bypasses removed it finds
        two pillars for one cell. The builder unit testbench passes in
@@ -104,8 +106,14 @@ found.
      - The load is derived per window, and clearing starts after the
        convolution of the buffer's sweep (specification, SDRAM load).
      - Full-length run reporting SDRAM busy cycles per window and client
-     - Not run. The testbench does not report SDRAM busy cycles yet, so
-       the load per window has not been measured.
+     - Measured in the full-length runs (``make rates``, RTL of commit
+       9605122): the encoder window took 11.3 ms at 88.9% of the
+       controller's cycles, and the convolution window 45.5% on highway.
+       The grid clear then held the controller 99% of its window, because
+       its words came at one a pillar cycle, and left point traffic a
+       quarter of its cycles. The clear port now writes zeros from sys
+       without waiting for its words, which this run has not yet
+       measured.
    * - DR-8
      - A pillar reset in mid-sweep leaves staging reads and builder
        acknowledgements queued in sys, and they reach the next sweep. A conv
@@ -122,10 +130,11 @@ found.
      - ``reset_rx_highway``, ``reset_pillar_surround``,
        ``reset_conv_highway`` and ``reset_sys_surround`` passed bit-exact
        on the full design at commit 7ebd2f0, and the five unit
-       testbenches pass. Note that a reset of conv while a closed sweep
-       waits in the handshake from the encoder to conv loses that sweep.
-       Its grid buffer is not released and its bank stays locked until a
-       reset of pillar or sys.
+       testbenches pass. A reset of conv while a closed sweep waits in the
+       handshake from the encoder to conv no longer loses that sweep,
+       because the handshake keeps an untaken word through a destination
+       reset. ``reset_conv_queued_surround``, which failed before the fix,
+       passes.
    * - DR-9
      - A sys reset loses the controller's queues while conv and the builders
        wait for returns, and output stops for good.
@@ -133,8 +142,10 @@ found.
      - A sys reset resets every domain and aborts every sweep in flight.
      - ``reset_sys_surround``
      - ``reset_sys_surround`` passed bit-exact on the full design at
-       commit 7ebd2f0. Note that a sys reset leaves a sweep that is
-       already being sent without its trailer.
+       commit 7ebd2f0. A sweep that is being sent when sys is reset gets
+       no trailer. The frame on the wire ends with a bad FCS, and the next
+       header carries sequence 0 and the restart flag, which
+       ``reset_sys_sending_surround`` checks.
    * - DR-10
      - Setting the conv reset, writing conv weights and clearing the reset
        hangs the register bus, because the bridge waits for a domain in
