@@ -111,9 +111,10 @@ found.
        controller's cycles, and the convolution window 45.5% on highway.
        The grid clear then held the controller 99% of its window, because
        its words came at one a pillar cycle, and left point traffic a
-       quarter of its cycles. The clear port now writes zeros from sys
-       without waiting for its words, which this run has not yet
-       measured.
+       quarter of its cycles. The clear port now writes its zeros from sys
+       at one word a cycle while the requests still come at the pillar
+       rate, so a clear should hold the controller for about 56% of its
+       window. No full-length run has measured this yet.
    * - DR-8
      - A pillar reset in mid-sweep leaves staging reads and builder
        acknowledgements queued in sys, and they reach the next sweep. A conv
