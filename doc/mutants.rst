@@ -27,13 +27,19 @@ note      why the row is equivalent or retired
 ========= ===============================================================
 
 Lines are drawn only from files that a check can judge. Verilog lines come
-from the RTL that one of the quick unit testbenches exercises: ``common``,
-``packetizer``, ``staging``, ``regbus``, ``gige`` and ``frontend``, tried in
-that order. A file counts as exercised when its module is reached from the
-testbench through the files that ``tb/unit/<unit>/run.sh`` compiles. The
-other unit testbenches take several minutes each or do not pass yet, so they
-are left out of the draw. Constraint lines come from ``constraints/*.lpf`` and
-are judged by ``flow/check_constraints.py``.
+from the RTL that a unit testbench exercises, tried in this order:
+``common``, ``packetizer``, ``staging``, ``regbus``, ``gige``, ``frontend``,
+then the datapath benches ``sdram``, ``conv``, ``assembler``, ``encoder`` and
+``builder``. A file counts as exercised when its module is reached from the
+testbench through the files that ``tb/unit/<unit>/run.sh`` compiles, and it
+is judged by the first bench in the list that reaches it. The datapath
+benches come last so that each judges only its own unit's files. Each runs
+in under two minutes except the builder's, which takes about four.
+``grid_ctrl`` is not in the list yet. Lines inside an ``ifdef`` or
+``ifndef`` on ``SYNTHESIS`` are never drawn, because a unit testbench either
+never compiles them or compiles only a simulation check there. Constraint
+lines come from ``constraints/*.lpf`` and are judged by
+``flow/check_constraints.py``.
 
 The operators are fixed:
 
@@ -66,8 +72,9 @@ own copy of the tree in ``build/mutants/<id>/``, made from the files that git
 tracks and any untracked files that are not ignored. The fault is applied to
 the copy by text: the original line is looked for at its recorded number,
 then anywhere in the file, and the nearest match is replaced. The row's
-check then runs in the copy with a limit of 600 s, and eight rows run at a
-time. A check that fails or runs out of time has caught the fault.
+check then runs in the copy with a limit of 600 s, and ``JOBS`` rows run at
+a time (six in CI). A check that fails has caught the fault. A check that
+runs out of time has decided nothing, so the row counts as missed.
 
 Each check used by a row also runs once on an unmodified copy
 (``build/mutants/baseline/``). It must pass there, because a check that
@@ -92,12 +99,14 @@ Adding rows
 New rows are drawn, never written by hand::
 
     python3 scripts/mutants.py draw 2
+    python3 scripts/mutants.py draw 1 --files 'rtl/core/conv*.v'
     python3 scripts/mutants.py list
 
 The draw is seeded with the number of rows already in the table, so the same
 table and sources always give the same new rows. A line already in the table
-is not drawn again. While no active row is in the constraints, the next row
-is drawn from the constraint files. The table is committed before the new
+is not drawn again. ``--files`` limits the draw to the lines of the files
+that match its patterns. While no active row is in the constraints, the next
+row is drawn from the constraint files. The table is committed before the new
 rows are checked.
 
 A missed fault is first studied. If it changes nothing that any input can

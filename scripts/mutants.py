@@ -286,6 +286,24 @@ def reset_lines(masked):
     return inside
 
 
+def synthesis_switched(lines):
+    """Line numbers inside an `ifdef or `ifndef on SYNTHESIS, which only one of simulation and synthesis sees."""
+    inside = set()
+    stack = []
+    for number, text in enumerate(lines):
+        directive = re.match(r"\s*`(ifdef|ifndef|elsif|else|endif)\b\s*(\w*)", text)
+        if directive:
+            word, macro = directive.groups()
+            if word in ("ifdef", "ifndef"):
+                stack.append(macro == "SYNTHESIS")
+            elif word == "endif" and stack:
+                stack.pop()
+            continue
+        if any(stack):
+            inside.add(number)
+    return inside
+
+
 def splice(text, start, end, replacement):
     return text[:start] + replacement + text[end:]
 
@@ -294,8 +312,11 @@ def verilog_mutations(lines):
     masked = masked_lines(lines)
     compare = comparisons(masked)
     resets = reset_lines(masked)
+    switched = synthesis_switched(lines)
     result = {}
     for number, (text, code) in enumerate(zip(lines, masked)):
+        if number in switched:
+            continue
         options = []
         for start, end, op in compare[number]:
             if op in ("==", "!="):
