@@ -230,6 +230,25 @@ def ci_cases(names, build, everything):
     return [Case(name, build / "cases" / name) for name in names]
 
 
+def longest_first(cases):
+    """Order cases by the wall time recorded in their files, unknown ones first."""
+    def recorded(case):
+        try:
+            seconds = json.loads((ROOT / "tests" / "cases" / (case.name + ".json")).read_text()).get("ci_seconds")
+        except (OSError, ValueError, AttributeError):
+            seconds = None
+        return float("inf") if seconds is None else float(seconds)
+
+    return sorted(cases, key=recorded, reverse=True)
+
+
+def record_time(name, seconds):
+    path = ROOT / "tests" / "cases" / (name + ".json")
+    settings = json.loads(path.read_text())
+    settings["ci_seconds"] = int(round(seconds))
+    path.write_text(json.dumps(settings) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("names", nargs="*", help="case names (tests/cases/<name>.json)")
@@ -240,6 +259,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per case")
     parser.add_argument("--no-make", action="store_true", help="use the simulator binaries as they are")
+    parser.add_argument("--record", action="store_true",
+                        help="write each passing case's wall time into its file, for the order of later runs")
     options = parser.parse_args()
     build = Path(options.build)
     if not build.is_absolute():
@@ -251,7 +272,8 @@ def main():
         cases = selftest_cases(build)
         targets = ["tb-selftest-bin", "tb-icarus-selftest"]
     else:
-        cases = ci_cases(list(options.names), build, options.all)
+        # Side by side, the longest case started last would set the end of the run.
+        cases = longest_first(ci_cases(list(options.names), build, options.all))
         if not cases:
             problems.append("no cases found in tests/cases")
         targets = []
@@ -307,6 +329,8 @@ def main():
             print("%s %s: %s (%.1f s)" % ("PASS" if good else "FAIL", case.name, detail, elapsed), flush=True)
             if good:
                 passed += 1
+                if options.record and not options.selftest:
+                    record_time(case.name, elapsed)
             else:
                 failed += 1
 
