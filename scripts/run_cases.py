@@ -231,7 +231,7 @@ def ci_cases(names, build, everything):
 
 
 def longest_first(cases):
-    """Order cases by the wall time recorded in their files, unknown ones first."""
+    """Order cases by the time recorded in their files, unknown ones first."""
     def recorded(case):
         try:
             seconds = json.loads((ROOT / "tests" / "cases" / (case.name + ".json")).read_text()).get("ci_seconds")
@@ -242,7 +242,11 @@ def longest_first(cases):
     return sorted(cases, key=recorded, reverse=True)
 
 
-def record_time(name, seconds):
+def record_time(name, seconds, log):
+    # The simulator's CPU time depends less on the other jobs of a shared machine than the wall time does.
+    cpu = re.findall(r"cpu ([\d.]+) s on", log.read_text(errors="replace")) if log.is_file() else []
+    if cpu:
+        seconds = float(cpu[-1])
     path = ROOT / "tests" / "cases" / (name + ".json")
     settings = json.loads(path.read_text())
     settings["ci_seconds"] = int(round(seconds))
@@ -260,7 +264,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per case")
     parser.add_argument("--no-make", action="store_true", help="use the simulator binaries as they are")
     parser.add_argument("--record", action="store_true",
-                        help="write each passing case's wall time into its file, for the order of later runs")
+                        help="write each passing case's simulator time into its file, for the order of later runs")
     options = parser.parse_args()
     build = Path(options.build)
     if not build.is_absolute():
@@ -330,7 +334,7 @@ def main():
             if good:
                 passed += 1
                 if options.record and not options.selftest:
-                    record_time(case.name, elapsed)
+                    record_time(case.name, elapsed, case.run_dir / "sim.log")
             else:
                 failed += 1
 
