@@ -288,6 +288,24 @@ the sweep bit-exact. A fault that only shows at another phase of the reset
 within the frame, or in the packetizer's own buffers, is not excluded by
 this one run.
 
+Since then the three failing cases have been fixed in the RTL and the list of
+misses is empty. In the clean-clone CI run of commit 735ec78 every reset case
+of the matrix passed bit-exact:
+
+============================== =============
+Case                           Checks passed
+============================== =============
+``reset_rx_highway``           3,135
+``reset_rx_release_surround``  1,663
+``reset_rx2_bus_highway``      1,084
+``reset_pillar_surround``      862
+``reset_pillar_taken_highway`` 2,110
+``reset_conv_highway``         1,085
+``reset_conv_queued_surround`` 1,663
+``reset_sys_surround``         862
+``reset_sys_sending_surround`` 862
+============================== =============
+
 Specification against the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -608,106 +626,126 @@ CI cases and their time
 
 The top-level cases set the length of a clean-clone CI run. In the run of
 commit 1ae179e (``.ci/run``, ``make -j3 ci`` with ``JOBS=6``) the whole of
-``make ci`` took 23.7 minutes, and every target but ``make sim`` had ended
-11.6 minutes in.
+``make ci`` took 23.7 minutes, ``make sim`` 22.9 of them, and every other
+target had ended 11.6 minutes in. Five reset cases have joined CI since.
 
-=================== ========== =========================================
-Target              Minutes    Note
-=================== ========== =========================================
-``make sim``        22.9       1.9 to build three binaries, 21.0 for 25
-                               cases six at a time
-``make coverage``   7.2        three highway cases with coverage on
-``make synth``      4.9        shell, highway and surround
-``make pack-check`` 4.1
-``make unit``       4.1        13 units, the builder's 247 s the longest
-``make pytest``     0.3
-=================== ========== =========================================
+We ran ``.ci/run`` again on commit 735ec78, cloned into an empty folder with
+an empty ``HOME``. It passed in 56.6 minutes. ``make sim`` took 56.1 minutes,
+1.6 to build the three binaries and 54.5 for 27 cases, and every other target
+had ended 31.7 minutes in. The machine was much busier than in the earlier
+run, with a load average of 19 to 41 on its 15 cores, so each case got only
+45% to 90% of a core. The table below therefore gives the simulator's CPU
+time beside the wall time, and the CPU time is what we compare.
 
-A case costs its simulated time at 0.15 to 0.2 ms a second on the shared
-machine. Most of that time is fixed by the design rather than by the case.
-After the board reset grid control clears the four cell maps and then both
-grid buffers whole, on port 5 at one word a pillar cycle (6,973 words in
-every 100 us, measured by the SDRAM load monitor). On highway the first
-sweep can take buffer 0 only 22.6 ms after the reset and the second sweep
-buffer 1 only 37.6 ms after it. Each sweep then leaves port 2 at line rate,
-256 rows of four packets in 9.0 ms on highway and 160 rows of five in 7.0 ms
-on surround. So a one-sweep highway case ends near 33 ms, and a second and
-third sweep add about 15 and 10 ms whatever their contents. Fewer points or
-shorter head sweeps gain nothing, and only a case's number of sweeps, or
-dropping it, changes its time.
+A case costs its simulated time, and most of that time is fixed by the design
+rather than by the case. After the board reset grid control clears the four
+cell maps and then both grid buffers whole, on port 5 at one word a pillar
+cycle (6,973 words in every 100 us, measured by the SDRAM load monitor). On
+highway the first sweep can take buffer 0 only 22.6 ms after the reset and
+the second sweep buffer 1 only 37.6 ms after it. Each sweep then leaves
+port 2 at line rate, 256 rows of four packets in 9.0 ms on highway and 160
+rows of five in 7.0 ms on surround. So a one-sweep highway case ends near
+33 ms, and a second and third sweep add about 15 and 10 ms whatever their
+contents. Fewer points or shorter head sweeps gain nothing, and only a case's
+number of sweeps, or dropping it, changes its time. The two scenes that take
+a sweep count (``sparse`` and ``empty_rows``) already run the fewest sweeps
+that show their point, and every other scene fixes its own sweeps in the
+model, so no case was shortened further.
 
-The table gives what each case is there to show, its sweeps now and its
-simulated time in that run and now. Three surround cases left CI because a
-highway case shows the same logic, and each can still be run by name or with
-``--all``.
+The runner used to start the cases in alphabetical order, six at a time, so
+a long case that sorted late could start near the end and run on alone. It
+now starts them longest first, by the ``ci_seconds`` recorded in each case
+file, and a case without a record starts first.
+``scripts/run_cases.py --ci --record`` writes the simulator's CPU time of
+every passing case back into its file. The present records come from the
+735ec78 run.
 
-=============================== ============================================ ====== ========= =========
-Case                            Shows                                        Sweeps ms before ms now
-=============================== ============================================ ====== ========= =========
-``sparse_highway``              setup, ARP on every port, an unknown ARP     1      47.8      33.2
+``sparse_surround``, ``overfull_surround`` and ``runs_surround`` left CI
+earlier because a highway case shows the same logic. Two more cases have now
+left it for time. Each can still be run by name or with ``--all``.
+
+============================ ===================================================
+Case                         Why the same is shown elsewhere
+============================ ===================================================
+``boundary_surround``        The ``frontend`` unit testbench puts points on
+                             every ROI face and grid edge of every variant, and
+                             ``boundary_highway`` takes such points through the
+                             whole design.
+``late_head_lost_highway``   The ``assembler`` unit testbench loses one head
+                             while the other goes on, and
+                             ``silence_resume_surround`` and
+                             ``lost_before_join_surround`` reach the lost-head
+                             timeout in the whole design.
+============================ ===================================================
+
+The 27 cases of the 735ec78 run took 11,154 s of CPU time and the 25 that
+stay in CI take 10,394 s. Packed onto six workers by their CPU times, the 27
+cases end after 2,059 s in alphabetical order, and the 25 after 1,969 s
+longest first. With these times the order gains nothing over the alphabetical
+one (1,898 s), because most long cases already sort early. It keeps a case
+that grows from running on alone at the end. If the CPU times hold on an
+idle machine, ``make sim`` would take about 34 minutes, so the aim of twenty
+minutes is not met. The cases now simulate at about 0.1 ms per CPU second against
+0.15 to 0.2 ms a second in the 1ae179e run. We have not separated how much
+of that comes from the loaded machine and how much from the design, which has
+grown since (reset trees, registered SDRAM ports). A grid control that clears
+a word in every sys cycle would free buffer 0 about 13 ms after the reset and
+buffer 1 after 22 ms. We estimate that this takes a quarter off the cases,
+which still leaves ``make sim`` near 26 minutes.
+
+The table gives what each CI case is there to show, its sweeps, its
+simulated time and its wall and CPU time in seconds in the 735ec78 run.
+
+=============================== ============================================ ====== ===== ===== =====
+Case                            Shows                                        Sweeps ms    Wall  CPU
+=============================== ============================================ ====== ===== ===== =====
+``sparse_highway``              setup, ARP on every port, an unknown ARP     1      32.7  352   319
                                 target ignored, points outside the ROI
-``sparse_highway_plus``         the same on the grown grid, with both grid   2      50.7      50.7
+``sparse_highway_plus``         the same on the grown grid, with both grid   2      50.6  495   471
                                 buffers
-``bad_frames_highway``          bad FCS, checksum and UDP port, malformed    2      47.8      47.8
+``bad_frames_highway``          bad FCS, checksum and UDP port, malformed    2      47.7  701   381
                                 head packets and register commands
-``boundary_highway``            points on every ROI face and grid edge       2      48.0      48.0
-``boundary_surround``           the same on the surround grid                2      38.5      38.5
-``overfull_highway``            the 32-point cap, cells shared by both       2      47.6      47.6
+``boundary_highway``            points on every ROI face and grid edge       2      47.9  715   387
+``overfull_highway``            the 32-point cap, cells shared by both       2      47.5  859   394
                                 heads, grouped and shuffled order
-``runs_full_packets_highway``   runs of one cell and X, Y, X patterns in     2      47.6      47.6
+``runs_full_packets_highway``   runs of one cell and X, Y, X patterns in     2      47.6  543   443
                                 128-point packets
-``empty_rows_highway``          empty rows just before the rows occupied in  2      57.1      47.7
+``empty_rows_highway``          empty rows just before the rows occupied in  2      47.6  861   388
                                 the next sweep
-``empty_rows_surround``         the same with three blocks a row             2      37.9      37.9
-``packet_loss_highway``         packet 0 lost, a head first seen at index 17 3      57.5      57.5
-``silence_resume_surround``     a head silent past the lost-head timeout,    2      38.4      38.4
+``empty_rows_surround``         the same with three blocks a row             2      37.8  705   304
+``packet_loss_highway``         packet 0 lost, a head first seen at index 17 3      57.3  857   507
+``silence_resume_surround``     a head silent past the lost-head timeout,    2      38.2  399   362
                                 its late packets discarded
-``late_head_lost_highway``      the later head lost early in its next sweep  3      57.5      57.5
-``drift_join_highway``          heads 200 ppm apart, starting just inside    3      57.5      57.5
+``drift_join_highway``          heads 200 ppm apart, starting just inside    3      57.3  963   437
                                 and just outside the join window
-``antiphase_surround``          heads half a period apart                    3      46.3      46.3
-``lost_before_join_surround``   a head lost before its partner joins         3      46.2      46.2
-``short_sweep_highway``         two closes 2 ms apart and the short-sweep    3      56.7      56.7
+``antiphase_surround``          heads half a period apart                    3      46.1  635   352
+``lost_before_join_surround``   a head lost before its partner joins         3      46.1  806   350
+``short_sweep_highway``         two closes 2 ms apart and the short-sweep    3      56.7  550   513
                                 rule
-``commit_race_highway``         a commit racing a close, a write to a locked 3      57.5      57.5
+``commit_race_highway``         a commit racing a close, a write to a locked 3      57.4  853   459
                                 bank refused
-``conv_reset_weights_surround`` weight writes into conv while it is in reset 2      38.1      38.1
-``reset_rx_highway``            port 0 held in reset over three packets      3      57.5      57.5
-``reset_pillar_surround``       a pillar reset in mid-sweep, then a clean    1      33.9      33.9
+``conv_reset_weights_surround`` weight writes into conv while it is in reset 2      37.9  560   307
+``reset_rx_highway``            port 0 held in reset over three packets      3      57.4  723   524
+``reset_rx_release_surround``   ports 0 and 1 reset between two packets, the 2      37.9  521   362
+                                next packet at the release
+``reset_rx2_bus_highway``       SOFT_RESET bit 2 in mid-sweep, the register  1      32.7  502   327
+                                bus answering after it
+``reset_pillar_surround``       a pillar reset in mid-sweep, then a clean    1      33.5  514   322
                                 sweep
-``reset_conv_highway``          a conv reset while the first sweep is        2      47.8      47.8
+``reset_pillar_taken_highway``  a pillar reset while the convolution reads a 2      68.3  1005  685
+                                sweep that it has taken
+``reset_conv_highway``          a conv reset while the first sweep is        2      47.7  709   433
                                 processed
-``reset_sys_surround``          a board reset in mid-traffic, output         1      33.8      33.8
+``reset_conv_queued_surround``  a conv reset with a second sweep queued      3      58.1  852   541
+                                behind it, which comes out whole
+``reset_sys_surround``          a board reset in mid-traffic, output         1      33.5  446   319
                                 resuming
-``sparse_surround``             as sparse_highway, outside CI                2      38.1      outside
-``overfull_surround``           as overfull_highway, outside CI              2      37.8      outside
-``runs_surround``               as runs_full_packets_highway, outside CI     2      37.8      outside
-=============================== ============================================ ====== ========= =========
+``reset_sys_sending_surround``  the reset pin pulled 200 ns into an output   2      54.3  667   508
+                                frame
+=============================== ============================================ ====== ===== ===== =====
 
-``sparse_highway`` keeps every check of its one sweep, and the second grid
-buffer on highway is used by every other two-sweep highway case.
-``empty_rows_highway`` keeps the sweep pair that empties the rows just above
-an occupied band, which is the failing case of the design review, and
-``empty_rows_surround`` had only that pair already. ``sparse_surround`` left
-CI because every surround case runs the same path and ARP is answered by the
-shell, which both variants share. The cap and the builder's forwarding have no
-variant-dependent logic beyond the cell address, which every surround case
-uses, so ``overfull_surround`` and ``runs_surround`` left as well.
-``sparse_highway_plus`` keeps its two sweeps, because it is the only CI case
-on the grown grid and its second sweep is the only use of that grid's second
-buffer.
-
-Only the two shortened cases were run again, on the RTL of commit 9605122
-(``sparse_highway`` 1,084 passed, ``empty_rows_highway`` 2,107 passed). The
-others are unchanged and their runs are deterministic. Summed at the speeds
-of the 1ae179e run, the cases took 6,965 s of simulation, and the CI cases now
-take about 6,130 s, which with six side by side brings ``make sim`` from 22.9
-to about 19 minutes. Every further case of about 35 ms adds about 40 s.
-
-The power-up clear is the largest cost left. If grid control wrote a word in
-every sys cycle, we estimate that buffer 0 would be free 13 ms after the reset
-and buffer 1 after 22 ms, so a two-sweep highway case would end about 15 ms
-earlier and the CI cases would take about a quarter less.
+``reset_pillar_taken_highway`` is the longest case, because its pillar
+reset starts the clear of both grid buffers again.
 
 What has been run
 -----------------
