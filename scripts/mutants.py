@@ -572,10 +572,10 @@ def check_baseline(command, files, limit):
     return code, last_line(output), seconds
 
 
-def check(jobs, limit):
+def check(jobs, limit, only):
     start = time.time()
     rows = load_rows()
-    active = [row for row in rows if row["state"] == "active"]
+    active = [row for row in rows if row["state"] == "active" and (not only or row["id"] in only)]
     os.makedirs(WORK, exist_ok=True)
 
     committed = subprocess.run(["git", "show", "HEAD:" + relative(TABLE)], cwd=ROOT, capture_output=True, text=True)
@@ -666,6 +666,7 @@ def main():
     check_parser = commands.add_parser("check")
     check_parser.add_argument("--jobs", type=int, default=8)
     check_parser.add_argument("--time-limit", type=int, default=600)
+    check_parser.add_argument("--only", nargs="+", default=[], metavar="ID", help="check only these rows")
     commands.add_parser("list")
     equivalent_parser = commands.add_parser("equivalent")
     equivalent_parser.add_argument("id")
@@ -675,7 +676,7 @@ def main():
     if args.command == "draw":
         draw(args.count, args.files)
     elif args.command == "check":
-        check(args.jobs, args.time_limit)
+        check(args.jobs, args.time_limit, args.only)
     elif args.command == "list":
         show()
     else:
