@@ -755,23 +755,20 @@ Verilog rows only from the common library. Rows now also come from the
 datapaths, each drawn with ``scripts/mutants.py draw 1 --files`` on one
 unit's files and judged by that unit's own testbench. The table gives every
 datapath row and its outcome in ``scripts/mutants.py check --jobs 2`` on the
-RTL of commit 735ec78. The time is the wall time of the row's check, with
+RTL of commit 735ec78 (m010 and m011 with ``--only``). The time is the wall time of the row's check, with
 two checks side by side on the loaded machine.
 
-===== ============================== ===================== =========== ======= ==========================
-Row   Line                           Fault                 Testbench   Time    Outcome
-===== ============================== ===================== =========== ======= ==========================
-m005  ``conv_loader.v`` 119          ``h < 2`` to ``<=``   ``conv``    36 s    missed, equivalent
-m006  ``encoder_divider.v`` 126      ``check < 3`` to      ``encoder`` 89 s    missed, equivalent
-                                     ``<=``
-m007  ``builder.v`` 785              ``point_free`` resets ``builder`` 255 s   caught, 5 of 5 configs
-                                     to 0                                      fail
-m008  ``sdram_ctrl.v`` 640           ``&`` to ``|`` in     ``sdram``   26 s    missed
-                                     ``fresh``
-m009  ``assembler.v`` 313            ``head`` resets to 1  ``assembler`` 25 s  missed
-m010  ``conv_output.v`` 51           ``&&`` to ``||``      ``conv``    45 s    caught, 5 sweeps differ
-m011  ``encoder.v`` 1395             ``8'd0`` to ``8'd1``  ``encoder`` @T11@   @R11@
-===== ============================== ===================== =========== ======= ==========================
+==== ========================= =========================== ============= ===== ==================================
+Row  Line                      Fault                       Testbench     Time  Outcome
+==== ========================= =========================== ============= ===== ==================================
+m005 ``conv_loader.v`` 119     ``h < 2`` to ``<=``         ``conv``      36 s  missed, equivalent
+m006 ``encoder_divider.v`` 126 ``check < 3`` to ``<=``     ``encoder``   89 s  missed, equivalent
+m007 ``builder.v`` 785         ``point_free`` resets to 0  ``builder``   255 s caught, 5 of 5 configurations fail
+m008 ``sdram_ctrl.v`` 640      ``&`` to ``|`` in ``fresh`` ``sdram``     26 s  missed
+m009 ``assembler.v`` 313       ``head`` resets to 1        ``assembler`` 25 s  missed
+m010 ``conv_output.v`` 51      ``&&`` to ``||``            ``conv``      45 s  caught, 5 sweeps differ
+m011 ``encoder.v`` 1395        ``8'd0`` to ``8'd1``        ``encoder``   600 s missed, time-out
+==== ========================= =========================== ============= ===== ==================================
 
 m005 adds a third RAM to the loader's FIFO, which reads and drives only bits
 47 to 32 of 32-bit buses, so no signal that the design uses changes. m006
@@ -781,7 +778,7 @@ switched on ``SYNTHESIS``, so such a row cannot be drawn again.
 
 m008 and m009 were not shown to be equivalent, so they are holes in the SDRAM
 and assembler testbenches, and ``make mutants`` fails until those benches
-catch them. m008 lets a port's status count as fresh while its head changes,
+and the encoder bench catch m008, m009 and m011. m008 lets a port's status count as fresh while its head changes,
 if no bank was touched. m009 only changes which head is served first when
 both heads have a descriptor waiting at the first choice after a reset. The
 two benches must be extended until each row is caught. The rows themselves
@@ -789,17 +786,19 @@ stay as drawn.
 
 m011 keeps the encoder's walk from ever finishing, because the clear level
 never reads 1 at the end of a sweep. The encoder bench gives its cases other
-than ``perf`` no cycle limit, so the first case then runs until the check's
-limit of 600 s.
+than ``perf`` no cycle limit, so its first case ran until the check's limit
+of 600 s, and a time-out decides nothing. The encoder bench must end every
+case within a cycle limit before it can catch m011.
 
 The common and constraint rows m001 to m004 were caught in the same check.
 m004 was drawn at line 50 of ``cdc_handshake.v``, and after the crossing
 rewrite the same line, still the capture of the held word, is at line 111.
 The check finds it by its text, so the row stays active.
 
-The datapath rows add about 8 minutes of CPU time to CI, most of it the
-builder bench run twice (on the unmodified tree and with the fault), and
-they run beside ``make sim``, which ends last.
+The datapath rows add about 20 minutes of CPU time to CI, 10 of them m011's
+time-out and most of the rest the builder bench, which runs twice (on the
+unmodified tree and with the fault). They run beside ``make sim``, which
+ends last.
 
 What has been run
 -----------------

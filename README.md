@@ -82,7 +82,7 @@ only documents and run records.
 | Unit testbenches (13 units) | all pass, each seen to fail on planted faults | `make unit`, clean-clone CI of commit 1ae179e |
 | Reference model tests | 122 pass | `make pytest`, same run |
 | Protocol models (Rumur) | both pass, each planted fault found | `runs/protocol-models.md` |
-| Planted-fault check in CI | 4 of 4 rows caught (3 in constraints) | `make mutants`, same run |
+| Planted-fault check in CI | 11 rows: 6 caught (3 in constraints), 2 equivalent, 3 datapath rows missed (m008, m009, m011), so `make mutants` fails | `make mutants` on the RTL of commit 735ec78, see Top-level verification, Planted faults in the datapaths |
 | Line coverage of the RTL, three highway cases | 95.2% (bar 90%) | `make coverage` in a clean clone of commit 3b6089b |
 | Four-state run under Icarus | no unknown output after reset (a planted unknown is caught) | `make xcheck`, commit 3b6089b |
 | Netlist smoke test | synthesized netlist matches the RTL on a 4 ms cut of sparse_highway | `make netlist-smoke`, RTL of about commit 7100a79 |
