@@ -93,6 +93,9 @@ check fails on the unmodified tree, when fewer than three rows are active, or
 when no active row is in the constraints or flow settings. Logs of every run
 are in ``build/mutants/``.
 
+New rows can be tried alone before the whole table runs again, with their
+baselines (``scripts/mutants.py check --only m010 m011``).
+
 Adding rows
 -----------
 
