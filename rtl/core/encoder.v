@@ -69,11 +69,11 @@ module encoder #(
     output wire          grid_handoff,
     output wire          grid_handoff_buf,
 
-    output reg           p3_req_valid,
+    output wire          p3_req_valid,
     input  wire          p3_req_ready,
-    output reg           p3_req_write,
-    output reg  [23:0]   p3_req_addr,
-    output reg  [8:0]    p3_req_len,
+    output wire          p3_req_write,
+    output wire [23:0]   p3_req_addr,
+    output wire [8:0]    p3_req_len,
     output wire          p3_wdata_valid,
     input  wire          p3_wdata_ready,
     output wire [31:0]   p3_wdata,
@@ -564,12 +564,17 @@ module encoder #(
     reg  [4:0]  write_words_left;
     reg         write_from_result;
 
-    // Two-entry request queue, so that grants never wait on the port's ready
-    reg         queued_valid;
-    reg         queued_write;
-    reg  [23:0] queued_addr;
-    reg  [8:0]  queued_len;
-    wire        request_slot_free = ~(p3_req_valid & queued_valid);
+    // Request queue
+    // A grant is registered before it joins the queue, and the grant check counts
+    // every held request, so the choice never reaches the port registers' enables.
+    localparam REQUEST_DEPTH = 4;
+
+    reg         staged_valid;
+    reg         staged_write;
+    reg  [23:0] staged_addr;
+    reg  [8:0]  staged_len;
+    reg  [2:0]  requests_held;
+    wire        request_slot_free = (requests_held < REQUEST_DEPTH);
     reg         writer_idle;
 
     // Choices are made on the requests alone and qualified by the free request
@@ -600,51 +605,32 @@ module encoder #(
                              ({24{pick_record}} & record_request_addr);
     wire [8:0]  grant_len = pick_scatter ? 9'd8 : pick_slot ? {2'd0, slot_request_len} : 9'd1;
 
+    always @(posedge clk) begin
+        staged_valid <= ~rst & grant_any;
+        staged_write <= grant_write;
+        staged_addr <= grant_addr;
+        staged_len <= grant_len;
+    end
+
+    wire request_taken = p3_req_valid & p3_req_ready;
+
+    encoder_fifo #(.WIDTH(34), .DEPTH_LOG2(2)) request_fifo (
+        .clk(clk), .rst(rst),
+        .push(staged_valid), .push_data({staged_write, staged_len, staged_addr}),
+        .out_valid(p3_req_valid), .out_ready(request_taken),
+        .out_data({p3_req_write, p3_req_len, p3_req_addr}), .level());
+
     reg [9:0]  writes_open;
-    wire       request_taken = p3_req_valid & p3_req_ready;
 
     always @(posedge clk) begin
         if (rst) begin
-            p3_req_valid <= 1'b0;
-            p3_req_write <= 1'b0;
-            p3_req_addr <= 24'd0;
-            p3_req_len <= 9'd0;
-            queued_valid <= 1'b0;
+            requests_held <= 3'd0;
             write_words_left <= 5'd0;
             writer_idle <= 1'b1;
             write_from_result <= 1'b0;
             writes_open <= 10'd0;
         end else begin
-            if (request_taken) begin
-                p3_req_valid <= queued_valid | grant_any;
-                queued_valid <= queued_valid & grant_any;
-                if (queued_valid) begin
-                    p3_req_write <= queued_write;
-                    p3_req_addr <= queued_addr;
-                    p3_req_len <= queued_len;
-                end else begin
-                    p3_req_write <= grant_write;
-                    p3_req_addr <= grant_addr;
-                    p3_req_len <= grant_len;
-                end
-                if (queued_valid && grant_any) begin
-                    queued_write <= grant_write;
-                    queued_addr <= grant_addr;
-                    queued_len <= grant_len;
-                end
-            end else if (grant_any) begin
-                if (!p3_req_valid) begin
-                    p3_req_valid <= 1'b1;
-                    p3_req_write <= grant_write;
-                    p3_req_addr <= grant_addr;
-                    p3_req_len <= grant_len;
-                end else begin
-                    queued_valid <= 1'b1;
-                    queued_write <= grant_write;
-                    queued_addr <= grant_addr;
-                    queued_len <= grant_len;
-                end
-            end
+            requests_held <= requests_held + {2'd0, grant_any} - {2'd0, request_taken};
 
             if (grant_scatter) begin
                 write_words_left <= 5'd8;
@@ -1392,7 +1378,7 @@ module encoder #(
 
     assign walk_done = walking & lookup_finished & join_idle &
                        (pillars_scattered == pillars_encoded) & writer_idle &
-                       (clear_level == 8'd0) & ~clear_push & ~p3_req_valid & ~queued_valid &
+                       (clear_level == 8'd0) & ~clear_push & (requests_held == 3'd0) &
                        (writes_open == 10'd0);
 
     //------------------------------------------------------------------

@@ -35,6 +35,20 @@ module encoder_lanes (
     localparam OP_P3 = 4'd3;
     localparam OP_D4 = 4'd8;
 
+    // Entry stage
+    // Every operation is registered once on entry and each lane takes its own copy
+    // of the code, because the code addresses 32 factor tables spread over the array.
+    reg        valid_s0, point_end_s0, term_end_s0, start_s0, first_s0, last_s0;
+
+    always @(posedge clk) begin
+        valid_s0 <= ~rst & op_valid;
+        point_end_s0 <= op_valid & (op_code == OP_P3);
+        term_end_s0 <= op_valid & (op_code == OP_D4);
+        start_s0 <= op_valid & (op_code == OP_P0);
+        first_s0 <= op_first;
+        last_s0 <= op_last;
+    end
+
     // Operation pipeline tags
     reg        valid_s1, valid_s2, valid_s3, valid_s4;
     reg        point_end_s1, point_end_s2, point_end_s3, point_end_s4;
@@ -50,25 +64,25 @@ module encoder_lanes (
             valid_s3 <= 1'b0;
             valid_s4 <= 1'b0;
         end else begin
-            valid_s1 <= op_valid;
+            valid_s1 <= valid_s0;
             valid_s2 <= valid_s1;
             valid_s3 <= valid_s2;
             valid_s4 <= valid_s3;
         end
-        point_end_s1 <= op_valid & (op_code == OP_P3);
+        point_end_s1 <= point_end_s0;
         point_end_s2 <= point_end_s1;
         point_end_s3 <= point_end_s2;
         point_end_s4 <= point_end_s3;
-        term_end_s1 <= op_valid & (op_code == OP_D4);
+        term_end_s1 <= term_end_s0;
         term_end_s2 <= term_end_s1;
-        start_s1 <= op_valid & (op_code == OP_P0);
+        start_s1 <= start_s0;
         start_s2 <= start_s1;
-        first_s1 <= op_first;
+        first_s1 <= first_s0;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
         first_s4 <= first_s3;
         first_s5 <= first_s4;
-        last_s1 <= op_last;
+        last_s1 <= last_s0;
         last_s2 <= last_s1;
         last_s3 <= last_s2;
         last_s4 <= last_s3;
@@ -120,6 +134,8 @@ module encoder_lanes (
             reg signed [27:0] value;
             reg signed [27:0] running_max;
 
+            reg        [3:0]  code;
+            reg signed [17:0] operand_entry;
             reg signed [17:0] operand;
             reg signed [27:0] product_raw;
             reg               take_sum;
@@ -137,7 +153,7 @@ module encoder_lanes (
 
             // Stage 1: factor select
             always @(posedge clk)
-                multiplicand <= factor[op_code];
+                multiplicand <= factor[code];
 
             // Stages 2 and 3: product, registered twice
             // Both multiplier ports and its output get a register of their own, so that
@@ -152,7 +168,9 @@ module encoder_lanes (
             // synthesis from merging the copies back into one.
             (* keep *)
             always @(posedge clk) begin
-                operand <= op_operand;
+                code <= op_code;
+                operand_entry <= op_operand;
+                operand <= operand_entry;
                 take_sum <= valid_s2;
                 from_term <= start_s2;
                 group_end <= rst | point_end_s2 | term_end_s2;
@@ -390,7 +408,7 @@ module encoder_lanes (
     endgenerate
 
     assign result_valid = valid_q7;
-    assign busy = valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
+    assign busy = valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
                   valid_q0 | valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
 
 endmodule
