@@ -253,6 +253,17 @@ module encoder #(
     wire set1 = done1[0];
     wire [13:0] pillars0 = present0 ? done0[14:1] : 14'd0;
     wire [13:0] pillars1 = present1 ? done1[14:1] : 14'd0;
+
+    // Head sizes for the walk's end tests
+    // Both heads can bring 8,192 pillars, so the total needs fifteen bits. The done
+    // records settle long before the walk starts, so these copies are never late.
+    reg  [13:0] pillars0_last;
+    reg  [14:0] pillars_total;
+
+    always @(posedge clk) begin
+        pillars0_last <= pillars0 - 14'd1;
+        pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};
+    end
     wire [95:0] roi = sweep_bank ? roi_b1 : roi_b0;
     wire signed [15:0] roi_xmin = roi[15:0];
     wire signed [15:0] roi_ymin = roi[47:32];
@@ -863,7 +874,7 @@ module encoder #(
             if (grant_record) begin
                 records_left <= records_left - 15'd1;
                 records_pending <= (records_left != 15'd1);
-                if (!fetch_phase && fetch_id == pillars0 - 14'd1) begin
+                if (!fetch_phase && fetch_id == pillars0_last) begin
                     fetch_phase <= 1'b1;
                     fetch_id <= 14'd0;
                 end else begin
@@ -889,7 +900,7 @@ module encoder #(
     reg [2:0]  lookup_state;
     reg        lookup_phase;
     reg [13:0] lookup_id;
-    reg [13:0] lookup_items;
+    reg [14:0] lookup_items;
     reg [9:0]  lookup_row;
     reg [8:0]  lookup_col;
     reg [17:0] lookup_cell;
@@ -964,7 +975,7 @@ module encoder #(
             lookup_state <= L_TAKE;
             lookup_phase <= 1'b0;
             lookup_id <= 14'd0;
-            lookup_items <= 14'd0;
+            lookup_items <= 15'd0;
             joins_pushed <= 14'd0;
             join_push <= 1'b0;
             clear_push <= 1'b0;
@@ -975,7 +986,7 @@ module encoder #(
                 lookup_state <= L_TAKE;
                 lookup_phase <= (pillars0 == 14'd0);
                 lookup_id <= 14'd0;
-                lookup_items <= 14'd0;
+                lookup_items <= 15'd0;
                 joins_pushed <= 14'd0;
             end else begin
                 case (lookup_state)
@@ -1026,8 +1037,8 @@ module encoder #(
                 endcase
                 if (lookup_next) begin
                     lookup_state <= L_TAKE;
-                    lookup_items <= lookup_items + 14'd1;
-                    if (!lookup_phase && lookup_id == pillars0 - 14'd1) begin
+                    lookup_items <= lookup_items + 15'd1;
+                    if (!lookup_phase && lookup_id == pillars0_last) begin
                         lookup_phase <= 1'b1;
                         lookup_id <= 14'd0;
                     end else begin
@@ -1038,7 +1049,7 @@ module encoder #(
         end
     end
 
-    wire lookup_finished = (lookup_items == pillars0 + pillars1);
+    wire lookup_finished = (lookup_items == pillars_total);
 
     // Clear queue
     wire        clear_valid;

@@ -35,19 +35,48 @@ module encoder_lanes (
     localparam OP_P3 = 4'd3;
     localparam OP_D4 = 4'd8;
 
-    // Entry stage
-    // Every operation is registered once on entry and each lane takes its own copy
-    // of the code, because the code addresses 32 factor tables spread over the array.
+    // Entry stages
+    // Every operation is registered twice on entry. The code and operand go through
+    // a copy per group of four lanes and then a copy per lane, because together they
+    // drive 32 factor tables and multipliers spread along the multiplier row.
+    reg        valid_e, point_end_e, term_end_e, start_e, first_e, last_e;
     reg        valid_s0, point_end_s0, term_end_s0, start_s0, first_s0, last_s0;
 
     always @(posedge clk) begin
-        valid_s0 <= ~rst & op_valid;
-        point_end_s0 <= op_valid & (op_code == OP_P3);
-        term_end_s0 <= op_valid & (op_code == OP_D4);
-        start_s0 <= op_valid & (op_code == OP_P0);
-        first_s0 <= op_first;
-        last_s0 <= op_last;
+        valid_e <= ~rst & op_valid;
+        point_end_e <= op_valid & (op_code == OP_P3);
+        term_end_e <= op_valid & (op_code == OP_D4);
+        start_e <= op_valid & (op_code == OP_P0);
+        first_e <= op_first;
+        last_e <= op_last;
+
+        valid_s0 <= ~rst & valid_e;
+        point_end_s0 <= point_end_e;
+        term_end_s0 <= term_end_e;
+        start_s0 <= start_e;
+        first_s0 <= first_e;
+        last_s0 <= last_e;
     end
+
+    wire [3:0]  group_code [0:7];
+    wire [17:0] group_operand [0:7];
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : lane_group
+            reg [3:0]  code;
+            reg [17:0] operand;
+
+            (* keep *)
+            always @(posedge clk) begin
+                code <= op_code;
+                operand <= op_operand;
+            end
+
+            assign group_code[g] = code;
+            assign group_operand[g] = operand;
+        end
+    endgenerate
 
     // Operation pipeline tags
     reg        valid_s1, valid_s2, valid_s3, valid_s4;
@@ -127,7 +156,6 @@ module encoder_lanes (
         for (c = 0; c < 32; c = c + 1) begin : lane
             // Factors sit in distributed RAM, indexed by the operation code
             reg        [9:0]  factor [0:15];
-            reg signed [9:0]  multiplicand;
             reg signed [27:0] product;
             reg signed [27:0] accumulator;
             reg signed [27:0] term;
@@ -136,8 +164,6 @@ module encoder_lanes (
 
             reg        [3:0]  code;
             reg signed [17:0] operand_entry;
-            reg signed [17:0] operand;
-            reg signed [27:0] product_raw;
             reg               take_sum;
             reg               from_term;
             reg               group_end;
@@ -151,26 +177,25 @@ module encoder_lanes (
                 if (factor_write[c])
                     factor[factor_index] <= factor_value;
 
-            // Stage 1: factor select
+            // Stages 1 to 3: factor select and product
+            // The factor and operand registers and the first product register sit
+            // inside the multiplier block, and the second product register is the
+            // fabric copy next to the accumulator.
+            wire signed [27:0] product_raw;
+
+            encoder_multiplier #(.A_WIDTH(10), .B_WIDTH(18), .PRODUCT_WIDTH(28)) multiplier (
+                .clk(clk), .a(factor[code]), .b(operand_entry), .product(product_raw));
+
             always @(posedge clk)
-                multiplicand <= factor[code];
-
-            // Stages 2 and 3: product, registered twice
-            // Both multiplier ports and its output get a register of their own, so that
-            // the multiplier delay never shares a cycle with a route across the array.
-            always @(posedge clk) begin
-                product_raw <= multiplicand * operand;
                 product <= product_raw;
-            end
 
-            // Each lane keeps its own copy of the operand and the stage controls, so
+            // Each lane keeps its own copy of the code, the operand and the stage controls, so
             // that no single flip-flop fans out across the array. The keep stops
             // synthesis from merging the copies back into one.
             (* keep *)
             always @(posedge clk) begin
-                code <= op_code;
-                operand_entry <= op_operand;
-                operand <= operand_entry;
+                code <= group_code[c / 4];
+                operand_entry <= group_operand[c / 4];
                 take_sum <= valid_s2;
                 from_term <= start_s2;
                 group_end <= rst | point_end_s2 | term_end_s2;
@@ -408,7 +433,7 @@ module encoder_lanes (
     endgenerate
 
     assign result_valid = valid_q7;
-    assign busy = valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
+    assign busy = valid_e | valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
                   valid_q0 | valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
 
 endmodule

@@ -237,6 +237,11 @@ def scenarios(name, variant, rng):
         return [dict(n0=8192, n1=300, overlap=150, present=(1, 1), bank=0, grid_buf=0,
                      roi=roi_for(variant, -9000, -4000), cells=cells,
                      count=lambda: rng.randint(1, 3), dropped0=cells[8192:8212])]
+    if name == "both":
+        # Both heads at their 8,192-pillar limit, so the walk covers 16,384 records
+        cells = rng.sample(range(rows * cols), 2 * 8192 + 40)
+        return [dict(n0=8192, n1=8192, overlap=100, present=(1, 1), bank=1, grid_buf=1,
+                     roi=roi_for(variant, -9000, -4000), cells=cells, count=lambda: 1)]
     if name == "perf":
         cells = rng.sample(range(rows * cols), 8192 + 20)
         # 160,000 points in 8,192 pillars, head 0 only, to time the datapath

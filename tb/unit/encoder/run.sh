@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/encoder/tb}
 rtl=${RTL:-$root/rtl/core}
-cases=${CASES:-"0:basic 0:requant 0:cap 0:full 1:basic 2:basic 0:perf"}
+cases=${CASES:-"0:basic 0:requant 0:cap 0:full 0:both 1:basic 2:basic 0:perf"}
 mkdir -p "$out"
 
 total_pass=0
@@ -17,7 +17,7 @@ for entry in $cases; do
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
             -GVARIANT=$variant --top-module tb_encoder -Mdir "$out/v$variant" \
             "$root/tb/unit/encoder/tb_encoder.sv" "$rtl/encoder.v" "$rtl/encoder_fifo.v" \
-            "$rtl/encoder_lanes.v" "$rtl/encoder_divider.v" > "$out/v$variant.build.log" 2>&1 \
+            "$rtl/encoder_lanes.v" "$rtl/encoder_divider.v" "$rtl/encoder_multiplier.v" > "$out/v$variant.build.log" 2>&1 \
             || { echo "build failed for variant $variant"; total_fail=$((total_fail + 1)); continue; }
     fi
     dir=$out/cases/v$variant-$name
