@@ -314,12 +314,9 @@ module encoder_lanes (
             reg signed [27:0] lower_half_q0, upper_half_q0;
             reg signed [27:0] z_q1;
             reg signed [23:0] bias_q1;
-            reg        [15:0] mult_q1, mult_q2;
+            reg        [15:0] mult_q1;
             reg        [5:0]  shift_q1, shift_q2, shift_q3, shift_q4;
             reg        [2:0]  shift_q5;
-            reg signed [27:0] z_q2;
-            reg        [32:0] low_q3;
-            reg signed [26:0] high_q3;
             reg signed [43:0] product_q4;
             reg        [16:0] window_q5;
             reg               negative_q5, negative_q6;
@@ -351,19 +348,23 @@ module encoder_lanes (
                 shift_q1 <= shift_table[row_q0];
             end
 
-            // Stage 2: bias
-            always @(posedge clk) begin
-                z_q2 <= z_q1 + {{4{bias_q1[23]}}, bias_q1};
-                mult_q2 <= mult_q1;
-                shift_q2 <= shift_q1;
-            end
+            // Stages 2 to 4: bias and scale
+            // The biased value and M go straight into the registers inside the two
+            // multipliers, and the partial products leave from the registers at their
+            // outputs, because these blocks can be placed far from the lanes and no
+            // route there may share a cycle with the multiply.
+            wire signed [27:0] biased = z_q1 + {{4{bias_q1[23]}}, bias_q1};
+            wire        [32:0] low_q3;
+            wire signed [26:0] high_q3;
 
-            // Stages 3 and 4: scale
-            // The two partial products are registered next to their multipliers, so that
-            // the sum of the halves does not share a cycle with the multiplier delay.
+            encoder_multiplier #(.A_WIDTH(18), .B_WIDTH(17), .PRODUCT_WIDTH(33)) low_multiplier (
+                .clk(clk), .a({1'b0, biased[16:0]}), .b({1'b0, mult_q1}), .product(low_q3));
+
+            encoder_multiplier #(.A_WIDTH(11), .B_WIDTH(17), .PRODUCT_WIDTH(27)) high_multiplier (
+                .clk(clk), .a(biased[27:17]), .b({1'b0, mult_q1}), .product(high_q3));
+
             always @(posedge clk) begin
-                low_q3 <= {16'd0, z_q2[16:0]} * {17'd0, mult_q2};
-                high_q3 <= $signed(z_q2[27:17]) * $signed({1'b0, mult_q2});
+                shift_q2 <= shift_q1;
                 shift_q3 <= shift_q2 - 6'd1;
 
                 product_q4 <= {high_q3, 17'd0} + {11'd0, low_q3};
