@@ -823,7 +823,13 @@ module encoder #(
     wire        centroid_pop;
     wire [5:0]  centroid_level;
 
-    assign centroid_out_ready = (centroid_level < 6'd16);
+    // The room flag is registered and keeps a spare entry, because it can be a cycle late
+    reg centroid_room;
+
+    always @(posedge clk)
+        centroid_room <= ~rst & (centroid_level < 6'd15);
+
+    assign centroid_out_ready = centroid_room;
 
     encoder_fifo #(.WIDTH(73), .DEPTH_LOG2(4)) centroid_fifo (
         .clk(clk), .rst(rst),
