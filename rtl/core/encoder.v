@@ -264,6 +264,7 @@ module encoder #(
         pillars0_last <= pillars0 - 14'd1;
         pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};
     end
+
     wire [95:0] roi = sweep_bank ? roi_b1 : roi_b0;
     wire signed [15:0] roi_xmin = roi[15:0];
     wire signed [15:0] roi_ymin = roi[47:32];

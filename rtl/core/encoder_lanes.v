@@ -149,6 +149,32 @@ module encoder_lanes (
         param_shift <= load_shift;
     end
 
+    // Factor writes take a second copy per group of four lanes, because one write
+    // address register otherwise spans the whole multiplier row. The walk starts
+    // long after the last write lands.
+    wire [3:0] group_factor_write [0:7];
+    wire [3:0] group_factor_index [0:7];
+    wire [9:0] group_factor_value [0:7];
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : table_group
+            reg [3:0] write;
+            reg [3:0] index;
+            reg [9:0] value;
+
+            (* keep *)
+            always @(posedge clk) begin
+                write <= factor_write[4 * g +: 4];
+                index <= factor_index;
+                value <= factor_value;
+            end
+
+            assign group_factor_write[g] = write;
+            assign group_factor_index[g] = index;
+            assign group_factor_value[g] = value;
+        end
+    endgenerate
+
     wire [27:0] lane_max [0:31];
 
     genvar c;
@@ -174,8 +200,8 @@ module encoder_lanes (
             reg               greater;
 
             always @(posedge clk)
-                if (factor_write[c])
-                    factor[factor_index] <= factor_value;
+                if (group_factor_write[c / 4][c % 4])
+                    factor[group_factor_index[c / 4]] <= group_factor_value[c / 4];
 
             // Stages 1 to 3: factor select and product
             // The factor and operand registers and the first product register sit

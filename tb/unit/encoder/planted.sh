@@ -58,6 +58,7 @@ plant "0" grid_ctrl grid_ctrl.v "localparam [543:0] ALL_ROWS = {{(544 - ROWS){1'
 plant "0" grid_ctrl grid_ctrl.v "if (state[0] == IN_CONV && conv_seen[0] && !conv_held[0]) begin" "if (state[0] == IN_CONV && !conv_held[0]) begin"
 plant "0" grid_ctrl grid_ctrl.v "                    if (row_marked) begin" "                    if (row_marked || scan_row == 10'd0) begin"
 plant "1" grid_ctrl grid_ctrl.v "{3'd0, scan_row, 11'd0} + {5'd0, scan_row, 9'd0}" "{3'd0, scan_row, 11'd0} + {6'd0, scan_row, 8'd0}"
+plant "0:both" encoder encoder.v "pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};" "pillars_total <= {1'b0, pillars0 + pillars1};"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
