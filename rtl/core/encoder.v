@@ -944,8 +944,15 @@ module encoder #(
     end
 
     // Head 1's second phase starts only once the join stage has finished the first,
-    // because both use the head 1 count port and the joined marks.
-    wire lookup_barrier = lookup_phase & (lookup_id == 14'd0) & ~join_idle;
+    // because both use the head 1 count port and the joined marks. The idle flag is
+    // registered, which is safe because the join queue cannot fill while the lookup
+    // waits here, and its last push already clears the flag.
+    reg  lookup_first;
+    reg  join_idle_held;
+    wire lookup_barrier = lookup_phase & lookup_first & ~join_idle_held;
+
+    always @(posedge clk)
+        join_idle_held <= join_idle;
 
     assign record_pop = (lookup_state == L_TAKE) & record_valid & walking & ~lookup_barrier;
 
@@ -982,6 +989,7 @@ module encoder #(
             lookup_state <= L_TAKE;
             lookup_phase <= 1'b0;
             lookup_id <= 14'd0;
+            lookup_first <= 1'b1;
             lookup_items <= 15'd0;
             joins_pushed <= 14'd0;
             join_push <= 1'b0;
@@ -993,6 +1001,7 @@ module encoder #(
                 lookup_state <= L_TAKE;
                 lookup_phase <= (pillars0 == 14'd0);
                 lookup_id <= 14'd0;
+                lookup_first <= 1'b1;
                 lookup_items <= 15'd0;
                 joins_pushed <= 14'd0;
             end else begin
@@ -1048,8 +1057,10 @@ module encoder #(
                     if (!lookup_phase && lookup_id == pillars0_last) begin
                         lookup_phase <= 1'b1;
                         lookup_id <= 14'd0;
+                        lookup_first <= 1'b1;
                     end else begin
                         lookup_id <= lookup_id + 14'd1;
+                        lookup_first <= 1'b0;
                     end
                 end
             end
