@@ -81,8 +81,8 @@ module encoder_lanes (
     // Operation pipeline tags
     reg        valid_s1, valid_s2, valid_s3, valid_s4;
     reg        point_end_s1, point_end_s2, point_end_s3, point_end_s4;
-    reg        term_end_s1, term_end_s2;
-    reg        start_s1, start_s2;
+    reg        term_end_s1;
+    reg        start_s1;
     reg        first_s1, first_s2, first_s3, first_s4, first_s5;
     reg        last_s1, last_s2, last_s3, last_s4;
 
@@ -103,9 +103,7 @@ module encoder_lanes (
         point_end_s3 <= point_end_s2;
         point_end_s4 <= point_end_s3;
         term_end_s1 <= term_end_s0;
-        term_end_s2 <= term_end_s1;
         start_s1 <= start_s0;
-        start_s2 <= start_s1;
         first_s1 <= first_s0;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
@@ -116,6 +114,33 @@ module encoder_lanes (
         last_s3 <= last_s2;
         last_s4 <= last_s3;
     end
+
+    // Stage controls take a copy per group of four lanes, and each lane then its own
+    wire [7:0] group_valid_s2, group_start_s2, group_point_end_s2, group_term_end_s2;
+    wire [7:0] group_valid_s3, group_point_end_s3;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : control_group
+            reg valid_2, start_2, point_end_2, term_end_2, valid_3, point_end_3;
+
+            (* keep *)
+            always @(posedge clk) begin
+                valid_2 <= ~rst & valid_s1;
+                start_2 <= start_s1;
+                point_end_2 <= point_end_s1;
+                term_end_2 <= term_end_s1;
+                valid_3 <= ~rst & valid_s2;
+                point_end_3 <= point_end_s2;
+            end
+
+            assign group_valid_s2[g] = valid_2;
+            assign group_start_s2[g] = start_2;
+            assign group_point_end_s2[g] = point_end_2;
+            assign group_term_end_s2[g] = term_end_2;
+            assign group_valid_s3[g] = valid_3;
+            assign group_point_end_s3[g] = point_end_3;
+        end
+    endgenerate
 
     reg  pillar_end_s5;
     reg  first_write_s5;
@@ -222,12 +247,12 @@ module encoder_lanes (
             always @(posedge clk) begin
                 code <= group_code[c / 4];
                 operand_entry <= group_operand[c / 4];
-                take_sum <= valid_s2;
-                from_term <= start_s2;
-                group_end <= rst | point_end_s2 | term_end_s2;
-                take_term <= valid_s2 & term_end_s2;
-                take_value <= valid_s2 & point_end_s2;
-                take_max <= valid_s3 & point_end_s3;
+                take_sum <= group_valid_s2[c / 4];
+                from_term <= group_start_s2[c / 4];
+                group_end <= rst | group_point_end_s2[c / 4] | group_term_end_s2[c / 4];
+                take_term <= group_valid_s2[c / 4] & group_term_end_s2[c / 4];
+                take_value <= group_valid_s2[c / 4] & group_point_end_s2[c / 4];
+                take_max <= group_valid_s3[c / 4] & group_point_end_s3[c / 4];
                 take_update <= take_max;
             end
 
