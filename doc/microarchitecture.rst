@@ -344,16 +344,37 @@ P3          r                adds W'r r, and the sum updates the maximum
 
 The accumulator restarts through its flip-flops' synchronous reset after D4
 and after every P3, so the only mux in front of the adder picks d at P0. The
-stage controls are copied into every lane inside a block that synthesis
-keeps, because one shared control flip-flop would drive about 900
-accumulator bits spread across the array. Each lane also keeps its own copy
-of the operand, and the product is registered twice, so that the multiplier
-delay never shares a cycle with a route between the multiplier row and the
-lane's adder.
+stage controls are copied once per group of four lanes and then into every
+lane, inside blocks that synthesis keeps, because one shared control
+flip-flop would drive about 900 accumulator bits spread across the array.
+
+Every operation is registered twice on its way into the lanes. The code and
+the operand are first copied once per group of four lanes and then once per
+lane, because together they address 32 factor tables and feed 32 multipliers
+along the multiplier row. Factor writes take the same copy per group. Before the copies, a single code register reached
+the factor table of lane 23 through 17.9 ns of routing in the full-chip run
+of an earlier merge (surround, seed 1).
+
+The lane multiplier is instantiated as a MULT18X18D with its A, B and output
+registers in use (``encoder_multiplier``), since synthesis never packs fabric
+registers into the block. The factor read and the lane's operand copy go
+straight into the block's input registers, the product leaves from its output
+register, and one more register in the fabric sits next to the accumulator.
+A multiplier therefore pulls 28 routed wires into the fabric for its product
+and holds none of the lane's flip-flops near its site. The 10 by 18-bit signed
+product needs all 28 bits, and the netlist leaves the top eight outputs
+without a load, so they take no routing. nextpnr 0.11 times these registers.
+On a small test design the path into a registered block ends at its A input
+with 3.06 ns of setup, and the path out starts at its P output with 0.66 ns
+clock to out. The behavioural branch of ``encoder_multiplier`` has the same
+two-cycle latency, and the netlist model of the block covers the registered
+mode.
 
 The requantizer reads the lanes' maxima in place, four channels a cycle for
-eight cycles, adds the bias, multiplies by M in two registered halves and
-rounds. We use the identity
+eight cycles, adds the bias, multiplies by M in two halves and rounds. The
+two halves use the same registered multiplier, with the biased value and M
+going into its input registers, because these blocks are often placed far
+from the lanes. We use the identity
 floor((t + 2^(s-1)) / 2^s) = floor((floor(t / 2^(s-1)) + 1) / 2), so the
 shifter only moves t right by s - 1 into a ten-bit window and keeps a sticky
 flag for any bit above it. A negative t always gives 0, and a set flag
@@ -369,65 +390,71 @@ The centroid divider takes one restoring step a cycle for the three
 coordinates at once. The mean of int16 values fits 16 bits, so the top five
 bits of the dividend are already below the count and a pillar takes 17
 cycles. That is slower than the lanes only for pillars of three points or
-fewer, and the sums and centroid queues (16 pillars each) absorb it. The timed
-unit case of 160,000 points in 8,192 pillars takes 691,883 cycles against
+fewer, and the sums and centroid queues (16 pillars each) absorb it. The
+centroid queue's room flag is registered and keeps a spare entry. The timed
+unit case of 160,000 points in 8,192 pillars takes 691,891 cycles against
 840,000 (12 ms at 70 MHz).
 
 Port 3 serves, in order of priority, scatter writes, urgent map clears, slot
 reads, map reads, record reads and other map clears. The choice is made on
-the requests alone, and the free request slot only qualifies the grant, so
-the address select does not wait for it.
+the requests alone. A grant is registered once and then joins a four-entry
+request queue whose head drives the port, so the choice never reaches the
+enables of the port's request registers. A grant is allowed while fewer
+than four requests are held between the grant and the port. The queue adds
+two cycles between a grant and its request at the port, which the read
+credits already cover, and the timed case runs in the same number of cycles.
+
+The walk ends once every record of both heads has passed the lookup stage.
+Both heads can bring 8,192 pillars, so the record count and its limit have
+fifteen bits. With fourteen bits a sweep of two full heads wrapped to zero
+and ended the walk before its first record, and the unit case ``both``
+covers it.
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-The figures below come from Yosys ``synth_ecp5 -nowidelut -noflatten`` of the
-four encoder files and from ``flow/ooc.py encoder --clock clk=93`` (seed 1),
-before this rework (at 9605122) and after it. A CCU2C holds two LUT4, which
-is why nextpnr's LUT count is well above the LUT4 column.
+The figures below come from ``flow/ooc.py encoder --clock clk=93 --seed N``.
+The first row is the encoder as it joined the full chip, and each later row
+adds one step of this rework. Every run used 5 DP16KD and 40 MULT18X18D.
 
-=================== ========= ========= ========= ========= ========= =========
-Module              LUT4      LUT4      CCU2C     CCU2C     FF        FF
-                    before    after     before    after     before    after
-=================== ========= ========= ========= ========= ========= =========
-encoder (control)   2,784     2,283     483       464       1,786     1,794
-encoder_lanes       4,372     2,321     1,144     1,060     6,838     8,045
-encoder_divider     326       311       75        66        208       193
-encoder_fifo (10)   431       431       112       112       727       727
-Total               7,913     5,346     1,814     1,702     9,559     10,759
-=================== ========= ========= ========= ========= ========= =========
+=============== ==== ======= ======== ======= ============================================================
+Step            Seed Fmax    LUT      FF      Critical path
+                     (MHz)
+=============== ==== ======= ======== ======= ============================================================
+Start           1    92.4    11,276   10,728  port 3's choice into the request registers' enable
+Start           2    99.7    11,276   10,728  point FIFO's block-RAM read (4.85 ns) into the lane operand
+Port 3 queue    1    99.7    11,301   11,450  lookup stage's head 0 end test (``pillars0 - 1``)
+Lane blocks     1    91.7    11,284   9,870   requantizer sum to a multiplier 61 columns away
+Requant blocks  1    90.8    11,285   9,454   centroid queue level through the divider handshake
+Centroid room   1    108.6   11,304   9,455   lane issue start into the centroid registers' enable
+Centroid room   2    90.6    11,304   9,455   factor write address to lane 7's table, 10.5 ns of route
+Factor copies   2    89.9    11,300   9,599   lookup barrier (ID compare, join level) into the record FIFO
+Lookup barrier  2    102.6   11,303   9,601   clear queue level through the walk end into the state enable
+Lookup barrier  1    88.1    11,303   9,601   lane 14's value enable from the shared stage controls
+Control copies  1    102.0   11,329   9,645   point FIFO's block-RAM read (4.85 ns) into the lane operand
+Control copies  2    95.3    11,329   9,645   point FIFO's block-RAM read (4.85 ns) into the lane operand
+=============== ==== ======= ======== ======= ============================================================
 
-================================ ============ ============
-Out of context, seed 1           Before       After
-================================ ============ ============
-Fmax (target 93 MHz)             80.7 MHz     92.4 MHz
-LUT (TRELLIS_COMB)               13,856       11,276
-FF                               9,527        10,728
-DP16KD                           5            5
-MULT18X18D                       40           40
-================================ ============ ============
-
-The lanes shrink because the bias and the rounding shift moved to the four
-requantizer channels, the three-way accumulator input became a two-way one,
-and the lanes no longer hold a copy of every maximum. The flip-flops grow
-because the lanes copy their operand and controls and register the product
-twice.
-
-The unit does not hold 93 MHz reliably yet. The step before the last one
-reached 93.3 MHz, with the weight table's block-RAM read (5.05 ns clock to
-out) into the register read mux as its critical path and 35 ps to spare.
-Registering that read moved the critical path to port 3's choice, which
-feeds the request registers' enable through about eight levels, and seed 1
-then placed it at 92.4 MHz. Seed 2 of the same netlist reached 99.7 MHz. The intermediate runs reached between 73.3 and
-93.3 MHz, each limited by a different long route (a multiplier placed far
-from its adder, the requantizer's read across the lanes, the port 3 choice),
-so the remaining paths are short of margin rather than of logic levels alone.
+The flip-flop count falls by about 1,100 because the lane operands, the
+multiplicands and the first product registers moved into the multiplier
+blocks, less the new entry, write and control copies and the request queue.
+Both seeds of the final netlist meet 93 MHz, and both are limited by the same
+path from the point FIFO's block RAM to the lane operand.
 
 The block RAMs are the weight table, the head 1 joined marks and the point
 and result FIFOs. The weight table's read is registered in the fabric before
-any logic. The other three were never on the unit's critical path in these
-runs and still feed logic straight from the block RAM. The result FIFO drives
-port 3's write data, which is not timed out of context.
+any logic. The other three still feed logic straight from the block RAM. The
+point FIFO's read is the nearest of them to the limit, with 4.85 ns from the
+clock to its data, and it is the critical path of both final runs. Its
+output register would need a second stage in the show-ahead FIFO, which we
+leave until a full-chip run needs it. In the six full-chip runs of the
+merged netlist before this rework that had finished (highway and surround,
+seeds 1, 2 and 4, without the shell lock), the pillar clock's worst path was
+in the grid control every time and never in the encoder. The result FIFO
+drives port 3's write data, which is not timed out of context.
+
+The full chip has not been placed and routed with this rework, so its effect
+on the multiplier row's routing congestion is not measured yet.
 
 Clock targets
 -------------

@@ -2,7 +2,7 @@
 
 // Signed multiplier with its operand and product registers inside the MULT18X18D.
 // Synthesis does not pack fabric registers into the block, so it is instantiated
-// here; simulation uses the behavioural branch with the same two-cycle latency.
+// here. Simulation uses the behavioural branch, which has the same two-cycle latency.
 module encoder_multiplier #(
     parameter A_WIDTH = 10,
     parameter B_WIDTH = 18,
