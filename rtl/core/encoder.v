@@ -69,11 +69,11 @@ module encoder #(
     output wire          grid_handoff,
     output wire          grid_handoff_buf,
 
-    output reg           p3_req_valid,
+    output wire          p3_req_valid,
     input  wire          p3_req_ready,
-    output reg           p3_req_write,
-    output reg  [23:0]   p3_req_addr,
-    output reg  [8:0]    p3_req_len,
+    output wire          p3_req_write,
+    output wire [23:0]   p3_req_addr,
+    output wire [8:0]    p3_req_len,
     output wire          p3_wdata_valid,
     input  wire          p3_wdata_ready,
     output wire [31:0]   p3_wdata,
@@ -253,6 +253,18 @@ module encoder #(
     wire set1 = done1[0];
     wire [13:0] pillars0 = present0 ? done0[14:1] : 14'd0;
     wire [13:0] pillars1 = present1 ? done1[14:1] : 14'd0;
+
+    // Head sizes for the walk's end tests
+    // Both heads can bring 8,192 pillars, so the total needs fifteen bits. The done
+    // records settle long before the walk starts, so these copies are never late.
+    reg  [13:0] pillars0_last;
+    reg  [14:0] pillars_total;
+
+    always @(posedge clk) begin
+        pillars0_last <= pillars0 - 14'd1;
+        pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};
+    end
+
     wire [95:0] roi = sweep_bank ? roi_b1 : roi_b0;
     wire signed [15:0] roi_xmin = roi[15:0];
     wire signed [15:0] roi_ymin = roi[47:32];
@@ -564,12 +576,17 @@ module encoder #(
     reg  [4:0]  write_words_left;
     reg         write_from_result;
 
-    // Two-entry request queue, so that grants never wait on the port's ready
-    reg         queued_valid;
-    reg         queued_write;
-    reg  [23:0] queued_addr;
-    reg  [8:0]  queued_len;
-    wire        request_slot_free = ~(p3_req_valid & queued_valid);
+    // Request queue
+    // A grant is registered before it joins the queue, and the grant check counts
+    // every held request, so the choice never reaches the port registers' enables.
+    localparam REQUEST_DEPTH = 4;
+
+    reg         staged_valid;
+    reg         staged_write;
+    reg  [23:0] staged_addr;
+    reg  [8:0]  staged_len;
+    reg  [2:0]  requests_held;
+    wire        request_slot_free = (requests_held < REQUEST_DEPTH);
     reg         writer_idle;
 
     // Choices are made on the requests alone and qualified by the free request
@@ -600,51 +617,32 @@ module encoder #(
                              ({24{pick_record}} & record_request_addr);
     wire [8:0]  grant_len = pick_scatter ? 9'd8 : pick_slot ? {2'd0, slot_request_len} : 9'd1;
 
+    always @(posedge clk) begin
+        staged_valid <= ~rst & grant_any;
+        staged_write <= grant_write;
+        staged_addr <= grant_addr;
+        staged_len <= grant_len;
+    end
+
+    wire request_taken = p3_req_valid & p3_req_ready;
+
+    encoder_fifo #(.WIDTH(34), .DEPTH_LOG2(2)) request_fifo (
+        .clk(clk), .rst(rst),
+        .push(staged_valid), .push_data({staged_write, staged_len, staged_addr}),
+        .out_valid(p3_req_valid), .out_ready(request_taken),
+        .out_data({p3_req_write, p3_req_len, p3_req_addr}), .level());
+
     reg [9:0]  writes_open;
-    wire       request_taken = p3_req_valid & p3_req_ready;
 
     always @(posedge clk) begin
         if (rst) begin
-            p3_req_valid <= 1'b0;
-            p3_req_write <= 1'b0;
-            p3_req_addr <= 24'd0;
-            p3_req_len <= 9'd0;
-            queued_valid <= 1'b0;
+            requests_held <= 3'd0;
             write_words_left <= 5'd0;
             writer_idle <= 1'b1;
             write_from_result <= 1'b0;
             writes_open <= 10'd0;
         end else begin
-            if (request_taken) begin
-                p3_req_valid <= queued_valid | grant_any;
-                queued_valid <= queued_valid & grant_any;
-                if (queued_valid) begin
-                    p3_req_write <= queued_write;
-                    p3_req_addr <= queued_addr;
-                    p3_req_len <= queued_len;
-                end else begin
-                    p3_req_write <= grant_write;
-                    p3_req_addr <= grant_addr;
-                    p3_req_len <= grant_len;
-                end
-                if (queued_valid && grant_any) begin
-                    queued_write <= grant_write;
-                    queued_addr <= grant_addr;
-                    queued_len <= grant_len;
-                end
-            end else if (grant_any) begin
-                if (!p3_req_valid) begin
-                    p3_req_valid <= 1'b1;
-                    p3_req_write <= grant_write;
-                    p3_req_addr <= grant_addr;
-                    p3_req_len <= grant_len;
-                end else begin
-                    queued_valid <= 1'b1;
-                    queued_write <= grant_write;
-                    queued_addr <= grant_addr;
-                    queued_len <= grant_len;
-                end
-            end
+            requests_held <= requests_held + {2'd0, grant_any} - {2'd0, request_taken};
 
             if (grant_scatter) begin
                 write_words_left <= 5'd8;
@@ -826,7 +824,13 @@ module encoder #(
     wire        centroid_pop;
     wire [5:0]  centroid_level;
 
-    assign centroid_out_ready = (centroid_level < 6'd16);
+    // The room flag is registered and keeps a spare entry, because it can be a cycle late
+    reg centroid_room;
+
+    always @(posedge clk)
+        centroid_room <= ~rst & (centroid_level < 6'd15);
+
+    assign centroid_out_ready = centroid_room;
 
     encoder_fifo #(.WIDTH(73), .DEPTH_LOG2(4)) centroid_fifo (
         .clk(clk), .rst(rst),
@@ -877,7 +881,7 @@ module encoder #(
             if (grant_record) begin
                 records_left <= records_left - 15'd1;
                 records_pending <= (records_left != 15'd1);
-                if (!fetch_phase && fetch_id == pillars0 - 14'd1) begin
+                if (!fetch_phase && fetch_id == pillars0_last) begin
                     fetch_phase <= 1'b1;
                     fetch_id <= 14'd0;
                 end else begin
@@ -903,7 +907,7 @@ module encoder #(
     reg [2:0]  lookup_state;
     reg        lookup_phase;
     reg [13:0] lookup_id;
-    reg [13:0] lookup_items;
+    reg [14:0] lookup_items;
     reg [9:0]  lookup_row;
     reg [8:0]  lookup_col;
     reg [17:0] lookup_cell;
@@ -940,8 +944,15 @@ module encoder #(
     end
 
     // Head 1's second phase starts only once the join stage has finished the first,
-    // because both use the head 1 count port and the joined marks.
-    wire lookup_barrier = lookup_phase & (lookup_id == 14'd0) & ~join_idle;
+    // because both use the head 1 count port and the joined marks. The idle flag is
+    // registered, which is safe because the join queue cannot fill while the lookup
+    // waits here, and its last push already clears the flag.
+    reg  lookup_first;
+    reg  join_idle_held;
+    wire lookup_barrier = lookup_phase & lookup_first & ~join_idle_held;
+
+    always @(posedge clk)
+        join_idle_held <= join_idle;
 
     assign record_pop = (lookup_state == L_TAKE) & record_valid & walking & ~lookup_barrier;
 
@@ -978,7 +989,8 @@ module encoder #(
             lookup_state <= L_TAKE;
             lookup_phase <= 1'b0;
             lookup_id <= 14'd0;
-            lookup_items <= 14'd0;
+            lookup_first <= 1'b1;
+            lookup_items <= 15'd0;
             joins_pushed <= 14'd0;
             join_push <= 1'b0;
             clear_push <= 1'b0;
@@ -989,7 +1001,8 @@ module encoder #(
                 lookup_state <= L_TAKE;
                 lookup_phase <= (pillars0 == 14'd0);
                 lookup_id <= 14'd0;
-                lookup_items <= 14'd0;
+                lookup_first <= 1'b1;
+                lookup_items <= 15'd0;
                 joins_pushed <= 14'd0;
             end else begin
                 case (lookup_state)
@@ -1040,19 +1053,21 @@ module encoder #(
                 endcase
                 if (lookup_next) begin
                     lookup_state <= L_TAKE;
-                    lookup_items <= lookup_items + 14'd1;
-                    if (!lookup_phase && lookup_id == pillars0 - 14'd1) begin
+                    lookup_items <= lookup_items + 15'd1;
+                    if (!lookup_phase && lookup_id == pillars0_last) begin
                         lookup_phase <= 1'b1;
                         lookup_id <= 14'd0;
+                        lookup_first <= 1'b1;
                     end else begin
                         lookup_id <= lookup_id + 14'd1;
+                        lookup_first <= 1'b0;
                     end
                 end
             end
         end
     end
 
-    wire lookup_finished = (lookup_items == pillars0 + pillars1);
+    wire lookup_finished = (lookup_items == pillars_total);
 
     // Clear queue
     wire        clear_valid;
@@ -1392,7 +1407,7 @@ module encoder #(
 
     assign walk_done = walking & lookup_finished & join_idle &
                        (pillars_scattered == pillars_encoded) & writer_idle &
-                       (clear_level == 8'd0) & ~clear_push & ~p3_req_valid & ~queued_valid &
+                       (clear_level == 8'd0) & ~clear_push & (requests_held == 3'd0) &
                        (writes_open == 10'd0);
 
     //------------------------------------------------------------------

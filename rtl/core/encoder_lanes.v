@@ -35,11 +35,54 @@ module encoder_lanes (
     localparam OP_P3 = 4'd3;
     localparam OP_D4 = 4'd8;
 
+    // Entry stages
+    // Every operation is registered twice on entry. The code and operand go through
+    // a copy per group of four lanes and then a copy per lane, because together they
+    // drive 32 factor tables and multipliers spread along the multiplier row.
+    reg        valid_e, point_end_e, term_end_e, start_e, first_e, last_e;
+    reg        valid_s0, point_end_s0, term_end_s0, start_s0, first_s0, last_s0;
+
+    always @(posedge clk) begin
+        valid_e <= ~rst & op_valid;
+        point_end_e <= op_valid & (op_code == OP_P3);
+        term_end_e <= op_valid & (op_code == OP_D4);
+        start_e <= op_valid & (op_code == OP_P0);
+        first_e <= op_first;
+        last_e <= op_last;
+
+        valid_s0 <= ~rst & valid_e;
+        point_end_s0 <= point_end_e;
+        term_end_s0 <= term_end_e;
+        start_s0 <= start_e;
+        first_s0 <= first_e;
+        last_s0 <= last_e;
+    end
+
+    wire [3:0]  group_code [0:7];
+    wire [17:0] group_operand [0:7];
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : lane_group
+            reg [3:0]  code;
+            reg [17:0] operand;
+
+            (* keep *)
+            always @(posedge clk) begin
+                code <= op_code;
+                operand <= op_operand;
+            end
+
+            assign group_code[g] = code;
+            assign group_operand[g] = operand;
+        end
+    endgenerate
+
     // Operation pipeline tags
     reg        valid_s1, valid_s2, valid_s3, valid_s4;
     reg        point_end_s1, point_end_s2, point_end_s3, point_end_s4;
-    reg        term_end_s1, term_end_s2;
-    reg        start_s1, start_s2;
+    reg        term_end_s1;
+    reg        start_s1;
     reg        first_s1, first_s2, first_s3, first_s4, first_s5;
     reg        last_s1, last_s2, last_s3, last_s4;
 
@@ -50,29 +93,54 @@ module encoder_lanes (
             valid_s3 <= 1'b0;
             valid_s4 <= 1'b0;
         end else begin
-            valid_s1 <= op_valid;
+            valid_s1 <= valid_s0;
             valid_s2 <= valid_s1;
             valid_s3 <= valid_s2;
             valid_s4 <= valid_s3;
         end
-        point_end_s1 <= op_valid & (op_code == OP_P3);
+        point_end_s1 <= point_end_s0;
         point_end_s2 <= point_end_s1;
         point_end_s3 <= point_end_s2;
         point_end_s4 <= point_end_s3;
-        term_end_s1 <= op_valid & (op_code == OP_D4);
-        term_end_s2 <= term_end_s1;
-        start_s1 <= op_valid & (op_code == OP_P0);
-        start_s2 <= start_s1;
-        first_s1 <= op_first;
+        term_end_s1 <= term_end_s0;
+        start_s1 <= start_s0;
+        first_s1 <= first_s0;
         first_s2 <= first_s1;
         first_s3 <= first_s2;
         first_s4 <= first_s3;
         first_s5 <= first_s4;
-        last_s1 <= op_last;
+        last_s1 <= last_s0;
         last_s2 <= last_s1;
         last_s3 <= last_s2;
         last_s4 <= last_s3;
     end
+
+    // Stage controls take a copy per group of four lanes, and each lane then its own
+    wire [7:0] group_valid_s2, group_start_s2, group_point_end_s2, group_term_end_s2;
+    wire [7:0] group_valid_s3, group_point_end_s3;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : control_group
+            reg valid_2, start_2, point_end_2, term_end_2, valid_3, point_end_3;
+
+            (* keep *)
+            always @(posedge clk) begin
+                valid_2 <= ~rst & valid_s1;
+                start_2 <= start_s1;
+                point_end_2 <= point_end_s1;
+                term_end_2 <= term_end_s1;
+                valid_3 <= ~rst & valid_s2;
+                point_end_3 <= point_end_s2;
+            end
+
+            assign group_valid_s2[g] = valid_2;
+            assign group_start_s2[g] = start_2;
+            assign group_point_end_s2[g] = point_end_2;
+            assign group_term_end_s2[g] = term_end_2;
+            assign group_valid_s3[g] = valid_3;
+            assign group_point_end_s3[g] = point_end_3;
+        end
+    endgenerate
 
     reg  pillar_end_s5;
     reg  first_write_s5;
@@ -106,6 +174,32 @@ module encoder_lanes (
         param_shift <= load_shift;
     end
 
+    // Factor writes take a second copy per group of four lanes, because one write
+    // address register otherwise spans the whole multiplier row. The walk starts
+    // long after the last write lands.
+    wire [3:0] group_factor_write [0:7];
+    wire [3:0] group_factor_index [0:7];
+    wire [9:0] group_factor_value [0:7];
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : table_group
+            reg [3:0] write;
+            reg [3:0] index;
+            reg [9:0] value;
+
+            (* keep *)
+            always @(posedge clk) begin
+                write <= factor_write[4 * g +: 4];
+                index <= factor_index;
+                value <= factor_value;
+            end
+
+            assign group_factor_write[g] = write;
+            assign group_factor_index[g] = index;
+            assign group_factor_value[g] = value;
+        end
+    endgenerate
+
     wire [27:0] lane_max [0:31];
 
     genvar c;
@@ -113,15 +207,14 @@ module encoder_lanes (
         for (c = 0; c < 32; c = c + 1) begin : lane
             // Factors sit in distributed RAM, indexed by the operation code
             reg        [9:0]  factor [0:15];
-            reg signed [9:0]  multiplicand;
             reg signed [27:0] product;
             reg signed [27:0] accumulator;
             reg signed [27:0] term;
             reg signed [27:0] value;
             reg signed [27:0] running_max;
 
-            reg signed [17:0] operand;
-            reg signed [27:0] product_raw;
+            reg        [3:0]  code;
+            reg signed [17:0] operand_entry;
             reg               take_sum;
             reg               from_term;
             reg               group_end;
@@ -132,33 +225,34 @@ module encoder_lanes (
             reg               greater;
 
             always @(posedge clk)
-                if (factor_write[c])
-                    factor[factor_index] <= factor_value;
+                if (group_factor_write[c / 4][c % 4])
+                    factor[group_factor_index[c / 4]] <= group_factor_value[c / 4];
 
-            // Stage 1: factor select
+            // Stages 1 to 3: factor select and product
+            // The factor and operand registers and the first product register sit
+            // inside the multiplier block, and the second product register is the
+            // fabric copy next to the accumulator.
+            wire signed [27:0] product_raw;
+
+            encoder_multiplier #(.A_WIDTH(10), .B_WIDTH(18), .PRODUCT_WIDTH(28)) multiplier (
+                .clk(clk), .a(factor[code]), .b(operand_entry), .product(product_raw));
+
             always @(posedge clk)
-                multiplicand <= factor[op_code];
-
-            // Stages 2 and 3: product, registered twice
-            // Both multiplier ports and its output get a register of their own, so that
-            // the multiplier delay never shares a cycle with a route across the array.
-            always @(posedge clk) begin
-                product_raw <= multiplicand * operand;
                 product <= product_raw;
-            end
 
-            // Each lane keeps its own copy of the operand and the stage controls, so
+            // Each lane keeps its own copy of the code, the operand and the stage controls, so
             // that no single flip-flop fans out across the array. The keep stops
             // synthesis from merging the copies back into one.
             (* keep *)
             always @(posedge clk) begin
-                operand <= op_operand;
-                take_sum <= valid_s2;
-                from_term <= start_s2;
-                group_end <= rst | point_end_s2 | term_end_s2;
-                take_term <= valid_s2 & term_end_s2;
-                take_value <= valid_s2 & point_end_s2;
-                take_max <= valid_s3 & point_end_s3;
+                code <= group_code[c / 4];
+                operand_entry <= group_operand[c / 4];
+                take_sum <= group_valid_s2[c / 4];
+                from_term <= group_start_s2[c / 4];
+                group_end <= rst | group_point_end_s2[c / 4] | group_term_end_s2[c / 4];
+                take_term <= group_valid_s2[c / 4] & group_term_end_s2[c / 4];
+                take_value <= group_valid_s2[c / 4] & group_point_end_s2[c / 4];
+                take_max <= group_valid_s3[c / 4] & group_point_end_s3[c / 4];
                 take_update <= take_max;
             end
 
@@ -271,12 +365,9 @@ module encoder_lanes (
             reg signed [27:0] lower_half_q0, upper_half_q0;
             reg signed [27:0] z_q1;
             reg signed [23:0] bias_q1;
-            reg        [15:0] mult_q1, mult_q2;
+            reg        [15:0] mult_q1;
             reg        [5:0]  shift_q1, shift_q2, shift_q3, shift_q4;
             reg        [2:0]  shift_q5;
-            reg signed [27:0] z_q2;
-            reg        [32:0] low_q3;
-            reg signed [26:0] high_q3;
             reg signed [43:0] product_q4;
             reg        [16:0] window_q5;
             reg               negative_q5, negative_q6;
@@ -308,19 +399,23 @@ module encoder_lanes (
                 shift_q1 <= shift_table[row_q0];
             end
 
-            // Stage 2: bias
-            always @(posedge clk) begin
-                z_q2 <= z_q1 + {{4{bias_q1[23]}}, bias_q1};
-                mult_q2 <= mult_q1;
-                shift_q2 <= shift_q1;
-            end
+            // Stages 2 to 4: bias and scale
+            // The biased value and M go straight into the registers inside the two
+            // multipliers, and the partial products leave from the registers at their
+            // outputs, because these blocks can be placed far from the lanes and no
+            // route there may share a cycle with the multiply.
+            wire signed [27:0] biased = z_q1 + {{4{bias_q1[23]}}, bias_q1};
+            wire        [32:0] low_q3;
+            wire signed [26:0] high_q3;
 
-            // Stages 3 and 4: scale
-            // The two partial products are registered next to their multipliers, so that
-            // the sum of the halves does not share a cycle with the multiplier delay.
+            encoder_multiplier #(.A_WIDTH(18), .B_WIDTH(17), .PRODUCT_WIDTH(33)) low_multiplier (
+                .clk(clk), .a({1'b0, biased[16:0]}), .b({1'b0, mult_q1}), .product(low_q3));
+
+            encoder_multiplier #(.A_WIDTH(11), .B_WIDTH(17), .PRODUCT_WIDTH(27)) high_multiplier (
+                .clk(clk), .a(biased[27:17]), .b({1'b0, mult_q1}), .product(high_q3));
+
             always @(posedge clk) begin
-                low_q3 <= {16'd0, z_q2[16:0]} * {17'd0, mult_q2};
-                high_q3 <= $signed(z_q2[27:17]) * $signed({1'b0, mult_q2});
+                shift_q2 <= shift_q1;
                 shift_q3 <= shift_q2 - 6'd1;
 
                 product_q4 <= {high_q3, 17'd0} + {11'd0, low_q3};
@@ -390,7 +485,7 @@ module encoder_lanes (
     endgenerate
 
     assign result_valid = valid_q7;
-    assign busy = valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
+    assign busy = valid_e | valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | requant_busy |
                   valid_q0 | valid_q1 | valid_q2 | valid_q3 | valid_q4 | valid_q5 | valid_q6 | valid_q7;
 
 endmodule
