@@ -1414,18 +1414,36 @@ module encoder #(
     // Sweep header and hand-off
     //------------------------------------------------------------------
 
-    wire [31:0] received = done0[46:15] + done1[46:15];
-    wire [31:0] inside_roi = done0[78:47] + done1[78:47];
-    wire [31:0] outside_grid = done0[110:79] + done1[110:79];
-    wire [31:0] builder_full = drop0[31:0] + drop1[31:0];
-    wire [31:0] builder_limit = drop0[63:32] + drop1[63:32];
-    wire [31:0] kept = inside_roi - outside_grid - builder_full - builder_limit;
-    wire [31:0] dropped_full = builder_full + (short_sweep ? 32'd0 : join_full_drops);
-    wire [31:0] dropped_limit = builder_limit + (short_sweep ? kept : join_limit_drops);
-    wire [13:0] encoded = short_sweep ? 14'd0 : pillars_encoded;
-    wire [17:0] dropped_pillars_full = occupied_cells - {4'd0, encoded};
-    wire [15:0] dropped_pillars = (dropped_pillars_full > 18'd65535) ? 16'hffff
-                                                                     : dropped_pillars_full[15:0];
+    // The header sums are registered in three steps, and the hand-off is
+    // offered three cycles after the walk has finished, when all inputs are
+    // final, so the sums never reach the crossing in one cycle.
+    reg [31:0] received;
+    reg [31:0] inside_roi;
+    reg [31:0] outside_grid;
+    reg [31:0] builder_full;
+    reg [31:0] builder_limit;
+    reg [13:0] encoded;
+    reg [31:0] kept;
+    reg [31:0] dropped_full;
+    reg [17:0] dropped_pillars_full;
+    reg [31:0] dropped_limit;
+    reg [15:0] dropped_pillars;
+
+    always @(posedge clk) begin
+        received <= done0[46:15] + done1[46:15];
+        inside_roi <= done0[78:47] + done1[78:47];
+        outside_grid <= done0[110:79] + done1[110:79];
+        builder_full <= drop0[31:0] + drop1[31:0];
+        builder_limit <= drop0[63:32] + drop1[63:32];
+        encoded <= short_sweep ? 14'd0 : pillars_encoded;
+
+        kept <= inside_roi - outside_grid - builder_full - builder_limit;
+        dropped_full <= builder_full + (short_sweep ? 32'd0 : join_full_drops);
+        dropped_pillars_full <= occupied_cells - {4'd0, encoded};
+
+        dropped_limit <= builder_limit + (short_sweep ? kept : join_limit_drops);
+        dropped_pillars <= (dropped_pillars_full > 18'd65535) ? 16'hffff : dropped_pillars_full[15:0];
+    end
     wire [7:0]  header_flags = {3'd0, short_sweep, ~present1, ~present0, sweep[28], sweep[27]};
 
     wire [511:0] header = {
@@ -1458,13 +1476,18 @@ module encoder #(
     // Everything in the hand-off word is held still until conv takes it.
     assign conv_data = {grid_index ? grid_rows1 : grid_rows0, grid_index, sweep_bank, header};
 
+    reg [2:0] finish_delay;
+
     always @(posedge clk) begin
         if (rst) begin
+            finish_delay <= 3'd0;
             conv_valid <= 1'b0;
-        end else if (main_state == M_FINISH) begin
-            conv_valid <= 1'b1;
-        end else if (conv_valid && conv_ready) begin
-            conv_valid <= 1'b0;
+        end else begin
+            finish_delay <= {finish_delay[1:0], main_state == M_FINISH};
+            if (finish_delay[2])
+                conv_valid <= 1'b1;
+            else if (conv_valid && conv_ready)
+                conv_valid <= 1'b0;
         end
     end
 
