@@ -52,9 +52,9 @@ pnr:
 full bit:
 	$(PYTHON) flow/build.py full $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
 
-# the committed shell placement comes from one unlocked highway run
+# the committed shell placement comes from the shell placed with a stand-in core
 shell-place:
-	$(PYTHON) flow/build.py shell-place --variant highway --seed 1
+	$(PYTHON) flow/build.py shell-place --seed 1
 
 hold-selftest:
 	$(PYTHON) flow/hold_selftest.py

@@ -13,6 +13,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build")
 VARIANTS = {"highway": 0, "surround": 1, "highway_plus": 2}
+# the shell with a stand-in core, the source of the shell placement lock
+SHELL_ONLY = "shell_only"
 DEVICE_ARGS = ["--85k", "--package", "CABGA554", "--speed", "7"]
 SEEDS = [1, 2, 3, 4]
 PLACER = os.environ.get("PNR_PLACER", "static")
@@ -99,7 +101,13 @@ def synth(variant):
     out_dir = os.path.join(BUILD, "synth", variant)
     os.makedirs(out_dir, exist_ok=True)
     top = os.path.join(ROOT, "rtl", "top", "lidar_top.v")
-    inputs = (common_files() + shell_files() + core_files() + [top, shell_netlist] +
+    core = core_files()
+    generator = []
+    if variant == SHELL_ONLY:
+        core = [os.path.join(out_dir, "core_stub.v")]
+        generator = [os.path.join(ROOT, "flow", name) for name in ("shell_stub.py", "gen_shell_core.py")]
+        subprocess.run([sys.executable, generator[0], core[0]], cwd=ROOT, check=True)
+    inputs = (common_files() + shell_files() + core + generator + [top, shell_netlist] +
               [os.path.join(ROOT, "flow", name) for name in ("synth_top.ys", "merge.ys")])
     netlist = os.path.join(out_dir, "lidar_top.json")
     key = digest(inputs, variant)
@@ -110,8 +118,8 @@ def synth(variant):
     script = yosys_script("synth_top.ys", out_dir, "top.ys",
                           {"COMMON_FILES": " ".join(common_files()),
                            "SHELL_FILES": " ".join(shell_files()),
-                           "CORE_FILES": " ".join(core_files()),
-                           "VARIANT": str(VARIANTS[variant]), "OUT": core_netlist})
+                           "CORE_FILES": " ".join(core),
+                           "VARIANT": str(VARIANTS.get(variant, 0)), "OUT": core_netlist})
     print("synth %s" % variant, flush=True)
     run(["yosys", "-q", "-l", os.path.join(out_dir, "yosys.log"), "-s", script],
         os.path.join(out_dir, "yosys.out"))
@@ -147,14 +155,17 @@ def place_and_route(variant, seed, lock=True):
     if PLACER != "static":
         out_dir += "-" + PLACER
     if FLOORPLAN != "none":
-        out_dir += "-floorplan"
+        out_dir += "-floorplan-" + FLOORPLAN.replace(",", "+")
+    if os.environ.get("PNR_PARALLEL_REFINE"):
+        out_dir += "-parallel"
     os.makedirs(out_dir, exist_ok=True)
     hooks = [os.path.join(ROOT, "flow", name) for name in ("floorplan.py", "shell_lock.py", "placement_dump.py")]
     lock_file = os.path.join(ROOT, "constraints", "shell_placement.json")
     if lock and not os.path.exists(lock_file):
         raise SystemExit("pnr: %s is missing; run flow/build.py shell-place or pass --no-lock" % lock_file)
     inputs = [netlist] + constraint_files() + hooks + ([lock_file] if lock else [])
-    key = digest(inputs, "%s %d %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN))
+    key = digest(inputs, "%s %d %s %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN,
+                                                os.environ.get("PNR_PARALLEL_REFINE", "")))
     stamp = os.path.join(out_dir, "stamp")
     config = os.path.join(out_dir, "lidar_top.config")
     report = os.path.join(out_dir, "report.json")
@@ -165,6 +176,7 @@ def place_and_route(variant, seed, lock=True):
             os.remove(os.path.join(out_dir, name))
     command = (["nextpnr-ecp5"] + DEVICE_ARGS +
                ["--json", netlist, "--placer", PLACER, "--router", "router2", "--seed", str(seed),
+                "--threads", os.environ.get("PNR_THREADS", "2"),
                 "--textcfg", config, "--report", report, "--detailed-timing-report",
                 "--write", os.path.join(out_dir, "routed.json"),
                 "--log", os.path.join(out_dir, "nextpnr.log")])
@@ -172,12 +184,14 @@ def place_and_route(variant, seed, lock=True):
         command += ["--lpf", lpf]
     if FLOORPLAN != "none":
         command += ["--pre-place", hooks[0]]
+    if os.environ.get("PNR_PARALLEL_REFINE"):
+        command += ["--parallel-refine"]
     if lock:
         command += ["--pre-place", hooks[1]]
     command += ["--pre-route", hooks[2]]
     print("pnr %s seed %d%s" % (variant, seed, "" if lock else " without the shell lock"), flush=True)
     env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"), SHELL_PLACEMENT=lock_file,
-               FLOORPLAN_REGIONS=FLOORPLAN)
+               FLOORPLAN_REGIONS=FLOORPLAN, SHELL_NETLIST=os.path.join(BUILD, "synth", "shell", "shell.json"))
     # a run past the limit is recorded as failed (exit code 124), never as done
     limit = int(os.environ.get("PNR_TIME_LIMIT", "7200"))
     with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
@@ -194,9 +208,9 @@ def place_and_route(variant, seed, lock=True):
     return out_dir
 
 
-def shell_placement(variant="highway", seed=1):
-    """Place and route one variant without the lock and keep its shell placement as the committed file."""
-    out_dir = place_and_route(variant, seed, lock=False)
+def shell_placement(seed=1):
+    """Place and route the shell with a stand-in core and keep its placement as the committed lock."""
+    out_dir = place_and_route(SHELL_ONLY, seed, lock=False)
     with open(os.path.join(out_dir, "exit_code")) as handle:
         if handle.read().strip() != "0":
             raise SystemExit("shell placement run failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
@@ -220,6 +234,12 @@ def check(label, command, failures):
 def exit_code(out_dir):
     path = os.path.join(out_dir, "exit_code")
     return int(open(path).read().strip()) if os.path.exists(path) else None
+
+
+def met_timing(out_dir):
+    """nextpnr exits 0 only when setup is met, and prints a hold section only when hold fails."""
+    log = os.path.join(out_dir, "nextpnr.log")
+    return exit_code(out_dir) == 0 and os.path.exists(log) and "Hold/min time violation" not in open(log).read()
 
 
 def release(variants, seeds, jobs, lock, pack):
@@ -263,19 +283,21 @@ def release(variants, seeds, jobs, lock, pack):
             subprocess.run([sys.executable, os.path.join(flow, "placement_png.py"), placement,
                             os.path.join(pnr, variant, "placement.png")])
 
-    # a bitstream only for a run that met every clock (nextpnr exits 0 only then)
-    if not pack:
-        if failures:
-            raise SystemExit("place and route: %d checks failed: %s" % (len(failures), "; ".join(failures)))
-        return
+    # a bitstream for each variant whose committed seed met every clock
     packed = []
-    for variant, seed in runs:
-        out_dir = os.path.join(pnr, variant, "seed%d" % seed)
-        if exit_code(out_dir) == 0:
-            packed.append(bitstream(out_dir))
-    print("== %d bitstreams: %s" % (len(packed), ", ".join(os.path.relpath(bit, ROOT) for bit in packed) or "none"))
-    if not packed:
-        failures.append("no run met timing")
+    if pack:
+        for variant in variants:
+            out_dir = os.path.join(pnr, variant, "seed%d" % seeds[0])
+            if met_timing(out_dir):
+                packed.append(bitstream(out_dir))
+            else:
+                failures.append("%s seed %d missed timing, not packed" % (variant, seeds[0]))
+        print("== %d bitstreams: %s" % (len(packed), ", ".join(os.path.relpath(bit, ROOT) for bit in packed) or "none"))
+
+    with open(os.path.join(pnr, "summary.md"), "a") as out:
+        out.write("### Checks\n\n")
+        out.write("Bitstreams: %s\n\n" % (", ".join(os.path.relpath(bit, BUILD) for bit in packed) or "none"))
+        out.write("".join("- FAIL %s\n" % label for label in failures) or "Every check passed.\n")
     if failures:
         raise SystemExit("release run: %d checks failed: %s" % (len(failures), "; ".join(failures)))
 
@@ -294,7 +316,7 @@ def main():
     if args.stage == "synth-shell":
         synth_shell()
     elif args.stage == "shell-place":
-        shell_placement(variants[0], seeds[0])
+        shell_placement(seeds[0])
     elif args.stage in ("synth", "pack-check"):
         synth_shell()
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:

@@ -20,6 +20,15 @@ for bel in ctx.getBels():
 # register bus between the ports and the core
 ctx.createRectangularRegion("regbus", 24, 24, 72, 70)
 
+# the whole shell, and any shell cell outside the units below
+if wanted[0] in ("shell", "units"):
+    ctx.createRectangularRegion("shell", 1, 2, 30, 70)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if (24 <= location.x <= 72 and 24 <= location.y <= 70) or (96 <= location.x <= 125 and 2 <= location.y <= 93) \
+                or (60 <= location.x < 96 and 80 <= location.y <= 93):
+            ctx.addBelToRegion("shell", bel)
+
 units = {
     "shell_inst.port0.": "port0",
     "shell_inst.port1.": "port1",
@@ -59,6 +68,42 @@ for name, cell in ctx.cells:
         partners.setdefault(source.name, []).append(name)
 
 logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+# nextpnr 0.11 stalls when a packer cluster holds both constrained and free cells (the strict
+# legaliser with per-unit regions, the refinement with one shell region), so in the "shell" and "units"
+# modes every logic cell gets a region and a cluster goes whole into the region of its first shell cell.
+# Block RAMs are left free, they belong to no cluster.
+if wanted[0] in ("shell", "units"):
+    parent = {}
+
+    def find(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name, others in partners.items():
+        for other in others:
+            parent[find(other)] = find(name)
+    members = {}
+    for name, cell in ctx.cells:
+        if cell.type in logic and cell.type != "DP16KD":
+            members.setdefault(find(name), []).append(name)
+
+    ctx.createRectangularRegion("die", 0, 0, 126, 95)
+    counts = {}
+    for group in members.values():
+        shell = sorted(name for name in group if name.startswith("shell_inst."))
+        region = "die"
+        if shell:
+            region = "shell" if wanted[0] == "shell" else (region_of(shell[0]) or "shell")
+        for name in group:
+            ctx.constrainCellToRegion(name, region)
+        counts[region] = counts.get(region, 0) + len(group)
+    print("floorplan: " + ", ".join("%s %d" % item for item in sorted(counts.items())))
+    if len(counts) < 2:
+        raise RuntimeError("floorplan: no shell cells, the shell's hierarchy names have changed")
+    wanted = []
+
 counts = dict.fromkeys([region for region in set(units.values()) if "all" in wanted or region in wanted], 0)
 left_out = 0
 for name, cell in ctx.cells:
@@ -71,7 +116,8 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
 
-print("floorplan: " + ", ".join("%s %d" % item for item in sorted(counts.items())) +
-      ", %d cells tied to another unit left free" % left_out)
+if counts:
+    print("floorplan: " + ", ".join("%s %d" % item for item in sorted(counts.items())) +
+          ", %d cells tied to another unit left free" % left_out)
 if not all(counts.values()):
     raise RuntimeError("floorplan: a region has no cells, the shell's hierarchy names have changed")

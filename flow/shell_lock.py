@@ -117,6 +117,13 @@ def lock_in_nextpnr():
     for name, _ in ctx.cells:
         names.add(name)
     missing = [name for name in cells if name not in names]
+
+    # The lock comes from the shell with every output in use. Yosys trims the shell cells whose outputs a
+    # variant's core leaves unused, so those may be missing, while a name the shell netlist lacks stops the run.
+    with open(os.environ["SHELL_NETLIST"]) as handle:
+        shell_cells = set(json.load(handle)["modules"]["shell"]["cells"])
+    trimmed = [name for name in missing if name[len(PREFIX):].split("$")[0] in shell_cells]
+    missing = [name for name in missing if name not in set(trimmed)]
     unplanned = [name for name in names if name.startswith(PREFIX) and name not in cells and name not in released
                  and ctx.cells[name].type not in ("TRELLIS_IO", "IOLOGIC", "DCCA")]
 
@@ -146,12 +153,30 @@ def lock_in_nextpnr():
         raise RuntimeError("shell_lock: %d missing, %d not in the lock file, %d would split a chain"
                            % (len(missing), len(unplanned), len(split)))
 
+    # The packer pairs a LUT with the only flip-flop it feeds. Where the pair spans the shell boundary,
+    # binding the shell half aborts the placer, so that cell is left free and the shell compare fails on it.
+    paired = []
+    for name in names:
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_FF" or "DI" not in cell.ports or cell.ports["DI"].net is None:
+            continue
+        net = cell.ports["DI"].net
+        source = net.driver.cell
+        if source is None or source.type != "TRELLIS_COMB" or len(net.users) != 1:
+            continue
+        if (name in targets) != (source.name in targets):
+            paired.append(name if name in targets else source.name)
+    for name in sorted(paired):
+        print("shell_lock: paired with a core cell, left to the placer: %s" % name)
+        del targets[name]
+
     for name, bel in targets.items():
         cell = ctx.cells[name]
         if cell.bel is not None:
             ctx.unbindBel(cell.bel)
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-    print("shell_lock: %d cells locked, %d shell cells released to the placer" % (len(targets), len(released)))
+    print("shell_lock: %d cells locked, %d shell cells released to the placer, %d paired with a core cell, "
+          "%d trimmed from this netlist" % (len(targets), len(released), len(paired), len(trimmed)))
 
 
 def load_cells(run_dir):
