@@ -54,7 +54,7 @@ full bit:
 
 # the committed shell placement comes from the shell placed with a stand-in core
 shell-place:
-	$(PYTHON) flow/build.py shell-place --seed 1
+	PNR_FLOORPLAN=shell $(PYTHON) flow/build.py shell-place --seed 1
 
 hold-selftest:
 	$(PYTHON) flow/hold_selftest.py

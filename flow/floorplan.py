@@ -71,8 +71,8 @@ logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # nextpnr 0.11 stalls when a packer cluster holds both constrained and free cells (the strict
 # legaliser with per-unit regions, the refinement with one shell region), so in the "shell" and "units"
-# modes every logic cell gets a region and a cluster goes whole into the region of its first shell cell.
-# Block RAMs are left free, they belong to no cluster.
+# modes every logic cell gets a region, the stand-in core's cells too. In "units" a cluster goes whole
+# into the region of its first shell cell. Block RAMs are left free, they belong to no cluster.
 if wanted[0] in ("shell", "units"):
     parent = {}
 
@@ -90,17 +90,19 @@ if wanted[0] in ("shell", "units"):
             members.setdefault(find(name), []).append(name)
 
     ctx.createRectangularRegion("die", 0, 0, 126, 95)
-    counts = {}
+    counts, shell_cells = {}, 0
     for group in members.values():
         shell = sorted(name for name in group if name.startswith("shell_inst."))
-        region = "die"
-        if shell:
-            region = "shell" if wanted[0] == "shell" else (region_of(shell[0]) or "shell")
+        region = "shell" if wanted[0] == "shell" else "die"
+        if shell and wanted[0] == "units":
+            region = region_of(shell[0]) or "shell"
         for name in group:
             ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + len(group)
-    print("floorplan: " + ", ".join("%s %d" % item for item in sorted(counts.items())))
-    if len(counts) < 2:
+        shell_cells += len(shell)
+    print("floorplan: " + ", ".join("%s %d" % item for item in sorted(counts.items())) +
+          ", %d shell cells" % shell_cells)
+    if not shell_cells:
         raise RuntimeError("floorplan: no shell cells, the shell's hierarchy names have changed")
     wanted = []
 
