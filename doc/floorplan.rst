@@ -9,11 +9,12 @@ where it can reach the pillar and convolution domains. Every other unit,
 including the whole core, is placed freely, so the core keeps room to grow
 when highway's grid gets its extra 32 rows (highway_plus).
 
-Two mechanisms hold this plan. Regions keep each shell unit near its pins,
-and the shell placement lock copies the shell cell for cell from one highway
-run into every run of both variants. With nextpnr 0.11 the lock works and the
-regions do not, for the reasons given below, so the release flow runs with
-the lock and without regions (``PNR_FLOORPLAN=none``).
+Two mechanisms hold this plan. Regions keep the shell in its part of the die,
+and the shell placement lock copies the shell cell for cell into every run of
+both variants. The lock is taken from the shell placed alone, with a small
+stand-in core and the regions applied (``make shell-place``). The full runs
+use the lock and no regions (``PNR_FLOORPLAN=none``), because regions stall
+nextpnr 0.11 on the full design, as described below.
 
 Coordinates are nextpnr's tile grid, x from 0 (left) to 126 and y from 0 (top)
 to 95.
@@ -21,10 +22,9 @@ to 95.
 .. image:: floorplan.png
    :alt: Highway seed 1 placement with the region outlines in magenta
 
-The picture shows the placement that the lock was taken from (light blue
-gigabit ports, blue SDRAM controller, grey-blue register bus, red convolution,
-orange encoder, yellow grid control, green builders), with the planned regions
-drawn in magenta.
+The picture shows the shell placement that the lock was taken from (light
+blue gigabit ports, blue SDRAM controller, grey-blue register bus), with the
+planned regions drawn in magenta.
 
 Regions
 -------
@@ -59,33 +59,50 @@ on the die. It also takes the bottom rows between x 60 and 95 next to bank 4.
 Bank 4 carries no SDRAM pin in the current pin plan, so that strip is only
 room beside the block RAM row at y 82.
 
-The packer ties a flip-flop to the LUT that feeds it, and a carry chain to its
-neighbours, into clusters. About 390 flip-flops at the unit boundaries are fed
-by another unit's LUT (the register bus reads every port, and ``tx_mux`` reads
-the register bus), and a cluster with cells in two disjoint regions has no
-legal site at all. The hook therefore leaves every cell tied to another unit
-out of its region (1,547 cells with all regions applied).
+The packer ties a flip-flop to the LUT that feeds it (when the LUT has no
+other load), and a carry chain to its neighbours, into clusters. nextpnr 0.11
+stalls when a cluster holds both cells with a region and cells without one.
+The static placer then stays in its strict legalisation, and with a single
+region it loops in the refinement that follows. The nextpnr issue "Region
+constraints are hard to use on a large design" describes the legaliser side:
+it searches around a cell's current position and cannot bring a cell that the
+solver left outside its region back inside. The hook therefore has modes that
+give every logic cell a region and put a cluster whole into one region. Only
+block RAMs, which belong to no cluster, stay free.
 
-On a small design (290 logic cells constrained to an 11 by 11 tile box) both
-the static and the heap placer kept every cell inside the box. On the full
-design neither finished. The static placer spent over 20 minutes in its final
-strict legalisation of 59,307 cells with all regions applied, and again over
-5 minutes with only the three port regions, where the run without regions
-finishes the same step within two minutes. The heap placer made no progress past
-the start of its main loop in 9 minutes. The nextpnr issue "Region
-constraints are hard to use on a large design" describes the same behaviour:
-the strict legaliser searches around a cell's current position and cannot
-bring a cell that the solver left outside its region back inside. Until the
-placer handles this, the ports are kept near their pins only through the
-lock, which copies wherever the source run put them.
+============ ==========================================================
+Mode         Regions
+============ ==========================================================
+``all``      one per unit as in the table, cells tied to another unit free
+``units``    one per unit, every cluster in the region of its first shell cell
+``sides``    the port band (``port_common``) for the ports, ``tx_mux`` and
+             ``mdio_master``, the union of all boxes for the rest of the shell
+``shell``    the union of all boxes for the whole shell
+============ ==========================================================
+
+In these modes the stand-in core's cells go into a region covering the die
+(``die``), or into the shell region in ``shell`` mode.
+
+On the full design the static placer spent over 20 minutes in its final strict
+legalisation with all regions, and the heap placer made no progress past the
+start of its main loop in 9 minutes. On the shell placed alone only the ``shell``
+mode placed. The ``all`` and ``units`` modes stalled in the strict
+legalisation and ``sides`` in the refinement (run record "Shell placed alone
+as the source of the lock"). The lock is therefore taken in ``shell`` mode,
+where the ports land in the register bus box, 44 to 49 tiles (median) from
+their pins, further than the plan wants.
 
 Shell placement lock
 --------------------
 
 Both variants must place the shell cell for cell alike.
-``flow/shell_lock.py`` binds the shell's cells to the BELs of one unlocked
-highway run (``constraints/shell_placement.json``, written by ``make
-shell-place``) before the placer starts.
+``flow/shell_lock.py`` binds the shell's cells to the BELs of the shell
+placed alone (``constraints/shell_placement.json``, written by ``make
+shell-place``) before the placer starts. The shell is synthesized on its own,
+so its cell names are the same in every variant. For the lock it is placed
+with a stand-in core (``flow/shell_stub.py``) that registers every shell
+output and drives every shell input from a LUT with a second load, so no stub
+cell shares a cluster with a shell cell.
 
 nextpnr 0.11 aborts or misplaces when only part of a cluster is bound. The
 static placer leaves the rest of the cluster unplaced and the router stops on
@@ -112,20 +129,32 @@ all logic cells                                 static    routes, nothing moves
 
 Locked and user strength behave the same. The lock therefore binds whole
 clusters only. The placement dump records for every cell the cells it is tied
-to (its carry-in neighbour, and for a flip-flop the LUT that feeds it from the
-same slice), the extraction groups them, and a group that holds a core cell is
-left to the placer and listed as released in the lock file. A flip-flop fed by
-a constant is released too, because it shares a cluster with the packer's
-constant driver, which also serves the core. The committed lock binds 25,356
-shell cells and 1,212 of the packer's carry cells and releases 36 shell
-cells. Carry cells that
-the packer adds (``$nextpnr_CCU2C_<n>``) get a new number in every netlist, so
-the lock finds them through their shell neighbour in the chain.
+to (its carry-in neighbour, and for a flip-flop the LUT that feeds it when that
+LUT has no other load), the extraction groups them, and a group that holds a
+core cell is left to the placer and listed as released in the lock file. A
+flip-flop fed by a constant is released too when it shares a slice with the
+packer's constant driver, which also serves the core. Carry cells that the
+packer adds (``$nextpnr_CCU2C_<n>``) get a new number in every netlist, so the
+lock finds them through their shell neighbour in the chain.
 
-The hook stops the run when a locked cell is missing from the netlist, when a
-shell cell is neither locked nor released, or when a lock would split a chain.
-After routing, ``shell_lock.py --compare`` checks the locked cells of both
-variants against the lock file.
-In the locked seed 1 runs of both variants every one of the 25,356 locked
-cells sat at its BEL from the lock, and only the 36 released cells differed
-(run record "Shell placement lock, floorplan and hold check").
+The hook stops the run when a locked cell is missing from both the netlist and
+the shell's own netlist, when a shell cell is neither locked nor released, or
+when a lock would split a chain. A locked cell that only the full netlist
+lacks was trimmed because that variant's core leaves its output unused (24
+register bus cells in both variants). A locked flip-flop whose LUT belongs to
+the core, or the reverse, is left to the placer and named in the log, so the
+shell compare fails on it. After routing, ``shell_lock.py --compare`` checks
+the locked cells of both variants against the lock file.
+
+============================================= ========= =========
+Lock, current netlists                        Highway   Surround
+============================================= ========= =========
+Cells bound (shell and packer carry cells)    28,705    28,705
+Released in the lock file (constant-fed)      2         2
+Left free, paired with a core LUT             2         2
+Trimmed by the variant's core                 24        24
+============================================= ========= =========
+
+The two cells paired with a core LUT are bits 1 and 10 of the transmit
+length register of port 2 (``tx_store.length``), which the packetizer drives
+from the read multiplexer of its output queue.

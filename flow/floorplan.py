@@ -21,7 +21,7 @@ for bel in ctx.getBels():
 ctx.createRectangularRegion("regbus", 24, 24, 72, 70)
 
 # the whole shell, and any shell cell outside the units below
-if wanted[0] in ("shell", "units"):
+if wanted[0] in ("shell", "units", "sides"):
     ctx.createRectangularRegion("shell", 1, 2, 30, 70)
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
@@ -73,7 +73,7 @@ logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 # legaliser with per-unit regions, the refinement with one shell region), so in the "shell" and "units"
 # modes every logic cell gets a region, the stand-in core's cells too. In "units" a cluster goes whole
 # into the region of its first shell cell. Block RAMs are left free, they belong to no cluster.
-if wanted[0] in ("shell", "units"):
+if wanted[0] in ("shell", "units", "sides"):
     parent = {}
 
     def find(name):
@@ -96,6 +96,8 @@ if wanted[0] in ("shell", "units"):
         region = "shell" if wanted[0] == "shell" else "die"
         if shell and wanted[0] == "units":
             region = region_of(shell[0]) or "shell"
+        if shell and wanted[0] == "sides":
+            region = "port_common" if region_of(shell[0]) in ("port0", "port1", "port2", "port_common") else "shell"
         for name in group:
             ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + len(group)
