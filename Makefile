@@ -44,7 +44,7 @@ pack-check: synth
 	$(PYTHON) flow/build.py pack-check $(foreach v,$(VARIANTS),--variant $(v))
 
 # full-size place and route, outside CI
-# Every variant and seed runs side by side, about 26 min each; use PNR_JOBS=2 on a shared machine.
+# PNR_JOBS runs go side by side with PNR_THREADS (default 2) threads each; use PNR_JOBS=2 on a shared machine.
 PNR_JOBS ?= 8
 pnr:
 	$(PYTHON) flow/build.py pnr $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
