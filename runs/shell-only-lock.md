@@ -96,9 +96,11 @@ full netlist but present in the shell netlist, and still stops on a name the she
 ## Not run or not checked
 
 - `make full` was not run to its end. `flow/build.py full --variant highway --variant surround --seed 1`
-  started at 22:26 UTC. The surround run was stopped to free cores for the `sides` attempt, and the
-  highway run was still placing at the time of this record, so no timing, shell compare, I/O or
-  crossing result with the new lock exists yet.
+  started at 22:26 UTC. The surround run was stopped to free cores for the `sides` attempt. The locked
+  highway run legalised (`HPWL after legalise: 854591.000000`, where the old lock gave 606,748 after
+  placement) and was still in its first refinement iteration 5 minutes later, when this record was
+  written. No timing, shell compare, I/O or crossing result with the new lock exists yet, and a
+  refinement stall like the ones above has not been ruled out for the locked full design.
 - The regions of the plan (ports in the left band) are not met by the lock, see above.
 - Which of the 92 constant-fed shell flip-flops meets the packer's constant driver depends on the
   netlist. The lock releases the two it saw, and a locked one that meets the constant driver in a full
