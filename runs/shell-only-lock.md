@@ -97,8 +97,8 @@ full netlist but present in the shell netlist, and still stops on a name the she
 
 - `make full` was not run to its end. `flow/build.py full --variant highway --variant surround --seed 1`
   started at 22:26 UTC. The surround run was stopped to free cores for the `sides` attempt. The locked
-  highway run legalised (`HPWL after legalise: 854591.000000`, where the old lock gave 606,748 after
-  placement) and was still in its first refinement iteration 5 minutes later, when this record was
+  highway run legalised (`HPWL after legalise: 854591.000000`; the run with the old lock ended its
+  placement at 606,748, a later step, so the two only hint at the cost) and was still in its first refinement iteration 5 minutes later, when this record was
   written. No timing, shell compare, I/O or crossing result with the new lock exists yet, and a
   refinement stall like the ones above has not been ruled out for the locked full design.
 - The regions of the plan (ports in the left band) are not met by the lock, see above.
