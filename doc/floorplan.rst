@@ -158,3 +158,7 @@ Trimmed by the variant's core                 24        24
 The two cells paired with a core LUT are bits 1 and 10 of the transmit
 length register of port 2 (``tx_store.length``), which the packetizer drives
 from the read multiplexer of its output queue.
+
+The first full run with this lock (highway, seed 1) legalised but printed
+nothing after its first refinement iteration for 10 minutes and was stopped,
+so the lock is not yet shown to route.

@@ -98,9 +98,10 @@ full netlist but present in the shell netlist, and still stops on a name the she
 - `make full` was not run to its end. `flow/build.py full --variant highway --variant surround --seed 1`
   started at 22:26 UTC. The surround run was stopped to free cores for the `sides` attempt. The locked
   highway run legalised (`HPWL after legalise: 854591.000000`; the run with the old lock ended its
-  placement at 606,748, a later step, so the two only hint at the cost) and was still in its first refinement iteration 5 minutes later, when this record was
-  written. No timing, shell compare, I/O or crossing result with the new lock exists yet, and a
-  refinement stall like the ones above has not been ruled out for the locked full design.
+  placement at 606,748, a later step, so the two only hint at the cost) and then printed nothing after the first refinement iteration for 10 minutes, until it was stopped
+  at the end of the session. No timing, shell compare, I/O or crossing result with the new lock exists,
+  and a refinement stall like the ones above is likely for the locked full design. A release run must
+  watch for it; `PNR_TIME_LIMIT` (7,200 s) ends such a run as failed.
 - The regions of the plan (ports in the left band) are not met by the lock, see above.
 - Which of the 92 constant-fed shell flip-flops meets the packer's constant driver depends on the
   netlist. The lock releases the two it saw, and a locked one that meets the constant driver in a full
