@@ -208,9 +208,11 @@ def place_and_route(variant, seed, lock=True):
     return out_dir
 
 
-def shell_placement(seed=1):
-    """Place and route the shell with a stand-in core and keep its placement as the committed lock."""
-    out_dir = place_and_route(SHELL_ONLY, seed, lock=False)
+def shell_placement(seed=1, source="highway"):
+    """Place one design without the lock and keep its shell placement as the committed lock."""
+    # The shell placed alone (source shell_only) put the ports far from their pins and the first
+    # locked full run stalled in refinement, so the release lock comes from the full highway design.
+    out_dir = place_and_route(source, seed, lock=False)
     with open(os.path.join(out_dir, "exit_code")) as handle:
         if handle.read().strip() != "0":
             raise SystemExit("shell placement run failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
@@ -309,6 +311,8 @@ def main():
     parser.add_argument("--seed", type=int, action="append")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--no-lock", action="store_true", help="place the shell afresh instead of from the lock file")
+    parser.add_argument("--lock-source", default="highway", choices=sorted(VARIANTS) + [SHELL_ONLY],
+                        help="design whose unlocked placement gives the shell lock")
     args = parser.parse_args()
     variants = args.variant or ["highway", "surround"]
     seeds = args.seed or SEEDS
@@ -316,7 +320,7 @@ def main():
     if args.stage == "synth-shell":
         synth_shell()
     elif args.stage == "shell-place":
-        shell_placement(seeds[0])
+        shell_placement(seeds[0], args.lock_source)
     elif args.stage in ("synth", "pack-check"):
         synth_shell()
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:

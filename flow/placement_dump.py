@@ -30,9 +30,7 @@ def links(cell, bel):
     elif cell.type == "TRELLIS_FF":
         source = driver_of(cell, "DI")
         if source is not None and source.type == "TRELLIS_COMB" and source.bel is not None:
-            # a LUT with other loads only shares the slice by chance and is not tied to the flip-flop
-            only_load = len(cell.ports["DI"].net.users) == 1 or source.name.startswith("$PACKER_")
-            if only_load and slice_of(str(source.bel)) == slice_of(bel):
+            if slice_of(str(source.bel)) == slice_of(bel):
                 tied.append(source.name)
     return tied
 
