@@ -32,6 +32,7 @@ module sdram_client #(
     localparam logic [2:0] MODE_SHORT = 3'd2;
     localparam logic [2:0] MODE_OCTETS = 3'd3;
     localparam logic [2:0] MODE_PACKETS = 3'd4;
+    localparam logic [2:0] MODE_MISSES = 3'd5;
 
     typedef struct {
         logic [23:0] addr;
@@ -79,6 +80,15 @@ module sdram_client #(
         bank = 2'($urandom_range(0, 3));
         col = 9'($urandom_range(0, 512 - len));
         return {row, bank, col};
+    endfunction
+
+    // Single words in bank 0 that step through the port's rows, so every
+    // request finds another row open in its bank.
+    logic [1:0] miss_row = 2'd0;
+
+    function automatic logic [23:0] miss_addr();
+        miss_row = miss_row + 2'd1;
+        return {13'(16 * PORT + miss_row), 2'd0, 9'($urandom_range(0, 511))};
     endfunction
 
     // What the SDRAM model holds at a port address, for words that this
@@ -137,6 +147,10 @@ module sdram_client #(
             end
             MODE_PACKETS: begin
                 make_request(WRITES, random_addr(256) & 24'hffff00, 256);
+            end
+            MODE_MISSES: begin
+                write = WRITES && (!READS || $urandom_range(0, 1) == 1);
+                make_request(write, miss_addr(), 1);
             end
             default: begin
                 case ($urandom_range(0, 3))

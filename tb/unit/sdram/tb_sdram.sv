@@ -189,8 +189,11 @@ module tb_sdram #(
     localparam logic [3:0] CMD_READ = 4'b0101;
     localparam logic [3:0] CMD_WRITE = 4'b0100;
     localparam logic [3:0] CMD_REF = 4'b0001;
+    localparam logic [3:0] CMD_ACT = 4'b0011;
+    localparam logic [3:0] CMD_PRE = 4'b0010;
 
     longint cycles = 0, data_cycles = 0, busy_cycles = 0, reads = 0, writes = 0;
+    longint activates = 0, precharges = 0;
     longint since_refresh = 0, worst_refresh = 0, refreshes = 0;
     bit     counting = 1'b0;
 
@@ -210,8 +213,32 @@ module tb_sdram #(
             cycles++;
             if (dut.cmd == CMD_READ) begin data_cycles++; reads++; end
             if (dut.cmd == CMD_WRITE) begin data_cycles++; writes++; end
+            if (dut.cmd == CMD_ACT) activates++;
+            if (dut.cmd == CMD_PRE && !dut.cmd_a[10]) precharges++;
             if (dut.cur_valid | dut.nxt_valid | (|dut.head_valid))
                 busy_cycles++;
+        end
+    end
+
+    // Bank state as the command stream leaves it. The device takes a
+    // PRECHARGE to an idle bank as a NOP, so the model lets it pass, but it
+    // costs a command slot and restarts tRP ahead of the waiting ACTIVE. It
+    // shows a row status used from before the bank's last PRECHARGE.
+    logic [3:0] bank_seen_open = 4'd0;
+    int         idle_precharges = 0;
+
+    always @(posedge sys_clk) begin
+        if (dut.cmd == CMD_ACT)
+            bank_seen_open[dut.cmd_ba] <= 1'b1;
+        if (dut.cmd == CMD_PRE && dut.cmd_a[10])
+            bank_seen_open <= 4'd0;
+        if (dut.cmd == CMD_PRE && !dut.cmd_a[10]) begin
+            if (!bank_seen_open[dut.cmd_ba]) begin
+                if (idle_precharges < 5)
+                    $display("%t PRECHARGE to idle bank %0d", $time, dut.cmd_ba);
+                idle_precharges++;
+            end
+            bank_seen_open[dut.cmd_ba] <= 1'b0;
         end
     end
 
@@ -245,6 +272,7 @@ module tb_sdram #(
         real raw;
         wait_cycles(warm);
         cycles = 0; data_cycles = 0; busy_cycles = 0; reads = 0; writes = 0;
+        activates = 0; precharges = 0;
         counting = 1'b1;
         wait_cycles(span);
         counting = 1'b0;
@@ -252,16 +280,18 @@ module tb_sdram #(
         efficiency = busy_cycles == 0 ? 0.0 : 100.0 * data_cycles / busy_cycles;
         $display("efficiency %s: %0d data cycles (%0d read, %0d write) in %0d cycles, %0.1f%%, busy %0d cycles, %0.1f%%",
                  name, data_cycles, reads, writes, cycles, raw, busy_cycles, efficiency);
+        $display("  %0d ACTIVE, %0d PRECHARGE", activates, precharges);
     endtask
 
     task automatic set_modes(input logic [2:0] m0, m1, m2, m3, m4, m5);
         mode[0] = m0; mode[1] = m1; mode[2] = m2; mode[3] = m3; mode[4] = m4; mode[5] = m5;
     endtask
 
-    localparam logic [2:0] RANDOM = 3'd0, ROWS = 3'd1, SHORT = 3'd2, OCTETS = 3'd3, PACKETS = 3'd4;
+    localparam logic [2:0] RANDOM = 3'd0, ROWS = 3'd1, SHORT = 3'd2, OCTETS = 3'd3, PACKETS = 3'd4, MISSES = 3'd5;
 
-    real mix_rows, mix_rows_only, mix_random, mix_all, clear_only;
+    real mix_rows, mix_rows_only, mix_random, mix_all, clear_only, row_misses;
     int  pillar_resets, conv_resets;
+    longint miss_activates, miss_words;
 
     initial begin
         int run_us;
@@ -314,6 +344,13 @@ module tb_sdram #(
         measure("clears only", 2000, 50000, clear_only);
         drain("clears");
 
+        set_modes(RANDOM, MISSES, MISSES, MISSES, MISSES, RANDOM);
+        enable = 6'b011110;
+        measure("row misses", 2000, 20000, row_misses);
+        miss_activates = activates;
+        miss_words = data_cycles;
+        drain("row misses");
+
         // sys reset in mid-traffic, then traffic again
         set_modes(RANDOM, RANDOM, RANDOM, RANDOM, RANDOM, RANDOM);
         enable = 6'h3f;
@@ -351,6 +388,10 @@ module tb_sdram #(
         check(contention == 0, "no DQ contention");
         check(split_enables == 0, "DQ output enables switch together");
         check(dut.flag_errors == 0, "bank timer flags in step with the timers");
+        check(miss_words > 1000 && miss_activates >= miss_words,
+              $sformatf("row-miss traffic opens a row for every word (%0d ACTIVE, %0d words, %0.1f cycles a word)",
+                        miss_activates, miss_words, 20000.0 / miss_words));
+        check(idle_precharges == 0, $sformatf("every PRECHARGE closes an open row (%0d to idle banks)", idle_precharges));
         check(dut.port[0].adapter.lost_words + dut.port[1].adapter.lost_words + dut.port[2].adapter.lost_words +
               dut.port[3].adapter.lost_words + dut.port[4].adapter.lost_words + dut.port[5].adapter.lost_words == 0,
               "no read word refused by a return FIFO");
