@@ -299,6 +299,19 @@ module tb_encoder;
 
     int passed = 0, failed = 0;
 
+    // watchdog: a case that stops handing sweeps over ends as a failure
+    longint last_progress = 0;
+
+    always @(posedge clk) begin
+        if ((sweep_valid && sweep_ready) || (conv_valid && conv_ready))
+            last_progress <= cycle;
+        if (cycle - last_progress > 8000000) begin
+            $display("ERROR: no sweep taken or handed over for 8000000 cycles");
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $finish;
+        end
+    end
+
     // Progress trace for debugging a stuck sweep
     always @(posedge clk) begin
         if (trace && cycle % 2000 == 0)
