@@ -183,8 +183,10 @@ client's words on ``p5_wdata`` whenever it is out of reset and drops them, and
 every write it issues carries zeros made in sys. A clear request therefore
 counts as word-ready as soon as it is at the head, and once its row is open
 it issues one word every sys cycle. Grid control sends its next request
-without waiting for the last one's words, so the clear is paced by the
-SDRAM, not by the pillar clock. The port keeps the lowest priority.
+only after it has passed the last one's words at one a pillar cycle, so the
+clear is still paced by the pillar clock, but each request holds the
+controller for about 2.1 us of every 3.66 us. The port keeps the lowest
+priority.
 
 Inside sys, the scheduler decides every command a cycle ahead from
 registered state. Each port presents a registered eligibility flag and a

@@ -618,13 +618,13 @@ the clear of a grid buffer is started after the convolution of its sweep.
 
 Clear data is always zero, so port 5 makes its words in sys and its write
 data never crosses from pillar. A clear request issues one word every sys
-cycle once its row is open, and grid control queues the next request
-without waiting, so clearing is paced by the SDRAM alone. With no other
-client the clear port writes in 94.4% of the cycles (11,800 words in every
-100 us, sdram bench), against one word a pillar cycle (at most 56% of the
-cycles) when its words crossed. With the other clients present it takes the
-cycles they leave, so the clear windows below are set by the SDRAM's
-cycles, not by the pillar clock.
+cycle once its row is open. Grid control still passes each request's words
+at one a pillar cycle and sends the next request only after them, because
+a generic port counts on them, so a 256-word request comes every 3.66 us
+and its writes take about 2.1 us of it. A clear therefore holds the
+controller for a little over half of its window, where it held it for all
+of it when the words crossed, and it takes as long as before. With no other
+client and no pacing the port writes in 94.4% of the cycles (sdram bench).
 
 ============================ ============================== ==================
 Window                       Clients sharing the SDRAM      Result
