@@ -115,7 +115,7 @@ def build_netlist_bench(variant, gates, library, tb_files, out_dir):
     # models define the same names.
     sources = (tb_files + CELL_MODELS +
                [library / "ecp5" / "common_sim.vh", library / "ecp5" / "ccu2c_sim.vh", library / "simcells.v", gates])
-    command = (["verilator"] + flags + ["-GVARIANT=%d" % variant, "-DNO_INCLUDES", "-I%s" % (library / "ecp5"),
+    command = (["verilator"] + flags + ["-GVARIANT=%d" % variant, "-DNO_INCLUDES", "-DNETLIST_CELL_MODELS", "-I%s" % (library / "ecp5"),
                                         "-Mdir", str(out_dir / "obj"), "-o", str(binary)] +
                [str(path) for path in sources])
 

@@ -138,6 +138,8 @@ endmodule
 // design must never use it.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */ // chip selects and the port B clock are not modelled
+// The netlist smoke test brings its own DP16KD model with every parameter of the cell.
+`ifndef NETLIST_CELL_MODELS
 module DP16KD #(
     parameter integer DATA_WIDTH_A = 18,
     parameter integer DATA_WIDTH_B = 18,
@@ -282,6 +284,7 @@ module DP16KD #(
     end
 
 endmodule
+`endif
 
 // The PLL measures its input period over LOCK_CYCLES rising edges and then
 // runs every enabled output from that figure, so a slow or fast oscillator

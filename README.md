@@ -67,59 +67,33 @@ file and starts empty.
 
 ## Status
 
-What is met and what is open, with the run that gave each figure. Run
-records are in `runs/`. Figures below come from the commits named in each
-row; the clean-clone CI figure is from commit 1ae179e, before the changes
-listed under "Since the first full-size runs".
+Release 1.0. Every figure below comes from commit e624282 unless its row
+names another run; later commits change only documents and run records.
+Run records are in `runs/`, and the release run is `runs/release-1.0.md`.
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 bit-exact against the model at commit 7ebd2f0; five reset-matrix cases added since | `runs/top-level-cases.md` |
-| Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, SOFT_RESET bit 2) | fixed; the three cases that failed before the fixes pass | reset cases on the merged RTL of commit 0914976 |
-| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact, latency 59.2 to 67.2 ms against 80 ms | `make rates` on the RTL of commit 9605122 (`doc/verification.rst`) |
-| SDRAM busy cycles per client and window | measured | same runs |
-| Unit testbenches | pass, each seen to fail on planted faults | `make unit` on the merged RTL |
-| Reference model tests | 135 pass | `make pytest` |
-| Protocol models (Rumur) | all pass, each planted fault found | `runs/protocol-models.md`, `make model` |
-| Line coverage of the RTL, three highway cases | 95.2% (bar 90%) | clean clone of commit 3b6089b |
-| Four-state run under Icarus | no unknown output after reset | `make xcheck` |
-| Shell placement lock | binds whole clusters in both variants; 36 shell cells shared with core clusters stay free | `runs/pnr-shell-lock.md` |
-| Place and route at full size | six of eight runs routed; no clock but conv (highway seed 1) and the receive clocks (surround seed 4) meets its target | `runs/pnr-round1.md`, netlists of commit 735ec78 |
-| Best clocks after routing | sys 103.1, pillar 66.8, conv 92.8, receive 126 to 157 MHz against 125, 70, 90, 125 | same |
-| Timing closure | not met | |
-
-Since the first full-size runs: per-side crossing resets and a registered
-reset tree with a local copy per unit, registered SDRAM client ports, block
-RAM output registers in the builder, encoder and convolution, the sweep
-assembler's timer comparisons pipelined, the clear port writing zeros at one
-word per sys cycle, one output-enable register per SDRAM data pad, and the
-shell placement lock.
+| Top-level testbench, CI cases on highway, surround and highway+ | @CI_CASES@ | clean-clone `.ci/run` of e624282 |
+| Reset matrix: each domain reset alone in mid-traffic, an access at its release | every case bit-exact against the model | same run, `doc/verification.rst` |
+| Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, sys reset while sending, SOFT_RESET bit 2) | fixed; each case failed before its fix | same run |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | @RATES@ | `make rates` |
+| SDRAM busy cycles per client and window | @LOAD@ | same runs |
+| Unit testbenches, reference model tests, protocol models | @UNITS@ | `.ci/run`; `make model` |
+| Planted faults in CI | @MUTANTS@ | `make mutants` in the same run |
+| Line coverage of the RTL over three highway cases | @COVERAGE@ (bar 90%) | same run |
+| Four-state run under Icarus | @XCHECK@ | same run |
+| Netlist smoke test on the synthesized netlist | @SMOKE@ | `make netlist-smoke` |
+| CI time | @CITIME@ (aim about 20 minutes) | same run |
+| Units alone, a third above their clock | all but the SDRAM controller (131 to 145 MHz) and the register bus (136 to 154 MHz) against 166 MHz | `runs/ooc-units.md` |
+| Full size, highway, shell locked | @HIGHWAY@ | `make full` in a clean clone, `runs/release-1.0.md` |
+| Full size, surround | @SURROUND@ | same |
+| Hold | no violation on any routed run; the planted hold self-test shows nextpnr reports one | same |
+| Clock crossings | every crossing below its bound on every routed run | same |
+| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell | same |
+| Shell placed identically in both variants | not met | same |
+| Bitstreams | none packed, because no run meets every clock | same |
 
 Known issues:
 
-- Full-chip timing is not met: the best routed runs give sys 103.1,
-  pillar 66.8 and conv 92.8 MHz against 125, 70 and 90 MHz, and no single run
-  meets every clock, so no bitstream was packed. The worst paths are the
-  grid control's row-bitmap clear (pillar), the SDRAM controller's single
-  reset flip-flop and the register bus's write decode (sys), and the
-  convolution's row loader (conv) (`runs/pnr-round1.md`).
-- Routing does not converge on every seed: highway seed 3 diverged and
-  surround seed 3 stalled in the latest set, the densest spot being the
-  multiplier row shared by the encoder and the builders.
-- Floorplan regions stall nextpnr 0.11's placers on the full design, so
-  the shell is kept together only through the placement lock, which copies
-  wherever an unlocked run put it. The committed lock file comes from the
-  netlist of commit 9605122 and must be taken again from the current
-  netlist before `make pnr` can run with it.
-- Units alone: the SDRAM controller's sys clock reaches 131.9 to 143.1 MHz
-  against 166 MHz (`runs/sdram-ooc.md`), the encoder 92.4 to 99.7 MHz
-  against 93 MHz and the convolution 110 to 131 MHz against 120 MHz,
-  depending on the seed.
-- The encoder uses about 11,300 LUT4 against 6,000 in the requirements'
-  table, and the SDRAM controller about 5,000 against 2,600.
-- The SDRAM and RGMII timing budgets use assumed pad and board delays;
-  they must be redone once the board is known.
-- CI took 23.7 minutes in the last clean clone, over the 20 minutes it aims
-  at, and five reset cases have been added since.
-- The planted-fault table draws Verilog lines only from `rtl/common` so far.
+@KNOWN@
