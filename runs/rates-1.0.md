@@ -1,0 +1,40 @@
+# Full-length rate runs of release 1.0
+
+`make rates` in a fresh clone of commit e624282 (`scripts/run_rates.py --jobs 4`, Verilator, the top-level
+testbench with the SDRAM load monitor bound in). Both heads send 80,000 points a sweep at 10 Hz with drifting
+clocks. The rate runs have three sweeps per variant, and the back-to-back runs two closes 49.2 ms apart with
+every grid row occupied (the second sweep from head 0 alone). Every payload of every sweep was compared with
+the reference model. The machine was shared with the release place and route and a clean-clone CI, so the
+simulations ran at 0.079 to 0.089 ms a second.
+
+| Run | Checks | Sweep 1 | Sweep 2 | Sweep 3 | Budget | Limit |
+|---|---|---|---|---|---|---|
+| rates_highway | 3,133 passed, 0 failed | 64.15 | 64.14 | 62.51 | 66.6 | 80 |
+| rates_surround | 2,461 passed, 0 failed | 60.75 | 60.73 | 59.23 | 63.4 | 80 |
+| back_to_back_highway | 2,107 passed, 0 failed | 64.10 | 67.47 | | 70.1 | 80 |
+| back_to_back_surround | 1,659 passed, 0 failed | 60.73 | 60.83 | | 63.5 | 80 |
+
+Latency in ms from each sweep's final point packet to its trailer, against the budget of the specification's
+Latency section and the 80 ms limit. No sweep mixed with the next. The last sweep of each rate run is shorter
+because no next sweep loads the SDRAM meanwhile.
+
+## SDRAM load per window
+
+The monitor splits the run into windows by client activity and counts the controller's busy cycles per client.
+Middle sweep of each rate run, thousands of cycles and cycles a millisecond:
+
+| Window | Highway: length | Own cycles | Point traffic a ms | Busy | Surround: length | Busy |
+|---|---|---|---|---|---|---|
+| Encoder | 11.6 ms | 785 k | 43,331 | 89.0% | 11.4 ms | 89.9% |
+| Convolution | 52.3 ms | 1,091 k | 36,273 | 45.7% | 49.0 ms | 43.7% |
+| Clear | 15.2 ms | 1,096 k | 33,069 | 84.2% | 11.8 ms | 85.0% |
+
+Cycles per word: encoder 1.97, convolution 1.04, clear 1.04. Over the whole highway rate run: staging 1,004 k
+cycles, builders 4,648 k and 4,779 k, encoder 2,353 k, convolution 3,264 k, clear 4,971 k, idle 26,159 k.
+
+Against the rate runs of the RTL before the release work (commit 9605122, `doc/verification.rst`), the clear
+window now holds the controller for 84% of its cycles instead of 99%, and point traffic gets 33,000 cycles a
+millisecond in it instead of 11,700, because the clear port now writes its zeros from sys. The specification's
+per-window figures for highway+ (encoder 94.5% in 12 ms, convolution 60%, 46,000 cycles a millisecond of point
+traffic in every window) stay above what these runs need. The clear windows (15.2 and 11.8 ms) are shorter than
+the specification's 20.2 and 31.6 ms because only the rows the sweep wrote are cleared.
