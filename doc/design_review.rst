@@ -31,9 +31,9 @@ found.
      - ``late_head_lost_highway`` passed bit-exact on the full design at
        commit 7ebd2f0. The full-length back-to-back runs (``make rates``,
        closes 49.2 ms apart with every row occupied) passed bit-exact on
-       the RTL of commit 9605122, with the second sweep's last packet
-       67.2 ms (highway) and 60.6 ms (surround) after its final point
-       packet, against a budget of 70.1 and 63.5 ms and the 80 ms limit.
+       commit e624282, with the second sweep's last packet 67.5 ms
+       (highway) and 60.8 ms (surround) after its final point packet,
+       against a budget of 70.1 and 63.5 ms and the 80 ms limit.
    * - DR-2
      - Clearing driven by the row bitmap clears nothing after power-up, so
        power-up SDRAM contents reach output rows next to written rows. A
@@ -106,15 +106,12 @@ found.
      - The load is derived per window, and clearing starts after the
        convolution of the buffer's sweep (specification, SDRAM load).
      - Full-length run reporting SDRAM busy cycles per window and client
-     - Measured in the full-length runs (``make rates``, RTL of commit
-       9605122): the encoder window took 11.3 ms at 88.9% of the
-       controller's cycles, and the convolution window 45.5% on highway.
-       The grid clear then held the controller 99% of its window, because
-       its words came at one a pillar cycle, and left point traffic a
-       quarter of its cycles. The clear port now writes its zeros from sys
-       at one word a cycle while the requests still come at the pillar
-       rate, so a clear should hold the controller for about 56% of its
-       window. No full-length run has measured this yet.
+     - Measured in the full-length runs (``make rates``) of commit
+       e624282: on highway the encoder window took 11.6 ms at 89% of the
+       controller's cycles, the convolution window 46%, and the clear
+       window 84% with 33,000 cycles a millisecond left for point traffic.
+       Before the clear port wrote its zeros from sys (commit 9605122) the
+       clear held 99% of its window and left point traffic 11,700.
    * - DR-8
      - A pillar reset in mid-sweep leaves staging reads and builder
        acknowledgements queued in sys, and they reach the next sweep. A conv

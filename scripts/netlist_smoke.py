@@ -18,7 +18,8 @@ import run_cases  # noqa: E402
 ROOT = run_cases.ROOT
 VARIANTS = {"highway": 0, "surround": 1, "highway_plus": 2}
 CASES = {"highway": "sparse_highway", "surround": "sparse_surround", "highway_plus": "sparse_highway_plus"}
-CELL_MODELS = [ROOT / "tb" / "netlist" / "mult18x18d.v", ROOT / "tb" / "netlist" / "dp16kd.v"]
+CELL_MODELS = [ROOT / "tb" / "netlist" / "mult18x18d.v", ROOT / "tb" / "netlist" / "dp16kd.v",
+               ROOT / "tb" / "netlist" / "bidir_pad.v"]
 FAILURE = re.compile(r"^\[[\d.]+ ns\] FAIL (.*)$", re.MULTILINE)
 
 
@@ -52,7 +53,11 @@ def gate_verilog(netlist, out_dir):
     header = re.search(r"^module lidar_top\(.*?\);\n", text, re.MULTILINE | re.DOTALL)
     if not header:
         return None
-    gates.write_text(text[:header.end()] + "  parameter VARIANT = 0;\n" + text[header.end():])
+    text = text[:header.end()] + "  parameter VARIANT = 0;\n" + text[header.end():]
+    # The library's pad model tests its enable for z, which Verilator takes for a tristate port and
+    # refuses, so the bidirectional pads get a plain model of their own.
+    text = re.sub(r'TRELLIS_IO #\(\s*\.DIR\("BIDIR"\)\s*\)', "netlist_bidir_pad", text)
+    gates.write_text(text)
     return gates
 
 
