@@ -79,7 +79,7 @@ Run records are in `runs/`, and the release run is `runs/release-1.0.md`.
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, nine reset cases among them | clean-clone `.ci/run` of e624282 |
+| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of e624282 |
 | Reset matrix: each domain reset alone in mid-traffic, an access at its release | every case bit-exact against the model | same run, `doc/verification.rst` |
 | Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, sys reset while sending, SOFT_RESET bit 2) | fixed; each case failed before its fix | same run |
 | Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact; latency 59.2 to 64.2 ms in the rate runs and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against 80 ms (`runs/rates-1.0.md`) | `make rates` |
@@ -135,7 +135,9 @@ Known issues:
   cycle, so the power-up clear still sets the length of most top-level
   cases.
 - The SDRAM and RGMII timing budgets in the interface document use assumed
-  pad and board delays; they must be redone once the board is known.
+  pad and board delays, and have not been brought up to date with the
+  routed figures of this release; they must be redone once the board is
+  known.
 - Highway+ was not placed and routed in this release.
 - CI took 23.2 minutes in the clean clone of e624282 on a loaded machine,
   against the aim of about twenty. Shortening the cases, dropping five of
