@@ -637,6 +637,14 @@ run, with a load average of 19 to 41 on its 15 cores, so each case got only
 45% to 90% of a core. The table below therefore gives the simulator's CPU
 time beside the wall time, and the CPU time is what we compare.
 
+The release commit e624282 ran ``.ci/run`` in a fresh clone with an empty
+``HOME`` and ``make -j4 ci`` with ``JOBS`` set to the machine's 15 cores. It
+passed in 23.2 minutes, with all 25 cases bit-exact, while the same machine
+ran the four full-length rate simulations, a gate-level build and two
+place-and-route runs. The cases took 6 to 17 minutes of wall time each, about
+twice their CPU time, so an idle machine should come close to the twenty
+minutes aimed at, but that has not been measured.
+
 A case costs its simulated time, and most of that time is fixed by the design
 rather than by the case. After the board reset grid control clears the four
 cell maps and then both grid buffers whole, on port 5 at one word a pillar
