@@ -641,7 +641,7 @@ The release commit e624282 ran ``.ci/run`` in a fresh clone with an empty
 ``HOME`` and ``make -j4 ci`` with ``JOBS`` set to the machine's 15 cores. It
 passed in 23.2 minutes, with all 25 cases bit-exact, while the same machine
 ran the four full-length rate simulations, a gate-level build and two
-place-and-route runs. The cases took 6 to 17 minutes of wall time each, about
+place-and-route runs. The cases took 5 to 17 minutes of wall time each, up to
 twice their CPU time, so an idle machine should come close to the twenty
 minutes aimed at, but that has not been measured.
 
