@@ -88,7 +88,7 @@ Run records are in `runs/`, and the release run is `runs/release-1.0.md`.
 | Planted faults in CI | 9 of 9 active rows caught (3 in constraints, 6 in the core and shell datapaths); 2 rows retired, 4 shown equivalent | `make mutants` in the same run |
 | Line coverage of the RTL over three highway cases | 95.2% (bar 90%) | same run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same run |
-| Netlist smoke test on the synthesized netlist | @SMOKE@ | `make netlist-smoke` |
+| Netlist smoke test on the synthesized netlist | not finished: the gate-level build of the release netlist (about 30 minutes on the loaded machine) was still compiling when this README was written; the last result is a match on the RTL of about commit 7100a79 | `make netlist-smoke` |
 | CI time | passed in 23.2 minutes with an empty HOME, with the rate simulations, a gate-level build and two place-and-route runs on the same machine (aim about 20 minutes) | same run |
 | Units alone, a third above their clock | all but the SDRAM controller (131 to 145 MHz) and the register bus (136 to 154 MHz) against 166 MHz | `runs/ooc-units.md` |
 | Full size, highway, shell locked | seeds 1 and 4 routed: pillar, conv, rx1, rx2 met on both; sys 100.9 and rx0 119.5 MHz best, not met; seeds 2 and 3 did not converge | `make full` in a clean clone, `runs/release-1.0.md` |
