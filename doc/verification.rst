@@ -1152,7 +1152,16 @@ The command register's bank and address bits now reset to 0, and the
 four-state run passes on the RTL of commit 3b6089b (and in the clean-clone
 CI run of commit 1ae179e), with the planted copy failing as it must.
 
-The netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
+On the release commit e624282 the smoke test first failed to build: the
+primitive models' DP16KD clashed with the netlist's own model, and Verilator
+refused the library pad model's test of its enable for z on the new
+bidirectional DQ pads. With both fixed, the netlist ran the 4 ms cut of
+``sparse_highway`` in 380 s and matched the RTL's 39 register replies, but
+10.3 us after power-up it sent a frame with a bad preamble on each of the
+three ports, which the RTL does not, so the test fails (``make
+netlist-smoke``). The cause has not been found.
+
+The earlier netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
 Both the RTL and the netlist matched 39 register replies and reached the cut
 with the same 2,071 lines outstanding, so the outcomes agree. The cut case
 covers reset, SDRAM initialization and refresh and the register bus, but no

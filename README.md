@@ -88,7 +88,7 @@ Run records are in `runs/`, and the release run is `runs/release-1.0.md`.
 | Planted faults in CI | 9 of 9 active rows caught (3 in constraints, 6 in the core and shell datapaths); 2 rows retired, 4 shown equivalent | `make mutants` in the same run |
 | Line coverage of the RTL over three highway cases | 95.2% (bar 90%) | same run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same run |
-| Netlist smoke test on the synthesized netlist | not finished: the gate-level build of the release netlist (about 30 minutes on the loaded machine) was still compiling when this README was written; the last result is a match on the RTL of about commit 7100a79 | `make netlist-smoke` |
+| Netlist smoke test on the synthesized netlist | fails: on a 4 ms cut of sparse_highway the netlist matches the RTL's 39 register replies but sends one runt frame on each port 10.3 us after power-up, which the RTL does not | `make netlist-smoke` |
 | CI time | passed in 23.2 minutes with an empty HOME, with the rate simulations, a gate-level build and two place-and-route runs on the same machine (aim about 20 minutes) | same run |
 | Units alone, a third above their clock | all but the SDRAM controller (131 to 145 MHz) and the register bus (136 to 154 MHz) against 166 MHz | `runs/ooc-units.md` |
 | Full size, highway, shell locked | seeds 1 and 4 routed: pillar, conv, rx1, rx2 met on both; sys 100.9 and rx0 119.5 MHz best, not met; seeds 2 and 3 did not converge | `make full` in a clean clone, `runs/release-1.0.md` |
@@ -138,6 +138,12 @@ Known issues:
   pad and board delays, and have not been brought up to date with the
   routed figures of this release; they must be redone once the board is
   known.
+- The netlist smoke test fails on the release netlist: 10.3 us after power-up
+  the synthesized netlist drives a short transmit enable on all three ports,
+  which the PHY models report as a frame with a bad preamble, and the RTL
+  does not. Everything else on the 4 ms cut agrees (39 register replies).
+  The cause is not found yet; a transmit-side register whose power-up value
+  differs between the RTL simulation and the netlist is the likely one.
 - Highway+ was not placed and routed in this release.
 - CI took 23.2 minutes in the clean clone of e624282 on a loaded machine,
   against the aim of about twenty. Shortening the cases, dropping five of
