@@ -10,7 +10,7 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings rates clean
+.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings io-delays rates clean
 
 ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
@@ -93,6 +93,11 @@ rates:
 crossings:
 	@status=0; for v in $(VARIANTS); do for s in 1 2 3 4; do echo "$$v seed $$s"; \
 	  $(PYTHON) flow/check_crossings.py build/pnr/$$v/seed$$s/nextpnr.log || status=1; done; done; exit $$status
+
+# routed I/O path delays for the interface budgets, from one routed run
+IO_RUN ?= build/pnr/highway/seed1
+io-delays:
+	$(PYTHON) flow/io_delays.py $(IO_RUN)/routed.json
 
 clean:
 	rm -rf build/synth build/pnr build/pack build/sim build/cases

@@ -345,8 +345,36 @@ Timing budgets
 
 Each external interface has its own budget below. Figures marked assumed
 come from typical data sheets or from the board, which is not yet named, and
-must be confirmed when the parts are. The routed delay report of nextpnr
-gives the FPGA's internal clock and data delays.
+must be confirmed when the parts are.
+
+The FPGA's own part of each budget was read from a routed run with ``make
+io-delays`` (``flow/io_delays.py``, which loads the routed database into
+nextpnr and asks it for the delay of every net user). On highway seed 1 of the
+release run the figures were as follows.
+
+============================================== ========== ==========
+Path                                           Users      Routed ns
+============================================== ========== ==========
+RXC pad to its clock buffer                    3          0.25
+RXC clock network to the IDDRX1F cells         15         0.00
+RXD and RX_CTL pad to the IDDRX1F cell         15         0.05
+sys clock network to the I/O registers         71         0.00
+90 degree clock network to the TXC cells       3          0.00
+SDRAM clock network to its ODDRX1F cell        1          0.00
+I/O register to the SDRAM and TX pads          75         0.10
+DQ output-enable register to its pad           32         0.05
+SDRAM DQ pad to its input register             32         0.05
+============================================== ========== ==========
+
+nextpnr 0.11 gives the primary clock network no delay and the pad paths a
+fixed one, so these figures confirm the structure and not the skew. Every pin
+of the three RGMII ports and the SDRAM meets its I/O register or DDR cell
+(``flow/check_io.py``, 90 of 90 pins). The three RXC pins are primary clock
+inputs (K4 is PCLKT7_1, N6 is PCLKT7_0 and H3 is PCLKT6_1 in the Trellis
+I/O database) and drive the clock network through their clock buffer
+directly, and the SDRAM clock pin K22 is driven from the ODDRX1F beside it.
+The insertion delay of the clock network to the I/O cells is therefore
+still an assumed figure in the budgets below.
 
 RGMII receive
 ~~~~~~~~~~~~~
@@ -368,8 +396,11 @@ Setup margin, 1.2 - 0.1 - 0.5 + D              0.6 to 0.9   derived
 Hold margin, 1.2 - 0.1 - 0.5 - D               0.3 to 0.6   derived
 ============================================== ============ ==========
 
-The budget holds while D stays between -0.6 ns and +0.6 ns, which the
-routed delays of the RXC net and of the data inputs must show.
+The budget holds while D stays between -0.6 ns and +0.6 ns. The routed part
+of D is 0.20 ns (0.25 ns from the RXC pad to its buffer less 0.05 ns from a
+data pad to its cell), and the clock network's insertion, which nextpnr does
+not model, must be taken from the device's figures for a primary clock pin
+driving I/O cells of the same bank.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
