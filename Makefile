@@ -10,7 +10,7 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings rates clean
+.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings rates paths clean
 
 ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
@@ -51,6 +51,17 @@ pnr:
 
 full bit:
 	$(PYTHON) flow/build.py full $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
+
+# every failing endpoint per clock of the routed runs, checked against nextpnr's own report
+PATHS_RUNS ?= $(patsubst %/routed.json,%,$(wildcard build/pnr/*/seed*/routed.json))
+paths:
+	@test -n "$(PATHS_RUNS)" || { echo "paths: no routed run under build/pnr"; exit 1; }
+	@mkdir -p build/paths
+	@for run in $(PATHS_RUNS); do \
+	  name=$$(echo $$run | sed 's|/*$$||; s|.*/\([^/]*\)/seed\([0-9]*\)$$|\1-seed\2|'); \
+	  nice -n 5 $(PYTHON) flow/paths.py $$run --out build/paths/$$name.txt || exit 1; \
+	  echo "paths: build/paths/$$name.txt"; \
+	done
 
 # the committed shell placement comes from the shell placed with a stand-in core
 shell-place:

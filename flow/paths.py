@@ -500,6 +500,18 @@ def write_report(out, analysis, paths, title, count):
             out.write("%5d %9s %10s %5d  %s -> %s %s\n" % (number, format_ns(worst_slack), format_ns(total), depth,
                                                          source, sink, port))
 
+        sinks = {}
+        for path, source, sink, port, depth, net, net_delay in rows:
+            entry = sinks.setdefault((base_name(sink), port), [0, 0, path.slack, set()])
+            entry[0] += 1
+            entry[1] += path.slack
+            entry[3].add(base_name(source))
+        out.write("\nby sink register and port\n")
+        out.write("%5s %9s %10s %7s  %s\n" % ("count", "WNS", "TNS", "sources", "sink port"))
+        for (sink, port), (number, total, worst_slack, sources) in sorted(sinks.items(), key=lambda item: item[1][2]):
+            out.write("%5d %9s %10s %7d  %s %s\n" % (number, format_ns(worst_slack), format_ns(total), len(sources),
+                                                    sink, port))
+
         out.write("\nworst %d endpoints\n" % min(count, len(rows)))
         out.write("%9s %9s %5s  %-4s %s\n" % ("slack", "arrival", "depth", "port", "source -> sink (largest net delay)"))
         for path, source, sink, port, depth, net, net_delay in rows[:count]:
@@ -507,11 +519,11 @@ def write_report(out, analysis, paths, title, count):
                 format_ns(path.slack), format_ns(path.arrival), depth, port, source, sink, format_ns(net_delay), net))
 
         out.write("\nworst path\n")
-        previous = 0
-        for (cell, port), time_ps, route_delay in analysis.trace(worst.node, worst.launch):
-            kind = "route" if route_delay else "cell"
+        previous, previous_cell = 0, None
+        for (cell, port), time_ps, _ in analysis.trace(worst.node, worst.launch):
+            kind = "clock" if previous_cell is None else ("cell" if cell == previous_cell else "route")
             out.write("%9s %9s  %-5s %s.%s\n" % (format_ns(time_ps - previous), format_ns(time_ps), kind, cell, port))
-            previous = time_ps
+            previous, previous_cell = time_ps, cell
         out.write("%9s %9s  setup\n\n" % (format_ns(worst.arrival - previous), format_ns(worst.arrival)))
 
     out.write("== cross-clock and asynchronous paths, not in the lists above\n")
@@ -554,47 +566,54 @@ def calibrate(analysis, paths, report, tolerance_ps):
         for endpoint in net["endpoints"]:
             theirs[(endpoint["cell"], endpoint["port"])].append(int(round(endpoint["delay"][1] * 1000)))
     compared = 0
+    largest = 0
     for key, arrivals in theirs.items():
         node = design.index.get(key)
         times = analysis.arrival[node] if node is not None else None
         ours = sorted(value[0] for value in times.values()) if times else []
         arrivals.sort()
         compared += len(arrivals)
+        if len(ours) == len(arrivals):
+            largest = max([largest] + [abs(a - b) for a, b in zip(ours, arrivals)])
         if len(ours) != len(arrivals) or any(abs(a - b) > tolerance_ps for a, b in zip(ours, arrivals)):
             problems.append("endpoint %s.%s: arrival %s ns here, nextpnr %s ns" % (
                 key[0], key[1], ", ".join(format_ns(v) for v in ours), ", ".join(format_ns(v) for v in arrivals)))
     if compared == 0:
         problems.append("report.json has no detailed net timing (run nextpnr with --detailed-timing-report)")
 
+    # each critical path: the same worst delay per clock pair, and the same path into nextpnr's endpoint
     worst = {}
+    by_end = {}
     for path in paths:
         key = (path.launch, path.capture)
         if key not in worst or path.arrival > worst[key].arrival:
             worst[key] = path
+        by_end[key + (path.node,)] = path
     checked = 0
     for critical in report.get("critical_paths", ()):
         steps = critical["path"]
         total = int(round(sum(step["delay"] for step in steps) * 1000))
-        last = steps[-1]["to"]
+        first, last = steps[0]["from"], steps[-1]["to"]
         key = (critical["from"], critical["to"])
-        ours = worst.get(key)
+        label = "critical path %s -> %s" % key
         checked += 1
-        if ours is None:
-            problems.append("critical path %s -> %s: not found here" % key)
+        node = design.index.get((last["cell"], last["port"]))
+        ours = by_end.get(key + (node,))
+        if key not in worst or ours is None:
+            problems.append("%s: no path into %s.%s here" % (label, last["cell"], last["port"]))
             continue
-        sink, port = design.names[ours.node]
-        if abs(ours.arrival - total) > tolerance_ps:
-            problems.append("critical path %s -> %s: %s ns here, nextpnr %s ns" % (
-                key[0], key[1], format_ns(ours.arrival), format_ns(total)))
-        elif (sink, port) != (last["cell"], last["port"]):
-            same = [p for p in paths if (p.launch, p.capture) == key and
-                    analysis.design.names[p.node] == (last["cell"], last["port"])]
-            if not same or abs(same[0].arrival - ours.arrival) > tolerance_ps:
-                problems.append("critical path %s -> %s: ends at %s.%s here, nextpnr %s.%s" % (
-                    key[0], key[1], sink, port, last["cell"], last["port"]))
+        deviation = max(abs(worst[key].arrival - total), abs(ours.arrival - total))
+        largest = max(largest, deviation)
+        if deviation > tolerance_ps:
+            problems.append("%s: worst %s ns and %s ns into %s.%s here, nextpnr %s ns" % (
+                label, format_ns(worst[key].arrival), format_ns(ours.arrival), last["cell"], last["port"],
+                format_ns(total)))
+        source = analysis.trace(ours.node, ours.launch)[0][0][0]
+        if source != first["cell"]:
+            problems.append("%s: starts at %s here, nextpnr %s" % (label, source, first["cell"]))
     if checked == 0:
         problems.append("report.json has no critical path reports")
-    return compared, checked, problems
+    return compared, checked, largest, problems
 
 
 def main(argv=None):
@@ -626,7 +645,7 @@ def main(argv=None):
         # calibration runs on nextpnr's own clocking of the multipliers
         design.use_models(DelayModel(nextpnr_multiplier_clock=True))
         reference = Analysis(design)
-        compared, checked, problems = calibrate(reference, collect_paths(reference, periods), report,
+        compared, checked, largest, problems = calibrate(reference, collect_paths(reference, periods), report,
                                                 int(round(args.tolerance * 1000)))
     except TimingError as error:
         print("paths: %s" % error, file=sys.stderr)
@@ -641,7 +660,8 @@ def main(argv=None):
         for name, own, clk0 in moved:
             out.write("    %s: %s, CLK0 %s\n" % (name, clock_name(own), clock_name(clk0)))
     out.write("\ncalibration: %d endpoint arrivals and %d critical paths compared with nextpnr, %d differ by more "
-              "than %.3f ns\n" % (compared, checked, len(problems), args.tolerance))
+              "than %.3f ns, largest difference %s ns\n" % (compared, checked, len(problems), args.tolerance,
+                                                             format_ns(largest)))
     for problem in problems[:50]:
         out.write("    %s\n" % problem)
     if out is not sys.stdout:
