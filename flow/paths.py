@@ -77,7 +77,6 @@ class DelayModel:
         self.db = load_trellis(speed)
         self.cache = {}
         self.nextpnr_multiplier_clock = nextpnr_multiplier_clock
-        self.multipliers_moved = set()
 
     def path(self, table, source, sink):
         paths = self.db[table][0]
@@ -96,9 +95,9 @@ class DelayModel:
         half = ""
         if cell_type == "TRELLIS_COMB" and mode == "CCU2":
             half = name[-1] if "$CCU2_COMB" in name else "?"
-        key = (cell_type, mode, half, params.get("CLKMUX", ""), params.get("REGMODE_A"), params.get("REGMODE_B"),
-               params.get("DATA_WIDTH_A"), params.get("DATA_WIDTH_B"), params.get("REG_INPUTA_CLK", "NONE"),
-               params.get("REG_OUTPUT_CLK", "NONE"), params.get("REG_PIPELINE_CLK", "NONE"), tuple(sorted(ports)))
+        selectors = ("REGMODE_A", "REGMODE_B", "DATA_WIDTH_A", "DATA_WIDTH_B", "REG_INPUTA_CLK", "REG_INPUTB_CLK",
+                     "REG_OUTPUT_CLK", "REG_PIPELINE_CLK")
+        key = (cell_type, mode, half, tuple(params.get(name) for name in selectors), tuple(sorted(ports)))
         if key not in self.cache:
             self.cache[key] = self.build(name, cell_type, mode, half, params, ports)
         return self.cache[key]
@@ -109,8 +108,8 @@ class DelayModel:
             self.build_comb(cell, name, mode, half, ports)
         elif cell_type == "TRELLIS_FF":
             cell.ignored.add("CLK")
-            for port in ("DI", "M", "CE", "LSR"):
-                cell.clocked_in[port] = ("CLK", self.setup("SLOGICB", "CLK", port + ("0" if port in "DIM" else "")))
+            for port, pin in (("DI", "DI0"), ("M", "M0"), ("CE", "CE"), ("LSR", "LSR")):
+                cell.clocked_in[port] = ("CLK", self.setup("SLOGICB", "CLK", pin))
             cell.clocked_out["Q"] = ("CLK", self.path("SLOGICB", "CLK", "Q0"))
         elif cell_type == "TRELLIS_RAMW":
             wiring = {"A0": "WADO3", "A1": "WDO1", "B0": "WADO1", "B1": "WDO3",
@@ -165,17 +164,13 @@ class DelayModel:
 
     def build_comb(self, cell, name, mode, half, ports):
         inputs = [port for port in ("A", "B", "C", "D") if port in ports]
-        if mode == "LOGIC" and not set(ports) & {"A", "B", "C", "D", "M", "F1", "FXA", "FXB"}:
-            # a LUT without inputs is a constant
-            cell.ignored.update(("F", "OFX"))
+        # The wide-function multiplexers (M, F1, FXA, FXB to OFX) are left out on purpose: no calibrated run uses
+        # them, so a netlist that does stops on the port check below instead of getting a guessed delay.
+        if mode == "LOGIC" and not inputs:
+            cell.ignored.add("F")
         elif mode == "LOGIC":
             for port in inputs:
                 cell.comb[port].append(("F", self.path("SLOGICB", port + "0", "F0")))
-                cell.comb[port].append(("OFX", self.path("SLOGICB", port + "0", "OFX0")))
-            cell.comb["M"].append(("OFX", self.path("SLOGICB", "M0", "OFX0")))
-            cell.comb["F1"].append(("OFX", self.path("SLOGICB", "A1", "OFX0") - self.path("SLOGICB", "A1", "F1")))
-            cell.comb["FXA"].append(("OFX", self.path("SLOGICB", "FXA", "OFX1")))
-            cell.comb["FXB"].append(("OFX", self.path("SLOGICB", "FXB", "OFX1")))
         elif mode == "CCU2":
             if half not in ("0", "1"):
                 raise TimingError("carry cell %s is not named as a half of a CCU2C" % name)
@@ -207,6 +202,8 @@ class DelayModel:
         pipeline_clock = params.get("REG_PIPELINE_CLK", "NONE")
         if pipeline_clock != "NONE":
             raise TimingError("multiplier pipeline register has no timing model")
+        if params.get("REG_INPUTB_CLK", "NONE") != input_clock:
+            raise TimingError("multiplier input registers on two clocks have no timing model")
         registered_in = input_clock != "NONE"
         registered_out = output_clock != "NONE"
         table = "MULT18X18D:REGS=" + {(True, True): "ALL", (True, False): "INPUT", (False, True): "OUTPUT",
@@ -232,7 +229,7 @@ class DelayModel:
                     cell.comb[port].append((sink, self.path(table, bus(port), "P")))
 
 
-# Route delays from nextpnr, cached beside the run's analysis
+# Route delays from nextpnr, cached per routed database
 def route_arcs(run_dir, cache_dir):
     routed = os.path.join(run_dir, "routed.json")
     stat = os.stat(routed)
@@ -330,11 +327,8 @@ class Analysis:
         fanout = collections.defaultdict(list)
         indegree = collections.Counter()
         starts = []
-        ignored = 0
-        for net_name, driver, driver_port, users in design.nets:
-            model = design.models[driver]
-            if driver_port in model.ignored:
-                ignored += 1
+        for _, driver, driver_port, users in design.nets:
+            if driver_port in design.models[driver].ignored:
                 continue
             source = design.node(driver, driver_port)
             for user, user_port, delay in users:
@@ -421,24 +415,21 @@ def clock_name(domain):
 
 
 class Path:
-    __slots__ = ("launch", "capture", "slack", "arrival", "required", "node", "port", "steps")
+    __slots__ = ("launch", "capture", "slack", "arrival", "required", "node")
 
 
 def collect_paths(analysis, periods):
-    design = analysis.design
     paths = []
     for node, capture, setup in analysis.endpoints:
-        times = analysis.arrival[node]
-        if not times:
-            continue
-        for launch, (time_ps, _, _, _) in times.items():
-            if capture == ASYNC or launch == ASYNC:
-                period = periods.get(capture.split(" ", 1)[1]) if capture != ASYNC else None
-            else:
-                period = periods.get(capture.split(" ", 1)[1])
+        for launch, (time_ps, _, _, _) in (analysis.arrival[node] or {}).items():
+            period = None
+            if capture != ASYNC:
+                capture_clock = capture.split(" ", 1)[1]
+                period = periods.get(capture_clock)
                 if period is None:
                     raise TimingError("clock %s has no constraint in report.json" % capture)
-                if launch.split(" ")[0] != capture.split(" ")[0] and launch.split(" ", 1)[1] == capture.split(" ", 1)[1]:
+                # opposite edges of one clock leave half a period
+                if launch != ASYNC and launch != capture and launch.split(" ", 1)[1] == capture_clock:
                     period //= 2
             path = Path()
             path.launch, path.capture, path.node = launch, capture, node
@@ -513,7 +504,8 @@ def write_report(out, analysis, paths, title, count):
                                                     sink, port))
 
         out.write("\nworst %d endpoints\n" % min(count, len(rows)))
-        out.write("%9s %9s %5s  %-4s %s\n" % ("slack", "arrival", "depth", "port", "source -> sink (largest net delay)"))
+        out.write("%9s %9s %5s  %-4s %s\n" % ("slack", "arrival", "depth", "port",
+                                              "source -> sink (largest net delay)"))
         for path, source, sink, port, depth, net, net_delay in rows[:count]:
             out.write("%9s %9s %5d  %-4s %s -> %s  (%s ns %s)\n" % (
                 format_ns(path.slack), format_ns(path.arrival), depth, port, source, sink, format_ns(net_delay), net))
@@ -580,6 +572,9 @@ def calibrate(analysis, paths, report, tolerance_ps):
                 key[0], key[1], ", ".join(format_ns(v) for v in ours), ", ".join(format_ns(v) for v in arrivals)))
     if compared == 0:
         problems.append("report.json has no detailed net timing (run nextpnr with --detailed-timing-report)")
+    for node, _, _ in analysis.endpoints:
+        if analysis.arrival[node] and design.names[node] not in theirs:
+            problems.append("endpoint %s.%s: timed here, absent from nextpnr's report" % design.names[node])
 
     # each critical path: the same worst delay per clock pair, and the same path into nextpnr's endpoint
     worst = {}

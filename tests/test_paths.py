@@ -216,3 +216,24 @@ def test_multiplier_on_clk2_is_timed_on_its_own_clock(tmp_path, capsys):
 def test_base_name_keeps_generate_scopes():
     assert paths.base_name("a.lane[3].word[2]_TRELLIS_FF_Q_17") == "a.lane[3].word"
     assert paths.base_name("a.sum$CCU2_COMB1") == "a.sum"
+
+
+def test_wide_function_multiplexer_is_not_guessed(tmp_path, capsys):
+    cells, arcs, report = base_run()
+    arcs[3] = ("sum", "lut", "OFX", [("ff_b", "DI", 500)])
+    code, _, err = run(write_run(tmp_path / "run", cells, arcs, report), capsys)
+    assert code == 2
+    assert "no timing for connected ports ['OFX']" in err
+
+
+def test_wide_block_ram_reads_on_port_b(tmp_path, capsys):
+    cells, arcs, report = base_run()
+    cells["ram"] = {"type": "DP16KD", "parameters": {
+        "REGMODE_A": "NOREG", "REGMODE_B": "OUTREG", "DATA_WIDTH_A": "100100", "DATA_WIDTH_B": "100100"}}
+    arcs[0][3].append(("ram", "CLKA", 0))
+    arcs[1][3].append(("ram", "CLKB", 0))
+    arcs.append(("q", "ram", "DOA0", [("ff_d", "DI", 1000)]))
+    code, text, _ = run(write_run(tmp_path / "run", cells, arcs, report), capsys)
+    assert code == 1
+    assert "endpoint ff_d.DI: timed here, absent from nextpnr's report" in text
+    assert "endpoints 1, failing 0, WNS 14.146 ns, TNS 0.000 ns, worst arrival 5.854 ns" in text

@@ -42,9 +42,10 @@ its worst path. Other failing paths into the same endpoint are not named.
 
 ## Calibration
 
-The script compares its own arrival at every endpoint of `report.json` with nextpnr's, and each of nextpnr's
-critical paths (in-clock and cross-clock) with its own worst path for the same pair of clocks, end point and
-start point included. It exits with 1 on any difference above 0.05 ns and prints the differences.
+The script compares its own arrival at every endpoint of `report.json` with nextpnr's, requires every endpoint
+it times to be in that report, and compares each of nextpnr's critical paths (in-clock and cross-clock) with its
+own worst path for the same pair of clocks, end point and start point included. It exits with 1 on any
+difference above 0.05 ns and prints the differences.
 
 | Run | Endpoint arrivals | Critical paths | Largest difference |
 |---|---|---|---|
@@ -53,7 +54,9 @@ start point included. It exits with 1 on any difference above 0.05 ns and prints
 | surround seed 1 | 114,522 | 20 | 0.000 ns |
 | surround seed 4 | 114,522 | 20 | 0.000 ns |
 
-The first comparisons found three rules that the table above now carries: the DP16KD clock to out depends on
+The check is sensitive: with the upper carry half's FCI to F delay left at the table's 0.412 ns instead of
+0.349 ns, 5,925 endpoints of highway seed 1 differ (by up to 0.126 ns) and the run fails. The first comparisons
+found three rules that the table above now carries: the DP16KD clock to out depends on
 REGMODE (on port B 0.837 ns with the output register and 5.046 ns without), the 36-bit read port drives DOA from CLKB, and
 a LUT RAM's F output is not a clocked output in nextpnr 0.11 (only its write ports are registered).
 
@@ -84,6 +87,8 @@ kept in the repository.
 
 ## Not checked
 
-Hold and minimum delays are not analysed. Clock routing delay and skew are ignored, as in nextpnr. The
-IOLOGIC figures are nextpnr's fixed values, and the I/O paths to and from pins are only listed, not checked
-against a board budget.
+Hold and minimum delays are not analysed. Clock routing delay and skew are ignored, as in nextpnr. Arrival
+times are calibrated for every cell kind above, but setup times only where a critical path in the logs shows
+them (flip-flop DI, M, CE and LSR, multiplier A and B). The DP16KD, LUT RAM write and IOLOGIC setup times come
+from the tables and nextpnr's fixed values without a run that confirms them. The I/O paths to and from pins are
+only listed, not checked against a board budget.
