@@ -294,6 +294,11 @@ class Design:
         self.connected = connected
         self.types = {name: cells[name]["type"] for name in connected}
         self.params = {name: cells[name]["parameters"] for name in connected}
+        self.places = {}
+        for name in connected:
+            bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
+            match = re.match(r"X(\d+)/Y(\d+)/", bel)
+            self.places[name] = "(%s,%s)" % match.groups() if match else "(?)"
         self.nets = nets
         self.use_models(delays)
 
@@ -454,7 +459,17 @@ def format_ns(ps):
     return "%.3f" % (ps / 1000.0)
 
 
-def write_report(out, analysis, paths, title, count):
+def write_path(out, analysis, path):
+    previous, previous_cell = 0, None
+    for (cell, port), time_ps, _ in analysis.trace(path.node, path.launch):
+        kind = "clock" if previous_cell is None else ("cell" if cell == previous_cell else "route")
+        out.write("%9s %9s  %-5s %-9s %s.%s\n" % (format_ns(time_ps - previous), format_ns(time_ps), kind,
+                                                 analysis.design.places[cell], cell, port))
+        previous, previous_cell = time_ps, cell
+    out.write("%9s %9s  setup\n" % (format_ns(path.arrival - previous), format_ns(path.arrival)))
+
+
+def write_report(out, analysis, paths, title, count, detail):
     in_domain = collections.defaultdict(list)
     cross = collections.defaultdict(list)
     for path in paths:
@@ -510,13 +525,15 @@ def write_report(out, analysis, paths, title, count):
             out.write("%9s %9s %5d  %-4s %s -> %s  (%s ns %s)\n" % (
                 format_ns(path.slack), format_ns(path.arrival), depth, port, source, sink, format_ns(net_delay), net))
 
-        out.write("\nworst path\n")
-        previous, previous_cell = 0, None
-        for (cell, port), time_ps, _ in analysis.trace(worst.node, worst.launch):
-            kind = "clock" if previous_cell is None else ("cell" if cell == previous_cell else "route")
-            out.write("%9s %9s  %-5s %s.%s\n" % (format_ns(time_ps - previous), format_ns(time_ps), kind, cell, port))
-            previous, previous_cell = time_ps, cell
-        out.write("%9s %9s  setup\n\n" % (format_ns(worst.arrival - previous), format_ns(worst.arrival)))
+        shown = set()
+        for path, source, sink, port, _, _, _ in rows:
+            key = (base_name(source), base_name(sink), port)
+            if key in shown or len(shown) >= detail:
+                continue
+            shown.add(key)
+            out.write("\nworst path of %s -> %s %s, slack %s ns\n" % (key + (format_ns(path.slack),)))
+            write_path(out, analysis, path)
+        out.write("\n")
 
     out.write("== cross-clock and asynchronous paths, not in the lists above\n")
     out.write("Slack is taken against the capture clock's period with the edges aligned.\n\n")
@@ -616,6 +633,7 @@ def main(argv=None):
     parser.add_argument("run", help="routed run folder with routed.json and report.json")
     parser.add_argument("--out", help="report file (default: standard output)")
     parser.add_argument("--count", type=int, default=60, help="worst endpoints listed per clock")
+    parser.add_argument("--detail", type=int, default=10, help="register groups per clock shown step by step")
     parser.add_argument("--cache", default=os.path.join(ROOT, "build", "paths"), help="route delay cache folder")
     parser.add_argument("--arcs", help="route delay file written by this script inside nextpnr")
     parser.add_argument("--tolerance", type=float, default=0.05, help="calibration tolerance in ns")
@@ -642,13 +660,13 @@ def main(argv=None):
         reference = Analysis(design)
         compared, checked, largest, problems = calibrate(reference, collect_paths(reference, periods), report,
                                                 int(round(args.tolerance * 1000)))
-    except TimingError as error:
+    except (TimingError, OSError, json.JSONDecodeError) as error:
         print("paths: %s" % error, file=sys.stderr)
         return 2
 
     title = args.title or "Failing endpoints of %s" % os.path.abspath(args.run)
     out = open(args.out, "w") if args.out else sys.stdout
-    write_report(out, analysis, paths, title, args.count)
+    write_report(out, analysis, paths, title, args.count, args.detail)
     if moved:
         out.write("\nmultipliers registered on another clock than CLK0's, timed here on their own clock and by "
                   "nextpnr 0.11 on CLK0's (%d):\n" % len(moved))

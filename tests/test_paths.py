@@ -237,3 +237,9 @@ def test_wide_block_ram_reads_on_port_b(tmp_path, capsys):
     assert code == 1
     assert "endpoint ff_d.DI: timed here, absent from nextpnr's report" in text
     assert "endpoints 1, failing 0, WNS 14.146 ns, TNS 0.000 ns, worst arrival 5.854 ns" in text
+
+
+def test_missing_run_is_an_error(tmp_path, capsys):
+    code = paths.main([str(tmp_path / "absent")])
+    assert code == 2
+    assert "No such file" in capsys.readouterr().err

@@ -34,7 +34,8 @@ separately with the capture clock's period and the edges aligned, as nextpnr doe
 For each clock the report gives the endpoint count, the number failing, WNS and TNS, then the failing
 endpoints grouped by source and sink register (the name without the packer's `_TRELLIS_FF_Q_<n>` suffix and the
 bit index), then grouped by sink register alone, then the worst 60 endpoints with their logic depth and the net
-with the largest routed delay, and the worst path step by step. Each endpoint is listed once, with the source of
+with the largest routed delay, and the worst path of the first ten groups step by step with each cell's
+placement. Each endpoint is listed once, with the source of
 its worst path. Other failing paths into the same endpoint are not named.
 
     make paths                                   # every run under build/pnr
