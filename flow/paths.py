@@ -479,6 +479,15 @@ def write_report(out, analysis, paths, title, count, detail):
             cross[(path.launch, path.capture)].append(path)
 
     out.write("%s\n\n" % title)
+    out.write("%-28s %9s %9s %9s %10s %9s\n" % ("clock", "period", "endpoints", "failing", "TNS", "WNS"))
+    for domain in sorted(in_domain, key=clock_name):
+        group = in_domain[domain]
+        failing = [p.slack for p in group if p.slack < 0]
+        out.write("%-28s %9s %9d %9d %10s %9s\n" % (
+            clock_name(domain), format_ns(group[0].required), len(group), len(failing), format_ns(sum(failing)),
+            format_ns(min(p.slack for p in group))))
+    out.write("\n")
+
     for domain in sorted(in_domain, key=clock_name):
         group = in_domain[domain]
         failing = sorted((p for p in group if p.slack < 0), key=lambda p: p.slack)
