@@ -15,12 +15,12 @@ tables at the worst corner, applied as nextpnr 0.11 applies them:
 
 | Cell | Arcs |
 |---|---|
-| TRELLIS_COMB, logic | A to D to F 0.208 ns, M, FXA and FXB to OFX |
-| TRELLIS_COMB, CCU2 | A to D to F 0.208 ns and to FCO 0.401 ns; the lower half carries FCI to F 0.385 ns and FCI to FCO 0.063 ns, the upper half FCI to F 0.349 ns and FCI to FCO 0 |
-| TRELLIS_COMB, DPRAM | read address to F 0.208 ns; WAD, WD, WRE registered on WCK (WRE setup 0.329 ns) |
+| TRELLIS_COMB, logic | A to D to F 0.208 ns (the wide-function multiplexer to OFX is not modelled and stops the script) |
+| TRELLIS_COMB, CCU2 | A to D to F 0.208 ns and to FCO 0.401 ns, FCI to F 0.385 ns and FCI to FCO 0.063 ns in the lower half, FCI to F 0.349 ns and FCI to FCO 0 in the upper half |
+| TRELLIS_COMB, DPRAM | read address to F 0.208 ns, with WAD, WD and WRE registered on WCK (WRE setup 0.329 ns) |
 | TRELLIS_RAMW | address and data through to the RAM cells, 0 ns |
-| TRELLIS_FF | clock to Q 0.460 ns; DI, M and CE setup 0, LSR setup 0.356 ns |
-| DP16KD | clock to out and setup from the table of its REGMODE_A and REGMODE_B; in the 36-bit mode DOA is read on CLKB and DIB written on CLKA |
+| TRELLIS_FF | clock to Q 0.460 ns, DI, M and CE setup 0, LSR setup 0.356 ns |
+| DP16KD | clock to out and setup from the table of its REGMODE_A and REGMODE_B, and in the 36-bit mode DOA read on CLKB and DIB written on CLKA |
 | MULT18X18D | table by registers (ALL: clock to P 0.656 ns, A and B setup 0.063 ns; NONE: A to P 3.497 ns) |
 | IOLOGIC | clock to out 0.5 ns, setup 0.1 ns |
 | TRELLIS_IO | O starts and I, T end an asynchronous path |
@@ -29,14 +29,14 @@ A cell type, LUT mode, table entry or connected port without a model stops the s
 does a route-delay file without its end marker. Arrival times are propagated forward from every clocked output,
 kept apart per launch clock, and every clocked input is an endpoint. Paths that start and end on the same clock
 are checked against its period minus the setup time. Paths between clocks, and from or to a pin, are listed
-separately with the capture clock's period and the edges aligned, as nextpnr does.
+separately, with the slack taken against the capture clock's period and the edges aligned.
 
 For each clock the report gives the endpoint count, the number failing, WNS and TNS, then the failing
 endpoints grouped by source and sink register (the name without the packer's `_TRELLIS_FF_Q_<n>` suffix and the
 bit index), then grouped by sink register alone, then the worst 60 endpoints with their logic depth and the net
 with the largest routed delay, and the worst path of the first ten groups step by step with each cell's
-placement. Each endpoint is listed once, with the source of
-its worst path. Other failing paths into the same endpoint are not named.
+placement. Each endpoint is listed once, with the source of its worst path. Other failing paths into the same
+endpoint are not named.
 
     make paths                                   # every run under build/pnr
     python3 flow/paths.py RUN --out FILE --count 60
@@ -55,11 +55,11 @@ difference above 0.05 ns and prints the differences.
 | surround seed 1 | 114,522 | 20 | 0.000 ns |
 | surround seed 4 | 114,522 | 20 | 0.000 ns |
 
-The check is sensitive: with the upper carry half's FCI to F delay left at the table's 0.412 ns instead of
-0.349 ns, 5,925 endpoints of highway seed 1 differ (by up to 0.126 ns) and the run fails. The first comparisons
-found three rules that the table above now carries: the DP16KD clock to out depends on
-REGMODE (on port B 0.837 ns with the output register and 5.046 ns without), the 36-bit read port drives DOA from CLKB, and
-a LUT RAM's F output is not a clocked output in nextpnr 0.11 (only its write ports are registered).
+The check catches small errors. With the upper carry half's FCI to F delay left at the table's 0.412 ns
+instead of 0.349 ns, 5,925 endpoints of highway seed 1 differ by up to 0.126 ns and the run fails. The first
+comparisons also found three rules that the table above now carries. The DP16KD clock to out depends on REGMODE
+(on port B 0.837 ns with the output register and 5.046 ns without), the 36-bit read port drives DOA from CLKB,
+and a LUT RAM's F output is not a clocked output in nextpnr 0.11, whose model registers only the write ports.
 
 nextpnr 0.11 times every MULT18X18D register on CLK0, even where the packer moved the multiplier to CLK2 and set
 REG_*_CLK to match. This affects 15, 17, 19 and 0 multipliers in the four runs (in the order of the table
@@ -69,7 +69,8 @@ On their own clock none of their paths fails.
 
 ## Results
 
-Failing endpoints, WNS and TNS in ns per clock. Clocks that meet everywhere (rx1, rx2) are left out.
+The figures come from `python3 flow/paths.py <run> --out <file>` on the four run folders of the release build,
+with the script as committed here. Failing endpoints, WNS and TNS in ns per clock. Clocks that meet everywhere (rx1, rx2) are left out.
 
 | Run | sys | pillar | conv | rx0 |
 |---|---|---|---|---|
@@ -81,8 +82,8 @@ Failing endpoints, WNS and TNS in ns per clock. Clocks that meet everywhere (rx1
 On highway, sys is dominated by the staging unit's local reset (`desc0_crossing.wr_rst`) reaching the CE of the
 header and descriptor registers (`sweep`, `timestamp`, `stale`, `index`, `count`, `length`, `ring_tail`) and
 the port receive stores, and by port 2's `rx_store.ring.rst` reaching the CE of the register bus's reply
-registers (`length`, `reply_mac`, `reply_ip`, `reply_port`). On surround the staging unit's
-`pillar_reset_sync.stable` into `stale` leads. rx0 fails only on the receive parser's `at` decode into the
+registers (`length`, `reply_mac`, `reply_ip`, `reply_port`). On surround seed 1 the staging unit's
+`pillar_reset_sync.stable` into `stale` leads, and on seed 4 port 2's reset into the register bus again. rx0 fails only on the receive parser's `at` decode into the
 capture enables of `peer_mac` and `target_ip`. The lists themselves are generated by `make paths` and are not
 kept in the repository.
 
