@@ -95,4 +95,3 @@ are calibrated for every cell kind above, but setup times only where a critical 
 (flip-flop DI, M, CE and LSR, multiplier A and B). The DP16KD, LUT RAM write and IOLOGIC setup times come from the
 tables and nextpnr's fixed values without a run that confirms them. The I/O paths to and from pins are only listed,
 not checked against a board budget.
-
