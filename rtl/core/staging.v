@@ -58,6 +58,19 @@ module staging (
 
     cdc_sync #(.WIDTH(1)) pillar_reset_sync (.clk(sys_clk), .d(pillar_rst), .q(pillar_held));
 
+    // The synchronized level is registered once more per user group and kept
+    // apart, so that no single net spans the intake, the queues and the rings.
+    // Every copy changes in the same cycle.
+    (* keep *) reg pillar_held_intake;
+    (* keep *) reg pillar_held_queue;
+    (* keep *) reg pillar_held_ring;
+
+    always @(posedge sys_clk) begin
+        pillar_held_intake <= pillar_held;
+        pillar_held_queue <= pillar_held;
+        pillar_held_ring <= pillar_held;
+    end
+
     // selected head stream
     reg  [2:0]  state;
     reg         head;
@@ -179,12 +192,6 @@ module staging (
 
                 STATE_HEADER: begin
                     if (beat) begin
-                        case (header_word)
-                            2'd0: {last_flag, magic_version} <= {in_data[24], in_data[15:0]};
-                            2'd1: {index, sweep} <= in_data;
-                            2'd2: {length, count} <= {in_len, in_data[15:0]};
-                            default: timestamp <= in_data;
-                        endcase
                         header_word <= header_word + 2'd1;
                         saw_last <= in_last;
                         if (in_last && header_word != 2'd3) begin
@@ -198,17 +205,12 @@ module staging (
 
                 // The verdict is registered and acted on in the next cycle. A full
                 // descriptor queue holds the packet back rather than dropping it.
-                STATE_CHECK: begin
-                    refuse <= !well_formed || ring_full[head] || pillar_held;
-                    accept <= well_formed && !ring_full[head] && !pillar_held && !queue_full[head];
+                STATE_CHECK:
                     state <= STATE_DECIDE;
-                end
 
                 STATE_DECIDE: begin
                     if (accept) begin
                         request_valid <= 1'b1;
-                        p0_req_addr <= {5'd0, head, slot, 8'd0};
-                        p0_req_len <= {count[7:0], 1'b0};
                         words_left <= {count[7:0], 1'b0};
                         words_more <= 1'b1;
                         state <= STATE_DATA;
@@ -243,12 +245,36 @@ module staging (
         end
     end
 
+    // Header fields, the verdict and the request are datapath and stay out of
+    // the reset. A header word is loaded in every cycle that its state is
+    // waiting, not only on the beat, because the last load before the state
+    // moves on is the beat itself. This keeps the reset and the handshake off
+    // the enables of these registers.
+    always @(posedge sys_clk) begin
+        if (state == STATE_HEADER)
+            case (header_word)
+                2'd0: {last_flag, magic_version} <= {in_data[24], in_data[15:0]};
+                2'd1: {index, sweep} <= in_data;
+                2'd2: {length, count} <= {in_len, in_data[15:0]};
+                default: timestamp <= in_data;
+            endcase
+
+        if (state == STATE_CHECK) begin
+            refuse <= !well_formed || ring_full[head] || pillar_held_intake;
+            accept <= well_formed && !ring_full[head] && !pillar_held_intake && !queue_full[head];
+        end
+
+        // no request is outstanding while the intake decides
+        if (state == STATE_DECIDE) begin
+            p0_req_addr <= {5'd0, head, slot, 8'd0};
+            p0_req_len <= {count[7:0], 1'b0};
+        end
+    end
+
     // descriptor queues and acknowledgements
     wire        push_entry = (state == STATE_DECIDE) && accept;
     wire [66:0] new_entry = {timestamp, last_flag, count[7:0], index[9:0], sweep};
-    reg         pushed;
-    reg         pushed_head;
-    reg  [2:0]  pushed_index;
+    reg  [7:0]  pushed [0:1];
 
     // Acknowledgements are matched to their head one cycle after they arrive.
     reg         acked;
@@ -299,7 +325,7 @@ module staging (
         end else begin
             look[0] <= !look[0] && !out_valid[0];
             look[1] <= !look[1] && !out_valid[1];
-            if (pillar_held)
+            if (pillar_held_queue)
                 out_valid <= 2'b00;
             else begin
                 if (load0)
@@ -337,15 +363,16 @@ module staging (
             order_read <= 5'd0;
             acked <= 1'b0;
             head_drop <= 2'b00;
-            pushed <= 1'b0;
+            pushed[0] <= 8'd0;
+            pushed[1] <= 8'd0;
         end else begin
-            // The stale bit of a new entry is cleared a cycle late, which is
-            // harmless because its acknowledgement cannot come that soon.
-            pushed <= push_entry;
-            pushed_head <= head;
-            pushed_index <= queue_write[head][2:0];
-            if (pushed)
-                stale[pushed_head][pushed_index] <= 1'b0;
+            // The stale bit of a new entry is cleared a cycle late, from a
+            // registered one-hot mask, which is harmless because its
+            // acknowledgement cannot come that soon.
+            pushed[0] <= (push_entry && !head) ? 8'd1 << queue_write[0][2:0] : 8'd0;
+            pushed[1] <= (push_entry && head) ? 8'd1 << queue_write[1][2:0] : 8'd0;
+            stale[0] <= stale[0] & ~pushed[0];
+            stale[1] <= stale[1] & ~pushed[1];
 
             if (push_entry) begin
                 queue_write[head] <= queue_write[head] + 4'd1;
@@ -366,7 +393,7 @@ module staging (
                 queue_read[1] <= queue_read[1] + 4'd1;
 
             // everything queued before a pillar reset is discarded
-            if (pillar_held) begin
+            if (pillar_held_queue) begin
                 stale[0] <= 8'hFF;
                 stale[1] <= 8'hFF;
             end
@@ -378,7 +405,7 @@ module staging (
     wire [1:0] free_bits;
 
     always @(posedge sys_clk) begin
-        if (sys_rst || pillar_held) begin
+        if (sys_rst || pillar_held_ring) begin
             ring_head[0] <= 11'd0;
             ring_head[1] <= 11'd0;
             ring_tail[0] <= 11'd0;
