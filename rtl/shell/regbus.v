@@ -146,9 +146,16 @@ module regbus #(
     reset_local conv_bridge_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(conv_bridge_sys_rst));
     reset_local conv_bridge_dom_reset (.clk(conv_clk), .domain_rst(conv_rst), .rst(conv_bridge_dom_rst));
 
-    // domains
-    wire pillar_down = domain_in_reset[3] | soft_reset[3];
-    wire conv_down = domain_in_reset[4] | soft_reset[4];
+    // Domain down levels are registered, a cycle after a SOFT_RESET write,
+    // because they reach the bank counts and both bridges. That cycle is the
+    // same as a write one cycle later.
+    reg pillar_down;
+    reg conv_down;
+
+    always @(posedge sys_clk) begin
+        pillar_down <= domain_in_reset[3] | soft_reset[3];
+        conv_down <= domain_in_reset[4] | soft_reset[4];
+    end
 
     // banks
     wire       current_bank;
@@ -224,7 +231,6 @@ module regbus #(
     reg  banked;
     reg  refuse_locked;
     reg  target_down;
-    reg  register_page;
 
     // Writable sys registers are decoded a state ahead, so each register's
     // enable comes from one flip-flop.
@@ -330,13 +336,30 @@ module regbus #(
     integer r;
     integer g;
 
+    // The read mux selects with its own copies of the address bits, to keep
+    // it off the address register's fan-out. The first step has four copies
+    // of the low bits, one per pair of groups, which follow the address in
+    // ST_CHECK and ST_DONE. Their extra count when a command ends is unused.
+    (* keep *) reg [11:0] read_columns;
+    reg  [2:0]  read_group;
+    reg         read_page;
+
     // read data path, no reset
     always @(posedge sys_clk) begin
-        if (state == ST_DECODE)
+        if (state == ST_CHECK)
+            read_columns <= {4{base[2:0]}};
+        if (state == ST_DONE)
+            for (g = 0; g < 4; g = g + 1)
+                read_columns[3 * g +: 3] <= read_columns[3 * g +: 3] + 3'd1;
+
+        if (state == ST_DECODE) begin
             for (g = 0; g < 8; g = g + 1)
-                sys_read_group[g] <= sys_register[{g[2:0], address[2:0]}];
+                sys_read_group[g] <= sys_register[{g[2:0], read_columns[3 * (g / 2) +: 3]}];
+            read_group <= address[5:3];
+            read_page <= address[11:6] == 6'd0;
+        end
         if (state == ST_SELECT)
-            sys_read_word <= (address[11:6] == 6'd0) ? sys_read_group[address[5:3]] : 32'd0;
+            sys_read_word <= read_page ? sys_read_group[read_group] : 32'd0;
     end
 
     always @(*) begin
@@ -387,20 +410,20 @@ module regbus #(
 
     // Read data is written during a command and read out after it, so the
     // reply RAM needs no read-during-write bypass.
-    (* no_rw_check *)
-    reg [31:0] reply_ram [0:255];
     reg        ram_write;
     reg [7:0]  ram_write_address;
     reg [31:0] ram_write_data;
     wire [7:0] ram_read_address;
-    reg [31:0] ram_read_data;
+    wire [31:0] ram_read_data;
 
-    always @(posedge sys_clk)
-        if (ram_write)
-            reply_ram[ram_write_address] <= ram_write_data;
-
-    always @(posedge sys_clk)
-        ram_read_data <= reply_ram[ram_read_address];
+    regbus_ram reply_ram (
+        .clk(sys_clk),
+        .write(ram_write),
+        .write_address(ram_write_address),
+        .write_data(ram_write_data),
+        .read_address(ram_read_address),
+        .read_data(ram_read_data)
+    );
 
     // reply sender handshake
     reg        reply_start;
@@ -417,6 +440,27 @@ module regbus #(
     // sys reset request, held back until its reply has gone out
     reg                           sys_reset_armed;
     reg [SYS_RESET_DELAY_LOG2:0]  sys_reset_delay;
+
+    // Command fields are loaded in every cycle that their state waits, and the
+    // last load is the beat that moves the state on. Their enables then come
+    // from the state alone and never from the port's valid or reset.
+    always @(posedge sys_clk) begin
+        case (state)
+            ST_HEAD0: begin
+                opcode <= cmd_data[7:0];
+                tag <= cmd_data[15:8];
+                count <= cmd_data[31:16];
+                base <= 32'd0;
+                length <= cmd_len;
+                reply_mac <= cmd_src_mac;
+                reply_ip <= cmd_src_ip;
+                reply_port <= cmd_src_port;
+            end
+            ST_HEAD1: base <= cmd_data;
+            ST_FETCH: write_data <= cmd_data;
+            default: ;
+        endcase
+    end
 
     always @(posedge sys_clk) begin
         commit <= 1'b0;
@@ -445,34 +489,21 @@ module regbus #(
             mdio_write_data <= 16'd0;
             sys_reset_armed <= 1'b0;
             sys_reset_delay <= 0;
-            opcode <= 8'd0;
             is_read <= 1'b0;
             is_write <= 1'b0;
             is_commit <= 1'b0;
             count_ok <= 1'b0;
-            tag <= 8'd0;
-            count <= 16'd0;
-            base <= 32'd0;
         end else begin
             case (state)
                 ST_HEAD0: begin
                     if (cmd_valid) begin
-                        opcode <= cmd_data[7:0];
-                        tag <= cmd_data[15:8];
-                        count <= cmd_data[31:16];
-                        base <= 32'd0;
-                        length <= cmd_len;
                         packet_done <= cmd_last;
-                        reply_mac <= cmd_src_mac;
-                        reply_ip <= cmd_src_ip;
-                        reply_port <= cmd_src_port;
                         state <= cmd_last ? ST_VERIFY : ST_HEAD1;
                     end
                 end
 
                 ST_HEAD1: begin
                     if (cmd_valid) begin
-                        base <= cmd_data;
                         packet_done <= cmd_last;
                         state <= ST_VERIFY;
                     end
@@ -519,7 +550,6 @@ module regbus #(
                         fail_index <= index[7:0];
                         state <= ST_REPLY;
                     end else if (cmd_valid) begin
-                        write_data <= cmd_data;
                         packet_done <= cmd_last;
                         state <= ST_DECODE;
                     end
@@ -534,7 +564,6 @@ module regbus #(
                 end
 
                 ST_SELECT: begin
-                    register_page <= in_sys & is_write & (address[11:6] == 6'd0);
                     for (g = 0; g < 12; g = g + 1)
                         write_select[g] <= in_sys & is_write & (address[11:6] == 6'd0) &
                                            (address[5:0] == select_address(g));
@@ -578,9 +607,9 @@ module regbus #(
                         // An MDIO write waits for the previous access to end
                         // rather than being dropped.
                         settle_count <= 9'd0;
-                        if (register_page & (address[5:0] == 6'h02))
+                        if (write_select[0])
                             state <= ST_SETTLE;
-                        else if (~(register_page & (address[5:0] == 6'h0A) & mdio_busy))
+                        else if (~(write_select[3] & mdio_busy))
                             state <= ST_DONE;
                     end else if (~in_pillar & ~in_conv) begin
                         result_status <= STATUS_ADDRESS;

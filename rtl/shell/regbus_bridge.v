@@ -48,20 +48,26 @@ module regbus_bridge (
     wire        response_valid;
     wire [32:0] response_word;
 
+    // The request word is loaded in every idle cycle, the last load being the
+    // start, and read data is zero except in the cycle before done. Neither
+    // enable then depends on the reset or the crossing's handshake.
+    always @(posedge sys_clk) begin
+        if (sys_state == SYS_IDLE)
+            request_word <= {write, bank, address, write_data};
+        read_data <= (sys_state == SYS_RESPONSE && response_valid) ? response_word[31:0] : 32'd0;
+    end
+
     always @(posedge sys_clk) begin
         done <= 1'b0;
         withdraw <= 1'b0;
         if (sys_rst) begin
             sys_state <= SYS_IDLE;
             result <= RESULT_OK;
-            read_data <= 32'd0;
         end else begin
             case (sys_state)
                 SYS_IDLE: begin
-                    if (start) begin
-                        request_word <= {write, bank, address, write_data};
+                    if (start)
                         sys_state <= SYS_REQUEST;
-                    end
                 end
 
                 // The handshake takes the word whenever ready is high, so a
@@ -71,7 +77,6 @@ module regbus_bridge (
                         sys_state <= SYS_RESPONSE;
                     end else if (domain_down) begin
                         result <= RESULT_RESET;
-                        read_data <= 32'd0;
                         done <= 1'b1;
                         sys_state <= SYS_IDLE;
                     end
@@ -80,12 +85,10 @@ module regbus_bridge (
                 SYS_RESPONSE: begin
                     if (response_valid) begin
                         result <= response_word[32] ? RESULT_ERROR : RESULT_OK;
-                        read_data <= response_word[31:0];
                         done <= 1'b1;
                         sys_state <= SYS_IDLE;
                     end else if (domain_down) begin
                         result <= RESULT_RESET;
-                        read_data <= 32'd0;
                         done <= 1'b1;
                         withdraw <= 1'b1;
                         sys_state <= SYS_IDLE;

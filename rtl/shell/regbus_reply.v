@@ -31,8 +31,8 @@ module regbus_reply (
     localparam [1:0] KIND_ZERO = 2'd2;
 
     // Words are fetched ahead into a small queue, so the RAM address never
-    // depends on the ready input. RAM data is registered once more before
-    // the queue because the block RAM output alone takes most of a cycle.
+    // depends on the ready input. RAM data arrives two cycles after its
+    // address, in step with the staged word.
     reg [32:0] queue [0:3];
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
@@ -53,7 +53,6 @@ module regbus_reply (
     reg [1:0]  staged_kind;
     reg        staged_last;
     reg [31:0] staged_word;
-    reg [31:0] staged_ram;
 
     wire [7:0] data_index = issue_index[7:0] - 8'd3;
     wire       issue = issuing & ({1'b0, queue_count} + {3'd0, pending} + {3'd0, staged} <= 4'd3);
@@ -118,12 +117,11 @@ module regbus_reply (
             staged_kind <= pending_kind;
             staged_last <= pending_last;
             staged_word <= pending_word;
-            staged_ram <= ram_data;
 
             // queue
             if (staged) begin
                 queue[write_pointer] <= {staged_last,
-                    (staged_kind == KIND_RAM) ? staged_ram : staged_word};
+                    (staged_kind == KIND_RAM) ? ram_data : staged_word};
                 write_pointer <= write_pointer + 2'd1;
             end
             if (pop) begin

@@ -15,7 +15,7 @@ fi
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 \
     --top-module tb_regbus -Mdir "$out/obj" -o sim \
     "$root/tb/unit/regbus/tb_regbus.sv" \
-    "$root/rtl/shell/regbus.v" "$root/rtl/shell/regbus_bridge.v" "$root/rtl/shell/regbus_reply.v" "$banks" \
+    "$root/rtl/shell/regbus.v" "$root/rtl/shell/regbus_bridge.v" "$root/rtl/shell/regbus_reply.v" "$root/rtl/shell/regbus_ram.v" "$banks" \
     "$root/rtl/shell/reset_ctrl.v" "$root/rtl/shell/tx_mux.v" "$root/rtl/shell/mdio_master.v" \
     "$root"/rtl/common/*.v > "$out/build.log" 2>&1 || {
     cat "$out/build.log"
