@@ -189,19 +189,27 @@ module udp_rx_buffer (
     assign rx_data = q_data;
     assign rx_last = (beats_left == 9'd1);
 
+    // The header words are loaded whenever the queue offers them, so their
+    // enables depend neither on the reset nor on the consumer's ready.
+    always @(posedge clk) begin
+        if (q_valid)
+            case (header_index)
+                3'd0: rx_src_ip <= q_data;
+                3'd1: rx_src_mac[31:0] <= q_data;
+                3'd2: {rx_src_port, rx_src_mac[47:32]} <= q_data;
+                3'd3: rx_len <= q_data[10:0];
+                default: ;
+            endcase
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             header_index <= 3'd0;
             beats_left <= 9'd0;
         end else if (q_valid && q_ready) begin
             case (header_index)
-                3'd0: rx_src_ip <= q_data;
-                3'd1: rx_src_mac[31:0] <= q_data;
-                3'd2: {rx_src_port, rx_src_mac[47:32]} <= q_data;
-                3'd3: begin
-                    rx_len <= q_data[10:0];
-                    beats_left <= (q_data[10:0] == 11'd0) ? 9'd1 : q_data[10:2] + {8'd0, q_data[1:0] != 2'd0};
-                end
+                3'd0, 3'd1, 3'd2: ;
+                3'd3: beats_left <= (q_data[10:0] == 11'd0) ? 9'd1 : q_data[10:2] + {8'd0, q_data[1:0] != 2'd0};
                 default: beats_left <= beats_left - 9'd1;
             endcase
             if (!in_payload)
