@@ -76,6 +76,8 @@ module packetizer (
 
     // sweep state
     reg [511:0] header;
+    reg [15:0]  sweep_sequence;
+    reg [15:0]  positions;
     reg         bank;
     reg         header_load;
     reg         end_seen;
@@ -85,9 +87,6 @@ module packetizer (
     reg [15:0]  row;
     reg [15:0]  position;
     reg         row_end;
-
-    wire [15:0] sweep_sequence = header[31:16];
-    wire [15:0] positions = header[79:64];
 
     // packet buffers
     // The filler and the sender never work on the same half, so the RAM
@@ -128,8 +127,6 @@ module packetizer (
 
     reg        pending;
     reg        pending_from_ram;
-    reg        pending_from_header;
-    reg [3:0]  pending_header_index;
     reg [31:0] pending_word;
     reg        pending_last;
     reg [10:0] pending_len;
@@ -143,8 +140,11 @@ module packetizer (
     reg [31:0] staged_ram;
     reg        trailer_status;
 
-    wire issue = ((state == ST_HEADER) | (state == ST_DATA) | (state == ST_TRAILER)) &
-                 ({1'b0, queue_count} + {3'd0, pending} + {3'd0, staged} <= 4'd3);
+    // Words issued and not yet popped, kept as one count so that the issue
+    // decision is a single gate on the state and its top bit.
+    reg  [2:0] in_flight;
+
+    wire issue = ((state == ST_HEADER) | (state == ST_DATA) | (state == ST_TRAILER)) & ~in_flight[2];
     wire pop = out_valid & out_ready;
 
     assign buffer_read_address = {send_buffer, issue_index[7:0] - 8'd2};
@@ -155,10 +155,16 @@ module packetizer (
 
     // The header is copied a cycle after it is taken, so the copy enable
     // comes straight from a flop. The handshake holds its word that long.
+    // The copy then shifts down a word per header issue, which saves a
+    // 16-way mux, so the fields used later are kept apart.
     always @(posedge sys_clk) begin
         if (header_load) begin
             header <= header_word[511:0];
+            sweep_sequence <= header_word[31:16];
+            positions <= header_word[79:64];
             bank <= header_word[512];
+        end else if ((state == ST_HEADER) & issue) begin
+            header <= {32'd0, header[511:32]};
         end
     end
 
@@ -173,6 +179,7 @@ module packetizer (
             state <= ST_IDLE;
             pending <= 1'b0;
             staged <= 1'b0;
+            in_flight <= 3'd0;
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             queue_count <= 3'd0;
@@ -208,7 +215,7 @@ module packetizer (
             end
 
             pending <= issue;
-            pending_from_header <= 1'b0;
+            in_flight <= in_flight + {2'd0, issue} - {2'd0, pop};
             header_load <= 1'b0;
 
             case (state)
@@ -238,8 +245,7 @@ module packetizer (
                 ST_HEADER: begin
                     if (issue) begin
                         pending_from_ram <= 1'b0;
-                        pending_from_header <= 1'b1;
-                        pending_header_index <= issue_index[3:0];
+                        pending_word <= header[31:0];
                         pending_last <= final_word;
                         pending_len <= 11'd64;
                         issue_index <= issue_index + 9'd1;
@@ -317,7 +323,7 @@ module packetizer (
 
             staged <= pending;
             staged_from_ram <= pending_from_ram;
-            staged_word <= pending_from_header ? header[{pending_header_index, 5'd0} +: 32] : pending_word;
+            staged_word <= pending_word;
             staged_last <= pending_last;
             staged_len <= pending_len;
             staged_ram <= buffer_read_data;
