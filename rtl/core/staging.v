@@ -78,22 +78,62 @@ module staging (
     reg  [1:0]  header_word;
     reg         saw_last;
 
-    wire        in_valid = head ? head1_valid : head0_valid;
-    wire [31:0] in_data = head ? head1_data : head0_data;
-    wire        in_last = head ? head1_last : head0_last;
-    wire [10:0] in_len = head ? head1_len : head0_len;
+    // Each head stream enters through a two-word skid register, so the
+    // ready to the receive buffer comes from a flip-flop and the intake sees
+    // registered words. This keeps the SDRAM port's ready and the receive
+    // buffer's valid and reset from meeting in one combinational path.
+    // The length travels with every word.
+    wire [43:0] head_word [0:1];
+    reg  [43:0] held_word [0:1];
+    reg  [43:0] spare_word [0:1];
+    reg  [1:0]  held_valid;
+    reg  [1:0]  spare_valid;
+    wire [1:0]  head_valid = {head1_valid, head0_valid};
+    wire [1:0]  head_accept = head_valid & ~spare_valid & {2{!sys_rst}};
+    wire [1:0]  head_take;
+
+    assign head_word[0] = {head0_len, head0_last, head0_data};
+    assign head_word[1] = {head1_len, head1_last, head1_data};
+    assign head0_ready = !spare_valid[0] && !sys_rst;
+    assign head1_ready = !spare_valid[1] && !sys_rst;
+
+    integer h;
+    always @(posedge sys_clk) begin
+        for (h = 0; h < 2; h = h + 1) begin
+            if (!spare_valid[h])
+                spare_word[h] <= head_word[h];
+            if (head_take[h] || !held_valid[h])
+                held_word[h] <= spare_valid[h] ? spare_word[h] : head_word[h];
+
+            if (sys_rst) begin
+                held_valid[h] <= 1'b0;
+                spare_valid[h] <= 1'b0;
+            end else begin
+                if (head_take[h] || !held_valid[h])
+                    held_valid[h] <= spare_valid[h] | head_accept[h];
+                if (head_take[h])
+                    spare_valid[h] <= 1'b0;
+                else if (held_valid[h] && head_accept[h])
+                    spare_valid[h] <= 1'b1;
+            end
+        end
+    end
+
+    wire        in_valid = held_valid[head];
+    wire [43:0] in_word = held_word[head];
+    wire [31:0] in_data = in_word[31:0];
+    wire        in_last = in_word[32];
+    wire [10:0] in_len = in_word[43:33];
 
     reg  [8:0]  words_left;
     reg         words_more;
     reg         zero_fill;
 
-    wire in_ready = !sys_rst && (
-        (state == STATE_HEADER) || (state == STATE_SKIP) ||
-        (state == STATE_DATA && words_more && !zero_fill && p0_wdata_ready));
+    wire in_ready = (state == STATE_HEADER) || (state == STATE_SKIP) ||
+                    (state == STATE_DATA && words_more && !zero_fill && p0_wdata_ready);
     wire beat = in_valid & in_ready;
 
-    assign head0_ready = in_ready & !head;
-    assign head1_ready = in_ready & head;
+    assign head_take = {beat & head, beat & !head};
 
     // SDRAM port 0
     reg request_valid;
@@ -179,11 +219,11 @@ module staging (
                     header_word <= 2'd0;
                     saw_last <= 1'b0;
                     zero_fill <= 1'b0;
-                    if (head0_valid && (!head1_valid || !prefer)) begin
+                    if (held_valid[0] && (!held_valid[1] || !prefer)) begin
                         head <= 1'b0;
                         prefer <= 1'b1;
                         state <= STATE_HEADER;
-                    end else if (head1_valid) begin
+                    end else if (held_valid[1]) begin
                         head <= 1'b1;
                         prefer <= 1'b0;
                         state <= STATE_HEADER;
