@@ -61,6 +61,7 @@ module regbus_bridge (
         done <= 1'b0;
         withdraw <= 1'b0;
         if (sys_rst) begin
+            withdraw <= 1'b1;
             sys_state <= SYS_IDLE;
             result <= RESULT_OK;
         end else begin
@@ -111,9 +112,13 @@ module regbus_bridge (
     // A destination reset keeps an undelivered request, so an access given
     // up on a domain reset withdraws its request with a source-side reset,
     // or it would be executed late and answered into the next access.
+    // The sys reset reaches the crossing through the same flip-flop, a
+    // cycle late, which keeps the reset off the crossing's wide word enable.
+    // A request taken in that cycle is withdrawn as if it had been taken
+    // just before the reset.
     cdc_handshake #(.WIDTH(50)) request_cross (
         .src_clk(sys_clk),
-        .src_rst(sys_rst | withdraw),
+        .src_rst(withdraw),
         .src_valid(sys_state == SYS_REQUEST),
         .src_ready(request_ready),
         .src_data(request_word),
