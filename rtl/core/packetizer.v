@@ -36,6 +36,7 @@ module packetizer (
     localparam [2:0] ST_DATA    = 3'd3;
     localparam [2:0] ST_TRAILER = 3'd4;
     localparam [2:0] ST_START   = 3'd5;
+    localparam [2:0] ST_ADVANCE = 3'd6;
 
     // crossings
     wire         header_valid;
@@ -104,7 +105,7 @@ module packetizer (
     // reset, which costs at most one word that is dropped anyway. The end
     // mark and a full buffer stop the fill at once.
     reg  fill_enable;
-    wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA);
+    wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
     assign pixel_take = fill_enable & ~end_seen & ~full[fill_buffer];
 
     always @(posedge sys_clk)
@@ -127,6 +128,7 @@ module packetizer (
 
     reg        pending;
     reg        pending_from_ram;
+    reg        pending_from_header;
     reg [31:0] pending_word;
     reg        pending_last;
     reg [10:0] pending_len;
@@ -155,17 +157,63 @@ module packetizer (
 
     // The header is copied a cycle after it is taken, so the copy enable
     // comes straight from a flop. The handshake holds its word that long.
-    // The copy then shifts down a word per header issue, which saves a
-    // 16-way mux, so the fields used later are kept apart.
+    // The copy then shifts down a word a cycle after each header issue,
+    // which saves a 16-way mux and keeps the shift enable on flip-flops.
+    // An issue that follows another takes the second word, because the
+    // first one's shift has not happened yet. The fields used later are
+    // kept apart.
+    // The load and shift enables are copied once per quarter of the copy, in
+    // a kept process, so that no single flip-flop drives all 512 enables.
+    reg  [3:0]   header_load_quarter;
+    reg  [3:0]   header_shift_quarter;
+    wire [511:0] header_shifted = {32'd0, header[511:32]};
+    integer quarter;
+
+    (* keep *)
+    always @(posedge sys_clk)
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+            header_load_quarter[quarter] <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
+            header_shift_quarter[quarter] <= !sys_rst && (state == ST_HEADER) && issue;
+        end
+
     always @(posedge sys_clk) begin
+        for (quarter = 0; quarter < 4; quarter = quarter + 1)
+            if (header_load_quarter[quarter])
+                header[128 * quarter +: 128] <= header_word[128 * quarter +: 128];
+            else if (header_shift_quarter[quarter])
+                header[128 * quarter +: 128] <= header_shifted[128 * quarter +: 128];
+
         if (header_load) begin
-            header <= header_word[511:0];
             sweep_sequence <= header_word[31:16];
             positions <= header_word[79:64];
             bank <= header_word[512];
-        end else if ((state == ST_HEADER) & issue) begin
-            header <= {32'd0, header[511:32]};
         end
+    end
+
+    // The issued word's fields are worked out in every cycle and only count
+    // in a cycle that issues, so they need no enable.
+    always @(posedge sys_clk) begin
+        pending_last <= final_word;
+        pending_from_ram <= (state == ST_DATA) && (issue_index >= 9'd2);
+        case (state)
+            ST_HEADER: begin
+                pending_len <= 11'd64;
+                pending_word <= pending_from_header ? header[63:32] : header[31:0];
+            end
+            ST_DATA: begin
+                pending_len <= 11'd1032;
+                case (issue_index)
+                    9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
+                    9'd1: pending_word <= {position, row};
+                    default: pending_word <= 32'd0;
+                endcase
+            end
+            default: begin
+                pending_len <= 11'd8;
+                pending_word <= final_word ? packets_sent :
+                                {sweep_sequence, 7'd0, trailer_status, 8'h03};
+            end
+        endcase
     end
 
     // position moves once a packet, so the row end is settled long before use
@@ -178,6 +226,7 @@ module packetizer (
         if (sys_rst) begin
             state <= ST_IDLE;
             pending <= 1'b0;
+            pending_from_header <= 1'b0;
             staged <= 1'b0;
             in_flight <= 3'd0;
             write_pointer <= 2'd0;
@@ -216,6 +265,7 @@ module packetizer (
 
             pending <= issue;
             in_flight <= in_flight + {2'd0, issue} - {2'd0, pop};
+            pending_from_header <= 1'b0;
             header_load <= 1'b0;
 
             case (state)
@@ -244,10 +294,7 @@ module packetizer (
 
                 ST_HEADER: begin
                     if (issue) begin
-                        pending_from_ram <= 1'b0;
-                        pending_word <= header[31:0];
-                        pending_last <= final_word;
-                        pending_len <= 11'd64;
+                        pending_from_header <= 1'b1;
                         issue_index <= issue_index + 9'd1;
                         final_word <= issue_index[3:0] == 4'd14;
                         if (final_word)
@@ -274,41 +321,33 @@ module packetizer (
 
                 ST_DATA: begin
                     if (issue) begin
-                        pending_from_ram <= issue_index >= 9'd2;
-                        pending_last <= final_word;
                         final_word <= issue_index == 9'd256;
-                        pending_len <= 11'd1032;
-                        case (issue_index)
-                            9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
-                            9'd1: pending_word <= {position, row};
-                            default: pending_word <= 32'd0;
-                        endcase
                         issue_index <= issue_index + 9'd1;
-                        if (final_word) begin
-                            full[send_buffer] <= 1'b0;
-                            send_buffer <= ~send_buffer;
-                            packets_sent <= packets_sent + 32'd1;
-                            if (row_end) begin
-                                position <= 16'd0;
-                                row <= row + 16'd1;
-                            end else begin
-                                position <= position + 16'd32;
-                            end
-                            state <= ST_WAIT;
-                        end
+                        if (final_word)
+                            state <= ST_ADVANCE;
                     end
+                end
+
+                // The packet's counters move in a state of their own, so
+                // their enables come from the state alone.
+                ST_ADVANCE: begin
+                    full[send_buffer] <= 1'b0;
+                    send_buffer <= ~send_buffer;
+                    packets_sent <= packets_sent + 32'd1;
+                    if (row_end) begin
+                        position <= 16'd0;
+                        row <= row + 16'd1;
+                    end else begin
+                        position <= position + 16'd32;
+                    end
+                    state <= ST_WAIT;
                 end
 
                 // A sweep that conv lost is no longer counted in sys, so it
                 // raises no sweep_done.
                 ST_TRAILER: begin
                     if (issue) begin
-                        pending_from_ram <= 1'b0;
-                        pending_last <= final_word;
                         final_word <= 1'b1;
-                        pending_len <= 11'd8;
-                        pending_word <= final_word ? packets_sent :
-                                        {sweep_sequence, 7'd0, trailer_status, 8'h03};
                         issue_index <= issue_index + 9'd1;
                         if (final_word) begin
                             sweep_done <= ~trailer_status & ~conv_reset_seen & ~conv_down;

@@ -60,11 +60,13 @@ module staging (
 
     // The synchronized level is registered once more per user group and kept
     // apart, so that no single net spans the intake, the queues and the rings.
-    // Every copy changes in the same cycle.
-    (* keep *) reg pillar_held_intake;
-    (* keep *) reg pillar_held_queue;
-    (* keep *) reg pillar_held_ring;
+    // Every copy changes in the same cycle. Yosys merges equal flip-flops
+    // unless their process carries the keep attribute.
+    reg pillar_held_intake;
+    reg pillar_held_queue;
+    reg pillar_held_ring;
 
+    (* keep *)
     always @(posedge sys_clk) begin
         pillar_held_intake <= pillar_held;
         pillar_held_queue <= pillar_held;

@@ -340,26 +340,37 @@ module regbus #(
     // it off the address register's fan-out. The first step has four copies
     // of the low bits, one per pair of groups, which follow the address in
     // ST_CHECK and ST_DONE. Their extra count when a command ends is unused.
-    (* keep *) reg [11:0] read_columns;
-    reg  [2:0]  read_group;
-    reg         read_page;
+    // The second step has one copy of the group and page per byte. The copies
+    // sit in a kept process, because Yosys would merge them otherwise.
+    reg  [11:0] read_columns;
+    reg  [11:0] read_groups;
+    reg  [3:0]  read_pages;
+    integer copy;
+    integer byte_lane;
+
+    (* keep *)
+    always @(posedge sys_clk) begin
+        for (copy = 0; copy < 4; copy = copy + 1) begin
+            if (state == ST_CHECK)
+                read_columns[3 * copy +: 3] <= base[2:0];
+            if (state == ST_DONE)
+                read_columns[3 * copy +: 3] <= read_columns[3 * copy +: 3] + 3'd1;
+            if (state == ST_DECODE) begin
+                read_groups[3 * copy +: 3] <= address[5:3];
+                read_pages[copy] <= address[11:6] == 6'd0;
+            end
+        end
+    end
 
     // read data path, no reset
     always @(posedge sys_clk) begin
-        if (state == ST_CHECK)
-            read_columns <= {4{base[2:0]}};
-        if (state == ST_DONE)
-            for (g = 0; g < 4; g = g + 1)
-                read_columns[3 * g +: 3] <= read_columns[3 * g +: 3] + 3'd1;
-
-        if (state == ST_DECODE) begin
+        if (state == ST_DECODE)
             for (g = 0; g < 8; g = g + 1)
                 sys_read_group[g] <= sys_register[{g[2:0], read_columns[3 * (g / 2) +: 3]}];
-            read_group <= address[5:3];
-            read_page <= address[11:6] == 6'd0;
-        end
         if (state == ST_SELECT)
-            sys_read_word <= read_page ? sys_read_group[read_group] : 32'd0;
+            for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1)
+                sys_read_word[8 * byte_lane +: 8] <= read_pages[byte_lane] ?
+                    sys_read_group[read_groups[3 * byte_lane +: 3]][8 * byte_lane +: 8] : 8'd0;
     end
 
     always @(*) begin
