@@ -162,26 +162,26 @@ module packetizer (
     // An issue that follows another takes the second word, because the
     // first one's shift has not happened yet. The fields used later are
     // kept apart.
-    // The load and shift enables are copied once per quarter of the copy, in
-    // a kept process, so that no single flip-flop drives all 512 enables.
-    reg  [3:0]   header_load_quarter;
-    reg  [3:0]   header_shift_quarter;
+    // The load and shift enables are copied once per header word, in a kept
+    // process, so that no single flip-flop drives all 512 enables.
+    reg  [15:0]  header_load_word;
+    reg  [15:0]  header_shift_word;
     wire [511:0] header_shifted = {32'd0, header[511:32]};
-    integer quarter;
+    integer word;
 
     (* keep *)
     always @(posedge sys_clk)
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-            header_load_quarter[quarter] <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
-            header_shift_quarter[quarter] <= !sys_rst && (state == ST_HEADER) && issue;
+        for (word = 0; word < 16; word = word + 1) begin
+            header_load_word[word] <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
+            header_shift_word[word] <= !sys_rst && (state == ST_HEADER) && issue;
         end
 
     always @(posedge sys_clk) begin
-        for (quarter = 0; quarter < 4; quarter = quarter + 1)
-            if (header_load_quarter[quarter])
-                header[128 * quarter +: 128] <= header_word[128 * quarter +: 128];
-            else if (header_shift_quarter[quarter])
-                header[128 * quarter +: 128] <= header_shifted[128 * quarter +: 128];
+        for (word = 0; word < 16; word = word + 1)
+            if (header_load_word[word])
+                header[32 * word +: 32] <= header_word[32 * word +: 32];
+            else if (header_shift_word[word])
+                header[32 * word +: 32] <= header_shifted[32 * word +: 32];
 
         if (header_load) begin
             sweep_sequence <= header_word[31:16];

@@ -337,36 +337,49 @@ module regbus #(
     integer g;
 
     // The read mux selects with its own copies of the address bits, to keep
-    // it off the address register's fan-out. The first step has four copies
-    // of the low bits, one per pair of groups, which follow the address in
-    // ST_CHECK and ST_DONE. Their extra count when a command ends is unused.
-    // The second step has one copy of the group and page per byte. The copies
-    // sit in a kept process, because Yosys would merge them otherwise.
-    reg  [11:0] read_columns;
+    // it off the address register's fan-out. The first step has a one-hot
+    // copy of bits 2:0 per group, which follows the address in ST_CHECK and
+    // ST_DONE and drives the group's AND-OR directly. Its extra step when a
+    // command ends is unused. The second step has one copy of bits 5:3 and
+    // of the page test per byte. The copies sit in a kept process, because
+    // Yosys would merge them otherwise.
+    reg  [63:0] read_columns;
     reg  [11:0] read_groups;
     reg  [3:0]  read_pages;
+    reg  [31:0] group_pick [0:7];
     integer copy;
+    integer pick;
+    integer column;
     integer byte_lane;
 
     (* keep *)
     always @(posedge sys_clk) begin
-        for (copy = 0; copy < 4; copy = copy + 1) begin
+        for (copy = 0; copy < 8; copy = copy + 1) begin
             if (state == ST_CHECK)
-                read_columns[3 * copy +: 3] <= base[2:0];
+                read_columns[8 * copy +: 8] <= 8'd1 << base[2:0];
             if (state == ST_DONE)
-                read_columns[3 * copy +: 3] <= read_columns[3 * copy +: 3] + 3'd1;
+                read_columns[8 * copy +: 8] <= {read_columns[8 * copy +: 7], read_columns[8 * copy + 7]};
+        end
+        for (copy = 0; copy < 4; copy = copy + 1)
             if (state == ST_DECODE) begin
                 read_groups[3 * copy +: 3] <= address[5:3];
                 read_pages[copy] <= address[11:6] == 6'd0;
             end
-        end
     end
+
+    always @(*)
+        for (pick = 0; pick < 8; pick = pick + 1) begin
+            group_pick[pick] = 32'd0;
+            for (column = 0; column < 8; column = column + 1)
+                if (read_columns[8 * pick + column])
+                    group_pick[pick] = group_pick[pick] | sys_register[8 * pick + column];
+        end
 
     // read data path, no reset
     always @(posedge sys_clk) begin
         if (state == ST_DECODE)
             for (g = 0; g < 8; g = g + 1)
-                sys_read_group[g] <= sys_register[{g[2:0], read_columns[3 * (g / 2) +: 3]}];
+                sys_read_group[g] <= group_pick[g];
         if (state == ST_SELECT)
             for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1)
                 sys_read_word[8 * byte_lane +: 8] <= read_pages[byte_lane] ?
