@@ -85,8 +85,15 @@ module udp_rx_buffer (
     wire [AW:0] read_ptr;
 
     // Fill flags are registered, so they lag one write and keep one word spare.
-    wire [AW:0] used = write_ptr - read_ptr;
-    wire [AW:0] committed_used = commit - read_ptr;
+    // They use a registered copy of the read pointer, whose extra lag only
+    // frees words a cycle later, because the pointer comes from the far side
+    // of the ring.
+    reg  [AW:0] read_ptr_seen;
+    wire [AW:0] used = write_ptr - read_ptr_seen;
+    wire [AW:0] committed_used = commit - read_ptr_seen;
+
+    always @(posedge clk)
+        read_ptr_seen <= read_ptr;
     reg         full;
     reg         header_room;
 
