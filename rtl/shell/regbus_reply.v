@@ -55,7 +55,11 @@ module regbus_reply (
     reg [31:0] staged_word;
 
     wire [7:0] data_index = issue_index[7:0] - 8'd3;
-    wire       issue = issuing & ({1'b0, queue_count} + {3'd0, pending} + {3'd0, staged} <= 4'd3);
+    // Words issued and not yet popped, kept as one count so that the issue
+    // decision is a single gate.
+    reg  [2:0] in_flight;
+
+    wire       issue = issuing & ~in_flight[2];
     wire       pop = reply_valid & reply_ready;
 
     assign ram_address = data_index;
@@ -72,6 +76,7 @@ module regbus_reply (
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             queue_count <= 3'd0;
+            in_flight <= 3'd0;
             reply_len <= 11'd12;
         end else begin
             if (start) begin
@@ -130,6 +135,7 @@ module regbus_reply (
                     busy <= 1'b0;
             end
             queue_count <= queue_count + {2'd0, staged} - {2'd0, pop};
+            in_flight <= in_flight + {2'd0, issue} - {2'd0, pop};
         end
     end
 
