@@ -76,7 +76,7 @@ module packetizer (
     cdc_sync #(.WIDTH(1)) conv_reset_sync (.clk(sys_clk), .d(conv_rst), .q(conv_down));
 
     // sweep state
-    reg [511:0] header;
+    wire [511:0] header;
     reg [15:0]  sweep_sequence;
     reg [15:0]  positions;
     reg         bank;
@@ -162,27 +162,36 @@ module packetizer (
     // An issue that follows another takes the second word, because the
     // first one's shift has not happened yet. The fields used later are
     // kept apart.
-    // The load and shift enables are copied once per header word, in a kept
-    // process, so that no single flip-flop drives all 512 enables.
-    reg  [15:0]  header_load_word;
-    reg  [15:0]  header_shift_word;
+    //
+    // Each header word has its own load and shift enables, kept, so that no
+    // single flip-flop drives all 512 enables. Yosys merges equal bits of one
+    // register even in a kept process, hence a block per word.
     wire [511:0] header_shifted = {32'd0, header[511:32]};
-    integer word;
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : header_copy
+            reg        load;
+            reg        shift;
+            reg [31:0] value;
+            wire [31:0] above = header_shifted[32 * word +: 32];
 
-    (* keep *)
-    always @(posedge sys_clk)
-        for (word = 0; word < 16; word = word + 1) begin
-            header_load_word[word] <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
-            header_shift_word[word] <= !sys_rst && (state == ST_HEADER) && issue;
+            (* keep *)
+            always @(posedge sys_clk) begin
+                load <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
+                shift <= !sys_rst && (state == ST_HEADER) && issue;
+            end
+
+            always @(posedge sys_clk)
+                if (load)
+                    value <= header_word[32 * word +: 32];
+                else if (shift)
+                    value <= above;
+
+            assign header[32 * word +: 32] = value;
         end
+    endgenerate
 
     always @(posedge sys_clk) begin
-        for (word = 0; word < 16; word = word + 1)
-            if (header_load_word[word])
-                header[32 * word +: 32] <= header_word[32 * word +: 32];
-            else if (header_shift_word[word])
-                header[32 * word +: 32] <= header_shifted[32 * word +: 32];
-
         if (header_load) begin
             sweep_sequence <= header_word[31:16];
             positions <= header_word[79:64];
