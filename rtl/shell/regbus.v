@@ -126,6 +126,7 @@ module regbus #(
     localparam [3:0] ST_DECODE   = 4'd11;
     localparam [3:0] ST_SELECT   = 4'd12;
     localparam [3:0] ST_VERIFY   = 4'd13;
+    localparam [3:0] ST_QUALIFY  = 4'd14;
 
     // local reset copies
     wire command_rst;
@@ -213,6 +214,7 @@ module regbus #(
     reg  count_ok;
     reg  length_header_only;
     reg  length_write_ok;
+    reg  command_ok;
     wire command_valid =
         (is_read & count_ok & length_header_only) |
         (is_write & count_ok & length_write_ok) |
@@ -540,6 +542,12 @@ module regbus #(
                     count_ok <= (count != 16'd0) & (count <= 16'd256);
                     length_header_only <= length == 11'd8;
                     length_write_ok <= {2'b00, length} == write_length;
+                    state <= ST_QUALIFY;
+                end
+
+                // the checks are combined a cycle before they steer ST_CHECK
+                ST_QUALIFY: begin
+                    command_ok <= command_valid;
                     state <= ST_CHECK;
                 end
 
@@ -551,7 +559,7 @@ module regbus #(
                     status <= STATUS_DONE;
                     fail_index <= 8'd0;
                     words_valid <= 9'd0;
-                    if (~command_valid) begin
+                    if (~command_ok) begin
                         status <= STATUS_COMMAND;
                         state <= packet_done ? ST_REPLY : ST_DRAIN;
                     end else if (is_read) begin
