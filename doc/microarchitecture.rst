@@ -505,6 +505,102 @@ drives port 3's write data, which is not timed out of context.
 The full chip has not been placed and routed with this rework, so its effect
 on the multiplier row's routing congestion is not measured yet.
 
+Sys domain timing
+-----------------
+
+In the release's full-chip runs the sys clock missed 125 MHz, and nearly
+every failing sys endpoint was the enable of a wide register whose logic ran
+through a reset or a handshake. The staging header fields waited on the sys
+reset, the SDRAM port's write-data ready and the head valid. The register
+bus's command fields waited on port 2's receive valid, which carries that
+buffer's reset. The packetizer's counters waited on its issue decision. We
+brought each of these enables down to a state decode or a flip-flop. The
+cycle behaviour at the unit ports stays the same except where a cycle is
+added below.
+
+A header or command word is now loaded in every cycle that its state waits
+for it, not only on the beat. The state moves on with the beat, so the last
+load is the beat's word. This applies to the staging header, the register
+bus's command header, write data and reply address, the bridges' request
+word and the receive buffer's frame header. The staging verdict, the port 0
+request address and the packetizer's issued word are computed without an
+enable too, because they only count in the cycle that uses them.
+
+Staging takes each head stream through a two-word skid register. The ready
+to the receive buffer is a flip-flop, gated only by the sys reset, and the
+intake works on registered words, with the length carried in every word.
+Before this, the SDRAM port's write-data ready reached the read pointers of
+ports 0 and 1 in one combinational path, and their valid and reset reached
+the SDRAM write path the same way. A word now reaches the intake a cycle
+later, at the same rate. The pillar reset level is registered once more for
+each of the intake, the descriptor queues and the rings, and the stale bits
+are cleared from a registered one-hot mask.
+
+Copies of a register only help if synthesis keeps them apart. Yosys merges
+flip-flops with equal inputs even when the register carries the keep
+attribute, and it still merges equal bits of one register inside a process
+marked keep. Every set of copies here is therefore a separate register in a
+kept process: the pillar reset copies in staging, the read address copies in
+the register bus and the header enables in the packetizer (one generate
+block per header word).
+
+The register bus reads its sys registers in two registered steps. The first
+step has a one-hot copy of address bits 2:0 per group of eight registers,
+which follows the address and drives that group's AND-OR directly. The
+second step has, per byte, its own copy of bits 5:3 and of the page test.
+The opcode and length checks are combined into one flag in ``ST_QUALIFY``,
+which adds a cycle to every command. The settle and MDIO waits use the
+registered write selects, and the pillar and conv down levels are
+registered, so they follow a SOFT_RESET write a cycle later. The reply RAM
+is ``regbus_ram``, two DP16KD cells with the output register on, because the
+inferred cell leaves 5.05 ns of clock-to-out on the reply path. Its read
+takes two cycles, and the reply builder takes the data in step with its
+staged word. The reply builder and the packetizer both issue from one count
+of the words between issue and pop, in place of a sum of the queue count and
+two pipeline flags.
+
+The bridges reach their request crossing's source reset through the
+withdraw flip-flop, a cycle after the sys reset, so the reset no longer
+feeds the crossing's 50-bit word enable. A request taken in that cycle is
+withdrawn, as one taken just before the reset would be.
+
+The end of a data packet moves the packetizer's send buffer, packet count
+and position in a state of its own (``ST_ADVANCE``), one cycle per
+1,032-byte packet. The header copy shifts down one word a cycle after each
+header issue, in place of a 16-way mux. The receive buffer computes its
+fill flags from a registered copy of the ring's read pointer, which only
+frees a word a cycle later.
+
+The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
+pillar at 93 MHz and conv at 120 MHz where the unit has them, and
+``clk=166`` for the receive buffer) gave the routed sys figures below. The
+release RTL is commit e624282, and the later figures come from the commit
+named in each row.
+
+============== ==== ======= ================ ========== ===========================================
+Unit           Seed Release After (MHz)      Commit     Worst sys path after
+                    (MHz)
+============== ==== ======= ================ ========== ===========================================
+staging        1    158.9   171.9            f8fcf7f    met
+staging        2    165.2   172.9            f8fcf7f    met
+regbus         1    128.6   154.3            2e75e58    command reset through the bank lock into the status
+regbus         2    133.7   166.3            2e75e58    met
+packetizer     1    134.2   147.2            d561016    packet buffer RAM clock-to-out (4.85 ns)
+packetizer     2    150.1   143.1            d561016    state into the issued word's mux
+udp_rx_buffer  1    148.0   158.3            a331ea2    ring RAM clock-to-out (5.05 ns)
+udp_rx_buffer  2    161.0   151.2            a331ea2    commit pointer into the header room flag
+============== ==== ======= ================ ========== ===========================================
+
+Staging meets 166 MHz on both seeds and the register bus on seed 2. The
+register bus's seed 1 is limited by its local command reset, through the
+bank lock select, into the status register. The packetizer and the receive
+buffer are left with block RAM reads that feed a flip-flop straight from the
+cell without its output register, the packetizer's issued-word mux and the
+receive buffer's subtract-and-compare fill flags. These paths take at most
+7.0 ns out of context, under the 8 ns period of 125 MHz, and none of them was
+among the failing endpoints of the release's full-chip runs.
+The full chip has not been placed and routed with these changes.
+
 Clock targets
 -------------
 
