@@ -36,6 +36,7 @@ module packetizer (
     localparam [2:0] ST_DATA    = 3'd3;
     localparam [2:0] ST_TRAILER = 3'd4;
     localparam [2:0] ST_START   = 3'd5;
+    localparam [2:0] ST_ADVANCE = 3'd6;
 
     // crossings
     wire         header_valid;
@@ -75,7 +76,9 @@ module packetizer (
     cdc_sync #(.WIDTH(1)) conv_reset_sync (.clk(sys_clk), .d(conv_rst), .q(conv_down));
 
     // sweep state
-    reg [511:0] header;
+    wire [511:0] header;
+    reg [15:0]  sweep_sequence;
+    reg [15:0]  positions;
     reg         bank;
     reg         header_load;
     reg         end_seen;
@@ -85,9 +88,6 @@ module packetizer (
     reg [15:0]  row;
     reg [15:0]  position;
     reg         row_end;
-
-    wire [15:0] sweep_sequence = header[31:16];
-    wire [15:0] positions = header[79:64];
 
     // packet buffers
     // The filler and the sender never work on the same half, so the RAM
@@ -105,7 +105,7 @@ module packetizer (
     // reset, which costs at most one word that is dropped anyway. The end
     // mark and a full buffer stop the fill at once.
     reg  fill_enable;
-    wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA);
+    wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
     assign pixel_take = fill_enable & ~end_seen & ~full[fill_buffer];
 
     always @(posedge sys_clk)
@@ -129,7 +129,6 @@ module packetizer (
     reg        pending;
     reg        pending_from_ram;
     reg        pending_from_header;
-    reg [3:0]  pending_header_index;
     reg [31:0] pending_word;
     reg        pending_last;
     reg [10:0] pending_len;
@@ -143,8 +142,11 @@ module packetizer (
     reg [31:0] staged_ram;
     reg        trailer_status;
 
-    wire issue = ((state == ST_HEADER) | (state == ST_DATA) | (state == ST_TRAILER)) &
-                 ({1'b0, queue_count} + {3'd0, pending} + {3'd0, staged} <= 4'd3);
+    // Words issued and not yet popped, kept as one count so that the issue
+    // decision is a single gate on the state and its top bit.
+    reg  [2:0] in_flight;
+
+    wire issue = ((state == ST_HEADER) | (state == ST_DATA) | (state == ST_TRAILER)) & ~in_flight[2];
     wire pop = out_valid & out_ready;
 
     assign buffer_read_address = {send_buffer, issue_index[7:0] - 8'd2};
@@ -155,11 +157,72 @@ module packetizer (
 
     // The header is copied a cycle after it is taken, so the copy enable
     // comes straight from a flop. The handshake holds its word that long.
+    // The copy then shifts down a word a cycle after each header issue,
+    // which saves a 16-way mux and keeps the shift enable on flip-flops.
+    // An issue that follows another takes the second word, because the
+    // first one's shift has not happened yet. The fields used later are
+    // kept apart.
+    //
+    // Each header word has its own load and shift enables, kept, so that no
+    // single flip-flop drives all 512 enables. Yosys merges equal bits of one
+    // register even in a kept process, hence a block per word.
+    wire [511:0] header_shifted = {32'd0, header[511:32]};
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : header_copy
+            reg        load;
+            reg        shift;
+            reg [31:0] value;
+            wire [31:0] above = header_shifted[32 * word +: 32];
+
+            (* keep *)
+            always @(posedge sys_clk) begin
+                load <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
+                shift <= !sys_rst && (state == ST_HEADER) && issue;
+            end
+
+            always @(posedge sys_clk)
+                if (load)
+                    value <= header_word[32 * word +: 32];
+                else if (shift)
+                    value <= above;
+
+            assign header[32 * word +: 32] = value;
+        end
+    endgenerate
+
     always @(posedge sys_clk) begin
         if (header_load) begin
-            header <= header_word[511:0];
+            sweep_sequence <= header_word[31:16];
+            positions <= header_word[79:64];
             bank <= header_word[512];
         end
+    end
+
+    // The issued word's fields are worked out in every cycle and only count
+    // in a cycle that issues, so they need no enable.
+    always @(posedge sys_clk) begin
+        pending_last <= final_word;
+        pending_from_ram <= (state == ST_DATA) && (issue_index >= 9'd2);
+        case (state)
+            ST_HEADER: begin
+                pending_len <= 11'd64;
+                pending_word <= pending_from_header ? header[63:32] : header[31:0];
+            end
+            ST_DATA: begin
+                pending_len <= 11'd1032;
+                case (issue_index)
+                    9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
+                    9'd1: pending_word <= {position, row};
+                    default: pending_word <= 32'd0;
+                endcase
+            end
+            default: begin
+                pending_len <= 11'd8;
+                pending_word <= final_word ? packets_sent :
+                                {sweep_sequence, 7'd0, trailer_status, 8'h03};
+            end
+        endcase
     end
 
     // position moves once a packet, so the row end is settled long before use
@@ -172,7 +235,9 @@ module packetizer (
         if (sys_rst) begin
             state <= ST_IDLE;
             pending <= 1'b0;
+            pending_from_header <= 1'b0;
             staged <= 1'b0;
+            in_flight <= 3'd0;
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             queue_count <= 3'd0;
@@ -208,6 +273,7 @@ module packetizer (
             end
 
             pending <= issue;
+            in_flight <= in_flight + {2'd0, issue} - {2'd0, pop};
             pending_from_header <= 1'b0;
             header_load <= 1'b0;
 
@@ -237,11 +303,7 @@ module packetizer (
 
                 ST_HEADER: begin
                     if (issue) begin
-                        pending_from_ram <= 1'b0;
                         pending_from_header <= 1'b1;
-                        pending_header_index <= issue_index[3:0];
-                        pending_last <= final_word;
-                        pending_len <= 11'd64;
                         issue_index <= issue_index + 9'd1;
                         final_word <= issue_index[3:0] == 4'd14;
                         if (final_word)
@@ -268,41 +330,33 @@ module packetizer (
 
                 ST_DATA: begin
                     if (issue) begin
-                        pending_from_ram <= issue_index >= 9'd2;
-                        pending_last <= final_word;
                         final_word <= issue_index == 9'd256;
-                        pending_len <= 11'd1032;
-                        case (issue_index)
-                            9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
-                            9'd1: pending_word <= {position, row};
-                            default: pending_word <= 32'd0;
-                        endcase
                         issue_index <= issue_index + 9'd1;
-                        if (final_word) begin
-                            full[send_buffer] <= 1'b0;
-                            send_buffer <= ~send_buffer;
-                            packets_sent <= packets_sent + 32'd1;
-                            if (row_end) begin
-                                position <= 16'd0;
-                                row <= row + 16'd1;
-                            end else begin
-                                position <= position + 16'd32;
-                            end
-                            state <= ST_WAIT;
-                        end
+                        if (final_word)
+                            state <= ST_ADVANCE;
                     end
+                end
+
+                // The packet's counters move in a state of their own, so
+                // their enables come from the state alone.
+                ST_ADVANCE: begin
+                    full[send_buffer] <= 1'b0;
+                    send_buffer <= ~send_buffer;
+                    packets_sent <= packets_sent + 32'd1;
+                    if (row_end) begin
+                        position <= 16'd0;
+                        row <= row + 16'd1;
+                    end else begin
+                        position <= position + 16'd32;
+                    end
+                    state <= ST_WAIT;
                 end
 
                 // A sweep that conv lost is no longer counted in sys, so it
                 // raises no sweep_done.
                 ST_TRAILER: begin
                     if (issue) begin
-                        pending_from_ram <= 1'b0;
-                        pending_last <= final_word;
                         final_word <= 1'b1;
-                        pending_len <= 11'd8;
-                        pending_word <= final_word ? packets_sent :
-                                        {sweep_sequence, 7'd0, trailer_status, 8'h03};
                         issue_index <= issue_index + 9'd1;
                         if (final_word) begin
                             sweep_done <= ~trailer_status & ~conv_reset_seen & ~conv_down;
@@ -317,7 +371,7 @@ module packetizer (
 
             staged <= pending;
             staged_from_ram <= pending_from_ram;
-            staged_word <= pending_from_header ? header[{pending_header_index, 5'd0} +: 32] : pending_word;
+            staged_word <= pending_word;
             staged_last <= pending_last;
             staged_len <= pending_len;
             staged_ram <= buffer_read_data;

@@ -58,6 +58,21 @@ module staging (
 
     cdc_sync #(.WIDTH(1)) pillar_reset_sync (.clk(sys_clk), .d(pillar_rst), .q(pillar_held));
 
+    // The synchronized level is registered once more per user group and kept
+    // apart, so that no single net spans the intake, the queues and the rings.
+    // Every copy changes in the same cycle. Yosys merges equal flip-flops
+    // unless their process carries the keep attribute.
+    reg pillar_held_intake;
+    reg pillar_held_queue;
+    reg pillar_held_ring;
+
+    (* keep *)
+    always @(posedge sys_clk) begin
+        pillar_held_intake <= pillar_held;
+        pillar_held_queue <= pillar_held;
+        pillar_held_ring <= pillar_held;
+    end
+
     // selected head stream
     reg  [2:0]  state;
     reg         head;
@@ -65,22 +80,62 @@ module staging (
     reg  [1:0]  header_word;
     reg         saw_last;
 
-    wire        in_valid = head ? head1_valid : head0_valid;
-    wire [31:0] in_data = head ? head1_data : head0_data;
-    wire        in_last = head ? head1_last : head0_last;
-    wire [10:0] in_len = head ? head1_len : head0_len;
+    // Each head stream enters through a two-word skid register, so the
+    // ready to the receive buffer comes from a flip-flop and the intake sees
+    // registered words. This keeps the SDRAM port's ready and the receive
+    // buffer's valid and reset from meeting in one combinational path.
+    // The length travels with every word.
+    wire [43:0] head_word [0:1];
+    reg  [43:0] held_word [0:1];
+    reg  [43:0] spare_word [0:1];
+    reg  [1:0]  held_valid;
+    reg  [1:0]  spare_valid;
+    wire [1:0]  head_valid = {head1_valid, head0_valid};
+    wire [1:0]  head_accept = head_valid & ~spare_valid & {2{!sys_rst}};
+    wire [1:0]  head_take;
+
+    assign head_word[0] = {head0_len, head0_last, head0_data};
+    assign head_word[1] = {head1_len, head1_last, head1_data};
+    assign head0_ready = !spare_valid[0] && !sys_rst;
+    assign head1_ready = !spare_valid[1] && !sys_rst;
+
+    integer h;
+    always @(posedge sys_clk) begin
+        for (h = 0; h < 2; h = h + 1) begin
+            if (!spare_valid[h])
+                spare_word[h] <= head_word[h];
+            if (head_take[h] || !held_valid[h])
+                held_word[h] <= spare_valid[h] ? spare_word[h] : head_word[h];
+
+            if (sys_rst) begin
+                held_valid[h] <= 1'b0;
+                spare_valid[h] <= 1'b0;
+            end else begin
+                if (head_take[h] || !held_valid[h])
+                    held_valid[h] <= spare_valid[h] | head_accept[h];
+                if (head_take[h])
+                    spare_valid[h] <= 1'b0;
+                else if (held_valid[h] && head_accept[h])
+                    spare_valid[h] <= 1'b1;
+            end
+        end
+    end
+
+    wire        in_valid = held_valid[head];
+    wire [43:0] in_word = held_word[head];
+    wire [31:0] in_data = in_word[31:0];
+    wire        in_last = in_word[32];
+    wire [10:0] in_len = in_word[43:33];
 
     reg  [8:0]  words_left;
     reg         words_more;
     reg         zero_fill;
 
-    wire in_ready = !sys_rst && (
-        (state == STATE_HEADER) || (state == STATE_SKIP) ||
-        (state == STATE_DATA && words_more && !zero_fill && p0_wdata_ready));
+    wire in_ready = (state == STATE_HEADER) || (state == STATE_SKIP) ||
+                    (state == STATE_DATA && words_more && !zero_fill && p0_wdata_ready);
     wire beat = in_valid & in_ready;
 
-    assign head0_ready = in_ready & !head;
-    assign head1_ready = in_ready & head;
+    assign head_take = {beat & head, beat & !head};
 
     // SDRAM port 0
     reg request_valid;
@@ -166,11 +221,11 @@ module staging (
                     header_word <= 2'd0;
                     saw_last <= 1'b0;
                     zero_fill <= 1'b0;
-                    if (head0_valid && (!head1_valid || !prefer)) begin
+                    if (held_valid[0] && (!held_valid[1] || !prefer)) begin
                         head <= 1'b0;
                         prefer <= 1'b1;
                         state <= STATE_HEADER;
-                    end else if (head1_valid) begin
+                    end else if (held_valid[1]) begin
                         head <= 1'b1;
                         prefer <= 1'b0;
                         state <= STATE_HEADER;
@@ -179,12 +234,6 @@ module staging (
 
                 STATE_HEADER: begin
                     if (beat) begin
-                        case (header_word)
-                            2'd0: {last_flag, magic_version} <= {in_data[24], in_data[15:0]};
-                            2'd1: {index, sweep} <= in_data;
-                            2'd2: {length, count} <= {in_len, in_data[15:0]};
-                            default: timestamp <= in_data;
-                        endcase
                         header_word <= header_word + 2'd1;
                         saw_last <= in_last;
                         if (in_last && header_word != 2'd3) begin
@@ -198,17 +247,12 @@ module staging (
 
                 // The verdict is registered and acted on in the next cycle. A full
                 // descriptor queue holds the packet back rather than dropping it.
-                STATE_CHECK: begin
-                    refuse <= !well_formed || ring_full[head] || pillar_held;
-                    accept <= well_formed && !ring_full[head] && !pillar_held && !queue_full[head];
+                STATE_CHECK:
                     state <= STATE_DECIDE;
-                end
 
                 STATE_DECIDE: begin
                     if (accept) begin
                         request_valid <= 1'b1;
-                        p0_req_addr <= {5'd0, head, slot, 8'd0};
-                        p0_req_len <= {count[7:0], 1'b0};
                         words_left <= {count[7:0], 1'b0};
                         words_more <= 1'b1;
                         state <= STATE_DATA;
@@ -243,12 +287,36 @@ module staging (
         end
     end
 
+    // Header fields, the verdict and the request are datapath and stay out of
+    // the reset. A header word is loaded in every cycle that its state is
+    // waiting, not only on the beat, because the last load before the state
+    // moves on is the beat itself. This keeps the reset and the handshake off
+    // the enables of these registers.
+    always @(posedge sys_clk) begin
+        if (state == STATE_HEADER)
+            case (header_word)
+                2'd0: {last_flag, magic_version} <= {in_data[24], in_data[15:0]};
+                2'd1: {index, sweep} <= in_data;
+                2'd2: {length, count} <= {in_len, in_data[15:0]};
+                default: timestamp <= in_data;
+            endcase
+
+        if (state == STATE_CHECK) begin
+            refuse <= !well_formed || ring_full[head] || pillar_held_intake;
+            accept <= well_formed && !ring_full[head] && !pillar_held_intake && !queue_full[head];
+        end
+
+        // no request is outstanding while the intake decides
+        if (state == STATE_DECIDE) begin
+            p0_req_addr <= {5'd0, head, slot, 8'd0};
+            p0_req_len <= {count[7:0], 1'b0};
+        end
+    end
+
     // descriptor queues and acknowledgements
     wire        push_entry = (state == STATE_DECIDE) && accept;
     wire [66:0] new_entry = {timestamp, last_flag, count[7:0], index[9:0], sweep};
-    reg         pushed;
-    reg         pushed_head;
-    reg  [2:0]  pushed_index;
+    reg  [7:0]  pushed [0:1];
 
     // Acknowledgements are matched to their head one cycle after they arrive.
     reg         acked;
@@ -299,7 +367,7 @@ module staging (
         end else begin
             look[0] <= !look[0] && !out_valid[0];
             look[1] <= !look[1] && !out_valid[1];
-            if (pillar_held)
+            if (pillar_held_queue)
                 out_valid <= 2'b00;
             else begin
                 if (load0)
@@ -337,15 +405,16 @@ module staging (
             order_read <= 5'd0;
             acked <= 1'b0;
             head_drop <= 2'b00;
-            pushed <= 1'b0;
+            pushed[0] <= 8'd0;
+            pushed[1] <= 8'd0;
         end else begin
-            // The stale bit of a new entry is cleared a cycle late, which is
-            // harmless because its acknowledgement cannot come that soon.
-            pushed <= push_entry;
-            pushed_head <= head;
-            pushed_index <= queue_write[head][2:0];
-            if (pushed)
-                stale[pushed_head][pushed_index] <= 1'b0;
+            // The stale bit of a new entry is cleared a cycle late, from a
+            // registered one-hot mask, which is harmless because its
+            // acknowledgement cannot come that soon.
+            pushed[0] <= (push_entry && !head) ? 8'd1 << queue_write[0][2:0] : 8'd0;
+            pushed[1] <= (push_entry && head) ? 8'd1 << queue_write[1][2:0] : 8'd0;
+            stale[0] <= stale[0] & ~pushed[0];
+            stale[1] <= stale[1] & ~pushed[1];
 
             if (push_entry) begin
                 queue_write[head] <= queue_write[head] + 4'd1;
@@ -366,7 +435,7 @@ module staging (
                 queue_read[1] <= queue_read[1] + 4'd1;
 
             // everything queued before a pillar reset is discarded
-            if (pillar_held) begin
+            if (pillar_held_queue) begin
                 stale[0] <= 8'hFF;
                 stale[1] <= 8'hFF;
             end
@@ -378,7 +447,7 @@ module staging (
     wire [1:0] free_bits;
 
     always @(posedge sys_clk) begin
-        if (sys_rst || pillar_held) begin
+        if (sys_rst || pillar_held_ring) begin
             ring_head[0] <= 11'd0;
             ring_head[1] <= 11'd0;
             ring_tail[0] <= 11'd0;
