@@ -680,16 +680,31 @@ module sdram_ctrl #(
         nxt_killed <= do_pick ? |(choice_onehot & port_kill) : |(nxt_onehot & port_kill);
     end
 
-    // Head row status. The row compare is registered first, so a bank
-    // touched or a head changed in the cycle before also counts as unknown.
-    // It is registered as seven two-bit compares per bank, one LUT each,
-    // and combined after the register, because every bank row bit reaches
-    // all six ports and leaves little time for logic.
+    // Head row status, one cycle old. The row compare is registered first as
+    // seven two-bit compares per bank, one LUT each, because every bank row
+    // bit reaches all six ports. The head's bank is folded into the top pair
+    // before the register, which keeps the widely loaded head_bank nets off
+    // the logic after it. A head changed, or a bank touched, in this cycle
+    // or the one before leaves the status unknown.
+    //
+    // The bank side is registered a cycle early from the same rule: a bank
+    // left alone in the cycle before still has the open flag it had then,
+    // and its column timer has counted down by one.
+    reg        touch_all;
     wire [3:0] bank_touched;
-    reg  [3:0] bank_touched_before;
+    reg  [3:0] open_steady;
+    reg  [3:0] open_col_steady;
+    reg  [3:0] closed_steady;
+    wire [3:0] bank_col_ok;
+    wire [3:0] bank_open_ok;
+    wire [3:0] bank_closed_ok;
 
-    always @(posedge sys_clk)
-        bank_touched_before <= bank_touched;
+    always @(posedge sys_clk) begin
+        if (scheduler_rst)
+            touch_all <= 1'b0;
+        else
+            touch_all <= pre_all_next | ref_next;
+    end
 
     function [6:0] pairs_equal(input [13:0] left, input [13:0] right);
         integer k;
@@ -699,29 +714,66 @@ module sdram_ctrl #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : touch_flags
-            assign bank_touched[b] = do_pre_all | do_ref | (do_prep & prep_bank_onehot[b]);
-        end
-        for (n = 0; n < 6; n = n + 1) begin : status
-            wire [1:0]  bank = head_bank[2*n +: 2];
-            wire [13:0] row = {1'b0, head_row[13*n +: 13]};
-            wire        head_changing = ~head_valid[n] | (go & cur_onehot[n] & cur_last);
-            reg  [27:0] pair_equal;
-            reg         head_changed;
-            wire        fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];
-            wire        row_match = &pair_equal[7*bank +: 7];
+            assign bank_touched[b] = touch_all | (do_prep & prep_bank_onehot[b]);
+            assign bank_col_ok[b] = open_col_steady[b] & ~bank_touched[b];
+            assign bank_open_ok[b] = open_steady[b] & ~bank_touched[b];
+            assign bank_closed_ok[b] = closed_steady[b] & ~bank_touched[b];
 
             always @(posedge sys_clk) begin
-                pair_equal[6:0] <= pairs_equal({1'b0, bank_row[0]}, row);
-                pair_equal[13:7] <= pairs_equal({1'b0, bank_row[1]}, row);
-                pair_equal[20:14] <= pairs_equal({1'b0, bank_row[2]}, row);
-                pair_equal[27:21] <= pairs_equal({1'b0, bank_row[3]}, row);
+                open_col_steady[b] <= bank_open[b] & (wait_col[b] <= 2'd2) & ~bank_touched[b];
+                open_steady[b] <= bank_open[b] & ~bank_touched[b];
+                closed_steady[b] <= ~bank_open[b] & ~bank_touched[b];
+            end
+        end
+        for (n = 0; n < 6; n = n + 1) begin : status
+            wire [13:0] row = {1'b0, head_row[13*n +: 13]};
+            wire [3:0]  bank_onehot = head_bank_onehot[4*n +: 4];
+            wire        head_changing = ~head_valid[n] | (issue_vector[n] & cur_last);
+            reg  [27:0] pair_equal;
+            reg  [3:0]  bank_seen;
+            reg         head_changed;
+            wire        steady = ~head_changing & ~head_changed;
+            wire [3:0]  row_match;
+
+            for (b = 0; b < 4; b = b + 1) begin : match
+                assign row_match[b] = &pair_equal[7*b +: 7];
+
+                always @(posedge sys_clk)
+                    pair_equal[7*b +: 7] <= pairs_equal({1'b0, bank_row[b]}, row) & {bank_onehot[b], 6'h3f};
+            end
+
+            always @(posedge sys_clk) begin
+                bank_seen <= bank_onehot;
                 head_changed <= head_changing;
-                col_ready[n] <= fresh & bank_open[bank] & row_match & (wait_col[bank] <= 2'd1);
-                head_other[n] <= fresh & bank_open[bank] & ~row_match;
-                head_closed[n] <= fresh & ~bank_open[bank];
+                col_ready[n] <= steady & |(row_match & bank_col_ok);
+                head_other[n] <= steady & |(bank_seen & ~row_match & bank_open_ok);
+                head_closed[n] <= steady & |(bank_seen & bank_closed_ok);
             end
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    reg [3:0] bank_touched_before;
+
+    always @(posedge sys_clk)
+        bank_touched_before <= bank_touched;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : status_check
+            wire quiet = ~bank_touched[b] & ~bank_touched_before[b];
+
+            always @(posedge sys_clk) begin
+                if (checking & (bank_touched[b] != (do_pre_all | do_ref | (do_prep & prep_bank_onehot[b])) ||
+                                bank_col_ok[b] != (quiet & bank_open[b] & (wait_col[b] <= 2'd1)) ||
+                                bank_open_ok[b] != (quiet & bank_open[b]) ||
+                                bank_closed_ok[b] != (quiet & ~bank_open[b]))) begin
+                    flag_errors <= flag_errors + 1;
+                    $display("%t sdram_ctrl: bank %0d status flags out of step", $time, b);
+                end
+            end
+        end
+    endgenerate
+`endif
 
     // bank timers
     function [3:0] at_least(input [3:0] count, input [3:0] floor);
