@@ -315,6 +315,8 @@ module sdram_ctrl #(
     reg  [3:0]  wait_pre [0:3];
     reg  [1:0]  wait_col [0:3];
     reg  [2:0]  wait_write;
+    reg         write_wait_over;
+    reg  [3:0]  write_bank;
 
     reg  [3:0] act_free;
     reg  [3:0] pre_free;
@@ -352,6 +354,7 @@ module sdram_ctrl #(
     reg  [12:0] prep_row;
     reg  [3:0]  cur_bank_onehot;
     reg  [3:0]  nxt_bank_onehot;
+    reg         slots_share_bank;
 
     reg         nxt_valid;
     reg  [5:0]  nxt_onehot;
@@ -447,10 +450,9 @@ module sdram_ctrl #(
     // A precharge or activate is never chosen in the cycle after another,
     // so the bank that the command now leaving touches needs no check here.
     // That also covers tRRD.
-    wire [3:0] cur_bank_write = {4{go & cur_write}} & cur_bank_onehot;
     wire [3:0] act_free_next = act_soon;
-    wire [3:0] pre_free_next = pre_soon & ~cur_bank_write;
-    wire write_ok = ~(go & ~cur_write) & (wait_write <= 3'd1);
+    wire [3:0] pre_free_next = pre_soon & ~write_bank;
+    wire write_ok = ~(go & ~cur_write) & write_wait_over;
     wire normal_next = normal;
 
     wire cur_stays = cur_live & ~cur_free;
@@ -458,7 +460,7 @@ module sdram_ctrl #(
     wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next);
     wire go_cur = cur_stays & cur_row_ready & cur_word_ready & (~cur_write | write_ok);
 
-    wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | (nxt_bank_onehot != cur_bank_onehot));
+    wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | ~slots_share_bank);
     wire nxt_pre_next = nxt_ok & |(nxt_onehot & head_other) & |(nxt_bank_onehot & pre_free_next);
     wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next);
     wire go_nxt = ~nxt_dead & |(nxt_onehot & col_ready) & |(nxt_onehot & port_word_ok) &
@@ -614,51 +616,77 @@ module sdram_ctrl #(
             nxt_valid <= 1'b0;
             cur_stall <= 2'd0;
         end else begin
-            if (promote) begin
+            if (promote)
                 cur_valid <= 1'b1;
-                cur_onehot <= nxt_onehot;
-                cur_port <= nxt_port;
-                cur_write <= nxt_write;
-                cur_bank <= nxt_bank;
-                cur_bank_onehot <= nxt_bank_onehot;
-                cur_row <= nxt_row;
-                cur_col <= nxt_col;
-                cur_len <= nxt_len;
-                cur_last <= nxt_len == 9'd1;
-            end else if (cur_free) begin
+            else if (cur_free)
                 cur_valid <= 1'b0;
-            end else if (do_column) begin
-                cur_col <= cur_col + 9'd1;
-                cur_len <= cur_len - 9'd1;
-                cur_last <= cur_len == 9'd2;
-            end
 
             if (promote | ~cur_blocked)
                 cur_stall <= 2'd0;
             else
                 cur_stall <= cur_stall + 2'd1;
 
-            if (do_pick) begin
+            if (do_pick)
                 nxt_valid <= 1'b1;
-                nxt_onehot <= choice_onehot;
-                nxt_port <= choice;
-                nxt_write <= head_write[choice];
-                nxt_bank <= head_bank[2*choice +: 2];
-                nxt_bank_onehot <= chosen_bank_onehot;
-                nxt_row <= head_row[13*choice_for_row +: 13];
-                nxt_col <= head_col[9*choice_for_column +: 9];
-                nxt_len <= head_len[9*choice_for_length +: 9];
-            end else if (promote | nxt_dead) begin
+            else if (promote | nxt_dead)
                 nxt_valid <= 1'b0;
-            end
         end
     end
 
+    // The slot fields stay out of reset, so that the reset does not join
+    // promote and do_pick in the enables of some ninety flip-flops. A field
+    // is read only while its slot is valid.
     always @(posedge sys_clk) begin
-        if (scheduler_rst)
+        if (promote) begin
+            cur_onehot <= nxt_onehot;
+            cur_port <= nxt_port;
+            cur_write <= nxt_write;
+            cur_bank <= nxt_bank;
+            cur_bank_onehot <= nxt_bank_onehot;
+            cur_row <= nxt_row;
+        end
+
+        if (promote | do_column) begin
+            if (promote) begin
+                cur_col <= nxt_col;
+                cur_len <= nxt_len;
+                cur_last <= nxt_len == 9'd1;
+            end else begin
+                cur_col <= cur_col + 9'd1;
+                cur_len <= cur_len - 9'd1;
+                cur_last <= cur_len == 9'd2;
+            end
+        end
+
+        if (do_pick) begin
+            nxt_onehot <= choice_onehot;
+            nxt_port <= choice;
+            nxt_write <= head_write[choice];
+            nxt_bank <= head_bank[2*choice +: 2];
+            nxt_bank_onehot <= chosen_bank_onehot;
+            nxt_row <= head_row[13*choice_for_row +: 13];
+            nxt_col <= head_col[9*choice_for_column +: 9];
+            nxt_len <= head_len[9*choice_for_length +: 9];
+        end
+    end
+
+    // Column issue per port and the bank of a write, registered like go
+    always @(posedge sys_clk) begin
+        if (scheduler_rst) begin
             issue_vector <= 6'd0;
-        else
+            write_bank <= 4'd0;
+        end else begin
             issue_vector <= {6{go_next}} & (promote ? nxt_onehot : cur_onehot);
+            write_bank <= {4{go_next}} & (promote ? {4{nxt_write}} & nxt_bank_onehot : {4{cur_write}} & cur_bank_onehot);
+        end
+    end
+
+    // Whether the two slots are on one bank, kept up to date as they load
+    always @(posedge sys_clk) begin
+        if (promote)
+            slots_share_bank <= 1'b1;
+        else if (do_pick)
+            slots_share_bank <= |(chosen_bank_onehot & cur_bank_onehot);
     end
 
 `ifndef SYNTHESIS
@@ -666,6 +694,15 @@ module sdram_ctrl #(
         if (checking & (issue_vector != ({6{go}} & cur_onehot))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: issue vector out of step", $time);
+        end
+        if (checking & (write_bank != ({4{go & cur_write}} & cur_bank_onehot) ||
+                        write_wait_over != (wait_write <= 3'd1))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: write flags out of step", $time);
+        end
+        if (checking & nxt_valid & cur_valid & (slots_share_bank != (nxt_bank_onehot == cur_bank_onehot))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: shared bank flag out of step", $time);
         end
         if (checking & nxt_valid & (nxt_bank_onehot != (4'd1 << nxt_bank))) begin
             flag_errors <= flag_errors + 1;
@@ -782,10 +819,14 @@ module sdram_ctrl #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : timers
+            // commands on this bank, from one-hot registers
+            wire close = do_pre_all | (do_prep & ~prep_act & prep_bank_onehot[b]);
+            wire open = do_prep & prep_act & prep_bank_onehot[b];
+            wire written = write_bank[b];
+
             // free flags speak for the next cycle
             assign act_free_d[b] = (wait_act[b] <= 4'd1) & ~bank_touched[b] & ~do_mode;
-            assign pre_free_d[b] = (wait_pre[b] <= 4'd1) & ~(do_prep & prep_act & (prep_bank == b)) &
-                                   ~(do_column & cur_write & (cur_bank == b));
+            assign pre_free_d[b] = (wait_pre[b] <= 4'd1) & ~open & ~written;
 
             always @(posedge sys_clk) begin
                 if (scheduler_rst) begin
@@ -815,12 +856,12 @@ module sdram_ctrl #(
                     wait_act[b] <= T_MRD - 4'd1;
                     act_soon[b] <= T_MRD <= 4'd2;
                     pre_soon[b] <= wait_pre[b] <= 4'd1;
-                end else if (do_pre_all | (do_prep & ~prep_act & (prep_bank == b))) begin
+                end else if (close) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= at_least(wait_act[b] - {3'd0, wait_act[b] != 4'd0}, T_RP - 4'd1);
                     act_soon[b] <= T_RP <= 4'd2 && wait_act[b] <= 4'd2;
                     pre_soon[b] <= wait_pre[b] <= 4'd1;
-                end else if (do_prep & prep_act & (prep_bank == b)) begin
+                end else if (open) begin
                     bank_open[b] <= 1'b1;
                     bank_row[b] <= prep_row;
                     wait_act[b] <= T_RC - 4'd1;
@@ -831,14 +872,14 @@ module sdram_ctrl #(
                 end else begin
                     if (wait_act[b] != 4'd0)
                         wait_act[b] <= wait_act[b] - 4'd1;
-                    if (do_column & cur_write & (cur_bank == b))
+                    if (written)
                         wait_pre[b] <= at_least(wait_pre[b] - {3'd0, wait_pre[b] != 4'd0}, T_WR - 4'd1);
                     else if (wait_pre[b] != 4'd0)
                         wait_pre[b] <= wait_pre[b] - 4'd1;
                     if (wait_col[b] != 2'd0)
                         wait_col[b] <= wait_col[b] - 2'd1;
                     act_soon[b] <= wait_act[b] <= 4'd2;
-                    pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~(do_column & cur_write & (cur_bank == b)));
+                    pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~written);
                 end
             end
 
@@ -856,6 +897,7 @@ module sdram_ctrl #(
     always @(posedge sys_clk) begin
         if (scheduler_rst) begin
             wait_write <= 3'd0;
+            write_wait_over <= 1'b1;
             go <= 1'b0;
             prep <= 1'b0;
             nxt_wanted <= 1'b0;
@@ -873,6 +915,7 @@ module sdram_ctrl #(
                 wait_write <= T_READ_TO_WRITE - 3'd1;
             else if (wait_write != 3'd0)
                 wait_write <= wait_write - 3'd1;
+            write_wait_over <= (do_column & ~cur_write) ? T_READ_TO_WRITE <= 3'd2 : wait_write <= 3'd2;
         end
     end
 

@@ -470,10 +470,24 @@ module sdram_port #(
     assign fifo_req_ready = ~next_valid;
 
     always @(posedge sys_clk) begin
-        if (kill) begin
+        if (kill)
             next_valid <= 1'b0;
-        end else if (fifo_req_ready) begin
+        else if (fifo_req_ready)
             next_valid <= fifo_req_valid;
+        else if (head_load)
+            next_valid <= 1'b0;
+
+        if (kill)
+            head_valid <= 1'b0;
+        else if (head_load)
+            head_valid <= next_valid;
+    end
+
+    // The request fields stay out of the kill, which keeps it out of the
+    // enables of some seventy flip-flops. They are read only behind the
+    // valid flags.
+    always @(posedge sys_clk) begin
+        if (fifo_req_ready) begin
             next_write <= fifo_req[33];
             next_len <= fifo_req[32:24];
             next_row <= fifo_req[23:11];
@@ -482,14 +496,9 @@ module sdram_port #(
             next_col <= fifo_req[8:0];
             next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
             next_last <= fifo_req[32:24] <= 9'd1;
-        end else if (head_load) begin
-            next_valid <= 1'b0;
         end
 
-        if (kill) begin
-            head_valid <= 1'b0;
-        end else if (head_load) begin
-            head_valid <= next_valid;
+        if (head_load) begin
             head_write <= next_write;
             head_len <= next_len;
             head_row <= next_row;
