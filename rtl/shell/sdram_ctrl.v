@@ -285,6 +285,7 @@ module sdram_ctrl #(
                 .wack(client_wack[n]),
                 .sys_clk(sys_clk),
                 .sys_rst(port_sys_rst[n]),
+                .sys_domain_rst(sys_rst),
                 .kill(port_kill[n]),
                 .epoch(port_epoch[2*n +: 2]),
                 .head_valid(head_valid[n]),
@@ -349,9 +350,10 @@ module sdram_ctrl #(
     reg         prep;
     reg         nxt_wanted;
     reg         prep_act;
-    reg  [1:0]  prep_bank;
+    reg         prep_from_cur;
     reg  [3:0]  prep_bank_onehot;
-    reg  [12:0] prep_row;
+    wire [1:0]  prep_bank;
+    wire [12:0] prep_row;
     reg  [3:0]  cur_bank_onehot;
     reg  [3:0]  nxt_bank_onehot;
     reg         slots_share_bank;
@@ -635,9 +637,10 @@ module sdram_ctrl #(
 
     // The slot fields stay out of reset, so that the reset does not join
     // promote and do_pick in the enables of some ninety flip-flops. A field
-    // is read only while its slot is valid.
+    // is read only while its slot is valid, so each slot loads whenever it
+    // is free, and the enables need not wait for the other slot.
     always @(posedge sys_clk) begin
-        if (promote) begin
+        if (cur_free) begin
             cur_onehot <= nxt_onehot;
             cur_port <= nxt_port;
             cur_write <= nxt_write;
@@ -646,8 +649,8 @@ module sdram_ctrl #(
             cur_row <= nxt_row;
         end
 
-        if (promote | do_column) begin
-            if (promote) begin
+        if (cur_free | do_column) begin
+            if (cur_free) begin
                 cur_col <= nxt_col;
                 cur_len <= nxt_len;
                 cur_last <= nxt_len == 9'd1;
@@ -658,7 +661,9 @@ module sdram_ctrl #(
             end
         end
 
-        if (do_pick) begin
+        // Loaded whenever the slot is free, which keeps these enables off
+        // the do_pick net. Without a valid choice the slot stays empty.
+        if (nxt_free) begin
             nxt_onehot <= choice_onehot;
             nxt_port <= choice;
             nxt_write <= head_write[choice];
@@ -685,7 +690,7 @@ module sdram_ctrl #(
     always @(posedge sys_clk) begin
         if (promote)
             slots_share_bank <= 1'b1;
-        else if (do_pick)
+        else if (nxt_free)
             slots_share_bank <= |(chosen_bank_onehot & cur_bank_onehot);
     end
 
@@ -921,10 +926,30 @@ module sdram_ctrl #(
 
     always @(posedge sys_clk) begin
         prep_act <= cur_wants ? cur_act_next : nxt_act_next;
-        prep_bank <= cur_wants ? cur_bank : nxt_bank;
+        prep_from_cur <= cur_wants;
         prep_bank_onehot <= cur_wants ? cur_bank_onehot : nxt_bank_onehot;
-        prep_row <= cur_wants ? cur_row : nxt_row;
     end
+
+    // The row and bank of a precharge or activate are taken from its slot
+    // after the register, which keeps fifteen loads off cur_wants. The slot
+    // that asked keeps its fields in the next cycle, because it neither
+    // moves nor reloads while it asks.
+    assign prep_bank = prep_from_cur ? cur_bank : nxt_bank;
+    assign prep_row = prep_from_cur ? cur_row : nxt_row;
+
+`ifndef SYNTHESIS
+    reg [12:0] prep_row_asked;
+
+    always @(posedge sys_clk)
+        prep_row_asked <= cur_wants ? cur_row : nxt_row;
+
+    always @(posedge sys_clk) begin
+        if (checking & do_prep & (prep_bank_onehot != (4'd1 << prep_bank) || prep_row != prep_row_asked)) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: precharge or activate bank out of step", $time);
+        end
+    end
+`endif
 
     // init and refresh
     always @(posedge sys_clk) begin

@@ -28,6 +28,7 @@ module sdram_port #(
     // sys domain, towards the scheduler
     input  wire        sys_clk,
     input  wire        sys_rst,
+    input  wire        sys_domain_rst,
     output wire        kill,
     output reg  [1:0]  epoch,
     output reg         head_valid,
@@ -127,6 +128,13 @@ module sdram_port #(
         .out_data(skid_req)
     );
 
+    // Each crossing takes its own copy of the sys reset, as late as sys_rst,
+    // because the reset reaches the crossing's read address through its
+    // read-valid and the port's own copy is loaded across the whole port.
+    wire request_sys_rst;
+
+    reset_local request_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(request_sys_rst));
+
     // request crossing
     wire        fifo_req_valid;
     wire        fifo_req_ready;
@@ -136,7 +144,7 @@ module sdram_port #(
         .wr_clk(clk), .wr_rst(rst),
         .wr_valid(skid_req_valid), .wr_ready(fifo_req_in_ready),
         .wr_data(skid_req),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(request_sys_rst),
         .rd_valid(fifo_req_valid), .rd_ready(fifo_req_ready),
         .rd_data(fifo_req)
     );
@@ -187,15 +195,18 @@ module sdram_port #(
             );
 
             // write data crossing
+            wire        write_sys_rst;
             wire        fifo_wdata_valid;
             wire        fifo_wdata_ready;
             wire [31:0] fifo_wdata;
+
+            reset_local write_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(write_sys_rst));
 
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
                 .wr_clk(clk), .wr_rst(rst),
                 .wr_valid(skid_wdata_valid), .wr_ready(fifo_wdata_in_ready),
                 .wr_data(skid_wdata),
-                .rd_clk(sys_clk), .rd_rst(sys_rst),
+                .rd_clk(sys_clk), .rd_rst(write_sys_rst),
                 .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
                 .rd_data(fifo_wdata)
             );
@@ -356,8 +367,12 @@ module sdram_port #(
             wire        fifo_rdata_ready;
             wire [31:0] fifo_rdata;
 
+            wire read_sys_rst;
+
+            reset_local read_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(read_sys_rst));
+
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
-                .wr_clk(sys_clk), .wr_rst(sys_rst),
+                .wr_clk(sys_clk), .wr_rst(read_sys_rst),
                 .wr_valid(return_push), .wr_ready(return_ready),
                 .wr_data(return_word),
                 .rd_clk(clk), .rd_rst(rst),
@@ -460,6 +475,8 @@ module sdram_port #(
     reg [11:0] head_need;
     reg        next_last;
     reg        head_last;
+    reg        next_two;
+    reg        head_two;
 
     // An issue always comes from the slot that holds this port, so it
     // implies taken.
@@ -496,6 +513,7 @@ module sdram_port #(
             next_col <= fifo_req[8:0];
             next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
             next_last <= fifo_req[32:24] <= 9'd1;
+            next_two <= fifo_req[32:24] <= 9'd2;
         end
 
         if (head_load) begin
@@ -507,15 +525,29 @@ module sdram_port #(
             head_col <= next_col;
             head_need <= next_need;
             head_last <= next_last;
+            head_two <= next_two;
         end else if (issue) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
             head_need <= head_need - 12'd1;
-            head_last <= head_len <= 9'd2;
+            head_last <= head_two;
+            head_two <= head_len <= 9'd3;
         end
     end
 
 `ifndef SYNTHESIS
+    // The length flags must follow the length itself
+    integer length_errors;
+
+    initial length_errors = 0;
+
+    always @(posedge sys_clk) begin
+        if (~kill & head_valid & (head_last != (head_len <= 9'd1) || head_two != (head_len <= 9'd2))) begin
+            length_errors <= length_errors + 1;
+            $display("%t sdram_port %m: length flags out of step", $time);
+        end
+    end
+
     // A request of a kind that the port does not carry would wait for ever.
     integer wrong_kind;
 
@@ -535,7 +567,7 @@ module sdram_port #(
     wire oversized = head_need > CREDITS;
 
     assign head_write_next = head_load ? next_write : head_write;
-    assign head_last_next = head_load ? next_last : issue ? head_len <= 9'd2 : head_last;
+    assign head_last_next = head_load ? next_last : issue ? head_two : head_last;
 
     // Word readiness for the scheduler, registered from the next values
     always @(posedge sys_clk) begin

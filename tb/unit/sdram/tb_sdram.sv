@@ -387,7 +387,11 @@ module tb_sdram #(
                         memory_low.violations, memory_high.violations));
         check(contention == 0, "no DQ contention");
         check(split_enables == 0, "DQ output enables switch together");
-        check(dut.flag_errors == 0, "bank timer flags in step with the timers");
+        check(dut.flag_errors == 0, "scheduler flags in step with the state they stand for");
+        check(dut.port[0].adapter.length_errors + dut.port[1].adapter.length_errors +
+              dut.port[2].adapter.length_errors + dut.port[3].adapter.length_errors +
+              dut.port[4].adapter.length_errors + dut.port[5].adapter.length_errors == 0,
+              "head length flags in step with the length");
         check(miss_words > 1000 && miss_activates >= miss_words,
               $sformatf("row-miss traffic opens a row for every word (%0d ACTIVE, %0d words, %0.1f cycles a word)",
                         miss_activates, miss_words, 20000.0 / miss_words));
