@@ -239,6 +239,7 @@ module sdram_ctrl #(
 
     // port adapters
     wire [5:0]   port_kill;
+    wire [5:0]   port_client_kill;
     wire [11:0]  port_epoch;
     wire [5:0]   head_valid;
     wire [5:0]   head_write;
@@ -287,6 +288,7 @@ module sdram_ctrl #(
                 .sys_rst(port_sys_rst[n]),
                 .sys_domain_rst(sys_rst),
                 .kill(port_kill[n]),
+                .client_kill(port_client_kill[n]),
                 .epoch(port_epoch[2*n +: 2]),
                 .head_valid(head_valid[n]),
                 .head_write(head_write[n]),
@@ -700,6 +702,10 @@ module sdram_ctrl #(
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: issue vector out of step", $time);
         end
+        if (checking & ({3'd0, do_pre_all} + {3'd0, do_ref} + {3'd0, do_mode} + {3'd0, do_prep} > 4'd1)) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: two commands chosen for one cycle", $time);
+        end
         if (checking & (write_bank != ({4{go & cur_write}} & cur_bank_onehot) ||
                         write_wait_over != (wait_write <= 3'd1))) begin
             flag_errors <= flag_errors + 1;
@@ -716,10 +722,12 @@ module sdram_ctrl #(
     end
 `endif
 
-    // Kill flags of the slots, registered against the ports they will hold
+    // Kill flags of the slots, registered against the ports they will hold.
+    // They take the client resets alone, straight from their synchronizers,
+    // because a sys reset empties both slots through scheduler_rst anyway.
     always @(posedge sys_clk) begin
-        cur_killed <= promote ? |(nxt_onehot & port_kill) : |(cur_onehot & port_kill);
-        nxt_killed <= do_pick ? |(choice_onehot & port_kill) : |(nxt_onehot & port_kill);
+        cur_killed <= promote ? |(nxt_onehot & port_client_kill) : |(cur_onehot & port_client_kill);
+        nxt_killed <= do_pick ? |(choice_onehot & port_client_kill) : |(nxt_onehot & port_client_kill);
     end
 
     // Head row status, one cycle old. The row compare is registered first as
@@ -868,7 +876,6 @@ module sdram_ctrl #(
                     pre_soon[b] <= wait_pre[b] <= 4'd1;
                 end else if (open) begin
                     bank_open[b] <= 1'b1;
-                    bank_row[b] <= prep_row;
                     wait_act[b] <= T_RC - 4'd1;
                     wait_pre[b] <= T_RAS - 4'd1;
                     wait_col[b] <= T_RCD[1:0] - 2'd1;
@@ -886,6 +893,13 @@ module sdram_ctrl #(
                     act_soon[b] <= wait_act[b] <= 4'd2;
                     pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~written);
                 end
+            end
+
+            // The row is loaded apart from the chain above, with the activate
+            // alone as its enable. No other command can come in that cycle.
+            always @(posedge sys_clk) begin
+                if (open)
+                    bank_row[b] <= prep_row;
             end
 
 `ifndef SYNTHESIS

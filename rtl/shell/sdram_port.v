@@ -30,6 +30,7 @@ module sdram_port #(
     input  wire        sys_rst,
     input  wire        sys_domain_rst,
     output wire        kill,
+    output wire        client_kill,
     output reg  [1:0]  epoch,
     output reg         head_valid,
     output reg         head_write,
@@ -89,6 +90,7 @@ module sdram_port #(
     );
 
     assign kill = sys_rst | client_rst_at_sys;
+    assign client_kill = client_rst_at_sys;
     wire client_clear = rst | sys_rst_at_client;
 
     // epoch
@@ -148,6 +150,13 @@ module sdram_port #(
         .rd_valid(fifo_req_valid), .rd_ready(fifo_req_ready),
         .rd_data(fifo_req)
     );
+
+`ifndef SYNTHESIS
+    // Length and level flags found out of step with their counts
+    integer length_errors;
+
+    initial length_errors = 0;
+`endif
 
     // Write side, left out on a port that carries reads only
     wire        words_in_hand;
@@ -219,6 +228,9 @@ module sdram_port #(
             reg [3:0]  prefetch_wr;
             reg [3:0]  prefetch_rd;
             reg [4:0]  prefetch_level;
+            reg        level_nonzero;
+            reg        level_two;
+            reg        level_three;
             reg [4:0]  prefetch_reserved;
             reg        incoming;
             reg [31:0] incoming_word;
@@ -252,11 +264,21 @@ module sdram_port #(
             wire level_up = prefetch_push & ~prefetch_pop;
             wire level_down = prefetch_pop & ~prefetch_push;
 
+            // Words in hand next cycle: one, and two in case that cycle
+            // issues from here too. Two are needed unless the request has
+            // one word left, which keeps the scheduler's column decision
+            // free of its own issue.
+            wire one_next = level_up | (level_down ? level_two : level_nonzero);
+            wire two_next = level_up ? level_nonzero : level_down ? level_three : level_two;
+
             always @(posedge sys_clk) begin
                 if (kill) begin
                     prefetch_wr <= 4'd0;
                     prefetch_rd <= 4'd0;
                     prefetch_level <= 5'd0;
+                    level_nonzero <= 1'b0;
+                    level_two <= 1'b0;
+                    level_three <= 1'b0;
                 end else begin
                     if (prefetch_push)
                         prefetch_wr <= prefetch_wr + 4'd1;
@@ -266,16 +288,22 @@ module sdram_port #(
                         prefetch_level <= prefetch_level_up;
                     else if (level_down)
                         prefetch_level <= prefetch_level_down;
+                    level_nonzero <= one_next;
+                    level_two <= two_next;
+                    level_three <= level_up ? prefetch_level >= 5'd2 : level_down ? prefetch_level >= 5'd4 :
+                                   prefetch_level >= 5'd3;
                 end
             end
 
-            // Words in hand next cycle: one, and two in case that cycle
-            // issues from here too. Two are needed unless the request has
-            // one word left, which keeps the scheduler's column decision
-            // free of its own issue.
-            wire one_next = level_up | (level_down ? prefetch_level >= 5'd2 : prefetch_level != 5'd0);
-            wire two_next = level_up ? prefetch_level != 5'd0 : level_down ? prefetch_level >= 5'd3 :
-                            prefetch_level >= 5'd2;
+`ifndef SYNTHESIS
+            always @(posedge sys_clk) begin
+                if (~kill & (level_nonzero != (prefetch_level != 5'd0) || level_two != (prefetch_level >= 5'd2) ||
+                             level_three != (prefetch_level >= 5'd3))) begin
+                    length_errors <= length_errors + 1;
+                    $display("%t sdram_port %m: prefetch level flags out of step", $time);
+                end
+            end
+`endif
 
             assign write_ready_next = two_next | (one_next & head_last_next);
             assign write_word = prefetch[prefetch_rd];
@@ -483,16 +511,24 @@ module sdram_port #(
     wire head_done = issue & issue_last;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
-    // and the FIFOs are held empty by the same reset anyway.
-    assign fifo_req_ready = ~next_valid;
+    // and the FIFOs are held empty by the same reset anyway. The pop reads
+    // its own copy of next_valid, because the other one enables every
+    // request field and the pop reaches the crossing's read address.
+    (* keep *) reg next_held;
+
+    assign fifo_req_ready = ~next_held;
 
     always @(posedge sys_clk) begin
-        if (kill)
+        if (kill) begin
             next_valid <= 1'b0;
-        else if (fifo_req_ready)
+            next_held <= 1'b0;
+        end else if (fifo_req_ready) begin
             next_valid <= fifo_req_valid;
-        else if (head_load)
+            next_held <= fifo_req_valid;
+        end else if (head_load) begin
             next_valid <= 1'b0;
+            next_held <= 1'b0;
+        end
 
         if (kill)
             head_valid <= 1'b0;
@@ -504,7 +540,7 @@ module sdram_port #(
     // enables of some seventy flip-flops. They are read only behind the
     // valid flags.
     always @(posedge sys_clk) begin
-        if (fifo_req_ready) begin
+        if (~next_valid) begin
             next_write <= fifo_req[33];
             next_len <= fifo_req[32:24];
             next_row <= fifo_req[23:11];
@@ -537,12 +573,9 @@ module sdram_port #(
 
 `ifndef SYNTHESIS
     // The length flags must follow the length itself
-    integer length_errors;
-
-    initial length_errors = 0;
-
     always @(posedge sys_clk) begin
-        if (~kill & head_valid & (head_last != (head_len <= 9'd1) || head_two != (head_len <= 9'd2))) begin
+        if (~kill & head_valid & (head_last != (head_len <= 9'd1) || head_two != (head_len <= 9'd2)) ||
+            next_held != next_valid) begin
             length_errors <= length_errors + 1;
             $display("%t sdram_port %m: length flags out of step", $time);
         end

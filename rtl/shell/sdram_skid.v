@@ -20,11 +20,13 @@ module sdram_skid #(
     wire accept = in_valid & in_ready;
     wire advance = out_ready | ~out_valid;
 
-    // data
+    // Data. The spare register follows the input while it is empty, which
+    // keeps the client's valid out of its enable. It holds data only once
+    // spare_valid is set, and in_ready is low for as long as it is.
     always @(posedge clk) begin
         if (advance)
             out_data <= spare_valid ? spare_data : in_data;
-        if (accept & ~advance)
+        if (~spare_valid)
             spare_data <= in_data;
     end
 
