@@ -688,11 +688,11 @@ module sdram_ctrl #(
         end
     end
 
-    // Whether the two slots are on one bank, kept up to date as they load
+    // Whether the two slots are on one bank, set as the next slot loads.
+    // It is read only while both slots are valid, and the current slot
+    // keeps its fields for as long as the next one is valid.
     always @(posedge sys_clk) begin
-        if (promote)
-            slots_share_bank <= 1'b1;
-        else if (nxt_free)
+        if (nxt_free)
             slots_share_bank <= |(chosen_bank_onehot & cur_bank_onehot);
     end
 
