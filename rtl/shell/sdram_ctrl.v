@@ -490,7 +490,8 @@ module sdram_ctrl #(
     // port into a slot, and a port killed in between leaves its slot again
     // a cycle after the load.
     reg  [3:0] wait_count [0:5];
-    reg  [1:0] rotation;
+    reg  [3:0] above;
+    reg  [3:0] above_after_pick;
     reg  [5:0] candidate;
     reg  [5:0] urgent;
     reg  [3:0] upper;
@@ -517,8 +518,9 @@ module sdram_ctrl #(
     // and with those of ports 0 to 3 at or above the rotation, so the pick
     // below is a priority choice between registers.
     wire [5:0] candidate_next;
-    wire [1:0] rotation_next = scheduler_rst ? 2'd0 : (do_pick & ~choice[2]) ? choice[1:0] + 2'd1 : rotation;
-    wire [3:0] above_next = 4'b1111 << rotation_next;
+    // The rotation is kept as the mask of ports at or above it, and the
+    // mask that a pick of the present choice leaves is made with the choice.
+    wire [3:0] above_next = scheduler_rst ? 4'b1111 : (do_pick & ~choice[2]) ? above_after_pick : above;
 
     generate
         for (n = 0; n < 6; n = n + 1) begin : starve_flags
@@ -580,6 +582,7 @@ module sdram_ctrl #(
         end else begin
             choice_valid <= |candidate;
             choice <= best;
+            above_after_pick <= 4'b1111 << (best[1:0] + 2'd1);
             choice_for_row <= best;
             choice_for_column <= best;
             choice_for_length <= best;
@@ -589,7 +592,7 @@ module sdram_ctrl #(
     end
 
     always @(posedge sys_clk)
-        rotation <= rotation_next;
+        above <= above_next;
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk) begin

@@ -240,7 +240,7 @@ module sdram_port #(
             wire prefetch_pop = issue & issue_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
-            assign fifo_wdata_ready = prefetch_take;
+            assign fifo_wdata_ready = ~prefetch_reserved[4];
 
             always @(posedge sys_clk) begin
                 incoming_word <= fifo_wdata;
