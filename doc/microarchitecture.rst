@@ -199,13 +199,42 @@ never chosen in the cycle right after another, which keeps the bank it is
 touching out of the decision and also covers tRRD. The row status of each
 port's head is registered a cycle ahead, and its row compare is registered
 as seven two-bit compares per bank that are combined after the register,
-because every bank row bit reaches all six ports. Every figure in the
-specification's SDRAM timing table holds, and the testbench's
-SDRAM model checks each one.
+because every bank row bit reaches all six ports. The head's bank is folded
+into the top compare before the register, so the logic after it reads only
+local flip-flops. The bank side of the status (open, column timer, not
+touched) is registered a cycle early as well. A bank that no command touched
+in the cycle before still has the open flag it had then, and its column
+timer has counted down by one, so the early flag equals the late one.
+Every figure in the specification's SDRAM timing table holds, and the
+testbench's SDRAM model checks each one.
+
+A few decisions fan out widely, so their loads are kept small:
+
+* The row and bank of a precharge or activate are taken from the slot that
+  asked for it after the register. That slot neither moves nor reloads in
+  the cycle it asks, so its fields still hold when the command leaves.
+* A slot loads its fields whenever it is free, and the next slot's fields
+  are loaded whenever it is free, not only on a pick or a promotion. A
+  field is read only while its slot is valid.
+* The write to a bank, the read-to-write gap, the two slots sharing a bank,
+  the prefetch levels and the last two words of a request are each kept as
+  registered flags next to the counts they stand for.
+* The pick keeps the rotation as a four-bit mask of the ports at or above
+  it, and the mask that picking the present choice would leave is
+  registered with the choice.
+
+In simulation, the scheduler and the adapters count every flag found out of
+step with the state it stands for, and the sdram bench fails on any.
 
 The scheduler and the sys side of every adapter each take their own
-two-stage copy of ``sys_rst`` (``reset_local``). All seven copies have the
-same latency, so the scheduler and the ports leave reset in the same cycle.
+two-stage copy of ``sys_rst`` (``reset_local``), and so does the sys side of
+every crossing FIFO, because a crossing's read-valid reaches its RAM's read
+address. All 21 copies have the same latency, so the scheduler, the ports
+and the crossings leave reset in the same cycle. The request and slot
+fields stay out of reset and out of the port's kill, so a reset reaches
+only the valid flags and the counters. The slots' kill flags take the
+client resets alone, because a sys reset empties both slots through the
+scheduler's own copy.
 
 Every DQ pad has its own output enable register (OFS1P3BX). It holds the
 low-active enable ``sdram_dq_oe_n[n]`` and drives the T input of the pad's

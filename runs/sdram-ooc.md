@@ -182,3 +182,90 @@ would need its bank select moved before the register, which costs a cycle of sta
 precharge and activate decision still reads the slot-free logic in the same cycle. Neither the full chip
 nor the pin-side timing was run on these changes. The shell placement lock must be made again for this
 netlist, because the shell's cells changed.
+
+# Third round: status after the register, enables and reset loads
+
+The worst sys paths of the controller as it stood (commit 5f34f3c) were the row status behind the
+head's bank select and the precharge and activate fields behind the slot wish, on four seeds of the
+command above:
+
+    clk-to-q  0.46  0.46 Source port[2].adapter.head_bank_TRELLIS_FF_Q.Q
+    setup     0.00  7.58 Source col_ready_TRELLIS_FF_Q_2.DI
+    1.29 ns logic, 6.29 ns routing                                   (seed 1)
+    clk-to-q  0.46  0.46 Source go_TRELLIS_FF_Q.Q
+    setup     0.00  8.33 Source prep_row_TRELLIS_FF_Q_8.DI
+    1.50 ns logic, 6.83 ns routing                                   (seed 4)
+
+Both are mostly routing out of nets with many loads: `head_bank` reaches the pick and the status of
+every bank, and the slot wish steered 20 flip-flops of precharge fields. Behind them came the reset and
+kill in the enables of the slot and request fields, the one copy of `sys_rst` that each port's three
+crossings shared, and the skid buffer's spare register enabled by the client's valid. The last two also
+fail on the full chip (release runs, surround seed 1: `write_skid.spare_data` CE at -1.008 ns from the
+staging reset, the port 3 write crossing's `read_word` at -0.484 ns from the port's reset copy).
+
+## Changes
+
+Every change keeps the cycle behaviour at the ports. The sdram bench prints the same figures line for
+line after each step (row-heavy mix 82.1%, clear port alone 94.4%), so no specification figure and no
+top-level case changes.
+
+* The head's bank is folded into the top pair of the registered row compare, and the bank side of the
+  status (open, column timer, not touched) is registered a cycle early from the same rule. The logic
+  after the register reads only nearby flip-flops.
+* The precharge or activate row and bank are selected from the asking slot after the register, and only
+  the act flag and the bank one-hot are registered from the wish.
+* The slot and request fields are out of reset and out of the kill, and they load whenever their slot
+  is free. Only valid flags and counters see a reset.
+* Write-to-bank, read-to-write, shared-bank, prefetch level and two-words-left flags are registered
+  beside their counts, the bank timers take one-hot command strobes, the bank row has the activate
+  alone as its enable, and the pick keeps its rotation as a registered mask.
+* Each crossing FIFO's sys side takes its own `reset_local` copy (21 copies in all, same latency), the
+  request pop reads its own copy of `next_valid`, and the slot kill flags read the client reset
+  synchronizers only.
+* The skid buffer's spare register follows the input while empty, so its enable is `~spare_valid`.
+
+The bench gained checks that each new flag stays in step with what it stands for (44 checks). Each was
+seen to fail on a planted copy of the RTL:
+
+| Planted fault | Checks that failed |
+|---|---|
+| bank column flag without the touched term | scheduler flags in step |
+| shared-bank flag from the other banks | scheduler flags in step, SDRAM model timing and protocol |
+| two-words-left flag from `head_len <= 2` | head length flags in step |
+| level-three flag from `prefetch_level >= 3` on a pop | head length flags in step, every drain check |
+| activate row always from the next slot | scheduler flags in step, every drain and read-back check |
+
+## Results
+
+Same command, seeds 1 to 4. The "before" rows are commit 5f34f3c, the "after" rows commit d63848d.
+
+| Run | sys | p0 | p1 | p2 | p3 | p4 | p5 | TRELLIS_FF | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|---|
+| before, seed 1 | 131.3 | 219.7 | 135.0 | 148.8 | 151.3 | 154.6 | 203.3 | 4,748 | 5,356 |
+| before, seed 2 | 151.0 | 203.9 | 142.4 | 127.1 | 149.0 | 149.6 | 198.8 | 4,748 | 5,356 |
+| before, seed 3 | 136.4 | 199.8 | 143.6 | 143.9 | 152.9 | 150.8 | 221.9 | 4,748 | 5,356 |
+| before, seed 4 | 125.4 | 196.7 | 147.2 | 154.0 | 152.5 | 149.2 | 249.7 | 4,748 | 5,356 |
+| after, seed 1 | 144.8 | 177.7 | 141.6 | 149.3 | 147.2 | 147.4 | 236.8 | 4,833 | 5,302 |
+| after, seed 2 | 157.9 | 203.2 | 145.2 | 142.8 | 145.2 | 149.2 | 222.8 | 4,833 | 5,302 |
+| after, seed 3 | 156.4 | 173.4 | 140.0 | 145.2 | 148.7 | 144.0 | 207.7 | 4,833 | 5,302 |
+| after, seed 4 | 159.7 | 195.9 | 139.7 | 143.7 | 143.8 | 139.2 | 201.1 | 4,833 | 5,302 |
+
+sys moves from 125.4 to 151.0 MHz (mean 136.0) to 144.8 to 159.7 MHz (mean 154.7). The port clocks
+meet their targets on every run. Between steps, single seeds moved by up to 20 MHz on netlists that
+differed in a few cells, so only the four-seed spread is worth quoting.
+
+## Open
+
+sys still misses 166 MHz on all four seeds. The worst paths left are of three kinds:
+
+* Port 0's 512-word write crossing sits in a DP16KD without an output register, whose data leaves
+  4.85 to 5.05 ns after the clock in nextpnr's model. The one net to `incoming_word` then has about
+  1 ns left (seeds 2 and 4: 7.16 and 6.93 ns). Closing it needs the block RAM's output register and a
+  cycle more in the crossing, or a smaller crossing in LUT RAM.
+* The crossings' read side: a reset copy or `next_held` through the pop into the LUT RAM read address
+  (seed 3, 6.83 ns with one 3.26 ns net), inside `cdc_fifo`.
+* The precharge and activate decision, from `nxt_valid` through the free slot and the shared-bank flag
+  into `prep_act` (seed 1, 6.57 ns, four LUTs with one 3.10 ns net).
+
+At the full chip's 125 MHz each of these has 1 to 1.5 ns of slack. The full chip was not placed and
+routed on these changes, and no top-level case was run on them except the one named below.
