@@ -213,9 +213,8 @@ A few decisions fan out widely, so their loads are kept small:
 * The row and bank of a precharge or activate are taken from the slot that
   asked for it after the register. That slot neither moves nor reloads in
   the cycle it asks, so its fields still hold when the command leaves.
-* A slot loads its fields whenever it is free, and the next slot's fields
-  are loaded whenever it is free, not only on a pick or a promotion. A
-  field is read only while its slot is valid.
+* Each slot loads its fields whenever it is free, not only on a promotion
+  or a pick. A field is read only while its slot is valid.
 * The write to a bank, the read-to-write gap, the two slots sharing a bank,
   the prefetch levels and the last two words of a request are each kept as
   registered flags next to the counts they stand for.
