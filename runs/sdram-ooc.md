@@ -200,14 +200,15 @@ Both are mostly routing out of nets with many loads: `head_bank` reaches the pic
 every bank, and the slot wish steered 20 flip-flops of precharge fields. Behind them came the reset and
 kill in the enables of the slot and request fields, the one copy of `sys_rst` that each port's three
 crossings shared, and the skid buffer's spare register enabled by the client's valid. The last two also
-fail on the full chip (release runs, surround seed 1: `write_skid.spare_data` CE at -1.008 ns from the
-staging reset, the port 3 write crossing's `read_word` at -0.484 ns from the port's reset copy).
+fail in the release's full-size runs (highway seed 4: port 0's `write_skid.spare_data` CE at -1.008 ns
+behind the staging client's logic, and port 3's write crossing `read_word` at -0.484 ns from the port's
+reset copy).
 
 ## Changes
 
 Every change keeps the cycle behaviour at the ports. The sdram bench prints the same figures line for
-line after each step (row-heavy mix 82.1%, clear port alone 94.4%), so no specification figure and no
-top-level case changes.
+line after each step (row-heavy mix 82.1%, clear port alone 94.4%), so no specification figure changes
+and no change in SDRAM efficiency is expected in the full-length rates.
 
 * The head's bank is folded into the top pair of the registered row compare, and the bank side of the
   status (open, column timer, not touched) is registered a cycle early from the same rule. The logic
@@ -267,5 +268,22 @@ sys still misses 166 MHz on all four seeds. The worst paths left are of three ki
 * The precharge and activate decision, from `nxt_valid` through the free slot and the shared-bank flag
   into `prep_act` (seed 1, 6.57 ns, four LUTs with one 3.10 ns net).
 
-At the full chip's 125 MHz each of these has 1 to 1.5 ns of slack. The full chip was not placed and
-routed on these changes, and no top-level case was run on them except the one named below.
+As routed here, these paths would leave 0.8 to 1.4 ns at the full chip's 125 MHz. The full chip was not
+placed and routed on these changes, and the pin-side timing was not run.
+
+## Top-level cases and four-state run
+
+On the RTL of d63848d, with binaries built with two build jobs and run with
+`scripts/run_cases.py --no-make --jobs 1`, every case passed. The first three have the same check
+counts as in the rounds above.
+
+| Case | Checks | Result |
+|---|---|---|
+| sparse_highway | 1,084 | pass |
+| commit_race_highway | 3,186 | pass |
+| reset_sys_surround | 862 | pass |
+| reset_rx_release_surround | 1,663 | pass |
+
+`scripts/xcheck.py --variant 0` passed as well (no unknown level on any output pin after reset, 451 s of
+Icarus time), so taking the request and slot fields out of reset left no pin unknown.
+
