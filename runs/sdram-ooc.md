@@ -235,6 +235,8 @@ seen to fail on a planted copy of the RTL:
 | two-words-left flag from `head_len <= 2` | head length flags in step |
 | level-three flag from `prefetch_level >= 3` on a pop | head length flags in step, every drain check |
 | activate row always from the next slot | scheduler flags in step, every drain and read-back check |
+| read-to-write flag one cycle early | scheduler flags in step |
+| precharge or activate chosen outside normal running | scheduler flags in step, SDRAM model timing and protocol, refresh interval |
 
 ## Results
 
