@@ -740,9 +740,9 @@ module sdram_ctrl #(
     // the logic after it. A head changed, or a bank touched, in this cycle
     // or the one before leaves the status unknown.
     //
-    // The bank side is registered a cycle early from the same rule: a bank
-    // left alone in the cycle before still has the open flag it had then,
-    // and its column timer has counted down by one.
+    // The bank side is registered a cycle early. A bank left alone in the
+    // cycle before still has the open flag it had then, and its column
+    // timer has counted down by one.
     reg        touch_all;
     wire [3:0] bank_touched;
     reg  [3:0] open_steady;
