@@ -287,5 +287,6 @@ counts as in the rounds above.
 | reset_rx_release_surround | 1,663 | pass |
 
 `scripts/xcheck.py --variant 0` passed as well (no unknown level on any output pin after reset, 451 s of
-Icarus time), so taking the request and slot fields out of reset left no pin unknown.
+Icarus time), so taking the request and slot fields out of reset left no pin unknown. Its planted copy
+(`--plant`) failed on `sdram_we_n` as it must.
 
