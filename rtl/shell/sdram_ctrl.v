@@ -239,6 +239,7 @@ module sdram_ctrl #(
 
     // port adapters
     wire [5:0]   port_kill;
+    wire [5:0]   port_client_kill;
     wire [11:0]  port_epoch;
     wire [5:0]   head_valid;
     wire [5:0]   head_write;
@@ -285,7 +286,9 @@ module sdram_ctrl #(
                 .wack(client_wack[n]),
                 .sys_clk(sys_clk),
                 .sys_rst(port_sys_rst[n]),
+                .sys_domain_rst(sys_rst),
                 .kill(port_kill[n]),
+                .client_kill(port_client_kill[n]),
                 .epoch(port_epoch[2*n +: 2]),
                 .head_valid(head_valid[n]),
                 .head_write(head_write[n]),
@@ -315,6 +318,8 @@ module sdram_ctrl #(
     reg  [3:0]  wait_pre [0:3];
     reg  [1:0]  wait_col [0:3];
     reg  [2:0]  wait_write;
+    reg         write_wait_over;
+    reg  [3:0]  write_bank;
 
     reg  [3:0] act_free;
     reg  [3:0] pre_free;
@@ -347,11 +352,13 @@ module sdram_ctrl #(
     reg         prep;
     reg         nxt_wanted;
     reg         prep_act;
-    reg  [1:0]  prep_bank;
+    reg         prep_from_cur;
     reg  [3:0]  prep_bank_onehot;
-    reg  [12:0] prep_row;
+    wire [1:0]  prep_bank;
+    wire [12:0] prep_row;
     reg  [3:0]  cur_bank_onehot;
     reg  [3:0]  nxt_bank_onehot;
+    reg         slots_share_bank;
 
     reg         nxt_valid;
     reg  [5:0]  nxt_onehot;
@@ -447,10 +454,9 @@ module sdram_ctrl #(
     // A precharge or activate is never chosen in the cycle after another,
     // so the bank that the command now leaving touches needs no check here.
     // That also covers tRRD.
-    wire [3:0] cur_bank_write = {4{go & cur_write}} & cur_bank_onehot;
     wire [3:0] act_free_next = act_soon;
-    wire [3:0] pre_free_next = pre_soon & ~cur_bank_write;
-    wire write_ok = ~(go & ~cur_write) & (wait_write <= 3'd1);
+    wire [3:0] pre_free_next = pre_soon & ~write_bank;
+    wire write_ok = ~(go & ~cur_write) & write_wait_over;
     wire normal_next = normal;
 
     wire cur_stays = cur_live & ~cur_free;
@@ -458,7 +464,7 @@ module sdram_ctrl #(
     wire cur_act_next = cur_stays & |(cur_onehot & head_closed) & |(cur_bank_onehot & act_free_next);
     wire go_cur = cur_stays & cur_row_ready & cur_word_ready & (~cur_write | write_ok);
 
-    wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | (nxt_bank_onehot != cur_bank_onehot));
+    wire nxt_ok = nxt_live & ~nxt_dead & (promote | ~cur_valid | ~slots_share_bank);
     wire nxt_pre_next = nxt_ok & |(nxt_onehot & head_other) & |(nxt_bank_onehot & pre_free_next);
     wire nxt_act_next = nxt_ok & |(nxt_onehot & head_closed) & |(nxt_bank_onehot & act_free_next);
     wire go_nxt = ~nxt_dead & |(nxt_onehot & col_ready) & |(nxt_onehot & port_word_ok) &
@@ -484,7 +490,8 @@ module sdram_ctrl #(
     // port into a slot, and a port killed in between leaves its slot again
     // a cycle after the load.
     reg  [3:0] wait_count [0:5];
-    reg  [1:0] rotation;
+    reg  [3:0] above;
+    reg  [3:0] above_after_pick;
     reg  [5:0] candidate;
     reg  [5:0] urgent;
     reg  [3:0] upper;
@@ -511,8 +518,9 @@ module sdram_ctrl #(
     // and with those of ports 0 to 3 at or above the rotation, so the pick
     // below is a priority choice between registers.
     wire [5:0] candidate_next;
-    wire [1:0] rotation_next = scheduler_rst ? 2'd0 : (do_pick & ~choice[2]) ? choice[1:0] + 2'd1 : rotation;
-    wire [3:0] above_next = 4'b1111 << rotation_next;
+    // The rotation is kept as the mask of ports at or above it, and the
+    // mask that a pick of the present choice leaves is made with the choice.
+    wire [3:0] above_next = scheduler_rst ? 4'b1111 : (do_pick & ~choice[2]) ? above_after_pick : above;
 
     generate
         for (n = 0; n < 6; n = n + 1) begin : starve_flags
@@ -574,6 +582,7 @@ module sdram_ctrl #(
         end else begin
             choice_valid <= |candidate;
             choice <= best;
+            above_after_pick <= 4'b1111 << (best[1:0] + 2'd1);
             choice_for_row <= best;
             choice_for_column <= best;
             choice_for_length <= best;
@@ -583,7 +592,7 @@ module sdram_ctrl #(
     end
 
     always @(posedge sys_clk)
-        rotation <= rotation_next;
+        above <= above_next;
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk) begin
@@ -614,51 +623,80 @@ module sdram_ctrl #(
             nxt_valid <= 1'b0;
             cur_stall <= 2'd0;
         end else begin
-            if (promote) begin
+            if (promote)
                 cur_valid <= 1'b1;
-                cur_onehot <= nxt_onehot;
-                cur_port <= nxt_port;
-                cur_write <= nxt_write;
-                cur_bank <= nxt_bank;
-                cur_bank_onehot <= nxt_bank_onehot;
-                cur_row <= nxt_row;
-                cur_col <= nxt_col;
-                cur_len <= nxt_len;
-                cur_last <= nxt_len == 9'd1;
-            end else if (cur_free) begin
+            else if (cur_free)
                 cur_valid <= 1'b0;
-            end else if (do_column) begin
-                cur_col <= cur_col + 9'd1;
-                cur_len <= cur_len - 9'd1;
-                cur_last <= cur_len == 9'd2;
-            end
 
             if (promote | ~cur_blocked)
                 cur_stall <= 2'd0;
             else
                 cur_stall <= cur_stall + 2'd1;
 
-            if (do_pick) begin
+            if (do_pick)
                 nxt_valid <= 1'b1;
-                nxt_onehot <= choice_onehot;
-                nxt_port <= choice;
-                nxt_write <= head_write[choice];
-                nxt_bank <= head_bank[2*choice +: 2];
-                nxt_bank_onehot <= chosen_bank_onehot;
-                nxt_row <= head_row[13*choice_for_row +: 13];
-                nxt_col <= head_col[9*choice_for_column +: 9];
-                nxt_len <= head_len[9*choice_for_length +: 9];
-            end else if (promote | nxt_dead) begin
+            else if (promote | nxt_dead)
                 nxt_valid <= 1'b0;
-            end
         end
     end
 
+    // The slot fields stay out of reset, so that the reset does not join
+    // promote and do_pick in the enables of some ninety flip-flops. A field
+    // is read only while its slot is valid, so each slot loads whenever it
+    // is free, and the enables need not wait for the other slot.
     always @(posedge sys_clk) begin
-        if (scheduler_rst)
+        if (cur_free) begin
+            cur_onehot <= nxt_onehot;
+            cur_port <= nxt_port;
+            cur_write <= nxt_write;
+            cur_bank <= nxt_bank;
+            cur_bank_onehot <= nxt_bank_onehot;
+            cur_row <= nxt_row;
+        end
+
+        if (cur_free | do_column) begin
+            if (cur_free) begin
+                cur_col <= nxt_col;
+                cur_len <= nxt_len;
+                cur_last <= nxt_len == 9'd1;
+            end else begin
+                cur_col <= cur_col + 9'd1;
+                cur_len <= cur_len - 9'd1;
+                cur_last <= cur_len == 9'd2;
+            end
+        end
+
+        // Loaded whenever the slot is free, which keeps these enables off
+        // the do_pick net. Without a valid choice the slot stays empty.
+        if (nxt_free) begin
+            nxt_onehot <= choice_onehot;
+            nxt_port <= choice;
+            nxt_write <= head_write[choice];
+            nxt_bank <= head_bank[2*choice +: 2];
+            nxt_bank_onehot <= chosen_bank_onehot;
+            nxt_row <= head_row[13*choice_for_row +: 13];
+            nxt_col <= head_col[9*choice_for_column +: 9];
+            nxt_len <= head_len[9*choice_for_length +: 9];
+        end
+    end
+
+    // Column issue per port and the bank of a write, registered like go
+    always @(posedge sys_clk) begin
+        if (scheduler_rst) begin
             issue_vector <= 6'd0;
-        else
+            write_bank <= 4'd0;
+        end else begin
             issue_vector <= {6{go_next}} & (promote ? nxt_onehot : cur_onehot);
+            write_bank <= {4{go_next}} & (promote ? {4{nxt_write}} & nxt_bank_onehot : {4{cur_write}} & cur_bank_onehot);
+        end
+    end
+
+    // Whether the two slots are on one bank, set as the next slot loads.
+    // It is read only while both slots are valid, and the current slot
+    // keeps its fields for as long as the next one is valid.
+    always @(posedge sys_clk) begin
+        if (nxt_free)
+            slots_share_bank <= |(chosen_bank_onehot & cur_bank_onehot);
     end
 
 `ifndef SYNTHESIS
@@ -667,6 +705,19 @@ module sdram_ctrl #(
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: issue vector out of step", $time);
         end
+        if (checking & ({3'd0, do_pre_all} + {3'd0, do_ref} + {3'd0, do_mode} + {3'd0, do_prep} > 4'd1)) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: two commands chosen for one cycle", $time);
+        end
+        if (checking & (write_bank != ({4{go & cur_write}} & cur_bank_onehot) ||
+                        write_wait_over != (wait_write <= 3'd1))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: write flags out of step", $time);
+        end
+        if (checking & nxt_valid & cur_valid & (slots_share_bank != (nxt_bank_onehot == cur_bank_onehot))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: shared bank flag out of step", $time);
+        end
         if (checking & nxt_valid & (nxt_bank_onehot != (4'd1 << nxt_bank))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: next slot's bank flags out of step", $time);
@@ -674,22 +725,39 @@ module sdram_ctrl #(
     end
 `endif
 
-    // Kill flags of the slots, registered against the ports they will hold
+    // Kill flags of the slots, registered against the ports they will hold.
+    // They take the client resets alone, straight from their synchronizers,
+    // because a sys reset empties both slots through scheduler_rst anyway.
     always @(posedge sys_clk) begin
-        cur_killed <= promote ? |(nxt_onehot & port_kill) : |(cur_onehot & port_kill);
-        nxt_killed <= do_pick ? |(choice_onehot & port_kill) : |(nxt_onehot & port_kill);
+        cur_killed <= promote ? |(nxt_onehot & port_client_kill) : |(cur_onehot & port_client_kill);
+        nxt_killed <= do_pick ? |(choice_onehot & port_client_kill) : |(nxt_onehot & port_client_kill);
     end
 
-    // Head row status. The row compare is registered first, so a bank
-    // touched or a head changed in the cycle before also counts as unknown.
-    // It is registered as seven two-bit compares per bank, one LUT each,
-    // and combined after the register, because every bank row bit reaches
-    // all six ports and leaves little time for logic.
+    // Head row status, one cycle old. The row compare is registered first as
+    // seven two-bit compares per bank, one LUT each, because every bank row
+    // bit reaches all six ports. The head's bank is folded into the top pair
+    // before the register, which keeps the widely loaded head_bank nets off
+    // the logic after it. A head changed, or a bank touched, in this cycle
+    // or the one before leaves the status unknown.
+    //
+    // The bank side is registered a cycle early. A bank left alone in the
+    // cycle before still has the open flag it had then, and its column
+    // timer has counted down by one.
+    reg        touch_all;
     wire [3:0] bank_touched;
-    reg  [3:0] bank_touched_before;
+    reg  [3:0] open_steady;
+    reg  [3:0] open_col_steady;
+    reg  [3:0] closed_steady;
+    wire [3:0] bank_col_ok;
+    wire [3:0] bank_open_ok;
+    wire [3:0] bank_closed_ok;
 
-    always @(posedge sys_clk)
-        bank_touched_before <= bank_touched;
+    always @(posedge sys_clk) begin
+        if (scheduler_rst)
+            touch_all <= 1'b0;
+        else
+            touch_all <= pre_all_next | ref_next;
+    end
 
     function [6:0] pairs_equal(input [13:0] left, input [13:0] right);
         integer k;
@@ -699,29 +767,66 @@ module sdram_ctrl #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : touch_flags
-            assign bank_touched[b] = do_pre_all | do_ref | (do_prep & prep_bank_onehot[b]);
-        end
-        for (n = 0; n < 6; n = n + 1) begin : status
-            wire [1:0]  bank = head_bank[2*n +: 2];
-            wire [13:0] row = {1'b0, head_row[13*n +: 13]};
-            wire        head_changing = ~head_valid[n] | (go & cur_onehot[n] & cur_last);
-            reg  [27:0] pair_equal;
-            reg         head_changed;
-            wire        fresh = ~head_changing & ~head_changed & ~bank_touched[bank] & ~bank_touched_before[bank];
-            wire        row_match = &pair_equal[7*bank +: 7];
+            assign bank_touched[b] = touch_all | (do_prep & prep_bank_onehot[b]);
+            assign bank_col_ok[b] = open_col_steady[b] & ~bank_touched[b];
+            assign bank_open_ok[b] = open_steady[b] & ~bank_touched[b];
+            assign bank_closed_ok[b] = closed_steady[b] & ~bank_touched[b];
 
             always @(posedge sys_clk) begin
-                pair_equal[6:0] <= pairs_equal({1'b0, bank_row[0]}, row);
-                pair_equal[13:7] <= pairs_equal({1'b0, bank_row[1]}, row);
-                pair_equal[20:14] <= pairs_equal({1'b0, bank_row[2]}, row);
-                pair_equal[27:21] <= pairs_equal({1'b0, bank_row[3]}, row);
+                open_col_steady[b] <= bank_open[b] & (wait_col[b] <= 2'd2) & ~bank_touched[b];
+                open_steady[b] <= bank_open[b] & ~bank_touched[b];
+                closed_steady[b] <= ~bank_open[b] & ~bank_touched[b];
+            end
+        end
+        for (n = 0; n < 6; n = n + 1) begin : status
+            wire [13:0] row = {1'b0, head_row[13*n +: 13]};
+            wire [3:0]  bank_onehot = head_bank_onehot[4*n +: 4];
+            wire        head_changing = ~head_valid[n] | (issue_vector[n] & cur_last);
+            reg  [27:0] pair_equal;
+            reg  [3:0]  bank_seen;
+            reg         head_changed;
+            wire        steady = ~head_changing & ~head_changed;
+            wire [3:0]  row_match;
+
+            for (b = 0; b < 4; b = b + 1) begin : match
+                assign row_match[b] = &pair_equal[7*b +: 7];
+
+                always @(posedge sys_clk)
+                    pair_equal[7*b +: 7] <= pairs_equal({1'b0, bank_row[b]}, row) & {bank_onehot[b], 6'h3f};
+            end
+
+            always @(posedge sys_clk) begin
+                bank_seen <= bank_onehot;
                 head_changed <= head_changing;
-                col_ready[n] <= fresh & bank_open[bank] & row_match & (wait_col[bank] <= 2'd1);
-                head_other[n] <= fresh & bank_open[bank] & ~row_match;
-                head_closed[n] <= fresh & ~bank_open[bank];
+                col_ready[n] <= steady & |(row_match & bank_col_ok);
+                head_other[n] <= steady & |(bank_seen & ~row_match & bank_open_ok);
+                head_closed[n] <= steady & |(bank_seen & bank_closed_ok);
             end
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    reg [3:0] bank_touched_before;
+
+    always @(posedge sys_clk)
+        bank_touched_before <= bank_touched;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : status_check
+            wire quiet = ~bank_touched[b] & ~bank_touched_before[b];
+
+            always @(posedge sys_clk) begin
+                if (checking & (bank_touched[b] != (do_pre_all | do_ref | (do_prep & prep_bank_onehot[b])) ||
+                                bank_col_ok[b] != (quiet & bank_open[b] & (wait_col[b] <= 2'd1)) ||
+                                bank_open_ok[b] != (quiet & bank_open[b]) ||
+                                bank_closed_ok[b] != (quiet & ~bank_open[b]))) begin
+                    flag_errors <= flag_errors + 1;
+                    $display("%t sdram_ctrl: bank %0d status flags out of step", $time, b);
+                end
+            end
+        end
+    endgenerate
+`endif
 
     // bank timers
     function [3:0] at_least(input [3:0] count, input [3:0] floor);
@@ -730,10 +835,14 @@ module sdram_ctrl #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : timers
+            // commands on this bank, from one-hot registers
+            wire close = do_pre_all | (do_prep & ~prep_act & prep_bank_onehot[b]);
+            wire open = do_prep & prep_act & prep_bank_onehot[b];
+            wire written = write_bank[b];
+
             // free flags speak for the next cycle
             assign act_free_d[b] = (wait_act[b] <= 4'd1) & ~bank_touched[b] & ~do_mode;
-            assign pre_free_d[b] = (wait_pre[b] <= 4'd1) & ~(do_prep & prep_act & (prep_bank == b)) &
-                                   ~(do_column & cur_write & (cur_bank == b));
+            assign pre_free_d[b] = (wait_pre[b] <= 4'd1) & ~open & ~written;
 
             always @(posedge sys_clk) begin
                 if (scheduler_rst) begin
@@ -763,14 +872,13 @@ module sdram_ctrl #(
                     wait_act[b] <= T_MRD - 4'd1;
                     act_soon[b] <= T_MRD <= 4'd2;
                     pre_soon[b] <= wait_pre[b] <= 4'd1;
-                end else if (do_pre_all | (do_prep & ~prep_act & (prep_bank == b))) begin
+                end else if (close) begin
                     bank_open[b] <= 1'b0;
                     wait_act[b] <= at_least(wait_act[b] - {3'd0, wait_act[b] != 4'd0}, T_RP - 4'd1);
                     act_soon[b] <= T_RP <= 4'd2 && wait_act[b] <= 4'd2;
                     pre_soon[b] <= wait_pre[b] <= 4'd1;
-                end else if (do_prep & prep_act & (prep_bank == b)) begin
+                end else if (open) begin
                     bank_open[b] <= 1'b1;
-                    bank_row[b] <= prep_row;
                     wait_act[b] <= T_RC - 4'd1;
                     wait_pre[b] <= T_RAS - 4'd1;
                     wait_col[b] <= T_RCD[1:0] - 2'd1;
@@ -779,15 +887,22 @@ module sdram_ctrl #(
                 end else begin
                     if (wait_act[b] != 4'd0)
                         wait_act[b] <= wait_act[b] - 4'd1;
-                    if (do_column & cur_write & (cur_bank == b))
+                    if (written)
                         wait_pre[b] <= at_least(wait_pre[b] - {3'd0, wait_pre[b] != 4'd0}, T_WR - 4'd1);
                     else if (wait_pre[b] != 4'd0)
                         wait_pre[b] <= wait_pre[b] - 4'd1;
                     if (wait_col[b] != 2'd0)
                         wait_col[b] <= wait_col[b] - 2'd1;
                     act_soon[b] <= wait_act[b] <= 4'd2;
-                    pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~(do_column & cur_write & (cur_bank == b)));
+                    pre_soon[b] <= wait_pre[b] <= 4'd2 && (T_WR <= 4'd2 || ~written);
                 end
+            end
+
+            // The row is loaded apart from the chain above, with the activate
+            // alone as its enable. No other command can come in that cycle.
+            always @(posedge sys_clk) begin
+                if (open)
+                    bank_row[b] <= prep_row;
             end
 
 `ifndef SYNTHESIS
@@ -804,6 +919,7 @@ module sdram_ctrl #(
     always @(posedge sys_clk) begin
         if (scheduler_rst) begin
             wait_write <= 3'd0;
+            write_wait_over <= 1'b1;
             go <= 1'b0;
             prep <= 1'b0;
             nxt_wanted <= 1'b0;
@@ -821,15 +937,36 @@ module sdram_ctrl #(
                 wait_write <= T_READ_TO_WRITE - 3'd1;
             else if (wait_write != 3'd0)
                 wait_write <= wait_write - 3'd1;
+            write_wait_over <= (do_column & ~cur_write) ? T_READ_TO_WRITE <= 3'd2 : wait_write <= 3'd2;
         end
     end
 
     always @(posedge sys_clk) begin
         prep_act <= cur_wants ? cur_act_next : nxt_act_next;
-        prep_bank <= cur_wants ? cur_bank : nxt_bank;
+        prep_from_cur <= cur_wants;
         prep_bank_onehot <= cur_wants ? cur_bank_onehot : nxt_bank_onehot;
-        prep_row <= cur_wants ? cur_row : nxt_row;
     end
+
+    // The row and bank of a precharge or activate are taken from its slot
+    // after the register, which keeps fifteen loads off cur_wants. The slot
+    // that asked keeps its fields in the next cycle, because it neither
+    // moves nor reloads while it asks.
+    assign prep_bank = prep_from_cur ? cur_bank : nxt_bank;
+    assign prep_row = prep_from_cur ? cur_row : nxt_row;
+
+`ifndef SYNTHESIS
+    reg [12:0] prep_row_asked;
+
+    always @(posedge sys_clk)
+        prep_row_asked <= cur_wants ? cur_row : nxt_row;
+
+    always @(posedge sys_clk) begin
+        if (checking & do_prep & (prep_bank_onehot != (4'd1 << prep_bank) || prep_row != prep_row_asked)) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: precharge or activate bank out of step", $time);
+        end
+    end
+`endif
 
     // init and refresh
     always @(posedge sys_clk) begin

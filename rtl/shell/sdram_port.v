@@ -28,7 +28,9 @@ module sdram_port #(
     // sys domain, towards the scheduler
     input  wire        sys_clk,
     input  wire        sys_rst,
+    input  wire        sys_domain_rst,
     output wire        kill,
+    output wire        client_kill,
     output reg  [1:0]  epoch,
     output reg         head_valid,
     output reg         head_write,
@@ -88,6 +90,7 @@ module sdram_port #(
     );
 
     assign kill = sys_rst | client_rst_at_sys;
+    assign client_kill = client_rst_at_sys;
     wire client_clear = rst | sys_rst_at_client;
 
     // epoch
@@ -127,6 +130,13 @@ module sdram_port #(
         .out_data(skid_req)
     );
 
+    // Each crossing takes its own copy of the sys reset, as late as sys_rst,
+    // because the reset reaches the crossing's read address through its
+    // read-valid and the port's own copy is loaded across the whole port.
+    wire request_sys_rst;
+
+    reset_local request_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(request_sys_rst));
+
     // request crossing
     wire        fifo_req_valid;
     wire        fifo_req_ready;
@@ -136,10 +146,17 @@ module sdram_port #(
         .wr_clk(clk), .wr_rst(rst),
         .wr_valid(skid_req_valid), .wr_ready(fifo_req_in_ready),
         .wr_data(skid_req),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(request_sys_rst),
         .rd_valid(fifo_req_valid), .rd_ready(fifo_req_ready),
         .rd_data(fifo_req)
     );
+
+`ifndef SYNTHESIS
+    // Length and level flags found out of step with their counts
+    integer length_errors;
+
+    initial length_errors = 0;
+`endif
 
     // Write side, left out on a port that carries reads only
     wire        words_in_hand;
@@ -187,15 +204,18 @@ module sdram_port #(
             );
 
             // write data crossing
+            wire        write_sys_rst;
             wire        fifo_wdata_valid;
             wire        fifo_wdata_ready;
             wire [31:0] fifo_wdata;
+
+            reset_local write_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(write_sys_rst));
 
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
                 .wr_clk(clk), .wr_rst(rst),
                 .wr_valid(skid_wdata_valid), .wr_ready(fifo_wdata_in_ready),
                 .wr_data(skid_wdata),
-                .rd_clk(sys_clk), .rd_rst(sys_rst),
+                .rd_clk(sys_clk), .rd_rst(write_sys_rst),
                 .rd_valid(fifo_wdata_valid), .rd_ready(fifo_wdata_ready),
                 .rd_data(fifo_wdata)
             );
@@ -208,6 +228,9 @@ module sdram_port #(
             reg [3:0]  prefetch_wr;
             reg [3:0]  prefetch_rd;
             reg [4:0]  prefetch_level;
+            reg        level_nonzero;
+            reg        level_two;
+            reg        level_three;
             reg [4:0]  prefetch_reserved;
             reg        incoming;
             reg [31:0] incoming_word;
@@ -217,7 +240,7 @@ module sdram_port #(
             wire prefetch_pop = issue & issue_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
-            assign fifo_wdata_ready = prefetch_take;
+            assign fifo_wdata_ready = ~prefetch_reserved[4];
 
             always @(posedge sys_clk) begin
                 incoming_word <= fifo_wdata;
@@ -241,11 +264,21 @@ module sdram_port #(
             wire level_up = prefetch_push & ~prefetch_pop;
             wire level_down = prefetch_pop & ~prefetch_push;
 
+            // Words in hand next cycle: one, and two in case that cycle
+            // issues from here too. Two are needed unless the request has
+            // one word left, which keeps the scheduler's column decision
+            // free of its own issue.
+            wire one_next = level_up | (level_down ? level_two : level_nonzero);
+            wire two_next = level_up ? level_nonzero : level_down ? level_three : level_two;
+
             always @(posedge sys_clk) begin
                 if (kill) begin
                     prefetch_wr <= 4'd0;
                     prefetch_rd <= 4'd0;
                     prefetch_level <= 5'd0;
+                    level_nonzero <= 1'b0;
+                    level_two <= 1'b0;
+                    level_three <= 1'b0;
                 end else begin
                     if (prefetch_push)
                         prefetch_wr <= prefetch_wr + 4'd1;
@@ -255,16 +288,22 @@ module sdram_port #(
                         prefetch_level <= prefetch_level_up;
                     else if (level_down)
                         prefetch_level <= prefetch_level_down;
+                    level_nonzero <= one_next;
+                    level_two <= two_next;
+                    level_three <= level_up ? prefetch_level >= 5'd2 : level_down ? prefetch_level >= 5'd4 :
+                                   prefetch_level >= 5'd3;
                 end
             end
 
-            // Words in hand next cycle: one, and two in case that cycle
-            // issues from here too. Two are needed unless the request has
-            // one word left, which keeps the scheduler's column decision
-            // free of its own issue.
-            wire one_next = level_up | (level_down ? prefetch_level >= 5'd2 : prefetch_level != 5'd0);
-            wire two_next = level_up ? prefetch_level != 5'd0 : level_down ? prefetch_level >= 5'd3 :
-                            prefetch_level >= 5'd2;
+`ifndef SYNTHESIS
+            always @(posedge sys_clk) begin
+                if (~kill & (level_nonzero != (prefetch_level != 5'd0) || level_two != (prefetch_level >= 5'd2) ||
+                             level_three != (prefetch_level >= 5'd3))) begin
+                    length_errors <= length_errors + 1;
+                    $display("%t sdram_port %m: prefetch level flags out of step", $time);
+                end
+            end
+`endif
 
             assign write_ready_next = two_next | (one_next & head_last_next);
             assign write_word = prefetch[prefetch_rd];
@@ -356,8 +395,12 @@ module sdram_port #(
             wire        fifo_rdata_ready;
             wire [31:0] fifo_rdata;
 
+            wire read_sys_rst;
+
+            reset_local read_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(read_sys_rst));
+
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
-                .wr_clk(sys_clk), .wr_rst(sys_rst),
+                .wr_clk(sys_clk), .wr_rst(read_sys_rst),
                 .wr_valid(return_push), .wr_ready(return_ready),
                 .wr_data(return_word),
                 .rd_clk(clk), .rd_rst(rst),
@@ -460,20 +503,44 @@ module sdram_port #(
     reg [11:0] head_need;
     reg        next_last;
     reg        head_last;
+    reg        next_two;
+    reg        head_two;
 
     // An issue always comes from the slot that holds this port, so it
     // implies taken.
     wire head_done = issue & issue_last;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
-    // and the FIFOs are held empty by the same reset anyway.
-    assign fifo_req_ready = ~next_valid;
+    // and the FIFOs are held empty by the same reset anyway. The pop reads
+    // its own copy of next_valid, because the other one enables every
+    // request field and the pop reaches the crossing's read address.
+    (* keep *) reg next_held;
+
+    assign fifo_req_ready = ~next_held;
 
     always @(posedge sys_clk) begin
         if (kill) begin
             next_valid <= 1'b0;
+            next_held <= 1'b0;
         end else if (fifo_req_ready) begin
             next_valid <= fifo_req_valid;
+            next_held <= fifo_req_valid;
+        end else if (head_load) begin
+            next_valid <= 1'b0;
+            next_held <= 1'b0;
+        end
+
+        if (kill)
+            head_valid <= 1'b0;
+        else if (head_load)
+            head_valid <= next_valid;
+    end
+
+    // The request fields stay out of the kill, which keeps it out of the
+    // enables of some seventy flip-flops. They are read only behind the
+    // valid flags.
+    always @(posedge sys_clk) begin
+        if (~next_valid) begin
             next_write <= fifo_req[33];
             next_len <= fifo_req[32:24];
             next_row <= fifo_req[23:11];
@@ -482,14 +549,10 @@ module sdram_port #(
             next_col <= fifo_req[8:0];
             next_need <= {3'd0, fifo_req[32:24]} + 12'd3;
             next_last <= fifo_req[32:24] <= 9'd1;
-        end else if (head_load) begin
-            next_valid <= 1'b0;
+            next_two <= fifo_req[32:24] <= 9'd2;
         end
 
-        if (kill) begin
-            head_valid <= 1'b0;
-        end else if (head_load) begin
-            head_valid <= next_valid;
+        if (head_load) begin
             head_write <= next_write;
             head_len <= next_len;
             head_row <= next_row;
@@ -498,15 +561,26 @@ module sdram_port #(
             head_col <= next_col;
             head_need <= next_need;
             head_last <= next_last;
+            head_two <= next_two;
         end else if (issue) begin
             head_len <= head_len - 9'd1;
             head_col <= head_col + 9'd1;
             head_need <= head_need - 12'd1;
-            head_last <= head_len <= 9'd2;
+            head_last <= head_two;
+            head_two <= head_len <= 9'd3;
         end
     end
 
 `ifndef SYNTHESIS
+    // The length flags must follow the length itself
+    always @(posedge sys_clk) begin
+        if (~kill & head_valid & (head_last != (head_len <= 9'd1) || head_two != (head_len <= 9'd2)) ||
+            next_held != next_valid) begin
+            length_errors <= length_errors + 1;
+            $display("%t sdram_port %m: length flags out of step", $time);
+        end
+    end
+
     // A request of a kind that the port does not carry would wait for ever.
     integer wrong_kind;
 
@@ -526,7 +600,7 @@ module sdram_port #(
     wire oversized = head_need > CREDITS;
 
     assign head_write_next = head_load ? next_write : head_write;
-    assign head_last_next = head_load ? next_last : issue ? head_len <= 9'd2 : head_last;
+    assign head_last_next = head_load ? next_last : issue ? head_two : head_last;
 
     // Word readiness for the scheduler, registered from the next values
     always @(posedge sys_clk) begin
