@@ -265,9 +265,16 @@ module encoder #(
         pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};
     end
 
-    wire [95:0] roi = sweep_bank ? roi_b1 : roi_b0;
-    wire signed [15:0] roi_xmin = roi[15:0];
-    wire signed [15:0] roi_ymin = roi[47:32];
+    // ROI corner of the sweep's bank
+    // The bank choice is registered, because sweep_bank sits beside the hand-off
+    // while the lane issue is elsewhere. The walk starts hundreds of cycles after
+    // the bank is taken, so the held corner is always current by then.
+    reg signed [15:0] roi_xmin, roi_ymin;
+
+    always @(posedge clk) begin
+        roi_xmin <= sweep_bank ? roi_b1[15:0] : roi_b0[15:0];
+        roi_ymin <= sweep_bank ? roi_b1[47:32] : roi_b0[47:32];
+    end
 
     assign sweep_ready = (main_state == M_IDLE);
     assign done0_ready = (main_state == M_DONE) & present0 & ~have_done0;
@@ -1258,6 +1265,13 @@ module encoder #(
     reg         op_first, op_last;
     wire        scatter_done_pillar;
 
+    // A pillar's credit comes back a cycle after its last scatter word, which only
+    // delays the next start and keeps the write handshake out of the count.
+    reg  scatter_done_held;
+
+    always @(posedge clk)
+        scatter_done_held <= ~rst & scatter_done_pillar;
+
     wire issue_can_start = centroid_valid & (results_reserved < RESULT_CREDITS);
     wire issue_ending = (issue_state == I_POINT) & (issue_step == 3'd3) & (issue_left == 6'd1);
     assign centroid_pop = issue_can_start & ((issue_state == I_IDLE) | issue_ending);
@@ -1273,7 +1287,7 @@ module encoder #(
             op_valid <= 1'b0;
         end else begin
             op_valid <= 1'b0;
-            results_reserved <= results_reserved + {5'd0, centroid_pop} - {5'd0, scatter_done_pillar};
+            results_reserved <= results_reserved + {5'd0, centroid_pop} - {5'd0, scatter_done_held};
 
             if (issue_state == I_TERM) begin
                 op_valid <= 1'b1;

@@ -371,7 +371,7 @@ module encoder_lanes (
             reg signed [43:0] product_q4;
             reg        [16:0] window_q5;
             reg               negative_q5, negative_q6;
-            reg               over_q5, over_q6;
+            reg               over_q6;
             reg        [9:0]  rounded_q6;
             reg        [7:0]  byte_q7;
 
@@ -425,27 +425,31 @@ module encoder_lanes (
             // Stages 5 and 6: y = t >> (s - 1) kept as a ten-bit window with a
             // sticky flag for anything above it, then (y + 1) >> 1 rounds half up.
             // A negative t always gives a result of zero or below.
+            //
+            // The coarse shift drops every bit at 17 + 8k or above, k = s[5:3]. Those
+            // bits are ORed in four bytes here, independent of the shift, and the
+            // bytes at or above k are picked in stage 6, so that no OR chain follows
+            // the shift amount.
             reg [42:0] coarse;
             reg [16:0] fine;
-            reg        coarse_over, fine_over;
+            reg        fine_over;
+            reg [3:0]  above_q5;
+            reg [2:0]  coarse_step_q5;
 
             always @(*) begin
                 coarse = product_q4[42:0];
-                coarse_over = 1'b0;
                 if (shift_q4[5])
                     coarse = coarse >> 32;
-                coarse_over = |coarse[42:41];
-                coarse = {2'd0, coarse[40:0]};
                 if (shift_q4[4])
                     coarse = coarse >> 16;
-                coarse_over = coarse_over | (|coarse[40:25]);
-                coarse = {18'd0, coarse[24:0]};
                 if (shift_q4[3])
                     coarse = coarse >> 8;
-                coarse_over = coarse_over | (|coarse[24:17]);
 
                 fine = window_q5;
-                fine_over = over_q5;
+                fine_over = (coarse_step_q5 == 3'd0 && above_q5[0]) ||
+                            (coarse_step_q5 <= 3'd1 && above_q5[1]) ||
+                            (coarse_step_q5 <= 3'd2 && above_q5[2]) ||
+                            (coarse_step_q5 <= 3'd3 && above_q5[3]);
                 if (shift_q5[2])
                     fine = fine >> 4;
                 fine_over = fine_over | (|fine[16:13]);
@@ -461,7 +465,9 @@ module encoder_lanes (
 
             always @(posedge clk) begin
                 window_q5 <= coarse[16:0];
-                over_q5 <= coarse_over;
+                above_q5 <= {|product_q4[42:41], |product_q4[40:33], |product_q4[32:25],
+                             |product_q4[24:17]};
+                coarse_step_q5 <= shift_q4[5:3];
                 negative_q5 <= product_q4[43];
                 shift_q5 <= shift_q4[2:0];
 

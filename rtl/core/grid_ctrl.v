@@ -138,6 +138,33 @@ module grid_ctrl #(
         end
     endgenerate
 
+    // Row mark strobes
+    // A mark is registered here first, as one kept strobe per buffer and 32 rows
+    // and one kept copy of the row's low bits per 32 rows, so the encoder's
+    // registers never reach the bitmap's enables. A mark then lands two cycles
+    // after the encoder's event, long before its hand-off.
+    localparam MARK_GROUPS = ROWS / 32;
+
+    wire [MARK_GROUPS-1:0] mark_group [0:1];
+    wire [4:0]             mark_bit [0:MARK_GROUPS-1];
+
+    generate
+        for (g = 0; g < MARK_GROUPS; g = g + 1) begin : mark
+            (* keep *) reg [1:0] mark_flop;
+            (* keep *) reg [4:0] mark_row_low;
+
+            always @(posedge clk) begin
+                mark_flop <= (rst || !row_mark || row_mark_row[9:5] != g) ? 2'b00
+                                                                          : {row_mark_buf, ~row_mark_buf};
+                mark_row_low <= row_mark_row[4:0];
+            end
+
+            assign mark_group[0][g] = mark_flop[0];
+            assign mark_group[1][g] = mark_flop[1];
+            assign mark_bit[g] = mark_row_low;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (rst) begin
             clear_state <= C_IDLE;
@@ -199,8 +226,10 @@ module grid_ctrl #(
                 state[1] <= CLEARING;
                 conv_seen[1] <= 1'b0;
             end
-            if (row_mark)
-                rows[row_mark_buf][row_mark_row] <= 1'b1;
+            for (buffer = 0; buffer < 2; buffer = buffer + 1)
+                for (group = 0; group < MARK_GROUPS; group = group + 1)
+                    if (mark_group[buffer][group])
+                        rows[buffer][group * 32 + mark_bit[group]] <= 1'b1;
             for (buffer = 0; buffer < 2; buffer = buffer + 1)
                 for (group = 0; group < GROUPS; group = group + 1)
                     if (release_rows[buffer][group])
