@@ -291,8 +291,8 @@ the first record after a reset).
 Encoder and grid_ctrl (pillar): ``grid_take`` (event, encoder asks for the
 next grid buffer), ``grid_ready`` (level, a clean buffer is available, with
 ``grid_buf``), ``row_mark`` with ``row_mark_buf`` and ``row_mark_row[9:0]``
-(event per scatter write). ``maps_clean`` (level, grid_ctrl to builders and
-encoder).
+(event per scatter write, recorded in the row bitmap two cycles later).
+``maps_clean`` (level, grid_ctrl to builders and encoder).
 
 Encoder to conv: ``cdc_handshake`` from pillar to conv carrying 1,058 bits:
 bits 511:0 the 64-byte sweep header exactly as it will be sent (byte 0 in
@@ -354,6 +354,17 @@ and its row bitmap is zeroed in the same cycle, as before. The zeroing comes
 from eight kept strobe flops per buffer, one for every 68 bits, set in the
 cycle before, so no decision logic sits in front of the bitmap's 544 clears.
 A clear now ends two cycles later than it did.
+
+Row marks take the same kind of strobe. Grid control registers each mark
+into one kept flop per buffer and 32 rows, set only when the row falls in
+those 32 rows, and into one kept copy of the row's five low bits per 32 rows.
+A bitmap bit's enable then depends on its own group's strobe and copy alone,
+which are placed next to it. Before this, the encoder's ``row_mark_row``
+register drove the decode of all 1,088 enables across the die, and that path
+took 13.86 ns in the full-chip run of release 1.0 (surround, seed 1). A mark
+now lands two cycles after the encoder's event instead of one. The hand-off
+comes at least three cycles after the walk's last write acknowledge, which
+itself follows the last mark, so the word conv takes always holds every mark.
 
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
@@ -430,6 +441,16 @@ flag for any bit above it. A negative t always gives 0, and a set flag
 saturates to 255 - ZP. For example, with t = 1,000 and s = 3, the window
 holds 250 and (250 + 1) >> 1 gives 125, which is 1,004 >> 3.
 
+The shift by s - 1 is split into a coarse step of 8k bits, where k is bits
+5:3 of s - 1, and a fine step of up to seven bits in the next stage. The coarse step drops every
+bit of t at 17 + 8k or above, so its part of the flag is the OR of t's bits
+17 to 24, 25 to 32, 33 to 40 and 41 to 42 at or above byte k. We register the
+four byte ORs and k, and pick the bytes in the fine stage, because the OR
+chain behind the shift amount reached 13.10 ns in the full-chip run of release
+1.0 (highway, seed 4), most of it routing between the product register and
+the window. The unit case ``requant`` has two channels that saturate only
+through bits 33 to 35 (s = 24).
+
 Reading the maxima in place relies on pillar spacing. A pillar takes at
 least nine issue cycles (five term operations and four for its one point),
 so the next pillar's first maximum is written one cycle after the
@@ -441,8 +462,17 @@ bits of the dividend are already below the count and a pillar takes 17
 cycles. That is slower than the lanes only for pillars of three points or
 fewer, and the sums and centroid queues (16 pillars each) absorb it. The
 centroid queue's room flag is registered and keeps a spare entry. The timed
-unit case of 160,000 points in 8,192 pillars takes 691,891 cycles against
+unit case of 160,000 points in 8,192 pillars takes 691,894 cycles against
 840,000 (12 ms at 70 MHz).
+
+The lane issue holds 32 pillars of result credit, one per eight words of the
+result FIFO. A credit comes back one cycle after the last scatter word of its
+pillar has been taken, from a register, so the port 3 write handshake does not
+reach the credit count. The late return only delays a start and added three
+cycles to the timed case. The ROI corner that gives a pillar's position
+terms is taken from the sweep's bank through a register, because ``sweep_bank``
+sits beside the hand-off to conv and the lane issue does not. The walk starts
+several hundred cycles after the bank is taken, so the held corner is current.
 
 Port 3 serves, in order of priority, scatter writes, urgent map clears, slot
 reads, map reads, record reads and other map clears. The choice is made on

@@ -144,6 +144,11 @@ module encoder #(
     reg [5:0]  setup_param_index;
     reg        sweep_bank;
 
+    // Hand-off copy of the bank
+    // The copy that goes to conv is kept apart, so that conv's side of the die
+    // does not pull the table and ROI selects there.
+    (* keep *) reg handoff_bank;
+
     wire [9:0] weight_read_addr = reg_read ? {reg_bank, reg_offset[8:0]}
                                            : {sweep_bank, setup_weight_index};
     wire [5:0] param_read_addr = reg_read ? {reg_bank, reg_addr[4:0]}
@@ -296,6 +301,7 @@ module encoder #(
             release1 <= 1'b0;
             walk_start <= 1'b0;
             sweep_bank <= 1'b0;
+            handoff_bank <= 1'b0;
             grid_index <= 1'b0;
         end else begin
             grid_take <= 1'b0;
@@ -313,6 +319,7 @@ module encoder #(
                     have_done1 <= 1'b0;
                     if (sweep_valid) begin
                         sweep_bank <= sweep_data[16];
+                        handoff_bank <= sweep_data[16];
                         main_state <= M_DONE;
                     end
                 end
@@ -1488,7 +1495,7 @@ module encoder #(
     };
 
     // Everything in the hand-off word is held still until conv takes it.
-    assign conv_data = {grid_index ? grid_rows1 : grid_rows0, grid_index, sweep_bank, header};
+    assign conv_data = {grid_index ? grid_rows1 : grid_rows0, grid_index, handoff_bank, header};
 
     reg [2:0] finish_delay;
 

@@ -229,7 +229,7 @@ module grid_ctrl #(
             for (buffer = 0; buffer < 2; buffer = buffer + 1)
                 for (group = 0; group < MARK_GROUPS; group = group + 1)
                     if (mark_group[buffer][group])
-                        rows[buffer][group * 32 + mark_bit[group]] <= 1'b1;
+                        rows[buffer][group * 32 + {27'd0, mark_bit[group]}] <= 1'b1;
             for (buffer = 0; buffer < 2; buffer = buffer + 1)
                 for (group = 0; group < GROUPS; group = group + 1)
                     if (release_rows[buffer][group])

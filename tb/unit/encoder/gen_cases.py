@@ -34,9 +34,12 @@ def requant_edge_params(rng):
     limit = 255 - zp
     # (target y, rounding offset) pairs: y is the shifted value before the zero point
     targets = [-1, 0, 1, limit - 1, limit, limit + 1, -zp - 1, -zp, 300, -300,
-               2, limit // 2, 255, 256, -255, -256, 600, 1000]
+               2, limit // 2, 255, 256, -255, -256, 600, 1000, 1029, 4100]
     for c in range(32):
         s = rng.randint(1, 24)
+        # The last two saturate only through bits 33 to 35 of t, with s - 1 = 23
+        if targets[c % len(targets)] > 1024:
+            s = 24
         m = rng.randint(1024, 65535)
         y = targets[c % len(targets)]
         # Pick z so that z * m lands on a rounding tie or next to one
@@ -280,7 +283,11 @@ def main():
         for h in (0, 1):
             if cfg["present"][h]:
                 sweep_sets[h] ^= 1
+        # The other bank holds a different ROI, so that a wrong bank choice shows
         rois = [cfg["roi"], cfg["roi"]]
+        other = cfg["roi"]
+        rois[1 - cfg["bank"]] = (other[0] + 640, other[1] + 640, other[2] - 480, other[3] - 480,
+                                 other[4], other[5])
         sweep = make_sweep(rng, args.variant, cfg, sets, bank_params[cfg["bank"]], i)
         sweep["params_bank"] = cfg["bank"]
         write_sweep(os.path.join(args.out, "sweep%d.txt" % i), sweep, args.variant, rois, writes)

@@ -17,7 +17,7 @@ plant() {
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
     cp "$root"/rtl/core/encoder*.v "$root"/rtl/core/grid_ctrl.v "$dir/rtl/"
-    if ! grep -qF "$from" "$dir/rtl/$file"; then
+    if ! grep -qF -- "$from" "$dir/rtl/$file"; then
         echo "plant not applied in $file: $from"
         missed=$((missed + 1))
         return
@@ -59,6 +59,10 @@ plant "0" grid_ctrl grid_ctrl.v "if (state[0] == IN_CONV && conv_seen[0] && !con
 plant "0" grid_ctrl grid_ctrl.v "                    if (row_marked) begin" "                    if (row_marked || scan_row == 10'd0) begin"
 plant "1" grid_ctrl grid_ctrl.v "{3'd0, scan_row, 11'd0} + {5'd0, scan_row, 9'd0}" "{3'd0, scan_row, 11'd0} + {6'd0, scan_row, 8'd0}"
 plant "0:both" encoder encoder.v "pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};" "pillars_total <= {1'b0, pillars0 + pillars1};"
+plant "0:basic" encoder encoder.v "roi_ymin <= sweep_bank ? roi_b1[47:32] : roi_b0[47:32];" "roi_ymin <= roi_b0[47:32];"
+plant "0:basic" encoder encoder.v "- {5'd0, scatter_done_held};" "- {5'd0, 1'b0};"
+plant "0:requant" encoder encoder_lanes.v "(coarse_step_q5 <= 3'd2 && above_q5[2])" "(coarse_step_q5 <= 3'd1 && above_q5[2])"
+plant "0" grid_ctrl grid_ctrl.v "row_mark_row[9:5] != g)" "row_mark_row[9:6] != g / 2)"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
