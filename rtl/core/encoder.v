@@ -677,11 +677,41 @@ module encoder #(
         end
     end
 
+    // Write data skid
+    // Result words pass through two registers on their way to port 3, and the
+    // result FIFO is popped only against a registered room flag, so the port's
+    // ready reaches this small buffer alone and never the FIFO's block RAM side.
     wire        result_head_valid;
     wire [31:0] result_head;
-    assign p3_wdata_valid = ~writer_idle & (~write_from_result | result_head_valid);
-    assign p3_wdata = write_from_result ? result_head : 32'd0;
-    wire result_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
+    reg  [31:0] skid_data [0:1];
+    reg         skid_write_index, skid_read_index;
+    reg  [1:0]  skid_count;
+    reg         skid_room;
+    wire        skid_valid = (skid_count != 2'd0);
+    wire        result_pop = result_head_valid & skid_room;
+
+    assign p3_wdata_valid = ~writer_idle & (~write_from_result | skid_valid);
+    assign p3_wdata = write_from_result ? skid_data[skid_read_index] : 32'd0;
+    wire skid_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
+    wire [1:0] skid_count_next = skid_count + {1'b0, result_pop} - {1'b0, skid_pop};
+
+    always @(posedge clk) begin
+        if (result_pop)
+            skid_data[skid_write_index] <= result_head;
+        if (rst) begin
+            skid_write_index <= 1'b0;
+            skid_read_index <= 1'b0;
+            skid_count <= 2'd0;
+            skid_room <= 1'b0;
+        end else begin
+            if (result_pop)
+                skid_write_index <= ~skid_write_index;
+            if (skid_pop)
+                skid_read_index <= ~skid_read_index;
+            skid_count <= skid_count_next;
+            skid_room <= (skid_count_next != 2'd2);
+        end
+    end
 
     //------------------------------------------------------------------
     // Read returns
@@ -1397,7 +1427,7 @@ module encoder #(
     // A late flag is harmless here, since a granted scatter holds the writer for eight words
     reg results_ready;
     always @(posedge clk)
-        results_ready <= (result_level >= 10'd8);
+        results_ready <= (result_level + {8'd0, skid_count} >= 10'd8);
     assign scatter_request = cell_valid & results_ready;
     assign scatter_request_addr = GRID_BASE + (grid_index ? 24'h140000 : 24'h000000) +
                                   {3'd0, scatter_cell, 3'd0};
