@@ -62,6 +62,8 @@ plant "0:both" encoder encoder.v "pillars_total <= {1'b0, pillars0} + {1'b0, pil
 plant "0:basic" encoder encoder.v "roi_ymin <= sweep_bank ? roi_b1[47:32] : roi_b0[47:32];" "roi_ymin <= roi_b0[47:32];"
 plant "0:basic" encoder encoder.v "- {5'd0, scatter_done_held};" "- {5'd0, 1'b0};"
 plant "0:requant" encoder encoder_lanes.v "(coarse_step_q5 <= 3'd2 && above_q5[2])" "(coarse_step_q5 <= 3'd1 && above_q5[2])"
+plant "0:basic" encoder encoder.v "results_ready <= (result_level + {8'd0, skid_count} >= 10'd8);" "results_ready <= (result_level >= 10'd8);"
+plant "0:perf" encoder encoder.v "skid_room <= (skid_count_next != 2'd2);" "skid_room <= 1'b1;"
 plant "0" grid_ctrl grid_ctrl.v "row_mark_row[9:5] != g)" "row_mark_row[9:6] != g / 2)"
 
 echo "$caught passed, $missed failed"
