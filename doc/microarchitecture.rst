@@ -466,9 +466,12 @@ unit case of 160,000 points in 8,192 pillars takes 691,894 cycles against
 840,000 (12 ms at 70 MHz).
 
 The lane issue holds 32 pillars of result credit, one per eight words of the
-result FIFO. A credit comes back one cycle after the last scatter word of its
-pillar has been taken, from a register, so the port 3 write handshake does not
-reach the credit count. The late return only delays a start and added three
+result FIFO. Result words reach port 3 through a two-word skid, which takes a
+word from the FIFO only while its registered room flag is set, so the port's
+write ready reaches the skid's count and pointers and never the FIFO. A
+credit comes back from a register one cycle after the last word of its pillar
+has left the FIFO. The scatter's test for eight waiting words counts the
+skid's words as well. The late return only delays a start and added three
 cycles to the timed case. The ROI corner that gives a pillar's position
 terms is taken from the sweep's bank through a register, because ``sweep_bank``
 sits beside the hand-off to conv and the lane issue does not. The walk starts
@@ -529,8 +532,7 @@ output register would need a second stage in the show-ahead FIFO, which we
 leave until a full-chip run needs it. In the six full-chip runs of the
 merged netlist before this rework that had finished (highway and surround,
 seeds 1, 2 and 4, without the shell lock), the pillar clock's worst path was
-in the grid control every time and never in the encoder. The result FIFO
-drives port 3's write data, which is not timed out of context.
+in the grid control every time and never in the encoder.
 
 The full chip has not been placed and routed with this rework, so its effect
 on the multiplier row's routing congestion is not measured yet.

@@ -426,10 +426,10 @@ module encoder_lanes (
             // sticky flag for anything above it, then (y + 1) >> 1 rounds half up.
             // A negative t always gives a result of zero or below.
             //
-            // The coarse shift drops every bit at 17 + 8k or above, k = s[5:3]. Those
-            // bits are ORed in four bytes here, independent of the shift, and the
-            // bytes at or above k are picked in stage 6, so that no OR chain follows
-            // the shift amount.
+            // The coarse shift drops every bit at 17 + 8k or above, k = (s - 1) >> 3.
+            // Those bits are ORed in four bytes here, independent of the shift, and
+            // the bytes at or above k are picked in stage 6, so that no OR chain
+            // follows the shift amount.
             reg [42:0] coarse;
             reg [16:0] fine;
             reg        fine_over;

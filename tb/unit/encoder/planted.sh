@@ -46,7 +46,7 @@ PY
 plant "0:basic" encoder encoder_divider.v "(~sum + 21'd1) + {15'd0, count} - 21'd1" "(~sum + 21'd1)"
 plant "0:requant" encoder encoder_lanes.v "limit <= 8'd255 - zero_point;" "limit <= 8'd254 - zero_point;"
 plant "0:cap" encoder encoder.v "localparam MAX_PILLARS = 8192;" "localparam MAX_PILLARS = 8191;"
-plant "0:full" encoder encoder.v "wire [17:0] dropped_pillars_full = occupied_cells - {4'd0, encoded};" "wire [17:0] dropped_pillars_full = occupied_cells - {4'd0, encoded} - 18'd1;"
+plant "0:full" encoder encoder.v "dropped_pillars_full <= occupied_cells - {4'd0, encoded};" "dropped_pillars_full <= occupied_cells - {4'd0, encoded} - 18'd1;"
 plant "1:basic" encoder encoder.v "cell_index = {row, 8'd0} + {2'd0, row, 6'd0} + {9'd0, col};" "cell_index = {row, 8'd0} + {3'd0, row, 5'd0} + {9'd0, col};"
 plant "2:basic" encoder encoder.v "localparam ROWS = (VARIANT == 1) ? 320 : (VARIANT == 2) ? 544 : 512;" "localparam ROWS = (VARIANT == 1) ? 320 : 512;"
 plant "0:perf" encoder encoder.v "wire issue_can_start = centroid_valid & (results_reserved < RESULT_CREDITS);" "wire issue_can_start = centroid_valid & (results_reserved == 6'd0);"
