@@ -144,11 +144,6 @@ module encoder #(
     reg [5:0]  setup_param_index;
     reg        sweep_bank;
 
-    // Hand-off copy of the bank
-    // The copy that goes to conv is kept apart, so that conv's side of the die
-    // does not pull the table and ROI selects there.
-    (* keep *) reg handoff_bank;
-
     wire [9:0] weight_read_addr = reg_read ? {reg_bank, reg_offset[8:0]}
                                            : {sweep_bank, setup_weight_index};
     wire [5:0] param_read_addr = reg_read ? {reg_bank, reg_addr[4:0]}
@@ -301,7 +296,6 @@ module encoder #(
             release1 <= 1'b0;
             walk_start <= 1'b0;
             sweep_bank <= 1'b0;
-            handoff_bank <= 1'b0;
             grid_index <= 1'b0;
         end else begin
             grid_take <= 1'b0;
@@ -319,7 +313,6 @@ module encoder #(
                     have_done1 <= 1'b0;
                     if (sweep_valid) begin
                         sweep_bank <= sweep_data[16];
-                        handoff_bank <= sweep_data[16];
                         main_state <= M_DONE;
                     end
                 end
@@ -360,6 +353,19 @@ module encoder #(
             endcase
         end
     end
+
+    // Hand-off copy of the bank
+    // The copy that goes to conv is kept apart, so that conv's side of the die
+    // does not pull the table and ROI selects there. The block is kept, because
+    // synthesis would merge the two equal flops otherwise.
+    reg handoff_bank;
+
+    (* keep *)
+    always @(posedge clk)
+        if (rst)
+            handoff_bank <= 1'b0;
+        else if (main_state == M_IDLE && sweep_valid)
+            handoff_bank <= sweep_data[16];
 
     // Sweep and done records
     // An absent head's record is cleared when the sweep is taken, so that the

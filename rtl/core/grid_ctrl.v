@@ -128,8 +128,10 @@ module grid_ctrl #(
     genvar g;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : strobe
-            (* keep *) reg [1:0] release_flop;
+            reg [1:0] release_flop;
 
+            // Synthesis merges equal flops unless the block itself is kept
+            (* keep *)
             always @(posedge clk)
                 release_flop <= (rst ? 2'b00 : {release_next & clear_buffer, release_next & ~clear_buffer});
 
@@ -150,9 +152,10 @@ module grid_ctrl #(
 
     generate
         for (g = 0; g < MARK_GROUPS; g = g + 1) begin : mark
-            (* keep *) reg [1:0] mark_flop;
-            (* keep *) reg [4:0] mark_row_low;
+            reg [1:0] mark_flop;
+            reg [4:0] mark_row_low;
 
+            (* keep *)
             always @(posedge clk) begin
                 mark_flop <= (rst || !row_mark || row_mark_row[9:5] != g) ? 2'b00
                                                                           : {row_mark_buf, ~row_mark_buf};
