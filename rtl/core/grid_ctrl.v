@@ -141,30 +141,29 @@ module grid_ctrl #(
     endgenerate
 
     // Row mark strobes
-    // A mark is registered here first, as one kept strobe per buffer and 32 rows
-    // and one kept copy of the row's low bits per 32 rows, so the encoder's
-    // registers never reach the bitmap's enables. A mark then lands two cycles
-    // after the encoder's event, long before its hand-off.
+    // A mark is registered here first, as one strobe per buffer and 32 rows and
+    // one copy of the row's low bits, so the encoder's registers never reach the
+    // bitmap's enables. A mark then lands two cycles after the encoder's event,
+    // long before its hand-off. The row bits are shared by every group, because
+    // a kept copy per group cost about 850 LUTs and slowed the scan.
     localparam MARK_GROUPS = ROWS / 32;
 
     wire [MARK_GROUPS-1:0] mark_group [0:1];
-    wire [4:0]             mark_bit [0:MARK_GROUPS-1];
+    reg  [4:0]             mark_bit;
+
+    always @(posedge clk)
+        mark_bit <= row_mark_row[4:0];
 
     generate
         for (g = 0; g < MARK_GROUPS; g = g + 1) begin : mark
             reg [1:0] mark_flop;
-            reg [4:0] mark_row_low;
 
-            (* keep *)
-            always @(posedge clk) begin
+            always @(posedge clk)
                 mark_flop <= (rst || !row_mark || row_mark_row[9:5] != g) ? 2'b00
                                                                           : {row_mark_buf, ~row_mark_buf};
-                mark_row_low <= row_mark_row[4:0];
-            end
 
             assign mark_group[0][g] = mark_flop[0];
             assign mark_group[1][g] = mark_flop[1];
-            assign mark_bit[g] = mark_row_low;
         end
     endgenerate
 
@@ -232,7 +231,7 @@ module grid_ctrl #(
             for (buffer = 0; buffer < 2; buffer = buffer + 1)
                 for (group = 0; group < MARK_GROUPS; group = group + 1)
                     if (mark_group[buffer][group])
-                        rows[buffer][group * 32 + {27'd0, mark_bit[group]}] <= 1'b1;
+                        rows[buffer][group * 32 + {27'd0, mark_bit}] <= 1'b1;
             for (buffer = 0; buffer < 2; buffer = buffer + 1)
                 for (group = 0; group < GROUPS; group = group + 1)
                     if (release_rows[buffer][group])
