@@ -355,16 +355,22 @@ from eight kept strobe flops per buffer, one for every 68 bits, set in the
 cycle before, so no decision logic sits in front of the bitmap's 544 clears.
 A clear now ends two cycles later than it did.
 
-Row marks take the same kind of strobe. Grid control registers each mark
-into one kept flop per buffer and 32 rows, set only when the row falls in
-those 32 rows, and into one kept copy of the row's five low bits per 32 rows.
-A bitmap bit's enable then depends on its own group's strobe and copy alone,
-which are placed next to it. Before this, the encoder's ``row_mark_row``
-register drove the decode of all 1,088 enables across the die, and that path
-took 13.86 ns in the full-chip run of release 1.0 (surround, seed 1). A mark
-now lands two cycles after the encoder's event instead of one. The hand-off
-comes at least three cycles after the walk's last write acknowledge, which
-itself follows the last mark, so the word conv takes always holds every mark.
+Row marks take a similar strobe. Grid control registers each mark into one
+flop per buffer and 32 rows, set only when the row falls in those 32 rows,
+and into one register of the row's five low bits that all groups share. A
+bitmap bit's enable then depends on grid control's own registers alone.
+Before this, the encoder's ``row_mark_row`` register drove the decode of all
+1,088 enables across the die, and that path took 13.86 ns in the full-chip
+run of release 1.0 (surround, seed 1). A mark now lands two cycles after the
+encoder's event instead of one. The hand-off comes at least three cycles
+after the walk's last write acknowledge, which itself follows the last mark,
+so the word conv takes always holds every mark. A kept copy of the low bits
+per group was tried and dropped, because it added about 850 LUTs and slowed
+the scan (91.95 MHz alone, highway seed 1).
+
+The release strobes' keep attribute now sits on their always block. On the
+register declaration it did not stop Yosys from merging the eight equal
+flops of a buffer into one, as the netlist of grid control alone showed.
 
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
@@ -536,6 +542,31 @@ in the grid control every time and never in the encoder.
 
 The full chip has not been placed and routed with this rework, so its effect
 on the multiplier row's routing congestion is not measured yet.
+
+In the release 1.0 full-size runs the pillar clock missed only on surround
+seed 4 (66.0 MHz), on five endpoints from ``sweep_bank`` into ``issue_px``
+and ``issue_py``. The registered ROI corner and the hand-off copy of the bank
+remove that path, and the split overflow flag, the credit register and the
+result skid remove the encoder's worst paths of the other three runs. The
+encoder alone at 93 MHz after these changes (``--param VARIANT=V``), against
+the release RTL where it was run:
+
+======== ==== ======== ===== ======== ======= ==================================================
+Variant  Seed Release  Fmax  LUT      FF      Critical path
+              (MHz)    (MHz)
+======== ==== ======== ===== ======== ======= ==================================================
+highway  1    104.4    99.0  11,397   10,015  tag FIFO head through the point push into
+                                              ``points_seen``, 8.81 ns of route
+highway  2             103.3 11,397   10,015  join FIFO level into the main state's enable
+surround 1    94.2     103.0 11,435   10,023  lane 31's maximum compare
+surround 2             111.2 11,435   10,023  ``points_seen`` into the descriptor FIFO's level
+======== ==== ======== ===== ======== ======= ==================================================
+
+Grid control alone, with the row mark strobes, gives 125.1 and 121.7 MHz on
+highway seeds 1 and 2 (release RTL 96.7 MHz on seed 1) and 115.8 and 111.8 MHz
+on surround (release RTL 95.2 MHz on seed 1), and its LUTs fall from 4,107
+to 2,357 on highway. Every run is limited by the scan's 32-row window mux
+(run record "Pillar paths of release 1.0, encoder and grid control").
 
 Clock targets
 -------------
