@@ -295,7 +295,6 @@ module encoder #(
             release0 <= 1'b0;
             release1 <= 1'b0;
             walk_start <= 1'b0;
-            sweep_bank <= 1'b0;
             grid_index <= 1'b0;
         end else begin
             grid_take <= 1'b0;
@@ -311,10 +310,8 @@ module encoder #(
                 M_IDLE: begin
                     have_done0 <= 1'b0;
                     have_done1 <= 1'b0;
-                    if (sweep_valid) begin
-                        sweep_bank <= sweep_data[16];
+                    if (sweep_valid)
                         main_state <= M_DONE;
-                    end
                 end
                 M_DONE: begin
                     if (done0_valid && done0_ready)
@@ -354,11 +351,18 @@ module encoder #(
         end
     end
 
-    // Hand-off copy of the bank
+    // Bank and its hand-off copy
     // The copy that goes to conv is kept apart, so that conv's side of the die
-    // does not pull the table and ROI selects there. The block is kept, because
-    // synthesis would merge the two equal flops otherwise.
+    // does not pull the table and ROI selects there. Both blocks are kept,
+    // because synthesis merges the two equal flops otherwise.
     reg handoff_bank;
+
+    (* keep *)
+    always @(posedge clk)
+        if (rst)
+            sweep_bank <= 1'b0;
+        else if (main_state == M_IDLE && sweep_valid)
+            sweep_bank <= sweep_data[16];
 
     (* keep *)
     always @(posedge clk)
