@@ -562,11 +562,12 @@ surround 1    94.2     103.0 11,435   10,023  lane 31's maximum compare
 surround 2             111.2 11,435   10,023  ``points_seen`` into the descriptor FIFO's level
 ======== ==== ======== ===== ======== ======= ==================================================
 
-Grid control alone, with the row mark strobes, gives 125.1 and 121.7 MHz on
-highway seeds 1 and 2 (release RTL 96.7 MHz on seed 1) and 115.8 and 111.8 MHz
-on surround (release RTL 95.2 MHz on seed 1), and its LUTs fall from 4,107
-to 2,357 on highway. Every run is limited by the scan's 32-row window mux
-(run record "Pillar paths of release 1.0, encoder and grid control").
+Grid control alone, with the row mark strobes and the kept release strobes,
+gives 116.7 and 112.3 MHz on highway seeds 1 and 2 (release RTL 96.7 MHz on
+seed 1) and 113.7 and 105.6 MHz on surround (release RTL 95.2 MHz on seed 1),
+and its LUTs fall from 4,107 to 2,357 on highway. Every run is limited by the
+scan's 32-row window mux (run record "Pillar paths of release 1.0, encoder
+and grid control").
 
 Clock targets
 -------------
