@@ -562,6 +562,11 @@ surround 1    94.2     103.0 11,435   10,023  lane 31's maximum compare
 surround 2             111.2 11,435   10,023  ``points_seen`` into the descriptor FIFO's level
 ======== ==== ======== ===== ======== ======= ==================================================
 
+These runs are of the RTL before the bank flop got its kept copy. With the
+copy, highway seed 1 gives 96.5 MHz, limited by the sweep take through
+``take_sweep`` into the clear of the done records (8.93 ns of route), and
+surround seed 1 gives 104.8 MHz.
+
 Grid control alone, with the row mark strobes and the kept release strobes,
 gives 116.7 and 112.3 MHz on highway seeds 1 and 2 (release RTL 96.7 MHz on
 seed 1) and 113.7 and 105.6 MHz on surround (release RTL 95.2 MHz on seed 1),

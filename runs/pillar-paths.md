@@ -21,7 +21,7 @@ routing in it (10.2 to 13.7 ns), from one register that fans out over a wide spr
 | Path | Change | Cycle effect |
 |---|---|---|
 | `sweep_bank` to `issue_px`, `issue_py` | The ROI corner of the sweep's bank is registered every cycle, and conv gets its own kept copy of the bank bit (`handoff_bank`). | None at the ports. The walk starts hundreds of cycles after the bank is taken. |
-| `row_mark_row` to the row bitmaps | Grid control registers each mark as one kept strobe per buffer and 32 rows and one kept copy of the row's low five bits per 32 rows. | A mark lands two cycles after `row_mark`, not one. The hand-off follows the last mark by far more. |
+| `row_mark_row` to the row bitmaps | Grid control registers each mark as one strobe per buffer and 32 rows and one shared register of the row's low five bits. | A mark lands two cycles after `row_mark`, not one. The hand-off follows the last mark by far more. |
 | `shift_q4` to `over_q5` | The overflow flag's four byte ORs and the coarse shift step are registered, and the bytes at or above the step are picked in the next stage. | None. |
 | `write_from_result` to `results_reserved` | The credit returns from a register a cycle after the last scatter word. A two-word skid between the result FIFO and port 3's write data takes the port's ready away from the FIFO. | Timed unit case 691,891 cycles before, 691,894 after. |
 
@@ -46,6 +46,7 @@ The machine was shared with other runs.
 | encoder | surround | 1 | a012d0f | 103.0 | 11,435 | 10,023 | lane 31's maximum compare |
 | encoder | surround | 2 | a012d0f | 111.2 | 11,435 | 10,023 | `points_seen` into the descriptor FIFO's level |
 | encoder | surround | 1 | 9757042 | 106.7 | 11,435 | 10,023 | `issue_left` into the centroid FIFO's level |
+| encoder | highway | 1 | b5d7796 | 96.5 | 11,394 | 10,016 | main state through `take_sweep` into the clear of `drop1`, 8.93 ns of route |
 | encoder | surround | 1 | b5d7796 | 104.8 | 11,461 | 10,024 | `points_seen` into the descriptor FIFO's level |
 | grid_ctrl | highway | 1 | release | 96.7 | 4,107 | 1,289 | from the unit table |
 | grid_ctrl | surround | 1 | release | 95.2 | 3,747 | 1,289 | `clear_buffer` into the scan window, 9.01 ns of route |
