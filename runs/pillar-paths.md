@@ -90,13 +90,13 @@ routed figure that misses its target as a `Warning:` line, so the script printed
 
 | Check | Result |
 |---|---|
-| `tb/unit/encoder/run.sh`, eight cases over three variants | 31 passed, 0 failed at 9757042 and @ENCFINAL@ |
+| `tb/unit/encoder/run.sh`, eight cases over three variants | 31 passed, 0 failed at 9757042 and at b5d7796 (timed case 691,894 cycles) |
 | `tb/unit/encoder/planted.sh`, 22 planted errors | 22 caught at 9757042, six of them new (ROI bank, credit return, overflow byte, skid room, skid words in the scatter test, mark group decode) |
 | `tb/unit/grid_ctrl/run.sh`, three variants | 21 passed, 0 failed at d07c0ab |
 | `tb/unit/builder/run.sh`, five configurations | 5 passed, 0 failed (builder unchanged) |
 | `make lint` | no warnings in any variant at b5d7796 |
 | `scripts/run_cases.py --jobs 1`, at a012d0f | reset_pillar_taken_highway 2,110 checks in 799.9 s, sparse_highway 1,084 in 328.7 s, empty_rows_surround 1,659 in 373.5 s, all pass |
-| `scripts/run_cases.py --jobs 1`, at b5d7796 | @CASESFINAL@ |
+| `scripts/run_cases.py --jobs 1`, at b5d7796 | sparse_highway 1,084 checks in 255.9 s, empty_rows_surround 1,659 in 268.3 s, both pass |
 
 ## Not run or not checked
 
