@@ -319,8 +319,8 @@ the first record after a reset).
 Encoder and grid_ctrl (pillar): ``grid_take`` (event, encoder asks for the
 next grid buffer), ``grid_ready`` (level, a clean buffer is available, with
 ``grid_buf``), ``row_mark`` with ``row_mark_buf`` and ``row_mark_row[9:0]``
-(event per scatter write). ``maps_clean`` (level, grid_ctrl to builders and
-encoder).
+(event per scatter write, recorded in the row bitmap two cycles later).
+``maps_clean`` (level, grid_ctrl to builders and encoder).
 
 Encoder to conv: ``cdc_handshake`` from pillar to conv carrying 1,058 bits:
 bits 511:0 the 64-byte sweep header exactly as it will be sent (byte 0 in
@@ -382,6 +382,23 @@ and its row bitmap is zeroed in the same cycle, as before. The zeroing comes
 from eight kept strobe flops per buffer, one for every 68 bits, set in the
 cycle before, so no decision logic sits in front of the bitmap's 544 clears.
 A clear now ends two cycles later than it did.
+
+Row marks take a similar strobe. Grid control registers each mark into one
+flop per buffer and 32 rows, set only when the row falls in those 32 rows,
+and into one register of the row's five low bits that all groups share. A
+bitmap bit's enable then depends on grid control's own registers alone.
+Before this, the encoder's ``row_mark_row`` register drove the decode of all
+1,088 enables across the die, and that path took 13.86 ns in the full-chip
+run of release 1.0 (surround, seed 1). A mark now lands two cycles after the
+encoder's event instead of one. The hand-off comes at least three cycles
+after the walk's last write acknowledge, which itself follows the last mark,
+so the word conv takes always holds every mark. A kept copy of the low bits
+per group was tried and dropped, because it added about 850 LUTs and slowed
+the scan (91.95 MHz alone, highway seed 1).
+
+The release strobes' keep attribute now sits on their always block. On the
+register declaration it did not stop Yosys from merging the eight equal
+flops of a buffer into one, as the netlist of grid control alone showed.
 
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
@@ -458,6 +475,16 @@ flag for any bit above it. A negative t always gives 0, and a set flag
 saturates to 255 - ZP. For example, with t = 1,000 and s = 3, the window
 holds 250 and (250 + 1) >> 1 gives 125, which is 1,004 >> 3.
 
+The shift by s - 1 is split into a coarse step of 8k bits, where k is bits
+5:3 of s - 1, and a fine step of up to seven bits in the next stage. The coarse step drops every
+bit of t at 17 + 8k or above, so its part of the flag is the OR of t's bits
+17 to 24, 25 to 32, 33 to 40 and 41 to 42 at or above byte k. We register the
+four byte ORs and k, and pick the bytes in the fine stage, because the OR
+chain behind the shift amount reached 13.10 ns in the full-chip run of release
+1.0 (highway, seed 4), most of it routing between the product register and
+the window. The unit case ``requant`` has two channels that saturate only
+through bits 33 to 35 (s = 24).
+
 Reading the maxima in place relies on pillar spacing. A pillar takes at
 least nine issue cycles (five term operations and four for its one point),
 so the next pillar's first maximum is written one cycle after the
@@ -469,8 +496,20 @@ bits of the dividend are already below the count and a pillar takes 17
 cycles. That is slower than the lanes only for pillars of three points or
 fewer, and the sums and centroid queues (16 pillars each) absorb it. The
 centroid queue's room flag is registered and keeps a spare entry. The timed
-unit case of 160,000 points in 8,192 pillars takes 691,891 cycles against
+unit case of 160,000 points in 8,192 pillars takes 691,894 cycles against
 840,000 (12 ms at 70 MHz).
+
+The lane issue holds 32 pillars of result credit, one per eight words of the
+result FIFO. Result words reach port 3 through a two-word skid, which takes a
+word from the FIFO only while its registered room flag is set, so the port's
+write ready reaches the skid's count and pointers and never the FIFO. A
+credit comes back from a register one cycle after the last word of its pillar
+has left the FIFO. The scatter's test for eight waiting words counts the
+skid's words as well. The late return only delays a start and added three
+cycles to the timed case. The ROI corner that gives a pillar's position
+terms is taken from the sweep's bank through a register, because ``sweep_bank``
+sits beside the hand-off to conv and the lane issue does not. The walk starts
+several hundred cycles after the bank is taken, so the held corner is current.
 
 Port 3 serves, in order of priority, scatter writes, urgent map clears, slot
 reads, map reads, record reads and other map clears. The choice is made on
@@ -527,11 +566,64 @@ output register would need a second stage in the show-ahead FIFO, which we
 leave until a full-chip run needs it. In the six full-chip runs of the
 merged netlist before this rework that had finished (highway and surround,
 seeds 1, 2 and 4, without the shell lock), the pillar clock's worst path was
-in the grid control every time and never in the encoder. The result FIFO
-drives port 3's write data, which is not timed out of context.
+in the grid control every time and never in the encoder.
 
 The full chip has not been placed and routed with this rework, so its effect
 on the multiplier row's routing congestion is not measured yet.
+
+Unit           Seed Release After (MHz)      Commit     Worst sys path after
+                    (MHz)
+============== ==== ======= ================ ========== ===========================================
+staging        1    158.9   171.9            f8fcf7f    met
+staging        2    165.2   172.9            f8fcf7f    met
+regbus         1    128.6   154.3            2e75e58    command reset through the bank lock into the status
+regbus         2    133.7   166.3            2e75e58    met
+packetizer     1    134.2   147.2            d561016    packet buffer RAM clock-to-out (4.85 ns)
+packetizer     2    150.1   143.1            d561016    state into the issued word's mux
+udp_rx_buffer  1    148.0   158.3            a331ea2    ring RAM clock-to-out (5.05 ns)
+udp_rx_buffer  2    161.0   151.2            a331ea2    commit pointer into the header room flag
+============== ==== ======= ================ ========== ===========================================
+
+Staging meets 166 MHz on both seeds and the register bus on seed 2. The
+register bus's seed 1 is limited by its local command reset, through the
+bank lock select, into the status register. The packetizer and the receive
+buffer are left with block RAM reads that feed a flip-flop straight from the
+cell without its output register, the packetizer's issued-word mux and the
+receive buffer's subtract-and-compare fill flags. These paths take at most
+7.0 ns out of context, under the 8 ns period of 125 MHz, and none of them was
+among the failing endpoints of the release's full-chip runs.
+The full chip has not been placed and routed with these changes.
+=======
+In the release 1.0 full-size runs the pillar clock missed only on surround
+seed 4 (66.0 MHz), on five endpoints from ``sweep_bank`` into ``issue_px``
+and ``issue_py``. The registered ROI corner and the hand-off copy of the bank
+remove that path, and the split overflow flag, the credit register and the
+result skid remove the encoder's worst paths of the other three runs. The
+encoder alone at 93 MHz after these changes (``--param VARIANT=V``), against
+the release RTL where it was run:
+
+======== ==== ======== ===== ======== ======= ==================================================
+Variant  Seed Release  Fmax  LUT      FF      Critical path
+              (MHz)    (MHz)
+======== ==== ======== ===== ======== ======= ==================================================
+highway  1    104.4    99.0  11,397   10,015  tag FIFO head through the point push into
+                                              ``points_seen``, 8.81 ns of route
+highway  2             103.3 11,397   10,015  join FIFO level into the main state's enable
+surround 1    94.2     103.0 11,435   10,023  lane 31's maximum compare
+surround 2             111.2 11,435   10,023  ``points_seen`` into the descriptor FIFO's level
+======== ==== ======== ===== ======== ======= ==================================================
+
+These runs are of the RTL before the bank flop got its kept copy. With the
+copy, highway seed 1 gives 96.5 MHz, limited by the sweep take through
+``take_sweep`` into the clear of the done records (8.93 ns of route), and
+surround seed 1 gives 104.8 MHz.
+
+Grid control alone, with the row mark strobes and the kept release strobes,
+gives 116.7 and 112.3 MHz on highway seeds 1 and 2 (release RTL 96.7 MHz on
+seed 1) and 113.7 and 105.6 MHz on surround (release RTL 95.2 MHz on seed 1),
+and its LUTs fall from 4,107 to 2,357 on highway. Every run is limited by the
+scan's 32-row window mux (run record "Pillar paths of release 1.0, encoder
+and grid control").
 
 Sys domain timing
 -----------------
@@ -605,30 +697,7 @@ pillar at 93 MHz and conv at 120 MHz where the unit has them, and
 release RTL is commit e624282, and the later figures come from the commit
 named in each row.
 
-============== ==== ======= ================ ========== ===========================================
-Unit           Seed Release After (MHz)      Commit     Worst sys path after
-                    (MHz)
-============== ==== ======= ================ ========== ===========================================
-staging        1    158.9   171.9            f8fcf7f    met
-staging        2    165.2   172.9            f8fcf7f    met
-regbus         1    128.6   154.3            2e75e58    command reset through the bank lock into the status
-regbus         2    133.7   166.3            2e75e58    met
-packetizer     1    134.2   147.2            d561016    packet buffer RAM clock-to-out (4.85 ns)
-packetizer     2    150.1   143.1            d561016    state into the issued word's mux
-udp_rx_buffer  1    148.0   158.3            a331ea2    ring RAM clock-to-out (5.05 ns)
-udp_rx_buffer  2    161.0   151.2            a331ea2    commit pointer into the header room flag
-============== ==== ======= ================ ========== ===========================================
-
-Staging meets 166 MHz on both seeds and the register bus on seed 2. The
-register bus's seed 1 is limited by its local command reset, through the
-bank lock select, into the status register. The packetizer and the receive
-buffer are left with block RAM reads that feed a flip-flop straight from the
-cell without its output register, the packetizer's issued-word mux and the
-receive buffer's subtract-and-compare fill flags. These paths take at most
-7.0 ns out of context, under the 8 ns period of 125 MHz, and none of them was
-among the failing endpoints of the release's full-chip runs.
-The full chip has not been placed and routed with these changes.
-
+============== ==== ======= ================ ========== ====================================
 Clock targets
 -------------
 

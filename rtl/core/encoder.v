@@ -265,9 +265,16 @@ module encoder #(
         pillars_total <= {1'b0, pillars0} + {1'b0, pillars1};
     end
 
-    wire [95:0] roi = sweep_bank ? roi_b1 : roi_b0;
-    wire signed [15:0] roi_xmin = roi[15:0];
-    wire signed [15:0] roi_ymin = roi[47:32];
+    // ROI corner of the sweep's bank
+    // The bank choice is registered, because sweep_bank sits beside the hand-off
+    // while the lane issue is elsewhere. The walk starts hundreds of cycles after
+    // the bank is taken, so the held corner is always current by then.
+    reg signed [15:0] roi_xmin, roi_ymin;
+
+    always @(posedge clk) begin
+        roi_xmin <= sweep_bank ? roi_b1[15:0] : roi_b0[15:0];
+        roi_ymin <= sweep_bank ? roi_b1[47:32] : roi_b0[47:32];
+    end
 
     assign sweep_ready = (main_state == M_IDLE);
     assign done0_ready = (main_state == M_DONE) & present0 & ~have_done0;
@@ -288,7 +295,6 @@ module encoder #(
             release0 <= 1'b0;
             release1 <= 1'b0;
             walk_start <= 1'b0;
-            sweep_bank <= 1'b0;
             grid_index <= 1'b0;
         end else begin
             grid_take <= 1'b0;
@@ -304,10 +310,8 @@ module encoder #(
                 M_IDLE: begin
                     have_done0 <= 1'b0;
                     have_done1 <= 1'b0;
-                    if (sweep_valid) begin
-                        sweep_bank <= sweep_data[16];
+                    if (sweep_valid)
                         main_state <= M_DONE;
-                    end
                 end
                 M_DONE: begin
                     if (done0_valid && done0_ready)
@@ -346,6 +350,26 @@ module encoder #(
             endcase
         end
     end
+
+    // Bank and its hand-off copy
+    // The copy that goes to conv is kept apart, so that conv's side of the die
+    // does not pull the table and ROI selects there. Both blocks are kept,
+    // because synthesis merges the two equal flops otherwise.
+    reg handoff_bank;
+
+    (* keep *)
+    always @(posedge clk)
+        if (rst)
+            sweep_bank <= 1'b0;
+        else if (main_state == M_IDLE && sweep_valid)
+            sweep_bank <= sweep_data[16];
+
+    (* keep *)
+    always @(posedge clk)
+        if (rst)
+            handoff_bank <= 1'b0;
+        else if (main_state == M_IDLE && sweep_valid)
+            handoff_bank <= sweep_data[16];
 
     // Sweep and done records
     // An absent head's record is cleared when the sweep is taken, so that the
@@ -663,11 +687,41 @@ module encoder #(
         end
     end
 
+    // Write data skid
+    // Result words pass through two registers on their way to port 3, and the
+    // result FIFO is popped only against a registered room flag, so the port's
+    // ready reaches this small buffer alone and never the FIFO's block RAM side.
     wire        result_head_valid;
     wire [31:0] result_head;
-    assign p3_wdata_valid = ~writer_idle & (~write_from_result | result_head_valid);
-    assign p3_wdata = write_from_result ? result_head : 32'd0;
-    wire result_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
+    reg  [31:0] skid_data [0:1];
+    reg         skid_write_index, skid_read_index;
+    reg  [1:0]  skid_count;
+    reg         skid_room;
+    wire        skid_valid = (skid_count != 2'd0);
+    wire        result_pop = result_head_valid & skid_room;
+
+    assign p3_wdata_valid = ~writer_idle & (~write_from_result | skid_valid);
+    assign p3_wdata = write_from_result ? skid_data[skid_read_index] : 32'd0;
+    wire skid_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
+    wire [1:0] skid_count_next = skid_count + {1'b0, result_pop} - {1'b0, skid_pop};
+
+    always @(posedge clk) begin
+        if (result_pop)
+            skid_data[skid_write_index] <= result_head;
+        if (rst) begin
+            skid_write_index <= 1'b0;
+            skid_read_index <= 1'b0;
+            skid_count <= 2'd0;
+            skid_room <= 1'b0;
+        end else begin
+            if (result_pop)
+                skid_write_index <= ~skid_write_index;
+            if (skid_pop)
+                skid_read_index <= ~skid_read_index;
+            skid_count <= skid_count_next;
+            skid_room <= (skid_count_next != 2'd2);
+        end
+    end
 
     //------------------------------------------------------------------
     // Read returns
@@ -1258,6 +1312,13 @@ module encoder #(
     reg         op_first, op_last;
     wire        scatter_done_pillar;
 
+    // A pillar's credit comes back a cycle after its last scatter word, which only
+    // delays the next start and keeps the write handshake out of the count.
+    reg  scatter_done_held;
+
+    always @(posedge clk)
+        scatter_done_held <= ~rst & scatter_done_pillar;
+
     wire issue_can_start = centroid_valid & (results_reserved < RESULT_CREDITS);
     wire issue_ending = (issue_state == I_POINT) & (issue_step == 3'd3) & (issue_left == 6'd1);
     assign centroid_pop = issue_can_start & ((issue_state == I_IDLE) | issue_ending);
@@ -1273,7 +1334,7 @@ module encoder #(
             op_valid <= 1'b0;
         end else begin
             op_valid <= 1'b0;
-            results_reserved <= results_reserved + {5'd0, centroid_pop} - {5'd0, scatter_done_pillar};
+            results_reserved <= results_reserved + {5'd0, centroid_pop} - {5'd0, scatter_done_held};
 
             if (issue_state == I_TERM) begin
                 op_valid <= 1'b1;
@@ -1376,7 +1437,7 @@ module encoder #(
     // A late flag is harmless here, since a granted scatter holds the writer for eight words
     reg results_ready;
     always @(posedge clk)
-        results_ready <= (result_level >= 10'd8);
+        results_ready <= (result_level + {8'd0, skid_count} >= 10'd8);
     assign scatter_request = cell_valid & results_ready;
     assign scatter_request_addr = GRID_BASE + (grid_index ? 24'h140000 : 24'h000000) +
                                   {3'd0, scatter_cell, 3'd0};
@@ -1474,7 +1535,7 @@ module encoder #(
     };
 
     // Everything in the hand-off word is held still until conv takes it.
-    assign conv_data = {grid_index ? grid_rows1 : grid_rows0, grid_index, sweep_bank, header};
+    assign conv_data = {grid_index ? grid_rows1 : grid_rows0, grid_index, handoff_bank, header};
 
     reg [2:0] finish_delay;
 

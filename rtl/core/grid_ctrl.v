@@ -128,13 +128,42 @@ module grid_ctrl #(
     genvar g;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : strobe
-            (* keep *) reg [1:0] release_flop;
+            reg [1:0] release_flop;
 
+            // Synthesis merges equal flops unless the block itself is kept
+            (* keep *)
             always @(posedge clk)
                 release_flop <= (rst ? 2'b00 : {release_next & clear_buffer, release_next & ~clear_buffer});
 
             assign release_rows[0][g] = release_flop[0];
             assign release_rows[1][g] = release_flop[1];
+        end
+    endgenerate
+
+    // Row mark strobes
+    // A mark is registered here first, as one strobe per buffer and 32 rows and
+    // one copy of the row's low bits, so the encoder's registers never reach the
+    // bitmap's enables. A mark then lands two cycles after the encoder's event,
+    // long before its hand-off. The row bits are shared by every group, because
+    // a kept copy per group cost about 850 LUTs and slowed the scan.
+    localparam MARK_GROUPS = ROWS / 32;
+
+    wire [MARK_GROUPS-1:0] mark_group [0:1];
+    reg  [4:0]             mark_bit;
+
+    always @(posedge clk)
+        mark_bit <= row_mark_row[4:0];
+
+    generate
+        for (g = 0; g < MARK_GROUPS; g = g + 1) begin : mark
+            reg [1:0] mark_flop;
+
+            always @(posedge clk)
+                mark_flop <= (rst || !row_mark || row_mark_row[9:5] != g) ? 2'b00
+                                                                          : {row_mark_buf, ~row_mark_buf};
+
+            assign mark_group[0][g] = mark_flop[0];
+            assign mark_group[1][g] = mark_flop[1];
         end
     endgenerate
 
@@ -199,8 +228,10 @@ module grid_ctrl #(
                 state[1] <= CLEARING;
                 conv_seen[1] <= 1'b0;
             end
-            if (row_mark)
-                rows[row_mark_buf][row_mark_row] <= 1'b1;
+            for (buffer = 0; buffer < 2; buffer = buffer + 1)
+                for (group = 0; group < MARK_GROUPS; group = group + 1)
+                    if (mark_group[buffer][group])
+                        rows[buffer][group * 32 + {27'd0, mark_bit}] <= 1'b1;
             for (buffer = 0; buffer < 2; buffer = buffer + 1)
                 for (group = 0; group < GROUPS; group = group + 1)
                     if (release_rows[buffer][group])
