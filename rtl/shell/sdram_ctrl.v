@@ -571,10 +571,11 @@ module sdram_ctrl #(
 
     // The choice steers 34 bits of head fields into the next slot, so it
     // is kept in three copies, one for the row, one for the column and one
-    // for the length, which synthesis must not merge.
-    (* keep *) reg [2:0] choice_for_row;
-    (* keep *) reg [2:0] choice_for_column;
-    (* keep *) reg [2:0] choice_for_length;
+    // for the length. Yosys merges equal flip-flops even when the register
+    // carries keep, so the attribute sits on the always block.
+    reg [2:0] choice_for_row;
+    reg [2:0] choice_for_column;
+    reg [2:0] choice_for_length;
 
     always @(posedge sys_clk) begin
         if (scheduler_rst | do_pick) begin
@@ -583,11 +584,17 @@ module sdram_ctrl #(
             choice_valid <= |candidate;
             choice <= best;
             above_after_pick <= 4'b1111 << (best[1:0] + 2'd1);
+            choice_onehot <= best_onehot;
+            choice_rivals <= candidate;
+        end
+    end
+
+    (* keep *)
+    always @(posedge sys_clk) begin
+        if (~(scheduler_rst | do_pick)) begin
             choice_for_row <= best;
             choice_for_column <= best;
             choice_for_length <= best;
-            choice_onehot <= best_onehot;
-            choice_rivals <= candidate;
         end
     end
 
