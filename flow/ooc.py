@@ -68,9 +68,9 @@ def main():
     if result.returncode != 0 and not re.search(r"ERROR: Max frequency for clock", text):
         raise SystemExit("ooc: nextpnr failed (exit %d), see %s" % (result.returncode, log_path))
 
-    # achieved figures, from the last timing summary
+    # achieved figures, from the last timing summary (a miss is a warning under --timing-allow-fail)
     found = {}
-    for match in re.finditer(r"(?:Info|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
+    for match in re.finditer(r"(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
                              text):
         found[match.group(1)] = (float(match.group(2)), float(match.group(4)))
     utilization = re.findall(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):\s+(\d+)/", text)
