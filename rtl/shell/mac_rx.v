@@ -3,6 +3,10 @@
 // UDP headers, or an ARP request for our address. A datagram for us is sent
 // on as tagged records (start, payload words, three info words, end with the
 // verdict), and the sys side keeps or drops it once the end record arrives.
+// The parser runs in two stages. The first tracks the byte position and
+// decides every capture a byte ahead into its own flip-flop, and the second
+// takes the byte a cycle later under those strobes, so no header decode sits
+// in front of a wide enable.
 `default_nettype none
 
 module mac_rx #(
@@ -42,23 +46,109 @@ module mac_rx #(
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
     localparam [10:0] MAX_FRAME = 11'd1522;
 
-    // frame state
+    // input register, placed by the parser rather than by the pins
+    reg [7:0] byte_in;
+    reg       dv_in;
+    reg       er_in;
+
+    always @(posedge clk) begin
+        byte_in <= rx_byte;
+        dv_in <= rx_dv;
+        er_in <= rx_er;
+    end
+
+    // stage 1: frame state and byte position
     reg        in_frame;
     reg        skipping;
+
+    wire       frame_byte = in_frame & dv_in;
+    wire       frame_end = in_frame & ~dv_in;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_frame <= 1'b0;
+            skipping <= 1'b0;
+        end else if (!in_frame) begin
+            if (!dv_in)
+                skipping <= 1'b0;
+            else if (!skipping && byte_in == 8'hD5)
+                in_frame <= 1'b1;
+            else if (byte_in != 8'h55)
+                skipping <= 1'b1;
+        end else if (frame_end) begin
+            in_frame <= 1'b0;
+        end
+    end
+
+    // One-hot header position. It only matters on frame bytes, so it returns
+    // to byte 0 on any other cycle instead of holding.
+    reg [41:0] at;
+
+    always @(posedge clk)
+        at <= frame_byte ? {at[40:0], 1'b0} : 42'd1;
+
+    // registered compares, settled well before they are used
+    reg        is_ip;
+    reg        is_arp;
+
+    // capture strobes for stage 2, each decided from the position a byte ahead
+    (* keep *) reg [1:0] take_dst_mac;
+    (* keep *) reg [1:0] take_peer_mac;
+    reg        take_ether_type;
+    reg        take_ip_len;
+    reg        take_peer_ip;
+    reg        take_target_ip;
+    reg        take_peer_port;
+    reg        take_dst_port;
+    reg        take_udp_len;
+    reg        take_sum;
+    reg        take_start;
+    reg        ip_fixed_bad;
+    reg        arp_fixed_bad;
+    reg        step;
+    reg        restart;
+    reg        end_due;
+    reg [7:0]  byte_q;
+    reg        er_q;
+
+    always @(posedge clk) begin
+        take_dst_mac <= {2{frame_byte && (|at[5:0])}};
+        take_peer_mac <= {2{frame_byte && ((|at[11:6]) || (is_arp && |at[27:22]))}};
+        take_ether_type <= frame_byte && (at[12] || at[13]);
+        take_ip_len <= frame_byte && (at[16] || at[17]);
+        take_peer_ip <= frame_byte && ((is_ip && |at[29:26]) || (is_arp && |at[31:28]));
+        take_target_ip <= frame_byte && ((is_ip && |at[33:30]) || (is_arp && |at[41:38]));
+        take_peer_port <= frame_byte && (at[34] || at[35]);
+        take_dst_port <= frame_byte && (at[36] || at[37]);
+        take_udp_len <= frame_byte && (at[38] || at[39]);
+        take_sum <= frame_byte && (at[15] || at[17] || at[19] || at[21] || at[23] || at[25] || at[27] ||
+                                   at[29] || at[31] || at[33]);
+        take_start <= frame_byte && at[41];
+
+        // fixed header bytes
+        ip_fixed_bad <= frame_byte && ((at[14] && byte_in != 8'h45) || (at[20] && byte_in[5:0] != 6'd0) ||
+                                       (at[21] && byte_in != 8'h00) || (at[23] && byte_in != 8'h11));
+        arp_fixed_bad <= frame_byte && (((at[14] || at[17] || at[20]) && byte_in != 8'h00) ||
+                                        ((at[15] || at[21]) && byte_in != 8'h01) ||
+                                        (at[16] && byte_in != 8'h08) || (at[18] && byte_in != 8'h06) ||
+                                        (at[19] && byte_in != 8'h04));
+
+        step <= frame_byte;
+        restart <= !in_frame;
+        end_due <= frame_end && !rst;
+        byte_q <= byte_in;
+        er_q <= frame_byte && er_in;
+    end
+
+    // stage 2: CRC, length and header fields, a cycle behind stage 1
     reg [10:0] pos;
     reg [7:0]  prev_byte;
     reg        er_seen;
-
-    wire       frame_byte = in_frame & rx_dv;
-    wire       frame_end = in_frame & ~rx_dv;
-
-    // CRC
-    reg  [31:0] crc;
+    reg [31:0] crc;
     wire [31:0] crc_next;
 
-    mac_crc32 crc_step (.crc_in(crc), .data(rx_byte), .crc_out(crc_next));
+    mac_crc32 crc_step (.crc_in(crc), .data(byte_q), .crc_out(crc_next));
 
-    // header fields
     reg [47:0] dst_mac;
     reg [47:0] peer_mac;
     reg [31:0] peer_ip;
@@ -72,9 +162,55 @@ module mac_rx #(
     reg        ip_fixed_ok;
     reg        arp_fixed_ok;
 
-    // registered compares, settled well before they are used
-    reg        is_ip;
-    reg        is_arp;
+    always @(posedge clk) begin
+        if (restart) begin
+            pos <= 11'd0;
+            crc <= 32'hFFFF_FFFF;
+            er_seen <= 1'b0;
+            csum_acc <= 20'd0;
+            ip_fixed_ok <= 1'b1;
+            arp_fixed_ok <= 1'b1;
+        end else if (step) begin
+            if (pos != 11'h7FF)
+                pos <= pos + 11'd1;
+            prev_byte <= byte_q;
+            crc <= crc_next;
+            if (er_q)
+                er_seen <= 1'b1;
+            if (take_sum)
+                csum_acc <= csum_acc + {4'd0, prev_byte, byte_q};
+            if (ip_fixed_bad)
+                ip_fixed_ok <= 1'b0;
+            if (arp_fixed_bad)
+                arp_fixed_ok <= 1'b0;
+        end
+
+        // field capture, MSB first
+        if (take_dst_mac[0])
+            dst_mac[23:0] <= {dst_mac[15:0], byte_q};
+        if (take_dst_mac[1])
+            dst_mac[47:24] <= dst_mac[39:16];
+        if (take_peer_mac[0])
+            peer_mac[23:0] <= {peer_mac[15:0], byte_q};
+        if (take_peer_mac[1])
+            peer_mac[47:24] <= peer_mac[39:16];
+        if (take_ether_type)
+            ether_type <= {ether_type[7:0], byte_q};
+        if (take_ip_len)
+            ip_len <= {ip_len[7:0], byte_q};
+        if (take_peer_ip)
+            peer_ip <= {peer_ip[23:0], byte_q};
+        if (take_target_ip)
+            target_ip <= {target_ip[23:0], byte_q};
+        if (take_peer_port)
+            peer_port <= {peer_port[7:0], byte_q};
+        if (take_dst_port)
+            dst_port <= {dst_port[7:0], byte_q};
+        if (take_udp_len)
+            udp_len <= {udp_len[7:0], byte_q};
+    end
+
+    // header checks
     reg        mac_match;
     reg        mac_broadcast;
     reg        ip_match;
@@ -82,9 +218,15 @@ module mac_rx #(
     reg [16:0] csum_fold1;
     reg [15:0] csum_fold2;
     reg        csum_ok;
+    reg        ip_len_short;
+    reg        ip_len_tiny;
+    reg [15:0] ip_len_udp;
     reg        udp_len_ok;
     reg [16:0] ip_frame_bytes;
     reg        candidate;
+    reg        udp_len_usable;
+    reg        udp_len_empty;
+    reg [10:0] udp_payload_len;
 
     always @(posedge clk) begin
         is_ip <= (ether_type == 16'h0800);
@@ -96,147 +238,90 @@ module mac_rx #(
         csum_fold1 <= {1'b0, csum_acc[15:0]} + {13'd0, csum_acc[19:16]};
         csum_fold2 <= csum_fold1[15:0] + {15'd0, csum_fold1[16]};
         csum_ok <= (csum_fold2 == 16'hFFFF);
-        udp_len_ok <= (ip_len >= 16'd28) && (udp_len == ip_len - 16'd20);
+        ip_len_short <= (ip_len < 16'd28);
+        ip_len_tiny <= (ip_len < 16'd20);
+        ip_len_udp <= ip_len - 16'd20;
+        udp_len_ok <= !ip_len_short && (udp_len == ip_len_udp);
         ip_frame_bytes <= {1'b0, ip_len} + 17'd18;
         candidate <= is_ip & mac_match & ip_fixed_ok & ip_match & port_match;
+        udp_len_usable <= (udp_len >= 16'd8) && (udp_len < 16'd2056);
+        udp_len_empty <= (udp_len == 16'd8);
+        udp_payload_len <= udp_len[10:0] - 11'd8;
     end
 
-    // payload packing
+    // payload packing, byte 0 in bits 7:0
     reg        started;
-    reg        lost;
+    reg        beyond;
     reg [10:0] payload_len;
     reg [10:0] payload_left;
-    reg [1:0]  lane;
+    reg        payload_more;
+    reg [3:0]  lane;
     reg [31:0] word;
     reg        push_word;
     reg        start_due;
-    reg        payload_more;
 
-    // One-hot header position, so each field is picked by a flip-flop
-    // rather than a compare on the byte counter.
-    reg [41:0] at;
-    reg        beyond;
+    wire payload_byte = step && beyond && payload_more;
 
-    wire payload_byte = frame_byte && beyond && payload_more;
-    wire udp_len_usable = (udp_len >= 16'd8) && (udp_len < 16'd2056);
-
-    // frame state, the only part of the parser that takes the reset
     always @(posedge clk) begin
-        if (rst) begin
-            in_frame <= 1'b0;
-            skipping <= 1'b0;
+        push_word <= payload_byte && lane[3];
+        start_due <= take_start && candidate && !rst;
+
+        if (rst || restart)
             started <= 1'b0;
-        end else if (!in_frame) begin
-            if (!rx_dv)
-                skipping <= 1'b0;
-            else if (!skipping && rx_byte == 8'hD5)
-                in_frame <= 1'b1;
-            else if (rx_byte != 8'h55)
-                skipping <= 1'b1;
-            started <= 1'b0;
-        end else if (frame_end) begin
-            in_frame <= 1'b0;
-        end else if (at[41] && candidate) begin
+        else if (take_start && candidate)
             started <= 1'b1;
-        end
-    end
 
-    // byte parser; outside a frame it holds its start values
-    always @(posedge clk) begin
-        push_word <= 1'b0;
-        start_due <= frame_byte && at[41] && candidate && !rst;
-
-        if (!in_frame) begin
-            pos <= 11'd0;
-            crc <= 32'hFFFF_FFFF;
-            er_seen <= 1'b0;
-            csum_acc <= 20'd0;
-            ip_fixed_ok <= 1'b1;
-            arp_fixed_ok <= 1'b1;
-            lane <= 2'd0;
+        // The payload length is loaded with the last header byte, from
+        // compares registered while udp_len settled.
+        if (restart) begin
+            beyond <= 1'b0;
             payload_left <= 11'd0;
             payload_more <= 1'b0;
-            at <= 42'd1;
-            beyond <= 1'b0;
-        end else if (!frame_end) begin
-            if (pos != 11'h7FF)
-                pos <= pos + 11'd1;
-            at <= {at[40:0], 1'b0};
-            if (at[41])
-                beyond <= 1'b1;
-            prev_byte <= rx_byte;
-            crc <= crc_next;
-            if (rx_er)
-                er_seen <= 1'b1;
-
-            // field capture
-            if (|at[5:0])
-                dst_mac <= {dst_mac[39:0], rx_byte};
-            if ((|at[11:6]) || (is_arp && |at[27:22]))
-                peer_mac <= {peer_mac[39:0], rx_byte};
-            if (at[12] || at[13])
-                ether_type <= {ether_type[7:0], rx_byte};
-            if (at[16] || at[17])
-                ip_len <= {ip_len[7:0], rx_byte};
-            if ((is_ip && |at[29:26]) || (is_arp && |at[31:28]))
-                peer_ip <= {peer_ip[23:0], rx_byte};
-            if ((is_ip && |at[33:30]) || (is_arp && |at[41:38]))
-                target_ip <= {target_ip[23:0], rx_byte};
-            if (at[34] || at[35])
-                peer_port <= {peer_port[7:0], rx_byte};
-            if (at[36] || at[37])
-                dst_port <= {dst_port[7:0], rx_byte};
-            if (at[38] || at[39])
-                udp_len <= {udp_len[7:0], rx_byte};
-
-            // IPv4 header checksum, one word on each odd byte
-            if (at[15] || at[17] || at[19] || at[21] || at[23] || at[25] || at[27] || at[29] ||
-                at[31] || at[33])
-                csum_acc <= csum_acc + {4'd0, prev_byte, rx_byte};
-
-            // fixed header bytes
-            if (at[14])
-                ip_fixed_ok <= ip_fixed_ok & (rx_byte == 8'h45);
-            if (at[20])
-                ip_fixed_ok <= ip_fixed_ok & (rx_byte[5:0] == 6'd0);
-            if (at[21])
-                ip_fixed_ok <= ip_fixed_ok & (rx_byte == 8'h00);
-            if (at[23])
-                ip_fixed_ok <= ip_fixed_ok & (rx_byte == 8'h11);
-
-            if (at[14] || at[17] || at[20])
-                arp_fixed_ok <= arp_fixed_ok & (rx_byte == 8'h00);
-            if (at[15] || at[21])
-                arp_fixed_ok <= arp_fixed_ok & (rx_byte == 8'h01);
-            if (at[16])
-                arp_fixed_ok <= arp_fixed_ok & (rx_byte == 8'h08);
-            if (at[18])
-                arp_fixed_ok <= arp_fixed_ok & (rx_byte == 8'h06);
-            if (at[19])
-                arp_fixed_ok <= arp_fixed_ok & (rx_byte == 8'h04);
-
-            // payload length
-            if (at[40]) begin
-                payload_len <= udp_len_usable ? udp_len[10:0] - 11'd8 : 11'd0;
-                payload_left <= udp_len_usable ? udp_len[10:0] - 11'd8 : 11'd0;
-                payload_more <= udp_len_usable && udp_len != 16'd8;
-            end
-
-            // pack payload, byte 0 in bits 7:0
-            if (payload_byte) begin
-                payload_left <= payload_left - 11'd1;
-                payload_more <= (payload_left != 11'd1);
-                lane <= lane + 2'd1;
-                if (lane == 2'd0)
-                    word <= {24'd0, rx_byte};
-                else
-                    word[lane * 8 +: 8] <= rx_byte;
-                push_word <= (lane == 2'd3);
-            end
+            lane <= 4'b0001;
+        end else if (take_start) begin
+            beyond <= 1'b1;
+            payload_len <= udp_len_usable ? udp_payload_len : 11'd0;
+            payload_left <= udp_len_usable ? udp_payload_len : 11'd0;
+            payload_more <= udp_len_usable && !udp_len_empty;
+        end else if (payload_byte) begin
+            payload_left <= payload_left - 11'd1;
+            payload_more <= (payload_left != 11'd1);
+            lane <= {lane[2:0], lane[3]};
         end
+
+        // A partial last word is zero-filled when the frame ends, so full
+        // words never need their upper bytes cleared.
+        if (payload_byte && lane[0])
+            word[7:0] <= byte_q;
+        if (payload_byte && lane[1])
+            word[15:8] <= byte_q;
+        if (payload_byte && lane[2])
+            word[23:16] <= byte_q;
+        if (payload_byte && lane[3])
+            word[31:24] <= byte_q;
     end
 
-    // end of frame, registered first and judged a cycle later
+    // end of frame: compares registered every cycle, then judged two cycles
+    // after the last byte
+    reg [7:0]  crc_nibble_ok;
+    reg        pos_over;
+    reg        pos_short;
+    reg        pos_arp;
+    reg        payload_empty;
+    reg        end_check;
+
+    integer n;
+
+    always @(posedge clk) begin
+        for (n = 0; n < 8; n = n + 1)
+            crc_nibble_ok[n] <= (crc[4 * n +: 4] == CRC_RESIDUE[4 * n +: 4]);
+        pos_over <= (pos > MAX_FRAME);
+        pos_short <= ({6'd0, pos} < ip_frame_bytes);
+        pos_arp <= (pos >= 11'd46);
+        payload_empty <= (payload_len == 11'd0);
+        end_check <= end_due && !rst;
+    end
+
     reg        end_valid;
     reg        end_fcs_ok;
     reg        end_arp;
@@ -245,97 +330,82 @@ module mac_rx #(
     reg        end_partial;
     reg [31:0] end_word;
 
-    wire ip_len_bad = !csum_ok || ({6'd0, pos} < ip_frame_bytes) || (ip_len < 16'd20);
+    wire ip_len_bad = !csum_ok || pos_short || ip_len_tiny;
 
+    // held until the next frame ends, because stage 2 restarts under the records
     always @(posedge clk) begin
-        end_valid <= frame_end && !rst;
-        end_fcs_ok <= (crc == CRC_RESIDUE) && !er_seen && (pos <= MAX_FRAME);
-        end_arp <= is_arp && arp_fixed_ok && (mac_match || mac_broadcast) && ip_match && (pos >= 11'd46);
-        end_ip_error <= is_ip && mac_match && ip_fixed_ok && (ip_len_bad || (candidate && !udp_len_ok));
-        end_started <= started;
-        end_partial <= started && (lane != 2'd0 || payload_len == 11'd0);
-        end_word <= (lane == 2'd0) ? 32'd0 : word;
+        end_valid <= end_check && !rst;
+
+        if (end_check) begin
+            end_fcs_ok <= (&crc_nibble_ok) && !er_seen && !pos_over;
+            end_arp <= is_arp && arp_fixed_ok && (mac_match || mac_broadcast) && ip_match && pos_arp;
+            end_ip_error <= is_ip && mac_match && ip_fixed_ok && (ip_len_bad || (candidate && !udp_len_ok));
+            end_started <= started;
+            end_partial <= started && (!lane[0] || payload_empty);
+            end_word[7:0] <= lane[0] ? 8'd0 : word[7:0];
+            end_word[15:8] <= (lane[0] || lane[1]) ? 8'd0 : word[15:8];
+            end_word[31:16] <= lane[3] ? {8'd0, word[23:16]} : 16'd0;
+        end
     end
 
-    reg [2:0] flush;
-    reg [1:0] verdict;
+    // record sequence, one-hot: payload tail, three info words, end
+    reg        send_tail;
+    reg        send_info0;
+    reg        send_info1;
+    reg        send_info2;
+    reg        send_end;
+    reg        lost;
+    reg [1:0]  verdict;
 
-    localparam [2:0] FLUSH_IDLE  = 3'd0;
-    localparam [2:0] FLUSH_DATA  = 3'd1;
-    localparam [2:0] FLUSH_INFO0 = 3'd2;
-    localparam [2:0] FLUSH_INFO1 = 3'd3;
-    localparam [2:0] FLUSH_INFO2 = 3'd4;
-    localparam [2:0] FLUSH_END   = 3'd5;
+    wire end_error = !end_fcs_ok || (!end_arp && end_ip_error);
+    wire end_reply = end_fcs_ok && end_arp;
+    wire end_any = end_error || end_reply || end_started;
 
-    // record output
     always @(posedge clk) begin
-        rec_valid <= 1'b0;
-
         if (rst) begin
-            flush <= FLUSH_IDLE;
+            send_tail <= 1'b0;
+            send_info0 <= 1'b0;
+            send_info1 <= 1'b0;
+            send_info2 <= 1'b0;
+            send_end <= 1'b0;
             lost <= 1'b0;
         end else begin
             if (rec_valid && !rec_ready)
                 lost <= 1'b1;
-
-            if (end_valid) begin
-                if (!end_fcs_ok) begin
-                    verdict <= VERDICT_ERROR;
-                    flush <= end_started ? FLUSH_DATA : FLUSH_END;
-                end else if (end_arp) begin
-                    verdict <= VERDICT_ARP;
-                    flush <= FLUSH_INFO0;
-                end else if (end_ip_error) begin
-                    verdict <= VERDICT_ERROR;
-                    flush <= end_started ? FLUSH_DATA : FLUSH_END;
-                end else if (end_started) begin
-                    verdict <= lost ? VERDICT_OVERFLOW : VERDICT_GOOD;
-                    flush <= FLUSH_DATA;
-                end
-            end else begin
-                case (flush)
-                    FLUSH_DATA: flush <= FLUSH_INFO0;
-                    FLUSH_INFO0: flush <= FLUSH_INFO1;
-                    FLUSH_INFO1: flush <= FLUSH_INFO2;
-                    FLUSH_INFO2: flush <= FLUSH_END;
-                    FLUSH_END: flush <= FLUSH_IDLE;
-                    default: ;
-                endcase
-            end
-
-            if (start_due) begin
-                rec_valid <= 1'b1;
-                rec_data <= {TAG_START, 32'd0};
+            if (start_due)
                 lost <= 1'b0;
-            end else if (push_word) begin
-                rec_valid <= 1'b1;
-                rec_data <= {TAG_DATA, word};
-            end else begin
-                case (flush)
-                    FLUSH_DATA: begin
-                        rec_valid <= end_partial;
-                        rec_data <= {TAG_DATA, end_word};
-                    end
-                    FLUSH_INFO0: begin
-                        rec_valid <= 1'b1;
-                        rec_data <= {TAG_INFO0, peer_ip};
-                    end
-                    FLUSH_INFO1: begin
-                        rec_valid <= 1'b1;
-                        rec_data <= {TAG_INFO1, peer_mac[31:0]};
-                    end
-                    FLUSH_INFO2: begin
-                        rec_valid <= 1'b1;
-                        rec_data <= {TAG_INFO2, (verdict == VERDICT_ARP) ? 16'd0 : peer_port, peer_mac[47:32]};
-                    end
-                    FLUSH_END: begin
-                        rec_valid <= 1'b1;
-                        rec_data <= {TAG_END, verdict, 19'd0, payload_len};
-                    end
-                    default: ;
-                endcase
+
+            if (end_valid && end_any) begin
+                send_tail <= end_started && !end_reply;
+                send_info0 <= end_reply;
+                send_info1 <= 1'b0;
+                send_info2 <= 1'b0;
+                send_end <= !end_started && !end_reply;
+                verdict <= end_reply ? VERDICT_ARP : end_error ? VERDICT_ERROR :
+                           lost ? VERDICT_OVERFLOW : VERDICT_GOOD;
+            end else if (!end_valid) begin
+                send_tail <= 1'b0;
+                send_info0 <= send_tail;
+                send_info1 <= send_info0;
+                send_info2 <= send_info1;
+                send_end <= send_info2;
             end
         end
+    end
+
+    // Record output. Its sources never overlap: a frame's start and words
+    // come at least 42 bytes after the previous frame's records are out.
+    always @(posedge clk) begin
+        rec_valid <= !rst && (start_due || push_word || (send_tail && end_partial) || send_info0 ||
+                              send_info1 || send_info2 || send_end);
+        rec_data[34:32] <= (push_word || send_tail ? TAG_DATA : 3'd0) | (send_info0 ? TAG_INFO0 : 3'd0) | (send_info1 ? TAG_INFO1 : 3'd0) |
+                           (send_info2 ? TAG_INFO2 : 3'd0) | (send_end ? TAG_END : 3'd0) |
+                           (start_due ? TAG_START : 3'd0);
+        rec_data[31:0] <= ({32{push_word}} & word) | ({32{send_tail}} & end_word) |
+                          ({32{send_info0}} & peer_ip) | ({32{send_info1}} & peer_mac[31:0]) |
+                          ({32{send_info2}} & {(verdict == VERDICT_ARP) ? 16'd0 : peer_port,
+                                               peer_mac[47:32]}) |
+                          ({32{send_end}} & {verdict, 19'd0, payload_len});
     end
 
     // link status and activity for the sys side
@@ -351,8 +421,8 @@ module mac_rx #(
             beat_count <= beat_count + 8'd1;
             if (beat_count == 8'd0)
                 heartbeat <= ~heartbeat;
-            if (!rx_dv && !rx_er)
-                link_status <= rx_byte[0];
+            if (!dv_in && !er_in)
+                link_status <= byte_in[0];
             if (frame_end)
                 activity <= ~activity;
         end
