@@ -50,11 +50,15 @@ module mac_rx #(
     reg [7:0] byte_in;
     reg       dv_in;
     reg       er_in;
+    reg       sfd_in;
+    reg       preamble_in;
 
     always @(posedge clk) begin
         byte_in <= rx_byte;
         dv_in <= rx_dv;
         er_in <= rx_er;
+        sfd_in <= (rx_byte == 8'hD5);
+        preamble_in <= (rx_byte == 8'h55);
     end
 
     // stage 1: frame state and byte position
@@ -71,9 +75,9 @@ module mac_rx #(
         end else if (!in_frame) begin
             if (!dv_in)
                 skipping <= 1'b0;
-            else if (!skipping && byte_in == 8'hD5)
+            else if (!skipping && sfd_in)
                 in_frame <= 1'b1;
-            else if (byte_in != 8'h55)
+            else if (!preamble_in)
                 skipping <= 1'b1;
         end else if (frame_end) begin
             in_frame <= 1'b0;
@@ -91,9 +95,24 @@ module mac_rx #(
     reg        is_ip;
     reg        is_arp;
 
+    // Two copies of the widest capture strobes and three of the byte split
+    // their fan-out. The keep attribute stops synthesis from merging them.
+    reg [1:0]  take_dst_mac;
+    reg [1:0]  take_peer_mac;
+    reg [7:0]  byte_q;
+    reg [7:0]  byte_field;
+    reg [7:0]  byte_payload;
+
+    (* keep *)
+    always @(posedge clk) begin
+        take_dst_mac <= {2{frame_byte && (|at[5:0])}};
+        take_peer_mac <= {2{frame_byte && ((|at[11:6]) || (is_arp && |at[27:22]))}};
+        byte_q <= byte_in;
+        byte_field <= byte_in;
+        byte_payload <= byte_in;
+    end
+
     // capture strobes for stage 2, each decided from the position a byte ahead
-    (* keep *) reg [1:0] take_dst_mac;
-    (* keep *) reg [1:0] take_peer_mac;
     reg        take_ether_type;
     reg        take_ip_len;
     reg        take_peer_ip;
@@ -108,12 +127,9 @@ module mac_rx #(
     reg        step;
     reg        restart;
     reg        end_due;
-    reg [7:0]  byte_q;
     reg        er_q;
 
     always @(posedge clk) begin
-        take_dst_mac <= {2{frame_byte && (|at[5:0])}};
-        take_peer_mac <= {2{frame_byte && ((|at[11:6]) || (is_arp && |at[27:22]))}};
         take_ether_type <= frame_byte && (at[12] || at[13]);
         take_ip_len <= frame_byte && (at[16] || at[17]);
         take_peer_ip <= frame_byte && ((is_ip && |at[29:26]) || (is_arp && |at[31:28]));
@@ -136,7 +152,6 @@ module mac_rx #(
         step <= frame_byte;
         restart <= !in_frame;
         end_due <= frame_end && !rst;
-        byte_q <= byte_in;
         er_q <= frame_byte && er_in;
     end
 
@@ -187,27 +202,27 @@ module mac_rx #(
 
         // field capture, MSB first
         if (take_dst_mac[0])
-            dst_mac[23:0] <= {dst_mac[15:0], byte_q};
+            dst_mac[23:0] <= {dst_mac[15:0], byte_field};
         if (take_dst_mac[1])
             dst_mac[47:24] <= dst_mac[39:16];
         if (take_peer_mac[0])
-            peer_mac[23:0] <= {peer_mac[15:0], byte_q};
+            peer_mac[23:0] <= {peer_mac[15:0], byte_field};
         if (take_peer_mac[1])
             peer_mac[47:24] <= peer_mac[39:16];
         if (take_ether_type)
-            ether_type <= {ether_type[7:0], byte_q};
+            ether_type <= {ether_type[7:0], byte_field};
         if (take_ip_len)
-            ip_len <= {ip_len[7:0], byte_q};
+            ip_len <= {ip_len[7:0], byte_field};
         if (take_peer_ip)
-            peer_ip <= {peer_ip[23:0], byte_q};
+            peer_ip <= {peer_ip[23:0], byte_field};
         if (take_target_ip)
-            target_ip <= {target_ip[23:0], byte_q};
+            target_ip <= {target_ip[23:0], byte_field};
         if (take_peer_port)
-            peer_port <= {peer_port[7:0], byte_q};
+            peer_port <= {peer_port[7:0], byte_field};
         if (take_dst_port)
-            dst_port <= {dst_port[7:0], byte_q};
+            dst_port <= {dst_port[7:0], byte_field};
         if (take_udp_len)
-            udp_len <= {udp_len[7:0], byte_q};
+            udp_len <= {udp_len[7:0], byte_field};
     end
 
     // header checks
@@ -292,17 +307,17 @@ module mac_rx #(
         // A partial last word is zero-filled when the frame ends, so full
         // words never need their upper bytes cleared.
         if (payload_byte && lane[0])
-            word[7:0] <= byte_q;
+            word[7:0] <= byte_payload;
         if (payload_byte && lane[1])
-            word[15:8] <= byte_q;
+            word[15:8] <= byte_payload;
         if (payload_byte && lane[2])
-            word[23:16] <= byte_q;
+            word[23:16] <= byte_payload;
         if (payload_byte && lane[3])
-            word[31:24] <= byte_q;
+            word[31:24] <= byte_payload;
     end
 
-    // end of frame: compares registered every cycle, then judged two cycles
-    // after the last byte
+    // End of frame. The compares are registered every cycle and the checks
+    // taken from them once, and the outcome is decided a cycle after that.
     reg [7:0]  crc_nibble_ok;
     reg        pos_over;
     reg        pos_short;
@@ -322,6 +337,7 @@ module mac_rx #(
         end_check <= end_due && !rst;
     end
 
+    reg        end_decide;
     reg        end_valid;
     reg        end_fcs_ok;
     reg        end_arp;
@@ -334,7 +350,8 @@ module mac_rx #(
 
     // held until the next frame ends, because stage 2 restarts under the records
     always @(posedge clk) begin
-        end_valid <= end_check && !rst;
+        end_decide <= end_check && !rst;
+        end_valid <= end_decide && !rst;
 
         if (end_check) begin
             end_fcs_ok <= (&crc_nibble_ok) && !er_seen && !pos_over;
@@ -357,9 +374,16 @@ module mac_rx #(
     reg        lost;
     reg [1:0]  verdict;
 
-    wire end_error = !end_fcs_ok || (!end_arp && end_ip_error);
-    wire end_reply = end_fcs_ok && end_arp;
-    wire end_any = end_error || end_reply || end_started;
+    // outcome, decoded from the held checks while end_valid is on its way
+    reg        end_error;
+    reg        end_reply;
+    reg        end_any;
+
+    always @(posedge clk) begin
+        end_error <= !end_fcs_ok || (!end_arp && end_ip_error);
+        end_reply <= end_fcs_ok && end_arp;
+        end_any <= !end_fcs_ok || end_arp || end_ip_error || end_started;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
