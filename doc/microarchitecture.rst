@@ -360,6 +360,41 @@ If the FCS has begun it is finished, and otherwise the frame ends with the
 complement of the FCS of the bytes sent so far, so no cut frame can pass a
 receiver's check.
 
+Each port's receive MAC (``mac_rx``) parses a frame in two stages, one cycle
+apart. The first stage registers the byte from the pin flip-flops once more,
+so that the parser need not sit next to the pins. It keeps the frame state
+and a one-hot byte position (``at``), and from the position it decides a byte
+ahead which field the byte belongs to. Each field gets its own registered
+capture strobe (``take_peer_mac``, ``take_target_ip`` and so on). The second
+stage shifts the byte into the field under that strobe and runs the CRC, the
+byte count, the IPv4 header checksum and the payload packing. Every capture
+register therefore has a flip-flop on its clock enable. Because the whole
+parser moves by one cycle, its checks keep their spacing. For example, an ARP
+request's sender address is still taken from bytes 22 to 27, and the
+EtherType compare that selects it has settled six cycles earlier.
+
+The strobes of the two 48-bit MAC captures get two copies each and the byte
+gets three (CRC and checksum, header fields, payload). They are written in a
+process marked ``keep``, because synthesis would otherwise merge the copies
+back into one net.
+
+At the end of a frame we compare the FCS residue as eight registered nibble
+compares, and the byte count against 1,522 and the IPv4 total length as
+registered compares. The checks are taken from these compares one cycle after
+the frame ends and held until the next frame ends, and the outcome is decoded
+a cycle later. The end record is then handed to the crossing FIFO 12 cycles
+after the frame's last byte. The three info records read the address
+registers directly, while the next frame overwrites the source MAC from its
+seventh byte on. With no preamble and a one-cycle gap that still leaves a
+cycle to spare, so any legal frame spacing is safe.
+
+A payload word does not clear its upper bytes when it starts. A partial last
+word is zero-filled as it is copied at the end of the frame instead. Note
+that a frame whose last byte is header byte 40 keeps the previous frame's
+payload length in its end record, because the length is loaded with byte 41.
+Such a frame is never started, so the receive store drops the record without
+reading the length.
+
 Register ranges in the core: ``assembler`` 0x1000 to 0x10FF,
 ``pillar_params`` 0x1100 to 0x11FF, ``encoder`` 0x1200 to 0x14FF, ``conv``
 0x4000 to 0x7FFF. Each unit has a register slave as above (``reg_stb``,

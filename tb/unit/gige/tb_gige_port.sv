@@ -120,9 +120,9 @@ module tb_gige_port;
         return ~sum[15:0];
     endfunction
 
-    function automatic void add_fcs(ref bytes_t frame);
+    function automatic void add_fcs(ref bytes_t frame, input bit pad = 1);
         bit [31:0] fcs;
-        while (frame.size() < 60)
+        while (pad && frame.size() < 60)
             frame.push_back(8'h00);
         fcs = crc32(frame);
         for (int i = 0; i < 4; i++)
@@ -409,6 +409,7 @@ module tb_gige_port;
         bytes_t payload;
         int rx_sizes[13] = '{1, 2, 3, 4, 5, 17, 18, 19, 100, 1040, 1472, 0, 8};
         int tx_sizes[7] = '{0, 1, 17, 18, 19, 64, 1472};
+        int runt_lengths[5] = '{18, 34, 41, 45, 46};
 
         $dumpfile("build/gige/tb_gige_port.vcd");
         $dumpvars(0, tb_gige_port);
@@ -474,6 +475,45 @@ module tb_gige_port;
         phy_send(frame);
         phy_drain();
         check(error_events == base_error && good_events == base_good, "frames for others dropped silently");
+
+        // length limit: 1,522 bytes with the FCS are kept, 1,523 are an error
+        begin
+            datagram_t want;
+            base_error = error_events;
+            base_good = good_events;
+            payload = random_payload(1472);
+            frame = udp_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 7000, PORT, payload);
+            repeat (4) frame.push_back(8'h00);
+            add_fcs(frame);
+            want.payload = payload;
+            want.mac = PEER_MAC;
+            want.ip = PEER_IP;
+            want.port = 16'd7000;
+            expected_rx.push_back(want);
+            phy_send(frame);
+            frame = udp_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 7000, PORT, payload);
+            repeat (5) frame.push_back(8'h00);
+            add_fcs(frame);
+            phy_send(frame);
+            phy_drain();
+            check(good_events == base_good + 1 && expected_rx.size() == 0, "frame of 1,522 bytes delivered");
+            check(error_events == base_error + 1, $sformatf("frame of 1,523 bytes counted as an error: %0d",
+                                                            error_events - base_error));
+        end
+
+        // Runts are outside the specification. A datagram cut inside its
+        // headers, with a correct FCS, must still never be delivered or upset
+        // the frame behind it.
+        base_good = good_events;
+        foreach (runt_lengths[i]) begin
+            frame = udp_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 7000, PORT, random_payload(16));
+            frame = frame[0:runt_lengths[i] - 5];
+            add_fcs(frame, 0);
+            phy_send(frame);
+        end
+        receive_good(24, 16'd7300);
+        phy_drain();
+        check(good_events == base_good + 1 && expected_rx.size() == 0, "runts dropped, the datagram behind them kept");
 
         // ARP request for us, one for another address, and a datagram behind them
         frame = arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, PEER_MAC, PEER_IP, 48'h0, LOCAL_IP);
