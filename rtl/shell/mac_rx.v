@@ -129,6 +129,13 @@ module mac_rx #(
     reg        end_due;
     reg        er_q;
 
+    // The CRC step is linear, so the byte's share of it is worked out here and
+    // stage 2 only adds the share of the old remainder.
+    wire [31:0] crc_of_byte;
+    reg  [31:0] crc_byte_term;
+
+    mac_crc32 crc_byte (.crc_in(32'd0), .data(byte_in), .crc_out(crc_of_byte));
+
     always @(posedge clk) begin
         take_ether_type <= frame_byte && (at[12] || at[13]);
         take_ip_len <= frame_byte && (at[16] || at[17]);
@@ -153,6 +160,7 @@ module mac_rx #(
         restart <= !in_frame;
         end_due <= frame_end && !rst;
         er_q <= frame_byte && er_in;
+        crc_byte_term <= crc_of_byte;
     end
 
     // stage 2: CRC, length and header fields, a cycle behind stage 1
@@ -160,9 +168,9 @@ module mac_rx #(
     reg [7:0]  prev_byte;
     reg        er_seen;
     reg [31:0] crc;
-    wire [31:0] crc_next;
+    wire [31:0] crc_shifted;
 
-    mac_crc32 crc_step (.crc_in(crc), .data(byte_q), .crc_out(crc_next));
+    mac_crc32 crc_step (.crc_in(crc), .data(8'd0), .crc_out(crc_shifted));
 
     reg [47:0] dst_mac;
     reg [47:0] peer_mac;
@@ -189,7 +197,7 @@ module mac_rx #(
             if (pos != 11'h7FF)
                 pos <= pos + 11'd1;
             prev_byte <= byte_q;
-            crc <= crc_next;
+            crc <= crc_shifted ^ crc_byte_term;
             if (er_q)
                 er_seen <= 1'b1;
             if (take_sum)
@@ -226,6 +234,9 @@ module mac_rx #(
     end
 
     // header checks
+    reg [5:0]  mac_byte_match;
+    reg [5:0]  mac_byte_ones;
+    reg [3:0]  ip_byte_match;
     reg        mac_match;
     reg        mac_broadcast;
     reg        ip_match;
@@ -243,12 +254,20 @@ module mac_rx #(
     reg        udp_len_empty;
     reg [10:0] udp_payload_len;
 
+    integer k;
+
     always @(posedge clk) begin
         is_ip <= (ether_type == 16'h0800);
         is_arp <= (ether_type == 16'h0806);
-        mac_match <= (dst_mac == local_mac);
-        mac_broadcast <= (dst_mac == 48'hFFFF_FFFF_FFFF);
-        ip_match <= (target_ip == local_ip);
+        for (k = 0; k < 6; k = k + 1) begin
+            mac_byte_match[k] <= (dst_mac[8 * k +: 8] == local_mac[8 * k +: 8]);
+            mac_byte_ones[k] <= (dst_mac[8 * k +: 8] == 8'hFF);
+        end
+        for (k = 0; k < 4; k = k + 1)
+            ip_byte_match[k] <= (target_ip[8 * k +: 8] == local_ip[8 * k +: 8]);
+        mac_match <= &mac_byte_match;
+        mac_broadcast <= &mac_byte_ones;
+        ip_match <= &ip_byte_match;
         port_match <= (dst_port == UDP_PORT);
         csum_fold1 <= {1'b0, csum_acc[15:0]} + {13'd0, csum_acc[19:16]};
         csum_fold2 <= csum_fold1[15:0] + {15'd0, csum_fold1[16]};
