@@ -376,17 +376,21 @@ EtherType compare that selects it has settled six cycles earlier.
 The strobes of the two 48-bit MAC captures get two copies each and the byte
 gets three (CRC and checksum, header fields, payload). They are written in a
 process marked ``keep``, because synthesis would otherwise merge the copies
-back into one net.
+back into one net. The CRC step is linear, so the byte's share of it is
+computed and registered in the first stage, and the second stage only XORs it
+with the step of the old remainder. The destination MAC and target IP are
+compared byte by byte into registers and the byte results combined a cycle
+later, which the candidate test and the ARP check can afford.
 
 At the end of a frame we compare the FCS residue as eight registered nibble
 compares, and the byte count against 1,522 and the IPv4 total length as
 registered compares. The checks are taken from these compares one cycle after
 the frame ends and held until the next frame ends, and the outcome is decoded
-a cycle later. The end record is then handed to the crossing FIFO 12 cycles
-after the frame's last byte. The three info records read the address
-registers directly, while the next frame overwrites the source MAC from its
-seventh byte on. With no preamble and a one-cycle gap that still leaves a
-cycle to spare, so any legal frame spacing is safe.
+a cycle later. A datagram's end record is then handed to the crossing FIFO
+12 cycles after the frame's last byte reaches ``mac_rx``. The three info
+records read the address registers directly, while the next frame overwrites
+the source MAC from its seventh byte on. With no preamble and a one-cycle gap
+that still leaves a cycle to spare, so any legal frame spacing is safe.
 
 A payload word does not clear its upper bytes when it starts. A partial last
 word is zero-filled as it is copied at the end of the frame instead. Note
