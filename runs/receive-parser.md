@@ -60,6 +60,7 @@ and is not committed.
 | the same with the frame limit moved to 1,523 bytes in `mac_rx` | fails: `frame of 1,523 bytes counted as an error: 0` |
 | `scripts/run_cases.py --jobs 2 sparse_highway reset_rx_release_surround bad_frames_highway` on 7e2300c | pass: 1,084, 1,663 and 2,115 checks (336, 461 and 571 s) |
 | `make lint` | no warning, three variants |
+| `scripts/xcheck.py --variant 0` | `PASS no unknown level on any output pin after reset` (463 s of simulation) |
 
 ## Not run
 
