@@ -62,7 +62,22 @@ and is not committed.
 | `make lint` | no warning, three variants |
 | `scripts/xcheck.py --variant 0` | `PASS no unknown level on any output pin after reset` (463 s of simulation) |
 
-## Not run
+## Full size
 
-No full-size place and route was run with the new RTL, so the rx0 figure in the full design is not known. The
-committed shell lock names cells of the old netlist and has to be extracted again before a locked run.
+`PNR_THREADS=1 flow/build.py pnr --no-lock --variant highway --seed 1` on the RTL of 7e2300c, one run on the
+shared machine. It ran without the shell lock, because the committed lock names cells of the old netlist and
+has to be extracted again before a locked run. The release figures below had the lock.
+
+| Run | rx0 | rx1 | rx2 | sys | pillar | conv |
+|---|---|---|---|---|---|---|
+| release 1.0, highway seed 1, locked | 104.6 | 141.7 | 144.8 | 100.9 | 81.1 | 92.8 |
+| this RTL, highway seed 1, unlocked | 147.8 | 154.8 | 161.9 | 102.3 | 73.8 | 84.5 |
+
+    Info: Max frequency for clock '$glbnet$rgmii0_rxc$TRELLIS_IO_IN': 147.78 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock '$glbnet$rgmii1_rxc$TRELLIS_IO_IN': 154.80 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock '$glbnet$rgmii2_rxc$TRELLIS_IO_IN': 161.92 MHz (PASS at 125.00 MHz)
+
+The worst rx0 path is now `byte_in` into the `ip_fixed_bad` check (6.77 ns, two LUTs, 5.27 ns of it routing).
+The 12 crossings stay below their bounds and all 90 RGMII and SDRAM pins keep their I/O registers. sys and
+conv miss as before, from paths outside the receive MAC. Surround, the other seeds and a locked run were not
+run, so the figure on the committed seed with the lock is still open.
