@@ -68,7 +68,7 @@ def main():
     if result.returncode != 0 and not re.search(r"ERROR: Max frequency for clock", text):
         raise SystemExit("ooc: nextpnr failed (exit %d), see %s" % (result.returncode, log_path))
 
-    # achieved figures, from the last timing summary
+    # achieved figures, from the last timing summary (a miss is a warning under --timing-allow-fail)
     found = {}
     for match in re.finditer(r"(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
                              text):
