@@ -1,9 +1,12 @@
 `default_nettype none
 
 // Row bitmap that is loaded once a sweep and then shifts down one row at a
-// time, showing the current row's bit. The load and the shift reach its bits through one registered copy per
+// time. The load and the shift reach its bits through one registered copy per
 // 64 bits, because one flop driving several hundred bits did not fit in a
-// cycle. Both inputs come a cycle ahead, as the inputs of those copies.
+// cycle, and both inputs come a cycle ahead as the inputs of those copies.
+// The current row's bit leaves through a flop of its own, which the placer can
+// put beside the user instead of beside the wide register, so the bit shows a
+// new row three cycles after load_next or shift_next.
 module conv_bitmap #(
     parameter WIDTH = 256
 ) (
@@ -11,12 +14,13 @@ module conv_bitmap #(
     input  wire             load_next,
     input  wire             shift_next,
     input  wire [WIDTH-1:0] bits_in,
-    output wire             current
+    output reg              current
 );
 
     reg [WIDTH-1:0] bits;
 
-    assign current = bits[0];
+    always @(posedge clk)
+        current <= bits[0];
 
     localparam CHUNKS = (WIDTH + 63) / 64;
 

@@ -171,6 +171,7 @@ module conv_loader #(
     reg [3:0]      issue_count;
     reg [23:0]     issue_row_addr;
     reg            issue_shift;
+    reg            issue_settle;
     reg            issue_wait;
 
     reg  issue_slot_free;
@@ -186,6 +187,7 @@ module conv_loader #(
         if (rst) begin
             issue_active <= 1'b0;
             issue_shift <= 1'b0;
+            issue_settle <= 1'b0;
             issue_wait <= 1'b0;
             p4_req_valid <= 1'b0;
             fifo_reserved <= 10'd0;
@@ -193,14 +195,17 @@ module conv_loader #(
             fifo_reserved <= fifo_reserved + (issue_raise ? 10'd256 : 10'd0) - (fifo_pop ? 10'd1 : 10'd0);
 
             issue_shift <= issue_row_end;
-            issue_wait <= issue_row_end || issue_shift;
+            issue_settle <= issue_shift;
+            issue_wait <= issue_row_end || issue_shift || issue_settle || start;
 
+            // The row advances from the registered row end, while the issue
+            // waits, so the row-end test drives no wide enable.
             if (start) begin
                 issue_active <= 1'b1;
                 issue_row <= 10'd0;
                 issue_count <= 4'd0;
                 issue_row_addr <= grid_buf ? 24'h540000 : 24'h400000;
-            end else if (issue_row_end) begin
+            end else if (issue_shift) begin
                 issue_active <= (issue_row != LAST_ROW);
                 issue_row <= issue_row + 10'd1;
                 issue_count <= 4'd0;
@@ -218,9 +223,10 @@ module conv_loader #(
         end
     end
 
-    // The bitmap shifts two cycles after the row ends, and the issue waits
-    // both out. Its first bit then reaches only the row-end test, and the shift
-    // copies load from issue_shift, which sits beside them.
+    // The bitmap shifts two cycles after the row ends, and its current bit
+    // follows a cycle later. The issue waits all three cycles out, and the
+    // cycle after a start. The shift copies load from issue_shift, which sits
+    // beside them.
     conv_bitmap #(.WIDTH(ROWS)) issue_bitmap (
         .clk(clk),
         .load_next(take),
@@ -229,8 +235,10 @@ module conv_loader #(
         .current(issue_marked)
     );
 
+    // The address follows the count while no request is pending, so its
+    // enable is a flop and not the raise decision.
     always @(posedge clk)
-        if (issue_raise)
+        if (!p4_req_valid)
             p4_req_addr <= issue_row_addr + {12'd0, issue_count, 8'd0};
 
     // line-buffer writes
@@ -247,6 +255,7 @@ module conv_loader #(
 
     reg        write_slot_free;
     reg        write_shift;
+    reg        write_settle;
     wire [8:0] column = write_word[11:3];
     wire [2:0] word_in_cell = write_word[2:0];
     wire [1:0] column_block = column[8:7];
@@ -259,11 +268,12 @@ module conv_loader #(
     wire row_words_done = fifo_pop && (write_word == LAST_WORD);
     wire empty_row_done = write_active && !write_in_row && write_slot_free && !write_marked;
 
-    // Same two-cycle shift as the issue bitmap, with the wait folded into the
-    // slot test
+    // Same shift and wait as the issue bitmap, with the wait folded into the
+    // slot test. The row advances from write_shift.
     always @(posedge clk) begin
         write_shift <= !rst && (row_words_done || empty_row_done);
-        write_slot_free <= !start && !row_words_done && !empty_row_done && !write_shift &&
+        write_settle <= write_shift;
+        write_slot_free <= !start && !row_words_done && !empty_row_done && !write_shift && !write_settle &&
                            ({1'b0, write_row} <= row_limit);
     end
 
@@ -320,6 +330,11 @@ module conv_loader #(
                 loaded_delay <= 4'd0;
                 finished <= 1'b0;
                 slot_zero <= 5'b11111;
+            end else if (write_shift) begin
+                write_active <= (write_row != LAST_ROW);
+                write_row <= write_row + 10'd1;
+                write_slot <= slot_next(write_slot);
+                write_base <= slot_base(slot_next(write_slot));
             end else if (write_active && !write_in_row) begin
                 if (write_slot_free) begin
                     slot_zero[write_slot] <= !write_marked;
@@ -327,11 +342,6 @@ module conv_loader #(
                         write_in_row <= 1'b1;
                         write_word <= 12'd0;
                         write_byte <= 2'd0;
-                    end else begin
-                        write_active <= (write_row != LAST_ROW);
-                        write_row <= write_row + 10'd1;
-                        write_slot <= slot_next(write_slot);
-                        write_base <= slot_base(slot_next(write_slot));
                     end
                 end
             end else if (write_in_row && fifo_q_valid) begin
@@ -339,13 +349,8 @@ module conv_loader #(
                     write_byte <= write_byte + 2'd1;
                 if (fifo_pop)
                     write_word <= write_word + 12'd1;
-                if (row_words_done) begin
+                if (row_words_done)
                     write_in_row <= 1'b0;
-                    write_active <= (write_row != LAST_ROW);
-                    write_row <= write_row + 10'd1;
-                    write_slot <= slot_next(write_slot);
-                    write_base <= slot_base(slot_next(write_slot));
-                end
             end
         end
     end

@@ -81,6 +81,7 @@ module conv_output #(
     reg [2:0]          word;
     reg [7:0]          last_position;
     reg                skip_shift;
+    reg                skip_settle;
 
     reg        issue_valid, ready_valid;
     reg        issue_bias, ready_bias;
@@ -153,10 +154,12 @@ module conv_output #(
             issue_valid <= 1'b0;
             issue_end <= 1'b0;
             skip_shift <= 1'b0;
+            skip_settle <= 1'b0;
         end else begin
             issue_valid <= 1'b0;
             issue_end <= 1'b0;
             skip_shift <= skip_next;
+            skip_settle <= skip_shift || start;
             issue_bias <= from_bias;
             issue_word <= word;
 
@@ -175,7 +178,7 @@ module conv_output #(
 
                 E_ROW: begin
                     word <= 3'd0;
-                    if (skip_shift) begin
+                    if (skip_shift || skip_settle) begin
                         state <= E_ROW;
                     end else if (skip_current) begin
                         state <= E_SEND;

@@ -49,6 +49,7 @@ module conv_seq #(
     reg [9:0]          blocks_started;
     reg                half;
     reg                skip_shift;
+    reg                skip_settle;
 
     reg [1:0]  kx;
     reg [1:0]  ky;
@@ -151,7 +152,8 @@ module conv_seq #(
     always @(posedge clk)
         row_at_end <= !start && (row == OUT_ROWS[8:0]);
 
-    wire skip_next = !rst && ((state == S_PICK && !skip_shift && !row_at_end && skip_current) ||
+    wire skip_wait = skip_shift || skip_settle;
+    wire skip_next = !rst && ((state == S_PICK && !skip_wait && !row_at_end && skip_current) ||
                               (state == S_RUN && row_end));
 
     conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
@@ -165,9 +167,11 @@ module conv_seq #(
     );
 
     // Row and block walk. The skip bits shift a cycle after the row advances,
-    // to keep their wide enable registered, and the pick state waits it out.
+    // to keep their wide enable registered, and their current bit takes one
+    // more cycle. The pick state waits both out, and the cycle after a start.
     always @(posedge clk) begin
         skip_shift <= skip_next;
+        skip_settle <= skip_shift || start;
 
         if (state == S_RUN && !block_end)
             weight_ptr <= weight_ptr + 15'd1;
@@ -201,7 +205,7 @@ module conv_seq #(
                 end
 
                 S_PICK: begin
-                    if (skip_shift) begin
+                    if (skip_wait) begin
                         state <= S_PICK;
                     end else if (row_at_end) begin
                         state <= S_DONE;
