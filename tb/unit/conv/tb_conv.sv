@@ -351,12 +351,22 @@ module tb_conv;
         $readmemh($sformatf("%s/sdram%0d.hex", case_dir, sweep), sdram);
     endtask
 
-    task automatic send_sweep();
+    // A unit that never takes the next sweep ends the run as a failure.
+    task automatic send_sweep(input int sweep);
+        int waited;
         @(negedge pillar_clk);
         enc_valid = 1'b1;
         enc_data = descriptor[0];
-        while (!enc_ready)
+        waited = 0;
+        while (!enc_ready) begin
             @(negedge pillar_clk);
+            waited++;
+            if (waited == 2000000) begin
+                check(1'b0, $sformatf("sweep %0d: not taken within %0d cycles", sweep, waited));
+                $display("%0d passed, %0d failed", passed, failed);
+                $finish;
+            end
+        end
         @(negedge pillar_clk);
         enc_valid = 1'b0;
     endtask
@@ -416,7 +426,7 @@ module tb_conv;
             requests = 0;
             cut_at = plan_words[s] / 3;
 
-            send_sweep();
+            send_sweep(s);
 
             limit = plan_computed[s] * BLOCKS * 9300 * (stall_sdram > 0 ? 2 : 1) +
                     plan_words[s] * (stall_px > 0 ? 3 : 1) + 200000;
