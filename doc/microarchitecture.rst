@@ -342,10 +342,20 @@ replaces. RTL simulation uses a behavioural pipeline, and the conv testbench
 checks the instance against it through the netlist model of the cell.
 
 The loader's issue and write bitmaps shift two cycles after a row ends, from
-a registered request, and the loader waits both cycles out before it reads
-the next row's bit. The first bit of each bitmap then reaches only the
-row-end test, and the shift copies load from a flop instead of from that test.
-This costs one cycle per input row.
+a registered request, so the shift copies load from a flop instead of from
+the row-end test. Each bitmap's current bit leaves through a flop of its own.
+The wide register is placed where its load data arrives, which in the full
+chip can be 60 rows away from the logic that reads the bit, and the extra
+flop lets the placer split that distance from the decision. The bit then
+shows a new row three cycles after the shift or load request, and every user
+waits for it: the loader three cycles after a row ends and one after a take,
+the sequencer's pick state and the output stage two cycles after a shift.
+The loader's row registers (row number, slot, slot base and SDRAM row
+address) advance from the registered row end while the loader waits, and
+the request address follows the row and count whenever no request is
+pending, so neither the row-end test nor the raise drives a wide enable.
+This costs two cycles per input row in the loader and one per output row in
+the sequencer and the output stage, a few hundred cycles a sweep.
 
 Grid control tests for the end of a clear (``drained``) a cycle late. That is
 safe because nothing is issued while it drains, so the test cannot turn false

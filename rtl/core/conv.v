@@ -109,6 +109,7 @@ module conv #(
     reg        header_sent;
     reg [5:0]  prime_count;
     reg [4:0]  settle_count;
+    reg        settled;
 
     // Reading survives a reset of conv, so that a sweep cut off by the reset
     // still releases its grid buffer once the reset is over.
@@ -121,7 +122,6 @@ module conv #(
     wire load_finished;
     wire out_finished;
     // take and release wait out a reset
-    wire settled = (settle_count == 5'd31);
     wire take = sweep_valid && !busy && settled && !reading && !conv_rst;
     // The units' finished flags still show the last sweep until start clears them.
     wire release_buffer = reading && settled && !start && (!busy || load_finished);
@@ -162,11 +162,14 @@ module conv #(
             header_sent <= 1'b0;
             prime_count <= 6'd32;
             settle_count <= 5'd0;
+            settled <= 1'b0;
             conv_accept <= 1'b0;
             start <= 1'b0;
         end else begin
             if (!settled)
                 settle_count <= settle_count + 5'd1;
+            if (settle_count == 5'd30)
+                settled <= 1'b1;
 
             if (start)
                 hdr_valid <= 1'b1;
