@@ -167,3 +167,68 @@ through the FIFO pop and the write side's slot test to a synchronous reset of th
 `issue_row_addr` (11.40 ns, 8.92 ns of it routing), where synthesis shares logic between the
 two sides. Neither is fixed. Only this one variant and seed was run, so conv's drop from 92.8
 to 87.7 MHz may be placement noise as much as a cause in the RTL.
+
+## Row bitmaps' current bit and the loader's row advance
+
+The release 1.0 runs missed conv_clk on surround (87.4 and 88.6 MHz) and met it on highway (92.8 and
+90.5 MHz). The failing-endpoint lists of those runs, produced by `flow/paths.py` from the routed databases,
+name seven conv endpoints on surround seed 1 and two on seed 4, and all of them are in the row loader:
+
+    count       WNS        TNS depth  source -> sink port
+        3    -0.336     -0.646     8  loader.fifo_q_valid -> loader.write_slot LSR
+        4    -0.155     -0.620     8  loader.fifo_q_valid -> loader.write_base LSR
+        1    -0.181     -0.181     7  loader.issue_bitmap.current -> loader.issue_row CE
+        1    -0.114     -0.114     7  loader.issue_bitmap.current -> loader.issue_count LSR
+
+On highway, where conv meets, the worst path has the same form in the output stage. It runs from the first
+bit of the skip bitmap to a synchronous reset of `from_bias` (10.78 and 11.06 ns, with 5.17 ns and 5.61 ns
+on the first net alone, from (70,27) to (39,92) on seed 1). On surround seed 4 the issue bitmap's first bit had 4.64 ns
+of routing before the first LUT. The wide bitmap register is placed where its load data arrives, so its
+first bit ends up far from the decision that reads it. The write side's path runs from `fifo_q_valid`
+through the FIFO pop and the row-end test into the enables of the row registers (8.97 ns of routing in
+11.45 ns).
+
+### Fix
+
+Each `conv_bitmap` now gives its current bit through a flop of its own, which the placer can put next to
+the user. The bit shows a new row one cycle later, and every user waits for that cycle: the sequencer's
+pick state and the output stage's row state two cycles after a shift, the loader three cycles after a row
+ends and one after a take. The loader's row number, slot, slot base and SDRAM row address advance from the
+registered row end (`issue_shift`, `write_shift`) while the loader waits, and the request address follows
+the row and count whenever no request is pending. The row-end tests then only feed a few flops, and no wide
+enable or reset depends on them. The conv take no longer starts from a compare on the post-reset settle
+count, which now ends in a `settled` flop. The loader spends two more cycles per input row and the sequencer
+and output stage one more per output row, a few hundred cycles in a sweep of 400,000 or more.
+
+The conv testbench (45 checks on each of highway and surround) passes with the same sweep results. It
+failed on two copies of the new RTL: one in which the issue side does not wait for the current bit (the
+first sweep stalls after 1,280 words, later sweeps are never taken) and one in which the sequencer does not
+(768 words of the first sweep differ). The first copy hung the testbench at the second take, so the
+testbench now fails a sweep that is not taken within 2,000,000 cycles.
+
+`flow/ooc.py conv --clock conv_clk=120 --clock pillar_clk=93 --param VARIANT=N --seed S`, before (the
+release RTL, e624282) and after (de55f0c):
+
+| Variant | Seed | conv_clk before, MHz | conv_clk after, MHz | pillar_clk after, MHz | LUT4 after | FF after |
+|---|---|---|---|---|---|---|
+| highway | 1 | 128.9 | 136.7 | 177.9 | 10,597 | 10,528 |
+| highway | 2 | 135.6 | 128.6 | 124.3 | 10,597 | 10,528 |
+| surround | 1 | 139.7 | 140.3 | 148.8 | 9,936 | 9,752 |
+| surround | 2 | 128.7 | 131.3 | 108.6 | 9,936 | 9,752 |
+
+The unit met 120 MHz alone before the change as well, and the figures move by up to 7 MHz either way
+between netlists and seeds. These runs only show that the unit still meets its target alone, not that the
+full-chip paths are gone. On 37c63f1, without the `settled` flop, surround
+reached 127.1 and 136.0 MHz on seeds 1 and 2. The change adds 9 or 10 LUT4 and 9 flops. The worst conv paths
+after it are the requantizer's unregistered MULT18X18D (7.13 ns, 3.50 ns in the cell, surround seed 1)
+and the readback of the parameter tables (7.31 to 7.77 ns, up to 6.53 ns of routing), none of them in the
+loader, the sequencer or the output stage.
+
+The top-level cases reset_conv_queued_surround (1,663 checks), sparse_highway (1,084 checks) and
+empty_rows_surround (1,659 checks) pass on de55f0c, and `make lint` is clean.
+
+### Not run
+
+The full chip was not placed and routed again, so conv on surround at 90 MHz is still open. Whether the
+new flops are placed next to their users there, and what the next conv path is, needs a surround run
+with the lock, or without it as in the release runs.
