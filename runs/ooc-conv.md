@@ -227,8 +227,12 @@ loader, the sequencer or the output stage.
 The top-level cases reset_conv_queued_surround (1,663 checks), sparse_highway (1,084 checks) and
 empty_rows_surround (1,659 checks) pass on de55f0c, and `make lint` is clean.
 
-### Not run
+### Full chip, not finished
 
-The full chip was not placed and routed again, so conv on surround at 90 MHz is still open. Whether the
-new flops are placed next to their users there, and what the next conv path is, needs a surround run
-with the lock, or without it as in the release runs.
+We started surround, seed 1, without the shell lock on de55f0c (`flow/build.py pnr --no-lock --variant
+surround --seed 1`, `PNR_THREADS=2`), as in the release runs. Placement finished with an estimate of
+83.8 MHz for conv_clk, where the release run of the same seed estimated 80.3 MHz at the same point. The
+router did not settle. Overuse stayed between 4,100 and 4,600 wires from iteration 12 to 21, where the
+release run was at 1,486 by iteration 13 and routed after 87, so we stopped it. It gives no timing
+figure, and the placement estimate does not show that the loader paths are gone. Conv on surround at
+90 MHz is still open, and the next step is a routed surround run on another seed.
