@@ -52,9 +52,9 @@ pnr:
 full bit:
 	$(PYTHON) flow/build.py full $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
 
-# the committed shell placement comes from the shell placed with a stand-in core
+# the committed shell placement comes from highway placed without the lock, checked against every variant's packing
 shell-place:
-	PNR_FLOORPLAN=shell $(PYTHON) flow/build.py shell-place --seed 1
+	$(PYTHON) flow/build.py shell-place --seed 1
 
 hold-selftest:
 	$(PYTHON) flow/hold_selftest.py

@@ -11,10 +11,10 @@ when highway's grid gets its extra 32 rows (highway_plus).
 
 Two mechanisms hold this plan. Regions keep the shell in its part of the die,
 and the shell placement lock copies the shell cell for cell into every run of
-both variants. The lock is taken from the shell placed alone, with a small
-stand-in core and the regions applied (``make shell-place``). The full runs
-use the lock and no regions (``PNR_FLOORPLAN=none``), because regions stall
-nextpnr 0.11 on the full design, as described below.
+every variant. The lock is taken from highway placed without the lock and
+without regions (``make shell-place``). The full runs use the lock and no
+regions (``PNR_FLOORPLAN=none``), because regions stall nextpnr 0.11 on the
+full design, as described below.
 
 Coordinates are nextpnr's tile grid, x from 0 (left) to 126 and y from 0 (top)
 to 95.
@@ -59,8 +59,8 @@ on the die. It also takes the bottom rows between x 60 and 95 next to bank 4.
 Bank 4 carries no SDRAM pin in the current pin plan, so that strip is only
 room beside the block RAM row at y 82.
 
-The packer ties a flip-flop to the LUT that feeds it (when the LUT has no
-other load), and a carry chain to its neighbours, into clusters. nextpnr 0.11
+The packer ties a flip-flop to the LUT that feeds it (one flip-flop per LUT),
+and a carry chain to its neighbours, into clusters. nextpnr 0.11
 stalls when a cluster holds both cells with a region and cells without one.
 The static placer then stays in its strict legalisation, and with a single
 region it loops in the refinement that follows. The nextpnr issue "Region
@@ -88,21 +88,20 @@ legalisation with all regions, and the heap placer made no progress past the
 start of its main loop in 9 minutes. On the shell placed alone only the ``shell``
 mode placed. The ``all`` and ``units`` modes stalled in the strict
 legalisation and ``sides`` in the refinement (run record "Shell placed alone
-as the source of the lock"). The lock is therefore taken in ``shell`` mode,
-where the ports land in the register bus box, 44 to 49 tiles (median) from
-their pins, further than the plan wants.
+as the source of the lock"). In ``shell`` mode the ports landed in the
+register bus box, 44 to 49 tiles (median) from their pins, so the lock is
+taken from highway placed without regions instead, and the ports are only as
+close to their pins as that run puts them.
 
 Shell placement lock
 --------------------
 
-Both variants must place the shell cell for cell alike.
-``flow/shell_lock.py`` binds the shell's cells to the BELs of the shell
-placed alone (``constraints/shell_placement.json``, written by ``make
-shell-place``) before the placer starts. The shell is synthesized on its own,
-so its cell names are the same in every variant. For the lock it is placed
-with a stand-in core (``flow/shell_stub.py``) that registers every shell
-output and drives every shell input from a LUT with a second load, so no stub
-cell shares a cluster with a shell cell.
+Every variant must place the shell cell for cell alike.
+``flow/shell_lock.py`` binds the shell's cells to the BELs in
+``constraints/shell_placement.json`` before the placer starts. The shell is
+synthesized on its own, so its cell names are the same in every variant. The
+lock file is taken from highway placed without the lock on seed 1 (``make
+shell-place``).
 
 nextpnr 0.11 aborts or misplaces when only part of a cluster is bound. The
 static placer leaves the rest of the cluster unplaced and the router stops on
@@ -128,37 +127,61 @@ all logic cells                                 static    routes, nothing moves
 =============================================== ========= =====================================
 
 Locked and user strength behave the same. The lock therefore binds whole
-clusters only. The placement dump records for every cell the cells it is tied
-to (its carry-in neighbour, and for a flip-flop the LUT that feeds it when that
-LUT has no other load), the extraction groups them, and a group that holds a
-core cell is left to the placer and listed as released in the lock file. A
-flip-flop fed by a constant is released too when it shares a slice with the
-packer's constant driver, which also serves the core. Carry cells that the
-packer adds (``$nextpnr_CCU2C_<n>``) get a new number in every netlist, so the
-lock finds them through their shell neighbour in the chain.
+clusters only. The placement dump reads the clusters from the packed netlist:
+a carry chain through its carry input, a wide LUT through its F1, FXA and FXB
+inputs, a LUT RAM with its write port and blocking cells, and a flip-flop that
+kept its DI pin. The packer keeps DI only for the one flip-flop it puts
+beside the driving LUT and moves every other load of that LUT to M, which is
+reached through general routing. The extraction groups the cells, and a group
+that holds a core cell or the packer's constant driver is left to the placer
+and listed as released in the lock file. Carry cells that the packer adds
+(``$nextpnr_CCU2C_<n>``) get a new number in every netlist, so the lock finds
+them through their shell neighbour in the chain.
 
-The hook stops the run when a locked cell is missing from both the netlist and
-the shell's own netlist, when a shell cell is neither locked nor released, or
-when a lock would split a chain. A locked cell that only the full netlist
-lacks was trimmed because that variant's core leaves its output unused (24
-register bus cells in both variants). A locked flip-flop whose LUT belongs to
-the core, or the reverse, is left to the placer and named in the log, so the
-shell compare fails on it. After routing, ``shell_lock.py --compare`` checks
-the locked cells of both variants against the lock file.
+Which load of a LUT keeps DI follows the order in which the packer visits the
+flip-flops, and that order differs between netlists even where the shell is
+the same. Each of the four LUT RAMs of port 2's transmit queue
+(``tx_store.ring.queue.0.4`` to ``0.7``) drives two transmit registers per
+bit. Highway packs ``transmit.word`` and ``transmit.src_port`` beside the RAM,
+and surround packs ``transmit.dst_port`` there. With a lock taken from
+highway, surround had a flip-flop whose DI can only come from its own slice
+bound in another slice, and routing failed:
 
-============================================= ========= =========
-Lock, current netlists                        Highway   Surround
-============================================= ========= =========
-Cells bound (shell and packer carry cells)    28,705    28,705
-Released in the lock file (constant-fed)      2         2
-Left free, paired with a core LUT             2         2
-Trimmed by the variant's core                 24        24
-============================================= ========= =========
+::
 
-The two cells paired with a core LUT are bits 1 and 10 of the transmit
-length register of port 2 (``tx_store.length``), which the packetizer drives
-from the read multiplexer of its output queue.
+   ERROR: Failed to route arc 2.0 of net 'shell_inst.port2.tq_data[27]',
+   from X16/Y87/F3_SLICE to X17/Y88/DI4_SLICE.
 
-The first full run with this lock (highway, seed 1) legalised but printed
-nothing after its first refinement iteration for 10 minutes and was stopped,
-so the lock is not yet shown to route.
+The two surround seeds that stopped in the refinement on ``Assertion
+failure: slot == nullptr`` had the same clusters bound apart, and also a
+flip-flop with a constant input (``write_fifo.rd_again``) that shares a
+cluster with the constant driver in surround only. We did not find which of
+them the refinement hit. Writing the netlist with its cells sorted by name
+did not change the packer's choice.
+
+``make shell-place`` therefore packs every variant (a pre-place dump of its
+clusters) while highway is placed, and the extraction releases every shell
+cluster that any variant packs differently. The hook stops a locked run when a
+locked cell is missing from both the netlist and the shell's own netlist,
+when a shell cell is neither locked nor released, or when the lock would split
+a cluster, bind a cell that shares a cluster with the constant driver, or put a
+paired flip-flop in another slice than its LUT. Such a stop means that the
+netlist has changed since the lock was taken, and ``make shell-place`` must be
+run again. A locked cell that only the full netlist lacks was trimmed because
+that variant's core leaves its output unused. After routing, ``shell_lock.py
+--compare`` checks the locked cells of both variants against the lock file.
+
+================================================ ========= =========
+Lock, release netlists                           Highway   Surround
+================================================ ========= =========
+Cells bound (shell and packer carry cells)       28,106    28,106
+Released, cluster shared with core or constant   132       132
+Released, cluster differs between variants       70        70
+Trimmed by the variant's core                    0         0
+================================================ ========= =========
+
+The released cells are placed freely, so they differ between the variants.
+Of the 70 varying cells, 60 are the four transmit queue LUT RAMs of port 2
+with the 32 registers they feed. The others are the request-valid LUTs of
+client ports 0 and 5 with the skid-buffer flip-flops they feed, and two
+constant-fed ``rd_again`` flip-flops of the port adapters.

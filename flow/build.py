@@ -149,7 +149,7 @@ def pack_check(variant):
     return out_dir
 
 
-def place_and_route(variant, seed, lock=True):
+def place_and_route(variant, seed, lock=True, route=True):
     netlist = synth(variant)
     out_dir = os.path.join(BUILD, "pnr" if lock else "shell_place", variant, "seed%d" % seed)
     if PLACER != "static":
@@ -164,22 +164,24 @@ def place_and_route(variant, seed, lock=True):
     if lock and not os.path.exists(lock_file):
         raise SystemExit("pnr: %s is missing; run flow/build.py shell-place or pass --no-lock" % lock_file)
     inputs = [netlist] + constraint_files() + hooks + ([lock_file] if lock else [])
-    key = digest(inputs, "%s %d %s %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN,
-                                                os.environ.get("PNR_PARALLEL_REFINE", "")))
+    key = digest(inputs, "%s %d %s %s %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN,
+                                                   os.environ.get("PNR_PARALLEL_REFINE", ""),
+                                                   "route" if route else "place"))
     stamp = os.path.join(out_dir, "stamp")
     config = os.path.join(out_dir, "lidar_top.config")
     report = os.path.join(out_dir, "report.json")
-    if up_to_date(stamp, key, [config, report]):
+    placement = os.path.join(out_dir, "placement.json")
+    if up_to_date(stamp, key, [config, report] if route else [placement]):
         return out_dir
     for name in ("exit_code", "stamp", "report.json", "placement.json", "lidar_top.config", "routed.json"):
         if os.path.exists(os.path.join(out_dir, name)):
             os.remove(os.path.join(out_dir, name))
     command = (["nextpnr-ecp5"] + DEVICE_ARGS +
                ["--json", netlist, "--placer", PLACER, "--router", "router2", "--seed", str(seed),
-                "--threads", os.environ.get("PNR_THREADS", "2"),
-                "--textcfg", config, "--report", report, "--detailed-timing-report",
-                "--write", os.path.join(out_dir, "routed.json"),
-                "--log", os.path.join(out_dir, "nextpnr.log")])
+                "--threads", os.environ.get("PNR_THREADS", "2"), "--log", os.path.join(out_dir, "nextpnr.log")])
+    if route:
+        command += ["--textcfg", config, "--report", report, "--detailed-timing-report",
+                    "--write", os.path.join(out_dir, "routed.json")]
     for lpf in constraint_files():
         command += ["--lpf", lpf]
     if FLOORPLAN != "none":
@@ -190,8 +192,11 @@ def place_and_route(variant, seed, lock=True):
         command += ["--pre-place", hooks[1]]
     command += ["--pre-route", hooks[2]]
     print("pnr %s seed %d%s" % (variant, seed, "" if lock else " without the shell lock"), flush=True)
-    env = dict(os.environ, PLACEMENT_OUT=os.path.join(out_dir, "placement.json"), SHELL_PLACEMENT=lock_file,
+    env = dict(os.environ, PLACEMENT_OUT=placement, SHELL_PLACEMENT=lock_file,
                FLOORPLAN_REGIONS=FLOORPLAN, SHELL_NETLIST=os.path.join(BUILD, "synth", "shell", "shell.json"))
+    if not route:
+        # the dump hook ends nextpnr once the placement is written
+        env["PLACEMENT_ONLY"] = "1"
     # a run past the limit is recorded as failed (exit code 124), never as done
     limit = int(os.environ.get("PNR_TIME_LIMIT", "7200"))
     with open(os.path.join(out_dir, "nextpnr.out"), "w") as out:
@@ -208,16 +213,50 @@ def place_and_route(variant, seed, lock=True):
     return out_dir
 
 
-def shell_placement(seed=1, source="highway"):
+def packed_clusters(variant):
+    """Pack one variant and write every cell's cluster links, for the lock's check across variants."""
+    netlist = synth(variant)
+    out_dir = os.path.join(BUILD, "pack", variant)
+    os.makedirs(out_dir, exist_ok=True)
+    hook = os.path.join(ROOT, "flow", "placement_dump.py")
+    clusters = os.path.join(out_dir, "clusters.json")
+    key = digest([netlist, hook, os.path.join(ROOT, "flow", "shell_lock.py")] + constraint_files())
+    stamp = os.path.join(out_dir, "clusters.stamp")
+    if up_to_date(stamp, key, [clusters]):
+        return clusters
+    command = ["nextpnr-ecp5"] + DEVICE_ARGS + ["--json", netlist, "--pre-place", hook,
+                                                "--log", os.path.join(out_dir, "clusters.log")]
+    for lpf in constraint_files():
+        command += ["--lpf", lpf]
+    print("pack %s for its clusters" % variant, flush=True)
+    with open(os.path.join(out_dir, "clusters.out"), "w") as out:
+        subprocess.run(["nice", "-n", "5"] + command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, check=True,
+                       env=dict(os.environ, PACKED_OUT=clusters))
+    with open(stamp, "w") as handle:
+        handle.write(key)
+    return clusters
+
+
+def shell_placement(seed=1, source="highway", jobs=2):
     """Place one design without the lock and keep its shell placement as the committed lock."""
     # The shell placed alone (source shell_only) put the ports far from their pins and the first
     # locked full run stalled in refinement, so the release lock comes from the full highway design.
-    out_dir = place_and_route(source, seed, lock=False)
+    # The packer pairs a LUT with one of its flip-flop loads in an order that differs between netlists, so
+    # every variant is packed as well, and a shell cluster that any variant packs differently is released.
+    synth_shell()
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        list(pool.map(synth, sorted(set(VARIANTS) | {source})))
+    with concurrent.futures.ThreadPoolExecutor(1) as pool:
+        packing = pool.submit(lambda: [packed_clusters(variant) for variant in sorted(VARIANTS)])
+        out_dir = place_and_route(source, seed, lock=False, route=False)
+        packed = packing.result()
     with open(os.path.join(out_dir, "exit_code")) as handle:
         if handle.read().strip() != "0":
             raise SystemExit("shell placement run failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
-    subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"), "--extract", out_dir],
-                   cwd=ROOT, check=True)
+    command = [sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"), "--extract", out_dir]
+    for path in packed:
+        command += ["--packed", path]
+    subprocess.run(command, cwd=ROOT, check=True)
 
 
 def bitstream(out_dir):
@@ -320,7 +359,7 @@ def main():
     if args.stage == "synth-shell":
         synth_shell()
     elif args.stage == "shell-place":
-        shell_placement(seeds[0], args.lock_source)
+        shell_placement(seeds[0], args.lock_source, args.jobs)
     elif args.stage in ("synth", "pack-check"):
         synth_shell()
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:

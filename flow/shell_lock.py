@@ -10,8 +10,34 @@ import sys
 PREFIX = "shell_inst."
 PLACEMENT = os.environ.get("SHELL_PLACEMENT", "constraints/shell_placement.json")
 GENERATED = "$nextpnr_"
-# the packer's constant drivers feed every chain's carry-in and belong to no cluster
+# the packer's constant drivers, shared by core and shell and never locked
 CONSTANT = "$PACKER_"
+
+
+# The packer's clusters, read from the packed netlist: a carry chain (FCI), a wide LUT (F1, FXA, FXB), a LUT
+# RAM with its write port (WAD0) and blocking cells, and a flip-flop that kept its DI pin. The packer keeps DI
+# only for the one load it put beside the driving LUT and moves every other load to M. Which load that is
+# follows the packer's cell order, so it can differ between two netlists that share the shell.
+def cluster_links(cell):
+    def driver(port):
+        if port not in cell.ports or cell.ports[port].net is None:
+            return None
+        return cell.ports[port].net.driver.cell
+
+    tied = []
+    if cell.type == "TRELLIS_COMB":
+        for port in ("FCI", "WAD0", "F1", "FXA", "FXB"):
+            source = driver(port)
+            if source is not None and source.type in ("TRELLIS_COMB", "TRELLIS_RAMW") and \
+                    not source.name.startswith(CONSTANT):
+                tied.append(source.name)
+        if "$RAMW_BLOCK" in cell.name:
+            tied.append(cell.name.split("$RAMW_BLOCK")[0] + "$DPRAM_COMB0")
+    elif cell.type == "TRELLIS_FF":
+        source = driver("DI")
+        if source is not None and source.type == "TRELLIS_COMB":
+            tied.append(source.name)
+    return tied
 
 
 def groups_of(links):
@@ -57,11 +83,44 @@ def generated_key(name, links, named):
     return None
 
 
-def extract(run_dir):
+def signature(members, links):
+    named = frozenset(name for name in members if not name.startswith(GENERATED))
+    constant = any(other.startswith(CONSTANT) for name in members for other in links.get(name, []))
+    return named, len(members) - len(named), constant
+
+
+def shell_clusters(path):
+    """Each shell cell's cluster in one packed netlist (a dump of flow/placement_dump.py after packing)."""
+    with open(path) as handle:
+        links = {name: entry[1] for name, entry in json.load(handle)["clusters"].items()}
+    clusters = {}
+    for members in groups_of(links).values():
+        key = signature(members, links)
+        for name in members:
+            if name.startswith(PREFIX):
+                clusters[name] = key
+    return clusters
+
+
+def same_cluster(members, links, clusters):
+    """True when every shell member present in another netlist sits in the same cluster there."""
+    named, carries, constant = signature(members, links)
+    for name in members:
+        if not name.startswith(PREFIX) or name not in clusters:
+            continue
+        other_named, other_carries, other_constant = clusters[name]
+        present = frozenset(other for other in named if not other.startswith(PREFIX) or other in clusters)
+        if other_named != present or other_carries != carries or other_constant != constant:
+            return False
+    return True
+
+
+def extract(run_dir, packed):
     with open(os.path.join(run_dir, "placement.json")) as handle:
         cells = json.load(handle)["cells"]
     links = {name: entry[4] for name, entry in cells.items()}
-    locked, generated, released = {}, {}, []
+    variants = [(path, shell_clusters(path)) for path in packed]
+    locked, generated, released, varying = {}, {}, [], []
     for members in groups_of(links).values():
         shell = [name for name in members if name.startswith(PREFIX)]
         if not shell:
@@ -78,33 +137,31 @@ def extract(run_dir):
         if any(not name.startswith(GENERATED) for name in others) or None in keys.values():
             released += shell
             continue
+        # a cluster the packer forms differently in another variant cannot be bound there
+        if not all(same_cluster(members, links, clusters) for _, clusters in variants):
+            varying += shell
+            continue
         for name in shell:
             locked[name] = cells[name][3]
         for name, key in keys.items():
             generated[key] = cells[name][3]
+    command = " ".join(["flow/shell_lock.py --extract", os.path.relpath(run_dir)] +
+                       ["--packed %s" % os.path.relpath(path) for path in packed])
     with open(PLACEMENT, "w") as handle:
-        json.dump({"generated_by": "flow/shell_lock.py --extract %s" % os.path.relpath(run_dir),
-                   "cells": dict(sorted(locked.items())), "generated": dict(sorted(generated.items())),
-                   "released": sorted(released)}, handle, indent=0)
-    print("%d shell cells and %d carry cells locked, %d shell cells released (cluster shared with the core)"
-          % (len(locked), len(generated), len(released)))
+        json.dump({"generated_by": command, "cells": dict(sorted(locked.items())),
+                   "generated": dict(sorted(generated.items())), "released": sorted(released + varying)},
+                  handle, indent=0)
+    print("%d shell cells and %d carry cells locked, %d shell cells released (cluster shared with the core or a "
+          "constant), %d released (cluster differs between the %d packed variants)"
+          % (len(locked), len(generated), len(released), len(varying), len(variants)))
+    for name in sorted(varying)[:10]:
+        print("  cluster differs: %s" % name)
 
 
 def live_links():
-    def driver(cell, port):
-        if port not in cell.ports or cell.ports[port].net is None:
-            return None
-        return cell.ports[port].net.driver.cell
-
     links = {}
     for name, cell in ctx.cells:
-        tied = []
-        if cell.type == "TRELLIS_COMB":
-            for port in ("FCI", "WAD0"):
-                source = driver(cell, port)
-                if source is not None and source.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
-                    tied.append(source.name)
-        links[name] = tied
+        links[name] = cluster_links(cell)
     return links
 
 
@@ -138,45 +195,34 @@ def lock_in_nextpnr():
                 else:
                     targets[name] = generated[key]
 
-    # a chain must be bound whole or not at all
+    # A cluster must be bound whole or not at all. A split one means that this netlist packs differently from
+    # the variants the lock was checked against, and binding it would abort the placer or leave a DI pin that
+    # cannot be routed.
     split = []
     for members in groups_of(links).values():
         bound = [name for name in members if name in targets]
         if bound and len(bound) != len(members):
             split += [name for name in members if name not in targets]
+    split += [name for name in targets if any(other.startswith(CONSTANT) for other in links.get(name, []))]
+    split += [name for name, bel in targets.items() if ctx.cells[name].type == "TRELLIS_FF" and
+              any(source in targets and targets[source].replace(".K", ".FF") != bel for source in links[name])]
 
     if missing or unplanned or split:
         for label, items in (("not in the netlist", missing), ("not in the lock file", unplanned),
-                             ("would split a carry chain", split)):
+                             ("would split a cluster", split)):
             for name in items[:5]:
                 print("shell_lock: %s: %s" % (label, name))
-        raise RuntimeError("shell_lock: %d missing, %d not in the lock file, %d would split a chain"
+        raise RuntimeError("shell_lock: %d missing, %d not in the lock file, %d would split a cluster; "
+                           "regenerate the lock with make shell-place"
                            % (len(missing), len(unplanned), len(split)))
-
-    # The packer pairs a LUT with the only flip-flop it feeds. Where the pair spans the shell boundary,
-    # binding the shell half aborts the placer, so that cell is left free and the shell compare fails on it.
-    paired = []
-    for name in names:
-        cell = ctx.cells[name]
-        if cell.type != "TRELLIS_FF" or "DI" not in cell.ports or cell.ports["DI"].net is None:
-            continue
-        net = cell.ports["DI"].net
-        source = net.driver.cell
-        if source is None or source.type != "TRELLIS_COMB" or len(net.users) != 1:
-            continue
-        if (name in targets) != (source.name in targets):
-            paired.append(name if name in targets else source.name)
-    for name in sorted(paired):
-        print("shell_lock: paired with a core cell, left to the placer: %s" % name)
-        del targets[name]
 
     for name, bel in targets.items():
         cell = ctx.cells[name]
         if cell.bel is not None:
             ctx.unbindBel(cell.bel)
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-    print("shell_lock: %d cells locked, %d shell cells released to the placer, %d paired with a core cell, "
-          "%d trimmed from this netlist" % (len(targets), len(released), len(paired), len(trimmed)))
+    print("shell_lock: %d cells locked, %d shell cells released to the placer, %d trimmed from this netlist"
+          % (len(targets), len(released), len(trimmed)))
 
 
 def load_cells(run_dir):
@@ -197,12 +243,13 @@ def compare(first_dir, second_dir):
 
 
 def main():
-    if len(sys.argv) == 3 and sys.argv[1] == "--extract":
-        extract(sys.argv[2])
+    if len(sys.argv) >= 3 and sys.argv[1] == "--extract" and len(sys.argv) % 2 == 1 and \
+            all(flag == "--packed" for flag in sys.argv[3::2]):
+        extract(sys.argv[2], sys.argv[4::2])
     elif len(sys.argv) == 4 and sys.argv[1] == "--compare":
         sys.exit(compare(sys.argv[2], sys.argv[3]))
     else:
-        sys.exit("usage: shell_lock.py --extract RUN_DIR | --compare RUN_A RUN_B")
+        sys.exit("usage: shell_lock.py --extract RUN_DIR [--packed CLUSTERS ...] | --compare RUN_A RUN_B")
 
 
 if "ctx" in globals():
