@@ -44,6 +44,9 @@ differences in place.
     26918 shell cells and 1188 carry cells locked, 132 shell cells released (cluster shared with the core or a constant), 70 released (cluster differs between the 3 packed variants)
     shell_lock: 28106 cells locked, 202 shell cells released to the placer, 0 trimmed from this netlist
 
+`make shell-place` took 12 min 9 s (wall clock, the three packed variants already cached; each pack and
+dump takes under a minute) and wrote a lock file identical to the one used in the runs below.
+
 | | Release lock | New lock |
 |---|---|---|
 | Cells bound (shell and carry), highway and surround | 28,176 | 28,106 |
