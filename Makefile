@@ -63,9 +63,9 @@ paths:
 	  echo "paths: build/paths/$$name.txt"; \
 	done
 
-# the committed shell placement comes from the shell placed with a stand-in core
+# the committed shell placement comes from highway placed without the lock, checked against every variant's packing
 shell-place:
-	PNR_FLOORPLAN=shell $(PYTHON) flow/build.py shell-place --seed 1
+	$(PYTHON) flow/build.py shell-place --seed 1
 
 hold-selftest:
 	$(PYTHON) flow/hold_selftest.py
