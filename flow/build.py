@@ -20,6 +20,8 @@ SEEDS = [1, 2, 3, 4]
 PLACER = os.environ.get("PNR_PLACER", "static")
 # regions of flow/floorplan.py to apply: "none", "all" or a list such as "port0,port1,port2"
 FLOORPLAN = os.environ.get("PNR_FLOORPLAN", "none")
+# the encoder's multipliers are spread over two DSP rows (flow/dsp_plan.py) unless this is "none"
+DSP_PLAN = os.environ.get("PNR_DSP_PLAN", "spread")
 
 
 def rtl(pattern):
@@ -158,15 +160,18 @@ def place_and_route(variant, seed, lock=True, route=True):
         out_dir += "-floorplan-" + FLOORPLAN.replace(",", "+")
     if os.environ.get("PNR_PARALLEL_REFINE"):
         out_dir += "-parallel"
+    if DSP_PLAN == "none":
+        out_dir += "-dsp-free"
     os.makedirs(out_dir, exist_ok=True)
-    hooks = [os.path.join(ROOT, "flow", name) for name in ("floorplan.py", "shell_lock.py", "placement_dump.py")]
+    hooks = [os.path.join(ROOT, "flow", name)
+             for name in ("floorplan.py", "shell_lock.py", "placement_dump.py", "dsp_plan.py")]
     lock_file = os.path.join(ROOT, "constraints", "shell_placement.json")
     if lock and not os.path.exists(lock_file):
         raise SystemExit("pnr: %s is missing; run flow/build.py shell-place or pass --no-lock" % lock_file)
     inputs = [netlist] + constraint_files() + hooks + ([lock_file] if lock else [])
     key = digest(inputs, "%s %d %s %s %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN,
                                                    os.environ.get("PNR_PARALLEL_REFINE", ""),
-                                                   "route" if route else "place"))
+                                                   "route" if route else "place") + " dsp " + DSP_PLAN)
     stamp = os.path.join(out_dir, "stamp")
     config = os.path.join(out_dir, "lidar_top.config")
     report = os.path.join(out_dir, "report.json")
@@ -186,6 +191,8 @@ def place_and_route(variant, seed, lock=True, route=True):
         command += ["--lpf", lpf]
     if FLOORPLAN != "none":
         command += ["--pre-place", hooks[0]]
+    if DSP_PLAN != "none":
+        command += ["--pre-place", hooks[3]]
     if os.environ.get("PNR_PARALLEL_REFINE"):
         command += ["--parallel-refine"]
     if lock:
