@@ -36,7 +36,13 @@ def plan_sites():
 
 
 def main():
-    names = {name for name, _ in ctx.cells}
+    # nextpnr's cell map iterates only in a plain for loop
+    names = set()
+    multipliers = []
+    for name, cell in ctx.cells:
+        names.add(name)
+        if cell.type == "MULT18X18D":
+            multipliers.append(name)
     found = [name for name in ORDER if name in names]
     if not found and not any(name.startswith("core_inst.encoder_inst.") for name in names):
         print("dsp_plan: no encoder in this netlist, nothing bound")
@@ -45,8 +51,7 @@ def main():
         missing = [name for name in ORDER if name not in names]
         raise RuntimeError("dsp_plan: %d encoder multipliers not in the netlist, first %s"
                            % (len(missing), missing[0]))
-    others = [name for name, cell in ctx.cells
-              if cell.type == "MULT18X18D" and name.startswith("core_inst.encoder_inst.") and name not in ORDER]
+    others = [name for name in multipliers if name.startswith("core_inst.encoder_inst.") and name not in ORDER]
     if others:
         raise RuntimeError("dsp_plan: encoder multiplier %s has no place in the plan" % others[0])
 
