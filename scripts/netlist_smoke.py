@@ -110,10 +110,28 @@ def check_cell_models(library, out_dir):
     return None
 
 
-def build_netlist_bench(variant, gates, library, tb_files, out_dir):
+def check_power_up(out_dir):
+    """TX_EN of mac_tx from configuration, in the RTL and in its own synthesized netlist."""
+    log = out_dir / "power_up.log"
+    with open(log, "w") as out:
+        result = subprocess.run([str(ROOT / "tb" / "netlist" / "power_up.sh")], cwd=ROOT, stdout=out,
+                                stderr=subprocess.STDOUT, env=dict(os.environ, BUILD_DIR=str(out_dir)))
+    if result.returncode != 0:
+        return "TX_EN of mac_tx is not quiet from configuration, see %s" % log
+    return None
+
+
+def testbench_flags(jobs):
+    flags = shlex.split(make_variable("VERILATOR_TB_FLAGS"))
+    if "--build-jobs" in flags:
+        flags[flags.index("--build-jobs") + 1] = str(jobs)
+    return flags
+
+
+def build_netlist_bench(variant, gates, library, tb_files, out_dir, jobs):
     out_dir.mkdir(parents=True, exist_ok=True)
     binary = out_dir / "tb_top"
-    flags = shlex.split(make_variable("VERILATOR_TB_FLAGS"))
+    flags = testbench_flags(jobs)
     # The library's model files are read without cells_sim.v, which adds only
     # a black-box DP16KD that would clash with ours. NO_INCLUDES keeps its
     # Diamond I/O register wrappers out, since the testbench's primitive
@@ -160,6 +178,8 @@ def main():
     parser.add_argument("--build", default="build/netlist")
     parser.add_argument("--until-us", type=int, help="cut the case's stimulus at this time")
     parser.add_argument("--timeout", type=int, default=4 * 3600)
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("JOBS", "2")),
+                        help="compiler jobs for the testbench builds")
     options = parser.parse_args()
     variant = VARIANTS[options.variant]
     out_dir = Path(options.build)
@@ -185,7 +205,7 @@ def main():
     if library is None or not (library / "ecp5" / "common_sim.vh").is_file():
         print("FAIL Yosys's ECP5 simulation library was not found (yosys-config --datdir)")
         return 1
-    problem = check_cell_models(library, out_dir / "cell_models")
+    problem = check_cell_models(library, out_dir / "cell_models") or check_power_up(out_dir)
     if problem:
         print("FAIL %s" % problem)
         return 1
@@ -200,13 +220,14 @@ def main():
 
     # both testbenches
     tb_files = snapshot_testbench(out_dir)
-    gate_binary = build_netlist_bench(variant, gates, library, tb_files, out_dir / "gates")
+    gate_binary = build_netlist_bench(variant, gates, library, tb_files, out_dir / "gates", options.jobs)
     if gate_binary is None:
         print("FAIL netlist testbench build, see %s" % (out_dir / "gates" / "build.log"))
         return 1
     rtl_build = out_dir / "rtl"
     if not run(["make", "-f", "tb/sim.mk", "BUILD=%s" % rtl_build, "tb-bin", "VARIANT=%d" % variant,
-                "TB_FILES=%s" % " ".join(str(path) for path in tb_files)], out_dir / "rtl_build.log"):
+                "TB_FILES=%s" % " ".join(str(path) for path in tb_files),
+                "VERILATOR_TB_FLAGS=%s" % " ".join(testbench_flags(options.jobs))], out_dir / "rtl_build.log"):
         print("FAIL RTL testbench build, see %s" % (out_dir / "rtl_build.log"))
         return 1
     rtl_binary = rtl_build / "sim" / ("variant%d" % variant) / "tb_top"

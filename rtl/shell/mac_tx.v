@@ -21,7 +21,9 @@ module mac_tx (
     input  wire [31:0] arp_ip,
 
     output reg  [7:0]  tx_byte,
-    output reg         tx_en
+    /* verilator lint_off PROCASSINIT */
+    output reg         tx_en = 1'b0
+    /* verilator lint_on PROCASSINIT */
 );
 
     localparam [3:0] STATE_IDLE     = 4'd0;
@@ -258,9 +260,10 @@ module mac_tx (
     reg  [2:0]  fcs_sent;
     reg         tail_good;
     /* verilator lint_off PROCASSINIT */
-    // power-up value, so that no tail is sent before the first reset
+    // power-up values, so that nothing is sent before the first reset
     reg  [1:0]  tail_left = 2'd0;
     reg         tail_on = 1'b0;
+    reg         reset_seen = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     mac_crc32 crc_step (.crc_in(crc), .data(s1_byte), .crc_out(crc_next));
@@ -271,6 +274,14 @@ module mac_tx (
     // FCS that has begun is finished. The reset lasts 16 cycles or more, so
     // the tail and a full gap fit inside it.
     wire frame_open = tx_en && (fcs_sent != 3'd4);
+
+    // The transmit reset reaches this unit two cycles after sys_clk starts,
+    // and until then the first stage runs from whatever state it powered up
+    // in. TX_EN therefore has a power-up value and stays low until the first
+    // reset, so that no runt frame leaves the port at configuration.
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
 
     always @(posedge clk) begin
         if (tail_on) begin
@@ -295,7 +306,7 @@ module mac_tx (
             tail_left <= 2'd0;
             tail_on <= 1'b0;
         end else begin
-            tx_en <= s1_en;
+            tx_en <= s1_en && reset_seen;
             fcs_sent <= s1_fcs ? fcs_sent + 3'd1 : 3'd0;
             if (s1_fcs) begin
                 tx_byte <= ~crc[7:0];
