@@ -994,7 +994,15 @@ Before the netlist is built, the script checks both models on
 and signed, unsigned and mixed products. It is synthesized
 with ``synth_ecp5`` and its netlist must follow its RTL for 400,000 random
 cycles (``cell_models_tb.sv``). A copy of the RAM model with the two halves of
-a 36-bit read swapped failed this check at its 13th cycle. ::
+a 36-bit read swapped failed this check at its 13th cycle.
+
+The script then runs ``tb/netlist/power_up.sh``, which starts ``mac_tx`` from
+configuration as the device does. The clock starts late, the transmit reset
+arrives on the third edge, and TX_EN must stay low until an ARP request is
+answered with a 72-byte frame. The RTL runs under Icarus, so an unknown TX_EN
+fails too, and beside it runs the unit's own ``synth_ecp5`` netlist, whose
+flip-flops power up at their set or reset value as in the device.
+``power_up.sh plant`` takes out the fix described below and must fail. ::
 
     python3 scripts/netlist_smoke.py --variant highway
     python3 scripts/netlist_smoke.py --variant highway --until-us 8000
@@ -1004,7 +1012,8 @@ the case, the netlist must pass it too. If the RTL does not pass, the netlist
 must reach the same passed and failed counts and print the same failure lines,
 and the script says that only the outcomes were compared. ``--until-us`` cuts
 the stimulus short for a quicker run, and the comparison with the RTL stays
-the same. Synthesis and the RTL testbench both read the working tree, so the
+the same. ``--jobs`` sets the compile jobs of both testbench builds (``JOBS``,
+default 2). Synthesis and the RTL testbench both read the working tree, so the
 script fails if the RTL changes between the two. A release runs it from a
 clean checkout.
 
@@ -1158,8 +1167,19 @@ refused the library pad model's test of its enable for z on the new
 bidirectional DQ pads. With both fixed, the netlist ran the 4 ms cut of
 ``sparse_highway`` in 380 s and matched the RTL's 39 register replies, but
 10.3 us after power-up it sent a frame with a bad preamble on each of the
-three ports, which the RTL does not, so the test fails (``make
-netlist-smoke``). The cause has not been found.
+three ports, which the RTL does not, so the test failed (``make
+netlist-smoke``).
+
+The burst was one byte of TX_EN from ``mac_tx``. TX_EN had no power-up value,
+and synthesis put its two set terms (the tail of a cut frame) on the
+flip-flop's LSR with a set value, so the flip-flop came up high. The PLL model
+locks after 256 input cycles (10.24 us), and the transmit reset copy reaches
+``mac_tx`` only on the third sys_clk edge, so the ODDRX1F sent the power-up
+level for one cycle. The device would do the same after configuration. The
+RTL testbench hid it because Verilator starts every variable at 0, and
+``make xcheck`` judges the pins only from a start time after reset. TX_EN now
+has a power-up value of 0 and stays low until ``mac_tx`` has seen its first
+reset, which also covers a state register that comes up inside a frame.
 
 The earlier netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
 Both the RTL and the netlist matched 39 register replies and reached the cut
