@@ -1181,6 +1181,13 @@ RTL testbench hid it because Verilator starts every variable at 0, and
 has a power-up value of 0 and stays low until ``mac_tx`` has seen its first
 reset, which also covers a state register that comes up inside a frame.
 
+With the fix, ``power_up.sh`` passes its 562 checks. With the plant it fails
+at configuration on both sides, with TX_EN unknown in the RTL and high in the
+netlist, and on the first edge in the RTL. In the full highway netlist of the
+fix, TX_EN of all three ports maps to a flip-flop that resets to 0. The 4 ms
+smoke run on that netlist has not been completed yet, because its testbench
+build had not finished.
+
 The earlier netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
 Both the RTL and the netlist matched 39 register replies and reached the cut
 with the same 2,071 lines outstanding, so the outcomes agree. The cut case
