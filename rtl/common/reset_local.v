@@ -11,8 +11,12 @@ module reset_local #(
 
     // The keep attributes stop synthesis from merging this copy with the
     // other copies of the same domain reset, which would rebuild the
-    // high-fanout net that the copies are there to split.
+    // high-fanout net that the copies are there to split. The copy powers up
+    // asserted, so a unit never runs unreset in the cycles before the domain
+    // reset reaches it.
     (* keep *) reg [1:0] stage;
+
+    initial stage = 2'b11;
 
     generate
         if (ASYNC) begin : async_assert
