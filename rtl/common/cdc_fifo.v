@@ -131,8 +131,12 @@ module cdc_fifo #(
 
     assign wr_ready = wr_open & ~full;
 
+    // The word at the write pointer is written in every cycle that the slot
+    // is free and the side is open, and a push only publishes it. This keeps
+    // the reset and the valid off the memory write enable. The slot is past
+    // the published pointer, so the read side never sees these writes.
     always @(posedge wr_clk) begin
-        if (push)
+        if (~full & ~wr_closed)
             mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
     end
 

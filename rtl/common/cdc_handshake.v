@@ -59,13 +59,14 @@ module cdc_handshake #(
 
     wire src_flush = src_rst | src_down;
     wire src_open = ~src_rst & ~src_closed;
+    wire src_closed_next = src_rst | src_down | src_again | dst_ack_sync[1] | dst_down_sync[1] | src_ack | src_hold;
 
     always @(posedge src_clk) begin
         dst_down_sync <= {dst_down_sync[0], dst_down};
         src_ack <= dst_down_sync[1];
         src_hold <= src_ack;
         dst_ack_sync <= {dst_ack_sync[0], dst_ack};
-        src_closed <= src_rst | src_down | src_again | dst_ack_sync[1] | dst_down_sync[1] | src_ack | src_hold;
+        src_closed <= src_closed_next;
 
         // A reset during the last release waits for it to be seen.
         if (src_down) begin
@@ -104,23 +105,42 @@ module cdc_handshake #(
     // source
     reg [WIDTH-1:0] held;
     wire            acknowledge_seen = acknowledge_sync[1];
+    wire            request_next = ~src_flush & ((src_valid & src_ready) | (request & ~acknowledge_seen));
 
     assign src_ready = src_open & ~request & ~acknowledge_seen;
 
     always @(posedge src_clk) begin
-        if (src_valid & src_ready)
-            held <= src_data;
+        acknowledge_sync <= {acknowledge_sync[0], acknowledge};
+        request <= request_next;
     end
 
-    always @(posedge src_clk) begin
-        acknowledge_sync <= {acknowledge_sync[0], acknowledge};
-        if (src_flush)
-            request <= 1'b0;
-        else if (src_valid & src_ready)
-            request <= 1'b1;
-        else if (acknowledge_seen)
-            request <= 1'b0;
-    end
+    // The held word follows the source data whenever the side is open and
+    // idle, and stops on the cycle after a request. The destination never
+    // reads it then, and the enable comes from a flip-flop, not through the
+    // valid and the reset. A copy of that flip-flop for each group of 16
+    // bits keeps its fan-out small, one kept block per group because Yosys
+    // merges equal flip-flops otherwise.
+    localparam GROUPS = (WIDTH + 15) / 16;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : hold
+            localparam LOW = 16 * group;
+            localparam BITS = (WIDTH - LOW < 16) ? WIDTH - LOW : 16;
+
+            /* verilator lint_off PROCASSINIT */
+            reg idle = 1'b0;
+            /* verilator lint_on PROCASSINIT */
+
+            (* keep *)
+            always @(posedge src_clk)
+                idle <= ~request_next & ~acknowledge_sync[0] & ~src_closed_next;
+
+            always @(posedge src_clk)
+                if (idle)
+                    held[LOW +: BITS] <= src_data[LOW +: BITS];
+        end
+    endgenerate
 
     // destination
     wire request_seen = request_sync[1];
