@@ -196,10 +196,17 @@ module packetizer (
     reg        pending;
     reg        pending_from_ram;
     reg        pending_from_header;
-    reg [31:0] pending_word;
+    reg [31:0] pending_header;
+    reg        pick_header;
+    reg        pick_first;
+    reg        pick_second;
+    reg        pick_count;
+    reg        pick_trailer;
     reg        pending_last;
     reg [10:0] pending_len;
     reg [8:0]  issue_index;
+    reg        at_first;
+    reg        at_second;
     reg        final_word;
     reg        staged;
     reg        staged_from_ram;
@@ -266,29 +273,36 @@ module packetizer (
     end
 
     // The issued word's fields are worked out in every cycle and only count
-    // in a cycle that issues, so they need no enable.
+    // in a cycle that issues, so they need no enable. The word is chosen in
+    // two steps. The issue cycle registers which field it takes, and the
+    // next cycle picks it with an AND-OR. The sequence, position, row,
+    // packet count and trailer status only change in states that issue
+    // nothing, or a cycle later, so they still hold the issue's values.
     always @(posedge sys_clk) begin
         pending_last <= final_word;
-        pending_from_ram <= (state == ST_DATA) && (issue_index >= 9'd2);
+        pending_from_ram <= (state == ST_DATA) && !at_first && !at_second;
+        pending_header <= pending_from_header ? header[63:32] : header[31:0];
+        pick_header <= (state == ST_HEADER);
+        pick_first <= (state == ST_DATA) && at_first;
+        pick_second <= (state == ST_DATA) && at_second;
+        pick_count <= (state != ST_HEADER) && (state != ST_DATA) && final_word;
+        pick_trailer <= (state != ST_HEADER) && (state != ST_DATA) && !final_word;
         case (state)
-            ST_HEADER: begin
-                pending_len <= 11'd64;
-                pending_word <= pending_from_header ? header[63:32] : header[31:0];
-            end
-            ST_DATA: begin
-                pending_len <= 11'd1032;
-                case (issue_index)
-                    9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
-                    9'd1: pending_word <= {position, row};
-                    default: pending_word <= 32'd0;
-                endcase
-            end
-            default: begin
-                pending_len <= 11'd8;
-                pending_word <= final_word ? packets_sent :
-                                {sweep_sequence, 7'd0, trailer_status, 8'h03};
-            end
+            ST_HEADER: pending_len <= 11'd64;
+            ST_DATA:   pending_len <= 11'd1032;
+            default:   pending_len <= 11'd8;
         endcase
+    end
+
+    always @(posedge sys_clk) begin
+        staged_from_ram <= pending_from_ram;
+        staged_last <= pending_last;
+        staged_len <= pending_len;
+        staged_word <= ({32{pick_header}} & pending_header) |
+                       ({32{pick_first}} & {sweep_sequence, 8'h00, 8'h02}) |
+                       ({32{pick_second}} & {position, row}) |
+                       ({32{pick_count}} & packets_sent) |
+                       ({32{pick_trailer}} & {sweep_sequence, 7'd0, trailer_status, 8'h03});
     end
 
     // position moves once a packet, so the row end is settled long before use
@@ -363,6 +377,8 @@ module packetizer (
                     row <= 16'd0;
                     position <= 16'd0;
                     issue_index <= 9'd0;
+                    at_first <= 1'b1;
+                    at_second <= 1'b0;
                     final_word <= 1'b0;
                     state <= ST_HEADER;
                 end
@@ -371,6 +387,8 @@ module packetizer (
                     if (issue) begin
                         pending_from_header <= 1'b1;
                         issue_index <= issue_index + 9'd1;
+                        at_first <= 1'b0;
+                        at_second <= at_first;
                         final_word <= issue_index[3:0] == 4'd14;
                         if (final_word)
                             state <= ST_WAIT;
@@ -381,6 +399,8 @@ module packetizer (
                 // packets are still sent, even if conv is reset meanwhile.
                 ST_WAIT: begin
                     issue_index <= 9'd0;
+                    at_first <= 1'b1;
+                    at_second <= 1'b0;
                     final_word <= 1'b0;
                     if (full[send_buffer] & ~abort) begin
                         state <= ST_DATA;
@@ -398,6 +418,8 @@ module packetizer (
                     if (issue) begin
                         final_word <= issue_index == 9'd256;
                         issue_index <= issue_index + 9'd1;
+                        at_first <= 1'b0;
+                        at_second <= at_first;
                         if (final_word)
                             state <= ST_ADVANCE;
                     end
@@ -424,6 +446,8 @@ module packetizer (
                     if (issue) begin
                         final_word <= 1'b1;
                         issue_index <= issue_index + 9'd1;
+                        at_first <= 1'b0;
+                        at_second <= at_first;
                         if (final_word) begin
                             sweep_done <= ~trailer_status & ~conv_reset_seen & ~conv_down;
                             sweep_done_bank <= bank;
@@ -436,10 +460,6 @@ module packetizer (
             endcase
 
             staged <= pending;
-            staged_from_ram <= pending_from_ram;
-            staged_word <= pending_word;
-            staged_last <= pending_last;
-            staged_len <= pending_len;
 
             // queue
             if (staged) begin
