@@ -99,15 +99,25 @@ module packetizer (
 
     // The fill enable is a cycle late on the state, an abort and a conv
     // reset, which costs at most one word that is dropped anyway. The end
-    // mark and a full buffer stop the fill at once.
+    // mark stops the fill at once. A full buffer is seen a cycle late too,
+    // which is safe because the half being filled only turns full when the
+    // fill moves on to the other half, and the fill pauses for the cycle
+    // after each such move. The pause costs one cycle in 256 words.
     reg  fill_enable;
     wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
-    assign pixel_take = fill_enable & ~end_seen & ~full[fill_buffer];
+    wire buffer_write = pixel_take & pixel_valid & ~pixel_word[32];
+    wire buffer_turn = buffer_write & (fill_count == 8'd255);
+    assign pixel_take = fill_enable & ~end_seen;
 
     always @(posedge sys_clk)
-        fill_enable <= filling & ~abort & ~conv_down & ~sys_rst;
+        fill_enable <= filling & ~abort & ~conv_down & ~sys_rst & ~buffer_turn & ~full[fill_buffer];
 
-    wire       buffer_write = pixel_take & pixel_valid & ~pixel_word[32];
+`ifndef SYNTHESIS
+    always @(posedge sys_clk)
+        if (!sys_rst && buffer_write && full[fill_buffer])
+            $error("packetizer: pixel word written into a full buffer half");
+`endif
+
     wire [8:0] buffer_write_address = {fill_buffer, fill_count};
 
     // A read takes two cycles, through the block RAM's output register,
@@ -338,7 +348,7 @@ module packetizer (
                     fill_count <= 8'd0;
                 end else begin
                     fill_count <= fill_count + 8'd1;
-                    if (fill_count == 8'd255) begin
+                    if (buffer_turn) begin
                         full[fill_buffer] <= 1'b1;
                         fill_buffer <= ~fill_buffer;
                     end

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Packetizer and transmit-cut testbenches under Verilator: ./run.sh [plant|plant_cut]
-# "plant" builds a packetizer that never advances to the next row, and
+# Packetizer and transmit-cut testbenches under Verilator: ./run.sh [plant|plant_turn|plant_cut]
+# "plant" builds a packetizer that never advances to the next row, "plant_turn"
+# one that fills on in the cycle after it turns to a full buffer half, and
 # "plant_cut" a MAC that drops TX_EN at once on a reset; each must fail.
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/regbus}/tb_packetizer$1
@@ -10,6 +11,11 @@ packetizer=$root/rtl/core/packetizer.v
 mac=$root/rtl/shell/mac_tx.v
 if [ "$1" = plant ]; then
     sed 's/if (row_end) begin/if (1'"'"'b0) begin/' "$packetizer" > "$out/packetizer.v"
+    cmp -s "$packetizer" "$out/packetizer.v" && { echo "plant did not apply"; exit 2; }
+    packetizer=$out/packetizer.v
+fi
+if [ "$1" = plant_turn ]; then
+    sed 's/ & ~buffer_turn & ~full\[fill_buffer\];/ \& ~full[fill_buffer];/' "$packetizer" > "$out/packetizer.v"
     cmp -s "$packetizer" "$out/packetizer.v" && { echo "plant did not apply"; exit 2; }
     packetizer=$out/packetizer.v
 fi
