@@ -49,7 +49,10 @@ module udp_tx_buffer (
         room <= (used <= 10'd506);
     end
 
-    assign tx_ready = (state == STATE_PAYLOAD) && !full && !rst;
+    // The ready leaves the reset out so that it stays one gate on flip-flops.
+    // A beat taken in the first cycle of a reset is dropped with the rest of
+    // its packet, because the ring's write is gated by the reset.
+    assign tx_ready = (state == STATE_PAYLOAD) && !full;
 
     wire beat = tx_valid & tx_ready;
 
