@@ -133,7 +133,9 @@ module packetizer (
         for (half = 0; half < 2; half = half + 1) begin : buffer_cell
             wire [15:0] data_in = pixel_word[16 * half +: 16];
             wire [17:0] a_in = {1'b0, data_in[15:8], 1'b0, data_in[7:0]};
+            /* verilator lint_off UNUSEDSIGNAL */ // bits 8 and 17 stay low
             wire [17:0] b_out;
+            /* verilator lint_on UNUSEDSIGNAL */
 
             assign staged_ram[16 * half +: 16] = {b_out[16:9], b_out[7:0]};
 

@@ -54,7 +54,7 @@ module udp_ring #(
 
     genvar slice;
     generate
-        for (slice = 0; slice < SLICES; slice = slice + 1) begin : cell
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : block_slice
             wire [17:0] a_in = data_in[18 * slice +: 18];
             wire [17:0] b_out;
 
