@@ -571,6 +571,40 @@ header issue, in place of a 16-way mux. The receive buffer computes its
 fill flags from a registered copy of the ring's read pointer, which only
 frees a word a cycle later.
 
+The packetizer's packet buffer and the word rings of the receive and
+transmit buffers (``udp_ring``) are DP16KD cells instantiated with the
+output register on, as in ``regbus_ram``. A read still takes two cycles, so
+the cycle behaviour does not change, but the data now leaves a register
+inside the cell. The cells are used 18 bits wide, so the packetizer and each
+transmit ring take two cells where the inferred RAM took one. The rings read
+in every cycle and keep only the read made two cycles after an issue.
+
+The packetizer picks its issued word in two steps. The issue cycle
+registers a one-hot select of the field (header word, first or second data
+word, trailer word or packet count) together with the header word, and the
+next cycle combines them with an AND-OR into the staged word. The other
+fields only change in states that issue nothing, so they still hold the
+issue's values. Two flags replace the compares of the issue index for the
+first and second data words. The buffer fill stops on a registered full
+flag. A half only turns full when the fill moves on to the other half, so
+the fill pauses for the cycle after each turn, which costs one cycle in 256
+words. A simulation assertion checks that no word is written into a full
+half, and the packetizer bench's ``plant_turn`` build, which leaves out the
+pause, trips it.
+
+In ``cdc_fifo`` the memory is written in every cycle in which the slot at
+the write pointer is free and the write side is open, and a push only
+publishes the word, so the write side's reset and valid no longer reach the
+LUT RAM's write enable. In ``cdc_handshake`` the held word follows the
+source data while the source side is open and idle, and stops in the cycle
+after a request. Its enable is a registered idle flag with one copy per 16
+bits. The destination only reads the word between a request and its
+acknowledge, and a withdrawn request keeps the source closed until the
+destination has closed too, so these loads are never seen. The transmit
+buffer's ready leaves out its reset. A beat taken in the first cycle of a
+reset is dropped with the rest of its packet, because the ring's write is
+gated by the reset.
+
 The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
 pillar at 93 MHz and conv at 120 MHz where the unit has them, and
 ``clk=166`` for the receive buffer) gave the routed sys figures below. The
