@@ -97,9 +97,11 @@ module udp_rx_buffer (
     reg         full;
     reg         header_room;
 
+    // 1,023 or more used, and 1,019 or fewer, decoded from the bits so that
+    // no compare chain follows the subtraction
     always @(posedge clk) begin
-        full <= (used >= 11'd1023);
-        header_room <= (committed_used <= 11'd1019);
+        full <= used[10] | (&used[9:0]);
+        header_room <= ~(committed_used[10] | (&committed_used[9:2]));
     end
 
     // The header words go to the four reserved slots in arrival order.

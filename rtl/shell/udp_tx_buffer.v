@@ -44,9 +44,11 @@ module udp_tx_buffer (
     reg         full;
     reg         room;
 
+    // The limits are decoded from the bits, because Yosys would build a
+    // second carry chain for each compare behind the subtraction.
     always @(posedge clk) begin
-        full <= (used >= 10'd511);
-        room <= (used <= 10'd506);
+        full <= used[9] | (&used[8:0]);
+        room <= ~(used[9] | ((&used[8:3]) & (used[2] | (used[1] & used[0]))));
     end
 
     // The ready leaves the reset out so that it stays one gate on flip-flops.
