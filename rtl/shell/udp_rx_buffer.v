@@ -110,6 +110,11 @@ module udp_rx_buffer (
     wire          ram_we = writing && ((is_data && !full) || is_info0 || is_info1 || is_info2 || is_end);
     wire [AW-1:0] ram_addr = is_data ? write_ptr[AW-1:0] : header_addr;
 
+    // The end record's header word carries the payload's beat count next to
+    // its length, so the read side loads the count without an adder.
+    wire [8:0]  end_beats = (value[10:0] == 11'd0) ? 9'd1 : value[10:2] + {8'd0, value[1:0] != 2'd0};
+    wire [31:0] ram_data = is_end ? {12'd0, end_beats, value[10:0]} : value;
+
     always @(posedge clk) begin
         rx_good <= 1'b0;
         rx_error <= 1'b0;
@@ -183,7 +188,7 @@ module udp_rx_buffer (
 
     udp_ring #(.WIDTH(32), .ADDR_BITS(AW)) ring (
         .clk(clk), .rst(rst),
-        .wr_en(ram_we), .wr_addr(ram_addr), .wr_data(value),
+        .wr_en(ram_we), .wr_addr(ram_addr), .wr_data(ram_data),
         .commit(commit), .rd_ptr(read_ptr),
         .q_valid(q_valid), .q_ready(q_ready), .q_data(q_data)
     );
@@ -218,7 +223,7 @@ module udp_rx_buffer (
         end else if (q_valid && q_ready) begin
             case (header_index)
                 3'd0, 3'd1, 3'd2: ;
-                3'd3: beats_left <= (q_data[10:0] == 11'd0) ? 9'd1 : q_data[10:2] + {8'd0, q_data[1:0] != 2'd0};
+                3'd3: beats_left <= q_data[19:11];
                 default: beats_left <= beats_left - 9'd1;
             endcase
             if (!in_payload)
