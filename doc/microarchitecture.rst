@@ -607,33 +607,42 @@ gated by the reset.
 
 The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
 pillar at 93 MHz and conv at 120 MHz where the unit has them, and
-``clk=166`` for the receive buffer) gave the routed sys figures below. The
-release RTL is commit e624282, and the later figures come from the commit
-named in each row.
+``clk=166`` for the receive and transmit buffers) gave the routed sys
+figures below. The release RTL is commit e624282. The earlier figures come
+from the first round of this work (staging f8fcf7f, regbus 2e75e58,
+packetizer d561016, receive buffer a331ea2) and the later ones from the
+commit named in each row. The transmit buffer was not rerun in the first
+round, and its release figure exists for seed 1 only.
 
-============== ==== ======= ================ ========== ===========================================
-Unit           Seed Release After (MHz)      Commit     Worst sys path after
-                    (MHz)
-============== ==== ======= ================ ========== ===========================================
-staging        1    158.9   171.9            f8fcf7f    met
-staging        2    165.2   172.9            f8fcf7f    met
-regbus         1    128.6   154.3            2e75e58    command reset through the bank lock into the status
-regbus         2    133.7   166.3            2e75e58    met
-packetizer     1    134.2   147.2            d561016    packet buffer RAM clock-to-out (4.85 ns)
-packetizer     2    150.1   143.1            d561016    state into the issued word's mux
-udp_rx_buffer  1    148.0   158.3            a331ea2    ring RAM clock-to-out (5.05 ns)
-udp_rx_buffer  2    161.0   151.2            a331ea2    commit pointer into the header room flag
-============== ==== ======= ================ ========== ===========================================
+============== ==== ======= ======= ======= ======= ==========================================
+Unit           Seed Release Earlier After   Commit  Worst sys path after
+                    (MHz)   (MHz)   (MHz)
+============== ==== ======= ======= ======= ======= ==========================================
+staging        1    158.9   171.9   151.4   e87f2b2 ring tail compare into its enable (6.6 ns)
+staging        2    165.2   172.9   183.0   e87f2b2 met
+regbus         1    128.6   154.3   174.9   e87f2b2 met
+regbus         2    133.7   166.3   173.9   e87f2b2 met
+packetizer     1    134.2   147.2   195.1   208ebc5 met
+packetizer     2    150.1   143.1   182.8   208ebc5 met
+udp_rx_buffer  1    148.0   158.3   185.5   57e892b met
+udp_rx_buffer  2    161.0   151.2   175.9   57e892b met
+udp_tx_buffer  1    173.7           198.6   ca7f479 met
+udp_tx_buffer  2                    179.1   ca7f479 met
+============== ==== ======= ======= ======= ======= ==========================================
 
-Staging meets 166 MHz on both seeds and the register bus on seed 2. The
-register bus's seed 1 is limited by its local command reset, through the
-bank lock select, into the status register. The packetizer and the receive
-buffer are left with block RAM reads that feed a flip-flop straight from the
-cell without its output register, the packetizer's issued-word mux and the
-receive buffer's subtract-and-compare fill flags. These paths take at most
-7.0 ns out of context, under the 8 ns period of 125 MHz, and none of them was
-among the failing endpoints of the release's full-chip runs.
-The full chip has not been placed and routed with these changes.
+Every unit meets 166 MHz on both seeds except staging on seed 1. Its worst
+path runs from one ring tail through the 11-bit compare with the ring head
+and the free crossing's output into the tail's own enable, five LUTs and
+5.1 ns of routing, and does not pass through the crossing's changed write
+side. The same seed with the earlier ``cdc_fifo`` (commit d204fc6) routes
+staging at 185.3 MHz, so the changed netlist moved the placement onto this
+path, and it is left open here. The transmit buffer's seed 1 missed at
+162.4 MHz (commit d3e3e0a) on its room flag, a compare chain behind the
+pointer subtraction, until the receive and transmit buffers decoded their
+limits from the difference's bits. The receive buffer's seed 2 missed at
+160.5 MHz (commit ca7f479) on the beat count adder behind the queue read,
+until the count was written into the ring with the length. The full chip
+has not been placed and routed with these changes.
 
 Clock targets
 -------------

@@ -9,8 +9,8 @@ target: sys and receive 166 MHz, pillar 93 MHz, conv 120 MHz. The machine was sh
 |---|---|---|---|---|---|
 | mac_rx (by hand) | 172.0 / 166 | 754 | 571 | 0 | 0 |
 | mac_tx (by hand) | 171.2 / 166 | 1,057 | 804 | 0 | 0 |
-| udp_rx_buffer (by hand, a331ea2) | 158.3 / 166 **missed** (151.2 on seed 2) | 343 | 489 | 2 | 0 |
-| udp_tx_buffer (by hand) | 173.7 / 166 | 352 | 190 | 1 | 0 |
+| udp_rx_buffer (by hand, 57e892b) | 185.5 / 166 (175.9 on seed 2) | 332 | 457 | 2 | 0 |
+| udp_tx_buffer (by hand, ca7f479) | 198.6 / 166 (179.1 on seed 2) | 332 | 154 | 2 | 0 |
 | tx_mux | 400.3 / 166 | 161 | 102 | 0 | 0 |
 | mdio_master | 179.8 / 166 | 113 | 100 | 0 | 0 |
 | regbus (2e75e58) | sys 154.3 / 166 **missed** (166.3 on seed 2), pillar 184.0 / 93, conv 147.1 / 120 | 1,790 | 2,054 | 2 | 0 |
@@ -23,7 +23,7 @@ target: sys and receive 166 MHz, pillar 93 MHz, conv 120 MHz. The machine was sh
 | encoder | 104.4 / 93 | 11,308 | 9,952 | 5 | 40 |
 | grid_ctrl | 96.7 / 93 | 4,107 | 1,289 | 0 | 0 |
 | conv | conv 128.9 / 120, pillar 156.0 / 93 | 10,588 | 10,519 | 45 | 66 |
-| packetizer (d561016) | sys 147.2 / 166 **missed**, conv 182.0 / 120 | 1,069 | 1,439 | 1 | 0 |
+| packetizer (208ebc5) | sys 195.1 / 166 (182.8 on seed 2), conv 227.4 / 120 | 1,069 | 1,447 | 2 | 0 |
 | pillar_params | no figure: no register-to-register path | 458 | 1,076 | 0 | 0 |
 
 Not run alone: `gige_port` as a whole, because its RGMII DDR cells can only be packed beside a pad (nextpnr:
@@ -46,3 +46,8 @@ packetizer and the receive buffer missed 166 MHz at the release too, and the reg
 (136.3) was the estimate. The four rows marked with a commit were rerun on that commit, seed 1, after the
 sys timing rework described in the microarchitecture document (section Sys domain timing), which also
 gives seed 2. The other rows are unchanged, and a missed figure among them may still be the estimate.
+
+The packetizer and the receive and transmit buffers were rerun on seeds 1 and 2 on the commits in their rows,
+after their block RAMs were given the DP16KD output register and their fill flags and issued word were
+shortened (microarchitecture document, section Sys domain timing). Each now uses two DP16KD cells, 18 bits
+wide. The packetizer at 1,069 LUT4 and 1,447 FF is the seed 1 build.
