@@ -90,7 +90,9 @@ module udp_rx_buffer (
     // of the ring.
     reg  [AW:0] read_ptr_seen;
     wire [AW:0] used = write_ptr - read_ptr_seen;
+    /* verilator lint_off UNUSEDSIGNAL */ // the room limit needs bits 10:2
     wire [AW:0] committed_used = commit - read_ptr_seen;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk)
         read_ptr_seen <= read_ptr;
