@@ -740,13 +740,80 @@ header issue, in place of a 16-way mux. The receive buffer computes its
 fill flags from a registered copy of the ring's read pointer, which only
 frees a word a cycle later.
 
+The packetizer's packet buffer and the word rings of the receive and
+transmit buffers (``udp_ring``) are DP16KD cells instantiated with the
+output register on, as in ``regbus_ram``. A read still takes two cycles, so
+the cycle behaviour does not change, but the data now leaves a register
+inside the cell. The cells are used 18 bits wide, so the packetizer and each
+transmit ring take two cells where the inferred RAM took one. The rings read
+in every cycle and keep only the read made two cycles after an issue.
+
+The packetizer picks its issued word in two steps. The issue cycle
+registers a one-hot select of the field (header word, first or second data
+word, trailer word or packet count) together with the header word, and the
+next cycle combines them with an AND-OR into the staged word. The other
+fields only change in states that issue nothing, so they still hold the
+issue's values. Two flags replace the compares of the issue index for the
+first and second data words. The buffer fill stops on a registered full
+flag. A half only turns full when the fill moves on to the other half, so
+the fill pauses for the cycle after each turn, which costs one cycle in 256
+words. A simulation assertion checks that no word is written into a full
+half, and the packetizer bench's ``plant_turn`` build, which leaves out the
+pause, trips it.
+
+In ``cdc_fifo`` the memory is written in every cycle in which the slot at
+the write pointer is free and the write side is open, and a push only
+publishes the word, so the write side's reset and valid no longer reach the
+LUT RAM's write enable. In ``cdc_handshake`` the held word follows the
+source data while the source side is open and idle, and stops in the cycle
+after a request. Its enable is a registered idle flag with one copy per 16
+bits. The destination only reads the word between a request and its
+acknowledge, and a withdrawn request keeps the source closed until the
+destination has closed too, so these loads are never seen. The transmit
+buffer's ready leaves out its reset. A beat taken in the first cycle of a
+reset is dropped with the rest of its packet, because the ring's write is
+gated by the reset.
+
 The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
 pillar at 93 MHz and conv at 120 MHz where the unit has them, and
-``clk=166`` for the receive buffer) gave the routed sys figures below. The
-release RTL is commit e624282, and the later figures come from the commit
-named in each row.
+``clk=166`` for the receive and transmit buffers) gave the routed sys
+figures below. The release RTL is commit e624282. The earlier figures come
+from the first round of this work (staging f8fcf7f, regbus 2e75e58,
+packetizer d561016, receive buffer a331ea2) and the later ones from the
+commit named in each row. The transmit buffer was not rerun in the first
+round, and its release figure exists for seed 1 only.
 
-============== ==== ======= ================ ========== ====================================
+=======
+============== ==== ======= ======= ======= ======= ==========================================
+Unit           Seed Release Earlier After   Commit  Worst sys path after
+                    (MHz)   (MHz)   (MHz)
+============== ==== ======= ======= ======= ======= ==========================================
+staging        1    158.9   171.9   151.4   e87f2b2 ring tail compare into its enable (6.6 ns)
+staging        2    165.2   172.9   183.0   e87f2b2 met
+regbus         1    128.6   154.3   174.9   e87f2b2 met
+regbus         2    133.7   166.3   173.9   e87f2b2 met
+packetizer     1    134.2   147.2   195.1   208ebc5 met
+packetizer     2    150.1   143.1   182.8   208ebc5 met
+udp_rx_buffer  1    148.0   158.3   185.5   57e892b met
+udp_rx_buffer  2    161.0   151.2   175.9   57e892b met
+udp_tx_buffer  1    173.7           198.6   ca7f479 met
+udp_tx_buffer  2                    179.1   ca7f479 met
+============== ==== ======= ======= ======= ======= ==========================================
+
+Every unit meets 166 MHz on both seeds except staging on seed 1. Its worst
+path runs from one ring tail through the 11-bit compare with the ring head
+and the free crossing's output into the tail's own enable, five LUTs and
+5.1 ns of routing, and does not pass through the crossing's changed write
+side. The same seed with the earlier ``cdc_fifo`` (commit d204fc6) routes
+staging at 185.3 MHz, so the changed netlist moved the placement onto this
+path, and it is left open here. The transmit buffer's seed 1 missed at
+162.4 MHz (commit d3e3e0a) on its room flag, a compare chain behind the
+pointer subtraction, until the receive and transmit buffers decoded their
+limits from the difference's bits. The receive buffer's seed 2 missed at
+160.5 MHz (commit ca7f479) on the beat count adder behind the queue read,
+until the count was written into the ring with the length. The full chip
+has not been placed and routed with these changes.
+
 Clock targets
 -------------
 

@@ -90,37 +90,116 @@ module packetizer (
     reg         row_end;
 
     // packet buffers
-    // The filler and the sender never work on the same half, so the RAM
-    // needs no read-during-write bypass.
-    (* no_rw_check *)
-    reg [31:0] buffer_ram [0:511];
     reg        fill_buffer;
     reg [7:0]  fill_count;
     reg [1:0]  full;
     reg        send_buffer;
     wire [8:0] buffer_read_address;
-    reg [31:0] buffer_read_data;
+    wire [31:0] staged_ram;
 
     // The fill enable is a cycle late on the state, an abort and a conv
     // reset, which costs at most one word that is dropped anyway. The end
-    // mark and a full buffer stop the fill at once.
+    // mark stops the fill at once. A full buffer is seen a cycle late too,
+    // which is safe because the half being filled only turns full when the
+    // fill moves on to the other half, and the fill pauses for the cycle
+    // after each such move. The pause costs one cycle in 256 words.
     reg  fill_enable;
     wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
-    assign pixel_take = fill_enable & ~end_seen & ~full[fill_buffer];
+    wire buffer_write = pixel_take & pixel_valid & ~pixel_word[32];
+    wire buffer_turn = buffer_write & (fill_count == 8'd255);
+    assign pixel_take = fill_enable & ~end_seen;
 
     always @(posedge sys_clk)
-        fill_enable <= filling & ~abort & ~conv_down & ~sys_rst;
+        fill_enable <= filling & ~abort & ~conv_down & ~sys_rst & ~buffer_turn & ~full[fill_buffer];
 
+`ifndef SYNTHESIS
     always @(posedge sys_clk)
-        if (pixel_take & pixel_valid & ~pixel_word[32])
-            buffer_ram[{fill_buffer, fill_count}] <= pixel_word[31:0];
+        if (!sys_rst && buffer_write && full[fill_buffer])
+            $error("packetizer: pixel word written into a full buffer half");
+`endif
 
-    always @(posedge sys_clk)
-        buffer_read_data <= buffer_ram[buffer_read_address];
+    wire [8:0] buffer_write_address = {fill_buffer, fill_count};
+
+    // A read takes two cycles, through the block RAM's output register,
+    // which Yosys does not use when it infers the RAM. Without it the 5 ns
+    // clock-to-out limits the sys clock. The filler and the sender never
+    // work on the same half, so no read meets a write.
+`ifdef SYNTHESIS
+    wire [13:0] buffer_pins_a = {1'b0, buffer_write_address, 4'b0011};
+    wire [13:0] buffer_pins_b = {1'b0, buffer_read_address, 4'b0000};
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : buffer_cell
+            wire [15:0] data_in = pixel_word[16 * half +: 16];
+            wire [17:0] a_in = {1'b0, data_in[15:8], 1'b0, data_in[7:0]};
+            /* verilator lint_off UNUSEDSIGNAL */ // bits 8 and 17 stay low
+            wire [17:0] b_out;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign staged_ram[16 * half +: 16] = {b_out[16:9], b_out[7:0]};
+
+            DP16KD #(
+                .DATA_WIDTH_A(18),
+                .DATA_WIDTH_B(18),
+                .REGMODE_A("NOREG"),
+                .REGMODE_B("OUTREG"),
+                .RESETMODE("SYNC"),
+                .ASYNC_RESET_RELEASE("SYNC"),
+                .CSDECODE_A("0b000"),
+                .CSDECODE_B("0b000"),
+                .WRITEMODE_A("NORMAL"),
+                .WRITEMODE_B("NORMAL"),
+                .GSR("DISABLED")
+            ) block (
+                .CLKA(sys_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(buffer_write), .RSTA(1'b0),
+                .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                .ADA13(buffer_pins_a[13]), .ADA12(buffer_pins_a[12]), .ADA11(buffer_pins_a[11]),
+                .ADA10(buffer_pins_a[10]), .ADA9(buffer_pins_a[9]), .ADA8(buffer_pins_a[8]),
+                .ADA7(buffer_pins_a[7]), .ADA6(buffer_pins_a[6]), .ADA5(buffer_pins_a[5]),
+                .ADA4(buffer_pins_a[4]), .ADA3(buffer_pins_a[3]), .ADA2(buffer_pins_a[2]),
+                .ADA1(buffer_pins_a[1]), .ADA0(buffer_pins_a[0]),
+                .DIA17(a_in[17]), .DIA16(a_in[16]), .DIA15(a_in[15]), .DIA14(a_in[14]), .DIA13(a_in[13]),
+                .DIA12(a_in[12]), .DIA11(a_in[11]), .DIA10(a_in[10]), .DIA9(a_in[9]), .DIA8(a_in[8]),
+                .DIA7(a_in[7]), .DIA6(a_in[6]), .DIA5(a_in[5]), .DIA4(a_in[4]), .DIA3(a_in[3]),
+                .DIA2(a_in[2]), .DIA1(a_in[1]), .DIA0(a_in[0]),
+                .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+                .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+
+                .CLKB(sys_clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                .ADB13(buffer_pins_b[13]), .ADB12(buffer_pins_b[12]), .ADB11(buffer_pins_b[11]),
+                .ADB10(buffer_pins_b[10]), .ADB9(buffer_pins_b[9]), .ADB8(buffer_pins_b[8]),
+                .ADB7(buffer_pins_b[7]), .ADB6(buffer_pins_b[6]), .ADB5(buffer_pins_b[5]),
+                .ADB4(buffer_pins_b[4]), .ADB3(buffer_pins_b[3]), .ADB2(buffer_pins_b[2]),
+                .ADB1(buffer_pins_b[1]), .ADB0(buffer_pins_b[0]),
+                .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+                .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+                .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+                .DOB17(b_out[17]), .DOB16(b_out[16]), .DOB15(b_out[15]), .DOB14(b_out[14]),
+                .DOB13(b_out[13]), .DOB12(b_out[12]), .DOB11(b_out[11]), .DOB10(b_out[10]),
+                .DOB9(b_out[9]), .DOB8(b_out[8]), .DOB7(b_out[7]), .DOB6(b_out[6]), .DOB5(b_out[5]),
+                .DOB4(b_out[4]), .DOB3(b_out[3]), .DOB2(b_out[2]), .DOB1(b_out[1]), .DOB0(b_out[0])
+            );
+        end
+    endgenerate
+`else
+    reg [31:0] buffer_ram [0:511];
+    reg [31:0] buffer_latch;
+    reg [31:0] buffer_out;
+
+    always @(posedge sys_clk) begin
+        if (buffer_write)
+            buffer_ram[buffer_write_address] <= pixel_word[31:0];
+        buffer_latch <= buffer_ram[buffer_read_address];
+        buffer_out <= buffer_latch;
+    end
+
+    assign staged_ram = buffer_out;
+`endif
 
     // Words are fetched ahead into a small queue, so the RAM address never
-    // depends on the ready input. RAM data is registered once more before
-    // the queue because the block RAM output alone takes most of a cycle.
+    // depends on the ready input.
     reg [43:0] queue [0:3];
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
@@ -129,17 +208,23 @@ module packetizer (
     reg        pending;
     reg        pending_from_ram;
     reg        pending_from_header;
-    reg [31:0] pending_word;
+    reg [31:0] pending_header;
+    reg        pick_header;
+    reg        pick_first;
+    reg        pick_second;
+    reg        pick_count;
+    reg        pick_trailer;
     reg        pending_last;
     reg [10:0] pending_len;
     reg [8:0]  issue_index;
+    reg        at_first;
+    reg        at_second;
     reg        final_word;
     reg        staged;
     reg        staged_from_ram;
     reg [31:0] staged_word;
     reg        staged_last;
     reg [10:0] staged_len;
-    reg [31:0] staged_ram;
     reg        trailer_status;
 
     // Words issued and not yet popped, kept as one count so that the issue
@@ -200,29 +285,36 @@ module packetizer (
     end
 
     // The issued word's fields are worked out in every cycle and only count
-    // in a cycle that issues, so they need no enable.
+    // in a cycle that issues, so they need no enable. The word is chosen in
+    // two steps. The issue cycle registers which field it takes, and the
+    // next cycle picks it with an AND-OR. The sequence, position, row,
+    // packet count and trailer status only change in states that issue
+    // nothing, or a cycle later, so they still hold the issue's values.
     always @(posedge sys_clk) begin
         pending_last <= final_word;
-        pending_from_ram <= (state == ST_DATA) && (issue_index >= 9'd2);
+        pending_from_ram <= (state == ST_DATA) && !at_first && !at_second;
+        pending_header <= pending_from_header ? header[63:32] : header[31:0];
+        pick_header <= (state == ST_HEADER);
+        pick_first <= (state == ST_DATA) && at_first;
+        pick_second <= (state == ST_DATA) && at_second;
+        pick_count <= (state != ST_HEADER) && (state != ST_DATA) && final_word;
+        pick_trailer <= (state != ST_HEADER) && (state != ST_DATA) && !final_word;
         case (state)
-            ST_HEADER: begin
-                pending_len <= 11'd64;
-                pending_word <= pending_from_header ? header[63:32] : header[31:0];
-            end
-            ST_DATA: begin
-                pending_len <= 11'd1032;
-                case (issue_index)
-                    9'd0: pending_word <= {sweep_sequence, 8'h00, 8'h02};
-                    9'd1: pending_word <= {position, row};
-                    default: pending_word <= 32'd0;
-                endcase
-            end
-            default: begin
-                pending_len <= 11'd8;
-                pending_word <= final_word ? packets_sent :
-                                {sweep_sequence, 7'd0, trailer_status, 8'h03};
-            end
+            ST_HEADER: pending_len <= 11'd64;
+            ST_DATA:   pending_len <= 11'd1032;
+            default:   pending_len <= 11'd8;
         endcase
+    end
+
+    always @(posedge sys_clk) begin
+        staged_from_ram <= pending_from_ram;
+        staged_last <= pending_last;
+        staged_len <= pending_len;
+        staged_word <= ({32{pick_header}} & pending_header) |
+                       ({32{pick_first}} & {sweep_sequence, 8'h00, 8'h02}) |
+                       ({32{pick_second}} & {position, row}) |
+                       ({32{pick_count}} & packets_sent) |
+                       ({32{pick_trailer}} & {sweep_sequence, 7'd0, trailer_status, 8'h03});
     end
 
     // position moves once a packet, so the row end is settled long before use
@@ -258,7 +350,7 @@ module packetizer (
                     fill_count <= 8'd0;
                 end else begin
                     fill_count <= fill_count + 8'd1;
-                    if (fill_count == 8'd255) begin
+                    if (buffer_turn) begin
                         full[fill_buffer] <= 1'b1;
                         fill_buffer <= ~fill_buffer;
                     end
@@ -297,6 +389,8 @@ module packetizer (
                     row <= 16'd0;
                     position <= 16'd0;
                     issue_index <= 9'd0;
+                    at_first <= 1'b1;
+                    at_second <= 1'b0;
                     final_word <= 1'b0;
                     state <= ST_HEADER;
                 end
@@ -305,6 +399,8 @@ module packetizer (
                     if (issue) begin
                         pending_from_header <= 1'b1;
                         issue_index <= issue_index + 9'd1;
+                        at_first <= 1'b0;
+                        at_second <= at_first;
                         final_word <= issue_index[3:0] == 4'd14;
                         if (final_word)
                             state <= ST_WAIT;
@@ -315,6 +411,8 @@ module packetizer (
                 // packets are still sent, even if conv is reset meanwhile.
                 ST_WAIT: begin
                     issue_index <= 9'd0;
+                    at_first <= 1'b1;
+                    at_second <= 1'b0;
                     final_word <= 1'b0;
                     if (full[send_buffer] & ~abort) begin
                         state <= ST_DATA;
@@ -332,6 +430,8 @@ module packetizer (
                     if (issue) begin
                         final_word <= issue_index == 9'd256;
                         issue_index <= issue_index + 9'd1;
+                        at_first <= 1'b0;
+                        at_second <= at_first;
                         if (final_word)
                             state <= ST_ADVANCE;
                     end
@@ -358,6 +458,8 @@ module packetizer (
                     if (issue) begin
                         final_word <= 1'b1;
                         issue_index <= issue_index + 9'd1;
+                        at_first <= 1'b0;
+                        at_second <= at_first;
                         if (final_word) begin
                             sweep_done <= ~trailer_status & ~conv_reset_seen & ~conv_down;
                             sweep_done_bank <= bank;
@@ -370,11 +472,6 @@ module packetizer (
             endcase
 
             staged <= pending;
-            staged_from_ram <= pending_from_ram;
-            staged_word <= pending_word;
-            staged_last <= pending_last;
-            staged_len <= pending_len;
-            staged_ram <= buffer_read_data;
 
             // queue
             if (staged) begin

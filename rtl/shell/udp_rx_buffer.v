@@ -90,16 +90,20 @@ module udp_rx_buffer (
     // of the ring.
     reg  [AW:0] read_ptr_seen;
     wire [AW:0] used = write_ptr - read_ptr_seen;
+    /* verilator lint_off UNUSEDSIGNAL */ // the room limit needs bits 10:2
     wire [AW:0] committed_used = commit - read_ptr_seen;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk)
         read_ptr_seen <= read_ptr;
     reg         full;
     reg         header_room;
 
+    // 1,023 or more used, and 1,019 or fewer, decoded from the bits so that
+    // no compare chain follows the subtraction
     always @(posedge clk) begin
-        full <= (used >= 11'd1023);
-        header_room <= (committed_used <= 11'd1019);
+        full <= used[10] | (&used[9:0]);
+        header_room <= ~(committed_used[10] | (&committed_used[9:2]));
     end
 
     // The header words go to the four reserved slots in arrival order.
@@ -107,6 +111,11 @@ module udp_rx_buffer (
     wire          writing = take && open && !overflow;
     wire          ram_we = writing && ((is_data && !full) || is_info0 || is_info1 || is_info2 || is_end);
     wire [AW-1:0] ram_addr = is_data ? write_ptr[AW-1:0] : header_addr;
+
+    // The end record's header word carries the payload's beat count next to
+    // its length, so the read side loads the count without an adder.
+    wire [8:0]  end_beats = (value[10:0] == 11'd0) ? 9'd1 : value[10:2] + {8'd0, value[1:0] != 2'd0};
+    wire [31:0] ram_data = is_end ? {12'd0, end_beats, value[10:0]} : value;
 
     always @(posedge clk) begin
         rx_good <= 1'b0;
@@ -181,7 +190,7 @@ module udp_rx_buffer (
 
     udp_ring #(.WIDTH(32), .ADDR_BITS(AW)) ring (
         .clk(clk), .rst(rst),
-        .wr_en(ram_we), .wr_addr(ram_addr), .wr_data(value),
+        .wr_en(ram_we), .wr_addr(ram_addr), .wr_data(ram_data),
         .commit(commit), .rd_ptr(read_ptr),
         .q_valid(q_valid), .q_ready(q_ready), .q_data(q_data)
     );
@@ -216,7 +225,7 @@ module udp_rx_buffer (
         end else if (q_valid && q_ready) begin
             case (header_index)
                 3'd0, 3'd1, 3'd2: ;
-                3'd3: beats_left <= (q_data[10:0] == 11'd0) ? 9'd1 : q_data[10:2] + {8'd0, q_data[1:0] != 2'd0};
+                3'd3: beats_left <= q_data[19:11];
                 default: beats_left <= beats_left - 9'd1;
             endcase
             if (!in_payload)

@@ -44,12 +44,17 @@ module udp_tx_buffer (
     reg         full;
     reg         room;
 
+    // The limits are decoded from the bits, because Yosys would build a
+    // second carry chain for each compare behind the subtraction.
     always @(posedge clk) begin
-        full <= (used >= 10'd511);
-        room <= (used <= 10'd506);
+        full <= used[9] | (&used[8:0]);
+        room <= ~(used[9] | ((&used[8:3]) & (used[2] | (used[1] & used[0]))));
     end
 
-    assign tx_ready = (state == STATE_PAYLOAD) && !full && !rst;
+    // The ready leaves the reset out so that it stays one gate on flip-flops.
+    // A beat taken in the first cycle of a reset is dropped with the rest of
+    // its packet, because the ring's write is gated by the reset.
+    assign tx_ready = (state == STATE_PAYLOAD) && !full;
 
     wire beat = tx_valid & tx_ready;
 
