@@ -620,29 +620,6 @@ in the grid control every time and never in the encoder.
 The full chip has not been placed and routed with this rework, so its effect
 on the multiplier row's routing congestion is not measured yet.
 
-Unit           Seed Release After (MHz)      Commit     Worst sys path after
-                    (MHz)
-============== ==== ======= ================ ========== ===========================================
-staging        1    158.9   171.9            f8fcf7f    met
-staging        2    165.2   172.9            f8fcf7f    met
-regbus         1    128.6   154.3            2e75e58    command reset through the bank lock into the status
-regbus         2    133.7   166.3            2e75e58    met
-packetizer     1    134.2   147.2            d561016    packet buffer RAM clock-to-out (4.85 ns)
-packetizer     2    150.1   143.1            d561016    state into the issued word's mux
-udp_rx_buffer  1    148.0   158.3            a331ea2    ring RAM clock-to-out (5.05 ns)
-udp_rx_buffer  2    161.0   151.2            a331ea2    commit pointer into the header room flag
-============== ==== ======= ================ ========== ===========================================
-
-Staging meets 166 MHz on both seeds and the register bus on seed 2. The
-register bus's seed 1 is limited by its local command reset, through the
-bank lock select, into the status register. The packetizer and the receive
-buffer are left with block RAM reads that feed a flip-flop straight from the
-cell without its output register, the packetizer's issued-word mux and the
-receive buffer's subtract-and-compare fill flags. These paths take at most
-7.0 ns out of context, under the 8 ns period of 125 MHz, and none of them was
-among the failing endpoints of the release's full-chip runs.
-The full chip has not been placed and routed with these changes.
-=======
 In the release 1.0 full-size runs the pillar clock missed only on surround
 seed 4 (66.0 MHz), on five endpoints from ``sweep_bank`` into ``issue_px``
 and ``issue_py``. The registered ROI corner and the hand-off copy of the bank
@@ -783,7 +760,6 @@ packetizer d561016, receive buffer a331ea2) and the later ones from the
 commit named in each row. The transmit buffer was not rerun in the first
 round, and its release figure exists for seed 1 only.
 
-=======
 ============== ==== ======= ======= ======= ======= ==========================================
 Unit           Seed Release Earlier After   Commit  Worst sys path after
                     (MHz)   (MHz)   (MHz)
