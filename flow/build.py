@@ -195,6 +195,9 @@ def place_and_route(variant, seed, lock=True, route=True):
         command += ["--pre-place", hooks[3]]
     if os.environ.get("PNR_PARALLEL_REFINE"):
         command += ["--parallel-refine"]
+    if route:
+        # router2's overuse per tile and iteration, to find where a run fails to converge
+        command += ["--router2-heatmap", os.path.join(out_dir, "heatmap")]
     if lock:
         command += ["--pre-place", hooks[1]]
     command += ["--pre-route", hooks[2]]
