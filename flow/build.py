@@ -20,8 +20,8 @@ SEEDS = [1, 2, 3, 4]
 PLACER = os.environ.get("PNR_PLACER", "static")
 # regions of flow/floorplan.py to apply: "none", "all" or a list such as "port0,port1,port2"
 FLOORPLAN = os.environ.get("PNR_FLOORPLAN", "none")
-# the encoder's multipliers are spread over two DSP rows (flow/dsp_plan.py) unless this is "none"
-DSP_PLAN = os.environ.get("PNR_DSP_PLAN", "spread")
+# "spread" binds the encoder's multipliers over two DSP rows first (flow/dsp_plan.py)
+DSP_PLAN = os.environ.get("PNR_DSP_PLAN", "none")
 
 
 def rtl(pattern):
@@ -160,8 +160,8 @@ def place_and_route(variant, seed, lock=True, route=True):
         out_dir += "-floorplan-" + FLOORPLAN.replace(",", "+")
     if os.environ.get("PNR_PARALLEL_REFINE"):
         out_dir += "-parallel"
-    if DSP_PLAN == "none":
-        out_dir += "-dsp-free"
+    if DSP_PLAN != "none":
+        out_dir += "-dsp-" + DSP_PLAN
     os.makedirs(out_dir, exist_ok=True)
     hooks = [os.path.join(ROOT, "flow", name)
              for name in ("floorplan.py", "shell_lock.py", "placement_dump.py", "dsp_plan.py")]
