@@ -63,9 +63,12 @@ all 40 encoder multipliers side by side on one of the three DSP rows (y 34 in th
 
 | Netlist of the second merge | Densest window, no plan | Densest window, DSP plan |
 |---|---|---|
-| highway seed 2 | 91.1 (overuse 4,514 at iteration 76, stopped) | 110.3 |
+| highway seed 2 | 91.1 (overuse 4,514 at iteration 76, stopped) | 110.3 (overuse 1,394 at iteration 24, then rising to 3,309 at 35, stopped) |
 | surround seed 1 | 113.2 (routed) | 110.5 (routed) |
-| surround seed 2 | 147.4 (overuse 9,681 at iteration 15, stopped) | 115.6 |
+| surround seed 2 | 147.4 (overuse 9,681 at iteration 15, stopped) | 115.6 (overuse 218 at iteration 56, then rising to 2,511 at 85, stopped) |
 
-The plan lowers the worst peak but not every one, because the builders' multipliers now crowd the blocks left
-free on row 58. RESULTS OF THE PLAN RUNS GO HERE.
+The plan lowers the worst peak on two of the three seeds, but the builders' multipliers then crowd the
+blocks left free on row 58, and no seed that failed without the plan routed with it. The plan is therefore
+off by default (`PNR_DSP_PLAN=spread` turns it on), and the runs now keep router2's congestion heatmaps per
+iteration (`--router2-heatmap`), so that the next run that fails to converge shows where its overuse sits
+instead of our estimate of it. The cause of the non-convergence is not fixed.
