@@ -466,6 +466,7 @@ module regbus #(
     // sys reset request, held back until its reply has gone out
     reg                           sys_reset_armed;
     reg [SYS_RESET_DELAY_LOG2:0]  sys_reset_delay;
+    reg                           sys_reset_due;
 
     // Command fields are loaded in every cycle that their state waits, and the
     // last load is the beat that moves the state on. Their enables then come
@@ -495,7 +496,6 @@ module regbus #(
         mdio_start <= 1'b0;
         ram_write <= 1'b0;
         reply_start <= 1'b0;
-        soft_sys_reset <= 1'b0;
 
         if (command_rst) begin
             state <= ST_HEAD0;
@@ -730,12 +730,25 @@ module regbus #(
 
             // Writing bit 8 of SOFT_RESET resets sys, which would lose the
             // reply, so the pulse waits about 131 us after the reply left.
-            if (sys_reset_armed & (state == ST_HEAD0)) begin
+            if (sys_reset_armed & (state == ST_HEAD0))
                 sys_reset_delay <= sys_reset_delay + 1'b1;
-                if (sys_reset_delay[SYS_RESET_DELAY_LOG2])
-                    soft_sys_reset <= 1'b1;
-            end
         end
+    end
+
+    // The request leaves through two plain flip-flops, with no reset. The
+    // state decode missed timing into the output's reset input, and the
+    // extra cycle is lost in the wait. The request ends once the sys reset
+    // it caused clears the armed flag.
+    wire sys_reset_fire = sys_reset_armed & (state == ST_HEAD0) & sys_reset_delay[SYS_RESET_DELAY_LOG2];
+
+    initial begin
+        sys_reset_due = 1'b0;
+        soft_sys_reset = 1'b0;
+    end
+
+    always @(posedge sys_clk) begin
+        sys_reset_due <= sys_reset_fire;
+        soft_sys_reset <= sys_reset_due;
     end
 
     // reply sender
