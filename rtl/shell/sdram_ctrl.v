@@ -164,10 +164,13 @@ module sdram_ctrl #(
     initial flag_errors = 0;
 `endif
 
-    // Local copies of the sys reset, one for the scheduler and one for
-    // each port's sys side. A single copy spread over the whole controller
-    // and its FIFOs made the longest sys net of the chip.
+    // Local copies of the sys reset, one for the scheduler and a two-level
+    // tree for the ports. Each port has a root copy that feeds its own sys
+    // copy and its crossings' copies, so sys_rst drives seven loads rather
+    // than one per crossing across the die. Every copy stays two cycles
+    // behind sys_rst, like the scheduler's.
     wire       scheduler_rst;
+    wire [5:0] port_root_rst;
     wire [5:0] port_sys_rst;
 
     reset_local scheduler_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(scheduler_rst));
@@ -175,7 +178,24 @@ module sdram_ctrl #(
     genvar n;
     generate
         for (n = 0; n < 6; n = n + 1) begin : port_reset
-            reset_local copy (.clk(sys_clk), .domain_rst(sys_rst), .rst(port_sys_rst[n]));
+            reg root;
+            reg copy;
+
+            initial begin
+                root = 1'b1;
+                copy = 1'b1;
+            end
+
+            (* keep *)
+            always @(posedge sys_clk)
+                root <= sys_rst;
+
+            (* keep *)
+            always @(posedge sys_clk)
+                copy <= root;
+
+            assign port_root_rst[n] = root;
+            assign port_sys_rst[n] = copy;
         end
     endgenerate
 
@@ -286,7 +306,7 @@ module sdram_ctrl #(
                 .wack(client_wack[n]),
                 .sys_clk(sys_clk),
                 .sys_rst(port_sys_rst[n]),
-                .sys_domain_rst(sys_rst),
+                .sys_root_rst(port_root_rst[n]),
                 .kill(port_kill[n]),
                 .client_kill(port_client_kill[n]),
                 .epoch(port_epoch[2*n +: 2]),

@@ -28,7 +28,7 @@ module sdram_port #(
     // sys domain, towards the scheduler
     input  wire        sys_clk,
     input  wire        sys_rst,
-    input  wire        sys_domain_rst,
+    input  wire        sys_root_rst,
     output wire        kill,
     output wire        client_kill,
     output reg  [1:0]  epoch,
@@ -133,9 +133,16 @@ module sdram_port #(
     // Each crossing takes its own copy of the sys reset, as late as sys_rst,
     // because the reset reaches the crossing's read address through its
     // read-valid and the port's own copy is loaded across the whole port.
-    wire request_sys_rst;
+    // A copy is one flip-flop behind the port's root copy, which is itself
+    // one behind the domain reset, so every copy keeps the usual two-cycle
+    // lag. Each sits in a kept process to stop synthesis merging them.
+    reg request_sys_rst;
 
-    reset_local request_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(request_sys_rst));
+    initial request_sys_rst = 1'b1;
+
+    (* keep *)
+    always @(posedge sys_clk)
+        request_sys_rst <= sys_root_rst;
 
     // request crossing
     wire        fifo_req_valid;
@@ -204,12 +211,16 @@ module sdram_port #(
             );
 
             // write data crossing
-            wire        write_sys_rst;
+            reg         write_sys_rst;
             wire        fifo_wdata_valid;
             wire        fifo_wdata_ready;
             wire [31:0] fifo_wdata;
 
-            reset_local write_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(write_sys_rst));
+            initial write_sys_rst = 1'b1;
+
+            (* keep *)
+            always @(posedge sys_clk)
+                write_sys_rst <= sys_root_rst;
 
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(WDATA_LOG2)) write_fifo (
                 .wr_clk(clk), .wr_rst(rst),
@@ -395,9 +406,13 @@ module sdram_port #(
             wire        fifo_rdata_ready;
             wire [31:0] fifo_rdata;
 
-            wire read_sys_rst;
+            reg read_sys_rst;
 
-            reset_local read_reset (.clk(sys_clk), .domain_rst(sys_domain_rst), .rst(read_sys_rst));
+            initial read_sys_rst = 1'b1;
+
+            (* keep *)
+            always @(posedge sys_clk)
+                read_sys_rst <= sys_root_rst;
 
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
                 .wr_clk(sys_clk), .wr_rst(read_sys_rst),
