@@ -260,10 +260,13 @@ module packetizer (
             reg [31:0] value;
             wire [31:0] above = header_shifted[32 * word +: 32];
 
+            // The shift enable ignores sys_rst to stay within one LUT.
+            // A stray shift in reset is harmless, because every packet
+            // loads the copy afresh.
             (* keep *)
             always @(posedge sys_clk) begin
                 load <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
-                shift <= !sys_rst && (state == ST_HEADER) && issue;
+                shift <= (state == ST_HEADER) && !in_flight[2];
             end
 
             always @(posedge sys_clk)
