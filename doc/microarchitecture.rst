@@ -226,10 +226,15 @@ In simulation, the scheduler and the adapters count every flag found out of
 step with the state it stands for, and the sdram bench fails on any.
 
 The scheduler and the sys side of every adapter each take their own
-two-stage copy of ``sys_rst`` (``reset_local``), and so does the sys side of
-every crossing FIFO, because a crossing's read-valid reaches its RAM's read
-address. All 21 copies have the same latency, so the scheduler, the ports
-and the crossings leave reset in the same cycle. The request and slot
+two-stage copy of ``sys_rst``, and so does the sys side of every crossing
+FIFO, because a crossing's read-valid reaches its RAM's read address. The
+scheduler's copy is a ``reset_local``. The ports' copies form a tree, in
+which each port has a kept root flip-flop that feeds its own sys copy and
+its crossings' copies. ``sys_rst`` then drives seven loads, where before
+it drove every crossing copy directly and its route across the die took
+most of a sys cycle. All 21 copies
+have the same latency, so the scheduler, the ports and the crossings leave
+reset in the same cycle. The request and slot
 fields stay out of reset and out of the port's kill, so a reset reaches
 only the valid flags and the counters. The slots' kill flags take the
 client resets alone, because a sys reset empties both slots through the
@@ -697,7 +702,11 @@ second step has, per byte, its own copy of bits 5:3 and of the page test.
 The opcode and length checks are combined into one flag in ``ST_QUALIFY``,
 which adds a cycle to every command. The settle and MDIO waits use the
 registered write selects, and the pillar and conv down levels are
-registered, so they follow a SOFT_RESET write a cycle later. The reply RAM
+registered, so they follow a SOFT_RESET write a cycle later. The sys reset
+request of SOFT_RESET bit 8 leaves through two plain flip-flops, a cycle
+after its decision, because decoding the state into the output's reset input
+missed timing. The request ends once the sys reset it caused clears the
+armed flag. The reply RAM
 is ``regbus_ram``, two DP16KD cells with the output register on, because the
 inferred cell leaves 5.05 ns of clock-to-out on the reply path. Its read
 takes two cycles, and the reply builder takes the data in step with its
@@ -713,7 +722,9 @@ withdrawn, as one taken just before the reset would be.
 The end of a data packet moves the packetizer's send buffer, packet count
 and position in a state of its own (``ST_ADVANCE``), one cycle per
 1,032-byte packet. The header copy shifts down one word a cycle after each
-header issue, in place of a 16-way mux. The receive buffer computes its
+header issue, in place of a 16-way mux. The shift enables ignore
+``sys_rst``, which keeps each in one LUT, and a shift in reset does no harm
+because every packet loads the copy afresh. The receive buffer computes its
 fill flags from a registered copy of the ring's read pointer, which only
 frees a word a cycle later.
 
