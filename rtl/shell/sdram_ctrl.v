@@ -580,18 +580,19 @@ module sdram_ctrl #(
     // The chosen bank comes one-hot from the ports and is selected by the
     // one-hot choice, which saves the decoder on the path from the heads.
     reg [3:0] chosen_bank_onehot;
+    reg [5:0] choice_for_bank;
     integer   port_index;
 
     always @(*) begin
         chosen_bank_onehot = 4'd0;
         for (port_index = 0; port_index < 6; port_index = port_index + 1)
             chosen_bank_onehot = chosen_bank_onehot |
-                                 ({4{choice_onehot[port_index]}} & head_bank_onehot[4*port_index +: 4]);
+                                 ({4{choice_for_bank[port_index]}} & head_bank_onehot[4*port_index +: 4]);
     end
 
     // The choice steers 34 bits of head fields into the next slot, so it
     // is kept in three copies, one for the row, one for the column and one
-    // for the length. Yosys merges equal flip-flops even when the register
+    // for the length. The bank select has its own one-hot copy. Yosys merges equal flip-flops even when the register
     // carries keep, so the attribute sits on the always block.
     reg [2:0] choice_for_row;
     reg [2:0] choice_for_column;
@@ -615,6 +616,7 @@ module sdram_ctrl #(
             choice_for_row <= best;
             choice_for_column <= best;
             choice_for_length <= best;
+            choice_for_bank <= best_onehot;
         end
     end
 
@@ -815,6 +817,21 @@ module sdram_ctrl #(
             wire        steady = ~head_changing & ~head_changed;
             wire [3:0]  row_match;
 
+            // own copy of touch_all, to keep its fan-out short
+            reg         touch_here;
+            wire [3:0]  touched_here = {4{touch_here}} | ({4{do_prep}} & prep_bank_onehot);
+            wire [3:0]  col_ok_here = open_col_steady & ~touched_here;
+            wire [3:0]  open_ok_here = open_steady & ~touched_here;
+            wire [3:0]  closed_ok_here = closed_steady & ~touched_here;
+
+            (* keep *)
+            always @(posedge sys_clk) begin
+                if (scheduler_rst)
+                    touch_here <= 1'b0;
+                else
+                    touch_here <= pre_all_next | ref_next;
+            end
+
             for (b = 0; b < 4; b = b + 1) begin : match
                 assign row_match[b] = &pair_equal[7*b +: 7];
 
@@ -825,9 +842,9 @@ module sdram_ctrl #(
             always @(posedge sys_clk) begin
                 bank_seen <= bank_onehot;
                 head_changed <= head_changing;
-                col_ready[n] <= steady & |(row_match & bank_col_ok);
-                head_other[n] <= steady & |(bank_seen & ~row_match & bank_open_ok);
-                head_closed[n] <= steady & |(bank_seen & bank_closed_ok);
+                col_ready[n] <= steady & |(row_match & col_ok_here);
+                head_other[n] <= steady & |(bank_seen & ~row_match & open_ok_here);
+                head_closed[n] <= steady & |(bank_seen & closed_ok_here);
             end
         end
     endgenerate
