@@ -337,6 +337,7 @@ module regbus #(
     reg  [31:0] sys_read_group [0:7];
     integer r;
     integer g;
+    integer s;
 
     // The read mux selects with its own copies of the address bits, to keep
     // it off the address register's fan-out. The first step has a one-hot
@@ -596,9 +597,9 @@ module regbus #(
                 end
 
                 ST_SELECT: begin
-                    for (g = 0; g < 12; g = g + 1)
-                        write_select[g] <= in_sys & is_write & (address[11:6] == 6'd0) &
-                                           (address[5:0] == select_address(g));
+                    for (s = 0; s < 12; s = s + 1)
+                        write_select[s] <= in_sys & is_write & (address[11:6] == 6'd0) &
+                                           (address[5:0] == select_address(s));
                     refuse_locked <= is_write & banked & write_bank_locked;
                     target_down <= in_pillar ? pillar_down : conv_down;
                     state <= ST_ACCESS;
@@ -633,9 +634,9 @@ module regbus #(
                             dest_ip <= write_data;
                         if (write_select[7])
                             dest_port <= write_data[15:0];
-                        for (g = 0; g < 3; g = g + 1)
-                            if (write_select[8 + g])
-                                local_ip_word[g] <= write_data;
+                        for (s = 0; s < 3; s = s + 1)
+                            if (write_select[8 + s])
+                                local_ip_word[s] <= write_data;
                         // An MDIO write waits for the previous access to end
                         // rather than being dropped.
                         settle_count <= 9'd0;
