@@ -337,6 +337,7 @@ module regbus #(
     reg  [31:0] sys_read_group [0:7];
     integer r;
     integer g;
+    integer s;
 
     // The read mux selects with its own copies of the address bits, to keep
     // it off the address register's fan-out. The first step has a one-hot
@@ -466,6 +467,7 @@ module regbus #(
     // sys reset request, held back until its reply has gone out
     reg                           sys_reset_armed;
     reg [SYS_RESET_DELAY_LOG2:0]  sys_reset_delay;
+    reg                           sys_reset_due;
 
     // Command fields are loaded in every cycle that their state waits, and the
     // last load is the beat that moves the state on. Their enables then come
@@ -495,7 +497,6 @@ module regbus #(
         mdio_start <= 1'b0;
         ram_write <= 1'b0;
         reply_start <= 1'b0;
-        soft_sys_reset <= 1'b0;
 
         if (command_rst) begin
             state <= ST_HEAD0;
@@ -596,9 +597,9 @@ module regbus #(
                 end
 
                 ST_SELECT: begin
-                    for (g = 0; g < 12; g = g + 1)
-                        write_select[g] <= in_sys & is_write & (address[11:6] == 6'd0) &
-                                           (address[5:0] == select_address(g));
+                    for (s = 0; s < 12; s = s + 1)
+                        write_select[s] <= in_sys & is_write & (address[11:6] == 6'd0) &
+                                           (address[5:0] == select_address(s));
                     refuse_locked <= is_write & banked & write_bank_locked;
                     target_down <= in_pillar ? pillar_down : conv_down;
                     state <= ST_ACCESS;
@@ -633,9 +634,9 @@ module regbus #(
                             dest_ip <= write_data;
                         if (write_select[7])
                             dest_port <= write_data[15:0];
-                        for (g = 0; g < 3; g = g + 1)
-                            if (write_select[8 + g])
-                                local_ip_word[g] <= write_data;
+                        for (s = 0; s < 3; s = s + 1)
+                            if (write_select[8 + s])
+                                local_ip_word[s] <= write_data;
                         // An MDIO write waits for the previous access to end
                         // rather than being dropped.
                         settle_count <= 9'd0;
@@ -730,12 +731,25 @@ module regbus #(
 
             // Writing bit 8 of SOFT_RESET resets sys, which would lose the
             // reply, so the pulse waits about 131 us after the reply left.
-            if (sys_reset_armed & (state == ST_HEAD0)) begin
+            if (sys_reset_armed & (state == ST_HEAD0))
                 sys_reset_delay <= sys_reset_delay + 1'b1;
-                if (sys_reset_delay[SYS_RESET_DELAY_LOG2])
-                    soft_sys_reset <= 1'b1;
-            end
         end
+    end
+
+    // The request leaves through two plain flip-flops, with no reset. The
+    // state decode missed timing into the output's reset input, and the
+    // extra cycle is lost in the wait. The request ends once the sys reset
+    // it caused clears the armed flag.
+    wire sys_reset_fire = sys_reset_armed & (state == ST_HEAD0) & sys_reset_delay[SYS_RESET_DELAY_LOG2];
+
+    initial begin
+        sys_reset_due = 1'b0;
+        soft_sys_reset = 1'b0;
+    end
+
+    always @(posedge sys_clk) begin
+        sys_reset_due <= sys_reset_fire;
+        soft_sys_reset <= sys_reset_due;
     end
 
     // reply sender
