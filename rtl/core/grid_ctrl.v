@@ -84,6 +84,7 @@ module grid_ctrl #(
     localparam C_DRAIN = 3'd4;
     localparam C_TEST = 3'd5;
     localparam C_RELEASE = 3'd6;
+    localparam C_PICK = 3'd7;
 
     reg [2:0]  clear_state;
     integer    buffer, group;
@@ -99,8 +100,22 @@ module grid_ctrl #(
     reg        drained;
 
     wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
-    reg  [31:0] row_word;
-    wire row_marked = row_word[scan_row[4:0]];
+
+    // Scan window
+    // The bitmap bit of the scanned row is picked in two registered levels. C_SCAN
+    // takes one 32-row word out of every 128 rows, C_PICK the row's bit out of each
+    // word, and C_TEST chooses among the five bits. Each level then has a narrow
+    // select, so scan_row no longer fans out into one wide mux.
+    localparam PARTS = 5;
+
+    wire [PARTS*128-1:0] scan_bitmap = {{(PARTS * 128 - 544){1'b0}}, rows[clear_buffer]};
+    reg  [31:0]          window [0:PARTS-1];
+    reg  [PARTS-1:0]     window_bit;
+    integer              part;
+
+    wire [7:0]           window_bits = {{(8 - PARTS){1'b0}}, window_bit};
+    wire                 row_marked = window_bits[scan_row[9:7]];
+
     wire [23:0] buffer_base = GRID_BASE + (clear_buffer ? GRID_STRIDE : 24'd0);
     wire [23:0] row_offset = (COLS == 320) ? {3'd0, scan_row, 11'd0} + {5'd0, scan_row, 9'd0}
                                            : {3'd0, scan_row, 11'd0};
@@ -252,12 +267,17 @@ module grid_ctrl #(
                         clear_state <= C_SCAN;
                     end
                 end
-                // The 32 rows around the scanned one are registered first, so the wide mux has its own cycle
                 C_SCAN: begin
-                    row_word <= rows[clear_buffer][{scan_row[9:5], 5'd0} +: 32];
+                    for (part = 0; part < PARTS; part = part + 1)
+                        window[part] <= scan_bitmap[part * 128 + {25'd0, scan_row[6:5], 5'd0} +: 32];
                     row_base <= buffer_base + row_offset;
                     row_request <= 4'd0;
-                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_TEST;
+                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_PICK;
+                end
+                C_PICK: begin
+                    for (part = 0; part < PARTS; part = part + 1)
+                        window_bit[part] <= window[part][scan_row[4:0]];
+                    clear_state <= C_TEST;
                 end
                 C_TEST: begin
                     if (row_marked) begin
