@@ -60,17 +60,52 @@ module pillar_params (
     wire [6:0] rb_index  = {reg_addr[5:4], reg_bank, word};
     wire [17:0] stored   = is_roi ? {{2{reg_wdata[15]}}, reg_wdata[15:0]} : reg_wdata[17:0];
 
-    always @(posedge clk) begin
-        if (reg_stb && reg_we) begin
-            if (is_head0)
-                head0_table[ext_index] <= reg_wdata[17:0];
-            if (is_head1)
-                head1_table[ext_index] <= reg_wdata[17:0];
-            if (is_roi)
-                roi_table[roi_index] <= reg_wdata[15:0];
-            if (is_table)
-                readback[rb_index] <= stored;
+    // Table write strobes
+    // A write is decoded into one registered strobe per table word and lands in
+    // the cycle after the ack. The bridge's address then ends at these flops
+    // instead of at every table enable. The next access comes at least a bus
+    // round trip after the ack, so it always sees the new value.
+    reg [23:0] head0_write;
+    reg [23:0] head1_write;
+    reg [11:0] roi_write;
+    reg        readback_write;
+    reg [6:0]  write_index;
+    reg [17:0] write_data;
+
+    wire write = reg_stb && reg_we;
+
+    genvar g;
+    generate
+        for (g = 0; g < 24; g = g + 1) begin : head_strobe
+            always @(posedge clk) begin
+                head0_write[g] <= write && is_head0 && ext_index == g;
+                head1_write[g] <= write && is_head1 && ext_index == g;
+            end
         end
+        for (g = 0; g < 12; g = g + 1) begin : roi_strobe
+            always @(posedge clk)
+                roi_write[g] <= write && is_roi && roi_index == g;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        readback_write <= write && is_table;
+        write_index <= rb_index;
+        write_data <= stored;
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 24; i = i + 1) begin
+            if (head0_write[i])
+                head0_table[i] <= write_data;
+            if (head1_write[i])
+                head1_table[i] <= write_data;
+        end
+        for (i = 0; i < 12; i = i + 1)
+            if (roi_write[i])
+                roi_table[i] <= write_data[15:0];
+        if (readback_write)
+            readback[write_index] <= write_data;
     end
 
     // read back, sign-extended
@@ -83,7 +118,6 @@ module pillar_params (
                    ? {{14{readback_word[17]}}, readback_word} : 32'd0;
     end
 
-    genvar g;
     generate
         for (g = 0; g < 24; g = g + 1) begin : flatten_extrinsics
             assign extrinsics0[18 * g +: 18] = head0_table[g];
