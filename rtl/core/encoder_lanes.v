@@ -224,6 +224,11 @@ module encoder_lanes (
             reg               take_update;
             reg               greater;
 
+            // The code copy gets a power-up value because Yosys otherwise moves it into
+            // the factor table's read port, where the keep is lost and the copies of a
+            // group are merged again after the table is mapped.
+            initial code = 4'd0;
+
             always @(posedge clk)
                 if (group_factor_write[c / 4][c % 4])
                     factor[group_factor_index[c / 4]] <= group_factor_value[c / 4];
