@@ -460,6 +460,13 @@ Register ranges in the core: ``assembler`` 0x1000 to 0x10FF,
 ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_bank``, ``reg_ack``,
 ``reg_rdata``, ``reg_err``).
 
+``pillar_params`` decodes a table write into one registered strobe per table
+word, with the data and the readback index registered beside it, and the
+word is written in the cycle after ``reg_ack``. The bridge's address decode
+then ends at these flops, not at the enables of every table bit. The next
+access through the bridge comes at least one round trip later, so it always
+sees the new value.
+
 Pillar encoder
 --------------
 
@@ -497,6 +504,14 @@ lane, because together they address 32 factor tables and feed 32 multipliers
 along the multiplier row. Factor writes take the same copy per group. Before the copies, a single code register reached
 the factor table of lane 23 through 17.9 ns of routing in the full-chip run
 of an earlier merge (surround, seed 1).
+
+The lane's code copy has a power-up value of zero. Without it Yosys moves
+the copy into the factor table's read port (``memory_dff``), where the keep
+attribute is lost, and then merges the address flops it extracts again for
+the distributed RAM. Lane 27's code then drove lane 24's table in the
+full-chip highway run (seed 4, 0.41 ns short). Yosys does not move an
+address flop with a defined initial value, so all 128 code flops remain in
+``synth_ecp5`` of the lanes alone.
 
 The lane multiplier is instantiated as a MULT18X18D with its A, B and output
 registers in use (``encoder_multiplier``), since synthesis never packs fabric
@@ -650,6 +665,19 @@ seed 1) and 113.7 and 105.6 MHz on surround (release RTL 95.2 MHz on seed 1),
 and its LUTs fall from 4,107 to 2,357 on highway. Every run is limited by the
 scan's 32-row window mux (run record "Pillar paths of release 1.0, encoder
 and grid control").
+
+In the integrated full-chip runs that mux still missed the pillar clock, from
+``scan_row`` into the 32-row word (1.54 ns short on surround, seed 1) and
+into the scan's own enable. The scanned row's bitmap bit is now picked in
+three steps. ``C_SCAN`` registers one 32-row word out of every 128 rows,
+selected by row bits 6:5 and the buffer. The new ``C_PICK`` state registers
+the row's bit out of each of the five words, and ``C_TEST`` chooses among the
+five bits with row bits 9:7. An unmarked row therefore takes three cycles
+instead of two, which adds at most 544 cycles to a scan and is small
+next to the 2,048 or more write cycles of one marked row. Grid control alone
+(``flow/ooc.py grid_ctrl --clock clk=93 --seed 1``, highway) reaches
+128.4 MHz, and its worst path is now ``scan_row`` into the 128-row word
+select.
 
 Sys domain timing
 -----------------
