@@ -77,16 +77,17 @@ module grid_ctrl #(
     assign p5_rdata_ready = 1'b1;
 
     // Clearing engine
-    localparam C_IDLE = 3'd0;
-    localparam C_SCAN = 3'd1;
-    localparam C_ROW = 3'd2;
-    localparam C_MAP = 3'd3;
-    localparam C_DRAIN = 3'd4;
-    localparam C_TEST = 3'd5;
-    localparam C_RELEASE = 3'd6;
-    localparam C_PICK = 3'd7;
+    localparam C_IDLE = 4'd0;
+    localparam C_SCAN = 4'd1;
+    localparam C_ROW = 4'd2;
+    localparam C_MAP = 4'd3;
+    localparam C_DRAIN = 4'd4;
+    localparam C_TEST = 4'd5;
+    localparam C_RELEASE = 4'd6;
+    localparam C_LOAD = 4'd7;
+    localparam C_PICK = 4'd8;
 
-    reg [2:0]  clear_state;
+    reg [3:0]  clear_state;
     integer    buffer, group;
     reg        clear_buffer;
     reg        maps_pending;
@@ -102,16 +103,40 @@ module grid_ctrl #(
     wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
 
     // Scan window
-    // The bitmap bit of the scanned row is picked in two registered levels. C_SCAN
-    // takes one 32-row word out of every 128 rows, C_PICK the row's bit out of each
-    // word, and C_TEST chooses among the five bits. Each level then has a narrow
-    // select, so scan_row no longer fans out into one wide mux.
+    // The bitmap bit of the scanned row is picked in registered levels. Each part
+    // of 128 rows keeps its own copy of the buffer and row bits 6:5, loaded in
+    // every cycle, and its 32-row word is registered from that copy in C_LOAD.
+    // C_PICK takes the row's bit out of each word and C_TEST chooses among the
+    // five bits, so scan_row never drives a wide mux or the whole bitmap.
     localparam PARTS = 5;
+    localparam PAD = PARTS * 128 - 544;
 
-    wire [PARTS*128-1:0] scan_bitmap = {{(PARTS * 128 - 544){1'b0}}, rows[clear_buffer]};
-    reg  [31:0]          window [0:PARTS-1];
+    wire [PARTS*128-1:0] scan_bitmap [0:1];
+    wire [31:0]          window [0:PARTS-1];
     reg  [PARTS-1:0]     window_bit;
     integer              part;
+
+    assign scan_bitmap[0] = {{PAD{1'b0}}, rows[0]};
+    assign scan_bitmap[1] = {{PAD{1'b0}}, rows[1]};
+
+    genvar g;
+    generate
+        for (g = 0; g < PARTS; g = g + 1) begin : window_part
+            wire [255:0] part_bits = {scan_bitmap[1][g * 128 +: 128], scan_bitmap[0][g * 128 +: 128]};
+            reg  [2:0]   select;
+            reg  [31:0]  word;
+
+            // Synthesis merges equal flops unless the block itself is kept
+            (* keep *)
+            always @(posedge clk)
+                select <= {clear_buffer, scan_row[6:5]};
+
+            always @(posedge clk)
+                word <= part_bits[{select, 5'd0} +: 32];
+
+            assign window[g] = word;
+        end
+    endgenerate
 
     wire [7:0]           window_bits = {{(8 - PARTS){1'b0}}, window_bit};
     wire                 row_marked = window_bits[scan_row[9:7]];
@@ -140,7 +165,6 @@ module grid_ctrl #(
     wire release_next = clear_state == C_DRAIN && drained && !maps_pending;
     wire [GROUPS-1:0] release_rows [0:1];
 
-    genvar g;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : strobe
             reg [1:0] release_flop;
@@ -268,12 +292,12 @@ module grid_ctrl #(
                     end
                 end
                 C_SCAN: begin
-                    for (part = 0; part < PARTS; part = part + 1)
-                        window[part] <= scan_bitmap[part * 128 + {25'd0, scan_row[6:5], 5'd0} +: 32];
                     row_base <= buffer_base + row_offset;
                     row_request <= 4'd0;
-                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_PICK;
+                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_LOAD;
                 end
+                C_LOAD:
+                    clear_state <= C_PICK;
                 C_PICK: begin
                     for (part = 0; part < PARTS; part = part + 1)
                         window_bit[part] <= window[part][scan_row[4:0]];
