@@ -669,15 +669,20 @@ and grid control").
 In the integrated full-chip runs that mux still missed the pillar clock, from
 ``scan_row`` into the 32-row word (1.54 ns short on surround, seed 1) and
 into the scan's own enable. The scanned row's bitmap bit is now picked in
-three steps. ``C_SCAN`` registers one 32-row word out of every 128 rows,
-selected by row bits 6:5 and the buffer. The new ``C_PICK`` state registers
-the row's bit out of each of the five words, and ``C_TEST`` chooses among the
-five bits with row bits 9:7. An unmarked row therefore takes three cycles
-instead of two, which adds at most 544 cycles to a scan and is small
-next to the 2,048 or more write cycles of one marked row. Grid control alone
+registered steps. Each part of 128 rows keeps its own copy of the buffer and
+of row bits 6:5, loaded in every cycle in a block that synthesis keeps, and
+registers its 32-row word from that copy in the new ``C_LOAD`` state. The
+new ``C_PICK`` state registers the row's bit out of each of the five words,
+and ``C_TEST`` chooses among the five bits with row bits 9:7. ``scan_row``
+then drives five copies instead of the word muxes spread over the bitmap. An
+unmarked row takes four cycles instead of two, which adds at most 1,088
+cycles to a scan and is small next to the 2,048 or more write cycles of one
+marked row. Grid control alone
 (``flow/ooc.py grid_ctrl --clock clk=93 --seed 1``, highway) reaches
-128.4 MHz, and its worst path is now ``scan_row`` into the 128-row word
-select.
+124.1 MHz, limited by the row mark path into
+the bitmap, and the scan is no longer its worst path. With ``C_PICK`` alone
+and the word selected straight from ``scan_row`` it reached 128.4 MHz, still
+limited by ``scan_row`` into the word select.
 
 Sys domain timing
 -----------------
