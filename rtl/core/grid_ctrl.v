@@ -77,15 +77,17 @@ module grid_ctrl #(
     assign p5_rdata_ready = 1'b1;
 
     // Clearing engine
-    localparam C_IDLE = 3'd0;
-    localparam C_SCAN = 3'd1;
-    localparam C_ROW = 3'd2;
-    localparam C_MAP = 3'd3;
-    localparam C_DRAIN = 3'd4;
-    localparam C_TEST = 3'd5;
-    localparam C_RELEASE = 3'd6;
+    localparam C_IDLE = 4'd0;
+    localparam C_SCAN = 4'd1;
+    localparam C_ROW = 4'd2;
+    localparam C_MAP = 4'd3;
+    localparam C_DRAIN = 4'd4;
+    localparam C_TEST = 4'd5;
+    localparam C_RELEASE = 4'd6;
+    localparam C_LOAD = 4'd7;
+    localparam C_PICK = 4'd8;
 
-    reg [2:0]  clear_state;
+    reg [3:0]  clear_state;
     integer    buffer, group;
     reg        clear_buffer;
     reg        maps_pending;
@@ -99,8 +101,46 @@ module grid_ctrl #(
     reg        drained;
 
     wire request_free = (~p5_req_valid | p5_req_ready) & (words_left == 9'd0);
-    reg  [31:0] row_word;
-    wire row_marked = row_word[scan_row[4:0]];
+
+    // Scan window
+    // The bitmap bit of the scanned row is picked in registered levels. Each part
+    // of 128 rows keeps its own copy of the buffer and row bits 6:5, loaded in
+    // every cycle, and its 32-row word is registered from that copy in C_LOAD.
+    // C_PICK takes the row's bit out of each word and C_TEST chooses among the
+    // five bits, so scan_row never drives a wide mux or the whole bitmap.
+    localparam PARTS = 5;
+    localparam PAD = PARTS * 128 - 544;
+
+    wire [PARTS*128-1:0] scan_bitmap [0:1];
+    wire [31:0]          window [0:PARTS-1];
+    reg  [PARTS-1:0]     window_bit;
+    integer              part;
+
+    assign scan_bitmap[0] = {{PAD{1'b0}}, rows[0]};
+    assign scan_bitmap[1] = {{PAD{1'b0}}, rows[1]};
+
+    genvar g;
+    generate
+        for (g = 0; g < PARTS; g = g + 1) begin : window_part
+            wire [255:0] part_bits = {scan_bitmap[1][g * 128 +: 128], scan_bitmap[0][g * 128 +: 128]};
+            reg  [2:0]   select;
+            reg  [31:0]  word;
+
+            // Synthesis merges equal flops unless the block itself is kept
+            (* keep *)
+            always @(posedge clk)
+                select <= {clear_buffer, scan_row[6:5]};
+
+            always @(posedge clk)
+                word <= part_bits[{select, 5'd0} +: 32];
+
+            assign window[g] = word;
+        end
+    endgenerate
+
+    wire [7:0]           window_bits = {{(8 - PARTS){1'b0}}, window_bit};
+    wire                 row_marked = window_bits[scan_row[9:7]];
+
     wire [23:0] buffer_base = GRID_BASE + (clear_buffer ? GRID_STRIDE : 24'd0);
     wire [23:0] row_offset = (COLS == 320) ? {3'd0, scan_row, 11'd0} + {5'd0, scan_row, 9'd0}
                                            : {3'd0, scan_row, 11'd0};
@@ -125,7 +165,6 @@ module grid_ctrl #(
     wire release_next = clear_state == C_DRAIN && drained && !maps_pending;
     wire [GROUPS-1:0] release_rows [0:1];
 
-    genvar g;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : strobe
             reg [1:0] release_flop;
@@ -252,12 +291,17 @@ module grid_ctrl #(
                         clear_state <= C_SCAN;
                     end
                 end
-                // The 32 rows around the scanned one are registered first, so the wide mux has its own cycle
                 C_SCAN: begin
-                    row_word <= rows[clear_buffer][{scan_row[9:5], 5'd0} +: 32];
                     row_base <= buffer_base + row_offset;
                     row_request <= 4'd0;
-                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_TEST;
+                    clear_state <= (scan_row == ROWS) ? C_DRAIN : C_LOAD;
+                end
+                C_LOAD:
+                    clear_state <= C_PICK;
+                C_PICK: begin
+                    for (part = 0; part < PARTS; part = part + 1)
+                        window_bit[part] <= window[part][scan_row[4:0]];
+                    clear_state <= C_TEST;
                 end
                 C_TEST: begin
                     if (row_marked) begin
