@@ -72,3 +72,26 @@ blocks left free on row 58, and no seed that failed without the plan routed with
 off by default (`PNR_DSP_PLAN=spread` turns it on), and the runs now keep router2's congestion heatmaps per
 iteration (`--router2-heatmap`), so that the next run that fails to converge shows where its overuse sits
 instead of our estimate of it. The cause of the non-convergence is not fixed.
+
+## Fixes after the second merge
+
+The failing endpoints of the two routed runs and the DSP-plan run were fixed at their cause before the
+release run:
+
+| Clock | Group, worst slack | Fix |
+|---|---|---|
+| sys | register bus soft reset register, cleared from a decode of the command state (-1.33 ns) | the decision goes through two plain flip-flops (`sys_reset_due`, then `soft_sys_reset`), one cycle later |
+| sys | one reset flip-flop feeding every SDRAM port's crossing copies across the die (-0.18 ns, no logic) | a kept root copy per port, which feeds that port's own and its crossings' copies |
+| sys | SDRAM pick choice into the shared-bank flag, bank touch into the column-ready flag (-0.09, -0.07 ns) | own kept copies of the choice and of `touch_all`; the logic depth is unchanged |
+| sys | packetizer state into the header copy's shift enable (-0.08 ns) | the reset left out of the enable |
+| sys | port 1 receive buffer commit (-0.11 and -1.15 ns) | not changed |
+| pillar | grid control's scan row through the 32-row window mux into the row word and its own enable (-1.54, -0.62 ns) | the scan bit picked in registered steps from kept per-part copies of the row |
+| pillar | register bus bridge address into the pillar parameter tables' write enables (-0.67 ns) | a registered write strobe per table word, the table written a cycle after the acknowledge |
+| pillar | one encoder lane's code register driving another lane's factor lookup (-0.41 ns) | synthesis had moved the per-lane code copies into the factor tables' read ports (`memory_dff`) and merged the flip-flops it put back; a power-up value keeps them out of the read ports |
+
+Two merges of equal flip-flops were also found in synthesis: `(* keep *)` on a register declaration does not
+stop Yosys from merging equal flip-flops, so the SDRAM scheduler's three copies of its pick choice had become
+one; the attribute now sits on the always block. And `mac_tx`'s TX_EN had no power-up value, so synthesis
+gave its flip-flop a set as its power-up state, and the synthesized netlist sent a one-cycle burst on every
+port as the PLL locked (the netlist smoke test's failure in the release); TX_EN now powers up low and stays
+low until the first reset, and the local reset copies power up asserted.
