@@ -52,7 +52,7 @@ runs the planted-fault check. Other targets:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, three variants |
-| `make unit` | unit testbenches (`tb/unit/*/run.sh`) |
+| `make unit` | unit testbenches (`tb/unit/*/run.sh`), the transmit enable's power-up check among them |
 | `make pytest` | reference model tests |
 | `make sim` | top-level testbench on the CI cases, both variants |
 | `make synth` | Yosys synthesis (shell alone, then core and top level) |
@@ -63,6 +63,8 @@ runs the planted-fault check. Other targets:
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
 | `make netlist-smoke` | the top-level testbench on the synthesized highway netlist against the RTL on a 4 ms cut (outside CI) |
 | `make utilization`, `make ooc-units` | per-unit utilization and every unit placed alone |
+| `make paths` | every failing endpoint per clock of the routed runs under `build/pnr`, checked against nextpnr's own report |
+| `make io-delays` | routed delays of the RGMII and SDRAM clock and data paths of one run (`IO_RUN`) |
 | `make mutants`, `make coverage`, `make xcheck` | planted faults, line coverage and the four-state run (in CI) |
 
 Tools: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 0.11 with ecppack and the
