@@ -12,13 +12,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # unit targets are about a third above the clock they run on
 SYS, RX, PILLAR, CONV = 166, 166, 93, 120
 UNITS = [
-    ("gige_port", {"rgmii_rxc": RX, "sys_clk": SYS, "sys_clk90": SYS}, []),
+    # the gigabit port's DDR cells pack only at the top level, so its MACs are timed alone
+    ("mac_rx", {"clk": RX}, []),
+    ("mac_tx", {"clk": SYS}, []),
     ("tx_mux", {"clk": SYS}, []),
     ("mdio_master", {"clk": SYS}, []),
     ("regbus", {"sys_clk": SYS, "pillar_clk": PILLAR, "conv_clk": CONV}, []),
     ("reset_ctrl", {"sys_clk": SYS, "pillar_clk": PILLAR, "conv_clk": CONV}, []),
     ("sdram_ctrl", {"sys_clk": SYS, "sdram_clk_phase": SYS, "p0_clk": SYS, "p1_clk": PILLAR, "p2_clk": PILLAR,
-                    "p3_clk": PILLAR, "p4_clk": CONV, "p5_clk": PILLAR}, []),
+                    "p3_clk": PILLAR, "p4_clk": CONV, "p5_clk": PILLAR}, ["IO_CELLS=0"]),
     ("staging", {"sys_clk": SYS, "pillar_clk": PILLAR}, []),
     ("regdec", {"clk": PILLAR}, []),
     ("pillar_params", {"clk": PILLAR}, []),
