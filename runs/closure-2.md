@@ -95,3 +95,75 @@ one; the attribute now sits on the always block. And `mac_tx`'s TX_EN had no pow
 gave its flip-flop a set as its power-up state, and the synthesized netlist sent a one-cycle burst on every
 port as the PLL locked (the netlist smoke test's failure in the release); TX_EN now powers up low and stays
 low until the first reset, and the local reset copies power up asserted.
+
+## Release run
+
+`make full` in a fresh clone of commit 31a275e with an empty `build/` (`PNR_JOBS=8 PNR_THREADS=2`): synthesis,
+the hold self-test, highway and surround on seeds 1 to 4 with the shell lock, then the report, crossing, I/O and
+shell checks. The lock was made by `make shell-place` from the unlocked highway seed 1 placement of the same
+netlist, checked against the packings of highway, highway+ and surround: 27,288 shell cells and 1,144 carry
+cells locked, 195 shell cells released (4 share a cluster with the core or a constant driver, 191 are packed
+differently by the three variants). The machine also ran the rate simulations, a gate-level build, the units
+alone and a clean-clone CI, so the run times are long. Every run placed and routed.
+
+Frequencies in MHz against 125 (sys and the three receive clocks), 70 (pillar) and 90 (conv); bold meets.
+
+| Variant | Seed | sys | pillar | conv | rx0 | rx1 | rx2 | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|
+| highway | 1 | 109.7 | **78.7** | 89.0 | **187.0** | **169.8** | **160.9** | met | 12 of 12 | 90 of 90 |
+| highway | 2 | 114.2 | 65.3 | 80.1 | **175.2** | **163.0** | **168.6** | met | 12 of 12 | 90 of 90 |
+| highway | 3 | 117.4 | **78.1** | **91.5** | **183.4** | **143.6** | **162.3** | met | 12 of 12 | 90 of 90 |
+| highway | 4 | 105.6 | **76.0** | 69.3 | **182.9** | **194.6** | **175.6** | met | 12 of 12 | 90 of 90 |
+| surround | 1 | 117.3 | **73.7** | 87.5 | **192.3** | **184.8** | **169.2** | met | 12 of 12 | 90 of 90 |
+| surround | 2 | 118.7 | **75.3** | 78.8 | **183.0** | **170.6** | **164.9** | met | 12 of 12 | 90 of 90 |
+| surround | 3 | 118.3 | **75.8** | 78.3 | **181.3** | **173.6** | **168.2** | met | 12 of 12 | 90 of 90 |
+| surround | 4 | 110.2 | **70.8** | 79.9 | **182.4** | **179.5** | **171.3** | met | 12 of 12 | 90 of 90 |
+
+Highway uses 50,539 LUT4 (nextpnr's count), 46,635 FF, 125 DP16KD and 124 MULT18X18D; surround 49,482 LUT4 and
+45,907 FF. The shell compare found 0 of the 27,288 locked shell cells placed differently between highway and
+surround on every seed:
+
+    27288 locked shell cells, 0 placed differently in build/pnr/highway/seed1 and build/pnr/surround/seed1
+
+No run met every clock, so ecppack packed nothing:
+
+    release run: 3 checks failed: timing and utilization; highway seed 1 missed timing, not packed; surround seed 1 missed timing, not packed
+
+Against the release 1.0 run, the receive clocks now meet with 14 to 67 MHz of room on every run, pillar meets on
+seven of eight, and routing converged on all eight runs with the lock, where two of four per variant diverged
+before. sys rose from 94.5-117.8 to 105.6-118.7 MHz but still misses, and conv, which met on highway before,
+misses on seven of eight.
+
+## What limits sys and conv now
+
+`flow/paths.py` on highway seed 1 and surround seeds 1 and 2 (the nextpnr critical path of every run names the
+same groups):
+
+| Run | Clock | Failing endpoints, WNS | Groups |
+|---|---|---|---|
+| highway 1 | sys | 29, -1.112 ns | staging `words_more` into the head skid's `held_word` enable (23, -1.11); register bus reply queue count into port 2's transmit store length reset (2, -0.46); three more under -0.1 |
+| highway 1 | conv | 3, -0.128 ns | conv reset into a skip bitmap's shift copy; requantizer multiplier into its product register |
+| surround 1 | sys | 15, -0.526 ns | staging crossing reset into `ring_head` enable (11, -0.53); SDRAM refresh into a bank's touch flag (-0.21); register bus reply queue count (-0.12) |
+| surround 1 | conv | 5, -0.323 ns | requantizer `high_3` into `high_product_4` through the unregistered MULT18X18D |
+| surround 2 | conv | 38, -1.583 ns | requantizer multiplier (14, -1.58); loader `start_copy` into `issue_row` and `issue_row_addr` resets (23, -0.86); a lane's product hold into its chain output (1, -0.64) |
+
+The conv regression has two causes. The requantizer's four multipliers are the last MULT18X18D cells used
+without their input and output registers (3.5 ns inside the cell), and with the shell locked the placer puts
+them further from their operand and product registers; the convolution's first rework named this as its next
+step. The loader's new row start copy drives the resets of the issue row registers. The sys groups are the
+head skid that staging gained in this pass and its ring pointers, and the register bus's reply queue count into
+port 2's transmit store. Each is one or two groups of a few flip-flops, so the next pass is short: the
+requantizer multipliers with their registers (by instantiation, as in the lanes), the loader's issue resets from
+their own registered strobe, the skid's enable and the ring pointer enables from registered flags, and the
+reply queue's length load without its reset.
+
+![Highway placement, seed 1](placement-highway.png)
+
+![Surround placement, seed 1](placement-surround.png)
+
+## Not run or not checked
+
+- Highway+ was packed for the lock's cluster check but not placed and routed.
+- The DSP plan was tried on three seeds of the second merge only; the release run does not use it.
+- `flow/paths.py` was run on three of the eight release runs; the other five are summarized from nextpnr's
+  critical paths.
