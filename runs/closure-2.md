@@ -129,7 +129,7 @@ No run met every clock, so ecppack packed nothing:
 
     release run: 3 checks failed: timing and utilization; highway seed 1 missed timing, not packed; surround seed 1 missed timing, not packed
 
-Against the release 1.0 run, the receive clocks now meet with 14 to 67 MHz of room on every run, pillar meets on
+Against the release 1.0 run, the receive clocks now meet with 18 to 70 MHz of room on every run, pillar meets on
 seven of eight, and routing converged on all eight runs with the lock, where two of four per variant diverged
 before. sys rose from 94.5-117.8 to 105.6-118.7 MHz but still misses, and conv, which met on highway before,
 misses on seven of eight.
