@@ -645,6 +645,16 @@ place-and-route runs. The cases took 5 to 17 minutes of wall time each, up to
 twice their CPU time, so an idle machine should come close to the twenty
 minutes aimed at, but that has not been measured.
 
+The CI service ran ``.ci/run`` on the landing that followed (commit 5f34f3c,
+whose RTL is that of e624282) and passed in 1,165 s, 19.4 minutes. The second
+release cut (commit 31a275e) passed ``.ci/run`` in a fresh clone with an empty
+``HOME`` in 45.5 minutes, with 25 of 25 cases bit-exact, 84,880 unit checks
+in 14 unit testbenches, 152 model and flow tests, 8 of 8 active planted
+faults caught and 95.1% line coverage. That machine ran the release's eight
+place-and-route runs, the four rate simulations and a gate-level build at the
+same time, and the cases took 5 to 29 minutes of wall time each, so the run
+says nothing new about the time on an idle machine.
+
 A case costs its simulated time, and most of that time is fixed by the design
 rather than by the case. After the board reset grid control clears the four
 cell maps and then both grid buffers whole, on port 5 at one word a pillar
