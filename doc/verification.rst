@@ -652,7 +652,7 @@ release cut (commit 31a275e) passed ``.ci/run`` in a fresh clone with an empty
 in 14 unit testbenches, 152 model and flow tests, 8 of 8 active planted
 faults caught and 95.1% line coverage. That machine ran the release's eight
 place-and-route runs, the four rate simulations and a gate-level build at the
-same time, and the cases took 5 to 29 minutes of wall time each, so the run
+same time, and the cases took 8 to 35 minutes of wall time each, so the run
 says nothing new about the time on an idle machine.
 
 A case costs its simulated time, and most of that time is fixed by the design

@@ -74,81 +74,73 @@ file and starts empty.
 
 ## Status
 
-Release 1.0. Every figure below comes from commit e624282 unless its row
-names another run; later commits change only documents and run records.
-Run records are in `runs/`, and the release run is `runs/release-1.0.md`.
+Release 1.0, second cut. The RTL is that of commit 05523a5, and commit 31a275e adds the shell lock made
+from it. Every figure below comes from those two commits unless its row names another run; later commits
+change only documents and run records. Run records are in `runs/`; the release run is in
+`runs/closure-2.md`, and the first release run (commit e624282) in `runs/release-1.0.md`.
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of e624282 |
+| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 31a275e with an empty HOME |
 | Reset matrix: each domain reset alone in mid-traffic, an access at its release | every case bit-exact against the model | same run, `doc/verification.rst` |
 | Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, sys reset while sending, SOFT_RESET bit 2) | fixed; each case failed before its fix | same run |
-| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact; latency 59.2 to 64.2 ms in the rate runs and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against 80 ms (`runs/rates-1.0.md`) | `make rates` |
-| SDRAM busy cycles per client and window | measured: encoder window 89% busy, convolution 44 to 46%, clear 84 to 85% with 33,000 point cycles a millisecond left | same runs |
-| Unit testbenches, reference model tests, protocol models | 13 unit testbenches (84,310 checks) pass; 135 model tests pass; Rumur models pass with their planted faults found | `.ci/run`; `make model` |
-| Planted faults in CI | 9 of 9 active rows caught (3 in constraints, 6 in the core and shell datapaths); 2 rows retired, 4 shown equivalent | `make mutants` in the same run |
-| Line coverage of the RTL over three highway cases | 95.2% (bar 90%) | same run |
-| Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same run |
-| Netlist smoke test on the synthesized netlist | fails: on a 4 ms cut of sparse_highway the netlist matches the RTL's 39 register replies but sends one runt frame on each port 10.3 us after power-up, which the RTL does not | `make netlist-smoke` |
-| CI time | passed in 23.2 minutes with an empty HOME, with the rate simulations, a gate-level build and two place-and-route runs on the same machine (aim about 20 minutes) | same run |
-| Units alone, a third above their clock | all but the SDRAM controller (131 to 145 MHz) and the register bus (136 to 154 MHz) against 166 MHz | `runs/ooc-units.md` |
-| Full size, highway, shell locked | seeds 1 and 4 routed: pillar, conv, rx1, rx2 met on both; sys 100.9 and rx0 119.5 MHz best, not met; seeds 2 and 3 did not converge | `make full` in a clean clone, `runs/release-1.0.md` |
-| Full size, surround | no locked run completed; without the lock seeds 1 and 4 routed (best sys 117.8, pillar 72.2, conv 88.6 MHz, receive clocks met on seed 4); seeds 2 and 3 did not converge | same |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | @RATES@ | `make rates` on 05523a5 |
+| SDRAM busy cycles per client and window | @LOAD@ | same runs |
+| Unit testbenches, reference model tests, protocol models | 14 unit testbenches (84,880 checks), the transmit enable's power-up check among them, pass; 152 model and flow tests pass; the Rumur models pass with their planted faults found | clean-clone `.ci/run`; `make model` on 31a275e |
+| Planted faults in CI | 8 of 8 active rows caught (3 in constraints, 5 in the core and shell datapaths); the crossing library's only row retired when its line changed, and a row drawn afterwards from `cdc_fifo` (commit 714b28f) is caught by the common bench | `make mutants` in the same CI run |
+| Line coverage of the RTL over three highway cases | 95.1% (bar 90%) | same CI run |
+| Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same CI run |
+| Netlist smoke test on the synthesized netlist | @SMOKE@ | `make netlist-smoke` on 05523a5 |
+| CI time | passed in 45.5 minutes with an empty HOME while the same machine ran the release run's eight place-and-route runs, the rate simulations and a gate-level build (aim about 20 minutes); the CI service passed the previous landing (RTL of e624282) in 19.4 minutes | same CI run |
+| Units alone, a third above their clock | all but four: SDRAM controller 135.8 against 166 MHz (144.8 to 159.7 on four seeds of its rework), staging 151.4 (183.0 on seed 2 at e87f2b2), sweep assembler 82.8 against 93, convolution 118.4 against 120 | `make ooc-units` on 05523a5, `runs/ooc-units.md` |
+| Full size, both variants, shell locked, seeds 1 to 4 | all eight runs routed; receive clocks met on all (143.6 to 194.6 MHz); pillar met on seven (70.8 to 78.7 MHz, highway seed 2 at 65.3); conv met on highway seed 3 only (91.5 MHz, others 69.3 to 89.0); sys met on none (105.6 to 118.7 MHz) | `make full` in a clean clone of 31a275e, `runs/closure-2.md` |
 | Hold | no violation on any routed run; the planted hold self-test shows nextpnr reports one | same |
-| Clock crossings | every crossing below its bound on every routed run | same |
+| Clock crossings | 12 of 12 below their bound on every routed run | same |
 | I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell | same |
-| Shell placed identically in both variants | not met | same |
+| Shell placed identically in both variants | 27,288 locked shell cells compare equal on all four seeds; 195 shell cells are left to the placer, because their packer clusters are shared with the core or differ between the variants | same |
 | Bitstreams | none packed, because no run meets every clock | same |
 
 Known issues:
 
-- Timing closure is not met. On highway, with the shell locked, pillar (81.1
-  and 76.4 MHz) and conv (92.8 and 90.5 MHz) meet on the committed seed 1
-  and on seed 4, and rx1 and rx2 meet, but sys reaches 100.9 MHz and rx0
-  119.5 MHz against 125 MHz. On surround, run without the lock, the best
-  figures are sys 117.8, pillar 72.2 (seed 1 only), conv 88.6 and receive
-  clocks all met on seed 4. The remaining sys paths are short LUT chains
-  whose delay is mostly routing (the staging unit's local reset into its
-  header registers' enables, the SDRAM controller and the register bus);
-  conv is limited by the row loader's control, and rx0 by the receive
-  parser's capture enables (`runs/release-1.0.md`). No bitstream was packed.
-- The shell is not placed identically in both variants. The lock taken from
-  the highway placement binds and routes on highway, but every locked
-  surround run aborted in placement (`slot == nullptr`) or could not route a
-  locked LUT-RAM-to-flip-flop arc. Three approaches were tried: placement
-  regions (nextpnr 0.11's placers stall in legalisation on the full design),
-  a lock from the shell placed alone with a stand-in core (the ports landed
-  44 to 49 tiles from their pins and the locked full run stalled in
-  refinement), and the lock from a full highway run (this release; 132 shell
-  cells that share a cluster with core cells are left free in any case).
-- Routing does not converge on every seed: two of four seeds per variant
-  diverged or stalled in the release run, as in every earlier set.
-- Units alone: the SDRAM controller's sys clock reaches 131 to 145 MHz and
-  the register bus's 136 to 154 MHz against 166 MHz (`runs/ooc-units.md`).
-- The encoder uses about 9,400 LUT4 against 6,000 in the requirements'
-  table, and the SDRAM controller about 4,400 against 2,600
-  (`runs/utilization.md`); the estimates are no target.
+- Timing closure is not met. sys misses on every run (best 118.7 MHz on
+  surround seed 2 and 117.4 MHz on highway seed 3, against 125) and conv on
+  seven of eight (91.5 MHz on highway seed 3 only), and pillar misses on
+  highway seed 2 (65.3 MHz). The remaining sys failures are a few groups of
+  flip-flops each: staging's new head skid enable and ring pointer enables,
+  and the register bus's reply queue count into port 2's transmit store. conv
+  is limited by the requantizer's four multipliers, the last MULT18X18D cells
+  used without their own registers, and by the loader's row start copy into
+  the issue row resets (`runs/closure-2.md`). No bitstream was packed.
+- The shell is placed cell for cell the same in both variants except for 195
+  cells whose packer clusters differ between the variants or are shared with
+  the core; they are placed freely in each run.
+- The shell lock was made from a highway placement and checked against the
+  packing of highway+, but highway+ was not placed and routed.
+- Routing converged on all eight runs with the shell locked. Without the
+  lock it converged on two of eight runs of the second merge, and router2's
+  overuse sat beside the DSP row that holds the encoder's multipliers. Binding
+  those multipliers over two rows (`flow/dsp_plan.py`, off by default) lowered
+  the estimated peak but routed no failing seed, so the cause is not fixed.
+- Units alone: the SDRAM controller, staging, the sweep assembler and the
+  convolution miss their unit target on seed 1 (`runs/ooc-units.md`). The
+  assembler's earlier figure of 93.8 MHz was a placement estimate that the
+  old report parse took for a routed one.
+- The encoder uses about 9,500 LUT4 against 6,000 in the requirements'
+  table, and the SDRAM controller about 4,300 against 2,600
+  (`build/pnr/highway/utilization.md` of the release run); the estimates are
+  no target.
 - nextpnr moves a registered multiplier to another of its DSP block's clock
-  lines when two domains share the block, but times it from the first line,
-  so some encoder multiplier paths are reported as conv-pillar crossings
-  instead of pillar paths. All of them are within the pillar period.
+  lines when two domains share the block, but times it from the first line.
+  `flow/paths.py` times these on their own clock; none of them fails.
 - The SDRAM clear is still paced by grid control's words at one a pillar
   cycle, so the power-up clear still sets the length of most top-level
   cases.
-- The SDRAM and RGMII timing budgets in the interface document use assumed
-  pad and board delays, and have not been brought up to date with the
-  routed figures of this release; they must be redone once the board is
-  known.
-- The netlist smoke test fails on the release netlist: 10.3 us after power-up
-  the synthesized netlist drives a short transmit enable on all three ports,
-  which the PHY models report as a frame with a bad preamble, and the RTL
-  does not. Everything else on the 4 ms cut agrees (39 register replies).
-  The cause is not found yet; a transmit-side register whose power-up value
-  differs between the RTL simulation and the netlist is the likely one.
-- Highway+ was not placed and routed in this release.
-- CI took 23.2 minutes in the clean clone of e624282 on a loaded machine,
-  against the aim of about twenty. Shortening the cases, dropping five of
-  them from CI (each still runs by name) and using every core have brought
-  the sum of the cases down, but each top-level case still simulates the
-  power-up clear, whose length the pillar-paced clear sets.
+- The interface budgets now carry the routed pad and clock-buffer delays
+  (`make io-delays`), but nextpnr does not model the insertion delay of the
+  primary clock network, so that part stays assumed until the board is known.
+- Weak checks found in this pass: the crossing FIFO bench still passes when
+  the new write enable loses its open-side guard; no bench reads a pillar
+  parameter table in the cycle after a write is acknowledged; the convolution
+  bitmaps' settle cycles have no assertion of their own.
+@SMOKEISSUE@
