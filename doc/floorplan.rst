@@ -172,16 +172,22 @@ that variant's core leaves its output unused. After routing, ``shell_lock.py
 --compare`` checks the locked cells of both variants against the lock file.
 
 ================================================ ========= =========
-Lock, release netlists                           Highway   Surround
+Lock of the second release cut (31a275e)         Highway   Surround
 ================================================ ========= =========
-Cells bound (shell and packer carry cells)       28,106    28,106
-Released, cluster shared with core or constant   132       132
-Released, cluster differs between variants       70        70
+Cells bound (shell and packer carry cells)       28,432    28,432
+Released, cluster shared with core or constant   4         4
+Released, cluster differs between variants       191       191
 Trimmed by the variant's core                    0         0
 ================================================ ========= =========
 
 The released cells are placed freely, so they differ between the variants.
-Of the 70 varying cells, 60 are the four transmit queue LUT RAMs of port 2
-with the 32 registers they feed. The others are the request-valid LUTs of
-client ports 0 and 5 with the skid-buffer flip-flops they feed, and two
-constant-fed ``rd_again`` flip-flops of the port adapters.
+The lock of the first cut, made from the release 1.0 netlists, bound 28,106
+cells and released 132 shared and 70 varying cells, most of them port 2's
+transmit queue LUT RAMs with the registers they feed. In the second cut the
+receive and transmit buffers' rings moved into block RAM, so fewer clusters
+are shared with the core, but more of the SDRAM client ports' request logic
+(``p0_req_write`` and its neighbours) and the MDIO pins' registers pack
+differently in the three variants. In the release run of the second cut every
+one of the eight locked runs placed and routed, and the compare found 0 of the
+27,288 locked shell cells placed differently between highway and surround on
+each seed (run record "Timing closure, second pass").
