@@ -183,11 +183,10 @@ Trimmed by the variant's core                    0         0
 The released cells are placed freely, so they differ between the variants.
 The lock of the first cut, made from the release 1.0 netlists, bound 28,106
 cells and released 132 shared and 70 varying cells, most of them port 2's
-transmit queue LUT RAMs with the registers they feed. In the second cut the
-receive and transmit buffers' rings moved into block RAM, so fewer clusters
-are shared with the core, but more of the SDRAM client ports' request logic
-(``p0_req_write`` and its neighbours) and the MDIO pins' registers pack
-differently in the three variants. In the release run of the second cut every
+transmit queue LUT RAMs with the registers they feed. The second cut's lock
+releases fewer cells shared with the core and more that pack differently,
+among them client port 0's request logic (``p0_req_write`` and its
+neighbours) and the MDIO pins' registers. In the release run of the second cut every
 one of the eight locked runs placed and routed, and the compare found 0 of the
 27,288 locked shell cells placed differently between highway and surround on
 each seed (run record "Timing closure, second pass").
