@@ -1185,11 +1185,16 @@ and synthesis put its two set terms (the tail of a cut frame) on the
 flip-flop's LSR with a set value, so the flip-flop came up high. The PLL model
 locks after 256 input cycles (10.24 us), and the transmit reset copy reaches
 ``mac_tx`` only on the third sys_clk edge, so the ODDRX1F sent the power-up
-level for one cycle. The device would do the same after configuration. The
+level for one cycle. Configuration sets each flip-flop to the same value, so
+the device would send the burst too, although this was not tried on hardware. The
 RTL testbench hid it because Verilator starts every variable at 0, and
 ``make xcheck`` judges the pins only from a start time after reset. TX_EN now
 has a power-up value of 0 and stays low until ``mac_tx`` has seen its first
-reset, which also covers a state register that comes up inside a frame.
+reset, which also covers a state register that comes up inside a frame. Every
+unit's local reset copy now powers up asserted as well, so no unit runs
+unreset in the clock edges before the domain reset reaches it. ``make unit``
+runs the power-up check (``tb/unit/power_up``) with its planted copy, which
+must fail.
 
 With the fix, ``power_up.sh`` passes its 562 checks. With the plant it fails
 at configuration on both sides, with TX_EN unknown in the RTL and high in the
