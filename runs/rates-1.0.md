@@ -1,5 +1,26 @@
 # Full-length rate runs of release 1.0
 
+## Second release cut (RTL of commit 05523a5)
+
+`make rates` in a worktree of commit 05523a5, the RTL of the second release cut (`scripts/run_rates.py --jobs
+4`), with the same stimulus as below. The machine also ran the release place and route, a gate-level build and
+a clean-clone CI, so the simulations ran at 0.061 to 0.070 ms a second. `4 runs, 0 problems`.
+
+| Run | Checks | Sweep 1 | Sweep 2 | Sweep 3 | Budget | Limit |
+|---|---|---|---|---|---|---|
+| rates_highway | 3,133 passed, 0 failed | 64.15 | 64.14 | 62.52 | 66.6 | 80 |
+| rates_surround | 2,461 passed, 0 failed | 60.76 | 60.73 | 59.23 | 63.4 | 80 |
+| back_to_back_highway | 2,107 passed, 0 failed | 64.10 | 67.47 | | 70.1 | 80 |
+| back_to_back_surround | 1,659 passed, 0 failed | 60.75 | 60.85 | | 63.5 | 80 |
+
+Every latency is within 0.02 ms of the first release run, and the SDRAM windows of the middle highway sweep
+are within half a point of it: encoder 11.6 ms at 89.0% busy (43,420 point cycles a ms), convolution 52.3 ms
+at 45.7% (36,274), clear 15.2 ms at 84.2% (33,057); surround 89.9%, 43.6% and 85.0%. The timing work added
+cycles inside units (the staging head skid, the packetizer's fill pause, the loader's row advance, the scan's
+pick steps), and none of them shows at this scale.
+
+## First release run (commit e624282)
+
 `make rates` in a fresh clone of commit e624282 (`scripts/run_rates.py --jobs 4`, Verilator, the top-level
 testbench with the SDRAM load monitor bound in). Both heads send 80,000 points a sweep at 10 Hz with drifting
 clocks. The rate runs have three sweeps per variant, and the back-to-back runs two closes 49.2 ms apart with
