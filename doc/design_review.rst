@@ -31,9 +31,10 @@ found.
      - ``late_head_lost_highway`` passed bit-exact on the full design at
        commit 7ebd2f0. The full-length back-to-back runs (``make rates``,
        closes 49.2 ms apart with every row occupied) passed bit-exact on
-       commit e624282, with the second sweep's last packet 67.5 ms
-       (highway) and 60.8 ms (surround) after its final point packet,
-       against a budget of 70.1 and 63.5 ms and the 80 ms limit.
+       commit e624282 and again on the RTL of the second release cut
+       (05523a5), with the second sweep's last packet 67.5 ms (highway) and
+       60.8 and 60.9 ms (surround) after its final point packet, against a
+       budget of 70.1 and 63.5 ms and the 80 ms limit.
    * - DR-2
      - Clearing driven by the row bitmap clears nothing after power-up, so
        power-up SDRAM contents reach output rows next to written rows. A
@@ -107,7 +108,8 @@ found.
        convolution of the buffer's sweep (specification, SDRAM load).
      - Full-length run reporting SDRAM busy cycles per window and client
      - Measured in the full-length runs (``make rates``) of commit
-       e624282: on highway the encoder window took 11.6 ms at 89% of the
+       e624282, and within half a point of it on the RTL of the second
+       release cut (05523a5): on highway the encoder window took 11.6 ms at 89% of the
        controller's cycles, the convolution window 46%, and the clear
        window 84% with 33,000 cycles a millisecond left for point traffic.
        Before the clear port wrote its zeros from sys (commit 9605122) the

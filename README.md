@@ -85,8 +85,8 @@ change only documents and run records. Run records are in `runs/`; the release r
 | Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 31a275e with an empty HOME |
 | Reset matrix: each domain reset alone in mid-traffic, an access at its release | every case bit-exact against the model | same run, `doc/verification.rst` |
 | Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, sys reset while sending, SOFT_RESET bit 2) | fixed; each case failed before its fix | same run |
-| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | @RATES@ | `make rates` on 05523a5 |
-| SDRAM busy cycles per client and window | @LOAD@ | same runs |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact; latency 59.2 to 64.2 ms in the rate runs and 67.5 ms (highway) and 60.9 ms (surround) for the second back-to-back sweep, against budgets of 70.1 and 63.5 ms and the 80 ms limit (`runs/rates-1.0.md`) | `make rates` on 05523a5 |
+| SDRAM busy cycles per client and window | measured: encoder window 89% busy, convolution 44 to 46%, clear 84 to 85% with 33,000 point cycles a millisecond left | same runs |
 | Unit testbenches, reference model tests, protocol models | 14 unit testbenches (84,880 checks), the transmit enable's power-up check among them, pass; 152 model and flow tests pass; the Rumur models pass with their planted faults found | clean-clone `.ci/run`; `make model` on 31a275e |
 | Planted faults in CI | 8 of 8 active rows caught (3 in constraints, 5 in the core and shell datapaths); the crossing library's only row retired when its line changed, and a row drawn afterwards from `cdc_fifo` (commit 714b28f) is caught by the common bench | `make mutants` in the same CI run |
 | Line coverage of the RTL over three highway cases | 95.1% (bar 90%) | same CI run |
