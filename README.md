@@ -106,7 +106,8 @@ Known issues:
 - Timing closure is not met. sys misses on every run (best 118.7 MHz on
   surround seed 2 and 117.4 MHz on highway seed 3, against 125) and conv on
   seven of eight (91.5 MHz on highway seed 3 only), and pillar misses on
-  highway seed 2 (65.3 MHz). The remaining sys failures are a few groups of
+  highway seed 2 (65.3 MHz, the register bus bridge's address into the
+  encoder's register read-back). The remaining sys failures are a few groups of
   flip-flops each: staging's new head skid enable and ring pointer enables,
   and the register bus's reply queue count into port 2's transmit store. conv
   is limited by the requantizer's four multipliers, the last MULT18X18D cells
@@ -147,7 +148,8 @@ Known issues:
   cut: the gate-level testbench's build spends over an hour on one generated
   file. The cause of the release failure (TX_EN powering up set) is fixed and
   checked at unit level against the unit's own netlist, and the full netlist
-  maps TX_EN of all three ports to a flip-flop that resets to 0.
+  of 05523a5 maps TX_EN of all three ports to a flip-flop that powers up and
+  resets to 0 (`REGSET("RESET")`, no LSR).
 - Five units instantiate the DP16KD with its output register in their own
   words (builder, convolution, register bus, UDP rings, packetizer); one
   shared wrapper would serve them all.
