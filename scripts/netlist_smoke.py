@@ -227,7 +227,7 @@ def main():
     rtl_build = out_dir / "rtl"
     if not run(["make", "-f", "tb/sim.mk", "BUILD=%s" % rtl_build, "tb-bin", "VARIANT=%d" % variant,
                 "TB_FILES=%s" % " ".join(str(path) for path in tb_files),
-                "VERILATOR_TB_FLAGS=%s" % " ".join(testbench_flags(options.jobs))], out_dir / "rtl_build.log"):
+                "VERILATOR_TB_FLAGS=%s" % shlex.join(testbench_flags(options.jobs))], out_dir / "rtl_build.log"):
         print("FAIL RTL testbench build, see %s" % (out_dir / "rtl_build.log"))
         return 1
     rtl_binary = rtl_build / "sim" / ("variant%d" % variant) / "tb_top"
