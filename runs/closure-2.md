@@ -147,6 +147,10 @@ same groups):
 | surround 1 | conv | 5, -0.323 ns | requantizer `high_3` into `high_product_4` through the unregistered MULT18X18D |
 | surround 2 | conv | 38, -1.583 ns | requantizer multiplier (14, -1.58); loader `start_copy` into `issue_row` and `issue_row_addr` resets (23, -0.86); a lane's product hold into its chain output (1, -0.64) |
 
+pillar misses only on highway seed 2 (65.3 MHz), where nextpnr's critical path runs from the register bus
+bridge's address (`pillar_bridge.dom_addr`) into the encoder's register read-back data, 15.3 ns; the same
+read-back paths are the pillar critical path of five other runs, with 0.7 to 1.6 ns to spare.
+
 The conv regression has two causes. The requantizer's four multipliers are the last MULT18X18D cells used
 without their input and output registers (3.5 ns inside the cell), and with the shell locked the placer puts
 them further from their operand and product registers; the convolution's first rework named this as its next
