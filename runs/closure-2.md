@@ -149,7 +149,7 @@ same groups):
 
 pillar misses only on highway seed 2 (65.3 MHz), where nextpnr's critical path runs from the register bus
 bridge's address (`pillar_bridge.dom_addr`) into the encoder's register read-back data, 15.3 ns; the same
-read-back paths are the pillar critical path of five other runs, with 0.7 to 1.6 ns to spare.
+read-back paths are the pillar critical path of five other runs, with 0.2 to 1.6 ns to spare.
 
 The conv regression has two causes. The requantizer's four multipliers are the last MULT18X18D cells used
 without their input and output registers (3.5 ns inside the cell), and with the shell locked the placer puts
