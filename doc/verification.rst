@@ -1199,9 +1199,21 @@ must fail.
 With the fix, ``power_up.sh`` passes its 562 checks. With the plant it fails
 at configuration on both sides, with TX_EN unknown in the RTL and high in the
 netlist, and on the first edge in the RTL. In the full highway netlist of the
-fix, TX_EN of all three ports maps to a flip-flop that resets to 0. The 4 ms
-smoke run on that netlist has not been completed yet, because its testbench
-build had not finished.
+fix, TX_EN of all three ports maps to a flip-flop that resets to 0.
+
+On the RTL of the second release cut (commit 05523a5) the gate-level
+testbench build took 90 minutes on the loaded machine, most of it in one
+generated file. The first attempt then failed to build the RTL testbench,
+because the script joined the testbench flags with spaces and lost the quoting
+of their ``-MAKEFLAGS`` value; with the quoting kept, the gate-level binary was
+reused and the run passed::
+
+    rtl      39       1045           47  39 passed, 1045 failed, exit 1
+    netlist  39       1045          390  39 passed, 1045 failed, exit 1
+    PASS the netlist has the RTL's outcome: 39 passed, 1045 failed, the same failure lines
+
+The 1,045 failed lines are the expected lines that the 4 ms cut leaves
+outstanding on both sides, and neither log reports a frame from a PHY model.
 
 The earlier netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
 Both the RTL and the netlist matched 39 register replies and reached the cut

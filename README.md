@@ -91,7 +91,7 @@ change only documents and run records. Run records are in `runs/`; the release r
 | Planted faults in CI | 8 of 8 active rows caught (3 in constraints, 5 in the core and shell datapaths); the crossing library's only row retired when its line changed, and a row drawn afterwards from `cdc_fifo` (commit 714b28f) is caught by the common bench | `make mutants` in the same CI run |
 | Line coverage of the RTL over three highway cases | 95.1% (bar 90%) | same CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same CI run |
-| Netlist smoke test on the synthesized netlist | cause of the release failure found and fixed: `mac_tx` had no power-up value on TX_EN, and synthesis made its flip-flop power up set, so the netlist sent a one-cycle burst on every port as the PLL locked; the power-up check of `mac_tx` against its own netlist passes and its planted copy fails; the 4 ms run on the full netlist of 05523a5 did not finish, because its gate-level testbench build was still compiling after 90 minutes | `make netlist-smoke` on 05523a5 |
+| Netlist smoke test on the synthesized netlist | passes: on the 4 ms cut of sparse_highway the netlist has the RTL's outcome (39 register replies, the same outstanding lines and failure lines) and sends no burst at power-up; the release failure's cause (TX_EN of `mac_tx` powering up set) is fixed, and the power-up check of `mac_tx` against its own netlist passes with its planted copy failing | `make netlist-smoke` on 05523a5 |
 | CI time | passed in 45.5 minutes with an empty HOME while the same machine ran the release run's eight place-and-route runs, the rate simulations and a gate-level build (aim about 20 minutes); the CI service passed the previous landing (RTL of e624282) in 19.4 minutes | same CI run |
 | Units alone, a third above their clock | all but four: SDRAM controller 135.8 against 166 MHz (144.8 to 159.7 on four seeds of its rework), staging 151.4 (183.0 on seed 2 at e87f2b2), sweep assembler 82.8 against 93, convolution 118.4 against 120 | `make ooc-units` on 05523a5, `runs/ooc-units.md` |
 | Full size, both variants, shell locked, seeds 1 to 4 | all eight runs routed; receive clocks met on all (143.6 to 194.6 MHz); pillar met on seven (70.8 to 78.7 MHz, highway seed 2 at 65.3); conv met on highway seed 3 only (91.5 MHz, others 69.3 to 89.0); sys met on none (105.6 to 118.7 MHz) | `make full` in a clean clone of 31a275e, `runs/closure-2.md` |
@@ -144,12 +144,10 @@ Known issues:
   the new write enable loses its open-side guard; no bench reads a pillar
   parameter table in the cycle after a write is acknowledged; the convolution
   bitmaps' settle cycles have no assertion of their own.
-- The netlist smoke test has not completed on the netlist of the second
-  cut: the gate-level testbench's build spends over an hour on one generated
-  file. The cause of the release failure (TX_EN powering up set) is fixed and
-  checked at unit level against the unit's own netlist, and the full netlist
-  of 05523a5 maps TX_EN of all three ports to a flip-flop that powers up and
-  resets to 0 (`REGSET("RESET")`, no LSR).
+- The netlist smoke test runs a 4 ms cut of one case, because the gate-level
+  testbench simulates about 0.01 ms a second and its build took 90 minutes
+  on the loaded machine; the cut covers reset, SDRAM start-up and the
+  register bus, but no head data or output.
 - Five units instantiate the DP16KD with its output register in their own
   words (builder, convolution, register bus, UDP rings, packetizer); one
   shared wrapper would serve them all.
