@@ -53,14 +53,21 @@ full bit:
 	$(PYTHON) flow/build.py full $(foreach v,$(VARIANTS),--variant $(v)) --jobs $(PNR_JOBS)
 
 # every failing endpoint per clock of the routed runs, checked against nextpnr's own report
+# PATHS_MARGIN (ns) also lists near-critical endpoints; the summaries put every run's groups side by side
+PATHS_MARGIN ?= 1.0
+PATHS_CLOCKS ?= sys_clk pillar_clk conv_clk
 PATHS_RUNS ?= $(patsubst %/routed.json,%,$(wildcard build/pnr/*/seed*/routed.json))
 paths:
 	@test -n "$(PATHS_RUNS)" || { echo "paths: no routed run under build/pnr"; exit 1; }
 	@mkdir -p build/paths
 	@for run in $(PATHS_RUNS); do \
 	  name=$$(echo $$run | sed 's|/*$$||; s|.*/\([^/]*\)/seed\([0-9]*\)$$|\1-seed\2|'); \
-	  nice -n 5 $(PYTHON) flow/paths.py $$run --out build/paths/$$name.txt || exit 1; \
+	  nice -n 5 $(PYTHON) flow/paths.py $$run --margin $(PATHS_MARGIN) --out build/paths/$$name.txt || exit 1; \
 	  echo "paths: build/paths/$$name.txt"; \
+	done
+	@for clock in $(PATHS_CLOCKS); do \
+	  $(PYTHON) flow/paths_summary.py build/paths/*-seed*.txt --clock $$clock > build/paths/summary-$$clock.txt || exit 1; \
+	  echo "paths: build/paths/summary-$$clock.txt"; \
 	done
 
 # the committed shell placement comes from highway placed without the lock, checked against every variant's packing

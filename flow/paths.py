@@ -469,7 +469,7 @@ def write_path(out, analysis, path):
     out.write("%9s %9s  setup\n" % (format_ns(path.arrival - previous), format_ns(path.arrival)))
 
 
-def write_report(out, analysis, paths, title, count, detail):
+def write_report(out, analysis, paths, title, count, detail, margin=0):
     in_domain = collections.defaultdict(list)
     cross = collections.defaultdict(list)
     for path in paths:
@@ -490,13 +490,16 @@ def write_report(out, analysis, paths, title, count, detail):
 
     for domain in sorted(in_domain, key=clock_name):
         group = in_domain[domain]
-        failing = sorted((p for p in group if p.slack < 0), key=lambda p: p.slack)
+        failing = sorted((p for p in group if p.slack < margin), key=lambda p: p.slack)
         worst = min(group, key=lambda p: p.slack)
-        tns = sum(p.slack for p in failing)
+        tns = sum(p.slack for p in failing if p.slack < 0)
         out.write("== clock %s (%s), period %s ns\n" % (clock_name(domain), domain, format_ns(worst.required)))
         out.write("endpoints %d, failing %d, WNS %s ns, TNS %s ns, worst arrival %s ns (%.2f MHz)\n\n" % (
-            len(group), len(failing), format_ns(worst.slack), format_ns(tns), format_ns(worst.arrival),
+            len(group), sum(1 for p in failing if p.slack < 0), format_ns(worst.slack), format_ns(tns), format_ns(worst.arrival),
             1e6 / worst.arrival if worst.arrival > 0 else 0.0))
+        if margin:
+            out.write("listed below: %d endpoints with slack under the margin of %s ns\n\n" % (
+                len(failing), format_ns(margin)))
         if not failing:
             continue
 
@@ -506,7 +509,7 @@ def write_report(out, analysis, paths, title, count, detail):
             key = (base_name(source), base_name(sink), port)
             entry = grouped.setdefault(key, [0, 0, path.slack, depth])
             entry[0] += 1
-            entry[1] += path.slack
+            entry[1] += min(path.slack, 0)
             entry[3] = max(entry[3], depth)
         out.write("by register, source -> sink and port\n")
         out.write("%5s %9s %10s %5s  %s\n" % ("count", "WNS", "TNS", "depth", "source -> sink port"))
@@ -519,7 +522,7 @@ def write_report(out, analysis, paths, title, count, detail):
         for path, source, sink, port, depth, net, net_delay in rows:
             entry = sinks.setdefault((base_name(sink), port), [0, 0, path.slack, set()])
             entry[0] += 1
-            entry[1] += path.slack
+            entry[1] += min(path.slack, 0)
             entry[3].add(base_name(source))
         out.write("\nby sink register and port\n")
         out.write("%5s %9s %10s %7s  %s\n" % ("count", "WNS", "TNS", "sources", "sink port"))
@@ -647,6 +650,8 @@ def main(argv=None):
     parser.add_argument("--arcs", help="route delay file written by this script inside nextpnr")
     parser.add_argument("--tolerance", type=float, default=0.05, help="calibration tolerance in ns")
     parser.add_argument("--title", help="first line of the report")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="also list endpoints whose slack is under this many ns (near-critical paths)")
     args = parser.parse_args(argv)
 
     start = time.time()
@@ -675,7 +680,7 @@ def main(argv=None):
 
     title = args.title or "Failing endpoints of %s" % os.path.abspath(args.run)
     out = open(args.out, "w") if args.out else sys.stdout
-    write_report(out, analysis, paths, title, args.count, args.detail)
+    write_report(out, analysis, paths, title, args.count, args.detail, int(round(args.margin * 1000)))
     if moved:
         out.write("\nmultipliers registered on another clock than CLK0's, timed here on their own clock and by "
                   "nextpnr 0.11 on CLK0's (%d):\n" % len(moved))

@@ -10,6 +10,9 @@ ROOT = Path(__file__).resolve().parent.parent
 spec = importlib.util.spec_from_file_location("paths", ROOT / "flow" / "paths.py")
 paths = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(paths)
+summary_spec = importlib.util.spec_from_file_location("paths_summary", ROOT / "flow" / "paths_summary.py")
+paths_summary = importlib.util.module_from_spec(summary_spec)
+summary_spec.loader.exec_module(paths_summary)
 
 CLOCK = "$glbnet$clk"
 OTHER = "$glbnet$other"
@@ -98,6 +101,17 @@ def test_failing_endpoint_is_listed_and_calibrated(tmp_path, capsys):
     assert re.search(r"\n +1 +-0\.316 +-0\.316 +0  ff_b -> ff_c LSR\n", clock)
     assert "(9.500 ns b)" in clock
     assert "0 differ by more than 0.050 ns" in text
+
+
+def test_margin_lists_near_critical_endpoints(tmp_path, capsys):
+    folder = write_run(tmp_path / "run", *base_run())
+    code = paths.main([str(folder), "--arcs", str(folder / "arcs.tsv"), "--out", str(folder / "out.txt"),
+                       "--margin", "8.0"])
+    clock = (folder / "out.txt").read_text().split("== clock clk ")[1].split("== ")[0]
+    assert code == 0
+    assert "endpoints 2, failing 1, WNS -0.316 ns, TNS -0.316 ns" in clock
+    assert "2 endpoints with slack under the margin of 8.000 ns" in clock
+    assert re.search(r"\n +1 +7\.832 +0\.000 +1  ff_a -> ff_b DI\n", clock)
 
 
 def test_cross_clock_path_is_kept_apart(tmp_path, capsys):
@@ -243,3 +257,25 @@ def test_missing_run_is_an_error(tmp_path, capsys):
     code = paths.main([str(tmp_path / "absent")])
     assert code == 2
     assert "No such file" in capsys.readouterr().err
+
+
+def test_summary_puts_runs_side_by_side(tmp_path, capsys):
+    for name in ("one", "two"):
+        folder = write_run(tmp_path / name, *base_run())
+        assert paths.main([str(folder), "--arcs", str(folder / "arcs.tsv"), "--out", str(tmp_path / (name + ".txt")),
+                           "--margin", "8.0"]) == 0
+    capsys.readouterr()
+    code = paths_summary.main([str(tmp_path / "one.txt"), str(tmp_path / "two.txt"), "--clock", "clk"])
+    lines = capsys.readouterr().out.splitlines()
+    assert code == 0
+    assert re.match(r" *-0\.32 +2 +-0\.32 +-0\.32  ff_b -> ff_c LSR$", lines[1])
+    assert re.match(r" *7\.83 +2 +7\.83 +7\.83  ff_a -> ff_b DI$", lines[2])
+
+
+def test_summary_unparsed_group_line_is_an_error(tmp_path, capsys):
+    folder = write_run(tmp_path / "run", *base_run())
+    paths.main([str(folder), "--arcs", str(folder / "arcs.tsv"), "--out", str(tmp_path / "r.txt")])
+    text = (tmp_path / "r.txt").read_text().replace("ff_b -> ff_c LSR", "ff_b to ff_c LSR")
+    (tmp_path / "r.txt").write_text(text)
+    assert paths_summary.main([str(tmp_path / "r.txt"), "--clock", "clk"]) == 2
+    assert "unparsed group line" in capsys.readouterr().err

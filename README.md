@@ -63,7 +63,7 @@ runs the planted-fault check. Other targets:
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
 | `make netlist-smoke` | the top-level testbench on the synthesized highway netlist against the RTL on a 4 ms cut (outside CI) |
 | `make utilization`, `make ooc-units` | per-unit utilization and every unit placed alone |
-| `make paths` | every failing endpoint per clock of the routed runs under `build/pnr`, checked against nextpnr's own report |
+| `make paths` | every failing endpoint per clock of the routed runs under `build/pnr`, checked against nextpnr's own report, with the endpoints under `PATHS_MARGIN` (1.0 ns) and one summary per clock that sets the runs side by side |
 | `make io-delays` | routed delays of the RGMII and SDRAM clock and data paths of one run (`IO_RUN`) |
 | `make mutants`, `make coverage`, `make xcheck` | planted faults, line coverage and the four-state run (in CI) |
 
