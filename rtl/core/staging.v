@@ -58,19 +58,34 @@ module staging (
 
     cdc_sync #(.WIDTH(1)) pillar_reset_sync (.clk(sys_clk), .d(pillar_rst), .q(pillar_held));
 
-    // The synchronized level is registered once more per user group and kept
-    // apart, so that no single net spans the intake, the queues and the rings.
+    // Local reset copies. The sys reset input only reaches the head skid,
+    // its ready and these flip-flops. Every other group is reset from its own
+    // registered copy, a cycle later, so that no single net spans the head
+    // side, the queues, the rings, the crossings and the SDRAM port. The
+    // pillar level is registered once more for each user in the same way.
     // Every copy changes in the same cycle. Yosys merges equal flip-flops
     // unless their process carries the keep attribute.
+    /* verilator lint_off PROCASSINIT */
+    reg intake_rst = 1'b1;
+    reg queue_rst = 1'b1;
+    reg ring_clear = 1'b1;
+    reg free_rst = 1'b1;
+    reg desc0_rst = 1'b1;
+    reg desc1_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     reg pillar_held_intake;
     reg pillar_held_queue;
-    reg pillar_held_ring;
 
     (* keep *)
     always @(posedge sys_clk) begin
+        intake_rst <= sys_rst;
+        queue_rst <= sys_rst;
+        ring_clear <= sys_rst | pillar_held;
+        free_rst <= sys_rst;
+        desc0_rst <= sys_rst;
+        desc1_rst <= sys_rst;
         pillar_held_intake <= pillar_held;
         pillar_held_queue <= pillar_held;
-        pillar_held_ring <= pillar_held;
     end
 
     // selected head stream
@@ -137,12 +152,15 @@ module staging (
 
     assign head_take = {beat & head, beat & !head};
 
-    // SDRAM port 0
+    // SDRAM port 0. The valids come from intake registers alone. They can
+    // stay up for the first two cycles of a sys reset, which is harmless
+    // because the port's own reset copy is asserted in the same cycle as
+    // this unit's input and the port takes nothing while it is in reset.
     reg request_valid;
 
-    assign p0_req_valid = request_valid && !sys_rst;
+    assign p0_req_valid = request_valid;
     assign p0_req_write = 1'b1;
-    assign p0_wdata_valid = !sys_rst && (state == STATE_DATA) && words_more && (zero_fill || in_valid);
+    assign p0_wdata_valid = (state == STATE_DATA) && words_more && (zero_fill || in_valid);
     assign p0_wdata = zero_fill ? 32'd0 : in_data;
 
     // header fields
@@ -204,7 +222,7 @@ module staging (
     always @(posedge sys_clk) begin
         intake_drop <= 2'b00;
 
-        if (sys_rst) begin
+        if (intake_rst) begin
             state <= STATE_IDLE;
             head <= 1'b0;
             prefer <= 1'b0;
@@ -361,7 +379,7 @@ module staging (
         end
 
         // a descriptor not yet across when pillar resets is lost with the crossing
-        if (sys_rst) begin
+        if (queue_rst) begin
             look <= 2'b00;
             out_valid <= 2'b00;
         end else begin
@@ -392,7 +410,7 @@ module staging (
     always @(posedge sys_clk) begin
         head_drop <= intake_drop | {discard1, discard0};
 
-        if (sys_rst) begin
+        if (queue_rst) begin
             queue_write[0] <= 4'd0;
             queue_write[1] <= 4'd0;
             queue_ack[0] <= 4'd0;
@@ -447,7 +465,7 @@ module staging (
     wire [1:0] free_bits;
 
     always @(posedge sys_clk) begin
-        if (sys_rst || pillar_held_ring) begin
+        if (ring_clear) begin
             ring_head[0] <= 11'd0;
             ring_head[1] <= 11'd0;
             ring_tail[0] <= 11'd0;
@@ -484,7 +502,7 @@ module staging (
     cdc_fifo #(.WIDTH(2), .DEPTH_LOG2(3)) free_crossing (
         .wr_clk(pillar_clk), .wr_rst(pillar_rst),
         .wr_valid(free_push), .wr_ready(free_push_ready), .wr_data(free_push_bits),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(free_rst),
         .rd_valid(free_valid), .rd_ready(1'b1), .rd_data(free_bits)
     );
 
@@ -493,14 +511,14 @@ module staging (
     wire [66:0] out1;
 
     cdc_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) desc0_crossing (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_clk(sys_clk), .wr_rst(desc0_rst),
         .wr_valid(out_valid[0]), .wr_ready(fifo0_ready), .wr_data(out_entry0),
         .rd_clk(pillar_clk), .rd_rst(pillar_rst),
         .rd_valid(desc0_valid), .rd_ready(desc0_ready), .rd_data(out0)
     );
 
     cdc_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) desc1_crossing (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_clk(sys_clk), .wr_rst(desc1_rst),
         .wr_valid(out_valid[1]), .wr_ready(fifo1_ready), .wr_data(out_entry1),
         .rd_clk(pillar_clk), .rd_rst(pillar_rst),
         .rd_valid(desc1_valid), .rd_ready(desc1_ready), .rd_data(out1)

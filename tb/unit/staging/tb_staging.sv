@@ -179,11 +179,11 @@ module tb_staging;
         p0_req_ready <= ($urandom_range(1, 100) <= request_ready_percent);
         p0_wdata_ready <= ($urandom_range(1, 100) <= data_ready_percent);
         p0_wack <= 0;
-        if (p0_req_valid && p0_req_ready) begin
+        if (p0_req_valid && p0_req_ready && !sys_rst) begin
             if (!p0_req_write || p0_req_len == 0 || p0_req_addr[7:0] != 0) write_errors++;
             requests.push_back('{addr: p0_req_addr, len: int'(p0_req_len)});
         end
-        if (p0_wdata_valid && p0_wdata_ready)
+        if (p0_wdata_valid && p0_wdata_ready && !sys_rst)
             data_words.push_back(p0_wdata);
         if (requests.size() != 0 && data_words.size() >= requests[0].len) begin
             request_t request;
@@ -203,11 +203,17 @@ module tb_staging;
             if (head_drop[h]) drop_count[h]++;
     end
 
-    // nothing is offered or taken by a side in reset
+    // Nothing is taken by a side in reset. The port 0 valids are registers
+    // and may only stay up for the first two cycles of a sys reset, while
+    // the port, reset in the same cycle, takes nothing.
     int reset_leaks = 0;
+    int reset_cycles = 0;
 
-    always @(posedge sys_clk)
-        if (sys_rst && (head_ready[0] || head_ready[1] || p0_req_valid || p0_wdata_valid)) reset_leaks++;
+    always @(posedge sys_clk) begin
+        reset_cycles <= sys_rst ? reset_cycles + 1 : 0;
+        if (sys_rst && (head_ready[0] || head_ready[1])) reset_leaks++;
+        if (sys_rst && reset_cycles >= 2 && (p0_req_valid || p0_wdata_valid)) reset_leaks++;
+    end
 
     always @(posedge pillar_clk)
         if (pillar_rst && (desc_valid[0] || desc_valid[1])) reset_leaks++;
