@@ -37,6 +37,18 @@ module packetizer (
     localparam [2:0] ST_TRAILER = 3'd4;
     localparam [2:0] ST_START   = 3'd5;
     localparam [2:0] ST_ADVANCE = 3'd6;
+    localparam [2:0] ST_COPY    = 3'd7;
+
+    // The pixel crossing's read side takes its own copy of the sys reset, a
+    // cycle late, so the reset net stays off the read address. The fill
+    // enable is low in that cycle, because the state is already idle.
+    /* verilator lint_off PROCASSINIT */
+    reg pixel_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always @(posedge sys_clk)
+        pixel_rst <= sys_rst;
 
     // crossings
     wire         header_valid;
@@ -67,7 +79,7 @@ module packetizer (
         .wr_ready(px_ready),
         .wr_data({px_end, px_data}),
         .rd_clk(sys_clk),
-        .rd_rst(sys_rst),
+        .rd_rst(pixel_rst),
         .rd_valid(pixel_valid),
         .rd_ready(pixel_take),
         .rd_data(pixel_word)
@@ -81,6 +93,7 @@ module packetizer (
     reg [15:0]  positions;
     reg         bank;
     reg         header_load;
+    reg         in_header;
     reg         end_seen;
     reg         abort;
     reg         conv_reset_seen;
@@ -104,13 +117,13 @@ module packetizer (
     // fill moves on to the other half, and the fill pauses for the cycle
     // after each such move. The pause costs one cycle in 256 words.
     reg  fill_enable;
-    wire filling = (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
+    wire filling = (state == ST_COPY) | (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
     wire buffer_write = pixel_take & pixel_valid & ~pixel_word[32];
     wire buffer_turn = buffer_write & (fill_count == 8'd255);
     assign pixel_take = fill_enable & ~end_seen;
 
     always @(posedge sys_clk)
-        fill_enable <= filling & ~abort & ~conv_down & ~sys_rst & ~buffer_turn & ~full[fill_buffer];
+        fill_enable <= filling & ~abort & ~conv_down & ~buffer_turn & ~full[fill_buffer];
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk)
@@ -240,40 +253,39 @@ module packetizer (
     assign out_last = queue[read_pointer][32];
     assign out_len = queue[read_pointer][43:33];
 
-    // The header is copied a cycle after it is taken, so the copy enable
-    // comes straight from a flop. The handshake holds its word that long.
+    // The header is copied in ST_COPY, two cycles after it is taken, so the
+    // load enable is a plain copy of header_load and no handshake or reset
+    // term reaches it. The handshake holds its word far longer than that.
     // The copy then shifts down a word a cycle after each header issue,
-    // which saves a 16-way mux and keeps the shift enable on flip-flops.
-    // An issue that follows another takes the second word, because the
-    // first one's shift has not happened yet. The fields used later are
-    // kept apart.
+    // which saves a 16-way mux. An issue that follows another takes the
+    // second word, because the first one's shift has not happened yet. The
+    // fields used later are kept apart.
     //
-    // Each header word has its own load and shift enables, kept, so that no
-    // single flip-flop drives all 512 enables. Yosys merges equal bits of one
-    // register even in a kept process, hence a block per word.
+    // Each header word has its own load, shift and change flip-flops, kept,
+    // so that no single flip-flop drives all 512 enables and the word's
+    // enable needs no LUT. Yosys merges equal bits of one register even in a
+    // kept process, hence a block per word.
     wire [511:0] header_shifted = {32'd0, header[511:32]};
+    wire         shift_next = in_header & ~in_flight[2];
     genvar word;
     generate
         for (word = 0; word < 16; word = word + 1) begin : header_copy
             reg        load;
-            reg        shift;
+            reg        change;
             reg [31:0] value;
             wire [31:0] above = header_shifted[32 * word +: 32];
 
-            // The shift enable ignores sys_rst to stay within one LUT.
-            // A stray shift in reset is harmless, because every packet
-            // loads the copy afresh.
+            // The shift ignores sys_rst. A stray shift in reset is harmless,
+            // because every packet loads the copy afresh.
             (* keep *)
             always @(posedge sys_clk) begin
-                load <= !sys_rst && (state == ST_IDLE) && header_valid && !conv_down;
-                shift <= (state == ST_HEADER) && !in_flight[2];
+                load <= header_load;
+                change <= header_load | shift_next;
             end
 
             always @(posedge sys_clk)
-                if (load)
-                    value <= header_word[32 * word +: 32];
-                else if (shift)
-                    value <= above;
+                if (change)
+                    value <= load ? header_word[32 * word +: 32] : above;
 
             assign header[32 * word +: 32] = value;
         end
@@ -345,6 +357,7 @@ module packetizer (
             conv_reset_seen <= 1'b0;
             sweep_done_bank <= 1'b0;
             header_load <= 1'b0;
+            in_header <= 1'b0;
         end else begin
             // fill
             if (pixel_take & pixel_valid) begin
@@ -395,6 +408,11 @@ module packetizer (
                     at_first <= 1'b1;
                     at_second <= 1'b0;
                     final_word <= 1'b0;
+                    state <= ST_COPY;
+                end
+
+                ST_COPY: begin
+                    in_header <= 1'b1;
                     state <= ST_HEADER;
                 end
 
@@ -405,8 +423,10 @@ module packetizer (
                         at_first <= 1'b0;
                         at_second <= at_first;
                         final_word <= issue_index[3:0] == 4'd14;
-                        if (final_word)
+                        if (final_word) begin
+                            in_header <= 1'b0;
                             state <= ST_WAIT;
+                        end
                     end
                 end
 
