@@ -136,7 +136,6 @@ module staging (
         end
     end
 
-    wire        in_valid = held_valid[head];
     wire [43:0] in_word = held_word[head];
     wire [31:0] in_data = in_word[31:0];
     wire        in_last = in_word[32];
@@ -146,11 +145,21 @@ module staging (
     reg         words_more;
     reg         zero_fill;
 
-    wire in_ready = (state == STATE_HEADER) || (state == STATE_SKIP) ||
-                    (state == STATE_DATA && words_more && !zero_fill && p0_wdata_ready);
-    wire beat = in_valid & in_ready;
+    // The intake takes a head word in HEADER and SKIP, and in DATA while
+    // head words are still wanted and the port takes write data. Both
+    // conditions are kept per head in flags updated with the state, so that
+    // the port's write-data ready reaches a skid enable through one LUT.
+    reg  [1:0]  pass_head;
+    reg  [1:0]  data_head;
+    reg         padding;
+    reg         last_word;
 
-    assign head_take = {beat & head, beat & !head};
+    assign head_take = held_valid & (pass_head | (data_head & {2{p0_wdata_ready}}));
+
+    wire [1:0] held_last = {held_word[1][32], held_word[0][32]};
+    wire       pass_beat = |(held_valid & pass_head);
+    wire       data_beat = |(held_valid & data_head) & p0_wdata_ready;
+    wire       data_end = |(held_valid & data_head & held_last) & p0_wdata_ready;
 
     // SDRAM port 0. The valids come from intake registers alone. They can
     // stay up for the first two cycles of a sys reset, which is harmless
@@ -160,7 +169,7 @@ module staging (
 
     assign p0_req_valid = request_valid;
     assign p0_req_write = 1'b1;
-    assign p0_wdata_valid = (state == STATE_DATA) && words_more && (zero_fill || in_valid);
+    assign p0_wdata_valid = padding || |(held_valid & data_head);
     assign p0_wdata = zero_fill ? 32'd0 : in_data;
 
     // header fields
@@ -216,6 +225,7 @@ module staging (
     wire [9:0] slot = head ? ring_head[1][9:0] : ring_head[0][9:0];
     reg        refuse;
     reg        accept;
+    reg        push_strobe;
     reg  [1:0] intake_drop;
 
     // intake
@@ -230,9 +240,18 @@ module staging (
             words_left <= 9'd0;
             words_more <= 1'b0;
             zero_fill <= 1'b0;
+            pass_head <= 2'b00;
+            data_head <= 2'b00;
+            padding <= 1'b0;
+            last_word <= 1'b0;
+            push_strobe <= 1'b0;
         end else begin
             if (request_valid && p0_req_ready)
                 request_valid <= 1'b0;
+
+            // accept in DECIDE, decoded a cycle early
+            push_strobe <= (state == STATE_CHECK) && well_formed && !ring_full[head] &&
+                           !pillar_held_intake && !queue_full[head];
 
             case (state)
                 STATE_IDLE: begin
@@ -242,22 +261,26 @@ module staging (
                     if (held_valid[0] && (!held_valid[1] || !prefer)) begin
                         head <= 1'b0;
                         prefer <= 1'b1;
+                        pass_head <= 2'b01;
                         state <= STATE_HEADER;
                     end else if (held_valid[1]) begin
                         head <= 1'b1;
                         prefer <= 1'b0;
+                        pass_head <= 2'b10;
                         state <= STATE_HEADER;
                     end
                 end
 
                 STATE_HEADER: begin
-                    if (beat) begin
+                    if (pass_beat) begin
                         header_word <= header_word + 2'd1;
                         saw_last <= in_last;
                         if (in_last && header_word != 2'd3) begin
                             intake_drop[head] <= 1'b1;
+                            pass_head <= 2'b00;
                             state <= STATE_IDLE;
                         end else if (header_word == 2'd3) begin
+                            pass_head <= 2'b00;
                             state <= STATE_CHECK;
                         end
                     end
@@ -273,9 +296,12 @@ module staging (
                         request_valid <= 1'b1;
                         words_left <= {count[7:0], 1'b0};
                         words_more <= 1'b1;
+                        last_word <= 1'b0;
+                        data_head[head] <= 1'b1;
                         state <= STATE_DATA;
                     end else if (refuse) begin
                         intake_drop[head] <= 1'b1;
+                        pass_head[head] <= !saw_last;
                         state <= saw_last ? STATE_IDLE : STATE_SKIP;
                     end else begin
                         state <= STATE_CHECK;
@@ -283,27 +309,55 @@ module staging (
                 end
 
                 // A stream that ends early is padded with zeros, so the request
-                // still gets every word it asked for.
+                // still gets every word it asked for. The state leaves DATA
+                // only once the request flag has cleared, which keeps the
+                // port's request ready off the state.
                 STATE_DATA: begin
                     if (p0_wdata_valid && p0_wdata_ready) begin
                         words_left <= words_left - 9'd1;
-                        words_more <= (words_left != 9'd1);
-                        if (beat && in_last)
-                            saw_last <= 1'b1;
-                        if (beat && in_last && words_left != 9'd1)
-                            zero_fill <= 1'b1;
+                        words_more <= !last_word;
+                        last_word <= (words_left == 9'd2);
                     end
-                    if (!words_more && (!request_valid || p0_req_ready))
+                    if (data_end)
+                        saw_last <= 1'b1;
+                    if (data_end && !last_word) begin
+                        zero_fill <= 1'b1;
+                        padding <= 1'b1;
+                    end
+                    if (data_end || (data_beat && last_word))
+                        data_head <= 2'b00;
+                    if (padding && p0_wdata_ready && last_word)
+                        padding <= 1'b0;
+                    if (!words_more && !request_valid) begin
+                        pass_head[head] <= !saw_last;
                         state <= saw_last ? STATE_IDLE : STATE_SKIP;
+                    end
                 end
 
                 default: begin
-                    if (beat && in_last)
+                    if (pass_beat && in_last) begin
+                        pass_head <= 2'b00;
                         state <= STATE_IDLE;
+                    end
                 end
             endcase
         end
     end
+
+    // registered decodes against the state
+`ifndef SYNTHESIS
+    wire [1:0] head_select = {head, !head};
+    wire       passing = (state == STATE_HEADER) || (state == STATE_SKIP);
+    wire       data_open = (state == STATE_DATA) && words_more && !zero_fill;
+
+    always @(posedge sys_clk)
+        if (!intake_rst && (pass_head != (head_select & {2{passing}}) ||
+                            data_head != (head_select & {2{data_open}}) ||
+                            (data_open && last_word != (words_left == 9'd1)) ||
+                            padding != ((state == STATE_DATA) && words_more && zero_fill) ||
+                            push_strobe != ((state == STATE_DECIDE) && accept)))
+            $error("staging: registered ready decode differs from the state");
+`endif
 
     // Header fields, the verdict and the request are datapath and stay out of
     // the reset. A header word is loaded in every cycle that its state is
@@ -332,7 +386,7 @@ module staging (
     end
 
     // descriptor queues and acknowledgements
-    wire        push_entry = (state == STATE_DECIDE) && accept;
+    wire        push_entry = push_strobe;
     wire [66:0] new_entry = {timestamp, last_flag, count[7:0], index[9:0], sweep};
     reg  [7:0]  pushed [0:1];
 
