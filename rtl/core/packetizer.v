@@ -112,18 +112,21 @@ module packetizer (
 
     // The fill enable is a cycle late on the state, an abort and a conv
     // reset, which costs at most one word that is dropped anyway. The end
-    // mark stops the fill at once. A full buffer is seen a cycle late too,
-    // which is safe because the half being filled only turns full when the
-    // fill moves on to the other half, and the fill pauses for the cycle
-    // after each such move. The pause costs one cycle in 256 words.
+    // mark stops the fill at once, because the enable already takes in the
+    // pop of the end mark in the cycle before. A full buffer is seen a
+    // cycle late too, which is safe because the half being filled only
+    // turns full when the fill moves on to the other half, and the fill
+    // pauses for the cycle after each such move. The pause costs one cycle
+    // in 256 words.
     reg  fill_enable;
     wire filling = (state == ST_COPY) | (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
     wire buffer_write = pixel_take & pixel_valid & ~pixel_word[32];
     wire buffer_turn = buffer_write & (fill_count == 8'd255);
-    assign pixel_take = fill_enable & ~end_seen;
+    wire end_next = end_seen | (pixel_take & pixel_valid & pixel_word[32]);
+    assign pixel_take = fill_enable;
 
     always @(posedge sys_clk)
-        fill_enable <= filling & ~abort & ~conv_down & ~buffer_turn & ~full[fill_buffer];
+        fill_enable <= filling & ~end_next & ~abort & ~conv_down & ~buffer_turn & ~full[fill_buffer];
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk)
