@@ -220,6 +220,7 @@ module packetizer (
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
     reg [2:0]  queue_count;
+    reg        queue_nonempty;
 
     reg        pending;
     reg        pending_from_ram;
@@ -251,7 +252,11 @@ module packetizer (
     wire pop = out_valid & out_ready;
 
     assign buffer_read_address = {send_buffer, issue_index[7:0] - 8'd2};
-    assign out_valid = queue_count != 3'd0;
+
+    // the valid to the shell is a flip-flop of its own
+    wire [2:0] queue_count_next = queue_count + {2'd0, staged} - {2'd0, pop};
+
+    assign out_valid = queue_nonempty;
     assign out_data = queue[read_pointer][31:0];
     assign out_last = queue[read_pointer][32];
     assign out_len = queue[read_pointer][43:33];
@@ -351,6 +356,7 @@ module packetizer (
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             queue_count <= 3'd0;
+            queue_nonempty <= 1'b0;
             full <= 2'b00;
             fill_buffer <= 1'b0;
             fill_count <= 8'd0;
@@ -507,7 +513,8 @@ module packetizer (
             end
             if (pop)
                 read_pointer <= read_pointer + 2'd1;
-            queue_count <= queue_count + {2'd0, staged} - {2'd0, pop};
+            queue_count <= queue_count_next;
+            queue_nonempty <= queue_count_next != 3'd0;
         end
     end
 
