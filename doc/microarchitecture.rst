@@ -717,16 +717,38 @@ Before this, the SDRAM port's write-data ready reached the read pointers of
 ports 0 and 1 in one combinational path, and their valid and reset reached
 the SDRAM write path the same way. A word now reaches the intake a cycle
 later, at the same rate. The pillar reset level is registered once more for
-each of the intake, the descriptor queues and the rings, and the stale bits
-are cleared from a registered one-hot mask.
+each of the intake and the descriptor queues, and the stale bits are cleared
+from a registered one-hot mask.
 
 Copies of a register only help if synthesis keeps them apart. Yosys merges
 flip-flops with equal inputs even when the register carries the keep
 attribute, and it still merges equal bits of one register inside a process
 marked keep. Every set of copies here is therefore a separate register in a
-kept process: the pillar reset copies in staging, the read address copies in
+kept process: the reset copies in staging, the read address copies in
 the register bus and the header enables in the packetizer (one generate
 block per header word).
+
+Staging's sys reset input reaches only the head skid, its ready outputs and
+a set of kept flip-flops. The intake, the descriptor queues, the free
+crossing and each descriptor crossing take their own copy from these a cycle
+later, and the rings are cleared by one flip-flop that combines the sys
+reset with the pillar level. The port 0 valids come from intake registers
+without a reset term, so they can stay high for the first two cycles of a
+sys reset. This is harmless because the port's own reset copy is asserted in
+the same cycle as staging's input, and the port takes nothing while it is in
+reset. The unit bench checks that the valids are low from the third reset
+cycle on.
+
+The staging intake keeps its ready decode in flags that follow the state.
+Each head has one flag for HEADER and SKIP and one for DATA while head words
+are still wanted, and two more flags mark the zero padding and the last
+data word. The port's write-data ready then reaches the skid enables, the
+write-data valid and the end-of-stream flags through one LUT. The
+descriptor push is decoded in CHECK into a registered strobe. DATA is left
+once the request flag has cleared, not in the cycle that the port takes the
+request, so a packet takes one cycle more when the port takes its request
+after the last data word. A simulation assertion compares every flag with
+the state decode that it replaces.
 
 The register bus reads its sys registers in two registered steps. The first
 step has a one-hot copy of address bits 2:0 per group of eight registers,
@@ -754,10 +776,18 @@ withdrawn, as one taken just before the reset would be.
 
 The end of a data packet moves the packetizer's send buffer, packet count
 and position in a state of its own (``ST_ADVANCE``), one cycle per
-1,032-byte packet. The header copy shifts down one word a cycle after each
-header issue, in place of a 16-way mux. The shift enables ignore
-``sys_rst``, which keeps each in one LUT, and a shift in reset does no harm
-because every packet loads the copy afresh. The receive buffer computes its
+1,032-byte packet. The header copy is loaded in a state of its own
+(``ST_COPY``, between ``ST_START`` and ``ST_HEADER``) from a per-word copy
+of ``header_load``, so neither the handshake's valid nor the reset reaches
+the 512 load enables. This adds one sys cycle before the header packet, and
+the fill starts in ``ST_COPY``. The copy then shifts down one word a cycle after each header
+issue, in place of a 16-way mux. Each word's enable is a flip-flop of its
+own, and the shift comes from a registered header-state flag. The shift
+ignores ``sys_rst``, and a shift in reset does no harm because every packet
+loads the copy afresh. The fill enable takes in the pop of the end mark a
+cycle ahead, so the pixel crossing's read is driven by that flip-flop
+alone, and the read side of the crossing has its own reset copy. The valid
+to the transmit port is a flip-flop. The receive buffer computes its
 fill flags from a registered copy of the ring's read pointer, which only
 frees a word a cycle later.
 
