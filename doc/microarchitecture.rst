@@ -864,6 +864,12 @@ limits from the difference's bits. The receive buffer's seed 2 missed at
 until the count was written into the ring with the length. The full chip
 has not been placed and routed with these changes.
 
+With the reset copies and ready flags described above, staging routes alone
+at 181.5 and 169.2 MHz sys on seeds 1 and 2 (commit b0e6e64, pillar 172.0
+and 163.9 MHz), and the packetizer at 184.6 and 182.7 MHz sys (commit
+e5b9f9d, conv 203.0 and 167.4 MHz), with the same ``flow/ooc.py`` command.
+The full chip has not been placed and routed with these changes either.
+
 Clock targets
 -------------
 
