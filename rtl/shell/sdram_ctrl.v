@@ -268,6 +268,7 @@ module sdram_ctrl #(
     wire [77:0]  head_row;
     wire [53:0]  head_col;
     wire [53:0]  head_len;
+    wire [5:0]   head_last;
     wire [5:0]   port_eligible;
     wire [5:0]   port_word_ok;
     wire [191:0] port_write_word;
@@ -317,6 +318,7 @@ module sdram_ctrl #(
                 .head_row(head_row[13*n +: 13]),
                 .head_col(head_col[9*n +: 9]),
                 .head_len(head_len[9*n +: 9]),
+                .head_last(head_last[n]),
                 .eligible(port_eligible[n]),
                 .word_ok(port_word_ok[n]),
                 .write_word(port_write_word[32*n +: 32]),
@@ -347,6 +349,8 @@ module sdram_ctrl #(
     reg  [3:0] pre_soon;
     wire [3:0] act_free_d;
     wire [3:0] pre_free_d;
+
+    wire [3:0] bank_open_next;
 
     genvar b;
 
@@ -416,9 +420,15 @@ module sdram_ctrl #(
     reg        normal;
     reg        refresh_due;
 
-    wire all_act_free = &act_free;
-    wire all_pre_free = &pre_free;
-    wire any_open = |bank_open;
+    // The refresh and init decisions read registered summaries of the banks
+    // and of the sequencer state, so each is two LUTs deep.
+    reg  all_act_free;
+    reg  all_pre_free;
+    reg  any_open;
+    reg  run_due;
+    reg  in_precharge;
+    reg  in_refresh;
+    reg  in_mode;
 
     // current slot. A killed port is dropped from its slot a cycle late,
     // which keeps the reset out of the command decision. The port ignores
@@ -442,11 +452,9 @@ module sdram_ctrl #(
     reg  do_ref;
     reg  do_mode;
     wire idle = ~do_pre_all & ~do_ref & ~do_mode;
-    wire pre_all_next = idle & (((state == S_RUN) & refresh_due & any_open & all_pre_free) |
-                                (state == S_PRECHARGE));
-    wire ref_next = idle & all_act_free & (((state == S_RUN) & refresh_due & ~any_open) |
-                                           (state == S_REFRESH_1) | (state == S_REFRESH_2));
-    wire mode_next = idle & all_act_free & (state == S_MODE);
+    wire pre_all_next = idle & ((run_due & any_open & all_pre_free) | in_precharge);
+    wire ref_next = idle & all_act_free & ((run_due & ~any_open) | in_refresh);
+    wire mode_next = idle & all_act_free & in_mode;
     wire do_refresh = do_ref & (state == S_RUN);
 
     // Column issue per port, registered on its own so that the ports do not
@@ -598,26 +606,43 @@ module sdram_ctrl #(
     reg [2:0] choice_for_column;
     reg [2:0] choice_for_length;
 
-    always @(posedge sys_clk) begin
-        if (scheduler_rst | do_pick) begin
-            choice_valid <= 1'b0;
-        end else begin
-            choice_valid <= |candidate;
-            choice <= best;
-            above_after_pick <= 4'b1111 << (best[1:0] + 2'd1);
-            choice_onehot <= best_onehot;
-            choice_rivals <= candidate;
+    // Ports 0 to 3 that lie below the choice, which is the rotation mask
+    // that picking it leaves. Taken from the candidate sets rather than from
+    // the encoded choice, which saves the adder and the shift.
+    wire [3:0] below_best;
+
+    assign below_best[0] = 1'b0;
+
+    generate
+        for (n = 1; n < 4; n = n + 1) begin : below_flags
+            assign below_best[n] = |urgent ? |urgent[n-1:0] :
+                                   ~candidate[4] & (|upper ? |upper[n-1:0] : |candidate[n-1:0]);
         end
+    endgenerate
+
+    always @(posedge sys_clk) begin
+        if (scheduler_rst | do_pick)
+            choice_valid <= 1'b0;
+        else
+            choice_valid <= |candidate;
+    end
+
+    // The choice fields load in every cycle, a pick included, because they
+    // are read only behind choice_valid, which a pick clears. That keeps
+    // do_pick out of some forty enables.
+    always @(posedge sys_clk) begin
+        choice <= best;
+        above_after_pick <= below_best;
+        choice_onehot <= best_onehot;
+        choice_rivals <= candidate;
     end
 
     (* keep *)
     always @(posedge sys_clk) begin
-        if (~(scheduler_rst | do_pick)) begin
-            choice_for_row <= best;
-            choice_for_column <= best;
-            choice_for_length <= best;
-            choice_for_bank <= best_onehot;
-        end
+        choice_for_row <= best;
+        choice_for_column <= best;
+        choice_for_length <= best;
+        choice_for_bank <= best_onehot;
     end
 
     always @(posedge sys_clk)
@@ -630,6 +655,10 @@ module sdram_ctrl #(
                         (candidate != 6'd0 && best_onehot == 6'd0))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: pick %b from candidates %b", $time, best_onehot, candidate);
+        end
+        if (checking & choice_valid & ~choice[2] & (above_after_pick != 4'b1111 << ({1'b0, choice[1:0]} + 3'd1))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: rotation mask of the choice out of step", $time);
         end
     end
 `endif
@@ -763,17 +792,21 @@ module sdram_ctrl #(
     end
 
     // Head row status, one cycle old. The row compare is registered first as
-    // seven two-bit compares per bank, one LUT each, because every bank row
-    // bit reaches all six ports. The head's bank is folded into the top pair
-    // before the register, which keeps the widely loaded head_bank nets off
-    // the logic after it. A head changed, or a bank touched, in this cycle
-    // or the one before leaves the status unknown.
+    // two halves per bank, each at most two LUTs deep, because every bank
+    // row bit reaches all six ports. The head's bank is folded into the high
+    // half, so at most one bank can match. A head changed, or a bank
+    // touched, in this cycle or the one before leaves the status unknown.
     //
-    // The bank side is registered a cycle early. A bank left alone in the
-    // cycle before still has the open flag it had then, and its column
-    // timer has counted down by one.
+    // The bank side is registered a cycle early, and each port registers it
+    // for its own head's bank only. A bank left alone in the cycle before
+    // still has the open flag it had then, and its column timer has counted
+    // down by one. What remains after the register is whether the head's
+    // bank is touched now, which needs only the one-hot banks.
     reg        touch_all;
     wire [3:0] bank_touched;
+    wire [3:0] open_col_next;
+    wire [3:0] open_next;
+    wire [3:0] closed_next;
     reg  [3:0] open_steady;
     reg  [3:0] open_col_steady;
     reg  [3:0] closed_steady;
@@ -788,41 +821,39 @@ module sdram_ctrl #(
             touch_all <= pre_all_next | ref_next;
     end
 
-    function [6:0] pairs_equal(input [13:0] left, input [13:0] right);
-        integer k;
-        for (k = 0; k < 7; k = k + 1)
-            pairs_equal[k] = left[2*k +: 2] == right[2*k +: 2];
-    endfunction
-
     generate
         for (b = 0; b < 4; b = b + 1) begin : touch_flags
             assign bank_touched[b] = touch_all | (do_prep & prep_bank_onehot[b]);
             assign bank_col_ok[b] = open_col_steady[b] & ~bank_touched[b];
             assign bank_open_ok[b] = open_steady[b] & ~bank_touched[b];
             assign bank_closed_ok[b] = closed_steady[b] & ~bank_touched[b];
+            assign open_col_next[b] = bank_open[b] & (wait_col[b] <= 2'd2) & ~bank_touched[b];
+            assign open_next[b] = bank_open[b] & ~bank_touched[b];
+            assign closed_next[b] = ~bank_open[b] & ~bank_touched[b];
 
             always @(posedge sys_clk) begin
-                open_col_steady[b] <= bank_open[b] & (wait_col[b] <= 2'd2) & ~bank_touched[b];
-                open_steady[b] <= bank_open[b] & ~bank_touched[b];
-                closed_steady[b] <= ~bank_open[b] & ~bank_touched[b];
+                open_col_steady[b] <= open_col_next[b];
+                open_steady[b] <= open_next[b];
+                closed_steady[b] <= closed_next[b];
             end
         end
         for (n = 0; n < 6; n = n + 1) begin : status
-            wire [13:0] row = {1'b0, head_row[13*n +: 13]};
+            wire [12:0] row = head_row[13*n +: 13];
             wire [3:0]  bank_onehot = head_bank_onehot[4*n +: 4];
-            wire        head_changing = ~head_valid[n] | (issue_vector[n] & cur_last);
-            reg  [27:0] pair_equal;
+            wire        head_changing = ~head_valid[n] | (issue_vector[n] & head_last[n]);
+            reg  [3:0]  row_low;
+            reg  [3:0]  row_high;
             reg  [3:0]  bank_seen;
             reg         head_changed;
+            reg         seen_col_ok;
+            reg         seen_open;
+            reg         seen_closed;
             wire        steady = ~head_changing & ~head_changed;
-            wire [3:0]  row_match;
+            wire        row_hit = |(row_low & row_high);
 
             // own copy of touch_all, to keep its fan-out short
             reg         touch_here;
-            wire [3:0]  touched_here = {4{touch_here}} | ({4{do_prep}} & prep_bank_onehot);
-            wire [3:0]  col_ok_here = open_col_steady & ~touched_here;
-            wire [3:0]  open_ok_here = open_steady & ~touched_here;
-            wire [3:0]  closed_ok_here = closed_steady & ~touched_here;
+            wire        head_touched = touch_here | (do_prep & |(prep_bank_onehot & bank_seen));
 
             (* keep *)
             always @(posedge sys_clk) begin
@@ -833,18 +864,21 @@ module sdram_ctrl #(
             end
 
             for (b = 0; b < 4; b = b + 1) begin : match
-                assign row_match[b] = &pair_equal[7*b +: 7];
-
-                always @(posedge sys_clk)
-                    pair_equal[7*b +: 7] <= pairs_equal({1'b0, bank_row[b]}, row) & {bank_onehot[b], 6'h3f};
+                always @(posedge sys_clk) begin
+                    row_low[b] <= row[7:0] == bank_row[b][7:0];
+                    row_high[b] <= bank_onehot[b] & (row[12:8] == bank_row[b][12:8]);
+                end
             end
 
             always @(posedge sys_clk) begin
                 bank_seen <= bank_onehot;
                 head_changed <= head_changing;
-                col_ready[n] <= steady & |(row_match & col_ok_here);
-                head_other[n] <= steady & |(bank_seen & ~row_match & open_ok_here);
-                head_closed[n] <= steady & |(bank_seen & closed_ok_here);
+                seen_col_ok <= |(bank_onehot & open_col_next);
+                seen_open <= |(bank_onehot & open_next);
+                seen_closed <= |(bank_onehot & closed_next);
+                col_ready[n] <= steady & ~head_touched & seen_col_ok & row_hit;
+                head_other[n] <= steady & ~head_touched & seen_open & ~row_hit;
+                head_closed[n] <= steady & ~head_touched & seen_closed;
             end
         end
     endgenerate
@@ -887,6 +921,7 @@ module sdram_ctrl #(
             // free flags speak for the next cycle
             assign act_free_d[b] = (wait_act[b] <= 4'd1) & ~bank_touched[b] & ~do_mode;
             assign pre_free_d[b] = (wait_pre[b] <= 4'd1) & ~open & ~written;
+            assign bank_open_next[b] = ~close & (open | bank_open[b]);
 
             always @(posedge sys_clk) begin
                 if (scheduler_rst) begin
@@ -962,6 +997,18 @@ module sdram_ctrl #(
 
     always @(posedge sys_clk) begin
         if (scheduler_rst) begin
+            all_act_free <= 1'b1;
+            all_pre_free <= 1'b1;
+            any_open <= 1'b0;
+        end else begin
+            all_act_free <= &act_free_d;
+            all_pre_free <= &pre_free_d;
+            any_open <= |bank_open_next;
+        end
+    end
+
+    always @(posedge sys_clk) begin
+        if (scheduler_rst) begin
             wait_write <= 3'd0;
             write_wait_over <= 1'b1;
             go <= 1'b0;
@@ -1013,25 +1060,36 @@ module sdram_ctrl #(
 `endif
 
     // init and refresh
+    reg [2:0] state_next;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            S_WAIT: if (init_count == 15'd0 | powered) state_next = S_PRECHARGE;
+            S_PRECHARGE: if (do_pre_all) state_next = S_REFRESH_1;
+            S_REFRESH_1: if (do_ref) state_next = S_REFRESH_2;
+            S_REFRESH_2: if (do_ref) state_next = S_MODE;
+            S_MODE: if (do_mode) state_next = S_RUN;
+            default: ;
+        endcase
+    end
+
     always @(posedge sys_clk) begin
         if (scheduler_rst) begin
             state <= S_WAIT;
+            in_precharge <= 1'b0;
+            in_refresh <= 1'b0;
+            in_mode <= 1'b0;
             init_count <= INIT_WAIT[14:0];
             refresh_count <= REFRESH_INTERVAL[9:0];
             refresh_due <= 1'b0;
         end else begin
-            case (state)
-                S_WAIT: begin
-                    init_count <= init_count - 15'd1;
-                    if (init_count == 15'd0 | powered)
-                        state <= S_PRECHARGE;
-                end
-                S_PRECHARGE: if (do_pre_all) state <= S_REFRESH_1;
-                S_REFRESH_1: if (do_ref) state <= S_REFRESH_2;
-                S_REFRESH_2: if (do_ref) state <= S_MODE;
-                S_MODE: if (do_mode) state <= S_RUN;
-                default: ;
-            endcase
+            state <= state_next;
+            in_precharge <= state_next == S_PRECHARGE;
+            in_refresh <= (state_next == S_REFRESH_1) | (state_next == S_REFRESH_2);
+            in_mode <= state_next == S_MODE;
+            if (state == S_WAIT)
+                init_count <= init_count - 15'd1;
 
             if (state != S_RUN | do_refresh)
                 refresh_count <= REFRESH_INTERVAL[9:0];
@@ -1052,10 +1110,13 @@ module sdram_ctrl #(
     wire count_left_next = (state != S_RUN) | do_refresh | (refresh_count >= 10'd2);
 
     always @(posedge sys_clk) begin
-        if (scheduler_rst)
+        if (scheduler_rst) begin
             normal <= 1'b0;
-        else
+            run_due <= 1'b0;
+        end else begin
             normal <= run_next & ~due_next & count_left_next;
+            run_due <= run_next & due_next;
+        end
     end
 
 `ifndef SYNTHESIS
@@ -1063,6 +1124,16 @@ module sdram_ctrl #(
         if (checking & (normal != ((state == S_RUN) & ~refresh_due & (refresh_count != 10'd0)))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: normal flag out of step", $time);
+        end
+        if (checking & (run_due != ((state == S_RUN) & refresh_due) || in_precharge != (state == S_PRECHARGE) ||
+                        in_refresh != ((state == S_REFRESH_1) | (state == S_REFRESH_2)) ||
+                        in_mode != (state == S_MODE))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: sequencer flags out of step", $time);
+        end
+        if (checking & (all_act_free != &act_free || all_pre_free != &pre_free || any_open != |bank_open)) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: bank summary flags out of step", $time);
         end
     end
 `endif

@@ -39,6 +39,7 @@ module sdram_port #(
     output reg  [12:0] head_row,
     output reg  [8:0]  head_col,
     output reg  [8:0]  head_len,
+    output reg         head_last,
     output reg         eligible,
     output reg         word_ok,
     output wire [31:0] write_word,
@@ -248,7 +249,7 @@ module sdram_port #(
 
             wire prefetch_take = fifo_wdata_valid & ~prefetch_reserved[4];
             wire prefetch_push = incoming;
-            wire prefetch_pop = issue & issue_write;
+            wire prefetch_pop = issue & head_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
             assign fifo_wdata_ready = ~prefetch_reserved[4];
@@ -344,7 +345,7 @@ module sdram_port #(
                 if (kill) begin
                     ack_count <= 6'd0;
                     ack_gray <= 6'd0;
-                end else if (issue & issue_write & issue_last) begin
+                end else if (issue & head_write & head_last) begin
                     ack_count <= ack_count + 6'd1;
                     ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
                 end
@@ -480,7 +481,7 @@ module sdram_port #(
                     outstanding <= {CW{1'b0}};
                     credit_room <= 12'd0;
                 end else begin
-                    if (issue & ~issue_write)
+                    if (issue & ~head_write)
                         issued_reads <= issued_reads + 1'b1;
                     taken_at_sys <= gray_to_bin(taken_gray_at_sys);
                     outstanding <= issued_reads - taken_at_sys;
@@ -517,13 +518,14 @@ module sdram_port #(
     reg [11:0] next_need;
     reg [11:0] head_need;
     reg        next_last;
-    reg        head_last;
     reg        next_two;
     reg        head_two;
 
     // An issue always comes from the slot that holds this port, so it
-    // implies taken.
-    wire head_done = issue & issue_last;
+    // implies taken. The slot's length and kind follow the head's own, so
+    // the port reads its own flags rather than the scheduler's, which reach
+    // all six ports.
+    wire head_done = issue & head_last;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
     // and the FIFOs are held empty by the same reset anyway. The pop reads
@@ -593,6 +595,14 @@ module sdram_port #(
             next_held != next_valid) begin
             length_errors <= length_errors + 1;
             $display("%t sdram_port %m: length flags out of step", $time);
+        end
+    end
+
+    // The head's own last and write flags must match the slot that issues
+    always @(posedge sys_clk) begin
+        if (~kill & issue & (head_last != issue_last || head_write != issue_write)) begin
+            length_errors <= length_errors + 1;
+            $display("%t sdram_port %m: issue out of step with the head", $time);
         end
     end
 
