@@ -469,7 +469,11 @@ module sdram_ctrl #(
     wire cur_suspend = cur_stall == 2'd3;
     wire cur_free = ~cur_live | cur_dead | cur_finish | cur_suspend;
     wire promote = cur_free & nxt_live & ~nxt_dead;
-    wire nxt_free = ~nxt_live | nxt_dead;
+
+    // The next slot's free flag is registered from the slot's next valid and
+    // kill flags, because it enables the pick and some forty field loads.
+    reg  nxt_open;
+    wire nxt_free = nxt_open;
 
     // Choice for the next cycle, for the slots as they will be then. A row
     // found ready stays ready for its request, because only that request's
@@ -698,6 +702,12 @@ module sdram_ctrl #(
         end
     end
 
+    wire nxt_valid_next = ~scheduler_rst & (do_pick | (nxt_valid & ~promote & ~nxt_dead));
+    wire nxt_killed_next = do_pick ? |(choice_onehot & port_client_kill) : |(nxt_onehot & port_client_kill);
+
+    always @(posedge sys_clk)
+        nxt_open <= ~nxt_valid_next | nxt_killed_next;
+
     // The slot fields stay out of reset, so that the reset does not join
     // promote and do_pick in the enables of some ninety flip-flops. A field
     // is read only while its slot is valid, so each slot loads whenever it
@@ -738,13 +748,29 @@ module sdram_ctrl #(
         end
     end
 
+    // Column issue per port, the same as go_next for the slot that holds
+    // the port, but built from that port's own row and word flags. A port's
+    // flags then reach only its own issue and go, not the five others.
+    wire       cur_write_ok = ~cur_write | write_ok;
+    wire       nxt_write_ok = ~nxt_write | write_ok;
+    wire       steal_wish = nxt_wanted & ~prep & (cur_len[8:2] != 7'd0);
+    wire [5:0] issue_next;
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : issue_flags
+            assign issue_next[n] = normal_next & col_ready[n] & port_word_ok[n] &
+                                   (promote ? nxt_onehot[n] & nxt_write_ok :
+                                              cur_onehot[n] & cur_stays & cur_write_ok & ~steal_wish);
+        end
+    endgenerate
+
     // Column issue per port and the bank of a write, registered like go
     always @(posedge sys_clk) begin
         if (scheduler_rst) begin
             issue_vector <= 6'd0;
             write_bank <= 4'd0;
         end else begin
-            issue_vector <= {6{go_next}} & (promote ? nxt_onehot : cur_onehot);
+            issue_vector <= issue_next;
             write_bank <= {4{go_next}} & (promote ? {4{nxt_write}} & nxt_bank_onehot : {4{cur_write}} & cur_bank_onehot);
         end
     end
@@ -776,6 +802,10 @@ module sdram_ctrl #(
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: shared bank flag out of step", $time);
         end
+        if (checking & (nxt_open != (~nxt_valid | nxt_killed))) begin
+            flag_errors <= flag_errors + 1;
+            $display("%t sdram_ctrl: next slot's free flag out of step", $time);
+        end
         if (checking & nxt_valid & (nxt_bank_onehot != (4'd1 << nxt_bank))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: next slot's bank flags out of step", $time);
@@ -788,7 +818,7 @@ module sdram_ctrl #(
     // because a sys reset empties both slots through scheduler_rst anyway.
     always @(posedge sys_clk) begin
         cur_killed <= promote ? |(nxt_onehot & port_client_kill) : |(cur_onehot & port_client_kill);
-        nxt_killed <= do_pick ? |(choice_onehot & port_client_kill) : |(nxt_onehot & port_client_kill);
+        nxt_killed <= nxt_killed_next;
     end
 
     // Head row status, one cycle old. The row compare is registered first as

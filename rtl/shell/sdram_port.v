@@ -124,7 +124,7 @@ module sdram_port #(
     wire [33:0] skid_req;
 
     sdram_skid #(.WIDTH(34)) request_skid (
-        .clk(clk), .rst(client_clear | ~req_open),
+        .clk(clk), .rst(rst | sys_rst_at_client | ~req_open),
         .in_valid(req_valid), .in_ready(req_ready),
         .in_data({req_write, req_len, req_addr}),
         .out_valid(skid_req_valid), .out_ready(fifo_req_in_ready),
@@ -204,7 +204,7 @@ module sdram_port #(
             wire [31:0] skid_wdata;
 
             sdram_skid #(.WIDTH(32)) write_skid (
-                .clk(clk), .rst(client_clear | ~wdata_open),
+                .clk(clk), .rst(rst | sys_rst_at_client | ~wdata_open),
                 .in_valid(wdata_valid), .in_ready(wdata_ready),
                 .in_data(wdata),
                 .out_valid(skid_wdata_valid), .out_ready(fifo_wdata_in_ready),
@@ -244,15 +244,28 @@ module sdram_port #(
             reg        level_two;
             reg        level_three;
             reg [4:0]  prefetch_reserved;
+            reg        take_open;
             reg        incoming;
             reg [31:0] incoming_word;
 
-            wire prefetch_take = fifo_wdata_valid & ~prefetch_reserved[4];
+            wire prefetch_take = fifo_wdata_valid & take_open;
             wire prefetch_push = incoming;
             wire prefetch_pop = issue & head_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
-            assign fifo_wdata_ready = ~prefetch_reserved[4];
+            assign fifo_wdata_ready = take_open;
+
+            // Room for a word from the crossing, kept apart from the count
+            // itself because it reaches the crossing's read address, which
+            // on port 0 is a block RAM pin with a long setup.
+            wire [4:0] reserved_next = kill ? 5'd0 :
+                                       (prefetch_take & ~prefetch_pop) ? prefetch_reserved + 5'd1 :
+                                       (prefetch_pop & ~prefetch_take) ? prefetch_reserved - 5'd1 :
+                                       prefetch_reserved;
+
+            (* keep *)
+            always @(posedge sys_clk)
+                take_open <= ~reserved_next[4];
 
             always @(posedge sys_clk) begin
                 incoming_word <= fifo_wdata;
@@ -310,7 +323,7 @@ module sdram_port #(
 `ifndef SYNTHESIS
             always @(posedge sys_clk) begin
                 if (~kill & (level_nonzero != (prefetch_level != 5'd0) || level_two != (prefetch_level >= 5'd2) ||
-                             level_three != (prefetch_level >= 5'd3))) begin
+                             level_three != (prefetch_level >= 5'd3) || take_open != ~prefetch_reserved[4])) begin
                     length_errors <= length_errors + 1;
                     $display("%t sdram_port %m: prefetch level flags out of step", $time);
                 end

@@ -30,19 +30,18 @@ module sdram_skid #(
             spare_data <= in_data;
     end
 
-    // flags
+    // Flags. The reset is the only clear term, so it reaches the flip-flops'
+    // reset pins without a gate, and advance stays in their data inputs.
     always @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
             spare_valid <= 1'b0;
             in_ready <= 1'b0;
-        end else if (advance) begin
-            out_valid <= spare_valid | accept;
-            spare_valid <= 1'b0;
-            in_ready <= 1'b1;
         end else begin
-            spare_valid <= spare_valid | accept;
-            in_ready <= ~(spare_valid | accept);
+            if (advance)
+                out_valid <= spare_valid | accept;
+            spare_valid <= ~advance & (spare_valid | accept);
+            in_ready <= advance | ~(spare_valid | accept);
         end
     end
 
