@@ -274,16 +274,8 @@ module sdram_port #(
             end
 
             always @(posedge sys_clk) begin
-                if (kill) begin
-                    incoming <= 1'b0;
-                    prefetch_reserved <= 5'd0;
-                end else begin
-                    incoming <= prefetch_take;
-                    if (prefetch_take & ~prefetch_pop)
-                        prefetch_reserved <= prefetch_reserved + 5'd1;
-                    else if (prefetch_pop & ~prefetch_take)
-                        prefetch_reserved <= prefetch_reserved - 5'd1;
-                end
+                incoming <= ~kill & prefetch_take;
+                prefetch_reserved <= reserved_next;
             end
 
             wire level_up = prefetch_push & ~prefetch_pop;
