@@ -191,18 +191,18 @@ priority.
 Inside sys, the scheduler decides every command a cycle ahead from
 registered state. Each port presents a registered eligibility flag and a
 registered word-ready flag, and each port's column issue comes from its own
-flip-flop. A write port counts as word-ready with two words in hand, or one
+flip-flop, set from that port's own row and word flags. A write port counts as word-ready with two words in hand, or one
 when the request has a single word left, so the column decision never waits
 on its own issue. Each bank keeps flags that say its activate and precharge
 timers will have run out by the next cycle, and a precharge or activate is
 never chosen in the cycle right after another, which keeps the bank it is
 touching out of the decision and also covers tRRD. The row status of each
 port's head is registered a cycle ahead, and its row compare is registered
-as seven two-bit compares per bank that are combined after the register,
-because every bank row bit reaches all six ports. The head's bank is folded
-into the top compare before the register, so the logic after it reads only
-local flip-flops. The bank side of the status (open, column timer, not
-touched) is registered a cycle early as well. A bank that no command touched
+as two halves per bank, because every bank row bit reaches all six ports.
+The head's bank is folded into the high half, so at most one bank matches.
+The bank side of the status (open, column timer, not touched) is registered
+a cycle early as well, and each port keeps it only for its own head's bank,
+so the logic after the registers is three LUTs deep. A bank that no command touched
 in the cycle before still has the open flag it had then, and its column
 timer has counted down by one, so the early flag equals the late one.
 Every figure in the specification's SDRAM timing table holds, and the
@@ -220,7 +220,16 @@ A few decisions fan out widely, so their loads are kept small:
   registered flags next to the counts they stand for.
 * The pick keeps the rotation as a four-bit mask of the ports at or above
   it, and the mask that picking the present choice would leave is
-  registered with the choice.
+  registered with the choice. The choice fields load in every cycle,
+  because they are read only behind the valid flag that a pick clears.
+* Refresh and init decisions read registered summaries of the four banks
+  and registered decodes of the sequencer state.
+* A read word passes two registers in its port before the read FIFO, the
+  first beside the controller and the second beside the FIFO, which sits
+  near its client. Read data therefore reaches a client one sys cycle later
+  than the controller alone would give. The read credits count words in
+  flight until the client takes them, so the extra stage never overfills
+  the FIFO.
 
 In simulation, the scheduler and the adapters count every flag found out of
 step with the state it stands for, and the sdram bench fails on any.

@@ -393,18 +393,24 @@ module sdram_port #(
 
     generate
         if (READS) begin : read_path
-            // Read data crossing. Returns are registered here first, so the
-            // controller's return registers drive nothing but these. A word
-            // is kept only if no kill was seen in the cycle before it or in
-            // its own, and the epoch and the FIFO's own reset cover the rest.
+            // Read data crossing. Returns pass two registers here, so the
+            // controller's return registers drive nothing but the first, and
+            // the second can sit by the FIFO, which is placed near the client
+            // and often far from the controller. A word is kept only if no
+            // kill was seen in the cycle before it or in either of its own,
+            // and the epoch and the FIFO's own reset cover the rest.
             reg        kill_before;
             reg        return_push;
             reg [31:0] return_word;
+            reg        carried_push;
+            reg [31:0] carried_word;
 
             always @(posedge sys_clk) begin
                 kill_before <= kill;
                 return_push <= return_valid & (return_epoch == epoch) & ~kill_before & ~kill;
                 return_word <= return_data;
+                carried_push <= return_push & ~kill;
+                carried_word <= return_word;
             end
 
             wire        return_ready;
@@ -422,8 +428,8 @@ module sdram_port #(
 
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
                 .wr_clk(sys_clk), .wr_rst(read_sys_rst),
-                .wr_valid(return_push), .wr_ready(return_ready),
-                .wr_data(return_word),
+                .wr_valid(carried_push), .wr_ready(return_ready),
+                .wr_data(carried_word),
                 .rd_clk(clk), .rd_rst(rst),
                 .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
                 .rd_data(fifo_rdata)
@@ -441,7 +447,7 @@ module sdram_port #(
             // A word refused while the client's reset is still on its way
             // to sys belongs to the old epoch and is meant to go.
             always @(posedge sys_clk) begin
-                if (return_push & ~return_ready & ~rst) begin
+                if (carried_push & ~return_ready & ~rst) begin
                     lost_words <= lost_words + 1;
                     $display("%t sdram_port %m: read word lost, return FIFO full", $time);
                 end
