@@ -191,22 +191,23 @@ priority.
 Inside sys, the scheduler decides every command a cycle ahead from
 registered state. Each port presents a registered eligibility flag and a
 registered word-ready flag, and each port's column issue comes from its own
-flip-flop, set from that port's own row and word flags. A write port counts as word-ready with two words in hand, or one
-when the request has a single word left, so the column decision never waits
-on its own issue. Each bank keeps flags that say its activate and precharge
-timers will have run out by the next cycle, and a precharge or activate is
-never chosen in the cycle right after another, which keeps the bank it is
-touching out of the decision and also covers tRRD. The row status of each
-port's head is registered a cycle ahead, and its row compare is registered
-as two halves per bank, because every bank row bit reaches all six ports.
-The head's bank is folded into the high half, so at most one bank matches.
-The bank side of the status (open, column timer, not touched) is registered
-a cycle early as well, and each port keeps it only for its own head's bank,
-so the logic after the registers is three LUTs deep. A bank that no command touched
-in the cycle before still has the open flag it had then, and its column
-timer has counted down by one, so the early flag equals the late one.
-Every figure in the specification's SDRAM timing table holds, and the
-testbench's SDRAM model checks each one.
+flip-flop, set from that port's own row and word flags. A write port counts
+as word-ready with two words in hand, or one when the request has a single
+word left, so the column decision never waits on its own issue. Each bank
+keeps flags that say its activate and precharge timers will have run out by
+the next cycle, and a precharge or activate is never chosen in the cycle
+right after another, which keeps the bank it is touching out of the decision
+and also covers tRRD. The row status of each port's head is registered a
+cycle ahead, and its row compare is registered as two halves per bank,
+because every bank row bit reaches all six ports. The head's bank is folded
+into the high half, so at most one bank matches. The bank side of the status
+(open, column timer, not touched) is registered a cycle early as well, and
+each port keeps it only for its own head's bank, so only the touch check of
+that bank is left after the registers. A bank that no command touched in the
+cycle before still has the open flag it had then, and its column timer has
+counted down by one, so the early flag equals the late one. Every figure in
+the specification's SDRAM timing table holds, and the testbench's SDRAM
+model checks each one.
 
 A few decisions fan out widely, so their loads are kept small:
 

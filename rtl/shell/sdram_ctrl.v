@@ -421,7 +421,7 @@ module sdram_ctrl #(
     reg        refresh_due;
 
     // The refresh and init decisions read registered summaries of the banks
-    // and of the sequencer state, so each is two LUTs deep.
+    // and of the sequencer state rather than the bank flags themselves.
     reg  all_act_free;
     reg  all_pre_free;
     reg  any_open;
@@ -822,8 +822,8 @@ module sdram_ctrl #(
     end
 
     // Head row status, one cycle old. The row compare is registered first as
-    // two halves per bank, each at most two LUTs deep, because every bank
-    // row bit reaches all six ports. The head's bank is folded into the high
+    // two halves per bank, of eight and five bits, because every bank row
+    // bit reaches all six ports. The head's bank is folded into the high
     // half, so at most one bank can match. A head changed, or a bank
     // touched, in this cycle or the one before leaves the status unknown.
     //
