@@ -39,6 +39,7 @@ module sdram_port #(
     output reg  [12:0] head_row,
     output reg  [8:0]  head_col,
     output reg  [8:0]  head_len,
+    output reg         head_last,
     output reg         eligible,
     output reg         word_ok,
     output wire [31:0] write_word,
@@ -123,7 +124,7 @@ module sdram_port #(
     wire [33:0] skid_req;
 
     sdram_skid #(.WIDTH(34)) request_skid (
-        .clk(clk), .rst(client_clear | ~req_open),
+        .clk(clk), .rst(rst | sys_rst_at_client | ~req_open),
         .in_valid(req_valid), .in_ready(req_ready),
         .in_data({req_write, req_len, req_addr}),
         .out_valid(skid_req_valid), .out_ready(fifo_req_in_ready),
@@ -203,7 +204,7 @@ module sdram_port #(
             wire [31:0] skid_wdata;
 
             sdram_skid #(.WIDTH(32)) write_skid (
-                .clk(clk), .rst(client_clear | ~wdata_open),
+                .clk(clk), .rst(rst | sys_rst_at_client | ~wdata_open),
                 .in_valid(wdata_valid), .in_ready(wdata_ready),
                 .in_data(wdata),
                 .out_valid(skid_wdata_valid), .out_ready(fifo_wdata_in_ready),
@@ -243,15 +244,28 @@ module sdram_port #(
             reg        level_two;
             reg        level_three;
             reg [4:0]  prefetch_reserved;
+            reg        take_open;
             reg        incoming;
             reg [31:0] incoming_word;
 
-            wire prefetch_take = fifo_wdata_valid & ~prefetch_reserved[4];
+            wire prefetch_take = fifo_wdata_valid & take_open;
             wire prefetch_push = incoming;
-            wire prefetch_pop = issue & issue_write;
+            wire prefetch_pop = issue & head_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
-            assign fifo_wdata_ready = ~prefetch_reserved[4];
+            assign fifo_wdata_ready = take_open;
+
+            // Room for a word from the crossing, kept apart from the count
+            // itself because it reaches the crossing's read address, which
+            // on port 0 is a block RAM pin with a long setup.
+            wire [4:0] reserved_next = kill ? 5'd0 :
+                                       (prefetch_take & ~prefetch_pop) ? prefetch_reserved + 5'd1 :
+                                       (prefetch_pop & ~prefetch_take) ? prefetch_reserved - 5'd1 :
+                                       prefetch_reserved;
+
+            (* keep *)
+            always @(posedge sys_clk)
+                take_open <= ~reserved_next[4];
 
             always @(posedge sys_clk) begin
                 incoming_word <= fifo_wdata;
@@ -260,16 +274,8 @@ module sdram_port #(
             end
 
             always @(posedge sys_clk) begin
-                if (kill) begin
-                    incoming <= 1'b0;
-                    prefetch_reserved <= 5'd0;
-                end else begin
-                    incoming <= prefetch_take;
-                    if (prefetch_take & ~prefetch_pop)
-                        prefetch_reserved <= prefetch_reserved + 5'd1;
-                    else if (prefetch_pop & ~prefetch_take)
-                        prefetch_reserved <= prefetch_reserved - 5'd1;
-                end
+                incoming <= ~kill & prefetch_take;
+                prefetch_reserved <= reserved_next;
             end
 
             wire level_up = prefetch_push & ~prefetch_pop;
@@ -309,7 +315,7 @@ module sdram_port #(
 `ifndef SYNTHESIS
             always @(posedge sys_clk) begin
                 if (~kill & (level_nonzero != (prefetch_level != 5'd0) || level_two != (prefetch_level >= 5'd2) ||
-                             level_three != (prefetch_level >= 5'd3))) begin
+                             level_three != (prefetch_level >= 5'd3) || take_open != ~prefetch_reserved[4])) begin
                     length_errors <= length_errors + 1;
                     $display("%t sdram_port %m: prefetch level flags out of step", $time);
                 end
@@ -344,7 +350,7 @@ module sdram_port #(
                 if (kill) begin
                     ack_count <= 6'd0;
                     ack_gray <= 6'd0;
-                end else if (issue & issue_write & issue_last) begin
+                end else if (issue & head_write & head_last) begin
                     ack_count <= ack_count + 6'd1;
                     ack_gray <= (ack_count + 6'd1) ^ ((ack_count + 6'd1) >> 1);
                 end
@@ -387,18 +393,24 @@ module sdram_port #(
 
     generate
         if (READS) begin : read_path
-            // Read data crossing. Returns are registered here first, so the
-            // controller's return registers drive nothing but these. A word
-            // is kept only if no kill was seen in the cycle before it or in
-            // its own, and the epoch and the FIFO's own reset cover the rest.
+            // Read data crossing. Returns pass two registers here, so the
+            // controller's return registers drive nothing but the first, and
+            // the second can sit by the FIFO, which is placed near the client
+            // and often far from the controller. A word is kept only if no
+            // kill was seen in the cycle before it or in either of its own,
+            // and the epoch and the FIFO's own reset cover the rest.
             reg        kill_before;
             reg        return_push;
             reg [31:0] return_word;
+            reg        carried_push;
+            reg [31:0] carried_word;
 
             always @(posedge sys_clk) begin
                 kill_before <= kill;
                 return_push <= return_valid & (return_epoch == epoch) & ~kill_before & ~kill;
                 return_word <= return_data;
+                carried_push <= return_push & ~kill;
+                carried_word <= return_word;
             end
 
             wire        return_ready;
@@ -416,8 +428,8 @@ module sdram_port #(
 
             cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(RDATA_LOG2)) read_fifo (
                 .wr_clk(sys_clk), .wr_rst(read_sys_rst),
-                .wr_valid(return_push), .wr_ready(return_ready),
-                .wr_data(return_word),
+                .wr_valid(carried_push), .wr_ready(return_ready),
+                .wr_data(carried_word),
                 .rd_clk(clk), .rd_rst(rst),
                 .rd_valid(fifo_rdata_valid), .rd_ready(fifo_rdata_ready),
                 .rd_data(fifo_rdata)
@@ -435,7 +447,7 @@ module sdram_port #(
             // A word refused while the client's reset is still on its way
             // to sys belongs to the old epoch and is meant to go.
             always @(posedge sys_clk) begin
-                if (return_push & ~return_ready & ~rst) begin
+                if (carried_push & ~return_ready & ~rst) begin
                     lost_words <= lost_words + 1;
                     $display("%t sdram_port %m: read word lost, return FIFO full", $time);
                 end
@@ -480,7 +492,7 @@ module sdram_port #(
                     outstanding <= {CW{1'b0}};
                     credit_room <= 12'd0;
                 end else begin
-                    if (issue & ~issue_write)
+                    if (issue & ~head_write)
                         issued_reads <= issued_reads + 1'b1;
                     taken_at_sys <= gray_to_bin(taken_gray_at_sys);
                     outstanding <= issued_reads - taken_at_sys;
@@ -517,13 +529,14 @@ module sdram_port #(
     reg [11:0] next_need;
     reg [11:0] head_need;
     reg        next_last;
-    reg        head_last;
     reg        next_two;
     reg        head_two;
 
     // An issue always comes from the slot that holds this port, so it
-    // implies taken.
-    wire head_done = issue & issue_last;
+    // implies taken. The slot's length and kind follow the head's own, so
+    // the port reads its own flags rather than the scheduler's, which reach
+    // all six ports.
+    wire head_done = issue & head_last;
     wire head_load = ~head_valid | head_done;
     // Both crossings may be popped during a kill. What comes out is dropped,
     // and the FIFOs are held empty by the same reset anyway. The pop reads
@@ -593,6 +606,14 @@ module sdram_port #(
             next_held != next_valid) begin
             length_errors <= length_errors + 1;
             $display("%t sdram_port %m: length flags out of step", $time);
+        end
+    end
+
+    // The head's own last and write flags must match the slot that issues
+    always @(posedge sys_clk) begin
+        if (~kill & issue & (head_last != issue_last || head_write != issue_write)) begin
+            length_errors <= length_errors + 1;
+            $display("%t sdram_port %m: issue out of step with the head", $time);
         end
     end
 
