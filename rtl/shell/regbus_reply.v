@@ -37,6 +37,7 @@ module regbus_reply (
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
     reg [2:0]  queue_count;
+    reg        queue_nonempty;
 
     reg        issuing;
     reg [9:0]  issue_index;
@@ -63,7 +64,7 @@ module regbus_reply (
     wire       pop = reply_valid & reply_ready;
 
     assign ram_address = data_index;
-    assign reply_valid = queue_count != 3'd0;
+    assign reply_valid = queue_nonempty;
     assign reply_data = queue[read_pointer][31:0];
     assign reply_last = queue[read_pointer][32];
 
@@ -76,6 +77,7 @@ module regbus_reply (
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             queue_count <= 3'd0;
+            queue_nonempty <= 1'b0;
             in_flight <= 3'd0;
             reply_len <= 11'd12;
         end else begin
@@ -135,6 +137,7 @@ module regbus_reply (
                     busy <= 1'b0;
             end
             queue_count <= queue_count + {2'd0, staged} - {2'd0, pop};
+            queue_nonempty <= (queue_count + {2'd0, staged} - {2'd0, pop}) != 3'd0;
             in_flight <= in_flight + {2'd0, issue} - {2'd0, pop};
         end
     end

@@ -1,4 +1,9 @@
-// Port 2 transmit: register replies ahead of the core's output packets
+// Port 2 transmit: register replies ahead of the core's output packets.
+// The mux picks a source between packets and loads the packet's length and
+// addresses from a registered strobe. Beats leave through a two-word skid
+// register, so neither source reaches port 2's transmit store in one
+// combinational path. The next packet is picked only once the skid is empty,
+// which keeps the length and addresses valid with every beat.
 `default_nettype none
 
 module tx_mux (
@@ -25,11 +30,11 @@ module tx_mux (
     input  wire [31:0] dest_ip,
     input  wire [15:0] dest_port,
 
-    output wire        tx_valid,
+    output reg         tx_valid,
     input  wire        tx_ready,
     output wire [31:0] tx_data,
     output wire        tx_last,
-    output wire [10:0] tx_len,
+    output reg  [10:0] tx_len,
     output reg  [47:0] tx_dst_mac,
     output reg  [31:0] tx_dst_ip,
     output reg  [15:0] tx_dst_port,
@@ -42,52 +47,74 @@ module tx_mux (
     localparam [1:0] ST_DISCARD = 2'd3;
 
     reg [1:0] state;
+    reg       load_reply;
+    reg       load_output;
+
+    // skid register
+    reg        spare_valid;
+    reg [32:0] spare_word;
+    reg [32:0] out_word;
 
     wire sending_reply = state == ST_REPLY;
     wire sending_output = state == ST_OUTPUT;
+    wire skid_ready = ~spare_valid;
+    wire in_valid = (sending_reply & reply_valid) | (sending_output & out_valid);
+    wire in_take = in_valid & skid_ready;
+    wire [32:0] in_word = sending_reply ? {reply_last, reply_data} : {out_last, out_data};
+    wire out_move = ~tx_valid | tx_ready;
 
-    assign tx_valid = (sending_reply & reply_valid) | (sending_output & out_valid);
-    assign tx_data = sending_reply ? reply_data : out_data;
-    assign tx_last = sending_reply ? reply_last : out_last;
-    assign tx_len = sending_reply ? reply_len : out_len;
+    assign reply_ready = sending_reply & skid_ready;
+    assign out_ready = (sending_output & skid_ready) | (state == ST_DISCARD);
+    assign tx_data = out_word[31:0];
+    assign tx_last = out_word[32];
 
-    assign reply_ready = sending_reply & tx_ready;
-    assign out_ready = (sending_output & tx_ready) | (state == ST_DISCARD);
-
-    // The destination is taken at the start of a packet, so a register
-    // write during an output packet applies from the next one.
     always @(posedge clk) begin
         if (rst) begin
+            tx_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (out_move) begin
+            tx_valid <= spare_valid | in_take;
+            spare_valid <= 1'b0;
+        end else if (in_take) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_ready)
+            spare_word <= in_word;
+        if (out_move)
+            out_word <= spare_valid ? spare_word : in_word;
+    end
+
+    // packet selection
+    wire skid_empty = ~tx_valid & ~spare_valid;
+
+    always @(posedge clk) begin
+        load_reply <= 1'b0;
+        load_output <= 1'b0;
+
+        if (rst) begin
             state <= ST_IDLE;
-            tx_dst_mac <= 48'd0;
-            tx_dst_ip <= 32'd0;
-            tx_dst_port <= 16'd0;
-            tx_src_port <= 16'd7500;
         end else begin
             case (state)
                 ST_IDLE: begin
-                    if (reply_valid) begin
-                        tx_dst_mac <= reply_mac;
-                        tx_dst_ip <= reply_ip;
-                        tx_dst_port <= reply_port;
-                        tx_src_port <= 16'd7500;
+                    if (skid_empty & reply_valid) begin
+                        load_reply <= 1'b1;
                         state <= ST_REPLY;
-                    end else if (out_valid) begin
-                        tx_dst_mac <= dest_mac;
-                        tx_dst_ip <= dest_ip;
-                        tx_dst_port <= dest_port;
-                        tx_src_port <= 16'd7401;
+                    end else if (skid_empty & out_valid) begin
+                        load_output <= 1'b1;
                         state <= output_enable ? ST_OUTPUT : ST_DISCARD;
                     end
                 end
 
                 ST_REPLY: begin
-                    if (reply_valid & tx_ready & reply_last)
+                    if (reply_valid & skid_ready & reply_last)
                         state <= ST_IDLE;
                 end
 
                 ST_OUTPUT: begin
-                    if (out_valid & tx_ready & out_last)
+                    if (out_valid & skid_ready & out_last)
                         state <= ST_IDLE;
                 end
 
@@ -98,6 +125,25 @@ module tx_mux (
 
                 default: state <= ST_IDLE;
             endcase
+        end
+    end
+
+    // The destination is taken at the start of a packet, so a register
+    // write during an output packet applies from the next one.
+    always @(posedge clk) begin
+        if (load_reply) begin
+            tx_len <= reply_len;
+            tx_dst_mac <= reply_mac;
+            tx_dst_ip <= reply_ip;
+            tx_dst_port <= reply_port;
+            tx_src_port <= 16'd7500;
+        end
+        if (load_output) begin
+            tx_len <= out_len;
+            tx_dst_mac <= dest_mac;
+            tx_dst_ip <= dest_ip;
+            tx_dst_port <= dest_port;
+            tx_src_port <= 16'd7401;
         end
     end
 
