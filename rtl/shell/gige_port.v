@@ -67,6 +67,7 @@ module gige_port #(
     wire crossing_rx_rst;
     wire crossing_sys_rst;
     wire rx_store_rst;
+    wire rx_accept_rst;
     wire tx_store_rst;
     wire transmit_rst;
     wire link_rst;
@@ -75,6 +76,7 @@ module gige_port #(
     reset_local #(.ASYNC(1)) crossing_rx_reset (.clk(rx_clk), .domain_rst(rx_rst), .rst(crossing_rx_rst));
     reset_local crossing_sys_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(crossing_sys_rst));
     reset_local rx_store_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(rx_store_rst));
+    reset_local rx_accept_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(rx_accept_rst));
     reset_local tx_store_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(tx_store_rst));
     reset_local transmit_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(transmit_rst));
     reset_local link_reset (.clk(sys_clk), .domain_rst(sys_rst), .rst(link_rst));
@@ -116,7 +118,7 @@ module gige_port #(
     wire [31:0] arp_ip;
 
     udp_rx_buffer rx_store (
-        .clk(sys_clk), .rst(rx_store_rst),
+        .clk(sys_clk), .rst(rx_store_rst), .accept_rst(rx_accept_rst),
         .rec_valid(sys_rec_valid), .rec_ready(sys_rec_ready), .rec_data(sys_rec_data),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last),
         .rx_len(rx_len), .rx_src_mac(rx_src_mac), .rx_src_ip(rx_src_ip), .rx_src_port(rx_src_port),

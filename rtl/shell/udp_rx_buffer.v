@@ -8,6 +8,7 @@
 module udp_rx_buffer (
     input  wire        clk,
     input  wire        rst,
+    input  wire        accept_rst,
 
     input  wire        rec_valid,
     output wire        rec_ready,
@@ -45,7 +46,9 @@ module udp_rx_buffer (
 
     localparam AW = 10;
 
-    assign rec_ready = ~rst;
+    // The record ready has a reset copy of its own next to the crossing,
+    // because the store's reset is spread over the whole ring.
+    assign rec_ready = ~accept_rst;
 
     // records are registered once on arrival, with the tag and verdict decoded
     reg        take;
@@ -57,16 +60,22 @@ module udp_rx_buffer (
     reg        is_info2;
     reg        is_end;
     reg [3:0]  end_verdict;
+    reg        end_good;
+    reg        end_arp;
+
+    wire rec_end = rec_data[34:32] == TAG_END;
 
     always @(posedge clk) begin
         take <= rec_valid & rec_ready;
+        end_good <= rec_valid & rec_ready & rec_end & (rec_data[31:30] == VERDICT_GOOD);
+        end_arp <= rec_valid & rec_ready & rec_end & (rec_data[31:30] == VERDICT_ARP);
         value <= rec_data[31:0];
         is_data <= (rec_data[34:32] == TAG_DATA);
         is_start <= (rec_data[34:32] == TAG_START);
         is_info0 <= (rec_data[34:32] == TAG_INFO0);
         is_info1 <= (rec_data[34:32] == TAG_INFO1);
         is_info2 <= (rec_data[34:32] == TAG_INFO2);
-        is_end <= (rec_data[34:32] == TAG_END);
+        is_end <= rec_end;
         end_verdict[VERDICT_GOOD] <= (rec_data[31:30] == VERDICT_GOOD);
         end_verdict[VERDICT_ARP] <= (rec_data[31:30] == VERDICT_ARP);
         end_verdict[VERDICT_ERROR] <= (rec_data[31:30] == VERDICT_ERROR);
@@ -79,6 +88,7 @@ module udp_rx_buffer (
     reg         open;
     reg         overflow;
     reg  [2:0]  info_seen;
+    reg         frame_complete;
     reg  [31:0] info0;
     reg  [31:0] info1;
     reg  [15:0] info2;
@@ -125,7 +135,6 @@ module udp_rx_buffer (
 
         if (rst) begin
             write_ptr <= {(AW + 1){1'b0}};
-            commit <= {(AW + 1){1'b0}};
             open <= 1'b0;
             overflow <= 1'b0;
             info_seen <= 3'd0;
@@ -148,38 +157,61 @@ module udp_rx_buffer (
 
             if (is_info0 || is_info1 || is_info2)
                 header_addr <= header_addr + 10'd1;
-            if (is_info0) begin
-                info0 <= value;
+            if (is_info0)
                 info_seen[0] <= 1'b1;
-            end
-            if (is_info1) begin
-                info1 <= value;
+            if (is_info1)
                 info_seen[1] <= 1'b1;
-            end
-            if (is_info2) begin
-                info2 <= value[15:0];
+            if (is_info2)
                 info_seen[2] <= 1'b1;
-            end
 
             if (is_end) begin
                 open <= 1'b0;
                 info_seen <= 3'd0;
-                if (end_verdict[VERDICT_GOOD] && open && !overflow && info_seen == 3'b111) begin
-                    commit <= write_ptr;
+                if (end_verdict[VERDICT_GOOD] && frame_complete)
                     rx_good <= 1'b1;
-                end
                 if (end_verdict[VERDICT_GOOD] && open && (overflow || info_seen != 3'b111))
                     rx_overflow <= 1'b1;
                 if (end_verdict[VERDICT_OVERFLOW] && open)
                     rx_overflow <= 1'b1;
                 if (end_verdict[VERDICT_ERROR])
                     rx_error <= 1'b1;
-                if (end_verdict[VERDICT_ARP]) begin
+                if (end_verdict[VERDICT_ARP])
                     arp_seen <= (info_seen == 3'b111);
-                    arp_ip <= info0;
-                    arp_mac <= {info2, info1};
-                end
             end
+        end
+
+        if (rst)
+            commit <= {(AW + 1){1'b0}};
+        else if (end_good & frame_complete)
+            commit <= write_ptr;
+    end
+
+    // A frame can commit once it is open, has not overflowed and has all three
+    // info records. The flag is kept with its own next-state rules, so that
+    // the commit enable is one gate on the end record's strobe.
+    always @(posedge clk) begin
+        if (rst)
+            frame_complete <= 1'b0;
+        else if (take) begin
+            if (is_start | is_end | (is_data & full))
+                frame_complete <= 1'b0;
+            if (is_info0 | is_info1 | is_info2)
+                frame_complete <= open & !overflow &
+                    ((info_seen | {is_info2, is_info1, is_info0}) == 3'b111);
+        end
+    end
+
+    // header fields, no reset
+    always @(posedge clk) begin
+        if (take & is_info0)
+            info0 <= value;
+        if (take & is_info1)
+            info1 <= value;
+        if (take & is_info2)
+            info2 <= value[15:0];
+        if (end_arp) begin
+            arp_ip <= info0;
+            arp_mac <= {info2, info1};
         end
     end
 
