@@ -264,6 +264,7 @@ module mac_tx (
     reg  [1:0]  tail_left = 2'd0;
     reg         tail_on = 1'b0;
     reg         reset_seen = 1'b0;
+    reg         frame_open = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     mac_crc32 crc_step (.crc_in(crc), .data(s1_byte), .crc_out(crc_next));
@@ -272,8 +273,8 @@ module mac_tx (
     // once, because a frame cut anywhere can end in four bytes that pass as
     // its FCS. Before the FCS we send the complement of the FCS so far, and an
     // FCS that has begun is finished. The reset lasts 16 cycles or more, so
-    // the tail and a full gap fit inside it.
-    wire frame_open = tx_en && (fcs_sent != 3'd4);
+    // the tail and a full gap fit inside it. The open flag follows TX_EN and
+    // the FCS count as a register of its own, to keep it off the CRC's enable.
 
     // The transmit reset reaches this unit two cycles after sys_clk starts,
     // and until then the first stage runs from whatever state it powered up
@@ -290,6 +291,7 @@ module mac_tx (
             crc <= {8'hFF, crc[31:8]};
             tail_left <= tail_left - 2'd1;
             tail_on <= (tail_left != 2'd0);
+            frame_open <= (fcs_sent != 3'd4);
         end else if (rst && frame_open) begin
             tx_en <= 1'b1;
             tx_byte <= (fcs_sent != 3'd0) ? ~crc[7:0] : crc[7:0];
@@ -298,6 +300,7 @@ module mac_tx (
             tail_good <= (fcs_sent != 3'd0);
             tail_left <= (fcs_sent != 3'd0) ? 2'd2 - fcs_sent[1:0] : 2'd2;
             tail_on <= (fcs_sent != 3'd3);
+            frame_open <= 1'b0;
         end else if (rst) begin
             tx_en <= 1'b0;
             tx_byte <= 8'h00;
@@ -305,8 +308,10 @@ module mac_tx (
             fcs_sent <= 3'd4;
             tail_left <= 2'd0;
             tail_on <= 1'b0;
+            frame_open <= 1'b0;
         end else begin
             tx_en <= s1_en && reset_seen;
+            frame_open <= s1_en && reset_seen && !(s1_fcs && fcs_sent == 3'd3);
             fcs_sent <= s1_fcs ? fcs_sent + 3'd1 : 3'd0;
             if (s1_fcs) begin
                 tx_byte <= ~crc[7:0];
