@@ -2,7 +2,8 @@
 // each frame is shifted out from one 64-bit word: preamble, start, opcode,
 // PHY and register address, turnaround and data. MDIO changes as MDC falls
 // and read data is sampled just before MDC rises, which leaves a PHY's
-// 300 ns clock-to-output delay a whole MDC period.
+// 300 ns clock-to-output delay a whole MDC period. The pins are driven from
+// plain copies of the internal clock and data, a cycle behind them.
 `default_nettype none
 
 module mdio_master #(
@@ -18,12 +19,13 @@ module mdio_master #(
     output reg         busy,
     output reg  [15:0] read_data,
 
-    output reg         mdc,
-    output wire        mdio_o,
-    output reg         mdio_oe,
+    /* verilator lint_off PROCASSINIT */
+    output reg         mdc = 1'b0,
+    output reg         mdio_o = 1'b1,
+    output reg         mdio_oe = 1'b0,
+    /* verilator lint_on PROCASSINIT */
     input  wire        mdio_i
 );
-
 
     wire mdio_in;
     cdc_sync #(.WIDTH(1)) mdio_sync (.clk(clk), .d(mdio_i), .q(mdio_in));
@@ -32,52 +34,60 @@ module mdio_master #(
     reg [63:0]            frame;
     reg [5:0]             bit_index;
     reg                   reading;
-
-    assign mdio_o = frame[63];
+    reg                   clock_high;
+    reg                   drive;
 
     wire half_end = phase == HALF_PERIOD - 8'd1;
+
+    // The pin copies have no enable and no reset, so they can be placed next
+    // to the pins, away from the counter. Read data is sampled a cycle after
+    // the internal clock rises, in step with MDC at the pin.
+    always @(posedge clk) begin
+        mdc <= clock_high;
+        mdio_o <= frame[63];
+        mdio_oe <= drive;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
-            mdc <= 1'b0;
-            mdio_oe <= 1'b0;
+            clock_high <= 1'b0;
+            drive <= 1'b0;
             phase <= 8'd0;
             frame <= {64{1'b1}};
             bit_index <= 6'd0;
             reading <= 1'b0;
             read_data <= 16'd0;
         end else if (~busy) begin
-            mdc <= 1'b0;
+            clock_high <= 1'b0;
             phase <= 8'd0;
             if (start) begin
                 busy <= 1'b1;
                 reading <= read;
                 bit_index <= 6'd0;
-                mdio_oe <= 1'b1;
+                drive <= 1'b1;
                 frame <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, phy, register_address,
                           read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
             end
         end else begin
             phase <= half_end ? 8'd0 : phase + 8'd1;
 
-            // low half ends: sample, then MDC rises
-            if (half_end & ~mdc) begin
-                mdc <= 1'b1;
-                if (reading & (bit_index >= 6'd48))
-                    read_data <= {read_data[14:0], mdio_in};
-            end
+            // low half ends: MDC rises and read data is sampled
+            if (half_end & ~clock_high)
+                clock_high <= 1'b1;
+            if (clock_high & (phase == 8'd0) & reading & (bit_index >= 6'd48))
+                read_data <= {read_data[14:0], mdio_in};
 
             // high half ends: MDC falls and the next bit goes out
-            if (half_end & mdc) begin
-                mdc <= 1'b0;
+            if (half_end & clock_high) begin
+                clock_high <= 1'b0;
                 frame <= {frame[62:0], 1'b1};
                 bit_index <= bit_index + 6'd1;
                 if (reading & (bit_index == 6'd45))
-                    mdio_oe <= 1'b0;
+                    drive <= 1'b0;
                 if (bit_index == 6'd63) begin
                     busy <= 1'b0;
-                    mdio_oe <= 1'b0;
+                    drive <= 1'b0;
                 end
             end
         end
