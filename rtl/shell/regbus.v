@@ -152,11 +152,18 @@ module regbus #(
     // same as a write one cycle later.
     reg pillar_down;
     reg conv_down;
+    reg banks_pillar_down;
 
     always @(posedge sys_clk) begin
         pillar_down <= domain_in_reset[3] | soft_reset[3];
         conv_down <= domain_in_reset[4] | soft_reset[4];
     end
+
+    // The bank counts get their own copy of the pillar down level, because
+    // the bridges and the executor pull the first one across the die.
+    (* keep *)
+    always @(posedge sys_clk)
+        banks_pillar_down <= domain_in_reset[3] | soft_reset[3];
 
     // banks
     wire       current_bank;
@@ -172,7 +179,7 @@ module regbus #(
         .pillar_clk(pillar_clk),
         .conv_clk(conv_clk),
         .conv_hard_rst(banks_conv_rst),
-        .pillar_down(pillar_down),
+        .pillar_down(banks_pillar_down),
         .conv_down(conv_down),
         .commit(commit),
         .current_bank(current_bank),
@@ -195,6 +202,7 @@ module regbus #(
     reg [15:0] count;
     reg [31:0] base;
     reg [10:0] length;
+    reg [8:0]  length_words;
     reg        packet_done;
     reg [31:0] address;
     reg [8:0]  index;
@@ -208,7 +216,6 @@ module regbus #(
     reg  is_read;
     reg  is_write;
     reg  is_commit;
-    wire [12:0] write_length = 13'd8 + {count[10:0], 2'b00};
 
     // length checks, registered in ST_VERIFY
     reg  count_ok;
@@ -237,6 +244,7 @@ module regbus #(
     // Writable sys registers are decoded a state ahead, so each register's
     // enable comes from one flip-flop.
     reg  [11:0] write_select;
+    reg         write_page;
 
     function [5:0] select_address(input integer which);
         case (which)
@@ -480,6 +488,7 @@ module regbus #(
                 count <= cmd_data[31:16];
                 base <= 32'd0;
                 length <= cmd_len;
+                length_words <= cmd_len[10:2] - 9'd2;
                 reply_mac <= cmd_src_mac;
                 reply_ip <= cmd_src_ip;
                 reply_port <= cmd_src_port;
@@ -542,7 +551,9 @@ module regbus #(
                     is_commit <= opcode == OP_COMMIT;
                     count_ok <= (count != 16'd0) & (count <= 16'd256);
                     length_header_only <= length == 11'd8;
-                    length_write_ok <= {2'b00, length} == write_length;
+                    // 8 + 4N bytes, from the word count taken with the header
+                    length_write_ok <= (length[1:0] == 2'b00) & (length[10:3] != 8'd0) &
+                                       (count[10:0] == {2'b00, length_words});
                     state <= ST_QUALIFY;
                 end
 
@@ -593,13 +604,13 @@ module regbus #(
                     in_pillar <= decode_pillar;
                     in_conv <= decode_conv;
                     banked <= decode_banked;
+                    write_page <= decode_sys & is_write & (address[11:6] == 6'd0);
                     state <= ST_SELECT;
                 end
 
                 ST_SELECT: begin
                     for (s = 0; s < 12; s = s + 1)
-                        write_select[s] <= in_sys & is_write & (address[11:6] == 6'd0) &
-                                           (address[5:0] == select_address(s));
+                        write_select[s] <= write_page & (address[5:0] == select_address(s));
                     refuse_locked <= is_write & banked & write_bank_locked;
                     target_down <= in_pillar ? pillar_down : conv_down;
                     state <= ST_ACCESS;
