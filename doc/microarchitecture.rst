@@ -795,6 +795,16 @@ buffer's ready leaves out its reset. A beat taken in the first cycle of a
 reset is dropped with the rest of its packet, because the ring's write is
 gated by the reset.
 
+Port 2's transmit mux hands its beats to the transmit store through a
+two-word skid register, because the reply queue's count reached the store's
+enables across the die in one path. The mux picks the next packet only once
+the skid is empty and loads the packet's length and addresses from a
+registered strobe a cycle after the pick, so a reply reaches the store one
+cycle later than before. The MDIO master drives MDC, MDIO and the output
+enable from plain copies a cycle behind its own state, and samples read data
+a cycle later to match, so the MDIO timing in the interface document (section
+MDIO) still holds.
+
 The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
 pillar at 93 MHz and conv at 120 MHz where the unit has them, and
 ``clk=166`` for the receive and transmit buffers) gave the routed sys
