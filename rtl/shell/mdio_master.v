@@ -37,7 +37,8 @@ module mdio_master #(
     reg                   clock_high;
     reg                   drive;
 
-    wire half_end = phase == HALF_PERIOD - 8'd1;
+    // registered a cycle ahead, as phase reaches HALF_PERIOD - 1
+    reg                   half_end;
 
     // The pin copies have no enable and no reset, so they can be placed next
     // to the pins, away from the counter. Read data is sampled a cycle after
@@ -54,6 +55,7 @@ module mdio_master #(
             clock_high <= 1'b0;
             drive <= 1'b0;
             phase <= 8'd0;
+            half_end <= HALF_PERIOD == 8'd1;
             frame <= {64{1'b1}};
             bit_index <= 6'd0;
             reading <= 1'b0;
@@ -61,6 +63,7 @@ module mdio_master #(
         end else if (~busy) begin
             clock_high <= 1'b0;
             phase <= 8'd0;
+            half_end <= HALF_PERIOD == 8'd1;
             if (start) begin
                 busy <= 1'b1;
                 reading <= read;
@@ -71,6 +74,7 @@ module mdio_master #(
             end
         end else begin
             phase <= half_end ? 8'd0 : phase + 8'd1;
+            half_end <= (HALF_PERIOD == 8'd1) | (~half_end & (phase == HALF_PERIOD - 8'd2));
 
             // low half ends: MDC rises and read data is sampled
             if (half_end & ~clock_high)
