@@ -154,16 +154,17 @@ module regbus #(
     reg conv_down;
     reg banks_pillar_down;
 
+    // The bank counts get their own copy of the pillar down level, because
+    // the bridges and the executor pull the first one across the die. Both
+    // copies sit in one kept process, or Yosys would merge them.
+    (* keep *)
     always @(posedge sys_clk) begin
         pillar_down <= domain_in_reset[3] | soft_reset[3];
-        conv_down <= domain_in_reset[4] | soft_reset[4];
+        banks_pillar_down <= domain_in_reset[3] | soft_reset[3];
     end
 
-    // The bank counts get their own copy of the pillar down level, because
-    // the bridges and the executor pull the first one across the die.
-    (* keep *)
     always @(posedge sys_clk)
-        banks_pillar_down <= domain_in_reset[3] | soft_reset[3];
+        conv_down <= domain_in_reset[4] | soft_reset[4];
 
     // banks
     wire       current_bank;
