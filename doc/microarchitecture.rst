@@ -805,6 +805,17 @@ enable from plain copies a cycle behind its own state, and samples read data
 a cycle later to match, so the MDIO timing in the interface document (section
 MDIO) still holds.
 
+Alone on seed 1 (``flow/ooc.py UNIT --clock clk=166 --seed 1``, commit
+9451503) the transmit mux reaches 248.5 MHz, the MDIO master 249.4, the
+transmit framer 169.1 and the receive buffer 170.0. The register bus misses
+166 MHz on seeds 1 to 3 (150.4, 164.2 and 148.3 MHz), where the RTL of
+commit 0c61740 gives 167.2, 170.4 and 176.4 MHz. Its worst path differs on
+every seed (the conv bridge's response crossing into the bridge state, the
+``in_sys`` flag into the sys register enables, the executor state into the
+status reset), and a build without the bank counts' own down copy spreads
+from 143.2 to 186.3 MHz on the same seeds, so we read these figures as
+placement spread rather than a path that the changes lengthened.
+
 The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
 pillar at 93 MHz and conv at 120 MHz where the unit has them, and
 ``clk=166`` for the receive and transmit buffers) gave the routed sys
