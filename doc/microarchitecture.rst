@@ -333,8 +333,9 @@ bits 7:0), bit 512 the bank, bit 513 the grid buffer, and bits 1057:514 the
 row bitmap of the buffer (bit 514 + r is input row r, rows beyond the
 variant's grid are 0). The encoder sends it once the last grid write of the
 sweep is acknowledged. Conv takes a sweep only when it is out of reset, idle
-and no longer holds a buffer, and it reads the word in the cycle after the
-take, which the handshake holds until its acknowledge returns.
+and no longer holds a buffer, and only once the handshake's valid has been
+up for a cycle. It reads the word in the cycle after the take, which the
+handshake holds until its acknowledge returns.
 
 Conv to grid_ctrl: ``grid_held[1:0]``, a registered level per grid buffer,
 high from conv's take of the sweep until conv has finished reading the
@@ -363,7 +364,12 @@ one in every lane. The weight RAM is addressed two cycles ahead of the step
 that uses the weight to pay for it. The row loader registers port 4's read
 data at the port, and port 4's ready only ends the pending request. The four
 row bitmaps (``conv_bitmap``), about 2,000 flops loaded at every take, get
-their load and shift through one registered copy for every 64 bits.
+their load and shift through one registered copy for every 64 bits. The load
+copies are fed from a copy per bitmap of the arm decision, which is made a
+cycle before the take (valid seen and the unit not busy on the next cycle).
+That is why a take needs the valid for two cycles, and it also means that
+the bitmaps only ever load a held word. The bitmaps may load again while
+the unit is idle and a sweep waits, which no user sees.
 
 Each lane instantiates its MULT18X18D with the A, B and output registers in
 use, so the multiply runs from register to register inside the block. The
@@ -387,6 +393,9 @@ The loader's row registers (row number, slot, slot base and SDRAM row
 address) advance from the registered row end while the loader waits, and
 the request address follows the row and count whenever no request is
 pending, so neither the row-end test nor the raise drives a wide enable.
+These row registers are out of the reset, because the active flags guard
+every use and a start sets them again, and the request and write sides each
+have their own registered copy of the start.
 This costs two cycles per input row in the loader and one per output row in
 the sequencer and the output stage, a few hundred cycles a sweep.
 

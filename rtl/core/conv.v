@@ -121,8 +121,20 @@ module conv #(
 
     wire load_finished;
     wire out_finished;
+    reg  armed;
+
     // take and release wait out a reset
-    wire take = sweep_valid && !busy && settled && !reading && !conv_rst;
+    wire take = armed && sweep_valid && !busy && settled && !reading && !conv_rst;
+    wire busy_next = !conv_rst && (take || (busy && !(!start && out_finished && !reading)));
+
+    // The row bitmaps load a cycle after the take from a strobe that is
+    // decided a cycle before it, so that each bitmap can register its own
+    // copy. A take therefore needs the handshake's valid for two cycles,
+    // which also keeps the word stable under every load.
+    wire arm_next = sweep_valid && !busy_next;
+
+    always @(posedge conv_clk)
+        armed <= arm_next;
     // The units' finished flags still show the last sweep until start clears them.
     wire release_buffer = reading && settled && !start && (!busy || load_finished);
 
@@ -156,8 +168,9 @@ module conv #(
         if (start)
             hdr_data <= sweep_data[512:0];
 
+        busy <= busy_next;
+
         if (conv_rst) begin
-            busy <= 1'b0;
             hdr_valid <= 1'b0;
             header_sent <= 1'b0;
             prime_count <= 6'd32;
@@ -175,7 +188,6 @@ module conv #(
                 hdr_valid <= 1'b1;
 
             if (take) begin
-                busy <= 1'b1;
                 header_sent <= 1'b0;
                 prime_count <= 6'd0;
             end else begin
@@ -185,8 +197,6 @@ module conv #(
                 end
                 if (!prime_count[5])
                     prime_count <= prime_count + 6'd1;
-                if (busy && !start && out_finished && !reading)
-                    busy <= 1'b0;
             end
         end
     end
@@ -237,6 +247,7 @@ module conv #(
         .clk(conv_clk),
         .rst(conv_rst),
         .take(take),
+        .arm_next(arm_next),
         .grid_buf(sweep_data[513]),
         .row_bits(row_bits),
         .rows_done(rows_done),
@@ -283,6 +294,7 @@ module conv #(
         .clk(conv_clk),
         .rst(conv_rst),
         .take(take),
+        .arm_next(arm_next),
         .skip_rows(skip_rows),
         .bank(bank),
         .rows_loaded(rows_loaded),
@@ -372,6 +384,7 @@ module conv #(
         .clk(conv_clk),
         .rst(conv_rst),
         .take(take),
+        .arm_next(arm_next),
         .skip_rows(skip_rows),
         .enable(header_sent),
         .result_valid(result_valid),

@@ -3,15 +3,18 @@
 // Row bitmap that is loaded once a sweep and then shifts down one row at a
 // time. The load and the shift reach its bits through one registered copy per
 // 64 bits, because one flop driving several hundred bits did not fit in a
-// cycle, and both inputs come a cycle ahead as the inputs of those copies.
-// The current row's bit leaves through a flop of its own, which the placer can
-// put beside the user instead of beside the wide register, so the bit shows a
-// new row three cycles after load_next or shift_next.
+// cycle. The shift comes a cycle ahead as the input of those copies. The load
+// comes two cycles ahead, as the conv unit's arm decision, and the bitmap
+// keeps its own copy of that decision to feed the chunk copies, so that no
+// single flop or gate reaches across all four bitmaps. The current row's bit
+// leaves through a flop of its own, which the placer can put beside the user
+// instead of beside the wide register, so the bit shows a new row three
+// cycles after the take or shift_next.
 module conv_bitmap #(
     parameter WIDTH = 256
 ) (
     input  wire             clk,
-    input  wire             load_next,
+    input  wire             arm_next,
     input  wire             shift_next,
     input  wire [WIDTH-1:0] bits_in,
     output reg              current
@@ -24,6 +27,10 @@ module conv_bitmap #(
 
     localparam CHUNKS = (WIDTH + 63) / 64;
 
+    wire armed;
+
+    conv_fanout #(.WIDTH(1)) arm_copy (.clk(clk), .in(arm_next), .copy(armed));
+
     wire [WIDTH-1:0] shifted = bits >> 1;
 
     genvar c;
@@ -35,7 +42,7 @@ module conv_bitmap #(
             wire load;
             wire shift;
 
-            conv_fanout #(.WIDTH(1)) load_copy (.clk(clk), .in(load_next), .copy(load));
+            conv_fanout #(.WIDTH(1)) load_copy (.clk(clk), .in(armed), .copy(load));
             conv_fanout #(.WIDTH(1)) shift_copy (.clk(clk), .in(shift_next), .copy(shift));
 
             always @(posedge clk) begin

@@ -14,6 +14,7 @@ module conv_loader #(
     input  wire            rst,
 
     input  wire            take,
+    input  wire            arm_next,
     input  wire            grid_buf,
     input  wire [ROWS-1:0] row_bits,
     input  wire [9:0]      rows_done,
@@ -43,9 +44,12 @@ module conv_loader #(
     output reg  [7:0]      edge_wr_data
 );
 
+    // one start copy for the request side and one for the write side
     wire start;
+    wire write_start;
 
     conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
+    conv_fanout #(.WIDTH(1)) write_start_copy (.clk(clk), .in(take), .copy(write_start));
 
     localparam [23:0] ROW_WORDS = COLS * 8;
     localparam [3:0]  ROW_REQUESTS = COLS[8:5];
@@ -198,21 +202,10 @@ module conv_loader #(
             issue_settle <= issue_shift;
             issue_wait <= issue_row_end || issue_shift || issue_settle || start;
 
-            // The row advances from the registered row end, while the issue
-            // waits, so the row-end test drives no wide enable.
-            if (start) begin
+            if (start)
                 issue_active <= 1'b1;
-                issue_row <= 10'd0;
-                issue_count <= 4'd0;
-                issue_row_addr <= grid_buf ? 24'h540000 : 24'h400000;
-            end else if (issue_shift) begin
+            else if (issue_shift)
                 issue_active <= (issue_row != LAST_ROW);
-                issue_row <= issue_row + 10'd1;
-                issue_count <= 4'd0;
-                issue_row_addr <= issue_row_addr + ROW_WORDS;
-            end else if (issue_raise) begin
-                issue_count <= issue_count + 4'd1;
-            end
 
             // The port's ready only ends the request. Everything else counts
             // from the raise, so ready reaches no further than this flop.
@@ -223,14 +216,32 @@ module conv_loader #(
         end
     end
 
+    // The row advances from the registered row end, while the issue waits,
+    // so the row-end test drives no wide enable. The row registers are left
+    // out of the reset, because issue_active guards every use and start sets
+    // them again.
+    always @(posedge clk) begin
+        if (start) begin
+            issue_row <= 10'd0;
+            issue_count <= 4'd0;
+            issue_row_addr <= grid_buf ? 24'h540000 : 24'h400000;
+        end else if (issue_shift) begin
+            issue_row <= issue_row + 10'd1;
+            issue_count <= 4'd0;
+            issue_row_addr <= issue_row_addr + ROW_WORDS;
+        end else if (issue_raise) begin
+            issue_count <= issue_count + 4'd1;
+        end
+    end
+
     // The bitmap shifts two cycles after the row ends, and its current bit
     // follows a cycle later. The issue waits all three cycles out, and the
     // cycle after a start. The shift copies load from issue_shift, which sits
     // beside them.
     conv_bitmap #(.WIDTH(ROWS)) issue_bitmap (
         .clk(clk),
-        .load_next(take),
-        .shift_next(!rst && issue_shift),
+        .arm_next(arm_next),
+        .shift_next(issue_shift),
         .bits_in(row_bits),
         .current(issue_marked)
     );
@@ -273,17 +284,31 @@ module conv_loader #(
     always @(posedge clk) begin
         write_shift <= !rst && (row_words_done || empty_row_done);
         write_settle <= write_shift;
-        write_slot_free <= !start && !row_words_done && !empty_row_done && !write_shift && !write_settle &&
+        write_slot_free <= !write_start && !row_words_done && !empty_row_done && !write_shift && !write_settle &&
                            ({1'b0, write_row} <= row_limit);
     end
 
     conv_bitmap #(.WIDTH(ROWS)) write_bitmap (
         .clk(clk),
-        .load_next(take),
-        .shift_next(!rst && write_shift),
+        .arm_next(arm_next),
+        .shift_next(write_shift),
         .bits_in(row_bits),
         .current(write_marked)
     );
+
+    // Row and slot are left out of the reset like the issue row, with
+    // write_active guarding them.
+    always @(posedge clk) begin
+        if (write_start) begin
+            write_row <= 10'd0;
+            write_slot <= 3'd1;
+            write_base <= ROW_SPAN;
+        end else if (write_shift) begin
+            write_row <= write_row + 10'd1;
+            write_slot <= slot_next(write_slot);
+            write_base <= slot_base(slot_next(write_slot));
+        end
+    end
 
     always @(posedge clk) begin
         if (write_in_row && fifo_q_valid && !pair_word)
@@ -320,21 +345,15 @@ module conv_loader #(
                 rows_loaded <= rows_loaded + 10'd1;
             finished <= write_active ? 1'b0 : (rows_loaded == ROWS[9:0]);
 
-            if (start) begin
+            if (write_start) begin
                 write_active <= 1'b1;
                 write_in_row <= 1'b0;
-                write_row <= 10'd0;
-                write_slot <= 3'd1;
-                write_base <= ROW_SPAN;
                 rows_loaded <= 10'd0;
                 loaded_delay <= 4'd0;
                 finished <= 1'b0;
                 slot_zero <= 5'b11111;
             end else if (write_shift) begin
                 write_active <= (write_row != LAST_ROW);
-                write_row <= write_row + 10'd1;
-                write_slot <= slot_next(write_slot);
-                write_base <= slot_base(slot_next(write_slot));
             end else if (write_active && !write_in_row) begin
                 if (write_slot_free) begin
                     slot_zero[write_slot] <= !write_marked;

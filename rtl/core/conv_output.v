@@ -13,6 +13,7 @@ module conv_output #(
     input  wire                rst,
 
     input  wire                take,
+    input  wire                arm_next,
     input  wire [OUT_ROWS-1:0] skip_rows,
     input  wire                enable,
 
@@ -135,11 +136,11 @@ module conv_output #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire skip_next = !rst && send_last && (from_bias || block == BLOCKS - 1);
+    wire skip_next = send_last && (from_bias || block == BLOCKS - 1);
 
     conv_bitmap #(.WIDTH(OUT_ROWS)) skip_bitmap (
         .clk(clk),
-        .load_next(take),
+        .arm_next(arm_next),
         .shift_next(skip_next),
         .bits_in(skip_rows),
         .current(skip_current)

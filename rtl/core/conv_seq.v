@@ -13,6 +13,7 @@ module conv_seq #(
     input  wire                rst,
 
     input  wire                take,
+    input  wire                arm_next,
     input  wire [OUT_ROWS-1:0] skip_rows,
     input  wire                bank,
     input  wire [9:0]          rows_loaded,
@@ -160,7 +161,7 @@ module conv_seq #(
 
     conv_bitmap #(.WIDTH(OUT_ROWS)) skip_bitmap (
         .clk(clk),
-        .load_next(take),
+        .arm_next(arm_next),
         .shift_next(skip_next),
         .bits_in(skip_rows),
         .current(skip_current)
