@@ -371,6 +371,12 @@ That is why a take needs the valid for two cycles, and it also means that
 the bitmaps only ever load a held word. The bitmaps may load again while
 the unit is idle and a sweep waits, which no user sees.
 
+The requantizer's two scale multipliers are ``encoder_multiplier`` cells, so
+both products run between the MULT18X18D's own registers in the same two
+cycles as the fabric registers they replace. The parameter tables write
+from one registered strobe per table, decoded a cycle earlier from the
+register request.
+
 Each lane instantiates its MULT18X18D with the A, B and output registers in
 use, so the multiply runs from register to register inside the block. The
 fabric then only reaches the cell's input registers and leaves from its output

@@ -53,16 +53,31 @@ module conv_params (
     end
 
     reg        access_stb;
-    reg        access_we;
     reg [2:0]  access_kind;
     reg [14:0] access_weight_addr;
     reg [5:0]  access_index;
     reg        access_bank;
     reg [23:0] access_wdata;
 
+    // write strobes, one register per table
+    reg        weight_write;
+    reg        bias_write;
+    reg        mult_write;
+    reg        shift_write;
+    reg        zp_write;
+
+    wire write_next = !rst && reg_stb && reg_we;
+
+    always @(posedge clk) begin
+        weight_write <= write_next && (decode_kind == KIND_WEIGHT);
+        bias_write <= write_next && (decode_kind == KIND_BIAS);
+        mult_write <= write_next && (decode_kind == KIND_MULT);
+        shift_write <= write_next && (decode_kind == KIND_SHIFT);
+        zp_write <= write_next && (decode_kind == KIND_ZP);
+    end
+
     always @(posedge clk) begin
         access_kind <= decode_kind;
-        access_we <= reg_we;
         access_weight_addr <= {1'b0, reg_addr[13:0]} + (reg_bank ? 15'd9216 : 15'd0);
         access_index <= {reg_bank, reg_addr[4:0]};
         access_bank <= reg_bank;
@@ -74,7 +89,6 @@ module conv_params (
     end
 
     // weights in nine 2048-entry block RAMs, port A for registers, port B for the array
-    wire       weight_we = access_stb & access_we & (access_kind == KIND_WEIGHT);
     wire [71:0] reg_chunk_q;
     wire [71:0] array_chunk_q;
     reg  [3:0]  reg_chunk, reg_chunk_held;
@@ -87,7 +101,7 @@ module conv_params (
             // they never meet an array read of the same address.
             conv_ram #(.WIDTH(8), .DEPTH_LOG2(11)) weights (
                 .clk(clk),
-                .a_en(weight_we && access_weight_addr[14:11] == n),
+                .a_en(weight_write && access_weight_addr[14:11] == n),
                 .a_bytes(1'b1),
                 .a_addr(access_weight_addr[10:0]),
                 .a_wdata(access_wdata[7:0]),
@@ -124,18 +138,16 @@ module conv_params (
     reg [7:0]  zp_bank0;
     reg [7:0]  zp_bank1;
 
-    wire table_we = access_stb & access_we;
-
     always @(posedge clk) begin
-        if (table_we && access_kind == KIND_BIAS)
+        if (bias_write)
             bias_mem[access_index] <= access_wdata;
-        if (table_we && access_kind == KIND_MULT)
+        if (mult_write)
             mult_mem[access_index] <= access_wdata[15:0];
-        if (table_we && access_kind == KIND_SHIFT)
+        if (shift_write)
             shift_mem[access_index] <= access_wdata[5:0];
-        if (table_we && access_kind == KIND_ZP && !access_bank)
+        if (zp_write && !access_bank)
             zp_bank0 <= access_wdata[7:0];
-        if (table_we && access_kind == KIND_ZP && access_bank)
+        if (zp_write && access_bank)
             zp_bank1 <= access_wdata[7:0];
     end
 

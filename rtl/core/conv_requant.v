@@ -59,28 +59,36 @@ module conv_requant (
         zp_2 <= table_zp;
     end
 
-    // scale, split over two multipliers
-    reg signed [17:0] low_3;
-    reg signed [8:0]  high_3;
-    reg signed [16:0] mult_3;
+    // Scale, split over two multipliers. Each runs between the MULT18X18D's
+    // own input and output registers, which stand for stages 3 and 4.
     reg signed [43:0] round_3, round_4, round_5;
-    reg signed [34:0] low_product_4;
-    reg signed [25:0] high_product_4;
+    wire signed [34:0] low_product_4;
+    wire signed [25:0] high_product_4;
+
+    encoder_multiplier #(.A_WIDTH(18), .B_WIDTH(17), .PRODUCT_WIDTH(35)) low_multiplier (
+        .clk(clk),
+        .a({1'b0, total_2[16:0]}),
+        .b({1'b0, mult_2}),
+        .product(low_product_4)
+    );
+
+    encoder_multiplier #(.A_WIDTH(9), .B_WIDTH(17), .PRODUCT_WIDTH(26)) high_multiplier (
+        .clk(clk),
+        .a(total_2[25:17]),
+        .b({1'b0, mult_2}),
+        .product(high_product_4)
+    );
+
     reg signed [43:0] product_5;
     reg signed [43:0] rounded_6;
     reg signed [43:0] coarse_7;
     reg signed [43:0] scaled_8;
 
     always @(posedge clk) begin
-        low_3 <= {1'b0, total_2[16:0]};
-        high_3 <= total_2[25:17];
-        mult_3 <= {1'b0, mult_2};
         round_3 <= (shift_2 == 6'd0) ? 44'sd0 : (44'sd1 <<< (shift_2 - 6'd1));
         shift_3 <= shift_2;
         zp_3 <= zp_2;
 
-        low_product_4 <= low_3 * mult_3;
-        high_product_4 <= high_3 * mult_3;
         round_4 <= round_3;
         shift_4 <= shift_3;
         zp_4 <= zp_3;

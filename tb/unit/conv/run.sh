@@ -18,7 +18,7 @@ fi
 
 rtl="$root/rtl/common/reset_sync.v $root/rtl/common/cdc_handshake.v"
 for file in conv conv_params conv_seq conv_loader conv_array conv_lanes conv_lane conv_requant conv_output \
-    conv_ram conv_fanout conv_bitmap; do
+    conv_ram conv_fanout conv_bitmap encoder_multiplier; do
     rtl="$rtl $root/rtl/core/$file.v"
 done
 
