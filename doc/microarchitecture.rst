@@ -375,7 +375,10 @@ The requantizer's two scale multipliers are ``encoder_multiplier`` cells, so
 both products run between the MULT18X18D's own registers in the same two
 cycles as the fabric registers they replace. The parameter tables write
 from one registered strobe per table, decoded a cycle earlier from the
-register request.
+register request. Each lane loads its output chain from the finished
+accumulator a cycle after the last step of a channel, not from the adder, so
+the 64 sums enter the chain and reach the requantizer one cycle later than
+the step pipeline alone would give.
 
 Each lane instantiates its MULT18X18D with the A, B and output registers in
 use, so the multiply runs from register to register inside the block. The

@@ -44,7 +44,8 @@ module conv_array (
     reg        c5_first, c5_last, c5_valid, c5_half;
     reg        c6_first, c6_last, c6_valid, c6_half;
     reg        c7_last, c7_valid, c7_half;
-    reg [4:0]  c1_channel, c2_channel, c3_channel, c4_channel, c5_channel, c6_channel, c7_channel;
+    reg        c8_last, c8_valid, c8_half;
+    reg [4:0]  c1_channel, c2_channel, c3_channel, c4_channel, c5_channel, c6_channel, c7_channel, c8_channel;
     reg [8:0]  edge_rd_addr;
 
     always @(posedge clk) begin
@@ -71,6 +72,9 @@ module conv_array (
 
         {c7_last, c7_valid, c7_half} <= {c6_last, c6_valid, c6_half};
         c7_channel <= c6_channel;
+
+        {c8_last, c8_valid, c8_half} <= {c7_last, c7_valid, c7_half};
+        c8_channel <= c7_channel;
     end
 
     // dump sequence state
@@ -79,7 +83,8 @@ module conv_array (
     reg  [4:0] dump_channel_q;
     reg        dump_half_q;
 
-    wire dump_load = c7_valid & c7_last;
+    // the lanes load their chain from the finished sum a cycle after the last step
+    wire dump_load = c8_valid & c8_last;
     wire dump_shift = (dump_count != 7'd0);
 
     // weight tree, one copy per half of the array
@@ -153,8 +158,8 @@ module conv_array (
         if (dump_load) begin
             dump_count <= 7'd64;
             dump_index <= 6'd0;
-            dump_channel_q <= c7_channel;
-            dump_half_q <= c7_half;
+            dump_channel_q <= c8_channel;
+            dump_half_q <= c8_half;
         end else if (dump_shift) begin
             dump_count <= dump_count - 7'd1;
             dump_index <= dump_index + 6'd1;

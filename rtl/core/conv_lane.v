@@ -103,13 +103,17 @@ module conv_lane #(
 
 `endif
 
-    // Accumulate and dump
+    // Accumulate and dump. The chain loads the finished sum from acc a cycle
+    // after the last step, so the adder does not reach the chain register.
+    reg dump;
+
     always @(posedge clk) begin
         product_hold <= product;
         if (acc_valid)
             acc <= sum;
-        if (acc_valid & acc_last)
-            chain_out <= sum;
+        dump <= acc_valid & acc_last;
+        if (dump)
+            chain_out <= acc;
         else if (shift)
             chain_out <= chain_in;
     end
