@@ -125,7 +125,7 @@ module conv #(
 
     // take and release wait out a reset
     wire take = armed && sweep_valid && !busy && settled && !reading && !conv_rst;
-    wire busy_next = !conv_rst && (take || (busy && !(!start && out_finished && !reading)));
+    wire busy_next = !conv_rst && (take || (busy && (start || !out_finished || reading)));
 
     // The row bitmaps load a cycle after the take from a strobe that is
     // decided a cycle before it, so that each bitmap can register its own
@@ -135,6 +135,7 @@ module conv #(
 
     always @(posedge conv_clk)
         armed <= arm_next;
+
     // The units' finished flags still show the last sweep until start clears them.
     wire release_buffer = reading && settled && !start && (!busy || load_finished);
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit test of conv: ./run.sh [variant] [plant|full]
+# Unit test of conv: ./run.sh [variant] [plant|plant_load|full]
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -29,6 +29,15 @@ if [ "$plant" = plant ]; then
         "$root/rtl/core/conv_lane.v" > "$work/rtl/conv_lane.v"
     cmp -s "$root/rtl/core/conv_lane.v" "$work/rtl/conv_lane.v" && { echo "plant did not apply"; exit 2; }
     rtl=$(echo "$rtl" | sed "s#$root/rtl/core/conv_lane.v#$work/rtl/conv_lane.v#")
+fi
+
+# A planted error: the bitmaps' chunk copies load a cycle before the take, so the take loads nothing.
+if [ "$plant" = plant_load ]; then
+    mkdir -p "$work/rtl"
+    sed 's/load_copy (.clk(clk), .in(armed)/load_copy (.clk(clk), .in(arm_next)/' \
+        "$root/rtl/core/conv_bitmap.v" > "$work/rtl/conv_bitmap.v"
+    cmp -s "$root/rtl/core/conv_bitmap.v" "$work/rtl/conv_bitmap.v" && { echo "plant did not apply"; exit 2; }
+    rtl=$(echo "$rtl" | sed "s#$root/rtl/core/conv_bitmap.v#$work/rtl/conv_bitmap.v#")
 fi
 
 # The lane's MULT18X18D instance, through the netlist model, against its behavioural multiply

@@ -241,6 +241,26 @@ module tb_conv;
         end
     end
 
+    // Every take loads all four row bitmaps in the next cycle, no load lands
+    // while a sweep is running, and the word does not change under a load.
+    // Sampled on falling edges, when every level of the cycle has settled.
+    int            load_faults = 0;
+    bit            take_before = 1'b0;
+    bit            busy_before = 1'b0;
+    logic [1057:0] word_before;
+    wire  [3:0]    bitmap_loads = {dut.loader.issue_bitmap.chunk[0].load, dut.loader.write_bitmap.chunk[0].load,
+                                   dut.seq.skip_bitmap.chunk[0].load, dut.out.skip_bitmap.chunk[0].load};
+
+    always @(negedge conv_clk) begin
+        if (take_before && bitmap_loads != 4'hf)
+            load_faults++;
+        if (bitmap_loads != 4'h0 && (busy_before || dut.sweep_data != word_before))
+            load_faults++;
+        take_before = dut.take;
+        busy_before = dut.busy;
+        word_before = dut.sweep_data;
+    end
+
     // a release is a fall of the buffer's held level
     logic [1:0] held_before = 2'b00;
 
@@ -423,6 +443,7 @@ module tb_conv;
             done_before = done_seen;
             ends_before = ends_seen;
             bad_requests = 0;
+            load_faults = 0;
             requests = 0;
             cut_at = plan_words[s] / 3;
 
@@ -465,6 +486,7 @@ module tb_conv;
             check(done_seen == done_before + 1 && done_buf_seen == grid_buf,
                   $sformatf("sweep %0d: grid buffer release missing or wrong", s));
             check(bad_requests == 0, $sformatf("sweep %0d: %0d bad SDRAM requests", s, bad_requests));
+            check(load_faults == 0, $sformatf("sweep %0d: %0d bitmap loads out of place", s, load_faults));
             $display("sweep %0d: %0d words, %0d computed rows, %0d requests, %0d cycles, %0d array steps (%0.2f%%)",
                      s, words_seen, plan_computed[s], requests, sweep_cycles, busy_steps,
                      100.0 * busy_steps / sweep_cycles);
