@@ -404,9 +404,9 @@ the request address follows the row and count whenever no request is
 pending, so neither the row-end test nor the raise drives a wide enable.
 This costs two cycles per input row in the loader and one per output row in
 the sequencer and the output stage, a few hundred cycles a sweep.
-The loader's row registers are kept out of the reset, because the active flags guard
-every use and a start sets them again, and the request and write sides each
-have their own registered copy of the start.
+The loader's row registers are kept out of the reset, because the active
+flags guard every use and a start sets them again, and the request and write
+sides each have their own registered copy of the start.
 
 Grid control tests for the end of a clear (``drained``) a cycle late. That is
 safe because nothing is issued while it drains, so the test cannot turn false
