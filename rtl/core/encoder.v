@@ -130,23 +130,43 @@ module encoder #(
     reg [5:0]  shift_mem [0:63];
     reg [7:0]  zero_point [0:1];
 
-    wire [15:0] reg_offset = reg_addr - 16'h1200;
-    wire reg_in_weight = reg_addr >= 16'h1200 && reg_addr < 16'h1320;
-    wire reg_in_bias = reg_addr[15:5] == 11'b0001_0100_000;
-    wire reg_in_mult = reg_addr[15:5] == 11'b0001_0100_001;
-    wire reg_in_shift = reg_addr[15:5] == 11'b0001_0100_010;
-    wire reg_in_zp = reg_addr == 16'h1460;
+    // Register access stage
+    // The bridge's address flops sit in the shell, across the die from the
+    // tables, so every access is registered here before it reaches the decode
+    // and the table ports. The block is kept because the parameter unit takes
+    // the same copy, and Yosys would merge the two into one far flop.
+    reg        access_stb;
+    reg        access_we;
+    reg [15:0] access_addr;
+    reg [31:0] access_wdata;
+    reg        access_bank;
+
+    (* keep *)
+    always @(posedge clk) begin
+        access_stb <= reg_stb;
+        access_we <= reg_we;
+        access_addr <= reg_addr;
+        access_wdata <= reg_wdata;
+        access_bank <= reg_bank;
+    end
+
+    wire [15:0] reg_offset = access_addr - 16'h1200;
+    wire reg_in_weight = access_addr >= 16'h1200 && access_addr < 16'h1320;
+    wire reg_in_bias = access_addr[15:5] == 11'b0001_0100_000;
+    wire reg_in_mult = access_addr[15:5] == 11'b0001_0100_001;
+    wire reg_in_shift = access_addr[15:5] == 11'b0001_0100_010;
+    wire reg_in_zp = access_addr == 16'h1460;
     wire reg_legal = reg_in_weight | reg_in_bias | reg_in_mult | reg_in_shift | reg_in_zp;
-    wire reg_read = reg_stb & ~reg_we;
+    wire reg_read = access_stb & ~access_we;
 
     reg        setup_active;
     reg [8:0]  setup_weight_index;
     reg [5:0]  setup_param_index;
     reg        sweep_bank;
 
-    wire [9:0] weight_read_addr = reg_read ? {reg_bank, reg_offset[8:0]}
+    wire [9:0] weight_read_addr = reg_read ? {access_bank, reg_offset[8:0]}
                                            : {sweep_bank, setup_weight_index};
-    wire [5:0] param_read_addr = reg_read ? {reg_bank, reg_addr[4:0]}
+    wire [5:0] param_read_addr = reg_read ? {access_bank, access_addr[4:0]}
                                           : {sweep_bank, setup_param_index[4:0]};
     reg [7:0]  weight_read_data;
     reg [23:0] bias_read_data;
@@ -154,17 +174,17 @@ module encoder #(
     reg [5:0]  shift_read_data;
 
     always @(posedge clk) begin
-        if (reg_stb && reg_we && reg_legal) begin
+        if (access_stb && access_we && reg_legal) begin
             if (reg_in_weight)
-                weight_mem[{reg_bank, reg_offset[8:0]}] <= reg_wdata[7:0];
+                weight_mem[{access_bank, reg_offset[8:0]}] <= access_wdata[7:0];
             if (reg_in_bias)
-                bias_mem[{reg_bank, reg_addr[4:0]}] <= reg_wdata[23:0];
+                bias_mem[{access_bank, access_addr[4:0]}] <= access_wdata[23:0];
             if (reg_in_mult)
-                mult_mem[{reg_bank, reg_addr[4:0]}] <= reg_wdata[15:0];
+                mult_mem[{access_bank, access_addr[4:0]}] <= access_wdata[15:0];
             if (reg_in_shift)
-                shift_mem[{reg_bank, reg_addr[4:0]}] <= reg_wdata[5:0];
+                shift_mem[{access_bank, access_addr[4:0]}] <= access_wdata[5:0];
             if (reg_in_zp)
-                zero_point[reg_bank] <= reg_wdata[7:0];
+                zero_point[access_bank] <= access_wdata[7:0];
         end
         weight_read_data <= weight_mem[weight_read_addr];
         bias_read_data <= bias_mem[param_read_addr];
@@ -179,7 +199,7 @@ module encoder #(
     always @(posedge clk)
         weight_out <= weight_read_data;
 
-    // Register answers: writes in one cycle, reads in three
+    // Register answers: writes in two cycles, reads in four
     reg        read_pending;
     reg        read_answer;
     reg        read_is_weight;
@@ -199,14 +219,14 @@ module encoder #(
             reg_err <= 1'b0;
             read_pending <= 1'b0;
             read_answer <= read_pending;
-            if (reg_stb && (reg_we || !reg_legal)) begin
+            if (access_stb && (access_we || !reg_legal)) begin
                 reg_ack <= 1'b1;
                 reg_err <= ~reg_legal;
                 reg_rdata <= 32'd0;
             end else if (reg_read) begin
                 read_pending <= 1'b1;
                 read_field <= {reg_in_zp, reg_in_shift | reg_in_mult, reg_in_bias | reg_in_mult};
-                read_zp <= zero_point[reg_bank];
+                read_zp <= zero_point[access_bank];
             end
             // The parameter tables' read data changes after one cycle, so it is held here
             if (read_pending) begin

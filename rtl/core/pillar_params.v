@@ -61,10 +61,9 @@ module pillar_params (
     wire [17:0] stored   = is_roi ? {{2{reg_wdata[15]}}, reg_wdata[15:0]} : reg_wdata[17:0];
 
     // Table write strobes
-    // A write is decoded into one registered strobe per table word and lands in
-    // the cycle after the ack. The bridge's address then ends at these flops
-    // instead of at every table enable. The next access comes at least a bus
-    // round trip after the ack, so it always sees the new value.
+    // A write is decoded into one registered strobe per table word, so the
+    // bridge's address ends at these flops instead of at every table enable.
+    // The word is written on the edge that raises the ack.
     reg [23:0] head0_write;
     reg [23:0] head1_write;
     reg [11:0] roi_write;
@@ -108,14 +107,28 @@ module pillar_params (
             readback[write_index] <= write_data;
     end
 
-    // read back, sign-extended
-    wire [17:0] readback_word = readback[rb_index];
+    // Read back, sign-extended
+    // The readback index and the read select are registered first, because
+    // the bridge's address comes from the shell across the die. This puts
+    // every access's answer a cycle later.
+    reg       access_valid;
+    reg       access_read;
+    reg       access_error;
+    reg [6:0] read_index;
 
     always @(posedge clk) begin
-        reg_ack   <= reg_stb && !rst;
-        reg_err   <= !is_table;
-        reg_rdata <= (reg_stb && !reg_we && is_table)
-                   ? {{14{readback_word[17]}}, readback_word} : 32'd0;
+        access_valid <= reg_stb && !rst;
+        access_read  <= reg_stb && !reg_we && is_table;
+        access_error <= !is_table;
+        read_index   <= rb_index;
+    end
+
+    wire [17:0] readback_word = readback[read_index];
+
+    always @(posedge clk) begin
+        reg_ack   <= access_valid && !rst;
+        reg_err   <= access_error;
+        reg_rdata <= access_read ? {{14{readback_word[17]}}, readback_word} : 32'd0;
     end
 
     generate

@@ -50,7 +50,7 @@ plant "0:full" encoder encoder.v "dropped_pillars_full <= occupied_cells - {4'd0
 plant "1:basic" encoder encoder.v "cell_index = {row, 8'd0} + {2'd0, row, 6'd0} + {9'd0, col};" "cell_index = {row, 8'd0} + {3'd0, row, 5'd0} + {9'd0, col};"
 plant "2:basic" encoder encoder.v "localparam ROWS = (VARIANT == 1) ? 320 : (VARIANT == 2) ? 544 : 512;" "localparam ROWS = (VARIANT == 1) ? 320 : 512;"
 plant "0:perf" encoder encoder.v "wire issue_can_start = centroid_valid & (results_reserved < RESULT_CREDITS);" "wire issue_can_start = centroid_valid & (results_reserved == 6'd0);"
-plant "0:requant" encoder encoder.v "wire reg_in_zp = reg_addr == 16'h1460;" "wire reg_in_zp = reg_addr == 16'h1461;"
+plant "0:requant" encoder encoder.v "wire reg_in_zp = access_addr == 16'h1460;" "wire reg_in_zp = access_addr == 16'h1461;"
 plant "0:basic" encoder encoder_lanes.v "product_q4 <= {high_q3, 17'd0}" "product_q4 <= {high_q3[25:0], 18'd0}"
 plant "0:requant" encoder encoder_lanes.v "fine_over = fine_over | fine[10];" "fine_over = fine_over;"
 plant "0:basic" encoder encoder_lanes.v "if (take_update && (first_s5 || greater))" "if (take_update && greater)"
@@ -65,6 +65,7 @@ plant "0:requant" encoder encoder_lanes.v "(coarse_step_q5 <= 3'd2 && above_q5[2
 plant "0:basic" encoder encoder.v "results_ready <= (result_level + {8'd0, skid_count} >= 10'd8);" "results_ready <= (result_level >= 10'd8);"
 plant "0:perf" encoder encoder.v "skid_room <= (skid_count_next != 2'd2);" "skid_room <= 1'b1;"
 plant "0" grid_ctrl grid_ctrl.v "row_mark_row[9:5] != g)" "row_mark_row[9:6] != g / 2)"
+plant "0:basic" encoder encoder.v "end else if (setup_active && !reg_read) begin" "end else if (setup_active) begin"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

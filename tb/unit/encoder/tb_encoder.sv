@@ -353,6 +353,46 @@ module tb_encoder;
         $display("register test: %s", errors == errors_at_start ? "pass" : "FAIL");
     endtask
 
+    // Expected readback of every table word written, by bank and address
+    bit [31:0] readback [int];
+    int        setup_reads = 0;
+
+    function automatic bit [31:0] readback_value(int a, bit [31:0] d);
+        if (a >= 'h1200 && a < 'h1320) return {{24{d[7]}}, d[7:0]};
+        if (a >= 'h1400 && a < 'h1420) return {{8{d[23]}}, d[23:0]};
+        if (a >= 'h1420 && a < 'h1440) return {16'd0, d[15:0]};
+        if (a >= 'h1440 && a < 'h1460) return {26'd0, d[5:0]};
+        return {24'd0, d[7:0]};
+    endfunction
+
+    // Reads of the sweep's own bank while setup loads it, which share the
+    // table ports with setup and stall it
+    task automatic read_during_setup(bit bank);
+        bit [31:0] rdata;
+        bit err;
+        int waited = 0;
+        int n = 0;
+        while (!dut.setup_active && waited < 2000) begin
+            @(negedge clk);
+            waited++;
+        end
+        foreach (readback[k]) begin
+            if (k[16] != bank || $urandom % 4 != 0)
+                continue;
+            if (!dut.setup_active)
+                break;
+            reg_access(0, k & 'hffff, 0, bank, rdata, err);
+            setup_reads++;
+            if (err || rdata != readback[k]) begin
+                $display("ERROR: read of %h during setup gave %h, expected %h", k & 'hffff, rdata,
+                         readback[k]);
+                errors++;
+            end
+            if (++n == 32)
+                break;
+        end
+    endtask
+
     // One sweep from its file
     task automatic run_sweep(string path, int index);
         int fd, code, errors_at_start;
@@ -391,6 +431,7 @@ module tb_encoder;
                     code = $fscanf(fd, "%h %h %h", a, d, b);
                     reg_access(1, a, d, b[0], rdata, err);
                     if (err) begin $display("ERROR: write %h refused", a); errors++; end
+                    readback[b[0] << 16 | a] = readback_value(a, d);
                 end
                 "S": code = $fscanf(fd, "%h", record);
                 "D0": code = $fscanf(fd, "%h %h %h", present[0], done[0], drop[0]);
@@ -480,6 +521,7 @@ module tb_encoder;
                 done1_valid <= 0;
             end
         join
+        read_during_setup(record[16]);
 
         timeout = 4000000;
         while (!conv_valid && timeout > 0) begin
@@ -587,6 +629,11 @@ module tb_encoder;
             $fclose(fd);
             for (int i = 0; i < n; i++)
                 run_sweep($sformatf("%s/sweep%0d.txt", dir, i), i);
+        end
+        $display("register reads during setup: %0d", setup_reads);
+        if (setup_reads == 0) begin
+            $display("ERROR: no register read met a table setup");
+            failed++;
         end
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
