@@ -265,6 +265,20 @@ module assembler #(
         end
     endfunction
 
+    // Join decisions, a cycle ahead
+    // S_START reads these registered tests instead of the table, which keeps
+    // the table's own enables out of the test's logic. They are always
+    // current there, because the head is chosen at least two cycles before,
+    // entry_has changes at least three cycles before, and every other input
+    // changes only under the settle count that S_START waits for.
+    reg join_first;
+    reg join_second;
+
+    always @(posedge clk) begin
+        join_first <= join_target_ok(1'b0, head);
+        join_second <= join_target_ok(1'b1, head);
+    end
+
     localparam [3:0] S_IDLE = 4'd0;
     localparam [3:0] S_PACKET = 4'd1;
     localparam [3:0] S_START = 4'd2;
@@ -308,44 +322,11 @@ module assembler #(
         work_push[1] <= 1'b0;
         record_push <= 1'b0;
 
-        if (rst) begin
-            state <= S_IDLE;
-            head <= 1'b0;
-            open_req <= 1'b0;
-            next_sequence <= 16'd0;
-            restart_pending <= 1'b1;
-            closed_before <= 1'b0;
-            last_close <= 32'd0;
-            for (h = 0; h < 2; h = h + 1) begin
-                active[h] <= 1'b0;
-                active_number[h] <= 16'd0;
-                ended_valid[h] <= 1'b0;
-                ended_number[h] <= 16'd0;
-                skip_valid[h] <= 1'b0;
-                skip_number[h] <= 16'd0;
-                last_arrival[h] <= 32'd0;
-                head_lost[h] <= 1'b0;
-                slot[h] <= 10'd0;
-                received[h] <= 16'd0;
-                highest_index[h] <= 10'd0;
-                discarded[h] <= 16'd0;
-                member_of[h] <= 1'b0;
-                entry_valid[h] <= 1'b0;
-                entry_sequence[h] <= 16'd0;
-                entry_bank[h] <= 1'b0;
-                entry_commit[h] <= 8'd0;
-                entry_opened[h] <= 32'd0;
-                entry_opener[h] <= 1'b0;
-                for (e = 0; e < 2; e = e + 1) begin
-                    entry_has[h][e] <= 1'b0;
-                    entry_ended[h][e] <= 1'b0;
-                    entry_lost[h][e] <= 1'b0;
-                    entry_number[h][e] <= 16'd0;
-                    entry_stamp[h][e] <= 32'd0;
-                    entry_missing[h][e] <= 16'd0;
-                end
-            end
-        end else begin
+        // The table's data fields and the heads' sweep numbers take no reset.
+        // They are read only behind their valid flags, and a sweep open writes
+        // every field of its entry, so only the control state is reset, at the
+        // end of this block, and rst stays out of the data fields' enables.
+        begin : sweep_control
             case (state)
                 S_IDLE: begin
                     // lost heads first, then closes, then descriptors
@@ -433,7 +414,7 @@ module assembler #(
                     // join the oldest open sweep of the other head inside the window
                     if (!settled || timer_write) begin
                         state <= S_START;
-                    end else if (join_target_ok(0, head)) begin
+                    end else if (join_first) begin
                         entry_has[0][head] <= 1'b1;
                         entry_number[0][head] <= desc_number;
                         entry_stamp[0][head] <= desc_ts;
@@ -441,7 +422,7 @@ module assembler #(
                         work_word <= {WORK_START, entry_bank[0], 17'd0};
                         work_push[head] <= 1'b1;
                         state <= S_OPEN_DONE;
-                    end else if (join_target_ok(1, head)) begin
+                    end else if (join_second) begin
                         entry_has[1][head] <= 1'b1;
                         entry_number[1][head] <= desc_number;
                         entry_stamp[1][head] <= desc_ts;
@@ -579,7 +560,54 @@ module assembler #(
                 default: state <= S_IDLE;
             endcase
         end
+
+        if (rst) begin
+            take <= 1'b0;
+            timer_write <= 1'b0;
+            work_push[0] <= 1'b0;
+            work_push[1] <= 1'b0;
+            record_push <= 1'b0;
+            state <= S_IDLE;
+            head <= 1'b0;
+            open_req <= 1'b0;
+            next_sequence <= 16'd0;
+            restart_pending <= 1'b1;
+            closed_before <= 1'b0;
+            last_close <= 32'd0;
+            for (h = 0; h < 2; h = h + 1) begin
+                active[h] <= 1'b0;
+                ended_valid[h] <= 1'b0;
+                skip_valid[h] <= 1'b0;
+                head_lost[h] <= 1'b0;
+                slot[h] <= 10'd0;
+                received[h] <= 16'd0;
+                highest_index[h] <= 10'd0;
+                discarded[h] <= 16'd0;
+                member_of[h] <= 1'b0;
+                entry_valid[h] <= 1'b0;
+                for (e = 0; e < 2; e = e + 1) begin
+                    entry_has[h][e] <= 1'b0;
+                    entry_ended[h][e] <= 1'b0;
+                    entry_lost[h][e] <= 1'b0;
+                end
+            end
+        end
     end
+
+`ifndef SYNTHESIS
+    // The join tests must not have changed since they were registered. The
+    // window comparison is left out, because it follows the clock by design.
+    reg [1:0] join_static;
+
+    always @(posedge clk) begin
+        join_static[0] <= entry_valid[0] && !entry_has[0][head] && entry_opener[0] != head;
+        join_static[1] <= entry_valid[1] && !entry_has[1][head] && entry_opener[1] != head;
+        if (!rst && state == S_START && settled && !timer_write &&
+            (join_static[0] != (entry_valid[0] && !entry_has[0][head] && entry_opener[0] != head) ||
+             join_static[1] != (entry_valid[1] && !entry_has[1][head] && entry_opener[1] != head)))
+            $error("assembler: join decision taken from a stale test");
+    end
+`endif
 
     // S_CLOSE reached from S_FORCE continues with the pending start
     always @(posedge clk) begin

@@ -5,7 +5,7 @@ OUT=$ROOT/build/verify/tb_assembler
 mkdir -p "$OUT"
 cd "$ROOT" || exit 1
 
-verilator --binary --timing --build-jobs 8 -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
+verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
     --top-module tb_assembler -Mdir "$OUT" -o tb \
     rtl/common/sync_fifo.v rtl/common/fifo_bram.v rtl/core/assembler.v tb/unit/assembler/tb_assembler.sv > "$OUT/build.log" 2>&1 || {
     cat "$OUT/build.log"
