@@ -133,8 +133,9 @@ module encoder #(
     // Register access stage
     // The bridge's address flops sit in the shell, across the die from the
     // tables, so every access is registered here before it reaches the decode
-    // and the table ports. The block is kept because the parameter unit takes
-    // the same copy, and Yosys would merge the two into one far flop.
+    // and the table ports. The block is kept because the parameter unit
+    // registers some of the same address bits, and Yosys would merge the
+    // copies into one far flop.
     reg        access_stb;
     reg        access_we;
     reg [15:0] access_addr;

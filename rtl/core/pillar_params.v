@@ -110,12 +110,15 @@ module pillar_params (
     // Read back, sign-extended
     // The readback index and the read select are registered first, because
     // the bridge's address comes from the shell across the die. This puts
-    // every access's answer a cycle later.
+    // every access's answer a cycle later. The index equals address bits
+    // that the encoder registers too, so the block is kept, or Yosys would
+    // merge the two copies.
     reg       access_valid;
     reg       access_read;
     reg       access_error;
     reg [6:0] read_index;
 
+    (* keep *)
     always @(posedge clk) begin
         access_valid <= reg_stb && !rst;
         access_read  <= reg_stb && !reg_we && is_table;
