@@ -465,12 +465,36 @@ Register ranges in the core: ``assembler`` 0x1000 to 0x10FF,
 ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_bank``, ``reg_ack``,
 ``reg_rdata``, ``reg_err``).
 
-``pillar_params`` decodes a table write into one registered strobe per table
-word, with the data and the readback index registered beside it, and the
-word is written in the cycle after ``reg_ack``. The bridge's address decode
-then ends at these flops, not at the enables of every table bit. The next
-access through the bridge comes at least one round trip later, so it always
-sees the new value.
+The bridge's address flops sit in the shell, across the die from the
+tables that they read, so each reader registers an access before it reaches
+a read port. ``pillar_params`` registers the readback index and the read
+select and answers every access two cycles after its strobe. It decodes a
+table write into one registered strobe per table word, with the data and the
+readback index registered beside it, so the word is in its table in the
+cycle of ``reg_ack``. The encoder registers the whole access (strobe,
+address, data and bank) at its input and decodes it from there. It answers a
+write two cycles after the strobe and a read four cycles after it, and its
+table setup for a sweep waits in every cycle in which a register read holds
+the table ports. With ``regdec`` in front, the bridge sees a pillar read
+answered in at most five cycles, well inside the 16 that a slave may take.
+Alone at 93 MHz on seed 1 (``flow/ooc.py``, commit 487c7fd) the encoder
+reaches 102.5 MHz, still limited by the point FIFO's block-RAM read, and
+``pillar_params`` 167.4 MHz.
+
+The assembler's sweep table keeps only its valid, membership, end and lost
+flags in reset. The data fields (sequence, bank, commit number, open time,
+opener, head sweep numbers, time stamps and missing counts) and each head's
+own sweep numbers and last arrival time are read only behind their valid
+flags, and a sweep open writes every field of its entry, so the reset stays
+out of their clock enables. The join tests that ``S_START`` acts on are
+registered a cycle ahead. They are current when it acts, because every input
+except the window comparison changes at least two cycles before, or under the
+settle count that it waits for. A simulation check stops the assembler bench
+on a decision taken from a changed table. Alone at 93 MHz (``flow/ooc.py
+assembler --clock clk=93 --seed 1``) the assembler went from 82.8 MHz (commit
+0c61740) to 110.8 MHz (commit 19447f2). Its worst path was the head select
+through the join tests and the start's priority into the table's enables, and
+it is now a work queue's level through the room test into ``S_IDLE``.
 
 Pillar encoder
 --------------
