@@ -343,6 +343,10 @@ module tb_encoder;
         if (rdata != 32'h000000fe || err) begin $display("ERROR: zp readback %h", rdata); errors++; end
         reg_access(0, 'h1205, 0, 0, rdata, err);
         if (rdata == 32'hffffff85) begin $display("ERROR: banks not separate"); errors++; end
+        // a read in the cycle after a write's ack
+        reg_access(1, 'h1441, 32'h00000011, 0, rdata, err);
+        reg_access(0, 'h1441, 0, 0, rdata, err);
+        if (rdata != 32'h00000011 || err) begin $display("ERROR: read after write %h", rdata); errors++; end
         foreach (bad[i]) begin
             reg_access(0, bad[i], 0, 0, rdata, err);
             if (!err) begin $display("ERROR: no error for %h", bad[i]); errors++; end
