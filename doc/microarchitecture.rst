@@ -479,7 +479,12 @@ the table ports. With ``regdec`` in front, the bridge sees a pillar read
 answered in at most five cycles, well inside the 16 that a slave may take.
 Alone at 93 MHz on seed 1 (``flow/ooc.py``, commit 487c7fd) the encoder
 reaches 102.5 MHz, still limited by the point FIFO's block-RAM read, and
-``pillar_params`` 167.4 MHz.
+``pillar_params`` 167.4 MHz. In full-chip runs with the shell lock on the RTL
+of commit 7647e21 (``flow/build.py pnr``), the pillar clock reached 85.1 MHz
+on highway seed 2 and 76.1 MHz on surround seed 4, the two slowest pillar runs
+of the second release (65.3 and 70.8 MHz there). ``flow/paths.py`` with a
+1.0 ns margin lists no pillar endpoint in either run, where the release runs
+had the bridge's address into the read-back at -1.02 and +0.16 ns.
 
 The assembler's sweep table keeps only its valid, membership, end and lost
 flags in reset. The data fields (sequence, bank, commit number, open time,
