@@ -116,10 +116,10 @@ module cdc_handshake #(
 
     // The held word follows the source data whenever the side is open and
     // idle, and stops on the cycle after a request. The destination never
-    // reads it then, and the enable comes from a flip-flop, not through the
-    // valid and the reset. A copy of that flip-flop for each group of 16
-    // bits keeps its fan-out small, one kept block per group because Yosys
-    // merges equal flip-flops otherwise.
+    // reads it then. The idle test reads only flip-flops (the request, the
+    // synchronized acknowledge and the closed flag), so a wide word's enable
+    // is one LUT behind a register and never waits on the valid or the
+    // reset. Each group of 16 bits has its own LUT beside its bits.
     localparam GROUPS = (WIDTH + 15) / 16;
 
     genvar group;
@@ -128,13 +128,18 @@ module cdc_handshake #(
             localparam LOW = 16 * group;
             localparam BITS = (WIDTH - LOW < 16) ? WIDTH - LOW : 16;
 
-            /* verilator lint_off PROCASSINIT */
-            reg idle = 1'b0;
-            /* verilator lint_on PROCASSINIT */
+            wire idle;
 
+`ifdef SYNTHESIS
+            // Yosys merges equal LUTs whatever the wire's attributes, so
+            // the copy is a kept LUT4 (true only when A, B and C are low).
             (* keep *)
-            always @(posedge src_clk)
-                idle <= ~request_next & ~acknowledge_sync[0] & ~src_closed_next;
+            LUT4 #(.INIT(16'h0001)) idle_lut (
+                .A(request), .B(acknowledge_seen), .C(src_closed), .D(1'b0), .Z(idle)
+            );
+`else
+            assign idle = ~request & ~acknowledge_seen & ~src_closed;
+`endif
 
             always @(posedge src_clk)
                 if (idle)
