@@ -17,6 +17,8 @@ VARIANTS = {"highway": 0, "surround": 1, "highway_plus": 2}
 SHELL_ONLY = "shell_only"
 DEVICE_ARGS = ["--85k", "--package", "CABGA554", "--speed", "7"]
 SEEDS = [1, 2, 3, 4]
+# the seed each variant's release bitstream comes from; a variant closes when it and one other seed meet
+COMMITTED_SEEDS = {"highway": 1, "surround": 1, "highway_plus": 1}
 PLACER = os.environ.get("PNR_PLACER", "static")
 # regions of flow/floorplan.py to apply: "none", "all" or a list such as "port0,port1,port2"
 FLOORPLAN = os.environ.get("PNR_FLOORPLAN", "none")
@@ -332,20 +334,23 @@ def release(variants, seeds, jobs, lock, pack):
                        os.path.join(pnr, variants[0], "seed%d" % seed), os.path.join(pnr, other, "seed%d" % seed)],
                       failures)
     for variant in variants:
-        placement = os.path.join(pnr, variant, "seed%d" % seeds[0], "placement.json")
+        placement = os.path.join(pnr, variant, "seed%d" % COMMITTED_SEEDS.get(variant, seeds[0]), "placement.json")
         if os.path.exists(placement):
             subprocess.run([sys.executable, os.path.join(flow, "placement_png.py"), placement,
                             os.path.join(pnr, variant, "placement.png")])
 
-    # a bitstream for each variant whose committed seed met every clock
+    # a bitstream for every run that met every clock
     packed = []
     if pack:
         for variant in variants:
-            out_dir = os.path.join(pnr, variant, "seed%d" % seeds[0])
-            if met_timing(out_dir):
-                packed.append(bitstream(out_dir))
-            else:
-                failures.append("%s seed %d missed timing, not packed" % (variant, seeds[0]))
+            met = [seed for seed in seeds if met_timing(os.path.join(pnr, variant, "seed%d" % seed))]
+            for seed in met:
+                packed.append(bitstream(os.path.join(pnr, variant, "seed%d" % seed)))
+            committed = COMMITTED_SEEDS.get(variant, seeds[0])
+            if committed not in met:
+                failures.append("%s committed seed %d missed timing" % (variant, committed))
+            elif len(met) < 2:
+                failures.append("%s met timing on its committed seed %d and no other" % (variant, committed))
         print("== %d bitstreams: %s" % (len(packed), ", ".join(os.path.relpath(bit, ROOT) for bit in packed) or "none"))
 
     with open(os.path.join(pnr, "summary.md"), "a") as out:
