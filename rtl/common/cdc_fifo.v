@@ -108,6 +108,11 @@ module cdc_fifo #(
     end
 
     // storage
+    // When both sides run on one clock, Yosys would add a bypass for a read
+    // of the slot being written. The read side never uses that word: the slot
+    // is past the published pointer, and the head word is read again in every
+    // cycle until the pointer arrives, so the bypass is left out.
+    (* no_rw_check *)
     reg [WIDTH-1:0] mem [0:DEPTH-1];
     reg [WIDTH-1:0] read_word;
 
