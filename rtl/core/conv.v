@@ -60,6 +60,37 @@ module conv #(
     localparam OUT_ROWS = ROWS / 2;
     localparam OUT_POS  = COLS / 2;
 
+    // Reset copies, one per part of the unit. The parameter tables stay on
+    // the incoming reset, because the register bridge in front of them sees
+    // that reset with the same delay.
+    (* keep *) reg control_rst;
+    (* keep *) reg loader_rst;
+    (* keep *) reg seq_rst;
+    (* keep *) reg output_rst;
+
+    initial begin
+        control_rst = 1'b1;
+        loader_rst = 1'b1;
+        seq_rst = 1'b1;
+        output_rst = 1'b1;
+    end
+
+    (* keep *)
+    always @(posedge conv_clk)
+        control_rst <= conv_rst;
+
+    (* keep *)
+    always @(posedge conv_clk)
+        loader_rst <= conv_rst;
+
+    (* keep *)
+    always @(posedge conv_clk)
+        seq_rst <= conv_rst;
+
+    (* keep *)
+    always @(posedge conv_clk)
+        output_rst <= conv_rst;
+
     // sweep handshake from the encoder
     wire          sweep_valid;
     wire          sweep_ready;
@@ -72,7 +103,7 @@ module conv #(
         .src_ready(enc_ready),
         .src_data(enc_data),
         .dst_clk(conv_clk),
-        .dst_rst(conv_rst),
+        .dst_rst(control_rst),
         .dst_valid(sweep_valid),
         .dst_ready(sweep_ready),
         .dst_data(sweep_data)
@@ -124,8 +155,8 @@ module conv #(
     reg  armed;
 
     // take and release wait out a reset
-    wire take = armed && sweep_valid && !busy && settled && !reading && !conv_rst;
-    wire busy_next = !conv_rst && (take || (busy && (start || !out_finished || reading)));
+    wire take = armed && sweep_valid && !busy && settled && !reading && !control_rst;
+    wire busy_next = !control_rst && (take || (busy && (start || !out_finished || reading)));
 
     // The row bitmaps load a cycle after the take from a strobe that is
     // decided a cycle before it, so that each bitmap can register its own
@@ -171,7 +202,7 @@ module conv #(
 
         busy <= busy_next;
 
-        if (conv_rst) begin
+        if (control_rst) begin
             hdr_valid <= 1'b0;
             header_sent <= 1'b0;
             prime_count <= 6'd32;
@@ -239,14 +270,14 @@ module conv #(
     wire        wr_en;
     wire [4:0]  wr_pair;
     wire [9:0]  wr_addr;
-    wire [15:0] wr_data;
+    wire [31:0] wr_data;
     wire        edge_wr_en;
     wire [8:0]  edge_wr_addr;
     wire [7:0]  edge_wr_data;
 
     conv_loader #(.ROWS(ROWS), .COLS(COLS), .BLOCKS(BLOCKS)) loader (
         .clk(conv_clk),
-        .rst(conv_rst),
+        .rst(loader_rst),
         .take(take),
         .arm_next(arm_next),
         .grid_buf(sweep_data[513]),
@@ -293,7 +324,7 @@ module conv #(
     // the unit tracks the end of a sweep at the output stage
     conv_seq #(.OUT_ROWS(OUT_ROWS), .BLOCKS(BLOCKS)) seq (
         .clk(conv_clk),
-        .rst(conv_rst),
+        .rst(seq_rst),
         .take(take),
         .arm_next(arm_next),
         .skip_rows(skip_rows),
@@ -361,7 +392,7 @@ module conv #(
 
     conv_requant requant (
         .clk(conv_clk),
-        .rst(conv_rst),
+        .rst(output_rst),
         .in_valid(priming | dump_valid),
         .in_bias(priming),
         .in_acc(priming ? 25'sd0 : dump_acc),
@@ -383,7 +414,7 @@ module conv #(
 
     conv_output #(.OUT_ROWS(OUT_ROWS), .OUT_POS(OUT_POS), .BLOCKS(BLOCKS)) out (
         .clk(conv_clk),
-        .rst(conv_rst),
+        .rst(output_rst),
         .take(take),
         .arm_next(arm_next),
         .skip_rows(skip_rows),

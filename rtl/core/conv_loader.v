@@ -38,7 +38,7 @@ module conv_loader #(
     output reg             wr_en,
     output reg  [4:0]      wr_pair,
     output reg  [9:0]      wr_addr,
-    output reg  [15:0]     wr_data,
+    output reg  [31:0]     wr_data,
     output reg             edge_wr_en,
     output reg  [8:0]      edge_wr_addr,
     output reg  [7:0]      edge_wr_data
@@ -315,17 +315,43 @@ module conv_loader #(
             stage[{column[0], word_in_cell}] <= fifo_q;
     end
 
+    // Write data goes out twice, one copy for each half of the array, so
+    // that each copy can sit near its four lane groups. The keep attributes
+    // stop synthesis from merging the two.
+    wire [15:0] write_pair = {fifo_q[8*write_byte +: 8], staged[8*write_byte +: 8]};
+
+    (* keep *)
+    always @(posedge clk)
+        wr_data[15:0] <= write_pair;
+
+    (* keep *)
+    always @(posedge clk)
+        wr_data[31:16] <= write_pair;
+
     always @(posedge clk) begin
         wr_en <= 1'b0;
         edge_wr_en <= 1'b0;
         wr_pair <= column[6:2];
         wr_addr <= write_base + {2'b00, column_block, channel, column[0]};
-        wr_data <= {fifo_q[8*write_byte +: 8], staged[8*write_byte +: 8]};
         edge_wr_addr <= {write_slot, column_block[0], channel};
         edge_wr_data <= fifo_q[8*write_byte +: 8];
         if (!rst && write_in_row && fifo_q_valid && pair_word) begin
             wr_en <= 1'b1;
             edge_wr_en <= (column[6:0] == 7'd127) && ({1'b0, column_block} + 3'd1 < BLOCKS);
+        end
+    end
+
+    // The word and byte counts are left out of the reset, because every row
+    // sets them to zero on entry and write_in_row guards them.
+    always @(posedge clk) begin
+        if (write_active && !write_in_row && write_slot_free && write_marked) begin
+            write_word <= 12'd0;
+            write_byte <= 2'd0;
+        end else if (write_in_row && fifo_q_valid) begin
+            if (pair_word)
+                write_byte <= write_byte + 2'd1;
+            if (fifo_pop)
+                write_word <= write_word + 12'd1;
         end
     end
 
@@ -357,17 +383,10 @@ module conv_loader #(
             end else if (write_active && !write_in_row) begin
                 if (write_slot_free) begin
                     slot_zero[write_slot] <= !write_marked;
-                    if (write_marked) begin
+                    if (write_marked)
                         write_in_row <= 1'b1;
-                        write_word <= 12'd0;
-                        write_byte <= 2'd0;
-                    end
                 end
             end else if (write_in_row && fifo_q_valid) begin
-                if (pair_word)
-                    write_byte <= write_byte + 2'd1;
-                if (fifo_pop)
-                    write_word <= write_word + 12'd1;
                 if (row_words_done)
                     write_in_row <= 1'b0;
             end

@@ -94,7 +94,7 @@ module conv_seq #(
     reg         block_ready;
     reg         step_end;
     reg         block_end;
-    wire        row_end = block_end && (block == BLOCKS - 1);
+    reg         row_end;
 
     // The last step of an input channel loop is flagged a cycle early, from
     // the step before it. Nothing but kx moves between the two.
@@ -102,6 +102,8 @@ module conv_seq #(
         step_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31);
         block_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31) &&
                      (out_channel == 5'd31);
+        row_end <= (state == S_RUN) && (kx == 2'd1) && (ky == 2'd2) && (in_channel == 5'd31) &&
+                   (out_channel == 5'd31) && (block == BLOCKS - 1);
     end
 
     // Registered a cycle early. Row and block count only change outside
@@ -154,8 +156,9 @@ module conv_seq #(
         row_at_end <= !start && (row == OUT_ROWS[8:0]);
 
     wire skip_wait = skip_shift || skip_settle;
-    wire skip_next = !rst && ((state == S_PICK && !skip_wait && !row_at_end && skip_current) ||
-                              (state == S_RUN && row_end));
+    wire row_advance = (state == S_PICK && !skip_wait && !row_at_end && skip_current) ||
+                       (state == S_RUN && row_end);
+    wire skip_next = !rst && row_advance;
 
     conv_fanout #(.WIDTH(1)) start_copy (.clk(clk), .in(take), .copy(start));
 
@@ -166,6 +169,26 @@ module conv_seq #(
         .bits_in(skip_rows),
         .current(skip_current)
     );
+
+    // The row slots are left out of the reset, because a start loads them
+    // again before any step reads them.
+    always @(posedge clk) begin
+        if (start && (state == S_IDLE || state == S_DONE)) begin
+            slot0 <= 3'd0;
+            slot1 <= 3'd1;
+            slot2 <= 3'd2;
+            base0 <= 10'd0;
+            base1 <= ROW_SPAN;
+            base2 <= ROW_SPAN + ROW_SPAN;
+        end else if (row_advance) begin
+            slot0 <= next_slot0;
+            slot1 <= next_slot1;
+            slot2 <= next_slot2;
+            base0 <= slot_base(next_slot0);
+            base1 <= slot_base(next_slot1);
+            base2 <= slot_base(next_slot2);
+        end
+    end
 
     // Row and block walk. The skip bits shift a cycle after the row advances,
     // to keep their wide enable registered, and their current bit takes one
@@ -196,12 +219,6 @@ module conv_seq #(
                         rows_done <= 10'd0;
                         blocks_started <= 10'd0;
                         finished <= 1'b0;
-                        slot0 <= 3'd0;
-                        slot1 <= 3'd1;
-                        slot2 <= 3'd2;
-                        base0 <= 10'd0;
-                        base1 <= ROW_SPAN;
-                        base2 <= ROW_SPAN + ROW_SPAN;
                     end
                 end
 
@@ -214,12 +231,6 @@ module conv_seq #(
                     end else if (skip_current) begin
                         row <= row + 9'd1;
                         rows_done <= rows_done + 10'd1;
-                        slot0 <= next_slot0;
-                        slot1 <= next_slot1;
-                        slot2 <= next_slot2;
-                        base0 <= slot_base(next_slot0);
-                        base1 <= slot_base(next_slot1);
-                        base2 <= slot_base(next_slot2);
                     end else begin
                         state <= S_WAIT;
                     end
@@ -257,12 +268,6 @@ module conv_seq #(
                         block <= 2'd0;
                         row <= row + 9'd1;
                         rows_done <= rows_done + 10'd1;
-                        slot0 <= next_slot0;
-                        slot1 <= next_slot1;
-                        slot2 <= next_slot2;
-                        base0 <= slot_base(next_slot0);
-                        base1 <= slot_base(next_slot1);
-                        base2 <= slot_base(next_slot2);
                     end else if (block_end) begin
                         state <= S_WAIT;
                         block <= block + 2'd1;
