@@ -38,7 +38,7 @@ module conv_loader #(
     output reg             wr_en,
     output reg  [4:0]      wr_pair,
     output reg  [9:0]      wr_addr,
-    output reg  [31:0]     wr_data,
+    output wire [31:0]     wr_data,
     output reg             edge_wr_en,
     output reg  [8:0]      edge_wr_addr,
     output reg  [7:0]      edge_wr_data
@@ -319,14 +319,18 @@ module conv_loader #(
     // that each copy can sit near its four lane groups. The keep attributes
     // stop synthesis from merging the two.
     wire [15:0] write_pair = {fifo_q[8*write_byte +: 8], staged[8*write_byte +: 8]};
+    reg  [15:0] wr_data_lower;
+    reg  [15:0] wr_data_upper;
 
     (* keep *)
     always @(posedge clk)
-        wr_data[15:0] <= write_pair;
+        wr_data_lower <= write_pair;
 
     (* keep *)
     always @(posedge clk)
-        wr_data[31:16] <= write_pair;
+        wr_data_upper <= write_pair;
+
+    assign wr_data = {wr_data_upper, wr_data_lower};
 
     always @(posedge clk) begin
         wr_en <= 1'b0;
