@@ -418,6 +418,18 @@ The loader's row registers are kept out of the reset, because the active
 flags guard every use and a start sets them again, and the request and write
 sides each have their own registered copy of the start.
 
+Conv registers its reset input once more for each of its parts, in kept
+processes: the control registers with the conv side of the sweep handshake,
+the loader, the sequencer, and the requantizer with the output stage. These
+parts enter and leave reset a cycle after the unit's ``conv_rst`` input. Only
+the parameter tables follow the input directly, because the register bridge
+judges the domain's reset from a copy with the same delay as theirs. The
+sequencer's row slots and the loader's word and byte counts are out of the
+reset, because a start or a row entry loads them before any use. The
+sequencer flags the end of a row a cycle ahead, as it does the end of a
+block, and the loader sends its line-buffer write data as two registers, one
+for each half of the array.
+
 Grid control tests for the end of a clear (``drained``) a cycle late. That is
 safe because nothing is issued while it drains, so the test cannot turn false
 again. A finished clear goes through ``C_RELEASE``, where the buffer goes free

@@ -181,6 +181,22 @@ module tb_conv;
         end
     end
 
+    // Reset quiet check. The unit's parts take their own copy of conv_rst, so
+    // its valids must be low from the third sampled cycle of a reset on.
+    int reset_age = 0;
+    int reset_quiet_from = 3;
+    int reset_leaks = 0;
+
+    always @(posedge conv_clk) begin
+        reset_age <= conv_rst ? reset_age + 1 : 0;
+        if (conv_rst && reset_age + 1 >= reset_quiet_from && (hdr_valid || px_valid || p4_req_valid || conv_accept)) begin
+            reset_leaks++;
+            if (reset_leaks < 5)
+                $display("valid in reset cycle %0d: hdr %0d px %0d req %0d accept %0d",
+                         reset_age + 1, hdr_valid, px_valid, p4_req_valid, conv_accept);
+        end
+    end
+
     // output monitor
     int     words_seen = 0;
     int     mismatches = 0;
@@ -404,6 +420,7 @@ module tb_conv;
         end
         void'($value$plusargs("stall_px=%d", stall_px));
         void'($value$plusargs("stall_sdram=%d", stall_sdram));
+        void'($value$plusargs("reset_quiet_from=%d", reset_quiet_from));
 
         file = $fopen($sformatf("%s/plan.txt", case_dir), "r");
         if (file == 0) begin
@@ -492,6 +509,7 @@ module tb_conv;
                      100.0 * busy_steps / sweep_cycles);
         end
 
+        check(reset_leaks == 0, $sformatf("%0d valid cycles inside a reset", reset_leaks));
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
