@@ -187,6 +187,27 @@ module conv #(
         grid_held <= {reading & reading_buf, reading & ~reading_buf};
     end
 
+    // The header loads from two copies of the take of its own, one for each
+    // half of its 513 enables, so that they do not share a flip-flop with
+    // start and conv_accept.
+    reg header_load_low;
+    reg header_load_high;
+
+    (* keep *)
+    always @(posedge conv_clk)
+        header_load_low <= take;
+
+    (* keep *)
+    always @(posedge conv_clk)
+        header_load_high <= take;
+
+    always @(posedge conv_clk) begin
+        if (header_load_low)
+            hdr_data[255:0] <= sweep_data[255:0];
+        if (header_load_high)
+            hdr_data[512:256] <= sweep_data[512:256];
+    end
+
     // The units latch the sweep a cycle after it is taken, each from its own
     // copies of start, because the row bitmaps make the load about 2,000 bits
     // wide. The handshake holds its word for many cycles after the take.
@@ -197,8 +218,6 @@ module conv #(
             conv_accept_bank <= sweep_data[512];
             bank <= sweep_data[512];
         end
-        if (start)
-            hdr_data <= sweep_data[512:0];
 
         busy <= busy_next;
 
