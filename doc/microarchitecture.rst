@@ -428,7 +428,9 @@ sequencer's row slots and the loader's word and byte counts are out of the
 reset, because a start or a row entry loads them before any use. The
 sequencer flags the end of a row a cycle ahead, as it does the end of a
 block, and the loader sends its line-buffer write data as two registers, one
-for each half of the array.
+for each half of the array. The sweep header register loads from two copies
+of the take of its own, so that its 513 enables no longer share a flip-flop
+with ``conv_accept``.
 
 Grid control tests for the end of a clear (``drained``) a cycle late. That is
 safe because nothing is issued while it drains, so the test cannot turn false
