@@ -768,7 +768,7 @@ request address and the packetizer's issued word are computed without an
 enable too, because they only count in the cycle that uses them.
 
 Staging takes each head stream through a two-word skid register. The ready
-to the receive buffer is a flip-flop, gated only by the sys reset, and the
+to the receive buffer comes straight from a flip-flop, and the
 intake works on registered words, with the length carried in every word.
 Before this, the SDRAM port's write-data ready reached the read pointers of
 ports 0 and 1 in one combinational path, and their valid and reset reached
@@ -785,16 +785,24 @@ kept process: the reset copies in staging, the read address copies in
 the register bus and the header enables in the packetizer (one generate
 block per header word).
 
-Staging's sys reset input reaches only the head skid, its ready outputs and
-a set of kept flip-flops. The intake, the descriptor queues, the free
-crossing and each descriptor crossing take their own copy from these a cycle
-later, and the rings are cleared by one flip-flop that combines the sys
+Staging's sys reset input reaches only the head ready flip-flops and a set
+of kept flip-flops. The head skid, the intake, the descriptor queues, the
+free crossing and each descriptor crossing take their own copy from these a
+cycle later, and the rings are cleared by one flip-flop that combines the sys
 reset with the pillar level. The port 0 valids come from intake registers
 without a reset term, so they can stay high for the first two cycles of a
 sys reset. This is harmless because the port's own reset copy is asserted in
 the same cycle as staging's input, and the port takes nothing while it is in
 reset. The unit bench checks that the valids are low from the third reset
 cycle on.
+
+The head readies carry no reset gate at their outputs, because the sys reset
+reached the receive buffers' read pointers through that gate. A ready now
+falls in the second cycle of a sys reset and rises in the second cycle after
+it. In the first reset cycle the receive buffer, reset in the same cycle,
+holds its valid low, so no word passes. The unit bench drops its head valids
+in reset in the same way and checks that the readies are low from the second
+reset cycle on.
 
 The staging intake keeps its ready decode in flags that follow the state.
 Each head has one flag for HEADER and SKIP and one for DATA while head words

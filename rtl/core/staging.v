@@ -58,14 +58,15 @@ module staging (
 
     cdc_sync #(.WIDTH(1)) pillar_reset_sync (.clk(sys_clk), .d(pillar_rst), .q(pillar_held));
 
-    // Local reset copies. The sys reset input only reaches the head skid,
-    // its ready and these flip-flops. Every other group is reset from its own
+    // Local reset copies. The sys reset input only reaches the head ready
+    // flip-flops and these copies. Every group is reset from its own
     // registered copy, a cycle later, so that no single net spans the head
     // side, the queues, the rings, the crossings and the SDRAM port. The
     // pillar level is registered once more for each user in the same way.
     // Every copy changes in the same cycle. Yosys merges equal flip-flops
     // unless their process carries the keep attribute.
     /* verilator lint_off PROCASSINIT */
+    reg skid_rst = 1'b1;
     reg intake_rst = 1'b1;
     reg queue_rst = 1'b1;
     reg ring_clear = 1'b1;
@@ -78,6 +79,7 @@ module staging (
 
     (* keep *)
     always @(posedge sys_clk) begin
+        skid_rst <= sys_rst;
         intake_rst <= sys_rst;
         queue_rst <= sys_rst;
         ring_clear <= sys_rst | pillar_held;
@@ -100,21 +102,33 @@ module staging (
     // registered words. This keeps the SDRAM port's ready and the receive
     // buffer's valid and reset from meeting in one combinational path.
     // The length travels with every word.
+    //
+    // The ready flip-flop carries no reset term at its output. It falls in
+    // the second cycle of a sys reset and rises in the second cycle after
+    // it. The receive buffer is reset in the same cycle as this unit and
+    // offers nothing meanwhile, so no word passes in the first reset cycle.
     wire [43:0] head_word [0:1];
     reg  [43:0] held_word [0:1];
     reg  [43:0] spare_word [0:1];
     reg  [1:0]  held_valid;
     reg  [1:0]  spare_valid;
+    reg  [1:0]  head_open;
+    integer     h;
     wire [1:0]  head_valid = {head1_valid, head0_valid};
-    wire [1:0]  head_accept = head_valid & ~spare_valid & {2{!sys_rst}};
+    wire [1:0]  head_accept = head_valid & head_open;
     wire [1:0]  head_take;
 
     assign head_word[0] = {head0_len, head0_last, head0_data};
     assign head_word[1] = {head1_len, head1_last, head1_data};
-    assign head0_ready = !spare_valid[0] && !sys_rst;
-    assign head1_ready = !spare_valid[1] && !sys_rst;
+    assign head0_ready = head_open[0];
+    assign head1_ready = head_open[1];
 
-    integer h;
+    // head ready, the inverse of the next spare flag
+    always @(posedge sys_clk)
+        for (h = 0; h < 2; h = h + 1)
+            head_open[h] <= !sys_rst && (head_take[h] ||
+                                         !(spare_valid[h] || (held_valid[h] && head_accept[h])));
+
     always @(posedge sys_clk) begin
         for (h = 0; h < 2; h = h + 1) begin
             if (!spare_valid[h])
@@ -122,7 +136,7 @@ module staging (
             if (head_take[h] || !held_valid[h])
                 held_word[h] <= spare_valid[h] ? spare_word[h] : head_word[h];
 
-            if (sys_rst) begin
+            if (skid_rst) begin
                 held_valid[h] <= 1'b0;
                 spare_valid[h] <= 1'b0;
             end else begin
@@ -390,9 +404,9 @@ module staging (
     wire [66:0] new_entry = {timestamp, last_flag, count[7:0], index[9:0], sweep};
     reg  [7:0]  pushed [0:1];
 
-    // Acknowledgements are matched to their head one cycle after they arrive.
-    reg         acked;
-    reg         ack_head;
+    // Acknowledgements are matched to their head one cycle after they arrive,
+    // into one strobe per head.
+    reg  [1:0]  acked;
 
     wire        fifo0_ready;
     wire        fifo1_ready;
@@ -475,7 +489,7 @@ module staging (
             stale[1] <= 8'd0;
             order_write <= 5'd0;
             order_read <= 5'd0;
-            acked <= 1'b0;
+            acked <= 2'b00;
             head_drop <= 2'b00;
             pushed[0] <= 8'd0;
             pushed[1] <= 8'd0;
@@ -494,12 +508,14 @@ module staging (
                 order_write <= order_write + 5'd1;
             end
 
-            acked <= p0_wack && order_read != order_write;
-            ack_head <= ack_order[order_read[3:0]];
+            acked[0] <= p0_wack && order_read != order_write && !ack_order[order_read[3:0]];
+            acked[1] <= p0_wack && order_read != order_write && ack_order[order_read[3:0]];
             if (p0_wack && order_read != order_write)
                 order_read <= order_read + 5'd1;
-            if (acked)
-                queue_ack[ack_head] <= queue_ack[ack_head] + 4'd1;
+            if (acked[0])
+                queue_ack[0] <= queue_ack[0] + 4'd1;
+            if (acked[1])
+                queue_ack[1] <= queue_ack[1] + 4'd1;
 
             if (load0 || discard0)
                 queue_read[0] <= queue_read[0] + 4'd1;

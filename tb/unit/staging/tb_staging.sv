@@ -50,9 +50,9 @@ module tb_staging;
 
     staging dut (
         .sys_clk(sys_clk), .sys_rst(sys_rst), .pillar_clk(pillar_clk), .pillar_rst(pillar_rst),
-        .head0_valid(head_valid[0]), .head0_ready(head_ready[0]), .head0_data(head_data[0]),
+        .head0_valid(head_valid[0] && !sys_rst), .head0_ready(head_ready[0]), .head0_data(head_data[0]),
         .head0_last(head_last[0]), .head0_len(head_len[0]),
-        .head1_valid(head_valid[1]), .head1_ready(head_ready[1]), .head1_data(head_data[1]),
+        .head1_valid(head_valid[1] && !sys_rst), .head1_ready(head_ready[1]), .head1_data(head_data[1]),
         .head1_last(head_last[1]), .head1_len(head_len[1]),
         .head_drop(head_drop),
         .p0_req_valid(p0_req_valid), .p0_req_ready(p0_req_ready), .p0_req_write(p0_req_write),
@@ -203,15 +203,17 @@ module tb_staging;
             if (head_drop[h]) drop_count[h]++;
     end
 
-    // Nothing is taken by a side in reset. The port 0 valids are registers
-    // and may only stay up for the first two cycles of a sys reset, while
-    // the port, reset in the same cycle, takes nothing.
+    // Nothing is taken by a side in reset. The head sources drop their
+    // valids in reset, as the receive buffers do. The head readies may only
+    // stay up for the first cycle of a sys reset and the port 0 valids for
+    // the first two, while the other side, reset in the same cycle, takes
+    // or offers nothing.
     int reset_leaks = 0;
     int reset_cycles = 0;
 
     always @(posedge sys_clk) begin
         reset_cycles <= sys_rst ? reset_cycles + 1 : 0;
-        if (sys_rst && (head_ready[0] || head_ready[1])) reset_leaks++;
+        if (sys_rst && reset_cycles >= 1 && (head_ready[0] || head_ready[1])) reset_leaks++;
         if (sys_rst && reset_cycles >= 2 && (p0_req_valid || p0_wdata_valid)) reset_leaks++;
     end
 
