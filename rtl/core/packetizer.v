@@ -118,20 +118,38 @@ module packetizer (
     // turns full when the fill moves on to the other half, and the fill
     // pauses for the cycle after each such move. The pause costs one cycle
     // in 256 words.
+    //
+    // The enable has two kept copies, one for the crossing's read pointer
+    // and one for the buffer write and the fill counters, so that neither
+    // load waits on a route across both. The last word of a half is marked
+    // by a flag per half set with the write before it, so that the full
+    // flags take the turn from a flip-flop instead of a count compare.
     reg  fill_enable;
+    reg  take_enable;
+    reg  [1:0] turn_armed;
     wire filling = (state == ST_COPY) | (state == ST_HEADER) | (state == ST_WAIT) | (state == ST_DATA) | (state == ST_ADVANCE);
-    wire buffer_write = pixel_take & pixel_valid & ~pixel_word[32];
-    wire buffer_turn = buffer_write & (fill_count == 8'd255);
-    wire end_next = end_seen | (pixel_take & pixel_valid & pixel_word[32]);
-    assign pixel_take = fill_enable;
+    wire fill_pop = fill_enable & pixel_valid;
+    wire buffer_write = fill_pop & ~pixel_word[32];
+    wire [1:0] turn_write = turn_armed & {2{buffer_write}};
+    wire buffer_turn = |turn_write;
+    wire end_next = end_seen | (fill_pop & pixel_word[32]);
+    wire enable_next = filling & ~end_next & ~abort & ~conv_down & ~buffer_turn & ~full[fill_buffer];
+    assign pixel_take = take_enable;
 
-    always @(posedge sys_clk)
-        fill_enable <= filling & ~end_next & ~abort & ~conv_down & ~buffer_turn & ~full[fill_buffer];
+    (* keep *)
+    always @(posedge sys_clk) begin
+        fill_enable <= enable_next;
+        take_enable <= enable_next;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge sys_clk)
         if (!sys_rst && buffer_write && full[fill_buffer])
             $error("packetizer: pixel word written into a full buffer half");
+
+    always @(posedge sys_clk)
+        if (!sys_rst && turn_armed != ({fill_buffer, !fill_buffer} & {2{fill_count == 8'd255}}))
+            $error("packetizer: last-word flag differs from the fill count");
 `endif
 
     wire [8:0] buffer_write_address = {fill_buffer, fill_count};
@@ -360,6 +378,7 @@ module packetizer (
             full <= 2'b00;
             fill_buffer <= 1'b0;
             fill_count <= 8'd0;
+            turn_armed <= 2'b00;
             send_buffer <= 1'b0;
             end_seen <= 1'b0;
             abort <= 1'b0;
@@ -369,18 +388,19 @@ module packetizer (
             in_header <= 1'b0;
         end else begin
             // fill
-            if (pixel_take & pixel_valid) begin
+            if (fill_pop) begin
                 if (pixel_word[32]) begin
                     end_seen <= 1'b1;
                     fill_count <= 8'd0;
+                    turn_armed <= 2'b00;
                 end else begin
                     fill_count <= fill_count + 8'd1;
-                    if (buffer_turn) begin
-                        full[fill_buffer] <= 1'b1;
+                    turn_armed <= {fill_buffer, !fill_buffer} & {2{fill_count == 8'd254}};
+                    if (buffer_turn)
                         fill_buffer <= ~fill_buffer;
-                    end
                 end
             end
+            full <= full | turn_write;
 
             // conv reset in mid-sweep
             if (conv_down & (state != ST_IDLE)) begin
@@ -406,6 +426,7 @@ module packetizer (
                     full <= 2'b00;
                     fill_buffer <= 1'b0;
                     fill_count <= 8'd0;
+                    turn_armed <= 2'b00;
                     send_buffer <= 1'b0;
                     end_seen <= 1'b0;
                     abort <= 1'b0;
