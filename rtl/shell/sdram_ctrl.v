@@ -274,6 +274,7 @@ module sdram_ctrl #(
     wire [191:0] port_write_word;
     wire [5:0]   port_taken;
     wire [5:0]   port_issue;
+    wire [5:0]   port_issue_copy;
     wire [5:0]   port_return;
 
     reg          cur_write;
@@ -324,6 +325,7 @@ module sdram_ctrl #(
                 .write_word(port_write_word[32*n +: 32]),
                 .taken(port_taken[n]),
                 .issue(port_issue[n]),
+                .issue_copy(port_issue_copy[n]),
                 .issue_write(cur_write),
                 .issue_last(cur_last),
                 .return_valid(port_return[n]),
@@ -461,8 +463,10 @@ module sdram_ctrl #(
     // hang off the one go flip-flop. It always equals go & cur_onehot, and
     // only the port reads it, so it can be placed there.
     reg [5:0] issue_vector;
+    reg [5:0] issue_copy_vector;
 
     assign port_issue = issue_vector;
+    assign port_issue_copy = issue_copy_vector;
 
     // slot movement
     wire cur_finish = do_column & cur_last;
@@ -773,6 +777,17 @@ module sdram_ctrl #(
             issue_vector <= issue_next;
             write_bank <= {4{go_next}} & (promote ? {4{nxt_write}} & nxt_bank_onehot : {4{cur_write}} & cur_bank_onehot);
         end
+    end
+
+    // A second copy of the issue vector for each port's write prefetch and
+    // word flag, which sit apart from the request fields that the first
+    // copy enables. The process is kept so that the copies are not merged.
+    (* keep *)
+    always @(posedge sys_clk) begin
+        if (scheduler_rst)
+            issue_copy_vector <= 6'd0;
+        else
+            issue_copy_vector <= issue_next;
     end
 
     // Whether the two slots are on one bank, set as the next slot loads.

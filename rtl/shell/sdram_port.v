@@ -45,6 +45,7 @@ module sdram_port #(
     output wire [31:0] write_word,
     input  wire        taken,
     input  wire        issue,
+    input  wire        issue_copy,
     input  wire        issue_write,
     input  wire        issue_last,
     input  wire        return_valid,
@@ -168,9 +169,10 @@ module sdram_port #(
 
     // Write side, left out on a port that carries reads only
     wire        words_in_hand;
-    wire        write_ready_next;
-    wire        head_write_next;
-    wire        head_last_next;
+    wire        one_if_pop;
+    wire        two_if_pop;
+    wire        one_if_idle;
+    wire        two_if_idle;
 
     generate
         if (WRITES && ZERO_WRITES) begin : zero_write_path
@@ -184,10 +186,13 @@ module sdram_port #(
             assign wdata_ready = client_open;
             assign write_word = 32'd0;
             assign words_in_hand = 1'b1;
-            assign write_ready_next = 1'b1;
+            assign one_if_pop = 1'b1;
+            assign two_if_pop = 1'b1;
+            assign one_if_idle = 1'b1;
+            assign two_if_idle = 1'b1;
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_zero_side = wdata_valid | (|wdata) | head_last_next;
+            wire unused_zero_side = wdata_valid | (|wdata);
             /* verilator lint_on UNUSEDSIGNAL */
         end else if (WRITES) begin : write_path
             wire        fifo_wdata_in_ready;
@@ -245,27 +250,35 @@ module sdram_port #(
             reg        level_three;
             reg [4:0]  prefetch_reserved;
             reg        take_open;
+            reg        fifo_take_open;
             reg        incoming;
             reg [31:0] incoming_word;
 
             wire prefetch_take = fifo_wdata_valid & take_open;
             wire prefetch_push = incoming;
-            wire prefetch_pop = issue & head_write;
+            wire prefetch_pop = issue_copy & head_write;
             wire [4:0] prefetch_level_up = prefetch_level + 5'd1;
             wire [4:0] prefetch_level_down = prefetch_level - 5'd1;
-            assign fifo_wdata_ready = take_open;
+            assign fifo_wdata_ready = fifo_take_open;
 
             // Room for a word from the crossing, kept apart from the count
             // itself because it reaches the crossing's read address, which
-            // on port 0 is a block RAM pin with a long setup.
-            wire [4:0] reserved_next = kill ? 5'd0 :
-                                       (prefetch_take & ~prefetch_pop) ? prefetch_reserved + 5'd1 :
-                                       (prefetch_pop & ~prefetch_take) ? prefetch_reserved - 5'd1 :
-                                       prefetch_reserved;
+            // on port 0 is a block RAM pin with a long setup. The take is
+            // counted first and the pop last, so the issue strobe passes one
+            // gate. A pop always finds a word reserved, so it always leaves
+            // room. The crossing's ready is a copy of its own, because the
+            // port's take logic would otherwise pull it away from the FIFO.
+            wire [4:0] reserved_taken = prefetch_reserved + {4'd0, prefetch_take};
+            wire [4:0] reserved_next = kill ? 5'd0 : prefetch_pop ? reserved_taken - 5'd1 : reserved_taken;
+            wire       room_next = kill | prefetch_pop | ~reserved_taken[4];
 
             (* keep *)
             always @(posedge sys_clk)
-                take_open <= ~reserved_next[4];
+                take_open <= room_next;
+
+            (* keep *)
+            always @(posedge sys_clk)
+                fifo_take_open <= room_next;
 
             always @(posedge sys_clk) begin
                 incoming_word <= fifo_wdata;
@@ -287,6 +300,11 @@ module sdram_port #(
             // free of its own issue.
             wire one_next = level_up | (level_down ? level_two : level_nonzero);
             wire two_next = level_up ? level_nonzero : level_down ? level_three : level_two;
+
+            assign one_if_pop = prefetch_push ? level_nonzero : level_two;
+            assign two_if_pop = prefetch_push ? level_two : level_three;
+            assign one_if_idle = prefetch_push | level_nonzero;
+            assign two_if_idle = prefetch_push ? level_nonzero : level_two;
 
             always @(posedge sys_clk) begin
                 if (kill) begin
@@ -315,24 +333,27 @@ module sdram_port #(
 `ifndef SYNTHESIS
             always @(posedge sys_clk) begin
                 if (~kill & (level_nonzero != (prefetch_level != 5'd0) || level_two != (prefetch_level >= 5'd2) ||
-                             level_three != (prefetch_level >= 5'd3) || take_open != ~prefetch_reserved[4])) begin
+                             level_three != (prefetch_level >= 5'd3) || take_open != ~prefetch_reserved[4] ||
+                             fifo_take_open != take_open)) begin
                     length_errors <= length_errors + 1;
                     $display("%t sdram_port %m: prefetch level flags out of step", $time);
                 end
             end
 `endif
 
-            assign write_ready_next = two_next | (one_next & head_last_next);
             assign write_word = prefetch[prefetch_rd];
             assign words_in_hand = {4'd0, prefetch_level} >= head_len || prefetch_level >= 5'd8;
         end else begin : no_write_path
             assign wdata_ready = 1'b0;
             assign write_word = 32'd0;
             assign words_in_hand = 1'b0;
-            assign write_ready_next = 1'b0;
+            assign one_if_pop = 1'b0;
+            assign two_if_pop = 1'b0;
+            assign one_if_idle = 1'b0;
+            assign two_if_idle = 1'b0;
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_write_side = wdata_valid | (|wdata) | head_last_next;
+            wire unused_write_side = wdata_valid | (|wdata);
             /* verilator lint_on UNUSEDSIGNAL */
         end
     endgenerate
@@ -609,9 +630,10 @@ module sdram_port #(
         end
     end
 
-    // The head's own last and write flags must match the slot that issues
+    // The head's own last and write flags must match the slot that issues,
+    // and the issue copy must match the issue
     always @(posedge sys_clk) begin
-        if (~kill & issue & (head_last != issue_last || head_write != issue_write)) begin
+        if (~kill & issue & (head_last != issue_last || head_write != issue_write) || issue_copy != issue) begin
             length_errors <= length_errors + 1;
             $display("%t sdram_port %m: issue out of step with the head", $time);
         end
@@ -635,15 +657,26 @@ module sdram_port #(
     localparam [11:0] BURST = (RDATA_DEPTH >= 64) ? 12'd16 : RDATA_DEPTH / 4;
     wire oversized = head_need > CREDITS;
 
-    assign head_write_next = head_load ? next_write : head_write;
-    assign head_last_next = head_load ? next_last : issue ? head_two : head_last;
+    // Word readiness for the scheduler, registered from the next values.
+    // Both outcomes of this cycle's issue are worked out first, and the
+    // issue copy picks one in the last gate, because the issue arrives late
+    // from the scheduler.
+    wire load_if_issue = ~head_valid | head_last;
+    wire write_if_issue = load_if_issue ? next_write : head_write;
+    wire last_if_issue = load_if_issue ? next_last : head_two;
+    wire one_if_issue = head_write ? one_if_pop : one_if_idle;
+    wire two_if_issue = head_write ? two_if_pop : two_if_idle;
+    wire ok_if_issue = write_if_issue ? two_if_issue | (one_if_issue & last_if_issue) : room_ok_next;
 
-    // Word readiness for the scheduler, registered from the next values
+    wire write_if_idle = head_valid ? head_write : next_write;
+    wire last_if_idle = head_valid ? head_last : next_last;
+    wire ok_if_idle = write_if_idle ? two_if_idle | (one_if_idle & last_if_idle) : room_ok_next;
+
     always @(posedge sys_clk) begin
         if (kill)
             word_ok <= 1'b0;
         else
-            word_ok <= head_write_next ? write_ready_next : room_ok_next;
+            word_ok <= issue_copy ? ok_if_issue : ok_if_idle;
     end
 
     always @(posedge sys_clk) begin
