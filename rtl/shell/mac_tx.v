@@ -104,149 +104,154 @@ module mac_tx (
 
     wire take_word = !in_header && payload_more && lane == 2'd0 && beats_more;
 
+    // Only the state and the ARP flags are reset, and the reset overrides
+    // them at the end of the process. The frame registers and the first
+    // stage run on through the reset, so the reset enables none of them.
+    // The state is idle from the second reset cycle on, which leaves the
+    // first stage idle well before the reset ends.
     always @(posedge clk) begin
         s1_en <= 1'b0;
         s1_data <= 1'b0;
         s1_fcs <= 1'b0;
         s1_byte <= 8'h00;
 
+        if (arp_seen && !arp_pending) begin
+            arp_pending <= 1'b1;
+            arp_pending_mac <= arp_mac;
+            arp_pending_ip <= arp_ip;
+        end
+
+        case (state)
+            STATE_IDLE: begin
+                count <= 4'd0;
+                lane <= 2'd0;
+                // alternate when both wait, so neither starves
+                if (arp_pending && (!q_valid || !last_was_arp))
+                    state <= STATE_ARP;
+                else if (q_valid)
+                    state <= STATE_LOAD0;
+            end
+
+            STATE_ARP: begin
+                is_arp <= 1'b1;
+                dst_mac <= arp_pending_mac;
+                dst_ip <= arp_pending_ip;
+                length <= 11'd0;
+                payload_left <= 11'd0;
+                payload_more <= 1'b0;
+                beats_left <= 9'd0;
+                beats_more <= 1'b0;
+                arp_pending <= 1'b0;
+                last_was_arp <= 1'b1;
+                state <= STATE_PREAMBLE;
+            end
+
+            // header words from the store
+            STATE_LOAD0: begin
+                is_arp <= 1'b0;
+                last_was_arp <= 1'b0;
+                if (q_valid) begin
+                    dst_ip <= q_data[31:0];
+                    state <= STATE_LOAD1;
+                end
+            end
+            STATE_LOAD1: begin
+                if (q_valid) begin
+                    dst_mac[31:0] <= q_data[31:0];
+                    state <= STATE_LOAD2;
+                end
+            end
+            STATE_LOAD2: begin
+                if (q_valid) begin
+                    {dst_port, dst_mac[47:32]} <= q_data[31:0];
+                    state <= STATE_LOAD3;
+                end
+            end
+            STATE_LOAD3: begin
+                if (q_valid) begin
+                    beats_left <= q_data[35:27];
+                    beats_more <= (q_data[35:27] != 9'd0);
+                    src_port <= q_data[26:11];
+                    length <= q_data[10:0];
+                    payload_left <= q_data[10:0];
+                    payload_more <= (q_data[10:0] != 11'd0);
+                    state <= STATE_PREAMBLE;
+                end
+            end
+
+            // The header is loaded with the SFD, six or more cycles after
+            // the fields, once the checksum pipeline has settled.
+            STATE_PREAMBLE: begin
+                s1_en <= 1'b1;
+                s1_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
+                count <= count + 4'd1;
+                header <= is_arp ? arp_header : udp_header;
+                header_left <= 6'd41;
+                frame_left <= (length < 11'd18) ? 12'd59 : {1'b0, length} + 12'd41;
+                in_header <= 1'b1;
+                frame_final <= 1'b0;
+                if (count == 4'd7)
+                    state <= STATE_FRAME;
+            end
+
+            STATE_FRAME: begin
+                s1_en <= 1'b1;
+                s1_data <= 1'b1;
+                frame_left <= frame_left - 12'd1;
+                frame_final <= (frame_left == 12'd1);
+                header <= {header[327:0], 8'h00};
+                if (in_header) begin
+                    s1_byte <= header[335:328];
+                    header_left <= header_left - 6'd1;
+                    in_header <= (header_left != 6'd0);
+                end else if (payload_more) begin
+                    payload_left <= payload_left - 11'd1;
+                    payload_more <= (payload_left != 11'd1);
+                    lane <= lane + 2'd1;
+                    if (take_word) begin
+                        s1_byte <= q_data[7:0];
+                        word <= q_data[31:8];
+                        beats_left <= beats_left - 9'd1;
+                        beats_more <= (beats_left != 9'd1);
+                    end else begin
+                        s1_byte <= word[7:0];
+                        word <= {8'd0, word[23:8]};
+                    end
+                end
+                count <= 4'd0;
+                if (frame_final)
+                    state <= STATE_FCS;
+            end
+
+            STATE_FCS: begin
+                s1_en <= 1'b1;
+                s1_fcs <= 1'b1;
+                count <= count + 4'd1;
+                if (count == 4'd3) begin
+                    count <= 4'd0;
+                    state <= STATE_GAP;
+                end
+            end
+
+            // gap, and words of the packet beyond its length are dropped
+            default: begin
+                if (count != 4'd11)
+                    count <= count + 4'd1;
+                if (beats_more) begin
+                    if (q_valid) begin
+                        beats_left <= beats_left - 9'd1;
+                        beats_more <= (beats_left != 9'd1);
+                    end
+                end else if (count == 4'd11) begin
+                    state <= STATE_IDLE;
+                end
+            end
+        endcase
+
         if (rst) begin
             state <= STATE_IDLE;
             arp_pending <= 1'b0;
             last_was_arp <= 1'b0;
-        end else begin
-            if (arp_seen && !arp_pending) begin
-                arp_pending <= 1'b1;
-                arp_pending_mac <= arp_mac;
-                arp_pending_ip <= arp_ip;
-            end
-
-            case (state)
-                STATE_IDLE: begin
-                    count <= 4'd0;
-                    lane <= 2'd0;
-                    // alternate when both wait, so neither starves
-                    if (arp_pending && (!q_valid || !last_was_arp))
-                        state <= STATE_ARP;
-                    else if (q_valid)
-                        state <= STATE_LOAD0;
-                end
-
-                STATE_ARP: begin
-                    is_arp <= 1'b1;
-                    dst_mac <= arp_pending_mac;
-                    dst_ip <= arp_pending_ip;
-                    length <= 11'd0;
-                    payload_left <= 11'd0;
-                    payload_more <= 1'b0;
-                    beats_left <= 9'd0;
-                    beats_more <= 1'b0;
-                    arp_pending <= 1'b0;
-                    last_was_arp <= 1'b1;
-                    state <= STATE_PREAMBLE;
-                end
-
-                // header words from the store
-                STATE_LOAD0: begin
-                    is_arp <= 1'b0;
-                    last_was_arp <= 1'b0;
-                    if (q_valid) begin
-                        dst_ip <= q_data[31:0];
-                        state <= STATE_LOAD1;
-                    end
-                end
-                STATE_LOAD1: begin
-                    if (q_valid) begin
-                        dst_mac[31:0] <= q_data[31:0];
-                        state <= STATE_LOAD2;
-                    end
-                end
-                STATE_LOAD2: begin
-                    if (q_valid) begin
-                        {dst_port, dst_mac[47:32]} <= q_data[31:0];
-                        state <= STATE_LOAD3;
-                    end
-                end
-                STATE_LOAD3: begin
-                    if (q_valid) begin
-                        beats_left <= q_data[35:27];
-                        beats_more <= (q_data[35:27] != 9'd0);
-                        src_port <= q_data[26:11];
-                        length <= q_data[10:0];
-                        payload_left <= q_data[10:0];
-                        payload_more <= (q_data[10:0] != 11'd0);
-                        state <= STATE_PREAMBLE;
-                    end
-                end
-
-                // The header is loaded with the SFD, six or more cycles after
-                // the fields, once the checksum pipeline has settled.
-                STATE_PREAMBLE: begin
-                    s1_en <= 1'b1;
-                    s1_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
-                    count <= count + 4'd1;
-                    header <= is_arp ? arp_header : udp_header;
-                    header_left <= 6'd41;
-                    frame_left <= (length < 11'd18) ? 12'd59 : {1'b0, length} + 12'd41;
-                    in_header <= 1'b1;
-                    frame_final <= 1'b0;
-                    if (count == 4'd7)
-                        state <= STATE_FRAME;
-                end
-
-                STATE_FRAME: begin
-                    s1_en <= 1'b1;
-                    s1_data <= 1'b1;
-                    frame_left <= frame_left - 12'd1;
-                    frame_final <= (frame_left == 12'd1);
-                    header <= {header[327:0], 8'h00};
-                    if (in_header) begin
-                        s1_byte <= header[335:328];
-                        header_left <= header_left - 6'd1;
-                        in_header <= (header_left != 6'd0);
-                    end else if (payload_more) begin
-                        payload_left <= payload_left - 11'd1;
-                        payload_more <= (payload_left != 11'd1);
-                        lane <= lane + 2'd1;
-                        if (take_word) begin
-                            s1_byte <= q_data[7:0];
-                            word <= q_data[31:8];
-                            beats_left <= beats_left - 9'd1;
-                            beats_more <= (beats_left != 9'd1);
-                        end else begin
-                            s1_byte <= word[7:0];
-                            word <= {8'd0, word[23:8]};
-                        end
-                    end
-                    count <= 4'd0;
-                    if (frame_final)
-                        state <= STATE_FCS;
-                end
-
-                STATE_FCS: begin
-                    s1_en <= 1'b1;
-                    s1_fcs <= 1'b1;
-                    count <= count + 4'd1;
-                    if (count == 4'd3) begin
-                        count <= 4'd0;
-                        state <= STATE_GAP;
-                    end
-                end
-
-                // gap, and words of the packet beyond its length are dropped
-                default: begin
-                    if (count != 4'd11)
-                        count <= count + 4'd1;
-                    if (beats_more) begin
-                        if (q_valid) begin
-                            beats_left <= beats_left - 9'd1;
-                            beats_more <= (beats_left != 9'd1);
-                        end
-                    end else if (count == 4'd11) begin
-                        state <= STATE_IDLE;
-                    end
-                end
-            endcase
         end
     end
 
