@@ -120,15 +120,21 @@ module udp_ring #(
     reg [1:0]         queue_head;
     reg [1:0]         queue_tail;
     reg [2:0]         in_flight;
-    reg [2:0]         queue_count;
     reg               read_pending;
     reg               stage_pending;
     reg [ADDR_BITS:0] rd_ptr_plus1;
     reg               has_more;
-    reg               queue_nonempty;
+
+    // The queue's fill is kept as a thermometer (bit k set when more than k
+    // words wait), so the consumer's ready reaches each flag through one
+    // multiplexer and no adder. It never passes four, the reads in flight.
+    reg  [3:0]        queue_fill;
+    wire              queue_nonempty = queue_fill[0];
 
     wire issue = has_more && (in_flight != 3'd4);
     wire pop = q_valid & q_ready;
+    wire [3:0] fill_up = {queue_fill[2:0], 1'b1};
+    wire [3:0] fill_down = {1'b0, queue_fill[3:1]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -140,8 +146,7 @@ module udp_ring #(
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
             in_flight <= 3'd0;
-            queue_count <= 3'd0;
-            queue_nonempty <= 1'b0;
+            queue_fill <= 4'd0;
         end else begin
             has_more <= issue ? (commit != rd_ptr_plus1) : (commit != rd_ptr);
             read_pending <= issue;
@@ -157,8 +162,10 @@ module udp_ring #(
             if (pop)
                 queue_head <= queue_head + 2'd1;
             in_flight <= in_flight + {2'd0, issue} - {2'd0, pop};
-            queue_count <= queue_count + {2'd0, stage_pending} - {2'd0, pop};
-            queue_nonempty <= (queue_count + {2'd0, stage_pending} - {2'd0, pop}) != 3'd0;
+            if (stage_pending & ~pop)
+                queue_fill <= fill_up;
+            else if (pop & ~stage_pending)
+                queue_fill <= fill_down;
         end
     end
 
