@@ -40,6 +40,13 @@ module mdio_master #(
     // registered a cycle ahead, as phase reaches HALF_PERIOD - 1
     reg                   half_end;
 
+    // The frame shifts on a strobe of its own, registered a cycle ahead of
+    // the falling edge, because clock_high also drives the MDC pin copy and
+    // is placed by the pins, far from the 64 frame bits.
+    wire                  half_end_next = (HALF_PERIOD == 8'd1) | (~half_end & (phase == HALF_PERIOD - 8'd2));
+    wire                  clock_high_next = clock_high ^ half_end;
+    reg                   shift_due;
+
     // The pin copies have no enable and no reset, so they can be placed next
     // to the pins, away from the counter. Read data is sampled a cycle after
     // the internal clock rises, in step with MDC at the pin.
@@ -60,10 +67,12 @@ module mdio_master #(
             bit_index <= 6'd0;
             reading <= 1'b0;
             read_data <= 16'd0;
+            shift_due <= 1'b0;
         end else if (~busy) begin
             clock_high <= 1'b0;
             phase <= 8'd0;
             half_end <= HALF_PERIOD == 8'd1;
+            shift_due <= 1'b0;
             if (start) begin
                 busy <= 1'b1;
                 reading <= read;
@@ -74,7 +83,8 @@ module mdio_master #(
             end
         end else begin
             phase <= half_end ? 8'd0 : phase + 8'd1;
-            half_end <= (HALF_PERIOD == 8'd1) | (~half_end & (phase == HALF_PERIOD - 8'd2));
+            half_end <= half_end_next;
+            shift_due <= half_end_next & clock_high_next;
 
             // low half ends: MDC rises and read data is sampled
             if (half_end & ~clock_high)
@@ -83,9 +93,10 @@ module mdio_master #(
                 read_data <= {read_data[14:0], mdio_in};
 
             // high half ends: MDC falls and the next bit goes out
+            if (shift_due)
+                frame <= {frame[62:0], 1'b1};
             if (half_end & clock_high) begin
                 clock_high <= 1'b0;
-                frame <= {frame[62:0], 1'b1};
                 bit_index <= bit_index + 6'd1;
                 if (reading & (bit_index == 6'd45))
                     drive <= 1'b0;
