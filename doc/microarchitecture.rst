@@ -219,6 +219,14 @@ A few decisions fan out widely, so their loads are kept small:
 * The write to a bank, the read-to-write gap, the two slots sharing a bank,
   the prefetch levels and the last two words of a request are each kept as
   registered flags next to the counts they stand for.
+* Each port gets a second copy of its column issue flip-flop for its write
+  prefetch and word-ready flag, apart from the request fields that the first
+  copy enables. The word-ready flag is worked out for both outcomes of the
+  issue, and the copy picks one in the last gate. The prefetch's room flag
+  counts the take first and the pop last in the same way, and the write
+  crossing's read ready is a copy of that flag of its own, so the port's
+  take logic does not share the crossing's pop. A simulation assertion
+  checks both copies against their originals.
 * The pick keeps the rotation as a four-bit mask of the ports at or above
   it, and the mask that picking the present choice would leave is
   registered with the choice. The choice fields load in every cycle,
@@ -446,7 +454,11 @@ flops of a buffer into one, as the netlist of grid control alone showed.
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
 complement of the FCS of the bytes sent so far, so no cut frame can pass a
-receiver's check.
+receiver's check. Only the framer's state and ARP flags take the reset. The
+header, counters and first stage run on through it, because the reset used
+to reach the enables of the 336-bit header and the counters. The state is
+idle from the reset's second cycle, so the first stage is idle long before
+the reset ends, and nothing changes at the port.
 
 Each port's receive MAC (``mac_rx``) parses a frame in two stages, one cycle
 apart. The first stage registers the byte from the pin flip-flops once more,
@@ -854,7 +866,10 @@ output register on, as in ``regbus_ram``. A read still takes two cycles, so
 the cycle behaviour does not change, but the data now leaves a register
 inside the cell. The cells are used 18 bits wide, so the packetizer and each
 transmit ring take two cells where the inferred RAM took one. The rings read
-in every cycle and keep only the read made two cycles after an issue.
+in every cycle and keep only the read made two cycles after an issue. A
+ring keeps the fill of its four-word output queue as a thermometer code, so
+the consumer's ready reaches the valid flag through one multiplexer instead
+of a three-bit sum.
 
 The packetizer picks its issued word in two steps. The issue cycle
 registers a one-hot select of the field (header word, first or second data
@@ -891,6 +906,9 @@ cycle later than before. The MDIO master drives MDC, MDIO and the output
 enable from plain copies a cycle behind its own state, and samples read data
 a cycle later to match, so the MDIO timing in the interface document (section
 MDIO) still holds.
+The frame word shifts on a strobe registered a cycle ahead of the falling
+edge, because ``clock_high`` also drives the MDC pin copy and is placed next
+to the pins.
 
 Alone on seed 1 (``flow/ooc.py UNIT --clock clk=166 --seed 1``, commit
 9451503) the transmit mux reaches 248.5 MHz, the MDIO master 249.4, the
