@@ -781,14 +781,14 @@ module sdram_ctrl #(
 
     // A second copy of the issue vector for each port's write prefetch and
     // word flag, which sit apart from the request fields that the first
-    // copy enables. The process is kept so that the copies are not merged.
+    // copy enables. The process is kept so that the copies are not merged,
+    // and its reset is a gate on the data because Yosys drops the keep of a
+    // flip-flop that it turns into one with a synchronous reset.
+    wire [5:0] issue_copy_next = issue_next & {6{~scheduler_rst}};
+
     (* keep *)
-    always @(posedge sys_clk) begin
-        if (scheduler_rst)
-            issue_copy_vector <= 6'd0;
-        else
-            issue_copy_vector <= issue_next;
-    end
+    always @(posedge sys_clk)
+        issue_copy_vector <= issue_copy_next;
 
     // Whether the two slots are on one bank, set as the next slot loads.
     // It is read only while both slots are valid, and the current slot
