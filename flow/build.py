@@ -166,7 +166,7 @@ def place_and_route(variant, seed, lock=True, route=True):
         out_dir += "-dsp-" + DSP_PLAN
     os.makedirs(out_dir, exist_ok=True)
     hooks = [os.path.join(ROOT, "flow", name)
-             for name in ("floorplan.py", "shell_lock.py", "placement_dump.py", "dsp_plan.py", "dsp_domains.py")]
+             for name in ("floorplan.py", "shell_lock.py", "placement_dump.py", "dsp_plan.py")]
     lock_file = os.path.join(ROOT, "constraints", "shell_placement.json")
     if lock and not os.path.exists(lock_file):
         raise SystemExit("pnr: %s is missing; run flow/build.py shell-place or pass --no-lock" % lock_file)
@@ -202,8 +202,7 @@ def place_and_route(variant, seed, lock=True, route=True):
         command += ["--router2-heatmap", os.path.join(out_dir, "heatmap")]
     if lock:
         command += ["--pre-place", hooks[1]]
-    # one clock per DSP block, so that nextpnr times every multiplier from its own clock
-    command += ["--pre-route", hooks[4], "--pre-route", hooks[2]]
+    command += ["--pre-route", hooks[2]]
     print("pnr %s seed %d%s" % (variant, seed, "" if lock else " without the shell lock"), flush=True)
     env = dict(os.environ, PLACEMENT_OUT=placement, SHELL_PLACEMENT=lock_file,
                FLOORPLAN_REGIONS=FLOORPLAN, SHELL_NETLIST=os.path.join(BUILD, "synth", "shell", "shell.json"))
@@ -324,8 +323,6 @@ def release(variants, seeds, jobs, lock, pack):
                                      os.path.join(out_dir, "nextpnr.log")], failures)
         check("I/O registers, " + name, [sys.executable, os.path.join(flow, "check_io.py"),
                                          os.path.join(out_dir, "routed.json")], failures)
-        check("DSP clock lines, " + name, [sys.executable, os.path.join(flow, "dsp_domains.py"),
-                                           os.path.join(out_dir, "routed.json")], failures)
     if lock:
         for seed in seeds:
             for other in variants[1:]:
