@@ -172,21 +172,41 @@ that variant's core leaves its output unused. After routing, ``shell_lock.py
 --compare`` checks the locked cells of both variants against the lock file.
 
 ================================================ ========= =========
-Lock of the second release cut (31a275e)         Highway   Surround
+Lock of commit d0d81fd                           Highway   Surround
 ================================================ ========= =========
-Cells bound (shell and packer carry cells)       28,432    28,432
-Released, cluster shared with core or constant   4         4
-Released, cluster differs between variants       191       191
+Cells bound (shell and packer carry cells)       28,740    28,740
+Released, cluster shared with core or constant   2         2
+Released, cluster differs between variants       102       102
 Trimmed by the variant's core                    0         0
 ================================================ ========= =========
 
 The released cells are placed freely, so they differ between the variants.
-The lock of the first cut, made from the release 1.0 netlists, bound 28,106
-cells and released 132 shared and 70 varying cells, most of them port 2's
-transmit queue LUT RAMs with the registers they feed. The second cut's lock
-releases fewer cells shared with the core and more that pack differently,
-among them client port 0's request logic (``p0_req_write`` and its
-neighbours) and the MDIO pins' registers. In the release run of the second cut every
-one of the eight locked runs placed and routed, and the compare found 0 of the
-27,288 locked shell cells placed differently between highway and surround on
-each seed (run record "Timing closure, second pass").
+The lock of the second release cut (31a275e) bound 28,432 cells and released
+4 shared and 191 varying cells, and the first cut's lock bound 28,106 and
+released 132 and 70, most of them port 2's transmit queue LUT RAMs with the
+registers they feed. On every run of commit d0d81fd that placed, the compare
+found 0 of the 27,584 locked shell cells placed differently between highway
+and surround (run record "Timing closure, third pass").
+
+DSP blocks and clocks
+---------------------
+
+Four MULT18X18D sites share one DSP block's clock, clock-enable and reset
+lines. The encoder's multipliers run on the pillar clock and the
+convolution's on the conv clock, and the placer is free to put both kinds in
+one block. nextpnr 0.11 then moves the second clock to one of the block's
+other lines and sets the multiplier's register parameters to that line, but
+its timing analysis still takes every multiplier's registers from CLK0. In
+the run of the fourth timing pass nine convolution multipliers sat beside
+pillar ones, and nextpnr's critical path on two runs named one of their
+product registers against the pillar clock. ``flow/paths.py`` times such a
+multiplier on its own clock and lists every one of them, so its conv and
+pillar figures are the ones to read when the list is not empty.
+
+We tried to give every block one clock before routing, with a pre-route
+hook that moved the multipliers in the minority of a mixed block to the
+nearest free site of a block holding only their own clock and wired their
+clock back to line 0. Between 23 and 34 registered multipliers per run sat in
+mixed blocks. The greedy choice found no free site on four of eight runs, and
+on one run nextpnr's global router could not reach a moved multiplier's CLK0
+pin, so the hook is not used.

@@ -649,11 +649,15 @@ The CI service ran ``.ci/run`` on the landing that followed (commit 5f34f3c,
 whose RTL is that of e624282) and passed in 1,165 s, 19.4 minutes. The second
 release cut (commit 31a275e) passed ``.ci/run`` in a fresh clone with an empty
 ``HOME`` in 45.5 minutes, with 25 of 25 cases bit-exact, 84,880 unit checks
-in 14 unit testbenches, 152 model and flow tests, 8 of 8 active planted
+in 13 unit testbench scripts, 152 model and flow tests, 8 of 8 active planted
 faults caught and 95.1% line coverage. That machine ran the release's eight
 place-and-route runs, the four rate simulations and a gate-level build at the
 same time, and the cases took 8 to 35 minutes of wall time each, so the run
-says nothing new about the time on an idle machine.
+says nothing new about the time on an idle machine. Commit d0d81fd of the
+third closure pass passed in the same way in 45.4 minutes, with 25 of 25
+cases, 84,880 unit checks, 160 model and flow tests, 9 of 9 planted faults
+caught and 94.9% line coverage, again beside eight place-and-route runs, the
+rate simulations and a gate-level build.
 
 A case costs its simulated time, and most of that time is fixed by the design
 rather than by the case. After the board reset grid control clears the four

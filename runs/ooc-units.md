@@ -1,41 +1,45 @@
 # Units alone
 
-Every unit placed and routed out of context on the RTL of commit 05523a5, the RTL of the second release run
-(`make ooc-units`, which runs `flow/ooc_all.py --jobs 2` and so `flow/ooc.py` per unit, after the fix that
-reads a missed clock's routed figure instead of the placement estimate). nextpnr-ecp5 0.11,
+Every unit placed and routed out of context on the RTL of commit d0d81fd, the third closure pass
+(`flow/ooc_all.py --jobs 2`, which `make ooc-units` runs, and so `flow/ooc.py` per unit). nextpnr-ecp5 0.11,
 `--out-of-context --placer static --router router2`, seed 1, each clock about a third above its full-chip
-target: sys and receive 166 MHz, pillar 93 MHz, conv 120 MHz. The machine was shared with the release run.
-The receive and transmit buffers are not in `flow/ooc_all.py`; their rows are the runs by hand on the
-commits named.
+target: sys and receive 166 MHz, pillar 93 MHz, conv 120 MHz. The machine was shared with the rate runs and
+a clean-clone CI. The receive and transmit buffers are not in `flow/ooc_all.py`; their rows are the runs by
+hand on the commits named.
 
 | Unit | Clock, achieved / target MHz | LUT4 | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
 | mac_rx | 174.1 / 166 | 718 | 709 | 0 | 0 |
-| mac_tx | 171.6 / 166 | 1,056 | 805 | 0 | 0 |
+| mac_tx | 142.6 / 166 **missed** | 1,061 | 806 | 0 | 0 |
 | udp_rx_buffer (by hand, 57e892b) | 185.5 / 166 (175.9 on seed 2) | 332 | 457 | 2 | 0 |
 | udp_tx_buffer (by hand, ca7f479) | 198.6 / 166 (179.1 on seed 2) | 332 | 154 | 2 | 0 |
-| tx_mux | 400.3 / 166 | 161 | 102 | 0 | 0 |
-| mdio_master | 179.8 / 166 | 113 | 100 | 0 | 0 |
-| regbus | sys 167.2 / 166, pillar 186.4 / 93, conv 158.2 / 120 | 1,825 | 2,070 | 2 | 0 |
+| tx_mux | 248.5 / 166 | 200 | 183 | 0 | 0 |
+| mdio_master | 272.6 / 166 | 119 | 105 | 0 | 0 |
+| regbus | sys 156.4 / 166 **missed**, pillar 158.4 / 93, conv 190.5 / 120 | 1,834 | 2,066 | 2 | 0 |
 | reset_ctrl | sys 417.5, pillar 408.0, conv 365.0 | 58 | 54 | 0 | 0 |
-| sdram_ctrl (`IO_CELLS=0`) | sys 135.8 / 166 **missed**, ports 136.9 to 216.4 against 93 to 166 | 5,363 | 4,830 | 5 | 0 |
-| staging | sys 151.4 / 166 **missed**, pillar 165.5 / 93 | 1,226 | 993 | 0 | 0 |
+| sdram_ctrl (`IO_CELLS=0`) | sys 144.2 / 166 **missed**, ports 140.1 to 209.9 against 93 to 166 | 5,555 | 4,777 | 5 | 0 |
+| staging | sys 169.9 / 166, pillar 175.7 / 93 | 1,246 | 1,007 | 0 | 0 |
 | regdec | 806.5 / 93 | 100 | 35 | 0 | 0 |
-| pillar_params | 209.7 / 93 | 450 | 1,162 | 0 | 0 |
-| assembler | 82.8 / 93 **missed** | 2,546 | 1,576 | 6 | 0 |
+| pillar_params | 185.2 / 93 | 456 | 1,165 | 0 | 0 |
+| assembler | 110.8 / 93 | 2,241 | 1,546 | 6 | 0 |
 | builder (with its front end) | 115.8 / 93 | 3,337 | 2,974 | 24 | 9 |
-| encoder | 105.7 / 93 | 11,396 | 10,016 | 5 | 40 |
+| encoder | 102.5 / 93 | 11,390 | 10,059 | 5 | 40 |
 | grid_ctrl | 121.6 / 93 | 2,377 | 1,489 | 0 | 0 |
-| conv | conv 118.4 / 120 **missed**, pillar 178.7 / 93 | 10,598 | 10,593 | 45 | 66 |
-| packetizer | sys 183.2 / 166, conv 212.1 / 120 | 1,070 | 1,447 | 2 | 0 |
+| conv | conv 138.2 / 120, pillar 180.3 / 93 | 10,720 | 10,532 | 45 | 66 |
+| packetizer | sys 190.3 / 166, conv 167.1 / 120 | 1,087 | 1,420 | 2 | 0 |
 
-Four units miss their target alone. The SDRAM controller's four seeds on the RTL of its last rework gave 144.8
-to 159.7 MHz (`runs/sdram-ooc.md`), so seed 1 here (135.8) is at the low end of a wide spread. Staging's seed 1
-is limited by a ring tail's compare with its head into the tail's enable; seed 2 gave 183.0 MHz on the same
-RTL. The assembler had been listed at 93.8 MHz, which was a placement estimate read by the old parse, so it
-has missed alone since at least the release. The convolution is 1.6 MHz short on seed 1 (131.3 to 140.3 MHz
-on its own rework's seeds, `runs/ooc-conv.md`). None of the four is among the failing groups of the
-full-chip runs except the convolution (see `runs/closure-2.md`).
+Three units miss their target alone. The SDRAM controller has now missed on three reworks (135.8, 147.3 and
+144.2 MHz on seed 1, against 166); its worst paths alone are the pick's next-open decision into the urgency
+flag (1.3 ns of logic and 5.5 ns of route) and port 0's request FIFO pop, so what limits it is the spread of
+its scheduler over the unit's area, not one deep decode. In the full-chip runs the controller's paths meet
+125 MHz. `mac_tx` fell from 182.9 to 142.6 MHz with its reset taken out of the header registers: the header's
+clock enable is now decoded from the state in two LUTs and routed 3.6 ns to the far bits. The register bus
+fell from 176.6 to 156.4 MHz on the same seed with no change of its own in this pass, and its earlier seeds
+spread from 148 to 176 MHz. The assembler (110.8 MHz) and staging (169.9 MHz) meet alone for the first time,
+and the convolution reaches 138.2 MHz.
+
+On the RTL of commit 4d06ef4 (the first round of this pass) the same run gave mac_tx 182.9, regbus 176.6,
+sdram_ctrl 147.3 (port 0 160.4, missed), staging 181.5, assembler 110.8, conv 120.3 and packetizer 184.6 MHz.
 
 Not run alone: `gige_port` as a whole, because its RGMII DDR cells can only be packed beside a pad (nextpnr:
 `ODDRX1F ... Q output must be connected only to a top level output`), so its MACs and buffers were run instead.
@@ -43,6 +47,13 @@ The SDRAM controller needs `IO_CELLS=0`, which swaps its pin registers for fabri
 reason; its pin side is covered by the interface document's budget.
 
 Single seeds move these figures by 10 to 20 MHz.
+
+## Figures of the second release cut (RTL 05523a5)
+
+mac_tx 171.6, tx_mux 400.3, mdio_master 179.8, regbus sys 167.2, sdram_ctrl 135.8 (missed), staging 151.4
+(missed), pillar_params 209.7, assembler 82.8 (missed), encoder 105.7, conv 118.4 (missed), packetizer 183.2 MHz,
+the other units as in the table above. The assembler had been listed at 93.8 MHz, which was a placement
+estimate read by the old parse.
 
 ## Earlier figures: the sys units after the parse fix
 
