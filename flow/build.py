@@ -24,6 +24,11 @@ PLACER = os.environ.get("PNR_PLACER", "static")
 FLOORPLAN = os.environ.get("PNR_FLOORPLAN", "none")
 # "spread" binds the encoder's multipliers over two DSP rows first (flow/dsp_plan.py)
 DSP_PLAN = os.environ.get("PNR_DSP_PLAN", "none")
+# Router2 stops converging on most seeds of the locked design (its overuse grows again after 25 to 45
+# iterations), while router1 routes the same placements, so router1 is the release router. A run with
+# another router gets its own folder.
+RELEASE_ROUTER = "router1"
+ROUTER = os.environ.get("PNR_ROUTER", RELEASE_ROUTER)
 
 
 def rtl(pattern):
@@ -164,6 +169,8 @@ def place_and_route(variant, seed, lock=True, route=True):
         out_dir += "-parallel"
     if DSP_PLAN != "none":
         out_dir += "-dsp-" + DSP_PLAN
+    if ROUTER != RELEASE_ROUTER:
+        out_dir += "-" + ROUTER
     os.makedirs(out_dir, exist_ok=True)
     hooks = [os.path.join(ROOT, "flow", name)
              for name in ("floorplan.py", "shell_lock.py", "placement_dump.py", "dsp_plan.py")]
@@ -173,7 +180,7 @@ def place_and_route(variant, seed, lock=True, route=True):
     inputs = [netlist] + constraint_files() + hooks + ([lock_file] if lock else [])
     key = digest(inputs, "%s %d %s %s %s %s %s" % (variant, seed, "lock" if lock else "free", PLACER, FLOORPLAN,
                                                    os.environ.get("PNR_PARALLEL_REFINE", ""),
-                                                   "route" if route else "place") + " dsp " + DSP_PLAN)
+                                                   "route" if route else "place") + " dsp " + DSP_PLAN + " " + ROUTER)
     stamp = os.path.join(out_dir, "stamp")
     config = os.path.join(out_dir, "lidar_top.config")
     report = os.path.join(out_dir, "report.json")
@@ -184,7 +191,7 @@ def place_and_route(variant, seed, lock=True, route=True):
         if os.path.exists(os.path.join(out_dir, name)):
             os.remove(os.path.join(out_dir, name))
     command = (["nextpnr-ecp5"] + DEVICE_ARGS +
-               ["--json", netlist, "--placer", PLACER, "--router", "router2", "--seed", str(seed),
+               ["--json", netlist, "--placer", PLACER, "--router", ROUTER, "--seed", str(seed),
                 "--threads", os.environ.get("PNR_THREADS", "2"), "--log", os.path.join(out_dir, "nextpnr.log")])
     if route:
         command += ["--textcfg", config, "--report", report, "--detailed-timing-report",
@@ -197,7 +204,7 @@ def place_and_route(variant, seed, lock=True, route=True):
         command += ["--pre-place", hooks[3]]
     if os.environ.get("PNR_PARALLEL_REFINE"):
         command += ["--parallel-refine"]
-    if route:
+    if route and ROUTER == "router2":
         # router2's overuse per tile and iteration, to find where a run fails to converge
         command += ["--router2-heatmap", os.path.join(out_dir, "heatmap")]
     if lock:
