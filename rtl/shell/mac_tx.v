@@ -13,7 +13,7 @@ module mac_tx (
     input  wire [31:0] local_ip,
 
     input  wire        q_valid,
-    output wire        q_ready,
+    output reg         q_ready,
     input  wire [35:0] q_data,
 
     input  wire        arp_seen,
@@ -59,7 +59,7 @@ module mac_tx (
     reg         payload_more;
     reg [5:0]   header_left;
     reg         in_header;
-    reg [335:0] header;
+    wire [335:0] header;
     reg [1:0]   lane;
     reg [23:0]  word;
     reg [3:0]   count;
@@ -102,11 +102,46 @@ module mac_tx (
     reg       s1_fcs;
     reg [7:0] s1_byte;
 
-    wire take_word = !in_header && payload_more && lane == 2'd0 && beats_more;
+    // The store's ready and the framer's own take are registered, decided a
+    // cycle ahead from the next state, so the framer's decode stops at these
+    // flip-flops and never reaches the ring's pop. Each is exactly the decode
+    // it replaces, in every cycle, so the port behaves as before.
+    reg ready_next;
+    reg take;
+
+    always @* begin
+        case (state)
+            STATE_IDLE:  ready_next = q_valid && !(arp_pending && !last_was_arp);
+            STATE_LOAD0: ready_next = 1'b1;
+            STATE_LOAD1: ready_next = 1'b1;
+            STATE_LOAD2: ready_next = 1'b1;
+            STATE_LOAD3: ready_next = !q_valid;
+            STATE_FRAME: begin
+                if (frame_final)
+                    ready_next = 1'b0;
+                else if (in_header)
+                    ready_next = header_left == 6'd0 && payload_more && lane == 2'd0 && beats_more;
+                else
+                    ready_next = payload_more && lane == 2'd3 && payload_left != 11'd1 && beats_more;
+            end
+            STATE_FCS:   ready_next = count == 4'd3 && beats_more;
+            STATE_GAP:   ready_next = beats_more && !(q_valid && beats_left == 9'd1);
+            default:     ready_next = 1'b0;
+        endcase
+        if (rst)
+            ready_next = 1'b0;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        q_ready <= ready_next;
+        take <= ready_next;
+    end
 
     // Only the state and the ARP flags are reset, and the reset overrides
-    // them at the end of the process. The frame registers and the first
-    // stage run on through the reset, so the reset enables none of them.
+    // them at the end of the process, and the ready, take and header load
+    // flags fall through their next-state decode. The frame registers and the
+    // first stage run on through the reset, so the reset enables none of them.
     // The state is idle from the second reset cycle on, which leaves the
     // first stage idle well before the reset ends.
     always @(posedge clk) begin
@@ -138,56 +173,51 @@ module mac_tx (
                 dst_ip <= arp_pending_ip;
                 length <= 11'd0;
                 payload_left <= 11'd0;
-                payload_more <= 1'b0;
                 beats_left <= 9'd0;
-                beats_more <= 1'b0;
                 arp_pending <= 1'b0;
                 last_was_arp <= 1'b1;
                 state <= STATE_PREAMBLE;
             end
 
-            // header words from the store
+            // Header words from the store. A field is loaded in every cycle
+            // that its state waits, so the store's valid stays off the
+            // enables, and the last load is the word taken.
             STATE_LOAD0: begin
                 is_arp <= 1'b0;
                 last_was_arp <= 1'b0;
-                if (q_valid) begin
-                    dst_ip <= q_data[31:0];
+                dst_ip <= q_data[31:0];
+                if (q_valid)
                     state <= STATE_LOAD1;
-                end
             end
             STATE_LOAD1: begin
-                if (q_valid) begin
-                    dst_mac[31:0] <= q_data[31:0];
+                dst_mac[31:0] <= q_data[31:0];
+                if (q_valid)
                     state <= STATE_LOAD2;
-                end
             end
             STATE_LOAD2: begin
-                if (q_valid) begin
-                    {dst_port, dst_mac[47:32]} <= q_data[31:0];
+                {dst_port, dst_mac[47:32]} <= q_data[31:0];
+                if (q_valid)
                     state <= STATE_LOAD3;
-                end
             end
             STATE_LOAD3: begin
-                if (q_valid) begin
-                    beats_left <= q_data[35:27];
-                    beats_more <= (q_data[35:27] != 9'd0);
-                    src_port <= q_data[26:11];
-                    length <= q_data[10:0];
-                    payload_left <= q_data[10:0];
-                    payload_more <= (q_data[10:0] != 11'd0);
+                beats_left <= q_data[35:27];
+                src_port <= q_data[26:11];
+                length <= q_data[10:0];
+                payload_left <= q_data[10:0];
+                if (q_valid)
                     state <= STATE_PREAMBLE;
-                end
             end
 
-            // The header is loaded with the SFD, six or more cycles after
-            // the fields, once the checksum pipeline has settled.
+            // The counts' flags are set here rather than from the store's
+            // word, to keep its read out of the compares.
             STATE_PREAMBLE: begin
                 s1_en <= 1'b1;
                 s1_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
                 count <= count + 4'd1;
-                header <= is_arp ? arp_header : udp_header;
                 header_left <= 6'd41;
                 frame_left <= (length < 11'd18) ? 12'd59 : {1'b0, length} + 12'd41;
+                payload_more <= (payload_left != 11'd0);
+                beats_more <= (beats_left != 9'd0);
                 in_header <= 1'b1;
                 frame_final <= 1'b0;
                 if (count == 4'd7)
@@ -199,7 +229,6 @@ module mac_tx (
                 s1_data <= 1'b1;
                 frame_left <= frame_left - 12'd1;
                 frame_final <= (frame_left == 12'd1);
-                header <= {header[327:0], 8'h00};
                 if (in_header) begin
                     s1_byte <= header[335:328];
                     header_left <= header_left - 6'd1;
@@ -208,7 +237,7 @@ module mac_tx (
                     payload_left <= payload_left - 11'd1;
                     payload_more <= (payload_left != 11'd1);
                     lane <= lane + 2'd1;
-                    if (take_word) begin
+                    if (take) begin
                         s1_byte <= q_data[7:0];
                         word <= q_data[31:8];
                         beats_left <= beats_left - 9'd1;
@@ -255,9 +284,43 @@ module mac_tx (
         end
     end
 
-    assign q_ready = (state == STATE_LOAD0) || (state == STATE_LOAD1) || (state == STATE_LOAD2) ||
-                     (state == STATE_LOAD3) || (state == STATE_FRAME && take_word) ||
-                     (state == STATE_GAP && beats_more);
+    // header shift register
+    //
+    // The header is loaded in every preamble cycle and shifts in every other
+    // cycle, so its 336 bits need no enable. Only its value from the SFD on
+    // is used, and the last load, with the SFD, comes six or more cycles
+    // after the fields, once the checksum pipeline has settled. The load flag
+    // is set a cycle ahead from the next state, and the ARP select is copied a
+    // cycle after is_arp, which still leaves it six cycles before the last
+    // load. Every seven bytes have their own kept copies in a block of their
+    // own, because Yosys merges equal bits of one register even in a kept
+    // process.
+    wire         preamble_next = !rst && ((state == STATE_ARP) || (state == STATE_LOAD3 && q_valid) ||
+                                          (state == STATE_PREAMBLE && count != 4'd7));
+    wire [335:0] header_shifted = {header[327:0], 8'h00};
+
+    genvar part;
+    generate
+        for (part = 0; part < 6; part = part + 1) begin : header_part
+            reg        load;
+            reg        arp;
+            reg [55:0] value;
+
+            (* keep *)
+            always @(posedge clk) begin
+                load <= preamble_next;
+                arp <= is_arp;
+            end
+
+            always @(posedge clk)
+                if (load)
+                    value <= arp ? arp_header[56 * part +: 56] : udp_header[56 * part +: 56];
+                else
+                    value <= header_shifted[56 * part +: 56];
+
+            assign header[56 * part +: 56] = value;
+        end
+    endgenerate
 
     // second stage: CRC, FCS and output
     reg  [31:0] crc;
@@ -327,6 +390,22 @@ module mac_tx (
             end
         end
     end
+
+    // registered decodes against the state
+`ifndef SYNTHESIS
+    wire take_word = !in_header && payload_more && lane == 2'd0 && beats_more;
+    wire ready_decode = (state == STATE_LOAD0) || (state == STATE_LOAD1) || (state == STATE_LOAD2) ||
+                        (state == STATE_LOAD3) || (state == STATE_FRAME && take_word) ||
+                        (state == STATE_GAP && beats_more);
+
+    always @(posedge clk) begin
+        if (reset_seen && (q_ready != ready_decode || take != ready_decode ||
+                           header_part[0].load != (state == STATE_PREAMBLE)))
+            $error("mac_tx: registered ready or header load differs from the state");
+        if (reset_seen && !rst && state == STATE_FRAME && take && !q_valid)
+            $error("mac_tx: payload word taken from an empty store");
+    end
+`endif
 
 endmodule
 
