@@ -474,6 +474,57 @@ to reach the enables of the 336-bit header and the counters. The state is
 idle from the reset's second cycle, so the first stage is idle long before
 the reset ends, and nothing changes at the port.
 
+The framer's 336-bit header is a shift register without an enable. It loads
+the ARP or UDP fields in every preamble cycle and shifts a byte out in every
+other cycle, because only its value from the SFD to the last header byte is
+used. The load flag is registered a cycle ahead from the next state, so it
+equals the preamble decode, and each seven bytes of the header have their
+own kept copy of it and of the ARP select. Before this, the header's enable
+was decoded from the state in two LUTs and routed 3.6 ns to the far bits.
+The fields taken from the store's four header words load in every cycle that
+their state waits, and the payload and beat flags are set in the preamble
+from the loaded counts, so neither the store's valid nor its word reaches an
+enable or a compare there.
+
+The ready to the transmit store (``q_ready``) is a flip-flop. It is decided
+a cycle ahead from the next state and the store's valid, and it equals the
+old decode (the four load states, a payload take in ``STATE_FRAME`` and a
+dropped word in ``STATE_GAP``) in every cycle, so the port behaves as before
+cycle for cycle. The framer's own payload take is a kept copy of the same
+flip-flop. In the full chip (surround, seed 4) the worst sys path ran from
+the framer's state through the combinational ready into the ring's pop, with
+five levels of logic. The pop is now the AND of two flip-flops, the ring's
+valid and the framer's ready. In simulation an assertion compares the ready,
+the take and the header load flag with the state decodes that they replace.
+
+In ``STATE_FRAME`` the framer takes a payload word without looking at the
+store's valid. This is safe because the store commits a datagram only once
+it is written whole, so all of its words are readable by the time the framer
+has its first header word. The ring issues a read in every cycle while it
+holds fewer than four words in flight or queued, and a word reaches the queue
+three cycles after its issue. The first payload word is taken 51 cycles after
+the store's fourth header word (8 preamble and 42 header bytes), and then one
+word every four cycles. A take frees a slot and its refill is queued four
+cycles later, in time for the next take, so at every take the queue holds
+four words or the rest of the datagram. A second assertion flags a take while the
+store's valid is low, and the gige bench runs datagrams of 0 to 1,472
+bytes through it.
+
+Alone (``flow/ooc.py mac_tx --clock clk=166 --seed N``) the framer gave:
+
+==== ======= ======= ======================================================
+Seed Before  After   Worst path after
+     (MHz)   (MHz)
+==== ======= ======= ======================================================
+1    142.6   184.7   ready decode into ``q_ready``, met
+2    173.7   178.0   checksum adder into ``csum_sum``, met
+3    153.7   174.0   CRC step into ``crc``, met
+==== ======= ======= ======================================================
+
+Before is commit d7bb925, after is commit 08cdc77, and the worst paths before
+were the header enable on seeds 1 and 3 (7.0 and 6.5 ns). The full chip has
+not been placed and routed with this change.
+
 Each port's receive MAC (``mac_rx``) parses a frame in two stages, one cycle
 apart. The first stage registers the byte from the pin flip-flops once more,
 so that the parser need not sit next to the pins. It keeps the frame state
@@ -891,7 +942,8 @@ transmit ring take two cells where the inferred RAM took one. The rings read
 in every cycle and keep only the read made two cycles after an issue. A
 ring keeps the fill of its four-word output queue as a thermometer code, so
 the consumer's ready reaches the valid flag through one multiplexer instead
-of a three-bit sum.
+of a three-bit sum. In the transmit buffer that ready comes straight from a
+flip-flop in the framer.
 
 The packetizer picks its issued word in two steps. The issue cycle
 registers a one-hot select of the field (header word, first or second data

@@ -104,8 +104,11 @@ module mac_tx (
 
     // The store's ready and the framer's own take are registered, decided a
     // cycle ahead from the next state, so the framer's decode stops at these
-    // flip-flops and never reaches the ring's pop. Each is exactly the decode
-    // it replaces, in every cycle, so the port behaves as before.
+    // flip-flops and never reaches the ring's pop. Both equal the state
+    // decode that they replace in every cycle, so the port behaves as before.
+    // A payload take does not look at the store's valid, because the store
+    // shows a datagram only once it holds all of it, and its queue is
+    // refilled between two takes.
     reg ready_next;
     reg take;
 
@@ -139,9 +142,9 @@ module mac_tx (
     end
 
     // Only the state and the ARP flags are reset, and the reset overrides
-    // them at the end of the process, and the ready, take and header load
-    // flags fall through their next-state decode. The frame registers and the
-    // first stage run on through the reset, so the reset enables none of them.
+    // them at the end of the process. The ready, take and header load flags
+    // drop through their next-state decode. The frame registers and the first
+    // stage run on through the reset, so the reset enables none of them.
     // The state is idle from the second reset cycle on, which leaves the
     // first stage idle well before the reset ends.
     always @(posedge clk) begin
