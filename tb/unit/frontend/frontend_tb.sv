@@ -148,6 +148,99 @@ module frontend_tb;
         roi_model[bank][k] = sext(v, 16);
     endtask
 
+    // One access whose strobe comes `gap` cycles after the cycle of the
+    // previous acknowledge, which the caller has just seen. Outside its
+    // strobe cycle the bus carries random values, which the slave must ignore.
+    task automatic timed_access(input int gap, input bit we, input int addr, input int data,
+                                input bit bank, output int rdata, output bit err);
+        int waited = 0;
+        repeat (gap) begin
+            reg_we = $urandom;
+            reg_addr = $urandom;
+            reg_wdata = $urandom;
+            reg_bank = $urandom;
+            @(negedge clk);
+        end
+        reg_stb   = 1;
+        reg_we    = we;
+        reg_addr  = addr[15:0];
+        reg_wdata = data;
+        reg_bank  = bank;
+        @(negedge clk);
+        reg_stb = 0;
+        reg_we = $urandom;
+        reg_addr = $urandom;
+        reg_wdata = $urandom;
+        reg_bank = $urandom;
+        while (!reg_ack && waited < 20) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(reg_ack, $sformatf("no acknowledge for %s %h", we ? "write" : "read", addr));
+        rdata = reg_rdata;
+        err   = reg_err;
+    endtask
+
+    // A read of a table word issued 1 to 5 cycles after the acknowledge of a
+    // write to it returns the new word, and the same word of the other bank
+    // keeps its value.
+    task automatic write_then_read_test();
+        int addresses [$];
+        int rdata;
+        bit err;
+        int value;
+        longint expected_word;
+        longint other_word;
+        int table_index;
+        int word;
+        for (int a = 'h1100; a < 'h110C; a++) addresses.push_back(a);
+        for (int a = 'h1110; a < 'h111C; a++) addresses.push_back(a);
+        for (int a = 'h1120; a < 'h1126; a++) addresses.push_back(a);
+
+        @(negedge clk);
+        foreach (addresses[i])
+            for (int bank = 0; bank < 2; bank++)
+                for (int gap = 1; gap <= 5; gap++) begin
+                    int a = addresses[i];
+                    bit is_roi = a >= 'h1120;
+                    table_index = (a >> 4) & 1;
+                    word = a & 15;
+                    value = $urandom;
+                    expected_word = is_roi ? sext(value, 16) : sext(value, 18);
+                    other_word = is_roi ? roi_model[1 - bank][word] : ext_model[1 - bank][table_index][word];
+
+                    timed_access(1, 1, a, value, bank[0], rdata, err);
+                    check(!err, $sformatf("write %h bank %0d: error", a, bank));
+                    timed_access(gap, 0, a, 0, bank[0], rdata, err);
+                    check(!err && longint'(rdata) == expected_word,
+                          $sformatf("read %h bank %0d %0d cycles after the write's acknowledge: %h, want %h",
+                                    a, bank, gap, rdata, expected_word[31:0]));
+                    timed_access(1, 0, a, 0, !bank[0], rdata, err);
+                    check(!err && longint'(rdata) == other_word,
+                          $sformatf("read %h bank %0d after a write of bank %0d: %h, want %h",
+                                    a, 1 - bank, bank, rdata, other_word[31:0]));
+
+                    if (is_roi) roi_model[bank][word] = expected_word;
+                    else ext_model[bank][table_index][word] = expected_word;
+                end
+
+        // back-to-back writes of one word, then the read
+        foreach (addresses[i]) begin
+            int a = addresses[i];
+            bit is_roi = a >= 'h1120;
+            int first = $urandom;
+            value = $urandom;
+            expected_word = is_roi ? sext(value, 16) : sext(value, 18);
+            timed_access(1, 1, a, first, 1'b0, rdata, err);
+            timed_access(1, 1, a, value, 1'b0, rdata, err);
+            timed_access(1, 0, a, 0, 1'b0, rdata, err);
+            check(!err && longint'(rdata) == expected_word,
+                  $sformatf("read %h after two writes: %h, want %h", a, rdata, expected_word[31:0]));
+            if (is_roi) roi_model[0][a & 15] = expected_word;
+            else ext_model[0][(a >> 4) & 1][a & 15] = expected_word;
+        end
+    endtask
+
     // expected outputs
     typedef struct {
         longint v [3];
@@ -292,6 +385,7 @@ module frontend_tb;
         repeat (5) @(negedge clk);
 
         register_test();
+        write_then_read_test();
         boundary_test();
         random_test(20000);
 
