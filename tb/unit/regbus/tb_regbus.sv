@@ -281,6 +281,20 @@ module tb_regbus;
     end
     always @(negedge mdio.busy) mdc_edges = 0;
 
+    // frames as a PHY sees them on the pin, and when each access ended
+    reg [63:0] pin_shift = 0;
+    reg [63:0] pin_frames [0:7];
+    time       frame_end [0:7];
+    integer    frame_count = 0;
+    always @(posedge mdc) pin_shift <= {pin_shift[62:0], mdio_line};
+    always @(negedge mdio.busy) begin
+        if (frame_count < 8) begin
+            pin_frames[frame_count] = pin_shift;
+            frame_end[frame_count] = $time;
+        end
+        frame_count = frame_count + 1;
+    end
+
     // transmit monitor
     reg  [31:0] got [0:299];
     integer     got_count = 0;
@@ -734,6 +748,26 @@ module tb_regbus;
             i = i + 1;
         end
         check(value == 32'h0000_BEEF, "MDIO read data");
+        check(frame_count == 1 && pin_frames[0][63:18] == {32'hFFFF_FFFF, 2'b01, 2'b10, 5'd3, 5'd2},
+              "MDIO read frame: preamble, start, read opcode, PHY address from bits 25:21, register from 20:16");
+
+        // A second MDIO write while the first runs is answered only once the first has ended.
+        write_one(32'hA, {5'd0, 1'b0, 5'd17, 5'd9, 16'h1C3A}, status);
+        check(status == 0 && mdio_busy, "first MDIO write answered while its access runs");
+        write_one(32'hA, {5'd0, 1'b0, 5'd30, 5'd1, 16'hE5A1}, status);
+        check(status == 0 && frame_count == 2, "second MDIO write answered after the first access ended");
+        value = 32'h8000_0000;
+        i = 0;
+        while (value[31] && i < 100) begin
+            read_one(32'hA, value, status);
+            i = i + 1;
+        end
+        check(frame_count == 3, "both MDIO writes sent");
+        check(pin_frames[1] == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd17, 5'd9, 2'b10, 16'h1C3A},
+              "first MDIO write frame on the pin");
+        check(pin_frames[2] == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd30, 5'd1, 2'b10, 16'hE5A1},
+              "second MDIO write frame on the pin");
+        check(value == 32'h0000_BEEF, "MDIO read data kept through the writes");
 
         // output stream: discarded while disabled, replies first when enabled
         outputs_seen = 0;
