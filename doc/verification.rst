@@ -511,6 +511,74 @@ from ``tb/selftest/pll_directed.sv``. With
 ``+sdram_trace`` the SDRAM model also prints every command and every data word
 it moves, which helps when a controller and the model disagree.
 
+PHY management and table read-back
+----------------------------------
+
+Two unit testbenches check figures that the top-level cases cannot see. The
+``mdio`` testbench (``tb/unit/mdio``) runs ``mdio_master`` as the shell sets
+it, on a 125 MHz sys clock, against a clause 22 PHY model that decodes every
+frame from the pin and answers reads. It makes 11 writes and 18 reads and
+checks each one on its own.
+
+================================ ==================================================
+Check                            Rule
+================================ ==================================================
+MDC                              64 rises an access, period 512 ns, high and low
+                                 256 ns, and never below the clause 22 minimums of
+                                 400 ns and 160 ns
+MDIO from the master             changes only as MDC falls, so at least 256 ns of
+                                 setup and hold about every rise
+Frame                            32 preamble ones, start 01, opcode 01 or 10, PHY
+                                 and register address, turnaround 10 and data on
+                                 a write, all driven by the master and decoded by
+                                 the PHY model
+Read turnaround                  the master leaves the pin from the first
+                                 turnaround bit to the last data bit
+Read data                        equal to the PHY's word in the cycle busy falls,
+                                 and kept through later writes
+Access time                      busy for 32.8 us
+================================ ==================================================
+
+The PHY model drives each read bit 1, 100, 200, 300 or 320 ns after the MDC
+rise that launches it, which covers the clause's 300 ns and the 20 ns return
+path of the MDIO budget in the interface document. For two more reads its bit
+is right only from 492 to 500 ns after the rise and inverted elsewhere, so
+the read data is correct only if the master takes the pin at the sys edge
+496 ns after the rise, as the budget assumes. Three accesses follow one another
+with each start in the first cycle with busy low.
+
+The same build then runs with one planted fault at a time, and each run must
+fail with its message.
+
+====================== ================================================= ======================================
+Run                    Planted fault                                     Message that must appear
+====================== ================================================= ======================================
+``expect_520``         the bench expects a 520 ns MDC period             ``MDC period ... expected 520``
+``phy_late_500``       the PHY drives read bits 500 ns after the rise    ``read data ... PHY delay 500``
+``window_488``         the read window is centred 8 ns early             ``read data ... window at 488``
+``window_504``         the read window is centred 8 ns late              ``read data ... window at 504``
+``fast_mdc``           a master with a 384 ns MDC period on the pins     ``below the clause 22 400 ns``
+====================== ================================================= ======================================
+
+The register bus testbench runs the master with an 8-cycle MDC period and
+checks how ``MDIO`` maps onto the frame. PHY address, register and opcode
+come from bits 25:21, 20:16 and 26, and a second write that arrives while an
+access runs is answered only after that access has ended.
+
+The ``frontend`` testbench writes every word of the extrinsics and ROI
+tables in both banks and reads it back with the strobe 1 to 5 cycles after
+the cycle of the write's acknowledge. Outside the strobe cycle the bus
+carries random addresses, data and banks. Every read must return the new
+word, and a read of the other bank right after it must return that bank's
+old word. Its mutants list holds a read-back copy written a cycle late,
+which this check catches and the earlier write-then-read loop did not.
+
+In ``make unit JOBS=2`` on commit cf639ea the ``mdio`` bench passed its 510
+checks and caught all five planted faults in 48 s, the register bus bench
+passed 336 checks and the ``frontend`` bench 23,586 in each variant. The read
+window passed at 496 ns and failed at 488 and 504 ns, so the master takes
+the pin at exactly the instant the budget gives.
+
 Simulation speed
 ----------------
 
