@@ -71,8 +71,11 @@ paths:
 	done
 
 # the committed shell placement comes from highway placed without the lock, checked against every variant's packing
+# Seed 5 placed the shell best of seeds 1 to 5 in nextpnr's estimate (rx clocks 155.9 MHz and up, sys 100.3), and
+# the lock freezes that placement in every run, so a lock with a slow shell path fails on every seed.
+SHELL_SEED ?= 5
 shell-place:
-	$(PYTHON) flow/build.py shell-place --seed 1
+	$(PYTHON) flow/build.py shell-place --seed $(SHELL_SEED)
 
 hold-selftest:
 	$(PYTHON) flow/hold_selftest.py
