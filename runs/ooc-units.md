@@ -10,7 +10,7 @@ hand on the commits named.
 | Unit | Clock, achieved / target MHz | LUT4 | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
 | mac_rx | 174.1 / 166 | 718 | 709 | 0 | 0 |
-| mac_tx | 142.6 / 166 **missed** | 1,061 | 806 | 0 | 0 |
+| mac_tx | 142.6 / 166 **missed**; 184.7 on 08cdc77 | 1,061 | 806 | 0 | 0 |
 | udp_rx_buffer (by hand, 57e892b) | 185.5 / 166 (175.9 on seed 2) | 332 | 457 | 2 | 0 |
 | udp_tx_buffer (by hand, ca7f479) | 198.6 / 166 (179.1 on seed 2) | 332 | 154 | 2 | 0 |
 | tx_mux | 248.5 / 166 | 200 | 183 | 0 | 0 |
@@ -28,12 +28,16 @@ hand on the commits named.
 | conv | conv 138.2 / 120, pillar 180.3 / 93 | 10,720 | 10,532 | 45 | 66 |
 | packetizer | sys 190.3 / 166, conv 167.1 / 120 | 1,087 | 1,420 | 2 | 0 |
 
-Three units miss their target alone. The SDRAM controller has now missed on three reworks (135.8, 147.3 and
+Three units missed their target alone on d0d81fd, and `mac_tx` meets it from commit 08cdc77 on. The SDRAM controller has now missed on three reworks (135.8, 147.3 and
 144.2 MHz on seed 1, against 166); its worst paths alone are the pick's next-open decision into the urgency
 flag (1.3 ns of logic and 5.5 ns of route) and port 0's request FIFO pop, so what limits it is the spread of
 its scheduler over the unit's area, not one deep decode. In the full-chip runs the controller's paths meet
-125 MHz. `mac_tx` fell from 182.9 to 142.6 MHz with its reset taken out of the header registers: the header's
-clock enable is now decoded from the state in two LUTs and routed 3.6 ns to the far bits. The register bus
+125 MHz. `mac_tx` fell from 182.9 to 142.6 MHz with its reset taken out of the header registers, because the
+header's clock enable was then decoded from the state in two LUTs and routed 3.6 ns to the far bits. Commit
+08cdc77 takes the enable off the header (it loads in every preamble cycle and shifts otherwise, from a load
+flag set a cycle ahead with one kept copy per seven bytes) and registers the framer's ready to the transmit
+store. Alone it then reached 184.7, 178.0 and 174.0 MHz on seeds 1 to 3, against 142.6, 173.7 and 153.7 MHz
+before. The register bus
 fell from 176.6 to 156.4 MHz on the same seed with no change of its own in this pass, and its earlier seeds
 spread from 148 to 176 MHz. The assembler (110.8 MHz) and staging (169.9 MHz) meet alone for the first time,
 and the convolution reaches 138.2 MHz.
@@ -46,7 +50,9 @@ Not run alone: `gige_port` as a whole, because its RGMII DDR cells can only be p
 The SDRAM controller needs `IO_CELLS=0`, which swaps its pin registers for fabric flip-flops, for the same
 reason; its pin side is covered by the interface document's budget.
 
-Single seeds move these figures by 10 to 20 MHz.
+Single seeds move these figures by 10 to 20 MHz. The units are routed with router2 here, while the
+full-chip release runs use router1 (the third closure pass, "Router1"); the unit table was not run again
+with router1.
 
 ## Figures of the second release cut (RTL 05523a5)
 

@@ -1,5 +1,23 @@
 # Full-length rate runs of release 1.0
 
+## Third closure pass (RTL of commit d6b1031)
+
+`make rates` in a clean clone of commit d6b1031, the RTL of the third closure pass with the transmit framer's
+registered ready (`scripts/run_rates.py --jobs 4`), with the same stimulus as below. The machine also ran eight
+place-and-route runs, a gate-level build and a clean-clone CI, so the simulations ran at 0.035 to 0.042 ms a
+second and took 2.1 to 2.5 hours each. `4 runs, 0 problems`.
+
+| Run | Checks | Sweep 1 | Sweep 2 | Sweep 3 | Budget | Limit |
+|---|---|---|---|---|---|---|
+| rates_highway | 3,133 passed, 0 failed | 64.15 | 64.14 | 62.52 | 66.6 | 80 |
+| rates_surround | 2,461 passed, 0 failed | 60.75 | 60.72 | 59.23 | 63.4 | 80 |
+| back_to_back_highway | 2,107 passed, 0 failed | 64.10 | 67.47 | | 70.1 | 80 |
+| back_to_back_surround | 1,659 passed, 0 failed | 60.74 | 60.84 | | 63.5 | 80 |
+
+The latencies are those of the second release cut to within 0.01 ms. In the middle highway sweep the encoder
+window is 11.6 ms at 89.0% busy (43,426 point cycles a ms), the convolution 52.3 ms at 45.7% (36,277) and the
+clear 15.2 ms at 84.2% (33,065); surround 89.8%, 43.6% and 85.0%.
+
 ## Second release cut (RTL of commit 05523a5)
 
 `make rates` in a worktree of commit 05523a5, the RTL of the second release cut (`scripts/run_rates.py --jobs
