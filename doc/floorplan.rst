@@ -100,8 +100,12 @@ Every variant must place the shell cell for cell alike.
 ``flow/shell_lock.py`` binds the shell's cells to the BELs in
 ``constraints/shell_placement.json`` before the placer starts. The shell is
 synthesized on its own, so its cell names are the same in every variant. The
-lock file is taken from highway placed without the lock on seed 1 (``make
-shell-place``).
+lock file is taken from highway placed without the lock (``make
+shell-place``). Because the lock fixes the shell's placement in every run, a
+slow shell path in it fails on every seed, so the seed is chosen by the shell
+clocks in nextpnr's placement estimate. Seed 5 gave 155.9 MHz and more on the
+receive clocks, where seed 1 gave 82.7 MHz on rgmii0 and every locked run of
+that lock then missed rgmii0 by the same path.
 
 nextpnr 0.11 aborts or misplaces when only part of a cluster is bound. The
 static placer leaves the rest of the cluster unplaced and the router stops on
@@ -172,21 +176,26 @@ that variant's core leaves its output unused. After routing, ``shell_lock.py
 --compare`` checks the locked cells of both variants against the lock file.
 
 ================================================ ========= =========
-Lock of commit d0d81fd                           Highway   Surround
+Lock of commit 9074d45                           Highway   Surround
 ================================================ ========= =========
-Cells bound (shell and packer carry cells)       28,740    28,740
+Cells bound (shell and packer carry cells)       28,681    28,681
 Released, cluster shared with core or constant   2         2
-Released, cluster differs between variants       102       102
+Released, cluster differs between variants       169       169
 Trimmed by the variant's core                    0         0
 ================================================ ========= =========
 
 The released cells are placed freely, so they differ between the variants.
-The lock of the second release cut (31a275e) bound 28,432 cells and released
-4 shared and 191 varying cells, and the first cut's lock bound 28,106 and
+Most of the 169 varying cells are two skid registers of the SDRAM ports, port
+0's request skid with the 33 LUTs that drive it (``p0_req_write``) and port 4's
+read skid, where the packer pairs another flip-flop with each LUT in each
+variant. The lock of commit d0d81fd bound 28,740 cells and
+released 2 shared and 102 varying cells, the second release cut's (31a275e)
+bound 28,432 and released 4 and 191, and the first cut's bound 28,106 and
 released 132 and 70, most of them port 2's transmit queue LUT RAMs with the
-registers they feed. On every run of commit d0d81fd that placed, the compare
-found 0 of the 27,584 locked shell cells placed differently between highway
-and surround (run record "Timing closure, third pass").
+registers they feed. The compare found 0 of the 27,584 locked shell cells of
+d0d81fd placed differently between highway and surround on all four seeds
+routed with router1, and 0 of the 27,525 locked cells of 9074d45 on all four
+seeds (run record "Timing closure, third pass").
 
 DSP blocks and clocks
 ---------------------

@@ -725,7 +725,11 @@ says nothing new about the time on an idle machine. Commit d0d81fd of the
 third closure pass passed in the same way in 45.4 minutes, with 25 of 25
 cases, 84,880 unit checks, 160 model and flow tests, 9 of 9 planted faults
 caught and 94.9% line coverage, again beside eight place-and-route runs, the
-rate simulations and a gate-level build.
+rate simulations and a gate-level build. Commit 582c950, which adds the MDIO
+master bench, passed in 57.5 minutes with 25 of 25 cases, 85,425 unit checks
+in 14 unit testbench scripts, 155 model and flow tests (the DSP hook's tests
+went with the hook), 9 of 9 planted faults caught and 95.0% line coverage,
+beside the same kind of load.
 
 A case costs its simulated time, and most of that time is fixed by the design
 rather than by the case. After the board reset grid control clears the four

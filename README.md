@@ -58,8 +58,8 @@ runs the planted-fault check. Other targets:
 | `make synth` | Yosys synthesis (shell alone, then core and top level) |
 | `make pack-check` | nextpnr packing for the device |
 | `make model` | Rumur protocol models (outside CI) |
-| `make full` | from an empty `build/`: synthesis, the hold self-test, both variants on four seeds with the shell lock, timing, crossing, I/O and shell checks, and ecppack for every run that meets timing (outside CI) |
-| `make shell-place` | the unlocked highway run whose placement gives `constraints/shell_placement.json` |
+| `make full` | from an empty `build/`: synthesis, the hold self-test, both variants on four seeds with the shell lock (router1), timing, crossing, I/O and shell checks, and ecppack for every run that meets timing; a variant passes when its committed seed (`COMMITTED_SEEDS` in `flow/build.py`) and one other seed meet (outside CI, one to two hours) |
+| `make shell-place` | the unlocked highway run (seed `SHELL_SEED`, 5) whose placement gives `constraints/shell_placement.json` |
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
 | `make netlist-smoke` | the top-level testbench on the synthesized highway netlist against the RTL on a 4 ms cut (outside CI) |
 | `make utilization`, `make ooc-units` | per-unit utilization and every unit placed alone |
@@ -74,81 +74,99 @@ file and starts empty.
 
 ## Status
 
-Release 1.0, second cut. The RTL is that of commit 05523a5, and commit 31a275e adds the shell lock made
-from it. Every figure below comes from those two commits unless its row names another run; later commits
-change only documents and run records. Run records are in `runs/`; the release run is in
-`runs/closure-2.md`, and the first release run (commit e624282) in `runs/release-1.0.md`.
+Third closure pass, closed. The RTL is that of commit d6b1031, the testbenches those of 582c950 and the
+shell lock that of 9074d45; later commits change only documents and run records. Every
+figure below comes from those commits unless its row names another run. Run records are in `runs/`; this
+pass is in `runs/closure-3.md`, the second release cut (commit 31a275e) in `runs/closure-2.md`.
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 31a275e with an empty HOME |
+| Full size, both variants, shell locked, seeds 1 to 4, router1 | both variants meet every clock, setup and hold, on their committed seed 1 and two other seeds (highway 2 and 3, surround 2 and 4): sys 127.4 to 141.2, pillar 78.9 to 97.5, conv 102.8 to 131.1 and receive 192.3 to 219.3 MHz; highway seed 4 misses sys at 118.9 MHz (-0.411 ns on one staging endpoint); surround seed 3 was stopped unrouted after 90 minutes of router1 with 61 arcs left | `make full` in a clean clone of 9074d45, `runs/closure-3.md` |
+| The same on the RTL and lock of d0d81fd | all eight runs meet every clock, setup and hold (sys 140.5 to 149.0, pillar 82.3 to 97.0, conv 111.4 to 127.6, receive 150.7 to 217.5 MHz), and all eight packed | `make full` in a clean clone of 99ff998 |
+| Hold | no violation on any routed run; the planted hold self-test shows nextpnr reports one | both runs |
+| Clock crossings | 12 of 12 below their bound on every routed run | both runs |
+| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every routed run | both runs |
+| Derived clocks | `sys_clk90` and `sdram_clk_phase` clock only the TXC and SDRAM clock output cells, so nextpnr has no register path on them to report; their output timing is in the interface document's budgets | |
+| Shell placed identically in both variants | 27,525 locked shell cells compare equal on all four seeds (surround seed 3 from its placement; 28,681 cells bound with the packer's carry cells); 171 shell cells are left to the placer, because their packer clusters are shared with the core or differ between the variants | `make full` on 9074d45 |
+| Bitstreams | the six runs that met packed by ecppack; none committed | same |
+| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 582c950 with an empty HOME |
 | Reset matrix: each domain reset alone in mid-traffic, an access at its release | every case bit-exact against the model | same run, `doc/verification.rst` |
-| Reset defects (conv reset with a sweep waiting, grid clear under a pillar reset, sys reset while sending, SOFT_RESET bit 2) | fixed; each case failed before its fix | same run |
-| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact; latency 59.2 to 64.2 ms in the rate runs and 67.5 ms (highway) and 60.9 ms (surround) for the second back-to-back sweep, against budgets of 70.1 and 63.5 ms and the 80 ms limit (`runs/rates-1.0.md`) | `make rates` on 05523a5 |
-| SDRAM busy cycles per client and window | measured: encoder window 89% busy, convolution 44 to 46%, clear 84 to 85% with 33,000 point cycles a millisecond left | same runs |
-| Unit testbenches, reference model tests, protocol models | 14 unit testbenches (84,880 checks), the transmit enable's power-up check among them, pass; 152 model and flow tests pass; the Rumur models pass with their planted faults found | clean-clone `.ci/run`; `make model` on 31a275e |
-| Planted faults in CI | 8 of 8 active rows caught (3 in constraints, 5 in the core and shell datapaths); the crossing library's only row retired when its line changed, and a row drawn afterwards from `cdc_fifo` (commit 714b28f) is caught by the common bench | `make mutants` in the same CI run |
-| Line coverage of the RTL over three highway cases | 95.1% (bar 90%) | same CI run |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact (4 runs, 0 problems); latency 59.2 to 64.2 ms in the rate runs and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against budgets of 63.4 to 70.1 ms and the 80 ms limit; encoder window 89% busy, convolution 44 to 46%, clear 84 to 85% (`runs/rates-1.0.md`) | `make rates` on d6b1031 |
+| Unit testbenches, reference model tests, protocol models | 14 unit testbench scripts (85,425 checks) pass, the MDIO master bench with its five planted faults and the transmit enable's power-up check among them; 155 model and flow tests pass; the four Rumur models pass with their planted faults found | clean-clone `.ci/run` of 582c950; `make model` on 582c950 |
+| Planted faults in CI | 9 of 9 active rows caught | `make mutants` in the same CI run |
+| Line coverage of the RTL over three highway cases | 95.0% (bar 90%) | same CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same CI run |
-| Netlist smoke test on the synthesized netlist | passes: on the 4 ms cut of sparse_highway the netlist has the RTL's outcome (39 register replies, the same outstanding lines and failure lines) and sends no burst at power-up; the release failure's cause (TX_EN of `mac_tx` powering up set) is fixed, and the power-up check of `mac_tx` against its own netlist passes with its planted copy failing | `make netlist-smoke` on 05523a5 |
-| CI time | passed in 45.5 minutes with an empty HOME while the same machine ran the release run's eight place-and-route runs, the rate simulations and a gate-level build (aim about 20 minutes); the CI service passed the previous landing (RTL of e624282) in 19.4 minutes | same CI run |
-| Units alone, a third above their clock | all but four: SDRAM controller 135.8 against 166 MHz (144.8 to 159.7 on four seeds of its rework), staging 151.4 (183.0 on seed 2 at e87f2b2), sweep assembler 82.8 against 93, convolution 118.4 against 120 | `make ooc-units` on 05523a5, `runs/ooc-units.md` |
-| Full size, both variants, shell locked, seeds 1 to 4 | all eight runs routed; receive clocks met on all (143.6 to 194.6 MHz); pillar met on seven (70.8 to 78.7 MHz, highway seed 2 at 65.3); conv met on highway seed 3 only (91.5 MHz, others 69.3 to 89.0); sys met on none (105.6 to 118.7 MHz) | `make full` in a clean clone of 31a275e, `runs/closure-2.md` |
-| Hold | no violation on any routed run; the planted hold self-test shows nextpnr reports one | same |
-| Clock crossings | 12 of 12 below their bound on every routed run | same |
-| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell | same |
-| Shell placed identically in both variants | 27,288 locked shell cells compare equal on all four seeds; 195 shell cells are left to the placer, because their packer clusters are shared with the core or differ between the variants | same |
-| Bitstreams | none packed, because no run meets every clock | same |
+| Netlist smoke test on the synthesized netlist | passes: on the 4 ms cut of sparse_highway the netlist has the RTL's outcome (39 passed, 1,045 failed, the same failure lines, which are the lines still outstanding at the cut), and the power-up check of `mac_tx` against its own netlist passes (562 checks); the builds took 2.9 hours on the loaded machine | `make netlist-smoke` on d6b1031 |
+| CI time | passed in 57.5 minutes with an empty HOME while the same machine ran eight place-and-route runs, the rate simulations and a gate-level build (aim about 20 minutes) | same CI run |
+| Units alone, a third above their clock | all but two: SDRAM controller 144.2 against 166 MHz and the register bus 156.4 against 166 (sys) on d0d81fd; `mac_tx` meets from 08cdc77 on (184.7, 178.0 and 174.0 MHz on seeds 1 to 3) | `make ooc-units` on d0d81fd, `runs/ooc-units.md` |
 
 Known issues:
 
-- Timing closure is not met. sys misses on every run (best 118.7 MHz on
-  surround seed 2 and 117.4 MHz on highway seed 3, against 125) and conv on
-  seven of eight (91.5 MHz on highway seed 3 only), and pillar misses on
-  highway seed 2 (65.3 MHz, the register bus bridge's address into the
-  encoder's register read-back). The remaining sys failures are a few groups of
-  flip-flops each: staging's new head skid enable and ring pointer enables,
-  and the register bus's reply queue count into port 2's transmit store. conv
-  is limited by the requantizer's four multipliers, the last MULT18X18D cells
-  used without their own registers, and by the loader's row start copy into
-  the issue row resets (`runs/closure-2.md`). No bitstream was packed.
-- The shell is placed cell for cell the same in both variants except for 195
+- Router2, the router the earlier passes used, stops converging on most
+  locked runs (six of eight on d0d81fd: its overuse falls for 25 to 45
+  iterations and then grows again), so the release runs use router1. Router1
+  takes 18 to 63 minutes a run with eight runs side by side, and on run C of
+  9074d45 it did not finish surround seed 3 (61 arcs left after 90 minutes,
+  stopped), so that `make full` ended with three failed checks (timing,
+  crossings and I/O of that run, and highway seed 4's timing) although both
+  variants pass the committed-seed rule. Why router2 diverges was not found.
+- Highway seed 4 of 9074d45 misses sys by 0.411 ns: staging's push strobe,
+  through a LUT that the placer put 45 rows from its registers. The sys
+  margin of the runs that met is +0.153 to +0.916 ns.
+- nextpnr moves a registered multiplier to another of its DSP block's clock
+  lines when the pillar and conv clocks share the block, but times it from
+  the first line. `flow/paths.py` times these on their own clock, and its
+  figures agree with nextpnr's on every run it read (the six router1 runs
+  of d0d81fd and the seven routed runs of 9074d45). A
+  pre-route hook that gave every block one clock was tried and withdrawn
+  (floorplan document, "DSP blocks and clocks"). The crossing check reads
+  nextpnr's report, so it lists such a multiplier as a conv-to-pillar
+  crossing, inside its bound.
+- The shell is placed cell for cell the same in both variants except for 171
   cells whose packer clusters differ between the variants or are shared with
-  the core; they are placed freely in each run.
+  the core; they are placed freely in each run. Most are SDRAM port 0's
+  request skid and port 4's read skid (floorplan document, "Shell placement
+  lock").
 - The shell lock was made from a highway placement and checked against the
   packing of highway+, but highway+ was not placed and routed.
-- Routing converged on all eight runs with the shell locked. Without the
-  lock it converged on two of eight runs of the second merge, and router2's
-  overuse sat beside the DSP row that holds the encoder's multipliers. Binding
-  those multipliers over two rows (`flow/dsp_plan.py`, off by default) lowered
-  the estimated peak but routed no failing seed, so the cause is not fixed.
-- Units alone: the SDRAM controller, staging, the sweep assembler and the
-  convolution miss their unit target on seed 1 (`runs/ooc-units.md`). The
-  assembler's earlier figure of 93.8 MHz was a placement estimate that the
-  old report parse took for a routed one.
-- The encoder uses about 9,500 LUT4 against 6,000 in the requirements'
-  table, and the SDRAM controller about 4,300 against 2,600
-  (`build/pnr/highway/utilization.md` of the release run); the estimates are
-  no target.
-- nextpnr moves a registered multiplier to another of its DSP block's clock
-  lines when two domains share the block, but times it from the first line.
-  `flow/paths.py` times these on their own clock; none of them fails.
+- Units alone: the SDRAM controller misses 166 MHz after three reworks
+  (best 147.3 MHz on seed 1, 159.7 on another seed of an earlier rework),
+  limited by the spread of its scheduler's pick and issue logic over the
+  unit; in the full chip it meets. The register bus misses alone on seed 1
+  of d0d81fd (156.4 MHz; 148 to 176 MHz over earlier seeds). The unit runs
+  use router2 and were not repeated with router1 (`runs/ooc-units.md`).
+- The encoder uses 9,490 LUT4 against 6,000 in the requirements'
+  table, and the SDRAM controller 4,437 against 2,600
+  (`build/pnr/highway/utilization.md` of the release run); the estimates
+  are no target.
 - The SDRAM clear is still paced by grid control's words at one a pillar
   cycle, so the power-up clear still sets the length of most top-level
   cases.
-- The interface budgets now carry the routed pad and clock-buffer delays
+- The interface budgets carry the routed pad and clock-buffer delays
   (`make io-delays`), but nextpnr does not model the insertion delay of the
   primary clock network, so that part stays assumed until the board is known.
-- Weak checks found in this pass: the crossing FIFO bench still passes when
-  the new write enable loses its open-side guard; no bench reads a pillar
-  parameter table in the cycle after a write is acknowledged; the convolution
-  bitmaps' settle cycles have no assertion of their own.
+- The MDIO master drives the line again 264 ns after the last read-data MDC
+  rise when two accesses run back to back, while a PHY may drive read data
+  until 300 ns after that rise, so up to 36 ns of contention is possible.
+  Clause 22 gives no release time, and no document sets a rule. MDC runs
+  only during an access.
+- The interface document gives no ordering rule for a register write
+  followed by a read of the same address, nor whether a new strobe may come
+  in the cycle of the acknowledge. The frontend bench checks a read one to
+  five cycles after the acknowledge against the microarchitecture document.
+- Weak checks: the crossing FIFO bench still passes when the write enable
+  loses its open-side guard (reading the FIFO, the guard looks redundant,
+  because a flush sets the full flag and no push happens while the side is
+  closed, but that is an argument, not a proof); the convolution bench checks
+  every bitmap load but not the bitmaps' settle cycles; no bench checks that
+  the port 2 transmit mux picks a packet only with an empty skid; the
+  transmit framer takes payload words without looking at the store's valid,
+  which holds because the store shows a datagram only when all of it is
+  written, and only a simulation assertion checks it.
 - The netlist smoke test runs a 4 ms cut of one case, because the gate-level
-  testbench simulates about 0.01 ms a second and its build took 90 minutes
-  on the loaded machine; the cut covers reset, SDRAM start-up and the
-  register bus, but no head data or output.
+  testbench simulates about 0.01 ms a second; the cut covers reset, SDRAM
+  start-up and the register bus, but no head data or output.
 - Five units instantiate the DP16KD with its output register in their own
   words (builder, convolution, register bus, UDP rings, packetizer); one
   shared wrapper would serve them all.
-
