@@ -894,6 +894,19 @@ time-out and most of the rest the builder bench, which runs twice (on the
 unmodified tree and with the fault). They run beside ``make sim``, which
 ends last.
 
+The check sets ``UNIT_STOP_ON_FAIL=yes`` for every command it runs. The
+builder script then ends at its first failing configuration and the encoder
+script at its first failing case; the unmodified tree runs them all, since
+none fails. One CI run on a freshly cloned tree timed out m007 at the old
+limit of 600 s: the builder bench took 558 s on the unmodified tree there,
+beside ``make sim``, and the planted fault ran all five configurations
+although each one fails. With the switch, ``scripts/mutants.py check --jobs 8
+--only m007 m015 m016`` on the otherwise idle machine caught m007 in 76 s
+(first configuration), m015 in 42 s and m016 in 143 s, against a builder
+baseline of 306 s. The limit is now 1200 s, a little over twice the longest
+baseline seen, because a row that only a bench's last configuration catches
+takes as long as the baseline. A time-out still counts as missed.
+
 What has been run
 -----------------
 

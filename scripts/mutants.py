@@ -32,7 +32,8 @@ PACKAGE = "CABGA554"
 FREQUENCY_SCALE = 0.8
 
 # Unit scripts take their work folders from these. They are cleared so that every run stays inside its copy.
-SCRIPT_VARIABLES = ("BUILD_DIR", "WORK", "OUT", "RTL", "CASES", "REBUILD", "SEED", "TRACE", "VFLAGS")
+SCRIPT_VARIABLES = ("BUILD_DIR", "WORK", "OUT", "RTL", "CASES", "REBUILD", "SEED", "TRACE", "VFLAGS",
+                    "UNIT_STOP_ON_FAIL")
 
 
 def relative(path):
@@ -489,6 +490,8 @@ def copy_tree(files, destination):
 def run_check(command, cwd, limit):
     env = {key: value for key, value in os.environ.items() if key not in SCRIPT_VARIABLES}
     env["TMPDIR"] = "/tmp"
+    # a unit script that runs several configurations stops at the first failing one
+    env["UNIT_STOP_ON_FAIL"] = "yes"
     start = time.time()
     process = subprocess.Popen(command, shell=True, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                text=True, env=env, start_new_session=True)
@@ -665,7 +668,9 @@ def main():
                              help="draw only from files matching these patterns (rtl/core/conv*.v)")
     check_parser = commands.add_parser("check")
     check_parser.add_argument("--jobs", type=int, default=8)
-    check_parser.add_argument("--time-limit", type=int, default=600)
+    # The builder bench took 558 s on the unmodified tree in one CI run beside make sim,
+    # and a row caught only by a bench's last configuration takes as long
+    check_parser.add_argument("--time-limit", type=int, default=1200)
     check_parser.add_argument("--only", nargs="+", default=[], metavar="ID", help="check only these rows")
     commands.add_parser("list")
     equivalent_parser = commands.add_parser("equivalent")

@@ -81,7 +81,9 @@ PY
     exit $?
 fi
 
-run_configs "$root/rtl/core" rtl no | tee "$work/summary.log"
+# UNIT_STOP_ON_FAIL=yes (set by scripts/mutants.py) ends the run at the first
+# failing configuration; the summary below then counts the rest as failed
+run_configs "$root/rtl/core" rtl "${UNIT_STOP_ON_FAIL:-no}" | tee "$work/summary.log"
 total=$(echo "$configs" | wc -l)
 passed=$(grep -c ': [0-9]* passed, 0 failed$' "$work/summary.log")
 echo "$passed passed, $((total - passed)) failed"

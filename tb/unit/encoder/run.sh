@@ -10,6 +10,11 @@ mkdir -p "$out"
 total_pass=0
 total_fail=0
 for entry in $cases; do
+    # UNIT_STOP_ON_FAIL=yes (set by scripts/mutants.py) skips the cases after a failure
+    if [ "${UNIT_STOP_ON_FAIL:-no}" = yes ] && [ "$total_fail" -ne 0 ]; then
+        echo "stopped after the first failing case"
+        break
+    fi
     variant=${entry%%:*}
     name=${entry#*:}
     sim=$out/v$variant/Vtb_encoder
