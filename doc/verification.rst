@@ -894,18 +894,22 @@ time-out and most of the rest the builder bench, which runs twice (on the
 unmodified tree and with the fault). They run beside ``make sim``, which
 ends last.
 
-The check sets ``UNIT_STOP_ON_FAIL=yes`` for every command it runs. The
-builder script then ends at its first failing configuration and the encoder
-script at its first failing case; the unmodified tree runs them all, since
-none fails. One CI run on a freshly cloned tree timed out m007 at the old
-limit of 600 s: the builder bench took 558 s on the unmodified tree there,
-beside ``make sim``, and the planted fault ran all five configurations
-although each one fails. With the switch, ``scripts/mutants.py check --jobs 8
---only m007 m015 m016`` on the otherwise idle machine caught m007 in 76 s
-(first configuration), m015 in 42 s and m016 in 143 s, against a builder
-baseline of 306 s. The limit is now 1200 s, a little over twice the longest
-baseline seen, because a row that only a bench's last configuration catches
-takes as long as the baseline. A time-out still counts as missed.
+One CI run on a freshly cloned tree timed out m007 at the old limit of
+600 s: the builder bench took 558 s on the unmodified tree there, beside
+``make sim``, because it built and ran its five configurations one after
+another, and the planted fault ran all five although each one fails. The
+builder script now runs the five side by side and prints their reports in
+order (74 s for ``sh tb/unit/builder/run.sh`` on the otherwise idle machine,
+against 306 s before), and the check sets ``UNIT_STOP_ON_FAIL=yes``, with
+which the encoder script ends at its first failing case. With the first
+form of the change (builder configurations one after another, stopping at
+the first failure), ``scripts/mutants.py check --jobs 8 --only m007 m015
+m016`` caught m007 in 76 s, m015 in 42 s and m016 in 143 s; with the final
+form, ``--jobs 4 --only m007 m015`` caught m007 in 121 s and m015 in 70 s
+against baselines of 106 and 215 s, the four running side by side. The limit is now
+1200 s, a little over twice the longest baseline seen, because a row that
+only a bench's last case catches takes as long as the baseline. A time-out
+still counts as missed.
 
 What has been run
 -----------------

@@ -13,33 +13,59 @@ configs="0 0 1 20 40 70
 0 1 4 1 3 100
 2 1 5 30 60 30"
 
+# One configuration: build, run, and write its two report lines to $obj.out.
+# Returns non-zero when the configuration failed.
+run_one() {
+    rtl=$1 obj=$2 n=$3 variant=$4 head=$5 seed=$6 lat_min=$7 lat_max=$8 ready=$9
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+            --top-module builder_tb -GVARIANT=$variant -GHEAD=$head -GSEED=$seed \
+            -GLAT_MIN=$lat_min -GLAT_MAX=$lat_max -GREADY_PC=$ready -Mdir "$obj" \
+            "$root/tb/models/ecp5_prims.v" "$rtl"/builder*.v "$rtl/frontend.v" \
+            "$root/tb/unit/builder/builder_tb.sv" > "$obj.build.log" 2>&1; then
+        echo "config $n: build failed, see $obj.build.log" > "$obj.out"
+        return 1
+    fi
+    timeout 900 "$obj/Vbuilder_tb" > "$obj.log" 2>&1
+    result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$obj.log" | tail -n 1)
+    rate=$(grep '^throughput' "$obj.log")
+    {
+        echo "config $n (variant $variant, head $head, latency $lat_min-$lat_max, ready $ready%): ${result:-no result line}"
+        echo "  $rate"
+    } > "$obj.out"
+    echo "$result" | grep -q ' 0 failed$'
+}
+
+# With stop_on_fail=yes the configurations run one after another and the
+# first failure ends the run; otherwise they all run side by side and their
+# reports are printed in order.
 run_configs() {
     rtl=$1
     tag=$2
     stop_on_fail=$3
-    status=0
     n=0
-    echo "$configs" | while read -r variant head seed lat_min lat_max ready; do
-        n=$((n + 1))
-        obj="$work/obj_${tag}_$n"
-        if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
-                --top-module builder_tb -GVARIANT=$variant -GHEAD=$head -GSEED=$seed \
-                -GLAT_MIN=$lat_min -GLAT_MAX=$lat_max -GREADY_PC=$ready -Mdir "$obj" \
-                "$root/tb/models/ecp5_prims.v" "$rtl"/builder*.v "$rtl/frontend.v" \
-                "$root/tb/unit/builder/builder_tb.sv" > "$obj.build.log" 2>&1; then
-            echo "config $n: build failed, see $obj.build.log"
-            [ "$stop_on_fail" = yes ] && exit 1
-            continue
+    echo "$configs" | {
+        while read -r variant head seed lat_min lat_max ready; do
+            n=$((n + 1))
+            obj="$work/obj_${tag}_$n"
+            rm -f "$obj.out"
+            if [ "$stop_on_fail" = yes ]; then
+                run_one "$rtl" "$obj" $n $variant $head $seed $lat_min $lat_max $ready
+                status=$?
+                cat "$obj.out"
+                [ $status -ne 0 ] && exit 1
+            else
+                run_one "$rtl" "$obj" $n $variant $head $seed $lat_min $lat_max $ready &
+            fi
+        done
+        wait
+        if [ "$stop_on_fail" != yes ]; then
+            i=0
+            while [ $i -lt $n ]; do
+                i=$((i + 1))
+                cat "$work/obj_${tag}_$i.out" 2>/dev/null || echo "config $i: no report"
+            done
         fi
-        timeout 900 "$obj/Vbuilder_tb" > "$obj.log" 2>&1
-        result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$obj.log" | tail -n 1)
-        rate=$(grep '^throughput' "$obj.log")
-        echo "config $n (variant $variant, head $head, latency $lat_min-$lat_max, ready $ready%): ${result:-no result line}"
-        echo "  $rate"
-        if ! echo "$result" | grep -q ' 0 failed$'; then
-            [ "$stop_on_fail" = yes ] && exit 1
-        fi
-    done
+    }
 }
 
 if [ "${1:-}" = "--plant" ]; then
@@ -81,9 +107,7 @@ PY
     exit $?
 fi
 
-# UNIT_STOP_ON_FAIL=yes (set by scripts/mutants.py) ends the run at the first
-# failing configuration; the summary below then counts the rest as failed
-run_configs "$root/rtl/core" rtl "${UNIT_STOP_ON_FAIL:-no}" | tee "$work/summary.log"
+run_configs "$root/rtl/core" rtl no | tee "$work/summary.log"
 total=$(echo "$configs" | wc -l)
 passed=$(grep -c ': [0-9]* passed, 0 failed$' "$work/summary.log")
 echo "$passed passed, $((total - passed)) failed"
