@@ -213,10 +213,21 @@ module staging (
 
     // Fill flags are registered. Each lags by a cycle, which is safe because
     // the intake takes at least four cycles from one allocation to the next.
+    // The verdict reads them already selected by the current head: head
+    // changes only when the intake leaves IDLE, at least four cycles before
+    // CHECK, so in CHECK ring_full_sel and room_sel are the flags of head as
+    // ring_full[head] and queue_full[head] would give them, and head no
+    // longer reaches the verdict through a multiplexer.
+    reg  ring_full_sel;
+    reg  room_sel;
+    wire [1:0] ring_full_now = {ring_head[1] == {~ring_tail[1][10], ring_tail[1][9:0]},
+                                ring_head[0] == {~ring_tail[0][10], ring_tail[0][9:0]}};
+    wire [1:0] queue_full_now = {queued1 == 4'd8, queued0 == 4'd8};
     always @(posedge sys_clk) begin
-        ring_full[0] <= (ring_head[0] == {~ring_tail[0][10], ring_tail[0][9:0]});
-        ring_full[1] <= (ring_head[1] == {~ring_tail[1][10], ring_tail[1][9:0]});
-        queue_full <= {queued1 == 4'd8, queued0 == 4'd8};
+        ring_full <= ring_full_now;
+        queue_full <= queue_full_now;
+        ring_full_sel <= head ? ring_full_now[1] : ring_full_now[0];
+        room_sel <= head ? !ring_full_now[1] && !queue_full_now[1] : !ring_full_now[0] && !queue_full_now[0];
     end
 
     // head of each write acknowledgement, in request order
@@ -224,18 +235,15 @@ module staging (
     reg  [4:0]  order_write;
     reg  [4:0]  order_read;
 
-    // header checks
-    reg  fields_ok;
-    reg  length_ok;
+    // header check, one register for all fields
+    reg  well_formed;
 
     // The timestamp word always comes between the last checked field and the check.
-    always @(posedge sys_clk) begin
-        fields_ok <= (magic_version == 16'h014C) && (index[15:10] == 6'd0) &&
-                     (count != 16'd0) && (count <= 16'd128);
-        length_ok <= (length == {count[7:0], 3'd0} + 11'd16);
-    end
+    always @(posedge sys_clk)
+        well_formed <= (magic_version == 16'h014C) && (index[15:10] == 6'd0) &&
+                       (count != 16'd0) && (count <= 16'd128) &&
+                       (length == {count[7:0], 3'd0} + 11'd16);
 
-    wire       well_formed = fields_ok && length_ok;
     wire [9:0] slot = head ? ring_head[1][9:0] : ring_head[0][9:0];
     reg        refuse;
     reg        accept;
@@ -264,8 +272,7 @@ module staging (
                 request_valid <= 1'b0;
 
             // accept in DECIDE, decoded a cycle early
-            push_strobe <= (state == STATE_CHECK) && well_formed && !ring_full[head] &&
-                           !pillar_held_intake && !queue_full[head];
+            push_strobe <= (state == STATE_CHECK) && well_formed && room_sel && !pillar_held_intake;
 
             case (state)
                 STATE_IDLE: begin
@@ -371,6 +378,12 @@ module staging (
                             padding != ((state == STATE_DATA) && words_more && zero_fill) ||
                             push_strobe != ((state == STATE_DECIDE) && accept)))
             $error("staging: registered ready decode differs from the state");
+
+    // the head-selected fill flags equal the per-head flags wherever the verdict reads them
+    always @(posedge sys_clk)
+        if (!intake_rst && state == STATE_CHECK &&
+            (ring_full_sel != ring_full[head] || room_sel != (!ring_full[head] && !queue_full[head])))
+            $error("staging: head-selected fill flags differ from the flags of head");
 `endif
 
     // Header fields, the verdict and the request are datapath and stay out of
@@ -388,8 +401,8 @@ module staging (
             endcase
 
         if (state == STATE_CHECK) begin
-            refuse <= !well_formed || ring_full[head] || pillar_held_intake;
-            accept <= well_formed && !ring_full[head] && !pillar_held_intake && !queue_full[head];
+            refuse <= !well_formed || ring_full_sel || pillar_held_intake;
+            accept <= well_formed && room_sel && !pillar_held_intake;
         end
 
         // no request is outstanding while the intake decides
