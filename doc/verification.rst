@@ -579,6 +579,93 @@ passed 336 checks and the ``frontend`` bench 23,586 in each variant. The read
 window passed at 496 ns and failed at 488 and 504 ns, so the master takes
 the pin at exactly the instant the budget gives.
 
+Port 2 transmit mux
+-------------------
+
+The transmit mux of port 2 (``tx_mux``) sends register replies ahead of the
+core's output packets. Its beats leave through a two-word skid register,
+while the length and addresses of the packet sit in registers beside it,
+loaded when the packet is picked. The mux therefore picks the next packet only
+once the skid is empty. A pick made while the last word of the previous
+packet still waits at port 2 would give that word the new packet's length and
+addresses.
+
+The ``tx_mux`` unit testbench drives both sources and the ready of port 2. It
+counts the words in the skid from the ports, as the beats taken from a source
+(unless the packet is dropped) less the beats that port 2 has taken. In every
+cycle it compares that count with ``tx_valid`` and the spare word of the mux,
+which has no port and is read by hierarchical reference. A run has seven
+phases of 800 to 2,000 packets from each source, each packet 1 to 24 beats
+long. Port 2 is always ready, ready at random, held for 20 to 300 cycles, or
+held for 1 to 8 cycles on a last beat, and the output is disabled for some of
+the packets. The lengths and addresses of both sources change at random
+whenever no first beat is waiting.
+
+==================== =========================================================
+Check                Rule
+==================== =========================================================
+Packet start         the first beat of every packet is taken with no word in
+                     the skid
+Pick                 in the first cycle between packets with an empty skid
+                     and a source waiting, a waiting reply goes ahead of an
+                     output packet, and the next packet comes from the source
+                     so picked
+One source           every later beat of a packet comes from the source of its
+                     first beat
+Order                beats leave port 2 in the order taken, none lost,
+                     duplicated or interleaved, with ``tx_last`` on the last
+Length and addresses those of the beat's own packet in every cycle with
+                     ``tx_valid``, as the source gave them with the first
+                     beat, and source port 7500 for a reply or 7401 for an
+                     output packet
+Output disabled      an output packet started with the output disabled is
+                     taken whole and never reaches port 2
+Coverage             at least 1,000 picks delayed by a word in the skid, 500
+                     of them with port 2 holding that word, 1,000 picks with
+                     both sources waiting, 500 packets ending with both skid
+                     words full and 500 output packets dropped
+==================== =========================================================
+
+The skid count, the length and addresses during a stall and the rule of one
+taken beat a cycle are watched in every cycle and count only their failures,
+so the passed checks are those of beats, packets and the final counts.
+
+``run.sh`` also builds a copy of ``tx_mux.v`` in its build folder that picks
+as soon as the spare word is free (``skid_empty`` set to ``skid_ready``), runs
+the same stimulus on it and must see it fail with packets started with a word
+in the skid. A copy that does not differ from the RTL counts as a failed
+check. The run of ``sh tb/unit/tx_mux/run.sh`` on commit 91f8617 gave these
+figures:
+
+==================== =========================================================
+Run                  Result
+==================== =========================================================
+Bench                303,113 passed, 0 failed, with 9,800 replies and 8,961
+                     output packets sent, 839 output packets dropped and
+                     60,043 beats in 164,720 cycles
+Coverage             16,508 picks delayed by the skid, 8,954 of them on a
+                     held word, 8,672 picks with both sources waiting and
+                     3,545 packets ending with both skid words full
+Planted copy         caught with 38,420 failures, 9,178 packets started with
+                     one word in the skid, 10,386 against the pick and 18,856
+                     beats or stalled cycles with another packet's length
+                     and addresses
+Time                 38 s from an empty build folder, both builds side by side
+                     on a machine with a load average of 30 on 15 cores,
+                     and 4.2 and 3.4 s for the two simulations run again
+                     on their own
+==================== =========================================================
+
+Seeds 2, 7 and 1234 (``+verilator+seed``) passed as well, and the planted copy
+failed under each. On the same commit we also ran the bench by hand on three
+other faulty copies, and each failed. With replies no longer ahead of a waiting
+output packet, 8,639 packets started against the pick. With the spare word
+never sent, 11,500 beats were lost or duplicated and 3,122 interleaved. With
+a source let in while the spare word is full and port 2 is ready, words were
+lost, the skid count and the beat order failed and the bench timed out. The
+RTL passed every rule. The bench resets the mux only at its start, so a sys
+reset in mid-packet is left to the reset cases of the top-level testbench.
+
 Simulation speed
 ----------------
 
