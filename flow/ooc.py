@@ -7,6 +7,9 @@ import re
 import subprocess
 import sys
 
+# the release router of the full flow unless PNR_ROUTER names another
+ROUTER = os.environ.get("PNR_ROUTER", "router1")
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -57,7 +60,7 @@ def main():
     # place and route
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--out-of-context",
                "--json", os.path.join(out, "netlist.json"), "--pre-pack", os.path.join(out, "clocks.py"),
-               "--placer", "static", "--router", "router2", "--seed", str(args.seed), "--timing-allow-fail",
+               "--placer", "static", "--router", ROUTER, "--seed", str(args.seed), "--timing-allow-fail",
                "--report", os.path.join(out, "report.json")]
     log_path = os.path.join(out, "nextpnr.log")
     with open(log_path, "w") as log:
