@@ -51,8 +51,33 @@ The SDRAM controller needs `IO_CELLS=0`, which swaps its pin registers for fabri
 reason; its pin side is covered by the interface document's budget.
 
 Single seeds move these figures by 10 to 20 MHz. The units are routed with router2 here, while the
-full-chip release runs use router1 (the third closure pass, "Router1"); the unit table was not run again
-with router1.
+full-chip release runs use router1 (the third closure pass, "Router1"); the two misses and staging were run
+again with router1 below, the rest of the table was not.
+
+## Router1, three seeds (commit 9994dd3)
+
+The two units that missed alone, and staging after its verdict change, were run again with router1, the
+release router, which `flow/ooc.py` now uses by default (`PNR_ROUTER` picks another), on seeds 1 to 3 side by
+side with a full release run and a CI run on the machine.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Target |
+|---|---|---|---|---|
+| regbus, sys | 200.1 | 186.5 | 196.9 | 166 |
+| sdram_ctrl (`IO_CELLS=0`), sys | 155.9 **missed** | 165.4 **missed** | 160.4 **missed** | 166 |
+| staging, sys | 181.2 | 186.2 | 177.9 | 166 |
+
+The register bus meets on every seed with router1, so its earlier miss was router2's. The SDRAM controller
+still misses, by 0.6 to 10 MHz. On seeds 2 and 3 its worst path is port 0's write FIFO, a DP16KD read
+without its output register (5.05 ns clock to out) into the incoming-word register:
+
+```
+Info:   clk-to-q  5.05  5.05 Source port[0].adapter.genblk1.write_path.write_fifo.mem.0.0.DOB2
+Info: 5.05 ns logic, 1.00 ns routing
+```
+
+and on seed 1 the prefetch reservation count of the same port (2.45 ns of logic in two carry chains, 3.96 ns
+of route). Both sit in the shell, so changing them means a new shell lock. In the full chip at 125 MHz the
+path has 2 ns to spare, and no routed release run has reported it.
 
 ## Figures of the second release cut (RTL 05523a5)
 
