@@ -77,7 +77,7 @@ Info: 5.05 ns logic, 1.00 ns routing
 
 and on seed 1 the prefetch reservation count of the same port (2.45 ns of logic in two carry chains, 3.96 ns
 of route). Both sit in the shell, so changing them means a new shell lock. In the full chip at 125 MHz the
-path has 2 ns to spare, and no routed release run has reported it.
+path has 2 ns to spare, and it was not the worst sys path of any routed run of the third pass's run C.
 
 ## Figures of the second release cut (RTL 05523a5)
 
