@@ -213,22 +213,23 @@ module staging (
 
     // Fill flags are registered. Each lags by a cycle, which is safe because
     // the intake takes at least four cycles from one allocation to the next.
-    // The verdict reads them already selected by the current head: head
-    // changes only when the intake leaves IDLE, at least four cycles before
-    // CHECK, so in CHECK ring_full_sel and room_sel are the flags of head as
-    // ring_full[head] and queue_full[head] would give them, and head no
-    // longer reaches the verdict through a multiplexer.
-    reg  ring_full_sel;
-    reg  room_sel;
-    wire [1:0] ring_full_now = {ring_head[1] == {~ring_tail[1][10], ring_tail[1][9:0]},
-                                ring_head[0] == {~ring_tail[0][10], ring_tail[0][9:0]}};
-    wire [1:0] queue_full_now = {queued1 == 4'd8, queued0 == 4'd8};
     always @(posedge sys_clk) begin
-        ring_full <= ring_full_now;
-        queue_full <= queue_full_now;
-        ring_full_sel <= head ? ring_full_now[1] : ring_full_now[0];
-        room_sel <= head ? !ring_full_now[1] && !queue_full_now[1] : !ring_full_now[0] && !queue_full_now[0];
+        ring_full[0] <= (ring_head[0] == {~ring_tail[0][10], ring_tail[0][9:0]});
+        ring_full[1] <= (ring_head[1] == {~ring_tail[1][10], ring_tail[1][9:0]});
+        queue_full <= {queued1 == 4'd8, queued0 == 4'd8};
     end
+
+    // The verdict selects the fill flags with its own copy of head, a cycle
+    // late, so that it stays beside the verdict instead of following head's
+    // wide fan-out. head changes only when the intake leaves IDLE, at least
+    // four cycles before CHECK, so the copy equals head in CHECK and DECIDE.
+    reg head_verdict;
+    (* keep *)
+    always @(posedge sys_clk)
+        head_verdict <= head;
+
+    wire ring_full_verdict = head_verdict ? ring_full[1] : ring_full[0];
+    wire room_verdict = head_verdict ? !ring_full[1] && !queue_full[1] : !ring_full[0] && !queue_full[0];
 
     // head of each write acknowledgement, in request order
     reg  [15:0] ack_order;
@@ -272,7 +273,7 @@ module staging (
                 request_valid <= 1'b0;
 
             // accept in DECIDE, decoded a cycle early
-            push_strobe <= (state == STATE_CHECK) && well_formed && room_sel && !pillar_held_intake;
+            push_strobe <= (state == STATE_CHECK) && well_formed && room_verdict && !pillar_held_intake;
 
             case (state)
                 STATE_IDLE: begin
@@ -379,11 +380,10 @@ module staging (
                             push_strobe != ((state == STATE_DECIDE) && accept)))
             $error("staging: registered ready decode differs from the state");
 
-    // the head-selected fill flags equal the per-head flags wherever the verdict reads them
+    // the verdict's copy of head equals head wherever it is read
     always @(posedge sys_clk)
-        if (!intake_rst && state == STATE_CHECK &&
-            (ring_full_sel != ring_full[head] || room_sel != (!ring_full[head] && !queue_full[head])))
-            $error("staging: head-selected fill flags differ from the flags of head");
+        if (!intake_rst && (state == STATE_CHECK || state == STATE_DECIDE) && head_verdict != head)
+            $error("staging: the verdict's copy of head differs from head");
 `endif
 
     // Header fields, the verdict and the request are datapath and stay out of
@@ -401,8 +401,8 @@ module staging (
             endcase
 
         if (state == STATE_CHECK) begin
-            refuse <= !well_formed || ring_full_sel || pillar_held_intake;
-            accept <= well_formed && room_sel && !pillar_held_intake;
+            refuse <= !well_formed || ring_full_verdict || pillar_held_intake;
+            accept <= well_formed && room_verdict && !pillar_held_intake;
         end
 
         // no request is outstanding while the intake decides
