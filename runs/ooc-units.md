@@ -65,8 +65,11 @@ side with a full release run and a CI run on the machine.
 | regbus, sys | 200.1 | 186.5 | 196.9 | 166 |
 | sdram_ctrl (`IO_CELLS=0`), sys | 155.9 **missed** | 165.4 **missed** | 160.4 **missed** | 166 |
 | staging, sys | 181.2 | 186.2 | 177.9 | 166 |
+| staging on fe8bc77, sys | 192.7 | 195.7 | 190.3 | 166 |
 
-The register bus meets on every seed with router1, so its earlier miss was router2's. The SDRAM controller
+Staging was run on 9994dd3 with its verdict reading fill flags registered already selected by head, and
+on fe8bc77 with the per-head flags registered as before and selected by a local copy of head (the third
+closure pass, "Staging verdict"). The register bus meets on every seed with router1, so its earlier miss was router2's. The SDRAM controller
 still misses, by 0.6 to 10 MHz. On seeds 2 and 3 its worst path is port 0's write FIFO, a DP16KD read
 without its output register (5.05 ns clock to out) into the incoming-word register:
 
