@@ -10,7 +10,7 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings io-delays rates paths clean
+.PHONY: ci formal lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings io-delays rates paths clean
 
 ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
@@ -88,6 +88,10 @@ ooc-units:
 
 model:
 	$(PYTHON) scripts/run_models.py
+
+# outside CI: bounded model check of the crossing FIFO, about 3 minutes on one core
+formal:
+	sh tb/formal/cdc_fifo/run.sh
 
 mutants:
 	$(PYTHON) scripts/mutants.py check --jobs $(JOBS)
