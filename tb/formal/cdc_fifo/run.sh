@@ -1,6 +1,6 @@
 #!/bin/sh
 # Formal check of cdc_fifo under SymbiYosys
-# usage: run.sh [--plant] [--prove]
+# usage: run.sh [--plant] [--prove] [--skew]
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/formal/cdc_fifo
 out=${BUILD_DIR:-$root/build/formal/cdc_fifo}
@@ -9,10 +9,12 @@ passed=0
 failed=0
 plant=0
 prove=0
+skew=0
 for option in "$@"; do
     case $option in
         --plant) plant=1 ;;
         --prove) prove=1 ;;
+        --skew) skew=1 ;;
         *) echo "unknown option $option"; exit 2 ;;
     esac
 done
@@ -162,6 +164,27 @@ if [ "$plant" -eq 1 ]; then
                 echo "noguard $task: $status ($seconds s) $(first_failure "noguard-$task")"
             fi
         done
+    fi
+fi
+
+# Each synchronizer is an ordinary register above, so the down level and the
+# zeroed pointer of a write reset always reach the read side at the same
+# edge. Here the first flip-flop of the down level may keep its old value
+# for one read edge, as a metastable flip-flop or a longer route can make
+# it, and the bounded run from an open FIFO must still pass.
+if [ "$skew" -eq 1 ] && copy skew '/^    wire rd_flush = rd_rst | rd_down | wr_down_sync\[1\];$/i\
+    wire late_down = $anyseq;\
+    reg  late_used = 1'"'"'b0;\
+    wire skip_now = late_down \& ~late_used \& (wr_down != wr_down_sync[0]);
+s/^        wr_down_sync <= {wr_down_sync\[0\], wr_down};$/        late_used <= skip_now;\
+        wr_down_sync <= {wr_down_sync[0], skip_now ? wr_down_sync[0] : wr_down};/'; then
+    run skew-warm warm "$out/skew/cdc_fifo.v" 600
+    if [ "$status" = PASS ]; then
+        echo "skew: pass, bounded to $warm_depth steps, not a proof ($seconds s)"
+        passed=$((passed + 1))
+    else
+        echo "skew: $status ($seconds s) $(first_failure skew-warm)"
+        failed=$((failed + 1))
     fi
 fi
 
