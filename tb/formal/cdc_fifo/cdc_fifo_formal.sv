@@ -8,7 +8,7 @@
 module cdc_fifo_formal #(
     parameter WIDTH = 2,
     parameter DEPTH_LOG2 = 2,
-    parameter SETTLE = 8
+    parameter SETTLE = 16
 ) (
     input wire             wr_clk,
     input wire             wr_rst,
@@ -147,29 +147,38 @@ module cdc_fifo_formal #(
             second_popped <= 1'b1;
     end
 
-    // Edges of each clock since a reset input was last high, from power-up,
-    // which starts like a reset of both sides.
+    // Rounds since a reset input was last high, from power-up, which starts
+    // like a reset of both sides. A round ends when each clock has risen at
+    // least once in it. A held-back reset can empty the FIFO several rounds
+    // after its input has fallen, and counting the edges of each clock
+    // alone does not bound that, because one clock can run far ahead while
+    // the handshake waits for the other.
 `ifdef WARM_START
     localparam [4:0] QUIET_START = SETTLE;
 `else
     localparam [4:0] QUIET_START = 5'd0;
 `endif
-    reg [4:0] wr_quiet = QUIET_START;
-    reg [4:0] rd_quiet = QUIET_START;
+    reg [4:0] rounds = QUIET_START;
+    reg       round_wr = 1'b0;
+    reg       round_rd = 1'b0;
 
     always @($global_clock) begin
         if (wr_rst || rd_rst) begin
-            wr_quiet <= 5'd0;
-            rd_quiet <= 5'd0;
+            rounds <= 5'd0;
+            round_wr <= 1'b0;
+            round_rd <= 1'b0;
+        end else if ((round_wr || wr_edge) && (round_rd || rd_edge)) begin
+            if (rounds != SETTLE)
+                rounds <= rounds + 1'b1;
+            round_wr <= 1'b0;
+            round_rd <= 1'b0;
         end else begin
-            if (wr_edge && wr_quiet != SETTLE)
-                wr_quiet <= wr_quiet + 1'b1;
-            if (rd_edge && rd_quiet != SETTLE)
-                rd_quiet <= rd_quiet + 1'b1;
+            round_wr <= round_wr || wr_edge;
+            round_rd <= round_rd || rd_edge;
         end
     end
 
-    wire settled = wr_quiet == SETTLE && rd_quiet == SETTLE;
+    wire settled = rounds == SETTLE;
 
     // A read reset in or after a word's push cycle drops the word. A write
     // reset after the push drops it too, but the read side may still deliver
@@ -311,7 +320,7 @@ module cdc_fifo_formal #(
     // reachability
 `ifdef WARM_START
     always @* begin
-        cover(first_popped && second_popped);
+        cover(first_popped && second_popped && first_settled);
         cover(wr_valid && !wr_ready && !wr_rst && held == 4'd4);
         cover(first_shown && first_window != 2'd0);
     end
