@@ -1147,6 +1147,222 @@ be held to 8.0 ns by this check, although its capture edge comes a quarter
 period after the launch and only 2 ns are available. Such a pair in the table
 needs a separate look, until the flow times the PLL outputs as related clocks.
 
+Formal check of the crossing FIFO
+---------------------------------
+
+The crossing FIFO (``cdc_fifo``) is also checked with SymbiYosys, in
+``tb/formal/cdc_fifo``. A wrapper (``cdc_fifo_formal.sv``) instantiates the
+FIFO with 2-bit words and four entries, drives every input freely and holds
+the properties, which follow the FIFO's own description and the crossing
+reset table of the specification. ``make formal`` runs the default checks
+and is not part of ``make ci``::
+
+    make formal
+    sh tb/formal/cdc_fifo/run.sh --plant
+    sh tb/formal/cdc_fifo/run.sh --prove
+    sh tb/formal/cdc_fifo/run.sh --skew
+
+The options add runs to the default ones. The script prints one line per
+run and ends with ``N passed, M failed``, and it exits non-zero on any
+failure. A run that times out or ends undecided counts as failed. The work
+folders go to ``build/formal/cdc_fifo``.
+
+The model
+~~~~~~~~~
+
+The two clocks run free under ``multiclock on``. A clock stays low for
+exactly one solver step and no step leaves both clocks high, so the rising
+edges of the two clocks come in every order, together included, and one
+step is at most half a clock period. Each side's inputs change only just
+after its own rising edge. Either reset may rise at any edge and last any
+number of cycles.
+
+Two data bits are enough, because data never steers the FIFO. Four entries
+is the smallest depth at which the full pattern keeps a low part beside its
+two inverted top bits, and the rest of the pointer logic is the same at any
+depth.
+
+A run starts in one of two states. The power-up start takes the initial
+values of the RTL's handshake registers, with the pointers, the flags and
+the memory free. The open start has both sides open and the FIFO empty at
+an arbitrary pointer value, which skips the power-up handshake and brings a
+pointer wrap within four pushes. The script sets the open start's registers
+through probes, and apart from the guard check below this is the only place
+where the check looks inside the FIFO.
+
+Each synchronizer flip-flop is an ordinary register in this model. It
+covers every order of the two clocks' edges, but not a flip-flop that
+resolves late, nor skew between the bits that cross together. The
+``--skew`` run below looks at one such case.
+
+Properties
+~~~~~~~~~~
+
+Two pushes are tracked, and no other push carries their values. Since data
+never steers the FIFO, this loses no case, and every other word stays free,
+including what the memory picks up between pushes. The first tracked push
+always comes before the second. A word is shown when ``rd_valid`` is high
+with that word on ``rd_data``.
+
+======================== ==================================================
+Property                 Assertion
+======================== ==================================================
+Ready and valid in reset ``wr_ready`` is low while ``wr_rst`` is high, and
+                         ``rd_valid`` is low while ``rd_rst`` is high.
+Pushed words only        A tracked word is shown only after its push and
+                         only until it is popped, so no word is invented
+                         or delivered twice.
+Order                    The first tracked word is never shown after the
+                         second has been popped.
+No loss                  The second tracked word is shown only after the
+                         first has been popped, unless a reset input was
+                         high after the first push or in the last
+                         16 rounds before it. A round ends when both
+                         clocks have risen at least once in it.
+Read reset               A word is never shown after a read reset that was
+                         high during or after its push.
+Write reset              A word pushed before a write reset is shown at
+                         most until the third read edge after the write
+                         edge that took the reset.
+Something held           ``rd_valid`` is high only while a count of the
+                         words held is above zero. The count is an upper
+                         bound: a read reset clears it, and a write reset
+                         leaves the words held before it to be popped for
+                         three read edges.
+======================== ==================================================
+
+The write reset's three read edges are the specification's delivery window
+for a FIFO. The rounds in the no-loss rule cover a reset that is held back.
+A reset that comes while the side's previous release is still crossing
+waits for that release, as the specification describes, and the other side
+can open and take words meanwhile, which the held-back reset then empties.
+An earlier version counted 8 edges of each clock instead of rounds, and the
+PDR run found such a sequence from power-up (step 54, commit 3eeddaa). A one-cycle read
+reset came while the read side's power-up release was still crossing, the
+write side opened and took two pushes, and the held-back reset emptied them
+more than 8 edges of each clock after the reset input had fallen. This is
+within the specification's rule, because the words were accepted before
+the write side had seen the down level. Edges of each clock alone cannot
+bound this, because one clock can run on while the handshake waits for the
+other, so the rule counts rounds. With 8 rounds PDR found the same kind of
+sequence (step 53), so the rule waits 16. PDR runs with 10, 12 and 14 rounds found no counterexample in 15 minutes
+each, which does not show that 16 is enough.
+
+Runs
+~~~~
+
+The figures come from ``run.sh --plant --skew`` and ``run.sh --prove`` on
+commit 2f61186, side by side on the shared machine (15 cores, load about
+30). Every solver runs on one core.
+
+=============== =========== ================= ========== ============ =====
+Run             Start       Engine            Bound      Result       Time
+=============== =========== ================= ========== ============ =====
+``bmc``         power-up    ``abc bmc3``      28 steps   pass         48 s
+``warm``        open        ``abc bmc3``      15 steps   pass         68 s
+``cover_power`` power-up    ``smtbmc yices``  28 steps   reached      3 s
+``cover``       open        ``smtbmc yices``  15 steps   reached      2 s
+``induction``   power-up    ``smtbmc yices``  k = 16     step fails   2 s
+``prove``       power-up    ``abc pdr``       none       time-out     600 s
+=============== =========== ================= ========== ============ =====
+
+The default run (the first four rows) takes about two minutes.
+Both runs are bounded, not proofs. A rising edge comes at least every
+second step, so 28 steps hold at least 13 edges of one clock or the other,
+and 15 steps at least 7. The covers show what
+the bounds reach. From power-up the first word is delivered at step 20, so
+the power-up run checks about eight steps of traffic after the handshake.
+From the open start, a word is delivered in the window after a write reset
+at step 6, a full FIFO refuses a push at step 8, and two tracked words are
+delivered in order at step 10. A reset followed by the reopen and more
+traffic needs 29 steps from the open start (the guard cover below), so the
+reset properties are checked up to the flush but not through the reopen.
+The no-loss rule is checked from the open start only, because its 16
+rounds take at least 32 steps from power-up.
+Each further step costs about twice the time of the one before, and in an
+earlier trial the open start took about 250 s for 16 steps.
+
+The k-induction run passes its base case and fails its induction step at
+once, from a state that cannot be reached, because nothing constrains the
+reset handshake's registers there. The PDR run neither closed nor found a counterexample in
+600 s. Both count as failed in ``--prove``, so the check is
+bounded.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``--plant`` changes one line in a copy of the FIFO under
+``build/formal/cdc_fifo`` and requires the check to fail.
+
+=============== ========================================= ================ =====================
+Plant           Change                                    Caught by        Where
+=============== ========================================= ================ =====================
+``plant_full``  ``full`` always compares the current      ``warm``         step 10, a word that
+                pointer, so it rises one push late                         was never pushed
+``plant_gray``  ``to_gray`` shifts by 2 instead of 1      ``warm``         step 10, the same
+``plant_flush`` the read side ignores the write side's    guard proof      step 42
+                down level (the unit testbench's plant)
+=============== ========================================= ================ =====================
+
+In ``plant_full`` the FIFO holds four words and ``full`` stays low for a
+cycle, so the memory writes the free data of that cycle into the head
+slot, and the read side shows a word that was never pushed. The Gray plant
+moves the full pattern to seven entries and fails the same way. The flush
+plant needs a write reset and a reopen, which the bounded runs do not
+reach, and it is caught by the guard proof below.
+
+The write enable's open-side guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbench still passes when the memory write enable
+``~full & ~wr_closed`` loses its ``~wr_closed`` term. The guard proof
+settles whether that term is needed. Because control never reads the
+memory, a FIFO without the term differs from the real one only in the
+words that it writes while the write side is closed. The wrapper marks a
+slot when such a write lands in it, clears the mark when both FIFOs write
+the slot, and follows the mark into the read register. The free data can
+always make a marked word differ, so the term is redundant exactly when
+no marked word is shown. PDR proves that from power-up.
+
+============================== ====================================== =========
+Run                            Result                                 Time
+============================== ====================================== =========
+guard proof (PDR)              proved, no marked word is ever shown   91 s
+guard cover, open start        a closed write, and a later tracked    14 s
+                               word delivered, reached
+``bmc`` without the term       pass, 28 steps                         59 s
+``warm`` without the term      pass, 15 steps                         76 s
+============================== ====================================== =========
+
+So the term is redundant at the ports. A closed-period write only lands in
+the slot at the write pointer, which was emptied by the flush and is
+written again by the push that publishes it. The flush plant shows what
+the term would cover for. With the read side no longer flushed by a write
+reset, it stays at its pointer while the write side returns to zero, then
+reads on through slots that were never pushed, and one of them holds a
+word written while the write side was closed. A mutant that removes the
+term is equivalent, so the unit testbench cannot catch it.
+
+Down level and pointer skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write reset sets ``wr_down`` and returns ``wr_gray`` to zero at the same
+write edge, and each crosses in two flip-flops. The read side relies on
+seeing both at the same read edge, since the flush has to arrive no later
+than the zeroed pointer. If the down level's first flip-flop resolves one
+read edge late, or its route is longer than the pointer's, the read side
+compares the zeroed pointer with its own while not yet flushing.
+``--skew`` allows exactly this, once for each change of the down level, in
+a copy of the FIFO, and the open-start run then fails at step 6 (in 2 s). The FIFO is empty at pointer 7, a write reset zeroes the
+write pointer, and the read side sees the zeroed pointer one edge before
+the down level. It takes the FIFO as not empty, and ``rd_valid`` is high
+for one read cycle with a word that was never pushed, until the flush
+arrives at the next edge. The same run without the skew passes, so this
+is a finding about the RTL, which this check does not change. It stays
+failing until the RTL rules the case out, for example by passing the write
+pointer through one more flip-flop than the down level, so that the flush
+always arrives first.
+
 Hold
 ----
 

@@ -58,6 +58,7 @@ runs the planted-fault check. Other targets:
 | `make synth` | Yosys synthesis (shell alone, then core and top level) |
 | `make pack-check` | nextpnr packing for the device |
 | `make model` | Rumur protocol models (outside CI) |
+| `make formal` | SymbiYosys check of the crossing FIFO, bounded, about two minutes (outside CI); `tb/formal/cdc_fifo/run.sh --plant`, `--prove` and `--skew` add the planted faults with the guard proof, the unbounded attempts and the skew case |
 | `make full` | from an empty `build/`: synthesis, the hold self-test, both variants on four seeds with the shell lock (router1), timing, crossing, I/O and shell checks, and ecppack for every run that meets timing; a variant passes when its committed seed (`COMMITTED_SEEDS` in `flow/build.py`) and one other seed meet (outside CI, one to two hours) |
 | `make shell-place` | the unlocked highway run (seed `SHELL_SEED`, 5) whose placement gives `constraints/shell_placement.json` |
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
@@ -155,10 +156,15 @@ Known issues:
   followed by a read of the same address, nor whether a new strobe may come
   in the cycle of the acknowledge. The frontend bench checks a read one to
   five cycles after the acknowledge against the microarchitecture document.
+- The crossing FIFO's read side can show one word that was never pushed
+  when a write reset's down level reaches it one read edge after the zeroed
+  write pointer, as a late-resolving synchronizer or a longer route can
+  make it (`run.sh --skew` of the formal check fails at step 6). The formal
+  check is bounded (28 steps from power-up, 15 from an open FIFO), so a
+  reset followed by a reopen and more traffic is only simulated.
 - Weak checks: the crossing FIFO bench still passes when the write enable
-  loses its open-side guard (reading the FIFO, the guard looks redundant,
-  because a flush sets the full flag and no push happens while the side is
-  closed, but that is an argument, not a proof); the convolution bench checks
+  loses its open-side guard, which the formal check proves redundant at the
+  ports, so that mutant is equivalent; the convolution bench checks
   every bitmap load but not the bitmaps' settle cycles; no bench checks that
   the port 2 transmit mux picks a packet only with an empty skid; the
   transmit framer takes payload words without looking at the store's valid,
