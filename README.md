@@ -165,9 +165,9 @@ Known issues:
 - Weak checks: the crossing FIFO bench still passes when the write enable
   loses its open-side guard, which the formal check proves redundant at the
   ports, so that mutant is equivalent; the convolution bench checks
-  every bitmap load but not the bitmaps' settle cycles; no bench checks that
-  the port 2 transmit mux picks a packet only with an empty skid; the
-  transmit framer takes payload words without looking at the store's valid,
+  every bitmap load but not the bitmaps' settle cycles; the port 2 transmit
+  mux bench resets the mux only at its start, so a reset in mid-packet is
+  not exercised there; the transmit framer takes payload words without looking at the store's valid,
   which holds because the store shows a datagram only when all of it is
   written, and only a simulation assertion checks it.
 - The netlist smoke test runs a 4 ms cut of one case, because the gate-level
