@@ -75,9 +75,11 @@ file and starts empty.
 
 ## Status
 
-Third closure pass, closed. The RTL is that of commit d6b1031, the testbenches those of 582c950 and the
-shell lock that of 9074d45; later commits change only documents and run records. Every
-figure below comes from those commits unless its row names another run. Run records are in `runs/`; this
+Third closure pass, closed. The RTL is that of commit d6b1031 and the shell lock that of 9074d45, the inputs
+of release run C. Later commits add testbenches (the transmit mux bench, the formal check of the crossing
+FIFO), make the planted-fault check stop a bench at its first failure, and change documents and run
+records; a staging change was tried in them and withdrawn (commit 1393f37). Every figure below comes from
+those commits unless its row names another run. Run records are in `runs/`; this
 pass is in `runs/closure-3.md`, the second release cut (commit 31a275e) in `runs/closure-2.md`.
 
 | Item | State | Run |
@@ -91,16 +93,17 @@ pass is in `runs/closure-3.md`, the second release cut (commit 31a275e) in `runs
 | Derived clocks | `sys_clk90` and `sdram_clk_phase` clock only the TXC and SDRAM clock output cells, so nextpnr has no register path on them to report; their output timing is in the interface document's budgets | |
 | Shell placed identically in both variants | 27,525 locked shell cells compare equal on all four seeds (surround seed 3 from its placement; 28,681 cells bound with the packer's carry cells); 171 shell cells are left to the placer, because their packer clusters are shared with the core or differ between the variants | `make full` on 9074d45 |
 | Bitstreams | the six runs that met packed by ecppack; none committed | same |
-| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 582c950 with an empty HOME |
+| Top-level testbench, CI cases on highway, surround and highway+ | 25 of 25 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 1393f37 with an empty HOME |
 | Reset matrix: each domain reset alone in mid-traffic, an access at its release | every case bit-exact against the model | same run, `doc/verification.rst` |
 | Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact (4 runs, 0 problems); latency 59.2 to 64.2 ms in the rate runs and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against budgets of 63.4 to 70.1 ms and the 80 ms limit; encoder window 89% busy, convolution 44 to 46%, clear 84 to 85% (`runs/rates-1.0.md`) | `make rates` on d6b1031 |
-| Unit testbenches, reference model tests, protocol models | 14 unit testbench scripts (85,425 checks) pass, the MDIO master bench with its five planted faults and the transmit enable's power-up check among them; 155 model and flow tests pass; the four Rumur models pass with their planted faults found | clean-clone `.ci/run` of 582c950; `make model` on 582c950 |
+| Unit testbenches, reference model tests, protocol models | 15 unit testbench scripts (388,539 checks, 303,114 of them the transmit mux bench's) pass, the MDIO master bench with its five planted faults, the transmit mux bench with its planted copy and the transmit enable's power-up check among them; 155 model and flow tests pass; the four Rumur models pass with their planted faults found | clean-clone `.ci/run` of 1393f37; `make model` on 582c950 |
 | Planted faults in CI | 9 of 9 active rows caught | `make mutants` in the same CI run |
 | Line coverage of the RTL over three highway cases | 95.0% (bar 90%) | same CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | same CI run |
 | Netlist smoke test on the synthesized netlist | passes: on the 4 ms cut of sparse_highway the netlist has the RTL's outcome (39 passed, 1,045 failed, the same failure lines, which are the lines still outstanding at the cut), and the power-up check of `mac_tx` against its own netlist passes (562 checks); the builds took 2.9 hours on the loaded machine | `make netlist-smoke` on d6b1031 |
-| CI time | passed in 57.5 minutes with an empty HOME while the same machine ran eight place-and-route runs, the rate simulations and a gate-level build (aim about 20 minutes) | same CI run |
-| Units alone, a third above their clock | all but two: SDRAM controller 144.2 against 166 MHz and the register bus 156.4 against 166 (sys) on d0d81fd; `mac_tx` meets from 08cdc77 on (184.7, 178.0 and 174.0 MHz on seeds 1 to 3) | `make ooc-units` on d0d81fd, `runs/ooc-units.md` |
+| CI time | passed in 39.2 minutes with an empty HOME while the same machine ran three place-and-route runs and, for its first half, another CI run (aim about 20 minutes); the previous submission's CI run failed after 31 minutes on planted-fault row m007, whose builder bench then ran out of the 600 s limit (`doc/verification.rst`, "Planted faults in the datapaths") | same CI run |
+| Units alone, a third above their clock | all but the SDRAM controller: 155.9, 165.4 and 160.4 MHz against 166 on seeds 1 to 3 with router1; the register bus meets with router1 (200.1, 186.5 and 196.9 MHz), after 156.4 with router2 on d0d81fd; `mac_tx` meets from 08cdc77 on (184.7, 178.0 and 174.0 MHz) | `make ooc-units` on d0d81fd (router2); `flow/ooc.py` with router1 on 9994dd3 (same RTL) for the register bus and SDRAM controller, `runs/ooc-units.md` |
+| Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), every cover reached, three planted faults caught, the write enable's open-side guard proved redundant at the ports (PDR); the skew run fails (known issues) | `make formal` and `run.sh --plant --skew` on the merged harness, `doc/verification.rst` |
 
 Known issues:
 
@@ -114,7 +117,14 @@ Known issues:
   variants pass the committed-seed rule. Why router2 diverges was not found.
 - Highway seed 4 of 9074d45 misses sys by 0.411 ns: staging's push strobe,
   through a LUT that the placer put 45 rows from its registers. The sys
-  margin of the runs that met is +0.153 to +0.916 ns.
+  margin of the runs that met is +0.153 to +0.916 ns. A staging verdict that
+  selects the fill flags with a local copy of head (commit fe8bc77) met every
+  clock on that seed (sys 138.8 MHz) and on seed 3 (138.2), while seed 2
+  missed sys at 118.9 MHz on the packetizer's path into the transmit mux of
+  port 2; with the change the surround packing put
+  four locked shell cells into clusters with core cells, so the lock refused
+  surround; the change waits for the next lock (third closure pass, "Staging
+  verdict"). So a change in the core alone can need a new shell lock.
 - nextpnr moves a registered multiplier to another of its DSP block's clock
   lines when the pillar and conv clocks share the block, but times it from
   the first line. `flow/paths.py` times these on their own clock, and its
@@ -132,11 +142,12 @@ Known issues:
 - The shell lock was made from a highway placement and checked against the
   packing of highway+, but highway+ was not placed and routed.
 - Units alone: the SDRAM controller misses 166 MHz after three reworks
-  (best 147.3 MHz on seed 1, 159.7 on another seed of an earlier rework),
-  limited by the spread of its scheduler's pick and issue logic over the
-  unit; in the full chip it meets. The register bus misses alone on seed 1
-  of d0d81fd (156.4 MHz; 148 to 176 MHz over earlier seeds). The unit runs
-  use router2 and were not repeated with router1 (`runs/ooc-units.md`).
+  (best 165.4 MHz with router1 on seed 2, 155.9 and 160.4 on seeds 1 and 3),
+  on port 0's write FIFO read without its output register and on its
+  prefetch count; both are shell paths, with 2 ns to spare in the full chip
+  at 125 MHz. Only the register bus, the SDRAM controller and staging were
+  run again with router1; the rest of the unit table is router2's
+  (`runs/ooc-units.md`).
 - The encoder uses 9,490 LUT4 against 6,000 in the requirements'
   table, and the SDRAM controller 4,437 against 2,600
   (`build/pnr/highway/utilization.md` of the release run); the estimates

@@ -230,6 +230,60 @@ before routing). `make full` ended with three failed checks, all from the stoppe
 release run: 3 checks failed: timing and utilization; crossings, surround seed 3; I/O registers, surround seed 3
 ```
 
+## Staging verdict
+
+Staging's push strobe was the worst sys path on four of run C's seven routed runs (highway seeds 1, 3 and 4,
+surround seed 4): from the intake's `head` register through the multiplexer of the per-head fill flags into
+the verdict, four LUT levels, with one LUT pulled 41 to 45 rows away by `head`'s wide fan-out. Two changes
+were tried, each with `make full` in a clean clone.
+
+The first (commit 03efd1b, run D) registered the fill flags already selected by `head` and merged the
+header checks into one register. It put the ring compare, the queue compare and the head multiplexer into
+one cone from `ring_tail`, which the placer keeps beside the slot-free crossing, and the first two runs to
+finish missed sys on that cone, so the run was stopped:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core_inst.staging_inst.ring_tail[1]_TRELLIS_FF_Q_1.Q
+Info:    routing  3.18  6.89 Net core_inst.staging_inst.free_crossing.read_word_..._LUT4_D_Z[2] (106,25) -> (78,45)
+Info:      setup  0.00  9.56 Source core_inst.staging_inst.room_sel_TRELLIS_FF_Q.DI
+Info: 1.92 ns logic, 7.64 ns routing
+```
+
+| Run | Variant | Seed | sys | pillar | conv |
+|---|---|---|---|---|---|
+| D (03efd1b) | highway | 4 | 104.6 | 83.2 | 116.3 |
+| D (03efd1b) | surround | 4 | 96.5 | | |
+
+The second (commit fe8bc77, run E) keeps the per-head fill flags registered as in run C and selects them
+with `head_verdict`, a copy of `head` one cycle late, which equals `head` in CHECK and DECIDE because `head`
+changes only when the intake leaves IDLE (a simulation assertion checks it, and a copy stuck at 0 makes the
+staging bench fail). Staging alone reached 190.3 to 195.7 MHz against 177.9 to 186.2 for the first form
+(`runs/ooc-units.md`). Of the three highway runs that finished, seeds 3 and 4 met every clock, seed 4 being
+the one that missed in run C, and seed 2 missed sys on another path: the packetizer's queue flag leaves as
+`out_valid`, and the pop LUT that combines it with the transmit mux's ready sits beside the locked mux of port
+2, 51 rows from the queue, so the flag goes out and the pop comes back (3.02 and 2.77 ns of route):
+
+| Run | Variant | Seed | Router1 time | sys | pillar | conv | rx0 | rx1 | rx2 | Worst sys path |
+|---|---|---|---|---|---|---|---|---|---|---|
+| E (fe8bc77) | highway | 2 | 2,702 s | 118.9 (C: 140.4) | 89.3 | 111.2 | 213.0 | 205.3 | 198.7 | packetizer queue flag out to the pop LUT beside the transmit mux and back |
+| E (fe8bc77) | highway | 3 | 2,008 s | 138.2 (C: 127.4) | 92.8 | 126.2 | 204.1 | 210.6 | 212.5 | staging push strobe to the ring head's clock enable |
+| E (fe8bc77) | highway | 4 | 1,060 s | 138.8 (C: 118.9) | 87.0 | 106.0 | 209.2 | 207.9 | 201.8 | SDRAM port 0, `take_open` to `prefetch_reserved` |
+
+Highway seed 1 was still routing when the run was ended (router1 past 3,600 s, 18,000 arcs left, with a CI
+run beside it). So the fix removes the staging path but leaves the sys margin thin on some seeds, now on the
+path between the core's packetizer and the shell's transmit mux. Surround did not start: with the new
+core, its packer put four locked shell cells (three bits of SDRAM port 4's read skid and one bit of the
+transmit mux's output word) into clusters with core cells, and the lock refused all four surround runs:
+
+```
+RuntimeError: shell_lock: 0 missing, 0 not in the lock file, 4 would split a cluster; regenerate the lock with make shell-place
+```
+
+A new lock and another full run did not fit in this pass, so commit 1393f37 returns staging to the RTL of
+d6b1031, which the lock and run C were made with. The fix is ready for the next lock. The lock's cluster
+check also shows that a change in the core alone can change which shell cells the packer pairs with core
+cells, so every core change needs the surround packing checked against the lock before a release run.
+
 ## Outcome
 
 Both variants close on commit 9074d45 under the release rule: every clock, setup and hold, met on the committed
