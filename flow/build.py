@@ -88,18 +88,22 @@ def yosys_script(template, out_dir, name, substitutions):
 def synth_shell():
     out_dir = os.path.join(BUILD, "synth", "shell")
     os.makedirs(out_dir, exist_ok=True)
-    inputs = common_files() + shell_files() + [os.path.join(ROOT, "flow", "synth_shell.ys")]
+    inputs = common_files() + shell_files() + [os.path.join(ROOT, "flow", name)
+                                               for name in ("synth_shell.ys", "shell_netlist.py")]
     netlist = os.path.join(out_dir, "shell.json")
+    raw = os.path.join(out_dir, "shell_raw.json")
     key = digest(inputs)
     stamp = os.path.join(out_dir, "stamp")
     if up_to_date(stamp, key, [netlist]):
         return netlist
     script = yosys_script("synth_shell.ys", out_dir, "run.ys",
                           {"COMMON_FILES": " ".join(common_files()),
-                           "SHELL_FILES": " ".join(shell_files()), "OUT": netlist})
+                           "SHELL_FILES": " ".join(shell_files()), "OUT": raw})
     print("synth shell", flush=True)
     run(["yosys", "-q", "-l", os.path.join(out_dir, "yosys.log"), "-s", script],
         os.path.join(out_dir, "yosys.out"))
+    run([sys.executable, os.path.join(ROOT, "flow", "shell_netlist.py"), raw, netlist],
+        os.path.join(out_dir, "shell_netlist.out"))
     with open(stamp, "w") as handle:
         handle.write(key)
     return netlist
@@ -116,22 +120,28 @@ def synth(variant):
         core = [os.path.join(out_dir, "core_stub.v")]
         generator = [os.path.join(ROOT, "flow", name) for name in ("shell_stub.py", "gen_shell_core.py")]
         subprocess.run([sys.executable, generator[0], core[0]], cwd=ROOT, check=True)
-    inputs = (common_files() + shell_files() + core + generator + [top, shell_netlist] +
-              [os.path.join(ROOT, "flow", name) for name in ("synth_top.ys", "merge.ys")])
+    # the core is synthesized against the shell as a black box, so a shell change redoes the merge only
+    core_netlist = os.path.join(out_dir, "core.json")
+    core_key = digest(common_files() + shell_files() + core + generator + [top, os.path.join(ROOT, "flow", "synth_top.ys")],
+                      variant)
+    core_stamp = os.path.join(out_dir, "core.stamp")
+    if not up_to_date(core_stamp, core_key, [core_netlist]):
+        script = yosys_script("synth_top.ys", out_dir, "top.ys",
+                              {"COMMON_FILES": " ".join(common_files()),
+                               "SHELL_FILES": " ".join(shell_files()),
+                               "CORE_FILES": " ".join(core),
+                               "VARIANT": str(VARIANTS.get(variant, 0)), "OUT": core_netlist})
+        print("synth %s" % variant, flush=True)
+        run(["yosys", "-q", "-l", os.path.join(out_dir, "yosys.log"), "-s", script],
+            os.path.join(out_dir, "yosys.out"))
+        with open(core_stamp, "w") as handle:
+            handle.write(core_key)
+
     netlist = os.path.join(out_dir, "lidar_top.json")
-    key = digest(inputs, variant)
+    key = digest([core_netlist, shell_netlist, os.path.join(ROOT, "flow", "merge.ys")], variant)
     stamp = os.path.join(out_dir, "stamp")
     if up_to_date(stamp, key, [netlist]):
         return netlist
-    core_netlist = os.path.join(out_dir, "core.json")
-    script = yosys_script("synth_top.ys", out_dir, "top.ys",
-                          {"COMMON_FILES": " ".join(common_files()),
-                           "SHELL_FILES": " ".join(shell_files()),
-                           "CORE_FILES": " ".join(core),
-                           "VARIANT": str(VARIANTS.get(variant, 0)), "OUT": core_netlist})
-    print("synth %s" % variant, flush=True)
-    run(["yosys", "-q", "-l", os.path.join(out_dir, "yosys.log"), "-s", script],
-        os.path.join(out_dir, "yosys.out"))
     merge = yosys_script("merge.ys", out_dir, "merge.ys",
                          {"TOP": core_netlist, "SHELL": shell_netlist, "OUT": netlist})
     run(["yosys", "-q", "-l", os.path.join(out_dir, "merge.log"), "-s", merge],
