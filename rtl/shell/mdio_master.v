@@ -36,6 +36,7 @@ module mdio_master #(
     reg                   reading;
     reg                   clock_high;
     reg                   drive;
+    reg                   settle;
 
     // registered a cycle ahead, as phase reaches HALF_PERIOD - 1
     reg                   half_end;
@@ -66,6 +67,7 @@ module mdio_master #(
             frame <= {64{1'b1}};
             bit_index <= 6'd0;
             reading <= 1'b0;
+            settle <= 1'b0;
             read_data <= 16'd0;
             shift_due <= 1'b0;
         end else if (~busy) begin
@@ -87,8 +89,12 @@ module mdio_master #(
             shift_due <= half_end_next & clock_high_next;
 
             // low half ends: MDC rises and read data is sampled
-            if (half_end & ~clock_high)
+            if (half_end & ~clock_high & ~settle)
                 clock_high <= 1'b1;
+            if (half_end & ~clock_high & settle) begin
+                busy <= 1'b0;
+                settle <= 1'b0;
+            end
             if (clock_high & (phase == 8'd0) & reading & (bit_index >= 6'd48))
                 read_data <= {read_data[14:0], mdio_in};
 
@@ -100,8 +106,13 @@ module mdio_master #(
                 bit_index <= bit_index + 6'd1;
                 if (reading & (bit_index == 6'd45))
                     drive <= 1'b0;
+                // A PHY may hold the last data bit until 300 ns after the
+                // last rise, so a read ends with one more low half, MDIO
+                // released. The next frame then drives no earlier than
+                // 2 x HALF_PERIOD + 1 cycles (520 ns) after that rise.
                 if (bit_index == 6'd63) begin
-                    busy <= 1'b0;
+                    busy <= reading;
+                    settle <= reading;
                     drive <= 1'b0;
                 end
             end
