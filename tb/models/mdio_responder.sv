@@ -2,12 +2,14 @@
 `timescale 1ps/1ps
 `default_nettype none
 
-module mdio_responder (
+module mdio_responder #(
+    // Every output change, the release after the last data bit included,
+    // comes at the end of the clause's 0 to 300 ns clock-to-output window.
+    parameter real T_OUTPUT = 300000.0
+) (
     input wire mdc,
     inout wire mdio
 );
-
-    localparam real T_OUTPUT = 10000.0;
 
     reg [15:0] registers [0:1023];
     reg        drive;
@@ -60,23 +62,23 @@ module mdio_responder (
             end
 
             // turnaround, then data
-            if (reading && bit_count >= 14 && bit_count <= 30)
-                #(T_OUTPUT) begin
-                    drive = 1'b1;
-                    if (bit_count == 14)
-                        drive_value = 1'b0;
-                    else begin
-                        drive_value = shift[15];
-                        shift = {shift[14:0], 1'b0};
-                    end
+            if (reading && bit_count >= 14 && bit_count <= 30) begin
+                drive <= #(T_OUTPUT) 1'b1;
+                if (bit_count == 14)
+                    drive_value <= #(T_OUTPUT) 1'b0;
+                else begin
+                    drive_value <= #(T_OUTPUT) shift[15];
+                    shift = {shift[14:0], 1'b0};
                 end
+            end
             if (!reading && bit_count >= 16)
                 shift = {shift[14:0], value};
 
             if (bit_count == 31) begin
                 if (!reading)
                     registers[header[9:0]] = shift;
-                #(T_OUTPUT) drive = 1'b0;
+                if (reading)
+                    drive <= #(T_OUTPUT) 1'b0;
                 bit_count = -1;
                 ones = 0;
             end

@@ -1,4 +1,4 @@
-// MDIO master at its shell setting: MDC timing, clause 22 frames on the pin and the read sample point
+// MDIO master at its shell setting: MDC timing, clause 22 frames on the pin, the read sample point and the release after reads
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -18,6 +18,12 @@ module tb_mdio;
     localparam real PERIOD_MIN = 400.0;
     localparam real PHASE_MIN  = 160.0;
     localparam real ACCESS_NS  = 32800.0;
+    localparam real READ_NS    = 33056.0;
+
+    // A PHY may drive until 300 ns after an MDC rise, and its release reaches
+    // the FPGA pin up to 20 ns later (the return path of the MDIO budget).
+    localparam real RELEASE_MIN = 320.0;
+    localparam real RELEASE_GAP = 520.0;
 
     reg         start = 0;
     reg         read = 0;
@@ -25,11 +31,19 @@ module tb_mdio;
     reg  [4:0]  register_address = 0;
     reg  [15:0] write_data = 0;
 
-    // pin with the pull-up
+    // Pin with the pull-up. The shared PHY model sees MDC only while
+    // use_responder is set, and the bench's own PHY stays quiet then.
     wire mdc, mdio_o, mdio_oe;
     reg  phy_drive = 0;
     reg  phy_value = 1;
-    wire mdio_line = mdio_oe ? mdio_o : phy_drive ? phy_value : 1'b1;
+    bit  use_responder = 0;
+    wire responder_mdc = mdc & use_responder;
+    wire responder_pin;
+    assign responder_pin = mdio_oe ? mdio_o : 1'bz;
+    pullup (responder_pin);
+    wire mdio_line = mdio_oe ? mdio_o : phy_drive ? phy_value : responder_pin;
+
+    mdio_responder responder (.mdc(responder_mdc), .mdio(responder_pin));
 
     // the master as the shell sets it
     wire        shell_busy, shell_mdc, shell_mdio_o, shell_mdio_oe;
@@ -55,11 +69,24 @@ module tb_mdio;
         .mdc(fast_mdc), .mdio_o(fast_mdio_o), .mdio_oe(fast_mdio_oe), .mdio_i(mdio_line)
     );
 
-    wire        busy      = use_fast ? fast_busy : shell_busy;
-    wire [15:0] read_data = use_fast ? fast_read_data : shell_read_data;
-    assign mdc     = use_fast ? fast_mdc : shell_mdc;
-    assign mdio_o  = use_fast ? fast_mdio_o : shell_mdio_o;
-    assign mdio_oe = use_fast ? fast_mdio_oe : shell_mdio_oe;
+    // Planted: a copy of the master that run.sh makes without the low half
+    // after a read, which +short_gap puts on the pins.
+    wire        short_busy, short_mdc, short_mdio_o, short_mdio_oe;
+    wire [15:0] short_read_data;
+    bit         use_short = 0;
+
+    mdio_master_short_gap short (
+        .clk(clk), .rst(rst), .start(start), .read(read), .phy(phy),
+        .register_address(register_address), .write_data(write_data),
+        .busy(short_busy), .read_data(short_read_data),
+        .mdc(short_mdc), .mdio_o(short_mdio_o), .mdio_oe(short_mdio_oe), .mdio_i(mdio_line)
+    );
+
+    wire        busy      = use_fast ? fast_busy : use_short ? short_busy : shell_busy;
+    wire [15:0] read_data = use_fast ? fast_read_data : use_short ? short_read_data : shell_read_data;
+    assign mdc     = use_fast ? fast_mdc : use_short ? short_mdc : shell_mdc;
+    assign mdio_o  = use_fast ? fast_mdio_o : use_short ? short_mdio_o : shell_mdio_o;
+    assign mdio_oe = use_fast ? fast_mdio_oe : use_short ? short_mdio_oe : shell_mdio_oe;
 
     int passed = 0;
     int failed = 0;
@@ -131,6 +158,43 @@ module tb_mdio;
     bit reading = 0;
     always @(posedge clk) if (reading && rises >= 47 && rises <= 63 && mdio_oe) contention++;
 
+    // Two drivers at once, timed to the picosecond at every change of
+    // either enable, in any access and between accesses.
+    wire     phy_driving = phy_drive | responder.drive;
+    int      overlaps = 0;
+    realtime overlap_start = 0.0, overlap_ns = 0.0;
+    always @(mdio_oe or phy_driving) begin
+        if (mdio_oe && phy_driving) begin
+            overlaps++;
+            overlap_start = $realtime;
+        end else if (overlap_start > 0.0) begin
+            overlap_ns += $realtime - overlap_start;
+            overlap_start = 0.0;
+        end
+    end
+
+    // Last data rise of a read, the PHY's release and the master's next
+    // drive. A negative idle time is the overlap when the master came first.
+    realtime last_read_rise = -1.0, phy_release = -1.0, drive_start = -1.0;
+    real     idle_at_drive = 0.0;
+    bit      release_pending = 0;
+    always @(posedge mdc) if (reading && rises == 63) begin
+        last_read_rise = $realtime;
+        release_pending = 1;
+    end
+    always @(negedge phy_driving) begin
+        if (release_pending && mdio_oe) idle_at_drive = drive_start - $realtime;
+        phy_release = $realtime;
+        release_pending = 0;
+    end
+    always @(posedge mdio_oe) begin
+        drive_start = $realtime;
+        idle_at_drive = release_pending ? 0.0 : $realtime - phy_release;
+    end
+    real     release_gap_min = 1.0e9, release_gap_max = 0.0, idle_after_phy_min = 1.0e9;
+    int      gaps_measured = 0;
+    int      last_gap = -1;
+
     // busy from its rise to its fall
     realtime busy_rise = 0.0, busy_fall = 0.0;
     always @(posedge busy) busy_rise = $realtime;
@@ -155,7 +219,7 @@ module tb_mdio;
     reg  [1:0]  seen_turnaround = 0;
 
     task automatic launch(input bit value);
-        fork
+        if (!use_responder) fork
             if (window_mode) begin
                 #1.0;
                 phy_drive = 1; phy_value = !value;
@@ -171,7 +235,7 @@ module tb_mdio;
     endtask
 
     task automatic release_line();
-        fork
+        if (!use_responder) fork
             begin
                 #(window_mode ? 1.0 : phy_delay);
                 phy_drive = 0;
@@ -259,6 +323,11 @@ module tb_mdio;
         reg [15:0] data_at_end;
         int reads_before = phy_reads;
         int writes_before = phy_writes;
+        int overlaps_before = overlaps;
+        realtime overlap_ns_before = overlap_ns;
+        realtime read_rise_before = last_read_rise;
+        bit after_read = reading;
+        bit back_to_back = last_gap == 0 && gap == 0;
         reg [15:0] held = read_data;
         string name = $sformatf("%s %s phy %0d reg %0d data %h", label, is_read ? "read" : "write",
                                 address, register_number, data);
@@ -282,6 +351,7 @@ module tb_mdio;
         busy_time = busy_fall - busy_rise;
         data_at_end = read_data;
         repeat (gap) @(negedge clk);
+        last_gap = gap;
 
         // MDC figures
         check(rises == 64, $sformatf("%s: %0d MDC rises, not 32 preamble and 32 frame bits", name, rises));
@@ -300,8 +370,30 @@ module tb_mdio;
         check(setup_min >= expect_period / 2 - 0.01 && hold_min >= expect_period / 2 - 0.01,
               $sformatf("%s: MDIO setup %.1f ns, hold %.1f ns about MDC rises, expected half a period",
                         name, setup_min, hold_min));
-        check(busy_time > ACCESS_NS - 50.0 && busy_time < ACCESS_NS + 50.0,
-              $sformatf("%s: busy for %.1f ns, expected 32.8 us", name, busy_time));
+        check(busy_time > (is_read ? READ_NS : ACCESS_NS) - 50.0 &&
+              busy_time < (is_read ? READ_NS : ACCESS_NS) + 50.0,
+              $sformatf("%s: busy for %.1f ns, expected %.1f ns", name, busy_time,
+                        is_read ? READ_NS : ACCESS_NS));
+
+        // one driver at a time, from the previous access to the end of this one
+        check(overlaps == overlaps_before,
+              $sformatf("%s: master drove MDIO for %.1f ns while the PHY drove it, %0d times", name,
+                        overlap_ns - overlap_ns_before, overlaps - overlaps_before));
+        if (after_read && read_rise_before >= 0.0) begin
+            real release_gap = drive_start - read_rise_before;
+            real idle = idle_at_drive;
+            gaps_measured++;
+            release_gap_min = (release_gap < release_gap_min) ? release_gap : release_gap_min;
+            release_gap_max = (release_gap > release_gap_max) ? release_gap : release_gap_max;
+            idle_after_phy_min = (idle < idle_after_phy_min) ? idle : idle_after_phy_min;
+            check(release_gap >= RELEASE_MIN,
+                  $sformatf("%s: master drives %.1f ns after the last read rise, below %.1f ns",
+                            name, release_gap, RELEASE_MIN));
+            if (back_to_back)
+                check(near(release_gap, RELEASE_GAP),
+                      $sformatf("%s: back to back, master drives %.1f ns after the last read rise, expected %.1f",
+                                name, release_gap, RELEASE_GAP));
+        end
 
         // frame on the pin
         check(field(0, 32) == 32'hFFFF_FFFF && all_driven(0, 31),
@@ -353,6 +445,10 @@ module tb_mdio;
             use_fast = 1;
             $display("pins driven by the master with a 384 ns MDC period");
         end
+        if ($test$plusargs("short_gap")) begin
+            use_short = 1;
+            $display("pins driven by the master copy without the low half after a read");
+        end
         if ($value$plusargs("late_delay=%f", late_delay))
             $display("PHY output delay set to %.1f ns", late_delay);
 
@@ -387,13 +483,35 @@ module tb_mdio;
 
         // back to back, each start in the first cycle with busy low
         for (int i = 0; i < 3; i++) access(i[0], 5'd2, 5'(i), 16'h8001 + 16'(i), 0, "b2b");
+
+        // back-to-back reads with the PHY holding every bit for 300 ns, then a write
+        for (int i = 0; i < 4; i++)
+            access(1, 5'd3, 5'(i + 8), 16'h8000 >> (4 * i) | 16'(i & 1), 0, "b2b read");
+        access(0, 5'd3, 5'd12, 16'h7FFE, 0, "b2b read");
+
+        // the same through the shared PHY model, which returns what was written
+        use_responder = 1;
+        access(0, 5'd9, 5'd3, 16'h6C1E, 80, "model");
+        access(0, 5'd17, 5'd4, 16'h93E0, 80, "model");
+        access(1, 5'd9, 5'd3, 16'h6C1E, 0, "model b2b");
+        access(1, 5'd17, 5'd4, 16'h93E0, 0, "model b2b");
+        access(1, 5'd9, 5'd1, 16'h796D, 0, "model b2b");
+        access(0, 5'd9, 5'd3, 16'h0001, 0, "model b2b");
+        access(1, 5'd9, 5'd3, 16'h0001, 0, "model b2b");
+        access(1, 5'd17, 5'd4, 16'h93E0, 80, "model");
+        use_responder = 0;
         repeat (80) @(negedge clk);
 
         // MDC outside the accesses as well
         check(idle_high_min >= PHASE_MIN && idle_low_min >= PHASE_MIN,
               $sformatf("MDC high %.1f ns or low %.1f ns below 160 ns over the whole run",
                         idle_high_min, idle_low_min));
+        check(overlaps == 0 && gaps_measured > 0,
+              $sformatf("%0d overlaps of master and PHY over the whole run, %0d read releases measured",
+                        overlaps, gaps_measured));
 
+        $display("release after reads: %0d measured, master drives %.1f to %.1f ns after the last data rise, %.1f ns at least after the PHY lets go; overlaps %0d, %.1f ns",
+                 gaps_measured, release_gap_min, release_gap_max, idle_after_phy_min, overlaps, overlap_ns);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
