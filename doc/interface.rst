@@ -233,7 +233,9 @@ PHY management
 
 A write to ``MDIO`` starts one clause 22 access: a write when bit 26 is 0 and
 a read when it is 1. MDC runs at sys / 64 = 1.95 MHz, and an access of 32
-preamble bits and 32 frame bits takes 32.8 us. A write to ``MDIO`` while an
+preamble bits and 32 frame bits takes 32.8 us. A read stays busy for another
+256 ns (33.06 us in all), which keeps the next frame off the pin until the
+PHY has let go of it. A write to ``MDIO`` while an
 access is running waits until that access ends, so its reply comes late.
 Reading ``MDIO`` starts nothing and returns the busy flag in bit 31 and the
 data of the last read access in bits 15:0, which are valid once busy is 0.
@@ -484,6 +486,14 @@ changes as MDC falls, and on a read the FPGA samples the pin through a
 two-flop synchronizer 16 ns before it raises MDC, which is 496 ns after the
 previous rising edge.
 
+A PHY may keep driving the last data bit of a read until 300 ns after the MDC
+rise that samples it. To avoid two drivers on the line, the master ends a read
+with one more MDC low half, with MDIO released, and only then takes the next
+start. The next frame's preamble therefore reaches the pin 2 x 32 + 1 = 65 sys
+cycles after that rise (the high half and the extra low half of 32 cycles
+each, and the cycle that takes the start), which is 520 ns at 8 ns a cycle.
+A write needs no such gap because the master drives MDIO for the whole frame.
+
 ============================================== ============ ==========
 Item                                           Value        Source
 ============================================== ============ ==========
@@ -494,6 +504,8 @@ Write margin, 256 - 10 - 10                    236 ns       derived
 PHY clock-to-output delay after MDC rises      0 to 300 ns  IEEE 802.3
 Board and pad delay on the return path         20 ns        assumed
 Read margin, 496 - 300 - 20                    176 ns       derived
+Last read data rise to the next master drive   520 ns       design
+Release margin, 520 - 300 - 20                 200 ns       derived
 ============================================== ============ ==========
 
 The MDIO pin has its internal pull-up enabled, and the board is assumed to

@@ -517,8 +517,9 @@ PHY management and table read-back
 Two unit testbenches check figures that the top-level cases cannot see. The
 ``mdio`` testbench (``tb/unit/mdio``) runs ``mdio_master`` as the shell sets
 it, on a 125 MHz sys clock, against a clause 22 PHY model that decodes every
-frame from the pin and answers reads. It makes 11 writes and 18 reads and
-checks each one on its own.
+frame from the pin and answers reads, and against the shared responder of
+the top-level testbench. It makes 15 writes and 27 reads and checks each one
+on its own.
 
 ================================ ==================================================
 Check                            Rule
@@ -536,7 +537,15 @@ Read turnaround                  the master leaves the pin from the first
                                  turnaround bit to the last data bit
 Read data                        equal to the PHY's word in the cycle busy falls,
                                  and kept through later writes
-Access time                      busy for 32.8 us
+Access time                      busy for 32.8 us on a write and 33.056 us on a
+                                 read
+One driver                       the master's output enable and a PHY's drive are
+                                 never on at once, timed at every change of
+                                 either, between accesses too
+Release after a read             the master drives again at least 320 ns after
+                                 the last data rise, and exactly 520 ns after it
+                                 when the next start comes in the first cycle
+                                 with busy low
 ================================ ==================================================
 
 The PHY model drives each read bit 1, 100, 200, 300 or 320 ns after the MDC
@@ -545,7 +554,14 @@ path of the MDIO budget in the interface document. For two more reads its bit
 is right only from 492 to 500 ns after the rise and inverted elsewhere, so
 the read data is correct only if the master takes the pin at the sys edge
 496 ns after the rise, as the budget assumes. Three accesses follow one another
-with each start in the first cycle with busy low.
+with each start in the first cycle with busy low, and then four reads and a
+write, with the PHY model holding every bit until 300 ns after the rise.
+
+The shared responder (``tb/models/mdio_responder.sv``) makes every change of
+its output, the release after the last data bit included, 300 ns after the
+MDC rise, the end of the clause's clock-to-output window. The bench gives it
+MDC for a last group of eight accesses, in which it returns the words written
+before and its status register, five of them back to back after a read.
 
 The same build then runs with one planted fault at a time, and each run must
 fail with its message.
@@ -558,7 +574,13 @@ Run                    Planted fault                                     Message
 ``window_488``         the read window is centred 8 ns early             ``read data ... window at 488``
 ``window_504``         the read window is centred 8 ns late              ``read data ... window at 504``
 ``fast_mdc``           a master with a 384 ns MDC period on the pins     ``below the clause 22 400 ns``
+``short_gap``          a copy of the master that ends a read like a      ``while the PHY drove it``
+                       write, made by ``run.sh`` with ``sed``
 ====================== ================================================= ======================================
+
+The ``short_gap`` copy is the master before the extra low half, and it drives
+again 264 ns after the last read rise. ``run.sh`` fails if any of its three
+edits does not land.
 
 The register bus testbench runs the master with an 8-cycle MDC period and
 checks how ``MDIO`` maps onto the frame. PHY address, register and opcode
@@ -578,6 +600,19 @@ checks and caught all five planted faults in 48 s, the register bus bench
 passed 336 checks and the ``frontend`` bench 23,586 in each variant. The read
 window passed at 496 ns and failed at 488 and 504 ns, so the master takes
 the pin at exactly the instant the budget gives.
+
+With the extra low half after a read, ``tb/unit/mdio/run.sh`` on its own
+passed 817 checks and caught all six planted faults. Its log gives the
+release figures::
+
+    release after reads: 26 measured, master drives 520.0 to 1168.0 ns after the last data rise, 220.0 ns at least after the PHY lets go; overlaps 0, 0.0 ns
+
+The ``short_gap`` run failed 54 checks. It overlapped the PHY nine times,
+for 36 ns after each of the eight back-to-back reads and for 28 ns where the
+next start came one cycle later::
+
+    FAIL b2b write phy 2 reg 2 data 8003: master drove MDIO for 36.0 ns while the PHY drove it, 1 times
+    release after reads: 26 measured, master drives 264.0 to 912.0 ns after the last data rise, -36.0 ns at least after the PHY lets go; overlaps 9, 316.0 ns
 
 Port 2 transmit mux
 -------------------

@@ -158,11 +158,16 @@ Known issues:
 - The interface budgets carry the routed pad and clock-buffer delays
   (`make io-delays`), but nextpnr does not model the insertion delay of the
   primary clock network, so that part stays assumed until the board is known.
-- The MDIO master drives the line again 264 ns after the last read-data MDC
-  rise when two accesses run back to back, while a PHY may drive read data
-  until 300 ns after that rise, so up to 36 ns of contention is possible.
-  Clause 22 gives no release time, and no document sets a rule. MDC runs
-  only during an access.
+- Fixed: MDIO contention of up to 36 ns after a read. The master drove the
+  line again 264 ns after the last read-data MDC rise, while a PHY may drive
+  until 300 ns after it. A read now ends with one more MDC low half, so the
+  next frame drives 520 ns after that rise (interface document, "MDIO").
+  In `tb/unit/mdio/run.sh` the bench passes 817 checks with no overlap in 26
+  measured releases, the PHY models holding every bit for the full 300 ns,
+  and its planted copy with the old release fails 54 checks with nine
+  overlaps of up to 36 ns. The change adds a register to the shell after its
+  committed placement lock was made, so the shell lock and the locked place
+  and route have not been redone with it.
 - The interface document gives no ordering rule for a register write
   followed by a read of the same address, nor whether a new strobe may come
   in the cycle of the acknowledge. The frontend bench checks a read one to
