@@ -92,6 +92,23 @@ if build tb_cdc_pulse; then
     done
 fi
 
+# Block RAM wrapper: its behavioural body against its DP16KD branch, which
+# runs on the primitive model through a renamed copy
+ram_dir=$out/tb_block_ram
+mkdir -p "$ram_dir"
+sed -e 's/^module block_ram /module block_ram_cell /' -e 's/^`ifdef SYNTHESIS/`ifndef BLOCK_RAM_BEHAVIOUR/' \
+    "$root/rtl/common/block_ram.v" > "$ram_dir/block_ram_cell.v"
+if grep -q '^module block_ram_cell ' "$ram_dir/block_ram_cell.v" &&
+        grep -q '^`ifndef BLOCK_RAM_BEHAVIOUR' "$ram_dir/block_ram_cell.v"; then
+    if build tb_block_ram tb_block_ram "$root/rtl/common/block_ram.v" "$ram_dir/block_ram_cell.v" \
+            "$root/tb/models/ecp5_prims.v"; then
+        simulate tb_block_ram run
+    fi
+else
+    echo "tb_block_ram: cell copy did not apply"
+    failed=$((failed + 1))
+fi
+
 # Planted faults, each of which its testbench must catch: the FIFO's read
 # side ignores a write side reset, the handshake's source drops its request
 # on a destination reset, and the pulse crossing keeps an edge that arrived
@@ -131,6 +148,29 @@ plant tb_cdc_handshake cdc_handshake.v \
     's/^    wire src_flush = src_rst | src_down;$/    wire src_flush = src_rst | src_down | dst_down_sync[1];/'
 plant tb_cdc_pulse cdc_pulse.v \
     's/^        toggle_sync <= {toggle_sync\[1:0\], toggle};$/        toggle_sync <= {dst_open ? toggle_sync[1] : toggle_sync[2], toggle_sync[0], toggle};/'
+
+
+# A planted block RAM body whose port B reads old data when port A writes the same word
+ram_plant=$out/plant_tb_block_ram
+mkdir -p "$ram_plant"
+sed 's/latch_b <= collides_b ? ~word_b : word_b;/latch_b <= word_b;/' \
+    "$root/rtl/common/block_ram.v" > "$ram_plant/block_ram.v"
+if cmp -s "$root/rtl/common/block_ram.v" "$ram_plant/block_ram.v"; then
+    echo "tb_block_ram plant: did not apply to block_ram.v"
+    failed=$((failed + 1))
+elif build tb_block_ram plant_tb_block_ram "$ram_plant/block_ram.v" "$ram_dir/block_ram_cell.v" \
+        "$root/tb/models/ecp5_prims.v"; then
+    "$ram_plant/obj/sim" > "$ram_plant/run.log" 2>&1
+    result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$ram_plant/run.log" | tail -n 1)
+    set -- $result
+    if [ -n "$result" ] && [ "$3" -gt 0 ]; then
+        echo "tb_block_ram plant: caught, $3 checks failed"
+        passed=$((passed + 1))
+    else
+        echo "tb_block_ram plant: not caught (${result:-no result line})"
+        failed=$((failed + 1))
+    fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
