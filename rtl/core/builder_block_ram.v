@@ -1,6 +1,6 @@
 `default_nettype none
 
-// One DP16KD, written on port A and read on port B through the output register
+// One block RAM, written on port A and read on port B through the output register
 module builder_block_ram #(
     parameter WIDTH      = 4,
     parameter ADDR_WIDTH = (WIDTH == 1) ? 14 : (WIDTH == 2) ? 13 : (WIDTH == 4) ? 12 : (WIDTH == 9) ? 11 : 10
@@ -15,78 +15,32 @@ module builder_block_ram #(
     output wire [WIDTH-1:0]        read_data
 );
 
-    localparam SHIFT = 14 - ADDR_WIDTH;
-
-    // Yosys infers this block without its output register, which leaves 5 ns
-    // of clock to out on the read, so we instantiate the primitive ourselves.
-    wire [13:0] address_a;
-    wire [13:0] address_b = {read_addr, {SHIFT{1'b0}}};
-
-    // x18 writes take their byte enables from the two lowest address bits
-    generate
-        if (WIDTH == 18) begin : byte_enables
-            assign address_a = {write_addr, 4'b0011};
-        end else begin : plain
-            assign address_a = {write_addr, {SHIFT{1'b0}}};
-        end
-    endgenerate
-    wire [17:0] data_a    = {{(18 - WIDTH){1'b0}}, write_data};
-    /* verilator lint_off UNUSEDSIGNAL */ // outputs above the width stay low
-    wire [17:0] data_b;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign read_data = data_b[WIDTH-1:0];
-
     /* verilator lint_off PINCONNECTEMPTY */
-    DP16KD #(
-        .DATA_WIDTH_A        (WIDTH),
-        .DATA_WIDTH_B        (WIDTH),
-        .REGMODE_A           ("NOREG"),
-        .REGMODE_B           ("OUTREG"),
-        .RESETMODE           ("SYNC"),
-        .ASYNC_RESET_RELEASE ("SYNC"),
-        .CSDECODE_A          ("0b000"),
-        .CSDECODE_B          ("0b000"),
-        .WRITEMODE_A         ("NORMAL"),
-        .WRITEMODE_B         ("NORMAL"),
-        .GSR                 ("DISABLED")
+    block_ram #(
+        .WIDTH_A   (WIDTH),
+        .WIDTH_B   (WIDTH),
+        .REGMODE_A ("NOREG"),
+        .REGMODE_B ("OUTREG")
     ) block (
-        .CLKA  (clk),           .CEA   (1'b1),          .OCEA  (1'b1),
-        .WEA   (write_enable),  .RSTA  (1'b0),
-        .CSA2  (1'b0),          .CSA1  (1'b0),          .CSA0  (1'b0),
-        .ADA13 (address_a[13]), .ADA12 (address_a[12]), .ADA11 (address_a[11]),
-        .ADA10 (address_a[10]), .ADA9  (address_a[9]),  .ADA8  (address_a[8]),
-        .ADA7  (address_a[7]),  .ADA6  (address_a[6]),  .ADA5  (address_a[5]),
-        .ADA4  (address_a[4]),  .ADA3  (address_a[3]),  .ADA2  (address_a[2]),
-        .ADA1  (address_a[1]),  .ADA0  (address_a[0]),
-        .DIA17 (data_a[17]),    .DIA16 (data_a[16]),    .DIA15 (data_a[15]),
-        .DIA14 (data_a[14]),    .DIA13 (data_a[13]),    .DIA12 (data_a[12]),
-        .DIA11 (data_a[11]),    .DIA10 (data_a[10]),    .DIA9  (data_a[9]),
-        .DIA8  (data_a[8]),     .DIA7  (data_a[7]),     .DIA6  (data_a[6]),
-        .DIA5  (data_a[5]),     .DIA4  (data_a[4]),     .DIA3  (data_a[3]),
-        .DIA2  (data_a[2]),     .DIA1  (data_a[1]),     .DIA0  (data_a[0]),
-        .DOA17 (), .DOA16 (), .DOA15 (), .DOA14 (), .DOA13 (), .DOA12 (),
-        .DOA11 (), .DOA10 (), .DOA9  (), .DOA8  (), .DOA7  (), .DOA6  (),
-        .DOA5  (), .DOA4  (), .DOA3  (), .DOA2  (), .DOA1  (), .DOA0  (),
+        .a_clk           (clk),
+        .a_clock_enable  (1'b1),
+        .a_output_enable (1'b1),
+        .a_reset         (1'b0),
+        .a_write_enable  (write_enable),
+        .a_byte_enable   (2'b11),
+        .a_address       (write_addr),
+        .a_write_data    (write_data),
+        .a_read_data     (),
 
-        .CLKB  (clk),           .CEB   (1'b1),          .OCEB  (1'b1),
-        .WEB   (1'b0),          .RSTB  (1'b0),
-        .CSB2  (1'b0),          .CSB1  (1'b0),          .CSB0  (1'b0),
-        .ADB13 (address_b[13]), .ADB12 (address_b[12]), .ADB11 (address_b[11]),
-        .ADB10 (address_b[10]), .ADB9  (address_b[9]),  .ADB8  (address_b[8]),
-        .ADB7  (address_b[7]),  .ADB6  (address_b[6]),  .ADB5  (address_b[5]),
-        .ADB4  (address_b[4]),  .ADB3  (address_b[3]),  .ADB2  (address_b[2]),
-        .ADB1  (address_b[1]),  .ADB0  (address_b[0]),
-        .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0),
-        .DIB12 (1'b0), .DIB11 (1'b0), .DIB10 (1'b0), .DIB9  (1'b0), .DIB8  (1'b0),
-        .DIB7  (1'b0), .DIB6  (1'b0), .DIB5  (1'b0), .DIB4  (1'b0), .DIB3  (1'b0),
-        .DIB2  (1'b0), .DIB1  (1'b0), .DIB0  (1'b0),
-        .DOB17 (data_b[17]),    .DOB16 (data_b[16]),    .DOB15 (data_b[15]),
-        .DOB14 (data_b[14]),    .DOB13 (data_b[13]),    .DOB12 (data_b[12]),
-        .DOB11 (data_b[11]),    .DOB10 (data_b[10]),    .DOB9  (data_b[9]),
-        .DOB8  (data_b[8]),     .DOB7  (data_b[7]),     .DOB6  (data_b[6]),
-        .DOB5  (data_b[5]),     .DOB4  (data_b[4]),     .DOB3  (data_b[3]),
-        .DOB2  (data_b[2]),     .DOB1  (data_b[1]),     .DOB0  (data_b[0])
+        .b_clk           (clk),
+        .b_clock_enable  (1'b1),
+        .b_output_enable (1'b1),
+        .b_reset         (1'b0),
+        .b_write_enable  (1'b0),
+        .b_byte_enable   (2'b00),
+        .b_address       (read_addr),
+        .b_write_data    ({WIDTH{1'b0}}),
+        .b_read_data     (read_data)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

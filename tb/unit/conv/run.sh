@@ -16,7 +16,7 @@ else
         --styles sparse_a,sparse_b,random,sparse_a,sparse_b --abort 3 --out "$work/case"
 fi
 
-rtl="$root/rtl/common/reset_sync.v $root/rtl/common/cdc_handshake.v"
+rtl="$root/rtl/common/reset_sync.v $root/rtl/common/cdc_handshake.v $root/rtl/common/block_ram.v"
 for file in conv conv_params conv_seq conv_loader conv_array conv_lanes conv_lane conv_requant conv_output \
     conv_ram conv_fanout conv_bitmap encoder_multiplier; do
     rtl="$rtl $root/rtl/core/$file.v"
