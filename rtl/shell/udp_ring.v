@@ -35,16 +35,13 @@ module udp_ring #(
     end
 
     // The read takes two cycles, the second in the block RAM's output
-    // register. Yosys infers the RAM without that register, and its 5 ns
-    // clock-to-out would then limit the clock, so the cells are placed by
-    // hand. The RAM reads in every cycle and only a read two cycles after
-    // an issue is kept. Reads only ever use committed words, so no kept
-    // read meets a write.
-`ifdef SYNTHESIS
+    // register. The RAM reads in every cycle and only a read two cycles
+    // after an issue is kept. Reads only ever use committed words, so no
+    // kept read meets a write.
     localparam SLICES = (WIDTH + 17) / 18;
 
-    wire [13:0]           pins_a = {{(10 - ADDR_BITS){1'b0}}, write_addr, 4'b0011};
-    wire [13:0]           pins_b = {{(10 - ADDR_BITS){1'b0}}, rd_ptr[ADDR_BITS-1:0], 4'b0000};
+    wire [9:0]            ram_write_address = {{(10 - ADDR_BITS){1'b0}}, write_addr};
+    wire [9:0]            ram_read_address = {{(10 - ADDR_BITS){1'b0}}, rd_ptr[ADDR_BITS-1:0]};
     wire [18*SLICES-1:0]  data_in = {{(18 * SLICES - WIDTH){1'b0}}, write_data};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [18*SLICES-1:0]  data_out;
@@ -55,65 +52,36 @@ module udp_ring #(
     genvar slice;
     generate
         for (slice = 0; slice < SLICES; slice = slice + 1) begin : block_slice
-            wire [17:0] a_in = data_in[18 * slice +: 18];
-            wire [17:0] b_out;
+            /* verilator lint_off PINCONNECTEMPTY */
+            block_ram #(
+                .WIDTH_A   (18),
+                .WIDTH_B   (18),
+                .REGMODE_A ("NOREG"),
+                .REGMODE_B ("OUTREG")
+            ) ram (
+                .a_clk           (clk),
+                .a_clock_enable  (1'b1),
+                .a_output_enable (1'b1),
+                .a_reset         (1'b0),
+                .a_write_enable  (write_en),
+                .a_byte_enable   (2'b11),
+                .a_address       (ram_write_address),
+                .a_write_data    (data_in[18 * slice +: 18]),
+                .a_read_data     (),
 
-            assign data_out[18 * slice +: 18] = b_out;
-
-            DP16KD #(
-                .DATA_WIDTH_A(18),
-                .DATA_WIDTH_B(18),
-                .REGMODE_A("NOREG"),
-                .REGMODE_B("OUTREG"),
-                .RESETMODE("SYNC"),
-                .ASYNC_RESET_RELEASE("SYNC"),
-                .CSDECODE_A("0b000"),
-                .CSDECODE_B("0b000"),
-                .WRITEMODE_A("NORMAL"),
-                .WRITEMODE_B("NORMAL"),
-                .GSR("DISABLED")
-            ) block (
-                .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write_en), .RSTA(1'b0),
-                .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-                .ADA13(pins_a[13]), .ADA12(pins_a[12]), .ADA11(pins_a[11]), .ADA10(pins_a[10]),
-                .ADA9(pins_a[9]), .ADA8(pins_a[8]), .ADA7(pins_a[7]), .ADA6(pins_a[6]), .ADA5(pins_a[5]),
-                .ADA4(pins_a[4]), .ADA3(pins_a[3]), .ADA2(pins_a[2]), .ADA1(pins_a[1]), .ADA0(pins_a[0]),
-                .DIA17(a_in[17]), .DIA16(a_in[16]), .DIA15(a_in[15]), .DIA14(a_in[14]), .DIA13(a_in[13]),
-                .DIA12(a_in[12]), .DIA11(a_in[11]), .DIA10(a_in[10]), .DIA9(a_in[9]), .DIA8(a_in[8]),
-                .DIA7(a_in[7]), .DIA6(a_in[6]), .DIA5(a_in[5]), .DIA4(a_in[4]), .DIA3(a_in[3]),
-                .DIA2(a_in[2]), .DIA1(a_in[1]), .DIA0(a_in[0]),
-                .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
-                .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
-
-                .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
-                .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-                .ADB13(pins_b[13]), .ADB12(pins_b[12]), .ADB11(pins_b[11]), .ADB10(pins_b[10]),
-                .ADB9(pins_b[9]), .ADB8(pins_b[8]), .ADB7(pins_b[7]), .ADB6(pins_b[6]), .ADB5(pins_b[5]),
-                .ADB4(pins_b[4]), .ADB3(pins_b[3]), .ADB2(pins_b[2]), .ADB1(pins_b[1]), .ADB0(pins_b[0]),
-                .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
-                .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
-                .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
-                .DOB17(b_out[17]), .DOB16(b_out[16]), .DOB15(b_out[15]), .DOB14(b_out[14]),
-                .DOB13(b_out[13]), .DOB12(b_out[12]), .DOB11(b_out[11]), .DOB10(b_out[10]),
-                .DOB9(b_out[9]), .DOB8(b_out[8]), .DOB7(b_out[7]), .DOB6(b_out[6]), .DOB5(b_out[5]),
-                .DOB4(b_out[4]), .DOB3(b_out[3]), .DOB2(b_out[2]), .DOB1(b_out[1]), .DOB0(b_out[0])
+                .b_clk           (clk),
+                .b_clock_enable  (1'b1),
+                .b_output_enable (1'b1),
+                .b_reset         (1'b0),
+                .b_write_enable  (1'b0),
+                .b_byte_enable   (2'b00),
+                .b_address       (ram_read_address),
+                .b_write_data    (18'd0),
+                .b_read_data     (data_out[18 * slice +: 18])
             );
+            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
-`else
-    reg [WIDTH-1:0] mem [0:(1 << ADDR_BITS) - 1];
-    reg [WIDTH-1:0] read_word;
-    reg [WIDTH-1:0] read_out;
-
-    always @(posedge clk) begin
-        if (write_en)
-            mem[write_addr] <= write_data;
-        read_word <= mem[rd_ptr[ADDR_BITS-1:0]];
-        read_out <= read_word;
-    end
-
-    assign read_stage = read_out;
-`endif
 
     // Issue is decided from registered flags only.
     reg [WIDTH-1:0]   queue [0:3];

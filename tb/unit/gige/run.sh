@@ -6,7 +6,7 @@ mkdir -p "$OUT"
 cd "$ROOT" || exit 1
 verilator --binary --timing ${TRACE:+--trace} -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME -Wno-MULTITOP \
     --top-module tb_gige_port -Mdir "$OUT" -o tb \
-    tb/models/ecp5_prims.v rtl/common/reset_sync.v rtl/common/reset_local.v rtl/common/cdc_sync.v rtl/common/cdc_fifo.v \
+    tb/models/ecp5_prims.v rtl/common/reset_sync.v rtl/common/reset_local.v rtl/common/cdc_sync.v rtl/common/cdc_fifo.v rtl/common/block_ram.v \
     rtl/shell/gige_port.v rtl/shell/rgmii_rx.v rtl/shell/rgmii_tx.v rtl/shell/mac_rx.v \
     rtl/shell/mac_tx.v rtl/shell/mac_crc32.v rtl/shell/udp_ring.v rtl/shell/udp_rx_buffer.v \
     rtl/shell/udp_tx_buffer.v tb/unit/gige/tb_gige_port.sv > "$OUT/build.log" 2>&1 || {
