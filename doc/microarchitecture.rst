@@ -21,7 +21,8 @@ valid or changes the payload before the beat moves. Words are 32 bits, with
 the first byte of the packet in bits 7:0.
 
 Block RAM is inferred from plain Verilog (a registered read, one port per
-clock). Multipliers are inferred from ``*`` on operands of at most 18 bits,
+clock), except where the read must leave from the cell's output register,
+which takes ``block_ram`` from the common library. Multipliers are inferred from ``*`` on operands of at most 18 bits,
 except in the convolution lanes, which instantiate MULT18X18D.
 
 Directory layout: ``rtl/common`` (crossings, reset synchronizer, RAMs),
@@ -55,6 +56,52 @@ held stable from request to acknowledge. Ports: ``src_clk``, ``src_rst``,
 ``src_rst``, ``src_pulse``, ``dst_clk``, ``dst_rst``, ``dst_pulse``. Events
 closer than 8 destination cycles apart are not allowed. Simulation asserts
 below 7 destination periods, which leaves room for the phase of the edges.
+
+``block_ram #(WIDTH_A, WIDTH_B, REGMODE_A, REGMODE_B, WRITEMODE_A,
+WRITEMODE_B, RESETMODE)``: one DP16KD with both of its ports. Every unit that
+reads a block RAM through the cell's output register instantiates it, because
+Yosys 0.69 infers block RAM without that register and the read then leaves
+5.05 ns of clock-to-out. Each port X (``a`` or ``b``) has the pins below.
+
+======================== =====================================================
+Port                     Use
+======================== =====================================================
+``X_clk``                port clock
+``X_clock_enable``       read and write enable of the port (CE)
+``X_output_enable``      load of the output register (OCE)
+``X_reset``              synchronous clear of the read data (RST)
+``X_write_enable``       write (WE)
+``X_byte_enable[1:0]``   byte lanes 8:0 and 17:9, in the x18 mode only
+``X_address``            word address, 14 bits at x1 down to 10 bits at x18
+``X_write_data``         ``WIDTH_X`` bits (1, 2, 4, 9 or 18)
+``X_read_data``          ``WIDTH_X`` bits
+======================== =====================================================
+
+With ``REGMODE_X`` set to ``OUTREG`` a read takes two cycles, the second in
+the output register. The byte enables drive the two lowest address pins of
+an x18 port, so a read-only x18 port is given ``2'b00`` there. Words wider
+than 18 bits are built in the unit from several instances.
+
+In synthesis the module is the cell itself. In simulation a behavioural body
+stands in, which covers equal port widths and a synchronous reset and
+reports an error on anything else. Its array and output registers start cleared,
+as the device's do after configuration. A read that meets the other port's
+write of the same word on the same clock edge returns the inverse of the old
+word, because the device leaves that read undefined, so a design that uses
+such data fails its checks. The common library's testbench runs this body
+against the cell branch on the primitive model in every mode of the table
+below and in x1 write-through, and a planted body that returns the old word
+on a collision must fail there.
+
+================== =========================== ============= ===========================
+Unit               Module                      Cell width    Modes
+================== =========================== ============= ===========================
+Pillar builder     ``builder_block_ram``       x2, x4, x18   B OUTREG
+Convolution        ``conv_ram``                x9, x18       A and B OUTREG, read before write
+Register bus       ``regbus_ram``              x18, 2 cells  B OUTREG
+Gigabit ports      ``udp_ring``                x18, 2 cells  B OUTREG
+Packetizer         ``packetizer`` buffer       x18, 2 cells  B OUTREG
+================== =========================== ============= ===========================
 
 Device top level
 ----------------
@@ -318,9 +365,8 @@ Builder read ports for the encoder, latency two cycles: ``cntH_rd_set``,
 ``bmH_rd_set``, ``bmH_rd_addr[12:0]``, ``bmH_rd_data[31:0]`` (bit b of word w
 is cell 32w + b, cell = row x columns + col).
 
-The builder's bitmap and count RAMs are DP16KD primitives instantiated directly
-(``builder_block_ram``) with the output register on, because Yosys 0.69
-infers block RAM without it and leaves 5.05 ns of clock-to-out on the read.
+The builder's bitmap and count RAMs (``builder_block_ram``) are ``block_ram``
+cells with the output register on.
 Both the builder's own reads and these encoder ports take their second
 cycle from that register.
 
@@ -373,9 +419,9 @@ beat with ``px_end`` set whose data is ignored. The packetizer cuts the bytes
 into data packets, sends the trailer after ``px_end``, and sends an aborted
 trailer by itself when conv is reset in mid-sweep.
 
-The convolution instantiates every block RAM that it reads in a timed path
-(``conv_ram``), with the cell's output register in use, because Yosys infers
-the cell without it. A read then takes two cycles, the same as the inferred
+Every block RAM that the convolution reads in a timed path is a
+``block_ram`` (through ``conv_ram``) with the cell's output register in use.
+A read then takes two cycles, the same as the inferred
 RAM followed by a register. The weight broadcast is a tree of registered
 copies, one for each half of the array, one for each group of eight lanes and
 one in every lane. The weight RAM is addressed two cycles ahead of the step
@@ -904,8 +950,8 @@ request of SOFT_RESET bit 8 leaves through two plain flip-flops, a cycle
 after its decision, because decoding the state into the output's reset input
 missed timing. The request ends once the sys reset it caused clears the
 armed flag. The reply RAM
-is ``regbus_ram``, two DP16KD cells with the output register on, because the
-inferred cell leaves 5.05 ns of clock-to-out on the reply path. Its read
+is ``regbus_ram``, two ``block_ram`` cells with the output register on, so
+the reply path does not start with the cell's 5.05 ns clock-to-out. Its read
 takes two cycles, and the reply builder takes the data in step with its
 staged word. The reply builder and the packetizer both issue from one count
 of the words between issue and pop, in place of a sum of the queue count and
@@ -934,8 +980,8 @@ fill flags from a registered copy of the ring's read pointer, which only
 frees a word a cycle later.
 
 The packetizer's packet buffer and the word rings of the receive and
-transmit buffers (``udp_ring``) are DP16KD cells instantiated with the
-output register on, as in ``regbus_ram``. A read still takes two cycles, so
+transmit buffers (``udp_ring``) are ``block_ram`` cells with the output
+register on, as in ``regbus_ram``. A read still takes two cycles, so
 the cycle behaviour does not change, but the data now leaves a register
 inside the cell. The cells are used 18 bits wide, so the packetizer and each
 transmit ring take two cells where the inferred RAM took one. The rings read

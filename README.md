@@ -26,7 +26,7 @@ plan, the design review table and the pin plan.
 
 | Folder | Contents |
 |---|---|
-| `rtl/common` | clock-crossing library, FIFOs |
+| `rtl/common` | clock-crossing library, FIFOs, block RAM wrapper |
 | `rtl/shell` | PLLs, resets, gigabit ports, register bus, SDRAM controller |
 | `rtl/core` | staging, sweep assembler, front ends, builders, encoder, grid control, convolution, packetizer |
 | `rtl/top` | device top level |
@@ -184,6 +184,12 @@ Known issues:
 - The netlist smoke test runs a 4 ms cut of one case, because the gate-level
   testbench simulates about 0.01 ms a second; the cut covers reset, SDRAM
   start-up and the register bus, but no head data or output.
-- Five units instantiate the DP16KD with its output register in their own
-  words (builder, convolution, register bus, UDP rings, packetizer); one
-  shared wrapper would serve them all.
+- The register bus reply RAM and the UDP rings were moved onto the shared
+  block RAM wrapper (`rtl/common/block_ram.v`) after the shell lock was
+  made. Their DP16KD cells keep their parameters and connections, but the
+  cell names gain a level and Yosys maps the rest of the shell differently
+  (9,224 LUT4 against 9,252), so the committed lock does not match the
+  shell's netlist, and `flow/shell_lock.py` refuses a netlist whose shell
+  cells are not all in the lock file. A new shell release (`make
+  shell-place`, then both variants closed on the new lock) has not been
+  run, and the placed figures above are from the shell before that change.
