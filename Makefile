@@ -10,9 +10,9 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci formal lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings io-delays rates paths clean
+.PHONY: ci shell-check formal lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings io-delays rates paths clean
 
-ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
+ci: lint connections constraints unit pytest sim synth pack-check shell-check mutants coverage xcheck
 
 # lint every variant's top level; primitive models stand in for the device cells
 lint:
@@ -42,6 +42,19 @@ synth:
 
 pack-check: synth
 	$(PYTHON) flow/build.py pack-check $(foreach v,$(VARIANTS),--variant $(v))
+
+# the shell's boundary and packing rules on its own netlist and every variant's, the committed lock against
+# every variant's packing, the frozen shell release, and a planted breach of each that must fail
+SHELL_VARIANTS := highway surround highway_plus
+shell-check: synth
+	$(PYTHON) flow/build.py clusters $(foreach v,$(SHELL_VARIANTS),--variant $(v)) --jobs 3
+	$(PYTHON) flow/check_shell.py shell build/synth/shell/shell.json
+	@for v in $(SHELL_VARIANTS); do \
+	  $(PYTHON) flow/check_shell.py merged build/synth/$$v/lidar_top.json build/synth/shell/shell.json || exit 1; \
+	done
+	$(PYTHON) flow/shell_lock.py --check build/synth/shell/shell.json $(foreach v,$(SHELL_VARIANTS),build/pack/$(v)/clusters.json)
+	$(PYTHON) flow/shell_release.py --check
+	$(PYTHON) flow/shell_checks_plant.py highway
 
 # full-size place and route, outside CI
 # PNR_JOBS runs go side by side with PNR_THREADS (default 2) threads each; use PNR_JOBS=2 on a shared machine.

@@ -28,6 +28,8 @@ DSP_PLAN = os.environ.get("PNR_DSP_PLAN", "none")
 # iterations), while router1 routes the same placements, so router1 is the release router. A run with
 # another router gets its own folder.
 RELEASE_ROUTER = "router1"
+# the shell release that shell-place records with a new lock (flow/shell_release.py)
+SHELL_RELEASE = "1.1"
 ROUTER = os.environ.get("PNR_ROUTER", RELEASE_ROUTER)
 
 
@@ -96,9 +98,11 @@ def synth_shell():
     stamp = os.path.join(out_dir, "stamp")
     if up_to_date(stamp, key, [netlist]):
         return netlist
+    # relative paths, so that the netlist and its hash do not depend on where the checkout lies
     script = yosys_script("synth_shell.ys", out_dir, "run.ys",
-                          {"COMMON_FILES": " ".join(common_files()),
-                           "SHELL_FILES": " ".join(shell_files()), "OUT": raw})
+                          {"COMMON_FILES": " ".join(os.path.relpath(path, ROOT) for path in common_files()),
+                           "SHELL_FILES": " ".join(os.path.relpath(path, ROOT) for path in shell_files()),
+                           "OUT": raw})
     print("synth shell", flush=True)
     run(["yosys", "-q", "-l", os.path.join(out_dir, "yosys.log"), "-s", script],
         os.path.join(out_dir, "yosys.out"))
@@ -286,6 +290,16 @@ def shell_placement(seed=1, source="highway", jobs=2):
     for path in packed:
         command += ["--packed", path]
     subprocess.run(command, cwd=ROOT, check=True)
+    subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_release.py"), "--record", SHELL_RELEASE],
+                   cwd=ROOT, check=True)
+
+
+def frozen_shell():
+    """The locked flow runs only on the shell netlist, files and tools of the recorded shell release."""
+    netlist = synth_shell()
+    if subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_release.py"), "--check", netlist],
+                      cwd=ROOT).returncode != 0:
+        raise SystemExit("locked flow stopped: the shell differs from its recorded release")
 
 
 def bitstream(out_dir):
@@ -315,6 +329,8 @@ def met_timing(out_dir):
 def release(variants, seeds, jobs, lock, pack):
     """Place and route every variant and seed side by side, check every run and pack what met timing."""
     synth_shell()
+    if lock:
+        frozen_shell()
     with concurrent.futures.ThreadPoolExecutor(len(variants)) as pool:
         list(pool.map(synth, variants))
     failures = []
@@ -326,20 +342,28 @@ def release(variants, seeds, jobs, lock, pack):
     pnr = os.path.join(BUILD, "pnr") if lock else os.path.join(BUILD, "shell_place")
 
     flow = os.path.join(ROOT, "flow")
-    check("timing and utilization", [sys.executable, os.path.join(flow, "report.py"), "--runs", pnr,
-                                     "--out", os.path.join(pnr, "summary.md")] +
-          ["--variant=%s" % v for v in variants] + ["--seed=%d" % s for s in seeds], failures)
+    # a seed that misses is listed, and the release rule judges each variant from its seeds
+    print("== timing and utilization", flush=True)
+    summary = subprocess.run([sys.executable, os.path.join(flow, "report.py"), "--runs", pnr,
+                              "--out", os.path.join(pnr, "summary.md")] +
+                             ["--variant=%s" % v for v in variants] + ["--seed=%d" % s for s in seeds], cwd=ROOT)
+    if summary.returncode not in (0, 1):
+        failures.append("timing and utilization report")
     for variant in variants:
         with open(os.path.join(pnr, variant, "utilization.md"), "w") as out:
             subprocess.run([sys.executable, os.path.join(flow, "utilization.py"),
                             os.path.join(BUILD, "synth", variant, "lidar_top.json")], stdout=out, check=True)
+    misses = {}
     for variant, seed in runs:
         out_dir = os.path.join(pnr, variant, "seed%d" % seed)
         name = "%s seed %d" % (variant, seed)
+        missed = misses.setdefault((variant, seed), [])
+        if not met_timing(out_dir):
+            missed.append("timing (exit code %s)" % exit_code(out_dir))
         check("crossings, " + name, [sys.executable, os.path.join(flow, "check_crossings.py"),
-                                     os.path.join(out_dir, "nextpnr.log")], failures)
+                                     os.path.join(out_dir, "nextpnr.log")], missed)
         check("I/O registers, " + name, [sys.executable, os.path.join(flow, "check_io.py"),
-                                         os.path.join(out_dir, "routed.json")], failures)
+                                         os.path.join(out_dir, "routed.json")], missed)
     if lock:
         for seed in seeds:
             for other in variants[1:]:
@@ -353,21 +377,33 @@ def release(variants, seeds, jobs, lock, pack):
             subprocess.run([sys.executable, os.path.join(flow, "placement_png.py"), placement,
                             os.path.join(pnr, variant, "placement.png")])
 
-    # a bitstream for every run that met every clock
+    # The release rule: a variant passes when its committed seed and at least one other pass every run check.
+    verdicts = []
+    for variant in variants:
+        committed = COMMITTED_SEEDS.get(variant, seeds[0])
+        passing = [seed for seed in seeds if not misses[(variant, seed)]]
+        rule = committed in passing and len(passing) >= 2
+        detail = "; ".join("seed %d misses %s" % (seed, ", ".join(misses[(variant, seed)]))
+                           for seed in seeds if misses[(variant, seed)]) or "every seed passes"
+        verdicts.append("%s %s the release rule (committed seed %d; seeds passing: %s; %s)"
+                        % (variant, "passes" if rule else "FAILS", committed,
+                           ", ".join(str(seed) for seed in passing) or "none", detail))
+        if not rule:
+            failures.append("%s release rule" % variant)
+
+    # a bitstream for every run that passed
     packed = []
     if pack:
-        for variant in variants:
-            met = [seed for seed in seeds if met_timing(os.path.join(pnr, variant, "seed%d" % seed))]
-            for seed in met:
+        for variant, seed in runs:
+            if not misses[(variant, seed)]:
                 packed.append(bitstream(os.path.join(pnr, variant, "seed%d" % seed)))
-            committed = COMMITTED_SEEDS.get(variant, seeds[0])
-            if committed not in met:
-                failures.append("%s committed seed %d missed timing" % (variant, committed))
-            elif len(met) < 2:
-                failures.append("%s met timing on its committed seed %d and no other" % (variant, committed))
         print("== %d bitstreams: %s" % (len(packed), ", ".join(os.path.relpath(bit, ROOT) for bit in packed) or "none"))
+    for line in verdicts:
+        print("== " + line)
 
     with open(os.path.join(pnr, "summary.md"), "a") as out:
+        out.write("### Release rule\n\n")
+        out.write("".join("- %s\n" % line for line in verdicts) + "\n")
         out.write("### Checks\n\n")
         out.write("Bitstreams: %s\n\n" % (", ".join(os.path.relpath(bit, BUILD) for bit in packed) or "none"))
         out.write("".join("- FAIL %s\n" % label for label in failures) or "Every check passed.\n")
@@ -377,7 +413,8 @@ def release(variants, seeds, jobs, lock, pack):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["synth-shell", "synth", "pack-check", "shell-place", "pnr", "full"])
+    parser.add_argument("stage", choices=["synth-shell", "synth", "pack-check", "clusters", "shell-place", "pnr",
+                                          "full"])
     parser.add_argument("--variant", action="append", choices=sorted(VARIANTS))
     parser.add_argument("--seed", type=int, action="append")
     parser.add_argument("--jobs", type=int, default=2)
@@ -392,10 +429,11 @@ def main():
         synth_shell()
     elif args.stage == "shell-place":
         shell_placement(seeds[0], args.lock_source, args.jobs)
-    elif args.stage in ("synth", "pack-check"):
+    elif args.stage in ("synth", "pack-check", "clusters"):
         synth_shell()
+        stage = {"synth": synth, "pack-check": pack_check, "clusters": packed_clusters}[args.stage]
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            for result in pool.map(synth if args.stage == "synth" else pack_check, variants):
+            for result in pool.map(stage, variants):
                 print("done", result)
     else:
         release(variants, seeds, args.jobs, not args.no_lock, args.stage == "full")

@@ -183,10 +183,8 @@ def main():
         failures, size = check_merged(sys.argv[2], sys.argv[3])
     else:
         sys.exit(__doc__.strip().splitlines()[2])
-    for line in failures[:40]:
+    for line in failures:
         print("FAIL " + line)
-    if len(failures) > 40:
-        print("... %d more" % (len(failures) - 40))
     kinds = defaultdict(int)
     for line in failures:
         kinds[line.split(":")[0].lstrip("0123456789 ")] += 1

@@ -95,6 +95,7 @@ def main():
     hold_shown = hold_selftest_passed()
     lines = []
     failed = False
+    unparsed = False
     if not hold_shown:
         lines.append("The hold self-test has not passed with this nextpnr, so a run without a hold section "
                      "is not counted as meeting hold.\n")
@@ -131,6 +132,7 @@ def main():
                     any(achieved < constraint for achieved, constraint in run["fmax"].values())):
                 failed = True
             if run["problems"]:
+                unparsed = True
                 lines.append("| | | | | | | %s | |" % "; ".join(run["problems"]))
         lines.append("")
     text = "\n".join(lines) + "\n"
@@ -138,7 +140,8 @@ def main():
         with open(args.out, "w") as handle:
             handle.write(text)
     sys.stdout.write(text)
-    sys.exit(1 if failed else 0)
+    # 2: a run that could not be read, 1: a run that missed timing, judged per seed by the release rule
+    sys.exit(2 if unparsed else 1 if failed else 0)
 
 
 if __name__ == "__main__":

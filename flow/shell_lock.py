@@ -71,16 +71,28 @@ def generated_key(name, links, named):
         cursor, step = before[0], step + 1
         if named(cursor):
             return "after %s %d" % (cursor, step)
-    followers = {}
-    for other, tied in links.items():
-        for source in tied:
-            followers.setdefault(source, []).append(other)
+    followers = _followers(links)
     step, cursor = 0, name
     while followers.get(cursor):
         cursor, step = followers[cursor][0], step + 1
         if named(cursor):
             return "before %s %d" % (cursor, step)
     return None
+
+
+_FOLLOWERS = {}
+
+
+def _followers(links):
+    """The cells tied to each cell, built once per links table."""
+    if id(links) not in _FOLLOWERS:
+        followers = {}
+        for other, tied in links.items():
+            for source in tied:
+                followers.setdefault(source, []).append(other)
+        _FOLLOWERS.clear()
+        _FOLLOWERS[id(links)] = (links, followers)
+    return _FOLLOWERS[id(links)][1]
 
 
 def signature(members, links):
@@ -165,24 +177,22 @@ def live_links():
     return links
 
 
-def lock_in_nextpnr():
-    with open(PLACEMENT) as handle:
-        wanted = json.load(handle)
+def bind_plan(wanted, links, types, shell_cells):
+    """The cells to bind and their BELs, with every reason the lock does not fit this netlist.
+
+    links and types cover every cell of the packed netlist; shell_cells are the cell names of the shell's own
+    netlist, to tell a cell that the merge trimmed from one that the lock does not know.
+    """
     cells, generated, released = wanted["cells"], wanted["generated"], set(wanted["released"])
-    links = live_links()
-    names = set()
-    for name, _ in ctx.cells:
-        names.add(name)
+    names = set(links)
     missing = [name for name in cells if name not in names]
 
     # The lock comes from the shell with every output in use. Yosys trims the shell cells whose outputs a
     # variant's core leaves unused, so those may be missing, while a name the shell netlist lacks stops the run.
-    with open(os.environ["SHELL_NETLIST"]) as handle:
-        shell_cells = set(json.load(handle)["modules"]["shell"]["cells"])
     trimmed = [name for name in missing if name[len(PREFIX):].split("$")[0] in shell_cells]
     missing = [name for name in missing if name not in set(trimmed)]
     unplanned = [name for name in names if name.startswith(PREFIX) and name not in cells and name not in released
-                 and ctx.cells[name].type not in ("TRELLIS_IO", "IOLOGIC", "DCCA")]
+                 and types[name] not in ("TRELLIS_IO", "IOLOGIC", "DCCA")]
 
     # carry cells the packer added, found through their chain neighbour
     targets = dict((name, cells[name]) for name in cells if name in names)
@@ -204,17 +214,32 @@ def lock_in_nextpnr():
         if bound and len(bound) != len(members):
             split += [name for name in members if name not in targets]
     split += [name for name in targets if any(other.startswith(CONSTANT) for other in links.get(name, []))]
-    split += [name for name, bel in targets.items() if ctx.cells[name].type == "TRELLIS_FF" and
+    split += [name for name, bel in targets.items() if types[name] == "TRELLIS_FF" and
               any(source in targets and targets[source].replace(".K", ".FF") != bel for source in links[name])]
+    return targets, {"not in the netlist": missing, "not in the lock file": unplanned,
+                     "would split a cluster": split, "trimmed from this netlist": trimmed,
+                     "released by the lock": sorted(released)}
 
-    if missing or unplanned or split:
-        for label, items in (("not in the netlist", missing), ("not in the lock file", unplanned),
-                             ("would split a cluster", split)):
-            for name in items[:5]:
+
+def shell_cell_names(path):
+    with open(path) as handle:
+        return set(json.load(handle)["modules"]["shell"]["cells"])
+
+
+def lock_in_nextpnr():
+    with open(PLACEMENT) as handle:
+        wanted = json.load(handle)
+    types = {}
+    for name, cell in ctx.cells:
+        types[name] = cell.type
+    targets, problems = bind_plan(wanted, live_links(), types, shell_cell_names(os.environ["SHELL_NETLIST"]))
+    fatal = ("not in the netlist", "not in the lock file", "would split a cluster")
+    if any(problems[label] for label in fatal):
+        for label in fatal:
+            for name in problems[label][:5]:
                 print("shell_lock: %s: %s" % (label, name))
-        raise RuntimeError("shell_lock: %d missing, %d not in the lock file, %d would split a cluster; "
-                           "regenerate the lock with make shell-place"
-                           % (len(missing), len(unplanned), len(split)))
+        raise RuntimeError("shell_lock: %s; regenerate the lock with make shell-place"
+                           % ", ".join("%d %s" % (len(problems[label]), label) for label in fatal))
 
     for name, bel in targets.items():
         cell = ctx.cells[name]
@@ -222,7 +247,32 @@ def lock_in_nextpnr():
             ctx.unbindBel(cell.bel)
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
     print("shell_lock: %d cells locked, %d shell cells released to the placer, %d trimmed from this netlist"
-          % (len(targets), len(released), len(trimmed)))
+          % (len(targets), len(problems["released by the lock"]), len(problems["trimmed from this netlist"])))
+
+
+def check_packed(packed_paths, shell_netlist):
+    """Offline form of the lock for CI: every packed variant must take the committed lock whole."""
+    with open(PLACEMENT) as handle:
+        wanted = json.load(handle)
+    shell_cells = shell_cell_names(shell_netlist)
+    status = 0
+    for path in packed_paths:
+        with open(path) as handle:
+            clusters = json.load(handle)["clusters"]
+        links = {name: entry[1] for name, entry in clusters.items()}
+        types = {name: entry[0] for name, entry in clusters.items()}
+        targets, problems = bind_plan(wanted, links, types, shell_cells)
+        bad = {label: items for label, items in problems.items() if items}
+        shell = sum(1 for name in clusters if name.startswith(PREFIX))
+        print("%s: %d shell cells, %d bound by the lock; %s"
+              % (os.path.relpath(path), shell, len(targets),
+                 ", ".join("%d %s" % (len(items), label) for label, items in sorted(bad.items())) or "no problem"))
+        for label, items in sorted(bad.items()):
+            for name in items:
+                print("  %s: %s" % (label, name))
+        if bad:
+            status = 1
+    return status
 
 
 def load_cells(run_dir):
@@ -248,8 +298,11 @@ def main():
         extract(sys.argv[2], sys.argv[4::2])
     elif len(sys.argv) == 4 and sys.argv[1] == "--compare":
         sys.exit(compare(sys.argv[2], sys.argv[3]))
+    elif len(sys.argv) >= 4 and sys.argv[1] == "--check":
+        sys.exit(check_packed(sys.argv[3:], sys.argv[2]))
     else:
-        sys.exit("usage: shell_lock.py --extract RUN_DIR [--packed CLUSTERS ...] | --compare RUN_A RUN_B")
+        sys.exit("usage: shell_lock.py --extract RUN_DIR [--packed CLUSTERS ...] | --compare RUN_A RUN_B | "
+                 "--check SHELL_NETLIST CLUSTERS ...")
 
 
 if "ctx" in globals():

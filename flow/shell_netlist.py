@@ -97,10 +97,11 @@ def main():
         cell["connections"]["DI"] = [output]
         ties += 1
 
-    for entry in list(cells.values()) + list(module["netnames"].values()) + [module]:
-        entry.get("attributes", {}).pop("src", None)
     for other in design["modules"].values():
-        other.get("attributes", {}).pop("src", None)
+        for entry in list(other.get("cells", {}).values()) + list(other.get("netnames", {}).values()) + [other]:
+            attributes = entry.get("attributes", {})
+            for key in [key for key in attributes if key.endswith("src")]:
+                del attributes[key]
     with open(sys.argv[2], "w") as handle:
         json.dump(design, handle, indent=1, sort_keys=True)
         handle.write("\n")
