@@ -219,23 +219,32 @@ module staging (
         queue_full <= {queued1 == 4'd8, queued0 == 4'd8};
     end
 
+    // The verdict selects the fill flags with its own copy of head, a cycle
+    // late, so that it stays beside the verdict instead of following head's
+    // wide fan-out. head changes only when the intake leaves IDLE, at least
+    // four cycles before CHECK, so the copy equals head in CHECK and DECIDE.
+    reg head_verdict;
+    (* keep *)
+    always @(posedge sys_clk)
+        head_verdict <= head;
+
+    wire ring_full_verdict = head_verdict ? ring_full[1] : ring_full[0];
+    wire room_verdict = head_verdict ? !ring_full[1] && !queue_full[1] : !ring_full[0] && !queue_full[0];
+
     // head of each write acknowledgement, in request order
     reg  [15:0] ack_order;
     reg  [4:0]  order_write;
     reg  [4:0]  order_read;
 
-    // header checks
-    reg  fields_ok;
-    reg  length_ok;
+    // header check, one register for all fields
+    reg  well_formed;
 
     // The timestamp word always comes between the last checked field and the check.
-    always @(posedge sys_clk) begin
-        fields_ok <= (magic_version == 16'h014C) && (index[15:10] == 6'd0) &&
-                     (count != 16'd0) && (count <= 16'd128);
-        length_ok <= (length == {count[7:0], 3'd0} + 11'd16);
-    end
+    always @(posedge sys_clk)
+        well_formed <= (magic_version == 16'h014C) && (index[15:10] == 6'd0) &&
+                       (count != 16'd0) && (count <= 16'd128) &&
+                       (length == {count[7:0], 3'd0} + 11'd16);
 
-    wire       well_formed = fields_ok && length_ok;
     wire [9:0] slot = head ? ring_head[1][9:0] : ring_head[0][9:0];
     reg        refuse;
     reg        accept;
@@ -264,8 +273,7 @@ module staging (
                 request_valid <= 1'b0;
 
             // accept in DECIDE, decoded a cycle early
-            push_strobe <= (state == STATE_CHECK) && well_formed && !ring_full[head] &&
-                           !pillar_held_intake && !queue_full[head];
+            push_strobe <= (state == STATE_CHECK) && well_formed && room_verdict && !pillar_held_intake;
 
             case (state)
                 STATE_IDLE: begin
@@ -371,6 +379,11 @@ module staging (
                             padding != ((state == STATE_DATA) && words_more && zero_fill) ||
                             push_strobe != ((state == STATE_DECIDE) && accept)))
             $error("staging: registered ready decode differs from the state");
+
+    // the verdict's copy of head equals head wherever it is read
+    always @(posedge sys_clk)
+        if (!intake_rst && (state == STATE_CHECK || state == STATE_DECIDE) && head_verdict != head)
+            $error("staging: the verdict's copy of head differs from head");
 `endif
 
     // Header fields, the verdict and the request are datapath and stay out of
@@ -388,8 +401,8 @@ module staging (
             endcase
 
         if (state == STATE_CHECK) begin
-            refuse <= !well_formed || ring_full[head] || pillar_held_intake;
-            accept <= well_formed && !ring_full[head] && !pillar_held_intake && !queue_full[head];
+            refuse <= !well_formed || ring_full_verdict || pillar_held_intake;
+            accept <= well_formed && room_verdict && !pillar_held_intake;
         end
 
         // no request is outstanding while the intake decides
