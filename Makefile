@@ -83,12 +83,12 @@ paths:
 	  echo "paths: build/paths/summary-$$clock.txt"; \
 	done
 
-# the committed shell placement comes from highway placed without the lock, checked against every variant's packing
-# Seed 5 placed the shell best of seeds 1 to 5 in nextpnr's estimate (rx clocks 155.9 MHz and up, sys 100.3), and
-# the lock freezes that placement in every run, so a lock with a slow shell path fails on every seed.
-SHELL_SEED ?= 5
+# the committed shell placement comes from highway placed without the lock on each of SHELL_SEEDS, the seed
+# whose slowest clock comes out best in nextpnr's placement estimate, checked against every variant's packing,
+# and the shell release is recorded with it
+SHELL_SEEDS ?= 1 2 3 4 5
 shell-place:
-	$(PYTHON) flow/build.py shell-place --seed $(SHELL_SEED)
+	$(PYTHON) flow/build.py shell-place $(foreach s,$(SHELL_SEEDS),--seed $(s)) --jobs 3
 
 hold-selftest:
 	$(PYTHON) flow/hold_selftest.py

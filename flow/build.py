@@ -6,6 +6,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -270,8 +271,22 @@ def packed_clusters(variant):
     return clusters
 
 
-def shell_placement(seed=1, source="highway", jobs=2):
-    """Place one design without the lock and keep its shell placement as the committed lock."""
+# the clocks of the shell's own paths; pillar_clk and conv_clk serve the core only
+SHELL_CLOCKS = ("rgmii0_rxc", "rgmii1_rxc", "rgmii2_rxc", "sys_clk")
+
+
+def placement_estimate(out_dir):
+    """nextpnr's post-placement Fmax estimate per clock, as (achieved, constraint) in MHz."""
+    with open(os.path.join(out_dir, "nextpnr.log")) as handle:
+        text = handle.read()
+    found = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)", text)
+    if not found:
+        raise SystemExit("shell placement: no placement estimate in %s" % os.path.join(out_dir, "nextpnr.log"))
+    return {name: (float(achieved), float(constraint)) for name, achieved, constraint in found}
+
+
+def shell_placement(seeds, source="highway", jobs=2):
+    """Place one design without the lock on each seed and keep the best seed's shell placement as the lock."""
     # The shell placed alone (source shell_only) put the ports far from their pins and the first
     # locked full run stalled in refinement, so the release lock comes from the full highway design.
     # The packer pairs a LUT with one of its flip-flop loads in an order that differs between netlists, so
@@ -279,13 +294,29 @@ def shell_placement(seed=1, source="highway", jobs=2):
     synth_shell()
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         list(pool.map(synth, sorted(set(VARIANTS) | {source})))
-    with concurrent.futures.ThreadPoolExecutor(1) as pool:
+    with concurrent.futures.ThreadPoolExecutor(len(seeds) + 1) as pool:
         packing = pool.submit(lambda: [packed_clusters(variant) for variant in sorted(VARIANTS)])
-        out_dir = place_and_route(source, seed, lock=False, route=False)
+        out_dirs = list(pool.map(lambda seed: place_and_route(source, seed, lock=False, route=False), seeds))
         packed = packing.result()
-    with open(os.path.join(out_dir, "exit_code")) as handle:
-        if handle.read().strip() != "0":
-            raise SystemExit("shell placement run failed, log %s" % os.path.join(out_dir, "nextpnr.log"))
+
+    # the lock freezes the shell's placement in every run, so the seed whose slowest shell clock comes out
+    # best wins
+    scores = []
+    for seed, out_dir in zip(seeds, out_dirs):
+        if exit_code(out_dir) != 0:
+            print("shell placement seed %d failed, log %s" % (seed, os.path.join(out_dir, "nextpnr.log")))
+            continue
+        estimate = placement_estimate(out_dir)
+        score = min(achieved / constraint for name, (achieved, constraint) in estimate.items()
+                    if any(clock in name for clock in SHELL_CLOCKS))
+        scores.append((score, seed, out_dir))
+        print("shell placement seed %d: slowest shell clock at %.3f of its constraint; %s" % (
+            seed, score, ", ".join("%s %.1f" % (name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", ""), value[0])
+                                   for name, value in sorted(estimate.items()))), flush=True)
+    if not scores:
+        raise SystemExit("shell placement: no seed placed")
+    score, seed, out_dir = max(scores)
+    print("shell placement: the lock comes from seed %d" % seed, flush=True)
     command = [sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"), "--extract", out_dir]
     for path in packed:
         command += ["--packed", path]
@@ -428,7 +459,7 @@ def main():
     if args.stage == "synth-shell":
         synth_shell()
     elif args.stage == "shell-place":
-        shell_placement(seeds[0], args.lock_source, args.jobs)
+        shell_placement(args.seed or [1], args.lock_source, args.jobs)
     elif args.stage in ("synth", "pack-check", "clusters"):
         synth_shell()
         stage = {"synth": synth, "pack-check": pack_check, "clusters": packed_clusters}[args.stage]
