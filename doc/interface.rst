@@ -352,7 +352,7 @@ must be confirmed when the parts are.
 The FPGA's own part of each budget was read from a routed run with ``make
 io-delays`` (``flow/io_delays.py``, which loads the routed database into
 nextpnr and asks it for the delay of every net user). On highway seed 1 of the
-release run the figures were as follows.
+first locked run (commit e624282) the figures were as follows.
 
 ============================================== ========== ==========
 Path                                           Users      Routed ns

@@ -500,7 +500,7 @@ and into one register of the row's five low bits that all groups share. A
 bitmap bit's enable then depends on grid control's own registers alone.
 Before this, the encoder's ``row_mark_row`` register drove the decode of all
 1,088 enables across the die, and that path took 13.86 ns in the full-chip
-run of release 1.0 (surround, seed 1). A mark now lands two cycles after the
+first locked run of commit e624282 (surround, seed 1). A mark now lands two cycles after the
 encoder's event instead of one. The hand-off comes at least three cycles
 after the walk's last write acknowledge, which itself follows the last mark,
 so the word conv takes always holds every mark. A kept copy of the low bits
@@ -820,7 +820,7 @@ in the grid control every time and never in the encoder.
 The full chip has not been placed and routed with this rework, so its effect
 on the multiplier row's routing congestion is not measured yet.
 
-In the release 1.0 full-size runs the pillar clock missed only on surround
+In the first locked full-size runs (commit e624282) the pillar clock missed only on surround
 seed 4 (66.0 MHz), on five endpoints from ``sweep_bank`` into ``issue_px``
 and ``issue_py``. The registered ROI corner and the hand-off copy of the bank
 remove that path, and the split overflow flag, the credit register and the
@@ -845,10 +845,10 @@ copy, highway seed 1 gives 96.5 MHz, limited by the sweep take through
 surround seed 1 gives 104.8 MHz.
 
 Grid control alone, with the row mark strobes and the kept release strobes,
-gives 116.7 and 112.3 MHz on highway seeds 1 and 2 (release RTL 96.7 MHz on
-seed 1) and 113.7 and 105.6 MHz on surround (release RTL 95.2 MHz on seed 1),
+gives 116.7 and 112.3 MHz on highway seeds 1 and 2 (RTL of e624282 96.7 MHz
+on seed 1) and 113.7 and 105.6 MHz on surround (RTL of e624282 95.2 MHz on seed 1),
 and its LUTs fall from 4,107 to 2,357 on highway. Every run is limited by the
-scan's 32-row window mux (run record "Pillar paths of release 1.0, encoder
+scan's 32-row window mux (run record "Pillar paths of the first locked run, encoder
 and grid control").
 
 In the integrated full-chip runs that mux still missed the pillar clock, from

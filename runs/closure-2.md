@@ -1,6 +1,6 @@
 # Timing closure, second pass
 
-The release 1.0 runs (`runs/release-1.0.md`) missed sys on every run, rx0 on highway, conv on surround and
+The first locked runs on commit e624282 (`runs/first-locked-run.md`) missed sys on every run, rx0 on highway, conv on surround and
 pillar on surround seed 4. `flow/paths.py` listed every failing endpoint of those runs
 (`runs/failing-paths-1.0.md`): 346 and 352 sys endpoints on highway seeds 1 and 4, nearly all of them enables
 and resets of wide registers whose logic ran through a reset or a handshake. The units were reworked against
@@ -18,7 +18,7 @@ converging, to free the machine for the next merge.
 
 | Run | sys | pillar | conv | rx0 | rx1 | rx2 |
 |---|---|---|---|---|---|---|
-| release, highway 1 (locked) | 100.9 | 81.1 | 92.8 | 104.6 | 141.7 | 144.8 |
+| first locked run, highway 1 | 100.9 | 81.1 | 92.8 | 104.6 | 141.7 | 144.8 |
 | first merge, highway 1 | 110.2 | 78.3 | 107.4 | **151.3** | 186.8 | 169.7 |
 
 rx0 and conv gained the most, from the receive parser's registered capture strobes and the convolution's
@@ -129,7 +129,7 @@ No run met every clock, so ecppack packed nothing:
 
     release run: 3 checks failed: timing and utilization; highway seed 1 missed timing, not packed; surround seed 1 missed timing, not packed
 
-Against the release 1.0 run, the receive clocks now meet with 18 to 70 MHz of room on every run, pillar meets on
+Against the first locked run, the receive clocks now meet with 18 to 70 MHz of room on every run, pillar meets on
 seven of eight, and routing converged on all eight runs with the lock, where two of four per variant diverged
 before. sys rose from 94.5-117.8 to 105.6-118.7 MHz but still misses, and conv, which met on highway before,
 misses on seven of eight.

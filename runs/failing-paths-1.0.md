@@ -1,8 +1,8 @@
-# Failing endpoints of the release 1.0 runs
+# Failing endpoints of the first locked run
 
 nextpnr prints one critical path per clock, so an hour-long full-size run names a single path for sys although
 hundreds of endpoints miss it. `flow/paths.py` repeats the setup analysis on a routed run and lists every endpoint
-with negative slack, grouped by the registers involved. We ran it on the four routed release runs (highway seeds 1
+with negative slack, grouped by the registers involved. We ran it on the four routed runs of commit e624282 (`runs/first-locked-run.md`, highway seeds 1
 and 4, surround seeds 1 and 4 without the shell lock).
 
 ## How the analysis works
@@ -69,7 +69,7 @@ clock none of their paths fails.
 
 ## Results
 
-The figures come from `python3 flow/paths.py <run> --out <file>` on the four run folders of the release build, with
+The figures come from `python3 flow/paths.py <run> --out <file>` on the four run folders of that build, with
 the script as committed here. Failing endpoints, WNS and TNS in ns per clock. Clocks that meet everywhere (rx1,
 rx2) are left out.
 

@@ -170,7 +170,7 @@ to 87.7 MHz may be placement noise as much as a cause in the RTL.
 
 ## Row bitmaps' current bit and the loader's row advance
 
-The release 1.0 runs missed conv_clk on surround (87.4 and 88.6 MHz) and met it on highway (92.8 and
+The first locked runs on commit e624282 (`runs/first-locked-run.md`) missed conv_clk on surround (87.4 and 88.6 MHz) and met it on highway (92.8 and
 90.5 MHz). The failing-endpoint lists of those runs, produced by `flow/paths.py` from the routed databases,
 name seven conv endpoints on surround seed 1 and two on seed 4, and all of them are in the row loader:
 
@@ -230,9 +230,9 @@ empty_rows_surround (1,659 checks) pass on de55f0c, and `make lint` is clean.
 ### Full chip, not finished
 
 We started surround, seed 1, without the shell lock on de55f0c (`flow/build.py pnr --no-lock --variant
-surround --seed 1`, `PNR_THREADS=2`), as in the release runs. Placement finished with an estimate of
-83.8 MHz for conv_clk, where the release run of the same seed estimated 80.3 MHz at the same point. The
+surround --seed 1`, `PNR_THREADS=2`), as surround was run in the first locked run. Placement finished with an estimate of
+83.8 MHz for conv_clk, where that run's surround seed 1 estimated 80.3 MHz at the same point. The
 router did not settle. Overuse stayed between 4,100 and 4,600 wires from iteration 12 to 21, where the
-release run was at 1,486 by iteration 13 and routed after 87, so we stopped it. It gives no timing
+first locked run was at 1,486 by iteration 13 and routed after 87, so we stopped it. It gives no timing
 figure, and the placement estimate does not show that the loader paths are gone. Conv on surround at
 90 MHz is still open, and the next step is a routed surround run on another seed.

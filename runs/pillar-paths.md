@@ -1,6 +1,6 @@
-# Pillar paths of release 1.0, encoder and grid control
+# Pillar paths of the first locked run, encoder and grid control
 
-The release 1.0 full-size runs (`runs/release-1.0.md`) met the pillar clock on highway seeds 1 and 4 and on
+The first locked full-size runs on commit e624282 (`runs/first-locked-run.md`) met the pillar clock on highway seeds 1 and 4 and on
 surround seed 1, and missed it on surround seed 4 at 66.0 MHz. The failing-endpoint lists that `flow/paths.py`
 wrote from those four routed databases hold five pillar endpoints, all in that one run:
 
@@ -30,13 +30,13 @@ routing in it (10.2 to 13.7 ns), from one register that fans out over a wide spr
 `flow/ooc.py encoder --clock clk=93 --seed N --param VARIANT=V --files rtl/core/encoder*.v` and
 `flow/ooc.py grid_ctrl --clock clk=93 --seed N --param VARIANT=V --files rtl/core/grid_ctrl.v` (Yosys
 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context`, static placer, router2). The "before" rows of
-surround were run on the release RTL for this record, and those of highway seed 1 are from `runs/ooc-units.md`.
+surround were run on the RTL of e624282 for this record, and those of highway seed 1 are from `runs/ooc-units.md`.
 The machine was shared with other runs.
 
 | Unit | Variant | Seed | RTL | MHz | LUT4 | FF | Worst path |
 |---|---|---|---|---|---|---|---|
-| encoder | highway | 1 | release | 104.4 | 11,308 | 9,952 | from the unit table |
-| encoder | surround | 1 | release | 94.2 | 11,364 | 9,960 | lane 18's code copy into lane 19's multiplier input, 9.88 ns of route |
+| encoder | highway | 1 | e624282 | 104.4 | 11,308 | 9,952 | from the unit table |
+| encoder | surround | 1 | e624282 | 94.2 | 11,364 | 9,960 | lane 18's code copy into lane 19's multiplier input, 9.88 ns of route |
 | encoder | highway | 1 | caa29ab | 107.9 | 11,296 | 10,009 | point FIFO's block RAM read into the lane operand |
 | encoder | surround | 1 | caa29ab | 101.3 | 11,353 | 10,017 | lane 17's maximum compare |
 | encoder | highway | 2 | f1cbfc5 | 102.4 | 11,294 | 10,009 | main state through `take_sweep` into the done record's clear |
@@ -48,8 +48,8 @@ The machine was shared with other runs.
 | encoder | surround | 1 | 9757042 | 106.7 | 11,435 | 10,023 | `issue_left` into the centroid FIFO's level |
 | encoder | highway | 1 | b5d7796 | 96.5 | 11,394 | 10,016 | main state through `take_sweep` into the clear of `drop1`, 8.93 ns of route |
 | encoder | surround | 1 | b5d7796 | 104.8 | 11,461 | 10,024 | `points_seen` into the descriptor FIFO's level |
-| grid_ctrl | highway | 1 | release | 96.7 | 4,107 | 1,289 | from the unit table |
-| grid_ctrl | surround | 1 | release | 95.2 | 3,747 | 1,289 | `clear_buffer` into the scan window, 9.01 ns of route |
+| grid_ctrl | highway | 1 | e624282 | 96.7 | 4,107 | 1,289 | from the unit table |
+| grid_ctrl | surround | 1 | e624282 | 95.2 | 3,747 | 1,289 | `clear_buffer` into the scan window, 9.01 ns of route |
 | grid_ctrl | highway | 1 | caa29ab | 125.1 | 2,357 | 1,325 | `scan_row` into the scan window |
 | grid_ctrl | highway | 2 | f1cbfc5 | 121.7 | 2,357 | 1,325 | `scan_row` into the scan window |
 | grid_ctrl | surround | 1 | f1cbfc5 | 115.8 | 2,016 | 1,313 | `clear_buffer` into the scan window |
@@ -100,7 +100,7 @@ routed figure that misses its target as a `Warning:` line, so the script printed
 
 ## Not run or not checked
 
-- The full chip was not placed and routed with these changes, so the removal of the release's failing pillar
+- The full chip was not placed and routed with these changes, so the removal of the first locked run's failing pillar
   endpoints rests on the RTL and on the units alone.
 - Highway+ was not run alone.
 - The unit case generator gave the ROI of the unused bank the same value before this change, so the bank choice of

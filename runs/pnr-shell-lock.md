@@ -8,7 +8,7 @@ machine carried other full-chip and out-of-context runs throughout, so times are
 
 ### Cause
 
-In the release run the lock bound on surround but no surround run completed. Seeds 1 and 3 stopped in
+In the first locked run (`runs/first-locked-run.md`) the lock bound on surround but no surround run completed. Seeds 1 and 3 stopped in
 routing and seeds 2 and 4 in the refinement:
 
     ERROR: Failed to route arc 2.0 of net 'shell_inst.port2.tq_data[27]', from X16/Y87/F3_SLICE to X17/Y88/DI4_SLICE.
@@ -59,7 +59,7 @@ dump takes under a minute) and wrote a lock file identical to the one used in th
 
 Both variants were placed with the new lock (`flow/build.py pnr --seed N`). Every run placed, and the
 hook printed the same line in each. Seed 1 of both variants and highway seeds 4 and 6 were stopped by hand,
-the first three when router2's overuse stopped falling (the release run lost two highway seeds and two
+the first three when router2's overuse stopped falling (the first locked run lost two highway seeds and two
 unlocked surround seeds the same way) and seed 6 in placement once seed 5 had routed. Figures in MHz
 against 125 (sys and the three receive clocks), 70 (pillar) and 90 (conv):
 

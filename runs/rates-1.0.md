@@ -31,13 +31,13 @@ a clean-clone CI, so the simulations ran at 0.061 to 0.070 ms a second. `4 runs,
 | back_to_back_highway | 2,107 passed, 0 failed | 64.10 | 67.47 | | 70.1 | 80 |
 | back_to_back_surround | 1,659 passed, 0 failed | 60.75 | 60.85 | | 63.5 | 80 |
 
-Every latency is within 0.02 ms of the first release run, and the SDRAM windows of the middle highway sweep
+Every latency is within 0.02 ms of the rate runs on commit e624282, and the SDRAM windows of the middle highway sweep
 are within half a point of it: encoder 11.6 ms at 89.0% busy (43,420 point cycles a ms), convolution 52.3 ms
 at 45.7% (36,274), clear 15.2 ms at 84.2% (33,057); surround 89.9%, 43.6% and 85.0%. The timing work added
 cycles inside units (the staging head skid, the packetizer's fill pause, the loader's row advance, the scan's
 pick steps), and none of them shows at this scale.
 
-## First release run (commit e624282)
+## Commit e624282, the first locked run
 
 `make rates` in a fresh clone of commit e624282 (`scripts/run_rates.py --jobs 4`, Verilator, the top-level
 testbench with the SDRAM load monitor bound in). Both heads send 80,000 points a sweep at 10 Hz with drifting

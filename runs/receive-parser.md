@@ -1,6 +1,6 @@
 # Receive parser timing
 
-The release runs (`runs/release-1.0.md`) missed 125 MHz on rx0 with highway seeds 1 and 4 (104.6 and 119.5 MHz)
+The first locked runs on commit e624282 (`runs/first-locked-run.md`) missed 125 MHz on rx0 with highway seeds 1 and 4 (104.6 and 119.5 MHz)
 and surround seed 1 (115.4 MHz). The failing endpoints per clock, listed by `flow/paths.py` from the routed
 databases, all sit in the receive MAC of port 0:
 
@@ -66,11 +66,11 @@ and is not committed.
 
 `PNR_THREADS=1 flow/build.py pnr --no-lock --variant highway --seed 1` on the RTL of 7e2300c, one run on the
 shared machine. It ran without the shell lock, because the committed lock names cells of the old netlist and
-has to be extracted again before a locked run. The release figures below had the lock.
+has to be extracted again before a locked run. The figures of the first locked run below had the lock.
 
 | Run | rx0 | rx1 | rx2 | sys | pillar | conv |
 |---|---|---|---|---|---|---|
-| release 1.0, highway seed 1, locked | 104.6 | 141.7 | 144.8 | 100.9 | 81.1 | 92.8 |
+| first locked run (e624282), highway seed 1 | 104.6 | 141.7 | 144.8 | 100.9 | 81.1 | 92.8 |
 | this RTL, highway seed 1, unlocked | 147.8 | 154.8 | 161.9 | 102.3 | 73.8 | 84.5 |
 
     Info: Max frequency for clock '$glbnet$rgmii0_rxc$TRELLIS_IO_IN': 147.78 MHz (PASS at 125.00 MHz)

@@ -200,7 +200,7 @@ Both are mostly routing out of nets with many loads: `head_bank` reaches the pic
 every bank, and the slot wish steered 20 flip-flops of precharge fields. Behind them came the reset and
 kill in the enables of the slot and request fields, the one copy of `sys_rst` that each port's three
 crossings shared, and the skid buffer's spare register enabled by the client's valid. The last two also
-fail in the release's full-size runs (highway seed 4: port 0's `write_skid.spare_data` CE at -1.008 ns
+fail in the first locked full-size runs of e624282 (highway seed 4: port 0's `write_skid.spare_data` CE at -1.008 ns
 behind the staging client's logic, and port 3's write crossing `read_word` at -0.484 ns from the port's
 reset copy).
 

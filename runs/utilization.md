@@ -1,7 +1,7 @@
 # Utilization per unit
 
 Yosys `synth_ecp5 -nowidelut` netlists of commit e624282 (`make utilization`, which runs
-`flow/utilization.py` on `build/synth/<variant>/lidar_top.json` from the release run). A cell is counted in
+`flow/utilization.py` on `build/synth/<variant>/lidar_top.json` from the first locked run, `runs/first-locked-run.md`). A cell is counted in
 the unit whose hierarchy its name carries, so cells at a unit boundary can land in the neighbour's row. LUT4
 here counts Yosys's LUT4 cells. nextpnr counts every carry cell as two and every LUT RAM as its slices, so its
 TRELLIS_COMB figure is higher (51,477 for highway in `runs/pnr-round1.md`). The customer's columns are the
