@@ -1,6 +1,7 @@
 # First locked run (commit e624282)
 
-This was the first full-size run with the shell lock, and no run met every clock.
+This was the first full-size run with the shell lock, and no run met every clock. Release 1.0 is in
+`runs/release-1.0.md`.
 
 `make full` in a fresh clone of commit e624282 with an empty `build/` (`PNR_JOBS=8 PNR_THREADS=2`): synthesis
 of the shell and both variants, the hold self-test, highway and surround on seeds 1 to 4 with the shell lock,
