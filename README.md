@@ -75,17 +75,24 @@ file and starts empty.
 
 ## Status
 
-Third closure pass, closed. The RTL is that of commit d6b1031 and the shell lock that of 9074d45, the inputs
-of release run C. Later commits add testbenches (the transmit mux bench, the formal check of the crossing
-FIFO), make the planted-fault check stop a bench at its first failure, and change documents and run
-records; a staging change was tried in them and withdrawn (commit 1393f37). Every figure below comes from
-those commits unless its row names another run. Run records are in `runs/`; this
-pass is in `runs/closure-3.md`, the second release cut (commit 31a275e) in `runs/closure-2.md`.
+Release 1.0 is commit ec33187. Its RTL is that of commit d6b1031 and its shell lock that of commit 9074d45,
+the inputs of release run C of the third closure pass. Both variants pass the release rule, since each
+meets every clock, setup and hold, on its committed seed 1 and on two other seeds (highway 2 and 3,
+surround 2 and 4), with sys at 127.4 to 141.2 MHz. Highway seed 4 misses sys at 118.9 MHz. A repeat of run
+C in a clean clone of ec33187 gave the same figures on the seven runs that run C routed, and routed
+surround seed 3, which run C had stopped, at sys 111.6 MHz on the same staging push strobe as highway
+seed 4 (`runs/release-1.0.md`).
+
+The commits from 9074d45 to ec33187 add testbenches (the transmit mux bench, the formal check of the
+crossing FIFO), make the planted-fault check stop a bench at its first failure, and change documents and
+run records. A staging change was tried in them and withdrawn (commit 1393f37). Every figure below comes
+from those commits unless its row names another run. Run records are in `runs/`. The third closure pass
+is in `runs/closure-3.md` and the second release cut (commit 31a275e) in `runs/closure-2.md`.
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Full size, both variants, shell locked, seeds 1 to 4, router1 | both variants meet every clock, setup and hold, on their committed seed 1 and two other seeds (highway 2 and 3, surround 2 and 4): sys 127.4 to 141.2, pillar 78.9 to 97.5, conv 102.8 to 131.1 and receive 192.3 to 219.3 MHz; highway seed 4 misses sys at 118.9 MHz (-0.411 ns on one staging endpoint); surround seed 3 was stopped unrouted after 90 minutes of router1 with 61 arcs left | `make full` in a clean clone of 9074d45, `runs/closure-3.md` |
+| Full size, both variants, shell locked, seeds 1 to 4, router1 | both variants meet every clock, setup and hold, on their committed seed 1 and two other seeds (highway 2 and 3, surround 2 and 4): sys 127.4 to 141.2, pillar 78.9 to 97.5, conv 102.8 to 131.1 and receive 192.3 to 219.3 MHz; highway seed 4 misses sys at 118.9 MHz (-0.411 ns on one staging endpoint); surround seed 3 was stopped unrouted after 90 minutes of router1 with 61 arcs left, and in the repeat run it routed and missed sys at 111.6 MHz on the same staging path | `make full` in a clean clone of 9074d45, `runs/closure-3.md`; the repeat run, `make full` in a clean clone of ec33187, `runs/release-1.0.md` |
 | The same on the RTL and lock of d0d81fd | all eight runs meet every clock, setup and hold (sys 140.5 to 149.0, pillar 82.3 to 97.0, conv 111.4 to 127.6, receive 150.7 to 217.5 MHz), and all eight packed | `make full` in a clean clone of 99ff998 |
 | Hold | no violation on any routed run; the planted hold self-test shows nextpnr reports one | both runs |
 | Clock crossings | 12 of 12 below their bound on every routed run | both runs |
