@@ -729,8 +729,8 @@ The shift by s - 1 is split into a coarse step of 8k bits, where k is bits
 bit of t at 17 + 8k or above, so its part of the flag is the OR of t's bits
 17 to 24, 25 to 32, 33 to 40 and 41 to 42 at or above byte k. We register the
 four byte ORs and k, and pick the bytes in the fine stage, because the OR
-chain behind the shift amount reached 13.10 ns in the full-chip run of release
-1.0 (highway, seed 4), most of it routing between the product register and
+chain behind the shift amount reached 13.10 ns in the first locked full-chip
+run of e624282 (highway, seed 4), most of it routing between the product register and
 the window. The unit case ``requant`` has two channels that saturate only
 through bits 33 to 35 (s = 24).
 
@@ -826,10 +826,10 @@ and ``issue_py``. The registered ROI corner and the hand-off copy of the bank
 remove that path, and the split overflow flag, the credit register and the
 result skid remove the encoder's worst paths of the other three runs. The
 encoder alone at 93 MHz after these changes (``--param VARIANT=V``), against
-the release RTL where it was run:
+the RTL of e624282 where it was run:
 
 ======== ==== ======== ===== ======== ======= ==================================================
-Variant  Seed Release  Fmax  LUT      FF      Critical path
+Variant  Seed e624282  Fmax  LUT      FF      Critical path
               (MHz)    (MHz)
 ======== ==== ======== ===== ======== ======= ==================================================
 highway  1    104.4    99.0  11,397   10,015  tag FIFO head through the point push into
@@ -872,7 +872,7 @@ limited by ``scan_row`` into the word select.
 Sys domain timing
 -----------------
 
-In the release's full-chip runs the sys clock missed 125 MHz, and nearly
+In the first locked full-chip runs (commit e624282) the sys clock missed 125 MHz, and nearly
 every failing sys endpoint was the enable of a wide register whose logic ran
 through a reset or a handshake. The staging header fields waited on the sys
 reset, the SDRAM port's write-data ready and the head valid. The register
@@ -1044,14 +1044,14 @@ placement spread rather than a path that the changes lengthened.
 The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
 pillar at 93 MHz and conv at 120 MHz where the unit has them, and
 ``clk=166`` for the receive and transmit buffers) gave the routed sys
-figures below. The release RTL is commit e624282. The earlier figures come
+figures below. The first column is the RTL of commit e624282. The earlier figures come
 from the first round of this work (staging f8fcf7f, regbus 2e75e58,
 packetizer d561016, receive buffer a331ea2) and the later ones from the
 commit named in each row. The transmit buffer was not rerun in the first
-round, and its release figure exists for seed 1 only.
+round, and its figure on e624282 exists for seed 1 only.
 
 ============== ==== ======= ======= ======= ======= ==========================================
-Unit           Seed Release Earlier After   Commit  Worst sys path after
+Unit           Seed e624282 Earlier After   Commit  Worst sys path after
                     (MHz)   (MHz)   (MHz)
 ============== ==== ======= ======= ======= ======= ==========================================
 staging        1    158.9   171.9   151.4   e87f2b2 ring tail compare into its enable (6.6 ns)

@@ -827,7 +827,7 @@ run, with a load average of 19 to 41 on its 15 cores, so each case got only
 45% to 90% of a core. The table below therefore gives the simulator's CPU
 time beside the wall time, and the CPU time is what we compare.
 
-The release commit e624282 ran ``.ci/run`` in a fresh clone with an empty
+Commit e624282, that of the first locked run, ran ``.ci/run`` in a fresh clone with an empty
 ``HOME`` and ``make -j4 ci`` with ``JOBS`` set to the machine's 15 cores. It
 passed in 23.2 minutes, with all 25 cases bit-exact, while the same machine
 ran the four full-length rate simulations, a gate-level build and two
@@ -1602,7 +1602,7 @@ The command register's bank and address bits now reset to 0, and the
 four-state run passes on the RTL of commit 3b6089b (and in the clean-clone
 CI run of commit 1ae179e), with the planted copy failing as it must.
 
-On the release commit e624282 the smoke test first failed to build: the
+On commit e624282 of the first locked run the smoke test first failed to build: the
 primitive models' DP16KD clashed with the netlist's own model, and Verilator
 refused the library pad model's test of its enable for z on the new
 bidirectional DQ pads. With both fixed, the netlist ran the 4 ms cut of
