@@ -2,10 +2,15 @@ Lidar BEV front end: design review
 ==================================
 
 The plan was reviewed before design work began and again after its later
-changes. Each fault below was shown with a concrete failing case. The table gives the fix, the case, testbench, model or run that covers
-it, and how far that check has got. Case names refer to the case files of
-the top-level testbench. The last row is the fault that the SDRAM port model
-found.
+changes. Each fault below was shown with a concrete failing case. The table
+gives the fix, the case, testbench, model or run that covers it, and its
+state at release 1.0 (commit ec33187, whose RTL is that of commit d6b1031).
+The release CI run is the clean-clone ``.ci/run`` of commit 1393f37, which has
+the same RTL. All 25 top-level CI cases passed bit-exact in it, and its 15
+unit testbench scripts passed. A check that was not run on the release RTL
+is named as such, with the commit of its last run. Case names refer to the
+case files of the top-level testbench. The last row is the fault that the
+SDRAM port model found.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +33,13 @@ found.
        back-to-back latency is derived in the specification (Latency).
      - ``late_head_lost_highway`` at small size, and a full-length
        back-to-back run with latency measured
-     - ``late_head_lost_highway`` passed bit-exact on the full design at
-       commit 7ebd2f0. The full-length back-to-back runs (``make rates``,
-       closes 49.2 ms apart with every row occupied) passed bit-exact on
-       commit e624282 and again on the RTL of the second release cut
-       (05523a5), with the second sweep's last packet 67.5 ms (highway) and
-       60.8 and 60.9 ms (surround) after its final point packet, against a
-       budget of 70.1 and 63.5 ms and the 80 ms limit.
+     - The full-length back-to-back runs (``make rates`` on d6b1031, the
+       release RTL, closes 49.2 ms apart with every row occupied) passed
+       bit-exact, with the second sweep's last packet 67.5 ms (highway) and
+       60.8 ms (surround) after its final point packet, against budgets of
+       70.1 and 63.5 ms and the 80 ms limit. ``late_head_lost_highway`` has
+       left CI and was not run on the release RTL. It last passed bit-exact
+       on the full design at commit 7ebd2f0.
    * - DR-2
      - Clearing driven by the row bitmap clears nothing after power-up, so
        power-up SDRAM contents reach output rows next to written rows. A
@@ -45,12 +50,12 @@ found.
        sys.
      - Every case (the SDRAM model powers up with random contents),
        ``reset_pillar_surround``
-     - All 25 CI cases passed bit-exact on the full design at commit
-       7ebd2f0, each with random SDRAM power-up contents, and
-       ``reset_pillar_surround`` is one of them. No case resets pillar
-       during scatter yet. A buffer that conv still reads is now cleared
-       only after conv releases it, and ``reset_pillar_taken_highway``,
-       which failed before that fix, passes.
+     - All 25 CI cases passed bit-exact in the release CI run, each with
+       random SDRAM power-up contents, ``reset_pillar_surround`` among
+       them. No case resets pillar during scatter. A buffer that conv still
+       reads is cleared only after conv releases it, and
+       ``reset_pillar_taken_highway``, which failed before that fix, passed
+       in the release CI run.
    * - DR-3
      - Two points of one new cell on consecutive cycles both read bitmap bit
        0 and get two pillar IDs. Pillars X, Y, X on three cycles give both X
@@ -60,11 +65,13 @@ found.
        from each stage between its read and its write.
      - Builder model, builder unit testbench (X, Y, X at distances 1 to 6),
        ``runs_surround``, ``runs_full_packets_highway``
-     - The builder model passes, and with the bypasses removed it finds
-       two pillars for one cell. The builder unit testbench passes in
-       five configurations. ``runs_surround`` and
-       ``runs_full_packets_highway`` passed bit-exact on the full design
-       at commit 7ebd2f0.
+     - The builder model passes (``make model`` on 582c950), and with the
+       bypasses removed it finds two pillars for one cell. The builder unit
+       testbench passed in five configurations and
+       ``runs_full_packets_highway`` passed bit-exact in the release CI
+       run. ``runs_surround`` has left CI and was not run on the release
+       RTL. It last passed bit-exact on the full design at commit
+       7ebd2f0.
    * - DR-4
      - Packet 0 of head 1 fails its FCS, the sweep is discarded as partial
        and pairing slips by a whole sweep.
@@ -73,8 +80,7 @@ found.
        counted, and only a sweep first seen above packet index 16 is
        discarded.
      - ``packet_loss_highway``
-     - ``packet_loss_highway`` passed bit-exact on the full design at
-       commit 7ebd2f0.
+     - ``packet_loss_highway`` passed bit-exact in the release CI run.
    * - DR-5
      - A 16-byte header and 128 points make 1,040 bytes and overrun a 1 KB
        slot.
@@ -83,11 +89,11 @@ found.
        holds points only.
      - ``runs_full_packets_highway``, ``full_highway``, staging unit
        testbench
-     - ``runs_full_packets_highway`` passed bit-exact on the full design
-       at commit 7ebd2f0. ``full_highway`` (160,000 points) passed
-       bit-exact on the full design at commit 66b7a54, with the SDRAM
-       clock at 90 degrees and no board delays. The staging unit
-       testbench passes.
+     - ``runs_full_packets_highway`` and the staging unit testbench passed
+       in the release CI run. ``full_highway`` (160,000 points) was not run
+       on the release RTL. It last passed bit-exact on the full design at
+       commit 66b7a54, with the SDRAM clock at 90 degrees and no board
+       delays.
    * - DR-6
      - A commit 20 us before a sweep open reaches the next sweep or the one
        after, depending on SDRAM load, and the header does not say which. A
@@ -99,21 +105,21 @@ found.
        the commit number.
      - ``commit_race_highway``, register bus unit testbench (locks, commit,
        locked write refused)
-     - ``commit_race_highway`` passed bit-exact on the full design at
-       commit 7ebd2f0. The register bus unit testbench passes.
+     - ``commit_race_highway`` and the register bus unit testbench passed
+       in the release CI run.
    * - DR-7
      - The SDRAM budget as a 100 ms average hides the encoder window.
      - medium
      - The load is derived per window, and clearing starts after the
        convolution of the buffer's sweep (specification, SDRAM load).
      - Full-length run reporting SDRAM busy cycles per window and client
-     - Measured in the full-length runs (``make rates``) of commit
-       e624282, and within half a point of it on the RTL of the second
-       release cut (05523a5): on highway the encoder window took 11.6 ms at 89% of the
-       controller's cycles, the convolution window 46%, and the clear
-       window 84% with 33,000 cycles a millisecond left for point traffic.
-       Before the clear port wrote its zeros from sys (commit 9605122) the
-       clear held 99% of its window and left point traffic 11,700.
+     - Measured in the full-length runs (``make rates``) on d6b1031, the
+       release RTL. In the middle highway sweep the encoder window took
+       11.6 ms at 89.0% of the controller's cycles, the convolution window
+       45.7%, and the clear window 84.2% with 33,065 cycles a millisecond
+       left for point traffic. Surround took 89.8%, 43.6% and 85.0%. Before
+       the clear port wrote its zeros from sys (commit 9605122) the clear
+       held 99% of its window and left point traffic 11,700.
    * - DR-8
      - A pillar reset in mid-sweep leaves staging reads and builder
        acknowledgements queued in sys, and they reach the next sweep. A conv
@@ -128,23 +134,23 @@ found.
        first cycle after a reset in the unit testbenches of staging, the
        SDRAM controller, the register bus, the encoder and conv
      - ``reset_rx_highway``, ``reset_pillar_surround``,
-       ``reset_conv_highway`` and ``reset_sys_surround`` passed bit-exact
-       on the full design at commit 7ebd2f0, and the five unit
-       testbenches pass. A reset of conv while a closed sweep waits in the
-       handshake from the encoder to conv no longer loses that sweep,
-       because the handshake keeps an untaken word through a destination
-       reset. ``reset_conv_queued_surround``, which failed before the fix,
-       passes.
+       ``reset_conv_highway`` and ``reset_sys_surround`` passed bit-exact,
+       and the five unit testbenches passed, in the release CI run. A reset
+       of conv while a closed sweep waits in the handshake from the encoder
+       to conv no longer loses that sweep, because the handshake keeps an
+       untaken word through a destination reset.
+       ``reset_conv_queued_surround``, which failed before the fix, passed
+       in the release CI run.
    * - DR-9
      - A sys reset loses the controller's queues while conv and the builders
        wait for returns, and output stops for good.
      - high
      - A sys reset resets every domain and aborts every sweep in flight.
      - ``reset_sys_surround``
-     - ``reset_sys_surround`` passed bit-exact on the full design at
-       commit 7ebd2f0. A sweep that is being sent when sys is reset gets
-       no trailer. The frame on the wire ends with a bad FCS, and the next
-       header carries sequence 0 and the restart flag, which
+     - ``reset_sys_surround`` and ``reset_sys_sending_surround`` passed
+       bit-exact in the release CI run. A sweep that is being sent when sys
+       is reset gets no trailer. The frame on the wire ends with a bad FCS,
+       and the next header carries sequence 0 and the restart flag, which
        ``reset_sys_sending_surround`` checks.
    * - DR-10
      - Setting the conv reset, writing conv weights and clearing the reset
@@ -153,8 +159,8 @@ found.
      - medium
      - An access into a domain in reset completes at once with status 2.
      - ``conv_reset_weights_surround``, register bus unit testbench
-     - ``conv_reset_weights_surround`` passed bit-exact on the full
-       design at commit 7ebd2f0. The register bus unit testbench passes.
+     - ``conv_reset_weights_surround`` and the register bus unit testbench
+       passed in the release CI run.
    * - DR-11
      - Head 1 is silent for 2.4 ms, is declared lost and resumes the same
        sweep. Whether its later packets are built depends on drain timing.
@@ -162,8 +168,8 @@ found.
      - A lost head's sweep is frozen, and its later packets are discarded
        and counted.
      - ``silence_resume_surround``
-     - ``silence_resume_surround`` passed bit-exact on the full design at
-       commit 7ebd2f0.
+     - ``silence_resume_surround`` passed bit-exact in the release CI
+       run.
    * - DR-12
      - Input rows 0 to 9 are empty and row 10 is not. Output row 4 is
        skipped, so row 9 is never loaded and output row 5 uses line-buffer
@@ -174,8 +180,8 @@ found.
      - ``empty_rows_highway``, ``empty_rows_surround`` (two sweeps), conv
        unit testbench
      - ``empty_rows_highway`` and ``empty_rows_surround`` passed
-       bit-exact on the full design at commit 7ebd2f0. The conv unit
-       testbench passes for each variant.
+       bit-exact, and the conv unit testbench passed for each variant, in
+       the release CI run.
    * - PR-1
      - Drift unpairs the heads, and head 0's next sweep starts while the
        encoder still reads head 0's pillars of the previous sweep. The
@@ -185,8 +191,8 @@ found.
        builder starts a head sweep only in a set that the encoder has
        released.
      - ``drift_join_highway``, builder and encoder unit testbenches
-     - ``drift_join_highway`` passed bit-exact on the full design at
-       commit 7ebd2f0. The builder and encoder unit testbenches pass.
+     - ``drift_join_highway`` and the builder and encoder unit testbenches
+       passed in the release CI run.
    * - PR-2
      - Two heads 200 ppm slow run in antiphase. The second head's sweep
        starts 50.01 ms after the first head's open, outside a 50 ms window,
@@ -194,8 +200,8 @@ found.
      - high
      - The join window is 51 ms, longer than half the slowest head period.
      - ``antiphase_surround``
-     - ``antiphase_surround`` passed bit-exact on the full design at
-       commit 7ebd2f0.
+     - ``antiphase_surround`` passed bit-exact in the release CI
+       run.
    * - PR-3
      - A head is lost before its partner's sweep starts. The system sweep
        closes at once, and the partner's sweep then goes out alone soon
@@ -204,8 +210,8 @@ found.
      - A system sweep with one head sweep closes only when its join window
        has expired or the other head is lost.
      - ``lost_before_join_surround``
-     - ``lost_before_join_surround`` passed bit-exact on the full design
-       at commit 7ebd2f0.
+     - ``lost_before_join_surround`` passed bit-exact in the release CI
+       run.
    * - PR-4
      - Both heads are lost early in their next sweep, two closes come a few
        milliseconds apart, and the second sweep leaves after about 120 ms.
@@ -213,8 +219,8 @@ found.
      - Short sweeps. Such a sweep is not encoded and its output is the
        bias-only row everywhere.
      - ``short_sweep_highway``
-     - ``short_sweep_highway`` passed bit-exact on the full design at
-       commit 7ebd2f0.
+     - ``short_sweep_highway`` passed bit-exact in the release CI
+       run.
    * - PR-5
      - After a pillar reset the cell maps keep entries of the aborted sweep,
        and the encoder joins pillars that no longer exist.
@@ -222,8 +228,8 @@ found.
      - Maps are cleared after use, and cleared whole after a reset of pillar
        or sys before a builder uses them.
      - ``reset_pillar_surround``
-     - ``reset_pillar_surround`` passed bit-exact on the full design at
-       commit 7ebd2f0.
+     - ``reset_pillar_surround`` passed bit-exact in the release CI
+       run.
    * - PR-6
      - Both heads have more than 8,192 cells. The dropped-pillar count then
        counts cells that both heads hold twice, or misses cells that no head
@@ -233,8 +239,14 @@ found.
        either head, from double-buffered cell bitmaps, less the pillars
        encoded.
      - ``pillar_limit_highway`` (outside CI), encoder unit testbench
-     - ``pillar_limit_highway`` has not been run on the full design. The
-       encoder unit testbench passes.
+     - ``pillar_limit_highway`` is outside CI. It passed bit-exact with
+       1,081 checks on the release commit ec33187 in a clean clone, as it
+       did at 7ebd2f0 and f5abbff. Only head 0 passes 8,192 cells in it,
+       and no dropped cell is held by both heads, so it shows the cells
+       that no head could give an ID (208) but not a double count
+       (verification document, "What has been run"). The encoder unit
+       testbench, with both heads at the limit, passed in the release CI
+       run.
    * - PM-1
      - Port A writes an address, port B writes it, and port A reads it and
        gets B's data, which broke the rule that a read returns the data of
@@ -244,7 +256,7 @@ found.
        port. No two ports share an address without an acknowledgement in
        between, so the RTL did not change.
      - Port model (``make model``)
-     - The port model passes with the order rule, and with the epoch
-       filter removed it finds a return of an old epoch reaching the
-       client. There is no testbench case for the counterexample yet,
+     - The port model passes with the order rule (``make model`` on
+       582c950), and with the epoch filter removed it finds a return of an
+       old epoch reaching the client. There is no testbench case for the counterexample yet,
        because the SDRAM unit testbench keeps its ports on separate words.

@@ -1074,7 +1074,8 @@ Run                           Commit  Result
                                       after the final point packet
 ``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
                                       after the final point packet
-``pillar_limit_highway``      7ebd2f0 passed bit-exact
+``pillar_limit_highway``      ec33187 passed bit-exact, 1,081 checks, as at
+                                      7ebd2f0 and f5abbff
 ``long_sweep_highway``        7ebd2f0 passed bit-exact
 ``rates_highway``             8974e31 passed bit-exact, three sweeps, trailers
                                       63.9, 63.9 and 62.5 ms after their
@@ -1084,6 +1085,15 @@ Run                           Commit  Result
 ``back_to_back_highway``      8974e31 passed bit-exact, second sweep 67.2 ms
 ``back_to_back_surround``     8974e31 passed bit-exact, second sweep 60.6 ms
 ============================= ======= =====================================
+
+``pillar_limit_highway`` ran on the release 1.0 commit ec33187 in a clean
+clone (``scripts/run_cases.py pillar_limit_highway``, 726 s). Its scene
+gives head 0 8,400 occupied cells and head 1 1,800, of which 1,200 are also
+head 0's. Head 0 gives IDs to the first 8,192 of its cells, so 808 of the
+9,000 occupied cells are dropped pillars, and 208 of them got no ID from
+either head. No dropped cell is held by both heads, so a count that adds
+the two heads' drops would also give 808 and pass. Only the encoder unit
+testbench puts both heads at their 8,192-pillar limit.
 
 The rate runs used the RTL of commit 9605122, and each sweep's latency is
 counted from its own final point packet. The budget is the specification's.
