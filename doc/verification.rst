@@ -827,7 +827,7 @@ run, with a load average of 19 to 41 on its 15 cores, so each case got only
 45% to 90% of a core. The table below therefore gives the simulator's CPU
 time beside the wall time, and the CPU time is what we compare.
 
-The release commit e624282 ran ``.ci/run`` in a fresh clone with an empty
+Commit e624282, that of the first locked run, ran ``.ci/run`` in a fresh clone with an empty
 ``HOME`` and ``make -j4 ci`` with ``JOBS`` set to the machine's 15 cores. It
 passed in 23.2 minutes, with all 25 cases bit-exact, while the same machine
 ran the four full-length rate simulations, a gate-level build and two
@@ -1074,7 +1074,8 @@ Run                           Commit  Result
                                       after the final point packet
 ``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
                                       after the final point packet
-``pillar_limit_highway``      7ebd2f0 passed bit-exact
+``pillar_limit_highway``      ec33187 passed bit-exact, 1,081 checks, as at
+                                      7ebd2f0 and f5abbff
 ``long_sweep_highway``        7ebd2f0 passed bit-exact
 ``rates_highway``             8974e31 passed bit-exact, three sweeps, trailers
                                       63.9, 63.9 and 62.5 ms after their
@@ -1084,6 +1085,15 @@ Run                           Commit  Result
 ``back_to_back_highway``      8974e31 passed bit-exact, second sweep 67.2 ms
 ``back_to_back_surround``     8974e31 passed bit-exact, second sweep 60.6 ms
 ============================= ======= =====================================
+
+``pillar_limit_highway`` ran on the release 1.0 commit ec33187 in a clean
+clone (``scripts/run_cases.py pillar_limit_highway``, 726 s). Its scene
+gives head 0 8,400 occupied cells and head 1 1,800, of which 1,200 are also
+head 0's. Head 0 gives IDs to the first 8,192 of its cells, so 808 of the
+9,000 occupied cells are dropped pillars, and 208 of them got no ID from
+either head. No dropped cell is held by both heads, so a count that adds
+the two heads' drops would also give 808 and pass. Only the encoder unit
+testbench puts both heads at their 8,192-pillar limit.
 
 The rate runs used the RTL of commit 9605122, and each sweep's latency is
 counted from its own final point packet. The budget is the specification's.
@@ -1602,7 +1612,7 @@ The command register's bank and address bits now reset to 0, and the
 four-state run passes on the RTL of commit 3b6089b (and in the clean-clone
 CI run of commit 1ae179e), with the planted copy failing as it must.
 
-On the release commit e624282 the smoke test first failed to build: the
+On commit e624282 of the first locked run the smoke test first failed to build: the
 primitive models' DP16KD clashed with the netlist's own model, and Verilator
 refused the library pad model's test of its enable for z on the new
 bidirectional DQ pads. With both fixed, the netlist ran the 4 ms cut of

@@ -1,88 +1,56 @@
-# Release 1.0 run
+# Release 1.0
 
-`make full` in a fresh clone of commit e624282 with an empty `build/` (`PNR_JOBS=8 PNR_THREADS=2`): synthesis
-of the shell and both variants, the hold self-test, highway and surround on seeds 1 to 4 with the shell lock,
-then the report, crossing, I/O and shell checks and ecppack for every run that met timing. The lock in
-`constraints/shell_placement.json` was taken from the unlocked highway seed 1 placement of the same netlist
-(`flow/shell_lock.py --extract`). Because no locked surround run placed and routed, surround was then run on
-the same four seeds without the lock (`flow/build.py pnr --no-lock --variant surround`), and the same checks
-were run on those logs by hand. The machine also ran the rate simulations and a clean-clone CI, so the run
-times are long.
+Release 1.0 is commit ec33187. Its RTL is that of commit d6b1031 and its shell lock that of commit 9074d45,
+which are the inputs of release run C (`runs/closure-3.md`, "Release runs"). The commits from 9074d45 to
+ec33187 add testbenches, the formal check of the crossing FIFO and records, and a staging change that was
+tried and withdrawn (commit 1393f37), so the RTL, the lock and the full-size flow of ec33187 are those of
+run C. Run C's table holds the release's timing figures, and the README's status table holds the rest of
+its sign-off figures, each with the run that made it.
 
-## Results
+## Repeat of run C
 
-Frequencies in MHz against 125 (sys and the three receive clocks), 70 (pillar) and 90 (conv).
+`make full` was run again in a clean clone of ec33187 with an empty `build/`. It took about 40 minutes on
+an otherwise idle machine, where router1 alone had taken up to 3,761 s a run in run C. The seven runs that
+run C routed came out the same, figure for figure. The eighth, surround seed 3, which run C stopped
+unrouted, routed this time and missed sys.
 
-| Variant | Seed | Lock | sys | pillar | conv | rx0 | rx1 | rx2 | Hold | Crossings | I/O registers |
-|---|---|---|---|---|---|---|---|---|---|---|---|
-| highway | 1 | yes | 100.9 | **81.1** | **92.8** | 104.6 | **141.7** | **144.8** | met | 12 of 12 | 90 of 90 |
-| highway | 2 | yes | not routed: router2 overuse at 2,267 and rising at iteration 41, stopped | | | | | | | | |
-| highway | 3 | yes | not routed: overuse fell to 294 at iteration 31, then rose to 1,690 by 75, stopped | | | | | | | | |
-| highway | 4 | yes | 94.5 | **76.4** | **90.5** | 119.5 | **145.3** | **128.6** | met | 12 of 12 | 90 of 90 |
-| surround | 1 | yes | not routed: `Failed to route arc 2.0 of net 'shell_inst.port2.tq_data[27]'` (a locked LUT RAM output to a locked flip-flop's DI) | | | | | | | | |
-| surround | 2 | yes | aborted in placement: `Assertion failure: slot == nullptr` (arch.h:585) | | | | | | | | |
-| surround | 3 | yes | not routed: the same arc as seed 1 | | | | | | | | |
-| surround | 4 | yes | aborted in placement, as seed 2 | | | | | | | | |
-| surround | 1 | no | 106.4 | **72.2** | 87.4 | 115.4 | **133.6** | **125.1** | met | 12 of 12 | 90 of 90 |
-| surround | 2 | no | not routed: overuse about 1,700 from iteration 24 to 30, stopped | | | | | | | | |
-| surround | 3 | no | not routed: overuse about 1,550 from iteration 22 to 26, stopped | | | | | | | | |
-| surround | 4 | no | **117.8** | 66.0 | 88.6 | **147.4** | **145.5** | **158.3** | met | 12 of 12 | 90 of 90 |
-
-Bold figures meet their clock. Highway uses 52,275 LUT4 (nextpnr's count), 45,478 FF, 118 DP16KD and 124
-MULT18X18D. "Hold met" means that no hold section was printed; the hold self-test of the same run
-(`hold self-test: divided, 8 violations, worst -0.29 ns`) shows that nextpnr prints one when it finds a
-violation. No run met every clock, so ecppack packed nothing:
-
-    == 0 bitstreams: none
-    release run: 19 checks failed: timing and utilization; ...
-
-On highway, pillar and conv meet on the committed seed and on seed 4, and rx1 and rx2 meet on both. sys
-(best 100.9 MHz) and rx0 (best 119.5 MHz) do not. On surround, which had to run without the lock, pillar meets
-on seed 1 and sys and the receive clocks come closest on seed 4 (117.8 MHz), while conv stays at 87.4 to
-88.6 MHz.
-
-## Worst paths
-
-| Run | Clock | Path | ns |
+| Variant | Seed | Run C | Repeat |
 |---|---|---|---|
-| highway 1 | sys | `staging_inst.desc0_crossing.wr_rst` (the staging unit's local reset copy) into the CE of the header register `sweep` | 9.91 |
-| highway 4 | sys | the same reset into `sweep[5]` | 10.58 |
-| highway 1, 4 | conv | `out.skip_bitmap.current` into the LSR of `out.from_bias` | 10.8, 11.1 |
-| highway 1 | pillar | encoder `write_from_result` into `results_reserved` | 12.33 |
-| highway 1 | rx0 | receive parser `at[23]` and `is_arp` into the CE of `peer_mac` | 9.56 |
-| surround 1 | sys | staging `pillar_reset_sync.stable` into the LSR of `stale[0]` | 9.40 |
-| surround 4 | sys | port 2 `rx_store.ring.rst` into the register bus's `length` CE | 8.49 |
-| surround 1, 4 | conv | the row loader's `fifo_q_valid` and `issue_bitmap.current` into `write_slot` and `issue_row` | 11.3, 11.5 |
-| surround 4 | pillar | encoder `sweep_bank` into `issue_py` | 15.15 |
+| highway | 1 | meets, sys 129.9 MHz | the same figures |
+| highway | 2 | meets, sys 140.4 MHz | the same figures |
+| highway | 3 | meets, sys 127.4 MHz | the same figures |
+| highway | 4 | misses sys, 118.9 MHz | the same figures |
+| surround | 1 | meets, sys 139.0 MHz | the same figures |
+| surround | 2 | meets, sys 141.2 MHz | the same figures |
+| surround | 3 | stopped after 90 minutes of router1, 61 arcs left | routed, misses sys, 111.6 MHz |
+| surround | 4 | meets, sys 127.7 MHz | the same figures |
 
-Against the previous record (`runs/pnr-round1.md`: best sys 103.1, pillar 66.8, conv 92.8 MHz), grid
-control's bitmap clear is gone from the pillar paths and pillar now meets on three runs. sys is limited by
-resets that gate the staging unit's header registers and by the SDRAM and register-bus paths, each a
-different few-LUT path with most of its delay in routing. rx0's worst path on highway seed 1 is the receive
-parser's capture enable for `peer_mac` (`at[23]` and `is_arp` through three LUTs, 9.56 ns), whose flip-flops
-the locked placement spreads over 17 rows beside the left edge.
+Surround seed 3 misses on the staging push strobe, the path that limits highway seed 4. It runs from the
+intake's `head` register through `fields_ok` into `push_strobe`, with one of its LUTs pulled to row 21.
+The fix (a local copy of `head` for the verdict, commit fe8bc77) changes the surround packing against this
+lock, so it waits for the next shell lock (`runs/closure-3.md`, "Staging verdict").
 
-## Shell lock
+Hold met on all eight runs, all 12 crossings stayed within their bound, and all 90 RGMII and SDRAM signals
+used their I/O register or DDR cell. The shell compare found 0 of the 27,525 locked shell cells placed
+differently between highway and surround on every seed. ecppack packed the six runs that met every clock.
 
-The lock bound 28,176 cells in every run (26,988 shell cells and 1,188 of the packer's carry cells) and left
-132 shell cells to the placer because they share a cluster with core cells. On highway it placed and routed,
-and the shell compare of highway seed 3 against the locked surround seed 3 placement found 2 of 26,988 locked
-cells at other BELs (`write_fifo.rd_again`, a flip-flop with a constant input, and a skid-buffer flip-flop).
-On surround no run completed. Two runs aborted in the static placer's refinement on a bound slot, and two
-could not route a locked LUT RAM output to a locked flip-flop, although the same pair routes on highway. The
-lock hook found no pair that the lock pulls apart in the surround netlist, so the cause lies in how the
-placer fills the free sites of locked slices with core cells. We did not find it in this session.
+## Exit status
 
-## Tool notes
+Both variants pass the release rule, since each meets every clock on its committed seed 1 and on two other
+seeds (highway 2 and 3, surround 2 and 4). The flow of ec33187 still failed its timing check on any seed
+that missed, so `make full` exited with an error:
 
-nextpnr moves a registered MULT18X18D to another of its DSP block's clock lines when two domains share a
-block (the encoder's lane multipliers went from CLK0 to CLK2, with REG_*_CLK changed to match, in the routed
-netlist of highway seed 1), but its timing analysis still clocks those registers from CLK0. Their paths then
-appear as conv-to-pillar and pillar-to-conv crossings (at most 9.64 ns) instead of pillar paths. All of them
-are shorter than the pillar period of 14.29 ns, so the pillar figures above stand.
+```
+release run: 1 checks failed: timing and utilization
+```
+
+`flow/build.py` now judges each variant by the release rule and lists a seed that misses without failing on
+it (commit 564573d). The new verdict was not run on these results.
 
 ## Not run or not checked
 
-- Highway+ was not run.
-- The two seeds per variant that did not converge give no timing figure.
-- Surround has no locked run, so the shell is not placed cell for cell alike in both variants.
+- Highway+ was not placed and routed.
+- Of surround seed 3 this record keeps only the sys figure and its worst path. The run's logs and reports
+  are not committed.
+- The other sign-off runs (CI, rate runs, netlist smoke test, unit runs) were not repeated here. Their figures
+  and runs are in the README.
