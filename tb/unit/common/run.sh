@@ -57,6 +57,7 @@ ratios="8.0,14.286 7.1,31.3 8.0,8.0 14.286,11.112 29.7,6.3 10.0,10.012"
 if build tb_cdc_fifo; then
     for ratio in $ratios; do
         simulate tb_cdc_fifo "${ratio%,*}_${ratio#*,}" +wr_period="${ratio%,*}" +rd_period="${ratio#*,}"
+        simulate tb_cdc_fifo "late_${ratio%,*}_${ratio#*,}" +late_down +wr_period="${ratio%,*}" +rd_period="${ratio#*,}"
     done
 fi
 

@@ -26,6 +26,24 @@ module tb_cdc_fifo;
         forever #(rd_period / 2) rd_clk = ~rd_clk;
     end
 
+    // With +late_down each down level reaches the other side one edge after
+    // the rest of its reset, and every window below grows by that edge.
+    bit late_down = 0;
+    int late_arrivals = 0;
+
+    initial begin
+        late_down = $test$plusargs("late_down");
+        dut.late_down = late_down;
+    end
+
+    always @(posedge rd_clk)
+        if (dut.wr_down_late)
+            late_arrivals++;
+
+    always @(posedge wr_clk)
+        if (dut.rd_down_late)
+            late_arrivals++;
+
     // results
     int passed = 0, failed = 0;
 
@@ -151,7 +169,7 @@ module tb_cdc_fifo;
 
     always @(posedge wr_clk) begin
         rd_reset_age <= rd_rst ? rd_reset_age + 1 : 0;
-        if (rd_reset_age > 3 + int'(3.0 * rd_period / wr_period) && wr_ready)
+        if (rd_reset_age > 3 + late_down + int'(3.0 * rd_period / wr_period) && wr_ready)
             fail("write side ready while the read side has been in reset for a while");
     end
 
@@ -231,8 +249,8 @@ module tb_cdc_fifo;
         // read cycles. A read reset reaches the write side a little later,
         // after the round trip of an earlier release if it comes during one,
         // and words written meanwhile are emptied too.
-        read_slack = 6.0 * rd_period + 8.0 * wr_period;
-        window = wr_period + 3.0 * rd_period + 0.1;
+        read_slack = 6.0 * rd_period + (late_down ? 9.0 : 8.0) * wr_period;
+        window = wr_period + (late_down ? 4.0 : 3.0) * rd_period + 0.1;
         wr_data = make_word(0);
 
         // start-up reset
@@ -274,8 +292,16 @@ module tb_cdc_fifo;
         else
             passed++;
 
-        $display("periods %0.3f/%0.3f ns: %0d written, %0d delivered, %0d resets (%0d double), %0d words emptied by resets (%0d write side, %0d read side)",
-                 wr_period, rd_period, pushed, delivered, resets_done, double_resets, lost, lost_to_wr, lost_to_rd);
+        // the late model must have acted on both sides
+        if (late_down) begin
+            if (late_arrivals == 0)
+                fail("no down level arrived late");
+            else
+                passed++;
+        end
+
+        $display("periods %0.3f/%0.3f ns: %0d written, %0d delivered, %0d resets (%0d double), %0d words emptied by resets (%0d write side, %0d read side), %0d late down levels",
+                 wr_period, rd_period, pushed, delivered, resets_done, double_resets, lost, lost_to_wr, lost_to_rd, late_arrivals);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
