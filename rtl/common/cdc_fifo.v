@@ -5,7 +5,10 @@
 // takes part again only after it has seen the other side's acknowledge of
 // its down level come and go, and the other side stays closed until it has
 // seen the down level fall, so neither side ever reads a pointer that is
-// still on its way to zero.
+// still on its way to zero. The write pointer takes three flip-flops to the
+// read side, one more than the down level, so a write reset's flush reaches
+// the read side no later than its zeroed pointer even when the down level's
+// synchronizer resolves an edge late.
 `default_nettype none
 
 module cdc_fifo #(
@@ -197,6 +200,7 @@ module cdc_fifo #(
     reg  [PW-1:0] rd_gray_plus1;
     reg           empty;
     reg  [PW-1:0] wr_gray_meta;
+    reg  [PW-1:0] wr_gray_wait;
     reg  [PW-1:0] wr_gray_sync;
     wire pop = rd_valid & rd_ready;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -212,9 +216,12 @@ module cdc_fifo #(
         read_word <= mem[rd_bin_next[DEPTH_LOG2-1:0]];
     end
 
+    // The zeroed pointer of a write reset must not be compared before the
+    // flush, or the read side takes the FIFO as holding words it never got.
     always @(posedge rd_clk) begin
         wr_gray_meta <= wr_gray;
-        wr_gray_sync <= wr_gray_meta;
+        wr_gray_wait <= wr_gray_meta;
+        wr_gray_sync <= wr_gray_wait;
         if (rd_flush) begin
             rd_bin <= {PW{1'b0}};
             rd_bin_plus1 <= {{(PW-1){1'b0}}, 1'b1};
