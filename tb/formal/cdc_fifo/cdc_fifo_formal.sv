@@ -94,7 +94,7 @@ module cdc_fifo_formal #(
     (* keep *) wire [PW-1:0] probe_wr_bin, probe_wr_bin_plus1, probe_wr_gray, probe_wr_gray_plus1;
     (* keep *) wire [PW-1:0] probe_rd_gray_meta, probe_rd_gray_sync;
     (* keep *) wire [PW-1:0] probe_rd_bin, probe_rd_bin_plus1, probe_rd_gray, probe_rd_gray_plus1;
-    (* keep *) wire [PW-1:0] probe_wr_gray_meta, probe_wr_gray_sync;
+    (* keep *) wire [PW-1:0] probe_wr_gray_meta, probe_wr_gray_wait, probe_wr_gray_sync;
     (* anyconst *) reg [PW-1:0] start;
 
     always @*
@@ -104,7 +104,8 @@ module cdc_fifo_formal #(
             assume(probe_wr_gray == to_gray(start) && probe_rd_gray == to_gray(start));
             assume(probe_wr_gray_plus1 == to_gray(start + 1'b1) && probe_rd_gray_plus1 == to_gray(start + 1'b1));
             assume(probe_rd_gray_meta == to_gray(start) && probe_rd_gray_sync == to_gray(start));
-            assume(probe_wr_gray_meta == to_gray(start) && probe_wr_gray_sync == to_gray(start));
+            assume(probe_wr_gray_meta == to_gray(start) && probe_wr_gray_wait == to_gray(start));
+            assume(probe_wr_gray_sync == to_gray(start));
         end
 `endif
 
@@ -182,15 +183,21 @@ module cdc_fifo_formal #(
 
     // A read reset in or after a word's push cycle drops the word. A write
     // reset after the push drops it too, but the read side may still deliver
-    // it at its next three edges, before it has seen the reset.
+    // it at its next three edges, before it has seen the reset. A down level
+    // that resolves an edge late adds one edge.
+`ifdef LATE_EDGE
+    localparam [2:0] WINDOW = 3'd4;
+`else
+    localparam [2:0] WINDOW = 3'd3;
+`endif
     reg       first_settled = 1'b0;
     reg       first_reset_since = 1'b0;
     reg       first_read_reset = 1'b0;
     reg       first_write_reset = 1'b0;
     reg       second_read_reset = 1'b0;
     reg       second_write_reset = 1'b0;
-    reg [1:0] first_window = 2'd0;
-    reg [1:0] second_window = 2'd0;
+    reg [2:0] first_window = 3'd0;
+    reg [2:0] second_window = 3'd0;
 
     always @(posedge wr_clk) begin
         if (push_first)
@@ -202,9 +209,9 @@ module cdc_fifo_formal #(
     end
 
     always @(posedge rd_clk) begin
-        if (first_write_reset && first_window != 2'd3)
+        if (first_write_reset && first_window != WINDOW)
             first_window <= first_window + 1'b1;
-        if (second_write_reset && second_window != 2'd3)
+        if (second_write_reset && second_window != WINDOW)
             second_window <= second_window + 1'b1;
     end
 
@@ -220,19 +227,19 @@ module cdc_fifo_formal #(
     // data, order and loss
     always @* begin
         if (first_shown) begin
-            assert(first_pushed);
-            assert(!first_popped);
-            assert(!second_popped);
+            order_first_pushed: assert(first_pushed);
+            order_first_once: assert(!first_popped);
+            order_first_ahead: assert(!second_popped);
             assert(!first_read_reset);
-            assert(first_window != 2'd3);
+            assert(first_window != WINDOW);
         end
         if (second_shown) begin
-            assert(second_pushed);
-            assert(!second_popped);
+            order_second_pushed: assert(second_pushed);
+            order_second_once: assert(!second_popped);
             assert(!second_read_reset);
-            assert(second_window != 2'd3);
+            assert(second_window != WINDOW);
             if (first_settled && !first_reset_since)
-                assert(first_popped);
+                loss_first: assert(first_popped);
         end
     end
 
@@ -243,7 +250,7 @@ module cdc_fifo_formal #(
     // the next step of the same read cycle.
     reg [3:0] held = 4'd0;
     reg [3:0] stale = 4'd0;
-    reg [1:0] stale_edges = 2'd0;
+    reg [2:0] stale_edges = 3'd0;
 
     wire       pushed_now = wr_edge && push_last;
     wire       popped_now = rd_edge && pop_last;
@@ -260,13 +267,13 @@ module cdc_fifo_formal #(
             held <= 4'd0;
             stale <= stale_next + held;
             if (held != 4'd0)
-                stale_edges <= 2'd0;
+                stale_edges <= 3'd0;
         end else begin
             held <= held_next;
             stale <= stale_next;
             if (rd_edge && stale != 4'd0) begin
                 stale_edges <= stale_edges + 1'b1;
-                if (stale_edges == 2'd2)
+                if (stale_edges == WINDOW - 1'b1)
                     stale <= 4'd0;
             end
         end
@@ -322,7 +329,7 @@ module cdc_fifo_formal #(
     always @* begin
         cover(first_popped && second_popped && first_settled);
         cover(wr_valid && !wr_ready && !wr_rst && held == 4'd4);
-        cover(first_shown && first_window != 2'd0);
+        cover(first_shown && first_window != 3'd0);
     end
 `else
     always @*

@@ -78,19 +78,40 @@ check warm warm "$warm_depth"
 reach cover_power
 reach cover
 
-# Unbounded proofs, by k-induction and by PDR. Neither has closed so far, so
-# they stay out of the default run, and anything short of a proof counts as
-# a failure.
-if [ "$prove" -eq 1 ]; then
-    for task in induction prove; do
-        run "$task" "$task" "$root/rtl/common/cdc_fifo.v" "${PROVE_LIMIT:-1200}"
+# Unbounded proofs by PDR, of the order properties, of the no-loss property
+# and of all of them, and a k-induction attempt, side by side. Anything short
+# of a proof counts as a failure. With --skew the order and no-loss proofs
+# are also run on the late model below.
+# prove_one LABEL TASK RTL: one proof in the background, its line in a file
+prove_one() {
+    (
+        run "$1" "$2" "$3" "${PROVE_LIMIT:-600}"
         if [ "$status" = PASS ]; then
-            echo "$task: proved ($seconds s)"
+            echo "$1: proved ($seconds s)"
+        else
+            echo "$1: $status, no proof after $seconds s $(first_failure "$1")"
+        fi > "$out/$1.result"
+    ) &
+}
+
+# proofs_done: wait for the proofs and count their lines
+proofs_done() {
+    wait
+    for result in "$out"/*.result; do
+        [ -f "$result" ] || continue
+        cat "$result"
+        if grep -q ': proved (' "$result"; then
             passed=$((passed + 1))
         else
-            echo "$task: $status, no proof after $seconds s $(first_failure "$task")"
             failed=$((failed + 1))
         fi
+    done
+}
+
+rm -f "$out"/*.result
+if [ "$prove" -eq 1 ]; then
+    for task in prove_order prove_loss prove induction; do
+        prove_one "$task" "$task" "$root/rtl/common/cdc_fifo.v"
     done
 fi
 
@@ -167,26 +188,65 @@ if [ "$plant" -eq 1 ]; then
     fi
 fi
 
-# Each synchronizer is an ordinary register above, so the down level and the
-# zeroed pointer of a write reset always reach the read side at the same
-# edge. Here the first flip-flop of the down level may keep its old value
-# for one read edge, as a metastable flip-flop or a longer route can make
-# it, and the bounded run from an open FIFO must still pass.
-if [ "$skew" -eq 1 ] && copy skew '/^    wire rd_flush = rd_rst | rd_down | wr_down_sync\[1\];$/i\
-    wire late_down = $anyseq;\
-    reg  late_used = 1'"'"'b0;\
-    wire skip_now = late_down \& ~late_used \& (wr_down != wr_down_sync[0]);
-s/^        wr_down_sync <= {wr_down_sync\[0\], wr_down};$/        late_used <= skip_now;\
-        wr_down_sync <= {wr_down_sync[0], skip_now ? wr_down_sync[0] : wr_down};/'; then
-    run skew-warm warm "$out/skew/cdc_fifo.v" 600
-    if [ "$status" = PASS ]; then
-        echo "skew: pass, bounded to $warm_depth steps, not a proof ($seconds s)"
+# Late synchronizers. Each synchronizer is an ordinary register above, so a
+# down level and the pointer zeroed with it reach the other side at the same
+# edge. late_sync.vh lets any first synchronizer flip-flop resolve one edge
+# late, bit by bit, in a copy of the FIFO, and the runs below must still
+# pass, with the write reset's delivery window one read edge longer.
+# skew_copy SOURCE NAME: the late model pasted into a copy of SOURCE
+skew_copy() {
+    mkdir -p "$out/$2"
+    awk -v model="$here/late_sync.vh" '
+        /^endmodule$/ { while ((getline line < model) > 0) print line; print ""; }
+        { print }' "$1" | sed \
+        -e 's/^\(        rd_down_sync <= {rd_down_sync\[0\], \)rd_down_arriving};$/\1rd_down_skewed};/' \
+        -e 's/^\(        rd_ack_sync <= {rd_ack_sync\[0\], \)rd_ack};$/\1rd_ack_skewed};/' \
+        -e 's/^\(        wr_down_sync <= {wr_down_sync\[0\], \)wr_down_arriving};$/\1wr_down_skewed};/' \
+        -e 's/^\(        wr_ack_sync <= {wr_ack_sync\[0\], \)wr_ack};$/\1wr_ack_skewed};/' \
+        -e 's/^        rd_gray_meta <= rd_gray;$/        rd_gray_meta <= rd_gray_skewed;/' \
+        -e 's/^        wr_gray_meta <= wr_gray;$/        wr_gray_meta <= wr_gray_skewed;/' > "$out/$2/cdc_fifo.v"
+    if [ "$(grep -c '_skewed[;}]' "$out/$2/cdc_fifo.v")" -ne 6 ]; then
+        echo "$2: late model did not apply"
+        failed=$((failed + 1))
+        return 1
+    fi
+}
+
+if [ "$skew" -eq 1 ] && skew_copy "$root/rtl/common/cdc_fifo.v" late; then
+    for task in skew skew_power; do
+        run "$task" "$task" "$out/late/cdc_fifo.v" 600
+        depth=$(sed -n "s/^$task: depth //p" "$here/cdc_fifo.sby")
+        if [ "$status" = PASS ]; then
+            echo "$task: pass, bounded to $depth steps, not a proof ($seconds s)"
+            passed=$((passed + 1))
+        else
+            echo "$task: $status ($seconds s) $(first_failure "$task")"
+            failed=$((failed + 1))
+        fi
+    done
+    if [ "$prove" -eq 1 ]; then
+        for task in skew_order skew_loss; do
+            prove_one "$task" "$task" "$out/late/cdc_fifo.v"
+        done
+    fi
+fi
+
+# The skew plant takes the extra write pointer stage out again, and the late
+# model must catch it. The open start cannot set the stage that the plant
+# leaves unused, so it is judged from power-up.
+if [ "$plant" -eq 1 ] && copy plant_wait 's/^        wr_gray_sync <= wr_gray_wait;$/        wr_gray_sync <= wr_gray_meta;/' &&
+    skew_copy "$out/plant_wait/cdc_fifo.v" plant_skew; then
+    task=skew_power
+    run "plant_skew-$task" "$task" "$out/plant_skew/cdc_fifo.v" 600
+    if [ "$status" = FAIL ]; then
+        echo "plant_skew: caught by $task at $(first_failure "plant_skew-$task") ($seconds s)"
         passed=$((passed + 1))
     else
-        echo "skew: $status ($seconds s) $(first_failure skew-warm)"
+        echo "plant_skew: not caught ($status)"
         failed=$((failed + 1))
     fi
 fi
 
+[ "$prove" -eq 1 ] && proofs_done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
