@@ -1277,10 +1277,10 @@ pointer wrap within four pushes. The script sets the open start's registers
 through probes, and apart from the guard check below this is the only place
 where the check looks inside the FIFO.
 
-Each synchronizer flip-flop is an ordinary register in this model. It
-covers every order of the two clocks' edges, but not a flip-flop that
+In the default runs each synchronizer flip-flop is an ordinary register.
+That covers every order of the two clocks' edges, but not a flip-flop that
 resolves late, nor skew between the bits that cross together. The
-``--skew`` run below looks at one such case.
+``--skew`` runs add both (see "Late synchronizers" below).
 
 Properties
 ~~~~~~~~~~
@@ -1318,8 +1318,13 @@ Something held           ``rd_valid`` is high only while a count of the
                          three read edges.
 ======================== ==================================================
 
+The pushed-words and order assertions carry the label prefix ``order_`` and
+the no-loss assertion ``loss_``, so that PDR can be run on each group alone
+(``prove_order`` and ``prove_loss``) as well as on all of them (``prove``).
+
 The write reset's three read edges are the specification's delivery window
-for a FIFO. The rounds in the no-loss rule cover a reset that is held back.
+for a FIFO. A down level that resolves late reaches the read side one edge
+later, so the late model allows four. The rounds in the no-loss rule cover a reset that is held back.
 A reset that comes while the side's previous release is still crossing
 waits for that release, as the specification describes, and the other side
 can open and take words meanwhile, which the held-back reset then empties.
@@ -1338,42 +1343,60 @@ each, which does not show that 16 is enough.
 Runs
 ~~~~
 
-The figures come from ``run.sh --plant --skew`` and ``run.sh --prove`` on
-commit 2f61186, side by side on the shared machine (15 cores, load about
-30). Every solver runs on one core.
+The figures come from ``run.sh --plant --skew --prove`` on commit 4c9c0e2
+(the fixed FIFO of 02bd606), on the shared machine (15 cores, load about
+30). The script ended with 12 passed and 6 failed, the six proof attempts.
+Without ``--prove`` it passed on the same commit (12 passed, 0 failed). Every solver runs on one core, and the
+proofs run side by side with the rest of the script.
 
 =============== =========== ================= ========== ============ =====
 Run             Start       Engine            Bound      Result       Time
 =============== =========== ================= ========== ============ =====
-``bmc``         power-up    ``abc bmc3``      28 steps   pass         48 s
-``warm``        open        ``abc bmc3``      15 steps   pass         68 s
+``bmc``         power-up    ``abc bmc3``      28 steps   pass         37 s
+``warm``        open        ``abc bmc3``      15 steps   pass         30 s
 ``cover_power`` power-up    ``smtbmc yices``  28 steps   reached      3 s
 ``cover``       open        ``smtbmc yices``  15 steps   reached      2 s
-``induction``   power-up    ``smtbmc yices``  k = 16     step fails   2 s
-``prove``       power-up    ``abc pdr``       none       time-out     600 s
+``skew``        open, late  ``abc bmc3``      15 steps   pass         43 s
+``skew_power``  power-up,   ``abc bmc3``      28 steps   pass         35 s
+                late
+``prove_order`` power-up    ``abc pdr``       none       time-out     601 s
+``prove_loss``  power-up    ``abc pdr``       none       time-out     601 s
+``prove``       power-up    ``abc pdr``       none       time-out     601 s
+``skew_order``  power-up,   ``abc pdr``       none       time-out     600 s
+                late
+``skew_loss``   power-up,   ``abc pdr``       none       time-out     600 s
+                late
+``induction``   power-up    ``smtbmc yices``  k = 16     step fails   6 s
 =============== =========== ================= ========== ============ =====
 
-The default run (the first four rows) takes about two minutes.
-Both runs are bounded, not proofs. A rising edge comes at least every
+The default run (the first four rows) takes about a minute and a half.
+All of them are bounded, not proofs. A rising edge comes at least every
 second step, so 28 steps hold at least 13 edges of one clock or the other,
-and 15 steps at least 7. The covers show what
-the bounds reach. From power-up the first word is delivered at step 20, so
-the power-up run checks about eight steps of traffic after the handshake.
-From the open start, a word is delivered in the window after a write reset
-at step 6, a full FIFO refuses a push at step 8, and two tracked words are
-delivered in order at step 10. A reset followed by the reopen and more
-traffic needs 29 steps from the open start (the guard cover below), so the
-reset properties are checked up to the flush but not through the reopen.
-The no-loss rule is checked from the open start only, because its 16
-rounds take at least 32 steps from power-up.
-Each further step costs about twice the time of the one before, and in an
-earlier trial the open start took about 250 s for 16 steps.
+and 15 steps at least 7. The covers show what the bounds reach. From
+power-up the first word is delivered at step 22, two steps later than
+before the fix because of the third pointer flip-flop, so the power-up run
+checks about six steps of traffic after the handshake. From the open
+start, a word is delivered in the window after a write reset at step 8, a
+full FIFO refuses a push at step 8, and two tracked words are delivered in
+order at step 12. A reset followed by the reopen and more traffic needs
+31 steps from the open start (the guard cover below), so the reset
+properties are checked up to the flush but not through the reopen. The
+no-loss rule is checked from the open start only, because its 16 rounds
+take at least 32 steps from power-up. Each further step costs about twice
+the time of the one before.
 
-The k-induction run passes its base case and fails its induction step at
-once, from a state that cannot be reached, because nothing constrains the
-reset handshake's registers there. The PDR run neither closed nor found a counterexample in
-600 s. Both count as failed in ``--prove``, so the check is
-bounded.
+No PDR run closed or found a counterexample within its 600 s, neither on
+the order group, nor on the no-loss rule, nor on all properties, with or
+without the late model. PDR was still working when it stopped, at frame 26
+of ``prove_order`` after 54 restarts of its anytime search and at frame 35
+of ``prove_loss``, with 135 s and 223 s of its own CPU time on the loaded
+machine. A separate ``prove_order`` run with 1,800 s stopped undecided at
+frame 28 (584 s of its own CPU time). The
+k-induction run passes its base case and fails its induction step at once,
+from a state that cannot be reached, because nothing constrains the reset
+handshake's registers there. Every one of these counts as failed in
+``--prove``, so the order and no-loss properties are checked to the bounds
+above and are not proved.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -1387,8 +1410,11 @@ Plant           Change                                    Caught by        Where
 ``plant_full``  ``full`` always compares the current      ``warm``         step 10, a word that
                 pointer, so it rises one push late                         was never pushed
 ``plant_gray``  ``to_gray`` shifts by 2 instead of 1      ``warm``         step 10, the same
-``plant_flush`` the read side ignores the write side's    guard proof      step 42
+``plant_flush`` the read side ignores the write side's    guard proof      step 44
                 down level (the unit testbench's plant)
+``plant_skew``  the read side compares the write pointer  ``skew_power``   step 20, a word that
+                after two flip-flops again (the FIFO                       was never pushed
+                before the fix), under the late model
 =============== ========================================= ================ =====================
 
 In ``plant_full`` the FIFO holds four words and ``full`` stays low for a
@@ -1396,7 +1422,10 @@ cycle, so the memory writes the free data of that cycle into the head
 slot, and the read side shows a word that was never pushed. The Gray plant
 moves the full pattern to seven entries and fails the same way. The flush
 plant needs a write reset and a reopen, which the bounded runs do not
-reach, and it is caught by the guard proof below.
+reach, and it is caught by the guard proof below. The skew plant passes
+``bmc`` without the late model (28 steps, 39 s), as the old FIFO did, and
+is judged from power-up because the open start sets the pointer flip-flop
+that the plant leaves unused.
 
 The write enable's open-side guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1414,11 +1443,11 @@ no marked word is shown. PDR proves that from power-up.
 ============================== ====================================== =========
 Run                            Result                                 Time
 ============================== ====================================== =========
-guard proof (PDR)              proved, no marked word is ever shown   91 s
-guard cover, open start        a closed write, and a later tracked    14 s
+guard proof (PDR)              proved, no marked word is ever shown   349 s
+guard cover, open start        a closed write, and a later tracked    32 s
                                word delivered, reached
-``bmc`` without the term       pass, 28 steps                         59 s
-``warm`` without the term      pass, 15 steps                         76 s
+``bmc`` without the term       pass, 28 steps                         29 s
+``warm`` without the term      pass, 15 steps                         23 s
 ============================== ====================================== =========
 
 So the term is redundant at the ports. A closed-period write only lands in
@@ -1430,25 +1459,89 @@ reads on through slots that were never pushed, and one of them holds a
 word written while the write side was closed. A mutant that removes the
 term is equivalent, so the unit testbench cannot catch it.
 
-Down level and pointer skew
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Late synchronizers
+~~~~~~~~~~~~~~~~~~
 
 A write reset sets ``wr_down`` and returns ``wr_gray`` to zero at the same
-write edge, and each crosses in two flip-flops. The read side relies on
-seeing both at the same read edge, since the flush has to arrive no later
-than the zeroed pointer. If the down level's first flip-flop resolves one
-read edge late, or its route is longer than the pointer's, the read side
-compares the zeroed pointer with its own while not yet flushing.
-``--skew`` allows exactly this, once for each change of the down level, in
-a copy of the FIFO, and the open-start run then fails at step 6 (in 2 s). The FIFO is empty at pointer 7, a write reset zeroes the
-write pointer, and the read side sees the zeroed pointer one edge before
-the down level. It takes the FIFO as not empty, and ``rd_valid`` is high
-for one read cycle with a word that was never pushed, until the flush
-arrives at the next edge. The same run without the skew passes, so this
-is a finding about the RTL, which this check does not change. It stays
-failing until the RTL rules the case out, for example by passing the write
-pointer through one more flip-flop than the down level, so that the flush
-always arrives first.
+write edge. The read side must see the flush no later than the zeroed
+pointer, because a zeroed pointer compared with a read pointer that is not
+yet flushed makes the FIFO look as if it held words. With both crossing in
+two flip-flops that holds only while every synchronizer flip-flop resolves
+at the first edge. If the down level's first flip-flop resolves one read
+edge late, or its route is longer than the pointer's, the read side shows
+a word that was never pushed for one read cycle, until the flush arrives.
+The first skew model (down level only, commit 0d67617) found exactly this
+at step 6 from the open start: the FIFO was empty at pointer 7, a write
+reset zeroed the write pointer, and ``rd_valid`` rose with the stale word
+at the read pointer.
+
+We fixed it by passing the write pointer through three flip-flops on the
+read side (``wr_gray_meta``, ``wr_gray_wait``, ``wr_gray_sync``), one more
+than the down level. A zeroed pointer bit that resolves at once now arrives
+at the same edge as a down level that resolves late, and the flush wins.
+Every word takes one more read cycle to cross. Ready and valid are still
+one gate behind registers, the port list is unchanged, and the write side
+and the full flag are as they were. The other direction needs no extra
+stage. A read reset flushes the read side at once, so a write side that
+sees the zeroed read pointer before the down level can only accept a word
+or two in its window, which the flush then empties, as the specification
+allows.
+
+The ``--skew`` runs paste ``tb/formal/cdc_fifo/late_sync.vh`` into a copy
+of the FIFO. At the first edge after its source changes, every first
+synchronizer flip-flop, bit by bit, may take the value the source held
+before the change (down levels, acknowledges and both Gray pointers, in
+both directions). By the next edge it always has the new value. This also
+covers the bits of a pointer that jumps to zero arriving at different
+edges. Because a late down level delays the flush by one read edge, these
+runs allow the write reset's delivery window four read edges.
+
+The unit testbench models the same case in simulation. Under ``+late_down``
+a hook in ``cdc_fifo.v`` that synthesis never sees (``ifndef SYNTHESIS``)
+holds the first flip-flop of each down level at its old value for one more
+edge after every change, and the bench's windows grow by one edge. The
+bench resets both sides at random times in mid-traffic, as in its normal
+runs, and checks that every word read was written, in order and once. The
+runs below are ``tb/unit/common/run.sh`` on the bench commit efaff3e,
+whose FIFO still has the two-flip-flop pointer, and on the fix 02bd606.
+
+=================== ================== ================== =================
+Clock periods (ns)  Normal runs        Late runs, before  Late runs, after
+=================== ================== ================== =================
+8.0 / 14.286        7,242 pass         7,356 pass, 1 fail 7,546 pass
+7.1 / 31.3          6,917 pass         7,049 pass         6,759 pass
+8.0 / 8.0           7,842 pass         7,446 pass, 4 fail 7,718 pass
+14.286 / 11.112     7,768 pass         8,045 pass, 13     7,704 pass
+                                       fail
+29.7 / 6.3          7,314 pass         6,937 pass, 39     7,249 pass
+                                       fail
+10.0 / 10.012       7,666 pass         7,499 pass, 9 fail 8,006 pass
+=================== ================== ================== =================
+
+The normal column is that of efaff3e. Every failure before the fix is a
+word delivered but never written (``word 880 delivered but never
+written`` is the first of them at 29.7 / 6.3 ns), and every late run
+counted between 412 and 446 late down levels. The whole script passed
+123,735 checks with no failure on the fix, the three planted copies
+included.
+
+The formal figures are in "Runs" above. ``plant_skew`` takes the third
+pointer flip-flop out again and the late model catches it, while the
+default runs pass on that copy as they did on the old FIFO.
+
+The crossing library's other two blocks use the same down-level handshake
+but cross no pointer that a reset moves. In ``cdc_pulse`` the source clears
+its toggle at least one source cycle before its down level falls, and the
+destination stays closed for three cycles after it sees the fall, so a
+late toggle bit or a late down level still lands while it is closed. In
+``cdc_handshake`` a source reset withdraws the request at the edge that
+raises the down level. If the request's fall arrives first, the word is
+simply no longer offered. If it arrives an edge late, the destination can
+take the word for one more cycle before it closes, which is inside the
+delivery window.
+A destination reset moves neither request nor acknowledge. These two
+blocks were checked by this reasoning and by their unit testbenches, not
+by a late model.
 
 Hold
 ----

@@ -58,7 +58,7 @@ runs the planted-fault check. Other targets:
 | `make synth` | Yosys synthesis (shell alone, then core and top level) |
 | `make pack-check` | nextpnr packing for the device |
 | `make model` | Rumur protocol models (outside CI) |
-| `make formal` | SymbiYosys check of the crossing FIFO, bounded, about two minutes (outside CI); `tb/formal/cdc_fifo/run.sh --plant`, `--prove` and `--skew` add the planted faults with the guard proof, the unbounded attempts and the skew case |
+| `make formal` | SymbiYosys check of the crossing FIFO, bounded, about two minutes (outside CI); `tb/formal/cdc_fifo/run.sh --plant`, `--prove` and `--skew` add the planted faults with the guard proof, the PDR and k-induction attempts side by side (600 s each), and the runs with late-resolving synchronizers |
 | `make full` | from an empty `build/`: synthesis, the hold self-test, both variants on four seeds with the shell lock (router1), timing, crossing, I/O and shell checks, and ecppack for every run that meets timing; a variant passes when its committed seed (`COMMITTED_SEEDS` in `flow/build.py`) and one other seed meet (outside CI, one to two hours) |
 | `make shell-place` | the unlocked highway run (seed `SHELL_SEED`, 5) whose placement gives `constraints/shell_placement.json` |
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
@@ -103,7 +103,8 @@ pass is in `runs/closure-3.md`, the second release cut (commit 31a275e) in `runs
 | Netlist smoke test on the synthesized netlist | passes: on the 4 ms cut of sparse_highway the netlist has the RTL's outcome (39 passed, 1,045 failed, the same failure lines, which are the lines still outstanding at the cut), and the power-up check of `mac_tx` against its own netlist passes (562 checks); the builds took 2.9 hours on the loaded machine | `make netlist-smoke` on d6b1031 |
 | CI time | passed in 39.2 minutes with an empty HOME while the same machine ran three place-and-route runs and, for its first half, another CI run (aim about 20 minutes); the previous submission's CI run failed after 31 minutes on planted-fault row m007, whose builder bench then ran out of the 600 s limit (`doc/verification.rst`, "Planted faults in the datapaths") | same CI run |
 | Units alone, a third above their clock | all but the SDRAM controller: 155.9, 165.4 and 160.4 MHz against 166 on seeds 1 to 3 with router1; the register bus meets with router1 (200.1, 186.5 and 196.9 MHz), after 156.4 with router2 on d0d81fd; `mac_tx` meets from 08cdc77 on (184.7, 178.0 and 174.0 MHz) | `make ooc-units` on d0d81fd (router2); `flow/ooc.py` with router1 on 9994dd3 (same RTL) for the register bus and SDRAM controller, `runs/ooc-units.md` |
-| Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), every cover reached, three planted faults caught, the write enable's open-side guard proved redundant at the ports (PDR); the skew run fails (known issues) | `make formal` and `run.sh --plant --skew` on the merged harness, `doc/verification.rst` |
+| Formal check of the crossing FIFO | on the fixed FIFO of 02bd606: bounded checks pass (28 steps from power-up, 15 from an open FIFO), and again with late-resolving synchronizers, every cover reached, four planted faults caught (the skew plant at step 20), the write enable's open-side guard proved redundant at the ports (PDR, 349 s); PDR did not decide the order or no-loss properties in 600 s each, so they are bounded, not proved | `run.sh --plant --skew --prove`, `doc/verification.rst` ("Runs", "Late synchronizers") |
+| Crossing library benches with a late down level | before the fix 66 failed checks in five of six clock ratios, all words that were never written; on 02bd606 every late run passes (123,735 checks in the script, none failed), and `reset_rx_highway` passes (3,135 checks) | `tb/unit/common/run.sh` on efaff3e and 02bd606, `run_cases.py reset_rx_highway` on 02bd606 |
 
 Known issues:
 
@@ -167,12 +168,22 @@ Known issues:
   followed by a read of the same address, nor whether a new strobe may come
   in the cycle of the acknowledge. The frontend bench checks a read one to
   five cycles after the acknowledge against the microarchitecture document.
-- The crossing FIFO's read side can show one word that was never pushed
-  when a write reset's down level reaches it one read edge after the zeroed
-  write pointer, as a late-resolving synchronizer or a longer route can
-  make it (`run.sh --skew` of the formal check fails at step 6). The formal
-  check is bounded (28 steps from power-up, 15 from an open FIFO), so a
-  reset followed by a reopen and more traffic is only simulated.
+- The crossing FIFO showed a word that was never pushed when a write
+  reset's down level reached the read side one read edge after the zeroed
+  write pointer. Since 02bd606 the write pointer takes three flip-flops to
+  the read side, one more than the down level, and the late-synchronizer
+  runs pass (formal and simulation). Every word now takes one more read
+  cycle to cross. The fix is in `rtl/common`, which the frozen shell
+  contains, so the shell netlist no longer matches the lock of 9074d45; a
+  new shell lock and the closure runs on it were not made, and no
+  synthesis, placement or `make full` was run on this RTL.
+- The crossing FIFO's formal check is bounded: 28 steps from power-up and
+  15 from an open FIFO, with or without late synchronizers. PDR did not
+  decide the order or the no-loss properties within 600 s each, and
+  k-induction fails on unreachable handshake states, so a reset followed by
+  a reopen and more traffic is only simulated. A late down level makes the
+  write reset's delivery window four read edges, one more than the
+  specification's three.
 - Weak checks: the crossing FIFO bench still passes when the write enable
   loses its open-side guard, which the formal check proves redundant at the
   ports, so that mutant is equivalent; the convolution bench checks
