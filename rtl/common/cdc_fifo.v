@@ -59,21 +59,16 @@ module cdc_fifo #(
 
     // A bench can let the first synchronizer flip-flop of each down level
     // keep its old value for one more edge after a change, as a flip-flop
-    // that resolves late or a longer route would. Synthesis never sees this.
-    wire rd_down_arriving;
-    wire wr_down_arriving;
-`ifdef SYNTHESIS
-    assign rd_down_arriving = rd_down;
-    assign wr_down_arriving = wr_down;
-`else
+    // that resolves late or a longer route would. Synthesis never sees this,
+    // and the synchronizers below take the plain levels there.
+`ifndef SYNTHESIS
     reg  late_down = 1'b0;
     reg  rd_down_held = 1'b0;
     reg  wr_down_held = 1'b0;
     wire rd_down_late = late_down & ~rd_down_held & (rd_down != rd_down_sync[0]);
     wire wr_down_late = late_down & ~wr_down_held & (wr_down != wr_down_sync[0]);
-
-    assign rd_down_arriving = rd_down_late ? rd_down_sync[0] : rd_down;
-    assign wr_down_arriving = wr_down_late ? wr_down_sync[0] : wr_down;
+    wire rd_down_arriving = rd_down_late ? rd_down_sync[0] : rd_down;
+    wire wr_down_arriving = wr_down_late ? wr_down_sync[0] : wr_down;
 
     always @(posedge wr_clk)
         rd_down_held <= rd_down_late;
@@ -93,7 +88,11 @@ module cdc_fifo #(
     wire wr_open = ~wr_rst & ~wr_closed;
 
     always @(posedge wr_clk) begin
+`ifdef SYNTHESIS
+        rd_down_sync <= {rd_down_sync[0], rd_down};
+`else
         rd_down_sync <= {rd_down_sync[0], rd_down_arriving};
+`endif
         wr_ack <= rd_down_sync[1];
         wr_hold <= wr_ack;
         rd_ack_sync <= {rd_ack_sync[0], rd_ack};
@@ -117,7 +116,11 @@ module cdc_fifo #(
     wire rd_open = ~rd_rst & ~rd_closed;
 
     always @(posedge rd_clk) begin
+`ifdef SYNTHESIS
+        wr_down_sync <= {wr_down_sync[0], wr_down};
+`else
         wr_down_sync <= {wr_down_sync[0], wr_down_arriving};
+`endif
         rd_ack <= wr_down_sync[1];
         rd_hold <= rd_ack;
         wr_ack_sync <= {wr_ack_sync[0], wr_ack};
