@@ -1346,7 +1346,10 @@ Runs
 The figures come from ``run.sh --plant --skew --prove`` on commit 4c9c0e2
 (the fixed FIFO of 02bd606), on the shared machine (15 cores, load about
 30). The script ended with 12 passed and 6 failed, the six proof attempts.
-Without ``--prove`` it passed on the same commit (12 passed, 0 failed). Every solver runs on one core, and the
+Without ``--prove`` it passed on the same commit (12 passed, 0 failed),
+and again on commit 6d1d48d, which only moves the bench hook of the FIFO
+behind ``ifdef SYNTHESIS`` (12 passed, 0 failed, the flush plant caught
+at step 41 there). Every solver runs on one core, and the
 proofs run side by side with the rest of the script.
 
 =============== =========== ================= ========== ============ =====
@@ -1499,7 +1502,11 @@ runs allow the write reset's delivery window four read edges.
 The unit testbench models the same case in simulation. Under ``+late_down``
 a hook in ``cdc_fifo.v`` that synthesis never sees (``ifndef SYNTHESIS``)
 holds the first flip-flop of each down level at its old value for one more
-edge after every change, and the bench's windows grow by one edge. The
+edge after every change, and the bench's windows grow by one edge.
+``synth_ecp5`` gives the FIFO the same netlist as a copy with the hook's
+lines blanked out. Note that Yosys maps the FIFO differently when its lines
+merely move (one added comment line turned 68 LUT4 into 71), so the
+comparison keeps the line positions. The
 bench resets both sides at random times in mid-traffic, as in its normal
 runs, and checks that every word read was written, in order and once. The
 runs below are ``tb/unit/common/run.sh`` on the bench commit efaff3e,

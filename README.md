@@ -103,8 +103,8 @@ pass is in `runs/closure-3.md`, the second release cut (commit 31a275e) in `runs
 | Netlist smoke test on the synthesized netlist | passes: on the 4 ms cut of sparse_highway the netlist has the RTL's outcome (39 passed, 1,045 failed, the same failure lines, which are the lines still outstanding at the cut), and the power-up check of `mac_tx` against its own netlist passes (562 checks); the builds took 2.9 hours on the loaded machine | `make netlist-smoke` on d6b1031 |
 | CI time | passed in 39.2 minutes with an empty HOME while the same machine ran three place-and-route runs and, for its first half, another CI run (aim about 20 minutes); the previous submission's CI run failed after 31 minutes on planted-fault row m007, whose builder bench then ran out of the 600 s limit (`doc/verification.rst`, "Planted faults in the datapaths") | same CI run |
 | Units alone, a third above their clock | all but the SDRAM controller: 155.9, 165.4 and 160.4 MHz against 166 on seeds 1 to 3 with router1; the register bus meets with router1 (200.1, 186.5 and 196.9 MHz), after 156.4 with router2 on d0d81fd; `mac_tx` meets from 08cdc77 on (184.7, 178.0 and 174.0 MHz) | `make ooc-units` on d0d81fd (router2); `flow/ooc.py` with router1 on 9994dd3 (same RTL) for the register bus and SDRAM controller, `runs/ooc-units.md` |
-| Formal check of the crossing FIFO | on the fixed FIFO of 02bd606: bounded checks pass (28 steps from power-up, 15 from an open FIFO), and again with late-resolving synchronizers, every cover reached, four planted faults caught (the skew plant at step 20), the write enable's open-side guard proved redundant at the ports (PDR, 349 s); PDR did not decide the order or no-loss properties in 600 s each, so they are bounded, not proved | `run.sh --plant --skew --prove`, `doc/verification.rst` ("Runs", "Late synchronizers") |
-| Crossing library benches with a late down level | before the fix 66 failed checks in five of six clock ratios, all words that were never written; on 02bd606 every late run passes (123,735 checks in the script, none failed), and `reset_rx_highway` passes (3,135 checks) | `tb/unit/common/run.sh` on efaff3e and 02bd606, `run_cases.py reset_rx_highway` on 02bd606 |
+| Formal check of the crossing FIFO | on the fixed FIFO of 02bd606: bounded checks pass (28 steps from power-up, 15 from an open FIFO), and again with late-resolving synchronizers, every cover reached, four planted faults caught (the skew plant at step 20), the write enable's open-side guard proved redundant at the ports (PDR, 349 s); PDR did not decide the order or no-loss properties in 600 s each, so they are bounded, not proved | `run.sh --plant --skew --prove` on 4c9c0e2, `run.sh --plant --skew` again on 6d1d48d (12 passed, 0 failed), `doc/verification.rst` ("Runs", "Late synchronizers") |
+| Crossing library benches with a late down level | before the fix 66 failed checks in five of six clock ratios, all words that were never written; on 02bd606 every late run passes (123,735 checks in the script, none failed), and `reset_rx_highway` passes (3,135 checks) | `tb/unit/common/run.sh` on efaff3e, 02bd606 and 6d1d48d, `run_cases.py reset_rx_highway` on 02bd606 |
 
 Known issues:
 
