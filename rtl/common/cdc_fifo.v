@@ -5,7 +5,10 @@
 // takes part again only after it has seen the other side's acknowledge of
 // its down level come and go, and the other side stays closed until it has
 // seen the down level fall, so neither side ever reads a pointer that is
-// still on its way to zero.
+// still on its way to zero. The write pointer takes three flip-flops to the
+// read side, one more than the down level, so a write reset's flush reaches
+// the read side no later than its zeroed pointer even when the down level's
+// synchronizer resolves an edge late.
 `default_nettype none
 
 module cdc_fifo #(
@@ -54,6 +57,26 @@ module cdc_fifo #(
     reg [1:0] wr_ack_sync = 2'b11;
     reg       rd_closed = 1'b1;
 
+    // A bench can let the first synchronizer flip-flop of each down level
+    // keep its old value for one more edge after a change, as a flip-flop
+    // that resolves late or a longer route would. Synthesis never sees this,
+    // and the synchronizers below take the plain levels there.
+`ifndef SYNTHESIS
+    reg  late_down = 1'b0;
+    reg  rd_down_held = 1'b0;
+    reg  wr_down_held = 1'b0;
+    wire rd_down_late = late_down & ~rd_down_held & (rd_down != rd_down_sync[0]);
+    wire wr_down_late = late_down & ~wr_down_held & (wr_down != wr_down_sync[0]);
+    wire rd_down_arriving = rd_down_late ? rd_down_sync[0] : rd_down;
+    wire wr_down_arriving = wr_down_late ? wr_down_sync[0] : wr_down;
+
+    always @(posedge wr_clk)
+        rd_down_held <= rd_down_late;
+
+    always @(posedge rd_clk)
+        wr_down_held <= wr_down_late;
+`endif
+
     /* verilator lint_on PROCASSINIT */
 
     // The closed flags are registered copies of the handshake state, a
@@ -65,7 +88,11 @@ module cdc_fifo #(
     wire wr_open = ~wr_rst & ~wr_closed;
 
     always @(posedge wr_clk) begin
+`ifdef SYNTHESIS
         rd_down_sync <= {rd_down_sync[0], rd_down};
+`else
+        rd_down_sync <= {rd_down_sync[0], rd_down_arriving};
+`endif
         wr_ack <= rd_down_sync[1];
         wr_hold <= wr_ack;
         rd_ack_sync <= {rd_ack_sync[0], rd_ack};
@@ -89,7 +116,11 @@ module cdc_fifo #(
     wire rd_open = ~rd_rst & ~rd_closed;
 
     always @(posedge rd_clk) begin
+`ifdef SYNTHESIS
         wr_down_sync <= {wr_down_sync[0], wr_down};
+`else
+        wr_down_sync <= {wr_down_sync[0], wr_down_arriving};
+`endif
         rd_ack <= wr_down_sync[1];
         rd_hold <= rd_ack;
         wr_ack_sync <= {wr_ack_sync[0], wr_ack};
@@ -172,6 +203,7 @@ module cdc_fifo #(
     reg  [PW-1:0] rd_gray_plus1;
     reg           empty;
     reg  [PW-1:0] wr_gray_meta;
+    reg  [PW-1:0] wr_gray_wait;
     reg  [PW-1:0] wr_gray_sync;
     wire pop = rd_valid & rd_ready;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -187,9 +219,12 @@ module cdc_fifo #(
         read_word <= mem[rd_bin_next[DEPTH_LOG2-1:0]];
     end
 
+    // The zeroed pointer of a write reset must not be compared before the
+    // flush, or the read side takes the FIFO as holding words it never got.
     always @(posedge rd_clk) begin
         wr_gray_meta <= wr_gray;
-        wr_gray_sync <= wr_gray_meta;
+        wr_gray_wait <= wr_gray_meta;
+        wr_gray_sync <= wr_gray_wait;
         if (rd_flush) begin
             rd_bin <= {PW{1'b0}};
             rd_bin_plus1 <= {{(PW-1){1'b0}}, 1'b1};
