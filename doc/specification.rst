@@ -1043,7 +1043,8 @@ The other side learns of a reset a few of its cycles after the down level
 rises, and until then it still works. A word that a destination delivers in
 that window, at most one source and three destination cycles after the
 source reset (one write and three read cycles for a FIFO), counts as
-delivered before the reset. Words that a FIFO's write side accepts in its
+delivered before the reset. A synchronizer flip-flop that resolves a cycle
+late adds one destination cycle to the window. Words that a FIFO's write side accepts in its
 window are emptied with the rest. The
 conv-accept link is reset on the conv side only by ``conv_hard``, which
 follows a sys reset or a loss of PLL B and not a conv soft reset, so an

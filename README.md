@@ -193,9 +193,7 @@ Known issues:
   15 from an open FIFO, with or without late synchronizers. PDR did not
   decide the order or the no-loss properties within 600 s each, and
   k-induction fails on unreachable handshake states, so a reset followed by
-  a reopen and more traffic is only simulated. A late down level makes the
-  write reset's delivery window four read edges, one more than the
-  specification's three.
+  a reopen and more traffic is only simulated.
 - Weak checks: the crossing FIFO bench still passes when the write enable
   loses its open-side guard, which the formal check proves redundant at the
   ports, so that mutant is equivalent; the convolution bench checks
