@@ -250,7 +250,9 @@ Address  Access Name                Meaning
 
 Local MAC addresses are fixed: 02:4C:42:00:00:0k for port k. Local IP
 addresses reset to 192.168.10.(10 + k). Addresses 0x1000 to 0x3FFF belong to
-the pillar domain and 0x4000 to 0x7FFF to the conv domain. Any other address
+the pillar domain and 0x4000 to 0x7FFF to the conv domain. Reads of ``ID``
+and ``GRID`` are answered by the pillar domain too, because the variant and
+grid size are constants of the core. Any other address
 at or above 0x1000, and unlisted addresses inside a table range, give status
 3.
 

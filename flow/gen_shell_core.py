@@ -27,8 +27,7 @@ for domain in ("preg", "creg"):
 SIGNALS += [("open_req", 1, "in"), ("open_ack", 1, "out"), ("open_bank", 1, "out"),
             ("open_commit", 8, "out"),
             ("conv_accept", 1, "in"), ("conv_accept_bank", 1, "in"),
-            ("sweep_done", 1, "in"), ("sweep_done_bank", 1, "in"),
-            ("core_variant", 8, "in"), ("core_rows", 16, "in"), ("core_cols", 16, "in")]
+            ("sweep_done", 1, "in"), ("sweep_done_bank", 1, "in")]
 for port in range(6):
     p = "p%d_" % port
     SIGNALS += [(p + "req_valid", 1, "in"), (p + "req_ready", 1, "out"),

@@ -92,6 +92,10 @@ def test_domain_in_reset(bench):
     assert bench.command(READ, 0x0002)["data"] == [0x08]
     reply = bench.command(READ, 0x0FFF, count=2)
     assert (reply["status"], reply["index"], reply["data"]) == (2, 1, [0, 0])
+    # ID and GRID come from the core's decoder in pillar
+    reply = bench.command(READ, 0x0000, count=2)
+    assert (reply["status"], reply["index"], reply["data"]) == (2, 0, [0, 0])
+    assert bench.command(WRITE, 0x0000, [1])["status"] == 0
     assert bench.command(WRITE, 0x1120, [1])["status"] == 2
     assert bench.command(READ, 0x4000)["data"] == [9]
 

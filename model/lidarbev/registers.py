@@ -130,6 +130,9 @@ class RegisterFile:
         status = self.domain_check(address, device, time)
         if status is not None:
             return status, 0
+        # ID and GRID are answered by the core's decoder through the pillar bridge
+        if address in (0x0000, 0x0001) and device.in_reset("pillar", time):
+            return STATUS_IN_RESET, 0
         if address < 0x1000:
             return STATUS_DONE, self.read_sys(address, device, time)
         if address in self.timers:

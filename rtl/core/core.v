@@ -50,9 +50,6 @@ module core #(
     output wire         conv_accept_bank,
     output wire         sweep_done,
     output wire         sweep_done_bank,
-    output wire [7:0]   core_variant,
-    output wire [15:0]  core_rows,
-    output wire [15:0]  core_cols,
     output wire         p0_req_valid,
     input  wire         p0_req_ready,
     output wire         p0_req_write,
@@ -130,9 +127,7 @@ module core #(
     localparam ROWS = (VARIANT == 1) ? 320 : (VARIANT == 2) ? 544 : 512;
     localparam COLS = (VARIANT == 1) ? 320 : 256;
 
-    assign core_variant = (VARIANT == 1) ? 8'd1 : (VARIANT == 2) ? 8'd2 : 8'd0;
-    assign core_rows = ROWS;
-    assign core_cols = COLS;
+    localparam [7:0] VARIANT_CODE = (VARIANT == 1) ? 8'd1 : (VARIANT == 2) ? 8'd2 : 8'd0;
 
     // staging, sys side of the head rings
     wire        desc0_valid;
@@ -204,9 +199,12 @@ module core #(
     wire [95:0] unit_rdata;
     wire [2:0]  unit_err;
 
-    regdec regdec_inst (
+    regdec #(
+        .IDENTITY({16'h4C42, 8'd1, VARIANT_CODE}),
+        .GRID(COLS * 65536 + ROWS)
+    ) regdec_inst (
         .clk(pillar_clk), .rst(regdec_rst),
-        .reg_stb(preg_stb), .reg_addr(preg_addr[15:8]),
+        .reg_stb(preg_stb), .reg_addr(preg_addr),
         .reg_ack(preg_ack), .reg_rdata(preg_rdata), .reg_err(preg_err),
         .unit_stb(unit_stb), .unit_ack(unit_ack), .unit_rdata(unit_rdata), .unit_err(unit_err)
     );

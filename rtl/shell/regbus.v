@@ -38,10 +38,6 @@ module regbus #(
     output reg  [31:0] reply_ip,
     output reg  [15:0] reply_port,
 
-    input  wire [7:0]  core_variant,
-    input  wire [15:0] core_rows,
-    input  wire [15:0] core_cols,
-
     // resets
     output reg  [4:0]  soft_reset,
     output reg         soft_sys_reset,
@@ -235,6 +231,12 @@ module regbus #(
     wire decode_conv = address_low & (address[15:14] == 2'b01);
     wire decode_banked = decode_conv | (decode_pillar & (address[13:12] == 2'b01) &
                                         (address[11:8] != 4'd0) & (address[11:8] <= 4'd4));
+
+    // Reads of ID and GRID go through the pillar bridge to the core's
+    // decoder, which holds the variant's constants. Writes to them stay in
+    // sys and are ignored like those of any read-only register.
+    wire decode_identity = is_read & (address[31:1] == 31'd0);
+
     reg  in_sys;
     reg  in_pillar;
     reg  in_conv;
@@ -341,7 +343,7 @@ module regbus #(
     cdc_sync #(.WIDTH(3)) link_sync (.clk(sys_clk), .d(link_up), .q(link_up_sys));
 
     // Reads take two registered steps, eight-way on address[2:0] and then
-    // on address[5:3], to keep the 24-register mux off the critical path.
+    // on address[5:3], to keep the 22-register mux off the critical path.
     reg  [31:0] sys_register [0:63];
     reg  [31:0] sys_read_group [0:7];
     integer r;
@@ -401,8 +403,6 @@ module regbus #(
     always @(*) begin
         for (r = 0; r < 64; r = r + 1)
             sys_register[r] = 32'd0;
-        sys_register[6'h00] = {16'h4C42, 8'd1, core_variant};
-        sys_register[6'h01] = {core_cols, core_rows};
         sys_register[6'h02] = {27'd0, soft_reset};
         sys_register[6'h03] = {13'd0, link_up_sys, 6'd0, bank_locked, 2'd0, domain_in_reset};
         sys_register[6'h04] = {23'd0, current_bank, commit_number};
@@ -601,8 +601,8 @@ module regbus #(
                 end
 
                 ST_DECODE: begin
-                    in_sys <= decode_sys;
-                    in_pillar <= decode_pillar;
+                    in_sys <= decode_sys & ~decode_identity;
+                    in_pillar <= decode_pillar | decode_identity;
                     in_conv <= decode_conv;
                     banked <= decode_banked;
                     write_page <= decode_sys & is_write & (address[11:6] == 6'd0);

@@ -57,10 +57,6 @@ module shell (
     output wire         conv_clk,
     output wire         conv_rst,
 
-    input  wire [7:0]   core_variant,
-    input  wire [15:0]  core_rows,
-    input  wire [15:0]  core_cols,
-
     // head streams (sys)
 
     output wire         head0_valid,
@@ -445,9 +441,6 @@ module shell (
         .reply_mac(reply_mac),
         .reply_ip(reply_ip),
         .reply_port(reply_port),
-        .core_variant(core_variant),
-        .core_rows(core_rows),
-        .core_cols(core_cols),
         .soft_reset(soft_reset),
         .soft_sys_reset(soft_sys_reset),
         .domain_in_reset(in_reset),

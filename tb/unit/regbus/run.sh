@@ -1,21 +1,48 @@
 #!/bin/sh
-# Register bus testbench under Verilator: ./run.sh [plant]
-# "plant" builds a copy in which a conv reset no longer drops the conv-stage sweep counts; it must fail.
+# Register bus testbench under Verilator: ./run.sh [PLANT]
+# Each PLANT builds a copy with one fault, and the bench must fail on it:
+#   plant         a conv reset no longer drops the conv-stage sweep counts
+#   stale-read    sys reads use the read mux copy taken during the last write
+#   posted-write  the bridge ends a write when its request crosses, before the answer
+#   late-start    the bridge ignores a start in its done cycle
+#   restrobe      the bridge strobes the domain again while waiting for the answer
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/regbus}/tb_regbus$1
 mkdir -p "$out"
 
+regbus=$root/rtl/shell/regbus.v
+bridge=$root/rtl/shell/regbus_bridge.v
 banks=$root/rtl/shell/regbus_banks.v
-if [ "$1" = plant ]; then
-    sed 's/if (sys_rst | conv_down)/if (sys_rst)/' "$banks" > "$out/regbus_banks.v"
-    cmp -s "$banks" "$out/regbus_banks.v" && { echo "plant did not apply"; exit 2; }
-    banks=$out/regbus_banks.v
-fi
+
+plant() {
+    sed "$2" "$1" > "$out/$(basename "$1")"
+    cmp -s "$1" "$out/$(basename "$1")" && { echo "plant did not apply"; exit 2; }
+}
+
+case "$1" in
+    "") ;;
+    plant)
+        plant "$banks" 's/if (sys_rst | conv_down)/if (sys_rst)/'
+        banks=$out/regbus_banks.v ;;
+    stale-read)
+        plant "$regbus" 's/^        if (state == ST_DECODE)$/        if (state == ST_DECODE \&\& is_write)/'
+        regbus=$out/regbus.v ;;
+    posted-write)
+        plant "$bridge" "s/sys_state <= SYS_RESPONSE;/{done, sys_state} <= write ? {1'b1, SYS_IDLE} : {1'b0, SYS_RESPONSE};/"
+        bridge=$out/regbus_bridge.v ;;
+    late-start)
+        plant "$bridge" 's/if (start)/if (start \&\& !done)/'
+        bridge=$out/regbus_bridge.v ;;
+    restrobe)
+        plant "$bridge" "s/dom_stb <= 1'b0;/dom_stb <= dom_state == DOM_WAIT;/"
+        bridge=$out/regbus_bridge.v ;;
+    *) echo "unknown plant $1"; exit 2 ;;
+esac
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 \
     --top-module tb_regbus -Mdir "$out/obj" -o sim \
     "$root/tb/unit/regbus/tb_regbus.sv" \
-    "$root/rtl/shell/regbus.v" "$root/rtl/shell/regbus_bridge.v" "$root/rtl/shell/regbus_reply.v" "$root/rtl/shell/regbus_ram.v" "$banks" \
+    "$regbus" "$bridge" "$root/rtl/shell/regbus_reply.v" "$root/rtl/shell/regbus_ram.v" "$banks" \
     "$root/rtl/shell/reset_ctrl.v" "$root/rtl/shell/tx_mux.v" "$root/rtl/shell/mdio_master.v" \
     "$root"/rtl/common/*.v > "$out/build.log" 2>&1 || {
     cat "$out/build.log"

@@ -90,7 +90,6 @@ module tb_regbus;
         .reply_valid(reply_valid), .reply_ready(reply_ready), .reply_data(reply_data),
         .reply_last(reply_last), .reply_len(reply_len),
         .reply_mac(reply_mac), .reply_ip(reply_ip), .reply_port(reply_port),
-        .core_variant(8'd2), .core_rows(16'd544), .core_cols(16'd256),
         .soft_reset(soft_reset), .soft_sys_reset(soft_sys_reset), .domain_in_reset(in_reset),
         .link_up(3'b101), .output_enable(output_enable), .phy_reset(phy_reset),
         .dest_mac(dest_mac), .dest_ip(dest_ip), .dest_port(dest_port), .local_ip(local_ip),
@@ -167,7 +166,7 @@ module tb_regbus;
     reg [31:0] pillar_table [0:2047];
     reg [31:0] conv_table [0:32767];
     integer pillar_wait = 0, conv_wait = 0;
-    integer pillar_strobes = 0, conv_strobes = 0;
+    integer pillar_strobes = 0, conv_strobes = 0, identity_strobes = 0;
     integer rx2_high = 0;
 
     always @(posedge sys_clk)
@@ -176,7 +175,7 @@ module tb_regbus;
     reg conv_silent = 0;
 
     function pillar_valid(input [15:0] a);
-        pillar_valid = (a <= 16'h1002 && a >= 16'h1000) ||
+        pillar_valid = a <= 16'h0001 || (a <= 16'h1002 && a >= 16'h1000) ||
                        (a >= 16'h1100 && a <= 16'h110B) || (a >= 16'h1110 && a <= 16'h111B) ||
                        (a >= 16'h1120 && a <= 16'h1125) || (a >= 16'h1200 && a <= 16'h131F) ||
                        (a >= 16'h1400 && a <= 16'h1460);
@@ -198,13 +197,21 @@ module tb_regbus;
                 pillar_strobes = pillar_strobes + 1;
                 pillar_answer_err = !pillar_valid(preg_addr);
                 pillar_answer = 32'd0;
+                // A write is answered with the value it replaced, as the
+                // assembler does, so a read that gets a write's answer shows.
                 if (!pillar_answer_err) begin
-                    if (preg_addr < 16'h1100) begin
-                        if (preg_we) pillar_plain[preg_addr - 16'h1000] = preg_wdata;
+                    if (preg_addr == 16'h0000) begin
+                        pillar_answer = 32'h4C42_0102;
+                        identity_strobes = identity_strobes + 1;
+                    end else if (preg_addr == 16'h0001) begin
+                        pillar_answer = {16'd256, 16'd544};
+                        identity_strobes = identity_strobes + 1;
+                    end else if (preg_addr < 16'h1100) begin
                         pillar_answer = pillar_plain[preg_addr - 16'h1000];
+                        if (preg_we) pillar_plain[preg_addr - 16'h1000] = preg_wdata;
                     end else begin
-                        if (preg_we) pillar_table[{preg_bank, 10'd0} + (preg_addr - 16'h1100)] = preg_wdata;
                         pillar_answer = pillar_table[{preg_bank, 10'd0} + (preg_addr - 16'h1100)];
+                        if (preg_we) pillar_table[{preg_bank, 10'd0} + (preg_addr - 16'h1100)] = preg_wdata;
                     end
                 end
                 pillar_wait <= 1 + ($urandom % 16);
@@ -229,8 +236,8 @@ module tb_regbus;
                 conv_answer_err = !conv_valid(creg_addr);
                 conv_answer = 32'd0;
                 if (!conv_answer_err) begin
-                    if (creg_we) conv_table[{creg_bank, 14'd0} + (creg_addr - 16'h4000)] = creg_wdata;
                     conv_answer = conv_table[{creg_bank, 14'd0} + (creg_addr - 16'h4000)];
+                    if (creg_we) conv_table[{creg_bank, 14'd0} + (creg_addr - 16'h4000)] = creg_wdata;
                 end
                 conv_wait <= conv_silent ? 0 : 1 + ($urandom % conv_latency_max);
             end else if (conv_wait > 0) begin
@@ -243,6 +250,130 @@ module tb_regbus;
             end
         end
     end
+
+    // Probe bridge on its own slave. Its start is driven from its done, so
+    // each access after the first starts in the done cycle of the one before.
+    localparam PROBE_STEPS = 12;
+    integer     probe_steps = PROBE_STEPS;
+    integer     probe_step = 0;
+    integer     probe_finished = 0;
+    reg         probe_go = 0;
+    reg         probe_chain = 0;
+    wire        probe_done;
+    wire [1:0]  probe_result;
+    wire [31:0] probe_read;
+    wire        probe_stb, probe_we, probe_bank;
+    wire [15:0] probe_addr;
+    wire [31:0] probe_wdata;
+    reg         probe_ack = 0;
+    reg  [31:0] probe_rdata = 0;
+
+    reg         probe_write [0:PROBE_STEPS-1];
+    reg  [15:0] probe_address [0:PROBE_STEPS-1];
+    reg  [31:0] probe_value [0:PROBE_STEPS-1];
+    reg  [31:0] probe_expected [0:PROBE_STEPS-1];
+    integer     probe_next;
+
+    always @(*) probe_next = probe_step + (probe_done ? 1 : 0);
+    wire probe_more = probe_next < PROBE_STEPS;
+    wire probe_start = probe_go | (probe_chain & probe_done & probe_more);
+    wire [3:0] probe_pick = probe_more ? probe_next[3:0] : 4'd0;
+
+    regbus_bridge probe (
+        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .start(probe_start), .write(probe_write[probe_pick]), .bank(1'b0),
+        .address(probe_address[probe_pick]), .write_data(probe_value[probe_pick]),
+        .domain_down(1'b0),
+        .done(probe_done), .result(probe_result), .read_data(probe_read),
+        .dom_clk(pillar_clk), .dom_rst(pillar_rst),
+        .dom_stb(probe_stb), .dom_we(probe_we), .dom_addr(probe_addr), .dom_wdata(probe_wdata),
+        .dom_bank(probe_bank), .dom_ack(probe_ack), .dom_rdata(probe_rdata), .dom_err(1'b0)
+    );
+
+    reg         probe_reads_ok = 1;
+    always @(posedge sys_clk)
+        if (probe_done) begin
+            if (probe_result != 2'd0 ||
+                (!probe_write[probe_step] && probe_read != probe_expected[probe_step])) begin
+                probe_reads_ok = 0;
+                $display("  probe access %0d: result %0d, read %h, expected %h", probe_step,
+                         probe_result, probe_read, probe_expected[probe_step]);
+            end
+            probe_finished <= probe_finished + 1;
+            probe_step <= probe_step + 1;
+        end
+
+    // The probe's slave commits a write on the edge that raises its
+    // acknowledge, the latest that any core slave does.
+    reg  [31:0] probe_memory [0:3];
+    integer     probe_wait = 0;
+    integer     probe_strobe_count = 0;
+    integer     probe_overlap = 0;
+    reg         probe_busy = 0;
+    reg         probe_order_ok = 1;
+    reg         probe_pending_we = 0;
+    reg  [1:0]  probe_pending_address = 0;
+    reg  [31:0] probe_pending_data = 0;
+
+    always @(posedge pillar_clk) begin
+        probe_ack <= 1'b0;
+        if (probe_stb) begin
+            if (probe_busy || probe_ack)
+                probe_overlap = probe_overlap + 1;
+            if (probe_strobe_count >= PROBE_STEPS ||
+                probe_we != probe_write[probe_strobe_count] || probe_addr != probe_address[probe_strobe_count] ||
+                (probe_we && probe_wdata != probe_value[probe_strobe_count]))
+                probe_order_ok = 0;
+            probe_strobe_count = probe_strobe_count + 1;
+            probe_busy = 1;
+            probe_pending_we = probe_we;
+            probe_pending_address = probe_addr[1:0];
+            probe_pending_data = probe_wdata;
+            probe_rdata <= probe_memory[probe_addr[1:0]];
+            probe_wait = 1 + ($urandom % 4);
+        end else if (probe_wait > 0) begin
+            probe_wait = probe_wait - 1;
+            if (probe_wait == 0) begin
+                probe_ack <= 1'b1;
+                probe_busy = 0;
+                if (probe_pending_we)
+                    probe_memory[probe_pending_address] <= probe_pending_data;
+            end
+        end
+    end
+
+    task probe_run;
+        integer n;
+        reg [31:0] shadow [0:3];
+        begin
+            for (n = 0; n < 4; n = n + 1) begin
+                probe_memory[n] = 32'h0BAD_0000 + n;
+                shadow[n] = probe_memory[n];
+            end
+            // writes and reads of two addresses, each read right behind a write
+            for (n = 0; n < PROBE_STEPS; n = n + 1) begin
+                probe_write[n] = (n % 2) == 0;
+                probe_address[n] = 16'h1000 + ((n / 4) % 2);
+                probe_value[n] = $urandom;
+                if (probe_write[n]) shadow[probe_address[n] - 16'h1000] = probe_value[n];
+                probe_expected[n] = shadow[probe_address[n] - 16'h1000];
+            end
+            probe_step = 0;
+            probe_finished = 0;
+            @(negedge sys_clk);
+            probe_chain = 1;
+            probe_go = 1;
+            @(negedge sys_clk);
+            probe_go = 0;
+            n = 0;
+            while (probe_finished < PROBE_STEPS && n < 2000) begin
+                @(negedge sys_clk);
+                n = n + 1;
+            end
+            repeat (40) @(negedge sys_clk);
+            probe_chain = 0;
+        end
+    endtask
 
     // length of the latest reset of each domain, in its own cycles
     integer sys_reset_run = 0, pillar_reset_run = 0, conv_reset_run = 0;
@@ -308,6 +439,10 @@ module tb_regbus;
     reg  [15:0] order [0:15];
     integer     order_count = 0;
 
+    // status word and first data word of every reply, by reply number
+    reg  [31:0] reply_status_log [0:63];
+    reg  [31:0] reply_data_log [0:63];
+
     always @(posedge sys_clk) begin
         tx_ready <= !tx_hold && ($urandom % 4 != 0);
         if (tx_valid && tx_ready && tx_last && order_count < 16) begin
@@ -317,6 +452,8 @@ module tb_regbus;
         if (tx_valid && tx_ready) begin
             if (tx_src_port == 16'd7500) begin
                 got[beat] <= tx_data;
+                if (beat == 2) reply_status_log[replies % 64] = tx_data;
+                if (beat == 3) reply_data_log[replies % 64] = tx_data;
                 if (beat == 0) begin
                     got_len <= tx_len;
                     got_mac <= tx_dst_mac;
@@ -499,6 +636,9 @@ module tb_regbus;
     reg [7:0]  commit_seen;
     integer    i;
     integer    strobes_before;
+    integer    replies_before;
+    reg [31:0] order_address;
+    reg [31:0] order_value;
 
     initial begin
         for (i = 0; i < 2048; i = i + 1) pillar_table[i] = 0;
@@ -593,6 +733,54 @@ module tb_regbus;
         read_one(32'h4007, value, status);
         check(status == 0 && value == 32'hFFFF_FF87, "conv table read back");
 
+        // ID and GRID come from the core's decoder through the pillar bridge
+        strobes_before = identity_strobes;
+        command(8'h01, 8'h15, 16'd3, 32'h0, 0);
+        expect_reply(8'h01, 8'h15, 16'd3, 32'h0, 8'd0, 8'd0, 3);
+        check(got[3] == 32'h4C42_0102 && got[4] == {16'd256, 16'd544} && got[5] == 32'h0,
+              "ID and GRID read in one command with SOFT_RESET");
+        check(identity_strobes == strobes_before + 2, "ID and GRID reads reach the pillar slave");
+        write_one(32'h0, 32'h1234_5678, status);
+        check(status == 0 && identity_strobes == strobes_before + 2, "ID write ignored in sys");
+
+        // A read issued right behind a write to the same address returns
+        // the written value, in sys, in pillar and in conv.
+        for (i = 0; i < 24; i = i + 1) begin
+            case (i % 3)
+                0: order_address = 32'h13;
+                1: order_address = 32'h1001;
+                default: order_address = 32'h4005 + (i % 4);
+            endcase
+            order_value = $urandom;
+            if (i % 3 == 0) order_value[31:16] = 16'd0;
+            replies_before = replies;
+            words[0] = {16'd1, 8'h60, 8'h02}; words[1] = order_address; words[2] = order_value;
+            send_datagram(3, 11'd12);
+            words[0] = {16'd1, 8'h61, 8'h01}; words[1] = order_address;
+            send_datagram(2, 11'd8);
+            reply_wait = 0;
+            while (replies < replies_before + 2 && reply_wait < 20000) begin
+                @(posedge sys_clk);
+                reply_wait = reply_wait + 1;
+            end
+            check(replies == replies_before + 2 &&
+                  reply_status_log[replies_before % 64] == 32'd0 &&
+                  reply_status_log[(replies_before + 1) % 64] == 32'd0 &&
+                  reply_data_log[(replies_before + 1) % 64] == order_value,
+                  "read right behind a write to the same address returns the written value");
+            if (reply_data_log[(replies_before + 1) % 64] != order_value)
+                $display("  address %h wrote %h, read %h", order_address, order_value,
+                         reply_data_log[(replies_before + 1) % 64]);
+        end
+
+        // A bridge start in the cycle of the previous access's done is the
+        // next access, and the domain sees one strobe at a time, in order.
+        probe_run;
+        check(probe_finished == probe_steps, "every chained bridge access completed");
+        check(probe_strobe_count == probe_steps && probe_order_ok, "domain strobes in issue order");
+        check(probe_overlap == 0, "no strobe while an access is outstanding");
+        check(probe_reads_ok, "chained reads return the value written just before");
+
         // bank locks: a sweep takes bank 0, commit makes bank 0 the write bank
         open_sweep(bank, commit_seen);
         check(bank == 0 && commit_seen == 0, "first sweep takes bank 0, commit 0");
@@ -638,6 +826,9 @@ module tb_regbus;
         write_one(32'h2, 32'h08, status);
         repeat (40) @(posedge sys_clk);
         check(dut.banks.bank_counts[1].pillar_count == 0 && dut.banks.bank_counts[1].conv_count == 1, "pillar reset forgets pillar sweeps only");
+        strobes_before = identity_strobes;
+        read_one(32'h0, value, status);
+        check(status == 2 && value == 0 && identity_strobes == strobes_before, "ID read while pillar is in reset");
         write_one(32'h2, 32'h0, status);
         command(8'h04, 8'h22, 16'd1, 32'h0, 0);
         expect_reply(8'h04, 8'h22, 16'd1, 32'h0, 8'd0, 8'd0, 0);
