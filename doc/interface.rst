@@ -151,9 +151,9 @@ checked in this order, and the first check that fails gives its status.
        status 1.
      - 1
    * - 3
-     - The target domain (pillar for 0x1000 to 0x3FFF, conv for 0x4000 to
-       0x7FFF) is in reset or its ``SOFT_RESET`` bit is set. The access is
-       not sent.
+     - The target domain (pillar for 0x1000 to 0x3FFF and for reads of
+       ``ID`` and ``GRID``, conv for 0x4000 to 0x7FFF) is in reset or its
+       ``SOFT_RESET`` bit is set. The access is not sent.
      - 2
    * - 4
      - The domain's register slave does not know the address.
@@ -165,9 +165,15 @@ checked in this order, and the first check that fails gives its status.
      - The domain entered reset while the access was in flight.
      - 2
 
-Addresses below 0x1000 always succeed. Unlisted ones read 0 and ignore
-writes. At the first failing word the command stops. The words before it have
-been written or read, and the failing word and the ones after it are not
+Addresses below 0x1000 succeed, except reads of ``ID`` and ``GRID`` while
+pillar is in reset. These two words hold the variant's constants, which must
+not cross from the core into the shell, so the register bus reads them from
+the core's pillar register decoder through the pillar bridge. Writes to them
+are ignored in sys like those to any other read-only register. Unlisted
+addresses below 0x1000 read 0 and ignore writes.
+
+At the first failing word the command stops. The words before it have been
+written or read, and the failing word and the ones after it are not
 executed. The reply's index field gives the failing word.
 
 ================================================ ============ ====================
@@ -184,6 +190,44 @@ Write or commit, any status                      12           none
 
 The reply header always echoes the command's opcode (with bit 7 set), tag,
 word count and address as they arrived.
+
+Order of accesses
+~~~~~~~~~~~~~~~~~
+
+Each word is finished before the next one starts, and each command before
+the next one. A write into pillar or conv is finished only once the domain's
+register slave has acknowledged it, and every slave has stored the word by
+the edge that raises its acknowledge. A read that comes after a write to the
+same address therefore returns the written value. This holds when the read
+is the next command and arrives while the write is still being executed, in
+which case it waits in the receive store of port 2. A command that arrives
+in the cycle in which the previous reply leaves is taken as the next command
+in the same way. The value read back is the word as the register stores it,
+so a table field comes back sign- or zero-extended from its width (0x18000
+written to an ROI bound reads 0xFFFF8000). The registers in the table below
+read back something other than the written word.
+
+=========================================== ====================================
+Write                                       A read right after it returns
+=========================================== ====================================
+``ID``, ``GRID``, ``STATUS``, ``COMMIT``,   the register's own value, because
+``RX_*``                                    the write is ignored
+``SOFT_RESET``                              the written bits 4:0 with bit 2
+                                            clear, because bit 2 has cleared
+                                            before the reply
+``MDIO``                                    the busy flag and the data of the
+                                            last read access
+Banked table word, write bank locked        the old value, because the write
+                                            failed with status 1
+Banked table word, then a commit            the word of the new write bank
+=========================================== ====================================
+
+Inside the chip the same rule holds at each bridge. A bridge takes a new
+access in any cycle in which it is idle, which includes the cycle in which
+it signals that the previous access is done, so a start in that cycle is the
+next access and is never lost. The bridge strobes the domain's slave only
+after the previous answer has crossed back into sys, so a slave never sees
+a strobe while an access is outstanding or in the cycle of its acknowledge.
 
 Commit and bank locks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -320,6 +364,16 @@ Where requests meet
        executed after the reset. Because a ``SOFT_RESET`` write completes
        only once STATUS shows the new state, the first access after it is
        served normally.
+   * - A write and then a read of one address, sent back to back.
+     - The read returns the written value, in sys, pillar and conv alike,
+       with the exceptions listed under Order of accesses.
+   * - A command that arrives while the previous one is being executed or
+       answered.
+     - It waits in the receive store of port 2 and is executed next, after
+       every word of the previous one.
+   * - A read of ``ID`` or ``GRID`` while pillar is in reset.
+     - Status 2, as for any access into pillar. The read is served again
+       once pillar is out of reset.
    * - An ``MDIO`` write while an access is running.
      - The write waits for the running access to end and then starts its
        own.
