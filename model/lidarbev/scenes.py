@@ -695,6 +695,34 @@ def reset_rx_release(scene):
             raise ValueError("packet 6 is placed before the release")
 
 
+def register_order(scene):
+    t0 = first_start(scene)
+    row = band_start(scene)
+
+    # Each read leaves right behind a write to the same addresses, so it
+    # waits in port 2's receive store while the write executes.
+    def write_then_read(time, address, data):
+        scene.write(time, address, data)
+        return scene.read(time, address, len(data))
+
+    time = write_then_read(t0, 0x0012, [0xC0A80A63])
+    time = write_then_read(time, 0x0010, [0x1234, 0x56789ABC, 0x0A000001, 0x4321])
+    time = write_then_read(time, 0x0000, [0])
+    time = write_then_read(time, 0x1000, [scene.timers[0] + 7, scene.timers[1] - 3])
+    time = write_then_read(time, 0x1120, [0x18000, 0x7FFF])
+    time = write_then_read(time, 0x1400, [0xFFFF8000, 0x00FFFFFF])
+    time = write_then_read(time, 0x4000, [5, 0xFF, 0x80])
+    time = write_then_read(time, 0x6400, [0x00123456, 0xFFFFFFF0])
+
+    # a read on each side of a write, all three back to back
+    scene.read(time, 0x1001)
+    time = write_then_read(time, 0x1001, [scene.timers[1] + 11])
+
+    scene.write_network(time)
+    start = int(np.ceil((time + 1 * MS) / MS)) * MS
+    pair(scene, start, [scene.objects(h, row, 8, 30) for h in range(2)])
+
+
 def long_sweep(scene):
     t0 = first_start(scene)
     row = band_start(scene)
@@ -741,7 +769,7 @@ SCENES = {
     "reset_pillar": reset_pillar, "reset_conv": reset_conv, "reset_sys": reset_sys, "long_sweep": long_sweep,
     "reset_conv_queued": reset_conv_queued, "reset_pillar_taken": reset_pillar_taken,
     "reset_sys_sending": reset_sys_sending, "reset_rx2_bus": reset_rx2_bus, "reset_rx_release": reset_rx_release,
-    "full_sweep": full_sweep,
+    "full_sweep": full_sweep, "register_order": register_order,
 }
 
 
