@@ -6,6 +6,7 @@
 #   posted-write  the bridge ends a write when its request crosses, before the answer
 #   late-start    the bridge ignores a start in its done cycle
 #   restrobe      the bridge strobes the domain again while waiting for the answer
+#   identity-sys  ID and GRID reads are answered in sys instead of through the pillar bridge
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/regbus}/tb_regbus$1
 mkdir -p "$out"
@@ -36,6 +37,9 @@ case "$1" in
     restrobe)
         plant "$bridge" "s/dom_stb <= 1'b0;/dom_stb <= dom_state == DOM_WAIT;/"
         bridge=$out/regbus_bridge.v ;;
+    identity-sys)
+        plant "$regbus" 's/in_sys <= decode_sys \& ~decode_identity;/in_sys <= decode_sys;/'
+        regbus=$out/regbus.v ;;
     *) echo "unknown plant $1"; exit 2 ;;
 esac
 
