@@ -52,7 +52,7 @@ shell-check: synth
 	@for v in $(SHELL_VARIANTS); do \
 	  $(PYTHON) flow/check_shell.py merged build/synth/$$v/lidar_top.json build/synth/shell/shell.json || exit 1; \
 	done
-	$(PYTHON) flow/shell_lock.py --check build/synth/shell/shell.json $(foreach v,$(SHELL_VARIANTS),build/pack/$(v)/clusters.json)
+	$(PYTHON) flow/shell_lock.py --check $(foreach v,$(SHELL_VARIANTS),build/pack/$(v)/clusters.json)
 	$(PYTHON) flow/shell_release.py --check
 	$(PYTHON) flow/shell_checks_plant.py highway
 

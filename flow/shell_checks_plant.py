@@ -113,7 +113,7 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         jobs = [(label, ["flow/check_shell.py", "merged", write(folder, "plant%d.json" % index, planted), SHELL], line)
                 for index, (label, planted, line) in enumerate(netlist_plants(merged))]
-        jobs += [(label, ["flow/shell_lock.py", "--check", SHELL, write(folder, "clusters%d.json" % index, planted)],
+        jobs += [(label, ["flow/shell_lock.py", "--check", write(folder, "clusters%d.json" % index, planted)],
                   line) for index, (label, planted, line) in enumerate(cluster_plants(clusters))]
 
         # a shell netlist that differs by one cell parameter from the recorded release

@@ -177,20 +177,16 @@ def live_links():
     return links
 
 
-def bind_plan(wanted, links, types, shell_cells):
+def bind_plan(wanted, links, types):
     """The cells to bind and their BELs, with every reason the lock does not fit this netlist.
 
-    links and types cover every cell of the packed netlist; shell_cells are the cell names of the shell's own
-    netlist, to tell a cell that the merge trimmed from one that the lock does not know.
+    links and types cover every cell of the packed netlist.
     """
     cells, generated, released = wanted["cells"], wanted["generated"], set(wanted["released"])
     names = set(links)
+    # The merge keeps every shell cell (flow/merge.ys), also where a variant's core leaves an output unused, so a
+    # locked cell that is missing means a netlist the lock was not taken from.
     missing = [name for name in cells if name not in names]
-
-    # The lock comes from the shell with every output in use. Yosys trims the shell cells whose outputs a
-    # variant's core leaves unused, so those may be missing, while a name the shell netlist lacks stops the run.
-    trimmed = [name for name in missing if name[len(PREFIX):].split("$")[0] in shell_cells]
-    missing = [name for name in missing if name not in set(trimmed)]
     unplanned = [name for name in names if name.startswith(PREFIX) and name not in cells and name not in released
                  and types[name] not in ("TRELLIS_IO", "IOLOGIC", "DCCA")]
 
@@ -217,13 +213,7 @@ def bind_plan(wanted, links, types, shell_cells):
     split += [name for name, bel in targets.items() if types[name] == "TRELLIS_FF" and
               any(source in targets and targets[source].replace(".K", ".FF") != bel for source in links[name])]
     return targets, {"not in the netlist": missing, "not in the lock file": unplanned,
-                     "would split a cluster": split, "trimmed from this netlist": trimmed,
-                     "released by the lock": sorted(released)}
-
-
-def shell_cell_names(path):
-    with open(path) as handle:
-        return set(json.load(handle)["modules"]["shell"]["cells"])
+                     "would split a cluster": split, "released by the lock": sorted(released)}
 
 
 def lock_in_nextpnr():
@@ -232,7 +222,7 @@ def lock_in_nextpnr():
     types = {}
     for name, cell in ctx.cells:
         types[name] = cell.type
-    targets, problems = bind_plan(wanted, live_links(), types, shell_cell_names(os.environ["SHELL_NETLIST"]))
+    targets, problems = bind_plan(wanted, live_links(), types)
     fatal = ("not in the netlist", "not in the lock file", "would split a cluster")
     if any(problems[label] for label in fatal):
         for label in fatal:
@@ -246,22 +236,21 @@ def lock_in_nextpnr():
         if cell.bel is not None:
             ctx.unbindBel(cell.bel)
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-    print("shell_lock: %d cells locked, %d shell cells released to the placer, %d trimmed from this netlist"
-          % (len(targets), len(problems["released by the lock"]), len(problems["trimmed from this netlist"])))
+    print("shell_lock: %d cells locked, %d shell cells released to the placer"
+          % (len(targets), len(problems["released by the lock"])))
 
 
-def check_packed(packed_paths, shell_netlist):
+def check_packed(packed_paths):
     """Offline form of the lock for CI: every packed variant must take the committed lock whole."""
     with open(PLACEMENT) as handle:
         wanted = json.load(handle)
-    shell_cells = shell_cell_names(shell_netlist)
     status = 0
     for path in packed_paths:
         with open(path) as handle:
             clusters = json.load(handle)["clusters"]
         links = {name: entry[1] for name, entry in clusters.items()}
         types = {name: entry[0] for name, entry in clusters.items()}
-        targets, problems = bind_plan(wanted, links, types, shell_cells)
+        targets, problems = bind_plan(wanted, links, types)
         bad = {label: items for label, items in problems.items() if items}
         shell = sum(1 for name in clusters if name.startswith(PREFIX))
         print("%s: %d shell cells, %d bound by the lock; %s"
@@ -298,11 +287,11 @@ def main():
         extract(sys.argv[2], sys.argv[4::2])
     elif len(sys.argv) == 4 and sys.argv[1] == "--compare":
         sys.exit(compare(sys.argv[2], sys.argv[3]))
-    elif len(sys.argv) >= 4 and sys.argv[1] == "--check":
-        sys.exit(check_packed(sys.argv[3:], sys.argv[2]))
+    elif len(sys.argv) >= 3 and sys.argv[1] == "--check":
+        sys.exit(check_packed(sys.argv[2:]))
     else:
         sys.exit("usage: shell_lock.py --extract RUN_DIR [--packed CLUSTERS ...] | --compare RUN_A RUN_B | "
-                 "--check SHELL_NETLIST CLUSTERS ...")
+                 "--check CLUSTERS ...")
 
 
 if "ctx" in globals():
