@@ -3,7 +3,9 @@
 // addresses from a registered strobe. Beats leave through a two-word skid
 // register, so neither source reaches port 2's transmit store in one
 // combinational path. The next packet is picked only once the skid is empty,
-// which keeps the length and addresses valid with every beat.
+// which keeps the length and addresses valid with every beat. The core's
+// stream enters through a skid of its own, so the ready returned to the
+// core is a flip-flop.
 `default_nettype none
 
 module tx_mux (
@@ -50,6 +52,21 @@ module tx_mux (
     reg       load_reply;
     reg       load_output;
 
+    // core stream input skid
+    wire        core_valid;
+    wire        core_ready;
+    wire [31:0] core_data;
+    wire        core_last;
+    wire [10:0] core_len;
+
+    sdram_skid #(.WIDTH(44)) core_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(out_valid), .in_ready(out_ready),
+        .in_data({out_len, out_last, out_data}),
+        .out_valid(core_valid), .out_ready(core_ready),
+        .out_data({core_len, core_last, core_data})
+    );
+
     // skid register
     reg        spare_valid;
     reg [32:0] spare_word;
@@ -58,13 +75,13 @@ module tx_mux (
     wire sending_reply = state == ST_REPLY;
     wire sending_output = state == ST_OUTPUT;
     wire skid_ready = ~spare_valid;
-    wire in_valid = (sending_reply & reply_valid) | (sending_output & out_valid);
+    wire in_valid = (sending_reply & reply_valid) | (sending_output & core_valid);
     wire in_take = in_valid & skid_ready;
-    wire [32:0] in_word = sending_reply ? {reply_last, reply_data} : {out_last, out_data};
+    wire [32:0] in_word = sending_reply ? {reply_last, reply_data} : {core_last, core_data};
     wire out_move = ~tx_valid | tx_ready;
 
     assign reply_ready = sending_reply & skid_ready;
-    assign out_ready = (sending_output & skid_ready) | (state == ST_DISCARD);
+    assign core_ready = (sending_output & skid_ready) | (state == ST_DISCARD);
     assign tx_data = out_word[31:0];
     assign tx_last = out_word[32];
 
@@ -102,7 +119,7 @@ module tx_mux (
                     if (skid_empty & reply_valid) begin
                         load_reply <= 1'b1;
                         state <= ST_REPLY;
-                    end else if (skid_empty & out_valid) begin
+                    end else if (skid_empty & core_valid) begin
                         load_output <= 1'b1;
                         state <= output_enable ? ST_OUTPUT : ST_DISCARD;
                     end
@@ -114,12 +131,12 @@ module tx_mux (
                 end
 
                 ST_OUTPUT: begin
-                    if (out_valid & skid_ready & out_last)
+                    if (core_valid & skid_ready & core_last)
                         state <= ST_IDLE;
                 end
 
                 ST_DISCARD: begin
-                    if (out_valid & out_last)
+                    if (core_valid & core_last)
                         state <= ST_IDLE;
                 end
 
@@ -139,7 +156,7 @@ module tx_mux (
             tx_src_port <= 16'd7500;
         end
         if (load_output) begin
-            tx_len <= out_len;
+            tx_len <= core_len;
             tx_dst_mac <= dest_mac;
             tx_dst_ip <= dest_ip;
             tx_dst_port <= dest_port;

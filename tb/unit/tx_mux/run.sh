@@ -11,7 +11,7 @@ sed 's/wire skid_empty = ~tx_valid & ~spare_valid;/wire skid_empty = skid_ready;
 build() {
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-        --top-module tb_tx_mux -Mdir "$out/obj_$1" -o sim \
+        --top-module tb_tx_mux -Mdir "$out/obj_$1" -o sim "$root/rtl/shell/sdram_skid.v" \
         "$root/tb/unit/tx_mux/tb_tx_mux.sv" "$2" > "$out/build_$1.log" 2>&1
 }
 

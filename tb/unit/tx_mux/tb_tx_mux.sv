@@ -1,4 +1,4 @@
-// Port 2 transmit mux under back-pressure: packet picks against the skid, beat order and reply priority
+// Port 2 transmit mux under back-pressure: packet picks against the skid, beat order, reply priority and the input skid
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -158,12 +158,22 @@ module tb_tx_mux;
     integer out_beat = 0;
     integer out_wait = 0;
 
+    // First beats that the mux's input skid holds and the mux has not taken yet. The
+    // destination and the output enable are loaded when the mux takes the first beat,
+    // so they stay put until then; the length travels with the beats.
+    integer first_held = 0;
+    bit     first_waits;
+
     always @(posedge clk) begin
         if (!rst) begin
-            // same rule for the length, the destination and the output enable
-            if (!(out_valid && !out_ready && out_beat == 0)) begin
+            first_held = first_held + (out_valid && out_ready && out_beat == 0) -
+                         (dut.core_valid && dut.core_ready && dut.core_data[31] && dut.core_data[15:0] == 0);
+            first_waits = (out_valid && !out_ready && out_beat == 0) || first_held != 0;
+
+            if (!(out_valid && !out_ready && out_beat == 0))
                 if ($urandom_range(0, 2) == 0)
                     out_len <= 11'($urandom);
+            if (!first_waits) begin
                 if ($urandom_range(0, 3) == 0) begin
                     dest_mac <= {$urandom, $urandom};
                     dest_ip <= $urandom;
@@ -263,6 +273,17 @@ module tb_tx_mux;
     integer cycles = 0;
     integer idle_cycles = 0;
 
+    // words between the core's port and the mux's input skid output
+    typedef struct packed {
+        logic        last;
+        logic [31:0] data;
+        logic [10:0] len;
+    } core_word_t;
+
+    core_word_t core_words [$];
+    core_word_t core_word;
+    integer     core_stalls = 0;
+
     // coverage figures
     integer replies_sent = 0;
     integer outputs_sent = 0;
@@ -331,11 +352,30 @@ module tb_tx_mux;
                   $sformatf("%0d words in the skid by the ports, %0d by the registers",
                             skid, tx_valid + dut.spare_valid));
 
+            // The core's words pass the input skid unchanged and in order. The mux's own
+            // rules are watched at the skid's output.
+            if (out_valid && out_ready)
+                core_words.push_back({out_last, out_data, out_len});
+            if (out_valid && !out_ready)
+                core_stalls = core_stalls + 1;
+            if (dut.core_valid && dut.core_ready) begin
+                if (core_words.size() == 0) begin
+                    fail("input skid", $sformatf("word %08h out of the input skid with none taken", dut.core_data));
+                    core_word = {dut.core_last, dut.core_data, dut.core_len};
+                end else begin
+                    core_word = core_words.pop_front();
+                    check({dut.core_last, dut.core_data, dut.core_len} == core_word, "input skid",
+                          $sformatf("word %08h last %0d length %0d out of the input skid, expected %08h %0d %0d",
+                                    dut.core_data, dut.core_last, dut.core_len,
+                                    core_word.data, core_word.last, core_word.len));
+                end
+            end
+
             // The mux picks in a cycle between packets with an empty skid, a reply first.
-            if (source == NONE && pick == NONE && (reply_valid || out_valid)) begin
+            if (source == NONE && pick == NONE && (reply_valid || dut.core_valid)) begin
                 if (skid == 0) begin
                     pick = reply_valid ? REPLY : OUTPUT;
-                    if (reply_valid && out_valid)
+                    if (reply_valid && dut.core_valid)
                         picks_contended = picks_contended + 1;
                     if (waited)
                         picks_waited = picks_waited + 1;
@@ -350,15 +390,15 @@ module tb_tx_mux;
                 end
             end
 
-            watch(!(reply_valid && reply_ready && out_valid && out_ready), "beat from the other source",
+            watch(!(reply_valid && reply_ready && dut.core_valid && dut.core_ready), "beat from the other source",
                   "both sources taken in one cycle");
 
             if (reply_valid && reply_ready)
                 take(REPLY, {reply_last, reply_data, reply_len, reply_mac, reply_ip, reply_port, 16'd7500},
                      source != REPLY);
-            if (out_valid && out_ready)
-                take(OUTPUT, {out_last, out_data, out_len, dest_mac, dest_ip, dest_port, 16'd7401},
-                     source != OUTPUT);
+            if (dut.core_valid && dut.core_ready)
+                take(OUTPUT, {core_word.last, core_word.data, core_word.len, dest_mac, dest_ip, dest_port,
+                              16'd7401}, source != OUTPUT);
 
             // port 2
             if (tx_valid) begin
@@ -463,7 +503,7 @@ module tb_tx_mux;
         run_phase("sparse, holes", 1000);
 
         // drain
-        wait (expected.size() == 0 && skid == 0);
+        wait (expected.size() == 0 && skid == 0 && core_words.size() == 0);
         repeat (20) @(posedge clk);
 
         check(replies_sent == reply_target, "packets taken",
@@ -478,9 +518,11 @@ module tb_tx_mux;
               $sformatf("%0d picks with both sources waiting", picks_contended));
         check(ends_full >= 500, "coverage", $sformatf("%0d packets ended with both skid words full", ends_full));
         check(outputs_dropped >= 500, "coverage", $sformatf("%0d output packets dropped", outputs_dropped));
+        check(core_stalls >= 1000, "coverage", $sformatf("%0d core words held at the input skid", core_stalls));
         $display("picks: %0d waited for the skid, %0d of them on a held last word, %0d with both sources waiting",
                  picks_waited, picks_waited_stalled, picks_contended);
         $display("packets ending with both skid words full: %0d", ends_full);
+        $display("core words held at the input skid: %0d", core_stalls);
         report();
     end
 
