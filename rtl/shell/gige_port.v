@@ -6,7 +6,8 @@
 `default_nettype none
 
 module gige_port #(
-    parameter [15:0] RX_UDP_PORT = 16'd7400
+    parameter [15:0] RX_UDP_PORT = 16'd7400,
+    parameter RX_OUTPUT_SKID = 0
 ) (
     input  wire        rgmii_rxc,
     input  wire        rgmii_rx_ctl,
@@ -117,14 +118,52 @@ module gige_port #(
     wire [47:0] arp_mac;
     wire [31:0] arp_ip;
 
+    wire        store_valid;
+    wire        store_ready;
+    wire [31:0] store_data;
+    wire        store_last;
+    wire [10:0] store_len;
+
     udp_rx_buffer rx_store (
         .clk(sys_clk), .rst(rx_store_rst), .accept_rst(rx_accept_rst),
         .rec_valid(sys_rec_valid), .rec_ready(sys_rec_ready), .rec_data(sys_rec_data),
-        .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last),
-        .rx_len(rx_len), .rx_src_mac(rx_src_mac), .rx_src_ip(rx_src_ip), .rx_src_port(rx_src_port),
+        .rx_valid(store_valid), .rx_ready(store_ready), .rx_data(store_data), .rx_last(store_last),
+        .rx_len(store_len), .rx_src_mac(rx_src_mac), .rx_src_ip(rx_src_ip), .rx_src_port(rx_src_port),
         .rx_good(rx_good), .rx_error(rx_error), .rx_overflow(rx_overflow),
         .arp_seen(arp_seen), .arp_mac(arp_mac), .arp_ip(arp_ip)
     );
+
+    // Receive output. Where the stream leaves the shell, it passes a skid so
+    // that valid, data, last, length and the store's ready are all
+    // flip-flops. The source fields are loaded as the store reads the next
+    // frame's header, which can be while the skid still holds the last words
+    // of a frame, so a port that uses them is built without the skid.
+    generate
+        if (RX_OUTPUT_SKID) begin : rx_output_skid
+            // The skid's reset is one cycle ahead of the store's copy, so its
+            // valid drops in the same cycle as the store's own did.
+            (* keep *) reg output_rst;
+
+            initial output_rst = 1'b1;
+
+            always @(posedge sys_clk)
+                output_rst <= sys_rst;
+
+            sdram_skid #(.WIDTH(44)) output_skid (
+                .clk(sys_clk), .rst(output_rst),
+                .in_valid(store_valid), .in_ready(store_ready),
+                .in_data({store_len, store_last, store_data}),
+                .out_valid(rx_valid), .out_ready(rx_ready),
+                .out_data({rx_len, rx_last, rx_data})
+            );
+        end else begin : rx_output_direct
+            assign rx_valid = store_valid;
+            assign store_ready = rx_ready;
+            assign rx_data = store_data;
+            assign rx_last = store_last;
+            assign rx_len = store_len;
+        end
+    endgenerate
 
     // transmit
     wire        tq_valid;

@@ -291,7 +291,7 @@ module shell (
     wire [15:0] tx_dst_port;
     wire [15:0] tx_src_port;
 
-    gige_port #(.RX_UDP_PORT(7400)) port0 (
+    gige_port #(.RX_UDP_PORT(7400), .RX_OUTPUT_SKID(1)) port0 (
         .rgmii_rxc(rgmii0_rxc),
         .rgmii_rx_ctl(rgmii0_rx_ctl),
         .rgmii_rxd(rgmii0_rxd),
@@ -327,7 +327,7 @@ module shell (
         .link_up(link_up[0])
     );
 
-    gige_port #(.RX_UDP_PORT(7400)) port1 (
+    gige_port #(.RX_UDP_PORT(7400), .RX_OUTPUT_SKID(1)) port1 (
         .rgmii_rxc(rgmii1_rxc),
         .rgmii_rx_ctl(rgmii1_rx_ctl),
         .rgmii_rxd(rgmii1_rxd),

@@ -2,7 +2,9 @@
 `timescale 1ns/1fs
 `default_nettype none
 
-module tb_gige_port;
+module tb_gige_port #(
+    parameter RX_OUTPUT_SKID = 0
+);
 
     localparam real SYS_PERIOD = 8.0;
     real rx_period = 8.0 * (1.0 - 150.0e-6);
@@ -61,7 +63,7 @@ module tb_gige_port;
     wire         rx_overflow;
     wire         link_up;
 
-    gige_port #(.RX_UDP_PORT(PORT)) dut (
+    gige_port #(.RX_UDP_PORT(PORT), .RX_OUTPUT_SKID(RX_OUTPUT_SKID)) dut (
         .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
         .rx_arst(rx_arst), .sys_clk(sys_clk), .sys_clk90(sys_clk90), .sys_rst(sys_rst),
@@ -270,8 +272,10 @@ module tb_gige_port;
                             same = 0;
                     check(same, $sformatf("payload of %0d bytes (got len %0d, %0d bytes)",
                                           want.payload.size(), rx_len, current_rx.size()));
-                    check(rx_src_mac == want.mac && rx_src_ip == want.ip && rx_src_port == want.port,
-                          "source address fields");
+                    // a port with the output skid leaves its source fields unused
+                    if (!RX_OUTPUT_SKID)
+                        check(rx_src_mac == want.mac && rx_src_ip == want.ip && rx_src_port == want.port,
+                              "source address fields");
                 end
                 if (verbose) $display("%t delivered %0d bytes from port %0d", $realtime, rx_len, rx_src_port);
                 current_rx.delete();
