@@ -55,15 +55,11 @@ module core #(
     output wire [15:0]  core_cols,
     output wire         p0_req_valid,
     input  wire         p0_req_ready,
-    output wire         p0_req_write,
     output wire [23:0]  p0_req_addr,
     output wire [8:0]   p0_req_len,
     output wire         p0_wdata_valid,
     input  wire         p0_wdata_ready,
     output wire [31:0]  p0_wdata,
-    input  wire         p0_rdata_valid,
-    output wire         p0_rdata_ready,
-    input  wire [31:0]  p0_rdata,
     input  wire         p0_wack,
     output wire         p1_req_valid,
     input  wire         p1_req_ready,
@@ -98,34 +94,24 @@ module core #(
     input  wire         p3_wdata_ready,
     output wire [31:0]  p3_wdata,
     input  wire         p3_rdata_valid,
-    output wire         p3_rdata_ready,
     input  wire [31:0]  p3_rdata,
     input  wire         p3_wack,
     output wire         p4_req_valid,
     input  wire         p4_req_ready,
-    output wire         p4_req_write,
     output wire [23:0]  p4_req_addr,
     output wire [8:0]   p4_req_len,
-    output wire         p4_wdata_valid,
-    input  wire         p4_wdata_ready,
-    output wire [31:0]  p4_wdata,
     input  wire         p4_rdata_valid,
-    output wire         p4_rdata_ready,
     input  wire [31:0]  p4_rdata,
-    input  wire         p4_wack,
     output wire         p5_req_valid,
     input  wire         p5_req_ready,
-    output wire         p5_req_write,
     output wire [23:0]  p5_req_addr,
     output wire [8:0]   p5_req_len,
     output wire         p5_wdata_valid,
     input  wire         p5_wdata_ready,
-    output wire [31:0]  p5_wdata,
-    input  wire         p5_rdata_valid,
-    output wire         p5_rdata_ready,
-    input  wire [31:0]  p5_rdata,
     input  wire         p5_wack
 );
+
+    /* verilator lint_off PINCONNECTEMPTY */ // unit outputs of paths that the shell does not carry are left open
 
     localparam ROWS = (VARIANT == 1) ? 320 : (VARIANT == 2) ? 544 : 512;
     localparam COLS = (VARIANT == 1) ? 320 : 256;
@@ -150,8 +136,7 @@ module core #(
     wire [1:0] grid_state0;
     wire [1:0] grid_state1;
 
-    assign p0_rdata_ready = 1'b1;
-    wire unused_staging_reads = p0_rdata_valid | (|p0_rdata) | (|grid_state0) | (|grid_state1);
+    wire unused_grid_state = (|grid_state0) | (|grid_state1);
 
     // local reset copies, one per unit and domain
     wire staging_sys_rst;
@@ -189,7 +174,7 @@ module core #(
         .head1_valid(head1_valid), .head1_ready(head1_ready), .head1_data(head1_data),
         .head1_last(head1_last), .head1_len(head1_len),
         .head_drop(head_drop),
-        .p0_req_valid(p0_req_valid), .p0_req_ready(p0_req_ready), .p0_req_write(p0_req_write),
+        .p0_req_valid(p0_req_valid), .p0_req_ready(p0_req_ready), .p0_req_write(),
         .p0_req_addr(p0_req_addr), .p0_req_len(p0_req_len),
         .p0_wdata_valid(p0_wdata_valid), .p0_wdata_ready(p0_wdata_ready), .p0_wdata(p0_wdata),
         .p0_wack(p0_wack),
@@ -348,7 +333,7 @@ module core #(
         .p3_req_valid(p3_req_valid), .p3_req_ready(p3_req_ready), .p3_req_write(p3_req_write),
         .p3_req_addr(p3_req_addr), .p3_req_len(p3_req_len),
         .p3_wdata_valid(p3_wdata_valid), .p3_wdata_ready(p3_wdata_ready), .p3_wdata(p3_wdata),
-        .p3_rdata_valid(p3_rdata_valid), .p3_rdata_ready(p3_rdata_ready), .p3_rdata(p3_rdata),
+        .p3_rdata_valid(p3_rdata_valid), .p3_rdata_ready(), .p3_rdata(p3_rdata),
         .p3_wack(p3_wack),
         .conv_valid(enc_valid), .conv_ready(enc_ready), .conv_data(enc_data)
     );
@@ -369,10 +354,10 @@ module core #(
         .maps_clean(maps_clean),
         .grid_rows0(grid_rows0), .grid_rows1(grid_rows1),
         .grid_state0(grid_state0), .grid_state1(grid_state1),
-        .p5_req_valid(p5_req_valid), .p5_req_ready(p5_req_ready), .p5_req_write(p5_req_write),
+        .p5_req_valid(p5_req_valid), .p5_req_ready(p5_req_ready), .p5_req_write(),
         .p5_req_addr(p5_req_addr), .p5_req_len(p5_req_len),
-        .p5_wdata_valid(p5_wdata_valid), .p5_wdata_ready(p5_wdata_ready), .p5_wdata(p5_wdata),
-        .p5_rdata_valid(p5_rdata_valid), .p5_rdata_ready(p5_rdata_ready), .p5_rdata(p5_rdata),
+        .p5_wdata_valid(p5_wdata_valid), .p5_wdata_ready(p5_wdata_ready), .p5_wdata(),
+        .p5_rdata_valid(1'b0), .p5_rdata_ready(), .p5_rdata(32'd0),
         .p5_wack(p5_wack)
     );
 
@@ -392,11 +377,11 @@ module core #(
         .conv_accept(conv_accept), .conv_accept_bank(conv_accept_bank),
         .reg_stb(creg_stb), .reg_we(creg_we), .reg_addr(creg_addr), .reg_wdata(creg_wdata),
         .reg_bank(creg_bank), .reg_ack(creg_ack), .reg_rdata(creg_rdata), .reg_err(creg_err),
-        .p4_req_valid(p4_req_valid), .p4_req_ready(p4_req_ready), .p4_req_write(p4_req_write),
+        .p4_req_valid(p4_req_valid), .p4_req_ready(p4_req_ready), .p4_req_write(),
         .p4_req_addr(p4_req_addr), .p4_req_len(p4_req_len),
-        .p4_wdata_valid(p4_wdata_valid), .p4_wdata_ready(p4_wdata_ready), .p4_wdata(p4_wdata),
-        .p4_rdata_valid(p4_rdata_valid), .p4_rdata_ready(p4_rdata_ready), .p4_rdata(p4_rdata),
-        .p4_wack(p4_wack),
+        .p4_wdata_valid(), .p4_wdata_ready(1'b0), .p4_wdata(),
+        .p4_rdata_valid(p4_rdata_valid), .p4_rdata_ready(), .p4_rdata(p4_rdata),
+        .p4_wack(1'b0),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data),
         .px_valid(px_valid), .px_ready(px_ready), .px_data(px_data), .px_end(px_end)
     );
@@ -408,6 +393,8 @@ module core #(
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data), .out_last(out_last),
         .out_len(out_len), .sweep_done(sweep_done), .sweep_done_bank(sweep_done_bank)
     );
+
+    /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
 

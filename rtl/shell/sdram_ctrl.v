@@ -13,7 +13,13 @@ module sdram_ctrl #(
     parameter INIT_WAIT = 25000,
     parameter REFRESH_INTERVAL = 950,
     parameter READ_CAPTURE = 4,
-    parameter IO_CELLS = 1
+    parameter IO_CELLS = 1,
+    // per port, port 0 in the low bits: address bits that read as zero,
+    // length bits set from LEN_VALUE, and whether the client may stall reads
+    parameter [143:0] ADDR_ZERO_OF = 144'd0,
+    parameter [53:0]  LEN_FIXED_OF = 54'd0,
+    parameter [53:0]  LEN_VALUE_OF = 54'd0,
+    parameter [5:0]   READ_STALLS_OF = 6'b111111
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
@@ -290,7 +296,11 @@ module sdram_ctrl #(
                 .RDATA_LOG2(RDATA_LOG2_OF[4*n +: 4]),
                 .READS(READS_OF[n]),
                 .WRITES(WRITES_OF[n]),
-                .ZERO_WRITES(ZERO_WRITES_OF[n])
+                .ZERO_WRITES(ZERO_WRITES_OF[n]),
+                .ADDR_ZERO(ADDR_ZERO_OF[24*n +: 24]),
+                .LEN_FIXED(LEN_FIXED_OF[9*n +: 9]),
+                .LEN_VALUE(LEN_VALUE_OF[9*n +: 9]),
+                .READ_STALLS(READ_STALLS_OF[n])
             ) adapter (
                 .clk(client_clk[n]),
                 .rst(client_rst[n]),

@@ -7,7 +7,11 @@ module sdram_port #(
     parameter RDATA_LOG2 = 6,
     parameter READS = 1,
     parameter WRITES = 1,
-    parameter ZERO_WRITES = 0
+    parameter ZERO_WRITES = 0,
+    parameter [23:0] ADDR_ZERO = 24'd0,
+    parameter [8:0]  LEN_FIXED = 9'd0,
+    parameter [8:0]  LEN_VALUE = 9'd0,
+    parameter READ_STALLS = 1
 ) (
     // client domain
     input  wire        clk,
@@ -121,13 +125,21 @@ module sdram_port #(
             req_open <= req_open | fifo_req_in_ready;
     end
 
+    // Fields that the port's client never varies are set here rather than
+    // taken from the core. A constant from the core would reach the request
+    // skid's flip-flops, and the packer would then tie them differently in
+    // every variant.
+    wire        fixed_write = (READS && WRITES) ? req_write : (WRITES != 0);
+    wire [23:0] fixed_addr = req_addr & ~ADDR_ZERO;
+    wire [8:0]  fixed_len = (req_len & ~LEN_FIXED) | (LEN_VALUE & LEN_FIXED);
+
     wire        skid_req_valid;
     wire [33:0] skid_req;
 
     sdram_skid #(.WIDTH(34)) request_skid (
         .clk(clk), .rst(rst | sys_rst_at_client | ~req_open),
         .in_valid(req_valid), .in_ready(req_ready),
-        .in_data({req_write, req_len, req_addr}),
+        .in_data({fixed_write, fixed_len, fixed_addr}),
         .out_valid(skid_req_valid), .out_ready(fifo_req_in_ready),
         .out_data(skid_req)
     );
@@ -460,7 +472,7 @@ module sdram_port #(
                 .clk(clk), .rst(client_clear),
                 .in_valid(fifo_rdata_valid), .in_ready(fifo_rdata_ready),
                 .in_data(fifo_rdata),
-                .out_valid(rdata_valid), .out_ready(rdata_ready),
+                .out_valid(rdata_valid), .out_ready(READ_STALLS ? rdata_ready : 1'b1),
                 .out_data(rdata)
             );
 
