@@ -84,6 +84,15 @@ Shell
 ports, the register bus and the SDRAM controller with its six port adapters.
 Its core-side signals follow.
 
+Every signal between shell and core is driven by a flip-flop or a block RAM
+output register on its driving side, and none is a constant. The receiving
+side may use it in logic, so each valid-ready channel keeps a skid buffer on
+that side and runs at full rate. A port input that the core would tie off
+is left out of the boundary, or, where only some bits of a field are fixed,
+the shell sets those bits from its own parameters and leaves the input bits
+unconnected. ``flow/check_shell.py`` checks both rules on the shell's own
+netlist and on every variant's merged netlist.
+
 Clocks and resets (outputs): ``sys_clk``, ``sys_rst``, ``pillar_clk``,
 ``pillar_rst``, ``conv_clk``, ``conv_rst``. A reset of sys asserts every
 domain's reset.
@@ -95,10 +104,20 @@ zero bytes to whole words, and ``headH_len[10:0]`` gives its length in bytes,
 held for the whole packet. ``head_drop[1:0]`` (in) is a one-cycle event per
 datagram that the core dropped, counted in ``RX_DROPPED``.
 
+Ports 0 and 1 pass this stream through a two-entry output skid
+(``gige_port`` with ``RX_OUTPUT_SKID`` set), which carries the length with
+every word. The skid's reset is one flip-flop behind ``sys_rst``, a cycle
+ahead of the receive store's own copy, so the valid drops in the same cycle
+as the store's did. Port 2 is built without the skid, because the register
+bus reads its source address fields, and the store loads those as it reads
+the next frame's header, which can happen while a skid still holds the
+previous frame's last words.
+
 Output stream (sys, inputs unless noted): ``out_valid``, ``out_ready`` (out),
 ``out_data[31:0]``, ``out_last``, ``out_len[10:0]`` (UDP payload bytes, a
 multiple of 4, held for the whole packet). While output is disabled the shell
-accepts and discards output packets.
+accepts and discards output packets. The stream enters the transmit mux
+through a two-entry skid, so ``out_ready`` is a flip-flop.
 
 Register slave per domain, D = ``preg`` (pillar) and ``creg`` (conv), in the
 domain's clock:
@@ -129,7 +148,8 @@ bank when it raises ``open_ack``.
 when the convolution takes a sweep. ``sweep_done`` and ``sweep_done_bank``
 (sys, in): one-cycle event when the packetizer has sent a sweep's trailer.
 
-SDRAM client port N (N = 0 to 5), in the client's domain:
+SDRAM client port N (N = 0 to 5), in the client's domain, where the port
+has the path (see the port table below):
 
 ================ ===== ========================================================
 Signal           Dir   Meaning
@@ -164,23 +184,47 @@ do. After a reset of the client's domain the request and write buffers stay
 closed until their crossing FIFO has opened, so no transfer is taken while
 the crossing is still in reset.
 
-Each adapter is built only with the directions its client uses:
+Each adapter is built only with the directions that its client uses, and
+the boundary carries only the signals of those paths. The controller's
+per-port parameters fix what the clients never vary. ``ADDR_ZERO_OF`` gives
+the address bits that read as zero, ``LEN_FIXED_OF`` and ``LEN_VALUE_OF``
+the length bits that are set and their values, and ``READ_STALLS_OF`` clears
+a port's read ready where the client takes every read word at once. The
+fixed input bits stay on the port, so the widths are the same on every port,
+but they reach no cell. The write flag of a one-way port is set by its
+direction. ``shell`` sets these values:
 
-==== ============== ==========================================================
-Port Directions     Outputs held low
-==== ============== ==========================================================
-0    writes         ``p0_rdata_valid``, ``p0_rdata``
-1-3  reads, writes
-4    reads          ``p4_wdata_ready``, ``p4_wack``
-5    writes, zeros  ``p5_rdata_valid``, ``p5_rdata``
-==== ============== ==========================================================
+==== =============== ============= ====================== ============ =============
+Port Client          Directions    Signals left out       Address bits Length
+                                                          read as zero
+==== =============== ============= ====================== ============ =============
+0    staging writer  writes        ``req_write``,         [7:0]        bit 0 is 0
+                                   ``rdata_valid``,
+                                   ``rdata_ready``,
+                                   ``rdata``
+1    head 0 builder  reads, writes                        [23:22]      from client
+2    head 1 builder  reads, writes                        [23:22]      from client
+3    encoder         reads, writes ``rdata_ready``                     from client
+4    convolution     reads         ``req_write``,         [7:0]        always 256
+                                   ``wdata_valid``,
+                                   ``wdata_ready``,
+                                   ``wdata``, ``wack``,
+                                   ``rdata_ready``
+5    clear           writes, zeros ``req_write``,                      bits 7:0 are 0
+                                   ``wdata``,
+                                   ``rdata_valid``,
+                                   ``rdata_ready``,
+                                   ``rdata``
+==== =============== ============= ====================== ============ =============
 
-A request of the other kind on one of these ports is never served, and the
-adapter reports it in simulation.
+Ports 3 and 4 have ``READ_STALLS_OF`` clear, so their read skids always
+advance. The controller's defaults fix nothing and keep every read ready,
+which is how the sdram bench runs it.
 
-Port 5 only clears, so its adapter has no write data crossing. It takes its
-client's words on ``p5_wdata`` whenever it is out of reset and drops them, and
-every write it issues carries zeros made in sys. A clear request therefore
+Port 5 only clears, so its adapter has no write data crossing. It accepts
+its client's write-data handshakes (``p5_wdata_valid``, ``p5_wdata_ready``)
+whenever it is out of reset, without data, and every write it issues carries
+zeros made in sys. A clear request therefore
 counts as word-ready as soon as it is at the head, and once its row is open
 it issues one word every sys cycle. Grid control sends its next request
 only after it has passed the last one's words at one a pillar cycle, so the
@@ -976,7 +1020,12 @@ two-word skid register, because the reply queue's count reached the store's
 enables across the die in one path. The mux picks the next packet only once
 the skid is empty and loads the packet's length and addresses from a
 registered strobe a cycle after the pick, so a reply reaches the store one
-cycle later than before. The MDIO master drives MDC, MDIO and the output
+cycle later than before. The core's stream enters the mux through a second
+two-word skid, whose ready is a flip-flop, so the pop logic of the
+packetizer's queue and the mux's pick no longer form one path across the
+boundary. The mux sees a core packet a cycle after the core offers it, and
+it loads the output destination and enable as it takes the first word from
+that skid, while the length travels with each word. The MDIO master drives MDC, MDIO and the output
 enable from plain copies a cycle behind its own state, and samples read data
 a cycle later to match, so the MDIO timing in the interface document (section
 MDIO) still holds.
