@@ -110,15 +110,11 @@ module shell (
     // SDRAM client port 0 (sys)
     input  wire         p0_req_valid,
     output wire         p0_req_ready,
-    input  wire         p0_req_write,
     input  wire [23:0]  p0_req_addr,
     input  wire [8:0]   p0_req_len,
     input  wire         p0_wdata_valid,
     output wire         p0_wdata_ready,
     input  wire [31:0]  p0_wdata,
-    output wire         p0_rdata_valid,
-    input  wire         p0_rdata_ready,
-    output wire [31:0]  p0_rdata,
     output wire         p0_wack,
 
     // SDRAM client port 1 (pillar)
@@ -159,36 +155,24 @@ module shell (
     output wire         p3_wdata_ready,
     input  wire [31:0]  p3_wdata,
     output wire         p3_rdata_valid,
-    input  wire         p3_rdata_ready,
     output wire [31:0]  p3_rdata,
     output wire         p3_wack,
 
     // SDRAM client port 4 (conv)
     input  wire         p4_req_valid,
     output wire         p4_req_ready,
-    input  wire         p4_req_write,
     input  wire [23:0]  p4_req_addr,
     input  wire [8:0]   p4_req_len,
-    input  wire         p4_wdata_valid,
-    output wire         p4_wdata_ready,
-    input  wire [31:0]  p4_wdata,
     output wire         p4_rdata_valid,
-    input  wire         p4_rdata_ready,
     output wire [31:0]  p4_rdata,
-    output wire         p4_wack,
 
     // SDRAM client port 5 (pillar)
     input  wire         p5_req_valid,
     output wire         p5_req_ready,
-    input  wire         p5_req_write,
     input  wire [23:0]  p5_req_addr,
     input  wire [8:0]   p5_req_len,
     input  wire         p5_wdata_valid,
     output wire         p5_wdata_ready,
-    input  wire [31:0]  p5_wdata,
-    output wire         p5_rdata_valid,
-    input  wire         p5_rdata_ready,
-    output wire [31:0]  p5_rdata,
     output wire         p5_wack
 );
 
@@ -287,7 +271,7 @@ module shell (
     wire [15:0] tx_dst_port;
     wire [15:0] tx_src_port;
 
-    gige_port #(.RX_UDP_PORT(7400)) port0 (
+    gige_port #(.RX_UDP_PORT(7400), .RX_OUTPUT_SKID(1)) port0 (
         .rgmii_rxc(rgmii0_rxc),
         .rgmii_rx_ctl(rgmii0_rx_ctl),
         .rgmii_rxd(rgmii0_rxd),
@@ -323,7 +307,7 @@ module shell (
         .link_up(link_up[0])
     );
 
-    gige_port #(.RX_UDP_PORT(7400)) port1 (
+    gige_port #(.RX_UDP_PORT(7400), .RX_OUTPUT_SKID(1)) port1 (
         .rgmii_rxc(rgmii1_rxc),
         .rgmii_rx_ctl(rgmii1_rx_ctl),
         .rgmii_rxd(rgmii1_rxd),
@@ -538,9 +522,15 @@ module shell (
     assign phy_rst_n = ~phy_reset;
     assign led = {~sys_rst, link_up};
 
-    // SDRAM controller
+    // SDRAM controller. Request fields that a port's client never varies
+    // are fixed here, port 0 in the low bits (see the port table in the
+    // microarchitecture notes).
     sdram_ctrl #(
-        .READ_CAPTURE(4)
+        .READ_CAPTURE(4),
+        .ADDR_ZERO_OF({24'h000000, 24'h0000ff, 24'h000000, 24'hc00000, 24'hc00000, 24'h0000ff}),
+        .LEN_FIXED_OF({9'h0ff, 9'h1ff, 9'h000, 9'h000, 9'h000, 9'h001}),
+        .LEN_VALUE_OF({9'd0, 9'd256, 9'd0, 9'd0, 9'd0, 9'd0}),
+        .READ_STALLS_OF(6'b000110)
     ) sdram_ctrl (
         .sys_clk(sys_clk),
         .sys_rst(sdram_sys_rst),
@@ -549,15 +539,15 @@ module shell (
         .p0_rst(sdram_p0_rst),
         .p0_req_valid(p0_req_valid),
         .p0_req_ready(p0_req_ready),
-        .p0_req_write(p0_req_write),
+        .p0_req_write(1'b1),
         .p0_req_addr(p0_req_addr),
         .p0_req_len(p0_req_len),
         .p0_wdata_valid(p0_wdata_valid),
         .p0_wdata_ready(p0_wdata_ready),
         .p0_wdata(p0_wdata),
-        .p0_rdata_valid(p0_rdata_valid),
-        .p0_rdata_ready(p0_rdata_ready),
-        .p0_rdata(p0_rdata),
+        .p0_rdata_valid(),
+        .p0_rdata_ready(1'b1),
+        .p0_rdata(),
         .p0_wack(p0_wack),
         .p1_clk(pillar_clk),
         .p1_rst(sdram_p1_rst),
@@ -598,36 +588,36 @@ module shell (
         .p3_wdata_ready(p3_wdata_ready),
         .p3_wdata(p3_wdata),
         .p3_rdata_valid(p3_rdata_valid),
-        .p3_rdata_ready(p3_rdata_ready),
+        .p3_rdata_ready(1'b1),
         .p3_rdata(p3_rdata),
         .p3_wack(p3_wack),
         .p4_clk(conv_clk),
         .p4_rst(sdram_p4_rst),
         .p4_req_valid(p4_req_valid),
         .p4_req_ready(p4_req_ready),
-        .p4_req_write(p4_req_write),
+        .p4_req_write(1'b0),
         .p4_req_addr(p4_req_addr),
         .p4_req_len(p4_req_len),
-        .p4_wdata_valid(p4_wdata_valid),
-        .p4_wdata_ready(p4_wdata_ready),
-        .p4_wdata(p4_wdata),
+        .p4_wdata_valid(1'b0),
+        .p4_wdata_ready(),
+        .p4_wdata(32'd0),
         .p4_rdata_valid(p4_rdata_valid),
-        .p4_rdata_ready(p4_rdata_ready),
+        .p4_rdata_ready(1'b1),
         .p4_rdata(p4_rdata),
-        .p4_wack(p4_wack),
+        .p4_wack(),
         .p5_clk(pillar_clk),
         .p5_rst(sdram_p5_rst),
         .p5_req_valid(p5_req_valid),
         .p5_req_ready(p5_req_ready),
-        .p5_req_write(p5_req_write),
+        .p5_req_write(1'b1),
         .p5_req_addr(p5_req_addr),
         .p5_req_len(p5_req_len),
         .p5_wdata_valid(p5_wdata_valid),
         .p5_wdata_ready(p5_wdata_ready),
-        .p5_wdata(p5_wdata),
-        .p5_rdata_valid(p5_rdata_valid),
-        .p5_rdata_ready(p5_rdata_ready),
-        .p5_rdata(p5_rdata),
+        .p5_wdata(32'd0),
+        .p5_rdata_valid(),
+        .p5_rdata_ready(1'b1),
+        .p5_rdata(),
         .p5_wack(p5_wack),
         .sdram_clk(sdram_clk),
         .sdram_cke(sdram_cke),
