@@ -262,22 +262,32 @@ module packetizer (
     reg [10:0] staged_len;
     reg        trailer_status;
 
-    // Words issued and not yet popped, kept as one count so that the issue
+    // Words issued and not yet passed to the output skid, kept as one count so that the issue
     // decision is a single gate on the state and its top bit.
     reg  [2:0] in_flight;
 
     wire issue = ((state == ST_HEADER) | (state == ST_DATA) | (state == ST_TRAILER)) & ~in_flight[2];
-    wire pop = out_valid & out_ready;
+    wire queue_ready;
+    wire pop = queue_nonempty & queue_ready;
 
     assign buffer_read_address = {send_buffer, issue_index[7:0] - 8'd2};
 
-    // the valid to the shell is a flip-flop of its own
     wire [2:0] queue_count_next = queue_count + {2'd0, staged} - {2'd0, pop};
 
-    assign out_valid = queue_nonempty;
-    assign out_data = queue[read_pointer][31:0];
-    assign out_last = queue[read_pointer][32];
-    assign out_len = queue[read_pointer][43:33];
+    // Output register. Every output to the shell comes from a flip-flop, and
+    // the shell's ready reaches only this skid, never the queue's pointers.
+    // The queue is popped against the skid's registered ready, so the four
+    // words in flight still keep one word a cycle going.
+    port_skid #(.WIDTH(44)) output_skid (
+        .clk(sys_clk),
+        .rst(sys_rst),
+        .in_valid(queue_nonempty),
+        .in_ready(queue_ready),
+        .in_data(queue[read_pointer]),
+        .out_valid(out_valid),
+        .out_ready(out_ready),
+        .out_data({out_len, out_last, out_data})
+    );
 
     // The header is copied in ST_COPY, two cycles after it is taken, so the
     // load enable is a plain copy of header_load and no handshake or reset

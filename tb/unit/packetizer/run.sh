@@ -28,7 +28,7 @@ fi
 # packetizer
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 \
     --top-module tb_packetizer -Mdir "$out/obj" -o sim \
-    "$root/tb/unit/packetizer/tb_packetizer.sv" "$packetizer" \
+    "$root/tb/unit/packetizer/tb_packetizer.sv" "$packetizer" "$root/rtl/core/port_skid.v" \
     "$root"/rtl/common/*.v > "$out/build.log" 2>&1 || {
     cat "$out/build.log"
     echo "0 passed, 1 failed"
