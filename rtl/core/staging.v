@@ -160,31 +160,46 @@ module staging (
     reg         zero_fill;
 
     // The intake takes a head word in HEADER and SKIP, and in DATA while
-    // head words are still wanted and the port takes write data. Both
+    // head words are still wanted and the write skid takes data. Both
     // conditions are kept per head in flags updated with the state, so that
-    // the port's write-data ready reaches a skid enable through one LUT.
+    // the write skid's ready reaches a head skid enable through one LUT.
     reg  [1:0]  pass_head;
     reg  [1:0]  data_head;
     reg         padding;
     reg         last_word;
+    wire        write_ready;
 
-    assign head_take = held_valid & (pass_head | (data_head & {2{p0_wdata_ready}}));
+    assign head_take = held_valid & (pass_head | (data_head & {2{write_ready}}));
 
     wire [1:0] held_last = {held_word[1][32], held_word[0][32]};
     wire       pass_beat = |(held_valid & pass_head);
-    wire       data_beat = |(held_valid & data_head) & p0_wdata_ready;
-    wire       data_end = |(held_valid & data_head & held_last) & p0_wdata_ready;
+    wire       data_beat = |(held_valid & data_head) & write_ready;
+    wire       data_end = |(held_valid & data_head & held_last) & write_ready;
 
-    // SDRAM port 0. The valids come from intake registers alone. They can
-    // stay up for the first two cycles of a sys reset, which is harmless
-    // because the port's own reset copy is asserted in the same cycle as
-    // this unit's input and the port takes nothing while it is in reset.
+    // SDRAM port 0. The request valid comes from an intake register alone.
+    // It can stay up for the first two cycles of a sys reset, which is
+    // harmless because the port's own reset copy is asserted in the same
+    // cycle as this unit's input and the port takes nothing while it is in
+    // reset.
     reg request_valid;
 
     assign p0_req_valid = request_valid;
     assign p0_req_write = 1'b1;
-    assign p0_wdata_valid = padding || |(held_valid & data_head);
-    assign p0_wdata = zero_fill ? 32'd0 : in_data;
+
+    // write data through an output skid, so the port sees flip-flops only
+    wire        write_valid = padding || |(held_valid & data_head);
+    wire [31:0] write_word = zero_fill ? 32'd0 : in_data;
+
+    port_skid #(.WIDTH(32)) write_skid (
+        .clk(sys_clk),
+        .rst(intake_rst),
+        .in_valid(write_valid),
+        .in_ready(write_ready),
+        .in_data(write_word),
+        .out_valid(p0_wdata_valid),
+        .out_ready(p0_wdata_ready),
+        .out_data(p0_wdata)
+    );
 
     // header fields
     reg [15:0] magic_version;
@@ -327,7 +342,7 @@ module staging (
                 // only once the request flag has cleared, which keeps the
                 // port's request ready off the state.
                 STATE_DATA: begin
-                    if (p0_wdata_valid && p0_wdata_ready) begin
+                    if (write_valid && write_ready) begin
                         words_left <= words_left - 9'd1;
                         words_more <= !last_word;
                         last_word <= (words_left == 9'd2);
@@ -340,7 +355,7 @@ module staging (
                     end
                     if (data_end || (data_beat && last_word))
                         data_head <= 2'b00;
-                    if (padding && p0_wdata_ready && last_word)
+                    if (padding && write_ready && last_word)
                         padding <= 1'b0;
                     if (!words_more && !request_valid) begin
                         pass_head[head] <= !saw_last;

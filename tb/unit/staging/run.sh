@@ -6,7 +6,7 @@ mkdir -p "$OUT"
 cd "$ROOT" || exit 1
 verilator --binary --timing ${TRACE:+--trace} -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME \
     --top-module tb_staging -Mdir "$OUT" -o tb \
-    rtl/common/reset_sync.v rtl/common/cdc_sync.v rtl/common/cdc_fifo.v rtl/core/staging.v \
+    rtl/common/reset_sync.v rtl/common/cdc_sync.v rtl/common/cdc_fifo.v rtl/core/staging.v rtl/core/port_skid.v \
     tb/unit/staging/tb_staging.sv > "$OUT/build.log" 2>&1 || {
     cat "$OUT/build.log"
     echo "0 passed, 1 failed"
