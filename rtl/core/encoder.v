@@ -620,6 +620,8 @@ module encoder #(
 
     reg  [4:0]  write_words_left;
     reg         write_from_result;
+    wire        write_valid;
+    wire        write_ready;
 
     // Request queue
     // A grant is registered before it joins the queue, and the grant check counts
@@ -697,7 +699,7 @@ module encoder #(
                 write_words_left <= 5'd1;
                 writer_idle <= 1'b0;
                 write_from_result <= 1'b0;
-            end else if (p3_wdata_valid && p3_wdata_ready) begin
+            end else if (write_valid && write_ready) begin
                 write_words_left <= write_words_left - 5'd1;
                 if (write_words_left == 5'd1)
                     writer_idle <= 1'b1;
@@ -709,9 +711,10 @@ module encoder #(
     end
 
     // Write data skid
-    // Result words pass through two registers on their way to port 3, and the
-    // result FIFO is popped only against a registered room flag, so the port's
-    // ready reaches this small buffer alone and never the FIFO's block RAM side.
+    // Result words pass through two registers and then the port skid on their
+    // way to port 3. The result FIFO is popped only against a registered room
+    // flag, so the skid's ready reaches this small buffer alone and never the
+    // FIFO's block RAM side.
     wire        result_head_valid;
     wire [31:0] result_head;
     reg  [31:0] skid_data [0:1];
@@ -721,9 +724,22 @@ module encoder #(
     wire        skid_valid = (skid_count != 2'd0);
     wire        result_pop = result_head_valid & skid_room;
 
-    assign p3_wdata_valid = ~writer_idle & (~write_from_result | skid_valid);
-    assign p3_wdata = write_from_result ? skid_data[skid_read_index] : 32'd0;
-    wire skid_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
+    assign write_valid = ~writer_idle & (~write_from_result | skid_valid);
+    wire [31:0] write_word = write_from_result ? skid_data[skid_read_index] : 32'd0;
+    wire skid_pop = write_valid & write_ready & write_from_result;
+
+    // port skid, valid, data and ready all from flip-flops
+    port_skid #(.WIDTH(32)) port_write_skid (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(write_valid),
+        .in_ready(write_ready),
+        .in_data(write_word),
+        .out_valid(p3_wdata_valid),
+        .out_ready(p3_wdata_ready),
+        .out_data(p3_wdata)
+    );
+
     wire [1:0] skid_count_next = skid_count + {1'b0, result_pop} - {1'b0, skid_pop};
 
     always @(posedge clk) begin

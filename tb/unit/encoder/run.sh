@@ -21,7 +21,7 @@ for entry in $cases; do
     if [ ! -x "$sim" ] || [ -n "${REBUILD:-}" ]; then
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
             -GVARIANT=$variant --top-module tb_encoder -Mdir "$out/v$variant" \
-            "$root/tb/unit/encoder/tb_encoder.sv" "$rtl/encoder.v" "$rtl/encoder_fifo.v" \
+            "$root/tb/unit/encoder/tb_encoder.sv" "$rtl/encoder.v" "$rtl/encoder_fifo.v" "$rtl/port_skid.v" \
             "$rtl/encoder_lanes.v" "$rtl/encoder_divider.v" "$rtl/encoder_multiplier.v" > "$out/v$variant.build.log" 2>&1 \
             || { echo "build failed for variant $variant"; total_fail=$((total_fail + 1)); continue; }
     fi
