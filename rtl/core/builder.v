@@ -203,7 +203,24 @@ module builder #(
     wire [1:0]  tag_kind   = tag_head[8:7];
     wire [6:0]  tag_last   = tag_head[6:0];
 
-    wire        ring_beat   = rdata_valid && tag_valid && tag_kind == TAG_RING;
+    // Read data enters through a skid, so the ready to the port is a
+    // flip-flop. It costs one cycle on every return.
+    wire        read_valid;
+    wire        read_ready;
+    wire [31:0] read_word;
+
+    port_skid #(.WIDTH(32)) read_skid (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (rdata_valid),
+        .in_ready  (rdata_ready),
+        .in_data   (rdata),
+        .out_valid (read_valid),
+        .out_ready (read_ready),
+        .out_data  (read_word)
+    );
+
+    wire        ring_beat   = read_valid && tag_valid && tag_kind == TAG_RING;
     wire        map_beat;
     wire        ring_last   = ring_beat && return_word == {tag_last, 1'b1};
     wire        discard_pop = tag_valid && tag_kind == TAG_DISCARD;
@@ -230,7 +247,7 @@ module builder #(
                 return_word <= ring_last ? 8'd0 : return_word + 1'b1;
         end
         if (ring_beat)
-            low_word <= rdata;
+            low_word <= read_word;
     end
 
     // map words
@@ -239,16 +256,16 @@ module builder #(
     wire [13:0] map_data;
     wire        map_data_pop;
 
-    assign map_beat    = rdata_valid && tag_valid && tag_kind == TAG_MAP &&
+    assign map_beat    = read_valid && tag_valid && tag_kind == TAG_MAP &&
                          map_data_count < 5'd16;
-    assign rdata_ready = tag_valid && (tag_kind == TAG_RING ||
+    assign read_ready = tag_valid && (tag_kind == TAG_RING ||
                          (tag_kind == TAG_MAP && map_data_count < 5'd16));
 
     builder_fifo #(.WIDTH(14), .DEPTH_LOG2(4)) map_data_fifo (
         .clk       (clk),
         .rst       (rst),
         .in_valid  (map_beat),
-        .in_data   ({rdata[31], rdata[12:0]}),
+        .in_data   ({read_word[31], read_word[12:0]}),
         .out_valid (map_data_valid),
         .out_ready (map_data_pop),
         .out_data  (map_data),
@@ -268,7 +285,7 @@ module builder #(
         .clk       (clk),
         .rst       (rst),
         .in_valid  (ring_beat && return_word[0]),
-        .in_data   ({rdata[23:0], low_word}),
+        .in_data   ({read_word[23:0], low_word}),
         .out_valid (point_valid),
         .out_ready (point_pop),
         .out_data  (point_head),
@@ -755,7 +772,8 @@ module builder #(
     wire        write_head_valid;
     wire [64:0] write_head;
     reg         write_second;
-    wire        write_beat = write_head_valid && wdata_ready;
+    wire        write_ready;
+    wire        write_beat = write_head_valid && write_ready;
     wire        write_head_pop = write_beat && (!write_head[64] || write_second);
 
     builder_fifo #(.WIDTH(65), .DEPTH_LOG2(4)) write_data_fifo (
@@ -769,8 +787,17 @@ module builder #(
         .count     (write_data_count)
     );
 
-    assign wdata_valid = write_head_valid;
-    assign wdata       = write_second ? write_head[63:32] : write_head[31:0];
+    // write data through an output skid, so the port sees flip-flops only
+    port_skid #(.WIDTH(32)) write_skid (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (write_head_valid),
+        .in_ready  (write_ready),
+        .in_data   (write_second ? write_head[63:32] : write_head[31:0]),
+        .out_valid (wdata_valid),
+        .out_ready (wdata_ready),
+        .out_data  (wdata)
+    );
 
     always @(posedge clk) begin
         if (rst)

@@ -20,7 +20,7 @@ run_one() {
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
             --top-module builder_tb -GVARIANT=$variant -GHEAD=$head -GSEED=$seed \
             -GLAT_MIN=$lat_min -GLAT_MAX=$lat_max -GREADY_PC=$ready -Mdir "$obj" \
-            "$root/tb/models/ecp5_prims.v" "$rtl"/builder*.v "$rtl/frontend.v" \
+            "$root/tb/models/ecp5_prims.v" "$rtl"/builder*.v "$rtl/frontend.v" "$rtl/port_skid.v" \
             "$root/tb/unit/builder/builder_tb.sv" > "$obj.build.log" 2>&1; then
         echo "config $n: build failed, see $obj.build.log" > "$obj.out"
         return 1
