@@ -769,10 +769,18 @@ module encoder #(
     reg  [6:0] tag_words;
     wire [1:0] tag_kind = tag_head[8:7];
     wire [6:0] tag_len = tag_head[6:0];
-    wire       tag_done = p3_rdata_valid & (tag_words == tag_len - 7'd1);
 
-    // Every read is issued only against space reserved for its data, so returns never stall.
-    assign p3_rdata_ready = 1'b1;
+    // Every read is issued only against space reserved for its data, so returns
+    // never stall. The ready is still a flip-flop, low only in reset, because
+    // no constant may cross to the shell.
+    reg read_open;
+
+    always @(posedge clk)
+        read_open <= ~rst;
+
+    assign p3_rdata_ready = read_open;
+    wire read_beat = p3_rdata_valid & read_open;
+    wire tag_done = read_beat & (tag_words == tag_len - 7'd1);
 
     encoder_fifo #(.WIDTH(9), .DEPTH_LOG2(6)) tag_fifo (
         .clk(clk), .rst(rst),
@@ -784,13 +792,13 @@ module encoder #(
     always @(posedge clk) begin
         if (rst)
             tag_words <= 7'd0;
-        else if (p3_rdata_valid)
+        else if (read_beat)
             tag_words <= tag_done ? 7'd0 : tag_words + 7'd1;
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && p3_rdata_valid && !tag_valid)
+        if (!rst && read_beat && !tag_valid)
             $error("encoder: read data without a request");
     end
 `endif
@@ -806,20 +814,20 @@ module encoder #(
 
     encoder_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) record_fifo (
         .clk(clk), .rst(rst),
-        .push(p3_rdata_valid && tag_kind == KIND_RECORD), .push_data(p3_rdata),
+        .push(read_beat && tag_kind == KIND_RECORD), .push_data(p3_rdata),
         .out_valid(record_valid), .out_ready(record_pop), .out_data(record_head),
         .level());
 
     encoder_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) map_fifo (
         .clk(clk), .rst(rst),
-        .push(p3_rdata_valid && tag_kind == KIND_MAP), .push_data(p3_rdata),
+        .push(read_beat && tag_kind == KIND_MAP), .push_data(p3_rdata),
         .out_valid(map_valid), .out_ready(map_pop), .out_data(map_head),
         .level());
 
     // Point assembly and coordinate sums
     reg  [31:0] point_low;
     reg         point_half;
-    wire        point_push = p3_rdata_valid & (tag_kind == KIND_SLOT) & point_half;
+    wire        point_push = read_beat & (tag_kind == KIND_SLOT) & point_half;
     wire [55:0] point_word = {p3_rdata[23:0], point_low};
 
     wire        pillar_desc_valid;
@@ -838,7 +846,7 @@ module encoder #(
             sum_x <= 21'd0;
             sum_y <= 21'd0;
             sum_z <= 21'd0;
-        end else if (p3_rdata_valid && tag_kind == KIND_SLOT) begin
+        end else if (read_beat && tag_kind == KIND_SLOT) begin
             point_half <= ~point_half;
             if (!point_half)
                 point_low <= p3_rdata;
