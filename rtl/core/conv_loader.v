@@ -87,16 +87,19 @@ module conv_loader #(
         end
     endfunction
 
-    // read data registered at the port
+    // Read data registered at the port. The ready is a flip-flop that is
+    // low only in reset, because no constant may cross to the shell.
     reg        read_valid;
     reg [31:0] read_data;
+    reg        read_open;
 
     always @(posedge clk) begin
         read_data <= p4_rdata;
+        read_open <= ~rst;
         if (rst)
             read_valid <= 1'b0;
         else
-            read_valid <= p4_rdata_valid;
+            read_valid <= p4_rdata_valid & read_open;
     end
 
     // Receive FIFO, never full because requests reserve their space. Its RAM
@@ -114,7 +117,7 @@ module conv_loader #(
     wire fifo_move = ram_valid && (!fifo_q_valid || fifo_pop);
     wire fifo_fetch = !fifo_empty && (!ram_valid || fifo_move);
 
-    assign p4_rdata_ready = 1'b1;
+    assign p4_rdata_ready = read_open;
 
     // Two 16-bit halves, because we could not confirm which port's enables
     // drive the output registers in the cell's 36-bit mode.
