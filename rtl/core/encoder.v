@@ -620,6 +620,8 @@ module encoder #(
 
     reg  [4:0]  write_words_left;
     reg         write_from_result;
+    wire        write_valid;
+    wire        write_ready;
 
     // Request queue
     // A grant is registered before it joins the queue, and the grant check counts
@@ -697,7 +699,7 @@ module encoder #(
                 write_words_left <= 5'd1;
                 writer_idle <= 1'b0;
                 write_from_result <= 1'b0;
-            end else if (p3_wdata_valid && p3_wdata_ready) begin
+            end else if (write_valid && write_ready) begin
                 write_words_left <= write_words_left - 5'd1;
                 if (write_words_left == 5'd1)
                     writer_idle <= 1'b1;
@@ -709,9 +711,10 @@ module encoder #(
     end
 
     // Write data skid
-    // Result words pass through two registers on their way to port 3, and the
-    // result FIFO is popped only against a registered room flag, so the port's
-    // ready reaches this small buffer alone and never the FIFO's block RAM side.
+    // Result words pass through two registers and then the port skid on their
+    // way to port 3. The result FIFO is popped only against a registered room
+    // flag, so the skid's ready reaches this small buffer alone and never the
+    // FIFO's block RAM side.
     wire        result_head_valid;
     wire [31:0] result_head;
     reg  [31:0] skid_data [0:1];
@@ -721,9 +724,22 @@ module encoder #(
     wire        skid_valid = (skid_count != 2'd0);
     wire        result_pop = result_head_valid & skid_room;
 
-    assign p3_wdata_valid = ~writer_idle & (~write_from_result | skid_valid);
-    assign p3_wdata = write_from_result ? skid_data[skid_read_index] : 32'd0;
-    wire skid_pop = p3_wdata_valid & p3_wdata_ready & write_from_result;
+    assign write_valid = ~writer_idle & (~write_from_result | skid_valid);
+    wire [31:0] write_word = write_from_result ? skid_data[skid_read_index] : 32'd0;
+    wire skid_pop = write_valid & write_ready & write_from_result;
+
+    // port skid, valid, data and ready all from flip-flops
+    port_skid #(.WIDTH(32)) port_write_skid (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(write_valid),
+        .in_ready(write_ready),
+        .in_data(write_word),
+        .out_valid(p3_wdata_valid),
+        .out_ready(p3_wdata_ready),
+        .out_data(p3_wdata)
+    );
+
     wire [1:0] skid_count_next = skid_count + {1'b0, result_pop} - {1'b0, skid_pop};
 
     always @(posedge clk) begin
@@ -753,10 +769,18 @@ module encoder #(
     reg  [6:0] tag_words;
     wire [1:0] tag_kind = tag_head[8:7];
     wire [6:0] tag_len = tag_head[6:0];
-    wire       tag_done = p3_rdata_valid & (tag_words == tag_len - 7'd1);
 
-    // Every read is issued only against space reserved for its data, so returns never stall.
-    assign p3_rdata_ready = 1'b1;
+    // Every read is issued only against space reserved for its data, so returns
+    // never stall. The ready is still a flip-flop, low only in reset, because
+    // no constant may cross to the shell.
+    reg read_open;
+
+    always @(posedge clk)
+        read_open <= ~rst;
+
+    assign p3_rdata_ready = read_open;
+    wire read_beat = p3_rdata_valid & read_open;
+    wire tag_done = read_beat & (tag_words == tag_len - 7'd1);
 
     encoder_fifo #(.WIDTH(9), .DEPTH_LOG2(6)) tag_fifo (
         .clk(clk), .rst(rst),
@@ -768,13 +792,13 @@ module encoder #(
     always @(posedge clk) begin
         if (rst)
             tag_words <= 7'd0;
-        else if (p3_rdata_valid)
+        else if (read_beat)
             tag_words <= tag_done ? 7'd0 : tag_words + 7'd1;
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && p3_rdata_valid && !tag_valid)
+        if (!rst && read_beat && !tag_valid)
             $error("encoder: read data without a request");
     end
 `endif
@@ -790,20 +814,20 @@ module encoder #(
 
     encoder_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) record_fifo (
         .clk(clk), .rst(rst),
-        .push(p3_rdata_valid && tag_kind == KIND_RECORD), .push_data(p3_rdata),
+        .push(read_beat && tag_kind == KIND_RECORD), .push_data(p3_rdata),
         .out_valid(record_valid), .out_ready(record_pop), .out_data(record_head),
         .level());
 
     encoder_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) map_fifo (
         .clk(clk), .rst(rst),
-        .push(p3_rdata_valid && tag_kind == KIND_MAP), .push_data(p3_rdata),
+        .push(read_beat && tag_kind == KIND_MAP), .push_data(p3_rdata),
         .out_valid(map_valid), .out_ready(map_pop), .out_data(map_head),
         .level());
 
     // Point assembly and coordinate sums
     reg  [31:0] point_low;
     reg         point_half;
-    wire        point_push = p3_rdata_valid & (tag_kind == KIND_SLOT) & point_half;
+    wire        point_push = read_beat & (tag_kind == KIND_SLOT) & point_half;
     wire [55:0] point_word = {p3_rdata[23:0], point_low};
 
     wire        pillar_desc_valid;
@@ -822,7 +846,7 @@ module encoder #(
             sum_x <= 21'd0;
             sum_y <= 21'd0;
             sum_z <= 21'd0;
-        end else if (p3_rdata_valid && tag_kind == KIND_SLOT) begin
+        end else if (read_beat && tag_kind == KIND_SLOT) begin
             point_half <= ~point_half;
             if (!point_half)
                 point_low <= p3_rdata;
