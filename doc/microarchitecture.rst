@@ -974,8 +974,10 @@ reset cycle on.
 The staging intake keeps its ready decode in flags that follow the state.
 Each head has one flag for HEADER and SKIP and one for DATA while head words
 are still wanted, and two more flags mark the zero padding and the last
-data word. The port's write-data ready then reaches the skid enables, the
-write-data valid and the end-of-stream flags through one LUT. The
+data word. The write data leaves through a two-word output skid, so the
+port's write-data ready reaches only that skid, and the skid's own ready
+reaches the intake's enables, the write-data valid and the end-of-stream
+flags through one LUT. The
 descriptor push is decoded in CHECK into a registered strobe. DATA is left
 once the request flag has cleared, not in the cycle that the port takes the
 request, so a packet takes one cycle more when the port takes its request
@@ -1071,7 +1073,20 @@ two-word skid, whose ready is a flip-flop, so the pop logic of the
 packetizer's queue and the mux's pick no longer form one path across the
 boundary. The mux sees a core packet a cycle after the core offers it, and
 it loads the output destination and enable as it takes the first word from
-that skid, while the length travels with each word. The MDIO master drives MDC, MDIO and the output
+that skid, while the length travels with each word.
+
+On the core side every net towards the shell leaves a flip-flop as well.
+The packetizer's queue, staging's and the encoder's write data and the
+builders' write data each leave through a two-word output skid
+(``port_skid``), and the builders take their read data through an input
+skid, so their read ready is a flip-flop. The queue is popped against the
+skid's registered ready. Each skid adds a cycle per word (sys for the
+packetizer and staging, pillar for the builders and the encoder), and the
+number and length of the SDRAM requests stay the same, so the load figures
+of the specification stand. The encoder's and the conv loader's read
+readies are no boundary nets, because ports 3 and 4 never stall a read.
+
+The MDIO master drives MDC, MDIO and the output
 enable from plain copies a cycle behind its own state, and samples read data
 a cycle later to match, so the MDIO timing in the interface document (section
 MDIO) still holds.
