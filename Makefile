@@ -10,7 +10,7 @@ TOP_RTL := rtl/top/lidar_top.v
 ALL_RTL := $(COMMON_RTL) $(SHELL_RTL) $(CORE_RTL) $(TOP_RTL)
 PRIMITIVES := tb/models/ecp5_prims.v
 
-.PHONY: ci formal lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke crossings io-delays rates paths clean
+.PHONY: ci formal lint connections constraints unit sim pytest synth pack-check pnr full bit shell-place hold-selftest utilization ooc-units model mutants coverage xcheck netlist-smoke netlist-sim crossings io-delays rates paths clean
 
 ci: lint connections constraints unit pytest sim synth pack-check mutants coverage xcheck
 
@@ -110,6 +110,12 @@ xcheck:
 # outside CI: the gate-level build alone takes about 20 minutes
 netlist-smoke:
 	$(PYTHON) scripts/netlist_smoke.py --variant highway --until-us 4000
+
+# outside CI: one sparse_highway sweep on the synthesized netlist with our own cell models, every output byte
+# checked against the model; NETLIST_JOBS compiler jobs
+NETLIST_JOBS ?= 4
+netlist-sim:
+	$(PYTHON) scripts/netlist_sim.py --variant highway --case sparse_highway --jobs $(NETLIST_JOBS)
 
 # outside CI: full-length sweeps at the heads' rate and two closes 49 ms apart, with latency and SDRAM load
 rates:

@@ -207,6 +207,16 @@ module TRELLIS_IO #(
 
 endmodule
 
+// Tristate driver that synth_ecp5 leaves on a bidirectional port without a pad cell
+module \$_TBUF_ (
+    input  wire A, E,
+    output wire Y
+);
+
+    assign Y = E ? A : 1'bz;
+
+endmodule
+
 // Global clock buffer with its enable
 module DCCA (
     input  wire CLKI, CE,
