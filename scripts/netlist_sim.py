@@ -186,9 +186,13 @@ def main():
         print("%-28s %7.0f s" % (label, now - mark), flush=True)
         mark = now
 
+    def print_elapsed():
+        print("elapsed: %s, total %.0f s" % (", ".join("%s %.0f s" % item for item in times),
+                                              sum(seconds for _, seconds in times)))
+
     def fail(message):
         print("FAIL %s" % message)
-        print("elapsed: %s" % ", ".join("%s %.0f s" % item for item in times))
+        print_elapsed()
         return 1
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
@@ -317,7 +321,7 @@ def main():
         return fail("the case has no point packets from one of the heads")
     print("PASS every one of %d output bytes (%d payloads) matches the model, %d replies too" %
           (payload_bytes["out"], counts["out"], counts["reply"] + counts["arp"]))
-    print("elapsed: %s" % ", ".join("%s %.0f s" % item for item in times))
+    print_elapsed()
     return 0
 
 

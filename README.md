@@ -63,6 +63,7 @@ runs the planted-fault check. Other targets:
 | `make shell-place` | the unlocked highway run (seed `SHELL_SEED`, 5) whose placement gives `constraints/shell_placement.json` |
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
 | `make netlist-smoke` | the top-level testbench on the synthesized highway netlist against the RTL on a 4 ms cut (outside CI) |
+| `make netlist-sim` | from synthesis on: the top-level testbench on the synthesized highway netlist with our own cell models, one whole `sparse_highway` sweep through SDRAM to the output packets, every payload compared with the model (outside CI, about 1.5 hours on a loaded machine) |
 | `make utilization`, `make ooc-units` | per-unit utilization and every unit placed alone |
 | `make paths` | every failing endpoint per clock of the routed runs under `build/pnr`, checked against nextpnr's own report, with the endpoints under `PATHS_MARGIN` (1.0 ns) and one summary per clock that sets the runs side by side |
 | `make io-delays` | routed delays of the RGMII and SDRAM clock and data paths of one run (`IO_RUN`) |
