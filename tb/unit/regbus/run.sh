@@ -47,7 +47,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 \
     --top-module tb_regbus -Mdir "$out/obj" -o sim \
     "$root/tb/unit/regbus/tb_regbus.sv" \
     "$regbus" "$bridge" "$root/rtl/shell/regbus_reply.v" "$root/rtl/shell/regbus_ram.v" "$banks" \
-    "$root/rtl/shell/reset_ctrl.v" "$root/rtl/shell/tx_mux.v" "$root/rtl/shell/mdio_master.v" \
+    "$root/rtl/shell/reset_ctrl.v" "$root/rtl/shell/tx_mux.v" "$root/rtl/shell/sdram_skid.v" "$root/rtl/shell/mdio_master.v" \
     "$root"/rtl/common/*.v > "$out/build.log" 2>&1 || {
     cat "$out/build.log"
     echo "0 passed, 1 failed"
