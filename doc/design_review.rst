@@ -12,6 +12,10 @@ is named as such, with the commit of its last run. Case names refer to the
 case files of the top-level testbench. The last row is the fault that the
 SDRAM port model found.
 
+The second round reviewed the shell boundary and the shell placement lock
+(rows DR-13 to DR-17 in their own table below). Their state is that of shell
+release 1.1 (commit 4cd7c90).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 28 8 26 18 14
@@ -260,3 +264,111 @@ SDRAM port model found.
        582c950), and with the epoch filter removed it finds a return of an
        old epoch reaching the client. There is no testbench case for the counterexample yet,
        because the SDRAM unit testbench keeps its ports on separate words.
+
+Shell boundary and placement lock
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-13
+     - Port 2's transmit mux formed its ready to the core in a LUT, and the
+       packetizer drove valid, data and length from its queue's read
+       multiplexer, so the pop looped through both units. In the fe8bc77
+       run highway seed 2 missed sys at 118.9 MHz with the pop LUT 51 rows
+       from the queue, and one mux output bit packed with core cells split
+       the surround lock. The receive valid and last of ports 0 and 1 came
+       from LUTs too.
+     - high
+     - Every boundary net is driven by a flip-flop or a block RAM output
+       register. Ports 0 and 1 send their receive stream through an output
+       skid, the mux takes the core's stream through an input skid with a
+       registered ready, and the packetizer, staging, the builders and the
+       encoder drive their port outputs from output skids.
+     - Boundary check on every variant's merged netlist (``make
+       shell-check``), highway seed 2 repeated on the new lock
+     - The check passes on highway, surround and highway+ (761 boundary
+       nets each), and its planted unregistered net is caught. Highway
+       seed 2 on the release 1.1 lock (``make full`` in a clean clone of
+       4cd7c90) met every clock with sys at 141.6 MHz. Its worst sys path
+       is now a reset crossing into the packetizer's header crossing, and
+       no sys path runs through the pop.
+   * - DR-14
+     - Constants from the core reached shell flip-flops. The conv loader's
+       tied-off write flag was a constant-D bit in port 4's request skid,
+       the variant and grid size fed the sys ID registers, and
+       ``conv_hard_request`` in the reset controller had a constant D. The
+       packer ties constant-D flip-flops to one constant driver in an order
+       that differs per variant.
+     - high
+     - No constant crosses the boundary. One-way SDRAM ports lose their
+       other direction and write flag, and fixed address and length bits
+       are set in the shell from per-port parameters. ID and GRID are
+       answered by the core's register decoder through the pillar bridge.
+       A flip-flop with a fixed D gets it from a LUT4 of its own.
+     - ``flow/check_shell.py`` on the shell's netlist and every merged
+       netlist, with planted constant-D and constant-net breaches;
+       register bus bench (``identity-sys`` plant)
+     - The check passes on the shell (26,476 cells) and on all three
+       merged netlists, where 38 fixed bits land only on inputs that the
+       shell leaves unused. Both plants are caught. The register bus bench
+       passes 377 checks and fails 7 with ID and GRID answered in sys.
+   * - DR-15
+     - The first wording asked for no LUT on either side of the boundary.
+       Read literally, valid, data and ready each get a plain register,
+       the handshake becomes a loop of four registers, and a two-entry skid
+       loses two words at the first back-pressure.
+     - medium
+     - Only the driving side must be a register. The receiving side keeps
+       its skid buffer.
+     - Unit benches of the SDRAM ports, the gigabit port and the transmit
+       mux under back-pressure
+     - On 0460cc7 the SDRAM bench passes 44 checks, the gigabit port bench
+       537 (with and without the receive skid) and the transmit mux bench
+       334,739, and its planted skid fault is caught. In the clean-clone CI
+       run of 4cd7c90 the unit benches passed 705,223 checks and all 26 CI
+       cases passed bit-exact with the skids in place.
+   * - DR-16
+     - Kept timing copies shared one LUT (the register bus's reset-down and
+       read-page copies, the controller's per-bank touch flags), and each
+       LUT RAM output of port 2's transmit queue fed two registers, so the
+       packer still chose which flip-flop kept DI, differently per variant.
+       Writing the expression once per copy does not help, since Yosys
+       merges equal logic.
+     - medium
+     - ``flow/shell_netlist.py`` runs after synthesis and gives every LUT
+       and LUT RAM output one flip-flop D load, by LUT4 copies and LUT RAM
+       copies written by the same port. A check fails on any LUT, LUT RAM
+       or carry output with more than one flip-flop D load.
+     - That check with its plant; the cluster check of all three variants
+       against the lock; the SDRAM controller alone
+     - On the release 1.1 shell the pass adds 689 LUT4 copies, 58 LUT RAM
+       copies and 102 fixed-D LUT4 cells. The check and its plant pass, and
+       the lock binds 29,274 shell cells with 0 released and 0 split in
+       highway, surround and highway+. The SDRAM controller alone reaches
+       159.5, 157.1 and 155.9 MHz on seeds 1 to 3 against 166 (before:
+       155.9, 165.4 and 160.4), still limited by port 0's write FIFO read
+       without its output register.
+   * - DR-17
+     - The shell's netlist is built from rtl/common as well as rtl/shell,
+       and the core uses the same crossing modules, so a library fix made
+       for the core changes shell cells after the freeze. Tool versions
+       change cell names and packing too.
+     - medium
+     - A shell release freezes rtl/shell, rtl/common, the shell's synthesis
+       script, the netlist pass, the lock and the pin and clock
+       constraints, records the hash of the shell's netlist and the tool
+       versions, and the locked flow stops when the check fails.
+     - ``flow/shell_release.py --check`` in CI, its changed-netlist plant,
+       the release run
+     - Release 1.1 records netlist 7aeb346a64dfd833 and 36 files. The check
+       passes in CI and in the release run, and the planted changed
+       netlist is caught. The shell's netlist had the same hash in two
+       checkouts at different paths.

@@ -20,9 +20,10 @@ Coordinates are nextpnr's tile grid, x from 0 (left) to 126 and y from 0 (top)
 to 95.
 
 .. image:: floorplan.png
-   :alt: Highway seed 1 placement with the region outlines in magenta
+   :alt: Highway seed 4 placed without the lock, the source of the release 1.1 lock, with the region outlines in magenta
 
-The picture shows the shell placement that the lock was taken from (light
+The picture shows highway seed 4 placed without the lock, the source of the
+release 1.1 lock (light
 blue gigabit ports, blue SDRAM controller, grey-blue register bus), with the
 planned regions drawn in magenta.
 
@@ -99,13 +100,13 @@ Shell placement lock
 Every variant must place the shell cell for cell alike.
 ``flow/shell_lock.py`` binds the shell's cells to the BELs in
 ``constraints/shell_placement.json`` before the placer starts. The shell is
-synthesized on its own, so its cell names are the same in every variant. The
-lock file is taken from highway placed without the lock (``make
+synthesized on its own, so its cell names are the same in every variant, and
+the merge marks every shell cell ``keep``, so no variant's core can trim one.
+The lock file is taken from highway placed without the lock (``make
 shell-place``). Because the lock fixes the shell's placement in every run, a
-slow shell path in it fails on every seed, so the seed is chosen by the shell
-clocks in nextpnr's placement estimate. Seed 5 gave 155.9 MHz and more on the
-receive clocks, where seed 1 gave 82.7 MHz on rgmii0 and every locked run of
-that lock then missed rgmii0 by the same path.
+slow shell path in it fails on every seed, so the lock comes from the seed
+whose slowest shell clock (the three receive clocks and sys) comes out best
+in nextpnr's placement estimate.
 
 nextpnr 0.11 aborts or misplaces when only part of a cluster is bound. The
 static placer leaves the rest of the cluster unplaced and the router stops on
@@ -134,68 +135,100 @@ Locked and user strength behave the same. The lock therefore binds whole
 clusters only. The placement dump reads the clusters from the packed netlist:
 a carry chain through its carry input, a wide LUT through its F1, FXA and FXB
 inputs, a LUT RAM with its write port and blocking cells, and a flip-flop that
-kept its DI pin. The packer keeps DI only for the one flip-flop it puts
-beside the driving LUT and moves every other load of that LUT to M, which is
-reached through general routing. The extraction groups the cells, and a group
-that holds a core cell or the packer's constant driver is left to the placer
-and listed as released in the lock file. Carry cells that the packer adds
-(``$nextpnr_CCU2C_<n>``) get a new number in every netlist, so the lock finds
-them through their shell neighbour in the chain.
+kept its DI pin. Carry cells that the packer adds (``$nextpnr_CCU2C_<n>``) get
+a new number in every netlist, so the lock finds them through their shell
+neighbour in the chain.
 
-Which load of a LUT keeps DI follows the order in which the packer visits the
-flip-flops, and that order differs between netlists even where the shell is
-the same. Each of the four LUT RAMs of port 2's transmit queue
-(``tx_store.ring.queue.0.4`` to ``0.7``) drives two transmit registers per
-bit. Highway packs ``transmit.word`` and ``transmit.src_port`` beside the RAM,
-and surround packs ``transmit.dst_port`` there. With a lock taken from
-highway, surround had a flip-flop whose DI can only come from its own slice
-bound in another slice, and routing failed:
+One packing in every variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-::
+A lock can only hold if the packer builds the same shell clusters in every
+variant. Three things used to break this, and each is now ruled out in the
+shell's netlist itself.
 
-   ERROR: Failed to route arc 2.0 of net 'shell_inst.port2.tq_data[27]',
-   from X16/Y87/F3_SLICE to X17/Y88/DI4_SLICE.
+* Where one LUT or LUT RAM output reaches several flip-flop D pins, the packer
+  keeps DI for the flip-flop it visits first and moves the others to M. That
+  order follows the whole netlist, so it differs between variants. Before the
+  fix, port 2's transmit queue RAMs packed ``transmit.word`` beside the RAM in
+  highway and ``transmit.dst_port`` in surround, and surround failed to route
+  (``Failed to route arc 2.0 of net 'shell_inst.port2.tq_data[27]'``).
+* The packer ties every flip-flop with a fixed D to one shared constant
+  driver, and which flip-flops share it depends on the variant.
+* A shell net driven by a core LUT, or a shell LUT driving a core flip-flop,
+  puts core cells into a shell cluster. A change in the core alone then
+  changed the shell's clusters (the staging verdict of fe8bc77 put four
+  surround shell cells into core clusters).
 
-The two surround seeds that stopped in the refinement on ``Assertion
-failure: slot == nullptr`` had the same clusters bound apart, and also a
-flip-flop with a constant input (``write_fifo.rd_again``) that shares a
-cluster with the constant driver in surround only. We did not find which of
-them the refinement hit. Writing the netlist with its cells sorted by name
-did not change the packer's choice.
+The boundary is registered on its driving side in both directions, and no
+constant crosses it, so the third case cannot arise (microarchitecture document,
+"Shell"). For the first two, ``flow/shell_netlist.py`` runs on the
+shell's synthesized netlist, after Yosys has merged equal logic, and gives
+every LUT and LUT RAM output at most one flip-flop D load: each further load
+gets its own LUT4 copy, or its own copy of the LUT RAM written by the same
+port, and a flip-flop with a fixed D gets it from a LUT4 of its own. On the
+release 1.1 shell this adds 689 LUT4 copies, 58 LUT RAM copies and 102
+fixed-D LUT4 cells. The pass also drops the source attributes, so the
+netlist and its hash do not depend on where the checkout lies.
 
-``make shell-place`` therefore packs every variant (a pre-place dump of its
-clusters) while highway is placed, and the extraction releases every shell
-cluster that any variant packs differently. The hook stops a locked run when a
-locked cell is missing from both the netlist and the shell's own netlist,
-when a shell cell is neither locked nor released, or when the lock would split
-a cluster, bind a cell that shares a cluster with the constant driver, or put a
-paired flip-flop in another slice than its LUT. Such a stop means that the
-netlist has changed since the lock was taken, and ``make shell-place`` must be
-run again. A locked cell that only the full netlist lacks was trimmed because
-that variant's core leaves its output unused. After routing, ``shell_lock.py
---compare`` checks the locked cells of both variants against the lock file.
+Checks
+~~~~~~
 
-================================================ ========= =========
-Lock of commit 9074d45                           Highway   Surround
-================================================ ========= =========
-Cells bound (shell and packer carry cells)       28,681    28,681
-Released, cluster shared with core or constant   2         2
-Released, cluster differs between variants       169       169
-Trimmed by the variant's core                    0         0
-================================================ ========= =========
+``make shell-check`` runs in CI. ``flow/check_shell.py`` reads the shell's
+netlist and every variant's merged netlist and fails on a shell flip-flop
+with a constant D, a shell LUT, LUT RAM or carry output with more than one
+flip-flop D load, a boundary net that is not driven by a flip-flop or a
+block RAM output register, and a constant boundary net. A fixed bit is
+allowed only on a shell input that the shell's parameters leave unused (38
+bits in every variant). ``shell_lock.py --check`` then packs highway,
+surround and highway+ and fails when a shell cell would be missing,
+unbound, split from its cluster or released. ``flow/shell_checks_plant.py``
+plants one breach of each kind in copies of the netlists and the lock and
+fails unless every check catches its plant.
 
-The released cells are placed freely, so they differ between the variants.
-Most of the 169 varying cells are two skid registers of the SDRAM ports, port
-0's request skid with the 33 LUTs that drive it (``p0_req_write``) and port 4's
-read skid, where the packer pairs another flip-flop with each LUT in each
-variant. The lock of commit d0d81fd bound 28,740 cells and
-released 2 shared and 102 varying cells, the second release cut's (31a275e)
-bound 28,432 and released 4 and 191, and the first cut's bound 28,106 and
-released 132 and 70, most of them port 2's transmit queue LUT RAMs with the
-registers they feed. The compare found 0 of the 27,584 locked shell cells of
-d0d81fd placed differently between highway and surround on all four seeds
-routed with router1, and 0 of the 27,525 locked cells of 9074d45 on all four
-seeds (run record "Timing closure, third pass").
+The locked flow also stops before placement on any of these, and on a shell
+netlist whose hash differs from the shell release record (below). After
+routing, ``shell_lock.py --compare`` checks every locked cell of both
+variants against the lock file.
+
+Shell release
+~~~~~~~~~~~~~
+
+A shell release freezes the files that make the shell's cells and their
+places: ``rtl/shell``, ``rtl/common``, the shell's synthesis script,
+``flow/shell_netlist.py``, the lock file and the pin and clock constraints.
+``flow/shell_release.py --record`` writes their hashes, the hash of the
+shell's synthesized netlist and the Yosys and nextpnr versions to
+``constraints/shell_release.json``, and ``--check`` compares them. The
+release flow runs the check before any locked placement and stops when it
+fails, so a library fix made for the core cannot change the shell unnoticed.
+
+Release 1.1 was taken with ``make shell-place`` on five seeds side by side.
+The placement estimates of its shell clocks were, in MHz:
+
+==== ====== ====== ====== ===== ===================
+Seed rgmii0 rgmii1 rgmii2 sys   Slowest/constraint
+==== ====== ====== ====== ===== ===================
+1    149.1  139.0  149.3  104.8 0.839
+2    118.0  133.7  165.4  108.0 0.864
+3    127.6  110.6  161.2  92.4  0.739
+4    143.2  177.5  149.3  126.3 1.011
+5    226.2  140.2  104.0  93.8  0.750
+==== ====== ====== ====== ===== ===================
+
+The lock comes from seed 4.
+
+================================================ ============ ============
+Lock                                             1.1          9074d45
+================================================ ============ ============
+Shell cells bound                                29,274       27,525
+Packer carry cells bound                         1,156        1,156
+Released, cluster shared with core or constant   0            2
+Released, cluster differs between variants       0            169
+================================================ ============ ============
+
+The 169 varying cells of 9074d45 were mostly two skid registers of the SDRAM
+ports (port 0's request skid with the LUTs that drove it, and port 4's read
+skid), where each variant paired another flip-flop with each LUT.
 
 DSP blocks and clocks
 ---------------------

@@ -1630,13 +1630,18 @@ failed the plain LED outputs and an unregistered input, as it must.
 Shell placement
 ---------------
 
-The shell must be placed cell for cell alike in both variants.
-``flow/shell_lock.py --compare`` reads the placement dumps of a highway and a
-surround run with the same seed after routing and fails when a locked cell
-sits anywhere else than the lock file says in either run. A copy of a dump
-with one locked cell's BEL changed made it fail, and so did an unlocked
-highway and surround pair, with 25,354 of 25,357 locked cells elsewhere. How
-the lock is built is described in the floorplan document.
+The shell must be placed cell for cell alike in every variant. Before any
+placement, ``make shell-check`` (in CI) checks the boundary and packing rules
+on the shell's netlist and on every variant's merged netlist, packs highway,
+surround and highway+ against the committed lock, and compares the shell with
+its release record. Each of its eight planted breaches must be caught
+(floorplan document, "Checks"). After routing, ``flow/shell_lock.py
+--compare`` reads the placement dumps of a highway and a surround run with the
+same seed and fails when a locked cell sits anywhere else than the lock file
+says in either run. A copy of a dump with one locked cell's BEL changed made
+it fail, and so did an unlocked highway and surround pair, with 25,354 of
+25,357 locked cells elsewhere. How the lock is built is described in the
+floorplan document.
 
 Release run
 -----------
@@ -1646,26 +1651,31 @@ One command builds both variants from the committed files::
     make full                          # highway and surround, seeds 1 to 4
     make full VARIANTS="highway surround highway_plus" PNR_JOBS=2
 
-It synthesizes, runs the hold self-test, places and routes every variant and
-seed with the floorplan and the shell lock (``PNR_JOBS`` at a time), and then
-checks every run:
+It synthesizes, stops if the shell differs from its release record, runs the
+hold self-test, places and routes every variant and seed with the shell lock
+(``PNR_JOBS`` at a time), and then checks every run:
 
 =========================== =================================================
 Check                       Fails when
 =========================== =================================================
+Shell release               the shell's netlist, files or tools differ from
+                            ``constraints/shell_release.json``
 Timing and utilization      a clock misses its constraint, a hold section
                             appears, a run ended without a routed report
 Crossings                   a cross-clock delay reaches its bound
 I/O registers               an RGMII or SDRAM pin bypasses its IOLOGIC
 Shell placement             a locked shell cell differs between the variants
-Bitstream                   no run met timing
 =========================== =================================================
 
-The summary goes to ``build/pnr/summary.md`` and each variant's per-unit
-utilization, beside the customer's estimates, to
-``build/pnr/<variant>/utilization.md``. ``ecppack`` packs a bitstream for
-every run that met every clock. ``make ooc-units`` runs every unit out of
-context into ``build/ooc/summary.md``.
+A variant passes the release rule when its committed seed and at least one
+other seed pass every check of their own run. The run prints each variant's
+verdict with every seed's misses, packs a bitstream with ``ecppack`` for every
+run that passed, and exits with an error only when a variant fails the rule,
+a report cannot be read, the shell compare fails or the hold self-test does
+not see its planted violation. The summary goes to ``build/pnr/summary.md``
+and each variant's per-unit utilization, beside the customer's estimates, to
+``build/pnr/<variant>/utilization.md``. ``make ooc-units`` runs every unit out
+of context into ``build/ooc/summary.md``.
 
 Sign-off runs so far
 --------------------
