@@ -260,7 +260,16 @@ module staging (
                        (count != 16'd0) && (count <= 16'd128) &&
                        (length == {count[7:0], 3'd0} + 11'd16);
 
+    // The request takes the slot from a registered copy, so that the ring
+    // counters stay beside their adders instead of following the request
+    // address towards port 0. head and both ring heads are steady from the
+    // cycle before DECIDE, where the copy is read, and a ring clear clears
+    // the copy with them.
     wire [9:0] slot = head ? ring_head[1][9:0] : ring_head[0][9:0];
+    reg  [9:0] slot_request;
+
+    always @(posedge sys_clk)
+        slot_request <= ring_clear ? 10'd0 : slot;
     reg        refuse;
     reg        accept;
     reg        push_strobe;
@@ -399,6 +408,11 @@ module staging (
     always @(posedge sys_clk)
         if (!intake_rst && (state == STATE_CHECK || state == STATE_DECIDE) && head_verdict != head)
             $error("staging: the verdict's copy of head differs from head");
+
+    // the request's copy of the slot equals the slot where it is read
+    always @(posedge sys_clk)
+        if (!intake_rst && state == STATE_DECIDE && slot_request != slot)
+            $error("staging: the request's copy of the slot differs from the slot");
 `endif
 
     // Header fields, the verdict and the request are datapath and stay out of
@@ -422,7 +436,7 @@ module staging (
 
         // no request is outstanding while the intake decides
         if (state == STATE_DECIDE) begin
-            p0_req_addr <= {5'd0, head, slot, 8'd0};
+            p0_req_addr <= {5'd0, head, slot_request, 8'd0};
             p0_req_len <= {count[7:0], 1'b0};
         end
     end
