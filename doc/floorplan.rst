@@ -179,9 +179,9 @@ with a constant D, a shell LUT, LUT RAM or carry output with more than one
 flip-flop D load, a boundary net that is not driven by a flip-flop or a
 block RAM output register, and a constant boundary net. A fixed bit is
 allowed only on a shell input that the shell's parameters leave unused (38
-bits in every variant). ``shell_lock.py --check`` then packs highway,
-surround and highway+ and fails when a shell cell would be missing,
-unbound, split from its cluster or released. ``flow/shell_checks_plant.py``
+bits in every variant). Highway, surround and highway+ are then packed
+(``flow/build.py clusters``), and ``shell_lock.py --check`` fails when a
+shell cell would be missing, unbound, split from its cluster or released. ``flow/shell_checks_plant.py``
 plants one breach of each kind in copies of the netlists and the lock and
 fails unless every check catches its plant.
 

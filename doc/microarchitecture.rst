@@ -984,6 +984,15 @@ request, so a packet takes one cycle more when the port takes its request
 after the last data word. A simulation assertion compares every flag with
 the state decode that it replaces.
 
+The port 0 request address takes its slot from a registered copy of the
+selected ring head. Read straight from the ring heads, the address pulled a
+ring head register next to the port, 39 columns from its adder, and left
+surround seed 3 of the release 1.1 run with +0.044 ns of sys slack. The
+copy is a cycle late, which is safe because head and both ring heads are
+steady from CHECK on, and a ring clear clears the copy with them. A
+simulation assertion compares the copy with the slot in DECIDE, and a copy
+that ignores head fails it in the unit bench.
+
 The register bus reads its sys registers in two registered steps. The first
 step has a one-hot copy of address bits 2:0 per group of eight registers,
 which follows the address and drives that group's AND-OR directly. The

@@ -1252,6 +1252,51 @@ default 2). Synthesis and the RTL testbench both read the working tree, so the
 script fails if the RTL changes between the two. A release runs it from a
 clean checkout.
 
+Netlist simulation with data
+----------------------------
+
+The smoke test stops at 4 ms, before any head data, because Icarus runs the
+netlist at about 0.01 ms a second. ``make netlist-sim``
+(``scripts/netlist_sim.py``) runs a whole case on the synthesized netlist
+under Verilator instead and compares every output byte with the model. The
+netlist is written as Verilog with every wire split into its bits, because
+Verilator otherwise settles multi-bit wires driven by several cells by
+iteration. The device cells come from our own two-state models in
+``tb/netlist/logic_cells.v`` (``LUT4``, ``TRELLIS_FF``, ``CCU2C``,
+``TRELLIS_DPR16X4``, ``TRELLIS_IO``, ``PFUMX``, ``L6MUX21`` and ``DCCA``)
+and the smoke test's block RAM, multiplier and pad models. The testbench is
+compiled at ``-O1``, since GCC at ``-O2`` spent over 40 minutes on one of
+the four compile groups.
+
+Before the run, the script checks the logic cell models on
+``tb/netlist/logic_cells_design.v`` (adders, comparators, flip-flops with
+every kind of reset and one on the falling edge, a LUT RAM, wide logic and
+a variable shift). Its
+``synth_ecp5`` netlist must follow its RTL for 400,000 random cycles. A
+copy of the carry model with its generate inputs swapped failed at cycle 21.
+The block RAM and multiplier models get the smoke test's check. The run
+passes only when the testbench reports no failure, every expected payload
+and reply arrived, and both heads sent point packets. ``--plant-lut PATTERN``
+inverts the INIT of the first LUT4 that drives a matching net, and
+``--corrupt-expected N`` flips one byte of the N-th expected payload. Both
+must fail.
+
+=================================== ========================================== =========
+Run                                 Result                                     Time
+=================================== ========================================== =========
+``sparse_highway``, netlist of      1,084 passed, 0 failed: 8 and 9 point      2,763 s
+0460cc7                             packets from heads 0 and 1 through the
+                                    SDRAM to 1,026 output payloads (1,056,840
+                                    bytes, each equal to the model's), 55
+                                    register replies and 3 ARP replies;
+                                    32.6 ms simulated at 16.2 us a second
+=================================== ========================================== =========
+
+The time is that of a machine running a release place and route and a CI
+run alongside, of which the build took 275 s and the simulation 2,457 s.
+The netlist of 0460cc7 is that of release 1.1 (4cd7c90), since the commits
+between them change only the lock and its record.
+
 Clock crossing check
 --------------------
 

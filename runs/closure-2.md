@@ -161,9 +161,7 @@ requantizer multipliers with their registers (by instantiation, as in the lanes)
 their own registered strobe, the skid's enable and the ring pointer enables from registered flags, and the
 reply queue's length load without its reset.
 
-![Highway placement, seed 1](placement-highway.png)
-
-![Surround placement, seed 1](placement-surround.png)
+The placement pictures of this run are no longer kept. `runs/placement-highway.png` and `runs/placement-surround.png` show the latest release's committed seed (`runs/release-1.1.md`).
 
 ## Not run or not checked
 

@@ -294,9 +294,7 @@ router1 routed the placements that router2 could not, and the lock is now chosen
 margin on the final lock is small on some runs (+0.153 to +0.916 ns on the runs that met), and router1's long
 tails on some seeds make a full run take up to two hours.
 
-![Highway placement, seed 1 of run C](placement-highway.png)
-
-![Surround placement, seed 1 of run C](placement-surround.png)
+The placement pictures of this run are no longer kept. `runs/placement-highway.png` and `runs/placement-surround.png` show the latest release's committed seed (`runs/release-1.1.md`).
 
 ## Not run or not checked
 

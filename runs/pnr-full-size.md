@@ -78,7 +78,7 @@ conv, so no bitstream was packed. On every routed run the four crossings over bo
 entering a crossing. That routing converges on some seeds and not on others suggests the static placer leaves
 congested spots; we have not located them yet.
 
-![Surround seed 1 placement](placement-surround.png)
+The placement pictures of this run are no longer kept. `runs/placement-highway.png` and `runs/placement-surround.png` show the latest release's committed seed (`runs/release-1.1.md`).
 
 ## Shell placement across variants
 
@@ -87,9 +87,3 @@ the highway seed 1 placement before placing made nextpnr abort in placement refi
 (`Assertion failure: index < length`, relptr.h). On a small design with half its cells pinned, the static and
 heap placers stopped the same way and the SA placer moved half of the pinned cells. The lock is withdrawn from
 the flow, so the shell is placed afresh in each run and the variants' shell placements differ.
-
-![Highway seed 1 placement](placement-highway.png)
-
-Colours: light blue gigabit ports, blue SDRAM controller, grey-blue register bus, red convolution, orange
-encoder, yellow grid control, green builders, cyan assembler and parameters, violet staging and packetizer,
-white I/O and PLLs.
