@@ -12,6 +12,12 @@ is named as such, with the commit of its last run. Case names refer to the
 case files of the top-level testbench. The last row is the fault that the
 SDRAM port model found.
 
+At release 1.1 (commit 4cd7c90) the clean-clone CI run passed every CI
+case named below bit-exact again (26 of 26), ``make rates`` gave the same
+latencies within 0.1 ms, ``make model`` passed, and ``pillar_limit_highway``
+passed bit-exact with 1,081 checks. ``full_highway``,
+``late_head_lost_highway`` and ``runs_surround`` were not run on it.
+
 The second round reviewed the shell boundary and the shell placement lock
 (rows DR-13 to DR-17 in their own table below). Their state is that of shell
 release 1.1 (commit 4cd7c90).

@@ -1069,13 +1069,15 @@ full-length run.
 ============================= ======= =====================================
 Run                           Commit  Result
 ============================= ======= =====================================
+26 CI cases                   4cd7c90 all passed bit-exact (clean-clone
+                                      ``.ci/run``)
 25 CI cases                   7ebd2f0 all passed bit-exact
 ``full_highway``              66b7a54 passed bit-exact, trailer 62.5 ms
                                       after the final point packet
 ``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
                                       after the final point packet
-``pillar_limit_highway``      ec33187 passed bit-exact, 1,081 checks, as at
-                                      7ebd2f0 and f5abbff
+``pillar_limit_highway``      4cd7c90 passed bit-exact, 1,081 checks, as at
+                                      ec33187, 7ebd2f0 and f5abbff
 ``long_sweep_highway``        7ebd2f0 passed bit-exact
 ``rates_highway``             8974e31 passed bit-exact, three sweeps, trailers
                                       63.9, 63.9 and 62.5 ms after their
@@ -1084,6 +1086,11 @@ Run                           Commit  Result
                                       60.5, 60.5 and 59.2 ms
 ``back_to_back_highway``      8974e31 passed bit-exact, second sweep 67.2 ms
 ``back_to_back_surround``     8974e31 passed bit-exact, second sweep 60.6 ms
+``make rates``, all four      4cd7c90 passed bit-exact, trailers 64.15, 64.14
+                                      and 62.51 ms (highway), 60.75, 60.72
+                                      and 59.23 ms (surround), second
+                                      back-to-back sweep 67.46 ms (highway)
+                                      and 60.84 ms (surround)
 ============================= ======= =====================================
 
 ``pillar_limit_highway`` ran on the release 1.0 commit ec33187 in a clean

@@ -92,14 +92,15 @@ between them change only the lock and its record.
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
 | Full size, both variants, shell locked, seeds 1 to 4, router1 | all eight runs meet every clock, setup and hold: sys 125.7 to 149.7, pillar 86.0 to 96.8, conv 102.4 to 114.0 and receive 159.6 to 210.5 MHz; sys slack +0.044 ns (surround seed 3) to +1.320 ns | `make full` in a clean clone of 4cd7c90, 55 minutes |
-| Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | same |
-| Clock crossings | 12 of 12 below their bound on every run | same |
-| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | same |
+| The same after the staging slot copy (core only, shell release 1.1 unchanged) | all eight runs meet every clock, setup and hold: sys 134.4 to 151.4 (+0.560 to +1.395 ns), pillar 83.3 to 98.6, conv 103.4 to 114.0 MHz; 0 of 29,274 locked shell cells placed differently; all eight packed; staging bench and five top-level cases pass | `make full` in a clean clone of 09af111, 35 minutes |
+| Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | both runs |
+| Clock crossings | 12 of 12 below their bound on every run | both runs |
+| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | both runs |
 | Derived clocks | `sys_clk90` and `sdram_clk_phase` clock only the TXC and SDRAM clock output cells, so nextpnr has no register path on them to report; their output timing is in the interface document's budgets | |
-| Shell placed identically in both variants | 0 of 29,274 locked shell cells placed differently between highway and surround on every seed; the lock binds every shell cell with 0 released, and highway+ packs against it with none released, split or missing | same; `make shell-check` |
+| Shell placed identically in both variants | 0 of 29,274 locked shell cells placed differently between highway and surround on every seed; the lock binds every shell cell with 0 released, and highway+ packs against it with none released, split or missing | both runs; `make shell-check` |
 | Shell boundary and packing rules | no breach on the shell's netlist (26,476 cells) nor on the merged netlists of highway, surround and highway+ (761 boundary nets each); 8 of 8 planted breaches caught | `make shell-check` in CI |
-| Shell release record | netlist 7aeb346a64dfd833 and 36 frozen files; the check passed in the release run, in a clone at another path, and fails on a changed netlist | same |
-| Bitstreams | all eight runs packed by ecppack; none committed | `make full` on 4cd7c90 |
+| Shell release record | netlist 7aeb346a64dfd833 and 36 frozen files; the check passed in both runs, in clones at other paths, and fails on a changed netlist | both runs; `make shell-check` |
+| Bitstreams | all eight runs packed by ecppack in each run; none committed | both runs |
 | Top-level testbench, CI cases on highway, surround and highway+ | 26 of 26 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 4cd7c90 with an empty HOME |
 | Register access order | `register_order_highway` (in CI, 1,103 checks), `register_order_surround` (879) and `register_order_highway_plus` (1,167) bit-exact; the register bus bench passes 377 checks and each of its six planted faults fails it | the CI run; the two other cases on 4cd7c90; `tb/unit/regbus/run.sh` with each plant on 0460cc7 |
 | Pillar limit | `pillar_limit_highway` (outside CI) bit-exact, 1,081 checks | `run_cases.py` on 4cd7c90 |
@@ -127,7 +128,11 @@ Known issues:
   from its adder, next to the port 0 request), the packetizer's trailer
   status reset on highway seed 1 (+0.368 ns), and staging's and the
   packetizer's crossing resets and ring pointers on the others (+0.726 to
-  +0.937 ns). Commit 09af111 takes staging's request slot from a registered copy for surround seed 3's path; its `make full` has not finished.
+  +0.937 ns). Commit 09af111 takes staging's request slot from a registered
+  copy, and its `make full` met every clock on all eight runs with sys at
+  134.4 to 151.4 MHz (+0.560 to +1.395 ns). The other endpoints are
+  synchronous resets mapped onto LSR through shared LUTs, which move from
+  seed to seed; no change was made for them.
 - Router tails. Router1 took 683 to 1,703 s a run with eight runs side by
   side. The longest, highway seed 1, has its densest windows on the
   encoder's multiplier products (114 net bits per tile against a mean of

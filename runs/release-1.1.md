@@ -103,7 +103,25 @@ Commit 09af111 takes the address from a registered copy of the slot instead (mic
 staging), with a simulation assertion that the copy equals the slot where DECIDE reads it. The staging
 bench passes (2,831 checks), a planted copy that ignores head fails the assertion, and five top-level
 cases passed bit-exact on it (`sparse_highway`, `reset_pillar_surround`, `packet_loss_highway`,
-`bad_frames_highway`, `reset_pillar_taken_highway`). A `make full` of 09af111 has not finished. The LSR endpoints are synchronous resets
+`bad_frames_highway`, `reset_pillar_taken_highway`). `make full` in a clean clone of 09af111 (35 minutes) met every clock, setup and hold,
+on all eight runs again, with the shell release check passing and 0 of 29,274 locked cells placed
+differently. All 12 crossings were bounded, all 90 I/O signals registered and all eight runs packed.
+
+| Variant | Seed | sys on 4cd7c90 | sys on 09af111 | pillar | conv | Router1 s |
+|---|---|---|---|---|---|---|
+| highway | 1 | 131.0 | 148.9 | 83.3 | 114.0 | 919 |
+| highway | 2 | 141.6 | 134.4 | 92.3 | 111.3 | 1,111 |
+| highway | 3 | 139.4 | 138.9 | 93.8 | 103.9 | 1,057 |
+| highway | 4 | 139.8 | 149.0 | 87.7 | 103.4 | 932 |
+| surround | 1 | 148.8 | 151.0 | 86.3 | 111.6 | 1,283 |
+| surround | 2 | 149.7 | 149.7 | 98.5 | 113.9 | 748 |
+| surround | 3 | 125.7 | 149.0 | 98.6 | 105.1 | 800 |
+| surround | 4 | 137.5 | 151.4 | 86.6 | 111.7 | 704 |
+
+The sys slack is now +0.560 to +1.395 ns, against +0.044 to +1.320 ns on 4cd7c90. A single change moves
+every placement, so the seeds that got slower (highway seeds 2 and 3) are not read as caused by it; the
+worst run rose from 125.7 to 134.4 MHz. Pillar stays at 83.3 MHz or more against 70 and conv at 103.4 or more
+against 90. The LSR endpoints are synchronous resets
 and clears that Yosys maps onto the flip-flops' LSR through a LUT shared with other logic. They change from
 seed to seed, and no change was made for them.
 
