@@ -92,10 +92,11 @@ between them change only the lock and its record.
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
 | Full size, both variants, shell locked, seeds 1 to 4, router1 | all eight runs meet every clock, setup and hold: sys 125.7 to 149.7, pillar 86.0 to 96.8, conv 102.4 to 114.0 and receive 159.6 to 210.5 MHz; sys slack +0.044 ns (surround seed 3) to +1.320 ns | `make full` in a clean clone of 4cd7c90, 55 minutes |
-| The same after the staging slot copy (core only, shell release 1.1 unchanged) | all eight runs meet every clock, setup and hold: sys 134.4 to 151.4 (+0.560 to +1.395 ns), pillar 83.3 to 98.6, conv 103.4 to 114.0 MHz; 0 of 29,274 locked shell cells placed differently; all eight packed; staging bench and five top-level cases pass | `make full` in a clean clone of 09af111, 35 minutes |
-| Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | both runs |
-| Clock crossings | 12 of 12 below their bound on every run | both runs |
-| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | both runs |
+| The same after the staging slot copy (core only, shell release 1.1 unchanged) | all eight runs meet every clock, setup and hold: sys 134.4 to 151.4 (+0.560 to +1.395 ns), pillar 83.3 to 98.6, conv 103.4 to 114.0 MHz; 0 of 29,274 locked shell cells placed differently; all eight packed; the clean-clone CI run of 51d58aa, which has this RTL, passed everything (26 of 26 cases bit-exact, 705,223 unit checks) | `make full` in a clean clone of 09af111, 35 minutes; `.ci/run` of 51d58aa |
+| Highway+ (the grown grid) on the release 1.1 lock, seeds 1 to 4 | all four meet every clock, setup and hold: sys 138.4 to 149.5, pillar 82.0 to 91.6, conv 94.6 to 111.6 MHz; 12 of 12 crossings, 90 of 90 I/O cells; 0 of 29,274 locked shell cells placed differently from the highway runs of 09af111; all four packed | `make full VARIANTS=highway_plus` in a clean clone of 51d58aa, 52 minutes |
+| Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | every run above |
+| Clock crossings | 12 of 12 below their bound on every run | every run above |
+| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | every run above |
 | Derived clocks | `sys_clk90` and `sdram_clk_phase` clock only the TXC and SDRAM clock output cells, so nextpnr has no register path on them to report; their output timing is in the interface document's budgets | |
 | Shell placed identically in both variants | 0 of 29,274 locked shell cells placed differently between highway and surround on every seed; the lock binds every shell cell with 0 released, and highway+ packs against it with none released, split or missing | both runs; `make shell-check` |
 | Shell boundary and packing rules | no breach on the shell's netlist (26,476 cells) nor on the merged netlists of highway, surround and highway+ (761 boundary nets each); 8 of 8 planted breaches caught | `make shell-check` in CI |
@@ -111,7 +112,7 @@ between them change only the lock and its record.
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | the CI run |
 | Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 2,763 s. The planted inverted LUT and flipped expected byte have not finished. | `make netlist-sim` on 0460cc7 |
 | Netlist smoke test (Icarus, 4 ms cut, against the RTL) | passed on d6b1031; not run on 4cd7c90 | `make netlist-smoke` on d6b1031 |
-| CI time | passed in 20.4 minutes with an empty HOME while `make full` ran on the same machine | the CI run |
+| CI time | passed in 20.4 minutes with an empty HOME while `make full` ran on the same machine, and in 20.6 minutes on 51d58aa beside other place-and-route runs (aim about 20 minutes) | the CI run; `.ci/run` of 51d58aa |
 | Units alone, a third above their clock | all but the SDRAM controller, whose sys reaches 159.5, 157.1 and 155.9 MHz against 166 on seeds 1 to 3; the register bus meets (201.5 MHz) | `flow/ooc.py` with router1 on 0460cc7 for these two, `make ooc-units` on d0d81fd for the rest (`runs/ooc-units.md`) |
 | Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), also with late-resolving synchronizers; every cover reached; the planted faults caught (the skew plant at step 20); the write enable's open-side guard proved redundant (PDR); the order and no-loss properties are bounded, not proved | `make formal` and `run.sh --plant --skew` on 4cd7c90 (4 and 12 passed) |
 
@@ -122,8 +123,8 @@ staging's push strobe, and 171 shell cells were left to the placer (`runs/releas
 
 Known issues:
 
-- Sys margin. Each run of release 1.1 has one sys endpoint under 1 ns of
-  slack, a different one on each seed: staging's ring head into its own
+- Sys margin. Six of the eight runs of release 1.1 have one sys endpoint
+  under 1 ns of slack, a different one on each seed: staging's ring head into its own
   register on surround seed 3 (+0.044 ns, the register placed 39 columns
   from its adder, next to the port 0 request), the packetizer's trailer
   status reset on highway seed 1 (+0.368 ns), and staging's and the
@@ -140,8 +141,6 @@ Known issues:
   measured (`runs/release-1.1.md`, "Router tails"). Router2 stops converging
   on locked runs, so the release runs use router1; why router2 diverges was
   not found.
-- Highway+ packs against the lock with no shell cell released, split or
-  missing, but it was not placed and routed.
 - Units alone: the SDRAM controller misses 166 MHz on sys after three
   reworks and the change to one load per LUT (best 165.4 MHz on 9994dd3;
   159.5, 157.1 and 155.9 on 0460cc7). Its worst path is port 0's write FIFO

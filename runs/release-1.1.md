@@ -143,6 +143,24 @@ on seeds 1 to 3 against 166, where the RTL of 9994dd3 gave 155.9, 165.4 and 160.
 seed 1 is port 0's write FIFO block RAM read without its output register (4.85 ns clock to output) into
 `incoming_word`, 6.27 ns against 6.02. The register bus met on seed 1 (sys 201.5 MHz).
 
+## Highway+ on the lock
+
+`make full VARIANTS=highway_plus` in a clean clone of 51d58aa (the RTL of 09af111 with records on top, 52
+minutes beside a CI run) placed and routed the grown grid on the release 1.1 lock. All four seeds met
+every clock, setup and hold, all 12 crossings were bounded, all 90 I/O signals registered, and all four
+packed. `shell_lock.py --compare` against the highway runs of 09af111 found 0 of the 29,274 locked shell
+cells placed differently on each seed.
+
+| Seed | sys | pillar | conv | rgmii0 | rgmii1 | rgmii2 | Router1 s |
+|---|---|---|---|---|---|---|---|
+| 1 | 144.7 | 83.3 | 111.6 | 172.3 | 194.4 | 190.7 | 1,006 |
+| 2 | 149.5 | 82.0 | 103.0 | 161.8 | 202.5 | 190.7 | 1,474 |
+| 3 | 138.4 | 90.8 | 94.6 | 166.4 | 202.0 | 190.7 | 1,641 |
+| 4 | 149.2 | 91.6 | 111.6 | 169.3 | 193.4 | 187.4 | 1,172 |
+
+Highway+ uses 52,635 LUT4, 47,724 flip-flops, 133 DP16KD and 124 MULT18X18D. Conv on seed 3 has the least
+room, +0.54 ns.
+
 ## Other runs on this commit
 
 | Run | Result |
@@ -181,6 +199,6 @@ budget 70.1 ms, limit 80.0 ms
 
 ## Not run or not checked
 
-- Highway+ was packed against the lock (0 released) but not placed and routed.
-- The placement estimates of `make shell-place` and the unit-alone runs are single runs per seed.
+- The Icarus netlist smoke test was not run on this commit; the Verilator netlist simulation above was.
+- `full_highway`, `late_head_lost_highway` and `runs_surround` (outside CI) were not run on this commit.
 - The RGMII and SDRAM clock insertion delay stays assumed in the interface budgets, as in release 1.0.
