@@ -1299,7 +1299,7 @@ Run                                 Result                                     T
                                     32.6 ms simulated at 16.2 us a second
 ``--corrupt-expected 500``, the     fails as it must: 1,083 passed, 1 failed   1,982 s
 same netlist                        (``out payload 500 differs at byte 516``)
-PLANT2_ROW=================================== ========================================== =========
+=================================== ========================================== =========
 
 The time is that of a machine running a release place and route and a CI
 run alongside, of which the build took 275 s and the simulation 2,457 s.
