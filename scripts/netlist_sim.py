@@ -45,41 +45,23 @@ def model_names(paths):
     return names
 
 
-def check_logic_cells(out_dir, jobs):
-    """The logic cell models against the RTL of a small design mapped by synth_ecp5."""
+def check_cells(name, label, models, out_dir, jobs):
+    """Cell models against the RTL of the check design NAME_design.v, mapped by synth_ecp5."""
     out_dir.mkdir(parents=True, exist_ok=True)
-    design = NETLIST / "logic_cells_design.v"
-    gates = out_dir / "logic_cells_gates.v"
-    script = ("read_verilog %s; synth_ecp5 -nowidelut -top logic_cells_design; "
-              "rename logic_cells_design logic_cells_design_gates; write_verilog -noattr %s" % (design, gates))
+    design = NETLIST / ("%s_design.v" % name)
+    gates = out_dir / ("%s_gates.v" % name)
+    script = ("read_verilog %s; synth_ecp5 -nowidelut -top %s_design; "
+              "rename %s_design %s_design_gates; write_verilog -noattr %s" % (design, name, name, name, gates))
     if not run(["yosys", "-q", "-p", script], out_dir / "synth.log"):
-        return "synthesis of the logic cell check failed, see %s" % (out_dir / "synth.log")
-    command = ["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--build-jobs", str(jobs),
-               "--top-module", "logic_cells_tb", "-Mdir", str(out_dir / "obj"), "-o", str(out_dir / "logic_cells_tb"),
-               str(NETLIST / "logic_cells_tb.sv"), str(design), str(gates), str(NETLIST / "logic_cells.v")]
-    if not run(command, out_dir / "build.log"):
-        return "build of the logic cell check failed, see %s" % (out_dir / "build.log")
-    if not run([str(out_dir / "logic_cells_tb")], out_dir / "run.log", timeout=600):
-        return "the logic cell models differ from the RTL, see %s" % (out_dir / "run.log")
-    return None
-
-
-def check_ram_multiplier_cells(out_dir, jobs):
-    """The block RAM and multiplier models against the RTL, mapped with the logic cell models."""
-    out_dir.mkdir(parents=True, exist_ok=True)
-    design = NETLIST / "cell_models_design.v"
-    gates = out_dir / "cell_models_gates.v"
-    script = ("read_verilog %s; synth_ecp5 -nowidelut -top cell_models_design; "
-              "rename cell_models_design cell_models_design_gates; write_verilog -noattr %s" % (design, gates))
-    if not run(["yosys", "-q", "-p", script], out_dir / "synth.log"):
-        return "synthesis of the RAM and multiplier check failed, see %s" % (out_dir / "synth.log")
+        return "synthesis of the %s check failed, see %s" % (label, out_dir / "synth.log")
+    binary = out_dir / ("%s_tb" % name)
     command = (["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--build-jobs", str(jobs),
-                "--top-module", "cell_models_tb", "-Mdir", str(out_dir / "obj"), "-o", str(out_dir / "cell_models_tb"),
-                str(NETLIST / "cell_models_tb.sv"), str(design), str(gates)] + [str(path) for path in CELL_MODELS])
+                "--top-module", "%s_tb" % name, "-Mdir", str(out_dir / "obj"), "-o", str(binary),
+                str(NETLIST / ("%s_tb.sv" % name)), str(design), str(gates)] + [str(path) for path in models])
     if not run(command, out_dir / "build.log"):
-        return "build of the RAM and multiplier check failed, see %s" % (out_dir / "build.log")
-    if not run([str(out_dir / "cell_models_tb")], out_dir / "run.log", timeout=600):
-        return "the RAM and multiplier models differ from the RTL, see %s" % (out_dir / "run.log")
+        return "build of the %s check failed, see %s" % (label, out_dir / "build.log")
+    if not run([str(binary)], out_dir / "run.log", timeout=600):
+        return "the %s models differ from the RTL, see %s" % (label, out_dir / "run.log")
     return None
 
 
@@ -214,8 +196,9 @@ def main():
     lap("synthesis")
 
     # cell models against the RTL of their check designs
-    problem = (check_logic_cells(out_dir / "logic_cells", options.jobs) or
-               check_ram_multiplier_cells(out_dir / "cell_models", options.jobs))
+    problem = (check_cells("logic_cells", "logic cell", [NETLIST / "logic_cells.v"], out_dir / "logic_cells",
+                           options.jobs) or
+               check_cells("cell_models", "RAM and multiplier", CELL_MODELS, out_dir / "cell_models", options.jobs))
     if problem:
         return fail(problem)
     lap("cell model checks")
