@@ -228,7 +228,7 @@ Released, cluster differs between variants       0            169
 
 With this lock highway, surround and highway+ each met every clock on all
 four seeds, with 0 locked cells placed differently between them (run record
-"Shell release 1.1"). So the core's room for the grown grid stays free.
+"Shell release 1.1"), so the grown grid fits beside the locked shell.
 
 The 169 varying cells of 9074d45 were mostly two skid registers of the SDRAM
 ports (port 0's request skid with the LUTs that drove it, and port 4's read
