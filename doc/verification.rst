@@ -1299,6 +1299,9 @@ Run                                 Result                                     T
                                     32.6 ms simulated at 16.2 us a second
 ``--corrupt-expected 500``, the     fails as it must: 1,083 passed, 1 failed   1,982 s
 same netlist                        (``out payload 500 differs at byte 516``)
+``--plant-lut`` on a requantizer    fails as it must: 752 passed, 332 failed   6,730 s
+LUT, netlist of 09af111             (``out payload 1 differs at byte 10``),
+                                    the run going on to its 90 ms end
 =================================== ========================================== =========
 
 The time is that of a machine running a release place and route and a CI

@@ -110,7 +110,7 @@ between them change only the lock and its record.
 | Planted faults in CI | 9 of 9 active rows caught | the CI run |
 | Line coverage of the RTL over three highway cases | 94.7% (bar 90%) | the CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | the CI run |
-| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 2,763 s. A flipped expected byte fails it (1,083 passed, 1 failed). PLANT_LUT | `make netlist-sim` on 0460cc7 |
+| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 2,763 s. A flipped expected byte fails it (1,083 passed, 1 failed), and so does an inverted LUT in the convolution's requantizer on the netlist of 09af111 (332 failed). | `make netlist-sim` on 0460cc7 |
 | Netlist smoke test (Icarus, 4 ms cut, against the RTL) | passed on d6b1031; not run on 4cd7c90 | `make netlist-smoke` on d6b1031 |
 | CI time | passed in 20.4 minutes with an empty HOME while `make full` ran on the same machine, and in 20.6 minutes on 51d58aa beside other place-and-route runs (aim about 20 minutes) | the CI run; `.ci/run` of 51d58aa |
 | Units alone, a third above their clock | all but the SDRAM controller, whose sys reaches 159.5, 157.1 and 155.9 MHz against 166 on seeds 1 to 3; the register bus meets (201.5 MHz) | `flow/ooc.py` with router1 on 0460cc7 for these two, `make ooc-units` on d0d81fd for the rest (`runs/ooc-units.md`) |
