@@ -1,8 +1,12 @@
+import json
+from pathlib import Path
+
 import numpy as np
 import pytest
 
-from conftest import Bench, make_table
+from conftest import Bench, make_table, parse_header
 from lidarbev import packets
+from lidarbev.case import write_case
 from lidarbev.device import MS, TimingHazard
 
 HEAD0_LOST, HEAD1_LOST, HEAD0_ABSENT, HEAD1_ABSENT, SHORT = 0x01, 0x02, 0x04, 0x08, 0x10
@@ -347,3 +351,42 @@ def test_restart_after_sys_reset(bench):
     assert headers[1]["sequence"] == 0
     assert headers[1]["commit"] == 0
     assert headers[1]["restart"] == 1
+
+
+# discard counts
+
+def test_discard_counted_in_first_sweep_to_close(bench):
+    assert bench.command(packets.OP_WRITE, 0x1001, [4000])["status"] == 0
+    events = [(5.0, 0, 10, 0), (5.5, 0, 10, 1), (6.0, 0, 10, 2, True)]
+    events += [(8.8 + 0.4 * k, 1, 20, k, k == 7) for k in range(8)]
+    events += [(9.5, 0, 11, 0), (9.9, 0, 11, 1), (10.3, 0, 11, 2, True)]
+    # a late packet of sweep 10, whose system sweep head 1 still holds open
+    events += [(9.7, 0, 10, 3)]
+    feed(bench, events)
+    bench.run_until(100)
+
+    first, second = bench.closed()
+    assert close_ms(first) == pytest.approx(11.6)
+    assert close_ms(second) == pytest.approx(13.5)
+    a, b = bench.header(first), bench.header(second)
+    assert (a["sweep0"], a["sweep1"], a["flags"], a["received"]) == (10, 20, 0, 11)
+    assert (b["sweep0"], b["sweep1"], b["flags"], b["received"]) == (11, 0, HEAD1_ABSENT, 3)
+    assert (a["discarded0"], a["discarded1"]) == (1, 0)
+    assert (b["discarded0"], b["discarded1"]) == (0, 0)
+
+
+def test_discard_count_case(tmp_path):
+    path = Path(__file__).resolve().parent / "cases" / "discard_count_surround.json"
+    summary = write_case(json.loads(path.read_text()), path.name, tmp_path)
+    assert summary["sweeps"] == 2
+
+    headers = []
+    for line in (tmp_path / "expected.txt").read_text().splitlines():
+        kind, _, data = line.partition(" ")
+        if kind == "out" and data[:2] == "01":
+            headers.append(parse_header(bytes.fromhex(data)))
+    first, second = headers
+    assert first["flags"] == 0 and second["flags"] == HEAD1_ABSENT
+    assert second["sweep0"] == first["sweep0"] + 1
+    assert (first["discarded0"], first["discarded1"]) == (1, 0)
+    assert (second["discarded0"], second["discarded1"]) == (0, 0)

@@ -121,3 +121,29 @@ def test_bank_locked_by_open_sweep(bench):
     assert bench.command(READ, 0x0004)["data"] == [0x002]
     assert bench.command(READ, 0x1120)["data"] == [0]
     assert bench.command(WRITE, 0x1001, [40000])["status"] == 0
+
+
+def lock_write_bank(bench):
+    """Open a sweep on bank 1, then commit so that bank 1 becomes the locked write bank."""
+    wait(bench, 1)
+    bench.packet(0, 41, 0, bench.time / MS)
+    wait(bench, 1)
+    assert bench.command(COMMIT, 0)["status"] == 0
+    assert bench.command(READ, 0x0004)["data"] == [0x002]
+
+
+def test_locked_bank_comes_before_domain_in_reset(bench):
+    lock_write_bank(bench)
+    assert bench.command(WRITE, 0x0002, [0x10])["status"] == 0
+    reply = bench.command(WRITE, 0x4000, [9])
+    assert (reply["status"], reply["index"]) == (1, 0)
+
+    assert bench.command(WRITE, 0x0002, [0x00])["status"] == 0
+    assert bench.command(READ, 0x4000)["data"] == [0]
+
+
+@pytest.mark.parametrize("address", [0x1130, 0x6470])
+def test_locked_bank_covers_unlisted_addresses(bench, address):
+    lock_write_bank(bench)
+    reply = bench.command(WRITE, address, [7])
+    assert (reply["status"], reply["index"]) == (1, 0)

@@ -40,7 +40,7 @@ class HeadSweep:
     timestamp: int
     packets: list = field(default_factory=list)
     cause: str = ""
-    discarded: int = 0
+    end_time: int = None
     system: object = None
 
     @property
@@ -68,7 +68,8 @@ class SystemSweep:
     window_expired: bool = False
     sequence: int = 0
     short: bool = False
-    aborted_before: int = 0
+    restart: int = 0
+    discarded: list = field(default_factory=lambda: [0, 0])
     uncertain: bool = False
     conv_reset_after_close: int = None
     busy_rows: int = 0
@@ -83,7 +84,9 @@ class HeadState:
     lost: bool = False
     last_time: int = None
     armed: bool = False
-    carry: int = 0
+    discarded: int = 0
+    discard_time: int = None
+    foreign_close: int = None
 
 
 class Device:
@@ -312,9 +315,9 @@ class Device:
             if packet.last:
                 self.end_head_sweep(head, "last", time)
         elif state.last_ended is not None and packet.sweep == state.last_ended.number:
-            self.discard(head)
+            self.discard(head, time, state.last_ended)
         elif state.rejected is not None and packet.sweep == state.rejected:
-            self.discard(head)
+            self.discard(head, time)
         else:
             if state.active is not None:
                 self.end_head_sweep(head, "new", time)
@@ -324,22 +327,26 @@ class Device:
                     self.end_head_sweep(head, "last", time)
             else:
                 state.rejected = packet.sweep
-                self.discard(head)
+                self.discard(head, time)
         state.armed = state.active is not None
-        self.try_close(time)
+        self.try_close(time, head)
 
-    def discard(self, head):
+    def discard(self, head, time, ended=None):
         state = self.heads[head]
-        target = state.active or state.last_ended
-        if target is not None and target.system.close_time is None:
-            target.discarded += 1
-        else:
-            state.carry += 1
+
+        # A packet of a head sweep that a forced close has just ended would have joined that sweep had it
+        # come sooner, so it cannot move to the other side of the close.
+        forced = ended is not None and ended.cause == "forced" and ended.end_time == state.foreign_close
+        if state.foreign_close is not None and time - state.foreign_close < self.margin and not forced:
+            self.hazard(f"head {head} packet discarded just after a close", time)
+        state.discarded += 1
+        state.discard_time = time
 
     def end_head_sweep(self, head, cause, time):
         state = self.heads[head]
         sweep = state.active
         sweep.cause = cause
+        sweep.end_time = time
         state.active = None
         state.last_ended = sweep
         if cause == "lost":
@@ -352,8 +359,7 @@ class Device:
                 if system.closed_by_lost == head and self.near(time, system.close_time):
                     self.hazard(f"head {head} returns just as a sweep closes on its loss", time)
         state.lost = False
-        sweep = HeadSweep(head, packet.sweep, time, packet.timestamp, [packet], discarded=state.carry)
-        state.carry = 0
+        sweep = HeadSweep(head, packet.sweep, time, packet.timestamp, [packet])
         state.active = sweep
         window = self.timer_ns(0x1001)
 
@@ -367,7 +373,7 @@ class Device:
         if target is None:
             open_now = self.open_sweeps()
             if len(open_now) >= 2:
-                self.force_close(open_now[0], time)
+                self.force_close(open_now[0], time, head)
             target = self.open_system_sweep(head, time)
         target.heads[head] = sweep
         sweep.system = target
@@ -400,23 +406,23 @@ class Device:
             self.hazard(f"head {other} returns just as a sweep could close on its loss", time)
         return False
 
-    def try_close(self, time):
+    def try_close(self, time, by_head=None):
         for system in self.open_sweeps():
             if not self.closable(system, time):
                 break
-            self.close(system, time)
+            self.close(system, time, by_head)
 
-    def force_close(self, system, time):
+    def force_close(self, system, time, by_head):
         for head, sweep in enumerate(system.heads):
             if sweep is not None and not sweep.ended:
                 self.end_head_sweep(head, "forced", time)
         for older in self.open_sweeps():
             if older is system:
                 break
-            self.close(older, time)
-        self.close(system, time)
+            self.close(older, time, by_head)
+        self.close(system, time, by_head)
 
-    def close(self, system, time):
+    def close(self, system, time, by_head=None):
         present = [hs for hs in system.heads if hs is not None]
         all_lost = all(hs.cause == "lost" for hs in present)
         gap = self.timer_ns(0x1002)
@@ -428,9 +434,21 @@ class Device:
         system.sequence = self.sequence
         self.sequence = (self.sequence + 1) & 0xFFFF
         self.previous_close = time
-        # the first header after a reset of pillar or sys says so
-        system.aborted_before = 1 if self.restart else 0
+        system.restart = 1 if self.restart else 0
         self.restart = False
+
+        # Each head's discards go to the next close that holds the head. The RTL keeps a close set off by
+        # a head's own packet in order with that head's discards, so only other closes race with them.
+        for head, sweep in enumerate(system.heads):
+            if sweep is None:
+                continue
+            state = self.heads[head]
+            if by_head != head:
+                if state.discard_time is not None and time - state.discard_time < self.margin:
+                    self.hazard(f"close just after a head {head} packet was discarded", time)
+                state.foreign_close = time
+            system.discarded[head] = state.discarded
+            state.discarded = 0
 
     def advance(self, until):
         """Fire lost-head timeouts and join-window expiries up to a time."""
@@ -538,7 +556,7 @@ class Device:
                                                 table.roi, v.rows, v.cols)
         present = [b for b in builds if b is not None]
         header = packets.SweepHeader(sequence=system.sequence, commit=system.commit, rows=v.out_rows,
-                                     positions=v.out_cols, aborted=system.aborted_before)
+                                     positions=v.out_cols, restart=system.restart)
         header.points_received = sum(b.received for b in present)
         header.points_in_roi = sum(b.in_roi for b in present)
         header.dropped_outside_grid = sum(b.outside_grid for b in present)
@@ -559,7 +577,7 @@ class Device:
             header.dropped_pillars = pillars.occupied_cells - len(pillars.cells)
 
         flags = packets.FLAG_SHORT if system.short else 0
-        numbers, stamps, missing, discarded = [0, 0], [0, 0], [0, 0], [0, 0]
+        numbers, stamps, missing = [0, 0], [0, 0], [0, 0]
         for head, sweep in enumerate(system.heads):
             if sweep is None:
                 flags |= packets.FLAG_HEAD0_ABSENT << head
@@ -569,10 +587,9 @@ class Device:
             numbers[head] = sweep.number
             stamps[head] = sweep.timestamp
             missing[head] = sweep.missing
-            discarded[head] = sweep.discarded
         header.flags = flags
         header.sweep_numbers, header.timestamps = tuple(numbers), tuple(stamps)
-        header.missing, header.discarded = tuple(missing), tuple(discarded)
+        header.missing, header.discarded = tuple(missing), tuple(system.discarded)
         return header, output
 
 

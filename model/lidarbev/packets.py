@@ -80,7 +80,7 @@ class SweepHeader:
     dropped_pillars: int = 0
     missing: tuple = (0, 0)
     discarded: tuple = (0, 0)
-    aborted: int = 0
+    restart: int = 0
 
     def pack(self):
         return struct.pack(SWEEP_HEADER_FORMAT, 0x01, 1, self.sequence & 0xFFFF, self.flags, self.commit & 0xFF,
@@ -89,7 +89,7 @@ class SweepHeader:
                            self.points_in_roi, self.dropped_outside_grid, self.dropped_pillar_full,
                            self.dropped_pillar_limit, self.dropped_pillars, self.missing[0] & 0xFFFF,
                            self.missing[1] & 0xFFFF, self.discarded[0] & 0xFFFF, self.discarded[1] & 0xFFFF,
-                           self.aborted & 0xFFFF, 0, 0)
+                           self.restart & 0xFFFF, 0, 0)
 
 
 FLAG_HEAD0_LOST = 0x01

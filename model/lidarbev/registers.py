@@ -13,6 +13,10 @@ TIMER_DEFAULTS = {0x1000: 2000, 0x1001: 51000, 0x1002: 46000}
 SYS_WRITABLE = {0x0008, 0x0009, 0x0010, 0x0011, 0x0012, 0x0013, 0x0014, 0x0015, 0x0016}
 
 
+def in_banked_range(address):
+    return 0x1100 <= address < 0x1500 or 0x4000 <= address < 0x8000
+
+
 class RegisterFile:
     """Register file of sys with the pillar and conv tables behind it."""
 
@@ -93,20 +97,23 @@ class RegisterFile:
                 return reply(status, i, data if opcode == packets.OP_READ else ())
         return reply(data=data if opcode == packets.OP_READ else ())
 
-    def domain_check(self, address, device, time):
-        """Status of an access before it reaches its register, or None to go on."""
-        if address >= 0x8000:
-            return STATUS_BAD_ADDRESS
-        if address >= 0x4000 and device.in_reset("conv", time):
-            return STATUS_IN_RESET
-        if 0x1000 <= address < 0x4000 and device.in_reset("pillar", time):
-            return STATUS_IN_RESET
-        return None
+    def domain_in_reset(self, address, device, time):
+        if address >= 0x4000:
+            return device.in_reset("conv", time)
+        if address >= 0x1000:
+            return device.in_reset("pillar", time)
+        return False
 
     def write_word(self, address, word, device, time):
-        status = self.domain_check(address, device, time)
-        if status is not None:
-            return status
+        if address >= 0x8000:
+            return STATUS_BAD_ADDRESS
+
+        # lock by range, before the reset check
+        if in_banked_range(address) and device.bank_locked(self.write_bank, time):
+            return STATUS_LOCKED
+
+        if self.domain_in_reset(address, device, time):
+            return STATUS_IN_RESET
         if address < 0x1000:
             if address == 0x0002:
                 self.soft_reset = word & 0x1B
@@ -120,16 +127,16 @@ class RegisterFile:
         table = find_table(address)
         if table is None:
             return STATUS_BAD_ADDRESS
-        if device.bank_locked(self.write_bank, time):
-            return STATUS_LOCKED
         name, offset, bits, signed = table
         self.banks[self.write_bank][name][offset] = word & ((1 << bits) - 1)
         return STATUS_DONE
 
     def read_word(self, address, device, time):
-        status = self.domain_check(address, device, time)
-        if status is not None:
-            return status, 0
+        if address >= 0x8000:
+            return STATUS_BAD_ADDRESS, 0
+        if self.domain_in_reset(address, device, time):
+            return STATUS_IN_RESET, 0
+
         # ID and GRID are answered by the core's decoder through the pillar bridge
         if address in (0x0000, 0x0001) and device.in_reset("pillar", time):
             return STATUS_IN_RESET, 0

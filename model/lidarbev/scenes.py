@@ -723,6 +723,22 @@ def register_order(scene):
     pair(scene, start, [scene.objects(h, row, 8, 30) for h in range(2)])
 
 
+def discard_count(scene):
+    """Head 0 opens a second system sweep, then sends a late packet of its first one while that is still open."""
+    t0 = first_start(scene)
+    row = band_start(scene)
+    window = scene.timers[1] * US
+    first = scene.head_sweep(0, t0, scene.objects(0, row, 8, 30), packet_points=64)
+    number = scene.planned[-1][1]
+    scene.head_sweep(1, t0 + window - 200 * US, scene.objects(1, row, 8, 30), packet_points=12,
+                     duration_ns=3200 * US)
+    second = scene.head_sweep(0, t0 + window + 700 * US, scene.objects(0, row, 8, 30), packet_points=64)
+
+    late = packets.build_head_packet(number, len(first), False, scene.head_time(0, t0),
+                                     scene.objects(0, row, 8, 4, 4))
+    scene.frames.append((second[0] + 50 * US, 0, scene.head_frame(0, late)))
+
+
 def long_sweep(scene):
     t0 = first_start(scene)
     row = band_start(scene)
@@ -769,7 +785,7 @@ SCENES = {
     "reset_pillar": reset_pillar, "reset_conv": reset_conv, "reset_sys": reset_sys, "long_sweep": long_sweep,
     "reset_conv_queued": reset_conv_queued, "reset_pillar_taken": reset_pillar_taken,
     "reset_sys_sending": reset_sys_sending, "reset_rx2_bus": reset_rx2_bus, "reset_rx_release": reset_rx_release,
-    "full_sweep": full_sweep, "register_order": register_order,
+    "full_sweep": full_sweep, "register_order": register_order, "discard_count": discard_count,
 }
 
 

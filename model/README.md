@@ -44,6 +44,13 @@ adds (descriptor latency, SDRAM load) is a few microseconds, so a scene must kee
 does the same when a banked register access, a commit or a reset lands where the outcome depends on how long
 the hardware takes (for example a write between a sweep's close and the latest time its trailer can leave).
 
+A discarded packet less than 100 us before or after the close of a system sweep that holds a sweep of its head
+is a `TimingHazard` as well, because the order of the two decides which header counts the packet. Two closes
+are exempt. One is set off by a packet of the same head, since the RTL handles one head's packets and the
+closes they cause in order. The other is a forced close that ended the packet's own head sweep, since the
+packet would have joined that sweep had it come first. A write of `SOFT_RESET` bit 2 is taken to hold rx2 in
+reset for up to 1 ms, and a frame on port 2 inside that window is a `TimingHazard`.
+
 Register commands are paced at 4 us plus 0.5 us a word (`register_ns_per_word` in a case's settings), so the
 command path never has to queue. Every case starts with a read of ID and GRID, the DEST_* registers, the
 scaled timers, NET_CONTROL, every table of the write bank, a commit and a read of COMMIT, from 300 us on.
@@ -52,24 +59,6 @@ scaled timers, NET_CONTROL, every table of the write bank, a commit and a read o
 
 The model settles these as follows, and the specification is to be read the same way.
 
-- A discarded packet counts in the head sweep that is active or most recently ended, while that sweep's system
-  sweep is still open. Otherwise it counts in the head's next head sweep.
-- A head sweep's timestamp in the header is the one carried by its first received packet.
-- A sweep number refused by rule 2 stays refused, even while a later head sweep is active, until another
-  number is refused or the pillar domain is reset. Its packets never end an active sweep.
-- When a third system sweep forces the oldest one closed, that sweep's unfinished head sweeps end there
-  without the lost flag, and later packets of them are discarded by rule 5.
-- A short sweep keeps its received, inside-ROI and outside-grid counts. All its in-grid points count as
-  dropped (pillar limit), its pillar-full count is 0, and its dropped pillars are all its occupied cells.
-- "Sweeps aborted since the previous header" counts sweeps that opened and were aborted before their header
-  was sent. A sweep cut short after its header ends with an abort trailer and is not counted again. The count
-  lives in sys and restarts at 0 on a reset of sys.
-- A register word is checked in this order: address at or above 0x8000 (status 3), domain in reset (2), bank
-  lock for a banked table (1), unlisted address (3).
-- A read of the wrong length returns status 4 with `count` zero words, any other bad command returns no data.
-- DEST_MAC_HI holds the first MAC byte in bits 15:8, DEST_MAC_LO the third byte in bits 31:24, as DEST_IP.
-- The timer registers (0x1000 to 0x1002) are not tables, so a reset of pillar or sys returns them to their
-  reset values.
 - A conv reset cuts every closed sweep that the convolution may hold. A closed sweep queued behind one that the
   convolution cannot have finished (its close less than one sweep's output time at line rate before the reset)
   is not in conv, and it is sent whole after the reset.
@@ -77,7 +66,5 @@ The model settles these as follows, and the specification is to be read the same
   queued behind a convolution that is certainly busy. Anything in between is a `TimingHazard`. The bound on the
   take is 4 ms plus 4.8 cycles a point at 70 MHz after the close, at least 25 ms after the last reset for the
   first sweep after it and 50 ms for later ones, and after the sweep before it has been sent.
-- A write of `SOFT_RESET` bit 2 resets rx2 for at most 1 ms and the bit reads back 0, so the bus answers again.
-  A frame on port 2 inside that window is a `TimingHazard`. Bits 0 and 1 hold their port until cleared.
 - A frame that the testbench holds until a domain leaves reset (`frame_at_release`) is taken at the time the
   scene gives it, shortly after the release, without the reset-edge checks.
