@@ -69,8 +69,9 @@ request of 46 bytes is answered too. The reply has operation 2, the port's
 MAC and ``LOCAL_IP`` as sender, and the requester's hardware and protocol
 addresses from the ARP body as target. Its Ethernet destination is the
 requester's hardware address from the ARP body. One reply can wait per port.
-A request that arrives while a reply is waiting is ignored. When a reply and
-a datagram both wait to be sent, the port takes them in turn.
+A reply waits from its request until its frame starts. A request that arrives
+while a reply is waiting is ignored. When a reply and a datagram both wait to
+be sent, the port takes them in turn.
 
 Transmitting
 ~~~~~~~~~~~~
@@ -210,13 +211,18 @@ read back something other than the written word.
 =========================================== ====================================
 Write                                       A read right after it returns
 =========================================== ====================================
-``ID``, ``GRID``, ``STATUS``, ``COMMIT``,   the register's own value, because
-``RX_*``                                    the write is ignored
+``ID``, ``GRID``, ``STATUS``                the register's own value, because
+                                            the write is ignored
+``COMMIT``, ``RX_*``                        the register's own value, because
+                                            the write is ignored
 ``SOFT_RESET``                              the written bits 4:0 with bit 2
                                             clear, because bit 2 has cleared
                                             before the reply
 ``MDIO``                                    the busy flag and the data of the
                                             last read access
+``DEST_MAC_HI``, ``DEST_PORT``              the written bits 15:0, other bits 0
+``NET_CONTROL``                             the written bit 0, other bits 0
+``PHY_RESET``                               the written bits 2:0, other bits 0
 Banked table word, write bank locked        the old value, because the write
                                             failed with status 1
 Banked table word, then a commit            the word of the new write bank
@@ -322,8 +328,8 @@ When conv is reset before all of a sweep's output bytes have reached the
 packetizer, the data packets stop after the last complete one and the
 trailer has status 1. When the reset comes later, the remaining packets and
 a trailer with status 0 are still sent. A sys reset during a sweep cuts it
-off without a trailer, which is a known weakness. The first header after a
-reset of pillar or sys has sequence 0 and restart 1.
+off without a trailer, which is a known weakness. The first sweep to close
+after a reset of pillar or sys has sequence 0 and restart 1 in its header.
 
 Where requests meet
 -------------------
@@ -493,8 +499,8 @@ register. Each DQ pad's output enable comes from its own tristate register
 beside it, so the bus turns on and off with the write data. The device
 figures are the assumed ones of the SDRAM section of the specification.
 
-On the command side the SDRAM samples each command half a period after the
-FPGA launched it.
+On the command side the SDRAM samples each command p (3.0 ns) after the FPGA
+launched it.
 
 ============================================== ============ ==========
 Item                                           Value        Source

@@ -103,8 +103,8 @@ Offset Type  Field
 48     u16   head 1 missing packets
 50     u16   head 0 discarded packets
 52     u16   head 1 discarded packets
-54     u16   restart: 1 in the first header after a reset of pillar or sys,
-             else 0 (sweeps in flight in pillar were aborted)
+54     u16   restart: 1 in the first sweep to close after a reset of pillar
+             or sys, else 0 (sweeps in flight in pillar were aborted)
 56     u32   reserved, 0
 60     u32   reserved, 0
 ====== ===== ==================================================================
@@ -254,13 +254,19 @@ the pillar domain and 0x4000 to 0x7FFF to the conv domain. Reads of ``ID``
 and ``GRID`` are answered by the pillar domain too, because the variant and
 grid size are constants of the core. Any other address
 at or above 0x1000, and unlisted addresses inside a table range, give status
-3.
+3, except that a write into a banked table range while its bank is locked
+gets status 1 first (interface document, Register protocol).
 
 Network addresses are held with their first byte highest. ``DEST_MAC_HI``
 holds the first byte of the MAC in bits 15:8 and the second in bits 7:0, and
 ``DEST_MAC_LO`` holds the third byte in bits 31:24 down to the sixth in bits
 7:0. ``DEST_IP`` and ``LOCAL_IP`` hold the first byte of the address in
 bits 31:24.
+
+A port's link bit in ``STATUS`` is 1 while the port's RXC runs and either
+the RGMII in-band status reports link up or a frame has arrived within the
+last 2^26 sys cycles (0.54 s), and it goes to 0 within about 8 us
+(1,024 sys cycles) of RXC stopping.
 
 Table fields are stored as the low bits of the written word and read back
 sign- or zero-extended:
@@ -326,7 +332,9 @@ A head sweep is the set of one head's packets with one sweep number.
    head rejoins after startup or a lost link.
 3. A packet whose last flag is set ends the head sweep after joining it.
 4. A head silent for ``LOST_TIMEOUT`` with an active sweep is declared lost.
-   The sweep ends and its set of packets is frozen.
+   The sweep ends and its set of packets is frozen. A head is silent while
+   none of its packets reaches the sweep assembly. A discarded packet counts,
+   and a datagram that staging drops does not.
 5. A packet with the sweep number of the head's most recently ended sweep is
    discarded and counted, whatever its index.
 
@@ -533,7 +541,7 @@ conv     90 MHz    PLL B, CLKOS                 convolution
 PLL A multiplies the oscillator by 5 (VCO 625 MHz) and divides every output
 by 5. Besides sys it has two more 125 MHz outputs, which only clock output
 DDR cells. CLKOS lags sys by 90 degrees (2 ns) and drives the three TXC
-pins. CLKOS2 lags sys by 180 degrees (4 ns) and drives the SDRAM clock pin.
+pins. CLKOS2 lags sys by 135 degrees (3.0 ns) and drives the SDRAM clock pin.
 PLL B divides the oscillator by 5 and multiplies by 14 (VCO 630 MHz), then
 divides by 9 for pillar and by 7 for conv. A receive clock stops when its
 link drops, so nothing that must make progress, such as a timeout, lives in
@@ -779,8 +787,9 @@ control follows a level per buffer that the convolution holds from its take
 of the sweep to its release, and a release that falls inside the reset is
 therefore not lost. The timer registers (0x1000 to 0x1002) return to
 their reset values. The aborted sweeps no longer lock their parameter bank.
-The next sweep header has sequence 0 and restart 1. A sweep that the
-convolution has already taken is sent as usual. The convolution learns of
+The first sweep to close after the reset has sequence 0 and restart 1. A
+sweep that the convolution has already taken is sent as usual, with its own
+sequence and restart 0. The convolution learns of
 the pillar reset through the sweep handshake within one pillar and three
 conv cycles, and a sweep that it takes in that time counts as taken.
 
@@ -1056,10 +1065,12 @@ Pins and banks
 --------------
 
 The shell keeps the same pins and I/O standards in every variant and is
-synthesized once for all of them. Its placement is not yet locked across
-variants, because nextpnr 0.11 aborts in placement refinement when the
-shell's cells are bound before the core is placed. The PHYs and the oscillator are on the left side at 2.5 V and the
-SDRAM on the right side at 3.3 V.
+synthesized once for all of them. Its placement lock
+(``constraints/shell_placement.json``, taken by ``make shell-place`` from
+highway placed without the lock) binds every shell cell with none released,
+and ``make shell-check`` checks it against the packing of every variant
+(floorplan document, "Shell placement lock"). The PHYs and the oscillator
+are on the left side at 2.5 V and the SDRAM on the right side at 3.3 V.
 
 ====== ====== ====== ========== ===========================================
 Bank   Side   VCCIO  Standard   Signals
@@ -1080,7 +1091,8 @@ and 8 mA. ``mdio`` and ``rst_n`` have the internal pull-up enabled. SDRAM
 commands, addresses, DQM, write data and every DQ output enable leave from
 registers in the I/O cells, read data is captured in input registers there,
 and the SDRAM clock and all RGMII signals go through DDR cells. The LEDs show
-the link state of ports 0 to 2 (``led[2:0]``) and sys out of reset (``led[3]``).
+the link bits of ``STATUS`` for ports 0 to 2 (``led[2:0]``) and sys out of
+reset (``led[3]``).
 
 The pin table and the constraint file are both generated from the device's
 package database, and the table below is included from the generator's
