@@ -742,8 +742,11 @@ module regbus #(
             endcase
 
             // Writing bit 8 of SOFT_RESET resets sys, which would lose the
-            // reply, so the pulse waits about 131 us after the reply left.
-            if (sys_reset_armed & (state == ST_HEAD0))
+            // reply, so the pulse waits about 131 us of idle bus after the
+            // last reply. Any command restarts the wait.
+            if (state != ST_HEAD0)
+                sys_reset_delay <= 0;
+            else if (sys_reset_armed)
                 sys_reset_delay <= sys_reset_delay + 1'b1;
         end
     end

@@ -7,6 +7,7 @@
 #   late-start    the bridge ignores a start in its done cycle
 #   restrobe      the bridge strobes the domain again while waiting for the answer
 #   identity-sys  ID and GRID reads are answered in sys instead of through the pillar bridge
+#   idle-pause    a command only pauses the sys reset wait, so idle gaps add up
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/regbus}/tb_regbus$1
 mkdir -p "$out"
@@ -39,6 +40,9 @@ case "$1" in
         bridge=$out/regbus_bridge.v ;;
     identity-sys)
         plant "$regbus" 's/in_sys <= decode_sys \& ~decode_identity;/in_sys <= decode_sys;/'
+        regbus=$out/regbus.v ;;
+    idle-pause)
+        plant "$regbus" 's/^                sys_reset_delay <= 0;$/                sys_reset_delay <= sys_reset_delay;/'
         regbus=$out/regbus.v ;;
     *) echo "unknown plant $1"; exit 2 ;;
 esac

@@ -393,6 +393,28 @@ module tb_regbus;
         if (conv_rst) conv_reset_run = conv_reset_run + 1;
         else if (conv_reset_run != 0) begin conv_reset_last = conv_reset_run; conv_reset_run = 0; end
 
+    // reply handed to the transmit mux, first beat of each command
+    time    reply_end = 0;
+    time    command_start = 0;
+    reg     command_open = 0;
+    always @(posedge sys_clk) begin
+        if (reply_valid && reply_ready && reply_last)
+            reply_end = $time;
+        if (cmd_valid && cmd_ready) begin
+            if (!command_open)
+                command_start = $time;
+            command_open = !cmd_last;
+        end
+    end
+
+    // sys reset starts, in sys cycles after the latest reply
+    integer sys_reset_starts = 0;
+    integer sys_reset_after_reply = 0;
+    always @(posedge sys_rst) begin
+        sys_reset_starts = sys_reset_starts + 1;
+        sys_reset_after_reply = ($time - reply_end) / 8;
+    end
+
     // no strobe may reach a domain in reset
     always @(posedge pillar_clk) if (preg_stb && pillar_rst) check(0, "pillar strobe during reset");
     always @(posedge conv_clk) if (creg_stb && conv_rst) check(0, "conv strobe during reset");
@@ -637,6 +659,10 @@ module tb_regbus;
     integer    i;
     integer    strobes_before;
     integer    replies_before;
+    integer    resets_before;
+    time       last_reply;
+    integer    idle_gap [0:2];
+    integer    idle_total;
     reg [31:0] order_address;
     reg [31:0] order_value;
 
@@ -1008,6 +1034,43 @@ module tb_regbus;
         check(value == 0, "DEST_IP back to 0 after sys reset");
         read_one(32'h4, value, status);
         check(value == 0, "COMMIT back to 0 after sys reset");
+
+        // sys soft reset waits for 64 idle cycles in one piece
+        write_one(32'h12, 32'hC0A8_0A63, status);
+        check(status == 0, "DEST_IP written before the sys reset");
+        resets_before = sys_reset_starts;
+        write_one(32'h2, 32'h100, status);
+        check(status == 0, "sys soft reset replied before the idle gaps");
+        idle_total = 0;
+        for (i = 0; i < 3; i = i + 1) begin
+            while ($time - reply_end < 44 * 8) @(negedge sys_clk);
+            last_reply = reply_end;
+            read_one(32'h12, value, status);
+            idle_gap[i] = (command_start - last_reply) / 8;
+            idle_total = idle_total + idle_gap[i];
+            check(idle_gap[i] < 64, "idle gap shorter than the reset wait");
+            check(status == 0 && value == 32'hC0A8_0A63, "command during the reset wait answered with the old DEST_IP");
+            check(sys_reset_starts == resets_before, "no sys reset during the reset wait");
+        end
+        check(idle_total > 64, "idle gaps add up past the reset wait");
+
+        // The reset is due 67 cycles after the reply, one to return to ST_HEAD0,
+        // 64 counted there and two in the output flip-flops. reset_ctrl asserts
+        // sys_rst asynchronously, so it adds no cycle.
+        i = 0;
+        while (sys_reset_starts == resets_before && i < 1000) begin
+            @(posedge sys_clk);
+            i = i + 1;
+        end
+        $display("  sys reset %0d cycles after the last reply, idle gaps %0d %0d %0d",
+                 sys_reset_after_reply, idle_gap[0], idle_gap[1], idle_gap[2]);
+        check(sys_reset_starts == resets_before + 1, "one sys reset after the idle wait");
+        check(sys_reset_after_reply >= 64 && sys_reset_after_reply <= 67,
+              "sys reset 64 to 67 cycles after the last reply");
+        while (sys_rst || pillar_rst || conv_rst) @(posedge sys_clk);
+        repeat (5) @(posedge sys_clk);
+        read_one(32'h12, value, status);
+        check(status == 0 && value == 0, "DEST_IP back to 0 after the idle wait");
 
         // commits racing sweep opens: a sweep always carries its bank's commit
         for (i = 0; i < 12; i = i + 1) begin
