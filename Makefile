@@ -86,7 +86,7 @@ paths:
 # the committed shell placement comes from highway placed without the lock on each of SHELL_SEEDS, the seed
 # whose slowest clock comes out best in nextpnr's placement estimate, checked against every variant's packing,
 # and the shell release is recorded with it
-SHELL_SEEDS ?= 1 2 3 4 5
+SHELL_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 shell-place:
 	$(PYTHON) flow/build.py shell-place $(foreach s,$(SHELL_SEEDS),--seed $(s)) --jobs 3
 

@@ -271,10 +271,6 @@ def packed_clusters(variant):
     return clusters
 
 
-# the clocks of the shell's own paths; pillar_clk and conv_clk serve the core only
-SHELL_CLOCKS = ("rgmii0_rxc", "rgmii1_rxc", "rgmii2_rxc", "sys_clk")
-
-
 def placement_estimate(out_dir):
     """nextpnr's post-placement Fmax estimate per clock, as (achieved, constraint) in MHz."""
     with open(os.path.join(out_dir, "nextpnr.log")) as handle:
@@ -299,18 +295,18 @@ def shell_placement(seeds, source="highway", jobs=2):
         out_dirs = list(pool.map(lambda seed: place_and_route(source, seed, lock=False, route=False), seeds))
         packed = packing.result()
 
-    # the lock freezes the shell's placement in every run, so the seed whose slowest shell clock comes out
-    # best wins
+    # The lock freezes the shell's placement in every run, and the core must close around it, so the seed
+    # whose slowest clock of all, shell or core, comes out best wins. Scoring the shell clocks alone chose
+    # a seed whose shell spread far into the die, and three of four locked highway runs then missed sys.
     scores = []
     for seed, out_dir in zip(seeds, out_dirs):
         if exit_code(out_dir) != 0:
             print("shell placement seed %d failed, log %s" % (seed, os.path.join(out_dir, "nextpnr.log")))
             continue
         estimate = placement_estimate(out_dir)
-        score = min(achieved / constraint for name, (achieved, constraint) in estimate.items()
-                    if any(clock in name for clock in SHELL_CLOCKS))
+        score = min(achieved / constraint for achieved, constraint in estimate.values())
         scores.append((score, seed, out_dir))
-        print("shell placement seed %d: slowest shell clock at %.3f of its constraint; %s" % (
+        print("shell placement seed %d: slowest clock at %.3f of its constraint; %s" % (
             seed, score, ", ".join("%s %.1f" % (name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", ""), value[0])
                                    for name, value in sorted(estimate.items()))), flush=True)
     if not scores:

@@ -61,7 +61,7 @@ check, line coverage and the four-state run. Other targets:
 | `make model` | Rumur protocol models (outside CI) |
 | `make formal` | SymbiYosys check of the crossing FIFO, bounded, about two minutes (outside CI); `tb/formal/cdc_fifo/run.sh --plant`, `--prove` and `--skew` add the planted faults with the guard proof, the PDR and k-induction attempts side by side (600 s each), and the runs with late-resolving synchronizers |
 | `make full` | from an empty `build/`: synthesis, the hold self-test, both variants on four seeds with the shell lock (router1), timing, crossing, I/O and shell checks, and ecppack for every run that meets timing; a variant passes when its committed seed (`COMMITTED_SEEDS` in `flow/build.py`) and one other seed meet (outside CI, one to two hours) |
-| `make shell-place` | highway placed without the lock on every seed of `SHELL_SEEDS` (1 to 5) side by side; the seed whose slowest shell clock comes out best in the placement estimate gives `constraints/shell_placement.json`, and the shell release record `constraints/shell_release.json` is written anew |
+| `make shell-place` | highway placed without the lock on every seed of `SHELL_SEEDS` (1 to 10) side by side; the seed whose slowest clock, shell or core, comes out best in the placement estimate gives `constraints/shell_placement.json`, and the shell release record `constraints/shell_release.json` is written anew |
 | `make shell-check` | the shell's boundary and packing rules on its own netlist and every variant's, the committed lock against the packing of highway, surround and highway+, the shell release record, and a planted breach of each (in CI) |
 | `make rates` | full-length Verilator runs: three sweeps at 10 Hz and back-to-back closes per variant, with latency and SDRAM load per window (outside CI, about an hour) |
 | `make netlist-smoke` | the top-level testbench on the synthesized highway netlist against the RTL on a 4 ms cut (outside CI) |
