@@ -12,15 +12,16 @@ is named as such, with the commit of its last run. Case names refer to the
 case files of the top-level testbench. The last row is the fault that the
 SDRAM port model found.
 
-At release 1.1 (commit 4cd7c90) the clean-clone CI run passed every CI
-case named below bit-exact again (26 of 26), ``make rates`` gave the same
-latencies within 0.1 ms, ``make model`` passed, and ``pillar_limit_highway``
-passed bit-exact with 1,081 checks. ``full_highway``,
-``late_head_lost_highway`` and ``runs_surround`` were not run on it.
+At release 1.2 (commit 181777a) the clean-clone CI run passed every CI
+case named below bit-exact again (27 of 27), ``make rates`` gave the
+latencies of release 1.1 to the 0.01 ms, ``make model`` passed, and
+``pillar_limit_highway`` passed bit-exact with 1,081 checks.
+``full_highway``, ``late_head_lost_highway`` and ``runs_surround`` were not
+run on it.
 
 The second round reviewed the shell boundary and the shell placement lock
 (rows DR-13 to DR-17 in their own table below). Their state is that of shell
-release 1.1 (commit 4cd7c90).
+release 1.2 (commit 181777a).
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +303,10 @@ Shell boundary and placement lock
        shell-check``), highway seed 2 repeated on the new lock
      - The check passes on highway, surround and highway+ (761 boundary
        nets each), and its planted unregistered net is caught. Highway
-       seed 2 on the release 1.1 lock (``make full`` in a clean clone of
-       4cd7c90) met every clock with sys at 141.6 MHz. Its worst sys path
-       is now a reset crossing into the packetizer's header crossing, and
-       no sys path runs through the pop.
+       seed 2 on the release 1.2 lock (``make full`` in a clean clone of
+       181777a) met every clock with sys at 137.8 MHz. Its worst sys path
+       is a locked path in the SDRAM controller's port 3, and no sys
+       endpoint of the packetizer is within 1 ns of its constraint.
    * - DR-14
      - Constants from the core reached shell flip-flops. The conv loader's
        tied-off write flag was a constant-D bit in port 4's request skid,
@@ -355,9 +356,9 @@ Shell boundary and placement lock
        or carry output with more than one flip-flop D load.
      - That check with its plant; the cluster check of all three variants
        against the lock; the SDRAM controller alone
-     - On the release 1.1 shell the pass adds 689 LUT4 copies, 58 LUT RAM
+     - On the release 1.2 shell the pass adds 689 LUT4 copies, 58 LUT RAM
        copies and 102 fixed-D LUT4 cells. The check and its plant pass, and
-       the lock binds 29,274 shell cells with 0 released and 0 split in
+       the lock binds 29,287 shell cells with 0 released and 0 split in
        highway, surround and highway+. The SDRAM controller alone reaches
        159.5, 157.1 and 155.9 MHz on seeds 1 to 3 against 166 (before:
        155.9, 165.4 and 160.4), still limited by port 0's write FIFO read
@@ -374,7 +375,7 @@ Shell boundary and placement lock
        versions, and the locked flow stops when the check fails.
      - ``flow/shell_release.py --check`` in CI, its changed-netlist plant,
        the release run
-     - Release 1.1 records netlist 7aeb346a64dfd833 and 36 files. The check
+     - Release 1.2 records netlist 69d2ece8d53a9c2f and 36 files. The check
        passes in CI and in the release run, and the planted changed
-       netlist is caught. The shell's netlist had the same hash in two
+       netlist is caught. The shell's netlist had the same hash in three
        checkouts at different paths.

@@ -20,12 +20,11 @@ Coordinates are nextpnr's tile grid, x from 0 (left) to 126 and y from 0 (top)
 to 95.
 
 .. image:: floorplan.png
-   :alt: Highway seed 4 placed without the lock, the source of the release 1.1 lock, with the region outlines in magenta
+   :alt: Highway seed 9 placed without the lock, the source of the release 1.2 lock, with the region outlines in magenta
 
-The picture shows highway seed 4 placed without the lock, the source of the
-release 1.1 lock (light
-blue gigabit ports, blue SDRAM controller, grey-blue register bus), with the
-planned regions drawn in magenta.
+The picture shows highway seed 9 placed without the lock, the source of the
+release 1.2 lock (light blue gigabit ports, blue SDRAM controller, grey-blue
+register bus), with the planned regions drawn in magenta.
 
 Regions
 -------
@@ -166,7 +165,7 @@ shell's synthesized netlist, after Yosys has merged equal logic, and gives
 every LUT and LUT RAM output at most one flip-flop D load: each further load
 gets its own LUT4 copy, or its own copy of the LUT RAM written by the same
 port, and a flip-flop with a fixed D gets it from a LUT4 of its own. On the
-release 1.1 shell this adds 689 LUT4 copies, 58 LUT RAM copies and 102
+release 1.2 shell this adds 689 LUT4 copies, 58 LUT RAM copies and 102
 fixed-D LUT4 cells. The pass also drops the source attributes, so the
 netlist and its hash do not depend on where the checkout lies.
 
@@ -202,33 +201,50 @@ shell's synthesized netlist and the Yosys and nextpnr versions to
 release flow runs the check before any locked placement and stops when it
 fails, so a library fix made for the core cannot change the shell unnoticed.
 
-Release 1.1 was taken with ``make shell-place`` on five seeds side by side.
-The placement estimates of its shell clocks were, in MHz:
+Release 1.2 was taken with ``make shell-place`` on ten seeds side by side.
+The placement estimates of its clocks were, in MHz, with the slowest as a
+fraction of its constraint:
 
-==== ====== ====== ====== ===== ===================
-Seed rgmii0 rgmii1 rgmii2 sys   Slowest/constraint
-==== ====== ====== ====== ===== ===================
-1    149.1  139.0  149.3  104.8 0.839
-2    118.0  133.7  165.4  108.0 0.864
-3    127.6  110.6  161.2  92.4  0.739
-4    143.2  177.5  149.3  126.3 1.011
-5    226.2  140.2  104.0  93.8  0.750
-==== ====== ====== ====== ===== ===================
+==== ====== ====== ====== ===== ====== ===== ========
+Seed rgmii0 rgmii1 rgmii2 sys   pillar conv  Slowest
+==== ====== ====== ====== ===== ====== ===== ========
+1    157.7  189.4  152.5  107.3 72.6   102.1 0.859
+2    119.0  191.6  184.3  118.0 71.9   79.0  0.877
+3    150.9  146.2  78.5   124.8 70.3   87.1  0.628
+4    116.1  250.3  179.8  106.5 74.0   78.6  0.852
+5    101.8  167.0  155.8  104.0 67.6   79.0  0.814
+6    100.3  121.0  192.0  117.0 63.2   92.4  0.803
+7    93.6   135.0  94.9   98.9  63.0   114.1 0.749
+8    111.5  241.4  192.0  111.4 61.0   89.0  0.872
+9    203.3  225.4  186.9  117.2 82.8   90.7  0.938
+10   152.9  218.9  104.1  122.0 63.2   82.8  0.832
+==== ====== ====== ====== ===== ====== ===== ========
 
-The lock comes from seed 4.
+The lock freezes the shell in every run while the core closes around it, so
+a seed is scored by its slowest clock of all, shell and core, and the lock
+comes from seed 9 (0.938, sys 117.2, conv 90.7, pillar 82.8). Scored on the
+shell clocks alone, seed 2 won at 0.944, but its shell spread far into the
+die (port 2 a median 56 tiles from its pins, the register bus out to
+x = 60) and its placement estimate had conv at 79.0 MHz. On that lock three
+of four highway runs missed sys on packetizer paths with over 7 ns of
+routing (run record "Shell release 1.2"). Seed 9 keeps ports 0 to 2 a
+median 20, 18 and 42 tiles from their pins and the register bus between
+x = 14 and 42.
 
-================================================ ============ ============
-Lock                                             1.1          9074d45
-================================================ ============ ============
-Shell cells bound                                29,274       27,525
-Packer carry cells bound                         1,156        1,156
-Released, cluster shared with core or constant   0            2
-Released, cluster differs between variants       0            169
-================================================ ============ ============
+================================================ ========= ========= =========
+Lock                                             1.2       1.1       9074d45
+================================================ ========= ========= =========
+Shell cells bound                                29,287    29,274    27,525
+Packer carry cells bound                         1,156     1,156     1,156
+Released, cluster shared with core or constant   0         0         2
+Released, cluster differs between variants       0         0         169
+================================================ ========= ========= =========
 
 With this lock highway, surround and highway+ each met every clock on all
 four seeds, with 0 locked cells placed differently between them (run record
-"Shell release 1.1"), so the grown grid fits beside the locked shell.
+"Shell release 1.2"), so the grown grid fits beside the locked shell. Its
+slowest sys path on eleven of the twelve runs is a locked one, port 3's
+write path in the SDRAM controller, with +0.51 to +0.87 ns.
 
 The 169 varying cells of 9074d45 were mostly two skid registers of the SDRAM
 ports (port 0's request skid with the LUTs that drove it, and port 4's read

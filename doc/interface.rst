@@ -263,9 +263,9 @@ lock, gets its reply after 511 sys cycles (4.1 us) all the same.
 Bit 8 asks for a sys reset. Its write is answered with status 0 like any
 other. The reset follows once the register bus has been idle for 16,384 sys
 cycles (131 us) after the reply was handed to the port, so the reply is not
-lost. A command that arrives in between is executed and answered and only
-postpones the reset, but one that arrives as the reset happens is lost with
-its reply. A sys reset resets every domain and the register file (see
+lost. A command that arrives in between is executed and answered, and the
+16,384 idle cycles then count again from its reply. A command that arrives
+as the reset happens is lost with its reply. A sys reset resets every domain and the register file (see
 Resets in the specification).
 
 Writing bit 2 resets port 2's own receiver for the 128 cycles only. A

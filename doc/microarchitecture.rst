@@ -1004,7 +1004,9 @@ registered, so they follow a SOFT_RESET write a cycle later. The sys reset
 request of SOFT_RESET bit 8 leaves through two plain flip-flops, a cycle
 after its decision, because decoding the state into the output's reset input
 missed timing. The request ends once the sys reset it caused clears the
-armed flag. The reply RAM
+armed flag. The wait before the request counts sys cycles in ``ST_HEAD0``
+and clears in every other state, so a command answered in the wait starts
+it again. The reply RAM
 is ``regbus_ram``, two ``block_ram`` cells with the output register on, so
 the reply path does not start with the cell's 5.05 ns clock-to-out. Its read
 takes two cycles, and the reply builder takes the data in step with its

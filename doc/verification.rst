@@ -963,6 +963,12 @@ Case                            Shows                                        Swe
 ``reset_pillar_taken_highway`` is the longest case, because its pillar
 reset starts the clear of both grid buffers again.
 
+``discard_count_surround`` joined CI later. Head 0 opens a second system
+sweep while head 1 still holds the first, and a late packet of head 0's
+first sweep is discarded. The first sweep's header must count it. It
+simulates 37.8 ms with 2 sweeps, took 483 s of wall time in the clean-clone
+CI run of 181777a, and its file records 263 s of CPU time.
+
 Planted faults in the datapaths
 -------------------------------
 
@@ -1069,15 +1075,15 @@ full-length run.
 ============================= ======= =====================================
 Run                           Commit  Result
 ============================= ======= =====================================
-26 CI cases                   4cd7c90 all passed bit-exact (clean-clone
+27 CI cases                   181777a all passed bit-exact (clean-clone
                                       ``.ci/run``)
 25 CI cases                   7ebd2f0 all passed bit-exact
 ``full_highway``              66b7a54 passed bit-exact, trailer 62.5 ms
                                       after the final point packet
 ``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
                                       after the final point packet
-``pillar_limit_highway``      4cd7c90 passed bit-exact, 1,081 checks, as at
-                                      ec33187, 7ebd2f0 and f5abbff
+``pillar_limit_highway``      181777a passed bit-exact, 1,081 checks, as at
+                                      4cd7c90, ec33187, 7ebd2f0 and f5abbff
 ``long_sweep_highway``        7ebd2f0 passed bit-exact
 ``rates_highway``             8974e31 passed bit-exact, three sweeps, trailers
                                       63.9, 63.9 and 62.5 ms after their
@@ -1086,7 +1092,7 @@ Run                           Commit  Result
                                       60.5, 60.5 and 59.2 ms
 ``back_to_back_highway``      8974e31 passed bit-exact, second sweep 67.2 ms
 ``back_to_back_surround``     8974e31 passed bit-exact, second sweep 60.6 ms
-``make rates``, all four      4cd7c90 passed bit-exact, trailers 64.15, 64.14
+``make rates``, all four      181777a passed bit-exact, trailers 64.15, 64.14
                                       and 62.51 ms (highway), 60.75, 60.72
                                       and 59.23 ms (surround), second
                                       back-to-back sweep 67.46 ms (highway)
@@ -1262,8 +1268,7 @@ clean checkout.
 Netlist simulation with data
 ----------------------------
 
-The smoke test stops at 4 ms, before any head data, because Icarus runs the
-netlist at about 0.01 ms a second. ``make netlist-sim``
+The smoke test stops at 4 ms, before any head data. ``make netlist-sim``
 (``scripts/netlist_sim.py``) runs a whole case on the synthesized netlist
 under Verilator instead and compares every output byte with the model. The
 netlist is written as Verilog with every wire split into its bits, because
@@ -1291,6 +1296,9 @@ must fail.
 =================================== ========================================== =========
 Run                                 Result                                     Time
 =================================== ========================================== =========
+``sparse_highway``, netlist of      1,084 passed, 0 failed, every one of       3,358 s
+181777a                             1,056,840 output bytes equal to the
+                                    model's, 58 replies
 ``sparse_highway``, netlist of      1,084 passed, 0 failed: 8 and 9 point      2,763 s
 0460cc7                             packets from heads 0 and 1 through the
                                     SDRAM to 1,026 output payloads (1,056,840
@@ -1304,10 +1312,11 @@ LUT, netlist of 09af111             (``out payload 1 differs at byte 10``),
                                     the run going on to its 90 ms end
 =================================== ========================================== =========
 
-The time is that of a machine running a release place and route and a CI
-run alongside, of which the build took 275 s and the simulation 2,457 s.
-The netlist of 0460cc7 is that of release 1.1 (4cd7c90), since the commits
-between them change only the lock and its record.
+The times are those of a machine running a release place and route and a
+CI run alongside. On 181777a (release 1.2) synthesis took 474 s, the build
+557 s and the simulation 2,285 s. The netlist of 0460cc7 is that of release
+1.1 (4cd7c90), since the commits between them change only the lock and its
+record. The two plants were not run again on 181777a.
 
 Clock crossing check
 --------------------
@@ -1693,9 +1702,9 @@ on the shell's netlist and on every variant's merged netlist, packs highway,
 surround and highway+ against the committed lock, and compares the shell with
 its release record. Each of its eight planted breaches must be caught
 (floorplan document, "Checks"). After routing, ``flow/shell_lock.py
---compare`` reads the placement dumps of a highway and a surround run with the
-same seed and fails when a locked cell sits anywhere else than the lock file
-says in either run. A copy of a dump with one locked cell's BEL changed made
+--compare`` reads the placement dumps of highway and of each other variant
+with the same seed and fails when a locked cell sits anywhere else than the
+lock file says in either run. A copy of a dump with one locked cell's BEL changed made
 it fail, and so did an unlocked highway and surround pair, with 25,354 of
 25,357 locked cells elsewhere. How the lock is built is described in the
 floorplan document.

@@ -78,43 +78,44 @@ file and starts empty.
 
 ## Status
 
-Release 1.1 is commit 4cd7c90, shell release 1.1. It fixes the shell's open defects (the crossing FIFO's
-reset skew, MDIO contention after a read, the order of register accesses), moves five units onto one
-block RAM wrapper, registers every net between shell and core on its driving side with no constant across,
-and gives every shell LUT and LUT RAM output a single flip-flop load, so the packer builds the shell's
-clusters alike in every variant. Its lock binds all 29,274 shell cells with none released, and the release
-record freezes the shell's files, netlist hash and tool versions. Both variants met every clock, setup and
-hold, on all four seeds, and all eight runs packed (`runs/release-1.1.md`). Every figure below comes from
-runs on 4cd7c90 unless its row names another commit. Commit 0460cc7 has the same RTL, and the commits
-between them change only the lock and its record.
+Release 1.2 is commit 181777a, shell release 1.2. It mends the register bus so that a command answered
+while a `SOFT_RESET` bit 8 reset waits restarts the 16,384-cycle wait, and it brings a new shell placement
+lock, taken from the seed whose slowest clock of all came out best. The core is that of release 1.1. All
+three builds (highway, surround and highway+) met every clock, setup and hold, on all four seeds, and all
+twelve runs packed (`runs/release-1.2.md`). Every figure below comes from runs on 181777a unless its row
+names another commit.
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Full size, both variants, shell locked, seeds 1 to 4, router1 | all eight runs meet every clock, setup and hold: sys 125.7 to 149.7, pillar 86.0 to 96.8, conv 102.4 to 114.0 and receive 159.6 to 210.5 MHz; sys slack +0.044 ns (surround seed 3) to +1.320 ns | `make full` in a clean clone of 4cd7c90, 55 minutes |
-| The same after the staging slot copy (core only, shell release 1.1 unchanged) | all eight runs meet every clock, setup and hold: sys 134.4 to 151.4 (+0.560 to +1.395 ns), pillar 83.3 to 98.6, conv 103.4 to 114.0 MHz; 0 of 29,274 locked shell cells placed differently; all eight packed; the clean-clone CI run of 51d58aa, which has this RTL, passed everything (26 of 26 cases bit-exact, 705,223 unit checks) | `make full` in a clean clone of 09af111, 35 minutes; `.ci/run` of 51d58aa |
-| Highway+ (the grown grid) on the release 1.1 lock, seeds 1 to 4 | all four meet every clock, setup and hold: sys 138.4 to 149.5, pillar 82.0 to 91.6, conv 94.6 to 111.6 MHz; 12 of 12 crossings, 90 of 90 I/O cells; 0 of 29,274 locked shell cells placed differently from the highway runs of 09af111; all four packed | `make full VARIANTS=highway_plus` in a clean clone of 51d58aa, 52 minutes |
-| Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | every run above |
-| Clock crossings | 12 of 12 below their bound on every run | every run above |
-| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | every run above |
+| Full size, highway, surround and highway+, shell locked, seeds 1 to 4, router1 | all twelve runs meet every clock, setup and hold: sys 129.8 to 140.2, pillar 81.2 to 102.8, conv 110.2 to 129.7 and receive 180.5 to 224.2 MHz; sys slack +0.30 ns (highway+ seed 4) to +0.86 ns; every variant passes the release rule on every seed | `make full VARIANTS="highway surround highway_plus"` in a clean clone, 57 minutes |
+| Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | the release run |
+| Clock crossings | 12 of 12 below their bound on every run | the release run |
+| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | the release run |
 | Derived clocks | `sys_clk90` and `sdram_clk_phase` clock only the TXC and SDRAM clock output cells, so nextpnr has no register path on them to report; their output timing is in the interface document's budgets | |
-| Shell placed identically in both variants | 0 of 29,274 locked shell cells placed differently between highway and surround on every seed; the lock binds every shell cell with 0 released, and highway+ packs against it with none released, split or missing | both runs; `make shell-check` |
-| Shell boundary and packing rules | no breach on the shell's netlist (26,476 cells) nor on the merged netlists of highway, surround and highway+ (761 boundary nets each); 8 of 8 planted breaches caught | `make shell-check` in CI |
-| Shell release record | netlist 7aeb346a64dfd833 and 36 frozen files; the check passed in both runs, in clones at other paths, and fails on a changed netlist | both runs; `make shell-check` |
-| Bitstreams | all eight runs packed by ecppack in each run; none committed | both runs |
-| Top-level testbench, CI cases on highway, surround and highway+ | 26 of 26 CI cases bit-exact against the model, the reset-matrix cases among them | clean-clone `.ci/run` of 4cd7c90 with an empty HOME |
-| Register access order | `register_order_highway` (in CI, 1,103 checks), `register_order_surround` (879) and `register_order_highway_plus` (1,167) bit-exact; the register bus bench passes 377 checks and each of its six planted faults fails it | the CI run; the two other cases on 4cd7c90; `tb/unit/regbus/run.sh` with each plant on 0460cc7 |
-| Pillar limit | `pillar_limit_highway` (outside CI) bit-exact, 1,081 checks | `run_cases.py` on 4cd7c90 |
-| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact (4 runs, 0 problems); the last packet 59.2 to 64.2 ms after a sweep's final point packet in the rate runs, and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against budgets of 63.4 to 70.1 ms and the 80 ms limit; SDRAM busy in the encoder window 88.9 to 89.8%, convolution 43.0 to 45.7%, clear 84.0 to 85.0% (`runs/release-1.1.md`) | `make rates` on 4cd7c90 |
-| Unit testbenches, reference model tests, protocol models | 15 unit testbench scripts pass 705,223 checks (the crossing library bench 363,820 with its late-synchronizer runs, the MDIO bench 823 with a PHY holding every bit 300 ns, the transmit mux bench 334,739); 155 model and flow tests pass; the four Rumur models pass and find both planted faults | the CI run; `make model` on 4cd7c90 |
+| Shell placed identically in every variant | 0 of 29,287 locked shell cells placed differently between highway and surround and between highway and highway+ on every seed; the lock binds every shell cell with 0 released, split or missing in all three | the release run; `make shell-check` |
+| Shell boundary and packing rules | no breach on the shell's netlist (26,489 cells) nor on the merged netlists of highway, surround and highway+ (761 boundary nets each); 8 of 8 planted breaches caught | `make shell-check` in CI |
+| Shell release record | netlist 69d2ece8d53a9c2f and 36 frozen files; the check passed in the release run and the CI run, each in a clone at another path, and fails on a changed netlist | the release run; `make shell-check` |
+| Bitstreams | all twelve runs packed by ecppack; none committed | the release run |
+| Top-level testbench, CI cases on highway, surround and highway+ | 27 of 27 CI cases bit-exact against the model, the reset-matrix cases and `discard_count_surround` among them | clean-clone `.ci/run` with an empty HOME |
+| Register bus | the bench passes 398 checks, among them three commands inside a sys reset wait (reset 67 cycles after the last reply in the bench's 64-cycle wait); each of its seven planted faults fails it; `register_order_highway` (in CI, 1,103 checks), `register_order_surround` (879) and `register_order_highway_plus` (1,167) bit-exact | the CI run; `tb/unit/regbus/run.sh` with each plant; `run_cases.py` |
+| Pillar limit | `pillar_limit_highway` (outside CI) bit-exact, 1,081 checks | `run_cases.py` |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact (4 runs, 0 problems); the last packet 59.2 to 64.2 ms after a sweep's final point packet in the rate runs, and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against budgets of 63.4 to 70.1 ms and the 80 ms limit; SDRAM busy in the encoder window 88.9 to 89.8%, convolution 43.0 to 45.7%, clear 84.0 to 85.0% (`runs/release-1.2.md`) | `make rates` |
+| Unit testbenches, reference model tests, protocol models | 15 unit testbench scripts pass 705,244 checks (the crossing library bench 363,820 with its late-synchronizer runs, the MDIO bench 823, the transmit mux bench 334,739); 160 model and flow tests pass; the four Rumur models pass and find both planted faults | the CI run; `make model` |
 | Planted faults in CI | 9 of 9 active rows caught | the CI run |
 | Line coverage of the RTL over three highway cases | 94.7% (bar 90%) | the CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | the CI run |
-| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 2,763 s. A flipped expected byte fails it (1,083 passed, 1 failed), and so does an inverted LUT in the convolution's requantizer on the netlist of 09af111 (332 failed). | `make netlist-sim` on 0460cc7 |
-| Netlist smoke test (Icarus, 4 ms cut, against the RTL) | passed on d6b1031; not run on 4cd7c90 | `make netlist-smoke` on d6b1031 |
-| CI time | passed in 20.4 minutes with an empty HOME while `make full` ran on the same machine, and in 20.6 minutes on 51d58aa beside other place-and-route runs (aim about 20 minutes) | the CI run; `.ci/run` of 51d58aa |
-| Units alone, a third above their clock | all but the SDRAM controller, whose sys reaches 159.5, 157.1 and 155.9 MHz against 166 on seeds 1 to 3; the register bus meets (201.5 MHz) | `flow/ooc.py` with router1 on 0460cc7 for these two, `make ooc-units` on d0d81fd for the rest (`runs/ooc-units.md`) |
-| Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), also with late-resolving synchronizers; every cover reached; the planted faults caught (the skew plant at step 20); the write enable's open-side guard proved redundant (PDR); the order and no-loss properties are bounded, not proved | `make formal` and `run.sh --plant --skew` on 4cd7c90 (4 and 12 passed) |
+| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 3,358 s. A flipped expected byte (netlist of 0460cc7) and an inverted LUT in the convolution's requantizer (netlist of 09af111) each fail it; the plants were not run again on 181777a | `make netlist-sim`; the plants on 0460cc7 and 09af111 |
+| Netlist smoke test (Verilator, 4 ms cut, against the RTL) | not completed on 181777a: the gate-level testbench build spent over 50 minutes in the C++ compiler at `-O2` on one file and had not finished when these records were written; last passed on d6b1031 | `make netlist-smoke` |
+| CI time | passed in 24.2 minutes with an empty HOME while twelve place-and-route runs and the netlist simulation ran on the same machine (aim about 20 minutes) | the CI run |
+| Units alone, a third above their clock | all but the SDRAM controller (unchanged since 0460cc7: sys 159.5, 157.1 and 155.9 MHz against 166 on seeds 1 to 3) and the register bus on seed 1: its sys reaches 156.1, 182.3 and 167.1 MHz on seeds 1 to 3, where the register bus of release 1.1 reached 201.5, 182.5 and 193.6 | `flow/ooc.py` with router1 on 181777a and 4cd7c90 for the register bus, on 0460cc7 for the SDRAM controller, `make ooc-units` on d0d81fd for the rest (`runs/ooc-units.md`) | | `flow/ooc.py` with router1 |
+| Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), also with late-resolving synchronizers; every cover reached; the planted faults caught (the skew plant at step 20); the write enable's open-side guard proved redundant (PDR); the order and no-loss properties are bounded, not proved | `make formal` and `run.sh --plant --skew` (4 and 12 passed) |
+
+Release 1.1 was commit 4cd7c90. It fixed the crossing FIFO's reset skew, MDIO contention after a read and
+the order of register accesses, registered every net between shell and core, and gave every shell LUT and
+LUT RAM output a single flip-flop load, so that its lock bound all 29,274 shell cells with none released.
+Highway and surround met every clock on all four seeds (sys 125.7 to 149.7 MHz), and highway+ met on all
+four on the same lock (`runs/release-1.1.md`).
 
 Release 1.0 was commit ec33187, with the RTL of d6b1031 and the lock of 9074d45. Highway met every clock
 on seeds 1 to 3 (sys 127.4 to 140.4 MHz) and surround on seeds 1, 2 and 4 (sys 127.7 to 141.2), which
@@ -123,33 +124,41 @@ staging's push strobe, and 171 shell cells were left to the placer (`runs/releas
 
 Known issues:
 
-- Sys margin. Six of the eight runs of release 1.1 have one sys endpoint
-  under 1 ns of slack, a different one on each seed: staging's ring head into its own
-  register on surround seed 3 (+0.044 ns, the register placed 39 columns
-  from its adder, next to the port 0 request), the packetizer's trailer
-  status reset on highway seed 1 (+0.368 ns), and staging's and the
-  packetizer's crossing resets and ring pointers on the others (+0.726 to
-  +0.937 ns). Commit 09af111 takes staging's request slot from a registered
-  copy, and its `make full` met every clock on all eight runs with sys at
-  134.4 to 151.4 MHz (+0.560 to +1.395 ns). The other endpoints are
-  synchronous resets mapped onto LSR through shared LUTs, which move from
-  seed to seed; no change was made for them.
-- Router tails. Router1 took 683 to 1,703 s a run with eight runs side by
-  side. The longest, highway seed 1, has its densest windows on the
-  encoder's multiplier products (114 net bits per tile against a mean of
-  47.5), and the router times follow that density on the three seeds
-  measured (`runs/release-1.1.md`, "Router tails"). Router2 stops converging
-  on locked runs, so the release runs use router1; why router2 diverges was
-  not found.
+- Sys margin. On eleven of the twelve runs of release 1.2 the worst sys
+  path is the same locked shell path, port 3's write path in the SDRAM
+  controller, at +0.51 to +0.87 ns (`make paths`). Its cells are fixed by
+  the lock, so only a new shell release can move it. On highway+ seed 4 a
+  neighbouring endpoint of that write path has +0.33 ns, and the worst sys
+  path is in the core (+0.30 ns), a synchronous reset of staging mapped onto
+  LSR through a LUT 66 rows away; such core endpoints move from seed to
+  seed, and no change was made for them.
+- Lock choice. Scored on its shell clocks alone, the first lock of this
+  release (238fc44) spread the shell into the die, and three of four
+  highway runs missed sys at 115.6 to 117.7 MHz on packetizer paths. The
+  lock is now scored on every clock. A placement estimate still says little
+  about how much room the core keeps, so a future lock can fail the same
+  way (`runs/release-1.2.md`).
+- Router tails. Router1 took 907 to 1,425 s a run with twelve runs side by
+  side. On release 1.1 the longest tail followed the density of the
+  encoder's multiplier products (`runs/release-1.1.md`, "Router tails");
+  that analysis was not repeated on 1.2. Router2 stops converging on locked
+  runs, so the release runs use router1; why router2 diverges was not
+  found, and it was not tried on 1.2.
 - Units alone: the SDRAM controller misses 166 MHz on sys after three
   reworks and the change to one load per LUT (best 165.4 MHz on 9994dd3;
-  159.5, 157.1 and 155.9 on 0460cc7). Its worst path is port 0's write FIFO
-  block RAM read without its output register (4.85 ns clock to output) into
-  the incoming word register. It is a shell path, with about 2 ns to spare
-  in the full chip at 125 MHz, and a change to it now needs a new shell
-  release. Only the register bus and the SDRAM controller were run again
-  after the release changes; the rest of the unit table is router2's
-  (`runs/ooc-units.md`).
+  159.5, 157.1 and 155.9 on 0460cc7, whose SDRAM controller is that of
+  181777a). Its worst path is port 0's write FIFO block RAM read without its
+  output register (4.85 ns clock to output) into the incoming word register,
+  a shell path that needs a shell release of its own. The register bus alone now misses
+  166 MHz on seed 1 (156.1 MHz; 182.3 and 167.1 on seeds 2 and 3, against
+  201.5, 182.5 and 193.6 for the register bus of release 1.1). Its worst
+  path runs from the command state through four LUTs into the state
+  register's clock enable, 6.41 ns against 6.02, and not through the
+  mended wait counter; the change moved the synthesis and placement of the
+  command decode. In the full chip no register bus endpoint comes within
+  1 ns of its sys constraint on any of the twelve runs. Only the
+  register bus was run again on 1.2; the rest of the unit table is
+  router2's (`runs/ooc-units.md`).
 - nextpnr moves a registered multiplier to another of its DSP block's clock
   lines when the pillar and conv clocks share the block, but times it from
   the first line. `flow/paths.py` times these on their own clock, and its
@@ -157,15 +166,16 @@ Known issues:
   reads nextpnr's report, so it lists such a multiplier as a
   conv-to-pillar crossing, inside its bound (floorplan document, "DSP
   blocks and clocks").
-- The encoder uses 9,464 LUT4 against 6,000 in the requirements' table, and
-  the SDRAM controller 4,563 against 2,600 (`make utilization` on
-  4cd7c90); the estimates are no target.
+- The encoder uses 9,460 LUT4 against 6,000 in the requirements' table, and
+  the SDRAM controller 4,550 against 2,600 (`make utilization` on highway);
+  the estimates are no target.
 - The SDRAM clear is still paced by grid control's words at one a pillar
   cycle, so the power-up clear still sets the length of most top-level
   cases.
 - The interface budgets carry the routed pad and clock-buffer delays
-  (`make io-delays`), but nextpnr does not model the insertion delay of the
-  primary clock network, so that part stays assumed until the board is known.
+  (`make io-delays`, not run again on 1.2), but nextpnr does not model the
+  insertion delay of the primary clock network, so that part stays assumed
+  until the board is known.
 - The crossing FIFO's formal check is bounded: 28 steps from power-up and
   15 from an open FIFO, with or without late synchronizers. PDR did not
   decide the order or the no-loss properties within 600 s each, and
@@ -176,7 +186,7 @@ Known issues:
   it shows the cells that no head could give an ID but not a double count
   (design review, PR-6). The encoder unit testbench runs both heads at the
   limit.
-- The register bus bench's six planted faults and the staging assertion's
+- The register bus bench's seven planted faults and the staging assertion's
   planted copy are run from their scripts by hand, not in CI; CI plants the
   faults of its fixed mutant table only.
 - Weak checks: the crossing FIFO bench still passes when the write enable
@@ -187,6 +197,15 @@ Known issues:
   exercised there; the transmit framer takes payload words without looking
   at the store's valid, which holds because the store shows a datagram only
   when all of it is written, and only a simulation assertion checks it.
+- The model stops with a timing hazard when a discarded packet falls within
+  100 us of a close that another head sets off, because the order decides
+  which header counts it. `long_sweep_highway` has a packet of one head
+  within 100 us of a forced close set off by the other head, where the
+  order decides whether the packet joins its sweep or is discarded. The
+  model does not check that race, and the case passes bit-exact.
 - The netlist simulation runs one case (`sparse_highway`) on highway's
   netlist only; surround's netlist and the reset and error cases are
-  simulated at RTL only. The Icarus smoke test was not run on release 1.1.
+  simulated at RTL only. The netlist smoke test builds its gate-level
+  testbench at `-O2`, which the netlist simulation gave up for `-O1`
+  because the C++ compiler spends most of an hour on one file; it did not
+  complete on 181777a and last passed on d6b1031.
