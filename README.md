@@ -80,7 +80,8 @@ file and starts empty.
 
 Release 1.2 is commit 181777a, shell release 1.2. It mends the register bus so that a command answered
 while a `SOFT_RESET` bit 8 reset waits restarts the 16,384-cycle wait, and it brings a new shell placement
-lock, taken from the seed whose slowest clock of all came out best. The core is that of release 1.1. All
+lock, taken from the seed whose slowest clock of all came out best. The core is that of 09af111, release 1.1's core with staging's request slot
+taken from a registered copy. All
 three builds (highway, surround and highway+) met every clock, setup and hold, on all four seeds, and all
 twelve runs packed (`runs/release-1.2.md`). Every figure below comes from runs on 181777a unless its row
 names another commit.

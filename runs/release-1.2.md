@@ -61,7 +61,8 @@ Info:      logic  0.21  2.77 Source core_inst.packetizer_inst.trailer_status_TRE
 Info:    routing  5.45  8.22 Net core_inst.packetizer_inst.trailer_status_TRELLIS_FF_Q_LSR (39,69) -> (87,12)
 ```
 
-The core is that of release 1.1, on which every highway run met, so the lock was taken again rather than
+The core is that of 09af111 (release 1.1 with staging's registered request slot), on which every highway
+run met, so the lock was taken again rather than
 the core changed. Both locks put the transmit mux near (24, 75), so the difference lies in how far the
 rest of the shell spreads, not in that one unit.
 
@@ -157,7 +158,7 @@ would need another shell release.
 
 ## Rates
 
-The latencies are those of release 1.1 to the 0.01 ms, since the core did not change:
+The latencies are those of release 1.1 to the 0.01 ms:
 
 | Run | Sweep 1 | Sweep 2 | Sweep 3 | Budget | Limit |
 |---|---|---|---|---|---|
