@@ -62,9 +62,8 @@ Info:    routing  5.45  8.22 Net core_inst.packetizer_inst.trailer_status_TRELLI
 ```
 
 The core is that of 09af111 (release 1.1 with staging's registered request slot), on which every highway
-run met, so the lock was taken again rather than
-the core changed. Both locks put the transmit mux near (24, 75), so the difference lies in how far the
-rest of the shell spreads, not in that one unit.
+run met, so the lock was taken again rather than the core changed. Both locks put the transmit mux near
+(24, 75), so the difference lies in how far the rest of the shell spreads, not in that one unit.
 
 ## Release run
 
