@@ -1831,6 +1831,9 @@ reused and the run passed::
 
 The 1,045 failed lines are the expected lines that the 4 ms cut leaves
 outstanding on both sides, and neither log reports a frame from a PHY model.
+On release 1.2 (commit 181777a) ``make netlist-smoke`` gave the same counts
+and the same failure lines on both sides. Its builds took 3,095 s, most of
+it in the C++ compiler on one generated file, and the netlist run 356 s.
 
 The earlier netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
 Both the RTL and the netlist matched 39 register replies and reached the cut

@@ -153,6 +153,7 @@ would need another shell release.
 | `register_order_surround`, `register_order_highway_plus`, `pillar_limit_highway` | bit-exact (879, 1,167 and 1,081 checks) |
 | `make netlist-sim` | `sparse_highway` on the synthesized highway netlist: 1,084 checks, every one of 1,056,840 output bytes equal to the model, 3,358 s |
 | `make rates` | 4 runs, 0 problems, every sweep bit-exact; 55 minutes with four runs side by side; see below |
+| `make netlist-smoke` | the netlist has the RTL's outcome on `sparse_highway` cut at 4 ms: 39 passed and the same 1,045 expected lines outstanding on both sides; builds 3,095 s, netlist run 356 s |
 | `flow/ooc.py regbus`, seeds 1 to 3 | sys 156.1 (missed), 182.3 and 167.1 MHz against 166; see above |
 
 ## Rates
@@ -178,5 +179,3 @@ runs: encoder 88.9 to 89.8% busy, convolution 43.0 to 45.7%, clear 84.0 to 85.0%
   analysis of the router tails were not run on this commit.
 - `full_highway`, `late_head_lost_highway` and `runs_surround` were not run on this commit.
 - Router2 was not tried on the release 1.2 lock.
-- `make netlist-smoke` was started on this commit, but its gate-level testbench build at `-O2` had spent
-  over 50 minutes in the C++ compiler on one file and had not finished when this record was written.
