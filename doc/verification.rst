@@ -1299,6 +1299,8 @@ Run                                 Result                                     T
 ``sparse_highway``, netlist of      1,084 passed, 0 failed, every one of       3,358 s
 181777a                             1,056,840 output bytes equal to the
                                     model's, 58 replies
+``--corrupt-expected 500``, the     fails as it must: 1,083 passed, 1 failed   2,371 s
+same netlist                        (``out payload 500 differs at byte 516``)
 ``sparse_highway``, netlist of      1,084 passed, 0 failed: 8 and 9 point      2,763 s
 0460cc7                             packets from heads 0 and 1 through the
                                     SDRAM to 1,026 output payloads (1,056,840
@@ -1316,7 +1318,7 @@ The times are those of a machine running a release place and route and a
 CI run alongside. On 181777a (release 1.2) synthesis took 474 s, the build
 557 s and the simulation 2,285 s. The netlist of 0460cc7 is that of release
 1.1 (4cd7c90), since the commits between them change only the lock and its
-record. The two plants were not run again on 181777a.
+record. The planted LUT was not run again on 181777a.
 
 Clock crossing check
 --------------------
