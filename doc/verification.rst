@@ -1318,7 +1318,9 @@ The times are those of a machine running a release place and route and a
 CI run alongside. On 181777a (release 1.2) synthesis took 474 s, the build
 557 s and the simulation 2,285 s. The netlist of 0460cc7 is that of release
 1.1 (4cd7c90), since the commits between them change only the lock and its
-record. The planted LUT was not run again on 181777a.
+record. On 181777a the planted LUT had 15 failures by 30 ms of simulated
+time, the first at byte 10 of payload 1 as on 09af111, but the run had not
+reached its end when this was written.
 
 Clock crossing check
 --------------------

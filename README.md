@@ -106,7 +106,7 @@ names another commit.
 | Planted faults in CI | 9 of 9 active rows caught | the CI run |
 | Line coverage of the RTL over three highway cases | 94.7% (bar 90%) | the CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | the CI run |
-| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 3,358 s. A flipped expected byte fails it (1,083 passed, 1 failed), and so does an inverted LUT in the convolution's requantizer on the netlist of 09af111 (332 failed), which was not run again on 181777a | `make netlist-sim` and `--corrupt-expected 500`; `--plant-lut` on 09af111 |
+| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 3,358 s. A flipped expected byte fails it (1,083 passed, 1 failed), and so does an inverted LUT in the convolution's requantizer on the netlist of 09af111 (332 failed); on 181777a that run had 15 failures by 30 ms but had not ended when these records were written | `make netlist-sim` and `--corrupt-expected 500`; `--plant-lut` on 09af111 |
 | Netlist smoke test (Verilator, 4 ms cut, against the RTL) | the netlist has the RTL's outcome: 39 register replies matched on both sides and the same 1,045 expected lines outstanding at the cut; builds 3,095 s, netlist run 356 s | `make netlist-smoke` |
 | CI time | passed in 24.2 minutes with an empty HOME while twelve place-and-route runs and the netlist simulation ran on the same machine (aim about 20 minutes) | the CI run |
 | Units alone, a third above their clock | all but the SDRAM controller (unchanged since 0460cc7: sys 159.5, 157.1 and 155.9 MHz against 166 on seeds 1 to 3) and the register bus on seed 1: its sys reaches 156.1, 182.3 and 167.1 MHz on seeds 1 to 3, where the register bus of release 1.1 reached 201.5, 182.5 and 193.6 | `flow/ooc.py` with router1 on 181777a and 4cd7c90 for the register bus, on 0460cc7 for the SDRAM controller, `make ooc-units` on d0d81fd for the rest (`runs/ooc-units.md`) | | `flow/ooc.py` with router1 |

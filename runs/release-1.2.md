@@ -173,8 +173,11 @@ runs: encoder 88.9 to 89.8% busy, convolution 43.0 to 45.7%, clear 84.0 to 85.0%
 
 ## Not run or not checked
 
-- The netlist simulation's planted requantizer LUT was run on the netlist of 09af111, not on this commit.
-  Its flipped expected byte fails on this commit (1,083 passed, 1 failed, 2,371 s).
+- The netlist simulation's planted requantizer LUT was started on this commit, but the run goes on to its
+  90 ms end and had not ended when this record was written. At 30 ms of simulated time it had 15 failures,
+  the first `out payload 1 differs at byte 10`, as on the netlist of 09af111. Its final verdict on this
+  commit is therefore not recorded. The flipped expected byte fails on this commit (1,083 passed, 1
+  failed, 2,371 s).
 - `make io-delays`, `make ooc-units` for the units other than the register bus, and the congestion
   analysis of the router tails were not run on this commit.
 - `full_highway`, `late_head_lost_highway` and `runs_surround` were not run on this commit.
