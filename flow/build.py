@@ -30,7 +30,7 @@ DSP_PLAN = os.environ.get("PNR_DSP_PLAN", "none")
 # another router gets its own folder.
 RELEASE_ROUTER = "router1"
 # the shell release that shell-place records with a new lock (flow/shell_release.py)
-SHELL_RELEASE = "1.2"
+SHELL_RELEASE = "1.3"
 ROUTER = os.environ.get("PNR_ROUTER", RELEASE_ROUTER)
 
 

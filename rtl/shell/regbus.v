@@ -743,10 +743,13 @@ module regbus #(
 
             // Writing bit 8 of SOFT_RESET resets sys, which would lose the
             // reply, so the pulse waits about 131 us of idle bus after the
-            // last reply. Any command restarts the wait.
-            if (state != ST_HEAD0)
+            // last reply. Every command ends in a reply, so the registered
+            // reply start restarts the wait, and the count runs only while
+            // the bus is idle. A clear decoded from the state would join the
+            // command reset on the counter's reset input.
+            if (reply_start)
                 sys_reset_delay <= 0;
-            else if (sys_reset_armed)
+            else if (sys_reset_armed & (state == ST_HEAD0))
                 sys_reset_delay <= sys_reset_delay + 1'b1;
         end
     end

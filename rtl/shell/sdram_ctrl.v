@@ -441,6 +441,7 @@ module sdram_ctrl #(
     reg  in_precharge;
     reg  in_refresh;
     reg  in_mode;
+    reg  in_run;
 
     // current slot. A killed port is dropped from its slot a cycle late,
     // which keeps the reset out of the command decision. The port ignores
@@ -1135,6 +1136,7 @@ module sdram_ctrl #(
             in_precharge <= 1'b0;
             in_refresh <= 1'b0;
             in_mode <= 1'b0;
+            in_run <= 1'b0;
             init_count <= INIT_WAIT[14:0];
             refresh_count <= REFRESH_INTERVAL[9:0];
             refresh_due <= 1'b0;
@@ -1143,10 +1145,15 @@ module sdram_ctrl #(
             in_precharge <= state_next == S_PRECHARGE;
             in_refresh <= (state_next == S_REFRESH_1) | (state_next == S_REFRESH_2);
             in_mode <= state_next == S_MODE;
+            in_run <= state_next == S_RUN;
             if (state == S_WAIT)
                 init_count <= init_count - 15'd1;
 
-            if (state != S_RUN | do_refresh)
+            // The reload comes from the registered run flag and the refresh
+            // command, not from a decode of the state, so the counter's reset
+            // input sees no state compare. Outside S_RUN the count is held at
+            // its reload, so an init refresh needs no state term.
+            if (~in_run | do_ref)
                 refresh_count <= REFRESH_INTERVAL[9:0];
             else if (refresh_count != 10'd0)
                 refresh_count <= refresh_count - 10'd1;
@@ -1182,7 +1189,7 @@ module sdram_ctrl #(
         end
         if (checking & (run_due != ((state == S_RUN) & refresh_due) || in_precharge != (state == S_PRECHARGE) ||
                         in_refresh != ((state == S_REFRESH_1) | (state == S_REFRESH_2)) ||
-                        in_mode != (state == S_MODE))) begin
+                        in_mode != (state == S_MODE) || in_run != (state == S_RUN))) begin
             flag_errors <= flag_errors + 1;
             $display("%t sdram_ctrl: sequencer flags out of step", $time);
         end
