@@ -7,13 +7,13 @@ to ports 0 and 1. The domain controller sends register commands to port 2
 and receives their replies and the output stream from it. This document
 says what happens at these pins and in the registers, fully enough to check
 the design from outside. The formats, the register map and the sweep rules
-are in the specification, and this document does not repeat them.
+are in the specification.
 
 Gigabit ports
 -------------
 
-Every port runs RGMII at 1000 Mb/s, full duplex. Port k has the fixed MAC
-address 02:4C:42:00:00:0k and the IPv4 address in ``LOCAL_IP`` k.
+Every port runs RGMII at 1000 Mb/s, full duplex. Port k has its fixed MAC
+address (specification, Register map) and the IPv4 address in ``LOCAL_IP`` k.
 
 Receiving
 ~~~~~~~~~
@@ -85,7 +85,7 @@ never asserted. Every field of the headers is fixed except those marked.
 Field            Value
 ================ ================================================================
 Destination MAC  the command's source MAC for a reply, ``DEST_MAC`` for output
-Source MAC       02:4C:42:00:00:0k
+Source MAC       the port's fixed MAC
 EtherType        0x0800 (0x0806 for ARP)
 IPv4             version 4, IHL 5, TOS 0, identification 0, DF set, fragment
                  offset 0, TTL 64, protocol 17, correct header checksum
@@ -238,41 +238,38 @@ a strobe while an access is outstanding or in the cycle of its acknowledge.
 Commit and bank locks
 ~~~~~~~~~~~~~~~~~~~~~
 
-A commit fails with status 1 and changes nothing while the write bank is
-locked. Otherwise the write bank becomes the current bank and the commit
-number increments before the reply is sent, so every sweep that opens after
-the reply uses the committed bank. A bank is locked from the open of the
-first sweep that took it until the trailer of the last one. Locks are
-registered, so STATUS and the checks see a new lock one sys cycle after the
-sweep open that set it. That is safe, because in that cycle only the current
-bank can gain a sweep, while commits and banked writes concern the write
-bank. Reads of a banked table read the write bank, locked or not.
+A commit (specification, Parameter banks) takes effect before its reply is
+sent, so every sweep that opens after the reply uses the committed bank. A
+commit that fails with status 1 changes nothing. A bank is locked from the
+open of the first sweep that took it until the trailer of the last one.
+Locks are registered, so STATUS and the checks see a new lock one sys cycle
+after the sweep open that set it. That is safe, because in that cycle only
+the current bank can gain a sweep, while commits and banked writes concern
+the write bank. Reads of a banked table read the write bank, locked or not.
 
 Soft resets
 ~~~~~~~~~~~
 
 A write to ``SOFT_RESET`` sets bits 4:0 at once. Each domain stays in reset
 while its bit is 1, except rx2, whose bit clears itself after 128 sys cycles
-(1.02 us). The reply is sent only once bit 2 has cleared and STATUS bits 4:0
+(1.02 us) as the specification's Resets section describes. A command that
+arrives on port 2 during that pulse is lost without a reply, so the
+controller should wait for the reply to the write before it sends the next
+command. The reply is sent only once bit 2 has cleared and STATUS bits 4:0
 equal the register's bits, so the next command never finds a domain halfway
 into or out of reset. For example, writing 0x0000_000C holds pillar in reset
 and pulses rx2, and the reply comes about 131 sys cycles later, with pillar
-still held and rx2 out of reset again. A domain that cannot follow, such as one whose PLL has lost
-lock, gets its reply after 511 sys cycles (4.1 us) all the same.
+still held and rx2 out of reset again. When a domain cannot follow, such as
+one whose PLL has lost lock, the reply comes after 511 sys cycles (4.1 us)
+all the same.
 
 Bit 8 asks for a sys reset. Its write is answered with status 0 like any
 other. The reset follows once the register bus has been idle for 16,384 sys
 cycles (131 us) after the reply was handed to the port, so the reply is not
 lost. A command that arrives in between is executed and answered, and the
 16,384 idle cycles then count again from its reply. A command that arrives
-as the reset happens is lost with its reply. A sys reset resets every domain and the register file (see
-Resets in the specification).
-
-Writing bit 2 resets port 2's own receiver for the 128 cycles only. A
-command that arrives on port 2 during that pulse is lost without a reply,
-and the controller should wait for the reply to the write before it sends
-the next command. No value written to ``SOFT_RESET`` locks out the register
-bus.
+as the reset happens is lost with its reply. A sys reset resets every domain
+and the register file (see Resets in the specification).
 
 STATUS bits 3 to 5 show whether pillar, conv and sys are in reset, two sys
 cycles late. Bits 0 to 2 show the reset requested for rx0 to rx2, not the
@@ -328,8 +325,8 @@ When conv is reset before all of a sweep's output bytes have reached the
 packetizer, the data packets stop after the last complete one and the
 trailer has status 1. When the reset comes later, the remaining packets and
 a trailer with status 0 are still sent. A sys reset during a sweep cuts it
-off without a trailer, which is a known weakness. The first sweep to close
-after a reset of pillar or sys has sequence 0 and restart 1 in its header.
+off without a trailer, and the first sweep to close after a reset of pillar
+or sys has sequence 0 and restart 1 (specification, Resets).
 
 Where requests meet
 -------------------
@@ -388,19 +385,17 @@ Where requests meet
    * - A ``NET_CONTROL`` or ``DEST_*`` write while a sweep is being sent.
      - It applies from the next output packet (see Output stream).
    * - Two SDRAM ports use one address.
-     - On one port, requests execute in order, so a read comes after every
-       earlier write of its own port and returns that data or data that
-       another port wrote later. Between ports no order is kept, and the
-       design never lets two ports use one address without an acknowledgement
-       in between. A ring slot is read by a builder only after its staging
-       write is acknowledged. Slots, maps and records are read by the encoder
-       only after the builders' last writes are acknowledged. A map is reused
-       by its builder only after the encoder's clears of it are acknowledged.
-       The convolution reads a grid buffer only after its last scatter write
-       is acknowledged, the buffer is cleared only after the convolution has
-       finished with it, and the encoder writes it again only after the clear
-       is acknowledged. After a reset the builders wait for the whole-map
-       clears to be acknowledged.
+     - On one port, requests execute in order (specification, SDRAM). Between
+       ports no order is kept, and the design never lets two ports use one
+       address without an acknowledgement in between. A ring slot is read by a
+       builder only after its staging write is acknowledged. Slots, maps and
+       records are read by the encoder only after the builders' last writes
+       are acknowledged. A map is reused by its builder only after the
+       encoder's clears of it are acknowledged. The convolution reads a grid
+       buffer only after its last scatter write is acknowledged, the buffer is
+       cleared only after the convolution has finished with it, and the
+       encoder writes it again only after the clear is acknowledged. After a
+       reset the builders wait for the whole-map clears to be acknowledged.
 
 Timing budgets
 --------------
@@ -411,8 +406,8 @@ must be confirmed when the parts are.
 
 The FPGA's own part of each budget was read from a routed run with ``make
 io-delays`` (``flow/io_delays.py``, which loads the routed database into
-nextpnr and asks it for the delay of every net user). On highway seed 1 of the
-first locked run (commit e624282) the figures were as follows.
+nextpnr and asks it for the delay of every net user). On highway seed 1 of
+commit e624282 it gave these figures.
 
 ============================================== ========== ==========
 Path                                           Users      Routed ns

@@ -12,8 +12,8 @@ RTL is Verilog-2005 with ``default_nettype none``, one module per file, and
 the file named after the module. Every module has one clock per domain it
 touches, named ``clk`` (or ``<domain>_clk``), and an active-high reset per
 domain, ``rst`` (or ``<domain>_rst``). Resets reach the units already
-synchronized: asserted asynchronously, released on a clock edge, and held for
-at least 16 cycles. Logic uses them synchronously.
+synchronized (see the specification, "Resets"), and logic uses them
+synchronously.
 
 A stream is ``*_valid``, ``*_ready`` and a payload. A beat moves when both
 are high. ``*_last`` marks the final beat of a packet. A source never lowers
@@ -275,9 +275,9 @@ zeros made in sys. A clear request therefore
 counts as word-ready as soon as it is at the head, and once its row is open
 it issues one word every sys cycle. Grid control sends its next request
 only after it has passed the last one's words at one a pillar cycle, so the
-clear is still paced by the pillar clock, but each request holds the
-controller for about 2.1 us of every 3.66 us. The port keeps the lowest
-priority.
+pillar clock paces the clear although its words are made in sys. The
+specification gives the share of the controller that this leaves to the
+clear ("SDRAM load"). The port keeps the lowest priority.
 
 Inside sys, the scheduler decides every command a cycle ahead from
 registered state. Each port presents a registered eligibility flag and a
@@ -323,7 +323,9 @@ A few decisions fan out widely, so their loads are kept small:
   registered with the choice. The choice fields load in every cycle,
   because they are read only behind the valid flag that a pick clears.
 * Refresh and init decisions read registered summaries of the four banks
-  and registered decodes of the sequencer state.
+  and registered decodes of the sequencer state. The refresh interval
+  counter reloads from the registered run flag and the refresh command, so
+  no state compare joins the scheduler's reset on its reset input.
 * A read word passes two registers in its port before the read FIFO, the
   first beside the controller and the second beside the FIFO, which sits
   near its client. Read data therefore reaches a client one sys cycle later
@@ -339,9 +341,7 @@ two-stage copy of ``sys_rst``, and so does the sys side of every crossing
 FIFO, because a crossing's read-valid reaches its RAM's read address. The
 scheduler's copy is a ``reset_local``. The ports' copies form a tree, in
 which each port has a kept root flip-flop that feeds its own sys copy and
-its crossings' copies. ``sys_rst`` then drives seven loads, where before
-it drove every crossing copy directly and its route across the die took
-most of a sys cycle. All 21 copies
+its crossings' copies. ``sys_rst`` then drives seven loads. All 21 copies
 have the same latency, so the scheduler, the ports and the crossings leave
 reset in the same cycle. The request and slot
 fields stay out of reset and out of the port's kill, so a reset reaches
@@ -527,40 +527,44 @@ reset, because a start or a row entry loads them before any use. The
 sequencer flags the end of a row a cycle ahead, as it does the end of a
 block, and the loader sends its line-buffer write data as two registers, one
 for each half of the array. The sweep header register loads from two copies
-of the take of its own, so that its 513 enables no longer share a flip-flop
+of the take of its own, so that its 513 enables do not share a flip-flop
 with ``conv_accept``.
 
 Grid control tests for the end of a clear (``drained``) a cycle late. That is
 safe because nothing is issued while it drains, so the test cannot turn false
 again. A finished clear goes through ``C_RELEASE``, where the buffer goes free
-and its row bitmap is zeroed in the same cycle, as before. The zeroing comes
+and its row bitmap is zeroed in the same cycle. The zeroing comes
 from eight kept strobe flops per buffer, one for every 68 bits, set in the
 cycle before, so no decision logic sits in front of the bitmap's 544 clears.
-A clear now ends two cycles later than it did.
+The late test and the strobes cost a clear two cycles.
 
 Row marks take a similar strobe. Grid control registers each mark into one
 flop per buffer and 32 rows, set only when the row falls in those 32 rows,
 and into one register of the row's five low bits that all groups share. A
 bitmap bit's enable then depends on grid control's own registers alone.
-Before this, the encoder's ``row_mark_row`` register drove the decode of all
-1,088 enables across the die, and that path took 13.86 ns in the full-chip
-first locked run of commit e624282 (surround, seed 1). A mark now lands two cycles after the
-encoder's event instead of one. The hand-off comes at least three cycles
-after the walk's last write acknowledge, which itself follows the last mark,
-so the word conv takes always holds every mark. A kept copy of the low bits
-per group was tried and dropped, because it added about 850 LUTs and slowed
-the scan (91.95 MHz alone, highway seed 1).
+A mark lands two cycles after the encoder's event. The hand-off comes at
+least three cycles after the walk's last write acknowledge, which itself
+follows the last mark, so the word conv takes always holds every mark.
 
-The release strobes' keep attribute now sits on their always block. On the
-register declaration it did not stop Yosys from merging the eight equal
-flops of a buffer into one, as the netlist of grid control alone showed.
+Each release strobe is a register of its own in a kept process, because
+Yosys merges equal flops otherwise (see "Sys domain timing").
+
+Grid control picks the scanned row's bitmap bit in registered steps. Each
+part of 128 rows keeps its own copy of the buffer and of row bits 6:5, loaded
+in every cycle in a block that synthesis keeps, and registers its 32-row word
+from that copy in the ``C_LOAD`` state. The ``C_PICK`` state registers the
+row's bit out of each of the five words, and ``C_TEST`` chooses among the
+five bits with row bits 9:7. ``scan_row`` then drives five copies, not word
+muxes spread over the bitmap. An unmarked row takes four cycles instead of
+two, which adds at most 1,088 cycles to a scan and is small next to the
+2,048 or more write cycles of one marked row.
 
 Each port's transmitter (``mac_tx``) ends a frame cut by a sys reset itself.
 If the FCS has begun it is finished, and otherwise the frame ends with the
 complement of the FCS of the bytes sent so far, so no cut frame can pass a
 receiver's check. Only the framer's state and ARP flags take the reset. The
-header, counters and first stage run on through it, because the reset used
-to reach the enables of the 336-bit header and the counters. The state is
+header, counters and first stage run on through it, so that the reset stays
+off the enables of the 336-bit header and the counters. The state is
 idle from the reset's second cycle, so the first stage is idle long before
 the reset ends, and nothing changes at the port.
 
@@ -569,23 +573,20 @@ the ARP or UDP fields in every preamble cycle and shifts a byte out in every
 other cycle, because only its value from the SFD to the last header byte is
 used. The load flag is registered a cycle ahead from the next state, so it
 equals the preamble decode, and each seven bytes of the header have their
-own kept copy of it and of the ARP select. Before this, the header's enable
-was decoded from the state in two LUTs and routed 3.6 ns to the far bits.
-The fields taken from the store's four header words load in every cycle that
-their state waits, and the payload and beat flags are set in the preamble
-from the loaded counts, so neither the store's valid nor its word reaches an
-enable or a compare there.
+own kept copy of it and of the ARP select. The fields taken from the
+store's four header words load in every cycle that their state waits, and
+the payload and beat flags are set in the preamble from the loaded counts,
+so neither the store's valid nor its word reaches an enable or a compare
+there.
 
 The ready to the transmit store (``q_ready``) is a flip-flop. It is decided
 a cycle ahead from the next state and the store's valid, and it equals the
-old decode (the four load states, a payload take in ``STATE_FRAME`` and a
-dropped word in ``STATE_GAP``) in every cycle, so the port behaves as before
-cycle for cycle. The framer's own payload take is a kept copy of the same
-flip-flop. In the full chip (surround, seed 4) the worst sys path ran from
-the framer's state through the combinational ready into the ring's pop, with
-five levels of logic. The pop is now the AND of two flip-flops, the ring's
-valid and the framer's ready. In simulation an assertion compares the ready,
-the take and the header load flag with the state decodes that they replace.
+state decode it replaces (the four load states, a payload take in
+``STATE_FRAME`` and a dropped word in ``STATE_GAP``) in every cycle. The
+framer's own payload take is a kept copy of the same flip-flop. The pop is
+the AND of two flip-flops, the ring's valid and the framer's ready. In
+simulation an assertion compares the ready, the take and the header load
+flag with the state decodes that they replace.
 
 In ``STATE_FRAME`` the framer takes a payload word without looking at the
 store's valid. This is safe because the store commits a datagram only once
@@ -599,21 +600,6 @@ cycles later, in time for the next take, so at every take the queue holds
 four words or the rest of the datagram. A second assertion flags a take while the
 store's valid is low, and the gige bench runs datagrams of 0 to 1,472
 bytes through it.
-
-Alone (``flow/ooc.py mac_tx --clock clk=166 --seed N``) the framer gave:
-
-==== ======= ======= ======================================================
-Seed Before  After   Worst path after
-     (MHz)   (MHz)
-==== ======= ======= ======================================================
-1    142.6   184.7   ready decode into ``q_ready``, met
-2    173.7   178.0   checksum adder into ``csum_sum``, met
-3    153.7   174.0   CRC step into ``crc``, met
-==== ======= ======= ======================================================
-
-Before is commit d7bb925, after is commit 08cdc77, and the worst paths before
-were the header enable on seeds 1 and 3 (7.0 and 6.5 ns). The full chip has
-not been placed and routed with this change.
 
 Each port's receive MAC (``mac_rx``) parses a frame in two stages, one cycle
 apart. The first stage registers the byte from the pin flip-flops once more,
@@ -672,14 +658,6 @@ write two cycles after the strobe and a read four cycles after it, and its
 table setup for a sweep waits in every cycle in which a register read holds
 the table ports. With ``regdec`` in front, the bridge sees a pillar read
 answered in at most five cycles, well inside the 16 that a slave may take.
-Alone at 93 MHz on seed 1 (``flow/ooc.py``, commit 487c7fd) the encoder
-reaches 102.5 MHz, still limited by the point FIFO's block-RAM read, and
-``pillar_params`` 167.4 MHz. In full-chip runs with the shell lock on the RTL
-of commit 7647e21 (``flow/build.py pnr``), the pillar clock reached 85.1 MHz
-on highway seed 2 and 76.1 MHz on surround seed 4, the two slowest pillar runs
-of the second release (65.3 and 70.8 MHz there). ``flow/paths.py`` with a
-1.0 ns margin lists no pillar endpoint in either run, where the release runs
-had the bridge's address into the read-back at -1.02 and +0.16 ns.
 
 The assembler's sweep table keeps only its valid, membership, end and lost
 flags in reset. The data fields (sequence, bank, commit number, open time,
@@ -690,11 +668,7 @@ out of their clock enables. The join tests that ``S_START`` acts on are
 registered a cycle ahead. They are current when it acts, because every input
 except the window comparison changes at least two cycles before, or under the
 settle count that it waits for. A simulation check stops the assembler bench
-on a decision taken from a changed table. Alone at 93 MHz (``flow/ooc.py
-assembler --clock clk=93 --seed 1``) the assembler went from 82.8 MHz (commit
-0c61740) to 110.8 MHz (commit 19447f2). Its worst path was the head select
-through the join tests and the start's priority into the table's enables, and
-it is now a work queue's level through the room test into ``S_IDLE``.
+on a decision taken from a changed table.
 
 Pillar encoder
 --------------
@@ -730,15 +704,13 @@ flip-flop would drive about 900 accumulator bits spread across the array.
 Every operation is registered twice on its way into the lanes. The code and
 the operand are first copied once per group of four lanes and then once per
 lane, because together they address 32 factor tables and feed 32 multipliers
-along the multiplier row. Factor writes take the same copy per group. Before the copies, a single code register reached
-the factor table of lane 23 through 17.9 ns of routing in the full-chip run
-of an earlier merge (surround, seed 1).
+along the multiplier row. Factor writes take the same copy per group.
 
 The lane's code copy has a power-up value of zero. Without it Yosys moves
 the copy into the factor table's read port (``memory_dff``), where the keep
 attribute is lost, and then merges the address flops it extracts again for
-the distributed RAM. Lane 27's code then drove lane 24's table in the
-full-chip highway run (seed 4, 0.41 ns short). Yosys does not move an
+the distributed RAM, so the lanes' tables share address flops across the
+array. Yosys does not move an
 address flop with a defined initial value, so all 128 code flops remain in
 ``synth_ecp5`` of the lanes alone.
 
@@ -773,9 +745,8 @@ The shift by s - 1 is split into a coarse step of 8k bits, where k is bits
 bit of t at 17 + 8k or above, so its part of the flag is the OR of t's bits
 17 to 24, 25 to 32, 33 to 40 and 41 to 42 at or above byte k. We register the
 four byte ORs and k, and pick the bytes in the fine stage, because the OR
-chain behind the shift amount reached 13.10 ns in the first locked full-chip
-run of e624282 (highway, seed 4), most of it routing between the product register and
-the window. The unit case ``requant`` has two channels that saturate only
+chain behind the shift amount is long and far from the product register.
+The unit case ``requant`` has two channels that saturate only
 through bits 33 to 35 (s = 24).
 
 Reading the maxima in place relies on pillar spacing. A pillar takes at
@@ -789,8 +760,8 @@ bits of the dividend are already below the count and a pillar takes 17
 cycles. That is slower than the lanes only for pillars of three points or
 fewer, and the sums and centroid queues (16 pillars each) absorb it. The
 centroid queue's room flag is registered and keeps a spare entry. The timed
-unit case of 160,000 points in 8,192 pillars takes 691,894 cycles against
-840,000 (12 ms at 70 MHz).
+unit case (``perf``) of 160,000 points in 8,192 pillars takes 691,894 cycles
+against 840,000 (12 ms at 70 MHz) in the encoder bench on commit b5d7796.
 
 The lane issue holds 32 pillars of result credit, one per eight words of the
 result FIFO. Result words reach port 3 through a two-word skid, which takes a
@@ -798,11 +769,12 @@ word from the FIFO only while its registered room flag is set, so the port's
 write ready reaches the skid's count and pointers and never the FIFO. A
 credit comes back from a register one cycle after the last word of its pillar
 has left the FIFO. The scatter's test for eight waiting words counts the
-skid's words as well. The late return only delays a start and added three
-cycles to the timed case. The ROI corner that gives a pillar's position
-terms is taken from the sweep's bank through a register, because ``sweep_bank``
-sits beside the hand-off to conv and the lane issue does not. The walk starts
-several hundred cycles after the bank is taken, so the held corner is current.
+skid's words as well. The late return only delays a start. The ROI corner
+that gives a pillar's position terms is taken from the sweep's bank through a
+register, and the hand-off to conv takes the bank from a kept copy of its own
+(``handoff_bank``), so that conv's side of the die does not pull the table
+and ROI selects towards it. The walk starts several hundred cycles after the
+bank is taken, so the held corner is current.
 
 Port 3 serves, in order of priority, scatter writes, urgent map clears, slot
 reads, map reads, record reads and other map clears. The choice is made on
@@ -811,122 +783,29 @@ request queue whose head drives the port, so the choice never reaches the
 enables of the port's request registers. A grant is allowed while fewer
 than four requests are held between the grant and the port. The queue adds
 two cycles between a grant and its request at the port, which the read
-credits already cover, and the timed case runs in the same number of cycles.
+credits already cover.
 
 The walk ends once every record of both heads has passed the lookup stage.
 Both heads can bring 8,192 pillars, so the record count and its limit have
-fifteen bits. With fourteen bits a sweep of two full heads wrapped to zero
-and ended the walk before its first record, and the unit case ``both``
-covers it.
+fifteen bits. Fourteen bits would wrap to zero on a sweep of two full heads
+and end the walk before its first record. The unit case ``both`` covers it.
 
-Size and timing
-~~~~~~~~~~~~~~~
-
-The figures below come from ``flow/ooc.py encoder --clock clk=93 --seed N``.
-The first row is the encoder as it joined the full chip, and each later row
-adds one step of this rework. Every run used 5 DP16KD and 40 MULT18X18D.
-
-=============== ==== ======= ======== ======= ============================================================
-Step            Seed Fmax    LUT      FF      Critical path
-                     (MHz)
-=============== ==== ======= ======== ======= ============================================================
-Start           1    92.4    11,276   10,728  port 3's choice into the request registers' enable
-Start           2    99.7    11,276   10,728  point FIFO's block-RAM read (4.85 ns) into the lane operand
-Port 3 queue    1    99.7    11,301   11,450  lookup stage's head 0 end test (``pillars0 - 1``)
-Lane blocks     1    91.7    11,284   9,870   requantizer sum to a multiplier 61 columns away
-Requant blocks  1    90.8    11,285   9,454   centroid queue level through the divider handshake
-Centroid room   1    108.6   11,304   9,455   lane issue start into the centroid registers' enable
-Centroid room   2    90.6    11,304   9,455   factor write address to lane 7's table, 10.5 ns of route
-Factor copies   2    89.9    11,300   9,599   lookup barrier (ID compare, join level) into the record FIFO
-Lookup barrier  2    102.6   11,303   9,601   clear queue level through the walk end into the state enable
-Lookup barrier  1    88.1    11,303   9,601   lane 14's value enable from the shared stage controls
-Control copies  1    102.0   11,329   9,645   point FIFO's block-RAM read (4.85 ns) into the lane operand
-Control copies  2    95.3    11,329   9,645   point FIFO's block-RAM read (4.85 ns) into the lane operand
-=============== ==== ======= ======== ======= ============================================================
-
-The flip-flop count falls by about 1,100 because the lane operands, the
-multiplicands and the first product registers moved into the multiplier
-blocks, less the new entry, write and control copies and the request queue.
-Both seeds of the final netlist meet 93 MHz, and both are limited by the same
-path from the point FIFO's block RAM to the lane operand.
-
-The block RAMs are the weight table, the head 1 joined marks and the point
-and result FIFOs. The weight table's read is registered in the fabric before
-any logic. The other three still feed logic straight from the block RAM. The
-point FIFO's read is the nearest of them to the limit, with 4.85 ns from the
-clock to its data, and it is the critical path of both final runs. Its
-output register would need a second stage in the show-ahead FIFO, which we
-leave until a full-chip run needs it. In the six full-chip runs of the
-merged netlist before this rework that had finished (highway and surround,
-seeds 1, 2 and 4, without the shell lock), the pillar clock's worst path was
-in the grid control every time and never in the encoder.
-
-The full chip has not been placed and routed with this rework, so its effect
-on the multiplier row's routing congestion is not measured yet.
-
-In the first locked full-size runs (commit e624282) the pillar clock missed only on surround
-seed 4 (66.0 MHz), on five endpoints from ``sweep_bank`` into ``issue_px``
-and ``issue_py``. The registered ROI corner and the hand-off copy of the bank
-remove that path, and the split overflow flag, the credit register and the
-result skid remove the encoder's worst paths of the other three runs. The
-encoder alone at 93 MHz after these changes (``--param VARIANT=V``), against
-the RTL of e624282 where it was run:
-
-======== ==== ======== ===== ======== ======= ==================================================
-Variant  Seed e624282  Fmax  LUT      FF      Critical path
-              (MHz)    (MHz)
-======== ==== ======== ===== ======== ======= ==================================================
-highway  1    104.4    99.0  11,397   10,015  tag FIFO head through the point push into
-                                              ``points_seen``, 8.81 ns of route
-highway  2             103.3 11,397   10,015  join FIFO level into the main state's enable
-surround 1    94.2     103.0 11,435   10,023  lane 31's maximum compare
-surround 2             111.2 11,435   10,023  ``points_seen`` into the descriptor FIFO's level
-======== ==== ======== ===== ======== ======= ==================================================
-
-These runs are of the RTL before the bank flop got its kept copy. With the
-copy, highway seed 1 gives 96.5 MHz, limited by the sweep take through
-``take_sweep`` into the clear of the done records (8.93 ns of route), and
-surround seed 1 gives 104.8 MHz.
-
-Grid control alone, with the row mark strobes and the kept release strobes,
-gives 116.7 and 112.3 MHz on highway seeds 1 and 2 (RTL of e624282 96.7 MHz
-on seed 1) and 113.7 and 105.6 MHz on surround (RTL of e624282 95.2 MHz on seed 1),
-and its LUTs fall from 4,107 to 2,357 on highway. Every run is limited by the
-scan's 32-row window mux (run record "Pillar paths of the first locked run, encoder
-and grid control").
-
-In the integrated full-chip runs that mux still missed the pillar clock, from
-``scan_row`` into the 32-row word (1.54 ns short on surround, seed 1) and
-into the scan's own enable. The scanned row's bitmap bit is now picked in
-registered steps. Each part of 128 rows keeps its own copy of the buffer and
-of row bits 6:5, loaded in every cycle in a block that synthesis keeps, and
-registers its 32-row word from that copy in the new ``C_LOAD`` state. The
-new ``C_PICK`` state registers the row's bit out of each of the five words,
-and ``C_TEST`` chooses among the five bits with row bits 9:7. ``scan_row``
-then drives five copies instead of the word muxes spread over the bitmap. An
-unmarked row takes four cycles instead of two, which adds at most 1,088
-cycles to a scan and is small next to the 2,048 or more write cycles of one
-marked row. Grid control alone
-(``flow/ooc.py grid_ctrl --clock clk=93 --seed 1``, highway) reaches
-124.1 MHz, limited by the row mark path into
-the bitmap, and the scan is no longer its worst path. With ``C_PICK`` alone
-and the word selected straight from ``scan_row`` it reached 128.4 MHz, still
-limited by ``scan_row`` into the word select.
+The encoder's block RAMs are the weight table, the head 1 joined marks and
+the point and result FIFOs. The weight table's read is registered in the
+fabric before any logic. The other three feed logic straight from the block
+RAM. For the point FIFO (4.85 ns from the clock to its data) the output
+register would need a second stage in the show-ahead FIFO, so it is not
+used.
 
 Sys domain timing
 -----------------
 
-In the first locked full-chip runs (commit e624282) the sys clock missed 125 MHz, and nearly
-every failing sys endpoint was the enable of a wide register whose logic ran
-through a reset or a handshake. The staging header fields waited on the sys
-reset, the SDRAM port's write-data ready and the head valid. The register
-bus's command fields waited on port 2's receive valid, which carries that
-buffer's reset. The packetizer's counters waited on its issue decision. We
-brought each of these enables down to a state decode or a flip-flop. The
-cycle behaviour at the unit ports stays the same except where a cycle is
-added below.
+In sys, the enables of the wide registers (the staging header fields, the
+register bus's command fields, the packetizer's counters) are state decodes
+or flip-flops, and no reset or handshake reaches them through logic. Where
+this costs a cycle at a unit's ports, the text below says so.
 
-A header or command word is now loaded in every cycle that its state waits
+A header or command word is loaded in every cycle that its state waits
 for it, not only on the beat. The state moves on with the beat, so the last
 load is the beat's word. This applies to the staging header, the register
 bus's command header, write data and reply address, the bridges' request
@@ -937,12 +816,10 @@ enable too, because they only count in the cycle that uses them.
 Staging takes each head stream through a two-word skid register. The ready
 to the receive buffer comes straight from a flip-flop, and the
 intake works on registered words, with the length carried in every word.
-Before this, the SDRAM port's write-data ready reached the read pointers of
-ports 0 and 1 in one combinational path, and their valid and reset reached
-the SDRAM write path the same way. A word now reaches the intake a cycle
-later, at the same rate. The pillar reset level is registered once more for
-each of the intake and the descriptor queues, and the stale bits are cleared
-from a registered one-hot mask.
+The skid adds a cycle before the intake and keeps the full rate. The pillar
+reset level is registered once more for each of the intake and the
+descriptor queues, and the stale bits are cleared from a registered one-hot
+mask.
 
 Copies of a register only help if synthesis keeps them apart. Yosys merges
 flip-flops with equal inputs even when the register carries the keep
@@ -964,7 +841,7 @@ reset. The unit bench checks that the valids are low from the third reset
 cycle on.
 
 The head readies carry no reset gate at their outputs, because the sys reset
-reached the receive buffers' read pointers through that gate. A ready now
+would reach the receive buffers' read pointers through that gate. A ready
 falls in the second cycle of a sys reset and rises in the second cycle after
 it. In the first reset cycle the receive buffer, reset in the same cycle,
 holds its valid low, so no word passes. The unit bench drops its head valids
@@ -985,9 +862,7 @@ after the last data word. A simulation assertion compares every flag with
 the state decode that it replaces.
 
 The port 0 request address takes its slot from a registered copy of the
-selected ring head. Read straight from the ring heads, the address pulled a
-ring head register next to the port, 39 columns from its adder, and left
-surround seed 3 of the release 1.1 run with +0.044 ns of sys slack. The
+selected ring head, so the ring heads stay beside their adders. The
 copy is a cycle late, which is safe because head and both ring heads are
 steady from CHECK on, and a ring clear clears the copy with them. A
 simulation assertion compares the copy with the slot in DECIDE, and a copy
@@ -1002,11 +877,13 @@ which adds a cycle to every command. The settle and MDIO waits use the
 registered write selects, and the pillar and conv down levels are
 registered, so they follow a SOFT_RESET write a cycle later. The sys reset
 request of SOFT_RESET bit 8 leaves through two plain flip-flops, a cycle
-after its decision, because decoding the state into the output's reset input
-missed timing. The request ends once the sys reset it caused clears the
+after its decision, because a state decode on the output's reset input is
+too slow. The request ends once the sys reset it caused clears the
 armed flag. The wait before the request counts sys cycles in ``ST_HEAD0``
-and clears in every other state, so a command answered in the wait starts
-it again. The reply RAM
+and clears on the registered reply start. Every command ends in a reply, so
+a command answered in the wait starts it again. A clear decoded from the
+state would join the command reset on the counter's reset input and
+lengthen the command decode. The reply RAM
 is ``regbus_ram``, two ``block_ram`` cells with the output register on, so
 the reply path does not start with the cell's 5.05 ns clock-to-out. Its read
 takes two cycles, and the reply builder takes the data in step with its
@@ -1015,8 +892,8 @@ of the words between issue and pop, in place of a sum of the queue count and
 two pipeline flags.
 
 The bridges reach their request crossing's source reset through the
-withdraw flip-flop, a cycle after the sys reset, so the reset no longer
-feeds the crossing's 50-bit word enable. A request taken in that cycle is
+withdraw flip-flop, a cycle after the sys reset, so the reset does not
+feed the crossing's 50-bit word enable. A request taken in that cycle is
 withdrawn, as one taken just before the reset would be.
 
 The end of a data packet moves the packetizer's send buffer, packet count
@@ -1038,10 +915,9 @@ frees a word a cycle later.
 
 The packetizer's packet buffer and the word rings of the receive and
 transmit buffers (``udp_ring``) are ``block_ram`` cells with the output
-register on, as in ``regbus_ram``. A read still takes two cycles, so
-the cycle behaviour does not change, but the data now leaves a register
-inside the cell. The cells are used 18 bits wide, so the packetizer and each
-transmit ring take two cells where the inferred RAM took one. The rings read
+register on, as in ``regbus_ram``. A read takes two cycles, and the data
+leaves a register inside the cell. The cells are used 18 bits wide, so the
+packetizer and each transmit ring take two cells. The rings read
 in every cycle and keep only the read made two cycles after an issue. A
 ring keeps the fill of its four-word output queue as a thermometer code, so
 the consumer's ready reaches the valid flag through one multiplexer instead
@@ -1063,7 +939,7 @@ pause, trips it.
 
 In ``cdc_fifo`` the memory is written in every cycle in which the slot at
 the write pointer is free and the write side is open, and a push only
-publishes the word, so the write side's reset and valid no longer reach the
+publishes the word, so the write side's reset and valid do not reach the
 LUT RAM's write enable. In ``cdc_handshake`` the held word follows the
 source data while the source side is open and idle, and stops in the cycle
 after a request. Its enable is a registered idle flag with one copy per 16
@@ -1075,13 +951,13 @@ reset is dropped with the rest of its packet, because the ring's write is
 gated by the reset.
 
 Port 2's transmit mux hands its beats to the transmit store through a
-two-word skid register, because the reply queue's count reached the store's
-enables across the die in one path. The mux picks the next packet only once
-the skid is empty and loads the packet's length and addresses from a
-registered strobe a cycle after the pick, so a reply reaches the store one
-cycle later than before. The core's stream enters the mux through a second
+two-word skid register, so that the reply queue's count does not reach the
+store's enables across the die in one path. The mux picks the next packet
+only once the skid is empty and loads the packet's length and addresses from
+a registered strobe a cycle after the pick, so a reply reaches the store a
+cycle after the pick. The core's stream enters the mux through a second
 two-word skid, whose ready is a flip-flop, so the pop logic of the
-packetizer's queue and the mux's pick no longer form one path across the
+packetizer's queue and the mux's pick do not form one path across the
 boundary. The mux sees a core packet a cycle after the core offers it, and
 it loads the output destination and enable as it takes the first word from
 that skid, while the length travels with each word.
@@ -1099,67 +975,11 @@ readies are no boundary nets, because ports 3 and 4 never stall a read.
 
 The MDIO master drives MDC, MDIO and the output
 enable from plain copies a cycle behind its own state, and samples read data
-a cycle later to match, so the MDIO timing in the interface document (section
-MDIO) still holds.
+a cycle later to match, so the MDIO timing of the interface document
+("MDIO") holds.
 The frame word shifts on a strobe registered a cycle ahead of the falling
 edge, because ``clock_high`` also drives the MDC pin copy and is placed next
 to the pins.
-
-Alone on seed 1 (``flow/ooc.py UNIT --clock clk=166 --seed 1``, commit
-9451503) the transmit mux reaches 248.5 MHz, the MDIO master 249.4, the
-transmit framer 169.1 and the receive buffer 170.0. The register bus misses
-166 MHz on seeds 1 to 3 (150.4, 164.2 and 148.3 MHz), where the RTL of
-commit 0c61740 gives 167.2, 170.4 and 176.4 MHz. Its worst path differs on
-every seed (the conv bridge's response crossing into the bridge state, the
-``in_sys`` flag into the sys register enables, the executor state into the
-status reset), and a build without the bank counts' own down copy spreads
-from 143.2 to 186.3 MHz on the same seeds, so we read these figures as
-placement spread rather than a path that the changes lengthened.
-
-The units alone (``flow/ooc.py UNIT --clock sys_clk=166 --seed N``, with
-pillar at 93 MHz and conv at 120 MHz where the unit has them, and
-``clk=166`` for the receive and transmit buffers) gave the routed sys
-figures below. The first column is the RTL of commit e624282. The earlier figures come
-from the first round of this work (staging f8fcf7f, regbus 2e75e58,
-packetizer d561016, receive buffer a331ea2) and the later ones from the
-commit named in each row. The transmit buffer was not rerun in the first
-round, and its figure on e624282 exists for seed 1 only.
-
-============== ==== ======= ======= ======= ======= ==========================================
-Unit           Seed e624282 Earlier After   Commit  Worst sys path after
-                    (MHz)   (MHz)   (MHz)
-============== ==== ======= ======= ======= ======= ==========================================
-staging        1    158.9   171.9   151.4   e87f2b2 ring tail compare into its enable (6.6 ns)
-staging        2    165.2   172.9   183.0   e87f2b2 met
-regbus         1    128.6   154.3   174.9   e87f2b2 met
-regbus         2    133.7   166.3   173.9   e87f2b2 met
-packetizer     1    134.2   147.2   195.1   208ebc5 met
-packetizer     2    150.1   143.1   182.8   208ebc5 met
-udp_rx_buffer  1    148.0   158.3   185.5   57e892b met
-udp_rx_buffer  2    161.0   151.2   175.9   57e892b met
-udp_tx_buffer  1    173.7           198.6   ca7f479 met
-udp_tx_buffer  2                    179.1   ca7f479 met
-============== ==== ======= ======= ======= ======= ==========================================
-
-Every unit meets 166 MHz on both seeds except staging on seed 1. Its worst
-path runs from one ring tail through the 11-bit compare with the ring head
-and the free crossing's output into the tail's own enable, five LUTs and
-5.1 ns of routing, and does not pass through the crossing's changed write
-side. The same seed with the earlier ``cdc_fifo`` (commit d204fc6) routes
-staging at 185.3 MHz, so the changed netlist moved the placement onto this
-path, and it is left open here. The transmit buffer's seed 1 missed at
-162.4 MHz (commit d3e3e0a) on its room flag, a compare chain behind the
-pointer subtraction, until the receive and transmit buffers decoded their
-limits from the difference's bits. The receive buffer's seed 2 missed at
-160.5 MHz (commit ca7f479) on the beat count adder behind the queue read,
-until the count was written into the ring with the length. The full chip
-has not been placed and routed with these changes.
-
-With the reset copies and ready flags described above, staging routes alone
-at 181.5 and 169.2 MHz sys on seeds 1 and 2 (commit b0e6e64, pillar 172.0
-and 163.9 MHz), and the packetizer at 184.6 and 182.7 MHz sys (commit
-e5b9f9d, conv 203.0 and 167.4 MHz), with the same ``flow/ooc.py`` command.
-The full chip has not been placed and routed with these changes either.
 
 Clock targets
 -------------

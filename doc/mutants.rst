@@ -33,9 +33,9 @@ then the datapath benches ``sdram``, ``conv``, ``assembler``, ``encoder`` and
 ``builder``. A file counts as exercised when its module is reached from the
 testbench through the files that ``tb/unit/<unit>/run.sh`` compiles, and it
 is judged by the first bench in the list that reaches it. The datapath
-benches come last so that each judges only its own unit's files. Each runs
-in under two minutes except the builder's, which takes about four.
-``grid_ctrl`` is not in the list yet. Lines inside an ``ifdef`` or
+benches come last so that each judges only its own unit's files.
+``grid_ctrl`` has a unit testbench but is not in the list, so its lines are
+not drawn. Lines inside an ``ifdef`` or
 ``ifndef`` on ``SYNTHESIS`` are never drawn, because a unit testbench either
 never compiles them or compiles only a simulation check there. Constraint
 lines come from ``constraints/*.lpf`` and are judged by
@@ -72,9 +72,10 @@ own copy of the tree in ``build/mutants/<id>/``, made from the files that git
 tracks and any untracked files that are not ignored. The fault is applied to
 the copy by text: the original line is looked for at its recorded number,
 then anywhere in the file, and the nearest match is replaced. The row's
-check then runs in the copy with a limit of 600 s, and ``JOBS`` rows run at
-a time (six in CI). A check that fails has caught the fault. A check that
-runs out of time has decided nothing, so the row counts as missed.
+check then runs in the copy with a limit of 1,200 s (``--time-limit``), and
+``JOBS`` rows run at a time (the machine's core count in CI). A check that
+fails has caught the fault. A check that runs out of time has decided
+nothing, so the row counts as missed.
 
 Each check used by a row also runs once on an unmodified copy
 (``build/mutants/baseline/``). It must pass there, because a check that

@@ -205,9 +205,9 @@ Address  Access Name                Meaning
 0x0001   R      GRID                rows in bits 15:0, columns in bits 31:16
 0x0002   RW     SOFT_RESET          bit 0 rx0, 1 rx1, 2 rx2, 3 pillar, 4 conv,
                                     8 sys; a domain is held in reset while its
-                                    bit is 1, except that bit 2 resets rx2
-                                    for 128 sys cycles and clears itself
-                                    (bits 2 and 8 read 0)
+                                    bit is 1, except that bit 2 pulses rx2
+                                    and clears itself (see Resets); bits 2
+                                    and 8 read 0
 0x0003   R      STATUS              bits 5:0 domain in reset (rx0, rx1, rx2,
                                     pillar, conv, sys), bit 8 bank 0 locked,
                                     bit 9 bank 1 locked, bits 18:16 link up of
@@ -303,8 +303,7 @@ that took it is in flight.
   1 and changes nothing.
 - A commit (opcode 0x04) while the write bank is locked fails with status 1.
   Otherwise the write bank becomes the current bank and the commit number
-  increments. The commit takes effect in sys at once, so every sweep that
-  opens after the reply uses the committed bank.
+  increments (interface document, Commit and bank locks).
 - The sweep header carries the commit number of the bank the sweep used.
 - Tables keep their contents through every reset. The current bank and the
   commit number reset to 0 on a reset of sys.
@@ -627,14 +626,12 @@ a sweep. The convolution reads at 28,600 cycles a millisecond (23%) for
 the clear of a grid buffer is started after the convolution of its sweep.
 
 Clear data is always zero, so port 5 makes its words in sys and its write
-data never crosses from pillar. A clear request issues one word every sys
-cycle once its row is open. Grid control still passes each request's words
-at one a pillar cycle and sends the next request only after them, because
-a generic port counts on them, so a 256-word request comes every 3.66 us
-and its writes take about 2.1 us of it. A clear therefore holds the
-controller for a little over half of its window, where it held it for all
-of it when the words crossed, and it takes as long as before. With no other
-client and no pacing the port writes in 94.4% of the cycles (sdram bench).
+data never crosses from pillar. Grid control passes each request's words at
+one a pillar cycle and sends the next request only after them, so a 256-word
+request comes every 3.66 us and its writes take about 2.1 us of it. A clear
+therefore holds the controller for a little over half of its window. With
+no other client and no pacing the port writes in 94.4% of the cycles (sdram
+bench).
 
 ============================ ============================== ==================
 Window                       Clients sharing the SDRAM      Result
@@ -757,9 +754,8 @@ domain's local copy, and no two domains' resets meet in one gate (see
 Crossing resets). A reset of an SDRAM client's domain advances that port's
 epoch, and the controller drops the port's queued requests and every read
 word and acknowledgement of the old epoch, so nothing reaches a client that
-it did not ask for since the reset. Parameter tables keep their contents through every reset. A register
-access into a domain in reset gets status 2 at once (see the interface
-document).
+it did not ask for since the reset. A register access into a domain in
+reset gets status 2 at once (see the interface document).
 
 A reset of rx k holds port k's receive side in reset. Frames that arrive
 meanwhile are lost without being counted, and a frame cut by either reset
@@ -771,10 +767,9 @@ sys and keeps working. Ports 0 and 1 stay in reset while their
 would leave no way to send the command that clears the bit. Its soft reset
 therefore lasts 128 sys cycles (1.02 us), after which bit 2 clears itself,
 and no value written to ``SOFT_RESET`` locks out the bus. The reply to the
-write is sent after the pulse has ended, so a command sent after that reply
-reaches a receiver out of reset. The STATUS bits of rx0 to rx2 show the
-requested reset rather than the port's release, which happens on RXC and
-needs that clock running.
+write follows the pulse (interface document, Soft resets). The STATUS bits
+of rx0 to rx2 show the requested reset rather than the port's release,
+which happens on RXC and needs that clock running.
 
 A reset of pillar aborts every system sweep that the convolution has not
 yet taken, and nothing is sent for them. The head sweep state is forgotten,
@@ -1064,11 +1059,7 @@ accept taken just before a conv reset still reaches sys.
 Pins and banks
 --------------
 
-The shell keeps the same pins and I/O standards in every variant and is
-synthesized once for all of them. Its placement lock
-(``constraints/shell_placement.json``, taken by ``make shell-place`` from
-highway placed without the lock) binds every shell cell with none released,
-and ``make shell-check`` checks it against the packing of every variant
+The shell keeps the same pins, I/O standards and placement in every variant
 (floorplan document, "Shell placement lock"). The PHYs and the oscillator
 are on the left side at 2.5 V and the SDRAM on the right side at 3.3 V.
 
@@ -1123,17 +1114,15 @@ overflows, that every open request sits in some queue, and that no state
 with traffic left is stuck. It leaves out refresh, bank and row timing,
 burst length and the write data stream. It also leaves out the liveness
 property that every request completes, which we dropped to keep the run
-under five minutes. It explores 38.1 million states in about 100 s. With
-the epoch check removed it reports a read word of an old epoch reaching its
-client.
+under five minutes. It explores 38.1 million states, in 49 s in
+``make model`` on commit 247a1d2. With the epoch check removed it reports a
+read word of an old epoch reaching its client.
 
-The first run of the port model broke the earlier rule that a read on a port
-returns the data of every earlier write on the same port. When port B writes
-an address between port A's write and port A's read of it, A reads B's data.
-The rule in SDRAM now says that a read is executed after every earlier write
-of its own port, so it returns that data or data that another port wrote
-later. The design never lets two ports use one address without an
-acknowledgement in between, so only the wording changed.
+The port model shows that a read cannot be promised the data of every
+earlier write of its own port. When port B writes the address between port
+A's write and read, A reads B's data. The rule in SDRAM is written for that
+case, and the design never lets two ports use one address without an
+acknowledgement in between.
 
 The builder model follows one builder cycle by cycle with exactly the
 bypasses stated in this document. Both block RAMs are read in two cycles
@@ -1155,5 +1144,6 @@ cells share a pillar, that every point that enters leaves, and that no state
 is stuck. It leaves out refresh, bank timing, the data of slot and record
 writes, the front end, the other head and the reservations that keep the
 queues from overflowing (its map queue holds all five points). It explores
-416,755 states in 17 s (``make model`` on two cores), and with the bypasses
-removed it reports a wrong slot.
+416,755 states, in 6 s in the same run, and with the bypasses removed it
+reports a pillar ID that differs from the golden model (two pillars for one
+cell, or a wrong ID).

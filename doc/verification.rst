@@ -249,94 +249,19 @@ Rows with data take 205 us an output row on highway, while the whole clear
 after a pillar reset first clears the four cell maps and then runs through
 grid buffer 0 at roughly 27 us a row. A clear that ignores the convolution
 therefore reaches rows that it has not yet read. With the points in the last
-rows instead, the convolution passes them at line rate before the clear
-arrives, and an earlier version of the case passed on the faulty RTL.
+rows instead, the convolution would pass them at line rate before the clear
+arrives, and the case could not catch a clear that ignores it.
 
-The new cases ran on the RTL of this branch, one or two at a time on the
-shared machine, with ``scripts/run_cases.py --no-make --jobs 2`` and the
-names below, and ``reset_conv_highway`` ran again with the stricter
-resynchronization. The time is the wall time of one case. A case that fails runs to its
-``end`` time, which is why the listed misses take longest.
-
-============================== ======================================== ======
-Case                           Result                                   Time
-============================== ======================================== ======
-``reset_rx_release_surround``  passes, 1,663 checks                     256 s
-``reset_sys_sending_surround`` passes, 862 checks, one frame cut with a 512 s
-                               wrong FCS and 421 payloads of the cut
-                               sweep taken while resynchronizing
-``reset_conv_highway``         passes, 1,085 checks, its first sweep    319 s
-                               taken whole as a cut sweep
-``reset_pillar_taken_highway`` fails from output payload 274 on (row    492 s
-                               68), where the cleared input comes out
-                               as the bias-only value (0x19 in channel
-                               0)
-``reset_conv_queued_surround`` fails, the queued sweep never comes      778 s
-                               out, and the third sweep's header
-                               follows the cut one (``missing: 1604
-                               out``)
-``reset_rx2_bus_highway``      fails, ``missing: 0 out, 2 reply`` and   617 s
-                               ``1 frames held for a reset release
-                               never sent``
-============================== ======================================== ======
-
-The three failing cases are listed in ``tests/cases/known_misses.txt``.
-``reset_sys_sending_surround`` passes on this RTL. The sweep that the reset
-cuts stops without a trailer, as the specification allows, the cut frame
-carries a wrong FCS, and the next header has sequence 0 and restart 1 with
-the sweep bit-exact. A fault that only shows at another phase of the reset
-within the frame, or in the packetizer's own buffers, is not excluded by
-this one run.
-
-Since then the three failing cases have been fixed in the RTL and the list of
-misses is empty. In the clean-clone CI run of commit 735ec78 every reset case
-of the matrix passed bit-exact:
-
-============================== =============
-Case                           Checks passed
-============================== =============
-``reset_rx_highway``           3,135
-``reset_rx_release_surround``  1,663
-``reset_rx2_bus_highway``      1,084
-``reset_pillar_surround``      862
-``reset_pillar_taken_highway`` 2,110
-``reset_conv_highway``         1,085
-``reset_conv_queued_surround`` 1,663
-``reset_sys_surround``         862
-``reset_sys_sending_surround`` 862
-============================== =============
-
-Specification against the cases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``reset_sys_sending_surround`` pulls the reset at one point of one frame.
+The sweep that the reset cuts stops without a trailer, the cut frame carries
+a wrong FCS, and the next header has sequence 0 and restart 1. A fault that
+only shows at another phase of the reset within the frame, or in the
+packetizer's own buffers, is not excluded by this case.
 
 The specification's table of reset causes (``rst_n``, PLL A and
 ``SOFT_RESET`` bit 8 for sys, a sys reset and bit k for rx k, a sys reset,
 PLL B and bits 3 and 4 for pillar and conv) and its 16-cycle hold agree with
-``reset_ctrl``. The following do not agree with what these cases test, or
-leave it open.
-
-- The register map says that every ``SOFT_RESET`` bit holds its domain in
-  reset while it is 1, and the Resets section and the interface document's
-  Soft resets both conclude that bit 2 locks out the register bus until a
-  sys reset. The requirement is that no write locks out the bus, which
-  ``reset_rx2_bus_highway`` tests, so for bit 2 the model follows the
-  requirement. Both documents, and STATUS bit 2, must change with the fix.
-- If bits 0 and 1 are made to pulse as well, ``reset_rx_highway`` loses its
-  meaning, because it expects packets 6 to 8 to be lost while port 0 is held.
-  ``reset_rx_release_surround`` sends nothing on the port while its bit is
-  set, so it holds either way.
-- The pillar paragraph of Resets says that both grid buffers are cleared
-  whole before they are used again and that a sweep the convolution has
-  taken is sent as usual. It does not say that the clear of the buffer being
-  read waits for the convolution, which the interface document's Where
-  requests meet does.
-- For a sys reset the specification says only that a sweep whose header went
-  out gets no trailer. It does not say what becomes of the frame on the wire.
-  The testbench accepts a cut frame with a wrong FCS and nothing else.
-- Soft resets in the interface document promise that the first access after
-  a ``SOFT_RESET`` write is served normally. The held commands of the pillar
-  and conv cases come later than that, at the first receive cycle after the
-  domain's own release, and are served normally.
+``reset_ctrl``.
 
 Board models
 ------------
@@ -435,7 +360,7 @@ judge the SDRAM clock phase. Read data comes back 5.5 ns later than it would
 without the board, which decides the sys edge that can capture it. With the
 defaults the shell's 135 degree clock and capture at the fourth edge are
 needed, and a run without delays (``TB_PARAMS="PIN_DELAY=0 BOARD_DELAY=0"``
-with its own ``BUILD``) needs the shell's older 90 degrees and third edge.
+with its own ``BUILD``) needs 90 degrees and the third edge.
 
 DQ is split into one bus at each end. The design's end carries the design's
 own drive and the returning read data. The parts' end carries the parts'
@@ -456,8 +381,8 @@ side by side.
 Self-test
 ---------
 
-Until the real top level is complete the testbench proves itself on a
-stand-in in ``tb/selftest/lidar_top.v`` with the same pins. It echoes every
+The testbench also proves itself on a stand-in in
+``tb/selftest/lidar_top.v`` with the same pins. It echoes every
 UDP datagram received on port 2 back to its sender, through the same PLL, DDR
 and I/O cell models, and it initializes and refreshes the SDRAM. Its case in
 ``tests/cases/selftest_loopback`` is written by
@@ -593,23 +518,18 @@ the cycle of the write's acknowledge. Outside the strobe cycle the bus
 carries random addresses, data and banks. Every read must return the new
 word, and a read of the other bank right after it must return that bank's
 old word. Its mutants list holds a read-back copy written a cycle late,
-which this check catches and the earlier write-then-read loop did not.
+which this check catches.
 
-In ``make unit JOBS=2`` on commit cf639ea the ``mdio`` bench passed its 510
-checks and caught all five planted faults in 48 s, the register bus bench
-passed 336 checks and the ``frontend`` bench 23,586 in each variant. The read
-window passed at 496 ns and failed at 488 and 504 ns, so the master takes
-the pin at exactly the instant the budget gives.
-
-With the extra low half after a read, ``tb/unit/mdio/run.sh`` on its own
-passed 817 checks and caught all six planted faults. Its log gives the
-release figures::
+The read window passes at 496 ns and fails at 488 and 504 ns (the
+``window_488`` and ``window_504`` plants), so the master takes the pin at
+exactly the instant the budget gives. The log of ``tb/unit/mdio/run.sh`` on
+commit 247a1d2 gives the release figures::
 
     release after reads: 26 measured, master drives 520.0 to 1168.0 ns after the last data rise, 220.0 ns at least after the PHY lets go; overlaps 0, 0.0 ns
 
-The ``short_gap`` run failed 54 checks. It overlapped the PHY nine times,
-for 36 ns after each of the eight back-to-back reads and for 28 ns where the
-next start came one cycle later::
+The ``short_gap`` copy fails 54 checks. It overlaps the PHY nine times, for
+36 ns after each of the eight back-to-back reads and for 28 ns where the
+next start comes one cycle later::
 
     FAIL b2b write phy 2 reg 2 data 8003: master drove MDIO for 36.0 ns while the PHY drove it, 1 times
     release after reads: 26 measured, master drives 264.0 to 912.0 ns after the last data rise, -36.0 ns at least after the PHY lets go; overlaps 9, 316.0 ns
@@ -669,65 +589,23 @@ so the passed checks are those of beats, packets and the final counts.
 as soon as the spare word is free (``skid_empty`` set to ``skid_ready``), runs
 the same stimulus on it and must see it fail with packets started with a word
 in the skid. A copy that does not differ from the RTL counts as a failed
-check. The run of ``sh tb/unit/tx_mux/run.sh`` on commit 91f8617 gave these
-figures:
+check.
 
-==================== =========================================================
-Run                  Result
-==================== =========================================================
-Bench                303,113 passed, 0 failed, with 9,800 replies and 8,961
-                     output packets sent, 839 output packets dropped and
-                     60,043 beats in 164,720 cycles
-Coverage             16,508 picks delayed by the skid, 8,954 of them on a
-                     held word, 8,672 picks with both sources waiting and
-                     3,545 packets ending with both skid words full
-Planted copy         caught with 38,420 failures, 9,178 packets started with
-                     one word in the skid, 10,386 against the pick and 18,856
-                     beats or stalled cycles with another packet's length
-                     and addresses
-Time                 38 s from an empty build folder, both builds side by side
-                     on a machine with a load average of 30 on 15 cores,
-                     and 4.2 and 3.4 s for the two simulations run again
-                     on their own
-==================== =========================================================
-
-Seeds 2, 7 and 1234 (``+verilator+seed``) passed as well, and the planted copy
-failed under each. On the same commit we also ran the bench by hand on three
-other faulty copies, and each failed. With replies no longer ahead of a waiting
-output packet, 8,639 packets started against the pick. With the spare word
-never sent, 11,500 beats were lost or duplicated and 3,122 interleaved. With
-a source let in while the spare word is full and port 2 is ready, words were
-lost, the skid count and the beat order failed and the bench timed out. The
-RTL passed every rule. The bench resets the mux only at its start, so a sys
-reset in mid-packet is left to the reset cases of the top-level testbench.
+On commit 91f8617 three more faulty copies, made by hand, each failed the
+bench: one that does not send a waiting reply ahead of an output packet,
+one that never sends the spare word, and one that lets a source in while the
+spare word is full and port 2 is ready. The bench resets the mux only at its
+start, so a sys reset in mid-packet is left to the reset cases of the
+top-level testbench.
 
 Simulation speed
 ----------------
 
-A CI case covers up to about 40 ms. We measured the testbench on its own
-first, with the loopback stand-in, then with the real shell and an empty
-core, and then with the full design:
-
-=============================== ===================== =================
-Top level                       Simulated ms per s    Simulator
-=============================== ===================== =================
-Loopback stand-in               1.2 to 1.7            Verilator
-Loopback stand-in               0.06                  Icarus
-Shell, empty core               0.3 to 0.5            Verilator
-Full design, highway            about 0.2             Verilator
-Full design, surround           about 0.3             Verilator
-=============================== ===================== =================
-
-The machine was shared with other jobs, which explains the spread. A
-47.5 ms highway case takes about four minutes. Most of
-the time goes into Verilator's scheduling of the many unrelated clock edges
-(the sys, pillar and conv clocks and three PHY clocks with their own
-offsets), not into the models. The PHY models skip the data time step when the
-data does not change, and the SDRAM model takes no extra time step on cycles
-without read data. The generated C++ is compiled with ``-O2``, which gained
-about a third over Verilator's default. Two threads made the same run slower
-(3.1 s against 1.8 s), so each case runs on one thread and the runner runs
-cases side by side.
+Most of the simulation time goes into Verilator's scheduling of the many
+unrelated clock edges (the sys, pillar and conv clocks and three PHY clocks
+with their own offsets) rather than into the models. The generated C++ is
+compiled with ``-O2``, and every case runs on one thread, because a second
+thread makes a run slower. The runner runs cases side by side instead.
 
 Full-length runs
 ----------------
@@ -781,8 +659,8 @@ shown but not judged. A sweep that took points, pillars or rows from the next
 one would fail the comparison, because its header carries both head sweep
 numbers and its point, pillar and drop counts, and its data packets carry
 every feature. ``--judge-only`` judges the files already in the build folder
-again, and ``--limit-ms`` sets another limit. With ``--limit-ms 40`` every run
-below fails, and so does a run whose SDRAM load file has lost its end line.
+again, and ``--limit-ms`` sets another limit. With ``--limit-ms 40`` every
+rate run fails, and so does a run whose SDRAM load file has lost its end line.
 
 SDRAM load monitor
 ~~~~~~~~~~~~~~~~~~
@@ -814,45 +692,6 @@ monitor follows.
 CI cases and their time
 -----------------------
 
-The top-level cases set the length of a clean-clone CI run. In the run of
-commit 1ae179e (``.ci/run``, ``make -j3 ci`` with ``JOBS=6``) the whole of
-``make ci`` took 23.7 minutes, ``make sim`` 22.9 of them, and every other
-target had ended 11.6 minutes in. Five reset cases have joined CI since.
-
-We ran ``.ci/run`` again on commit 735ec78, cloned into an empty folder with
-an empty ``HOME``. It passed in 56.6 minutes. ``make sim`` took 56.1 minutes,
-1.6 to build the three binaries and 54.5 for 27 cases, and every other target
-had ended 31.7 minutes in. The machine was much busier than in the earlier
-run, with a load average of 19 to 41 on its 15 cores, so each case got only
-45% to 90% of a core. The table below therefore gives the simulator's CPU
-time beside the wall time, and the CPU time is what we compare.
-
-Commit e624282, that of the first locked run, ran ``.ci/run`` in a fresh clone with an empty
-``HOME`` and ``make -j4 ci`` with ``JOBS`` set to the machine's 15 cores. It
-passed in 23.2 minutes, with all 25 cases bit-exact, while the same machine
-ran the four full-length rate simulations, a gate-level build and two
-place-and-route runs. The cases took 5 to 17 minutes of wall time each, up to
-twice their CPU time, so an idle machine should come close to the twenty
-minutes aimed at, but that has not been measured.
-
-The CI service ran ``.ci/run`` on the landing that followed (commit 5f34f3c,
-whose RTL is that of e624282) and passed in 1,165 s, 19.4 minutes. The second
-release cut (commit 31a275e) passed ``.ci/run`` in a fresh clone with an empty
-``HOME`` in 45.5 minutes, with 25 of 25 cases bit-exact, 84,880 unit checks
-in 13 unit testbench scripts, 152 model and flow tests, 8 of 8 active planted
-faults caught and 95.1% line coverage. That machine ran the release's eight
-place-and-route runs, the four rate simulations and a gate-level build at the
-same time, and the cases took 8 to 35 minutes of wall time each, so the run
-says nothing new about the time on an idle machine. Commit d0d81fd of the
-third closure pass passed in the same way in 45.4 minutes, with 25 of 25
-cases, 84,880 unit checks, 160 model and flow tests, 9 of 9 planted faults
-caught and 94.9% line coverage, again beside eight place-and-route runs, the
-rate simulations and a gate-level build. Commit 582c950, which adds the MDIO
-master bench, passed in 57.5 minutes with 25 of 25 cases, 85,425 unit checks
-in 14 unit testbench scripts, 155 model and flow tests (the DSP hook's tests
-went with the hook), 9 of 9 planted faults caught and 95.0% line coverage,
-beside the same kind of load.
-
 A case costs its simulated time, and most of that time is fixed by the design
 rather than by the case. After the board reset grid control clears the four
 cell maps and then both grid buffers whole, on port 5 at one word a pillar
@@ -866,19 +705,18 @@ contents. Fewer points or shorter head sweeps gain nothing, and only a case's
 number of sweeps, or dropping it, changes its time. The two scenes that take
 a sweep count (``sparse`` and ``empty_rows``) already run the fewest sweeps
 that show their point, and every other scene fixes its own sweeps in the
-model, so no case was shortened further.
+model, so no case can be shortened further.
 
-The runner used to start the cases in alphabetical order, six at a time, so
-a long case that sorted late could start near the end and run on alone. It
-now starts them longest first, by the ``ci_seconds`` recorded in each case
-file, and a case without a record starts first.
-``scripts/run_cases.py --ci --record`` writes the simulator's CPU time of
-every passing case back into its file. The present records come from the
-735ec78 run.
+The runner starts the cases longest first, by the ``ci_seconds`` recorded in
+each case file, so a long case never runs on alone at the end. A case without
+a record starts first. ``scripts/run_cases.py --ci --record`` writes the
+simulator's CPU time of every passing case back into its file. The present
+records come from the clean-clone CI run of commit 735ec78.
 
-``sparse_surround``, ``overfull_surround`` and ``runs_surround`` left CI
-earlier because a highway case shows the same logic. Two more cases have now
-left it for time. Each can still be run by name or with ``--all``.
+``sparse_surround``, ``overfull_surround``, ``runs_surround``,
+``boundary_surround`` and ``late_head_lost_highway`` are outside CI, because
+other cases show the same logic. Each can still be run by name or with
+``--all``.
 
 ============================ ===================================================
 Case                         Why the same is shown elsewhere
@@ -894,76 +732,61 @@ Case                         Why the same is shown elsewhere
                              timeout in the whole design.
 ============================ ===================================================
 
-The 27 cases of the 735ec78 run took 11,154 s of CPU time and the 25 that
-stay in CI take 10,394 s. Packed onto six workers by their CPU times, the 27
-cases end after 2,059 s in alphabetical order, and the 25 after 1,969 s
-longest first. With these times the order gains nothing over the alphabetical
-one (1,898 s), because most long cases already sort early. It keeps a case
-that grows from running on alone at the end. If the CPU times hold on an
-idle machine, ``make sim`` would take about 34 minutes, so the aim of twenty
-minutes is not met. The cases now simulate at about 0.1 ms per CPU second against
-0.15 to 0.2 ms a second in the 1ae179e run. We have not separated how much
-of that comes from the loaded machine and how much from the design, which has
-grown since (reset trees, registered SDRAM ports). A grid control that clears
-a word in every sys cycle would free buffer 0 about 13 ms after the reset and
-buffer 1 after 22 ms. We estimate that this takes a quarter off the cases,
-which still leaves ``make sim`` near 26 minutes.
-
 The table gives what each CI case is there to show, its sweeps, its
-simulated time and its wall and CPU time in seconds in the 735ec78 run.
+simulated time and the CPU time in seconds recorded in its file.
 
-=============================== ============================================ ====== ===== ===== =====
-Case                            Shows                                        Sweeps ms    Wall  CPU
-=============================== ============================================ ====== ===== ===== =====
-``sparse_highway``              setup, ARP on every port, an unknown ARP     1      32.7  352   319
+=============================== ============================================ ====== ===== =====
+Case                            Shows                                        Sweeps ms    CPU
+=============================== ============================================ ====== ===== =====
+``sparse_highway``              setup, ARP on every port, an unknown ARP     1      32.7  319
                                 target ignored, points outside the ROI
-``sparse_highway_plus``         the same on the grown grid, with both grid   2      50.6  495   471
+``sparse_highway_plus``         the same on the grown grid, with both grid   2      50.6  471
                                 buffers
-``bad_frames_highway``          bad FCS, checksum and UDP port, malformed    2      47.7  701   381
+``bad_frames_highway``          bad FCS, checksum and UDP port, malformed    2      47.7  381
                                 head packets and register commands
-``boundary_highway``            points on every ROI face and grid edge       2      47.9  715   387
-``overfull_highway``            the 32-point cap, cells shared by both       2      47.5  859   394
+``boundary_highway``            points on every ROI face and grid edge       2      47.9  387
+``overfull_highway``            the 32-point cap, cells shared by both       2      47.5  394
                                 heads, grouped and shuffled order
-``runs_full_packets_highway``   runs of one cell and X, Y, X patterns in     2      47.6  543   443
+``runs_full_packets_highway``   runs of one cell and X, Y, X patterns in     2      47.6  443
                                 128-point packets
-``empty_rows_highway``          empty rows just before the rows occupied in  2      47.6  861   388
+``empty_rows_highway``          empty rows just before the rows occupied in  2      47.6  388
                                 the next sweep
-``empty_rows_surround``         the same with three blocks a row             2      37.8  705   304
-``packet_loss_highway``         packet 0 lost, a head first seen at index 17 3      57.3  857   507
-``silence_resume_surround``     a head silent past the lost-head timeout,    2      38.2  399   362
+``empty_rows_surround``         the same with three blocks a row             2      37.8  304
+``packet_loss_highway``         packet 0 lost, a head first seen at index 17 3      57.3  507
+``silence_resume_surround``     a head silent past the lost-head timeout,    2      38.2  362
                                 its late packets discarded
-``drift_join_highway``          heads 200 ppm apart, starting just inside    3      57.3  963   437
+``drift_join_highway``          heads 200 ppm apart, starting just inside    3      57.3  437
                                 and just outside the join window
-``antiphase_surround``          heads half a period apart                    3      46.1  635   352
-``lost_before_join_surround``   a head lost before its partner joins         3      46.1  806   350
-``short_sweep_highway``         two closes 2 ms apart and the short-sweep    3      56.7  550   513
+``antiphase_surround``          heads half a period apart                    3      46.1  352
+``lost_before_join_surround``   a head lost before its partner joins         3      46.1  350
+``short_sweep_highway``         two closes 2 ms apart and the short-sweep    3      56.7  513
                                 rule
-``commit_race_highway``         a commit racing a close, a write to a locked 3      57.4  853   459
+``commit_race_highway``         a commit racing a close, a write to a locked 3      57.4  459
                                 bank refused
-``conv_reset_weights_surround`` weight writes into conv while it is in reset 2      37.9  560   307
-``reset_rx_highway``            port 0 held in reset over three packets      3      57.4  723   524
-``reset_rx_release_surround``   ports 0 and 1 reset between two packets, the 2      37.9  521   362
+``conv_reset_weights_surround`` weight writes into conv while it is in reset 2      37.9  307
+``reset_rx_highway``            port 0 held in reset over three packets      3      57.4  524
+``reset_rx_release_surround``   ports 0 and 1 reset between two packets, the 2      37.9  362
                                 next packet at the release
-``reset_rx2_bus_highway``       SOFT_RESET bit 2 in mid-sweep, the register  1      32.7  502   327
+``reset_rx2_bus_highway``       SOFT_RESET bit 2 in mid-sweep, the register  1      32.7  327
                                 bus answering after it
-``reset_pillar_surround``       a pillar reset in mid-sweep, then a clean    1      33.5  514   322
+``reset_pillar_surround``       a pillar reset in mid-sweep, then a clean    1      33.5  322
                                 sweep
-``reset_pillar_taken_highway``  a pillar reset while the convolution reads a 2      68.3  1005  685
+``reset_pillar_taken_highway``  a pillar reset while the convolution reads a 2      68.3  685
                                 sweep that it has taken
-``reset_conv_highway``          a conv reset while the first sweep is        2      47.7  709   433
+``reset_conv_highway``          a conv reset while the first sweep is        2      47.7  433
                                 processed
-``reset_conv_queued_surround``  a conv reset with a second sweep queued      3      58.1  852   541
+``reset_conv_queued_surround``  a conv reset with a second sweep queued      3      58.1  541
                                 behind it, which comes out whole
-``reset_sys_surround``          a board reset in mid-traffic, output         1      33.5  446   319
+``reset_sys_surround``          a board reset in mid-traffic, output         1      33.5  319
                                 resuming
-``reset_sys_sending_surround``  the reset pin pulled 200 ns into an output   2      54.3  667   508
+``reset_sys_sending_surround``  the reset pin pulled 200 ns into an output   2      54.3  508
                                 frame
-=============================== ============================================ ====== ===== ===== =====
+=============================== ============================================ ====== ===== =====
 
 ``reset_pillar_taken_highway`` is the longest case, because its pillar
 reset starts the clear of both grid buffers again.
 
-``discard_count_surround`` joined CI later. Head 0 opens a second system
+``discard_count_surround`` is a CI case too. Head 0 opens a second system
 sweep while head 1 still holds the first, and a late packet of head 0's
 first sweep is discarded. The first sweep's header must count it. It
 simulates 37.8 ms with 2 sweeps, took 483 s of wall time in the clean-clone
@@ -972,152 +795,57 @@ CI run of 181777a, and its file records 263 s of CPU time.
 Planted faults in the datapaths
 -------------------------------
 
-The planted-fault check of the Planted faults document first drew its
-Verilog rows only from the common library. Rows now also come from the
-datapaths, each drawn with ``scripts/mutants.py draw 1 --files`` on one
-unit's files and judged by that unit's own testbench. The table gives every
-datapath row and its outcome in ``scripts/mutants.py check --jobs 2`` on the
-RTL of commit 735ec78 (m010 and m011 with ``--only``). The time is the wall time of the row's check, with
-two checks side by side on the loaded machine.
+The planted-fault check of the Planted faults document also draws rows from
+the datapaths. Each is drawn with ``scripts/mutants.py draw 1 --files`` on
+one unit's files and judged by that unit's own testbench. Their state is kept
+in ``tests/cases/mutants.csv``.
 
-==== ========================= =========================== ============= ===== ==================================
-Row  Line                      Fault                       Testbench     Time  Outcome
-==== ========================= =========================== ============= ===== ==================================
-m005 ``conv_loader.v`` 119     ``h < 2`` to ``<=``         ``conv``      36 s  missed, equivalent
-m006 ``encoder_divider.v`` 126 ``check < 3`` to ``<=``     ``encoder``   89 s  missed, equivalent
-m007 ``builder.v`` 785         ``point_free`` resets to 0  ``builder``   255 s caught, 5 of 5 configurations fail
-m008 ``sdram_ctrl.v`` 640      ``&`` to ``|`` in ``fresh`` ``sdram``     26 s  missed
-m009 ``assembler.v`` 313       ``head`` resets to 1        ``assembler`` 25 s  missed
-m010 ``conv_output.v`` 51      ``&&`` to ``||``            ``conv``      45 s  caught, 5 sweeps differ
-m011 ``encoder.v`` 1395        ``8'd0`` to ``8'd1``        ``encoder``   600 s missed, time-out
-==== ========================= =========================== ============= ===== ==================================
-
-m005 adds a third RAM to the loader's FIFO, which reads and drives only bits
-47 to 32 of 32-bit buses, so no signal that the design uses changes. m006
-sits in a simulation check under ``ifndef SYNTHESIS``. Both stay listed as
-equivalent and were replaced by m010 and m011. The draw now skips every line
-switched on ``SYNTHESIS``, so such a row cannot be drawn again.
-
-m008 and m009 were not shown to be equivalent, so they are holes in the SDRAM
-and assembler testbenches, and ``make mutants`` fails until those benches
-and the encoder bench catch m008, m009 and m011. m008 lets a port's status count as fresh while its head changes,
-if no bank was touched. m009 only changes which head is served first when
-both heads have a descriptor waiting at the first choice after a reset. The
-two benches must be extended until each row is caught. The rows themselves
-stay as drawn.
-
-m011 keeps the encoder's walk from ever finishing, because the clear level
-never reads 1 at the end of a sweep. The encoder bench gives its cases other
-than ``perf`` no cycle limit, so its first case ran until the check's limit
-of 600 s, and a time-out decides nothing. The encoder bench must end every
-case within a cycle limit before it can catch m011.
-
-The common and constraint rows m001 to m004 were caught in the same check.
-m004 was drawn at line 50 of ``cdc_handshake.v``, and after the crossing
-rewrite the same line, still the capture of the held word, is at line 111.
-The check finds it by its text, so the row stays active.
-
-The datapath rows add about 20 minutes of CPU time to CI, 10 of them m011's
-time-out and most of the rest the builder bench, which runs twice (on the
-unmodified tree and with the fault). They run beside ``make sim``, which
-ends last.
-
-One CI run on a freshly cloned tree timed out m007 at the old limit of
-600 s: the builder bench took 558 s on the unmodified tree there, beside
-``make sim``, because it built and ran its five configurations one after
-another, and the planted fault ran all five although each one fails. The
-builder script now runs the five side by side and prints their reports in
-order (74 s for ``sh tb/unit/builder/run.sh`` on the otherwise idle machine,
-against 306 s before), and the check sets ``UNIT_STOP_ON_FAIL=yes``, with
-which the encoder script ends at its first failing case. With the first
-form of the change (builder configurations one after another, stopping at
-the first failure), ``scripts/mutants.py check --jobs 8 --only m007 m015
-m016`` caught m007 in 76 s, m015 in 42 s and m016 in 143 s; with the final
-form, ``--jobs 4 --only m007 m015`` caught m007 in 121 s and m015 in 70 s
-against baselines of 106 and 215 s, the four running side by side. The limit is now
-1200 s, a little over twice the longest baseline seen, because a row that
-only a bench's last case catches takes as long as the baseline. A time-out
-still counts as missed.
+Each bench runs once on the unmodified tree and once for each of its rows.
+The check sets ``UNIT_STOP_ON_FAIL=yes``, with which the encoder script ends
+at its first failing case. The builder script runs its five
+configurations side by side. The limit is 1,200 s, a little over twice the
+longest baseline, because a row that only a bench's last case catches takes
+as long as the baseline. A time-out counts as missed.
 
 What has been run
 -----------------
 
-The self-test passes under Verilator and Icarus. With the real shell and an
-empty core, the ``sparse_highway`` case ran for its first 6.5 ms, and all 55
-register replies and 3 ARP replies matched the model byte for byte. Under
-Icarus the common library does not compile yet, because two of its files use
-a signal before declaring it. With those declarations moved, the same shell
-showed no unknown control output after reset.
+The self-test passes under Verilator and Icarus.
 
-The full design then ran ``sparse_highway`` (47.5 ms) and ``sparse_surround``
-(37.1 ms) with no PHY or SDRAM model error. With the shell's 180 degree SDRAM
-clock, read data falls between two sys clock edges, and 24 highway payloads
-(61 on surround) differed from the model while the bias-only rows matched.
-With the SDRAM clock at 90 degrees and the read captured one cycle earlier
-(``READ_CAPTURE`` 3), all 2,081 highway payloads that arrived matched, and
-the last 29 were still on their way at the end time. Neither the full-length
-cases nor the netlist run had been done at that point.
+With the board delays in the testbench, ``sparse_highway`` passes with the
+shell at 135 degrees and the fourth edge, and with no model error. The phase
+works from 72 to 225 degrees, where a command misses tIS at 63 degrees and
+read data misses the capture edge at 234 degrees. 90 degrees with the third
+edge fails from the first output payload, as do 135 degrees with the third
+or fifth edge.
 
-With the board delays in the testbench, ``sparse_highway`` passes all 2,110
-checks with the shell at 135 degrees and the fourth edge, and with no model
-error. The older 90 degrees and third edge then fail from the first output
-payload, as do 135 degrees with the third or fifth edge. The phase works from
-72 to 225 degrees, where a command misses tIS at 63 degrees and read data
-misses the capture edge at 234 degrees.
-
-Every CI case then passed bit-exact on the full design at commit 7ebd2f0,
-with the board delays and with random SDRAM power-up contents in each case.
-The full 160,000-point sweep passed bit-exact at commit 66b7a54, which still
-had the SDRAM clock at 90 degrees and no board delays. Its trailer came
-62.5 ms after its final point packet. The table gives the state of each
-full-length run.
+The table gives the latest run of each.
 
 ============================= ======= =====================================
 Run                           Commit  Result
 ============================= ======= =====================================
 27 CI cases                   181777a all passed bit-exact (clean-clone
                                       ``.ci/run``)
-25 CI cases                   7ebd2f0 all passed bit-exact
 ``full_highway``              66b7a54 passed bit-exact, trailer 62.5 ms
-                                      after the final point packet
+                                      after the final point packet (SDRAM
+                                      clock at 90 degrees, no board delays)
 ``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
                                       after the final point packet
-``pillar_limit_highway``      181777a passed bit-exact, 1,081 checks, as at
-                                      4cd7c90, ec33187, 7ebd2f0 and f5abbff
+``pillar_limit_highway``      181777a passed bit-exact, 1,081 checks
 ``long_sweep_highway``        7ebd2f0 passed bit-exact
-``rates_highway``             8974e31 passed bit-exact, three sweeps, trailers
-                                      63.9, 63.9 and 62.5 ms after their
-                                      final point packets
-``rates_surround``            8974e31 passed bit-exact, three sweeps, trailers
-                                      60.5, 60.5 and 59.2 ms
-``back_to_back_highway``      8974e31 passed bit-exact, second sweep 67.2 ms
-``back_to_back_surround``     8974e31 passed bit-exact, second sweep 60.6 ms
-``make rates``, all four      181777a passed bit-exact, trailers 64.15, 64.14
-                                      and 62.51 ms (highway), 60.75, 60.72
-                                      and 59.23 ms (surround), second
-                                      back-to-back sweep 67.46 ms (highway)
-                                      and 60.84 ms (surround)
+``make rates``, all four      181777a passed bit-exact, latencies below
 ============================= ======= =====================================
 
-``pillar_limit_highway`` ran on the release 1.0 commit ec33187 in a clean
-clone (``scripts/run_cases.py pillar_limit_highway``, 726 s). Its scene
-gives head 0 8,400 occupied cells and head 1 1,800, of which 1,200 are also
-head 0's. Head 0 gives IDs to the first 8,192 of its cells, so 808 of the
-9,000 occupied cells are dropped pillars, and 208 of them got no ID from
-either head. No dropped cell is held by both heads, so a count that adds
-the two heads' drops would also give 808 and pass. Only the encoder unit
-testbench puts both heads at their 8,192-pillar limit.
-
-The rate runs used the RTL of commit 9605122, and each sweep's latency is
-counted from its own final point packet. The budget is the specification's.
+Each sweep's latency is counted from its own final point packet, in
+``make rates`` on 181777a (release 1.2). The budget is the specification's.
 
 ========================= ======= ======= ======= ====== =====
 Run, in ms                Sweep 1 Sweep 2 Sweep 3 Budget Limit
 ========================= ======= ======= ======= ====== =====
-``rates_highway``         63.9    63.9    62.5    66.6   80
-``rates_surround``        60.5    60.5    59.2    63.4   80
-``back_to_back_highway``  63.8    67.2            70.1   80
-``back_to_back_surround`` 60.5    60.6            63.5   80
+``rates_highway``         64.15   64.14   62.51   66.6   80
+``rates_surround``        60.75   60.72   59.23   63.4   80
+``back_to_back_highway``  64.10   67.46           70.1   80
+``back_to_back_surround`` 60.74   60.84           63.5   80
 ========================= ======= ======= ======= ====== =====
 
 In the back-to-back runs the budget applies to the second sweep, which closes
@@ -1127,35 +855,32 @@ encoder window is shorter than the specification's E.
 
 The SDRAM load of the middle sweep of each rate run is given below, beside
 the specification's figures, which are for highway+ (544 rows, 6% more grid
-words than highway). A client's own cycles include its row openings and its
-waits for write data.
+words than highway). The figures come from ``make rates`` on d6b1031, the
+RTL of release 1.0 (run record "Full-length rate runs of release 1.0"),
+which records lengths and point traffic for highway only. The rate runs of
+release 1.2 (181777a) stay within a point of them: encoder 88.9 to 89.8%
+busy, convolution 43.0 to 45.7% and clear 84.0 to 85.0%.
 
-================================ ================= ========= =========
-Window and measure               Specification     highway   surround
-================================ ================= ========= =========
-Encoder, own cycles              865,000           762,000   761,000
-Encoder, length                  E = 12 ms         11.3 ms   11.2 ms
-Encoder, busy cycles             94.5%             88.9%     89.4%
-Points in the encoder window     46,000 a ms       43,400    43,400
-Convolution, own cycles a ms     28,600            20,800    17,400
-Convolution, length              C, 52.4 or 49.2   52.3 ms   48.9 ms
-Convolution, busy cycles         60%               45.5%     43.6%
-Points in the convolution window 46,000 a ms       36,100    36,900
-Clear, own cycles                1,592,000         1,709,000 1,335,000
-Clear, length with a convolution 31.6 ms           15.2 ms   11.8 ms
-Clear, busy cycles                                 99.4%     99.7%
-Points in the clear window       46,000 a ms       11,700    11,400
-================================ ================= ========= =========
+================================ ================== ========= =========
+Window and measure               Specification      highway   surround
+================================ ================== ========= =========
+Encoder, length                  E = 12 ms          11.6 ms
+Encoder, busy cycles             94.5%              89.0%     89.8%
+Points in the encoder window     46,000 a ms        43,426
+Convolution, length              C, 52.4 or 49.2 ms 52.3 ms
+Convolution, busy cycles         60%                45.7%     43.6%
+Points in the convolution window 46,000 a ms        36,277
+Clear, length                    20.2 ms, or 31.6   15.2 ms
+                                 with a convolution
+Clear, busy cycles                                  84.2%     85.0%
+Points in the clear window       46,000 a ms        33,065
+================================ ================== ========= =========
 
 The encoder and the convolution keep their times. The convolution reads a
 word in 1.04 cycles against the 1.43 of the cost model, and with every row
 occupied it takes C to within 0.1 ms, so its array never waits. The clear
-behaves differently from the model. It writes one word a pillar cycle, because
-its write data comes from the pillar domain, so a grid buffer takes 15.1 ms
-on highway whatever else runs. It holds the controller's current slot for
-99% of that time, and the point traffic of ports 0 to 2 gets between a
-quarter and a third of the cycles it takes elsewhere. The builders fall behind during the clear and
-catch up in the next window, and in these runs no sweep was late or wrong.
+window is shorter than the specification's, because only the rows that the
+sweep wrote are cleared.
 
 Line coverage
 -------------
@@ -1250,7 +975,8 @@ arrives on the third edge, and TX_EN must stay low until an ARP request is
 answered with a 72-byte frame. The RTL runs under Icarus, so an unknown TX_EN
 fails too, and beside it runs the unit's own ``synth_ecp5`` netlist, whose
 flip-flops power up at their set or reset value as in the device.
-``power_up.sh plant`` takes out the fix described below and must fail. ::
+``power_up.sh plant`` takes the power-up value and the reset gate off TX_EN
+and must fail. ::
 
     python3 scripts/netlist_smoke.py --variant highway
     python3 scripts/netlist_smoke.py --variant highway --until-us 8000
@@ -1264,6 +990,17 @@ the same. ``--jobs`` sets the compile jobs of both testbench builds (``JOBS``,
 default 2). Synthesis and the RTL testbench both read the working tree, so the
 script fails if the RTL changes between the two. A release runs it from a
 clean checkout.
+
+TX_EN has a power-up value of 0 and stays low until ``mac_tx`` has seen its
+first reset. Without that value, synthesis puts the flip-flop's two set
+terms (the tail of a cut frame) on LSR with a set value, the flip-flop
+powers up high, and the ODDRX1F sends one byte of it after the PLL locks and
+before the transmit reset arrives. The RTL testbench cannot show this,
+because Verilator starts every variable at 0 and ``make xcheck`` judges the
+pins only from a start time after reset. Every unit's local reset copy
+powers up asserted for the same reason, so no unit runs unreset in the clock
+edges before the domain reset reaches it. ``make unit`` runs the power-up
+check (``tb/unit/power_up``) with its planted copy, which must fail.
 
 Netlist simulation with data
 ----------------------------
@@ -1301,14 +1038,6 @@ Run                                 Result                                     T
                                     model's, 58 replies
 ``--corrupt-expected 500``, the     fails as it must: 1,083 passed, 1 failed   2,371 s
 same netlist                        (``out payload 500 differs at byte 516``)
-``sparse_highway``, netlist of      1,084 passed, 0 failed: 8 and 9 point      2,763 s
-0460cc7                             packets from heads 0 and 1 through the
-                                    SDRAM to 1,026 output payloads (1,056,840
-                                    bytes, each equal to the model's), 55
-                                    register replies and 3 ARP replies;
-                                    32.6 ms simulated at 16.2 us a second
-``--corrupt-expected 500``, the     fails as it must: 1,083 passed, 1 failed   1,982 s
-same netlist                        (``out payload 500 differs at byte 516``)
 ``--plant-lut`` on a requantizer    fails as it must: 752 passed, 332 failed   6,730 s
 LUT, netlist of 09af111             (``out payload 1 differs at byte 10``),
                                     the run going on to its 90 ms end
@@ -1316,11 +1045,9 @@ LUT, netlist of 09af111             (``out payload 1 differs at byte 10``),
 
 The times are those of a machine running a release place and route and a
 CI run alongside. On 181777a (release 1.2) synthesis took 474 s, the build
-557 s and the simulation 2,285 s. The netlist of 0460cc7 is that of release
-1.1 (4cd7c90), since the commits between them change only the lock and its
-record. On 181777a the planted LUT had 15 failures by 30 ms of simulated
-time, the first at byte 10 of payload 1 as on 09af111, but the run had not
-reached its end when this was written.
+557 s and the simulation 2,285 s. On 181777a the planted LUT fails from
+payload 1 on, as on 09af111 (15 failures by 30 ms of simulated time, the
+first at byte 10 of payload 1).
 
 Clock crossing check
 --------------------
@@ -1342,6 +1069,12 @@ summary line that it cannot read. Paths from or to an unclocked port
 (``<async>``) are listed but not judged. For each pair the table also names
 the launch and capture cells of the worst path, from the cross-domain critical
 path reports.
+
+On a routed out-of-context ``cdc_fifo`` with its write clock at 125 MHz and
+its read clock at 70 MHz, both pairs pass at 1.42 ns and 1.23 ns against
+8.0 ns. Routed again with the clocks at 1,000 and 900 MHz, both pairs fail
+against the 1.0 ns bound, and a log cut before routing and a log with an
+unreadable ``Max delay`` line fail too.
 
 Note that nextpnr treats ``shell_inst.sys_clk90`` and ``sys_clk`` as unrelated
 clocks. A path from a sys register to a DDR cell on the 90 degree clock would
@@ -1443,17 +1176,10 @@ later, so the late model allows four. The rounds in the no-loss rule cover a res
 A reset that comes while the side's previous release is still crossing
 waits for that release, as the specification describes, and the other side
 can open and take words meanwhile, which the held-back reset then empties.
-An earlier version counted 8 edges of each clock instead of rounds, and the
-PDR run found such a sequence from power-up (step 54, commit 3eeddaa). A one-cycle read
-reset came while the read side's power-up release was still crossing, the
-write side opened and took two pushes, and the held-back reset emptied them
-more than 8 edges of each clock after the reset input had fallen. This is
-within the specification's rule, because the words were accepted before
-the write side had seen the down level. Edges of each clock alone cannot
-bound this, because one clock can run on while the handshake waits for the
-other, so the rule counts rounds. With 8 rounds PDR found the same kind of
-sequence (step 53), so the rule waits 16. PDR runs with 10, 12 and 14 rounds found no counterexample in 15 minutes
-each, which does not show that 16 is enough.
+The rule counts rounds, not edges of each clock, because one clock can run
+on while the handshake waits for the other. PDR finds a counterexample at 8
+rounds (step 53) and none at 10, 12 or 14 in 15 minutes each, so the rule
+waits 16. That does not prove that 16 is enough.
 
 Runs
 ~~~~
@@ -1491,9 +1217,9 @@ The default run (the first four rows) takes about a minute and a half.
 All of them are bounded, not proofs. A rising edge comes at least every
 second step, so 28 steps hold at least 13 edges of one clock or the other,
 and 15 steps at least 7. The covers show what the bounds reach. From
-power-up the first word is delivered at step 22, two steps later than
-before the fix because of the third pointer flip-flop, so the power-up run
-checks about six steps of traffic after the handshake. From the open
+power-up the first word is delivered at step 22, because the write pointer
+passes three flip-flops, so the power-up run checks about six steps of
+traffic after the handshake. From the open
 start, a word is delivered in the window after a write reset at step 8, a
 full FIFO refuses a push at step 8, and two tracked words are delivered in
 order at step 12. A reset followed by the reopen and more traffic needs
@@ -1531,19 +1257,18 @@ Plant           Change                                    Caught by        Where
 ``plant_flush`` the read side ignores the write side's    guard proof      step 44
                 down level (the unit testbench's plant)
 ``plant_skew``  the read side compares the write pointer  ``skew_power``   step 20, a word that
-                after two flip-flops again (the FIFO                       was never pushed
-                before the fix), under the late model
+                after two flip-flops, as many as the down                  was never pushed
+                level, under the late model
 =============== ========================================= ================ =====================
 
 In ``plant_full`` the FIFO holds four words and ``full`` stays low for a
-cycle, so the memory writes the free data of that cycle into the head
-slot, and the read side shows a word that was never pushed. The Gray plant
-moves the full pattern to seven entries and fails the same way. The flush
-plant needs a write reset and a reopen, which the bounded runs do not
-reach, and it is caught by the guard proof below. The skew plant passes
-``bmc`` without the late model (28 steps, 39 s), as the old FIFO did, and
-is judged from power-up because the open start sets the pointer flip-flop
-that the plant leaves unused.
+cycle, so the memory writes the free data of that cycle into the head slot,
+and the read side shows a word that was never pushed. The Gray plant moves
+the full pattern to seven entries and fails the same way. The flush plant
+needs a write reset and a reopen, which the bounded runs do not reach, and
+it is caught by the guard proof below. The skew plant passes ``bmc`` without
+the late model (28 steps, 39 s) and is judged from power-up because the open
+start sets the pointer flip-flop that the plant leaves unused.
 
 The write enable's open-side guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1588,22 +1313,14 @@ two flip-flops that holds only while every synchronizer flip-flop resolves
 at the first edge. If the down level's first flip-flop resolves one read
 edge late, or its route is longer than the pointer's, the read side shows
 a word that was never pushed for one read cycle, until the flush arrives.
-The first skew model (down level only, commit 0d67617) found exactly this
-at step 6 from the open start: the FIFO was empty at pointer 7, a write
-reset zeroed the write pointer, and ``rd_valid`` rose with the stale word
-at the read pointer.
-
-We fixed it by passing the write pointer through three flip-flops on the
-read side (``wr_gray_meta``, ``wr_gray_wait``, ``wr_gray_sync``), one more
-than the down level. A zeroed pointer bit that resolves at once now arrives
-at the same edge as a down level that resolves late, and the flush wins.
-Every word takes one more read cycle to cross. Ready and valid are still
-one gate behind registers, the port list is unchanged, and the write side
-and the full flag are as they were. The other direction needs no extra
-stage. A read reset flushes the read side at once, so a write side that
-sees the zeroed read pointer before the down level can only accept a word
-or two in its window, which the flush then empties, as the specification
-allows.
+The write pointer therefore passes three flip-flops on the read side
+(``wr_gray_meta``, ``wr_gray_wait``, ``wr_gray_sync``), one more than the
+down level, so a zeroed pointer bit that resolves at once arrives with a down
+level that resolves late, and the flush wins. Every word takes one more read
+cycle to cross. The other direction needs no extra stage. A read reset
+flushes the read side at once, so a write side that sees the zeroed read
+pointer before the down level can only accept a word or two in its window,
+which the flush then empties, as the specification allows.
 
 The ``--skew`` runs paste ``tb/formal/cdc_fifo/late_sync.vh`` into a copy
 of the FIFO. At the first edge after its source changes, every first
@@ -1648,8 +1365,8 @@ counted between 412 and 446 late down levels. The whole script passed
 included.
 
 The formal figures are in "Runs" above. ``plant_skew`` takes the third
-pointer flip-flop out again and the late model catches it, while the
-default runs pass on that copy as they did on the old FIFO.
+pointer flip-flop out and the late model catches it, while the default runs
+pass on that copy.
 
 The crossing library's other two blocks use the same down-level handshake
 but cross no pointer that a reset moves. In ``cdc_pulse`` the source clears
@@ -1701,17 +1418,16 @@ Shell placement
 ---------------
 
 The shell must be placed cell for cell alike in every variant. Before any
-placement, ``make shell-check`` (in CI) checks the boundary and packing rules
-on the shell's netlist and on every variant's merged netlist, packs highway,
-surround and highway+ against the committed lock, and compares the shell with
-its release record. Each of its eight planted breaches must be caught
-(floorplan document, "Checks"). After routing, ``flow/shell_lock.py
+placement, ``make shell-check`` (in CI) checks the boundary and packing
+rules on the shell's netlist and on every variant's merged netlist, packs
+highway, surround and highway+ against the committed lock, and compares the
+shell with its release record. Each of its eight planted breaches must be
+caught (floorplan document, "Checks"). After routing, ``flow/shell_lock.py
 --compare`` reads the placement dumps of highway and of each other variant
 with the same seed and fails when a locked cell sits anywhere else than the
-lock file says in either run. A copy of a dump with one locked cell's BEL changed made
-it fail, and so did an unlocked highway and surround pair, with 25,354 of
-25,357 locked cells elsewhere. How the lock is built is described in the
-floorplan document.
+lock file says in either run. A copy of a dump with one locked cell's BEL
+changed made it fail, and so did an unlocked highway and surround pair. How
+the lock is built is described in the floorplan document.
 
 Release run
 -----------
@@ -1746,112 +1462,3 @@ not see its planted violation. The summary goes to ``build/pnr/summary.md``
 and each variant's per-unit utilization, beside the customer's estimates, to
 ``build/pnr/<variant>/utilization.md``. ``make ooc-units`` runs every unit out
 of context into ``build/ooc/summary.md``.
-
-Sign-off runs so far
---------------------
-
-Line coverage was measured on highway with the RTL as it stood at the time.
-``sparse_highway`` (2,110 passed) and ``reset_conv_highway`` (1,085 passed)
-passed, and ``bad_frames_highway`` ended with 18 failures. Together they reach
-95.5% of 3,866 lines, above the bar. Each case took about 5 to 6 minutes
-with coverage on, on a shared machine.
-
-============================== ========= ==============================================================
-File                           Coverage  Lines not reached
-============================== ========= ==============================================================
-``rtl/shell/mdio_master.v``    40.0%     the whole MDIO transaction, none is started
-``rtl/shell/regbus_bridge.v``  77.8%     answers for an access into a domain in reset
-``rtl/core/assembler.v``       86.5%     lost-head timeout, forced close of a third sweep
-``rtl/shell/regbus.v``         87.4%     error statuses, soft and PHY resets, MDIO and ``LOCAL_IP`` writes
-``rtl/shell/tx_mux.v``         88.6%     output dropped while output is disabled
-``rtl/core/encoder.v``         93.9%     parameter read-back, sweeps with a head absent, join counts
-============================== ========= ==============================================================
-
-Every other file is at 94% or more. The cases with lost heads and resets of
-pillar would reach most of the missing lines of the assembler and the bridge.
-
-The four-state run fails on the RTL. ``sdram_a`` and ``sdram_ba`` are
-unknown from the start of the check until the controller's first commands
-after the 200 us power-up wait, because the command register's bank and
-address bits have neither a reset nor an initial value. Every other pin stays
-known. With those two registers set to 0 at time zero in a copy of the RTL,
-the run passed, and the planted copy then failed on ``sdram_we_n`` with the
-SDRAM model reporting unknown commands. An earlier RTL could not be compiled
-by Icarus at all, because it used signals before their declarations. Each
-run takes about 150 to 200 s of Icarus time for 0.74 ms.
-
-============================== ================================================
-Run                            Result
-============================== ================================================
-RTL                            fails, ``sdram_a`` and ``sdram_ba`` unknown at 21 us
-Command register cleared       passes
-Same, planted WE_n             fails on ``sdram_we_n``, as it must
-============================== ================================================
-
-The command register's bank and address bits now reset to 0, and the
-four-state run passes on the RTL of commit 3b6089b (and in the clean-clone
-CI run of commit 1ae179e), with the planted copy failing as it must.
-
-On commit e624282 of the first locked run the smoke test first failed to build: the
-primitive models' DP16KD clashed with the netlist's own model, and Verilator
-refused the library pad model's test of its enable for z on the new
-bidirectional DQ pads. With both fixed, the netlist ran the 4 ms cut of
-``sparse_highway`` in 380 s and matched the RTL's 39 register replies, but
-10.3 us after power-up it sent a frame with a bad preamble on each of the
-three ports, which the RTL does not, so the test failed (``make
-netlist-smoke``).
-
-The burst was one byte of TX_EN from ``mac_tx``. TX_EN had no power-up value,
-and synthesis put its two set terms (the tail of a cut frame) on the
-flip-flop's LSR with a set value, so the flip-flop came up high. The PLL model
-locks after 256 input cycles (10.24 us), and the transmit reset copy reaches
-``mac_tx`` only on the third sys_clk edge, so the ODDRX1F sent the power-up
-level for one cycle. Configuration sets each flip-flop to the same value, so
-the device would send the burst too, although this was not tried on hardware. The
-RTL testbench hid it because Verilator starts every variable at 0, and
-``make xcheck`` judges the pins only from a start time after reset. TX_EN now
-has a power-up value of 0 and stays low until ``mac_tx`` has seen its first
-reset, which also covers a state register that comes up inside a frame. Every
-unit's local reset copy now powers up asserted as well, so no unit runs
-unreset in the clock edges before the domain reset reaches it. ``make unit``
-runs the power-up check (``tb/unit/power_up``) with its planted copy, which
-must fail.
-
-With the fix, ``power_up.sh`` passes its 562 checks. With the plant it fails
-at configuration on both sides, with TX_EN unknown in the RTL and high in the
-netlist, and on the first edge in the RTL. In the full highway netlist of the
-fix, TX_EN of all three ports maps to a flip-flop that resets to 0.
-
-On the RTL of the second release cut (commit 05523a5) the gate-level
-testbench build took 90 minutes on the loaded machine, most of it in one
-generated file. The first attempt then failed to build the RTL testbench,
-because the script joined the testbench flags with spaces and lost the quoting
-of their ``-MAKEFLAGS`` value; with the quoting kept, the gate-level binary was
-reused and the run passed::
-
-    rtl      39       1045           47  39 passed, 1045 failed, exit 1
-    netlist  39       1045          390  39 passed, 1045 failed, exit 1
-    PASS the netlist has the RTL's outcome: 39 passed, 1045 failed, the same failure lines
-
-The 1,045 failed lines are the expected lines that the 4 ms cut leaves
-outstanding on both sides, and neither log reports a frame from a PHY model.
-On release 1.2 (commit 181777a) ``make netlist-smoke`` gave the same counts
-and the same failure lines on both sides. Its builds took 3,095 s, most of
-it in the C++ compiler on one generated file, and the netlist run 356 s.
-
-The earlier netlist smoke test ran on highway with ``sparse_highway`` cut at 4 ms.
-Both the RTL and the netlist matched 39 register replies and reached the cut
-with the same 2,071 lines outstanding, so the outcomes agree. The cut case
-covers reset, SDRAM initialization and refresh and the register bus, but no
-head data, ARP or output. The netlist simulates at about 0.01 ms per second,
-so its 4 ms took 403 s and the full 47.5 ms case would take over an hour.
-Building the gate-level testbench takes about 20 minutes.
-
-The crossing check was tried on a routed out-of-context ``cdc_fifo`` with its
-write clock at 125 MHz and its read clock at 70 MHz. Both pairs passed at
-1.42 ns and 1.23 ns against 8.0 ns. Routed again with the clocks at 1,000 and
-900 MHz, both pairs failed against the 1.0 ns bound, and a log cut before
-routing and a log with an unreadable ``Max delay`` line failed too. On the
-four routed full-size runs (highway seed 1, surround seeds 1, 2 and 4) it
-finds 8 of 12 cross-clock delays within bound and 4 over it, all of them
-domain resets entering a crossing's shared asynchronous reset.

@@ -97,8 +97,8 @@ figure of a missed clock as a warning under `--timing-allow-fail`. With the patt
 160.1), regbus 128.6 and 133.7, packetizer 134.2 and 150.1, udp_rx_buffer 148.0 and 161.0. So staging, the
 packetizer and the receive buffer missed 166 MHz at the release too, and the regbus figure above the table
 (136.3) was the estimate. The four rows marked with a commit were rerun on that commit, seed 1, after the
-sys timing rework described in the microarchitecture document (section Sys domain timing), which also
-gives seed 2. The other rows are unchanged, and a missed figure among them may still be the estimate.
+sys timing rework described in the microarchitecture document (section Sys domain timing). Seed 2 is in the
+record "Unit timing reworks of the first closure passes, alone and in the full chip". The other rows are unchanged, and a missed figure among them may still be the estimate.
 
 The packetizer and the receive and transmit buffers were rerun on seeds 1 and 2 on the commits in their rows,
 after their block RAMs were given the DP16KD output register and their fill flags and issued word were
