@@ -7,11 +7,13 @@ import re
 import sys
 
 CLOCK = re.compile(r"== clock (\S+)")
+LISTED = re.compile(r"listed below: (\d+) endpoints with slack under the margin")
 GROUP = re.compile(r"\s*(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\d+)\s+(\S+) -> (\S+) (\S+)$")
 
 
 def read_report(path):
     groups = {}
+    listed = {}
     clock = None
     in_groups = False
     with open(path) as handle:
@@ -19,7 +21,10 @@ def read_report(path):
             match = CLOCK.match(line)
             if match:
                 clock = match.group(1).split("$")[0]
+                listed.setdefault(clock, None)
                 in_groups = False
+            elif LISTED.match(line) and clock is not None:
+                listed[clock] = int(LISTED.match(line).group(1))
             elif line.startswith("by register"):
                 in_groups = True
             elif in_groups and line.startswith("count"):
@@ -34,7 +39,7 @@ def read_report(path):
                 in_groups = False
     if clock is None:
         raise ValueError("%s: no clock section" % path)
-    return groups
+    return groups, listed
 
 
 def main(argv=None):
@@ -44,21 +49,30 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     try:
-        tables = [(os.path.splitext(os.path.basename(path))[0], read_report(path)) for path in args.reports]
+        tables = [(os.path.splitext(os.path.basename(path))[0],) + read_report(path) for path in args.reports]
     except (OSError, ValueError) as error:
         print("paths_summary: %s" % error, file=sys.stderr)
         return 2
 
+    # An empty summary is a result only when every report has the clock's section and lists no endpoint
+    # under its margin there.
     rows = collections.defaultdict(dict)
-    for name, groups in tables:
-        for key, slack in groups.items():
-            if key[0] == args.clock:
-                rows[key[1:]][name] = slack
+    for name, groups, listed in tables:
+        if listed.get(args.clock) is None:
+            print("paths_summary: %s has no %s section with a margin count" % (name, args.clock), file=sys.stderr)
+            return 2
+        clock_groups = {key: slack for key, slack in groups.items() if key[0] == args.clock}
+        if bool(clock_groups) != (listed[args.clock] > 0):
+            print("paths_summary: %s lists %d endpoints of %s but %d groups" % (
+                name, listed[args.clock], args.clock, len(clock_groups)), file=sys.stderr)
+            return 2
+        for key, slack in clock_groups.items():
+            rows[key[1:]][name] = slack
     if not rows:
-        print("paths_summary: no group of %s in the reports" % args.clock, file=sys.stderr)
-        return 2
+        print("no endpoint of %s under the margin in any of the %d reports" % (args.clock, len(tables)))
+        return 0
 
-    names = [name for name, _ in tables]
+    names = [table[0] for table in tables]
     print("worst  runs " + " ".join("%12s" % name[-12:] for name in names) + "  source -> sink port")
     for key, slacks in sorted(rows.items(), key=lambda item: min(item[1].values())):
         cells = " ".join("%12s" % ("%.2f" % slacks[name] if name in slacks else ".") for name in names)

@@ -279,3 +279,33 @@ def test_summary_unparsed_group_line_is_an_error(tmp_path, capsys):
     (tmp_path / "r.txt").write_text(text)
     assert paths_summary.main([str(tmp_path / "r.txt"), "--clock", "clk"]) == 2
     assert "unparsed group line" in capsys.readouterr().err
+
+
+def test_summary_with_no_endpoint_under_the_margin_is_a_result(tmp_path, capsys):
+    folder = write_run(tmp_path / "run", *base_run())
+    assert paths.main([str(folder), "--arcs", str(folder / "arcs.tsv"), "--out", str(tmp_path / "r.txt"),
+                       "--margin", "-5.0"]) == 0
+    capsys.readouterr()
+    assert paths_summary.main([str(tmp_path / "r.txt"), "--clock", "clk"]) == 0
+    assert "no endpoint of clk under the margin in any of the 1 reports" in capsys.readouterr().out
+
+
+def test_summary_without_the_clock_section_is_an_error(tmp_path, capsys):
+    folder = write_run(tmp_path / "run", *base_run())
+    assert paths.main([str(folder), "--arcs", str(folder / "arcs.tsv"), "--out", str(tmp_path / "r.txt"),
+                       "--margin", "8.0"]) == 0
+    capsys.readouterr()
+    assert paths_summary.main([str(tmp_path / "r.txt"), "--clock", "other_clk"]) == 2
+    assert "no other_clk section" in capsys.readouterr().err
+
+
+def test_summary_with_listed_endpoints_but_no_groups_is_an_error(tmp_path, capsys):
+    folder = write_run(tmp_path / "run", *base_run())
+    assert paths.main([str(folder), "--arcs", str(folder / "arcs.tsv"), "--out", str(tmp_path / "r.txt"),
+                       "--margin", "8.0"]) == 0
+    text = (tmp_path / "r.txt").read_text()
+    cut = text.index("by register")
+    (tmp_path / "r.txt").write_text(text[:cut])
+    capsys.readouterr()
+    assert paths_summary.main([str(tmp_path / "r.txt"), "--clock", "clk"]) == 2
+    assert "groups" in capsys.readouterr().err
