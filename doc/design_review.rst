@@ -4,24 +4,14 @@ Lidar BEV front end: design review
 The plan was reviewed before design work began and again after its later
 changes. Each fault below was shown with a concrete failing case. The table
 gives the fix, the case, testbench, model or run that covers it, and its
-state at release 1.0 (commit ec33187, whose RTL is that of commit d6b1031).
-The release CI run is the clean-clone ``.ci/run`` of commit 1393f37, which has
-the same RTL. All 25 top-level CI cases passed bit-exact in it, and its 15
-unit testbench scripts passed. A check that was not run on the release RTL
-is named as such, with the commit of its last run. Case names refer to the
-case files of the top-level testbench. The last row is the fault that the
-SDRAM port model found.
-
-At release 1.2 (commit 181777a) the clean-clone CI run passed every CI
-case named below bit-exact again (27 of 27), ``make rates`` gave the
-latencies of release 1.1 to the 0.01 ms, ``make model`` passed, and
-``pillar_limit_highway`` passed bit-exact with 1,081 checks.
-``full_highway``, ``late_head_lost_highway`` and ``runs_surround`` were not
-run on it.
-
-The second round reviewed the shell boundary and the shell placement lock
-(rows DR-13 to DR-17 in their own table below). Their state is that of shell
-release 1.2 (commit 181777a).
+state at release 1.3 (commit fc54c6a). The release CI run is the
+clean-clone ``.ci/run`` of that commit, in which all 27 top-level CI cases
+passed bit-exact and the 15 unit testbench scripts passed. The 11 cases
+outside CI were run on the same commit with ``scripts/run_cases.py`` and
+passed bit-exact too. Case names refer to the case files of the top-level
+testbench. The last row of the first table is the fault that the SDRAM
+port model found. The second round reviewed the shell boundary and the
+shell placement lock (rows DR-13 to DR-17 in their own table below).
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +34,12 @@ release 1.2 (commit 181777a).
        back-to-back latency is derived in the specification (Latency).
      - ``late_head_lost_highway`` at small size, and a full-length
        back-to-back run with latency measured
-     - The full-length back-to-back runs (``make rates`` on d6b1031, the
-       release RTL, closes 49.2 ms apart with every row occupied) passed
+     - The full-length back-to-back runs (``make rates`` on the release
+       commit, closes 49.2 ms apart with every row occupied) passed
        bit-exact, with the second sweep's last packet 67.5 ms (highway) and
        60.8 ms (surround) after its final point packet, against budgets of
-       70.1 and 63.5 ms and the 80 ms limit. ``late_head_lost_highway`` has
-       left CI and was not run on the release RTL. It last passed bit-exact
-       on the full design at commit 7ebd2f0.
+       70.1 and 63.5 ms and the 80 ms limit. ``late_head_lost_highway``
+       is outside CI and passed bit-exact on the release commit.
    * - DR-2
      - Clearing driven by the row bitmap clears nothing after power-up, so
        power-up SDRAM contents reach output rows next to written rows. A
@@ -61,12 +50,11 @@ release 1.2 (commit 181777a).
        sys.
      - Every case (the SDRAM model powers up with random contents),
        ``reset_pillar_surround``
-     - All 25 CI cases passed bit-exact in the release CI run, each with
+     - All 27 CI cases passed bit-exact in the release CI run, each with
        random SDRAM power-up contents, ``reset_pillar_surround`` among
        them. No case resets pillar during scatter. A buffer that conv still
        reads is cleared only after conv releases it, and
-       ``reset_pillar_taken_highway``, which failed before that fix, passed
-       in the release CI run.
+       ``reset_pillar_taken_highway`` passed in the release CI run.
    * - DR-3
      - Two points of one new cell on consecutive cycles both read bitmap bit
        0 and get two pillar IDs. Pillars X, Y, X on three cycles give both X
@@ -76,13 +64,12 @@ release 1.2 (commit 181777a).
        from each stage between its read and its write.
      - Builder model, builder unit testbench (X, Y, X at distances 1 to 6),
        ``runs_surround``, ``runs_full_packets_highway``
-     - The builder model passes (``make model`` on 582c950), and with the
+     - The builder model passes (``make model`` on the release commit), and with the
        bypasses removed it finds two pillars for one cell. The builder unit
        testbench passed in five configurations and
        ``runs_full_packets_highway`` passed bit-exact in the release CI
-       run. ``runs_surround`` has left CI and was not run on the release
-       RTL. It last passed bit-exact on the full design at commit
-       7ebd2f0.
+       run. ``runs_surround`` is outside CI and passed bit-exact on the
+       release commit.
    * - DR-4
      - Packet 0 of head 1 fails its FCS, the sweep is discarded as partial
        and pairing slips by a whole sweep.
@@ -101,10 +88,8 @@ release 1.2 (commit 181777a).
      - ``runs_full_packets_highway``, ``full_highway``, staging unit
        testbench
      - ``runs_full_packets_highway`` and the staging unit testbench passed
-       in the release CI run. ``full_highway`` (160,000 points) was not run
-       on the release RTL. It last passed bit-exact on the full design at
-       commit 66b7a54, with the SDRAM clock at 90 degrees and no board
-       delays.
+       in the release CI run. ``full_highway`` (160,000 points, 1,081
+       checks) is outside CI and passed bit-exact on the release commit.
    * - DR-6
      - A commit 20 us before a sweep open reaches the next sweep or the one
        after, depending on SDRAM load, and the header does not say which. A
@@ -124,13 +109,11 @@ release 1.2 (commit 181777a).
      - The load is derived per window, and clearing starts after the
        convolution of the buffer's sweep (specification, SDRAM load).
      - Full-length run reporting SDRAM busy cycles per window and client
-     - Measured in the full-length runs (``make rates``) on d6b1031, the
-       release RTL. In the middle highway sweep the encoder window took
-       11.6 ms at 89.0% of the controller's cycles, the convolution window
-       45.7%, and the clear window 84.2% with 33,065 cycles a millisecond
-       left for point traffic. Surround took 89.8%, 43.6% and 85.0%. Before
-       the clear port wrote its zeros from sys (commit 9605122) the clear
-       held 99% of its window and left point traffic 11,700.
+     - Measured in the full-length runs (``make rates``) on the release
+       commit. In the middle highway sweep the encoder window took 11.6 ms
+       at 89.0% of the controller's cycles, the convolution window 45.7%,
+       and the clear window 84.2% with 33,045 points a millisecond of point
+       traffic. Surround took 89.8%, 43.6% and 85.0%.
    * - DR-8
      - A pillar reset in mid-sweep leaves staging reads and builder
        acknowledgements queued in sys, and they reach the next sweep. A conv
@@ -251,11 +234,10 @@ release 1.2 (commit 181777a).
        encoded.
      - ``pillar_limit_highway`` (outside CI), encoder unit testbench
      - ``pillar_limit_highway`` is outside CI. It passed bit-exact with
-       1,081 checks on the release commit ec33187 in a clean clone, as it
-       did at 7ebd2f0 and f5abbff. Only head 0 passes 8,192 cells in it,
-       and no dropped cell is held by both heads, so it shows the cells
-       that no head could give an ID (208) but not a double count
-       (verification document, "What has been run"). The encoder unit
+       1,081 checks on the release commit. Only head 0 passes 8,192 cells
+       in it, and no dropped cell is held by both heads, so it shows the
+       cells that no head could give an ID (208) but not a double count.
+       The encoder unit
        testbench, with both heads at the limit, passed in the release CI
        run.
    * - PM-1
@@ -267,10 +249,11 @@ release 1.2 (commit 181777a).
        port. No two ports share an address without an acknowledgement in
        between, so the RTL did not change.
      - Port model (``make model``)
-     - The port model passes with the order rule (``make model`` on
-       582c950), and with the epoch filter removed it finds a return of an
-       old epoch reaching the client. There is no testbench case for the counterexample yet,
-       because the SDRAM unit testbench keeps its ports on separate words.
+     - The port model passes with the order rule (``make model`` on the
+       release commit), and with the epoch filter removed it finds a return
+       of an old epoch reaching the client. There is no testbench case for
+       the counterexample, because the SDRAM unit testbench keeps its ports
+       on separate words.
 
 Shell boundary and placement lock
 ---------------------------------
@@ -303,10 +286,9 @@ Shell boundary and placement lock
        shell-check``), highway seed 2 repeated on the new lock
      - The check passes on highway, surround and highway+ (761 boundary
        nets each), and its planted unregistered net is caught. Highway
-       seed 2 on the release 1.2 lock (``make full`` in a clean clone of
-       181777a) met every clock with sys at 137.8 MHz. Its worst sys path
-       is a locked path in the SDRAM controller's port 3, and no sys
-       endpoint of the packetizer is within 1 ns of its constraint.
+       seed 2 on the release lock (``make full`` in a clean clone of the
+       release commit) met every clock with sys at 145.4 MHz, and none of
+       its sys endpoints is within 1 ns of its constraint.
    * - DR-14
      - Constants from the core reached shell flip-flops. The conv loader's
        tied-off write flag was a constant-D bit in port 4's request skid,
@@ -323,10 +305,10 @@ Shell boundary and placement lock
      - ``flow/check_shell.py`` on the shell's netlist and every merged
        netlist, with planted constant-D and constant-net breaches;
        register bus bench (``identity-sys`` plant)
-     - The check passes on the shell (26,476 cells) and on all three
+     - The check passes on the shell (26,442 cells) and on all three
        merged netlists, where 38 fixed bits land only on inputs that the
        shell leaves unused. Both plants are caught. The register bus bench
-       passes 377 checks and fails 7 with ID and GRID answered in sys.
+       passes 398 checks and fails 7 with ID and GRID answered in sys.
    * - DR-15
      - The first wording asked for no LUT on either side of the boundary.
        Read literally, valid, data and ready each get a plain register,
@@ -337,11 +319,10 @@ Shell boundary and placement lock
        its skid buffer.
      - Unit benches of the SDRAM ports, the gigabit port and the transmit
        mux under back-pressure
-     - On 0460cc7 the SDRAM bench passes 44 checks, the gigabit port bench
-       537 (with and without the receive skid) and the transmit mux bench
-       334,739, and its planted skid fault is caught. In the clean-clone CI
-       run of 4cd7c90 the unit benches passed 705,223 checks and all 26 CI
-       cases passed bit-exact with the skids in place.
+     - In the release CI run the unit benches, the SDRAM, gigabit port and
+       transmit mux benches among them, passed 705,244 checks, and all 27
+       CI cases passed bit-exact with the skids in place. The transmit mux
+       bench's planted skid fault is caught.
    * - DR-16
      - Kept timing copies shared one LUT (the register bus's reset-down and
        read-page copies, the controller's per-bank touch flags), and each
@@ -356,13 +337,11 @@ Shell boundary and placement lock
        or carry output with more than one flip-flop D load.
      - That check with its plant; the cluster check of all three variants
        against the lock; the SDRAM controller alone
-     - On the release 1.2 shell the pass adds 689 LUT4 copies, 58 LUT RAM
+     - On the release shell the pass adds 689 LUT4 copies, 58 LUT RAM
        copies and 102 fixed-D LUT4 cells. The check and its plant pass, and
-       the lock binds 29,287 shell cells with 0 released and 0 split in
-       highway, surround and highway+. The SDRAM controller alone reaches
-       159.5, 157.1 and 155.9 MHz on seeds 1 to 3 against 166 (before:
-       155.9, 165.4 and 160.4), still limited by port 0's write FIFO read
-       without its output register.
+       the lock binds 29,240 shell cells with 0 released and 0 split in
+       highway, surround and highway+. The SDRAM controller alone still
+       misses 166 MHz (README, known issues).
    * - DR-17
      - The shell's netlist is built from rtl/common as well as rtl/shell,
        and the core uses the same crossing modules, so a library fix made
@@ -375,7 +354,7 @@ Shell boundary and placement lock
        versions, and the locked flow stops when the check fails.
      - ``flow/shell_release.py --check`` in CI, its changed-netlist plant,
        the release run
-     - Release 1.2 records netlist 69d2ece8d53a9c2f and 36 files. The check
+     - Release 1.3 records netlist 24655f78eacbc7d6 and 36 files. The check
        passes in CI and in the release run, and the planted changed
        netlist is caught. The shell's netlist had the same hash in three
        checkouts at different paths.

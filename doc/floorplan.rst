@@ -9,22 +9,23 @@ where it can reach the pillar and convolution domains. Every other unit,
 including the whole core, is placed freely, so the core keeps room to grow
 when highway's grid gets its extra 32 rows (highway_plus).
 
-Two mechanisms hold this plan. Regions keep the shell in its part of the die,
-and the shell placement lock copies the shell cell for cell into every run of
-every variant. The lock is taken from highway placed without the lock and
-without regions (``make shell-place``). The full runs use the lock and no
-regions (``PNR_FLOORPLAN=none``), because regions stall nextpnr 0.11 on the
+The shell placement lock holds this plan. It copies the shell cell for cell
+into every run of every variant and is taken from highway placed without the
+lock (``make shell-place``). The regions of ``flow/floorplan.py`` are drawn
+but not used (``PNR_FLOORPLAN=none``), because they stall nextpnr 0.11 on the
 full design, as described below.
 
 Coordinates are nextpnr's tile grid, x from 0 (left) to 126 and y from 0 (top)
 to 95.
 
 .. image:: floorplan.png
-   :alt: Highway seed 9 placed without the lock, the source of the release 1.2 lock, with the region outlines in magenta
+   :alt: Highway seed 3 placed without the lock, the source of the shell release 1.3 lock, with the region outlines in magenta
 
-The picture shows highway seed 9 placed without the lock, the source of the
-release 1.2 lock (light blue gigabit ports, blue SDRAM controller, grey-blue
-register bus), with the planned regions drawn in magenta.
+The picture shows highway seed 3 placed without the lock, the source of the
+shell release 1.3 lock (light blue gigabit ports, blue SDRAM controller,
+grey-blue register bus), with the planned regions drawn in magenta. It is
+drawn by ``flow/placement_png.py`` with ``--regions flow/floorplan.py`` from
+the placement dump of ``make shell-place``.
 
 Regions
 -------
@@ -83,15 +84,12 @@ Mode         Regions
 In these modes the stand-in core's cells go into a region covering the die
 (``die``), or into the shell region in ``shell`` mode.
 
-On the full design the static placer spent over 20 minutes in its final strict
-legalisation with all regions, and the heap placer made no progress past the
-start of its main loop in 9 minutes. On the shell placed alone only the ``shell``
-mode placed. The ``all`` and ``units`` modes stalled in the strict
-legalisation and ``sides`` in the refinement (run record "Shell placed alone
-as the source of the lock"). In ``shell`` mode the ports landed in the
-register bus box, 44 to 49 tiles (median) from their pins, so the lock is
-taken from highway placed without regions instead, and the ports are only as
-close to their pins as that run puts them.
+With regions, nextpnr 0.11 stalls in its strict legalisation on the full
+design and, in every mode but ``shell``, on the shell alone (run record
+"Shell placed alone as the source of the lock"). In ``shell`` mode the ports
+land far from their pins, so the lock is taken from highway placed without
+regions, and the ports are only as close to their pins as that run puts
+them.
 
 Shell placement lock
 --------------------
@@ -102,17 +100,16 @@ Every variant must place the shell cell for cell alike.
 synthesized on its own, so its cell names are the same in every variant, and
 the merge marks every shell cell ``keep``, so no variant's core can trim one.
 The lock file is taken from highway placed without the lock (``make
-shell-place``). Because the lock fixes the shell's placement in every run, a
-slow shell path in it fails on every seed, so the lock comes from the seed
-whose slowest shell clock (the three receive clocks and sys) comes out best
-in nextpnr's placement estimate.
+shell-place``). Because the lock fixes the shell's placement in every run
+while the core closes around it, the lock comes from the seed whose slowest
+clock of all, shell or core, comes out best in nextpnr's placement estimate.
 
 nextpnr 0.11 aborts or misplaces when only part of a cluster is bound. The
 static placer leaves the rest of the cluster unplaced and the router stops on
 ``bel != BelId()``, the refinement stops on ``slot == nullptr`` when it moves
 a cluster onto a bound cell, and the SA placer rips the chain up and moves
-the bound cells with it. We found this on a small design by binding cell types
-one at a time:
+the bound cells with it. On a small design, binding cell types one at a time
+gives:
 
 =============================================== ========= =====================================
 Cells bound before placement                    Placer    Result
@@ -142,21 +139,17 @@ One packing in every variant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lock can only hold if the packer builds the same shell clusters in every
-variant. Three things used to break this, and each is now ruled out in the
-shell's netlist itself.
+variant. Three things can break this, and the shell's netlist rules out
+each.
 
 * Where one LUT or LUT RAM output reaches several flip-flop D pins, the packer
   keeps DI for the flip-flop it visits first and moves the others to M. That
-  order follows the whole netlist, so it differs between variants. Before the
-  fix, port 2's transmit queue RAMs packed ``transmit.word`` beside the RAM in
-  highway and ``transmit.dst_port`` in surround, and surround failed to route
-  (``Failed to route arc 2.0 of net 'shell_inst.port2.tq_data[27]'``).
+  order follows the whole netlist, so it differs between variants.
 * The packer ties every flip-flop with a fixed D to one shared constant
   driver, and which flip-flops share it depends on the variant.
 * A shell net driven by a core LUT, or a shell LUT driving a core flip-flop,
-  puts core cells into a shell cluster. A change in the core alone then
-  changed the shell's clusters (the staging verdict of fe8bc77 put four
-  surround shell cells into core clusters).
+  puts core cells into a shell cluster, so a change in the core alone would
+  change the shell's clusters.
 
 The boundary is registered on its driving side in both directions, and no
 constant crosses it, so the third case cannot arise (microarchitecture document,
@@ -165,7 +158,7 @@ shell's synthesized netlist, after Yosys has merged equal logic, and gives
 every LUT and LUT RAM output at most one flip-flop D load: each further load
 gets its own LUT4 copy, or its own copy of the LUT RAM written by the same
 port, and a flip-flop with a fixed D gets it from a LUT4 of its own. On the
-release 1.2 shell this adds 689 LUT4 copies, 58 LUT RAM copies and 102
+shell of release 1.3 this adds 689 LUT4 copies, 58 LUT RAM copies and 102
 fixed-D LUT4 cells. The pass also drops the source attributes, so the
 netlist and its hash do not depend on where the checkout lies.
 
@@ -186,8 +179,8 @@ fails unless every check catches its plant.
 
 The locked flow also stops before placement on any of these, and on a shell
 netlist whose hash differs from the shell release record (below). After
-routing, ``shell_lock.py --compare`` checks every locked cell of both
-variants against the lock file.
+routing, ``shell_lock.py --compare`` checks every locked cell of every
+variant against the lock file.
 
 Shell release
 ~~~~~~~~~~~~~
@@ -201,54 +194,32 @@ shell's synthesized netlist and the Yosys and nextpnr versions to
 release flow runs the check before any locked placement and stops when it
 fails, so a library fix made for the core cannot change the shell unnoticed.
 
-Release 1.2 was taken with ``make shell-place`` on ten seeds side by side.
+Release 1.3 was taken with ``make shell-place`` on ten seeds side by side.
 The placement estimates of its clocks were, in MHz, with the slowest as a
 fraction of its constraint:
 
 ==== ====== ====== ====== ===== ====== ===== ========
 Seed rgmii0 rgmii1 rgmii2 sys   pillar conv  Slowest
 ==== ====== ====== ====== ===== ====== ===== ========
-1    157.7  189.4  152.5  107.3 72.6   102.1 0.859
-2    119.0  191.6  184.3  118.0 71.9   79.0  0.877
-3    150.9  146.2  78.5   124.8 70.3   87.1  0.628
-4    116.1  250.3  179.8  106.5 74.0   78.6  0.852
-5    101.8  167.0  155.8  104.0 67.6   79.0  0.814
-6    100.3  121.0  192.0  117.0 63.2   92.4  0.803
-7    93.6   135.0  94.9   98.9  63.0   114.1 0.749
-8    111.5  241.4  192.0  111.4 61.0   89.0  0.872
-9    203.3  225.4  186.9  117.2 82.8   90.7  0.938
-10   152.9  218.9  104.1  122.0 63.2   82.8  0.832
+1    155.9  124.2  163.1  121.1 65.1   77.0  0.855
+2    130.0  168.9  179.8  112.4 64.6   67.6  0.751
+3    209.1  212.3  177.5  121.0 68.3   82.2  0.914
+4    140.3  152.5  158.0  109.3 59.5   79.7  0.850
+5    203.3  208.9  186.6  109.9 74.9   100.5 0.879
+6    165.0  218.9  146.4  107.6 74.8   90.7  0.861
+7    141.8  194.7  126.5  107.9 64.5   84.7  0.864
+8    107.2  186.6  89.4   114.1 59.1   90.7  0.716
+9    122.1  118.0  175.3  113.2 68.5   92.4  0.905
+10   167.0  182.1  206.1  108.5 57.8   74.5  0.826
 ==== ====== ====== ====== ===== ====== ===== ========
 
-The lock freezes the shell in every run while the core closes around it, so
-a seed is scored by its slowest clock of all, shell and core, and the lock
-comes from seed 9 (0.938, sys 117.2, conv 90.7, pillar 82.8). Scored on the
-shell clocks alone, seed 2 won at 0.944, but its shell spread far into the
-die (port 2 a median 56 tiles from its pins, the register bus out to
-x = 60) and its placement estimate had conv at 79.0 MHz. On that lock three
-of four highway runs missed sys on packetizer paths with over 7 ns of
-routing (run record "Shell release 1.2"). Seed 9 keeps ports 0 to 2 a
-median 20, 18 and 42 tiles from their pins and the register bus between
-x = 14 and 42.
-
-================================================ ========= ========= =========
-Lock                                             1.2       1.1       9074d45
-================================================ ========= ========= =========
-Shell cells bound                                29,287    29,274    27,525
-Packer carry cells bound                         1,156     1,156     1,156
-Released, cluster shared with core or constant   0         0         2
-Released, cluster differs between variants       0         0         169
-================================================ ========= ========= =========
-
-With this lock highway, surround and highway+ each met every clock on all
-four seeds, with 0 locked cells placed differently between them (run record
-"Shell release 1.2"), so the grown grid fits beside the locked shell. Its
-slowest sys path on eleven of the twelve runs is a locked one, port 3's
-write path in the SDRAM controller, with +0.51 to +0.87 ns.
-
-The 169 varying cells of 9074d45 were mostly two skid registers of the SDRAM
-ports (port 0's request skid with the LUTs that drove it, and port 4's read
-skid), where each variant paired another flip-flop with each LUT.
+The lock comes from seed 3 (0.914, conv 82.2 of 90 MHz). ``flow/shell_extent.py``
+puts ports 0 to 2 a median 19, 24 and 23 tiles from their pins, the SDRAM
+controller between x = 77 and 119, and the register bus between x = 9 and 33.
+The lock binds 29,240 shell cells and 1,156 packer carry cells, with none
+released for a cluster shared with the core or a constant and none for a
+cluster that differs between the variants. The release runs on this lock
+are in the README's status and the run record "Shell release 1.3".
 
 DSP blocks and clocks
 ---------------------
@@ -259,16 +230,11 @@ convolution's on the conv clock, and the placer is free to put both kinds in
 one block. nextpnr 0.11 then moves the second clock to one of the block's
 other lines and sets the multiplier's register parameters to that line, but
 its timing analysis still takes every multiplier's registers from CLK0. In
-the run of the fourth timing pass nine convolution multipliers sat beside
-pillar ones, and nextpnr's critical path on two runs named one of their
-product registers against the pillar clock. ``flow/paths.py`` times such a
+nextpnr's critical path can then name such a product register against the
+wrong clock. ``flow/paths.py`` times such a
 multiplier on its own clock and lists every one of them, so its conv and
 pillar figures are the ones to read when the list is not empty.
 
-We tried to give every block one clock before routing, with a pre-route
-hook that moved the multipliers in the minority of a mixed block to the
-nearest free site of a block holding only their own clock and wired their
-clock back to line 0. Between 23 and 34 registered multipliers per run sat in
-mixed blocks. The greedy choice found no free site on four of eight runs, and
-on one run nextpnr's global router could not reach a moved multiplier's CLK0
-pin, so the hook is not used.
+A pre-route hook that moves the multipliers in the minority of a mixed block
+to a block of their own clock (``flow/dsp_plan.py``) found no free site on
+half of the runs, so it is off (``PNR_DSP_PLAN=none``).

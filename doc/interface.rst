@@ -407,7 +407,8 @@ must be confirmed when the parts are.
 The FPGA's own part of each budget was read from a routed run with ``make
 io-delays`` (``flow/io_delays.py``, which loads the routed database into
 nextpnr and asks it for the delay of every net user). On highway seed 1 of
-commit e624282 it gave these figures.
+the release 1.3 run (commit fc54c6a) it gave these figures, the same as on
+highway seed 1 of commit e624282.
 
 ============================================== ========== ==========
 Path                                           Users      Routed ns

@@ -789,8 +789,8 @@ reset starts the clear of both grid buffers again.
 ``discard_count_surround`` is a CI case too. Head 0 opens a second system
 sweep while head 1 still holds the first, and a late packet of head 0's
 first sweep is discarded. The first sweep's header must count it. It
-simulates 37.8 ms with 2 sweeps, took 483 s of wall time in the clean-clone
-CI run of 181777a, and its file records 263 s of CPU time.
+simulates 37.8 ms with 2 sweeps, took 306 s of wall time in the clean-clone
+CI run of fc54c6a, and its file records 263 s of CPU time.
 
 Planted faults in the datapaths
 -------------------------------
@@ -819,25 +819,24 @@ read data misses the capture edge at 234 degrees. 90 degrees with the third
 edge fails from the first output payload, as do 135 degrees with the third
 or fifth edge.
 
-The table gives the latest run of each.
+The table gives the runs on release 1.3 (commit fc54c6a).
 
-============================= ======= =====================================
-Run                           Commit  Result
-============================= ======= =====================================
-27 CI cases                   181777a all passed bit-exact (clean-clone
-                                      ``.ci/run``)
-``full_highway``              66b7a54 passed bit-exact, trailer 62.5 ms
-                                      after the final point packet (SDRAM
-                                      clock at 90 degrees, no board delays)
-``full_highway_plus_lost``    71ea998 passed bit-exact, trailer 67.7 ms
-                                      after the final point packet
-``pillar_limit_highway``      181777a passed bit-exact, 1,081 checks
-``long_sweep_highway``        7ebd2f0 passed bit-exact
-``make rates``, all four      181777a passed bit-exact, latencies below
-============================= ======= =====================================
+============================= =============================================
+Run                           Result
+============================= =============================================
+27 CI cases                   all passed bit-exact (clean-clone
+                              ``.ci/run``)
+11 cases outside CI           all passed bit-exact (``run_cases.py`` by
+                              name)
+``full_highway``              among them, 1,081 checks, trailer 62.5 ms
+                              after the final point packet
+``full_highway_plus_lost``    among them, 1,145 checks, trailer 67.7 ms
+                              after the final point packet
+``make rates``, all four      passed bit-exact, latencies below
+============================= =============================================
 
 Each sweep's latency is counted from its own final point packet, in
-``make rates`` on 181777a (release 1.2). The budget is the specification's.
+``make rates`` on fc54c6a. The budget is the specification's.
 
 ========================= ======= ======= ======= ====== =====
 Run, in ms                Sweep 1 Sweep 2 Sweep 3 Budget Limit
@@ -858,7 +857,7 @@ the specification's figures, which are for highway+ (544 rows, 6% more grid
 words than highway). The figures come from ``make rates`` on d6b1031, the
 RTL of release 1.0 (run record "Full-length rate runs of release 1.0"),
 which records lengths and point traffic for highway only. The rate runs of
-release 1.2 (181777a) stay within a point of them: encoder 88.9 to 89.8%
+release 1.3 (fc54c6a) stay within a point of them: encoder 88.9 to 89.8%
 busy, convolution 43.0 to 45.7% and clear 84.0 to 85.0%.
 
 ================================ ================== ========= =========
@@ -1033,19 +1032,19 @@ must fail.
 =================================== ========================================== =========
 Run                                 Result                                     Time
 =================================== ========================================== =========
-``sparse_highway``, netlist of      1,084 passed, 0 failed, every one of       3,358 s
-181777a                             1,056,840 output bytes equal to the
+``sparse_highway``, netlist of      1,084 passed, 0 failed, every one of       2,452 s
+fc54c6a                             1,056,840 output bytes equal to the
                                     model's, 58 replies
-``--corrupt-expected 500``, the     fails as it must: 1,083 passed, 1 failed   2,371 s
-same netlist                        (``out payload 500 differs at byte 516``)
+``--corrupt-expected 500``,         fails as it must: 1,083 passed, 1 failed   2,371 s
+netlist of 181777a                  (``out payload 500 differs at byte 516``)
 ``--plant-lut`` on a requantizer    fails as it must: 752 passed, 332 failed   6,730 s
 LUT, netlist of 09af111             (``out payload 1 differs at byte 10``),
                                     the run going on to its 90 ms end
 =================================== ========================================== =========
 
-The times are those of a machine running a release place and route and a
-CI run alongside. On 181777a (release 1.2) synthesis took 474 s, the build
-557 s and the simulation 2,285 s. On 181777a the planted LUT fails from
+On fc54c6a synthesis took 209 s, the testbench build 239 s and the
+simulation 1,981 s, on a machine running the rate runs alongside. The
+planted faults were not run on fc54c6a. On 181777a the planted LUT fails from
 payload 1 on, as on 09af111 (15 failures by 30 ms of simulated time, the
 first at byte 10 of payload 1).
 

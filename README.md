@@ -78,134 +78,105 @@ file and starts empty.
 
 ## Status
 
-Release 1.2 is commit 181777a, shell release 1.2. It mends the register bus so that a command answered
-while a `SOFT_RESET` bit 8 reset waits restarts the 16,384-cycle wait, and it brings a new shell placement
-lock, taken from the seed whose slowest clock of all came out best. The core is that of 09af111, release 1.1's core with staging's request slot
-taken from a registered copy. All
-three builds (highway, surround and highway+) met every clock, setup and hold, on all four seeds, and all
-twelve runs packed (`runs/release-1.2.md`). Every figure below comes from runs on 181777a unless its row
-names another commit.
+Release 1.3 is commit fc54c6a, shell release 1.3, with the core of release 1.2. Every figure below comes
+from runs on fc54c6a (`runs/release-1.3.md`); `make paths` ran with the summary fix of 79bdbc8, which
+changes no build input. No ECO or metal-change scripts or patches exist for this or any earlier release.
 
 | Item | State | Run |
 |---|---|---|
 | All units of shell and core at full size and full width | built | |
-| Full size, highway, surround and highway+, shell locked, seeds 1 to 4, router1 | all twelve runs meet every clock, setup and hold: sys 129.8 to 140.2, pillar 81.2 to 102.8, conv 110.2 to 129.7 and receive 180.5 to 224.2 MHz; sys slack +0.30 ns (highway+ seed 4) to +0.86 ns; every variant passes the release rule on every seed | `make full VARIANTS="highway surround highway_plus"` in a clean clone, 57 minutes |
+| Full size, highway, surround and highway+, shell locked, seeds 1 to 4, router1 | 11 of 12 runs meet every clock, setup and hold: sys 135.1 to 159.8, pillar 81.7 to 97.6, conv 99.9 to 125.1 and receive 188.4 to 221.4 MHz, worst sys slack +0.60 to +1.74 ns. Surround seed 3 misses sys at 65.8 MHz (see known issues). Every variant passes the release rule (its committed seed and one other) | `make full VARIANTS="highway surround highway_plus"` in a clean clone, 42 minutes |
 | Hold | no violation on any run; the planted hold self-test shows nextpnr reports one | the release run |
 | Clock crossings | 12 of 12 below their bound on every run | the release run |
-| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run | the release run |
+| I/O registers | all 90 RGMII and SDRAM signals use their I/O register or DDR cell on every run; the routed pad and clock-buffer delays of highway seed 1 are those in the interface document | the release run; `make io-delays` |
 | Derived clocks | `sys_clk90` and `sdram_clk_phase` clock only the TXC and SDRAM clock output cells, so nextpnr has no register path on them to report; their output timing is in the interface document's budgets | |
-| Shell placed identically in every variant | 0 of 29,287 locked shell cells placed differently between highway and surround and between highway and highway+ on every seed; the lock binds every shell cell with 0 released, split or missing in all three | the release run; `make shell-check` |
-| Shell boundary and packing rules | no breach on the shell's netlist (26,489 cells) nor on the merged netlists of highway, surround and highway+ (761 boundary nets each); 8 of 8 planted breaches caught | `make shell-check` in CI |
-| Shell release record | netlist 69d2ece8d53a9c2f and 36 frozen files; the check passed in the release run and the CI run, each in a clone at another path, and fails on a changed netlist | the release run; `make shell-check` |
-| Bitstreams | all twelve runs packed by ecppack; none committed | the release run |
-| Top-level testbench, CI cases on highway, surround and highway+ | 27 of 27 CI cases bit-exact against the model, the reset-matrix cases and `discard_count_surround` among them | clean-clone `.ci/run` with an empty HOME |
-| Register bus | the bench passes 398 checks, among them three commands inside a sys reset wait (reset 67 cycles after the last reply in the bench's 64-cycle wait); each of its seven planted faults fails it; `register_order_highway` (in CI, 1,103 checks), `register_order_surround` (879) and `register_order_highway_plus` (1,167) bit-exact | the CI run; `tb/unit/regbus/run.sh` with each plant; `run_cases.py` |
-| Pillar limit | `pillar_limit_highway` (outside CI) bit-exact, 1,081 checks | `run_cases.py` |
-| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact (4 runs, 0 problems); the last packet 59.2 to 64.2 ms after a sweep's final point packet in the rate runs, and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against budgets of 63.4 to 70.1 ms and the 80 ms limit; SDRAM busy in the encoder window 88.9 to 89.8%, convolution 43.0 to 45.7%, clear 84.0 to 85.0% (`runs/release-1.2.md`) | `make rates` |
-| Unit testbenches, reference model tests, protocol models | 15 unit testbench scripts pass 705,244 checks (the crossing library bench 363,820 with its late-synchronizer runs, the MDIO bench 823, the transmit mux bench 334,739); 160 model and flow tests pass; the four Rumur models pass and find both planted faults | the CI run; `make model` |
+| Shell placed identically in every variant | 0 of 29,240 locked shell cells placed differently between highway and surround and between highway and highway+ on every seed; the lock binds every shell cell with 0 released, split or missing in all three | the release run; `make shell-check` |
+| Shell boundary and packing rules | no breach on the shell's netlist (26,442 cells) nor on the merged netlists of highway, surround and highway+ (761 boundary nets each); 8 of 8 planted breaches caught | `make shell-check` in CI |
+| Shell release record | netlist 24655f78eacbc7d6 and 36 frozen files; the check passed in the release run and the CI run, each in a clone at another path | the release run; `make shell-check` |
+| Bitstreams | the eleven runs that meet timing packed by ecppack; none committed | the release run |
+| Top-level testbench | all 38 cases bit-exact against the model: the 27 CI cases on highway, surround and highway+, and the 11 outside CI (among them `full_highway`, `full_highway_plus_lost`, `long_sweep_highway`, `late_head_lost_highway`, `pillar_limit_highway` and the two other `register_order` cases) | clean-clone `.ci/run` with an empty HOME; `run_cases.py` |
+| Register bus | the bench passes 398 checks, among them three commands inside a sys reset wait; each of its seven planted faults fails it (`idle-pause`, the count that only pauses, with 5) | the CI run; `tb/unit/regbus/run.sh` with each plant |
+| Full-length rate runs, three sweeps at 10 Hz per variant, and back-to-back closes 49 ms apart | every sweep bit-exact (4 runs, 0 problems); the last packet 59.2 to 64.2 ms after a sweep's final point packet in the rate runs, and 67.5 ms (highway) and 60.8 ms (surround) for the second back-to-back sweep, against budgets of 63.4 to 70.1 ms and the 80 ms limit; SDRAM busy in the encoder window 88.9 to 89.8%, convolution 43.0 to 45.7%, clear 84.0 to 85.0% | `make rates` |
+| Unit testbenches, reference model tests, protocol models | 15 unit testbench scripts pass 705,244 checks; 160 model and flow tests pass; both Rumur models pass and each finds its planted fault | the CI run; `make model` |
 | Planted faults in CI | 9 of 9 active rows caught | the CI run |
 | Line coverage of the RTL over three highway cases | 94.7% (bar 90%) | the CI run |
 | Four-state run under Icarus | no unknown level on any output pin after reset; the planted unknown is caught | the CI run |
-| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist under Verilator with our own cell models: 1,084 checks passed, 8 and 9 point packets from the two heads through the SDRAM to 1,026 output payloads, every one of 1,056,840 bytes equal to the model's; 3,358 s. A flipped expected byte fails it (1,083 passed, 1 failed), and so does an inverted LUT in the convolution's requantizer on the netlist of 09af111 (332 failed); on 181777a that run had 15 failures by 30 ms but had not ended when these records were written | `make netlist-sim` and `--corrupt-expected 500`; `--plant-lut` on 09af111 |
-| Netlist smoke test (Verilator, 4 ms cut, against the RTL) | the netlist has the RTL's outcome: 39 register replies matched on both sides and the same 1,045 expected lines outstanding at the cut; builds 3,095 s, netlist run 356 s | `make netlist-smoke` |
-| CI time | passed in 24.2 minutes with an empty HOME while twelve place-and-route runs and the netlist simulation ran on the same machine (aim about 20 minutes) | the CI run |
-| Units alone, a third above their clock | all but the SDRAM controller (unchanged since 0460cc7: sys 159.5, 157.1 and 155.9 MHz against 166 on seeds 1 to 3) and the register bus on seed 1: its sys reaches 156.1, 182.3 and 167.1 MHz on seeds 1 to 3, where the register bus of release 1.1 reached 201.5, 182.5 and 193.6 | `flow/ooc.py` with router1 on 181777a and 4cd7c90 for the register bus, on 0460cc7 for the SDRAM controller, `make ooc-units` on d0d81fd for the rest (`runs/ooc-units.md`) | | `flow/ooc.py` with router1 |
-| Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), also with late-resolving synchronizers; every cover reached; the planted faults caught (the skew plant at step 20); the write enable's open-side guard proved redundant (PDR); the order and no-loss properties are bounded, not proved | `make formal` and `run.sh --plant --skew` (4 and 12 passed) |
-
-Release 1.1 was commit 4cd7c90. It fixed the crossing FIFO's reset skew, MDIO contention after a read and
-the order of register accesses, registered every net between shell and core, and gave every shell LUT and
-LUT RAM output a single flip-flop load, so that its lock bound all 29,274 shell cells with none released.
-Highway and surround met every clock on all four seeds (sys 125.7 to 149.7 MHz), and highway+ met on all
-four on the same lock (`runs/release-1.1.md`).
-
-Release 1.0 was commit ec33187, with the RTL of d6b1031 and the lock of 9074d45. Highway met every clock
-on seeds 1 to 3 (sys 127.4 to 140.4 MHz) and surround on seeds 1, 2 and 4 (sys 127.7 to 141.2), which
-passed the release rule. Highway seed 4 and surround seed 3 missed sys at 118.9 and 111.6 MHz on
-staging's push strobe, and 171 shell cells were left to the placer (`runs/release-1.0.md`).
+| Netlist simulation with data | `sparse_highway` on the synthesized highway netlist with our own cell models: 1,084 checks passed, every one of 1,056,840 output bytes equal to the model's, 2,452 s | `make netlist-sim` |
+| Netlist smoke test (4 ms cut, against the RTL) | the netlist has the RTL's outcome: 39 register replies matched on both sides and the same 1,045 expected lines outstanding at the cut; builds 2,746 s | `make netlist-smoke` |
+| CI time | passed in 18.7 minutes with an empty HOME while twelve place-and-route runs ran on the same machine (aim about 20 minutes) | the CI run |
+| Units alone, a third above their clock | the register bus reaches 182.9, 209.6 and 201.6 MHz on sys on seeds 1 to 3; the SDRAM controller misses (see known issues); the other units' figures are in `runs/ooc-units.md` | `flow/ooc.py` with router1 |
+| Formal check of the crossing FIFO | bounded checks pass (28 steps from power-up, 15 from an open FIFO), also with late-resolving synchronizers; every cover reached; the planted faults caught (the skew plant at step 20); the order and no-loss properties are bounded, not proved | `make formal` and `run.sh --plant --skew` (4 and 12 passed) |
 
 Known issues:
 
-- Sys margin. On eleven of the twelve runs of release 1.2 the worst sys
-  path is the same locked shell path, port 3's write path in the SDRAM
-  controller, at +0.51 to +0.87 ns (`make paths`). Its cells are fixed by
-  the lock, so only a new shell release can move it. On highway+ seed 4 a
-  neighbouring endpoint of that write path has +0.33 ns, and the worst sys
-  path is in the core (+0.30 ns), a synchronous reset of staging mapped onto
-  LSR through a LUT 66 rows away; such core endpoints move from seed to
-  seed, and no change was made for them.
-- Lock choice. Scored on its shell clocks alone, the first lock of this
-  release (238fc44) spread the shell into the die, and three of four
-  highway runs missed sys at 115.6 to 117.7 MHz on packetizer paths. The
-  lock is now scored on every clock. A placement estimate still says little
-  about how much room the core keeps, so a future lock can fail the same
-  way (`runs/release-1.2.md`).
-- Router tails. Router1 took 907 to 1,425 s a run with twelve runs side by
-  side. On release 1.1 the longest tail followed the density of the
-  encoder's multiplier products (`runs/release-1.1.md`, "Router tails");
-  that analysis was not repeated on 1.2. Router2 stops converging on locked
-  runs, so the release runs use router1; why router2 diverges was not
-  found, and it was not tried on 1.2.
-- Units alone: the SDRAM controller misses 166 MHz on sys after three
-  reworks and the change to one load per LUT (best 165.4 MHz on 9994dd3;
-  159.5, 157.1 and 155.9 on 0460cc7, whose SDRAM controller is that of
-  181777a). Its worst path is port 0's write FIFO block RAM read without its
-  output register (4.85 ns clock to output) into the incoming word register,
-  a shell path that needs a shell release of its own. The register bus alone now misses
-  166 MHz on seed 1 (156.1 MHz; 182.3 and 167.1 on seeds 2 and 3, against
-  201.5, 182.5 and 193.6 for the register bus of release 1.1). Its worst
-  path runs from the command state through four LUTs into the state
-  register's clock enable, 6.41 ns against 6.02, and not through the
-  mended wait counter; the change moved the synthesis and placement of the
-  command decode. In the full chip no register bus endpoint comes within
-  1 ns of its sys constraint on any of the twelve runs. Only the
-  register bus was run again on 1.2; the rest of the unit table is
-  router2's (`runs/ooc-units.md`).
-- nextpnr moves a registered multiplier to another of its DSP block's clock
-  lines when the pillar and conv clocks share the block, but times it from
-  the first line. `flow/paths.py` times these on their own clock, and its
-  figures agree with nextpnr's on every run it read. The crossing check
-  reads nextpnr's report, so it lists such a multiplier as a
-  conv-to-pillar crossing, inside its bound (floorplan document, "DSP
-  blocks and clocks").
+- Sys margin. Surround seed 3 of the release run misses sys at 65.8 MHz,
+  with 19 failing staging endpoints. The placer's strict legalisation left
+  one flip-flop of staging's ring head 0 among port 2's locked cells at
+  (10, 80), 130 tiles from its incrementer (14.32 ns of routing on one
+  path). The core is unchanged since release 1.2, whose lock let this seed
+  meet, so the stray cell follows from the new lock's occupancy of the die;
+  the legaliser's choice itself was not examined. No change was made for
+  it, and surround passes the release rule on seeds 1, 2 and 4. On the eleven runs that meet, the worst sys endpoints are
+  core synchronous resets on LSR and a staging clock enable (+0.60 to
+  +0.81 ns, `make paths`), which move from seed to seed.
+- Lock choice. The lock is scored on nextpnr's placement estimate, which
+  says little about how much room the core keeps, so a lock can still leave
+  the core short of sys margin (floorplan document, "Shell release").
+- Router. Router2 stops converging on locked runs (its overuse grows again
+  after 25 to 45 iterations), so the release runs use router1. The cause was
+  not found, and router2 was not tried on this lock. Router1 took 604 to
+  1,092 s a run with twelve runs side by side.
+- The SDRAM controller alone misses its 166 MHz unit target on sys: 161.0,
+  165.5 and 165.7 MHz on seeds 1 to 3 (`flow/ooc.py sdram_ctrl`, router1).
+  On seeds 1 and 3 the worst path is port 0's write FIFO block RAM read
+  without its output register (5.05 ns clock to output) into the incoming
+  word register; on seed 2 it is port 1's write FIFO `rd_closed` into
+  `prefetch_reserved` (2.41 ns of logic, 3.63 ns of routing). It is a shell
+  path and needs a shell release of its own. The other units' figures are
+  router2's from earlier commits (`runs/ooc-units.md`).
+- nextpnr times a registered multiplier from its DSP block's first clock
+  line when pillar and conv share the block; `flow/paths.py` times such
+  multipliers on their own clock (floorplan document, "DSP blocks and
+  clocks").
 - The encoder uses 9,460 LUT4 against 6,000 in the requirements' table, and
-  the SDRAM controller 4,550 against 2,600 (`make utilization` on highway);
+  the SDRAM controller 4,548 against 2,600 (`make utilization` on highway);
   the estimates are no target.
-- The SDRAM clear is still paced by grid control's words at one a pillar
-  cycle, so the power-up clear still sets the length of most top-level
-  cases.
-- The interface budgets carry the routed pad and clock-buffer delays
-  (`make io-delays`, not run again on 1.2), but nextpnr does not model the
-  insertion delay of the primary clock network, so that part stays assumed
-  until the board is known.
-- The crossing FIFO's formal check is bounded: 28 steps from power-up and
-  15 from an open FIFO, with or without late synchronizers. PDR did not
-  decide the order or the no-loss properties within 600 s each, and
-  k-induction fails on unreachable handshake states, so a reset followed by
-  a reopen and more traffic is only simulated.
-- `pillar_limit_highway` is a weak case for the dropped-pillar count: only
-  head 0 passes 8,192 cells, and no dropped cell is held by both heads, so
-  it shows the cells that no head could give an ID but not a double count
-  (design review, PR-6). The encoder unit testbench runs both heads at the
-  limit.
+- The SDRAM clear is paced by grid control's words at one a pillar cycle, so
+  the power-up clear still sets the length of most top-level cases.
+- The interface budgets assume the insertion delay of the primary clock
+  network, which nextpnr does not model (interface document, "Timing
+  budgets").
+- The crossing FIFO's formal check is bounded (28 steps from power-up, 15
+  from an open FIFO). PDR did not decide the order or no-loss properties in
+  600 s each, and k-induction fails on unreachable handshake states, so a
+  reset followed by a reopen and more traffic is only simulated.
+- `pillar_limit_highway` shows the cells that no head could give an ID but
+  not a double count (design review, PR-6).
+- The SDRAM port model's counterexample (two ports writing one address
+  between one port's write and read) has no testbench case, because the
+  SDRAM unit testbench keeps its ports on separate words (design review,
+  PM-1).
 - The register bus bench's seven planted faults and the staging assertion's
   planted copy are run from their scripts by hand, not in CI; CI plants the
   faults of its fixed mutant table only.
 - Weak checks: the crossing FIFO bench still passes when the write enable
   loses its open-side guard, which the formal check proves redundant at the
-  ports, so that mutant is equivalent; the convolution bench checks every
-  bitmap load but not the bitmaps' settle cycles; the port 2 transmit mux
-  bench resets the mux only at its start, so a reset in mid-packet is not
-  exercised there; the transmit framer takes payload words without looking
-  at the store's valid, which holds because the store shows a datagram only
-  when all of it is written, and only a simulation assertion checks it.
+  ports; the convolution bench checks every bitmap load but not the bitmaps'
+  settle cycles; the port 2 transmit mux bench resets the mux only at its
+  start; the transmit framer takes payload words without looking at the
+  store's valid, and only a simulation assertion checks it.
 - The model stops with a timing hazard when a discarded packet falls within
-  100 us of a close that another head sets off, because the order decides
-  which header counts it. `long_sweep_highway` has a packet of one head
-  within 100 us of a forced close set off by the other head, where the
-  order decides whether the packet joins its sweep or is discarded. The
-  model does not check that race, and the case passes bit-exact.
+  100 us of a close that another head sets off. `long_sweep_highway` has a
+  packet of one head within 100 us of a forced close set off by the other
+  head, where the order decides whether the packet joins its sweep or is
+  discarded; the model does not check that race, and the case passes
+  bit-exact.
 - The netlist simulation runs one case (`sparse_highway`) on highway's
   netlist only; surround's netlist and the reset and error cases are
   simulated at RTL only. The netlist smoke test builds its gate-level
-  testbench at `-O2` and took 52 minutes to build on 181777a, most of it in
-  the C++ compiler on one generated file.
+  testbench at `-O2` (46 minutes on this release), most of it in the C++
+  compiler on one generated file.
+- The netlist simulation's planted faults (a flipped expected byte, an
+  inverted requantizer LUT) were not run on this release; they last failed
+  as they must on 181777a and 09af111 (verification document, "Netlist
+  simulation with data").
