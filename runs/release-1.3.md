@@ -147,6 +147,10 @@ the runs that meet is +0.60 to +1.74 ns (+0.30 to +0.87 on 1.2).
 | `make model` | 4 of 4: both Rumur models pass (port model 38,128,236 states in 23 s, builder model 416,755 in 5 s) and each finds its planted fault |
 | `make formal` and `tb/formal/cdc_fifo/run.sh --plant --skew` | 4 passed (28 steps from power-up, 15 from an open FIFO, every cover reached) and 12 passed (the skew plant caught at step 20) |
 
+A second clean-clone `.ci/run` with an empty HOME on c6c6e2b, which adds the path summary fix and these
+records to fc54c6a, passed in 16.3 minutes on an idle machine: 27 of 27 cases, 705,244 unit checks and 163
+model and flow tests (the three new summary tests among them).
+
 ## Rates
 
 The latencies are those of release 1.2 to the 0.01 ms:
